@@ -165,7 +165,7 @@ written into the record FIFO. When a header's first beat arrives while two
 frames are unfinished, the frame is refused. A refused frame stores no mask,
 reports no corners, writes no frame end and charges no misses. Its beats are
 consumed and discarded. The refusal is counted in the ``refused`` field of the
-next FRAME record.
+FRAME record of the next accepted frame.
 
 Each accepted frame gets a 2-bit frame tag, which counts accepted frames from
 0 after a core reset and wraps. The tag appears in every record that the frame
@@ -271,9 +271,9 @@ eligible tracks only:
 - ``second``: otherwise replaced when a distance is strictly less than
   ``second``.
 
-Both start at 511. The lane chooses ``best_track`` when ``best <=
-MATCH_DISTANCE`` and ``second - best >= MATCH_MARGIN``. Otherwise it asks for
-an insert.
+Both start at 511. The lane chooses ``best_track`` when it found at least
+one eligible track, ``best <= MATCH_DISTANCE`` and ``second - best >=
+MATCH_MARGIN``. Otherwise it asks for an insert.
 
 Commit
 ~~~~~~
@@ -306,7 +306,9 @@ in ``table_full``. A refused candidate gives no record.
      - none
      - none
 
-A batch's records are written in lane order.
+A batch's records are written in lane order. MATCH and NEW records carry the
+entry as written, so a MATCH record gives the new position, the new velocity
+and the age after the increment.
 
 Frame end
 ~~~~~~~~~
@@ -327,7 +329,8 @@ FRAME record follows its evictions.
 Track records
 -------------
 
-Records are 64 bits. ``trk_tlast`` is asserted with FRAME records only.
+Records are 64 bits. ``trk_tlast`` is asserted with FRAME records only. The
+FRAME record sent after a reset has tag 0.
 Bits 63:62 hold the type and bits 61:60 the frame tag in every record. Bits not
 listed are 0. Velocities are two's complement.
 
@@ -413,7 +416,8 @@ The FRAME fields count the frame's events and saturate at their widths:
      - Batches run for the frame
    * - refused
      - 4
-     - Frames refused at their header since the previous FRAME record
+     - Frames refused at their header since the previous accepted frame's
+       header
    * - batch_cycles_max
      - 9
      - The longest that any batch of the frame held the table, in core
@@ -448,7 +452,8 @@ word until the core has taken it.
      - HEIGHT
      - 8:0
      - 480
-     - Values below 12 are taken as 12.
+     - Values below 12 are taken as 12. Tile rows beyond the mask (y of
+       480 and more) are never changed.
    * - 0x02
      - FAST_THRESHOLD
      - 7:0
@@ -544,7 +549,7 @@ Where requests meet
    * - Configuration packet while a frame is open
      - Applies from the next accepted header
    * - Header while two frames are unfinished
-     - Frame refused, counted in the next FRAME record
+     - Frame refused, counted in the FRAME record of the next accepted frame
    * - Queue write and matcher load in one cycle
      - The write goes first; the load waits
 

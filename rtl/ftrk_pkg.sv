@@ -107,4 +107,30 @@ package ftrk_pkg;
     logic [3:0] refused;
   } frame_end_info_t;
 
+  // Track state word in TS
+  typedef struct packed {
+    logic valid;
+    logic seen;
+    logic [MISS_W-1:0] misses;
+    logic [AGE_W-1:0] age;
+    logic [VEL_W-1:0] vy;
+    logic [VEL_W-1:0] vx;
+    logic [YW-1:0] y;
+    logic [XW-1:0] x;
+    logic [14:0] spare;
+  } track_state_t;
+
+  // Lane result after a sweep, with the velocity and age that a match writes
+  typedef struct packed {
+    logic [DIST_W-1:0] best;
+    logic [DIST_W-1:0] second;
+    logic [TRACK_W-1:0] track;
+    logic [XW-1:0] x;
+    logic [YW-1:0] y;
+    logic [SCORE_W-1:0] score;
+    logic [VEL_W-1:0] vx;
+    logic [VEL_W-1:0] vy;
+    logic [AGE_W-1:0] age;
+  } lane_result_t;
+
 endpackage

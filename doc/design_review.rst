@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. Each finding below kept its failing case, and the
+plan was changed as the fix column says. The last column names the test or
+run that covers the case. Bench runs are those of ``tb/ftrk_tb.sv``, listed in
+the verification plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A frame's miss sweep ran after the next header had rewritten the one
+       mask in SB, so tracks were charged by the wrong mask. New settings
+       reached the old frame's last batches, and an empty frame gave no FRAME
+       record.
+     - high
+     - Two-bit frame tags and a frame-end queue entry for every frame. SB
+       keeps two masks by tag. The back end switches settings and sweeps at
+       its own frame boundary. Batches never mix frames.
+     - Bench runs ``directed`` (empty frame, mask changing between frames
+       under a busy matcher) and ``config``.
+   * - R2
+     - Track T and candidates A (distance 20) and B (distance 30) in one
+       frame: split across batches, B matched the updated T too, so stacked
+       markers chained into one track, and records depended on timing.
+     - high
+     - Batches of exactly LANES candidates in queue order, shorter only
+       before a frame end. A track matched or inserted in the current frame
+       is not eligible.
+     - Bench run ``lanes`` (lane conflicts, stacked markers), compared with
+       the model, with random output stalls.
+   * - R3
+     - Yosys ties a gate's test enable low, and ``sg13g2_lgcp_1`` has none,
+       so a bank gated on a shifted ``accept`` flop missed shift edges.
+     - high
+     - Fine gates map to ``sg13g2_slgcp_1`` and scan insertion connects every
+       test enable to ``scan_en``.
+     - Scan shift simulation through every chain on the scanned netlist.
+   * - R4
+     - A core reset cleared a record held on the port with ``trk_tvalid``
+       high. The host kept 256 tracks that had been invalidated, and a
+       configuration packet in flight was cut.
+     - medium
+     - The output register and the parser are cleared only by the fabric
+       reset. ``cfg_tready`` is low during either reset. A FRAME record with
+       reset flags comes first after a reset.
+     - Bench runs ``reset_core`` and ``reset_fabric``.
+   * - R5
+     - Corners at x = 100, 102, 104 and 106 during an 8-cycle load of a
+       single-port queue were lost, or the load took 18 cycles, not 12.
+     - medium
+     - Queue writes take priority, and the load is budgeted at ``2 * LANES +
+       2`` cycles.
+     - Bench run ``overflow`` (corners every second pixel during loads).
+       ``workload`` reports the batch figures.
+   * - R6
+     - The table holds 256 tracks, so a band figure counted as table writes
+       could never exceed 32 per lane.
+     - medium
+     - ``band_corners_per_lane`` counts candidates resolved by a batch
+       (matched, inserted or refused as table-full) in a band without queue
+       drops.
+     - Bench run ``workload``.
+   * - R7
+     - Five macro pairs in the matcher column stacked to 1,666 um against a
+       1,610 um core, and 139 um streets held the slices at 73% to 89%.
+     - high
+     - TS and QC move to the back-end column, turned 90 degrees. The matcher
+       column keeps four pairs with streets of about 219 um.
+     - ``flow/floorplan.tcl`` and ``scripts/check_floorplan.tcl``, and the
+       congestion map of the first placement.
+   * - R8
+     - With an 8-deep record FIFO, a 20-cycle output stall at 10 lanes held
+       the table for 305 cycles.
+     - medium
+     - A 16-deep FIFO, and a batch starts only with LANES free entries.
+     - Bench run ``backpressure``, which checks ``batch_cycles_max`` of every
+       FRAME record against 280.
+   * - R9
+     - A 0.4 ns early tap on the macro clocks left 0.2 ns of the 0.6 ns skew
+       limit, and insertion delay to a sink 2.8 mm away was 2.5 to 3.4 ns.
+     - medium
+     - Macro lead of 0.2 to 0.25 ns, a delay cell per macro input for hold,
+       and a trunk with long buffer spacing and wide wires, measured at the
+       first tree.
+     - The project's clock skew and insertion script on the first clock tree
+       and at sign-off.
+   * - R10
+     - The cell ceiling of 66,000 allows a 99,000-cell netlist, and the
+       limits hold no skew or insertion goal.
+     - medium
+     - None to the ceiling, which only stops a runaway count. The size
+       target is the specification's figure from the first synthesis, and
+       the project's own script measures skew and insertion over every sink.
+     - Cell count per unit in the specification; the skew and insertion
+       script.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A stored 2-bit frame tag wraps: a track seen in frame 0 and unchanged
+       through frames 1 to 3 was excluded in frame 4 as already seen, and
+       its corner was inserted again.
+     - high
+     - TS holds a seen bit, set on match or insert and cleared for every
+       valid track by the frame-end sweep.
+     - Bench run ``directed`` (track matched again in frame 4).
+   * - C2
+     - After a core reset the block expects 640 x 480, the ISP sends 320 x
+       240, and the next header arrived while the frame was open. A batch
+       waited for a frame end that never came.
+     - high
+     - ``pix_tuser`` always starts a header and closes an open frame with
+       its frame end. Beats outside a frame are discarded.
+     - Bench run ``short_frame``.
+   * - C3
+     - Under a long record stall, a second frame's end found no queue entry,
+       and a third frame's mask overwrote an unfinished frame's, so live
+       tracks were charged from a wrong mask.
+     - high
+     - Two queue entries are kept for frame ends. A frame refused at its
+       header stores no mask, writes no frame end and charges no misses, and
+       is counted in the next FRAME record.
+     - Bench run ``backpressure``.
+   * - C4
+     - A reset of one domain cleared the record FIFO's other side
+       asynchronously, so a mixture of two records or a stale record could
+       be held on the port.
+     - high
+     - The reading side stops loading the output register through a
+       synchronizer, and then each side clears its own pointers synchronously
+       to its own clock.
+     - Bench runs ``reset_core`` and ``reset_fabric``.
+   * - C5
+     - A packet that reached the pending copy between a frame's header and
+       the back end's frame boundary gave detection with old settings and
+       matching with new ones.
+     - medium
+     - Back-end settings are saved by tag at the header, so one packet takes
+       effect at one frame for all units.
+     - Bench run ``config``.
+   * - C6
+     - TS and QC are turned 90 degrees, so their Metal4 supply pins run
+       parallel to the Metal5 straps and met them only by chance.
+     - medium
+     - A Metal5 strap of the matching supply is laid over each Metal4 supply
+       pin of the turned macros and joined to TopMetal1. The grid script
+       counts the vias on every supply pin shape.
+     - ``flow/pdn.tcl`` and the sign-off checks ``macros`` and ``grid``.

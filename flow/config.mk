@@ -1,0 +1,68 @@
+# Feature tracker flow settings
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = ftrk
+export PLATFORM = ihp-sg13g2
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/ftrk.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Memories
+SRAM_LARGE = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_SMALL = RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_LARGE).lef \
+                         $(PLATFORM_DIR)/lef/$(SRAM_SMALL).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_LARGE).gds \
+                        $(PLATFORM_DIR)/gds/$(SRAM_SMALL).gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_SMALL)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_LARGE)_fast_1p32V_m55C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_SMALL)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib \
+                         $(PLATFORM_DIR)/lib/$(SRAM_SMALL)_slow_1p08V_125C.lib
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_BANK = 4
+
+# Floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FLOW_PINS_TCL = $(FLOW_DIR)/pins.tcl
+export FLOW_PIN_ORDER = $(FLOW_DIR)/pin_order.cfg
+export FLOW_SCAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_HALO = 10
+export RTLMP_ARGS = -halo_width $(MACRO_HALO) -halo_height $(MACRO_HALO)
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
+
+# Global routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0

@@ -1,0 +1,3 @@
+# Signal layers
+
+set_routing_layers -signal Metal2-Metal5
