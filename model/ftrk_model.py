@@ -50,7 +50,8 @@ CORNER_LATENCY = 12
 BATCH_PERIOD = 302
 BATCH_LOAD = 2 * LANES + 2
 BATCH_HOLD = 256 + 10 + 2 + LANES
-SWEEP_CYCLES = 256 + 24
+SWEEP_CYCLES = 256 + 30
+SWEEP_WRITE_CYCLES = 1
 EVICT_RECORD_CYCLES = 2
 FRAME_RECORD_CYCLES = 4
 FABRIC_TO_CORE = 133.0 / 100.0
@@ -586,8 +587,10 @@ class Model:
 
     def sweep(self, start):
         frame = self.queue.popleft()[1]
+        writes = sum(1 for track in self.table if track is not None)
         records = frame_end_sweep(self.table, frame)
-        finish = start + SWEEP_CYCLES + EVICT_RECORD_CYCLES * len(records) + FRAME_RECORD_CYCLES
+        finish = (start + SWEEP_CYCLES + SWEEP_WRITE_CYCLES * writes
+                  + EVICT_RECORD_CYCLES * len(records) + FRAME_RECORD_CYCLES)
         for record in records:
             self.emit(finish - 1, record)
         self.emit(finish, frame_record(frame.tag, corners=frame.corners, drops=frame.drops,

@@ -120,7 +120,7 @@ package ftrk_pkg;
     logic [14:0] spare;
   } track_state_t;
 
-  // Lane result after a sweep, with the velocity and age that a match writes
+  // Lane result after a sweep, with the stored state of the best track
   typedef struct packed {
     logic [DIST_W-1:0] best;
     logic [DIST_W-1:0] second;
@@ -128,9 +128,9 @@ package ftrk_pkg;
     logic [XW-1:0] x;
     logic [YW-1:0] y;
     logic [SCORE_W-1:0] score;
-    logic [VEL_W-1:0] vx;
-    logic [VEL_W-1:0] vy;
-    logic [AGE_W-1:0] age;
+    logic [XW-1:0] track_x;
+    logic [YW-1:0] track_y;
+    logic [AGE_W-1:0] track_age;
   } lane_result_t;
 
 endpackage
