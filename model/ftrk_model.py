@@ -4,10 +4,21 @@
 import argparse
 import math
 import pathlib
+import re
 import sys
 from collections import deque
 
-LANES = 8
+
+# Take the lane count from the design package so that both agree
+def package_lanes():
+    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "ftrk_pkg.sv"
+    found = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        raise SystemExit(f"ftrk_model: no LANES parameter in {package}")
+    return int(found.group(1))
+
+
+LANES = package_lanes()
 TRACKS = 256
 QUEUE_ENTRIES = 64
 QUEUE_FREE_FOR_CANDIDATE = 3

@@ -3,7 +3,7 @@
 package ftrk_pkg;
 
   // Sizing
-  parameter int LANES = 8;
+  parameter int LANES = 6;
   parameter int TRACKS = 256;
   parameter int QUEUE_DEPTH = 64;
   parameter int QUEUE_END_RESERVE = 2;

@@ -469,7 +469,9 @@ def idle():
 
 
 def workload():
-    case = Case("workload", True, "640 x 48 frame with 512 corners in one 32-line band, then one more frame")
+    per_row = (64 * model.LANES + 31) // 32 + 1
+    offered = 32 * per_row
+    case = Case("workload", True, f"640 x 48 frame with {offered} corners in one 32-line band, then one more frame")
     rng = random.Random(1111)
     width, height = 640, 48
     image = flat(width, height)
@@ -477,7 +479,7 @@ def workload():
     image[8:40] = band
     for row in range(8, 40):
         offset = (row * 17) % 30
-        for index in range(16):
+        for index in range(per_row):
             image[row][5 + offset + 40 * index] = DOT
     everything = all_tiles(width, height)
 
