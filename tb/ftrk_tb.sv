@@ -22,6 +22,7 @@ module ftrk_tb;
   localparam int DRAIN_QUIET_CYCLES = 20000;
   localparam int FABRIC_QUIET_CYCLES = 5000;
   localparam int WATCHDOG_CYCLES = 100000;
+  localparam int HOLD_LEAD_WORDS = 4000;
 
   // Ports
   logic        clk_core = 1'b0;
@@ -63,18 +64,22 @@ module ftrk_tb;
   logic [32:0] config_words [CONFIG_WORDS];
   logic [64:0] expected [RECORD_WORDS];
   int stim_length = 0;
+  int next_core_reset = -1;
   int config_length = 0;
   int expected_length = 0;
 
   // Failure handling
   int  failures = 0;
   bit  finishing = 1'b0;
+  bit  stop_requested = 1'b0;
   int  progress = 0;
 
+  // Stop through a flag, not a call, because Verilator cannot inline a
+  // function that calls back into fail
   function automatic void fail(input string message);
     failures++;
     $display("BENCH FAIL at %0.1f ns: %s", $realtime / 1ns, message);
-    if (failures >= 8) finish_run();
+    if (failures >= 8) stop_requested = 1'b1;
   endfunction
 
   // Record decoding
@@ -147,8 +152,6 @@ module ftrk_tb;
   logic [32:0] config_queue [$];
   bit  probe_waits_for_low = 1'b0;
   bit  config_ready_seen_low = 1'b0;
-  int  config_words_sent = 0;
-  int  packets_taken = 0;
 
   // Record port
   int  records_total = 0;
@@ -215,7 +218,8 @@ module ftrk_tb;
       clear_cycles = 0;
     end
 
-    // Watch for a stall
+    // Stop after too many failures, or on a stall
+    if (stop_requested) finish_run();
     if (progress != last_progress) begin
       last_progress = progress;
       idle_progress_cycles = 0;
@@ -227,6 +231,31 @@ module ftrk_tb;
       end
     end
   end
+
+  // Settings as the testbench believes them, and whether every header since
+  // the last core reset saw the same ones
+  typedef struct packed {
+    int width;
+    int height;
+    int match_distance;
+    int window_radius;
+    int miss_limit;
+  } settings_t;
+
+  settings_t settings_reset = '{WIDTH_MAX, HEIGHT_MAX, int'(RESET_MATCH_DISTANCE),
+                                int'(RESET_WINDOW_RADIUS), int'(RESET_MISS_LIMIT)};
+  settings_t settings_now = '{WIDTH_MAX, HEIGHT_MAX, int'(RESET_MATCH_DISTANCE),
+                              int'(RESET_WINDOW_RADIUS), int'(RESET_MISS_LIMIT)};
+  settings_t settings_staged = '{WIDTH_MAX, HEIGHT_MAX, int'(RESET_MATCH_DISTANCE),
+                                 int'(RESET_WINDOW_RADIUS), int'(RESET_MISS_LIMIT)};
+  settings_t settings_epoch = '{WIDTH_MAX, HEIGHT_MAX, int'(RESET_MATCH_DISTANCE),
+                                int'(RESET_WINDOW_RADIUS), int'(RESET_MISS_LIMIT)};
+  bit  settings_uniform = 1'b1;
+  bit  settings_seen = 1'b0;
+
+  function automatic bit settings_known();
+    return settings_uniform && settings_seen;
+  endfunction
 
   // Record stream state
   int  expected_index = 0;
@@ -242,11 +271,14 @@ module ftrk_tb;
   int  last_evict_track = -1;
   int  valid_before_sweep = -1;
   bit  frame_tracks [TRACKS];
-  bit  shadow_known = 1'b1;
+  bit  shadow_tainted [TRACKS];
+  int  tainted_tracks = 0;
   bit  shadow_valid [TRACKS];
   int  shadow_x [TRACKS];
   int  shadow_y [TRACKS];
   int  shadow_age [TRACKS];
+  int  shadow_vx [TRACKS];
+  int  shadow_vy [TRACKS];
 
   // Run totals
   int  total_frames = 0;
@@ -270,12 +302,15 @@ module ftrk_tb;
   endfunction
 
   function automatic void clear_shadow();
-    shadow_known = 1'b1;
+    tainted_tracks = 0;
     for (int t = 0; t < TRACKS; t++) begin
+      shadow_tainted[t] = 1'b0;
       shadow_valid[t] = 1'b0;
       shadow_x[t] = 0;
       shadow_y[t] = 0;
       shadow_age[t] = 0;
+      shadow_vx[t] = 0;
+      shadow_vy[t] = 0;
     end
   endfunction
 
@@ -285,8 +320,19 @@ module ftrk_tb;
     return count;
   endfunction
 
+  // Records lost in a fabric reset leave every track in doubt until its next record
+  function automatic void taint_shadow();
+    tainted_tracks = TRACKS;
+    for (int t = 0; t < TRACKS; t++) shadow_tainted[t] = 1'b1;
+  endfunction
+
+  function automatic void untaint(input int track);
+    if (shadow_tainted[track]) tainted_tracks--;
+    shadow_tainted[track] = 1'b0;
+  endfunction
+
   function automatic int lowest_free();
-    for (int t = 0; t < TRACKS; t++) if (!shadow_valid[t]) return t;
+    for (int t = 0; t < TRACKS; t++) if (!shadow_valid[t] && !shadow_tainted[t]) return t;
     return -1;
   endfunction
 
@@ -317,15 +363,28 @@ module ftrk_tb;
     endcase
   endfunction
 
-  // Compare with the model where the case is exact
+  // Compare with the model where the case is exact. The model gives only the
+  // bound for batch_cycles_max, so that field is checked against 280 instead.
+  function automatic bit same_record(input logic [64:0] got, input logic [64:0] want);
+    logic [64:0] mask;
+    mask = '1;
+    if (want[63:62] == REC_FRAME) mask[9:1] = '0;
+    return (got & mask) === (want & mask);
+  endfunction
+
   function automatic void compare_record(input logic [64:0] record, input bit reset_record);
+    int search;
     if (!exact || exact_broken) return;
     if (reset_record) begin
-      while (expected_index < expected_length && !is_reset_record(expected[expected_index]))
-        expected_index++;
+      // Records up to a reset that the model skips are checked by their properties
+      search = expected_index;
+      while (search < expected_length
+             && !(is_reset_record(expected[search]) && expected[search][59:58] == record[59:58]))
+        search++;
+      if (search == expected_length && resets_ahead > 0) return;
+      expected_index = search;
     end else if (expected_index < expected_length && is_reset_record(expected[expected_index])
                  && resets_ahead > 0) begin
-      // A frame cut by a coming reset may give records that the model does not list
       return;
     end
     if (expected_index >= expected_length) begin
@@ -333,8 +392,8 @@ module ftrk_tb;
       exact_broken = 1'b1;
       return;
     end
-    if (record !== expected[expected_index]) begin
-      fail($sformatf("record %0d differs from model line %0d", records_total, expected_index + 2));
+    if (!same_record(record, expected[expected_index])) begin
+      fail($sformatf("record %0d differs from model record %0d", records_total, expected_index + 1));
       $display("  got      %h %s", record, describe(record));
       $display("  expected %h %s", expected[expected_index], describe(expected[expected_index]));
       exact_broken = 1'b1;
@@ -357,7 +416,7 @@ module ftrk_tb;
       fabric_reset_in_epoch = 1'b0;
       frame_partial = 1'b0;
     end else begin
-      shadow_known = 1'b0;
+      taint_shadow();
       tag_known = 1'b0;
       frame_partial = 1'b1;
       frames_since_fabric = 0;
@@ -388,7 +447,7 @@ module ftrk_tb;
       last_evict_track = track;
       if (frame_tracks[track])
         fail($sformatf("EVICT of a track seen in this frame: %s", describe(record)));
-      if (shadow_known) begin
+      if (!shadow_tainted[track]) begin
         if (!shadow_valid[track])
           fail($sformatf("EVICT of an invalid track: %s", describe(record)));
         else if (int'(d[51:42]) != shadow_x[track] || int'(d[41:33]) != shadow_y[track]
@@ -396,7 +455,11 @@ module ftrk_tb;
           fail($sformatf("EVICT fields differ from the track (x %0d y %0d age %0d): %s",
                          shadow_x[track], shadow_y[track], shadow_age[track], describe(record)));
       end
+      if (settings_known() && settings_epoch.miss_limit < 15
+          && int'(d[32:29]) != settings_epoch.miss_limit + 1)
+        fail($sformatf("EVICT misses differ from MISS_LIMIT %0d + 1: %s", settings_epoch.miss_limit, describe(record)));
       shadow_valid[track] = 1'b0;
+      untaint(track);
       return;
     end
 
@@ -409,10 +472,16 @@ module ftrk_tb;
     if (int'(d[51:42]) < PATCH_RADIUS || int'(d[51:42]) > WIDTH_MAX - 1 - PATCH_RADIUS
         || int'(d[41:33]) < PATCH_RADIUS || int'(d[41:33]) > HEIGHT_MAX - 1 - PATCH_RADIUS)
       fail($sformatf("corner outside the patch border: %s", describe(record)));
+    if (settings_known() && (int'(d[51:42]) > settings_epoch.width - 1 - PATCH_RADIUS
+                             || int'(d[41:33]) > settings_epoch.height - 1 - PATCH_RADIUS))
+      fail($sformatf("corner outside the %0d x %0d frame: %s", settings_epoch.width,
+                     settings_epoch.height, describe(record)));
 
     if (d[63:62] == REC_MATCH) begin
       frame_matches++;
-      if (shadow_known) begin
+      if (settings_known() && int'(d[32:24]) > settings_epoch.match_distance)
+        fail($sformatf("MATCH beyond MATCH_DISTANCE %0d: %s", settings_epoch.match_distance, describe(record)));
+      if (!shadow_tainted[track]) begin
         if (!shadow_valid[track]) begin
           fail($sformatf("MATCH of an invalid track: %s", describe(record)));
         end else begin
@@ -422,20 +491,31 @@ module ftrk_tb;
                            shadow_x[track], shadow_y[track], describe(record)));
           if (int'(d[7:0]) != ((shadow_age[track] == 255) ? 255 : shadow_age[track] + 1))
             fail($sformatf("MATCH age wrong, track age was %0d: %s", shadow_age[track], describe(record)));
+          if (settings_known()
+              && (int'(d[51:42]) - shadow_x[track] - shadow_vx[track] > settings_epoch.window_radius
+                  || shadow_x[track] + shadow_vx[track] - int'(d[51:42]) > settings_epoch.window_radius
+                  || int'(d[41:33]) - shadow_y[track] - shadow_vy[track] > settings_epoch.window_radius
+                  || shadow_y[track] + shadow_vy[track] - int'(d[41:33]) > settings_epoch.window_radius))
+            fail($sformatf("MATCH outside the window %0d of a track at x %0d y %0d vx %0d vy %0d: %s",
+                           settings_epoch.window_radius, shadow_x[track],
+                           shadow_y[track], shadow_vx[track], shadow_vy[track], describe(record)));
         end
       end
       shadow_age[track] = int'(d[7:0]);
+      shadow_vx[track] = int'($signed(d[23:16]));
+      shadow_vy[track] = int'($signed(d[15:8]));
     end else begin
       frame_news++;
-      if (shadow_known) begin
-        if (shadow_valid[track])
-          fail($sformatf("NEW on a valid track: %s", describe(record)));
-        else if (track != lowest_free())
-          fail($sformatf("NEW did not take the lowest free entry %0d: %s", lowest_free(), describe(record)));
-      end
+      if (!shadow_tainted[track] && shadow_valid[track])
+        fail($sformatf("NEW on a valid track: %s", describe(record)));
+      if (lowest_free() >= 0 && lowest_free() < track)
+        fail($sformatf("NEW skipped the free entry %0d: %s", lowest_free(), describe(record)));
       shadow_age[track] = 0;
+      shadow_vx[track] = 0;
+      shadow_vy[track] = 0;
     end
     shadow_valid[track] = 1'b1;
+    untaint(track);
     shadow_x[track] = int'(d[51:42]);
     shadow_y[track] = int'(d[41:33]);
   endfunction
@@ -469,8 +549,9 @@ module ftrk_tb;
     // Counts against records and batch grouping
     if (drops > corners)
       fail($sformatf("more drops than corners: %s", describe(record)));
-    if (corners < 16383 && drops < 1023 && table_full < 1023 && !frame_partial
-        && frame_matches + frame_news + table_full != candidates)
+    if (corners < 16383 && drops < 1023 && table_full < 1023
+        && (frame_partial ? frame_matches + frame_news + table_full > candidates
+                          : frame_matches + frame_news + table_full != candidates))
       fail($sformatf("MATCH %0d + NEW %0d + table_full %0d differ from corners - drops = %0d",
                      frame_matches, frame_news, table_full, candidates));
     if (corners < 16383 && drops < 1023 && batches < 1023
@@ -483,7 +564,7 @@ module ftrk_tb;
     if (batches > 0 && cycles < TRACKS)
       fail($sformatf("batch_cycles_max %0d shorter than a table sweep", cycles));
     if (valid_before_sweep < 0) valid_before_sweep = valid_tracks();
-    if (shadow_known && table_full > 0 && valid_before_sweep != TRACKS)
+    if (tainted_tracks == 0 && table_full > 0 && valid_before_sweep != TRACKS)
       fail($sformatf("table_full %0d with only %0d valid tracks", table_full, valid_before_sweep));
 
     // Totals and figures
@@ -560,9 +641,19 @@ module ftrk_tb;
   bit  config_word_taken = 1'b0;
   int  stall_left = 0;
   bit  stall_level = 1'b1;
+  bit  first_stall = 1'b1;
   int  reset_record_wait = 0;
   bit  config_ready_dropped = 1'b0;
   int  core_release_edges = 1;
+
+  // Draw stall lengths from an own sequence, because gate-level runs reseed
+  // $urandom and the stall pattern must be the same as on the RTL
+  int unsigned stall_seed = 1;
+
+  function automatic int stall_draw(input int low, input int high);
+    stall_seed = (stall_seed * 1103515245 + 12345) & 32'h7fffffff;
+    return low + int'((stall_seed >> 8) % (high - low + 1));
+  endfunction
 
   always @(negedge clk_fabric) begin
     bit next_ready;
@@ -644,9 +735,7 @@ module ftrk_tb;
       if (cfg_tready) begin
         config_word_taken = 1'b1;
         config_last_taken = config_queue[0][32];
-        config_words_sent++;
         progress++;
-        if (config_queue[0][32]) packets_taken++;
         probe_waits_for_low = 1'b0;
       end
     end
@@ -656,16 +745,19 @@ module ftrk_tb;
     else begin
       case (ready_mode)
         READY_RANDOM: begin
-          stall_level = ($urandom % 4) != 0;
-          stall_left = $urandom_range(0, 6);
+          stall_level = stall_draw(0, 3) != 0;
+          stall_left = stall_draw(0, 6);
         end
         READY_BURSTS: begin
           stall_level = !stall_level;
-          stall_left = stall_level ? $urandom_range(20, 300) : $urandom_range(20, 400);
+          stall_left = stall_level ? stall_draw(20, 300) : stall_draw(20, 400);
         end
         READY_LONG: begin
+          // Open with a stall of about three frames so that headers are refused whatever the seed
           stall_level = !stall_level;
-          stall_left = stall_level ? $urandom_range(50, 1000) : $urandom_range(2000, 12000);
+          stall_left = stall_level ? stall_draw(50, 1000) : stall_draw(2000, 12000);
+          if (first_stall && !stall_level) stall_left = 12000;
+          if (!stall_level) first_stall = 1'b0;
         end
         default: begin
           stall_level = 1'b1;
@@ -714,7 +806,6 @@ module ftrk_tb;
   int  stim_index = 0;
   int  config_index = 0;
   bit  packet_pushed = 1'b0;
-  int  width_now = WIDTH_MAX;
   bit  in_frame = 1'b0;
   int  frame_beat = 0;
   real workload_start_ns = -1.0;
@@ -732,13 +823,17 @@ module ftrk_tb;
     pix_tuser = user;
     if (user || in_frame)
       pix_tlast = (index < HEADER_LENGTH) ? (index == HEADER_LENGTH - 1)
-                                           : ((index - HEADER_LENGTH) % width_now == width_now - 1);
+                                           : ((index - HEADER_LENGTH) % settings_now.width
+                                              == settings_now.width - 1);
     else
       pix_tlast = 1'b0;
     while (!pix_tready) @(negedge clk_core);
     @(negedge clk_core);
     progress++;
     if (user) begin
+      if (!settings_seen) settings_epoch = settings_now;
+      else if (settings_epoch != settings_now) settings_uniform = 1'b0;
+      settings_seen = 1'b1;
       in_frame = 1'b1;
       frame_beat = 0;
       headers_epoch++;
@@ -760,15 +855,24 @@ module ftrk_tb;
   // Queue the next packet of the case
   task automatic push_packet();
     logic [32:0] word;
+    settings_staged = settings_now;
     if (config_index >= config_length) begin
       fail($sformatf("stimulus asks for packet beyond the %0d words of the .cfg file", config_length));
       finish_run();
+      return;
     end
     do begin
       word = config_words[config_index];
       config_index++;
       config_queue.push_back(word);
-      if (word[31:24] == CFG_WIDTH) width_now = clamp_width(word[23:0]);
+      case (word[31:24])
+        CFG_WIDTH: settings_staged.width = clamp_width(word[23:0]);
+        CFG_HEIGHT: settings_staged.height = word[8:0] < 12 ? 12 : int'(word[8:0]);
+        CFG_MATCH_DISTANCE: settings_staged.match_distance = int'(word[8:0]);
+        CFG_WINDOW_RADIUS: settings_staged.window_radius = int'(word[5:0]);
+        CFG_MISS_LIMIT: settings_staged.miss_limit = int'(word[3:0]);
+        default: ;
+      endcase
     end while (!word[32] && config_index < config_length);
     if (!word[32]) fail("last packet of the .cfg file has no tlast");
   endtask
@@ -816,10 +920,17 @@ module ftrk_tb;
     end
   endtask
 
+  function automatic void find_core_reset(input int from);
+    next_core_reset = -1;
+    for (int i = from; i < stim_length && next_core_reset < 0; i++)
+      if (stim[i][15:12] == 4'h4) next_core_reset = i;
+  endfunction
+
   task automatic core_reset(input int cycles);
     int wait_cycles;
     pix_tvalid = 1'b0;
     hold_record_port = 1'b1;
+    find_core_reset(stim_index);
 
     // Let a record settle on the port so that it is held across the reset
     wait_cycles = 0;
@@ -828,8 +939,8 @@ module ftrk_tb;
       wait_cycles++;
     end
     wait_core(4);
-    $display("[%0.1f ns] core reset for %0d cycles, record %s on the port", $realtime / 1ns, cycles,
-             trk_tvalid ? "waiting" : "not waiting");
+    if (trk_tvalid) $display("[%0.1f ns] core reset for %0d cycles, a record waits on the port", $realtime / 1ns, cycles);
+    else $display("[%0.1f ns] core reset for %0d cycles, port empty", $realtime / 1ns, cycles);
 
     core_reset_request = cycles < 4 ? 4 : cycles;
     @(negedge clk_core);
@@ -840,7 +951,9 @@ module ftrk_tb;
     refused_epoch = 0;
     fabric_reset_in_epoch = 1'b0;
     headers_since_fabric = 0;
-    width_now = WIDTH_MAX;
+    settings_now = settings_reset;
+    settings_uniform = 1'b1;
+    settings_seen = 1'b0;
     clear_frame();
     hold_record_port = 1'b0;
     prepare_first_access(1'b1);
@@ -865,6 +978,7 @@ module ftrk_tb;
     if (!packet_pushed) push_packet();
     packet_pushed = 1'b0;
     while (config_queue.size() != 0 || !cfg_tready) @(negedge clk_core);
+    settings_now = settings_staged;
     wait_core(64);
   endtask
 
@@ -879,6 +993,7 @@ module ftrk_tb;
     if (fd == 0) begin
       fail($sformatf("cannot read %s/index.txt", case_dir));
       finish_run();
+      return;
     end
     found = 1'b0;
     while (!$feof(fd)) begin
@@ -899,6 +1014,7 @@ module ftrk_tb;
     if (!found) begin
       fail($sformatf("case %s is not in %s/index.txt", test_name, case_dir));
       finish_run();
+      return;
     end
 
     for (int i = 0; i < STIM_WORDS; i++) stim[i] = 16'hf000;
@@ -910,6 +1026,7 @@ module ftrk_tb;
     if (fd == 0) begin
       fail($sformatf("cannot read %s", path));
       finish_run();
+      return;
     end
     $fclose(fd);
     $readmemh(path, stim);
@@ -938,6 +1055,7 @@ module ftrk_tb;
     end else if (exact) begin
       fail($sformatf("cannot read %s", path));
       finish_run();
+      return;
     end
     $display("case %s: %0d stimulus words, %0d configuration words, %0d expected records, %s",
              test_name, stim_length, config_length, expected_length, exact ? "exact" : "properties");
@@ -951,8 +1069,8 @@ module ftrk_tb;
       if (pending_reset_flags != 2'b00) fail("no reset FRAME record after the last reset");
       if (frame_tag >= 0) fail($sformatf("records of tag %0d without a FRAME record", frame_tag));
       if (exact && !exact_broken && expected_index < expected_length)
-        fail($sformatf("%0d expected records missing, first at model line %0d: %s",
-                       expected_length - expected_index, expected_index + 2,
+        fail($sformatf("%0d expected records missing, first is model record %0d: %s",
+                       expected_length - expected_index, expected_index + 1,
                        describe(expected[expected_index])));
       if (!fabric_reset_in_epoch && frames_epoch + refused_epoch != headers_epoch)
         fail($sformatf("%0d headers since the last core reset, %0d FRAME records, %0d refused",
@@ -969,6 +1087,7 @@ module ftrk_tb;
     $display("run %s: %0d records, %0d frames, match %0d new %0d evict %0d, drops %0d table_full %0d refused %0d, batch_cycles_max %0d",
              test_name, records_total, total_frames, total_matches, total_news, total_evicts,
              total_drops, total_table_full, total_refused, batch_cycles_max);
+    if (settings_known()) $display("records checked against one set of settings for every frame");
     if (test_name == "workload") begin
       $display("FIGURE batch_cycles_max %0d", batch_cycles_max);
       $display("FIGURE band_corners_per_lane %0.3f", band_per_lane);
@@ -985,7 +1104,7 @@ module ftrk_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
     if ($value$plusargs("cases=%s", case_dir)) ;
-    if ($value$plusargs("seed=%d", count)) void'($urandom(count));
+    if ($value$plusargs("seed=%d", count)) stall_seed = count;
     case (test_name)
       "directed", "random", "table_full", "reset_core", "reset_fabric": ready_mode = READY_RANDOM;
       "lanes": ready_mode = READY_BURSTS;
@@ -995,6 +1114,7 @@ module ftrk_tb;
     clear_shadow();
     clear_frame();
     load_case();
+    if (finishing) wait (0);
 
     // Power-up, both resets at time 0; offer nothing before the reset has acted
     core_reset_left = 24;
@@ -1009,7 +1129,11 @@ module ftrk_tb;
       $display("FIGURE idle_start_ns %0.1f", $realtime / 1ns);
     end
 
+    find_core_reset(0);
     while (stim_index < stim_length) begin
+      // Back up the records ahead of a core reset so that one waits on the port
+      if (next_core_reset >= 0 && stim_index + HOLD_LEAD_WORDS >= next_core_reset)
+        hold_record_port = 1'b1;
       word = stim[stim_index];
       stim_index++;
       case (word[15:12])

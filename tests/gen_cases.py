@@ -400,7 +400,7 @@ def reset_core():
 
 
 def reset_fabric():
-    case = Case("reset_fabric", False, "fabric reset inside a frame, tracks kept by the core")
+    case = Case("reset_fabric", True, "fabric reset inside a frame, tracks kept by the core")
     rng = random.Random(808)
     width, height = 96, 64
     background = textured(rng, width, height)
@@ -456,6 +456,10 @@ def backpressure():
     case.configure(width=width, height=height)
     for index in range(8):
         case.frame(scene(background, moving(sprites, index % 4)), everything)
+
+    # Close with a frame after the drain so that every refusal reaches a FRAME record
+    case.drain()
+    case.frame(scene(background, moving(sprites, 0)), everything)
     case.drain()
     case.end()
     return case
@@ -544,7 +548,7 @@ def summary(stream):
 def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     index_lines = [f"# {GENERATED}",
-                   "# FRAME bits 9:1 (batch_cycles_max) hold the bound 276 when batches is not 0",
+                   f"# FRAME bits 9:1 (batch_cycles_max) hold the bound {model.BATCH_HOLD} when batches is not 0",
                    "# and are compared as at most 280, not as equal",
                    "# The .rec of a properties case holds the stream at nominal timing, for reference only"]
     started = time.monotonic()
