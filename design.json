@@ -86,7 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/ftrk_func.sdc"
+      "constraints/ftrk.sdc"
     ]
   },
   "goal": {

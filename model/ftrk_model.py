@@ -620,6 +620,11 @@ class Model:
         self.config.update(packet_writes(words))
         self.now += CONFIG_SETTLE_CYCLES
 
+    # A packet queued with no wait is merged ahead of the send that must follow it
+    def queue_packet(self, words):
+        self.now += int(len(words) * FABRIC_TO_CORE)
+        self.config.update(packet_writes(words))
+
     def drain(self):
         if self.current is not None:
             raise ValueError(f"drain at cycle {self.now} while a frame is open")
@@ -677,7 +682,7 @@ def split_packets(words):
 def play(stimulus, config_words, pairs=None):
     model = Model(pairs)
     packets = deque(split_packets(config_words))
-    for word in stimulus:
+    for index, word in enumerate(stimulus):
         opcode, argument = word >> 12, word & 0xFFF
         if opcode == 0x0:
             model.beat((word >> 8) & 1, word & 0xFF)
@@ -691,6 +696,10 @@ def play(stimulus, config_words, pairs=None):
             model.core_reset(argument)
         elif opcode == 0x5:
             model.fabric_reset(argument)
+        elif opcode == 0x6:
+            if index + 1 >= len(stimulus) or stimulus[index + 1] >> 12 != 0x2:
+                raise ValueError(f"stimulus word {index} queues a packet that no send follows")
+            model.queue_packet(packets.popleft())
         elif opcode == 0xF:
             break
         else:

@@ -9,11 +9,11 @@ gds = "build/flow/results/ihp-sg13g2/ftrk/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ftrk_func.sdc"]
+sdc = ["constraints/ftrk.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ftrk_shift.sdc"]
+sdc = ["constraints/ftrk.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -160,13 +160,16 @@ module ftrk_tb;
   // Configuration probe with unknown addresses only, so that it changes nothing.
   // Each address differs from a real register in one bit and carries a harmful
   // value, so a decoder that ignores an address bit corrupts the next frames.
+  // The first packet is a single last word, offered while cfg_tready is low in
+  // reset, and the second follows it with no gap, so each waits out a low
+  // cfg_tready with cfg_tvalid held.
   function automatic void push_probe();
+    config_queue.push_back({1'b1, 8'h07, 24'd0});
     config_queue.push_back({1'b0, 8'h10, 24'd16});
     config_queue.push_back({1'b0, 8'h0b, 24'd0});
     config_queue.push_back({1'b0, 8'h25, 24'd0});
     config_queue.push_back({1'b0, 8'h42, 24'hffffff});
-    config_queue.push_back({1'b0, 8'h81, 24'd12});
-    config_queue.push_back({1'b1, 8'h07, 24'd0});
+    config_queue.push_back({1'b1, 8'h81, 24'd12});
   endfunction
 
   // Core-domain checks and core reset
@@ -802,10 +805,28 @@ module ftrk_tb;
     record_reset_before = !rst_fabric_n || reset_now;
   end
 
+  // Check that each reset reaches its ports before the next clock edge
+  localparam real ASSERT_DELAY_NS = 1.0;
+
+  always @(negedge rst_core_n) begin
+    #(ASSERT_DELAY_NS * 1ns);
+    if (core_armed && !rst_core_n && pix_tready)
+      fail($sformatf("pix_tready still high %0.1f ns after rst_core_n fell", ASSERT_DELAY_NS));
+  end
+
+  always @(negedge rst_fabric_n) begin
+    #(ASSERT_DELAY_NS * 1ns);
+    if (fabric_armed && !rst_fabric_n && cfg_tready)
+      fail($sformatf("cfg_tready still high %0.1f ns after rst_fabric_n fell", ASSERT_DELAY_NS));
+    if (fabric_armed && !rst_fabric_n && trk_tvalid)
+      fail($sformatf("trk_tvalid still high %0.1f ns after rst_fabric_n fell", ASSERT_DELAY_NS));
+  end
+
   // Stimulus player, core domain; every wait ends on a falling core edge
   int  stim_index = 0;
   int  config_index = 0;
   bit  packet_pushed = 1'b0;
+  bit  staged_waiting = 1'b0;
   bit  in_frame = 1'b0;
   int  frame_beat = 0;
   real workload_start_ns = -1.0;
@@ -852,10 +873,10 @@ module ftrk_tb;
     return width;
   endfunction
 
-  // Queue the next packet of the case
+  // Queue the next packet of the case, on top of one queued without a wait
   task automatic push_packet();
     logic [32:0] word;
-    settings_staged = settings_now;
+    if (!staged_waiting) settings_staged = settings_now;
     if (config_index >= config_length) begin
       fail($sformatf("stimulus asks for packet beyond the %0d words of the .cfg file", config_length));
       finish_run();
@@ -979,7 +1000,18 @@ module ftrk_tb;
     packet_pushed = 1'b0;
     while (config_queue.size() != 0 || !cfg_tready) @(negedge clk_core);
     settings_now = settings_staged;
+    staged_waiting = 1'b0;
     wait_core(64);
+  endtask
+
+  // Queue a packet so that the next one follows its last word with no gap
+  task automatic queue_packet();
+    push_packet();
+    staged_waiting = 1'b1;
+    if (stim[stim_index][15:12] != 4'h2) begin
+      fail($sformatf("stimulus word %0d queues a packet that no send follows", stim_index));
+      finish_run();
+    end
   endtask
 
   // Load the case files
@@ -1068,6 +1100,8 @@ module ftrk_tb;
     if (failures == 0) begin
       if (pending_reset_flags != 2'b00) fail("no reset FRAME record after the last reset");
       if (frame_tag >= 0) fail($sformatf("records of tag %0d without a FRAME record", frame_tag));
+      if (config_queue.size() != 0)
+        fail($sformatf("%0d configuration words never taken, cfg_tready %0b", config_queue.size(), cfg_tready));
       if (exact && !exact_broken && expected_index < expected_length)
         fail($sformatf("%0d expected records missing, first is model record %0d: %s",
                        expected_length - expected_index, expected_index + 1,
@@ -1149,6 +1183,7 @@ module ftrk_tb;
         end
         4'h4: core_reset(int'(word[11:0]));
         4'h5: fabric_reset(int'(word[11:0]));
+        4'h6: queue_packet();
         default: begin
           fail($sformatf("unknown stimulus word %04h at line %0d", word, stim_index));
           finish_run();

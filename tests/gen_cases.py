@@ -81,6 +81,24 @@ def perturb(rng, patch, low, high, span=TEXTURE, away=None):
             return changed
 
 
+def segment_test(threshold):
+    # Give every circle position each power of two as its excess over p + t, on a
+    # nine-pixel arc that it completes, on bright and on dark centres
+    width, height = 112, 64
+    bright_base = min(BACKGROUND, 255 - threshold - 128)
+    dark_base = max(200, threshold + 128)
+    image = [bytearray([bright_base if row < height // 2 else dark_base]) * width for row in range(height)]
+    for band, (base, sign) in enumerate(((bright_base, 1), (dark_base, -1))):
+        for half, start in enumerate((0, 8)):
+            y = 10 + 32 * band + 12 * half
+            for rotation in range(8):
+                x = 10 + 13 * rotation
+                for step in range(9):
+                    dx, dy = model.CIRCLE[(start + step) % 16]
+                    image[y + dy][x + dx] = base + sign * (threshold + (1 << ((step + rotation) % 8)))
+    return image
+
+
 def tile_mask(*tiles):
     mask = 0
     for tx, ty in tiles:
@@ -107,17 +125,17 @@ class Case:
     def note(self, text):
         self.stim.append(f"// {text}")
 
-    def packet(self, words):
+    def packet(self, words, wait=True):
         words = list(words)
         words[-1] |= 1 << 32
         self.config_words.extend(words)
-        self.stim.append(0x2000)
+        self.stim.append(0x2000 if wait else 0x6000)
 
     def configure(self, **registers):
         self.packet([model.config_word(name, value) for name, value in registers.items()])
 
-    def header(self, mask, beats=model.HEADER_BEATS):
-        for index in range(beats):
+    def header(self, mask, beats=model.HEADER_BEATS, first=0):
+        for index in range(first, beats):
             self.stim.append(((index == 0) << 8) | ((mask >> (8 * index)) & 0xFF))
 
     def frame(self, image, mask, lines=None):
@@ -200,7 +218,8 @@ def directed():
 
 
 def random_frames():
-    case = Case("random", True, "textured noise with static features under a pan and moving blobs")
+    case = Case("random", True, "textured noise with static features under a pan and moving blobs, "
+                "then nine-pixel arcs with every power of two at every circle position")
     rng = random.Random(202)
     width, height = 96, 64
     world_width, world_height = width + 48, height + 24
@@ -231,13 +250,58 @@ def random_frames():
         pan_y += rng.randint(0, 2)
         if index % 2 == 1:
             case.drain()
+
+    # Test arcs at thresholds that set different bits
+    for threshold in (37, 90):
+        case.configure(width=112, height=64, fast_threshold=threshold)
+        case.frame(segment_test(threshold), all_tiles(112, 64))
+    case.drain()
     case.end()
     return case
 
 
+# Window edge on each side, then one pixel beyond it, by axis and sign
+EDGE_TESTS = [("x", 1, 1), ("y", 1, 1), ("x", -1, 0), ("y", -1, 0),
+              ("x", 1, 0), ("y", -1, 1), ("x", -1, 1), ("y", 1, 0)]
+EDGE_VELOCITIES = [-5, 3, 0, -2, 5, 1, -4, 4, -1, 2, -3]
+
+
+def edge_plan(places, radius, first_slot):
+    # Work back from each candidate to its predicted position and the two
+    # positions that give its track that prediction. A place may fix its
+    # velocity and cross-axis offset to put the window over the frame edge.
+    plan = []
+    for slot, (cx, cy, fixed) in enumerate(places, first_slot):
+        axis, side, beyond = fixed.get("test", EDGE_TESTS[slot % len(EDGE_TESTS)])
+        offset = side * (radius + beyond)
+        across = fixed.get("across", (0, radius, -radius, 2, -3)[slot % 5])
+        vx = fixed.get("vx", EDGE_VELOCITIES[slot % len(EDGE_VELOCITIES)])
+        vy = fixed.get("vy", EDGE_VELOCITIES[(slot + 4) % len(EDGE_VELOCITIES)])
+        dx, dy = (offset, across) if axis == "x" else (across, offset)
+        predicted_x, predicted_y = cx - dx, cy - dy
+        plan.append(((predicted_x - 2 * vx, predicted_y - 2 * vy),
+                     (predicted_x - vx, predicted_y - vy), (cx, cy)))
+    return plan
+
+
+def edge_frames(case, rng, width, height, plan):
+    background = textured(rng, width, height)
+    patches = [sprite(rng) for _ in plan]
+    for step in range(3):
+        # Keep every sprite inside the frame and clear of the others
+        for index, first in enumerate(plan):
+            (x, y), later = first[step], [other[step] for other in plan[index + 1:]]
+            if not (PATCH // 2 <= x < width - PATCH // 2 and PATCH // 2 <= y < height - PATCH // 2) \
+                    or any(abs(x - ox) < PATCH and abs(y - oy) < PATCH for ox, oy in later):
+                raise RuntimeError(f"{case.name}: edge sprite {index} at {x}, {y} leaves the frame or overlaps")
+        case.frame(scene(background, [(patch, *positions[step]) for patch, positions in zip(patches, plan)]),
+                   all_tiles(width, height))
+
+
 def lanes():
     case = Case("lanes", True, "lane conflicts by distance and by lane, stacked markers, "
-                "descriptors replaced by the previous batch")
+                "descriptors replaced by the previous batch, candidates on and just beyond "
+                "each window edge in every lane")
     rng = random.Random(303)
     width, height = 128, 64
     background = textured(rng, width, height)
@@ -262,12 +326,30 @@ def lanes():
     case.frame(scene(background, [(drift1, 103, 45)]), tile_mask((3, 1)))
     case.frame(scene(background, [(drift2, 106, 46)]), tile_mask((3, 1)))
     case.drain()
+
+    # Insert, move, then aim at the window edges along a wide frame, one row of
+    # candidates in the last frame, the first and last windows past the frame edge
+    radius = 6
+    case.configure(width=640, height=48, window_radius=radius)
+    wide = [(8, 24, {"test": ("y", -1, 0), "across": 3, "vx": -4}),
+            *[(49 + round(index * 550 / 15), 24, {}) for index in range(16)],
+            (633, 24, {"test": ("y", 1, 1), "across": -4, "vx": 4})]
+    edge_frames(case, rng, 640, 48, edge_plan(wide, radius, 0))
+
+    # Repeat down a tall frame for the row bits
+    case.configure(width=48, height=320)
+    tall = [(24, 6, {"test": ("x", 1, 0), "across": 3, "vy": -4}),
+            *[(24, 36 + 30 * index, {}) for index in range(9)],
+            (24, 313, {"test": ("x", -1, 1), "across": -4, "vy": 4})]
+    edge_frames(case, rng, 48, 320, edge_plan(tall, radius, len(wide)))
+    case.drain()
     case.end()
     return case
 
 
 def config_changes():
-    case = Case("config", True, "settings changed between frames and by a packet sent inside a frame")
+    case = Case("config", True, "settings changed between frames, by a packet sent inside a frame and "
+                "inside a header, and by two packets back to back")
     rng = random.Random(404)
     strong1, strong2, lost = (sprite(rng) for _ in range(3))
     weak1, weak2, weak3 = (sprite(rng, dot=WEAK_DOT, span=WEAK_TEXTURE) for _ in range(3))
@@ -299,6 +381,23 @@ def config_changes():
                all_tiles(128, 48))
     case.configure(fast_threshold=20, match_distance=64, window_radius=16, miss_limit=3)
     case.frame(scene(wide, [(strong1c, 29, 18), (strong2c, 79, 18), (weak3b, 55, 28), (extra, 112, 20)]),
+               all_tiles(128, 48))
+
+    # Offer a one-word packet while cfg_tready is low after the previous packet; the later write wins
+    case.packet([model.config_word("fast_threshold", 50), model.config_word("match_distance", 48)], wait=False)
+    case.packet([model.config_word("fast_threshold", 30)])
+    case.frame(scene(wide, [(strong1c, 32, 20), (strong2c, 82, 20), (weak3b, 58, 30), (extra, 112, 20)]),
+               all_tiles(128, 48))
+
+    # Send a packet after 20 header beats; frame 5 keeps the settings of its first beat
+    image = scene(wide, [(strong1c, 35, 22), (strong2c, 85, 22), (weak3b, 61, 32), (extra, 112, 20)])
+    case.frames += 1
+    case.note(f"frame {case.frames - 1}, packet inside the header")
+    case.header(all_tiles(128, 48), beats=20)
+    case.configure(fast_threshold=45, window_radius=5)
+    case.header(all_tiles(128, 48), first=20)
+    case.stim.extend(value for row in image for value in row)
+    case.frame(scene(wide, [(strong1c, 38, 24), (strong2c, 88, 24), (weak3b, 64, 34), (extra, 112, 20)]),
                all_tiles(128, 48))
     case.drain()
     case.end()
@@ -343,7 +442,8 @@ def table_full():
 
 
 def short_frame():
-    case = Case("short_frame", True, "64 x 32 frames after a 64 x 48 configuration, cut by the next header")
+    case = Case("short_frame", True, "64 x 32 frames after a 64 x 48 configuration, cut by the next header, "
+                "and headers cut after 20, 37 and 1 beats")
     rng = random.Random(606)
     width, height = 64, 48
     background = flat(width, height)
@@ -366,6 +466,19 @@ def short_frame():
     case.header((1 << model.MASK_BITS) - 1, beats=20)
     case.idle(3000)
     case.frame(scene(background, moving(sprites, 5)), upper)
+    case.drain()
+
+    # Start the next header on the last beat of a header, then two headers in a row,
+    # each after a pause that keeps the header clear of frame acceptance
+    case.idle(model.ACCEPT_MARGIN)
+    case.note("header cut after 37 beats")
+    case.header((1 << model.MASK_BITS) - 1, beats=37)
+    case.frame(scene(background, moving(sprites, 6)), upper)
+    case.drain()
+    case.idle(model.ACCEPT_MARGIN)
+    case.note("header of a single beat")
+    case.header((1 << model.MASK_BITS) - 1, beats=1)
+    case.frame(scene(background, moving(sprites, 7)), upper)
     case.drain()
     case.end()
     return case

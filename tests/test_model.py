@@ -102,3 +102,20 @@ def test_record_packing():
     frame = model.frame_record(2, corners=512, table_full=256, batches=64, refused=1, batch_cycles_max=276)
     assert model.format_record(model.pack_record(frame)) == "1e020000100100628"
     assert model.unpack_record(model.pack_record(match))["vx"] == -2
+
+
+def test_packets_back_to_back():
+    # A packet queued without a wait is applied ahead of the packet sent behind it
+    first = [model.config_word("fast_threshold", 50), model.config_word("match_distance", 48, last=True)]
+    second = [model.config_word("fast_threshold", 30, last=True)]
+    played = model.play([0x6000, 0x2000, 0xF000], first + second)
+    assert played.config["fast_threshold"] == 30
+    assert played.config["match_distance"] == 48
+
+    # A queued packet must be followed by a send
+    try:
+        model.play([0x6000, 0xF000], first)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a queued packet with no send after it was accepted")
