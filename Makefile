@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ftrk.toml
 export TMPDIR := /tmp
 
-.PHONY: all pairs cases model-test bench ci-function early check-floorplan signoff clean
+.PHONY: all pairs cases cases-check model-test bench ci-function early ci signoff clean
 
 all: bench
 
@@ -24,7 +24,18 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# Generated cases must match their generator
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# Constraints and taps on the placed database
+early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+# Test command of the README
+ci: model-test cases-check ci-function flow-check early
 
 include flow/flow.mk
 

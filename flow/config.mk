@@ -10,27 +10,30 @@ export PLATFORM = ihp-sg13g2
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/ftrk.sdc
-export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Memories
+# The SRAM views come from the kit itself. The platform's copies give A_DOUT a
+# max_capacitance of 6.4e-14 pF, which stops timing repair (RSZ-0169).
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LARGE = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_SMALL = RM_IHPSG13_1P_64x64_c2_bm_bist
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_LARGE).lef \
-                         $(PLATFORM_DIR)/lef/$(SRAM_SMALL).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_LARGE).gds \
-                        $(PLATFORM_DIR)/gds/$(SRAM_SMALL).gds
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_LARGE).lef \
+                         $(SRAM_DIR)/lef/$(SRAM_SMALL).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_LARGE).gds \
+                        $(SRAM_DIR)/gds/$(SRAM_SMALL).gds
 
 # Corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(PLATFORM_DIR)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib \
-                        $(PLATFORM_DIR)/lib/$(SRAM_SMALL)_slow_1p08V_125C.lib
+                        $(SRAM_DIR)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_SMALL)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(PLATFORM_DIR)/lib/$(SRAM_LARGE)_fast_1p32V_m55C.lib \
-                        $(PLATFORM_DIR)/lib/$(SRAM_SMALL)_fast_1p32V_m55C.lib
+                        $(SRAM_DIR)/lib/$(SRAM_LARGE)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_SMALL)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib \
-                         $(PLATFORM_DIR)/lib/$(SRAM_SMALL)_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_SMALL)_slow_1p08V_125C.lib
 
 # Synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
@@ -51,12 +54,12 @@ export FLOW_PINS_TCL = $(FLOW_DIR)/pins.tcl
 export FLOW_PIN_ORDER = $(FLOW_DIR)/pin_order.cfg
 export FLOW_SCAN_TCL = $(FLOW_DIR)/scan.tcl
 export MACRO_HALO = 10
-export RTLMP_ARGS = -halo_width $(MACRO_HALO) -halo_height $(MACRO_HALO)
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 # Global routing
 export MIN_ROUTING_LAYER = Metal2
