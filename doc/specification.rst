@@ -274,4 +274,88 @@ Sizing
 ------
 
 LANES is set from the first synthesis so that the synthesized cell count,
-buffers and ties aside, comes nearest 33,000.
+buffers and ties aside, comes nearest 33,000. Each lane costs about 3,300
+cells, and the full design mapped to 49,400 cells at 8 lanes and 42,800 at 6
+(plain Yosys and ABC mapping, no clock gating). LANES is therefore 6, the
+lowest the plan allows. At 6 lanes a batch holds the table for 274 cycles and
+a load takes at most 14, so 71 batches fit in a 32-line band against the 64
+needed, and the two lanes fewer than planned cost no throughput margin that
+the requirement needs.
+
+The flow's synthesis (``flow/synth.tcl``, run synth-lanes in ``runs/``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells, buffers and ties aside
+     - 38,249
+   * - Buffers
+     - 8,775
+   * - Flip-flops
+     - 9,253
+   * - Clock gates
+     - 138
+   * - Standard-cell area
+     - 0.808 mm2, 0.739 mm2 without buffers
+   * - Macro area
+     - 1.277 mm2
+
+By unit, from separate mappings of each unit alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - pixel input
+     - 526
+   * - window
+     - 2,084
+   * - detector and FAST
+     - 5,310
+   * - descriptor
+     - 4,466
+   * - queue
+     - 429
+   * - matcher, 24 quarter slices
+     - 11,100
+   * - lane heads, 6
+     - 2,700
+   * - commit and back-end control
+     - 4,400
+   * - record output
+     - 4,362
+   * - configuration
+     - 517
+
+The unit figures come from a flow-like mapping of each unit alone and do not
+add up exactly to the flat count, because flat synthesis shares and removes
+logic across units.
+
+Floorplan as built
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis set the outline: 0.961 mm2 of cells after scan
+replacement plus 1.277 mm2 of macros at 53% gives a core of 2,517.6 x 1,678.3
+um (die 2,537.8 x 1,701.0 um), 4% wider and taller than the plan's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width (um)
+     - Streets (um)
+   * - line buffers
+     - 784.5
+     - 319.7
+   * - front end
+     - 479.9
+     -
+   * - matcher
+     - 784.5
+     - 234.3
+   * - back end
+     - 468.7
+     - 245.6 between TS and QC

@@ -1,4 +1,4 @@
-include = "signoff/ftrk.limits.toml"
+include = ["signoff/ftrk.limits.toml", "signoff/ftrk_ir_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner for setup
+and the fast corner for hold unless a record says otherwise. Area is the
+standard-cell area the run reported, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - mutants-1
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_1.rst``
+   * - synth-lanes
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.81
+     - ``synth_lanes.rst``
+   * - place-1
+     - global route (trial)
+     - -0.174
+     - -0.508
+     - -0.667
+     - 6,367
+     -
+     - 1.00
+     - ``place_1.rst``
+   * - place-2
+     - global route (trial)
+     - +0.144
+     - 0.000
+     - -0.636
+     - 5,751
+     -
+     - 1.00
+     - ``place_1.rst``
