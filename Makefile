@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ftrk.toml
 export TMPDIR := /tmp
 
-.PHONY: all pairs cases cases-check model-test bench ci-function early ci signoff clean
+.PHONY: all pairs cases cases-check model-test bench ci-function early ci signoff views ir-sources clean
 
 all: bench
 
@@ -41,3 +41,20 @@ include flow/flow.mk
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Hand-off views from the routed database
+VIEWS_DIR := build/views
+views:
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  VIEWS_CORNER=$$corner VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_SDC=constraints/ftrk.sdc openroad -exit -no_splash -threads 4 scripts/write_views.tcl \
+	  > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/ftrk.gds
+	cp constraints/ftrk.sdc $(VIEWS_DIR)/ftrk.sdc
+
+# IR-drop feed points from the grid
+ir-sources:
+	IR_ODB=$(FLOW_RESULTS)/3_place.odb IR_OUT=signoff/ftrk_ir_sources.toml \
+	  openroad -exit -no_splash scripts/gen_ir_sources.tcl

@@ -47,7 +47,11 @@ if {$mode eq "func"} {
 }
 
 # Drive and load every port
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing models for the chip leave the driving cell out, because the model
+# would otherwise count it into every arc from a clock port.
+if {![info exists ::env(FTRK_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Count port budgets from the mean clock arrival
@@ -101,6 +105,16 @@ set_input_delay {*}$core_outside -max $core_test_budget $test_controls
 set_input_delay {*}$core_outside -min 0.0 $test_controls
 set_input_delay {*}$fabric_outside -max $fabric_test_budget -add_delay $test_controls
 set_input_delay {*}$fabric_outside -min 0.0 -add_delay $test_controls
+
+# Bound the test controls by the shift period in the flow
+# Sign-off holds both pins constant in every mode. At the functional period,
+# scan_en reaches the clock gates near the root about 2.8 ns late once the tree
+# is built, and repair would spend its effort on a net that only has to settle
+# within a shift cycle.
+if {$mode eq "flow"} {
+  set_max_delay 30.0 -ignore_clock_latency -from $test_controls
+  set_false_path -hold -from $test_controls
+}
 
 # Resets
 # Both resets are asserted asynchronously and released through a synchronizer
