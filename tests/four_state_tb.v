@@ -205,10 +205,12 @@ module four_state_tb;
     $readmemh(stim_file, stim);
     $readmemh(config_file, config_words);
 
-    // Run the clocks with the design uninitialised
+    // Run the clocks with the design uninitialized
     repeat (4) @(negedge clk_core);
 
     // Assert both resets, then release them
+    // Checking starts four fabric cycles into the reset, by which time the
+    // asynchronous resets must have settled every control output.
     $display("four-state: resets asserted at %0.1f ns", $realtime);
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
@@ -238,6 +240,7 @@ module four_state_tb;
             frames = frames + 1;
             header_beat = 0;
           end
+          // Mark the last header beat and the last pixel of each line
           if (frames == 1) begin
             pixel_beat(word[7:0], word[8],
                        header_beat < 38 ? header_beat == 37 : (header_beat - 38) % width == width - 1);

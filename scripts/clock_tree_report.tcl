@@ -1,0 +1,203 @@
+# Clock tree skew, insertion delay and macro lead
+
+set skew_limit 0.6
+set insertion_limit 3.0
+set lead_range {0.2 0.25}
+
+proc fail {message} {
+  puts "clock tree: $message"
+  puts "FAIL clock_tree_report"
+  exit 1
+}
+
+# Check the inputs
+foreach name {ODB SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    fail "set $name to a readable file (ODB=x.odb SDC=y.sdc openroad -exit -no_init scripts/clock_tree_report.tcl)"
+  }
+}
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+
+# Read the database at the slow corner
+puts "clock tree: reading $::env(ODB)"
+read_db $::env(ODB)
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch $macro_masters [$master getName]] < 0} {
+    lappend macro_masters [$master getName]
+    read_liberty $kit/sg13g2_sram/lib/[$master getName]_slow_1p08V_125C.lib
+  }
+}
+
+# Constrain the functional mode with the tree built
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) func
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Count loaded nets without parasitics
+# Every net that drives a load must be annotated. Outputs that drive nothing
+# and top-level ports may stay bare.
+proc unannotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set missing 0
+  foreach line [split $report "\n"] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} {
+      continue
+    }
+    # OpenROAD names a missing net NULL
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr missing
+    }
+  }
+  return $missing
+}
+
+# Load parasitics
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set missing [unannotated_nets]
+  if {$missing > 0} {
+    fail "$missing loaded nets have no parasitics in $::env(SPEF)"
+  }
+} else {
+  source $flow_home/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Collect the sinks of each clock
+# Every register clock pin, every clock gate CLK pin and every macro clock pin
+# counts, each under the clock that reaches it.
+set sinks [dict create]
+set unclocked 0
+proc add_sink {kind pin} {
+  global sinks unclocked
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    incr unclocked
+    return
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  foreach clock $clocks {
+    dict lappend sinks [get_name $clock] [list $kind $arrival [get_full_name $pin]]
+  }
+}
+
+set macro_cells {}
+foreach master $macro_masters {
+  set macro_cells [concat $macro_cells [get_cells -filter "ref_name == $master"]]
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+    add_sink register $pin
+  }
+}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] -filter "lib_pin_name == CLK"] {
+  add_sink gate $pin
+}
+
+# Skip the macros' test clocks, which are tied off
+foreach pin [get_pins -quiet -of_objects $macro_cells -filter "lib_pin_name =~ *_CLK"] {
+  if {[llength [get_property $pin clocks]] > 0} {
+    add_sink macro $pin
+  }
+}
+
+# Check that a tree was built
+set tree_cells 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_inv_*"] -filter "direction == input"] {
+  if {[llength [get_property $pin clocks]] > 0} {
+    incr tree_cells
+  }
+}
+puts "clock tree: $tree_cells buffers and inverters carry a clock"
+if {$tree_cells == 0} {
+  fail "no clock buffer found, so the database has no clock tree"
+}
+if {$unclocked > 0} {
+  puts "clock tree: $unclocked register or gate clock pins see no clock and are not judged"
+}
+if {[dict size $sinks] == 0} {
+  fail "no clocked sink found"
+}
+
+# Tabulate each clock by kind of sink
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+puts ""
+puts [format "%-11s %-10s %7s %8s %8s %8s" clock sinks count min_ns mean_ns max_ns]
+set results {}
+dict for {clock entries} $sinks {
+  set arrivals [dict create register {} gate {} macro {}]
+  foreach entry $entries {
+    dict lappend arrivals [lindex $entry 0] [lindex $entry 1]
+  }
+  dict set arrivals all [lmap entry $entries {lindex $entry 1}]
+  foreach kind {register gate macro all} {
+    set values [dict get $arrivals $kind]
+    if {[llength $values] == 0} {
+      continue
+    }
+    puts [format "%-11s %-10s %7d %8.3f %8.3f %8.3f" $clock $kind [llength $values] \
+            [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+  }
+
+  set all [dict get $arrivals all]
+  set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+  set insertion [tcl::mathfunc::max {*}$all]
+  set lead ""
+  if {[llength [dict get $arrivals macro]] > 0 && [llength [dict get $arrivals register]] > 0} {
+    set lead [expr {[mean [dict get $arrivals register]] - [mean [dict get $arrivals macro]]}]
+  }
+  set latest [lindex [lsort -real -decreasing -index 1 $entries] 0]
+  lappend results [list $clock $skew $insertion $lead $latest]
+}
+
+# Judge each clock
+set failures 0
+puts ""
+foreach result $results {
+  lassign $result clock skew insertion lead latest
+  set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
+  puts [format "clock tree: %-10s skew      %6.3f ns, limit %.2f ns, %s" $clock $skew $skew_limit $verdict]
+  if {$verdict ne "pass"} {
+    incr failures
+  }
+  set verdict [expr {$insertion <= $insertion_limit ? "pass" : "FAIL"}]
+  puts [format "clock tree: %-10s insertion %6.3f ns, limit %.2f ns, %s (%s, %s)" \
+          $clock $insertion $insertion_limit $verdict [lindex $latest 2] [lindex $latest 0]]
+  if {$verdict ne "pass"} {
+    incr failures
+  }
+  if {$lead eq ""} {
+    puts [format "clock tree: %-10s no macro on this clock" $clock]
+    continue
+  }
+  lassign $lead_range low high
+  set verdict [expr {$lead >= $low && $lead <= $high ? "pass" : "FAIL"}]
+  puts [format "clock tree: %-10s macro lead %5.3f ns, planned %.2f to %.2f ns, %s" $clock $lead $low $high $verdict]
+  if {$verdict ne "pass"} {
+    incr failures
+  }
+}
+
+if {$failures == 0} {
+  puts "PASS clock_tree_report"
+} else {
+  puts "FAIL clock_tree_report"
+  exit 1
+}
