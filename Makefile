@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ftrk.toml
 export TMPDIR := /tmp
 
-.PHONY: all pairs cases cases-check model-test bench ci-function early ci signoff views ir-sources clean
+.PHONY: all pairs cases cases-check model-test bench ci-function early ci signoff views ir-sources own-checks clean
 
 all: bench
 
@@ -58,3 +58,20 @@ views:
 ir-sources:
 	IR_ODB=$(FLOW_RESULTS)/3_place.odb IR_OUT=signoff/ftrk_ir_sources.toml \
 	  openroad -exit -no_splash scripts/gen_ir_sources.tcl
+
+# Project's own checks on the final layout
+own-checks: views
+	scripts/four_state_sim.sh
+	scripts/scan_flush.sh $(VIEWS_DIR)/ftrk.v
+	ODB=$(FLOW_RESULTS)/6_final.odb SDC=constraints/ftrk.sdc SPEF=$(VIEWS_DIR)/ftrk_slow.spef \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl
+	scripts/idle_power.sh $(VIEWS_DIR)/ftrk.v $(VIEWS_DIR)/ftrk_typ.spef
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
+
+# Every stage to GDS, then the sign-off and the project's own checks
+signoff: flow-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
