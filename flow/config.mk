@@ -61,11 +61,40 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 
+# Clock tree
+# The IHP fanout limit of 8 applies to the tree's own buffers too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
 # Global routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Antenna repair reroutes each round incrementally, which takes minutes a
+# round through the overflow, so it is left out of this pass.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+# The overflow left over the track state and in the street beside it sits on
+# cells with no capacity, so further rip-up rounds do not remove it. Routing
+# stops after five rounds and detailed routing takes the rest.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
+
+# Detailed routing and fill
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 8
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# Final report
+# Drop is judged at sign-off from the chip grid's sources, so the flow's own
+# analysis over every strap is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -9,7 +9,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-check flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-clean
 
 # Run the stages
 flow-synth:
@@ -21,8 +21,33 @@ flow-floorplan: flow-synth
 flow-place: flow-floorplan
 	$(FLOW_MAKE) place
 
-flow-grt: flow-place
+flow-cts: flow-place
+	$(FLOW_MAKE) cts
+
+flow-grt: flow-cts
 	$(FLOW_MAKE) grt
+
+flow-route: flow-grt
+	$(FLOW_MAKE) route
+
+flow-final: flow-route
+	$(FLOW_MAKE) finish
+
+# Restart one stage from the database that the stage before it saved
+# These skip the dependency check, so that an edited SDC or RTL does not start
+# synthesis again.
+.PHONY: redo-place redo-cts redo-route redo-final
+redo-place:
+	$(FLOW_MAKE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+redo-cts:
+	$(FLOW_MAKE) do-cts
+
+redo-route:
+	$(FLOW_MAKE) do-route
+
+redo-final:
+	$(FLOW_MAKE) do-finish do-gds
 
 # Check the placed design against the floorplan
 flow-check: flow-place

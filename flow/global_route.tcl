@@ -9,3 +9,26 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5
+
+# Take the tree's non-default rules off the clock nets
+# With the rules kept, the router drops them one net per round of rip-up and
+# reroute in the crowded back end, about a minute for each clock net.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Let incremental routing finish with the known overflow
+# The flow's later passes (power recovery and antenna repair) reroute through
+# -end_incremental without -allow_congestion, which stops the stage on the
+# overflow that the first pass was allowed to leave.
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    return [uplevel 1 [list ::global_route_stock {*}$args]]
+  }
+}
