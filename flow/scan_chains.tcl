@@ -124,7 +124,8 @@ proc drive_scan_output {name last} {
       }
     }
   }
-  if {$driver ne "" && [[[$driver getInst] getMaster] getType] eq "CORE_TIELOW"} {
+  # Remove the tie cell by its function, since the kit's LEF gives it class CORE
+  if {$driver ne "" && [regexp {^sg13g2_tie(lo|hi)$} [[[$driver getInst] getMaster] getName]]} {
     odb::dbInst_destroy [$driver getInst]
   }
   if {[[$block findBTerm $name] getNet] eq $net} {

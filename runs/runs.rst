@@ -53,3 +53,21 @@ standard-cell area the run reported, macros aside.
      -
      - 1.00
      - ``place_1.rst``
+   * - place-3 (regions)
+     - detailed placement failed
+     - -8.34 (unrepaired)
+     - -3,428
+     -
+     -
+     -
+     - 1.01
+     - ``route_1.rst``
+   * - route-1
+     - GDS
+     - -1.099
+     - -15.81
+     - -0.727
+     - 2,859
+     - 0 (router)
+     - 1.21
+     - ``route_1.rst``
