@@ -8,37 +8,55 @@ within a window predicted from each track's position and velocity. It is one
 flat block, `ftrk`, in IHP SG13G2 at 133 MHz on the core clock, with 16 SRAM
 macros, built with OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![Placed design, line buffers west, front end, matcher column, back end east](runs/placed.png)
+![Routed layout (route-1): line buffers west, front end, matcher column, TS and QC turned in the south-east](runs/final.png)
 
 ## Targets and results
 
-Figures come from commit 33e6d8c and the runs named; `runs/runs.rst` has the
-run table and a record of each run.
+The layout figures come from run route-1, built from the flow at commit
+0182a91 (the RTL, testbench and constraints there are those of commit
+2036c70) and judged by `signoff` 1.6d; the other figures name their run.
+`runs/runs.rst` has the run table and a record of each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns | placed setup slack +0.144 ns, slow corner, ideal clocks | place-2 |
-| fabric clock | 10 ns | placed setup slack +2.621 ns | place-2 |
+| core clock setup, slow corner, 5% OCV | slack at least 0 at 7.5 ns | -1.772 ns (47 endpoints) | route-1 |
+| hold, all corners | slack at least 0 | -0.823 ns, SRAM inputs at the slow corner | route-1 |
+| fabric clock setup | slack at least 0 at 10 ns | met | route-1 |
+| clock skew, insertion delay (own script) | 0.6 ns, 3.0 ns | 2.430 ns, 3.987 ns on clk_core | route-1 |
+| macro clock lead (own script) | 0.2 to 0.25 ns ahead | 0.120 ns behind | route-1 |
 | outline | 3:2, 53% starting utilization | 2,517.6 x 1,678.3 um core, 53.0% | place-2 |
+| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | route-1 |
+| global route overflow | 0 before detailed routing | 2,859 | route-1 |
+| router violations | 0 | 0 | route-1 |
+| antennas | no violation | 364 nets | route-1 |
+| slew, capacitance | Liberty limits | 346 and 39 violators | route-1 |
 | size | about 33,000 cells, LANES 6 to 10 | 38,249 cells buffers and ties aside, LANES 6 | synth-lanes |
+| equivalence, RTL match, gate simulation | pass | pass | route-1 |
+| crossings | every crossing listed and of its scheme | pass | route-1 |
 | batch hold | at most 280 cycles | 274 | bench, workload |
 | band throughput | at least 64 corners a lane | 69.3 | bench, workload |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | mutants-1 |
-| coverage | 90% lines and branches | 98.6%, 95.8% | mutants-1 |
-| global route | no overflow | 5,751 | place-2 |
-| routing, DRC, LVS, IR drop, power, skew | | not run yet | |
+| coverage | 90% of lines and branches | 98.6%, 95.8% | mutants-1 |
+| four-state simulation (own script) | no control output unknown after reset | none unknown | four-state on RTL |
+| scan shift (own script) | every chain shifts intact | all 8 chains intact | placed netlist |
+| idle power (own script) | at most 15% of full load | 13.1% (estimated parasitics) | clock-tree database |
+| DRC, LVS, IR drop, power | kit decks, 3% per rail | see Status | route-1 |
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL at LANES 6,
-the self-checking testbench (twelve runs pass on the RTL and on the
-synthesized netlist), mutants and coverage, the constraints (`signoff --early`
-passes on the placed database) and the flow through placement on the designed
-floorplan.
+Closed: the specification, the reference model, the full RTL at LANES 6, the
+self-checking testbench (twelve runs pass on the RTL, the synthesized netlist
+and the routed netlist), mutants and coverage in CI, the constraints (the
+`sdc`, `constrained` and `exceptions` checks pass on the routed block),
+equivalence, crossings, and a first routed layout and GDS of the full design
+on its designed floorplan.
 
-Open: global-route overflow, clock tree, routing, GDS and the full sign-off.
-The design is not signed off. `signoff/pending` lists each open item with its
-figure.
+Open: the design is not signed off. The first routed block misses setup and
+hold, its clock tree misses skew and insertion delay, global routing
+overflowed over the turned track-state macro, and antennas and electrical
+rules were not repaired. `signoff/pending` lists every open item with its
+figure and cause, and `runs/route_1.rst` the fixes planned. RTL freeze has not
+been declared.
 
 ## Tools
 
@@ -58,7 +76,8 @@ kit in `$PDK_ROOT`.
 | `make flow-place` | synthesis, floorplan and placement into `build/flow/` |
 | `make signoff` | every stage to GDS, then `signoff` and the project's own scripts |
 
-`build/` is a scratch folder and is never committed.
+`make ci` took 20 minutes on this machine, most of it in placement. `build/`
+is a scratch folder and is never committed.
 
 ## Repository
 
