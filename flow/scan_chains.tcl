@@ -129,7 +129,9 @@ proc drive_scan_output {name last} {
     odb::dbInst_destroy [$driver getInst]
   }
   if {[[$block findBTerm $name] getNet] eq $net} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_scan]
+    # Keep brackets out of the name, which parasitics files escape differently
+    set buffer_name "[string map {[ _ ] {}} $name]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[$last getLocation]
