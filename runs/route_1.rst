@@ -111,3 +111,57 @@ that the southern quarter streets reach the back end without crossing TS;
 build the core tree with the coarse gates at the root and balanced gated
 branches; give the macros their lead; repair antennas and electrical rules;
 route only with no overflow.
+
+Sign-off
+--------
+
+``signoff`` 1.6d judged route-1 in four parts run side by side (timing, decks,
+layout, logic and gate simulation), each with ``--only`` and its own output
+folder, on a copy of the routed database and GDS. The decks ran without the
+kit's extra rules (``[decks] extra_rules = false``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or cause
+   * - size, equiv, rtl, crossings, gatesim
+     - pass
+     - gate simulation passes on the synthesized and the routed netlist
+   * - placement, grid, macros, routing
+     - pass
+     - no router violation, no open or short
+   * - corners, sdc, constrained, exceptions
+     - pass
+     -
+   * - drc
+     - pass
+     - main rule deck, 1,675 s
+   * - lvs
+     - pass
+     - 11 of 11 items, 2,274 s
+   * - slack
+     - fail
+     - setup -1.772 ns (47 endpoints), hold -0.823 ns (137 endpoints)
+   * - clocks
+     - fail
+     - clock-pin slew 280.8 ps against 150 ps on 5 pins
+   * - electrical
+     - fail
+     - 346 slew and 39 capacitance violators at the slow corner
+   * - antenna
+     - fail
+     - 364 nets
+   * - structure, parasitics
+     - fail
+     - every scan output driven by its chain and by a tie cell
+   * - power, ir
+     - could not run
+     - the parasitics name the scan output buffers' nets with brackets
+       that the layout spells otherwise
+
+The stitching fault behind the last two rows is fixed in
+``flow/scan_chains.tcl`` (the tie cell is found by name, and the buffers are
+named ``scan_out_N_buffer``), and was tried on the placed database; route-1
+itself was stitched before the fix.
