@@ -12,9 +12,10 @@ macros, built with OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
 ## Targets and results
 
-The layout figures come from run route-1, built from the flow at commit
-0182a91 (the RTL, testbench and constraints there are those of commit
-2036c70) and judged by `signoff` 1.6d; the other figures name their run.
+The layout figures come from run route-1, built from the sources of commit
+0182a91 and judged by `signoff` 1.6d; the scan stitching has been fixed since
+(commits 2036c70 and e9919d7) and the layout not yet rebuilt. The other
+figures name their run.
 `runs/runs.rst` has the run table and a record of each run.
 
 | target | limit | measured | run |
