@@ -164,7 +164,10 @@ Second review
      - TS and QC are turned 90 degrees, so their Metal4 supply pins run
        parallel to the Metal5 straps and met them only by chance.
      - medium
-     - A Metal5 strap of the matching supply is laid over each Metal4 supply
-       pin of the turned macros and joined to TopMetal1. The grid script
-       counts the vias on every supply pin shape.
+     - Each TopMetal1 strap is joined by a via stack to every Metal4 supply
+       pin of its own net that it crosses on the turned macros; each net's
+       straps repeat every 50.4 um, so every pin is crossed. (Route-1 laid a
+       Metal5 strap over each pin instead, which covered the macro in Metal5.)
+       The grid script counts the vias on every supply pin shape and checks
+       that each reaches TopMetal1.
      - ``flow/pdn.tcl`` and the sign-off checks ``macros`` and ``grid``.

@@ -52,10 +52,11 @@ Pins are placed by ``flow/pins.tcl`` from the order in
      - the mouth of the middle line-buffer street
    * - configuration input (``cfg_*``)
      - east
-     - below the track port
+     - the gap between the turned TS and QC macros, below the track port
    * - track-record output (``trk_*``)
      - east
-     - north end (revision A); east half of the north edge in revision B
+     - the same gap, above the configuration port (revision A); east half of
+       the north edge in revision B
    * - ``clk_core``, ``rst_core_n``, scan and test
      - south
      - middle of the front-end column

@@ -266,9 +266,10 @@ above the back-end column and within about 200 um of the same flops.
 
 The grid is Metal1 rails, horizontal Metal5 straps that cross the macros'
 Metal4 supply pins, and vertical TopMetal1 straps that are the block's supply
-pins. TopMetal2 belongs to the chip. Over the two turned macros, whose Metal4
-supply pins run horizontally, a Metal5 strap of the matching supply is laid
-over each pin.
+pins. TopMetal2 belongs to the chip. On the two turned macros, whose Metal4
+supply pins run horizontally, each TopMetal1 strap joins every pin of its own
+net that it crosses through a via stack, with no Metal5 strap (a strap on
+each pin, as in route-1, covered the whole macro in Metal5).
 
 Sizing
 ------
@@ -358,4 +359,15 @@ um (die 2,537.8 x 1,701.0 um), 4% wider and taller than the plan's estimate.
      - 234.3
    * - back end
      - 468.7
-     - 245.6 between TS and QC
+     - 350.0 beside TS, 404.4 beside QC
+
+TS and QC stand against the east edge, both turned to face west into the
+back-end column: TS in the south half and QC in the north half, with a 108
+um gap between them that holds the fabric pins. The plan had them facing
+each other across a vertical street in the south half, with a 40 um channel
+west of TS. That layout (route-1) left the nets from the two southern quarter
+streets to cross TS, and global routing finds no Metal5 capacity over a
+macro: with the grid's straps taken off TS it still overflowed by 682 over TS
+alone (run grt-place-3 in ``runs/``). Against the east edge nothing has to
+cross either macro, and the back-end logic is one region from the matcher
+column to the macros' pin edges.

@@ -127,14 +127,19 @@ foreach quarter {0 1 2 3} {
 puts [format "floorplan: quarter streets %.2f um" \
   [expr {$street_rows * $::row_height + $small_rows * $::row_height - $small_height}]]
 
-# Turn the track state and queue coordinates to face across a vertical street
-# A channel is kept west of the track state so that the south quarter streets
-# can reach the lane heads in the middle of the back end.
-set back_channel 40.0
-set back_street [expr {$back_width - $back_channel - $large_height - $small_height}]
-place u_table.u_ts.u_macro [expr {$back_left + $back_channel}] $::core_bottom R90
-place u_queue.u_qc.u_macro [expr {$core_right - $small_height}] $::core_bottom R270
-puts [format "floorplan: back-end street %.1f um" $back_street]
+# Stand the track state and queue coordinates against the east edge
+# Both are turned to face west into the back-end column, the track state in
+# the south half and the queue coordinates in the north half, so that no net
+# has to cross either of them. Global routing finds no Metal5 capacity over a
+# macro: with the track state facing the queue coordinates across a street,
+# the nets from the south quarter streets overflowed over it (route-1, and
+# grt-place-3 with its grid straps taken off). The fabric pins stand in the
+# gap between the two.
+set core_top [um [$core yMax]]
+place u_table.u_ts.u_macro [expr {$core_right - $large_height}] $::core_bottom R270
+place u_queue.u_qc.u_macro [expr {$core_right - $small_height}] [expr {$core_top - $macro_width}] R270
+puts [format "floorplan: back-end logic %.1f um wide beside the track state, %.1f um beside the queue coordinates" \
+  [expr {$back_width - $large_height}] [expr {$back_width - $small_height}]]
 
 # Keep rows clear of the macros
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

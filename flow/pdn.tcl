@@ -58,7 +58,6 @@ foreach inst [$block getInsts] {
   }
 }
 set strap_width [expr {round(4.0 * $dbu)}]
-set flat_width [expr {round(1.2 * $dbu)}]
 dict for {kind insts} $kinds {
   lassign $kind master orientation
   set grid "${master}_${orientation}"
@@ -90,22 +89,21 @@ dict for {kind insts} $kinds {
         lappend straps [list $net [expr {$middle - $strap_width / 2}] [expr {$middle + $strap_width / 2}]]
       }
     }
-  } else {
-    # Centre a narrow strap of its own net on each flat pin of a turned macro
-    # Straps as wide as the pins (2.81 um) left no Metal5 track across the
-    # track state macro at global route, so they are kept to 1.2 um.
-    set covered {}
-    foreach shape $shapes {
-      lassign $shape net x1 y1 x2 y2
-      set middle [expr {($y1 + $y2) / 2 / 10 * 10}]
-      dict set covered "$net [expr {$middle - $flat_width / 2}] [expr {$middle + $flat_width / 2}]" 1
+    foreach strap $straps {
+      add_strap $grid {*}$strap
     }
-    set straps [dict keys $covered]
+    add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+    add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+  } else {
+    # Join each flat pin of a turned macro straight to the TopMetal1 straps
+    # The flat pins stand 3.75 um apart, so a Metal5 strap on each of them
+    # (route-1) left no Metal5 track across the track state macro, and the
+    # nets of the south quarter streets overflowed round it at global route.
+    # A via stack where each TopMetal1 strap crosses a pin of its own net
+    # leaves Metal5 free but for the landing pads, and every pin is crossed
+    # at least once, since each net repeats every 50.4 um.
+    set straps {}
+    add_pdn_connect -grid $grid -layers {Metal4 TopMetal1}
   }
-  foreach strap $straps {
-    add_strap $grid {*}$strap
-  }
-  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
-  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
   puts "pdn: grid $grid, [llength $insts] macros, [llength $straps] Metal5 straps"
 }

@@ -3,8 +3,8 @@
 set block [ord::get_db_block]
 
 # Sort one net's grid shapes
-# Vias from Metal4 join macro pins to the Metal5 straps, and vias from Metal5
-# join the straps to TopMetal1. Via stacks from the rails also leave short
+# Vias from Metal4 join macro pins to the Metal5 straps, or to a via stack
+# (turned macros), and vias from Metal5 join them to TopMetal1. Via stacks from the rails also leave short
 # Metal5 pieces, which are not straps.
 proc grid_shapes {net} {
   set shapes [dict create pin_vias {} top_vias {} straps {}]
@@ -78,7 +78,20 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       continue
     }
     incr on_strap
+    # A pin reaches TopMetal1 through a joined strap, or straight through a
+    # via stack (the turned macros)
     set reached 0
+    foreach via $vias {
+      foreach top [dict get $net_shapes($net) top_vias] {
+        if {[overlaps $top $via]} {
+          set reached 1
+          break
+        }
+      }
+      if {$reached} {
+        break
+      }
+    }
     foreach strap $joined_straps($net) {
       foreach via $vias {
         if {[overlaps $strap $via]} {

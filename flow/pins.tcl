@@ -37,15 +37,19 @@ set anchor(line_street) [expr {([$lower yMax] + [$upper yMin]) / 2}]
 set west [macro_box u_window.u_lb0.u_macro]
 set east [macro_box u_queue.u_q0.u_macro]
 set anchor(front_end) [expr {([$west xMax] + [$east xMin]) / 2}]
-set anchor(north_end) [expr {[$core yMax] - 20 * $dbu}]
+set lower [macro_box u_table.u_ts.u_macro]
+set upper [macro_box u_queue.u_qc.u_macro]
+set anchor(fabric_gap) [expr {([$lower yMax] + [$upper yMin]) / 2}]
 
 # Set layers and pitches per edge
-# Pins stand six tracks apart, which leaves the router room to escape them.
+# Pins stand six tracks apart, which leaves the router room to escape them,
+# but for the east edge: its 104 pins share the 108 um gap between the two
+# turned macros at two tracks apart.
 set edge_layer(west) Metal3
 set edge_layer(east) Metal3
 set edge_layer(south) Metal2
 set edge_pitch(west) [expr {6 * 0.42}]
-set edge_pitch(east) [expr {6 * 0.42}]
+set edge_pitch(east) [expr {2 * 0.42}]
 set edge_pitch(south) [expr {6 * 0.48}]
 
 # Place each group
@@ -57,11 +61,7 @@ foreach group $groups {
   }
   set pitch [expr {round($edge_pitch($edge) * $dbu)}]
   set span [expr {([llength $names] - 1) * $pitch}]
-  if {$where eq "north_end"} {
-    set start [expr {$anchor($where) - $span}]
-  } else {
-    set start [expr {$anchor($where) - $span / 2}]
-  }
+  set start [expr {$anchor($where) - $span / 2}]
   set position $start
   foreach name $names {
     if {[$block findBTerm $name] eq "NULL"} {

@@ -200,8 +200,8 @@ proc pin_y {term} {
 }
 set lowest_track [tcl::mathfunc::min {*}[lmap name [dict keys $terms {trk_*}] {pin_y [dict get $terms $name]}]]
 set highest_config [tcl::mathfunc::max {*}[lmap name [dict keys $terms {cfg_*}] {pin_y [dict get $terms $name]}]]
-verdict [expr {$lowest_track > $highest_config && $lowest_track > ([$die yMin] + [$die yMax]) / 2}] \
-  "the track port sits in the north half, above the configuration port"
+verdict [expr {$lowest_track > $highest_config}] \
+  "the track port sits above the configuration port"
 
 # Supply pins
 foreach net {VDD VSS} {
