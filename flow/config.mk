@@ -63,8 +63,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 # Clock tree
 # The IHP fanout limit of 8 applies to the tree's own buffers too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the flow's own arguments. Buffers 200 um apart gave less
+# skew and insertion than 100 on the route-1 placement (0.78 against 0.95 ns,
+# 3.87 against 3.99 ns, runs cts-exp-1).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 200 -balance_levels
+export FLOW_CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
@@ -73,25 +77,27 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-# Antenna repair reroutes each round incrementally, which takes minutes a
-# round through the overflow, so it is left out of this pass.
-export SKIP_ANTENNA_REPAIR = 1
-export SKIP_INCREMENTAL_REPAIR = 1
-# The overflow left over the track state and in the street beside it sits on
-# cells with no capacity, so further rip-up rounds do not remove it. Routing
-# stops after five rounds and detailed routing takes the rest.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 \
-                           -allow_congestion -verbose
+# Electrical and timing repair and antenna repair run after the first pass.
+# Global routing must end with no overflow: the stage stops otherwise.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
 # Detailed routing and fill
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+# Electrical repair overfixes by a fifth, since routed wires are longer than
+# the estimates it works from.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Final report
 # Drop is judged at sign-off from the chip grid's sources, so the flow's own

@@ -6,6 +6,10 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Balance the tree and give the macros their lead
+source $::env(FLOW_CLOCK_BALANCE_TCL)
+
 puts "cts: before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -36,17 +36,30 @@ flow-final: flow-route
 # Restart one stage from the database that the stage before it saved
 # These skip the dependency check, so that an edited SDC or RTL does not start
 # synthesis again.
-.PHONY: redo-place redo-cts redo-route redo-final
+.PHONY: redo-place redo-cts redo-grt redo-route redo-final
 redo-place:
 	$(FLOW_MAKE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 redo-cts:
 	$(FLOW_MAKE) do-cts
 
+redo-grt:
+	$(FLOW_MAKE) do-5_1_grt
+
 redo-route:
-	$(FLOW_MAKE) do-route
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 redo-final:
+	$(FLOW_MAKE) do-finish do-gds
+
+# Timing and electrical ECO on the routed database, then finish and GDS again
+# flow/eco.tcl reads 5_3_fillcell.odb and writes 5_route.odb, so it can run
+# again from the same routed input.
+.PHONY: flow-eco
+flow-eco:
+	rm -f $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_4_eco.log
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_4_eco.log
 	$(FLOW_MAKE) do-finish do-gds
 
 # Check the placed design against the floorplan

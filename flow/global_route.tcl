@@ -18,17 +18,3 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-
-# Let incremental routing finish with the known overflow
-# The flow's later passes (power recovery and antenna repair) reroute through
-# -end_incremental without -allow_congestion, which stops the stage on the
-# overflow that the first pass was allowed to leave.
-if {[info commands ::global_route_stock] eq ""} {
-  rename ::global_route ::global_route_stock
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    return [uplevel 1 [list ::global_route_stock {*}$args]]
-  }
-}

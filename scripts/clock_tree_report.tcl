@@ -77,9 +77,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Collect the sinks of each clock
+# Collect the clock pins of each clock
 # Every register clock pin, every clock gate CLK pin and every macro clock pin
-# counts, each under the clock that reaches it.
+# is collected, each under the clock that reaches it.
 set sinks [dict create]
 set unclocked 0
 proc add_sink {kind pin} {
@@ -146,8 +146,8 @@ dict for {clock entries} $sinks {
   foreach entry $entries {
     dict lappend arrivals [lindex $entry 0] [lindex $entry 1]
   }
-  dict set arrivals all [lmap entry $entries {lindex $entry 1}]
-  foreach kind {register gate macro all} {
+  dict set arrivals leaves [concat [dict get $arrivals register] [dict get $arrivals macro]]
+  foreach kind {register macro leaves gate} {
     set values [dict get $arrivals $kind]
     if {[llength $values] == 0} {
       continue
@@ -156,7 +156,15 @@ dict for {clock entries} $sinks {
             [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
   }
 
-  set all [dict get $arrivals all]
+  # Skew and insertion are judged over the leaf sinks, registers and macros.
+  # A clock gate's CLK pin lies inside the tree, ahead of its own branch, so it
+  # is listed above but not counted; its enable is timed by the clock-gating
+  # checks of the timing sign-off.
+  set all [concat [dict get $arrivals register] [dict get $arrivals macro]]
+  if {[llength $all] == 0} {
+    fail "clock $clock reaches no register or macro"
+  }
+  set entries [lsearch -all -inline -not -index 0 $entries gate]
   set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
   set insertion [tcl::mathfunc::max {*}$all]
   set lead ""
