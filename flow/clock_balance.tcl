@@ -17,8 +17,9 @@
 #   4. delay buffers that feed macros only are removed until each
 #      macro clock pin leads the registers' mean by 0.2 to 0.25 ns (the
 #      specification's macro lead, design review R9).
-# It is sourced from flow/cts.tcl with the constraints read and the clocks
-# propagated.
+# flow/cts.tcl sources it and calls clock_balance::run with the constraints
+# read and the clocks propagated; flow/eco.tcl uses its summary to report the
+# arrivals on the routed, extracted database.
 
 namespace eval clock_balance {
   # The specification's window is 0.2 to 0.25 ns; legalization after this
@@ -445,5 +446,3 @@ proc clock_balance::run {} {
     summary $clock after
   }
 }
-
-clock_balance::run

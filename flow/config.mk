@@ -85,8 +85,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
 # Detailed routing and fill
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The flow's own antenna repair after detailed routing cannot place its
+# diodes among the fill cells placed before routing (DPL-0036 on 40 diodes in
+# route-2's first attempt), so antennas left after routing are repaired by
+# the ECO stage (flow/eco.tcl), which takes the fill out first.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

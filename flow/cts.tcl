@@ -9,6 +9,7 @@ estimate_parasitics -placement
 
 # Balance the tree and give the macros their lead
 source $::env(FLOW_CLOCK_BALANCE_TCL)
+clock_balance::run
 
 puts "cts: before repair"
 report_worst_slack -max

@@ -1,14 +1,15 @@
 # Timing and electrical ECO on the routed database
 #
 # Reads the routed and filled database (5_3_fillcell.odb), extracts its
-# parasitics, repairs the electrical rules, setup and hold that remain, and
-# writes the patched database as 5_route.odb, so that the flow's finish stage
-# and the GDS follow it. The routed database itself is left as it was, so the
-# stage can run again from the same input.
+# parasitics, and repairs the electrical rules, setup and hold that remain on
+# the extracted wires, then the antennas. It writes the patched database as
+# 5_route.odb, so that the flow's finish stage and the GDS follow it, and
+# leaves its input as it was, so that the stage can run again from the same
+# routed database.
 #
 # Only new and resized cells move: every other cell is locked around the
 # legalization. Each net that gained or lost a pin, or whose cells moved, has
-# its wires taken off and is routed again incrementally.
+# its wires taken off and is routed again.
 #
 # Run by `make flow-eco` (flow/flow.mk) through the flow's own run target.
 
@@ -19,11 +20,20 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_CLOCK_BALANCE_TCL)
 set block [ord::get_db_block]
 
+# Extraction annotates the timing only once its SPEF is read back (route-2:
+# without that the ECO saw +1.0 ns of setup slack where the finish report
+# read -1.5 ns). The SPEF is read for each corner.
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc eco_report {label} {
@@ -34,104 +44,169 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -violators -format slack_only
 }
 
-eco_extract
-eco_report "routed, extracted"
-
 # Remember where every cell stands and what every net connects
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  dict set pins_before [$net getName] [lsort [lmap term [$net getITerms] {
-    list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+  }
+  return [list $cells $nets]
 }
 
-# Repair on the extracted parasitics
-remove_fillers
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Legalize new and resized cells only, route what changed, repair antennas,
+# fill and extract again
+proc eco_route {snapshot label} {
+  lassign $snapshot before pins_before
+  set block [ord::get_db_block]
 
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 
-# Find the nets to route again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set changed [expr {![dict exists $before $name]}]
-  if {!$changed} {
-    lassign [dict get $before $name] location master
-    set changed [expr {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]}]
-  }
-  if {$changed} {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed [expr {![dict exists $before $name]}]
+    if {!$changed} {
+      lassign [dict get $before $name] location master
+      set changed [expr {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]}]
+    }
+    if {$changed} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
       }
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
   }
-  set name [$net getName]
-  set pins [lsort [lmap term [$net getITerms] {
-    list [[$term getInst] getName] [[$term getMTerm] getName]}]]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
+  puts "eco: $label, [dict size $touched] nets changed"
+  # Every signal net is routed again from new global routes. Routing only the
+  # changed nets, after incremental or full global routing, stopped detailed
+  # routing on non-orthogonal pin segments at the SRAM pins (DRT-1010,
+  # route-2).
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "eco: [dict size $touched] nets to route again"
-if {[dict size $touched] == 0} {
-  puts "eco: nothing changed"
-}
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
-global_route -start_incremental
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-
-# Route, repair antennas, fill
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
   detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  eco_extract
 }
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+
+# Drive far loads on failing setup paths
+# The resizer cannot buffer a net with extracted parasitics (RSZ-0075), and on
+# route-2 the worst paths ran through weak gates whose loads lay across a
+# macro column, 2 mm of detour away (294 fF on an xnor2_1). On each failing
+# path, the loads of a driver that lie over 100 um away move behind a strong
+# buffer beside the driver.
+proc eco_drive_far_loads {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set far [expr {100.0 * $dbu}]
+  set done [dict create]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $done $name]} {
+        continue
+      }
+      dict set done $name 1
+      set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set box [$driver getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set net [get_nets -of_objects $pin]
+      set far_loads {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set load_box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+        set lx [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+        set ly [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+        if {abs($lx - $dx) + abs($ly - $dy) > $far} {
+          lappend far_loads $load
+        }
+      }
+      if {![llength $far_loads]} {
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $far_loads \
+        -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+        -buffer_name eco_far -net_name eco_far_net
+      incr count
+    }
+  }
+  puts "eco: $count drivers on failing paths got a buffer for their far loads"
 }
 
 eco_extract
+eco_report "routed, extracted"
+
+# The macro lead on the extracted wires is reported, not repaired: removing
+# the tree's delay buffers on the routed database stops incremental global
+# routing (GRT-0703, route-2), so the hold repair below covers the SRAM inputs.
+foreach clock [all_clocks] {
+  clock_balance::summary [get_name $clock] "routed"
+}
+
+remove_fillers
+# Repair on the extracted parasitics
+set snapshot [eco_snapshot]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+eco_drive_far_loads
+repair_timing -setup -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_route $snapshot "repair"
 eco_report "after the ECO, extracted"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

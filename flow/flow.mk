@@ -30,7 +30,12 @@ flow-grt: flow-cts
 flow-route: flow-grt
 	$(FLOW_MAKE) route
 
+# The ECO stage runs once on each new routed database, before finishing.
+ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_4_eco.log
 flow-final: flow-route
+	if [ ! -f $(ECO_LOG) ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(ECO_LOG) ]; then \
+	  $(MAKE) -f $(FLOW_PROJECT)/flow/flow.mk flow-eco || exit 1; \
+	fi
 	$(FLOW_MAKE) finish
 
 # Restart one stage from the database that the stage before it saved
@@ -57,9 +62,9 @@ redo-final:
 # again from the same routed input.
 .PHONY: flow-eco
 flow-eco:
-	rm -f $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_4_eco.log
+	rm -f $(ECO_LOG)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_4_eco.log
+	grep -q "^eco: done" $(ECO_LOG) || { rm -f $(ECO_LOG); exit 1; }
 	$(FLOW_MAKE) do-finish do-gds
 
 # Check the placed design against the floorplan
