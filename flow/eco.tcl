@@ -137,7 +137,6 @@ proc eco_route {snapshot label} {
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
-  eco_extract
 }
 
 # Drive far loads on failing setup paths
@@ -207,8 +206,12 @@ eco_drive_far_loads
 repair_timing -setup -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_route $snapshot "repair"
-eco_report "after the ECO, extracted"
 
+# Write the database before the last extraction: extraction drops the
+# router's min-area patches from the wires, which left route-2's database with
+# 9,707 Metal2 to Metal4 min-area violations.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+eco_extract
+eco_report "after the ECO, extracted"
 puts "eco: done"

@@ -71,3 +71,48 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      - 1.21
      - ``route_1.rst``
+   * - grt-place-3
+     - global route (trial)
+     -
+     -
+     -
+     - 682
+     -
+     -
+     - ``route_2.rst``
+   * - cts-exp-1
+     - clock tree (trials)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route_2.rst``
+   * - place-4
+     - global route (trial)
+     - +0.15
+     - 0.000
+     -
+     - 0
+     -
+     -
+     - ``route_2.rst``
+   * - route-2 (before ECO)
+     - GDS
+     - -2.132
+     - -12.32
+     - -0.270 (slow)
+     - 0
+     - 0 (router)
+     - 1.20
+     - ``route_2.rst``
+   * - route-2
+     - GDS after the ECO stage
+     - -0.628
+     - -1.624
+     - -0.022 (fast)
+     - 0
+     - 0 (router)
+     -
+     - ``route_2.rst``

@@ -47,8 +47,14 @@ set cell_area 0.0
 set macros {}
 set flops {}
 set plain_flops {}
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fill cells are not logic and stay out of the utilization
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fill
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
@@ -60,8 +66,16 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1.0 && $utilization <= $::env(CORE_UTILIZATION) + 4.0}] \
-  [format "utilization %.1f%% against a start of %s%%" $utilization $::env(CORE_UTILIZATION)]
+if {$fill == 0} {
+  verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1.0 && $utilization <= $::env(CORE_UTILIZATION) + 4.0}] \
+    [format "utilization %.1f%% against a start of %s%%" $utilization $::env(CORE_UTILIZATION)]
+} else {
+  # A filled database is past its start: the tree, repair and hold buffers
+  # have grown it, so only the lower bound is judged and the growth is shown
+  verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1.0}] \
+    [format "utilization %.1f%% on the filled database (%d fill cells left out), from a start of %s%%" \
+       $utilization $fill $::env(CORE_UTILIZATION)]
+}
 
 # Macros and their keep-outs
 verdict [expr {[llength $macros] == 16}] "[llength $macros] macros placed"
