@@ -206,3 +206,62 @@ The landed run, on the extracted wires read back for both corners:
 
 These are the flow's own figures with one extraction for both corners; the
 sign-off's are in ``signoff.csv`` and below.
+
+Sign-off of route-2 (after its ECO stage)
+-----------------------------------------
+
+``signoff`` 1.6d judged the final database and GDS in five parts run side by
+side, each with ``--only``, ``--record`` and its own output folder:
+function (lock, design, bench, coverage, mutants, size), timing (corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions), layout
+(placement, macros, grid, routing, antenna, power, ir), logic (gatesim,
+equiv, rtl, structure, crossings) and decks (drc, lvs). The parts read the
+pending list as it stood when they started, so rows since removed (antenna,
+parasitics, power, ir, structure) show as stale there; each of those checks
+passed every item of its own. ``goals`` and ``record`` stopped in the logic
+and decks parts, which measure none of the figures they judge; ``goals`` then
+passed in a run of its own with the bench (batch hold 274 cycles, band
+throughput 69.3 corners a lane). ``record`` compared nothing in this session:
+each part wrote its figures to ``runs/signoff.csv`` instead.
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench (16 of 16), coverage (98.6% lines,
+         95.8% branches), mutants (26 of 30, 17 of 20 control)
+   PASS  corners, sdc (23 of 23), constrained (19 of 19), exceptions (3 of 3)
+   PASS  parasitics   every loaded net extracted
+   OPEN  slack        setup -0.628 ns func slow (8 endpoints, TNS -1.624 ns,
+                      window position register to window register); hold
+                      -0.022 ns fast (6 endpoints, quarter slices into TD0)
+   OPEN  clocks       clock-pin slew 279.7 ps against 150 ps (typical, 29 pins)
+   OPEN  electrical   23 slew and 9 capacitance pins (slow), 2 SRAM address
+                      slews (typical), 7 clock buffers at fanout 16 against 8
+   PASS  placement, grid, macros, antenna
+   FAIL  routing      Min_Area Metal2 7,977, Metal3 1,210, Metal4 520;
+                      NS_Metal Metal2 1
+   PASS  power        99.48 mW on the workload run
+   PASS  ir           0.10% on VDD, 0.12% on VSS at the 850 feed points of
+                      each rail (limit 3%)
+   PASS  gatesim (24 of 24), equiv, rtl, structure, crossings (8 of 8)
+   FAIL  drc          M2.a (width) 10 and M2.b (space or notch) 6 markers,
+                      all at SRAM pin edges; extra rules and density not run
+   PASS  lvs          11 of 11 (SRAM macros as black boxes)
+
+The drc part took 43 minutes and lvs 45, both under load. The routing misses
+are the ECO stage's, and the DRC markers most likely too: it extracted parasitics before
+writing the database, and extraction drops the router's min-area patches.
+``flow/eco.tcl`` now writes first; the layout was not rebuilt with it in this
+session. Before the ECO stage the same route passed routing, DRC and LVS
+(runs decks-0 and rest-0 on a copy of that database), and failed its 26
+antennas besides timing; its IR run stopped on a feed point generated for
+route-1's grid, since regenerated.
+
+The project's own scripts on the final database: four-state simulation pass
+(28,723 checks, no unknown control output), scan flush pass (chains of 1,286,
+1,286, 1,286, 1,286, 1,286, 1,286, 1,280 and 257 flip-flops), floorplan check
+pass (3:2 core, 53.0% at the start, 58.7% routed with fill left out), clock
+tree report fail (clk_core skew 0.829 ns, insertion 3.965 ns, macro lead
+0.156 ns; clk_fabric skew 0.353 ns, insertion 2.224 ns), and idle power pass:
+standard cells draw 10.669 mW in the testbench's idle run and 78.485 mW in
+its sustained workload run (typical corner, the final netlist with its
+extracted typical parasitics, SRAM macros set apart), 13.6% against 15%.

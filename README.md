@@ -42,9 +42,9 @@ of each run.
 | coverage | 90% of lines and branches | 98.6%, 95.8% | route-2 sign-off |
 | four-state simulation (own script) | no control output unknown after reset | none unknown (28,723 checks) | RTL |
 | scan shift (own script) | every chain shifts intact | all 8 chains intact | route-2 netlist |
-| idle power (own script) | at most 15% of full load | see `runs/route_2.rst` | final netlist |
-| DRC, LVS | kit deck, every pin on its net | see `runs/route_2.rst` | route-2 |
-| power, IR drop | from the workload run; 3% per rail | see `runs/route_2.rst` | route-2 |
+| idle power (own script) | at most 15% of full load | 13.6% (10.67 of 78.49 mW, typical corner, extracted) | route-2 netlist |
+| DRC, LVS | kit deck, every pin on its net | DRC 16 Metal2 markers at SRAM pin edges (clean before the ECO stage); LVS pass | route-2 |
+| power, IR drop | from the workload run; 3% per rail | 99.48 mW; 0.10% VDD, 0.12% VSS | route-2 |
 
 ## Status
 
@@ -58,8 +58,9 @@ full design with no global-route overflow and no antenna violation.
 
 Open: the design is not signed off. Route-2 misses setup by 0.628 ns and hold
 by 0.022 ns after one ECO round, its clock-pin slew and some electrical rules,
-the routing rules (the ECO stage lost the router's min-area patches; the stage
-is mended, the layout not rebuilt), and the project's clock-tree goals.
+the routing rules and 16 DRC markers (the ECO stage lost the router's
+patches; the stage is mended, the layout not rebuilt; the route before it
+passed routing, DRC and LVS), and the project's clock-tree goals.
 `make signoff` has not been run whole from a clean checkout: route-2 was
 built stage by stage with the same targets and judged in parts. `signoff/pending` lists every open item
 with its figure and cause, and `runs/route_2.rst` the causes and what is next.
