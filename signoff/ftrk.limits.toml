@@ -85,3 +85,10 @@ max = 280
 [[goal]]
 figure = "bench_band_corners_per_lane"
 min = 64
+
+# Outline at RTL freeze: a 3:2 core sized for 53% starting utilization of the
+# frozen netlist (core 2,517.6 x 1,678.3 um, die 4.3167 mm2), held within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 4273000
+max = 4360000
