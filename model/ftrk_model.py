@@ -72,6 +72,9 @@ DRAIN_SETTLE_CYCLES = 100
 ACCEPT_MARGIN = 500
 QUEUE_MARGIN = 56
 
+# Core cycles in one step of a track-port hold (stimulus word 7NNN)
+HOLD_UNIT = 16
+
 
 def load_pairs(path=None):
     path = pathlib.Path(path) if path else pathlib.Path(__file__).resolve().parent / "pairs.txt"
@@ -649,6 +652,12 @@ class Model:
         self.emit(time + length, frame_record(0, reset=RESET_FABRIC))
         self.now = time + length
 
+    # The testbench holds trk_tready low while the stimulus goes on. Taking the
+    # back end as stopped for the whole hold keeps the timing an upper bound.
+    def hold_records(self, cycles):
+        self.advance(self.now)
+        self.stops.append((self.now, self.now + cycles))
+
     def finish(self):
         self.advance(math.inf)
 
@@ -700,6 +709,8 @@ def play(stimulus, config_words, pairs=None):
             if index + 1 >= len(stimulus) or stimulus[index + 1] >> 12 != 0x2:
                 raise ValueError(f"stimulus word {index} queues a packet that no send follows")
             model.queue_packet(packets.popleft())
+        elif opcode == 0x7:
+            model.hold_records(argument * HOLD_UNIT)
         elif opcode == 0xF:
             break
         else:

@@ -26,6 +26,15 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``mutants_1.rst``
+   * - mutants-2
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_2.rst``
    * - synth-lanes
      - synthesis
      -

@@ -23,6 +23,7 @@ module ftrk_tb;
   localparam int FABRIC_QUIET_CYCLES = 5000;
   localparam int WATCHDOG_CYCLES = 100000;
   localparam int HOLD_LEAD_WORDS = 4000;
+  localparam int HOLD_UNIT_CYCLES = 16;
 
   // Ports
   logic        clk_core = 1'b0;
@@ -137,6 +138,7 @@ module ftrk_tb;
   bit  held_valid = 1'b0;
   logic [64:0] held_record = '0;
   bit  hold_record_port = 1'b0;
+  int  record_hold_left = 0;
   bit  force_record_ready = 1'b1;
 
   // Frame accounting, per core reset epoch
@@ -201,6 +203,15 @@ module ftrk_tb;
         end
       end else if (!pix_tready) begin
         fail("pix_tready low outside reset and table clear");
+      end
+    end
+
+    // Count down a hold of the track port
+    if (record_hold_left > 0) begin
+      record_hold_left--;
+      if (record_hold_left == 0) begin
+        $display("[%0.1f ns] track port hold ends, trk_tvalid %0b", $realtime / 1ns, trk_tvalid);
+        if (!trk_tvalid) fail("track port hold ended with no record waiting, so nothing backed up");
       end
     end
 
@@ -360,8 +371,8 @@ module ftrk_tb;
       end
       default: begin
         if (d[0]) fail($sformatf("FRAME record with bit 0 set: %s", describe(record)));
-        if (d[59:58] != 2'b00 && d[57:0] != '0)
-          fail($sformatf("reset FRAME record with nonzero counts: %s", describe(record)));
+        if (d[59:58] != 2'b00 && (d[61:60] != 2'b00 || d[57:0] != '0))
+          fail($sformatf("reset FRAME record with a nonzero tag or count: %s", describe(record)));
       end
     endcase
   endfunction
@@ -776,7 +787,8 @@ module ftrk_tb;
       core_reset_released = 1'b0;
       force_record_ready = 1'b1;
     end
-    if (reset_now || fabric_reset_active || hold_record_port || core_reset_released || core_reset_active)
+    if (reset_now || fabric_reset_active || hold_record_port || core_reset_released || core_reset_active
+        || record_hold_left > 0)
       next_ready = 1'b0;
     else if (force_record_ready)
       next_ready = 1'b1;
@@ -1184,6 +1196,10 @@ module ftrk_tb;
         4'h4: core_reset(int'(word[11:0]));
         4'h5: fabric_reset(int'(word[11:0]));
         4'h6: queue_packet();
+        4'h7: begin
+          record_hold_left = int'(word[11:0]) * HOLD_UNIT_CYCLES;
+          $display("[%0.1f ns] track port held low for %0d core cycles", $realtime / 1ns, record_hold_left);
+        end
         default: begin
           fail($sformatf("unknown stimulus word %04h at line %0d", word, stim_index));
           finish_run();

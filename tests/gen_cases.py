@@ -160,6 +160,9 @@ class Case:
     def fabric_reset(self, cycles):
         self.stim.append(0x5000 | cycles)
 
+    def hold_records(self, cycles):
+        self.stim.append(0x7000 | -(-cycles // model.HOLD_UNIT))
+
     def end(self):
         self.stim.append(0xF000)
 
@@ -419,7 +422,7 @@ def shifted(world, dx, dy, width, height):
 
 def table_full():
     case = Case("table_full", True, "more than 256 corners, refusals, matches against a full table, "
-                "evictions and reuse of the freed entries")
+                "evictions and reuse of the freed entries, then 256 evictions behind a held track port")
     rng = random.Random(505)
     width, height = 200, 88
     world = dot_grid(rng, width + 8, height + 4, range(8, 80), 4, 45, 17, 12)
@@ -436,6 +439,12 @@ def table_full():
         for row in image:
             row[:32] = bytearray([BACKGROUND]) * 32
         case.frame(image, everything)
+    case.drain()
+
+    # Evict all 256 tracks with trk_tready held low, so that the sweep waits at
+    # its records once the record FIFO is full
+    case.hold_records(model.HEADER_BEATS + width * height + 4000)
+    case.frame(flat(width, height), everything)
     case.drain()
     case.end()
     return case
@@ -485,7 +494,8 @@ def short_frame():
 
 
 def reset_core():
-    case = Case("reset_core", True, "core reset inside a frame, then a header in the first ready cycle")
+    case = Case("reset_core", True, "core reset inside a frame just after a full batch, "
+                "then a header in the first ready cycle")
     case.skip_before_core_reset = True
     rng = random.Random(707)
     width, height = 96, 64
@@ -497,7 +507,10 @@ def reset_core():
     case.configure(width=width, height=height, fast_threshold=40, match_margin=4)
     for index in range(2):
         case.frame(scene(background, moving(strong + weak, index)), everything)
-    image = scene(background, moving(strong + weak, 2))
+    # Run a full batch in the top rows of the cut frame, so that the table write
+    # register holds a valid entry when the reset arrives
+    top = [(sprite(rng), 10 + 15 * index, 7) for index in range(model.LANES)]
+    image = scene(background, top + moving(strong + weak, 2))
     case.frame(image, everything, lines=30)
     case.core_reset(16)
 
@@ -556,7 +569,8 @@ def overflow():
 
 
 def backpressure():
-    case = Case("backpressure", False, "frames back to back for a run with trk_tready held low")
+    case = Case("backpressure", False, "frames back to back for a run with trk_tready held low, "
+                "then a header refused on the last beat of a header cut short")
     rng = random.Random(1010)
     width, height = 96, 48
     background = textured(rng, width, height)
@@ -569,6 +583,17 @@ def backpressure():
     case.configure(width=width, height=height)
     for index in range(8):
         case.frame(scene(background, moving(sprites, index % 4)), everything)
+    case.drain()
+
+    # Hold the track port so that a frame with more records than the FIFO and
+    # output stages take stays unfinished. The next header is accepted and cut
+    # on its last beat by a third, which is then refused.
+    frame_beats = model.HEADER_BEATS + width * height
+    case.hold_records(2 * frame_beats + 2000)
+    case.frame(scene(background, moving(sprites, 1)), everything)
+    case.note("header cut after 37 beats")
+    case.header(everything, beats=model.HEADER_BEATS - 1)
+    case.frame(scene(background, moving(sprites, 2)), everything)
 
     # Close with a frame after the drain so that every refusal reaches a FRAME record
     case.drain()

@@ -119,3 +119,11 @@ def test_packets_back_to_back():
         pass
     else:
         raise AssertionError("a queued packet with no send after it was accepted")
+
+
+def test_record_hold():
+    # A hold of the track port stops the back end for its length and changes no record
+    held = model.play([0x7010, 0xF000], [])
+    start = model.POWER_UP_CYCLES
+    assert held.stops == [(start, start + 16 * model.HOLD_UNIT)]
+    assert held.record_stream() == model.play([0xF000], []).record_stream()
