@@ -1,15 +1,37 @@
 Integration notes
 =================
 
-This page is for the chip team that places ``ftrk`` twice, once for each
-stereo camera. The behaviour at the ports is in the interface document, and
-the implementation in the specification.
+``ftrk`` is a flat hard block that the chip carries twice, once for each
+stereo camera. It comes in two revisions with the same RTL, outline, supply
+grid and scan chains. Revision A is built by the flow. Revision B is made from
+routed A by an ECO that moves the track-record pins to the north edge and
+gives the chip more time on two port groups. This page gives what you need to place either
+revision. The behaviour at the ports is in the Cornflower-FTRK interface
+document, and the implementation in the Cornflower-FTRK specification.
+
+Figures marked route-2 come from the route-2 layout of revision A and its
+sign-off (the route-2 run record). Figures marked views-r2 come from ``make
+views`` on the route-2 database. Both are replaced once the rebuilt revision A
+and revision B have been run.
+
+Outline and layers
+------------------
+
+The die is 2,537.76 x 1,701.00 um (4.3167 mm2) in both revisions, as derived
+in the section "Floorplan as built" of the specification. Signals use Metal1
+to Metal5 and the supply uses TopMetal1. TopMetal2 is free for the chip. The
+abstract (``ftrk.lef``) obstructs Metal1 to Metal5 and TopMetal1 over the
+whole outline, so no chip wire can cross the block below TopMetal2.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into
-``build/views/``:
+``make views`` writes the views of revision A into ``build/views/a`` and,
+once revision B's database exists, those of revision B into
+``build/views/b``. ``make views-a`` and ``make views-b`` write one revision,
+and ``views-b`` stops with an error while B has no database. The database
+paths can be overridden (``VIEWS_A_ODB``, ``VIEWS_A_GDS``, ``VIEWS_B_ODB``,
+``VIEWS_B_GDS``).
 
 .. list-table::
    :header-rows: 1
@@ -20,124 +42,339 @@ Views
      - ``ftrk.gds``
    * - Abstract
      - ``ftrk.lef``
-   * - Timing models, one a corner
+   * - Timing models
      - ``ftrk_slow_1p08V_125C.lib``, ``ftrk_typ_1p20V_25C.lib``,
        ``ftrk_fast_1p32V_m40C.lib``
-   * - Netlist
+   * - Netlist, without filler cells
      - ``ftrk.v``
    * - Parasitics
-     - ``ftrk_slow.spef``, ``ftrk_fast.spef``
-   * - Constraints
-     - ``ftrk.sdc`` (the block's own, both modes)
+     - ``ftrk_slow.spef``, ``ftrk_typ.spef``, ``ftrk_fast.spef``
+   * - Constraints, one file a mode
+     - ``ftrk_func.sdc``, ``ftrk_shift.sdc``
+   * - Pin order
+     - ``ftrk_pin_order.cfg``
+   * - Idle power (``make idle-power``)
+     - ``idle_power.txt``
 
-Each timing model is written in an OpenROAD session with only its own corner
-loaded, because a session with several corners gives the fast model the slow
-clock-to-output and hides hold misses at the chip level. The models are
-written from constraints without a driving cell on the clock ports.
+Each corner is written in an OpenROAD session of its own, because with
+several corners loaded the fast model gets the slow clock-to-output and hides
+hold misses at the chip level. Every corner is extracted with the reference
+rules of the flow. Resistance and capacitance are then scaled by 1.17 at the
+slow corner and by 0.83 at the fast corner, which is how far the kit's max and
+min rule sets stand from its nominal set. The sign-off derives its corners
+differently, so its slow and fast figures lie inside those of the views. On
+route-2, OpenSTA with the slow views (netlist, ``ftrk_slow.spef`` and
+``ftrk_func.sdc``, run views-r2) reads a setup slack of -1.031 ns, against the
+sign-off's -0.628 ns. The timing models are written from the functional constraints without
+driving cells on the ports, because a driving cell on a clock port would be
+counted into every arc. No model of the shift mode is written. To time scan
+at the chip, use the netlist, the parasitics and ``ftrk_shift.sdc``. The
+constraint files keep the driving cells, and count each port budget from a
+register clock pin near the mean clock arrival (``-reference_pin``), as the
+sign-off does.
 
-Pins
-----
-
-Pins are placed by ``flow/pins.tcl`` from the order in
-``flow/pin_order.cfg``, which is the pin order the chip team receives.
+After writing, ``make views`` checks that every file is there and not empty
+and that every clock-to-output value of the models is lowest at the fast
+corner and highest at the slow one. It ends with ``PASS views`` or ``FAIL
+views``. The longest clock-to-output of each output group at the least load
+of the table (1 fF) was, on route-2 (run views-r2):
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Position
-   * - pixel input (``pix_*``)
-     - west
-     - the mouth of the middle line-buffer street
-   * - configuration input (``cfg_*``)
-     - east
-     - the gap between the turned TS and QC macros, below the track port
-   * - track-record output (``trk_*``)
-     - east
-     - the same gap, above the configuration port (revision A); east half of
-       the north edge in revision B
-   * - ``clk_core``, ``rst_core_n``, scan and test
-     - south
-     - middle of the front-end column
-   * - ``clk_fabric``, ``rst_fabric_n``
-     - east
-     - beside the configuration port
+   * - Outputs
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``pix_tready``
+     - 6.513
+     - 3.903
+     - 2.450
+   * - ``cfg_tready``
+     - 2.678
+     - 1.671
+     - 1.129
+   * - ``trk_tdata``, ``trk_tlast``, ``trk_tvalid``
+     - 2.622
+     - 1.647
+     - 1.116
+   * - ``scan_out``
+     - 4.591
+     - 2.841
+     - 1.860
 
-Every signal pin is on Metal2 to Metal5. No signal uses TopMetal1 or
-TopMetal2.
+``pix_tready`` is the slowest output because route-2 placed its flop in the
+back-end column, about 2.1 mm east of its pin on the west edge, so the pin is
+driven through a buffered wire across the die.
 
-Clocks and resets
------------------
+Pins
+----
+
+Pins are placed from the committed order files, ``flow/pin_order.cfg`` for
+revision A and ``flow/pin_order_revb.cfg`` for revision B. A copy is written
+beside each revision's views. Pins run south to north on the west and east
+edges and west to east on the south and north edges. Every signal pin is
+0.28 um wide and 0.8 um deep at the die edge. On revision A (route-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, in order
+     - Layer
+     - Pitch (um)
+     - Span (um)
+   * - west
+     - ``pix_tdata[0]`` to ``[7]``, ``pix_tuser``, ``pix_tlast``,
+       ``pix_tvalid``, ``pix_tready``
+     - Metal3
+     - 2.52
+     - y 835.38 to 863.10
+   * - south
+     - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``rst_core_n``,
+       ``clk_core``, ``test_mode``, ``scan_out[0]`` to ``[7]``
+     - Metal2
+     - 2.88
+     - x 1,007.04 to 1,061.76
+   * - east
+     - ``rst_fabric_n``, ``clk_fabric``, ``cfg_tready``, ``cfg_tvalid``,
+       ``cfg_tlast``, ``cfg_tdata[0]`` to ``[31]``, ``trk_tready``,
+       ``trk_tvalid``, ``trk_tlast``, ``trk_tdata[0]`` to ``[63]``
+     - Metal3
+     - 0.84
+     - y 806.40 to 892.92
+
+The pixel pins face the middle line-buffer street, the south group the middle
+of the front-end column, and the east group the 108 um gap between the two
+turned macros TS and QC.
+
+Revision B keeps the west and south groups. Its east group ends after
+``cfg_tdata[31]`` and keeps the lowest 37 of A's 104 slots, so those pins do
+not move. The 67 track-record pins stand on the east half of the north edge,
+centred on the back-end column between the matcher column and the turned QC
+macro, within about 200 um of the record output flops. They run west to east
+in the order ``trk_tready``, ``trk_tvalid``, ``trk_tlast``, then
+``trk_tdata[63]`` down to ``trk_tdata[0]``. Their positions are those of
+revision B's ``ftrk.lef``.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Functional
      - Shift
-     - Relation
+     - Insertion delay (route-2)
+     - Skew (route-2)
    * - ``clk_core``
+     - south
      - 7.5 ns
      - 40 ns
-     - the ISP's pixel clock
+     - 3.965 ns
+     - 0.829 ns
    * - ``clk_fabric``
+     - east
      - 10 ns
      - 40 ns
-     - asynchronous to clk_core
+     - 2.224 ns
+     - 0.353 ns
 
-Both clocks must run while their reset is asserted, because the record
-crossing is stopped and cleared by a handshake on both clocks, and the core
-clears the track table in 256 cycles after its reset. Each reset may be
-asserted at any time and alone. Hold ``scan_en`` and ``test_mode`` low in
-functional operation.
+The two clocks are asynchronous to each other. Insertion delay and skew were
+measured by the project's clock tree report on the route-2 database with its
+extracted parasitics, at the slow corner, over the registers and macros. The
+timing models carry the latency inside their arcs and give the spread of the
+tree as its shortest and longest path (run views-r2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` (ns)
+     - ``clk_fabric`` (ns)
+   * - slow
+     - 2.966 to 4.091
+     - 1.787 to 2.101
+   * - typical
+     - 1.860 to 2.556
+     - 1.136 to 1.324
+   * - fast
+     - 1.236 to 1.642
+     - 0.757 to 0.909
+
+Balance each clock pin of the block as a sink that already has this latency,
+so that your registers that exchange data with the block see the clock at the
+same time as the block's registers do.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets count from the mean clock arrival at the block's registers, so the
-chip's clock tree must deliver the block's clock port at the latency that
-the timing model gives.
+A budget is the time left outside the block, counted from the mean clock
+arrival at the block's registers. Revision B leaves more time outside the
+block on the pixel data inputs and the track-record data outputs, and so less
+inside, and keeps every other budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block (revision A)
+     - Revision A
      - Revision B
-   * - ``pix_*`` inputs
+   * - ``pix_tdata``, ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``
      - 3.0 ns
      - 3.75 ns
-   * - ``cfg_*`` inputs
+   * - ``pix_tready``
+     - 3.0 ns
+     - 3.0 ns
+   * - ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, ``cfg_tready``
      - 4.5 ns
      - 4.5 ns
-   * - ``trk_*`` outputs
+   * - ``trk_tdata``, ``trk_tlast``, ``trk_tvalid``
      - 4.0 ns
      - 5.5 ns
-   * - scan and test
+   * - ``trk_tready``
+     - 4.0 ns
+     - 4.0 ns
+   * - scan and test ports, and every port in shift mode
      - 20% of the period
      - 20% of the period
 
-Power
------
+In the block's own constraints each input is driven by an ``sg13g2_buf_4``
+and each output is loaded with 20 fF. The minimum delay outside the block is 0 ns for
+every port. Both resets are bounded to 7.5 ns with no hold check.
 
-The block's supply pins are vertical TopMetal1 straps, 3.0 um wide, each net
-repeating every 50.4 um across the whole die. TopMetal2 belongs to the chip.
-The chip grid is expected to cross the block with horizontal TopMetal2
-straps, one per net every 100.8 um, VSS offset by half a pitch from VDD, and
-to drop onto every TopMetal1 strap of its own net where they cross.
+Resets
+------
 
-The static IR-drop limit is 3% per rail. The block's share is judged at the
-sign-off with feed points at exactly those crossings
-(``signoff/ftrk_ir_sources.toml``, written by ``scripts/gen_ir_sources.tcl``).
-The chip's own grid drop to those points adds to the block's, so the chip
-team keeps its share of the 3% with the chip grid and pads.
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Either reset may be asserted at any time and
+alone. Both clocks must run while a reset is asserted, because the record
+crossing is stopped and cleared by a handshake on both clocks, and the core
+clears the track table in 256 cycles after its reset. The effect of each reset
+at the ports is given in the section "Resets" of the interface document.
+
+Supply
+------
+
+The block's supply pins are vertical TopMetal1 straps, 3.0 um wide. Each net
+repeats every 50.4 um across the whole height (50 straps a net), VSS centred
+at x = 22.68 um and VDD at x = 47.88 um from the block's lower-left corner.
+
+The chip grid is assumed to cross the block with horizontal TopMetal2 straps,
+one per net every 100.8 um, VDD centred at y = 25.2 um and VSS at y = 75.6 um,
+and to drop onto every TopMetal1 strap of its own net where the two cross.
+That gives 850 feed points on each rail. ``make ir-sources`` lists them in
+``signoff/ftrk_ir_sources.toml`` (written by ``scripts/gen_ir_sources.tcl``
+from the placed database), and the sign-off's static IR analysis feeds the
+block there.
+
+The specification's limit is 3% static drop per rail. On route-2 the block
+itself drops 0.10% on VDD and 0.12% on VSS from those points, at 99.48 mW in
+the testbench's workload run at the typical corner. The rest of the 3%, about
+2.88%, is yours for the chip grid and the pads down to the feed points. If
+your grid stands otherwise, change the pitch and offsets at the top of
+``scripts/gen_ir_sources.tcl``, run ``make ir-sources`` and run the block's IR
+check again.
+
+Idle power
+----------
+
+The specification's limit on idle power is 15%. With both clocks running and
+no frames or packets, the standard cells may draw at most that share of their
+power under sustained load. ``make idle-power`` measures it on each revision's netlist with its
+typical parasitics, from the testbench's idle and workload runs, and writes
+``idle_power.txt`` beside the views. The SRAM macros are reported but not
+judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Idle (mW)
+     - Workload (mW)
+     - Ratio
+   * - route-2 (own check)
+     - 10.669
+     - 78.485
+     - 13.6%
+   * - views-r2, revision A
+     - 10.669
+     - 78.485
+     - 13.6%
+
+The views-r2 run reads the same layout as route-2's own check, with the filler
+cells left out of the netlist, and gives the same figures. Revision B has not
+been measured yet.
 
 Scan
 ----
 
-Eight chains, stitched by location after placement: chains 0 to 6 on
-clk_core (about 1,286 flops each) and chain 7 on clk_fabric (257 flops). In
-shift mode ``scan_en`` and ``test_mode`` are high, every clock gate is opened
-by its test enable, and the reset synchronizers are bypassed. No chain ends
-on a synchronizer's first stage.
+Full scan uses eight chains stitched by location after placement. Chains 0 to
+6 run on clk_core and chain 7 on clk_fabric, so no chain crosses a clock and
+none needs a lockup latch. On route-2 the chains hold 1,286 flip-flops each
+(chains 0 to 5), 1,280 (chain 6) and 257 (chain 7). In shift mode
+``scan_en`` and ``test_mode`` are high, every clock gate is opened by its test
+enable, and the reset synchronizers are bypassed. Both clocks then run at
+40 ns. Hold ``scan_en`` and ``test_mode`` low in functional operation. No
+chain ends on a synchronizer's first stage.
+
+From revision A to B
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Track-record pins
+     - east edge, in the TS and QC gap above the configuration pins
+     - east half of the north edge
+   * - Pin order file
+     - ``flow/pin_order.cfg``
+     - ``flow/pin_order_revb.cfg``
+   * - Pixel data input budget
+     - 3.0 ns
+     - 3.75 ns
+   * - Track-record data output budget
+     - 4.0 ns
+     - 5.5 ns
+   * - Constraints
+     - ``constraints/ftrk.sdc``
+     - the same file with ``FTRK_REVISION`` set to ``B``
+
+RTL, outline, supply grid, scan chains, clocks and every other budget are
+the same. The timing models do not depend on the budgets, since A's and B's
+constraints gave the same slow model on the route-2 database. They do depend
+on the layout, and the ECO reroutes the track-record nets, so use each
+revision's own views.
+
+SRAM models and estimates
+-------------------------
+
+The kit ships Liberty for both SRAMs (256 x 64 and 64 x 64) at all three
+corners: 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -55 C. It has no
+-40 C view, so the fast timing model pairs the -40 C standard cells with the
+-55 C SRAMs. The figures below rest on an abstract or a typical-only model
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure or view
+     - Rests on
+   * - Parasitics and timing models
+     - the SRAM abstract (pins and obstructions), so wires over a macro see
+       only the obstruction and nothing inside the macro is extracted
+   * - Slow and fast parasitics
+     - a uniform scale of the reference rules, not a corner extraction
+   * - Idle power and workload power
+     - the typical corner only, with SRAM activity from the kit's behavioural
+       model
+   * - Static IR drop
+     - the typical corner only, with SRAM currents from their typical
+       Liberty power
+   * - LVS
+     - the SRAMs as black boxes

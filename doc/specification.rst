@@ -338,9 +338,15 @@ logic across units.
 Floorplan as built
 ~~~~~~~~~~~~~~~~~~
 
-The first synthesis set the outline: 0.961 mm2 of cells after scan
-replacement plus 1.277 mm2 of macros at 53% gives a core of 2,517.6 x 1,678.3
-um (die 2,537.8 x 1,701.0 um), 4% wider and taller than the plan's estimate.
+The outline was set once, at RTL freeze, from the frozen netlist: 0.961 mm2
+of cells after scan replacement plus 1.277 mm2 of macros at 53% is 4.225 mm2
+of core. At 3:2 that is 1,678.3 um high, which is 444 rows of 3.78 um, and
+2,517.6 um wide, which is 5,245 sites of 0.48 um. A 10 um margin, rounded up
+to whole sites and rows (10.08 and 11.34 um), gives a die of 2,537.76 x
+1,701.00 um, or 4.3167 mm2, 4% wider and taller than the plan's estimate.
+The floorplan script takes the outline as these site and row counts
+(``CORE_SITES`` and ``CORE_ROWS``), so a later netlist no longer moves it,
+and sign-off holds the die area within 1% of 4.3167 mm2.
 
 .. list-table::
    :header-rows: 1

@@ -43,8 +43,11 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_BANK = 4
 
 # Floorplan
+# The outline is fixed since RTL freeze: 5,245 sites of 0.48 um by 444 rows
+# of 3.78 um, the specification's 3:2 core at 53% of the frozen netlist.
 export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.6667
+export CORE_SITES = 5245
+export CORE_ROWS = 444
 export CORE_MARGIN = 10
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -59,7 +62,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+export FLOW_SCAN_CHAINS_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 # Clock tree
 # The IHP fanout limit of 8 applies to the tree's own buffers too.
@@ -96,11 +101,13 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
-# Electrical repair overfixes by a fifth, since routed wires are longer than
-# the estimates it works from.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# Electrical repair overfixes, since routed wires are longer than the
+# estimates it works from. At 20%, route-2 still left pins 15% over the slew
+# limit and 20% over the capacitance limit once extracted.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # Final report
 # Drop is judged at sign-off from the chip grid's sources, so the flow's own

@@ -25,14 +25,23 @@ set block [ord::get_db_block]
 
 # Extraction annotates the timing only once its SPEF is read back (route-2:
 # without that the ECO saw +1.0 ns of setup slack where the finish report
-# read -1.5 ns). The SPEF is read for each corner.
+# read -1.5 ns). The extraction rules are nominal only, so each corner reads
+# the SPEF with its capacitance unit scaled, 1.12 at the slow corner and 0.88
+# at the fast one, as sign-off derives its maximum and minimum RC. Read
+# unscaled, route-2's ECO saw -0.03 ns of setup where sign-off read -0.63 ns.
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_4_eco.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set corner_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $corner_spef
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF$" $corner_spef}]} {
+      error "eco: $corner_spef has no capacitance unit of $scale pF"
+    }
+    read_spef -corner $corner $corner_spef
   }
 }
 
@@ -204,7 +213,9 @@ set snapshot [eco_snapshot]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 eco_drive_far_loads
 repair_timing -setup -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The hold margin allows for the full reroute that follows: route-2's ECO
+# repaired to 0.05 ns and sign-off then read -0.022 ns at the fast corner.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_route $snapshot "repair"
 
 # Write the database before the last extraction: extraction drops the

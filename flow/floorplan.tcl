@@ -40,20 +40,20 @@ foreach inst [$::block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core at 3:2 from the starting utilization
+# Lay out the frozen outline
+# The outline was sized once, at RTL freeze, from the frozen netlist at 53%
+# starting utilization and 3:2, and is now fixed in sites and rows.
 set site [lindex [[lindex [$::block getRows] 0] getSite] 0]
 set ::site_width [um [$site getWidth]]
 set ::row_height [um [$site getHeight]]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 1.5) / $::row_height) * $::row_height}]
-set core_width [expr {ceil(1.5 * $core_height / $::site_width) * $::site_width}]
+set core_width [expr {$::env(CORE_SITES) * $::site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $::row_height}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $::site_width) * $::site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $::row_height) * $::row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" \
-  $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2)" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 
 # Lay out die, rows and tracks
 initialize_floorplan -site [$site getName] \

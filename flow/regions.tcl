@@ -1,5 +1,10 @@
 # Placement regions
 
+# The regions hold each unit's logic in its column during global placement
+# only. flow/place_post.tcl takes them off again, so that timing repair and
+# legalization can use every free site (route-1's regions, kept through
+# legalization, left 1,131 repair buffers with no room).
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {$::env(MACRO_HALO) * $dbu}]
@@ -26,15 +31,9 @@ set core_bottom [$core yMin]
 set core_right [$core xMax]
 set core_top [$core yMax]
 
-set line_right $core_left
-foreach key {u_window.u_lb0 u_window.u_lb1 u_window.u_lb2 u_window.u_lb3 u_window.u_lb4} {
-  set line_right [expr {max($line_right, [lindex [macro_box $macros $key] 2])}]
-}
 lassign [macro_box $macros u_queue.u_q0] matcher_left - matcher_right -
-set south_top 0
-foreach key {u_table.u_ts u_queue.u_qc} {
-  set south_top [expr {max($south_top, [lindex [macro_box $macros $key] 3])}]
-}
+lassign [macro_box $macros u_table.u_ts] state_left - - -
+lassign [macro_box $macros u_queue.u_qc] coordinate_left coordinate_bottom - -
 
 # Leave channels along the column edges for the tree and repair buffers
 set channel [expr {30 * $dbu}]
@@ -61,27 +60,20 @@ foreach quarter {0 1 2 3} {
   dict set regions quarter$quarter [list [list $matcher_left [expr {[lindex $queue 3] + $halo}] \
     $matcher_right [expr {[lindex $table 1] - $halo}]]]
 }
-dict set regions front [list [list [expr {$line_right + $halo + $channel}] $core_bottom \
-  [expr {$matcher_left - $halo - $channel}] $core_top]]
 
-# Split the back-end column
-# Its north half alone cannot hold the back end at the placement density, so
-# the lane heads and commit also take the street between the turned macros.
-lassign [macro_box $macros u_table.u_ts] - - state_right -
-lassign [macro_box $macros u_queue.u_qc] coordinate_left - - -
+# Keep the back end west of the turned macros
+# The configuration and record output logic (0.13 mm2, mostly the record
+# FIFO) stays free, since no region near the fabric pins can hold it, and
+# the gap between the two macros is left to it.
 set back_left [expr {$matcher_right + $halo + $channel}]
-set corner_bottom [expr {$core_top - 510 * $dbu}]
 dict set regions back [list \
-  [list [expr {$state_right + $halo}] $core_bottom [expr {$coordinate_left - $halo}] $south_top] \
-  [list $back_left [expr {$south_top + $halo + $channel}] $core_right $corner_bottom]]
-dict set regions corner [list [list $back_left $corner_bottom $core_right $core_top]]
+  [list $back_left $core_bottom [expr {$state_left - $halo}] $coordinate_bottom] \
+  [list $back_left $coordinate_bottom [expr {$coordinate_left - $halo}] $core_top]]
 
 # Name the units of each region
 set patterns [dict create \
-  front {u_front.u_window.window* u_front.u_detector.* u_front.u_descriptor.* u_front.u_queue.*} \
   back {u_back.u_matcher.g_head* u_back.u_matcher.stage_* u_back.u_matcher.x_* u_back.u_matcher.y_*
-        u_back.u_commit.* u_back.u_control.* u_back.u_table.state_* u_back.u_commit_gate* u_back.u_head_gate*} \
-  corner {u_config.* u_record_out.*}]
+        u_back.u_commit.* u_back.u_control.* u_back.u_table.state_* u_back.u_commit_gate* u_back.u_head_gate*}]
 foreach quarter {0 1 2 3} {
   dict set patterns quarter$quarter [list "u_back.u_matcher.g_quarter\\\[$quarter\\\].*" \
     "u_back.u_table.g_capture\\\[$quarter\\\].*"]
@@ -137,7 +129,7 @@ foreach net [$block getNets] {
     dict lappend neighbours $cell {*}$cells
   }
 }
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 2} {incr pass} {
   set joined [dict create]
   set remaining {}
   foreach inst $free {

@@ -49,10 +49,21 @@ foreach inst [$block getInsts] {
 }
 
 # Find the flip-flop that a synchronizer's first stage feeds
+# Timing-driven global placement can leave a buffer on the net between the
+# stages, so the search goes on through buffers.
 proc second_stage {first} {
-  foreach term [[[$first findITerm Q] getNet] getITerms] {
-    if {[[$term getMTerm] getName] eq "D" && [$term getInst] ne $first} {
-      return [$term getInst]
+  set nets [list [[$first findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "D" && $inst ne $first} {
+        return $inst
+      }
+      if {[is_buffer $inst] && [$term isInputSignal]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
     }
   }
   error "scan_chains: [$first getName] feeds no second stage"

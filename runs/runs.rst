@@ -125,3 +125,21 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``route_2.rst``
+   * - place-5a (regions)
+     - global placement
+     - -1.503
+     - -7.817
+     -
+     -
+     -
+     -
+     - ``place_5.rst``
+   * - place-5b (regions)
+     - detailed placement
+     - -0.127
+     - -0.305
+     -
+     -
+     -
+     -
+     - ``place_5.rst``

@@ -24,9 +24,20 @@ if [ -n "$spef" ]; then
   [ -f "$spef" ] || fail "no parasitics $spef"
   spef=$(realpath "$spef")
 fi
-build=$project/build/scripts/power/$(basename "$netlist" .v)
+build=${IDLE_POWER_WORK:-$project/build/scripts/power/$(basename "$netlist" .v)}
+figures=${IDLE_POWER_FIGURES:-}
 echo "idle power: netlist $netlist"
 echo "idle power: parasitics ${spef:-none}"
+echo "idle power: revision ${FTRK_REVISION:-A}"
+
+# Take a tighter limit only
+# A limit below the specification's serves to see the check fail.
+limit=15.0
+if [ -n "${IDLE_POWER_LIMIT:-}" ]; then
+  awk -v limit="$IDLE_POWER_LIMIT" 'BEGIN { exit !(limit + 0 > 0 && limit + 0 <= 15.0) }' \
+    || fail "IDLE_POWER_LIMIT $IDLE_POWER_LIMIT is not a percentage above 0 and at most 15"
+  limit=$IDLE_POWER_LIMIT
+fi
 
 # Check the tools and the kit
 for tool in python3 verilator sta timeout; do
@@ -100,6 +111,7 @@ timeout 1800 verilator --binary --timing -j 4 --trace --trace-underscore -fno-ga
 # Run each bench run, then dump its window
 # The first pass finds the window from the FIGURE lines, and the second,
 # identical up to that point, writes the VCD.
+windows=""
 for run in idle workload; do
   echo "idle power: running +test=$run"
   timeout 1800 "$build/obj/power_sim" +test=$run >"$build/$run.log" 2>&1 \
@@ -111,6 +123,7 @@ for run in idle workload; do
   end=$(grep -m 1 "^FIGURE ${run}_end_ns " "$build/$run.log" | awk '{print $3}')
   [ -n "$start" ] && [ -n "$end" ] || fail "+test=$run printed no ${run}_start_ns or ${run}_end_ns"
   echo "idle power: +test=$run window $start to $end ns"
+  windows="$windows +test=$run from $start to $end ns,"
 
   timeout 1800 "$build/obj/power_sim" +test=$run +vcd="$build/$run.vcd" +from_ns=$start +to_ns=$end \
     >"$build/$run.dump.log" 2>&1 || fail "VCD run of +test=$run failed, see $build/$run.dump.log"
@@ -120,13 +133,26 @@ done
 
 # Compare the two windows
 echo "idle power: reading activity with sta"
-NETLIST=$netlist SPEF=$spef MACROS=$macros IDLE_VCD=$build/idle.vcd WORKLOAD_VCD=$build/workload.vcd \
+NETLIST=$netlist SPEF=$spef MACROS=$macros IDLE_VCD=$build/idle.vcd WORKLOAD_VCD=$build/workload.vcd LIMIT_PCT=$limit \
   timeout 1800 sta -no_init -exit scripts/idle_power.tcl 2>&1 | tee "$build/power.log"
 status=${PIPESTATUS[0]}
 [ "$status" -eq 0 ] || fail "sta ended with status $status, see $build/power.log"
 verdict=$(tail -n 1 "$build/power.log")
 case "$verdict" in
-  "PASS idle_power") ;;
-  "FAIL idle_power") exit 1 ;;
+  "PASS idle_power"|"FAIL idle_power") ;;
   *) fail "no verdict in $build/power.log" ;;
 esac
+
+# Write the figures
+if [ -n "$figures" ]; then
+  {
+    echo "Idle power of revision ${FTRK_REVISION:-A}, written by scripts/idle_power.sh"
+    echo "netlist     $netlist"
+    echo "parasitics  ${spef:-none}"
+    echo "windows    ${windows%,}"
+    echo
+    sed -n '/^power (mW)/,$p' "$build/power.log"
+  } >"$figures"
+  echo "idle power: figures in $figures"
+fi
+[ "$verdict" = "PASS idle_power" ]

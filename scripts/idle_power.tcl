@@ -1,6 +1,6 @@
 # Idle power against full load
 
-set limit_pct 15.0
+set limit_pct $::env(LIMIT_PCT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Read the typical corner
@@ -101,7 +101,7 @@ puts ""
 puts [format "%-24s %12s %12s" "power (mW)" idle workload]
 puts [format "%-24s %12.3f %12.3f" "standard cells" $idle_cells $load_cells]
 puts [format "%-24s %12.3f %12.3f" "SRAM macros (not judged)" $idle_macros $load_macros]
-puts [format "idle power: idle is %.1f%% of full load, limit %.0f%%" $ratio $limit_pct]
+puts [format "idle power: idle is %.1f%% of full load, limit %.1f%%" $ratio $limit_pct]
 if {$ratio <= $limit_pct} {
   puts "PASS idle_power"
 } else {

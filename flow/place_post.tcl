@@ -1,0 +1,18 @@
+# After global placement
+
+# Take the placement regions off
+# Their cells keep the places that global placement gave them inside the
+# regions, and repair buffers and legalization are free of them from here.
+set block [ord::get_db_block]
+set released 0
+foreach group [$block getGroups] {
+  incr released [llength [$group getInsts]]
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "place_post: regions taken off, $released cells released"
+
+# Stitch the scan chains
+source $::env(FLOW_SCAN_CHAINS_TCL)
