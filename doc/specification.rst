@@ -221,6 +221,220 @@ Idle standard-cell power, with both clocks running and no frames or packets,
 must stay at or below 15% of full load, because the robot parks its cameras
 with clocks alive on a battery budget.
 
+Clock tree
+----------
+
+The core clock (``clk_core``) enters at the middle of the south edge and
+reaches about 9,000 registers and 16 SRAM clock pins spread over the whole
+core. Its tree has two parts. The trunk is placed by the flow's own script
+(``flow/clock_trunk.tcl``) before the tree builder runs: a root buffer at
+the pin, a spine to a hub at the middle of the sinks, the coarse clock gates
+at the hub, and from each gate an equal-length branch to one tap for each
+region that the gate's registers occupy. The tree builder then completes
+only the leaf nets below the taps and the fine gates' nets, so it neither
+buffers the trunk again nor pads branches with delay buffers.
+
+The targets, at the slow corner (1.08 V, 125 C) on the extracted routed
+database, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Skew over registers and SRAM clock pins
+     - at most 0.6 ns
+   * - Insertion delay
+     - at most 3.0 ns
+   * - SRAM clock pins ahead of the registers' mean arrival
+     - 0.20 to 0.25 ns
+   * - Clock-pin slew at the typical corner
+     - at most 150 ps
+   * - Fanout of a clock buffer or gate
+     - at most 8
+
+The SRAM lead carries the SRAMs' input hold, so the macros' branches are
+made shorter where they leave their tap, and never longer by delay buffers.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Every stage is an ``sg13g2_buf_16`` except the gates, the SRAMs' own
+``sg13g2_buf_8`` and one ``sg13g2_buf_4`` that stands in for a gate on the
+ungated branch. The farthest sink lies about 2.9 mm (Manhattan) from the
+pin, which the trunk covers as a 1.0 mm spine and branches of 1.7 mm. The
+trunk is planned on Metal4 (vertical) and Metal5 (horizontal), whose
+resistance and capacitance in the platform's RC settings are 0.63 ohm/um
+and 0.17 fF/um, and 0.68 ohm/um and 0.09 fF/um. Nothing yet keeps the
+router to those layers.
+A non-default rule of twice the width and twice the spacing halves the
+resistance and adds about a third to the capacitance, giving 0.33 ohm/um and
+0.16 fF/um on the trunk. The global-route hook takes every non-default rule
+off before routing, so until the trunk's nets are exempted there, the trunk
+is routed at the default width, with about twice that resistance.
+
+With the slow Liberty tables and Elmore wire delay, a ``buf_16`` that drives
+a segment of that wire into the next ``buf_16`` takes 0.145 ns for 200 um,
+0.176 ns for 600 um, 0.195 ns for 800 um and 0.239 ns for 1,200 um, with a
+slew at the far end of 43, 73, 92 and 143 ps. The delay per millimetre falls
+from 0.73 to 0.24 ns between 200 and 800 um and only to 0.20 ns at 1,200 um,
+while the slew there reaches the 150 ps limit, so segments are at most
+800 um long. The ``sg13g2_slgcp_1`` gates have a drive resistance of about
+4.8 kohm against 0.31 kohm for a ``buf_16``, so each gate drives only one or
+two buffers beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cells and wire
+     - Model (ns)
+     - Budget (ns)
+   * - Pin to root buffer
+     - ``buf_16`` at the pin
+     - 0.16
+     - 0.20
+   * - Spine, root to hub
+     - 1.0 mm in two segments, two ``buf_16``
+     - 0.28
+     - 0.40
+   * - Hub fan
+     - ``buf_16`` into at most 8 coarse gates
+     - 0.12
+     - 0.15
+   * - Coarse gate
+     - ``slgcp_1`` into one or two ``buf_16``
+     - 0.21
+     - 0.30
+   * - Gate fan
+     - ``buf_16`` into at most 8 branches
+     - 0.19
+     - 0.20
+   * - Branch, hub to tap
+     - 1.7 mm in three segments, four ``buf_16``
+     - 0.57
+     - 0.75
+   * - Tap fan and leaf buffer
+     - two ``buf_16``
+     - 0.30
+     - 0.35
+   * - Leaf levels
+     - two levels from the tree builder into at most 64 registers
+     - 0.38
+     - 0.45
+   * - Total
+     -
+     - 2.21
+     - 2.80
+
+A fine gate hangs on its tap net in place of the tap fan and leaf buffer, and
+its gate delay (about 0.25 ns into a buffer) with two leaf levels below it
+takes about what the registers' path takes. The 0.2 ns between the budget's
+total and the limit covers the difference between this model and the
+routed wires.
+
+Balance by construction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register passes the same stages: root, spine, hub fan, a coarse gate
+(or a ``buf_4`` in its place for the ungated registers), gate fan, branch,
+tap fan, leaf buffer and leaf levels. Every branch has the same number of
+buffers and the same wire length, that of the longest: a branch to a nearer
+tap overshoots it by half the difference and turns back at its last buffer,
+so the routed wire keeps the length. Registers are cut into leaf nets of at
+most 64 by halving each tap's group across its longer side, so that the
+builder adds about two levels below every leaf buffer; fewer than eight
+registers get one buffer in place of those levels. Each fine gate is moved
+to the middle of its registers before the taps are planned.
+
+Regions follow the floorplan: columns are the macro columns and the logic
+columns between them, a macro column is cut into one band for each
+face-to-face pair, and a logic column into as many bands as the tallest
+macro column has. A gate's registers in one region form a tap, and a region
+with fewer than 48 registers joins the nearest tap of the same gate.
+
+Each SRAM has its own ``buf_8`` at its clock pin. After the builder, that
+buffer is moved to the net of the same gate's tree, within 400 um of the
+macro, whose arrival brings the macro nearest 0.225 ns ahead of the
+registers' mean, and the lead is measured again after each move.
+
+Wire model at the tree step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step times clock wires with ``set_wire_rc -clock`` at 1.2 ohm/um
+and 0.18 fF/um, which the trunk script sets before the builder runs. Run
+cts-calib-1 timed route-2's tree-step database with 19 pairs of values and
+compared every clock sink with route-2's extraction before its ECO. With
+these values the core clock's sinks came out 0.03 ns late on average
+(0.02 ns on the fabric clock), against 0.12 ns (0.09 ns) with the
+platform's 2.49 ohm/um and 0.145 fF/um. No single pair removes the spread of about
+0.1 ns (one standard deviation) between branches: cell delays agreed within
+a few picoseconds, so it lies in the wires, and the queue gate's long nets
+were 0.2 ns later once extracted while the window's were 0.1 ns earlier.
+
+Results
+~~~~~~~
+
+The core clock's figures, slow corner, from the project's clock tree
+report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree and parasitics
+     - Skew (ns)
+     - Insertion (ns)
+     - SRAM lead (ns)
+     - Buffers over fanout 8
+   * - route-2 tree, tree step (placement estimate)
+     - 0.575
+     - 3.846
+     - 0.211
+     - 7
+   * - route-2 tree, global route (guide estimate)
+     - 0.839
+     - 4.055
+     - 0.170
+     - 7
+   * - trunk, cts-trunk-3, tree step
+     - 0.644
+     - 2.733
+     - 0.196
+     - 8
+   * - trunk, cts-trunk-3, global route
+     - 0.803
+     - 2.841
+     - 0.261
+     - 9
+   * - trunk, cts-trunk-4, tree step
+     - 0.644
+     - 2.733
+     - 0.192
+     - 8
+   * - trunk, cts-trunk-4, global route
+     - 0.782
+     - 2.806
+     - 0.288
+     - 9
+   * - trunk, cts-trunk-4 with the fanout split, tree step
+     - 0.644
+     - 2.733
+     - 0.193
+     - 0
+
+The tree-step rows use the wire model above, except route-2's, which used
+the platform's. The fanout split was applied to the cts-trunk-4 database
+on its own and has not yet been through global routing. The trunk meets the
+insertion limit with 0.27 ns to spare at the tree step and 0.19 ns at global
+route. Its skew misses the limit by 0.04 ns at the tree step and 0.18 to
+0.2 ns at global route, and the SRAM lead moves from just under the window
+at the tree step to above it at global route (0.26 and 0.29 ns): the earliest sinks are SRAMs whose buffer found no
+later net within reach, and the latest are registers below the ungated and
+record-output taps, whose leaf nets the builder gave a third level. The
+fabric clock read 0.464 ns of skew at the tree step (0.510 ns with the
+fanout split) and 0.536 and 0.553 ns at global route, against 0.353 ns
+extracted on route-2. No figure here comes from an extracted database.
+
 Floorplan
 ---------
 

@@ -18,8 +18,9 @@
 #      macro clock pin leads the registers' mean by 0.2 to 0.25 ns (the
 #      specification's macro lead, design review R9).
 # flow/cts.tcl sources it and calls clock_balance::run with the constraints
-# read and the clocks propagated; flow/eco.tcl uses its summary to report the
-# arrivals on the routed, extracted database.
+# read and the clocks propagated, on every clock, or on the others only where
+# flow/clock_trunk.tcl built the core clock's trunk. flow/eco.tcl uses its
+# summary to report the arrivals on the routed, extracted database.
 
 namespace eval clock_balance {
   # The specification's window is 0.2 to 0.25 ns; legalization after this
@@ -95,7 +96,8 @@ proc clock_balance::sinks {clock} {
   set registers {}
   set macros {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+    set pin_clocks [get_property $pin clocks]
+    if {![llength $pin_clocks] || [get_name [lindex $pin_clocks 0]] ne $clock} {
       continue
     }
     set name [get_full_name $pin]
@@ -420,14 +422,17 @@ proc clock_balance::buffer_port {port_name} {
           $port_name [expr {$length / $dbu}] [llength $loads] $count]
 }
 
-proc clock_balance::run {} {
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
+proc clock_balance::run {{clocks {}}} {
+  if {![llength $clocks]} {
+    set clocks [lmap clock [all_clocks] {get_name $clock}]
+  }
+  foreach clock $clocks {
+    foreach source [get_property [get_clocks $clock] sources] {
       buffer_port [get_full_name $source]
     }
   }
   refresh
-  foreach clock [lmap c [all_clocks] {get_name $c}] {
+  foreach clock $clocks {
     if {![llength [lindex [sinks $clock] 0]]} {
       continue
     }

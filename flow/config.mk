@@ -62,7 +62,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+# The regions of flow/regions.tcl (PRE_GLOBAL_PLACE_TCL) keep the lane heads
+# out of the matcher column, but with them the clock trunk read 1.07 ns of
+# skew and 3.05 ns of insertion at the tree step, against 0.64 and 2.73 ns
+# without (runs place-5b and cts-trunk-4), so they are not hooked in.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export FLOW_SCAN_CHAINS_TCL = $(FLOW_DIR)/scan_chains.tcl
 
@@ -73,6 +76,11 @@ export FLOW_SCAN_CHAINS_TCL = $(FLOW_DIR)/scan_chains.tcl
 # 3.87 against 3.99 ns, runs cts-exp-1).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                   -distance_between_buffers 200 -balance_levels
+# The core clock's trunk, coarse gates and taps are built by
+# flow/clock_trunk.tcl before the builder, which then makes only the leaf
+# trees below the taps (run cts-trunk-4: 2.81 ns of insertion at global route
+# against route-2's 4.06). The balance script serves the fabric clock.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export FLOW_CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)

@@ -8,8 +8,16 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Balance the tree and give the macros their lead
+# Where flow/clock_trunk.tcl built the core clock's trunk, the balance script
+# patches only the other clocks, and the trunk script sets the macros' lead.
 source $::env(FLOW_CLOCK_BALANCE_TCL)
-clock_balance::run
+if {[info exists ::clock_trunk_built]} {
+  clock_balance::run [lsearch -all -inline -not -exact [lmap clock [all_clocks] {get_name $clock}] $::clock_trunk::clock]
+  clock_trunk::split_fanout
+  clock_trunk::macro_lead
+} else {
+  clock_balance::run
+}
 
 puts "cts: before repair"
 report_worst_slack -max

@@ -26,22 +26,25 @@ set block [ord::get_db_block]
 # Extraction annotates the timing only once its SPEF is read back (route-2:
 # without that the ECO saw +1.0 ns of setup slack where the finish report
 # read -1.5 ns). The extraction rules are nominal only, so each corner reads
-# the SPEF with its capacitance unit scaled, 1.12 at the slow corner and 0.88
-# at the fast one, as sign-off derives its maximum and minimum RC. Read
-# unscaled, route-2's ECO saw -0.03 ns of setup where sign-off read -0.63 ns.
+# its own SPEF with the capacitance scaled, by 1.12 at the slow corner and
+# 0.88 at the fast one, as sign-off derives its maximum and minimum RC.
+# Unscaled, route-2's ECO saw -0.03 ns of setup where sign-off read -0.63 ns.
+# The scale is applied before writing: OpenROAD's SPEF reader stops on a
+# capacitance unit other than 1 pF (ORD-2018).
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  write_spef $spef
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  set applied 1.0
   foreach corner $::env(CORNERS) {
     set scale [dict get {slow 1.12 fast 0.88} $corner]
-    set corner_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-    exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $corner_spef
-    if {[catch {exec grep -q "^\\*C_UNIT $scale PF$" $corner_spef}]} {
-      error "eco: $corner_spef has no capacitance unit of $scale pF"
-    }
-    read_spef -corner $corner $corner_spef
+    set step [expr {$scale / $applied}]
+    adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
+    set applied $scale
+    write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
   }
 }
 

@@ -73,8 +73,24 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     fail "$missing loaded nets have no parasitics in $::env(SPEF)"
   }
 } else {
+  # Estimate from placement, or from the routing guides of a globally routed
+  # database (PARASITICS=global_route)
   source $flow_home/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
+  set source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+  if {$source eq "placement"} {
+    if {[info exists ::env(CLOCK_WIRE_RC)]} {
+      set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
+    }
+    estimate_parasitics -placement
+  } elseif {$source eq "global_route"} {
+    if {[[ord::get_db_block] getGCellGrid] eq "NULL"} {
+      fail "PARASITICS=global_route, but $::env(ODB) holds no global routing"
+    }
+    estimate_parasitics -global_routing
+  } else {
+    fail "unknown PARASITICS $source (placement or global_route)"
+  }
+  puts "clock tree: parasitics estimated from $source"
 }
 
 # Collect the clock pins of each clock
@@ -123,6 +139,21 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ 
   }
 }
 puts "clock tree: $tree_cells buffers and inverters carry a clock"
+
+# Count tree cells over Liberty's fanout limit
+set fanout_limit 8
+set over_fanout 0
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_inv_* || ref_name =~ sg13g2_*lgcp_*"] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {![llength [get_property $output clocks]]} {
+    continue
+  }
+  set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  if {$loads > $fanout_limit} {
+    incr over_fanout
+    puts [format "clock tree: %s drives %d loads" [get_full_name $cell] $loads]
+  }
+}
 if {$tree_cells == 0} {
   fail "no clock buffer found, so the database has no clock tree"
 }
@@ -201,6 +232,12 @@ foreach result $results {
   if {$verdict ne "pass"} {
     incr failures
   }
+}
+
+set verdict [expr {$over_fanout == 0 ? "pass" : "FAIL"}]
+puts [format "clock tree: %d tree cells over a fanout of %d, %s" $over_fanout $fanout_limit $verdict]
+if {$verdict ne "pass"} {
+  incr failures
 }
 
 if {$failures == 0} {

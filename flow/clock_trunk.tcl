@@ -1,0 +1,947 @@
+# Core clock trunk
+
+namespace eval clock_trunk {
+  variable clock clk_core
+  variable trunk_cell sg13g2_buf_16
+  variable macro_cell sg13g2_buf_8
+  # Longest trunk segment between two buffers (um), derived in the
+  # specification's clock tree section from the Metal4 and Metal5 wire RC
+  variable segment 800.0
+  # Groups with fewer sinks join the nearest group of the same gate
+  variable min_group 48
+  variable max_fanout 8
+  # Registers on one leaf net, so that the builder adds two levels below it
+  variable leaf_size 64
+  # The specification's lead of the SRAM clock pins over the registers' mean
+  variable lead_low 0.20
+  variable lead_high 0.25
+  # Farthest tree net a macro buffer may move to (um)
+  variable reach 300.0
+  variable ndr clock_trunk_2w2s
+  variable nets {}
+  variable leaf_nets {}
+  variable coarse_nets {}
+  variable count 0
+}
+
+proc clock_trunk::um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc clock_trunk::dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_trunk::is_gate {inst} {
+  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+proc clock_trunk::pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [um $x] [um $y]]
+}
+
+proc clock_trunk::new_net {name} {
+  variable nets
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  lappend nets $net
+  return $net
+}
+
+# Place one buffer and wire its input and output
+proc clock_trunk::new_buffer {name cell x y in_net out_net} {
+  variable count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2}]] [dbu [expr {$y - [um [$master getHeight]] / 2}]]
+  $inst setPlacementStatus PLACED
+  foreach mterm [$master getMTerms] {
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $in_net
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      $iterm connect $out_net
+    }
+  }
+  incr count
+  return $inst
+}
+
+proc clock_trunk::move_load {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Keep a point off the macros
+# A buffer dropped on a macro is pushed to the nearest row by legalization,
+# which may be far from where its wire was planned, so the point moves out
+# sideways first.
+proc clock_trunk::clear_of_macros {x y} {
+  set halo [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : 10.0}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[um [$box xMin]] - $halo - 2.0}]
+    set x1 [expr {[um [$box xMax]] + $halo + 2.0}]
+    set y0 [expr {[um [$box yMin]] - $halo - 2.0}]
+    set y1 [expr {[um [$box yMax]] + $halo + 2.0}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                   [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [um [$core xMin]] + 5.0), [um [$core xMax]] - 5.0)}]
+  set y [expr {min(max($y, [um [$core yMin]] + 5.0), [um [$core yMax]] - 5.0)}]
+  return [list $x $y]
+}
+
+# Chain of trunk buffers from a point to a point
+# The chain runs vertically first, then horizontally, with the given number of
+# equal segments. With first at 0, a buffer also stands at the start, so that
+# the driver there sees one input and no wire. A chain shorter than the
+# given length overshoots its tap by half the difference and turns back, with
+# a buffer at the turn so that the routed wire keeps the length. Every branch
+# then has the same wire and the same buffers, whatever the distance to its
+# tap.
+proc clock_trunk::chain {name in_net x0 y0 x1 y1 stages {first 1} {length 0.0}} {
+  variable trunk_cell
+  set direct [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set extra [expr {$length - $direct}]
+  set turn {}
+  if {$extra > 50.0 && $stages >= 2} {
+    # Overshoot the tap's row, or failing that its column, where the core
+    # has room, and turn back at the last buffer before the tap
+    set core [[ord::get_db_block] getCoreArea]
+    set half [expr {$extra / 2}]
+    set sy [expr {$y1 >= $y0 ? 1 : -1}]
+    set sx [expr {$x1 >= $x0 ? 1 : -1}]
+    foreach try [list [list $x1 [expr {$y1 + $sy * $half}] y] [list $x1 [expr {$y1 - $sy * $half}] y] \
+                   [list [expr {$x1 + $sx * $half}] $y1 x] [list [expr {$x1 - $sx * $half}] $y1 x]] {
+      lassign $try tx ty axis
+      if {$tx > [um [$core xMin]] + 5.0 && $tx < [um [$core xMax]] - 5.0
+          && $ty > [um [$core yMin]] + 5.0 && $ty < [um [$core yMax]] - 5.0} {
+        set turn $try
+        break
+      }
+    }
+  }
+  set points {}
+  if {[llength $turn]} {
+    # Buffers at equal steps along the way to the turn, then the tap
+    lassign $turn tx ty axis
+    if {$axis eq "y"} {
+      set corner [list $x0 $ty]
+    } else {
+      set corner [list $tx $y0]
+    }
+    set leg1 [expr {abs([lindex $corner 0] - $x0) + abs([lindex $corner 1] - $y0)}]
+    set leg2 [expr {abs($tx - [lindex $corner 0]) + abs($ty - [lindex $corner 1])}]
+    for {set index 1} {$index < $stages} {incr index} {
+      set along [expr {($leg1 + $leg2) * $index / double($stages - 1)}]
+      if {$along <= $leg1} {
+        set fraction [expr {$leg1 > 0 ? $along / $leg1 : 1.0}]
+        lappend points [list [expr {$x0 + $fraction * ([lindex $corner 0] - $x0)}] \
+                          [expr {$y0 + $fraction * ([lindex $corner 1] - $y0)}]]
+      } else {
+        set fraction [expr {$leg2 > 0 ? ($along - $leg1) / $leg2 : 1.0}]
+        lappend points [list [expr {[lindex $corner 0] + $fraction * ($tx - [lindex $corner 0])}] \
+                          [expr {[lindex $corner 1] + $fraction * ($ty - [lindex $corner 1])}]]
+      }
+    }
+  } else {
+    for {set index 1} {$index < $stages} {incr index} {
+      lappend points [l_point $x0 $y0 $x1 $y1 [expr {double($index) / $stages}]]
+    }
+  }
+  lappend points [list $x1 $y1]
+  if {$first == 0} {
+    set points [concat [list [list $x0 $y0]] $points]
+  }
+
+  set net $in_net
+  set previous $in_net
+  set index $first
+  foreach point $points {
+    lassign $point x y
+    if {$index < $stages} {
+      lassign [clear_of_macros $x $y] x y
+    }
+    set out_net [new_net ${name}_$index]
+    new_buffer ${name}_$index $trunk_cell $x $y $net $out_net
+    set previous $net
+    set net $out_net
+    incr index
+  }
+  return [list $net $previous]
+}
+
+# Point at a fraction of an L-shaped path, vertical leg first
+proc clock_trunk::l_point {x0 y0 x1 y1 fraction} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set along [expr {$length * $fraction}]
+  if {$along <= abs($y1 - $y0)} {
+    return [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]]
+  }
+  return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}] $y1]
+}
+
+# Leaf sinks behind a net, through fine gates
+# Returns register and macro clock pins, and the fine gates met on the way.
+proc clock_trunk::cone {net} {
+  set registers {}
+  set macros {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend gates $iterm
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend macros $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $registers $macros $gates]
+}
+
+# Region of a point
+# Columns follow the macro columns and the logic columns between them, and
+# each column is cut into bands: one for each face-to-face macro pair in a
+# macro column, and as many as the widest macro column has in a logic
+# column. A column narrower than a fifth of the widest macro column (the
+# turned macros on the east edge) joins its western neighbour.
+proc clock_trunk::plan_regions {} {
+  variable columns
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set ranges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ranges [list [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+  set merged {}
+  foreach range [lsort -real -index 0 $ranges] {
+    lassign $range x0 x1
+    if {[llength $merged] && $x0 <= [lindex $merged end 1] + 1.0} {
+      set last [lindex $merged end]
+      lset merged end [list [lindex $last 0] [expr {max([lindex $last 1], $x1)}] [expr {[lindex $last 2] + 1}]]
+    } else {
+      lappend merged [list $x0 $x1 1]
+    }
+  }
+  set widest 0.0
+  set most_bands 1
+  foreach range $merged {
+    set widest [expr {max($widest, [lindex $range 1] - [lindex $range 0])}]
+    set most_bands [expr {max($most_bands, [lindex $range 2] / 2)}]
+  }
+  set columns {}
+  set left [um [$core xMin]]
+  foreach range $merged {
+    lassign $range x0 x1 macros
+    if {$x0 - $left > 1.0} {
+      lappend columns [list $left $x0 $most_bands]
+    }
+    lappend columns [list $x0 $x1 [expr {max(1, $macros / 2)}]]
+    set left $x1
+  }
+  if {[um [$core xMax]] - $left > 1.0} {
+    lappend columns [list $left [um [$core xMax]] $most_bands]
+  }
+  set kept {}
+  foreach column $columns {
+    lassign $column x0 x1 bands
+    if {[llength $kept] && $x1 - $x0 < 0.2 * $widest} {
+      lset kept end 1 $x1
+    } else {
+      lappend kept $column
+    }
+  }
+  set columns $kept
+  foreach column $columns {
+    puts [format "clock trunk: column %7.1f to %7.1f um, %d bands" {*}$column]
+  }
+}
+
+proc clock_trunk::region {x y} {
+  variable columns
+  set core [[ord::get_db_block] getCoreArea]
+  set bottom [um [$core yMin]]
+  set height [expr {[um [$core yMax]] - $bottom}]
+  set index 0
+  foreach column $columns {
+    lassign $column x0 x1 bands
+    if {$x < $x1 || $index == [llength $columns] - 1} {
+      set band [expr {min($bands - 1, max(0, int(($y - $bottom) / ($height / $bands))))}]
+      return "$index.$band"
+    }
+    incr index
+  }
+}
+
+proc clock_trunk::centre {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# Group the sinks of one gate by region
+# Small groups join the group with the nearest centre, so that each tap has
+# enough registers to be worth a branch. A fine gate counts with the
+# registers it clocks.
+proc clock_trunk::group_sinks {iterms} {
+  variable min_group
+  set groups [dict create]
+  set weights [dict create]
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    set key [region $x $y]
+    dict lappend groups $key $iterm
+    set inst [$iterm getInst]
+    set weight 1
+    if {[is_gate $inst]} {
+      set weight [llength [lindex [cone [[$inst findITerm GCLK] getNet]] 0]]
+    }
+    dict incr weights $key $weight
+  }
+  while {[dict size $groups] > 1} {
+    set smallest ""
+    dict for {key members} $groups {
+      set weight [dict get $weights $key]
+      if {$weight < $min_group && ($smallest eq "" || $weight < [dict get $weights $smallest])} {
+        set smallest $key
+      }
+    }
+    if {$smallest eq ""} {
+      break
+    }
+    lassign [centre [dict get $groups $smallest]] sx sy
+    set nearest ""
+    set best 1e12
+    dict for {key members} $groups {
+      if {$key eq $smallest} {
+        continue
+      }
+      lassign [centre $members] cx cy
+      set distance [expr {abs($cx - $sx) + abs($cy - $sy)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $key
+      }
+    }
+    dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $smallest]]
+    dict incr weights $nearest [dict get $weights $smallest]
+    dict unset groups $smallest
+    dict unset weights $smallest
+  }
+  return [dict values $groups]
+}
+
+# Spread loads over buffers at one point, at most the fanout limit each
+proc clock_trunk::fan {name in_net x y loads} {
+  variable trunk_cell
+  variable max_fanout
+  set count [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($count)))}]
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    set out_net [new_net ${name}_$index]
+    new_buffer ${name}_$index $trunk_cell $x $y $in_net $out_net
+    foreach load [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {
+      move_load $load $out_net
+    }
+    lappend nets $out_net
+  }
+  return $nets
+}
+
+# Split pins into clusters of at most a given size
+# Each cut halves a cluster across its longer side.
+proc clock_trunk::bisect {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  set x0 1e12
+  set x1 -1e12
+  set y0 1e12
+  set y1 -1e12
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    lappend points [list $x $y $iterm]
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+# Group the sinks behind one source net
+proc clock_trunk::plan_taps {source_net} {
+  lassign [cone $source_net] registers macros gates
+  set taps {}
+  foreach members [group_sinks [concat $registers $macros $gates]] {
+    lassign [centre $members] x y
+    lassign [clear_of_macros $x $y] x y
+    lappend taps [list $x $y $members]
+  }
+  return $taps
+}
+
+# Branches from the hub to the taps of one gate
+# Each group of sinks gets a tap buffer at its centre, reached from the hub by
+# a chain with the common stage count. Below the tap, registers hang on a leaf
+# buffer whose net the tree builder completes. Fine gates and macros hang on
+# the tap net itself, one level higher, because a fine gate and its own leaf
+# buffer take about what the builder's levels take.
+proc clock_trunk::branches {name source_net hub_x hub_y taps stages length} {
+  variable trunk_cell
+  variable macro_cell
+  variable max_fanout
+  variable leaf_nets
+  variable leaf_size
+
+  # Drive the chains from buffers at the hub, eight chains a buffer
+  set count [expr {int(ceil([llength $taps] / double($max_fanout)))}]
+  set drivers {}
+  for {set driver 0} {$driver < $count} {incr driver} {
+    set out_net [new_net ${name}_fan_$driver]
+    new_buffer ${name}_fan_$driver $trunk_cell $hub_x $hub_y $source_net $out_net
+    lappend drivers $out_net
+  }
+
+  set index 0
+  foreach tap $taps {
+    lassign $tap x y members
+    set driver_net [lindex $drivers [expr {$index % $count}]]
+    lassign [chain ${name}_b$index $driver_net $hub_x $hub_y $x $y $stages 0 $length] tap_net feed_net
+
+    # Split the tap's loads
+    set tap_registers {}
+    set tap_macros {}
+    set tap_gates {}
+    foreach iterm $members {
+      set inst [$iterm getInst]
+      if {[is_gate $inst]} {
+        lappend tap_gates $iterm
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend tap_macros $iterm
+      } else {
+        lappend tap_registers $iterm
+      }
+    }
+    set fan_count [expr {int(ceil(int(ceil([llength $tap_registers] / double($leaf_size))) / double($max_fanout)))}]
+    set tap_loads [expr {$fan_count + [llength $tap_macros] + [llength $tap_gates]}]
+
+    # Hang registers on leaf buffers for the builder
+    # Every tap has one level of fan buffers, and below it leaf nets of at
+    # most leaf_size registers, so that the builder's trees below all taps
+    # have about the same depth.
+    if {[llength $tap_registers]} {
+      set leaf_inputs {}
+      set leaf_index 0
+      foreach cluster [bisect $tap_registers $leaf_size] {
+        lassign [centre $cluster] rx ry
+        lassign [clear_of_macros $rx $ry] rx ry
+        set leaf_name ${name}_b${index}_leaf_$leaf_index
+        set leaf_net [new_net $leaf_name]
+        set leaf [new_buffer $leaf_name $trunk_cell $rx $ry $tap_net $leaf_net]
+        if {[llength $cluster] < $max_fanout} {
+          # The builder adds no level for a few registers, so one buffer
+          # stands in for its levels
+          set pad_net [new_net ${leaf_name}_pad]
+          new_buffer ${leaf_name}_pad $trunk_cell $rx $ry $leaf_net $pad_net
+          foreach iterm $cluster {
+            move_load $iterm $pad_net
+          }
+        } else {
+          foreach iterm $cluster {
+            move_load $iterm $leaf_net
+          }
+          lappend leaf_nets $leaf_name
+        }
+        lappend leaf_inputs [$leaf findITerm A]
+        incr leaf_index
+      }
+      lassign [centre $tap_registers] rx ry
+      lassign [clear_of_macros $rx $ry] rx ry
+      fan ${name}_b${index}_fan $tap_net $rx $ry $leaf_inputs
+    }
+
+    # Hang fine gates on the tap
+    # Gates beyond the tap's fanout go on further tap buffers beside it, fed
+    # from the chain's last segment, so that every gate stays at tap level.
+    set room [expr {$max_fanout - $fan_count - [llength $tap_macros]}]
+    set extra_gates [lrange $tap_gates $room end]
+    foreach iterm [lrange $tap_gates 0 [expr {$room - 1}]] {
+      move_load $iterm $tap_net
+    }
+    set extra_index 0
+    while {[llength $extra_gates]} {
+      set extra_name ${name}_b${index}_gates_$extra_index
+      set extra_net [new_net $extra_name]
+      new_buffer $extra_name $trunk_cell $x $y $feed_net $extra_net
+      foreach iterm [lrange $extra_gates 0 [expr {$max_fanout - 1}]] {
+        move_load $iterm $extra_net
+      }
+      set extra_gates [lrange $extra_gates $max_fanout end]
+      incr extra_index
+    }
+
+    # Give each macro its own buffer at its clock pin
+    foreach iterm $tap_macros {
+      lassign [pin_xy $iterm] mx my
+      lassign [clear_of_macros $mx $my] mx my
+      set macro_name ${name}_b${index}_macro_[[$iterm getInst] getId]
+      set macro_net [new_net $macro_name]
+      new_buffer $macro_name $macro_cell $mx $my $tap_net $macro_net
+      move_load $iterm $macro_net
+    }
+    puts [format "clock trunk: %-32s tap %2d at (%5.0f %5.0f): %4d registers, %2d gates, %d macros" \
+            $name $index $x $y [llength $tap_registers] [llength $tap_gates] [llength $tap_macros]]
+    incr index
+  }
+}
+
+proc clock_trunk::build {} {
+  variable clock
+  variable trunk_cell
+  variable segment
+  variable nets
+  variable leaf_nets
+  variable coarse_nets
+  variable ndr
+  set block [ord::get_db_block]
+
+  # Find the port and what it drives
+  set bterm [$block findBTerm $clock]
+  if {$bterm eq "NULL"} {
+    error "clock trunk: no port $clock"
+  }
+  set port_net [$bterm getNet]
+  set box [$bterm getBBox]
+  lassign [clear_of_macros [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+             [um [expr {([$box yMin] + [$box yMax]) / 2}]]] pin_x pin_y
+
+  # Split the port's loads into coarse gates and the rest
+  # A coarse gate is a gate cell named in the RTL (u_*gate*.u_cell), where
+  # synthesis numbers its own fine gates.
+  set coarse {}
+  set direct_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && [string match *gate*.u_cell [$inst getName]]} {
+      lappend coarse $iterm
+    } else {
+      lappend direct_loads $iterm
+    }
+  }
+  puts "clock trunk: $clock drives [llength $coarse] coarse gates and [llength $direct_loads] other loads"
+
+  # Put the hub at the middle of the sinks
+  set sources {}
+  foreach iterm $coarse {
+    set inst [$iterm getInst]
+    regsub -all {[^A-Za-z0-9]+} [string map {.u_cell ""} [$inst getName]] _ short
+    set gate_net [[$inst findITerm GCLK] getNet]
+    lappend coarse_nets [$gate_net getName]
+    lappend sources [list clktrunk_$short $gate_net]
+  }
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  set all_sinks $direct_loads
+  foreach source $sources {
+    set all_sinks [concat $all_sinks {*}[cone [lindex $source 1]]]
+  }
+  foreach iterm $all_sinks {
+    lassign [pin_xy $iterm] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  lassign [clear_of_macros [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] hub_x hub_y
+  puts [format "clock trunk: sinks span (%.0f %.0f) to (%.0f %.0f), hub at (%.0f %.0f)" \
+          $x0 $y0 $x1 $y1 $hub_x $hub_y]
+
+  # Take the port's loads off and put the ungated ones behind a stand-in
+  # The stand-in takes the place of a gate for the ungated loads, so that
+  # every branch passes one cell at this level.
+  foreach iterm [concat $coarse $direct_loads] {
+    $iterm disconnect
+  }
+  set root_net [new_net clktrunk_root]
+  new_buffer clktrunk_root $trunk_cell $pin_x $pin_y $port_net $root_net
+  set stand_in_net [new_net clktrunk_ungated]
+  set stand_in [new_buffer clktrunk_ungated_in sg13g2_buf_4 $hub_x [expr {$hub_y + 10.0}] $root_net $stand_in_net]
+  foreach iterm $direct_loads {
+    $iterm connect $stand_in_net
+  }
+  lappend sources [list clktrunk_ungated $stand_in_net]
+
+  # Move each fine gate to the middle of its registers
+  # The placer leaves a gate near its enable logic, which can be far from the
+  # registers it clocks, and the gate's own tree would then start there.
+  set moved 0
+  foreach source $sources {
+    foreach gate [lindex [cone [lindex $source 1]] 2] {
+      set inst [$gate getInst]
+      set loads [lindex [cone [[$inst findITerm GCLK] getNet]] 0]
+      if {![llength $loads]} {
+        continue
+      }
+      lassign [centre $loads] gx gy
+      lassign [pin_xy $gate] px py
+      if {abs($gx - $px) + abs($gy - $py) > 100.0} {
+        lassign [clear_of_macros $gx $gy] gx gy
+        $inst setLocation [dbu $gx] [dbu $gy]
+        incr moved
+      }
+    }
+  }
+  puts "clock trunk: $moved fine gates moved to their registers"
+
+  # Plan the taps and the common stage count
+  # The farthest tap sets the count, and every branch gets the same, so that
+  # each sink passes the same number of trunk buffers. A detour needs two
+  # segments at least.
+  plan_regions
+  set plans {}
+  set longest 0.0
+  foreach source $sources {
+    lassign $source name net
+    set taps [plan_taps $net]
+    foreach tap $taps {
+      lassign $tap x y
+      set longest [expr {max($longest, abs($x - $hub_x) + abs($y - $hub_y))}]
+    }
+    lappend plans [list $name $net $taps]
+  }
+  set branch_stages [expr {max(2, int(ceil($longest / $segment)))}]
+  set ::clock_trunk::branch_stages $branch_stages
+  set spine [expr {abs($hub_x - $pin_x) + abs($hub_y - $pin_y)}]
+  set spine_stages [expr {max(1, int(ceil($spine / $segment)))}]
+  puts [format "clock trunk: spine %.0f um in %d stages, taps up to %.0f um from the hub in %d stages" \
+          $spine $spine_stages $longest $branch_stages]
+
+  # Run the spine to the hub and stand the coarse gates there
+  [$stand_in findITerm A] disconnect
+  set hub_net [lindex [chain clktrunk_spine $root_net $pin_x $pin_y $hub_x $hub_y $spine_stages] 0]
+  set hub_loads [list [$stand_in findITerm A]]
+  foreach iterm $coarse {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    $inst setLocation [dbu [expr {$hub_x - [um [$master getWidth]] / 2}]] [dbu [expr {$hub_y - 10.0}]]
+    $inst setPlacementStatus PLACED
+    lappend hub_loads $iterm
+  }
+  fan clktrunk_hub $hub_net $hub_x $hub_y $hub_loads
+
+  # Branch out from each gate and from the stand-in
+  foreach plan $plans {
+    lassign $plan name net taps
+    branches $name $net $hub_x $hub_y $taps $branch_stages $longest
+  }
+
+  # Give the trunk wide, widely spaced wires
+  # The rule goes on the port's net, the spine and the branch chains, whose
+  # wires run hundreds of microns. Local nets at the hub and the taps keep
+  # the default rule.
+  if {[$block findNonDefaultRule $ndr] eq "NULL"} {
+    create_ndr -name $ndr -spacing {Metal4 0.42 Metal5 0.42} -width {Metal4 0.4 Metal5 0.4}
+  }
+  set ruled 0
+  foreach net [concat [list $port_net] $nets] {
+    set name [$net getName]
+    if {[regexp {^clktrunk_(root|spine_[0-9]+|.*_b[0-9]+_[0-9]+)$} $name]} {
+      assign_ndr -ndr $ndr -net $name
+      incr ruled
+    }
+  }
+  foreach name $coarse_nets {
+    assign_ndr -ndr $ndr -net $name
+    incr ruled
+  }
+  puts "clock trunk: $::clock_trunk::count buffers, $ruled nets on $ndr, [llength $leaf_nets] leaf nets for the builder"
+}
+
+# Nets the tree builder completes
+# The builder builds a tree only on listed nets: the trunk's leaf nets, every
+# gate's output, and the other clocks' roots, which it then builds in full.
+proc clock_trunk::builder_nets {} {
+  variable leaf_nets
+  set names $leaf_nets
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net ne "NULL" && [lsearch -exact $::clock_trunk::coarse_nets [$net getName]] < 0} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  foreach clock [all_clocks] {
+    if {[get_name $clock] eq $::clock_trunk::clock} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL"} {
+        lappend names [[$bterm getNet] getName]
+      }
+    }
+  }
+  return $names
+}
+
+# Buffer-only nets below one net, with their drivers
+proc clock_trunk::buffer_cone {net} {
+  set result {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend result [list $current [$iterm getInst]]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend stack $out
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# Arrival at an instance's output
+proc clock_trunk::arrival {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "clock trunk: no timing pin $name"
+      }
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  error "clock trunk: [$inst getName] has no output"
+}
+
+# Split tree buffers over the fanout limit
+# The builder's root buffer on a leaf net can drive 16 loads. A copy of the
+# buffer at the same place, on the same input, takes half of them.
+proc clock_trunk::split_fanout {} {
+  variable max_fanout
+  set split 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $max_fanout
+        || ![llength [get_property [get_pins [string map {\\ ""} [$inst getName]]/X] clocks]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set name [$inst getName]_split
+    set net [new_net $name]
+    set copy [new_buffer $name $master [um $x] [um $y] $input $net]
+    $copy setLocation $x $y
+    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+      move_load $iterm $net
+    }
+    incr split
+  }
+  puts "clock trunk: $split buffers over a fanout of $max_fanout split"
+  if {$split} {
+    estimate_parasitics -placement
+  }
+}
+
+# Set the macros' lead after the builder
+# Each macro has its own buffer at its clock pin, which may move to another
+# net of the same gate's tree, within reach of the macro and with room under
+# the fanout limit. The predicted arrival is the net's arrival plus the
+# buffer's present delay. The first rounds move every macro towards the
+# registers' mean less the middle of the window, and later rounds make one
+# move each to bring the mean lead into the window. The lead is measured
+# again after every round, so a wrong prediction is corrected by the next.
+proc clock_trunk::macro_lead {} {
+  variable clock
+  variable max_fanout
+  variable reach
+  variable lead_low
+  variable lead_high
+  set block [ord::get_db_block]
+  set middle [expr {($lead_low + $lead_high) / 2}]
+  if {![dict size [lindex [clock_balance::sinks $clock] 1]]} {
+    puts "clock trunk: $clock clocks no macro"
+    return
+  }
+
+  # Collect each macro buffer with the nets of its gate's tree
+  set buffers {}
+  foreach source_name [concat [list clktrunk_ungated] $::clock_trunk::coarse_nets] {
+    set source [$block findNet $source_name]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set cone [buffer_cone $source]
+    set nets {}
+    foreach entry $cone {
+      lassign $entry net driver
+      # A macro buffer's own net is no candidate, since hanging one macro
+      # buffer behind another could close a loop
+      if {![string match *_macro_* [$driver getName]]} {
+        lappend nets $entry
+      }
+    }
+    foreach entry $cone {
+      lassign $entry net driver
+      if {[string match *_macro_* [$driver getName]]} {
+        lappend buffers [list $driver $nets]
+      }
+    }
+  }
+
+  # Move each macro towards the window first, then the mean into it
+  for {set round 0} {$round < 9} {incr round} {
+    lassign [clock_balance::summary $clock "lead $round"] low high mean registers macros
+    set count [dict size $macros]
+    set lead [expr {$mean - [tcl::mathop::+ {*}[dict values $macros]] / $count}]
+    set target [expr {$mean - $middle}]
+    set each [expr {$round < 3}]
+    if {!$each && $lead >= $lead_low + 0.005 && $lead <= $lead_high - 0.005} {
+      break
+    }
+    set chosen {}
+    set added {}
+    set best ""
+    set best_error [expr {abs($lead - $middle)}]
+    foreach entry $buffers {
+      lassign $entry inst nets
+      set macro_pin [lindex [lmap load [[[$inst findITerm X] getNet] getITerms] {
+        expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]}}] 0]
+      set pin_name [string map {\\ ""} "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
+      set now [dict get $macros $pin_name]
+      set input_net [[$inst findITerm A] getNet]
+      set input_driver [lindex [lmap term [$input_net getITerms] {
+        expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+      if {[catch {arrival $input_driver} input_arrival]} {
+        continue
+      }
+      set delay [expr {$now - $input_arrival}]
+      lassign [pin_xy $macro_pin] mx my
+      set own_best ""
+      set own_error [expr {abs($now - $target) - 0.02}]
+      foreach candidate $nets {
+        lassign $candidate net driver
+        set taken [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
+        if {$net eq $input_net || [llength [$net getITerms]] + $taken > $max_fanout} {
+          continue
+        }
+        set box [$driver getBBox]
+        if {abs([um [$box xMin]] - $mx) + abs([um [$box yMin]] - $my) > $reach} {
+          continue
+        }
+        # Drivers the timing graph does not know are passed over
+        if {[catch {arrival $driver} candidate_arrival]} {
+          continue
+        }
+        set predicted [expr {$candidate_arrival + $delay}]
+        if {$each} {
+          if {abs($predicted - $target) < $own_error} {
+            set own_error [expr {abs($predicted - $target)}]
+            set own_best $net
+          }
+        } elseif {abs($predicted - $target) <= 0.1} {
+          set new_lead [expr {$lead - ($predicted - $now) / $count}]
+          if {abs($new_lead - $middle) < $best_error - 0.002} {
+            set best_error [expr {abs($new_lead - $middle)}]
+            set best [list $inst $net]
+          }
+        }
+      }
+      if {$each && $own_best ne "" && abs($now - $target) > 0.03} {
+        lappend chosen [list $inst $own_best]
+        dict incr added $own_best
+      }
+    }
+    if {!$each && $best ne ""} {
+      set chosen [list $best]
+    }
+    if {![llength $chosen] && !$each} {
+      break
+    }
+    foreach move $chosen {
+      lassign $move inst net
+      move_load [$inst findITerm A] $net
+    }
+    puts [format "clock trunk: lead %.3f ns, target %.3f ns, %d macro buffers moved" $lead $target [llength $chosen]]
+    if {[llength $chosen]} {
+      estimate_parasitics -placement
+    }
+  }
+  clock_balance::summary $clock "lead set"
+}
+
+# Model the clock wires
+# These values put route-2's tree-step arrivals 0.03 ns (clk_core) and
+# 0.02 ns (clk_fabric) after its extracted ones on average, where the
+# platform's values gave 0.12 and 0.09 ns (run cts-calib-1). A spread of
+# about 0.1 ns between branches remains with any single pair.
+set_wire_rc -clock -resistance 1.2e-3 -capacitance 1.8e-4
+
+# Build the trunk ahead of the tree builder
+clock_trunk::build
+set ::clock_trunk_built 1
+
+# Hand the builder its nets
+# CTS_ARGS replaces the flow's arguments, so the base flags come from there.
+set builder_nets [clock_trunk::builder_nets]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $builder_nets { }]}"
+puts "clock trunk: the builder completes [llength $builder_nets] nets"
