@@ -39,39 +39,38 @@ ci: model-test cases-check ci-function flow-check early
 
 include flow/flow.mk
 
-clean:
-	rm -rf build/flow build/signoff
+include flow/revb.mk
+include flow/views.mk
 
-# Hand-off views from the routed database
-VIEWS_DIR := build/views
-views:
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow typ fast; do \
-	  VIEWS_CORNER=$$corner VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEWS_SDC=constraints/ftrk.sdc openroad -exit -no_splash -threads 4 scripts/write_views.tcl \
-	  > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/ftrk.gds
-	cp constraints/ftrk.sdc $(VIEWS_DIR)/ftrk.sdc
+clean:
+	rm -rf build/flow build/revb build/views build/signoff
 
 # IR-drop feed points from the grid
 ir-sources:
 	IR_ODB=$(FLOW_RESULTS)/3_place.odb IR_OUT=signoff/ftrk_ir_sources.toml \
 	  openroad -exit -no_splash scripts/gen_ir_sources.tcl
 
-# Project's own checks on the final layout
-own-checks: views
+# Project's own checks on the final layouts of both revisions
+own-checks: views idle-power
 	scripts/four_state_sim.sh
-	scripts/scan_flush.sh $(VIEWS_DIR)/ftrk.v
-	ODB=$(FLOW_RESULTS)/6_final.odb SDC=constraints/ftrk.sdc SPEF=$(VIEWS_DIR)/ftrk_slow.spef \
+	scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v
+	scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v
+	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl
-	scripts/idle_power.sh $(VIEWS_DIR)/ftrk.v $(VIEWS_DIR)/ftrk_typ.spef
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory revb-record
 
-# Every stage to GDS, then the sign-off and the project's own checks
+# Every stage to GDS for both revisions, then both sign-offs and the own checks
+# Revision A's sign-off runs while revision B is made from A's database.
+SIGNOFF_JOBS = 7
 signoff: flow-final
+	mkdir -p build/logs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_a.log 2>&1 & a=$$!; \
+	{ $(MAKE) --no-print-directory revb && \
+	  signoff run signoff/ftrk_revb.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_b.log 2>&1; } || status=1; \
+	wait $$a || status=1; \
+	grep -h "^SIGNOFF" build/logs/signoff_a.log build/logs/signoff_b.log; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

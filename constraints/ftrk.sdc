@@ -15,6 +15,19 @@ if {$mode ni {func shift flow}} {
   error "ftrk.sdc: unknown mode $mode"
 }
 
+# Pick the revision
+# Revision B differs only in the pixel input and track-record output budgets.
+if {[info exists ::env(FTRK_REVISION)]} {
+  set revision $::env(FTRK_REVISION)
+} elseif {[info exists ::FTRK_REVISION]} {
+  set revision $::FTRK_REVISION
+} else {
+  set revision A
+}
+if {$revision ni {A B}} {
+  error "ftrk.sdc: unknown revision $revision"
+}
+
 # Core clock
 set core_period [expr {$mode eq "shift" ? 40.0 : 7.5}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -64,7 +77,11 @@ set fabric_test_budget [expr {0.2 * $fabric_period}]
 # Pixel input
 set pixel_inputs [get_ports {pix_tdata[*] pix_tuser pix_tlast pix_tvalid}]
 set pixel_budget [expr {$mode eq "shift" ? $core_test_budget : 3.0}]
-set_input_delay {*}$core_outside -max $pixel_budget $pixel_inputs
+set pixel_input_budget $pixel_budget
+if {$revision eq "B" && $mode ne "shift"} {
+  set pixel_input_budget 3.75
+}
+set_input_delay {*}$core_outside -max $pixel_input_budget $pixel_inputs
 set_input_delay {*}$core_outside -min 0.0 $pixel_inputs
 set_output_delay {*}$core_outside -max $pixel_budget [get_ports pix_tready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports pix_tready]
@@ -80,7 +97,11 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports cfg_tready]
 # Track-record output
 set record_outputs [get_ports {trk_tdata[*] trk_tlast trk_tvalid}]
 set record_budget [expr {$mode eq "shift" ? $fabric_test_budget : 4.0}]
-set_output_delay {*}$fabric_outside -max $record_budget $record_outputs
+set record_output_budget $record_budget
+if {$revision eq "B" && $mode ne "shift"} {
+  set record_output_budget 5.5
+}
+set_output_delay {*}$fabric_outside -max $record_output_budget $record_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $record_outputs
 set_input_delay {*}$fabric_outside -max $record_budget [get_ports trk_tready]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports trk_tready]

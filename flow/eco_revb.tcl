@@ -1,0 +1,552 @@
+# Revision B record-bus ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design revb_start.odb revb_start.sdc
+
+# Constrain for revision B with the tree built
+set ::env(FTRK_REVISION) B
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set ::record_ports [get_ports {trk_tdata[*] trk_tlast trk_tvalid trk_tready}]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc slack_line {label paths} {
+  set worst ""
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  if {$worst eq ""} {
+    error "eco_revb: no timed path for $label"
+  }
+  return [format "%s %.3f ns (%d paths, %d failing)" $label $worst [llength $paths] $failing]
+}
+
+# Report port timing at the slow corner
+proc port_report {label} {
+  set pixel_inputs [get_ports {pix_tdata[*] pix_tuser pix_tlast pix_tvalid}]
+  set record_outputs [get_ports {trk_tdata[*] trk_tlast trk_tvalid}]
+  set lines {}
+  lappend lines [slack_line "pixel inputs" [find_timing_paths -from $pixel_inputs -path_delay max \
+    -group_path_count 100 -endpoint_path_count 1 -corner slow]]
+  lappend lines [slack_line "record outputs" [find_timing_paths -to $record_outputs -path_delay max \
+    -group_path_count 100 -endpoint_path_count 1 -corner slow]]
+  lappend lines [slack_line "record ready" [find_timing_paths -from [get_ports trk_tready] -path_delay max \
+    -group_path_count 100 -endpoint_path_count 1 -corner slow]]
+  lappend lines [slack_line "record outputs hold" [find_timing_paths -to $record_outputs -path_delay min \
+    -group_path_count 100 -endpoint_path_count 1 -corner fast]]
+  foreach line $lines {
+    puts "eco_revb: $label, $line"
+  }
+  puts "eco_revb: $label, design setup [format %.3f [sta::worst_slack -max]] ns,\
+    hold [format %.3f [sta::worst_slack -min]] ns"
+}
+
+proc read_corner_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc wire_digest {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  return [list [$wire getLength] [$wire count]]
+}
+
+# Remember cells, connections, wires and the clock network
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set nets [dict create]
+  set wires [dict create]
+  set clock_cells [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    dict set nets $name [lsort [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+    dict set wires $name [wire_digest $net]
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+          dict set clock_cells [$inst getName] [dict get $cells [$inst getName]]
+        }
+      }
+    }
+  }
+  set pins [dict create]
+  foreach term [$::block getBTerms] {
+    set boxes {}
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set pins [$term getName] $boxes
+  }
+  return [dict create cells $cells nets $nets wires $wires clock_cells $clock_cells pins $pins]
+}
+
+# Legalize what changed with every other cell locked
+proc legalize {before} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Read the pin order
+set groups {}
+set file [open $::env(FLOW_PIN_ORDER)]
+foreach line [split [read $file] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[lindex $line 0] eq "group"} {
+    lappend groups [list [lindex $line 1] [lindex $line 2] {}]
+  } else {
+    lset groups end 2 [concat [lindex $groups end 2] [list $line]]
+  }
+}
+close $file
+set listed [dict create]
+foreach group $groups {
+  foreach name [lindex $group 2] {
+    if {[$::block findBTerm $name] eq "NULL"} {
+      error "eco_revb: $name in $::env(FLOW_PIN_ORDER) is not a port"
+    }
+    if {[dict exists $listed $name]} {
+      error "eco_revb: $name is listed twice"
+    }
+    dict set listed $name [lindex $group 0]
+  }
+}
+foreach term [$::block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && ![dict exists $listed [$term getName]]} {
+    error "eco_revb: [$term getName] has no place in $::env(FLOW_PIN_ORDER)"
+  }
+}
+
+# Time the start against revision B
+# The start's own extraction is read back for both corners.
+read_corner_spef $::env(RESULTS_DIR)/revb_start.spef
+port_report "revision A layout"
+set start [snapshot]
+set start_cells [dict get $start cells]
+
+# Mark the record nets
+# These are the nets of the record ports and, for each port buffer, its net
+# into the record logic. Only they may be buffered, and only the port buffers
+# and the buffers added on these nets may be sized or moved.
+# Diodes on a port net follow its buffer.
+set record_nets [dict create]
+set port_cells [dict create]
+set port_buffers [dict create]
+foreach port $::record_ports {
+  set term [$::block findBTerm [get_full_name $port]]
+  set net [$term getNet]
+  dict set record_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set port_cells [$inst getName] [get_full_name $port]
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    dict set port_buffers [$inst getName] [get_full_name $port]
+    foreach other [$inst getITerms] {
+      set inner [$other getNet]
+      if {$inner ne "NULL" && ![$inner isSpecial] && $inner ne $net} {
+        dict set record_nets [$inner getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $record_nets] {
+  if {[[$::block findNet $name] getSigType] eq "CLOCK"} {
+    error "eco_revb: record net $name is a clock net"
+  }
+}
+puts "eco_revb: [dict size $port_buffers] port buffers, [dict size $record_nets] record nets"
+
+# Check the wire ends on SRAM and port pins
+# The detailed router reads a path that turns a corner and then ends inside
+# an SRAM or a port pin with an extension of its own as one diagonal segment,
+# and stops (DRT-1010). Route-2's database, written after extraction, held
+# 4,355 such wires, and the rebuilt one, written before, none. Such a start is
+# refused.
+proc pin_end_turns {net} {
+  set boxes {}
+  foreach term [$net getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      lappend boxes [[$term getInst] getBBox]
+    }
+  }
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      lappend boxes {*}[$pin getBoxes]
+    }
+  }
+  if {![llength $boxes]} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set points {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set points {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT} {
+      lappend points [lrange [$decoder getPoint] 0 1]
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+      if {[llength $points] >= 2} {
+        lassign [lindex $points end-1] x0 y0
+        if {$x0 != $x && $y0 != $y} {
+          foreach box $boxes {
+            if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+              return 1
+            }
+          }
+        }
+      }
+      lappend points [list $x $y]
+    }
+  }
+  return 0
+}
+
+set turned 0
+foreach net [$::block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [pin_end_turns $net]} {
+    incr turned
+  }
+}
+if {$turned} {
+  error "eco_revb: $turned wires turn into an SRAM or port pin; write the start before extraction"
+}
+puts "eco_revb: no wire turns into an SRAM or port pin"
+
+# Start incremental global routing
+# The router takes the wires in the database as they are and, at the end,
+# routes only the nets that the edits below change.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+remove_fillers
+
+# Take the record pins' wires off
+foreach name [dict keys $record_nets] {
+  set net [$::block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Find the north anchor
+proc macro_box {pattern} {
+  set box {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set bbox [$inst getBBox]
+      if {$box eq ""} {
+        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
+          [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
+      }
+    }
+  }
+  if {$box eq ""} {
+    error "eco_revb: no macro matches $pattern"
+  }
+  return $box
+}
+set halo [expr {round($::env(MACRO_HALO) * $::dbu)}]
+set matcher [macro_box "*u_table.u_td*"]
+set coordinates [macro_box "*u_queue.u_qc.u_macro"]
+set span_west [expr {[lindex $matcher 2] + $halo}]
+set span_east [expr {[lindex $coordinates 0] - $halo}]
+set anchor(back_end) [expr {($span_west + $span_east) / 2}]
+
+# Move the record pins to the north edge
+# Metal2 and six tracks apart, as on the south edge. Every other group must
+# stand in the database in the order the file gives.
+set die [$::block getDieArea]
+set moved_pins {}
+foreach group $groups {
+  lassign $group edge where names
+  if {$edge ne "north"} {
+    continue
+  }
+  if {![info exists anchor($where)]} {
+    error "eco_revb: unknown group $edge $where"
+  }
+  set pitch [expr {round(6 * 0.48 * $::dbu)}]
+  set span [expr {([llength $names] - 1) * $pitch}]
+  set position [expr {$anchor($where) - $span / 2}]
+  if {$position < $span_west || $position + $span > $span_east} {
+    error "eco_revb: the $where group does not fit between the macros"
+  }
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal2 -location [list [um $position] [um [$die yMax]]] \
+      -pin_size {0.28 0.8} -force_to_die_boundary
+    lappend moved_pins $name
+    incr position $pitch
+  }
+  puts [format "eco_revb: %d pins on the north edge from x %.2f to %.2f um" [llength $names] \
+    [um [expr {$anchor($where) - $span / 2}]] [um [expr {$anchor($where) + $span / 2}]]]
+}
+if {[lsort $moved_pins] ne [lsort [lmap port $::record_ports {get_full_name $port}]]} {
+  error "eco_revb: the north group must hold exactly the record bus"
+}
+
+proc pin_centre {name} {
+  set box [lindex [[lindex [[$::block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach group $groups {
+  lassign $group edge where names
+  set along [expr {$edge in {west east} ? 1 : 0}]
+  set previous ""
+  foreach name $names {
+    set position [lindex [pin_centre $name] $along]
+    if {$previous ne "" && $position <= $previous} {
+      error "eco_revb: $name stands out of the order of the $edge group"
+    }
+    set previous $position
+  }
+}
+
+# Put each port buffer beside its pin
+set rows [$::block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set core [$::block getCoreArea]
+dict for {name port} $port_cells {
+  set inst [$::block findInst $name]
+  lassign [pin_centre $port] x y
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $width / 2}] [expr {[$core yMax] - $row_height}]
+}
+legalize $start_cells
+
+# Buffer and size the record nets
+# Every other net and cell is held with dont_touch, so that repair works on
+# the record nets alone. The marks are taken off again before writing.
+estimate_parasitics -placement
+set held_cells {}
+foreach inst [$::block getInsts] {
+  if {![dict exists $port_buffers [$inst getName]] && ![$inst isDoNotTouch]} {
+    lappend held_cells [$inst getName]
+    $inst setDoNotTouch 1
+  }
+}
+set held_nets {}
+foreach net [$::block getNets] {
+  if {![$net isSpecial] && ![dict exists $record_nets [$net getName]] && ![$net isDoNotTouch]} {
+    lappend held_nets [$net getName]
+    $net setDoNotTouch 1
+  }
+}
+puts "eco_revb: [llength $held_cells] cells and [llength $held_nets] nets held"
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+port_report "record nets buffered, placement estimates"
+
+# Repair setup on the record paths if they fail
+set record_paths [find_timing_paths -to [get_ports {trk_tdata[*] trk_tlast trk_tvalid}] \
+  -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0]
+if {[llength $record_paths]} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 20 -verbose
+  port_report "record paths repaired, placement estimates"
+}
+legalize $start_cells
+
+foreach name $held_cells {
+  [$::block findInst $name] setDoNotTouch 0
+}
+foreach name $held_nets {
+  [$::block findNet $name] setDoNotTouch 0
+}
+
+# Find the nets that changed
+set touched $record_nets
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $start_cells $name]
+      || [dict get $start_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+set start_nets [dict get $start nets]
+foreach net [$::block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap term [$net getITerms] {
+    list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    error "eco_revb: clock net $name would be routed again"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_revb: [dict size $touched] nets to route"
+
+# Route the changed nets
+# The detailed router keeps the wires it finds.
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_revb_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+
+# Repair antennas
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_revb_antennas.log]} {
+  puts "eco_revb: antenna violations remain after $round rounds"
+}
+
+# Fill and connect
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+if {![design_is_routed]} {
+  error "eco_revb: the design has unrouted nets"
+}
+
+# Check the frozen parts
+set final [snapshot]
+set errors 0
+dict for {name place} [dict get $start clock_cells] {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"
+      || [list [$inst getLocation] [[$inst getMaster] getName]] ne $place} {
+    puts "eco_revb: clock cell $name changed"
+    incr errors
+  }
+}
+if {[dict size [dict get $final clock_cells]] != [dict size [dict get $start clock_cells]]} {
+  puts "eco_revb: the clock network has [dict size [dict get $final clock_cells]] cells,\
+    [dict size [dict get $start clock_cells]] at the start"
+  incr errors
+}
+dict for {name boxes} [dict get $start pins] {
+  if {[dict get $final pins $name] ne $boxes && $name ni $moved_pins} {
+    puts "eco_revb: pin $name moved"
+    incr errors
+  }
+}
+if {$errors} {
+  error "eco_revb: $errors frozen items changed"
+}
+
+# Count the changes
+set final_cells [dict get $final cells]
+set added 0
+set moved 0
+set resized 0
+dict for {name place} $final_cells {
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start_cells $name] location master
+  if {[lindex $place 0] ne $location} {
+    incr moved
+  }
+  if {[lindex $place 1] ne $master} {
+    incr resized
+  }
+}
+set removed [llength [lmap name [dict keys $start_cells] {
+  if {[dict exists $final_cells $name]} continue
+  set name}]]
+set rerouted 0
+set clock_rerouted 0
+set start_wires [dict get $start wires]
+dict for {name digest} [dict get $final wires] {
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $digest} {
+    incr rerouted
+    set net [$::block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_rerouted
+    }
+  }
+}
+puts "eco_revb: cells [dict size $start_cells] at the start, added $added, removed $removed,\
+  moved $moved, resized $resized"
+puts "eco_revb: nets with new wires $rerouted, of them clock nets $clock_rerouted"
+
+# Write the database before extraction
+# Extraction drops the router's min-area patches from the wires.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_revb.spef
+read_corner_spef $::env(RESULTS_DIR)/5_4_eco_revb.spef
+port_report "revision B layout"
+puts "eco_revb: done"
