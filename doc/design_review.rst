@@ -171,3 +171,79 @@ Second review
        The grid script counts the vias on every supply pin shape and checks
        that each reaches TopMetal1.
      - ``flow/pdn.tcl`` and the sign-off checks ``macros`` and ``grid``.
+
+Second review: clock trunk and revision B
+-----------------------------------------
+
+The scripted clock trunk (specification section "Clock tree") and the plan
+for revision B were reviewed in the same way once they were written. The
+figures are estimates from the kit's Liberty tables and hand wire delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The SRAM lead cannot carry the SRAMs' input hold. A register driving
+       ``A_DIN`` directly has 0.25 + 0.33 - 1.01 - 0.05 = -0.48 ns of hold
+       slack at the slow corner (``A_DIN`` hold 1.01 ns) and about -0.17 ns at
+       the fast one, where the lead shrinks to about 0.125 ns. About 1,140
+       pins are affected.
+     - medium
+     - The lead is kept for the SRAM read path, which needs it. Input hold
+       is closed by hold repair (delay cells on the macro inputs) at the
+       tree step, at global route and in the ECO stage, which repairs at
+       every corner with a margin of 0.1 ns.
+     - Sign-off ``slack`` (hold at the slow and fast corners) on the closing
+       run.
+   * - T2
+     - A tap holds at most 8 leaf buffers of 64 registers, 512 in all, and
+       the record FIFO puts 1,040 core-clock flops under one gate in one
+       region, so its tap needs 17 leaf nets or a third builder level
+       (about +0.19 ns).
+     - medium
+     - Not yet changed: the builder adds the third level, which the trunk
+       runs show as the latest registers. Splitting such a group into
+       ceil(n / 512) taps with their own branches is the next change to the
+       trunk script.
+     - The project's clock tree report (skew, insertion) on the closing run.
+   * - T3
+     - The ``sg13g2_buf_4`` that stands in for a gate on the ungated branch
+       is 0.105 to 0.182 ns faster at the slow corner than an
+       ``sg13g2_slgcp_1`` with its fan, which uses up to a third of the skew
+       limit.
+     - medium
+     - Not yet changed. The proposed fix is an ``sg13g2_slgcp_1`` with its
+       enable tied high in place of the buffer, so both paths use the same
+       cell at every corner.
+     - The project's clock tree report on the closing run.
+   * - T4
+     - A coarse gate driving two ``buf_16`` has an output slew of 233 ps, so
+       its fan takes 0.230 ns against a budget of 0.20 ns.
+     - low
+     - Covered by the 0.2 ns between the budget's total and the limit.
+     - The project's clock tree report.
+   * - T5
+     - The hub drives 11 coarse gates and the ungated buffer, 12 loads,
+       against the fanout limit of 8.
+     - low
+     - The trunk script splits every clock buffer over a fanout of 8 after
+       the builder (9 buffers split in cts-trunk-4).
+     - Sign-off ``electrical`` (fanout) on the closing run.
+   * - T6
+     - The record output registers stand about 1,070 um from revision B's
+       pins, not within 200 um as the plan said. Moving them would stretch
+       their frozen clock leaves by about 850 um, with 330 to 360 ps of clock
+       slew against 150 ps.
+     - low
+     - The registers stay where revision A placed them and the ECO drives
+       the new pins through data buffers. The path keeps about 2.9 ns of its
+       4.2 ns at the 5.5 ns budget. The specification states the distance.
+     - Revision B's sign-off (``slack``, ``frozen``) and its disturbance
+       record.
+

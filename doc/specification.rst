@@ -476,7 +476,10 @@ The matcher column height is four pairs of a 118.78 um and a 64.36 um macro
 with a 219 um street, 1,608 um, which fits the 1,610 um core.
 
 Revision B moves the track-record pins to the east half of the north edge,
-above the back-end column and within about 200 um of the same flops.
+above the back-end column. The record output registers stay where revision A
+placed them, beside the east edge's pin gap, about 1,070 um from their new
+pins, and the ECO drives the new pins through data buffers, because moving
+the registers would stretch their frozen clock leaves.
 
 The grid is Metal1 rails, horizontal Metal5 straps that cross the macros'
 Metal4 supply pins, and vertical TopMetal1 straps that are the block's supply

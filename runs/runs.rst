@@ -143,3 +143,39 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``place_5.rst``
+   * - cts-calib-1
+     - clock tree (wire model)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cts_trunk.rst``
+   * - cts-trunk-4
+     - global route (trial)
+     - +0.113
+     -
+     - -0.011
+     - 0
+     -
+     -
+     - ``cts_trunk.rst``
+   * - place-5b with the trunk
+     - clock tree (trial)
+     - +0.14
+     - 0.000
+     - +0.05
+     -
+     -
+     -
+     - ``cts_trunk.rst``
+   * - route-2b
+     - GDS after the mended ECO stage
+     - -0.628
+     - -1.624
+     - -0.022 (fast)
+     - 0
+     - 0 (deck)
+     -
+     - ``route_2b.rst``
