@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ftrk.toml
 export TMPDIR := /tmp
 
-.PHONY: all pairs cases cases-check model-test bench ci-function early ci signoff views ir-sources own-checks clean
+.PHONY: all pairs cases cases-check model-test bench ci-function early ci signoff views ir-sources own-checks pictures clean
 
 all: bench
 
@@ -59,7 +59,12 @@ own-checks: views idle-power
 	  openroad -no_init -exit scripts/clock_tree_report.tcl
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory revb-record
+	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="--run closing-1"
+
+# Layout pictures of both revisions for the README
+pictures:
+	klayout -b -r scripts/layout_picture.py -rd gds=$(VIEWS_A_GDS) -rd png=runs/layout_a.png
+	klayout -b -r scripts/layout_picture.py -rd gds=$(VIEWS_B_GDS) -rd png=runs/layout_b.png
 
 # Every stage to GDS for both revisions, then both sign-offs and the own checks
 # Revision A's sign-off runs while revision B is made from A's database.

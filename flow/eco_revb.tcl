@@ -35,7 +35,7 @@ proc slack_line {label paths} {
   return [format "%s %.3f ns (%d paths, %d failing)" $label $worst [llength $paths] $failing]
 }
 
-# Report port timing at the slow corner
+# Report port timing
 proc port_report {label} {
   set pixel_inputs [get_ports {pix_tdata[*] pix_tuser pix_tlast pix_tvalid}]
   set record_outputs [get_ports {trk_tdata[*] trk_tlast trk_tvalid}]
@@ -61,15 +61,7 @@ proc read_corner_spef {spef} {
   }
 }
 
-proc wire_digest {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  return [list [$wire getLength] [$wire count]]
-}
-
-# Remember cells, connections, wires and the clock network
+# Remember cells, connections, pins and the clock network
 proc snapshot {} {
   set cells [dict create]
   foreach inst [$::block getInsts] {
@@ -79,7 +71,6 @@ proc snapshot {} {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   set nets [dict create]
-  set wires [dict create]
   set clock_cells [dict create]
   foreach net [$::block getNets] {
     if {[$net isSpecial]} {
@@ -88,7 +79,6 @@ proc snapshot {} {
     set name [$net getName]
     dict set nets $name [lsort [lmap term [$net getITerms] {
       list [[$term getInst] getName] [[$term getMTerm] getName]}]]
-    dict set wires $name [wire_digest $net]
     if {[$net getSigType] eq "CLOCK"} {
       foreach term [$net getITerms] {
         set inst [$term getInst]
@@ -108,7 +98,7 @@ proc snapshot {} {
     }
     dict set pins [$term getName] $boxes
   }
-  return [dict create cells $cells nets $nets wires $wires clock_cells $clock_cells pins $pins]
+  return [dict create cells $cells nets $nets clock_cells $clock_cells pins $pins]
 }
 
 # Legalize what changed with every other cell locked
@@ -390,7 +380,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-port_report "record nets buffered, placement estimates"
+port_report "record nets repaired, placement estimates"
 
 # Repair setup on the record paths if they fail
 set record_paths [find_timing_paths -to [get_ports {trk_tdata[*] trk_tlast trk_tvalid}] \
@@ -452,7 +442,8 @@ foreach name [dict keys $touched] {
 puts "eco_revb: [dict size $touched] nets to route"
 
 # Route the changed nets
-# The detailed router keeps the wires it finds.
+# The detailed router keeps the wires it finds, but for a few neighbours that
+# it moves to clear its own violations.
 global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_revb_drc.rpt -verbose 1 \
@@ -523,21 +514,8 @@ dict for {name place} $final_cells {
 set removed [llength [lmap name [dict keys $start_cells] {
   if {[dict exists $final_cells $name]} continue
   set name}]]
-set rerouted 0
-set clock_rerouted 0
-set start_wires [dict get $start wires]
-dict for {name digest} [dict get $final wires] {
-  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $digest} {
-    incr rerouted
-    set net [$::block findNet $name]
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_rerouted
-    }
-  }
-}
 puts "eco_revb: cells [dict size $start_cells] at the start, added $added, removed $removed,\
   moved $moved, resized $resized"
-puts "eco_revb: nets with new wires $rerouted, of them clock nets $clock_rerouted"
 
 # Write the database before extraction
 # Extraction drops the router's min-area patches from the wires.
