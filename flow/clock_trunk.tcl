@@ -58,7 +58,8 @@ proc clock_trunk::new_buffer {name cell x y in_net out_net} {
   variable count
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
-  set inst [odb::dbInst_create $block $master $name]
+  # Name the buffer apart from its output net, which the netlist needs
+  set inst [odb::dbInst_create $block $master ${name}_buf]
   $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2}]] [dbu [expr {$y - [um [$master getHeight]] / 2}]]
   $inst setPlacementStatus PLACED
   foreach mterm [$master getMTerms] {

@@ -23,6 +23,18 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_CLOCK_BALANCE_TCL)
 set block [ord::get_db_block]
 
+# Rename nets that share their name with an instance
+# A Verilog netlist cannot hold a wire and a cell of one name, and the clock
+# trunk of run closing-1 named each buffer after its output net.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+
 # Extraction annotates the timing only once its SPEF is read back (route-2:
 # without that the ECO saw +1.0 ns of setup slack where the finish report
 # read -1.5 ns). The extraction rules are nominal only, so each corner reads
@@ -124,17 +136,19 @@ proc eco_route {snapshot label} {
     }
   }
   puts "eco: $label, [dict size $touched] nets changed"
-  # Every signal net is routed again from new global routes. Routing only the
-  # changed nets, after incremental or full global routing, stopped detailed
-  # routing on non-orthogonal pin segments at the SRAM pins (DRT-1010,
-  # route-2).
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  # Only the changed nets are routed again, so the other nets keep the routes
+  # that were extracted and timed. Routing every net again from new global
+  # routes (run closing-1) gave some lane-head nets detours round the matcher
+  # column, with 5.5 ns of slew and -2.66 ns of setup where the start read
+  # -0.39 ns. Changed nets alone stopped route-2 on SRAM pin wires (DRT-1010),
+  # but those came from a database written after extraction.
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -end_incremental
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
@@ -211,13 +225,18 @@ foreach clock [all_clocks] {
 }
 
 remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
 # Repair on the extracted parasitics
+# Buffers are never removed, since a removal under incremental global routing
+# stops it (GRT-0703, route-2).
 set snapshot [eco_snapshot]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 eco_drive_far_loads
-repair_timing -setup -skip_pin_swap -verbose
-# The hold margin allows for the full reroute that follows: route-2's ECO
-# repaired to 0.05 ns and sign-off then read -0.022 ns at the fast corner.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -verbose
+# The hold margin allows for the new routes: route-2's ECO repaired to
+# 0.05 ns and sign-off then read -0.022 ns at the fast corner.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_route $snapshot "repair"
 
