@@ -55,6 +55,10 @@ proc eco_extract {} {
     set applied $scale
     write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
   }
+  eco_read_spef
+}
+
+proc eco_read_spef {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
   }
@@ -214,7 +218,17 @@ proc eco_drive_far_loads {} {
   puts "eco: $count drivers on failing paths got a buffer for their far loads"
 }
 
-eco_extract
+# Extract the start in a session of its own
+# Extraction rewrites wire ends at pins as diagonal segments in the session's
+# database, and the detailed router then stops on them (DRT-1010, run
+# closing-2's first attempt), so the repair session reads the SPEF files that
+# this first session writes and keeps the wires as they were routed.
+if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
+  eco_extract
+  puts "eco: start extracted"
+  exit
+}
+eco_read_spef
 eco_report "routed, extracted"
 
 # The macro lead on the extracted wires is reported, not repaired: removing

@@ -63,6 +63,7 @@ redo-final:
 .PHONY: flow-eco
 flow-eco:
 	rm -f $(ECO_LOG)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_PHASE=extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -q "^eco: done" $(ECO_LOG) || { rm -f $(ECO_LOG); exit 1; }
 	$(FLOW_MAKE) do-finish do-gds
