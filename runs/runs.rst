@@ -179,3 +179,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      -
      - ``route_2b.rst``
+   * - closing-1 (A)
+     - whole make signoff
+     - -1.268
+     -
+     - +0.071
+     - 0
+     - 0 (deck)
+     - 1.20
+     - ``closing_1.rst``
