@@ -51,15 +51,21 @@ ir-sources:
 	  openroad -exit -no_splash scripts/gen_ir_sources.tcl
 
 # Project's own checks on the final layouts of both revisions
-own-checks: views idle-power
-	scripts/four_state_sim.sh
-	scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v
-	scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v
+# Each check runs whatever the others gave, and any failure fails the target.
+OWN_RUN ?= closing-1
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -k idle-power-a idle-power-b || status=1; \
+	scripts/four_state_sim.sh || status=1; \
+	scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v || status=1; \
+	scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v || status=1; \
 	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef \
-	  openroad -no_init -exit scripts/clock_tree_report.tcl
+	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="--run closing-1"
+	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(VIEWS_A_ODB) || status=1; \
+	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="--run $(OWN_RUN) $(OWN_RECORD_ARGS)" || status=1; \
+	exit $$status
 
 # Layout pictures of both revisions for the README
 pictures:
