@@ -188,3 +188,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.20
      - ``closing_1.rst``
+   * - closing-2 (A)
+     - GDS after the mended ECO stage
+     - -0.030
+     - -0.054
+     - +0.046
+     - 0
+     - 0 (deck)
+     - 1.21
+     - ``closing_2.rst``
