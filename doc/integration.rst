@@ -9,10 +9,11 @@ gives the chip more time on two port groups. This page gives what you need to pl
 revision. The behaviour at the ports is in the Cornflower-FTRK interface
 document, and the implementation in the Cornflower-FTRK specification.
 
-Figures marked route-2 come from the route-2 layout of revision A and its
-sign-off (the route-2 run record). Figures marked views-r2 come from ``make
-views`` on the route-2 database. Both are replaced once the rebuilt revision A
-and revision B have been run.
+Figures marked closing-2 come from the released layout of revision A and its
+sign-off, and those marked closing-2b from revision B built from it (the
+closing-2 and revision B run records). Figures marked route-2 or views-r2
+come from the earlier route-2 layout of revision A and ``make views`` on it,
+and are kept only where they were not measured again.
 
 Outline and layers
 ------------------
@@ -167,24 +168,26 @@ Clocks
      - Pin
      - Functional
      - Shift
-     - Insertion delay (route-2)
-     - Skew (route-2)
+     - Insertion delay (closing-2)
+     - Skew (closing-2)
    * - ``clk_core``
      - south
      - 7.5 ns
      - 40 ns
-     - 3.965 ns
-     - 0.829 ns
+     - 2.727 ns
+     - 0.648 ns
    * - ``clk_fabric``
      - east
      - 10 ns
      - 40 ns
-     - 2.224 ns
-     - 0.353 ns
+     - 2.107 ns
+     - 0.482 ns
 
 The two clocks are asynchronous to each other. Insertion delay and skew were
-measured by the project's clock tree report on the route-2 database with its
-extracted parasitics, at the slow corner, over the registers and macros. The
+measured by the project's clock tree report on the closing-2 database with
+its nominal extracted parasitics and the slow corner's cells, over the
+registers and macros. The core clock's tree is the scripted trunk of the
+specification's section "Clock tree". The
 timing models carry the latency inside their arcs and give the spread of the
 tree as its shortest and longest path (run views-r2):
 
@@ -270,9 +273,9 @@ That gives 850 feed points on each rail. ``make ir-sources`` lists them in
 from the placed database), and the sign-off's static IR analysis feeds the
 block there.
 
-The specification's limit is 3% static drop per rail. On route-2 the block
-itself drops 0.10% on VDD and 0.12% on VSS from those points, at 99.48 mW in
-the testbench's workload run at the typical corner. The rest of the 3%, about
+The specification's limit is 3% static drop per rail. On closing-2 the block
+itself drops at most 0.12% (1.47 mV) from those points, at 93.05 mW in the
+testbench's workload run at the typical corner. The rest of the 3%, about
 2.88%, is yours for the chip grid and the pads down to the feed points. If
 your grid stands otherwise, change the pitch and offsets at the top of
 ``scripts/gen_ir_sources.tcl``, run ``make ir-sources`` and run the block's IR
@@ -303,10 +306,15 @@ judged.
      - 10.669
      - 78.485
      - 13.6%
+   * - closing-2, revision A
+     - 5.348
+     - 71.985
+     - 7.4%
 
 The views-r2 run reads the same layout as route-2's own check, with the filler
-cells left out of the netlist, and gives the same figures. Revision B has not
-been measured yet.
+cells left out of the netlist, and gives the same figures. The scripted clock
+trunk of closing-2 replaced the tree builder's padding buffers, which halved
+the idle share.
 
 Scan
 ----
