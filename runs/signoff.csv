@@ -8,13 +8,13 @@ ftrk,bench_workload_start_ns,2618.8
 ftrk,cell_area_um2,1.20412e+06
 ftrk,core_area_um2,4.22534e+06
 ftrk,die_area_um2,4.31673e+06
-ftrk,excepted_endpoints,2248
+ftrk,excepted_endpoints,2250
 ftrk,exceptions,10
-ftrk,hold_slack_ns,-0.021902
+ftrk,hold_slack_ns,0.046069
 ftrk,max_delays_ns,7.5
 ftrk,period_ns,7.5
-ftrk,power_mw,99.4794
-ftrk,setup_slack_ns,-0.627645
+ftrk,power_mw,93.0496
+ftrk,setup_slack_ns,-0.030267
 ftrk,synth_cells,47026
 ftrk,timed_endpoints,41142
 ftrk,wire_length_um,4.21619e+06
