@@ -310,6 +310,10 @@ judged.
      - 5.348
      - 71.985
      - 7.4%
+   * - closing-2b, revision B
+     - 5.352
+     - 71.990
+     - 7.4%
 
 The views-r2 run reads the same layout as route-2's own check, with the filler
 cells left out of the netlist, and gives the same figures. The scripted clock

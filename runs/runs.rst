@@ -197,3 +197,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.21
      - ``closing_2.rst``
+   * - closing-2b (B)
+     - GDS by ECO on closing-2
+     - -0.030
+     - -0.053
+     - +0.047
+     - 0
+     - 0 (deck)
+     - 1.21
+     - ``eco_revb.rst``

@@ -6,64 +6,96 @@ frame's header marks as changed, describes each corner with a 256-bit BRIEF
 descriptor, and matches it by Hamming distance against a table of 256 tracks
 within a window predicted from each track's position and velocity. It is one
 flat block, `ftrk`, in IHP SG13G2 at 133 MHz on the core clock, with 16 SRAM
-macros, built with OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
+macros, built with OpenROAD-flow-scripts and the Tcl hooks in `flow/`. Two
+revisions are delivered: revision A, and revision B, made by ECO on routed A,
+which moves the track-record port to the north edge and tightens two port
+budgets.
 
-![Routed layout (route-2): line buffers west, front end, matcher column, back end with TS and QC against the east edge](runs/final.png)
+| Revision A (run closing-2) | Revision B (run closing-2b) |
+|---|---|
+| ![Revision A: line buffers west, front end, matcher column, back end with TS and QC against the east edge](runs/layout_a.png) | ![Revision B: the same layout with the track-record pins on the north edge](runs/layout_b.png) |
+
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0", tagged
+`release-1.0`. It is **not signed off**. Both revisions miss setup by 0.030 ns
+on two SRAM data inputs at the slow corner, the clock-pin slew limit on nine
+pixel input registers, and electrical limits on SRAM pins and five scan
+inputs, as the table and `signoff/pending` give. Every other check that
+`signoff` judges passes on both, except `record`, whose rows were written
+after the runs. The release goes on from the best routed database,
+closing-2, and revision B is made from it.
+
+## Runs behind the figures
+
+- **closing-1**: one `make signoff` in a clean checkout, with `build/` a link
+  to an empty folder under `/var/cache`, started at commit 4f0a038 (moved to
+  8a72592, which changes only revision B's scripts and records, before the B
+  stage). It rebuilt every stage of both revisions to GDS and ran `signoff`
+  on both. Verdict SIGNOFF FAIL: the clock trunk named its buffers after
+  their nets, which stopped every netlist check, and the ECO stage's full
+  reroute cost 0.9 ns of setup (`runs/closing_1.rst`).
+- **closing-2**: the ECO stage of commit 231f971 (nets renamed apart from
+  their cells, start extracted in a session of its own, only changed nets
+  routed again) on closing-1's routed database, then finish and GDS, and a
+  whole `signoff run` of revision A (`runs/closing_2.rst`).
+- **closing-2b**: revision B built by `make revb` from closing-2's A and
+  judged by a whole `signoff run` of its configuration
+  (`runs/eco_revb.rst`).
+
+`runs/runs.rst` has the run table and a record of each run that decided
+something; `runs/signoff.csv` has the recorded sign-off figures.
 
 ## Targets and results
 
-The layout figures come from run route-2, built stage by stage by the flow of
-commit f3b673c (place-4 floorplan, balanced tree, repair at global route, the
-ECO stage) and judged by `signoff` 1.6d in parts run side by side
-(`runs/route_2.rst`); the sign-off figures are in `runs/signoff.csv`. The
-other figures name their run. `runs/runs.rst` has the run table and a record
-of each run.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock setup, slow corner, 5% OCV | slack at least 0 at 7.5 ns | -0.628 ns (8 endpoints, window unit) | route-2 |
-| hold, all corners | slack at least 0 | -0.022 ns at the fast corner (6 endpoints, SRAM inputs) | route-2 |
-| fabric clock setup | slack at least 0 at 10 ns | met | route-2 |
-| clock-pin slew | 150 ps at the typical corner | 279.7 ps on 29 of 9,253 pins | route-2 |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | 23 slew, 9 capacitance, 7 fanout pins over | route-2 |
-| clock skew, insertion delay (own script) | 0.6 ns, 3.0 ns | 0.829 ns, 3.965 ns on clk_core, extracted (0.575, 3.846 ns at the tree step on estimates) | route-2 |
-| macro clock lead (own script) | 0.2 to 0.25 ns ahead | 0.156 ns, extracted (0.211 ns at the tree step) | route-2 |
-| outline | 3:2, 53% starting utilization | 2,517.6 x 1,678.3 um core, 53.0% at the start, 58.7% routed | place-4, route-2 |
-| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | route-2 |
-| global route overflow | 0 before detailed routing | 0 | route-2 |
-| router violations; routing rules | 0 | 0 from the router; 9,707 min-area misses after the ECO stage dropped the router's patches | route-2 |
-| antennas | no violation | none | route-2 |
-| size | about 33,000 cells, LANES 6 to 10 | 38,249 cells buffers and ties aside, LANES 6 | synth-lanes |
-| equivalence, RTL match, gate simulation, structure | pass | pass | route-2 |
-| crossings | every crossing listed and of its scheme | pass | route-2 |
-| batch hold | at most 280 cycles | 274 | bench, workload |
-| band throughput | at least 64 corners a lane | 69.3 | bench, workload |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30, 17 of 20 | route-2 sign-off |
-| coverage | 90% of lines and branches | 98.6%, 95.8% | route-2 sign-off |
-| four-state simulation (own script) | no control output unknown after reset | none unknown (28,723 checks) | RTL |
-| scan shift (own script) | every chain shifts intact | all 8 chains intact | route-2 netlist |
-| idle power (own script) | at most 15% of full load | 13.6% (10.67 of 78.49 mW, typical corner, extracted) | route-2 netlist |
-| DRC, LVS | kit deck, every pin on its net | DRC 16 Metal2 markers at SRAM pin edges (clean before the ECO stage); LVS pass | route-2 |
-| power, IR drop | from the workload run; 3% per rail | 99.48 mW; 0.10% VDD, 0.12% VSS | route-2 |
+| target | limit | revision A | revision B | run |
+|---|---|---|---|---|
+| setup, slow corner, 5% OCV | slack at least 0 | -0.030 ns on 2 of 19,789 endpoints (TD2 data inputs) | -0.030 ns on the same 2 endpoints | closing-2, closing-2b |
+| hold, every corner | slack at least 0 | met (+0.046 ns at the fast corner) | met (+0.047 ns) | closing-2, closing-2b |
+| pixel input / track output budget | A 3.0 / 4.0 ns, B 3.75 / 5.5 ns | met | met (record output +2.197 ns, pixel input +1.863 ns) | closing-2, closing-2b |
+| clock-pin slew | 150 ps at the typical corner | 185.9 ps on 9 of 9,253 pins (pixel input registers) | 185.9 ps on the same 9 pins | closing-2, closing-2b |
+| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 9 SRAM address slews (0.822 ns against 0.595), 2 SRAM output loads (86.7 fF against 64), 5 scan inputs without a port buffer | the same pins as A; no record cell among them | closing-2, closing-2b |
+| clock skew, insertion (own script) | 0.6 ns, 3.0 ns | clk_core 0.648 ns, 2.727 ns; clk_fabric 0.482 ns, 2.107 ns | clock tree frozen from A | closing-2 |
+| SRAM clock lead (own script) | 0.20 to 0.25 ns ahead | 0.194 ns | frozen from A | closing-2 |
+| outline | 3:2, 53% starting utilization, die 4.273 to 4.360 mm2 | 2,537.76 x 1,701.00 um die (4.3167 mm2), 53.0% at the start | same | closing-2 |
+| routing layers, overflow | Metal1 to Metal5, none before detailed routing | met, no overflow | met | closing-1, closing-2b |
+| routing rules, antennas | no violation | pass, no antenna violation | pass, no antenna violation | closing-2, closing-2b |
+| DRC, LVS | kit deck, every pin on its net | DRC pass, LVS pass | DRC pass, LVS pass | closing-2, closing-2b |
+| equivalence, RTL match, gate simulation, structure, crossings | pass | pass | pass (equiv and rtl in B's own run) | closing-2, closing-2b |
+| frozen parts of revision B | clock tree, macros, grid, outline, other pins | | pass (the 67 record pins and port buffers excepted, with reason) | closing-2b |
+| ECO disturbance | at most 4% of A's instances | | 130 added or moved of 63,285 (0.21%) | closing-2b |
+| power, IR drop | from the workload run; 3% per rail | 93.05 mW; 0.12% drop (1.47 mV) | 93.05 mW; 0.12% drop | closing-2, closing-2b |
+| idle power (own script) | at most 15% of full load | 7.4% (5.35 of 71.99 mW, typical corner, extracted) | 7.4% (5.35 of 71.99 mW) | closing-2, closing-2b |
+| size | about 33,000 cells, LANES 6 to 10 | 38,249 cells buffers and ties aside, LANES 6 | same netlist | synth-lanes |
+| batch hold, band throughput | at most 280 cycles, at least 64 corners a lane | 274 cycles, 69.3 | same RTL | bench, workload |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30, 17 of 20 | same RTL | closing-2 |
+| coverage | 90% of lines and branches | 98.9%, 96.3% | same RTL | closing-2 |
+| four-state simulation (own script) | no control output unknown after reset | none unknown (28,723 checks) | same RTL | RTL |
+| scan shift (own script) | every chain shifts intact | all 8 chains intact | all 8 chains intact | closing-2, closing-2b |
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL at LANES 6
-(frozen for revision A, `doc/verification.rst`), the self-checking testbench
-(twelve runs pass on the RTL, the synthesized netlist and the routed netlist),
-mutants and coverage in CI, the constraints (`sdc`, `constrained` and
-`exceptions` pass on the routed block), equivalence, RTL match, structure,
-crossings, placement, macros, grid, power, and a routed layout and GDS of the
-full design with no global-route overflow and no antenna violation.
+Closed: the specification, the reference model, the RTL at LANES 6 (frozen,
+`doc/verification.rst`), the self-checking testbench, mutants and coverage in
+CI, the constraints by mode with the revision chosen by one variable, the
+scripted floorplan, grid, scan and clock trunk, revision B by a committed ECO
+script with its frozen parts proved (`frozen`, `equiv`, `rtl` pass) and its
+disturbance recorded (0.21% against 4%), the hand-off views of both
+revisions, and a whole `make signoff` from a clean checkout that rebuilds
+both revisions to GDS (closing-1). On closing-2 and closing-2b, every
+sign-off check passes but `slack`, `clocks`, `electrical` and `record`.
 
-Open: the design is not signed off. Route-2 misses setup by 0.628 ns and hold
-by 0.022 ns after one ECO round, its clock-pin slew and some electrical rules,
-the routing rules and 16 DRC markers (the ECO stage lost the router's
-patches; the stage is mended, the layout not rebuilt; the route before it
-passed routing, DRC and LVS), and the project's clock-tree goals.
-`make signoff` has not been run whole from a clean checkout: route-2 was
-built stage by stage with the same targets and judged in parts. `signoff/pending` lists every open item
-with its figure and cause, and `runs/route_2.rst` the causes and what is next.
+Open, each in `signoff/pending` with its figure and cause: setup by 0.030 ns
+on two SRAM data inputs, clock-pin slew on nine pixel input registers (185.9
+ps against 150), SRAM address slew and output load, five scan inputs without
+a port buffer, and the project's skew and SRAM-lead goals (0.648 ns against
+0.6, 0.194 ns against 0.20). closing-1 was the whole run from a clean
+checkout, and its verdict was SIGNOFF FAIL on faults since mended (netlist
+names, the ECO's full reroute); closing-2, whose figures are above, is that
+run's routed database through the mended ECO stage, not a second whole run.
+`runs/signoff.csv` holds revision A's figures from closing-2 and revision B's
+from closing-2b, written after those runs, so both runs' `record` check
+compared against older or missing rows.
 
 ## Tools
 
@@ -81,11 +113,16 @@ kit in `$PDK_ROOT`.
 | `make bench` | the twelve testbench runs through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/flow/` |
-| `make signoff` | every stage to GDS (with the ECO stage), then `signoff` and the project's own scripts |
-| `make flow-eco` | the ECO stage alone on the routed database, then finish and GDS |
+| `make flow-final` | every stage of revision A to GDS, with the ECO stage |
+| `make revb` | revision B by ECO on revision A's final database, into `build/revb/` |
+| `make signoff` | both revisions to GDS, `signoff` on both, and the project's own checks |
+| `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
+| `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report, floorplan check and the ECO disturbance record |
+| `make pictures` | the layout pictures in `runs/` |
 
-`make ci` took 20 minutes on this machine, most of it in placement. `build/`
-is a scratch folder and is never committed.
+`make ci` took about 26 minutes on this machine while other runs shared it.
+`make signoff` took about 3.5 hours (closing-1). `build/` is a scratch
+folder and is never committed.
 
 ## Repository
 
@@ -95,9 +132,9 @@ is a scratch folder and is never committed.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the generated pair table |
 | `tests/` | the case generator, generated cases and model tests |
-| `constraints/` | the SDC, by mode |
-| `flow/` | ORFS configuration and the synthesis, floorplan, pin, grid, scan and routing hooks |
+| `constraints/` | the SDC, by mode and revision |
+| `flow/` | ORFS configuration, the synthesis, floorplan, pin, grid, scan, clock trunk, routing and ECO hooks, and revision B's ECO and pin order |
 | `scripts/` | generators and the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `doc/` | specification, interface, verification plan, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
