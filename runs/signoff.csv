@@ -18,3 +18,18 @@ ftrk,setup_slack_ns,-0.030267
 ftrk,synth_cells,47026
 ftrk,timed_endpoints,41142
 ftrk,wire_length_um,4.21619e+06
+ftrk_revb,bench_band_corners_per_lane,69.333
+ftrk_revb,bench_batch_cycles_max,274
+ftrk_revb,bench_idle_end_ns,302611
+ftrk_revb,bench_idle_start_ns,2611.3
+ftrk_revb,bench_workload_end_ns,471031
+ftrk_revb,bench_workload_start_ns,2618.8
+ftrk_revb,excepted_endpoints,2250
+ftrk_revb,exceptions,10
+ftrk_revb,hold_slack_ns,0.046623
+ftrk_revb,max_delays_ns,7.5
+ftrk_revb,period_ns,7.5
+ftrk_revb,power_mw,93.0549
+ftrk_revb,setup_slack_ns,-0.029956
+ftrk_revb,synth_cells,47026
+ftrk_revb,timed_endpoints,41141
