@@ -110,3 +110,17 @@ Revision B
 Revision B was built from closing-1's A by ``flow/eco_revb.tcl`` and judged
 by ``signoff run signoff/ftrk_revb.toml``. It shares A's netlist names, so the
 same checks stop with the same error, and ``frozen`` with them.
+
+Own checks
+----------
+
+``make own-checks`` wrote the views of both revisions (``PASS views``), and
+then idle power stopped on revision A's netlist, whose name clash Verilator
+also refused. Because views and idle power were prerequisites of the target,
+make skipped the rest of it: the four-state and scan simulations, the clock
+tree report, the floorplan check and the disturbance record were not run in
+closing-1. The target now runs every check whatever the others give. On
+closing-2 and closing-2b they were run one by one: four-state pass (28,723
+checks), scan flush pass on both netlists (8 chains), floorplan check pass
+(58.8% routed), idle power pass on both (7.4%), clock tree report fail
+(``closing_2.rst``), disturbance record pass (``eco_revb.rst``).
