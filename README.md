@@ -120,7 +120,7 @@ kit in `$PDK_ROOT`.
 | `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report, floorplan check and the ECO disturbance record |
 | `make pictures` | the layout pictures in `runs/` |
 
-`make ci` took about 26 minutes on this machine while other runs shared it.
+`make ci` took about 22 minutes on this machine (clean clone of commit 54e13df, other runs sharing it), and passed.
 `make signoff` took about 3.5 hours (closing-1). `build/` is a scratch
 folder and is never committed.
 
