@@ -136,6 +136,14 @@ and keeps the best and second-best distance. The sweep pipeline is:
    * - 7
      - sum, window test, best and second-best update
 
+A table write copies the chosen lane's four quarters into TD0 to TD3. The
+write lane is held in four registers, one for each quarter, so that each copy
+selects only the 64 bits that go to its own macro. With one register for all
+four, its select net crossed the back end through a chain of placement
+buffers, and run closing-2 read its worst setup path there (-0.030 ns at
+TD2's ``A_DIN[23]``). Synthesis keeps the copies apart because the signal
+carries a ``keep`` attribute.
+
 Commit gathers the lane results in one cycle and decides ownership in exactly
 one cycle across all lanes. It then writes at most one entry a lane. A batch
 therefore holds the table for ``256 + 10 + 2 + LANES`` cycles at most, 276 at

@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep registers whose signal carries (* keep *) apart: opt_merge otherwise
+# folds copies that share their inputs into one register. The write-lane
+# copies in the back-end control depend on this (specification, "Pipeline").
+yosys proc
+yosys setattr -set keep 1 {w:*} {a:keep} %i {%ci1:+[Q]} {t:$*dff*} %i
+
 # Flatten with dotted instance paths
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 synth -flatten -top $::env(DESIGN_NAME) -run :fine \

@@ -59,7 +59,7 @@ module ftrk_back
 
   logic [LANES-1:0]         candidate_load;
   logic [LANES-1:0]         lane_active;
-  logic [3:0]               write_lane;
+  logic [3:0][3:0]          write_lane;
   logic                     batch_start;
   logic                     sweep_read;
   logic                     scan_valid;

@@ -46,7 +46,10 @@ module ftrk_back_control
   // Lanes
   output logic [LANES-1:0]      candidate_load,
   output logic [LANES-1:0]      lane_active,
-  output logic [3:0]            write_lane,
+  // Hold one copy for each descriptor quarter, so that no register selects
+  // the write data of all four table macros
+  (* keep *)
+  output logic [3:0][3:0]       write_lane,
   output logic                  batch_start,
   output logic                  sweep_read,
 
@@ -427,7 +430,7 @@ module ftrk_back_control
       table_write <= op_write;
       table_address <= op_address;
       if (in_prepare) begin
-        write_lane <= 4'(step - PREPARE_STEP);
+        write_lane <= {4{4'(step - PREPARE_STEP)}};
       end
       // Hold a record while the crossing is stopped. New records are only
       // decided while it runs, so one record waits at most.

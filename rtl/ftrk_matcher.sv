@@ -24,7 +24,7 @@ module ftrk_matcher
 
   // Results and table writes
   output lane_result_t [LANES-1:0] lane_result,
-  input  logic [3:0]               write_lane,
+  input  logic [3:0][3:0]          write_lane,
   output logic [3:0][63:0]         write_descriptor
 );
 
@@ -70,7 +70,7 @@ module ftrk_matcher
     end
 
     // Select the written lane's quarter
-    assign write_descriptor[q] = candidate[write_lane][q];
+    assign write_descriptor[q] = candidate[write_lane[q]][q];
 
   end
 
