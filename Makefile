@@ -52,7 +52,7 @@ ir-sources:
 
 # Project's own checks on the final layouts of both revisions
 # Each check runs whatever the others gave, and any failure fails the target.
-OWN_RUN ?= closing-1
+# OWN_RUN and OWN_RECORD choose the run record's name and place (revb-record).
 own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -62,9 +62,11 @@ own-checks:
 	scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v || status=1; \
 	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
+	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef CORNER=typ \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(VIEWS_A_ODB) || status=1; \
-	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="--run $(OWN_RUN) $(OWN_RECORD_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="$(OWN_RECORD_ARGS)" || status=1; \
 	exit $$status
 
 # Layout pictures of both revisions for the README

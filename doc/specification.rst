@@ -192,6 +192,64 @@ Memories and word layouts
 Every macro is enabled only on an access. The macros' BIST ports are tied off
 and ``A_DLY`` is tied high.
 
+SRAM pins
+---------
+
+The SRAM inputs must be held long after the clock edge. At the slow corner
+``A_DIN`` and ``A_BM`` need about 1.0 ns and ``A_ADDR`` 0.85 ns, against
+0.4 and 0.35 ns at the fast corner, and the write, read and enable pins need
+less than half of that. The SRAM clock lead covers about 0.2 ns of it. The
+rest is made up at the tree step by delay stages placed beside each SRAM
+input pin. Each stage drives only its own pin, so the delay lies on no other
+endpoint's setup path, and the wire from the last stage to the pin stays
+short enough for the SRAM's slew limit.
+
+A pin gets a chain of at most four stages, taken from ``buf_1`` and
+``dlygate4sd1_1`` to ``dlygate4sd3_1``. The tree step measures what each
+cell adds on one pin, then gives every pin the chain with the least setup
+cost that brings its hold slack to 0.1 ns (the ECO stage's hold margin) at
+both corners while leaving at least 0.3 ns of setup slack at the pin. A
+second round tops up the pins that the first left short. The flow's own hold
+repair then finds only the other endpoints. The stages are named
+``sram_hold_<macro>_<pin>_<n>``, with ``n`` counting from the driver towards
+the pin (for example ``sram_hold_td2_A_DIN_23_0``).
+
+The electrical limits at the SRAMs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Slow corner
+     - Fast corner
+   * - Slew at an SRAM input pin, clock included
+     - 0.595 ns
+     - 0.38 ns
+   * - Load on an SRAM output (``A_DOUT``)
+     - 64 fF
+     - 64 fF
+   * - Fanout of any cell, clock buffers and gates included
+     - 8
+     - 8
+
+An SRAM output whose load is over 44.8 fF (64 fF less the flow's 30%
+capacitance margin) gets a ``buf_4`` beside the pin, named
+``sram_out_<macro>_<pin>``, at the tree step and again in the ECO stage.
+
+In the ECO stage every clock net is kept from repair, and the electrical
+rules are repaired once more after the hold repair. The stage ends with the
+project's electrical report, which checks every slew, capacitance and fanout
+limit, the SRAM pins and the fanout of every clock buffer and gate at both
+corners on the stage's own extraction. The stage fails, and ``make flow-eco``
+stops, when any limit is broken. You can run the same report on any
+database in the results folder:
+
+.. code-block:: sh
+
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
+     run RUN_SCRIPT=$PWD/scripts/electrical_report.tcl RUN_LOG_NAME_STEM=electrical \
+     ELECTRICAL_ODB=5_route.odb ELECTRICAL_SDC=5_route.sdc
+
 Resets and crossings
 --------------------
 
@@ -267,19 +325,25 @@ made shorter where they leave their tap, and never longer by delay buffers.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-Every stage is an ``sg13g2_buf_16`` except the gates, the SRAMs' own
-``sg13g2_buf_8`` and one ``sg13g2_buf_4`` that stands in for a gate on the
-ungated branch. The farthest sink lies about 2.9 mm (Manhattan) from the
-pin, which the trunk covers as a 1.0 mm spine and branches of 1.7 mm. The
-trunk is planned on Metal4 (vertical) and Metal5 (horizontal), whose
-resistance and capacitance in the platform's RC settings are 0.63 ohm/um
-and 0.17 fF/um, and 0.68 ohm/um and 0.09 fF/um. Nothing yet keeps the
-router to those layers.
-A non-default rule of twice the width and twice the spacing halves the
-resistance and adds about a third to the capacitance, giving 0.33 ohm/um and
-0.16 fF/um on the trunk. The global-route hook takes every non-default rule
-off before routing, so until the trunk's nets are exempted there, the trunk
-is routed at the default width, with about twice that resistance.
+Every stage is an ``sg13g2_buf_16`` except the gates and the SRAMs' own
+``sg13g2_buf_8``. The ungated registers pass an ``sg13g2_slgcp_1`` of their
+own, with ``GATE`` tied high and ``SCE`` tied low, so that their branch has
+the coarse gates' cell delay at every corner. The farthest sink lies about
+2.9 mm (Manhattan) from the pin, which the trunk covers as a 1.0 mm spine and
+branches of 1.7 mm. The trunk is planned on Metal4 (vertical) and Metal5
+(horizontal), whose resistance and capacitance in the platform's RC settings
+are 0.63 ohm/um and 0.17 fF/um, and 0.68 ohm/um and 0.09 fF/um. Nothing
+keeps the router to those layers.
+
+The trunk's long segments (the root net, the spine and every branch up to
+its tap buffer) carry the non-default rule ``clock_trunk_2w2s``, twice the
+width and twice the spacing on Metal4 and Metal5. It halves the resistance
+and adds about a third to the capacitance, giving 0.33 ohm/um and 0.16 fF/um
+on the trunk. The global-route hook keeps the rule on these nets, which it
+finds by their ``clktrunk_`` prefix, and takes every other non-default rule
+off, the tree builder's included. A kept rule can cost the router about a
+minute a net in rip-up and reroute, so the local nets at the pin, the hub and
+the taps stay at the default width.
 
 With the slow Liberty tables and Elmore wire delay, a ``buf_16`` that drives
 a segment of that wire into the next ``buf_16`` takes 0.145 ns for 200 um,
@@ -345,26 +409,68 @@ Balance by construction
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every register passes the same stages: root, spine, hub fan, a coarse gate
-(or a ``buf_4`` in its place for the ungated registers), gate fan, branch,
-tap fan, leaf buffer and leaf levels. Every branch has the same number of
+(the tied-high gate for the ungated registers), gate fan, branch, tap fan,
+leaf buffer and leaf levels. Every branch has the same number of
 buffers and the same wire length, that of the longest: a branch to a nearer
 tap overshoots it by half the difference and turns back at its last buffer,
 so the routed wire keeps the length. Registers are cut into leaf nets of at
 most 64 by halving each tap's group across its longer side, so that the
 builder adds about two levels below every leaf buffer; fewer than eight
-registers get one buffer in place of those levels. Each fine gate is moved
-to the middle of its registers before the taps are planned.
+registers get two buffers in place of those levels. A leaf net's registers
+also span at most 300 um in either direction. A wider cluster is cut at its
+widest gap instead, so that a few registers far from the rest get a leaf
+buffer beside them and no long leaf wire. Each fine gate is moved to the
+middle of its registers before the taps are planned.
 
 Regions follow the floorplan: columns are the macro columns and the logic
 columns between them, a macro column is cut into one band for each
 face-to-face pair, and a logic column into as many bands as the tallest
-macro column has. A gate's registers in one region form a tap, and a region
-with fewer than 48 registers joins the nearest tap of the same gate.
+macro column has. A gate's registers in one region form a tap. A region
+with fewer than 48 registers joins the nearest tap of the same gate whose
+centre lies within 300 um of its own, and otherwise keeps a tap of its own,
+because a leaf wire across the core arrives far later than the rest (the
+core reset synchronizer near the south edge stood 1.5 mm from its gate's
+nearest tap). The nine pixel input registers at the west edge get their own
+tap this way. SRAMs alone in a region join the nearest tap at any distance.
+A tap serves at most 512 registers, counting those behind fine gates. A
+larger group is cut across its longer side into ``ceil(n / 512)`` taps of
+equal size, each with its own branch, so the record FIFO's 1,040 registers
+take three.
 
-Each SRAM has its own ``buf_8`` at its clock pin. After the builder, that
-buffer is moved to the net of the same gate's tree, within 400 um of the
-macro, whose arrival brings the macro nearest 0.225 ns ahead of the
-registers' mean, and the lead is measured again after each move.
+Every clock buffer and gate, the trunk's included, drives at most 8 loads.
+A tap with more fine gates than its buffer can take feeds the rest from
+further tap buffers beside it, and after the builder any buffer over the
+limit is split into two at the same place.
+
+Balance after the builder
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Branches of equal length still arrive a few tenths of a nanosecond apart
+once the builder has made the leaf trees, from the spread of the tap nets
+and from the fine gates. Three steps then correct the tree from the
+estimated arrivals, and the arrivals are estimated again after each round:
+
+1. A fine gate whose registers arrive more than 0.10 ns after the registers'
+   mean moves from its tap net to the net that feeds the tap buffer, one
+   buffer stage earlier, where that net has room under the fanout limit.
+   The builder gives a gate with more than 64 registers (each record FIFO
+   gate has 65) one level more than a leaf net, and the gate's weak output
+   adds to that.
+2. A tap whose registers' mean is more than 0.05 ns ahead of the registers'
+   mean, and whose latest register is more than 0.10 ns ahead of the latest
+   of all, gets one more ``buf_16`` after its tap buffer. Up to six rounds
+   are made.
+3. Each SRAM's own ``buf_8`` is moved to the net of the same gate's tree,
+   within 450 um of the macro, whose arrival brings the macro nearest
+   0.225 ns ahead of the registers' mean. The trunk's long segments are
+   left out, since a load there moves a whole branch. A move that leaves its macro
+   further from that point is taken back. Later rounds move one buffer at
+   a time until the mean lead is within 5 ps of 0.225 ns, the middle of the
+   window, or no move brings it closer. The tree step aims at the middle so
+   that routing keeps the lead inside the window.
+
+A delayed tap's SRAM buffers move with its other loads, so an SRAM keeps
+its lead over the registers of its own tap.
 
 Wire model at the tree step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

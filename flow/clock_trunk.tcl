@@ -7,18 +7,31 @@ namespace eval clock_trunk {
   # Longest trunk segment between two buffers (um), derived in the
   # specification's clock tree section from the Metal4 and Metal5 wire RC
   variable segment 800.0
-  # Groups with fewer sinks join the nearest group of the same gate
+  # Groups with fewer sinks join the nearest group of the same gate within
+  # merge_reach (um) of their centre
   variable min_group 48
+  variable merge_reach 300.0
+  # Registers behind one tap, beyond which a group is cut into several taps
+  variable tap_size 512
   variable max_fanout 8
   # Registers on one leaf net, so that the builder adds two levels below it
   variable leaf_size 64
+  # Widest spread of the registers on one leaf net (um)
+  variable leaf_span 300.0
   # The specification's lead of the SRAM clock pins over the registers' mean
   variable lead_low 0.20
   variable lead_high 0.25
   # Farthest tree net a macro buffer may move to (um)
-  variable reach 300.0
+  # A macro near the middle of a tap can have its nearest later net, the
+  # tap's fan, about 430 um away.
+  variable reach 450.0
+  # Lateness of a fine gate's registers over the mean that moves the gate up
+  variable gate_margin 0.10
+  # Delay of one more buffer at a tap (ns)
+  variable tap_step 0.10
   variable ndr clock_trunk_2w2s
   variable nets {}
+  variable segment_nets {}
   variable leaf_nets {}
   variable coarse_nets {}
   variable count 0
@@ -182,6 +195,9 @@ proc clock_trunk::chain {name in_net x0 y0 x1 y1 stages {first 1} {length 0.0}} 
     }
     set out_net [new_net ${name}_$index]
     new_buffer ${name}_$index $trunk_cell $x $y $net $out_net
+    if {$index < $stages} {
+      lappend ::clock_trunk::segment_nets $out_net
+    }
     set previous $net
     set net $out_net
     incr index
@@ -309,30 +325,42 @@ proc clock_trunk::centre {iterms} {
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
 
+# Registers behind one sink
+# A fine gate counts with the registers it clocks.
+proc clock_trunk::weight {iterm} {
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    return [llength [lindex [cone [[$inst findITerm GCLK] getNet]] 0]]
+  }
+  return 1
+}
+
 # Group the sinks of one gate by region
 # Small groups join the group with the nearest centre, so that each tap has
-# enough registers to be worth a branch. A fine gate counts with the
-# registers it clocks.
+# enough registers to be worth a branch. A small group with registers and no
+# other group within reach keeps its own tap, because a leaf wire across a
+# region comes out far later than the rest (the core reset synchronizer near
+# the south edge, 1.5 mm from its gate's nearest tap) or slow (the pixel
+# input registers at the west edge). Macros alone join
+# the nearest group at any distance, since their lead is set afterwards.
 proc clock_trunk::group_sinks {iterms} {
   variable min_group
+  variable merge_reach
   set groups [dict create]
   set weights [dict create]
   foreach iterm $iterms {
     lassign [pin_xy $iterm] x y
     set key [region $x $y]
     dict lappend groups $key $iterm
-    set inst [$iterm getInst]
-    set weight 1
-    if {[is_gate $inst]} {
-      set weight [llength [lindex [cone [[$inst findITerm GCLK] getNet]] 0]]
-    }
-    dict incr weights $key $weight
+    dict incr weights $key [weight $iterm]
   }
+  set alone {}
   while {[dict size $groups] > 1} {
     set smallest ""
     dict for {key members} $groups {
       set weight [dict get $weights $key]
-      if {$weight < $min_group && ($smallest eq "" || $weight < [dict get $weights $smallest])} {
+      if {$weight < $min_group && $key ni $alone
+          && ($smallest eq "" || $weight < [dict get $weights $smallest])} {
         set smallest $key
       }
     }
@@ -341,7 +369,7 @@ proc clock_trunk::group_sinks {iterms} {
     }
     lassign [centre [dict get $groups $smallest]] sx sy
     set nearest ""
-    set best 1e12
+    set best $merge_reach
     dict for {key members} $groups {
       if {$key eq $smallest} {
         continue
@@ -351,6 +379,27 @@ proc clock_trunk::group_sinks {iterms} {
       if {$distance < $best} {
         set best $distance
         set nearest $key
+      }
+    }
+    if {$nearest eq ""} {
+      set macros_only 1
+      foreach iterm [dict get $groups $smallest] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+          set macros_only 0
+        }
+      }
+      if {!$macros_only} {
+        lappend alone $smallest
+        continue
+      }
+      set best 1e12
+      dict for {key members} $groups {
+        lassign [centre $members] cx cy
+        set distance [expr {abs($cx - $sx) + abs($cy - $sy)}]
+        if {$key ne $smallest && $distance < $best} {
+          set best $distance
+          set nearest $key
+        }
       }
     }
     dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $smallest]]
@@ -379,10 +428,14 @@ proc clock_trunk::fan {name in_net x y loads} {
   return $nets
 }
 
-# Split pins into clusters of at most a given size
-# Each cut halves a cluster across its longer side.
+# Split pins into clusters of at most a given size and spread
+# A cluster over the size is halved across its longer side. A cluster wider
+# than leaf_span is cut at the widest gap along that side instead, so that a
+# few registers far from the others get a leaf buffer beside them rather than
+# a long leaf wire.
 proc clock_trunk::bisect {iterms size} {
-  if {[llength $iterms] <= $size} {
+  variable leaf_span
+  if {[llength $iterms] < 2} {
     return [list $iterms]
   }
   set points {}
@@ -399,19 +452,79 @@ proc clock_trunk::bisect {iterms size} {
     set y1 [expr {max($y1, $y)}]
   }
   set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
-  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  set spread [expr {max($x1 - $x0, $y1 - $y0)}]
+  if {[llength $iterms] <= $size && $spread <= $leaf_span} {
+    return [list $iterms]
+  }
+  set points [lsort -real -index $axis $points]
+  set sorted [lmap point $points {lindex $point 2}]
   set half [expr {[llength $sorted] / 2}]
+  if {[llength $iterms] <= $size} {
+    set widest -1.0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set gap [expr {[lindex $points $index $axis] - [lindex $points $index-1 $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $index
+      }
+    }
+  }
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+# Cut a large group into taps of at most tap_size registers
+# The cuts run across the group's longer side and leave equal weights.
+proc clock_trunk::slice {members} {
+  variable tap_size
+  set total 0
+  set points {}
+  set x0 1e12
+  set x1 -1e12
+  set y0 1e12
+  set y1 -1e12
+  foreach iterm $members {
+    lassign [pin_xy $iterm] x y
+    set weight [weight $iterm]
+    incr total $weight
+    lappend points [list $x $y $weight $iterm]
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  set count [expr {int(ceil($total / double($tap_size)))}]
+  if {$count <= 1} {
+    return [list $members]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set slices {}
+  set current {}
+  set sum 0
+  foreach point [lsort -real -index $axis $points] {
+    lassign $point x y weight iterm
+    if {[llength $current] && [llength $slices] < $count - 1
+        && $sum >= $total * ([llength $slices] + 1) / double($count)} {
+      lappend slices $current
+      set current {}
+    }
+    lappend current $iterm
+    incr sum $weight
+  }
+  lappend slices $current
+  puts "clock trunk: a group of $total registers cut into $count taps"
+  return $slices
 }
 
 # Group the sinks behind one source net
 proc clock_trunk::plan_taps {source_net} {
   lassign [cone $source_net] registers macros gates
   set taps {}
-  foreach members [group_sinks [concat $registers $macros $gates]] {
-    lassign [centre $members] x y
-    lassign [clear_of_macros $x $y] x y
-    lappend taps [list $x $y $members]
+  foreach group [group_sinks [concat $registers $macros $gates]] {
+    foreach members [slice $group] {
+      lassign [centre $members] x y
+      lassign [clear_of_macros $x $y] x y
+      lappend taps [list $x $y $members]
+    }
   }
   return $taps
 }
@@ -458,8 +571,11 @@ proc clock_trunk::branches {name source_net hub_x hub_y taps stages length} {
         lappend tap_registers $iterm
       }
     }
-    set fan_count [expr {int(ceil(int(ceil([llength $tap_registers] / double($leaf_size))) / double($max_fanout)))}]
-    set tap_loads [expr {$fan_count + [llength $tap_macros] + [llength $tap_gates]}]
+    set clusters {}
+    if {[llength $tap_registers]} {
+      set clusters [bisect $tap_registers $leaf_size]
+    }
+    set fan_count [expr {int(ceil([llength $clusters] / double($max_fanout)))}]
 
     # Hang registers on leaf buffers for the builder
     # Every tap has one level of fan buffers, and below it leaf nets of at
@@ -468,17 +584,21 @@ proc clock_trunk::branches {name source_net hub_x hub_y taps stages length} {
     if {[llength $tap_registers]} {
       set leaf_inputs {}
       set leaf_index 0
-      foreach cluster [bisect $tap_registers $leaf_size] {
+      foreach cluster $clusters {
         lassign [centre $cluster] rx ry
         lassign [clear_of_macros $rx $ry] rx ry
         set leaf_name ${name}_b${index}_leaf_$leaf_index
         set leaf_net [new_net $leaf_name]
         set leaf [new_buffer $leaf_name $trunk_cell $rx $ry $tap_net $leaf_net]
         if {[llength $cluster] < $max_fanout} {
-          # The builder adds no level for a few registers, so one buffer
-          # stands in for its levels
-          set pad_net [new_net ${leaf_name}_pad]
-          new_buffer ${leaf_name}_pad $trunk_cell $rx $ry $leaf_net $pad_net
+          # The builder adds no level for a few registers, so two buffers
+          # stand in for its two levels
+          set pad_net $leaf_net
+          foreach pad {0 1} {
+            set pad_input $pad_net
+            set pad_net [new_net ${leaf_name}_pad_$pad]
+            new_buffer ${leaf_name}_pad_$pad $trunk_cell $rx $ry $pad_input $pad_net
+          }
           foreach iterm $cluster {
             move_load $iterm $pad_net
           }
@@ -525,8 +645,8 @@ proc clock_trunk::branches {name source_net hub_x hub_y taps stages length} {
       new_buffer $macro_name $macro_cell $mx $my $tap_net $macro_net
       move_load $iterm $macro_net
     }
-    puts [format "clock trunk: %-32s tap %2d at (%5.0f %5.0f): %4d registers, %2d gates, %d macros" \
-            $name $index $x $y [llength $tap_registers] [llength $tap_gates] [llength $tap_macros]]
+    puts [format "clock trunk: %-32s tap %2d at (%5.0f %5.0f): %4d registers on %2d leaves, %2d gates, %d macros" \
+            $name $index $x $y [llength $tap_registers] [llength $clusters] [llength $tap_gates] [llength $tap_macros]]
     incr index
   }
 }
@@ -538,6 +658,7 @@ proc clock_trunk::build {} {
   variable nets
   variable leaf_nets
   variable coarse_nets
+  variable segment_nets
   variable ndr
   set block [ord::get_db_block]
 
@@ -598,19 +719,38 @@ proc clock_trunk::build {} {
           $x0 $y0 $x1 $y1 $hub_x $hub_y]
 
   # Take the port's loads off and put the ungated ones behind a stand-in
-  # The stand-in takes the place of a gate for the ungated loads, so that
-  # every branch passes one cell at this level.
+  # The stand-in is a gate cell like the coarse gates, with its enable tied
+  # high and its test enable tied low, so that the ungated branch has the
+  # same cell delay as the gated ones at every corner.
   foreach iterm [concat $coarse $direct_loads] {
     $iterm disconnect
   }
   set root_net [new_net clktrunk_root]
   new_buffer clktrunk_root $trunk_cell $pin_x $pin_y $port_net $root_net
+  lappend segment_nets $root_net
   set stand_in_net [new_net clktrunk_ungated]
-  set stand_in [new_buffer clktrunk_ungated_in sg13g2_buf_4 $hub_x [expr {$hub_y + 10.0}] $root_net $stand_in_net]
+  set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+  set stand_in [odb::dbInst_create $block $gate_master clktrunk_ungated_gate]
+  $stand_in setLocation [dbu [expr {$hub_x - [um [$gate_master getWidth]] / 2}]] [dbu [expr {$hub_y + 10.0}]]
+  $stand_in setPlacementStatus PLACED
+  [$stand_in findITerm CLK] connect $root_net
+  [$stand_in findITerm GCLK] connect $stand_in_net
+  set tie_x [expr {$hub_x + [um [$gate_master getWidth]]}]
+  foreach {pin cell port level} {GATE sg13g2_tiehi L_HI high SCE sg13g2_tielo L_LO low} {
+    set tie_name clktrunk_ungated_$level
+    set tie_net [odb::dbNet_create $block $tie_name]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${tie_name}_tie]
+    $tie setLocation [dbu $tie_x] [dbu [expr {$hub_y + 10.0}]]
+    $tie setPlacementStatus PLACED
+    [$tie findITerm $port] connect $tie_net
+    [$stand_in findITerm $pin] connect $tie_net
+    set tie_x [expr {$tie_x + [um [[$tie getMaster] getWidth]]}]
+  }
   foreach iterm $direct_loads {
     $iterm connect $stand_in_net
   }
   lappend sources [list clktrunk_ungated $stand_in_net]
+  lappend coarse_nets clktrunk_ungated
 
   # Move each fine gate to the middle of its registers
   # The placer leaves a gate near its enable logic, which can be far from the
@@ -658,9 +798,9 @@ proc clock_trunk::build {} {
           $spine $spine_stages $longest $branch_stages]
 
   # Run the spine to the hub and stand the coarse gates there
-  [$stand_in findITerm A] disconnect
+  [$stand_in findITerm CLK] disconnect
   set hub_net [lindex [chain clktrunk_spine $root_net $pin_x $pin_y $hub_x $hub_y $spine_stages] 0]
-  set hub_loads [list [$stand_in findITerm A]]
+  set hub_loads [list [$stand_in findITerm CLK]]
   foreach iterm $coarse {
     set inst [$iterm getInst]
     set master [$inst getMaster]
@@ -677,25 +817,17 @@ proc clock_trunk::build {} {
   }
 
   # Give the trunk wide, widely spaced wires
-  # The rule goes on the port's net, the spine and the branch chains, whose
-  # wires run hundreds of microns. Local nets at the hub and the taps keep
-  # the default rule.
+  # The rule goes on the segments of the spine and the branches, whose wires
+  # run hundreds of microns. Local nets at the pin, the hub and the taps keep
+  # the default rule. The global-route hook finds these nets again by their
+  # clktrunk_ prefix and the rule.
   if {[$block findNonDefaultRule $ndr] eq "NULL"} {
     create_ndr -name $ndr -spacing {Metal4 0.42 Metal5 0.42} -width {Metal4 0.4 Metal5 0.4}
   }
-  set ruled 0
-  foreach net [concat [list $port_net] $nets] {
-    set name [$net getName]
-    if {[regexp {^clktrunk_(root|spine_[0-9]+|.*_b[0-9]+_[0-9]+)$} $name]} {
-      assign_ndr -ndr $ndr -net $name
-      incr ruled
-    }
+  foreach net $segment_nets {
+    assign_ndr -ndr $ndr -net [$net getName]
   }
-  foreach name $coarse_nets {
-    assign_ndr -ndr $ndr -net $name
-    incr ruled
-  }
-  puts "clock trunk: $::clock_trunk::count buffers, $ruled nets on $ndr, [llength $leaf_nets] leaf nets for the builder"
+  puts "clock trunk: $::clock_trunk::count buffers, [llength $segment_nets] nets on $ndr, [llength $leaf_nets] leaf nets for the builder"
 }
 
 # Nets the tree builder completes
@@ -766,6 +898,111 @@ proc clock_trunk::arrival {inst} {
   error "clock trunk: [$inst getName] has no output"
 }
 
+# Move late fine gates up one stage
+# The builder gives a fine gate's net a level more than a leaf net once the
+# gate clocks more than leaf_size registers, and a gate's slow output adds to
+# that. A gate whose registers arrive later than the registers' mean by more
+# than gate_margin moves from its tap net to the net that feeds the tap
+# buffer, where there is room under the fanout limit, which takes one
+# buffer stage off its registers.
+proc clock_trunk::advance_gates {} {
+  variable clock
+  variable max_fanout
+  variable gate_margin
+  lassign [clock_balance::summary $clock "gates"] low high mean registers macros
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_gate $inst]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set tap_net [$clock_pin getNet]
+    if {$tap_net eq "NULL" || ![string match clktrunk_* [$tap_net getName]]} {
+      continue
+    }
+    set driver [lindex [lmap term [$tap_net getITerms] {
+      expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set feed_net [[$driver findITerm A] getNet]
+    if {![string match clktrunk_* [$feed_net getName]]
+        || [llength [$feed_net getITerms]] > $max_fanout} {
+      continue
+    }
+    set values [lmap pin [clock_balance::leaves $inst] {
+      expr {[dict exists $registers $pin] ? [dict get $registers $pin] : [continue]}}]
+    if {![llength $values]} {
+      continue
+    }
+    set gate_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$gate_mean - $mean > $gate_margin} {
+      move_load $clock_pin $feed_net
+      incr moved
+    }
+  }
+  puts "clock trunk: $moved late fine gates moved up one stage"
+  if {$moved} {
+    estimate_parasitics -placement
+    clock_balance::summary $clock "gates up"
+  }
+}
+
+# Delay early taps
+# Branches of equal length still differ by a few tenths of a nanosecond once
+# the builder has made the leaf trees, from the spread of the tap nets and
+# the coarse gates' loads. A tap whose registers' latest arrival leaves room
+# under the latest register by more than tap_step, and whose mean is ahead
+# of the registers' mean, gets one more buffer after its tap buffer. Its
+# macros move with the other loads, so they keep their lead over the tap's
+# registers. The arrivals are measured again after each round.
+proc clock_trunk::delay_taps {} {
+  variable clock
+  variable trunk_cell
+  variable tap_step
+  variable branch_stages
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clktrunk_.*_b\\d+_${branch_stages}_buf\$" [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    lassign [clock_balance::summary $clock "taps $round"] low high mean registers macros
+    set count 0
+    foreach inst $taps {
+      set values [lmap pin [clock_balance::leaves $inst] {
+        expr {[dict exists $registers $pin] ? [dict get $registers $pin] : [continue]}}]
+      if {![llength $values]} {
+        continue
+      }
+      set tap_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {[tcl::mathfunc::max {*}$values] + $tap_step > $high || $tap_mean + $tap_step / 2 > $mean} {
+        continue
+      }
+      set tap_net [[$inst findITerm X] getNet]
+      set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set name [$tap_net getName]_delay_$round
+      set net [new_net $name]
+      lassign [$inst getLocation] x y
+      set delay [new_buffer $name $trunk_cell [um $x] [um $y] $tap_net $net]
+      $delay setLocation $x $y
+      foreach iterm $loads {
+        move_load $iterm $net
+      }
+      incr count
+    }
+    if {!$count} {
+      break
+    }
+    incr added $count
+    estimate_parasitics -placement
+  }
+  puts "clock trunk: $added buffers delay early taps"
+  clock_balance::summary $clock "taps set"
+}
+
 # Split tree buffers over the fanout limit
 # The builder's root buffer on a leaf net can drive 16 loads. A copy of the
 # buffer at the same place, on the same input, takes half of them.
@@ -806,17 +1043,20 @@ proc clock_trunk::split_fanout {} {
 # Set the macros' lead after the builder
 # Each macro has its own buffer at its clock pin, which may move to another
 # net of the same gate's tree, within reach of the macro and with room under
-# the fanout limit. The predicted arrival is the net's arrival plus the
-# buffer's present delay. The first rounds move every macro towards the
+# the fanout limit. The trunk's long segments are no candidates, since a load
+# there moves a whole branch. The predicted arrival is the net's arrival plus
+# the buffer's present delay. The first rounds move every macro towards the
 # registers' mean less the middle of the window, and later rounds make one
-# move each to bring the mean lead into the window. The lead is measured
-# again after every round, so a wrong prediction is corrected by the next.
+# move each to bring the mean lead near the middle. The arrivals are measured
+# again after every round, and a move that left its macro further from the
+# target is taken back and not tried again.
 proc clock_trunk::macro_lead {} {
   variable clock
   variable max_fanout
   variable reach
   variable lead_low
   variable lead_high
+  variable segment_nets
   set block [ord::get_db_block]
   set middle [expr {($lead_low + $lead_high) / 2}]
   if {![dict size [lindex [clock_balance::sinks $clock] 1]]} {
@@ -826,7 +1066,7 @@ proc clock_trunk::macro_lead {} {
 
   # Collect each macro buffer with the nets of its gate's tree
   set buffers {}
-  foreach source_name [concat [list clktrunk_ungated] $::clock_trunk::coarse_nets] {
+  foreach source_name $::clock_trunk::coarse_nets {
     set source [$block findNet $source_name]
     if {$source eq "NULL"} {
       continue
@@ -837,7 +1077,7 @@ proc clock_trunk::macro_lead {} {
       lassign $entry net driver
       # A macro buffer's own net is no candidate, since hanging one macro
       # buffer behind another could close a loop
-      if {![string match *_macro_* [$driver getName]]} {
+      if {![string match *_macro_* [$driver getName]] && $net ni $segment_nets} {
         lappend nets $entry
       }
     }
@@ -849,14 +1089,45 @@ proc clock_trunk::macro_lead {} {
     }
   }
 
-  # Move each macro towards the window first, then the mean into it
-  for {set round 0} {$round < 9} {incr round} {
+  # Move each macro towards the window first, then the mean to its middle
+  set tried [dict create]
+  set moves {}
+  for {set round 0} {$round < 12} {incr round} {
     lassign [clock_balance::summary $clock "lead $round"] low high mean registers macros
+    set target [expr {$mean - $middle}]
+
+    # Take back the last round's moves that did not help
+    # A move towards the window is judged by its own macro, a move of the
+    # mean by the mean lead.
+    set lead [expr {$mean - [tcl::mathop::+ {*}[dict values $macros]] / [dict size $macros]}]
+    set undone 0
+    foreach move $moves {
+      lassign $move inst old_net pin_name before lead_before
+      if {$lead_before eq ""} {
+        set worse [expr {abs([dict get $macros $pin_name] - $target) > abs($before - $target) + 0.002}]
+      } else {
+        set worse [expr {abs($lead - $middle) > abs($lead_before - $middle)}]
+      }
+      if {$worse} {
+        move_load [$inst findITerm A] $old_net
+        incr undone
+      }
+    }
+    if {$undone} {
+      puts "clock trunk: $undone macro buffer moves taken back"
+      estimate_parasitics -placement
+      lassign [clock_balance::summary $clock "lead $round"] low high mean registers macros
+      set target [expr {$mean - $middle}]
+    }
+    set moves {}
+    if {$round == 11} {
+      break
+    }
+
     set count [dict size $macros]
     set lead [expr {$mean - [tcl::mathop::+ {*}[dict values $macros]] / $count}]
-    set target [expr {$mean - $middle}]
-    set each [expr {$round < 3}]
-    if {!$each && $lead >= $lead_low + 0.005 && $lead <= $lead_high - 0.005} {
+    set each [expr {$round < 4}]
+    if {!$each && abs($lead - $middle) <= 0.005} {
       break
     }
     set chosen {}
@@ -882,7 +1153,8 @@ proc clock_trunk::macro_lead {} {
       foreach candidate $nets {
         lassign $candidate net driver
         set taken [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
-        if {$net eq $input_net || [llength [$net getITerms]] + $taken > $max_fanout} {
+        if {$net eq $input_net || [llength [$net getITerms]] + $taken > $max_fanout
+            || [dict exists $tried "$inst $net"]} {
           continue
         }
         set box [$driver getBBox]
@@ -920,6 +1192,12 @@ proc clock_trunk::macro_lead {} {
     }
     foreach move $chosen {
       lassign $move inst net
+      set macro_pin [lindex [lmap load [[[$inst findITerm X] getNet] getITerms] {
+        expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]}}] 0]
+      set pin_name [string map {\\ ""} "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
+      lappend moves [list $inst [[$inst findITerm A] getNet] $pin_name [dict get $macros $pin_name] \
+                       [expr {$each ? "" : $lead}]]
+      dict set tried "$inst $net" 1
       move_load [$inst findITerm A] $net
     }
     puts [format "clock trunk: lead %.3f ns, target %.3f ns, %d macro buffers moved" $lead $target [llength $chosen]]

@@ -9,15 +9,21 @@ estimate_parasitics -placement
 
 # Balance the tree and give the macros their lead
 # Where flow/clock_trunk.tcl built the core clock's trunk, the balance script
-# patches only the other clocks, and the trunk script sets the macros' lead.
+# patches only the other clocks, and the trunk script balances its taps and
+# sets the macros' lead.
 source $::env(FLOW_CLOCK_BALANCE_TCL)
 if {[info exists ::clock_trunk_built]} {
   clock_balance::run [lsearch -all -inline -not -exact [lmap clock [all_clocks] {get_name $clock}] $::clock_trunk::clock]
+  clock_trunk::advance_gates
+  clock_trunk::delay_taps
   clock_trunk::split_fanout
   clock_trunk::macro_lead
 } else {
   clock_balance::run
 }
+
+# Delay the SRAM inputs and buffer their outputs
+source [file join [file dirname [info script]] sram_inputs.tcl]
 
 puts "cts: before repair"
 report_worst_slack -max
@@ -35,3 +41,4 @@ puts "cts: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+sram_inputs::summary "after repair"

@@ -5,7 +5,8 @@
 # the extracted wires, then the antennas. It writes the patched database as
 # 5_route.odb, so that the flow's finish stage and the GDS follow it, and
 # leaves its input as it was, so that the stage can run again from the same
-# routed database.
+# routed database. It ends with the electrical report, which stops the stage
+# when a slew, capacitance or fanout limit is broken.
 #
 # Only new and resized cells move: every other cell is locked around the
 # legalization. Each net that gained or lost a pin, or whose cells moved, has
@@ -197,6 +198,9 @@ proc eco_drive_far_loads {} {
       set dx [expr {([$box xMin] + [$box xMax]) / 2}]
       set dy [expr {([$box yMin] + [$box yMax]) / 2}]
       set net [get_nets -of_objects $pin]
+      if {[dict exists $::eco_clock_nets [get_full_name $net]]} {
+        continue
+      }
       set far_loads {}
       foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set load_box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
@@ -216,6 +220,32 @@ proc eco_drive_far_loads {} {
     }
   }
   puts "eco: $count drivers on failing paths got a buffer for their far loads"
+}
+
+# Find the clock network's nets
+# The timer's clock network holds the trunk's nets and the builder's. The net
+# objects are kept by name, because escaped names such as
+# g_quarter_gate\[0\] are not found again by name.
+proc eco_find_clock_nets {} {
+  set drivers {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend drivers $source
+    }
+  }
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+      lappend drivers $pin
+    }
+  }
+  set nets [dict create]
+  foreach driver $drivers {
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ni {"" NULL}} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return $nets
 }
 
 # Extract the start in a session of its own
@@ -246,12 +276,38 @@ global_route -start_incremental
 # Buffers are never removed, since a removal under incremental global routing
 # stops it (GRT-0703, route-2).
 set snapshot [eco_snapshot]
+
+# Keep repair off the clock nets
+# Closing-2's electrical repair put a buffer (wire26615) behind the ungated
+# branch's fan buffer, which left the branch buffer before it at 10 loads.
+set eco_clock_nets [eco_find_clock_nets]
+set clock_nets [dict values $eco_clock_nets]
+set_dont_touch $clock_nets
+puts "eco: [dict size $eco_clock_nets] clock nets kept from repair"
+
+# Buffer loaded SRAM outputs
+# The SRAM inputs keep the tree step's delay stages. Stages added here would
+# be timed with no wire on their new nets, which the extraction lacks, and on
+# a test of this stage the calibration read negative hold gains for all but
+# the largest delay cell.
+namespace eval sram_inputs {
+  variable stage eco
+}
+source [file join [file dirname [info script]] sram_inputs.tcl]
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 eco_drive_far_loads
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -verbose
 # The hold margin allows for the new routes: route-2's ECO repaired to
 # 0.05 ns and sign-off then read -0.022 ns at the fast corner.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Repair slew, capacitance and fanout left by the hold buffers
+# Closing-2's 1,000 hold buffers left nine SRAM address pins over their slew
+# limit and two SRAM outputs over 64 fF, with no repair after them.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+sram_inputs::buffer_outputs
+unset_dont_touch $clock_nets
 eco_route $snapshot "repair"
 
 # Write the database before the last extraction: extraction drops the
@@ -261,4 +317,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 eco_extract
 eco_report "after the ECO, extracted"
+
+# Check the electrical rules on the final extraction
+source [file join [file dirname [file dirname [info script]]] scripts electrical_report.tcl]
 puts "eco: done"

@@ -14,5 +14,8 @@ foreach region [$block getRegions] {
 }
 puts "place_post: regions taken off, $released cells released"
 
+# Name the port buffers after their ports
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Stitch the scan chains
 source $::env(FLOW_SCAN_CHAINS_TCL)

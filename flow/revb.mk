@@ -41,6 +41,15 @@ revb-eco:
 	$(revb_eco)
 
 # Count the disturbance and write the run record
+# The record is written under build/ and named after the checkout's commit.
+# A record for the repository (OWN_RECORD=runs/eco_revb.rst) is written only
+# when OWN_RUN names the run, so that a plain make signoff leaves the
+# committed records as they are.
+OWN_RECORD ?= build/records/eco_revb.rst
+OWN_RUN_DEFAULT = $(shell git -C $(FLOW_PROJECT) describe --always --dirty)
 revb-record:
+	@case "$(OWN_RECORD)" in build/*) ;; *) if [ -z "$(OWN_RUN)" ]; then \
+	  echo "revb-record: set OWN_RUN to the run's name to write $(OWN_RECORD)"; exit 1; fi ;; esac
 	cd $(FLOW_PROJECT) && REVB_WORK=$(REVB_WORK) openroad -python -no_splash -exit \
-	  scripts/eco_disturbance.py $(REVB_RECORD_ARGS)
+	  scripts/eco_disturbance.py --run "$(or $(OWN_RUN),$(OWN_RUN_DEFAULT))" \
+	  --record $(OWN_RECORD) $(REVB_RECORD_ARGS)

@@ -101,19 +101,34 @@ proc serpentine {insts} {
   return $ordered
 }
 
-# Find the net that a scan input drives
-proc scan_input_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [is_buffer [$term getInst]]} {
-      return [[[$term getInst] findITerm X] getNet]
-    }
+# Buffer a scan input at its pin and return the net behind the buffer
+# Synthesis leaves the scan inputs unread, so buffer_ports passed them by.
+proc scan_input_net {port} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $port]
+  set net [$term getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
-  return $net
+
+  # Put a buffer between the pin and its loads
+  set name [port_buffer_name in $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  place_beside_pin $buffer $port
+  return $inner
 }
 
 # Drive a scan output from the chain's last flip-flop
 # Synthesis tied the output low, and a port buffer may stand between them.
+# Without one, a buffer is placed beside the pin.
 proc drive_scan_output {name last} {
   set block [ord::get_db_block]
   set source [[$last findITerm Q] getNet]
@@ -140,13 +155,11 @@ proc drive_scan_output {name last} {
     odb::dbInst_destroy [$driver getInst]
   }
   if {[[$block findBTerm $name] getNet] eq $net} {
-    # Keep brackets out of the name, which parasitics files escape differently
-    set buffer_name "[string map {[ _ ] {}} $name]_buffer"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] \
+      [port_buffer_name out $name]]
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[$last getLocation]
-    $buffer setPlacementStatus PLACED
+    place_beside_pin $buffer $name
   } else {
     if {![llength [$net getITerms]]} {
       odb::dbNet_destroy $net

@@ -12,9 +12,8 @@ trk_tready) from the gap between the turned macros on the east edge to the
 north edge, between the matcher column and the queue-coordinate macro. It also
 gives the outside of the block more of each cycle: a pixel input delay of 3.75
 ns (3.0 in A) and a track-record output delay of 5.5 ns (4.0 in A). Revision B
-is made by ECO on the routed revision A
-(/work/main/build/revb2/a/6_final.odb), with its clock tree, macros, grid,
-outline and every other pin held.
+is made by ECO on the routed revision A (build/revb2/a/6_final.odb), with its
+clock tree, macros, grid, outline and every other pin held.
 
 Fix
 ---

@@ -1,8 +1,9 @@
-# Clock tree skew, insertion delay and macro lead
+# Clock tree skew, insertion delay, macro lead and clock-pin slew
 
 set skew_limit 0.6
 set insertion_limit 3.0
 set lead_range {0.2 0.25}
+set slew_limit 0.150
 
 proc fail {message} {
   puts "clock tree: $message"
@@ -19,16 +20,26 @@ foreach name {ODB SDC} {
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 
-# Read the database at the slow corner
-puts "clock tree: reading $::env(ODB)"
+# Pick the corner
+# Skew, insertion and the macro lead are judged at the slow corner, and the
+# clock-pin slew at the typical corner (CORNER=typ).
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corners {slow slow_1p08V_125C typ typ_1p20V_25C}
+if {![dict exists $corners $corner]} {
+  fail "unknown CORNER $corner (slow or typ)"
+}
+set corner_name [dict get $corners $corner]
+
+# Read the database at that corner
+puts "clock tree: reading $::env(ODB) at the $corner corner"
 read_db $::env(ODB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [lsearch $macro_masters [$master getName]] < 0} {
     lappend macro_masters [$master getName]
-    read_liberty $kit/sg13g2_sram/lib/[$master getName]_slow_1p08V_125C.lib
+    read_liberty $kit/sg13g2_sram/lib/[$master getName]_$corner_name.lib
   }
 }
 
@@ -106,8 +117,9 @@ proc add_sink {kind pin} {
     return
   }
   set arrival [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max]
   foreach clock $clocks {
-    dict lappend sinks [get_name $clock] [list $kind $arrival [get_full_name $pin]]
+    dict lappend sinks [get_name $clock] [list $kind $arrival [get_full_name $pin] $slew]
   }
 }
 
@@ -203,14 +215,30 @@ dict for {clock entries} $sinks {
     set lead [expr {[mean [dict get $arrivals register]] - [mean [dict get $arrivals macro]]}]
   }
   set latest [lindex [lsort -real -decreasing -index 1 $entries] 0]
-  lappend results [list $clock $skew $insertion $lead $latest]
+  set slowest [lindex [lsort -real -decreasing -index 3 $entries] 0]
+  set over [llength [lmap entry $entries {expr {[lindex $entry 3] > $slew_limit ? 1 : [continue]}}]]
+  lappend results [list $clock $skew $insertion $lead $latest $slowest $over]
 }
 
 # Judge each clock
 set failures 0
 puts ""
 foreach result $results {
-  lassign $result clock skew insertion lead latest
+  lassign $result clock skew insertion lead latest slowest over
+  if {$corner eq "typ"} {
+    set verdict [expr {$over == 0 ? "pass" : "FAIL"}]
+    if {$verdict ne "pass"} {
+      incr failures
+    }
+  } else {
+    set verdict "judged at the typical corner"
+  }
+  puts [format "clock tree: %-10s clock-pin slew %5.1f ps, limit %.0f ps, %d pins over, %s (%s)" $clock \
+          [expr {[lindex $slowest 3] * 1000}] [expr {$slew_limit * 1000}] $over $verdict [lindex $slowest 2]]
+  if {$corner ne "slow"} {
+    continue
+  }
+
   set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
   puts [format "clock tree: %-10s skew      %6.3f ns, limit %.2f ns, %s" $clock $skew $skew_limit $verdict]
   if {$verdict ne "pass"} {

@@ -13,6 +13,7 @@ import textwrap
 
 import odb
 
+CHECKOUT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FILL_TYPE = "CORE_SPACER"
 ODB_MAGIC = b"EHTABDAN"
 FROZEN_FIGURES = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
@@ -197,6 +198,17 @@ def read_port_slack(report):
     return slacks
 
 
+def checkout_path(path):
+    # Give a path through the build link's target as one under build/
+    relative = os.path.relpath(os.path.abspath(path), CHECKOUT)
+    if relative.split(os.sep)[0] == os.pardir:
+        build = os.path.realpath(os.path.join(CHECKOUT, "build"))
+        relative = os.path.join("build", os.path.relpath(os.path.realpath(path), build))
+    if os.pardir in relative.split(os.sep):
+        raise Failure(f"{path} lies outside the checkout {CHECKOUT}")
+    return relative
+
+
 def paragraph(text):
     return textwrap.wrap(text, 78) + [""]
 
@@ -217,8 +229,8 @@ def write_record(path, args, start_count, start_fill, final_fill, added, removed
                        "macro. It also gives the outside of the block more of each cycle: a "
                        "pixel input delay of 3.75 ns (3.0 in A) and a track-record output delay "
                        "of 5.5 ns (4.0 in A). Revision B is made by ECO on the routed revision "
-                       f"A ({args.start}), with its clock tree, macros, grid, outline and every "
-                       "other pin held.")
+                       f"A ({checkout_path(args.start)}), with its clock tree, macros, grid, "
+                       "outline and every other pin held.")
 
     lines += ["Fix", "---", ""]
     distances = sorted(distance for _, distance, _, _ in moved)
@@ -339,6 +351,7 @@ def write_record(path, args, start_count, start_fill, final_fill, added, removed
                            f"{', '.join(sorted(not_run))}.")
     else:
         lines += paragraph("No sign-off check was run on revision B for this record.")
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as file:
         file.write("\n".join(lines))
 
@@ -352,16 +365,20 @@ def main():
     parser.add_argument("--eco-log", default=os.path.join(work, "logs/ihp-sg13g2/ftrk/base/5_4_eco_revb.log"))
     parser.add_argument("--frozen", default="build/signoff/ftrk_revb/report.json")
     parser.add_argument("--timing", default="build/signoff/ftrk_revb/report.json")
-    parser.add_argument("--frozen-run", default="ftrk_revb")
-    parser.add_argument("--timing-run", default="ftrk_revb")
+    parser.add_argument("--frozen-run", help="run of the frozen report, by default --run")
+    parser.add_argument("--timing-run", help="run of the timing report, by default --run")
     parser.add_argument("--also", action="append", default=[], metavar="RUN=REPORT",
                         help="another sign-off run on revision B")
     parser.add_argument("--limit", type=float, default=4.0, help="percent of A's cells")
-    parser.add_argument("--run", default="revb-1")
-    parser.add_argument("--record", default="runs/eco_revb.rst")
+    parser.add_argument("--run", help="name of the run in the record")
+    parser.add_argument("--record", default="build/records/eco_revb.rst")
     parser.add_argument("--no-record", action="store_true")
     parser.add_argument("--listed", type=int, default=6)
     args = parser.parse_args(sys.argv[1:])
+    if not args.run and not args.no_record:
+        parser.error("--run must name the run that the record describes")
+    args.frozen_run = args.frozen_run or args.run
+    args.timing_run = args.timing_run or args.run
 
     print(f"eco_disturbance: reading {args.start}")
     start, start_fill = read_cells(args.start)

@@ -47,17 +47,8 @@ extra_rules = false
 [frozen]
 start = "build/revb/a/6_final.odb"
 keep = ["clock_tree", "logic", "placement", "pins", "outline"]
-except = ["trk_*", "input12048",
-          "output12051", "output12052", "output12053", "output12054", "output12055", "output12056", "output12057", "output12058",
-          "output12059", "output12060", "output12061", "output12062", "output12063", "output12064", "output12065", "output12066",
-          "output12067", "output12068", "output12069", "output12070", "output12071", "output12072", "output12073", "output12074",
-          "output12075", "output12076", "output12077", "output12078", "output12079", "output12080", "output12081", "output12082",
-          "output12083", "output12084", "output12085", "output12086", "output12087", "output12088", "output12089", "output12090",
-          "output12091", "output12092", "output12093", "output12094", "output12095", "output12096", "output12097", "output12098",
-          "output12099", "output12100", "output12101", "output12102", "output12103", "output12104", "output12105", "output12106",
-          "output12107", "output12108", "output12109", "output12110", "output12111", "output12112", "output12113", "output12114",
-          "output12115", "output12116"]
-reason = "revision B moves the track-record pins (trk_*) to the north edge and each record port buffer (input12048 for trk_tready, output12051 to output12116 for the outputs, as named in revision A) beside its new pin"
+except = ["trk_*", "port_in_trk_tready", "port_out_trk_*"]
+reason = "revision B moves the track-record pins (trk_*) to the north edge and each record port buffer (port_in_trk_tready and port_out_trk_* for the 66 outputs, named after their ports) beside its new pin"
 
 # Clock-domain crossings
 

@@ -17,8 +17,7 @@ budgets.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0", tagged
-`release-1.0`. It is **not signed off**. Both revisions miss setup by 0.030 ns
+Release 1.0 is commit 14a1c7c. It is **not signed off**. Both revisions miss setup by 0.030 ns
 on two SRAM data inputs at the slow corner, the clock-pin slew limit on nine
 pixel input registers, and electrical limits on SRAM pins and five scan
 inputs, as the table and `signoff/pending` give. Every other check that
