@@ -339,11 +339,13 @@ The trunk's long segments (the root net, the spine and every branch up to
 its tap buffer) carry the non-default rule ``clock_trunk_2w2s``, twice the
 width and twice the spacing on Metal4 and Metal5. It halves the resistance
 and adds about a third to the capacitance, giving 0.33 ohm/um and 0.16 fF/um
-on the trunk. The global-route hook keeps the rule on these nets, which it
-finds by their ``clktrunk_`` prefix, and takes every other non-default rule
-off, the tree builder's included. A kept rule can cost the router about a
-minute a net in rip-up and reroute, so the local nets at the pin, the hub and
-the taps stay at the default width.
+on the trunk. The rule is not kept through routing. With it kept on the 173
+trunk nets, global routing on the same tree read setup -0.457 ns on four
+endpoints and hold TNS -41.5 ns before repair, against no setup miss and
+-20.4 ns without it (runs grt-ndr-1 and grt-ndr-0), so the global-route hook
+takes every non-default rule off and the trunk is routed at the default
+width. The segment delays below are therefore those of the planned wide
+wire, not of the routed one.
 
 With the slow Liberty tables and Elmore wire delay, a ``buf_16`` that drives
 a segment of that wire into the next ``buf_16`` takes 0.145 ns for 200 um,

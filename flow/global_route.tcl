@@ -10,24 +10,17 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5
 
-# Keep the wide rule on the clock trunk only
-# With a rule kept, the router drops it one net per round of rip-up and
-# reroute in the crowded back end, about a minute for each net, so only the
-# trunk's long segments (clktrunk_* nets on clock_trunk_2w2s) keep theirs.
-# The tree builder's leaf nets and every other net are routed at the default
+# Take the tree's non-default rules off the clock nets
+# With the wide rule kept on the 173 trunk nets, global routing on the same
+# tree read setup -0.457 ns on 4 endpoints and hold -0.408 ns (TNS -41.5 ns)
+# before repair, against no setup miss and -0.257 ns (TNS -20.4 ns) without
+# it (runs grt-ndr-1 and grt-ndr-0), so every net is routed at the default
 # width.
-set kept 0
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} {
-    continue
-  }
-  if {[$rule getName] eq "clock_trunk_2w2s" && [string match clktrunk_* [$net getName]]} {
-    incr kept
-  } else {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr cleared
   }
 }
-puts "global route: $kept trunk nets keep clock_trunk_2w2s, rules taken off $cleared other nets"
+puts "global route: rules taken off $cleared nets"
