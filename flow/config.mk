@@ -110,7 +110,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# Setup is repaired to 0.15 ns at the tree step and global route, so that
+# detailed routing starts with margin. At 0.0, run closing-3's first attempt
+# reached global route at +0.030 ns after repair, on the TS capture registers
+# to the commit decision (u_back.u_table.state_rdata to decision_state).
+export SETUP_SLACK_MARGIN = 0.15
 # Electrical repair overfixes, since routed wires are longer than the
 # estimates it works from. At 20%, route-2 still left pins 15% over the slew
 # limit and 20% over the capacitance limit once extracted.

@@ -213,9 +213,13 @@ proc eco_drive_far_loads {} {
       if {![llength $far_loads]} {
         continue
       }
-      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $far_loads \
-        -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
-        -buffer_name eco_far -net_name eco_far_net
+      # Give each buffer at most eight loads, the Liberty fanout limit
+      for {set first 0} {$first < [llength $far_loads]} {incr first 8} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+          -load_pins [lrange $far_loads $first [expr {$first + 7}]] \
+          -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+          -buffer_name eco_far -net_name eco_far_net
+      }
       incr count
     }
   }
@@ -296,8 +300,19 @@ namespace eval sram_inputs {
 source [file join [file dirname [info script]] sram_inputs.tcl]
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Size the new buffers on estimated wires
+# Nets that repair makes have no extracted parasitics, so it sizes their
+# drivers for no wire at all. On the base run's ECO that left a buf_1 behind
+# repair driving 10 loads and 399 fF (1.8 ns, setup -1.076 ns). A second pass
+# on placement estimates sizes them, and the extraction is then read again.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+eco_read_spef
 eco_drive_far_loads
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -verbose
+# Repair to 0.05 ns, since sign-off's own extraction differs from the stage's
+# by a few tens of picoseconds.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
 # The hold margin allows for the new routes: route-2's ECO repaired to
 # 0.05 ns and sign-off then read -0.022 ns at the fast corner.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -305,6 +320,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # Repair slew, capacitance and fanout left by the hold buffers
 # Closing-2's 1,000 hold buffers left nine SRAM address pins over their slew
 # limit and two SRAM outputs over 64 fF, with no repair after them.
+# The hold buffers' nets have no extracted wire either, so this pass runs on
+# placement estimates.
+estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 sram_inputs::buffer_outputs
 unset_dont_touch $clock_nets
