@@ -77,9 +77,13 @@ pictures:
 # Every stage to GDS for both revisions, then both sign-offs and the own checks
 # Revision A's sign-off runs while revision B is made from A's database.
 SIGNOFF_JOBS = 7
-signoff: flow-final
+# A failed ECO stage fails the target, but sign-off still judges the
+# database that it finished.
+signoff:
 	mkdir -p build/logs
 	status=0; \
+	$(MAKE) --no-print-directory flow-final || status=1; \
+	[ -f $(FLOW_RESULTS)/6_final.odb ] || exit 1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_a.log 2>&1 & a=$$!; \
 	{ $(MAKE) --no-print-directory revb && \
 	  signoff run signoff/ftrk_revb.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_b.log 2>&1; } || status=1; \

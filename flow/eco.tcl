@@ -226,6 +226,58 @@ proc eco_drive_far_loads {} {
   puts "eco: $count drivers on failing paths got a buffer for their far loads"
 }
 
+# Split the loads of data drivers over the fanout limit
+# Electrical repair left drivers with 9 to 17 loads on base's ECO (run
+# eco-base-1), among them its own fanout buffers. Each group of up to seven
+# loads, taken in order of position, moves behind a buf_4 at its centre,
+# which the legalization of the changed cells then places.
+proc eco_split_fanout {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}
+        || [dict exists $::eco_clock_nets [$net getName]]} {
+      continue
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+          lassign [[$term getInst] getLocation] x y
+        }
+        lappend loads [list $x $y $term]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first 7} {
+      set group [lrange $loads $first [expr {$first + 6}]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] \
+        "eco_fan_[incr ::eco_fan_count]"]
+      set inner [odb::dbNet_create $block "eco_fan_net_$::eco_fan_count"]
+      set sx 0
+      set sy 0
+      foreach load $group {
+        lassign $load x y term
+        incr sx $x
+        incr sy $y
+        $term disconnect
+        $term connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+      set n [llength $group]
+      $buffer setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+      $buffer setPlacementStatus PLACED
+    }
+    incr count
+  }
+  puts "eco: $count drivers over a fanout of $limit split"
+}
+
 # Find the clock network's nets
 # The timer's clock network holds the trunk's nets and the builder's. The net
 # objects are kept by name, because escaped names such as
@@ -284,6 +336,7 @@ set snapshot [eco_snapshot]
 # Keep repair off the clock nets
 # Closing-2's electrical repair put a buffer (wire26615) behind the ungated
 # branch's fan buffer, which left the branch buffer before it at 10 loads.
+set eco_fan_count 0
 set eco_clock_nets [eco_find_clock_nets]
 set clock_nets [dict values $eco_clock_nets]
 set_dont_touch $clock_nets
@@ -325,6 +378,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 sram_inputs::buffer_outputs
+eco_split_fanout 8
 unset_dont_touch $clock_nets
 eco_route $snapshot "repair"
 
@@ -333,6 +387,7 @@ eco_route $snapshot "repair"
 # 9,707 Metal2 to Metal4 min-area violations.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "eco: written"
 eco_extract
 eco_report "after the ECO, extracted"
 

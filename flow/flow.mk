@@ -61,12 +61,15 @@ redo-final:
 # flow/eco.tcl reads 5_3_fillcell.odb and writes 5_route.odb, so it can run
 # again from the same routed input.
 .PHONY: flow-eco
+# When the electrical report fails, the stage still finishes the database it
+# wrote, so that sign-off can judge it, and then fails.
 flow-eco:
 	rm -f $(ECO_LOG)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_PHASE=extract
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^eco: done" $(ECO_LOG) || { rm -f $(ECO_LOG); exit 1; }
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || true
+	grep -q "^eco: written" $(ECO_LOG) || { rm -f $(ECO_LOG); exit 1; }
 	$(FLOW_MAKE) do-finish do-gds
+	grep -q "^eco: done" $(ECO_LOG) || { echo "flow-eco: the electrical report failed"; rm -f $(ECO_LOG); exit 1; }
 
 # Check the placed design against the floorplan
 flow-check: flow-place
