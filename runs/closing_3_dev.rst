@@ -157,5 +157,14 @@ nets carry no extracted parasitics), which drove 10 loads and 399 fF with a
 slew of 2.5 ns. The far-load buffers also took up to 17 loads. The stage now
 gives each far-load buffer at most 8 loads and runs a second electrical
 repair on placement estimates after the first and after hold repair.
-eco-base-2 is the same test with that change (its figures are in the
-closing-3 record).
+eco-base-2, the same test with the second pass but before the fanout
+split, ended at -0.055 ns of setup (TNS -0.213 ns) and +0.069 ns of hold,
+and its report still stopped the stage:
+
+.. code-block:: text
+
+   electrical: slow  slew 12, capacitance 0, fanout 7, SRAM input slew 6, SRAM output load 0 (worst 46.9 fF)
+   electrical: fast  slew 0, capacitance 0, fanout 7, SRAM input slew 0, SRAM output load 0 (worst 37.9 fF)
+
+The fanout split, tried alone on base's global-route database, cleared its 5
+fanout misses. It was not run through a whole ECO stage before closing-3.

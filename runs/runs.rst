@@ -206,3 +206,75 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.21
      - ``eco_revb.rst``
+   * - func-3
+     - testbench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closing_3_dev.rst``
+   * - base
+     - routed, release 1.0 scripts
+     - +0.25 (global route)
+     - 0.000
+     - +0.013
+     - 0
+     -
+     -
+     - ``closing_3_dev.rst``
+   * - clk-8
+     - tree step
+     - +0.09
+     -
+     - +0.05
+     -
+     -
+     -
+     - ``closing_3_dev.rst``
+   * - grt-ndr-1
+     - global route, trunk rule kept
+     - -0.457 (before repair)
+     -
+     - -0.408
+     - 0
+     -
+     -
+     - ``closing_3_dev.rst``
+   * - grt-ndr-0
+     - global route, trunk rule off
+     - no miss (before repair)
+     -
+     - -0.257
+     - 0
+     -
+     -
+     - ``closing_3_dev.rst``
+   * - eco-base-1
+     - ECO on base's routed database
+     - -1.076
+     - -7.022
+     - +0.077
+     -
+     -
+     -
+     - ``closing_3_dev.rst``
+   * - closing-3 (A)
+     - whole make signoff
+     - -0.283
+     - -0.612
+     - -0.017 (fast)
+     - 0
+     - 0 (deck)
+     - 1.27
+     - ``closing_3.rst``
+   * - eco-base-2
+     - ECO on base's routed database
+     - -0.055
+     - -0.213
+     - +0.069
+     -
+     -
+     -
+     - ``closing_3_dev.rst``
