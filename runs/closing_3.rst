@@ -92,3 +92,53 @@ that the routing rounds added to long nets. The SRAM input slews are on
 TD1 and TD2 ``A_ADDR`` (worst 0.688 ns against 0.595). As the flow now
 does, the stage finished and streamed the database it wrote, and sign-off
 judged it.
+
+Sign-off, revision A
+--------------------
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 176 s
+           fail slew/func/slow_1p08V_125C: 21 pins over; worst u_front.u_descriptor.candidate_descriptor[85]$_DFF_P_/D 3.621 ns (at most 2.507), ANTENNA_15/A 3.621 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire27859/X 339.9 fF (at most 300)
+   FAIL  slack        36 of 39 items passed, 180 s
+           fail setup/func/slow_1p08V_125C: -0.28303 ns (at least 0), u_back.u_control.step[1]$_DFF_PN0_/Q to u_back.u_commit.record_data[49]$_DFF_P_/D; 5 of 19808 endpoints miss, by 0.6118 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.017096 ns (at least 0), u_config.word_data[6]$_DFF_P_/Q to u_record_out.trk_tdata[5]$_DFF_PN0_/SCD; 1 of 19737 endpoints miss, by 0.0171 ns in all
+   FAIL  antenna      0 of 1 items passed, 190 s
+           fail nets: 1 nets break an antenna rule: net1662 on Metal2 at u_front.u_queue.u_qc.u_macro/A_BIST_DIN[46] (ratio 203.22, at most 200.00)
+   FAIL  clocks       15 of 16 items passed, 340 s
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.61464 ns (at most 0.5), u_front.u_descriptor.candidate_descriptor[136]$_DFF_P_/CLK at 3.073, mean 2.459; 2 of 25 port registers over
+   FAIL  record       15 of 21 items passed, 0 s
+   SIGNOFF FAIL ftrk (not signed off): 25 passed; failed: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, among them DRC, LVS, equivalence, the RTL match,
+gate simulation, crossings, power (100.85 mW) and IR drop (0.15%, 1.75 mV).
+The clock-pin slew item passed at 64.2 ps (release 1.0: 185.9 ps), and the
+electrical check found no SRAM pin, SRAM output load, fanout or scan port
+buffer miss. Its fanout item read 8 loads at ``place22582`` and
+``coordinate_capture[9]``, where the ECO stage's report counted 10, which
+supports the reading that the stage's report counts antenna diodes.
+
+The worst setup path runs from ``u_back.u_control.step[1]`` through an
+``a22oi_1`` that drives 134 fF with a 1.74 ns slew and then a hold delay
+cell (``hold28756``, ``dlygate4sd3_1``, 1.21 ns) into
+``u_back.u_commit.record_data[49]``: a weak driver on a long wire and a
+hold cell on the setup path, the same shape as release 1.0's miss, on
+another path. The record check failed because the design moved: cell area
+1.2748e+06 against 1.2041e+06 um2, power 100.85 against 93.05 mW, wire
+length 4.438e+06 against 4.216e+06 um, 50,230 against 47,026 cells (the
+3,219 SRAM delay stages), and the setup slack. ``runs/signoff.csv`` was
+renewed from this run afterwards (``signoff run --record --only
+bench,size,placement,routing,slack,exceptions,constrained,power`` on the
+same build).
+
+Revision B
+----------
+
+``make revb`` made B from closing-3's A, and its whole ``signoff run`` gave
+SIGNOFF FAIL on ``slack`` (-0.283 ns, hold -0.018 ns), ``electrical`` (the
+same 21 slews and capacitance), ``clocks`` (port skew 0.613 ns) and
+``record`` (the moved figures, and four figures never recorded for B).
+``frozen`` passed with 0 changes, now that the record port buffers are
+excepted by their port names, and ``equiv``, ``rtl``, ``antenna``, DRC and
+LVS passed. The record output budget passed at +2.143 ns.
