@@ -142,3 +142,39 @@ same 21 slews and capacitance), ``clocks`` (port skew 0.613 ns) and
 ``frozen`` passed with 0 changes, now that the record port buffers are
 excepted by their port names, and ``equiv``, ``rtl``, ``antenna``, DRC and
 LVS passed. The record output budget passed at +2.143 ns.
+
+Own checks
+----------
+
+``make own-checks`` ran every check on the final databases. The views of
+both revisions, idle power (7.9% for A and B, 6.30 of 79.91 mW of standard
+cells at the typical corner), the four-state simulation (28,723 checks, no
+unknown output bit), the scan flush of both revisions (all 8 chains intact)
+and the ECO disturbance record (125 of 67,869 cells added or moved, 0.18%,
+``runs/closing_3_eco_revb.rst``) passed. Three failed:
+
+- the clock tree report at the slow corner (``runs/closing_3_clock_tree.txt``):
+  clk_core skew 1.247 ns and insertion 3.270 ns, against 0.485 and 2.723 ns
+  on the tree step's database; lead 0.230 ns, the fabric clock and fanout
+  pass. At the typical corner the clock-pin slew passes at 65.0 ps. The
+  script also printed 1,364 ``STA-0101 object 'NULL' not found`` warnings,
+  whose cause was not traced;
+- the floorplan check: ``scan_en reaches 9401 of 9402 test enables``, since
+  the trunk script ties the ungated branch's new gate's ``SCE`` low instead
+  of joining it to ``scan_en``;
+- the ECO stage's electrical report (above), which stopped the stage.
+
+The disturbance record names its run ``ba2e335-dirty``: the ``--record``
+runs that renewed ``runs/signoff.csv`` in the same checkout had already
+changed that file when the record was written.
+
+What limits the figures
+-----------------------
+
+The tree step met every clock target on estimated wires, and the routed
+tree missed them by twice the margin: the balance steps after the builder
+(97 delay buffers on early taps) were tuned to the tree step's wire model,
+and the trunk is routed at the default width. The ECO stage routed 3,405
+nets again and ended 0.36 ns below the setup it reached before routing; the
+worst path has a hold delay cell and a weak driver on a long wire, as in
+release 1.0. Neither was tried a second time within this run.

@@ -11,90 +11,108 @@ revisions are delivered: revision A, and revision B, made by ECO on routed A,
 which moves the track-record port to the north edge and tightens two port
 budgets.
 
-| Revision A (run closing-2) | Revision B (run closing-2b) |
+| Revision A (run closing-3) | Revision B (run closing-3) |
 |---|---|
 | ![Revision A: line buffers west, front end, matcher column, back end with TS and QC against the east edge](runs/layout_a.png) | ![Revision B: the same layout with the track-record pins on the north edge](runs/layout_b.png) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 14a1c7c. It is **not signed off**. Both revisions miss setup by 0.030 ns
-on two SRAM data inputs at the slow corner, the clock-pin slew limit on nine
-pixel input registers, and electrical limits on SRAM pins and five scan
-inputs, as the table and `signoff/pending` give. Every other check that
-`signoff` judges passes on both, except `record`, whose rows were written
-after the runs. The release goes on from the best routed database,
-closing-2, and revision B is made from it.
+Release 1.1 is the commit whose message begins "Release 1.1". Its figures
+come from run closing-3, one `make signoff` from a clean checkout of commit
+ba2e335, which holds the same RTL, constraints and flow. It is **not signed
+off**. On revision A, `signoff` gives SIGNOFF FAIL on five checks: `slack`
+(setup -0.283 ns on 5 endpoints, hold -0.017 ns on 1), `electrical` (21
+slews and 1 capacitance on nets that the ECO stage routed again), `antenna`
+(one tied-off SRAM BIST input at a ratio of 203 against 200), `clocks` (port
+skew 0.615 ns against 0.5 on 2 port registers) and `record` (the figures
+moved with the design, see below). Revision B gives SIGNOFF FAIL on
+`slack`, `electrical` and `clocks` with the same figures, and on `record`;
+its `frozen`, `equiv`, `rtl`, `antenna`, DRC and LVS checks pass.
+Every other check passes, DRC and LVS among them, as do the clock-pin slew,
+SRAM pin and scan port buffer items that release 1.0 missed.
+
+Release 1.0 (commit 14a1c7c, run closing-2) reached setup -0.030 ns, a
+better figure than closing-3, but from an ECO run on closing-1's routed
+database rather than a whole run.
 
 ## Runs behind the figures
 
-- **closing-1**: one `make signoff` in a clean checkout, with `build/` a link
-  to an empty folder under `/var/cache`, started at commit 4f0a038 (moved to
-  8a72592, which changes only revision B's scripts and records, before the B
-  stage). It rebuilt every stage of both revisions to GDS and ran `signoff`
-  on both. Verdict SIGNOFF FAIL: the clock trunk named its buffers after
-  their nets, which stopped every netlist check, and the ECO stage's full
-  reroute cost 0.9 ns of setup (`runs/closing_1.rst`).
-- **closing-2**: the ECO stage of commit 231f971 (nets renamed apart from
-  their cells, start extracted in a session of its own, only changed nets
-  routed again) on closing-1's routed database, then finish and GDS, and a
-  whole `signoff run` of revision A (`runs/closing_2.rst`).
-- **closing-2b**: revision B built by `make revb` from closing-2's A and
-  judged by a whole `signoff run` of its configuration
-  (`runs/eco_revb.rst`).
+- **closing-3**: one `make signoff` in a clean clone of ba2e335, with
+  `build/` a link to an empty folder under `/var/cache`, 8 flow threads,
+  about three hours (`runs/closing_3.rst`). Three earlier attempts were
+  stopped before detailed routing, for the reasons given there.
+- **func-3, base, clk-0 to clk-8, eco-2, grt-ndr-0 and -1, eco-base-1 and
+  -2**: the runs that decided the changes (`runs/closing_3_dev.rst`).
+- **closing-1, closing-2, closing-2b**: the runs behind release 1.0
+  (`runs/closing_1.rst`, `runs/closing_2.rst`, `runs/eco_revb.rst`).
 
-`runs/runs.rst` has the run table and a record of each run that decided
-something; `runs/signoff.csv` has the recorded sign-off figures.
+`runs/runs.rst` has the run table; `runs/signoff.csv` has the recorded
+sign-off figures, renewed from closing-3 after the run (so closing-3's own
+`record` check compared against release 1.0's figures).
 
 ## Targets and results
 
-| target | limit | revision A | revision B | run |
-|---|---|---|---|---|
-| setup, slow corner, 5% OCV | slack at least 0 | -0.030 ns on 2 of 19,789 endpoints (TD2 data inputs) | -0.030 ns on the same 2 endpoints | closing-2, closing-2b |
-| hold, every corner | slack at least 0 | met (+0.046 ns at the fast corner) | met (+0.047 ns) | closing-2, closing-2b |
-| pixel input / track output budget | A 3.0 / 4.0 ns, B 3.75 / 5.5 ns | met | met (record output +2.197 ns, pixel input +1.863 ns) | closing-2, closing-2b |
-| clock-pin slew | 150 ps at the typical corner | 185.9 ps on 9 of 9,253 pins (pixel input registers) | 185.9 ps on the same 9 pins | closing-2, closing-2b |
-| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 9 SRAM address slews (0.822 ns against 0.595), 2 SRAM output loads (86.7 fF against 64), 5 scan inputs without a port buffer | the same pins as A; no record cell among them | closing-2, closing-2b |
-| clock skew, insertion (own script) | 0.6 ns, 3.0 ns | clk_core 0.648 ns, 2.727 ns; clk_fabric 0.482 ns, 2.107 ns | clock tree frozen from A | closing-2 |
-| SRAM clock lead (own script) | 0.20 to 0.25 ns ahead | 0.194 ns | frozen from A | closing-2 |
-| outline | 3:2, 53% starting utilization, die 4.273 to 4.360 mm2 | 2,537.76 x 1,701.00 um die (4.3167 mm2), 53.0% at the start | same | closing-2 |
-| routing layers, overflow | Metal1 to Metal5, none before detailed routing | met, no overflow | met | closing-1, closing-2b |
-| routing rules, antennas | no violation | pass, no antenna violation | pass, no antenna violation | closing-2, closing-2b |
-| DRC, LVS | kit deck, every pin on its net | DRC pass, LVS pass | DRC pass, LVS pass | closing-2, closing-2b |
-| equivalence, RTL match, gate simulation, structure, crossings | pass | pass | pass (equiv and rtl in B's own run) | closing-2, closing-2b |
-| frozen parts of revision B | clock tree, macros, grid, outline, other pins | | pass (the 67 record pins and port buffers excepted, with reason) | closing-2b |
-| ECO disturbance | at most 4% of A's instances | | 130 added or moved of 63,285 (0.21%) | closing-2b |
-| power, IR drop | from the workload run; 3% per rail | 93.05 mW; 0.12% drop (1.47 mV) | 93.05 mW; 0.12% drop | closing-2, closing-2b |
-| idle power (own script) | at most 15% of full load | 7.4% (5.35 of 71.99 mW, typical corner, extracted) | 7.4% (5.35 of 71.99 mW) | closing-2, closing-2b |
-| size | about 33,000 cells, LANES 6 to 10 | 38,249 cells buffers and ties aside, LANES 6 | same netlist | synth-lanes |
-| batch hold, band throughput | at most 280 cycles, at least 64 corners a lane | 274 cycles, 69.3 | same RTL | bench, workload |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30, 17 of 20 | same RTL | closing-2 |
-| coverage | 90% of lines and branches | 98.9%, 96.3% | same RTL | closing-2 |
-| four-state simulation (own script) | no control output unknown after reset | none unknown (28,723 checks) | same RTL | RTL |
-| scan shift (own script) | every chain shifts intact | all 8 chains intact | all 8 chains intact | closing-2, closing-2b |
+All figures are from closing-3 (commit ba2e335) unless the row says
+otherwise.
+
+| target | limit | revision A | revision B |
+|---|---|---|---|
+| setup, slow corner, 5% OCV | slack at least 0 | -0.283 ns on 5 of 19,808 endpoints | -0.283 ns on the same 5 endpoints |
+| hold, every corner | slack at least 0 | -0.017 ns on 1 endpoint at the fast corner | -0.018 ns on the same endpoint |
+| pixel input / track output budget | A 3.0 / 4.0 ns, B 3.75 / 5.5 ns | met | met (record output +2.143 ns at the slow corner) |
+| clock-pin slew | 150 ps at the typical corner | met (64.2 ps) | met (64.2 ps) |
+| port skew at port registers | 0.5 ns | 0.615 ns on 2 of 25 registers | 0.613 ns on the same 2 registers |
+| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 21 slews (worst 3.621 ns against 2.507), 1 capacitance (339.9 fF against 300); SRAM pins, SRAM output loads, fanout and port buffers met | the same 21 slews and 1 capacitance as A; no record cell among them |
+| antennas | no violation | 1 net (ratio 203.22 against 200, QC `A_BIST_DIN[46]`) | met (B's reroute of the record nets cleared A's one net) |
+| clock skew, insertion (own script) | 0.6 ns, 3.0 ns | clk_core 1.247 ns, 3.270 ns (at the tree step 0.485 and 2.723); clk_fabric 0.510 ns, 2.087 ns | clock tree frozen from A |
+| SRAM clock lead (own script) | 0.20 to 0.25 ns ahead | 0.230 ns | frozen from A |
+| outline | 3:2, 53% starting utilization, die 4.273 to 4.360 mm2 | 2,537.76 x 1,701.00 um die (4.3167 mm2), 60.4% at the end | same |
+| routing layers, overflow | Metal1 to Metal5, none before detailed routing | met, no overflow | met |
+| DRC, LVS | kit deck, every pin on its net | DRC pass, LVS pass | DRC pass, LVS pass |
+| equivalence, RTL match, gate simulation, structure, crossings | pass | pass | pass |
+| frozen parts of revision B | clock tree, macros, grid, outline, other pins | | pass, 0 changes (the record pins and their port buffers excepted by name, with reason) |
+| ECO disturbance (own script) | at most 4% of A's instances | | 125 added or moved of 67,869 (0.18%) |
+| power, IR drop | from the workload run; 3% per rail | 100.85 mW; 0.15% drop (1.75 mV) | 100.85 mW; 0.15% drop |
+| idle power (own script) | at most 15% of full load | 7.9% (6.30 of 79.91 mW, typical corner, extracted) | 7.9% (6.30 of 79.91 mW) |
+| size | about 33,000 cells, LANES 6 to 10 | 40,058 logic cells, 9,266 registers, LANES 6 | same netlist |
+| batch hold, band throughput | at most 280 cycles, at least 64 corners a lane | 274 cycles, 69.3 | same RTL |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30, 17 of 20 | same RTL |
+| coverage | 90% of lines and branches | 98.9%, 96.25% | same RTL |
+| four-state simulation (own script) | no control output unknown after reset | none unknown (28,723 checks) | same RTL |
+| scan shift (own script) | every chain shifts intact | all 8 chains intact | all 8 chains intact |
+| floorplan (own script) | pins, macros, grid, layers, scan chains as planned | every item but one: `scan_en` reaches 9,401 of 9,402 test enables (the ungated branch's gate has its test enable tied low) | not run on B |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at LANES 6 (frozen,
-`doc/verification.rst`), the self-checking testbench, mutants and coverage in
-CI, the constraints by mode with the revision chosen by one variable, the
-scripted floorplan, grid, scan and clock trunk, revision B by a committed ECO
-script with its frozen parts proved (`frozen`, `equiv`, `rtl` pass) and its
-disturbance recorded (0.21% against 4%), the hand-off views of both
-revisions, and a whole `make signoff` from a clean checkout that rebuilds
-both revisions to GDS (closing-1). On closing-2 and closing-2b, every
-sign-off check passes but `slack`, `clocks`, `electrical` and `record`.
+with one recorded change since, `doc/verification.rst`), the self-checking
+testbench, mutants and coverage in CI, the constraints by mode with the
+revision chosen by one variable, the scripted floorplan, grid, scan and clock
+trunk, revision B by a committed ECO script, the hand-off views of both
+revisions, and one whole `make signoff` from a clean checkout that rebuilds
+both revisions to GDS (closing-3). Since release 1.0: the write lane in four
+copies, the clock tree's groups split at 512 registers, the tied-high gate on
+the ungated branch and far groups kept on their own taps (clock-pin slew met),
+SRAM input delay beside each pin and SRAM outputs buffered (SRAM pin items
+met), scan port buffers beside their pins, port buffers named after their
+ports, and records written with checkout-relative paths under the run's own
+name.
 
-Open, each in `signoff/pending` with its figure and cause: setup by 0.030 ns
-on two SRAM data inputs, clock-pin slew on nine pixel input registers (185.9
-ps against 150), SRAM address slew and output load, five scan inputs without
-a port buffer, and the project's skew and SRAM-lead goals (0.648 ns against
-0.6, 0.194 ns against 0.20). closing-1 was the whole run from a clean
-checkout, and its verdict was SIGNOFF FAIL on faults since mended (netlist
-names, the ECO's full reroute); closing-2, whose figures are above, is that
-run's routed database through the mended ECO stage, not a second whole run.
-`runs/signoff.csv` holds revision A's figures from closing-2 and revision B's
-from closing-2b, written after those runs, so both runs' `record` check
-compared against older or missing rows.
+Open, each in `signoff/pending` with its figure and cause: setup and hold on
+the routed design, the slews and the capacitance that the ECO stage's
+rerouting leaves, one antenna, port skew on two port registers, and three of
+the project's own checks: the clock tree report (clk_core skew 1.247 ns and
+insertion 3.270 ns on the routed database, against 0.485 and 2.723 ns at the
+tree step), the floorplan check (one test enable not on `scan_en`) and the
+ECO stage's electrical report. The
+ECO stage's own electrical report fails on closing-3 and stops the stage,
+as intended; the flow then still finishes the database so that `signoff`
+can judge it, and `make signoff` exits 2. Its fanout count includes antenna
+diodes, which `signoff` does not count (closing-3: 11 such drivers, all
+passing in `signoff`). The trunk is routed at the default width, against
+the specification's plan, because the kept rule cost timing at global route
+(grt-ndr-1). Global route reached -0.01 ns after hold repair, short of the
++0.1 ns wanted before detailed routing.
 
 ## Tools
 
@@ -116,11 +134,11 @@ kit in `$PDK_ROOT`.
 | `make revb` | revision B by ECO on revision A's final database, into `build/revb/` |
 | `make signoff` | both revisions to GDS, `signoff` on both, and the project's own checks |
 | `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
-| `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report, floorplan check and the ECO disturbance record |
+| `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
 | `make pictures` | the layout pictures in `runs/` |
 
-`make ci` took about 22 minutes on this machine (clean clone of commit 54e13df, other runs sharing it), and passed.
-`make signoff` took about 3.5 hours (closing-1). `build/` is a scratch
+`make ci` took about 20 minutes on this machine (clean clone of commit ba2e335, with closing-3 sharing it), and passed.
+`make signoff` took about three hours (closing-3). `build/` is a scratch
 folder and is never committed.
 
 ## Repository
