@@ -327,7 +327,7 @@ Insertion budget
 
 Every stage is an ``sg13g2_buf_16`` except the gates and the SRAMs' own
 ``sg13g2_buf_8``. The ungated registers pass an ``sg13g2_slgcp_1`` of their
-own, with ``GATE`` tied high and ``SCE`` tied low, so that their branch has
+own, with ``GATE`` tied high and ``SCE`` on the gates' test enable, so that their branch has
 the coarse gates' cell delay at every corner. The farthest sink lies about
 2.9 mm (Manhattan) from the pin, which the trunk covers as a 1.0 mm spine and
 branches of 1.7 mm. The trunk is planned on Metal4 (vertical) and Metal5

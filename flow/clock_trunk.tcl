@@ -720,8 +720,8 @@ proc clock_trunk::build {} {
 
   # Take the port's loads off and put the ungated ones behind a stand-in
   # The stand-in is a gate cell like the coarse gates, with its enable tied
-  # high and its test enable tied low, so that the ungated branch has the
-  # same cell delay as the gated ones at every corner.
+  # high and its test enable on scan_en as theirs, so that the ungated branch
+  # has the same cell delay as the gated ones at every corner.
   foreach iterm [concat $coarse $direct_loads] {
     $iterm disconnect
   }
@@ -736,16 +736,25 @@ proc clock_trunk::build {} {
   [$stand_in findITerm CLK] connect $root_net
   [$stand_in findITerm GCLK] connect $stand_in_net
   set tie_x [expr {$hub_x + [um [$gate_master getWidth]]}]
-  foreach {pin cell port level} {GATE sg13g2_tiehi L_HI high SCE sg13g2_tielo L_LO low} {
-    set tie_name clktrunk_ungated_$level
-    set tie_net [odb::dbNet_create $block $tie_name]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${tie_name}_tie]
-    $tie setLocation [dbu $tie_x] [dbu [expr {$hub_y + 10.0}]]
-    $tie setPlacementStatus PLACED
-    [$tie findITerm $port] connect $tie_net
-    [$stand_in findITerm $pin] connect $tie_net
-    set tie_x [expr {$tie_x + [um [[$tie getMaster] getWidth]]}]
+  set tie_net [odb::dbNet_create $block clktrunk_ungated_high]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] clktrunk_ungated_high_tie]
+  $tie setLocation [dbu $tie_x] [dbu [expr {$hub_y + 10.0}]]
+  $tie setPlacementStatus PLACED
+  [$tie findITerm L_HI] connect $tie_net
+  [$stand_in findITerm GATE] connect $tie_net
+  # Take the test enable from a gate that scan insertion joined, which lies
+  # behind the scan_en port buffer
+  set scan_enable NULL
+  foreach inst [$block getInsts] {
+    if {$inst ne $stand_in && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set scan_enable [[$inst findITerm SCE] getNet]
+      break
+    }
   }
+  if {$scan_enable eq "NULL"} {
+    error "clock trunk: no gate's test enable to join"
+  }
+  [$stand_in findITerm SCE] connect $scan_enable
   foreach iterm $direct_loads {
     $iterm connect $stand_in_net
   }
