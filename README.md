@@ -103,8 +103,9 @@ the routed design, the slews and the capacitance that the ECO stage's
 rerouting leaves, one antenna, port skew on two port registers, and three of
 the project's own checks: the clock tree report (clk_core skew 1.247 ns and
 insertion 3.270 ns on the routed database, against 0.485 and 2.723 ns at the
-tree step), the floorplan check (one test enable not on `scan_en`) and the
-ECO stage's electrical report. The
+tree step), the floorplan check (one test enable not on `scan_en`, joined
+after the release in commit 2de414c and checked only at the tree step) and
+the ECO stage's electrical report. The
 ECO stage's own electrical report fails on closing-3 and stops the stage,
 as intended; the flow then still finishes the database so that `signoff`
 can judge it, and `make signoff` exits 2. Its fanout count includes antenna
