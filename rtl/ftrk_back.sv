@@ -72,7 +72,7 @@ module ftrk_back
   logic                     select_write;
   logic [3:0]               select_lane;
   logic                     prepare_write;
-  logic                     prepare_record;
+  logic [3:0]               prepare_record;
   logic                     prepared_write;
   logic [TRACK_W-1:0]       prepared_index;
   logic                     batch_done;
@@ -84,7 +84,9 @@ module ftrk_back
   logic                     end_retire;
   logic                     end_write;
   logic                     end_evict;
+  logic                     evict_record;
   logic                     frame_record;
+  logic [3:0]               frame_record_group;
 
   // Coarse clock gates for the quarter streets, lane heads and commit
   for (genvar q = 0; q < 4; q++) begin : g_quarter_gate
@@ -165,7 +167,9 @@ module ftrk_back
     .end_retire               (end_retire),
     .end_write                (end_write),
     .end_evict                (end_evict),
-    .frame_record             (frame_record)
+    .evict_record             (evict_record),
+    .frame_record             (frame_record),
+    .frame_record_group       (frame_record_group)
   );
 
   // Lanes
@@ -191,40 +195,42 @@ module ftrk_back
 
   // Commit
   ftrk_commit u_commit (
-    .clk            (commit_clk),
-    .rst_n          (rst_n),
-    .frame_cfg      (frame_cfg),
-    .frame_tag      (frame_tag),
-    .batch_start    (batch_start),
-    .lane_active    (lane_active),
-    .lane_result    (lane_result),
-    .scan_valid     (scan_valid),
-    .scan_index     (scan_index),
-    .track_state    (state_rdata),
-    .gather         (gather),
-    .decide         (decide),
-    .allocate       (allocate),
-    .select_write   (select_write),
-    .select_lane    (select_lane),
-    .prepare_write  (prepare_write),
-    .prepare_record (prepare_record),
-    .prepared_write (prepared_write),
-    .prepared_index (prepared_index),
-    .batch_done     (batch_done),
-    .batch_cycles   (batch_cycles),
-    .end_entry_load (end_entry_load),
-    .end_info       (queue_load_end_info),
-    .mask_load      (mask_load),
-    .mask_word      (mask_read_word),
-    .mask_data      (mask_read_data),
-    .end_decide     (end_decide),
-    .end_index      (end_index),
-    .end_retire     (end_retire),
-    .end_write      (end_write),
-    .end_evict      (end_evict),
-    .frame_record   (frame_record),
-    .state_wdata    (state_wdata),
-    .record_data    (record_data)
+    .clk                (commit_clk),
+    .rst_n              (rst_n),
+    .frame_cfg          (frame_cfg),
+    .frame_tag          (frame_tag),
+    .batch_start        (batch_start),
+    .lane_active        (lane_active),
+    .lane_result        (lane_result),
+    .scan_valid         (scan_valid),
+    .scan_index         (scan_index),
+    .track_state        (state_rdata),
+    .gather             (gather),
+    .decide             (decide),
+    .allocate           (allocate),
+    .select_write       (select_write),
+    .select_lane        (select_lane),
+    .prepare_write      (prepare_write),
+    .prepare_record     (prepare_record),
+    .prepared_write     (prepared_write),
+    .prepared_index     (prepared_index),
+    .batch_done         (batch_done),
+    .batch_cycles       (batch_cycles),
+    .end_entry_load     (end_entry_load),
+    .end_info           (queue_load_end_info),
+    .mask_load          (mask_load),
+    .mask_word          (mask_read_word),
+    .mask_data          (mask_read_data),
+    .end_decide         (end_decide),
+    .end_index          (end_index),
+    .end_retire         (end_retire),
+    .end_write          (end_write),
+    .end_evict          (end_evict),
+    .evict_record       (evict_record),
+    .frame_record       (frame_record),
+    .frame_record_group (frame_record_group),
+    .state_wdata        (state_wdata),
+    .record_data        (record_data)
   );
 
   // Track table

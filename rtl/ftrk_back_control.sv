@@ -59,8 +59,11 @@ module ftrk_back_control
   output logic                  allocate,
   output logic                  select_write,
   output logic [3:0]            select_lane,
+  // Synthesis names the prepare register after this port, so the port
+  // carries its keep attribute
+  (* keep *)
   output logic                  prepare_write,
-  output logic                  prepare_record,
+  output logic [3:0]            prepare_record,
   input  logic                  prepared_write,
   input  logic [TRACK_W-1:0]    prepared_index,
   output logic                  batch_done,
@@ -72,7 +75,9 @@ module ftrk_back_control
   output logic                  end_retire,
   input  logic                  end_write,
   input  logic                  end_evict,
-  output logic                  frame_record
+  output logic                  evict_record,
+  output logic                  frame_record,
+  output logic [3:0]            frame_record_group
 );
 
   // Batch steps, counted from the first table read. The last read's distance
@@ -116,8 +121,21 @@ module ftrk_back_control
   logic                load_issue;
   logic                last_arrival;
   logic                mask_issue;
-  logic                in_prepare;
+  logic                prepare_next;
+  logic                prepare_ready;
   logic                frame_go;
+
+  // Hold the prepare and frame-record decodes once for the sequencer and once
+  // for each field group of the record word, so that no register selects all
+  // 64 bits
+  (* keep *)
+  logic                in_prepare;
+  (* keep *)
+  logic [3:0]          prepare_group;
+  (* keep *)
+  logic                in_end_record;
+  (* keep *)
+  logic [3:0]          end_record_group;
 
   logic [8:0]          read_pointer;
   logic                read_valid;
@@ -147,7 +165,7 @@ module ftrk_back_control
   // count cannot show it before the next cycle
   assign record_room = record_running && record_free > {4'd0, record_ready};
   assign records_ready = record_running && record_free >= LANES + record_ready;
-  assign frame_go = phase == END_RECORD && record_room;
+  assign frame_go = in_end_record && record_room;
 
   // Load candidates one at a time, the next as soon as the previous arrives
   assign load_issue = (phase == IDLE && (batch_ready || end_ready))
@@ -177,10 +195,13 @@ module ftrk_back_control
                        && !capture_valid && !decision_valid;
   assign end_decide = phase == END_SWEEP && !blocked && capture_valid;
   assign end_index = capture_index;
-  assign end_retire = phase == END_SWEEP && retire;
+
+  // A decision is only valid in END_SWEEP, so the phase need not be decoded
+  assign end_retire = retire;
+  assign evict_record = retire && end_evict;
 
   // Decode the batch steps
-  assign in_prepare = phase == BATCH && step >= PREPARE_STEP && step < LAST_STEP;
+  assign prepare_next = phase == BATCH && step >= PREPARE_STEP - 1 && step < LAST_STEP - 1;
   assign batch_start = phase == BATCH && step == '0;
   assign sweep_read = phase == BATCH && step <= LAST_READ;
   assign gather = phase == BATCH && step == GATHER_STEP;
@@ -188,11 +209,18 @@ module ftrk_back_control
   assign allocate = phase == BATCH && step == ALLOCATE_STEP;
   assign select_write = phase == BATCH && step >= SELECT_STEP && step < SELECT_STEP + LANES;
   assign select_lane = 4'(step - SELECT_STEP);
-  assign prepare_write = in_prepare;
-  assign prepare_record = in_prepare && prepared_write && record_running;
   assign batch_done = phase == BATCH && step == LAST_STEP;
   assign batch_cycles = step + 9'd1;
+
+  // Select the record word and the table write from registers
+  assign prepare_write = in_prepare;
+  assign prepare_ready = in_prepare && prepared_write && record_running;
   assign frame_record = frame_go;
+
+  for (genvar group = 0; group < 4; group++) begin : g_record_select
+    assign prepare_record[group] = prepare_group[group] && prepared_write && record_running;
+    assign frame_record_group[group] = end_record_group[group] && record_room;
+  end
 
   // Next phase
   always_comb begin
@@ -414,6 +442,31 @@ module ftrk_back_control
     end
   end
 
+  // Decode the prepare steps and the frame record a cycle ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_prepare <= 1'b0;
+      in_end_record <= 1'b0;
+    end else begin
+      in_prepare <= prepare_next;
+      in_end_record <= phase_next == END_RECORD;
+    end
+  end
+
+  // Give each copy a block of its own, because synthesis merges the bits of
+  // one register that share their input, whatever their attributes
+  for (genvar group = 0; group < 4; group++) begin : g_record_decode
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prepare_group[group] <= 1'b0;
+        end_record_group[group] <= 1'b0;
+      end else begin
+        prepare_group[group] <= prepare_next;
+        end_record_group[group] <= phase_next == END_RECORD;
+      end
+    end
+  end
+
   // Table access and record strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,7 +487,7 @@ module ftrk_back_control
       end
       // Hold a record while the crossing is stopped. New records are only
       // decided while it runs, so one record waits at most.
-      if (prepare_record || (end_retire && end_evict) || frame_go) begin
+      if (prepare_ready || evict_record || frame_go) begin
         record_ready <= 1'b1;
         record_last <= frame_go;
       end else if (record_running) begin
@@ -447,5 +500,38 @@ module ftrk_back_control
   // record in the first stopped cycle
   assign record_write = record_ready && record_running;
   assign frame_done = record_write && record_last;
+
+`ifndef SYNTHESIS
+  // Check the registered selects against the phase and step decode. The check
+  // waits for the first reset, because the registers start unknown.
+  logic prepare_decode;
+  logic end_record_decode;
+  logic retire_decode;
+  logic reset_seen = 1'b0;
+
+  assign prepare_decode = phase == BATCH && step >= PREPARE_STEP && step < LAST_STEP;
+  assign end_record_decode = phase == END_RECORD;
+  assign retire_decode = phase == END_SWEEP && retire;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_prepare_select: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    {in_prepare, prepare_group} == {5{prepare_decode}})
+    else $error("prepare select %b %b, decode %b", in_prepare, prepare_group, prepare_decode);
+
+  a_end_record_select: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    {in_end_record, end_record_group} == {5{end_record_decode}})
+    else $error("frame record select %b %b, decode %b", in_end_record, end_record_group,
+                end_record_decode);
+
+  a_retire_select: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    end_retire == retire_decode && evict_record == (retire_decode && end_evict))
+    else $error("retire select %b, evict select %b, decode %b", end_retire, evict_record,
+                retire_decode);
+`endif
 
 endmodule

@@ -23,7 +23,7 @@ module ftrk_commit
   input  logic                     select_write,
   input  logic [3:0]               select_lane,
   input  logic                     prepare_write,
-  input  logic                     prepare_record,
+  input  logic [3:0]               prepare_record,
   output logic                     prepared_write,
   output logic [TRACK_W-1:0]       prepared_index,
   input  logic                     batch_done,
@@ -40,7 +40,9 @@ module ftrk_commit
   input  logic                     end_retire,
   output logic                     end_write,
   output logic                     end_evict,
+  input  logic                     evict_record,
   input  logic                     frame_record,
+  input  logic [3:0]               frame_record_group,
 
   // Table write data and record
   output track_state_t             state_wdata,
@@ -49,6 +51,9 @@ module ftrk_commit
 
   localparam int MASK_ROWS = TILES_Y;
   localparam int MASK_WORDS = 5;
+
+  // Field groups of the record word, lowest bit of each
+  localparam logic [4:0][6:0] GROUP_LOW = {7'd64, 7'd52, 7'd33, 7'd16, 7'd0};
 
   logic [LANES-1:0][TRACK_W-1:0]  free_track;
   logic [3:0]                     free_count;
@@ -92,6 +97,9 @@ module ftrk_commit
   logic                           swept_evict;
   track_state_t                   decision_state;
   logic [TRACK_W-1:0]             decision_index;
+  logic [63:0]                    prepare_word;
+  logic [63:0]                    evict_word;
+  logic [63:0]                    frame_word;
 
   // Collect the lowest free entries during the sweep
   always_ff @(posedge clk or negedge rst_n) begin
@@ -196,9 +204,11 @@ module ftrk_commit
     if (!rst_n) begin
       prepared_match <= 1'b0;
       prepared_new <= 1'b0;
+      prepared_write <= 1'b0;
     end else if (select_write) begin
       prepared_match <= lane_match[select_lane];
       prepared_new <= lane_new[select_lane];
+      prepared_write <= lane_match[select_lane] || lane_new[select_lane];
     end
   end
 
@@ -208,8 +218,6 @@ module ftrk_commit
       prepared_result <= lane_result[select_lane];
     end
   end
-
-  assign prepared_write = prepared_match || prepared_new;
 
   // Work out the velocity and age that a match writes
   assign delta_x = {1'b0, prepared_result.x} - {1'b0, prepared_result.track_x};
@@ -348,43 +356,61 @@ module ftrk_commit
     end
   end
 
-  // Build the record
-  always_ff @(posedge clk) begin
-    if (prepare_record) begin
-      record_data <= '0;
-      record_data[61:60] <= frame_tag;
-      record_data[59:52] <= prepared_index;
-      record_data[51:42] <= prepared_result.x;
-      record_data[41:33] <= prepared_result.y;
-      if (prepared_match) begin
-        record_data[63:62] <= REC_MATCH;
-        record_data[32:24] <= prepared_result.best;
-        record_data[23:16] <= match_vx;
-        record_data[15:8] <= match_vy;
-        record_data[7:0] <= match_age;
-      end else begin
-        record_data[63:62] <= REC_NEW;
-        record_data[32:21] <= prepared_result.score;
+  // Build each kind of record
+  always_comb begin
+    prepare_word = '0;
+    prepare_word[61:60] = frame_tag;
+    prepare_word[59:52] = prepared_index;
+    prepare_word[51:42] = prepared_result.x;
+    prepare_word[41:33] = prepared_result.y;
+    if (prepared_match) begin
+      prepare_word[63:62] = REC_MATCH;
+      prepare_word[32:24] = prepared_result.best;
+      prepare_word[23:16] = match_vx;
+      prepare_word[15:8] = match_vy;
+      prepare_word[7:0] = match_age;
+    end else begin
+      prepare_word[63:62] = REC_NEW;
+      prepare_word[32:21] = prepared_result.score;
+    end
+  end
+
+  always_comb begin
+    evict_word = '0;
+    evict_word[63:62] = REC_EVICT;
+    evict_word[61:60] = end_tag;
+    evict_word[59:52] = decision_index;
+    evict_word[51:42] = decision_state.x;
+    evict_word[41:33] = decision_state.y;
+    evict_word[32:29] = decision_state.misses;
+    evict_word[7:0] = decision_state.age;
+  end
+
+  always_comb begin
+    frame_word = '0;
+    frame_word[63:62] = REC_FRAME;
+    frame_word[61:60] = end_tag;
+    frame_word[57:44] = corners;
+    frame_word[43:34] = drops;
+    frame_word[33:24] = table_full;
+    frame_word[23:14] = batches;
+    frame_word[13:10] = refused;
+    frame_word[9:1] = cycles_max;
+  end
+
+  // Load the record, each field group on its own copy of the selects
+  for (genvar group = 0; group < 4; group++) begin : g_record_group
+    localparam int LOW = GROUP_LOW[group];
+    localparam int HIGH = GROUP_LOW[group + 1] - 1;
+
+    always_ff @(posedge clk) begin
+      if (prepare_record[group]) begin
+        record_data[HIGH:LOW] <= prepare_word[HIGH:LOW];
+      end else if (evict_record) begin
+        record_data[HIGH:LOW] <= evict_word[HIGH:LOW];
+      end else if (frame_record_group[group]) begin
+        record_data[HIGH:LOW] <= frame_word[HIGH:LOW];
       end
-    end else if (end_retire && end_evict) begin
-      record_data <= '0;
-      record_data[63:62] <= REC_EVICT;
-      record_data[61:60] <= end_tag;
-      record_data[59:52] <= decision_index;
-      record_data[51:42] <= decision_state.x;
-      record_data[41:33] <= decision_state.y;
-      record_data[32:29] <= decision_state.misses;
-      record_data[7:0] <= decision_state.age;
-    end else if (frame_record) begin
-      record_data <= '0;
-      record_data[63:62] <= REC_FRAME;
-      record_data[61:60] <= end_tag;
-      record_data[57:44] <= corners;
-      record_data[43:34] <= drops;
-      record_data[33:24] <= table_full;
-      record_data[23:14] <= batches;
-      record_data[13:10] <= refused;
-      record_data[9:1] <= cycles_max;
     end
   end
 

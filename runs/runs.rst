@@ -278,3 +278,12 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``closing_3_dev.rst``
+   * - func-4
+     - testbench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - verification, "RTL freeze"
