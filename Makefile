@@ -60,7 +60,7 @@ own-checks:
 	scripts/four_state_sim.sh || status=1; \
 	scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v || status=1; \
 	scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v || status=1; \
-	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef \
+	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_slow.spef \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
 	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef CORNER=typ \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
@@ -69,10 +69,21 @@ own-checks:
 	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="$(OWN_RECORD_ARGS)" || status=1; \
 	exit $$status
 
-# Layout pictures of both revisions for the README
-pictures:
+# Layout pictures of both revisions and revision A's placement for the README
+pictures: placement-pictures
 	klayout -b -r scripts/layout_picture.py -rd gds=$(VIEWS_A_GDS) -rd png=runs/layout_a.png
 	klayout -b -r scripts/layout_picture.py -rd gds=$(VIEWS_B_GDS) -rd png=runs/layout_b.png
+
+# Cells by unit, macros and the core clock trunk, from the final database
+.PHONY: placement-pictures
+PICTURES_DIR := build/pic
+PLACEMENT_A_PNG ?= runs/placement_a.png
+placement-pictures:
+	mkdir -p $(PICTURES_DIR)
+	ODB=$(VIEWS_A_ODB) TSV=$(PICTURES_DIR)/placement_a.tsv \
+	  openroad -no_init -exit -threads 1 scripts/placement_dump.tcl
+	klayout -b -r scripts/placement_picture.py -rd tsv=$(PICTURES_DIR)/placement_a.tsv \
+	  -rd png=$(PLACEMENT_A_PNG) -rd "title=ftrk revision A placement"
 
 # Every stage to GDS for both revisions, then both sign-offs and the own checks
 # Revision A's sign-off runs while revision B is made from A's database.

@@ -144,6 +144,55 @@ buffers, and run closing-2 read its worst setup path there (-0.030 ns at
 TD2's ``A_DIN[23]``). Synthesis keeps the copies apart because the signal
 carries a ``keep`` attribute.
 
+The record word and the track-state write are selected from registers. The
+prepare steps and the FRAME record's phase are decoded from the phase and step
+one cycle ahead, and the prepared lane's write flag is registered with the
+lane. An EVICT record is selected by the sweep's decision and evict flags,
+which are registers already, because a decision is only valid in the
+frame-end sweep. A MATCH or NEW select is thus an AND of three flip-flops. An
+EVICT or FRAME select also needs room in the record FIFO, which is decoded
+from two registers, the FIFO's free count and the waiting record. Records
+leave in the same cycles as before.
+
+The change answers run closing-3, whose worst setup path ran from
+``u_back.u_control.step[1]`` through the combinational prepare decode to
+``u_back.u_commit.record_data[49]`` (-0.283 ns at the slow corner, with 13
+logic levels and 2.29 ns from the step register to the select). The next
+endpoint on that decode, ``record_data[42]``, had +0.280 ns, and the table
+access and track-state write registers had more. The other four failing
+endpoints of that run, ``lane_index`` bits 41, 42, 44 and 46 (-0.143 ns at
+worst), start at ``lane_active[0]`` and pass through the free-entry
+allocation instead, which this change leaves as it was.
+
+Both decodes are held in one register for the sequencer and in one copy for
+each field group of the record word, so that no register selects all 64
+bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - MATCH fields
+   * - 0
+     - 15:0
+     - vy, age
+   * - 1
+     - 32:16
+     - distance, vx
+   * - 2
+     - 51:33
+     - x, y
+   * - 3
+     - 63:52
+     - type, tag, track
+
+The copies carry the ``keep`` attribute, as the write lane does, and each is
+written in a block of its own, because synthesis merges the bits of one
+register that share their input whatever their attributes. The synthesized
+netlist then holds ``prepare_write``, ``in_end_record`` and the four
+``prepare_group`` and ``end_record_group`` registers.
+
 Commit gathers the lane results in one cycle and decides ownership in exactly
 one cycle across all lanes. It then writes at most one entry a lane. A batch
 therefore holds the table for ``256 + 10 + 2 + LANES`` cycles at most, 276 at
@@ -330,10 +379,10 @@ Every stage is an ``sg13g2_buf_16`` except the gates and the SRAMs' own
 own, with ``GATE`` tied high and ``SCE`` on the gates' test enable, so that their branch has
 the coarse gates' cell delay at every corner. The farthest sink lies about
 2.9 mm (Manhattan) from the pin, which the trunk covers as a 1.0 mm spine and
-branches of 1.7 mm. The trunk is planned on Metal4 (vertical) and Metal5
-(horizontal), whose resistance and capacitance in the platform's RC settings
-are 0.63 ohm/um and 0.17 fF/um, and 0.68 ohm/um and 0.09 fF/um. Nothing
-keeps the router to those layers.
+branches of 1.7 mm. Global routing keeps every clock net on Metal4
+(vertical) and Metal5 (horizontal), whose resistance and capacitance in the
+platform's RC settings are 0.63 ohm/um and 0.17 fF/um, and 0.68 ohm/um and
+0.09 fF/um, a quarter to a half of the resistance of Metal2 and Metal3.
 
 The trunk's long segments (the root net, the spine and every branch up to
 its tap buffer) carry the non-default rule ``clock_trunk_2w2s``, twice the
@@ -345,7 +394,14 @@ endpoints and hold TNS -41.5 ns before repair, against no setup miss and
 -20.4 ns without it (runs grt-ndr-1 and grt-ndr-0), so the global-route hook
 takes every non-default rule off and the trunk is routed at the default
 width. The segment delays below are therefore those of the planned wide
-wire, not of the routed one.
+wire, not of the routed one. The with-rule run stopped with GRT-0183 before
+it wrote its database, so its arrivals could not be traced. On the same
+tree without the rule (grt-ndr-0), six branches arrived 0.23 to 0.63 ns
+later at global route than at the tree step, each from one segment that
+global routing took up to six times its pin distance round the macro
+column and the hub (see "Routable branches" below). A rule that doubles
+each trunk wire's width and spacing takes more of the same crowded tracks,
+which agrees with the larger loss that grt-ndr-1 read.
 
 With the slow Liberty tables and Elmore wire delay, a ``buf_16`` that drives
 a segment of that wire into the next ``buf_16`` takes 0.145 ns for 200 um,
@@ -424,6 +480,27 @@ widest gap instead, so that a few registers far from the rest get a leaf
 buffer beside them and no long leaf wire. Each fine gate is moved to the
 middle of its registers before the taps are planned.
 
+Routable branches
+~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, so no vertical wire crosses a macro, and
+only horizontal Metal5 does. The middle macro column spans the whole core
+height, and the hub stands at its west edge. In run closing-3 every branch
+left the hub along the same vertical line, and branches turned north or
+south inside the macro column. Global routing took those segments round the
+column or the crowded hub, up to 2.5 mm for a 380 um pin distance, and the
+branches behind them arrived up to 0.63 ns late, already at global route.
+
+Each branch therefore follows a path that can be routed as planned. Its
+vertical leg runs where it crosses no macro: at its start if that is clear,
+otherwise at its tap, otherwise at the nearest macro edge. The branches
+leaving the hub take separate vertical legs 10 um apart, stepping away from
+the macro column, the one to the farthest east tap nearest the hub, and each
+branch's first buffer stands at the foot of its own leg, so that global
+routing cannot run the first segment along the hub's row. Buffers stand at
+equal steps along the path, and a branch shorter than the longest overshoots
+along the tap's row where its column is blocked.
+
 Regions follow the floorplan: columns are the macro columns and the logic
 columns between them, a macro column is cut into one band for each
 face-to-face pair, and a logic column into as many bands as the tallest
@@ -449,8 +526,11 @@ Balance after the builder
 
 Branches of equal length still arrive a few tenths of a nanosecond apart
 once the builder has made the leaf trees, from the spread of the tap nets
-and from the fine gates. Three steps then correct the tree from the
-estimated arrivals, and the arrivals are estimated again after each round:
+and from the fine gates. The tree step then legalizes the cells and routes
+the whole design globally, with the global-route stage's own layer
+settings, and three steps correct the tree on the global-route parasitics.
+Each round's changes are routed incrementally and the arrivals are read
+again after each round:
 
 1. A fine gate whose registers arrive more than 0.10 ns after the registers'
    mean moves from its tap net to the net that feeds the tap buffer, one
@@ -477,16 +557,15 @@ its lead over the registers of its own tap.
 Wire model at the tree step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree step times clock wires with ``set_wire_rc -clock`` at 1.2 ohm/um
-and 0.18 fF/um, which the trunk script sets before the builder runs. Run
-cts-calib-1 timed route-2's tree-step database with 19 pairs of values and
-compared every clock sink with route-2's extraction before its ECO. With
-these values the core clock's sinks came out 0.03 ns late on average
-(0.02 ns on the fabric clock), against 0.12 ns (0.09 ns) with the
-platform's 2.49 ohm/um and 0.145 fF/um. No single pair removes the spread of about
-0.1 ns (one standard deviation) between branches: cell delays agreed within
-a few picoseconds, so it lies in the wires, and the queue gate's long nets
-were 0.2 ns later once extracted while the window's were 0.1 ns earlier.
+The trunk is planned, and the builder's leaf trees are built, on placement
+estimates with ``set_wire_rc -clock -layers {Metal4 Metal5}``, the values of
+the layers that global routing gives every clock net. The balance steps
+after the builder work on global-route parasitics instead (above), because
+no wire model on a placement estimate sees a detour. Releases up to 1.1 used
+one pair of values fitted to route-2's extraction (1.2 ohm/um and
+0.18 fF/um, run cts-calib-1) with the clock nets free to take any layer from
+Metal2 to Metal5, and left a spread of about 0.1 ns between branches from
+the layers and detours that each net happened to get.
 
 Results
 ~~~~~~~
@@ -537,19 +616,40 @@ report:
      - 2.733
      - 0.193
      - 0
+   * - trunk, closing-3, tree step
+     - 0.485
+     - 2.723
+     - 0.229
+     - 0
+   * - trunk, closing-3, global route
+     - 1.220
+     - 3.321
+     - 0.259
+     - 0
+   * - routable trunk balanced on global route, pf1, tree step
+     - 0.503
+     - 2.371
+     - 0.252
+     - 0
+   * - routable trunk balanced on global route, pf1, global route
+     - 0.526
+     - 2.473
+     - 0.244
+     - 0
 
-The tree-step rows use the wire model above, except route-2's, which used
-the platform's. The fanout split was applied to the cts-trunk-4 database
-on its own and has not yet been through global routing. The trunk meets the
-insertion limit with 0.27 ns to spare at the tree step and 0.19 ns at global
-route. Its skew misses the limit by 0.04 ns at the tree step and 0.18 to
-0.2 ns at global route, and the SRAM lead moves from just under the window
-at the tree step to above it at global route (0.26 and 0.29 ns): the earliest sinks are SRAMs whose buffer found no
-later net within reach, and the latest are registers below the ungated and
-record-output taps, whose leaf nets the builder gave a third level. The
-fabric clock read 0.464 ns of skew at the tree step (0.510 ns with the
-fanout split) and 0.536 and 0.553 ns at global route, against 0.353 ns
-extracted on route-2. No figure here comes from an extracted database.
+The pf1 rows come from the tree of this section: routable branches,
+clock nets on Metal4 and Metal5, and the balance steps on a global route
+(run record closing-4 development runs). Its tree-step row uses the
+Metal4 and Metal5 wire, the closing-3 and cts-trunk rows the fitted wire of
+earlier releases, and route-2's the platform's. In closing-3 the tree
+moved between the tree step and global route because trunk segments were
+routed round the macro column and the hub, and the routed, extracted
+database read 1.247 ns of skew and 3.270 ns of insertion on nominal extraction. In pf1 the
+registers spread over 0.405 ns at global route, and the skew is set by the
+earliest SRAM, since the lead step places the SRAMs for their mean lead. The
+fabric clock read 0.525 ns of skew at global route in ck3. No figure here
+comes from an extracted database; the whole run's figures are in the run
+record of closing-4.
 
 Floorplan
 ---------

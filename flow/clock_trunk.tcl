@@ -29,12 +29,30 @@ namespace eval clock_trunk {
   variable gate_margin 0.10
   # Delay of one more buffer at a tap (ns)
   variable tap_step 0.10
+  # Distance between the branches' vertical legs at the hub (um)
+  variable stagger 10.0
   variable ndr clock_trunk_2w2s
+  # Parasitics of the balance steps after the builder, placement or
+  # global_route
+  variable parasitics placement
   variable nets {}
   variable segment_nets {}
   variable leaf_nets {}
   variable coarse_nets {}
   variable count 0
+}
+
+# Time the tree again after a change
+# On global-route parasitics, the changed nets are routed again first.
+proc clock_trunk::refresh {} {
+  variable parasitics
+  if {$parasitics eq "global_route"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 proc clock_trunk::um {value} {
@@ -122,22 +140,113 @@ proc clock_trunk::clear_of_macros {x y} {
   return [list $x $y]
 }
 
+# Macro outlines with their halo (um)
+proc clock_trunk::macro_boxes {} {
+  variable boxes
+  if {[info exists boxes]} {
+    return $boxes
+  }
+  set halo [expr {([info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : 10.0) + 2.0}]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+                       [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc clock_trunk::vertical_clear {x ya yb} {
+  set low [expr {min($ya, $yb)}]
+  set high [expr {max($ya, $yb)}]
+  foreach box [macro_boxes] {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $high > $by0 && $low < $by1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Corners of a routable path between two points
+# The macros block Metal1 to Metal4, so no vertical wire crosses them, and
+# global routing took such legs round the macro column (run closing-3: a
+# 380 um trunk segment was routed over 2.5 mm). The vertical leg runs at the
+# start, moved by the offset, or failing that at the end or at the nearest
+# macro edge, and the horizontal legs may cross macros on Metal5.
+proc clock_trunk::route {x0 y0 x1 y1 {offset 0.0}} {
+  set candidates [list [expr {$x0 + $offset}] $x1]
+  set edges {}
+  foreach box [macro_boxes] {
+    lassign $box bx0 by0 bx1 by1
+    foreach edge [list [expr {$bx0 - 1.0}] [expr {$bx1 + 1.0}]] {
+      lappend edges [list [expr {abs($edge - $x0 - $offset) + abs($edge - $x1)}] $edge]
+    }
+  }
+  foreach edge [lsort -real -index 0 $edges] {
+    lappend candidates [lindex $edge 1]
+  }
+  foreach xv $candidates {
+    if {[vertical_clear $xv $y0 $y1]} {
+      break
+    }
+  }
+  set points [list [list $x0 $y0]]
+  foreach point [list [list $xv $y0] [list $xv $y1] [list $x1 $y1]] {
+    if {[lindex $point 0] != [lindex $points end 0] || [lindex $point 1] != [lindex $points end 1]} {
+      lappend points $point
+    }
+  }
+  return $points
+}
+
+proc clock_trunk::path_length {points} {
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+# Point at a distance along a path
+proc clock_trunk::path_point {points distance} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$distance <= $leg} {
+      set fraction [expr {$leg > 0 ? $distance / $leg : 1.0}]
+      return [list [expr {$ax + $fraction * ($bx - $ax)}] [expr {$ay + $fraction * ($by - $ay)}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $points end]
+}
+
 # Chain of trunk buffers from a point to a point
-# The chain runs vertically first, then horizontally, with the given number of
-# equal segments. With first at 0, a buffer also stands at the start, so that
-# the driver there sees one input and no wire. A chain shorter than the
+# The chain follows a routable path, vertical leg first, with the given number
+# of equal segments. With first at 0, a buffer also stands at the start, so
+# that the driver there sees one input and no wire. A chain shorter than the
 # given length overshoots its tap by half the difference and turns back, with
 # a buffer at the turn so that the routed wire keeps the length. Every branch
 # then has the same wire and the same buffers, whatever the distance to its
 # tap.
-proc clock_trunk::chain {name in_net x0 y0 x1 y1 stages {first 1} {length 0.0}} {
+proc clock_trunk::chain {name in_net x0 y0 x1 y1 stages {first 1} {length 0.0} {offset 0.0}} {
   variable trunk_cell
-  set direct [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set extra [expr {$length - $direct}]
+  # Stand the first buffer at the foot of its own vertical leg, so that the
+  # router cannot take the leg's first segment along the hub's row instead
+  if {$first == 0} {
+    set x0 [expr {$x0 + $offset}]
+    set offset 0.0
+  }
+  set path [route $x0 $y0 $x1 $y1 $offset]
+  set extra [expr {$length - [path_length $path]}]
   set turn {}
   if {$extra > 50.0 && $stages >= 2} {
     # Overshoot the tap's row, or failing that its column, where the core
-    # has room, and turn back at the last buffer before the tap
+    # has room and the wire back to the tap can be routed
     set core [[ord::get_db_block] getCoreArea]
     set half [expr {$extra / 2}]
     set sy [expr {$y1 >= $y0 ? 1 : -1}]
@@ -146,7 +255,8 @@ proc clock_trunk::chain {name in_net x0 y0 x1 y1 stages {first 1} {length 0.0}} 
                    [list [expr {$x1 + $sx * $half}] $y1 x] [list [expr {$x1 - $sx * $half}] $y1 x]] {
       lassign $try tx ty axis
       if {$tx > [um [$core xMin]] + 5.0 && $tx < [um [$core xMax]] - 5.0
-          && $ty > [um [$core yMin]] + 5.0 && $ty < [um [$core yMax]] - 5.0} {
+          && $ty > [um [$core yMin]] + 5.0 && $ty < [um [$core yMax]] - 5.0
+          && ($axis eq "x" || [vertical_clear $tx $ty $y1])} {
         set turn $try
         break
       }
@@ -156,28 +266,15 @@ proc clock_trunk::chain {name in_net x0 y0 x1 y1 stages {first 1} {length 0.0}} 
   if {[llength $turn]} {
     # Buffers at equal steps along the way to the turn, then the tap
     lassign $turn tx ty axis
-    if {$axis eq "y"} {
-      set corner [list $x0 $ty]
-    } else {
-      set corner [list $tx $y0]
-    }
-    set leg1 [expr {abs([lindex $corner 0] - $x0) + abs([lindex $corner 1] - $y0)}]
-    set leg2 [expr {abs($tx - [lindex $corner 0]) + abs($ty - [lindex $corner 1])}]
+    set path [route $x0 $y0 $tx $ty $offset]
+    set total [path_length $path]
     for {set index 1} {$index < $stages} {incr index} {
-      set along [expr {($leg1 + $leg2) * $index / double($stages - 1)}]
-      if {$along <= $leg1} {
-        set fraction [expr {$leg1 > 0 ? $along / $leg1 : 1.0}]
-        lappend points [list [expr {$x0 + $fraction * ([lindex $corner 0] - $x0)}] \
-                          [expr {$y0 + $fraction * ([lindex $corner 1] - $y0)}]]
-      } else {
-        set fraction [expr {$leg2 > 0 ? ($along - $leg1) / $leg2 : 1.0}]
-        lappend points [list [expr {[lindex $corner 0] + $fraction * ($tx - [lindex $corner 0])}] \
-                          [expr {[lindex $corner 1] + $fraction * ($ty - [lindex $corner 1])}]]
-      }
+      lappend points [path_point $path [expr {$total * $index / double($stages - 1)}]]
     }
   } else {
+    set total [path_length $path]
     for {set index 1} {$index < $stages} {incr index} {
-      lappend points [l_point $x0 $y0 $x1 $y1 [expr {double($index) / $stages}]]
+      lappend points [path_point $path [expr {$total * $index / double($stages)}]]
     }
   }
   lappend points [list $x1 $y1]
@@ -203,16 +300,6 @@ proc clock_trunk::chain {name in_net x0 y0 x1 y1 stages {first 1} {length 0.0}} 
     incr index
   }
   return [list $net $previous]
-}
-
-# Point at a fraction of an L-shaped path, vertical leg first
-proc clock_trunk::l_point {x0 y0 x1 y1 fraction} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set along [expr {$length * $fraction}]
-  if {$along <= abs($y1 - $y0)} {
-    return [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]]
-  }
-  return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}] $y1]
 }
 
 # Leaf sinks behind a net, through fine gates
@@ -553,9 +640,9 @@ proc clock_trunk::branches {name source_net hub_x hub_y taps stages length} {
 
   set index 0
   foreach tap $taps {
-    lassign $tap x y members
+    lassign $tap x y members offset
     set driver_net [lindex $drivers [expr {$index % $count}]]
-    lassign [chain ${name}_b$index $driver_net $hub_x $hub_y $x $y $stages 0 $length] tap_net feed_net
+    lassign [chain ${name}_b$index $driver_net $hub_x $hub_y $x $y $stages 0 $length $offset] tap_net feed_net
 
     # Split the tap's loads
     set tap_registers {}
@@ -789,15 +876,41 @@ proc clock_trunk::build {} {
   # segments at least.
   plan_regions
   set plans {}
-  set longest 0.0
   foreach source $sources {
     lassign $source name net
-    set taps [plan_taps $net]
-    foreach tap $taps {
+    lappend plans [list $name $net [plan_taps $net]]
+  }
+
+  # Spread the branches' vertical legs
+  # Every branch leaves the hub, and with their vertical legs on one line
+  # global routing overflowed there and sent the trunk round the macro column
+  # (run closing-3). Each leg up or down takes its own track column, stepping
+  # away from the macro column beside the hub, the rightmost taps nearest.
+  variable stagger
+  set legs {}
+  foreach plan $plans plan_index [lsearch -all $plans *] {
+    foreach tap [lindex $plan 2] tap_index [lsearch -all [lindex $plan 2] *] {
       lassign $tap x y
-      set longest [expr {max($longest, abs($x - $hub_x) + abs($y - $hub_y))}]
+      lappend legs [list $plan_index $tap_index $x [expr {$y >= $hub_y ? "up" : "down"}]]
     }
-    lappend plans [list $name $net $taps]
+  }
+  set steps [dict create up 0 down 0]
+  set side [expr {$hub_x - [um [[$block getCoreArea] xMin]] > [um [[$block getCoreArea] xMax]] - $hub_x ? -1 : 1}]
+  set order [expr {$side < 0 ? "-decreasing" : "-increasing"}]
+  foreach leg [lsort -real $order -index 2 $legs] {
+    lassign $leg plan_index tap_index x direction
+    set offset [expr {$side * $stagger * [dict get $steps $direction]}]
+    dict incr steps $direction
+    set taps [lindex $plans $plan_index 2]
+    lset taps $tap_index [concat [lrange [lindex $taps $tap_index] 0 2] $offset]
+    lset plans $plan_index 2 $taps
+  }
+  set longest 0.0
+  foreach plan $plans {
+    foreach tap [lindex $plan 2] {
+      lassign $tap x y members offset
+      set longest [expr {max($longest, [path_length [route [expr {$hub_x + $offset}] $hub_y $x $y]])}]
+    }
   }
   set branch_stages [expr {max(2, int(ceil($longest / $segment)))}]
   set ::clock_trunk::branch_stages $branch_stages
@@ -951,10 +1064,37 @@ proc clock_trunk::advance_gates {} {
     }
   }
   puts "clock trunk: $moved late fine gates moved up one stage"
+
   if {$moved} {
-    estimate_parasitics -placement
+    refresh
     clock_balance::summary $clock "gates up"
   }
+}
+
+# Remove trunk buffers left with no load
+# A tap that held only gates drives nothing once they have moved up. This
+# runs outside incremental global routing, which stops on a removed cell
+# (GRT-0703).
+proc clock_trunk::remove_idle {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clktrunk_*_buf [$inst getName]]} {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && [llength [lmap term [$out getITerms] {
+            expr {[$term isInputSignal] ? $term : [continue]}}]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "clock trunk: $removed trunk buffers without a load removed"
 }
 
 # Delay early taps
@@ -1006,7 +1146,7 @@ proc clock_trunk::delay_taps {} {
       break
     }
     incr added $count
-    estimate_parasitics -placement
+    refresh
   }
   puts "clock trunk: $added buffers delay early taps"
   clock_balance::summary $clock "taps set"
@@ -1045,7 +1185,7 @@ proc clock_trunk::split_fanout {} {
   }
   puts "clock trunk: $split buffers over a fanout of $max_fanout split"
   if {$split} {
-    estimate_parasitics -placement
+    refresh
   }
 }
 
@@ -1124,7 +1264,7 @@ proc clock_trunk::macro_lead {} {
     }
     if {$undone} {
       puts "clock trunk: $undone macro buffer moves taken back"
-      estimate_parasitics -placement
+      refresh
       lassign [clock_balance::summary $clock "lead $round"] low high mean registers macros
       set target [expr {$mean - $middle}]
     }
@@ -1211,18 +1351,16 @@ proc clock_trunk::macro_lead {} {
     }
     puts [format "clock trunk: lead %.3f ns, target %.3f ns, %d macro buffers moved" $lead $target [llength $chosen]]
     if {[llength $chosen]} {
-      estimate_parasitics -placement
+      refresh
     }
   }
   clock_balance::summary $clock "lead set"
 }
 
-# Model the clock wires
-# These values put route-2's tree-step arrivals 0.03 ns (clk_core) and
-# 0.02 ns (clk_fabric) after its extracted ones on average, where the
-# platform's values gave 0.12 and 0.09 ns (run cts-calib-1). A spread of
-# about 0.1 ns between branches remains with any single pair.
-set_wire_rc -clock -resistance 1.2e-3 -capacitance 1.8e-4
+# Model the clock wires on the clock's own layers
+# Global routing keeps clock nets on Metal4 and Metal5 (flow/routing_layers.tcl),
+# so the tree is balanced on the wires that it gets.
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 # Build the trunk ahead of the tree builder
 clock_trunk::build

@@ -85,6 +85,9 @@ export FLOW_CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# The core clock's balance steps after the builder time the tree on a global
+# route of the whole design, made in the tree step itself.
+export CTS_BALANCE_ON_ROUTE ?= 1
 
 # Global routing
 export MIN_ROUTING_LAYER = Metal2
@@ -110,11 +113,14 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.1
-# Setup is repaired to 0.15 ns at the tree step and global route, so that
+# Setup is repaired to 0.2 ns at the tree step and global route, so that
 # detailed routing starts with margin. At 0.0, run closing-3's first attempt
 # reached global route at +0.030 ns after repair, on the TS capture registers
 # to the commit decision (u_back.u_table.state_rdata to decision_state).
-export SETUP_SLACK_MARGIN = 0.15
+# Hold repair keeps the same setup margin, so that no delay cell goes on a
+# path with less setup slack than its own delay and 0.2 ns (closing-3's worst
+# path carried a dlygate4sd3_1 of 1.21 ns).
+export SETUP_SLACK_MARGIN = 0.2
 # Electrical repair overfixes, since routed wires are longer than the
 # estimates it works from. At 20%, route-2 still left pins 15% over the slew
 # limit and 20% over the capacitance limit once extracted.

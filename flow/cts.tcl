@@ -14,10 +14,29 @@ estimate_parasitics -placement
 source $::env(FLOW_CLOCK_BALANCE_TCL)
 if {[info exists ::clock_trunk_built]} {
   clock_balance::run [lsearch -all -inline -not -exact [lmap clock [all_clocks] {get_name $clock}] $::clock_trunk::clock]
+
+  # Balance the core clock on global-route parasitics
+  # Placement estimates miss the detours that global routing takes, so the
+  # design is routed globally first and the steps below time and route their
+  # changes on the routed clock wires.
+  if {$::env(CTS_BALANCE_ON_ROUTE)} {
+    detailed_placement
+    source [file join [file dirname [info script]] global_route.tcl]
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set ::clock_trunk::parasitics global_route
+  }
   clock_trunk::advance_gates
   clock_trunk::delay_taps
   clock_trunk::split_fanout
   clock_trunk::macro_lead
+  if {$::env(CTS_BALANCE_ON_ROUTE)} {
+    global_route -end_incremental -allow_congestion
+    set ::clock_trunk::parasitics placement
+  }
+  clock_trunk::remove_idle
+  estimate_parasitics -placement
 } else {
   clock_balance::run
 }

@@ -60,9 +60,16 @@ proc unannotated_nets {} {
   set report [sta::redirect_string_end]
   set missing 0
   foreach line [split $report "\n"] {
-    set pin [get_pins -quiet [string trim $line]]
-    if {$pin eq ""} {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
       continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      if {[get_ports -quiet $name] ne ""} {
+        continue
+      }
+      fail "cannot find the unannotated driver $name"
     }
     # OpenROAD names a missing net NULL
     set net [get_nets -quiet -of_objects $pin]
@@ -92,6 +99,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     if {[info exists ::env(CLOCK_WIRE_RC)]} {
       set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
     }
+    # Take the clock wires' values from their routing layers, as the tree step does
+    if {[info exists ::env(CLOCK_WIRE_LAYERS)]} {
+      set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
+    }
     estimate_parasitics -placement
   } elseif {$source eq "global_route"} {
     if {[[ord::get_db_block] getGCellGrid] eq "NULL"} {
@@ -118,6 +129,9 @@ proc add_sink {kind pin} {
   }
   set arrival [get_property $pin arrival_max_rise]
   set slew [get_property $pin slew_max]
+  if {![string is double -strict $arrival] || ![string is double -strict $slew]} {
+    fail "cannot read the arrival and slew at [get_full_name $pin]"
+  }
   foreach clock $clocks {
     dict lappend sinks [get_name $clock] [list $kind $arrival [get_full_name $pin] $slew]
   }
@@ -153,14 +167,28 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ 
 puts "clock tree: $tree_cells buffers and inverters carry a clock"
 
 # Count tree cells over Liberty's fanout limit
+# The tree builder's dummy loads (clkload*) leave their outputs unconnected,
+# and the timer then names the output's net NULL, which no lookup finds. They
+# drive nothing and are skipped. Any other clock cell whose output or net
+# cannot be read fails the report.
 set fanout_limit 8
 set over_fanout 0
 foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_buf_* || ref_name =~ sg13g2_inv_* || ref_name =~ sg13g2_*lgcp_*"] {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  if {[llength $output] != 1} {
+    fail "cannot read the output of [get_full_name $cell]"
+  }
   if {![llength [get_property $output clocks]]} {
     continue
   }
-  set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  set net [get_nets -quiet -of_objects $output]
+  if {$net in {"" NULL}} {
+    if {[string match clkload* [get_full_name $cell]]} {
+      continue
+    }
+    fail "cannot read the net that [get_full_name $output] drives"
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
   if {$loads > $fanout_limit} {
     incr over_fanout
     puts [format "clock tree: %s drives %d loads" [get_full_name $cell] $loads]
