@@ -8,6 +8,10 @@
 # routed database. It ends with the electrical report, which stops the stage
 # when a slew, capacitance or fanout limit is broken.
 #
+# A second round (ECO_ROUND=2) reads the first round's database and its own
+# extraction, and mends what the first round's new routes left, mostly by
+# sizing drivers up.
+#
 # Only new and resized cells move: every other cell is locked around the
 # legalization. Each net that gained or lost a pin, or whose cells moved, has
 # its wires taken off and is routed again.
@@ -15,7 +19,12 @@
 # Run by `make flow-eco` (flow/flow.mk) through the flow's own run target.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  load_design 5_3_fillcell.odb 5_route.sdc
+} else {
+  load_design 5_4_eco_[expr {$eco_round - 1}].odb 5_route.sdc
+}
 
 # Constrain with the tree built, as at the clock tree stage
 set ::clock_tree_built 1
@@ -230,7 +239,8 @@ proc eco_drive_far_loads {} {
 # Electrical repair left drivers with 9 to 17 loads on base's ECO (run
 # eco-base-1), among them its own fanout buffers. Each group of up to seven
 # loads, taken in order of position, moves behind a buf_4 at its centre,
-# which the legalization of the changed cells then places.
+# which the legalization of the changed cells then places. Antenna diodes
+# are not loads, as at sign-off, and stay on the driver's net.
 proc eco_split_fanout {limit} {
   set block [ord::get_db_block]
   set count 0
@@ -241,7 +251,7 @@ proc eco_split_fanout {limit} {
     }
     set loads {}
     foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
+      if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
         lassign [$term getAvgXY] found x y
         if {!$found} {
           lassign [[$term getInst] getLocation] x y
@@ -276,6 +286,110 @@ proc eco_split_fanout {limit} {
     incr count
   }
   puts "eco: $count drivers over a fanout of $limit split"
+}
+
+# Find the drivers of nets over a slew or capacitance limit
+proc eco_violating_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex [regexp -inline {\S+} $line] 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      puts "eco: violator $name not found"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [dict exists $::eco_clock_nets [get_full_name $net]]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  return [dict values $drivers]
+}
+
+# Find the next stronger cell of a driver's family, or NULL
+proc eco_stronger_master {master} {
+  if {![regexp {^(.+)_([0-9]+)$} [$master getName] -> family size]} {
+    return NULL
+  }
+  foreach step {2 4 8 16} {
+    set name ${family}_$step
+    if {$step <= $size || [lsearch -glob $::env(DONT_USE_CELLS) $name] >= 0} {
+      continue
+    }
+    set stronger [[ord::get_db] findMaster $name]
+    if {$stronger ne "NULL"} {
+      return $stronger
+    }
+  }
+  return NULL
+}
+
+# Size up the drivers of nets over a limit on the extracted wires
+# A sized driver keeps its net's extracted wire, so that each pass is timed
+# as routed.
+proc eco_size_drivers {passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set drivers [eco_violating_drivers]
+    set sized 0
+    foreach driver $drivers {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set stronger [eco_stronger_master [$inst getMaster]]
+      if {$stronger ne "NULL"} {
+        replace_cell $cell [$stronger getName]
+        incr sized
+      }
+    }
+    puts "eco: sizing pass $pass, [llength $drivers] drivers over a limit, $sized sized up"
+    if {$sized == 0} {
+      break
+    }
+  }
+}
+
+# Buffer the drivers that have no stronger size
+# A buffer beside the driver takes over the routed wire. The timer keeps the
+# extracted wire on the driver's pin until the next extraction, so the driver
+# is not judged again in this session.
+proc eco_buffer_drivers {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set scene [sta::find_scene [lindex $::env(CORNERS) 0]]
+  set count 0
+  foreach driver [eco_violating_drivers] {
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      puts "eco: [get_full_name $driver] left over its limit"
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    set load [$net capacitance $scene max]
+    set buffer_cell [expr {$load > 400e-15 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
+      -buffer_name eco_drive -net_name eco_drive_net
+    puts [format "eco: %s (%s, %.0f fF) buffered by %s" [get_full_name $driver] \
+            [get_property $cell ref_name] [expr {$load * 1e15}] $buffer_cell]
+    incr count
+  }
+  puts "eco: $count drivers over a limit buffered"
 }
 
 # Find the clock network's nets
@@ -315,7 +429,7 @@ if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
   exit
 }
 eco_read_spef
-eco_report "routed, extracted"
+eco_report "round $eco_round, routed, extracted"
 
 # The macro lead on the extracted wires is reported, not repaired: removing
 # the tree's delay buffers on the routed database stops incremental global
@@ -342,54 +456,80 @@ set clock_nets [dict values $eco_clock_nets]
 set_dont_touch $clock_nets
 puts "eco: [dict size $eco_clock_nets] clock nets kept from repair"
 
-# Buffer loaded SRAM outputs
-# The SRAM inputs keep the tree step's delay stages. Stages added here would
-# be timed with no wire on their new nets, which the extraction lacks, and on
-# a test of this stage the calibration read negative hold gains for all but
-# the largest delay cell.
-namespace eval sram_inputs {
-  variable stage eco
+if {$eco_round == 1} {
+  # Buffer loaded SRAM outputs
+  # The SRAM inputs keep the tree step's delay stages. Stages added here would
+  # be timed with no wire on their new nets, which the extraction lacks, and on
+  # a test of this stage the calibration read negative hold gains for all but
+  # the largest delay cell.
+  namespace eval sram_inputs {
+    variable stage eco
+  }
+  source [file join [file dirname [info script]] sram_inputs.tcl]
+
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+  # Size the new buffers on estimated wires
+  # Nets that repair makes have no extracted parasitics, so it sizes their
+  # drivers for no wire at all. On the base run's ECO that left a buf_1 behind
+  # repair driving 10 loads and 399 fF (1.8 ns, setup -1.076 ns). A second pass
+  # on placement estimates sizes them, and the extraction is then read again.
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  eco_read_spef
+  eco_drive_far_loads
+  # Repair to 0.05 ns, since sign-off's own extraction differs from the stage's
+  # by a few tens of picoseconds.
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+  # The hold margin allows for the new routes: route-2's ECO repaired to
+  # 0.05 ns and sign-off then read -0.022 ns at the fast corner. No delay cell
+  # goes where it would leave less than 0.2 ns of setup slack at the slow
+  # corner, since closing-3's ECO put a dlygate4sd3_1 of 1.21 ns on its worst
+  # setup path.
+  repair_timing -hold -setup_margin 0.2 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Repair slew, capacitance and fanout left by the hold buffers
+  # Closing-2's 1,000 hold buffers left nine SRAM address pins over their slew
+  # limit and two SRAM outputs over 64 fF, with no repair after them.
+  # The hold buffers' nets have no extracted wire either, so this pass runs on
+  # placement estimates.
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  sram_inputs::buffer_outputs
+} else {
+  # Size before buffering
+  # The second round times every wire as routed, so a driver is sized up
+  # until its net passes, and only a driver of the strongest size gets a
+  # buffer. Setup is repaired by sizing alone, so that no net is split.
+  eco_size_drivers 4
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+  eco_size_drivers 2
+  eco_buffer_drivers
+
+  # Repair hold on the buffered paths
+  # A buffer takes the slow edge off a path, and on closing-3's database one
+  # such path fell to -0.15 ns of hold. The buffered nets are estimated and
+  # the rest read from the extraction again. This round routes few nets, so
+  # it repairs to the flow's own hold margin: the first round's margin took
+  # 168 delay cells there, against 8.
+  estimate_parasitics -placement
+  eco_read_spef
+  repair_timing -hold -setup_margin 0.2 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
-source [file join [file dirname [info script]] sram_inputs.tcl]
-
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
-# Size the new buffers on estimated wires
-# Nets that repair makes have no extracted parasitics, so it sizes their
-# drivers for no wire at all. On the base run's ECO that left a buf_1 behind
-# repair driving 10 loads and 399 fF (1.8 ns, setup -1.076 ns). A second pass
-# on placement estimates sizes them, and the extraction is then read again.
-estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-eco_read_spef
-eco_drive_far_loads
-# Repair to 0.05 ns, since sign-off's own extraction differs from the stage's
-# by a few tens of picoseconds.
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
-# The hold margin allows for the new routes: route-2's ECO repaired to
-# 0.05 ns and sign-off then read -0.022 ns at the fast corner.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Repair slew, capacitance and fanout left by the hold buffers
-# Closing-2's 1,000 hold buffers left nine SRAM address pins over their slew
-# limit and two SRAM outputs over 64 fF, with no repair after them.
-# The hold buffers' nets have no extracted wire either, so this pass runs on
-# placement estimates.
-estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-sram_inputs::buffer_outputs
 eco_split_fanout 8
 unset_dont_touch $clock_nets
-eco_route $snapshot "repair"
+eco_route $snapshot "round $eco_round"
 
 # Write the database before the last extraction: extraction drops the
 # router's min-area patches from the wires, which left route-2's database with
 # 9,707 Metal2 to Metal4 min-area violations.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$eco_round.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 puts "eco: written"
 eco_extract
-eco_report "after the ECO, extracted"
+eco_report "after round $eco_round, extracted"
 
 # Check the electrical rules on the final extraction
 source [file join [file dirname [file dirname [info script]]] scripts electrical_report.tcl]

@@ -63,13 +63,25 @@ redo-final:
 .PHONY: flow-eco
 # When the electrical report fails, the stage still finishes the database it
 # wrote, so that sign-off can judge it, and then fails.
+# A second round, from an extraction of its own, repairs what the first
+# round's new routes left. It runs only when the first round's report failed,
+# and the last round's report then decides.
+ECO_ROUND_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_4_eco_2.log
 flow-eco:
-	rm -f $(ECO_LOG)
+	rm -f $(ECO_LOG) $(ECO_ROUND_LOG)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_PHASE=extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || true
 	grep -q "^eco: written" $(ECO_LOG) || { rm -f $(ECO_LOG); exit 1; }
-	$(FLOW_MAKE) do-finish do-gds
-	grep -q "^eco: done" $(ECO_LOG) || { echo "flow-eco: the electrical report failed"; rm -f $(ECO_LOG); exit 1; }
+	last=$(ECO_LOG); \
+	if ! grep -q "^eco: done" $(ECO_LOG); then \
+	  last=$(ECO_ROUND_LOG); \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2_extract \
+	    ECO_PHASE=extract ECO_ROUND=2 || { rm -f $(ECO_LOG); exit 1; }; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_ROUND=2; \
+	  grep -q "^eco: written" $$last || { rm -f $(ECO_LOG); exit 1; }; \
+	fi; \
+	$(FLOW_MAKE) do-finish do-gds || { rm -f $(ECO_LOG); exit 1; }; \
+	grep -q "^eco: done" $$last || { echo "flow-eco: the electrical report failed"; rm -f $(ECO_LOG); exit 1; }
 
 # Check the placed design against the floorplan
 flow-check: flow-place

@@ -19,3 +19,6 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 
 # Stitch the scan chains
 source $::env(FLOW_SCAN_CHAINS_TCL)
+
+# Give the tied SRAM pins tie cells beside them
+source [file join [file dirname [info script]] sram_ties.tcl]

@@ -104,6 +104,19 @@ proc electrical::sram_limits {corner} {
   return $limits
 }
 
+# Count a net's antenna diodes
+# Diodes add capacitance but are not loads at sign-off, so a driver whose
+# routed net gained diodes keeps its fanout.
+proc electrical::diodes {net} {
+  set diodes 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_antennanp"} {
+      incr diodes
+    }
+  }
+  return $diodes
+}
+
 proc electrical::macro_pins {direction} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -123,7 +136,8 @@ proc electrical::bus_name {pin} {
 
 # Parse one corner's violator report
 # Each check's heading must be present, so that a report that could not be
-# read counts as failing.
+# read counts as failing. Fanout is counted again without antenna diodes, and
+# a driver within its limit then is no violator.
 proc electrical::parse {report} {
   set counts [dict create]
   set section ""
@@ -136,8 +150,28 @@ proc electrical::parse {report} {
     if {$section ne "" && ![dict exists $counts $section]} {
       dict set counts $section {}
     }
-    if {$section ne "" && [string match "*(VIOLATED)*" $line]} {
-      dict lappend counts $section [lindex [regexp -inline {\S+} $line] 0]
+    if {$section eq "" || ![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex [regexp -inline {\S+} $line] 0]
+    if {$section eq "fanout"} {
+      lassign [regexp -inline {^\S+\s+([0-9]+)\s+([0-9]+)} $line] -> limit fanout
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$limit eq "" || $pin eq ""} {
+        electrical::fail "unread fanout line: $line"
+        continue
+      }
+      set diodes [electrical::diodes [get_nets -of_objects $pin]]
+      if {$fanout - $diodes <= $limit} {
+        puts "electrical: $name drives [expr {$fanout - $diodes}] loads besides $diodes antenna diodes"
+        continue
+      }
+    }
+    if {[lsearch -exact [dict get $counts $section] $name] < 0} {
+      dict lappend counts $section $name
     }
   }
   return $counts
@@ -184,6 +218,9 @@ foreach corner $::env(CORNERS) {
   }
 
   # SRAM input slews against the Liberty limits
+  # Sign-off holds SRAM pins to each corner's own Liberty limit, as the timer
+  # does, so a pin over it is one of the slew violators above. One that the
+  # timer missed is added to them.
   set limits [electrical::sram_limits $corner]
   if {![dict size $limits]} {
     electrical::fail "$corner: no SRAM Liberty limits read"
@@ -215,7 +252,12 @@ foreach corner $::env(CORNERS) {
     }
     if {$slew > $limit} {
       incr sram_slew
-      puts [format "electrical: %s SRAM pin %s slew %.3f ns, limit %.3f ns" $corner [get_full_name $pin] $slew $limit]
+      set name [get_full_name $pin]
+      puts [format "electrical: %s SRAM pin %s slew %.3f ns, limit %.3f ns" $corner $name $slew $limit]
+      if {[lsearch -exact [dict get $counts slew] $name] < 0} {
+        dict lappend counts slew $name
+        dict set electrical::seen slew $name 1
+      }
     }
   }
   puts "electrical: $corner worst SRAM input slew $worst_text"
@@ -246,13 +288,13 @@ foreach corner $::env(CORNERS) {
   set cap_count [llength [dict get $counts capacitance]]
   set fanout_count [llength [dict get $counts fanout]]
   foreach {count what} [list $slew_count "max slew" $cap_count "max capacitance" $fanout_count "max fanout" \
-                          $sram_slew "SRAM input slew" $sram_load "SRAM output load"] {
+                          $sram_load "SRAM output load"] {
     if {$count > 0} {
       electrical::fail "$corner: $count $what violations"
     }
   }
-  lappend electrical::summaries [format "electrical: %-5s slew %d, capacitance %d, fanout %d, SRAM input slew %d, SRAM output load %d (worst %.1f fF)" \
-                                   $corner $slew_count $cap_count $fanout_count $sram_slew $sram_load [expr {$worst_load * 1e15}]]
+  lappend electrical::summaries [format "electrical: %-5s slew %d (%d at SRAM inputs), capacitance %d, fanout %d, SRAM output load %d (worst %.1f fF)" \
+                                   $corner $slew_count $sram_slew $cap_count $fanout_count $sram_load [expr {$worst_load * 1e15}]]
 }
 
 # Read the reports against the timer's own counts over every corner
@@ -278,6 +320,7 @@ foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_buf_* || ref_name =~ 
   }
   incr electrical::clock_cells
   set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [expr {-[electrical::diodes $net]}]
   if {$loads > $electrical::clock_fanout_limit} {
     incr electrical::over_fanout
     puts "electrical: clock cell [get_full_name $cell] drives $loads loads"
