@@ -286,7 +286,11 @@ capacitance margin) gets a ``buf_4`` beside the pin, named
 ``sram_out_<macro>_<pin>``, at the tree step and again in the ECO stage.
 
 In the ECO stage every clock net is kept from repair, and the electrical
-rules are repaired once more after the hold repair. The stage ends with the
+rules are repaired once more after the hold repair. When the stage's
+electrical report fails after its reroute, a second round reads the first
+round's database on an extraction of its own, sizes up the drivers of the
+nets over a limit, buffers those that have no larger size, and routes only
+those changes. Hold repair in both rounds keeps 0.2 ns of setup slack. The stage ends with the
 project's electrical report, which checks every slew, capacitance and fanout
 limit, the SRAM pins and the fanout of every clock buffer and gate at both
 corners on the stage's own extraction. The stage fails, and ``make flow-eco``
@@ -480,27 +484,6 @@ widest gap instead, so that a few registers far from the rest get a leaf
 buffer beside them and no long leaf wire. Each fine gate is moved to the
 middle of its registers before the taps are planned.
 
-Routable branches
-~~~~~~~~~~~~~~~~~
-
-The SRAMs block Metal1 to Metal4, so no vertical wire crosses a macro, and
-only horizontal Metal5 does. The middle macro column spans the whole core
-height, and the hub stands at its west edge. In run closing-3 every branch
-left the hub along the same vertical line, and branches turned north or
-south inside the macro column. Global routing took those segments round the
-column or the crowded hub, up to 2.5 mm for a 380 um pin distance, and the
-branches behind them arrived up to 0.63 ns late, already at global route.
-
-Each branch therefore follows a path that can be routed as planned. Its
-vertical leg runs where it crosses no macro: at its start if that is clear,
-otherwise at its tap, otherwise at the nearest macro edge. The branches
-leaving the hub take separate vertical legs 10 um apart, stepping away from
-the macro column, the one to the farthest east tap nearest the hub, and each
-branch's first buffer stands at the foot of its own leg, so that global
-routing cannot run the first segment along the hub's row. Buffers stand at
-equal steps along the path, and a branch shorter than the longest overshoots
-along the tap's row where its column is blocked.
-
 Regions follow the floorplan: columns are the macro columns and the logic
 columns between them, a macro column is cut into one band for each
 face-to-face pair, and a logic column into as many bands as the tallest
@@ -520,6 +503,35 @@ Every clock buffer and gate, the trunk's included, drives at most 8 loads.
 A tap with more fine gates than its buffer can take feeds the rest from
 further tap buffers beside it, and after the builder any buffer over the
 limit is split into two at the same place.
+
+Routable branches
+~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, so no vertical wire crosses a macro, and
+only horizontal Metal5 does. The middle macro column spans the whole core
+height, and the hub stands at its west edge. In run closing-3 every branch
+left the hub along the same vertical line, and branches turned north or
+south inside the macro column. Global routing took those segments round the
+column or the crowded hub, up to 2.5 mm for a 380 um pin distance, and the
+branches behind them arrived up to 0.63 ns late, already at global route.
+
+Each branch therefore follows a path that can be routed as planned. Its
+vertical leg runs where it crosses no macro: at its start if that is clear,
+otherwise at its tap, otherwise at the nearest macro edge. The branches
+leaving the hub take separate vertical legs 10 um apart, stepping towards
+the farther core edge, the branch to the farthest tap on the other side
+nearest the hub, and each branch's first buffer stands at the foot of its
+own leg, so that global routing cannot run the first segment along the
+hub's row. Buffers stand at equal steps along the path, and a branch
+shorter than the longest overshoots along the tap's row where its column is
+blocked.
+
+The hub lies just west of the core's middle, so the legs step east, into
+the middle macro column, although the plan was to step away from it. A
+foot that falls on a macro is moved to the macro's nearest edge (the row of
+trunk buffers along the top of the Q2 macro in the placement picture), and
+the leg from there runs at the tap or at a macro edge instead. Closing-4 was
+built this way.
 
 Balance after the builder
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,6 +648,11 @@ report:
      - 2.473
      - 0.244
      - 0
+   * - the same tree, closing-4, routed, slow extraction
+     - 0.600
+     - 2.662
+     - 0.193
+     - 0
 
 The pf1 rows come from the tree of this section: routable branches,
 clock nets on Metal4 and Metal5, and the balance steps on a global route
@@ -647,9 +664,10 @@ routed round the macro column and the hub, and the routed, extracted
 database read 1.247 ns of skew and 3.270 ns of insertion on nominal extraction. In pf1 the
 registers spread over 0.405 ns at global route, and the skew is set by the
 earliest SRAM, since the lead step places the SRAMs for their mean lead. The
-fabric clock read 0.525 ns of skew at global route in ck3. No figure here
-comes from an extracted database; the whole run's figures are in the run
-record of closing-4.
+fabric clock read 0.525 ns of skew at global route in ck3. Of the table's
+rows, only closing-4's last comes from an extracted database. In it the
+SRAM lead fell under the window, because the SRAMs' branches gained less
+delay than the registers' between global route and extraction.
 
 Floorplan
 ---------

@@ -885,7 +885,8 @@ proc clock_trunk::build {} {
   # Every branch leaves the hub, and with their vertical legs on one line
   # global routing overflowed there and sent the trunk round the macro column
   # (run closing-3). Each leg up or down takes its own track column, stepping
-  # away from the macro column beside the hub, the rightmost taps nearest.
+  # towards the farther core edge, the farthest taps on the other side
+  # nearest.
   variable stagger
   set legs {}
   foreach plan $plans plan_index [lsearch -all $plans *] {

@@ -287,3 +287,57 @@ standard-cell area the run reported, macros aside.
      -
      -
      - verification, "RTL freeze"
+   * - ck1
+     - global route, clock nets on Metal4 and Metal5
+     - +0.12
+     - 0.00
+     - +0.05
+     - 0
+     -
+     -
+     - ``closing_4_dev.rst``
+   * - ck2
+     - global route, routable branches
+     - +0.20
+     - 0.00
+     - +0.05
+     - 0
+     -
+     -
+     - ``closing_4_dev.rst``
+   * - ck3
+     - global route, balance on global route
+     - +0.18
+     - 0.00
+     - +0.05
+     - 0
+     -
+     -
+     - ``closing_4_dev.rst``
+   * - pf1
+     - detailed route, registered record selects
+     - +0.27 (global route)
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     -
+     - ``closing_4_dev.rst``
+   * - eco-5
+     - ECO on closing-4's routed database, hold margin 0.05 ns
+     - +0.125
+     - 0.000
+     - -0.010
+     -
+     -
+     -
+     - ``closing_4.rst``
+   * - closing-4
+     - GDS of A and B, make signoff, then record and sign-off on its build
+     - +0.098
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (deck)
+     - 1.21
+     - ``closing_4.rst``

@@ -11,109 +11,105 @@ revisions are delivered: revision A, and revision B, made by ECO on routed A,
 which moves the track-record port to the north edge and tightens two port
 budgets.
 
-| Revision A (run closing-3) | Revision B (run closing-3) |
+| Revision A (run closing-4) | Revision B (run closing-4) |
 |---|---|
 | ![Revision A: line buffers west, front end, matcher column, back end with TS and QC against the east edge](runs/layout_a.png) | ![Revision B: the same layout with the track-record pins on the north edge](runs/layout_b.png) |
 
-## Release 1.1
+![Revision A's placement from closing-4: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
 
-Release 1.1 is the commit whose message begins "Release 1.1". Its figures
-come from run closing-3, one `make signoff` from a clean checkout of commit
-ba2e335, which holds the same RTL, constraints and flow. It is **not signed
-off**. On revision A, `signoff` gives SIGNOFF FAIL on five checks: `slack`
-(setup -0.283 ns on 5 endpoints, hold -0.017 ns on 1), `electrical` (21
-slews and 1 capacitance on nets that the ECO stage routed again), `antenna`
-(one tied-off SRAM BIST input at a ratio of 203 against 200), `clocks` (port
-skew 0.615 ns against 0.5 on 2 port registers) and `record` (the figures
-moved with the design, see below). Revision B gives SIGNOFF FAIL on
-`slack`, `electrical` and `clocks` with the same figures, and on `record`;
-its `frozen`, `equiv`, `rtl`, `antenna`, DRC and LVS checks pass.
-Every other check passes, DRC and LVS among them, as do the clock-pin slew,
-SRAM pin and scan port buffer items that release 1.0 missed.
+## Release 1.2
 
-Release 1.0 (commit 14a1c7c, run closing-2) reached setup -0.030 ns, a
-better figure than closing-3, but from an ECO run on closing-1's routed
-database rather than a whole run.
+Release 1.2 is the commit whose message begins "Release 1.2". Its layouts
+come from run closing-4, one `make signoff` from a clean checkout of commit
+51dede2, which holds the same RTL, constraints and flow (later commits
+change documents, records, one comment and the pending list). After that
+run, the sign-off figures were recorded from the same build
+(`signoff run --record`) and committed (8dc54e2), and `signoff` was run
+again on the same build: both configurations give **SIGNOFF PASS**, `ftrk`
+with 30 checks passed and `ftrk_revb` with 31, and `signoff run --release`
+on the same build passes for both. The project's own checks are listed in
+the table; the clock tree report fails on the SRAM lead (0.193 ns against a
+floor of 0.20 ns), which is the one open item, so the project's own targets
+are not all met.
+
+In closing-4's own `make signoff`, both configurations failed only on
+`record`, because the figures had moved (cell area -4.9%, setup +0.098
+against -0.283 ns), and on the pending rows of items that then passed (four
+in A, three in B); the pending list was not brought up to date before that
+run.
 
 ## Runs behind the figures
 
-- **closing-3**: one `make signoff` in a clean clone of ba2e335, with
+- **closing-4**: one `make signoff` in a clean clone of 51dede2, with
   `build/` a link to an empty folder under `/var/cache`, 8 flow threads,
-  about three hours (`runs/closing_3.rst`). Three earlier attempts were
-  stopped before detailed routing, for the reasons given there.
-- **func-3, base, clk-0 to clk-8, eco-2, grt-ndr-0 and -1, eco-base-1 and
-  -2**: the runs that decided the changes (`runs/closing_3_dev.rst`).
-- **closing-1, closing-2, closing-2b**: the runs behind release 1.0
-  (`runs/closing_1.rst`, `runs/closing_2.rst`, `runs/eco_revb.rst`).
+  GDS of both revisions within 90 minutes and the whole target in about two
+  and a half hours (`runs/closing_4.rst`). Then `signoff run --record` and
+  `signoff run` on that build at commit 8dc54e2.
+- **func-4, ck1 to ck3, pf1, eco-5**: the runs that decided the changes
+  (`runs/closing_4_dev.rst`, `runs/closing_4.rst`).
+- **closing-1 to closing-3**: releases 1.0 and 1.1 (`runs/closing_1.rst` to
+  `runs/closing_3.rst`).
 
 `runs/runs.rst` has the run table; `runs/signoff.csv` has the recorded
-sign-off figures, renewed from closing-3 after the run (so closing-3's own
-`record` check compared against release 1.0's figures).
+sign-off figures, renewed from closing-4's build.
 
 ## Targets and results
 
-All figures are from closing-3 (commit ba2e335) unless the row says
-otherwise.
+All figures are from closing-4 (commit 51dede2, signed off at 8dc54e2)
+unless the row says otherwise.
 
 | target | limit | revision A | revision B |
 |---|---|---|---|
-| setup, slow corner, 5% OCV | slack at least 0 | -0.283 ns on 5 of 19,808 endpoints | -0.283 ns on the same 5 endpoints |
-| hold, every corner | slack at least 0 | -0.017 ns on 1 endpoint at the fast corner | -0.018 ns on the same endpoint |
-| pixel input / track output budget | A 3.0 / 4.0 ns, B 3.75 / 5.5 ns | met | met (record output +2.143 ns at the slow corner) |
-| clock-pin slew | 150 ps at the typical corner | met (64.2 ps) | met (64.2 ps) |
-| port skew at port registers | 0.5 ns | 0.615 ns on 2 of 25 registers | 0.613 ns on the same 2 registers |
-| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 21 slews (worst 3.621 ns against 2.507), 1 capacitance (339.9 fF against 300); SRAM pins, SRAM output loads, fanout and port buffers met | the same 21 slews and 1 capacitance as A; no record cell among them |
-| antennas | no violation | 1 net (ratio 203.22 against 200, QC `A_BIST_DIN[46]`) | met (B's reroute of the record nets cleared A's one net) |
-| clock skew, insertion (own script) | 0.6 ns, 3.0 ns | clk_core 1.247 ns, 3.270 ns (at the tree step 0.485 and 2.723); clk_fabric 0.510 ns, 2.087 ns | clock tree frozen from A |
-| SRAM clock lead (own script) | 0.20 to 0.25 ns ahead | 0.230 ns | frozen from A |
-| outline | 3:2, 53% starting utilization, die 4.273 to 4.360 mm2 | 2,537.76 x 1,701.00 um die (4.3167 mm2), 60.4% at the end | same |
-| routing layers, overflow | Metal1 to Metal5, none before detailed routing | met, no overflow | met |
+| setup, slow corner, 5% OCV | slack at least 0 | +0.098 ns (`position_column[0]` to `window[486]`) | +0.098 ns |
+| hold, every corner | slack at least 0 | +0.049 ns at the fast corner | +0.049 ns |
+| pixel input / track output budget | A 3.0 / 4.0 ns, B 3.75 / 5.5 ns | met | met |
+| clock-pin slew | 150 ps at the typical corner | met (46.9 ps) | met (46.9 ps) |
+| port skew at port registers | 0.5 ns | 0.156 ns (clk_core), 0.272 ns (clk_fabric) | 0.276 ns |
+| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met (worst slew 2.465 ns against 2.507, capacitance 287.2 fF against 300, fanout 6) | met |
+| antennas | no violation | met | met |
+| clock skew, insertion (own script, slow extraction) | 0.6 ns, 3.0 ns | clk_core 0.600 ns, 2.662 ns (global route 0.526 and 2.473, tree step 0.503 and 2.371); clk_fabric 0.512 ns, 2.148 ns | clock tree frozen from A |
+| SRAM clock lead (own script) | 0.20 to 0.25 ns ahead | **0.193 ns, missed** (0.244 ns at global route) | frozen from A |
+| outline | 3:2, 53% starting utilization, die 4.273 to 4.360 mm2 | 2,537.76 x 1,701.00 um die (4.3167 mm2), 58.9% at the end | same |
+| routing layers, overflow | Metal1 to Metal5, none before detailed routing | met, no overflow; clock nets on Metal4 and Metal5 | met |
 | DRC, LVS | kit deck, every pin on its net | DRC pass, LVS pass | DRC pass, LVS pass |
 | equivalence, RTL match, gate simulation, structure, crossings | pass | pass | pass |
-| frozen parts of revision B | clock tree, macros, grid, outline, other pins | | pass, 0 changes (the record pins and their port buffers excepted by name, with reason) |
-| ECO disturbance (own script) | at most 4% of A's instances | | 125 added or moved of 67,869 (0.18%) |
-| power, IR drop | from the workload run; 3% per rail | 100.85 mW; 0.15% drop (1.75 mV) | 100.85 mW; 0.15% drop |
-| idle power (own script) | at most 15% of full load | 7.9% (6.30 of 79.91 mW, typical corner, extracted) | 7.9% (6.30 of 79.91 mW) |
-| size | about 33,000 cells, LANES 6 to 10 | 40,058 logic cells, 9,266 registers, LANES 6 | same netlist |
+| frozen parts of revision B | clock tree, macros, grid, outline, other pins | | pass (the record pins and their port buffers excepted by name, with reason) |
+| ECO disturbance (own script) | at most 4% of A's instances | | 107 added or moved of 62,358 (0.17%) |
+| power, IR drop | from the workload run; 3% per rail | 98.36 mW; 0.14% drop (1.68 mV) | 98.37 mW; 0.14% drop |
+| idle power (own script) | at most 15% of full load | 8.6% (6.64 of 77.41 mW, typical corner, extracted) | 8.6% (6.65 of 77.42 mW) |
+| size | about 33,000 cells, LANES 6 to 10 | 38,181 logic cells, 9,276 registers, LANES 6 | same netlist |
 | batch hold, band throughput | at most 280 cycles, at least 64 corners a lane | 274 cycles, 69.3 | same RTL |
 | mutants | 85% of 30, 70% of 20 control | 26 of 30, 17 of 20 | same RTL |
-| coverage | 90% of lines and branches | 98.9%, 96.25% | same RTL |
+| coverage | 90% of lines and branches | 98.96%, 96.30% | same RTL |
 | four-state simulation (own script) | no control output unknown after reset | none unknown (28,723 checks) | same RTL |
 | scan shift (own script) | every chain shifts intact | all 8 chains intact | all 8 chains intact |
-| floorplan (own script) | pins, macros, grid, layers, scan chains as planned | every item but one: `scan_en` reaches 9,401 of 9,402 test enables (the ungated branch's gate has its test enable tied low) | not run on B |
+| floorplan (own script) | pins, macros, grid, layers, scan chains as planned | every item (`scan_en` reaches 9,415 of 9,415 test enables) | not run on B |
+| ECO electrical report (own script) | no slew, capacitance or fanout over its limit | pass after the second round (0, 0, 0) | |
 
 ## Status
 
-Closed: the specification, the reference model, the RTL at LANES 6 (frozen,
-with one recorded change since, `doc/verification.rst`), the self-checking
-testbench, mutants and coverage in CI, the constraints by mode with the
-revision chosen by one variable, the scripted floorplan, grid, scan and clock
-trunk, revision B by a committed ECO script, the hand-off views of both
-revisions, and one whole `make signoff` from a clean checkout that rebuilds
-both revisions to GDS (closing-3). Since release 1.0: the write lane in four
-copies, the clock tree's groups split at 512 registers, the tied-high gate on
-the ungated branch and far groups kept on their own taps (clock-pin slew met),
-SRAM input delay beside each pin and SRAM outputs buffered (SRAM pin items
-met), scan port buffers beside their pins, port buffers named after their
-ports, and records written with checkout-relative paths under the run's own
-name.
+Closed: both revisions give SIGNOFF PASS on closing-4's build, with
+`--release` too, and every project check passes but the SRAM lead. Since
+release 1.1: the record word's selects come from registers decoded a cycle
+ahead (the specification's "Pipeline" section gives the reason), the core
+clock trunk follows routable paths and is balanced on a global route made in
+the tree step, clock nets route on Metal4 and Metal5, the ECO runs a second
+round that sizes up what the first round's reroute left, the electrical
+report counts fanout as `signoff` does, tied SRAM inputs get tie cells
+beside their pins, the clock tree report reads no missing object, and a
+placement picture shows the units and the trunk.
 
-Open, each in `signoff/pending` with its figure and cause: setup and hold on
-the routed design, the slews and the capacitance that the ECO stage's
-rerouting leaves, one antenna, port skew on two port registers, and three of
-the project's own checks: the clock tree report (clk_core skew 1.247 ns and
-insertion 3.270 ns on the routed database, against 0.485 and 2.723 ns at the
-tree step), the floorplan check (one test enable not on `scan_en`, joined
-after the release in commit 2de414c and checked only at the tree step) and
-the ECO stage's electrical report. The
-ECO stage's own electrical report fails on closing-3 and stops the stage,
-as intended; the flow then still finishes the database so that `signoff`
-can judge it, and `make signoff` exits 2. Its fanout count includes antenna
-diodes, which `signoff` does not count (closing-3: 11 such drivers, all
-passing in `signoff`). The trunk is routed at the default width, against
-the specification's plan, because the kept rule cost timing at global route
-(grt-ndr-1). Global route reached -0.01 ns after hold repair, short of the
-+0.1 ns wanted before detailed routing.
+Open, in `signoff/pending`: the clock tree report's SRAM lead, 0.193 ns against the specification's 0.20 to 0.25 ns on the extracted final database (it read 0.244 ns at global route). Skew and insertion pass there, at 0.600 and 2.662 ns.
+
+Known weaknesses, not failing any check: the ECO's first round still changes
+about 3,000 nets, most of them for hold repair at a 0.1 ns margin, and its
+reroute took setup from -0.277 to -1.415 ns before the second round's sizing
+brought it to +0.098 ns; the trunk's wide rule is still not kept through
+routing; the taps still move by up to 0.29 ns between global route and
+extraction, and global route read clk_core skew 0.526 ns, over the 0.5 ns
+wanted before a whole run (the run went ahead); the hub's branch legs step
+east into the macro column, not away from it (specification, "Routable
+branches").
 
 ## Tools
 
@@ -136,10 +132,10 @@ kit in `$PDK_ROOT`.
 | `make signoff` | both revisions to GDS, `signoff` on both, and the project's own checks |
 | `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
 | `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
-| `make pictures` | the layout pictures in `runs/` |
+| `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
 `make ci` took about 20 minutes on this machine (clean clone of commit ba2e335, with closing-3 sharing it), and passed.
-`make signoff` took about three hours (closing-3). `build/` is a scratch
+`make signoff` took about two and a half hours (closing-4). `build/` is a scratch
 folder and is never committed.
 
 ## Repository
