@@ -129,6 +129,10 @@ extraction (``5_4_eco_slow.spef``, capacitance times 1.12):
      - 2.662
      - 0.600
 
+The whole table, every tap, coarse gate, the stand-in gate and trunk
+buffer at each stage, with each trunk segment's route by layer, is
+``closing_4_taps.rst``; closing-3's is ``closing_3_taps.rst``.
+
 Over the 56 taps, a tap's registers moved by +0.03 to +0.28 ns (mean
 +0.07) from the tree step to global route and by +0.04 to +0.29 ns (mean
 +0.15) from global route to extraction, so the skew and the tree step's

@@ -22,7 +22,7 @@ already there at global route. Below the taps the leaf trees moved by
 ECO added no cell to any clock net; it rerouted 101 clock nets, which moved
 tap means by -0.061 to +0.041 ns. The move lies in the trunk.
 
-.. list-table:: Taps that moved most, registers' mean below each tap (ns)
+.. list-table:: Taps that moved most, registers' mean below each tap (ns); every object is in closing_3_taps.rst
    :header-rows: 1
 
    * - Tap
