@@ -3,7 +3,8 @@ Closing-4
 
 Closing-4 is one ``make signoff`` from a clean clone of commit 51dede2, with
 ``build/`` a link to an empty folder under ``/var/cache`` and 8 flow
-threads, started at 22:33 and through both revisions' GDS by 00:00. It
+threads. It started at 22:33, had both revisions' GDS by about 23:45 and
+ended with the own checks at 00:37. It
 carries the registered record selects (func-4), the routable clock trunk
 balanced on global routing, and the two-round ECO (runs of
 ``closing_4_dev.rst``). The sign-off figures were then recorded from the

@@ -43,7 +43,7 @@ run.
 - **closing-4**: one `make signoff` in a clean clone of 51dede2, with
   `build/` a link to an empty folder under `/var/cache`, 8 flow threads,
   GDS of both revisions within 90 minutes and the whole target in about two
-  and a half hours (`runs/closing_4.rst`). Then `signoff run --record` and
+  hours (`runs/closing_4.rst`). Then `signoff run --record` and
   `signoff run` on that build at commit 8dc54e2.
 - **func-4, ck1 to ck3, pf1, eco-5**: the runs that decided the changes
   (`runs/closing_4_dev.rst`, `runs/closing_4.rst`).
@@ -135,7 +135,8 @@ kit in `$PDK_ROOT`.
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
 `make ci` took about 20 minutes on this machine (clean clone of commit ba2e335, with closing-3 sharing it), and passed.
-`make signoff` took about two and a half hours (closing-4). `build/` is a scratch
+`make signoff` took about two hours (closing-4), and each `signoff run` on its
+build about a quarter of an hour. `build/` is a scratch
 folder and is never committed.
 
 ## Repository
