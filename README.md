@@ -134,7 +134,7 @@ kit in `$PDK_ROOT`.
 | `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
-`make ci` took about 20 minutes on this machine (clean clone of commit ba2e335, with closing-3 sharing it), and passed.
+`make ci` (through `.ci/run`, with an empty HOME) took about 11 minutes on this machine in a clean clone of commit 09e3d51, and passed.
 `make signoff` took about two hours (closing-4), and each `signoff run` on its
 build about a quarter of an hour. `build/` is a scratch
 folder and is never committed.
