@@ -281,7 +281,12 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
 } else {
-  source $flow_home/platforms/ihp-sg13g2/setRC.tcl
+  # Take the flow's fitted wire values, or another file's (LAYER_RC)
+  if {[info exists ::env(LAYER_RC)]} {
+    source $::env(LAYER_RC)
+  } else {
+    source [file join [file dirname [info script]] .. flow layer_rc.tcl]
+  }
   set source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
   if {$source eq "placement"} {
     set parasitics "placement estimate"

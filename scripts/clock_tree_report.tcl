@@ -18,7 +18,6 @@ foreach name {ODB SDC} {
   }
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 
 # Pick the corner
 # Skew, insertion and the macro lead are judged at the slow corner, and the
@@ -30,8 +29,18 @@ if {![dict exists $corners $corner]} {
 }
 set corner_name [dict get $corners $corner]
 
+# Name files by their place in the build folder
+proc build_path {path} {
+  set parts [file split $path]
+  set index [lsearch -glob $parts *build]
+  if {$index < 0} {
+    return $path
+  }
+  return [file join {*}[lrange $parts [expr {$index + 1}] end]]
+}
+
 # Read the database at that corner
-puts "clock tree: reading $::env(ODB) at the $corner corner"
+puts "clock tree: reading [build_path $::env(ODB)] at the $corner corner"
 read_db $::env(ODB)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
 set macro_masters {}
@@ -93,7 +102,12 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } else {
   # Estimate from placement, or from the routing guides of a globally routed
   # database (PARASITICS=global_route)
-  source $flow_home/platforms/ihp-sg13g2/setRC.tcl
+  # Take the flow's fitted wire values, or another file's (LAYER_RC)
+  if {[info exists ::env(LAYER_RC)]} {
+    source $::env(LAYER_RC)
+  } else {
+    source [file join [file dirname [info script]] .. flow layer_rc.tcl]
+  }
   set source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
   if {$source eq "placement"} {
     if {[info exists ::env(CLOCK_WIRE_RC)]} {
@@ -204,6 +218,50 @@ if {[dict size $sinks] == 0} {
   fail "no clocked sink found"
 }
 
+# Find the trunk tap above each leaf
+# Taps are the last stage of the trunk's chains (clktrunk_*_b<n>_<stage>_buf).
+# Every leaf reached from a tap's output through buffers, inverters and gates
+# belongs to that tap.
+set block [ord::get_db_block]
+set stages 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clktrunk_.*_b\d+_(\d+)_buf$} [$inst getName] -> stage]} {
+    set stages [expr {max($stages, $stage)}]
+  }
+}
+set tap_of [dict create]
+foreach inst [$block getInsts] {
+  if {!([regexp {^clktrunk_.*_b\d+_(\d+)_buf$} [$inst getName] -> stage] && $stage == $stages)} {
+    continue
+  }
+  set tap [$inst getName]
+  set stack [list [[$inst findITerm X] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+          || [string match sg13g2_*lgcp_* $master]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend stack [$out getNet]
+          }
+        }
+      } else {
+        dict set tap_of [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"] $tap
+      }
+    }
+  }
+}
+
 # Tabulate each clock by kind of sink
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -248,6 +306,46 @@ dict for {clock entries} $sinks {
   lappend results [list $clock $skew $insertion $lead $latest $slowest $over]
 }
 
+# List each macro's lead
+# A macro's lead is given against the registers' mean and against the mean
+# of the registers on its own tap. Only the mean lead is judged.
+proc macro_leads {clock} {
+  global sinks tap_of
+  set registers {}
+  set by_tap [dict create]
+  foreach entry [dict get $sinks $clock] {
+    lassign $entry kind arrival pin
+    if {$kind eq "register"} {
+      lappend registers $arrival
+      if {[dict exists $tap_of $pin]} {
+        dict lappend by_tap [dict get $tap_of $pin] $arrival
+      }
+    }
+  }
+  set register_mean [mean $registers]
+  puts [format "clock tree: %-10s %-44s %8s %8s %8s  %s" $clock macro arrival lead tap_lead tap]
+  set arrivals {}
+  foreach entry [lsort -index 2 [dict get $sinks $clock]] {
+    lassign $entry kind arrival pin
+    if {$kind ne "macro"} {
+      continue
+    }
+    lappend arrivals $arrival
+    set tap none
+    set tap_lead "-"
+    if {[dict exists $tap_of $pin]} {
+      set tap [dict get $tap_of $pin]
+      if {[dict exists $by_tap $tap]} {
+        set tap_lead [format %.3f [expr {[mean [dict get $by_tap $tap]] - $arrival}]]
+      }
+    }
+    puts [format "clock tree: %-10s %-44s %8.3f %8.3f %8s  %s" $clock $pin $arrival \
+            [expr {$register_mean - $arrival}] $tap_lead $tap]
+  }
+  puts [format "clock tree: %-10s macros' spread %.3f ns, registers' mean %.3f ns" $clock \
+          [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $register_mean]
+}
+
 # Judge each clock
 set failures 0
 puts ""
@@ -283,6 +381,7 @@ foreach result $results {
     continue
   }
   lassign $lead_range low high
+  macro_leads $clock
   set verdict [expr {$lead >= $low && $lead <= $high ? "pass" : "FAIL"}]
   puts [format "clock tree: %-10s macro lead %5.3f ns, planned %.2f to %.2f ns, %s" $clock $lead $low $high $verdict]
   if {$verdict ne "pass"} {

@@ -27,7 +27,11 @@ proc box_of {box} {
 }
 
 set file [open $::env(TSV) w]
-puts $file [join [list design [$block getName] $::env(ODB)] \t]
+# Name the database by its place in the build folder
+set parts [file split $::env(ODB)]
+set index [lsearch -glob $parts *build]
+set source [expr {$index < 0 ? $::env(ODB) : [file join {*}[lrange $parts [expr {$index + 1}] end]]}]
+puts $file [join [list design [$block getName] $source] \t]
 puts $file [join [list die {*}[box_of [$block getDieArea]]] \t]
 puts $file [join [list core {*}[box_of [$block getCoreArea]]] \t]
 
