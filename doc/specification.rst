@@ -256,7 +256,7 @@ short enough for the SRAM's slew limit.
 A pin gets a chain of at most four stages, taken from ``buf_1`` and
 ``dlygate4sd1_1`` to ``dlygate4sd3_1``. The tree step measures what each
 cell adds on one pin, then gives every pin the chain with the least setup
-cost that brings its hold slack to 0.1 ns (the ECO stage's hold margin) at
+cost that brings its hold slack to 0.1 ns (the hold margin before routing) at
 both corners while leaving at least 0.3 ns of setup slack at the pin. A
 second round tops up the pins that the first left short. The flow's own hold
 repair then finds only the other endpoints. The stages are named
@@ -552,32 +552,44 @@ again after each round:
    adds to that.
 2. A tap whose registers' mean is more than 0.05 ns ahead of the registers'
    mean, and whose latest register is more than 0.10 ns ahead of the latest
-   of all, gets one more ``buf_16`` after its tap buffer. Up to six rounds
-   are made.
-3. Each SRAM's own ``buf_8`` is moved to the net of the same gate's tree,
-   within 450 um of the macro, whose arrival brings the macro nearest
-   0.225 ns ahead of the registers' mean. The trunk's long segments are
-   left out, since a load there moves a whole branch. A move that leaves its macro
-   further from that point is taken back. Later rounds move one buffer at
-   a time until the mean lead is within 5 ps of 0.225 ns, the middle of the
-   window, or no move brings it closer. The tree step aims at the middle so
-   that routing keeps the lead inside the window.
+   of all, gets one more ``buf_16`` after its tap buffer. The buffers that
+   feed a tap's overflow of fine gates from the stage before it are treated
+   the same way, since their registers came 0.25 ns ahead of the mean at
+   global route in closing-5's second development run. Up to six rounds
+   are made. The tap's SRAM buffers stay on the tap net, since the next step
+   sets each SRAM on its own. In closing-5's first development run they
+   moved with the other loads, and a tap with one register and two SRAMs
+   took its SRAMs past the latest register.
+3. Each SRAM is set on its own to 0.225 ns, the middle of the window, ahead
+   of the registers' mean. An SRAM more than 0.03 ns late, or more than
+   0.4 ns early, has its own ``buf_8`` moved to the net of the same gate's
+   tree, within 450 um of the macro, whose arrival brings the macro nearest
+   that point without passing it. The trunk's long segments are left out,
+   since a load there moves a whole branch, and a move that leaves its
+   macro further from the point is taken back. Pad buffers (``buf_2``,
+   ``clktrunk_lead_<n>``) then go one a round between the SRAM's buffer and
+   its net, at the buffer's place, until the SRAM lies within half a pad's
+   delay (about 0.06 ns) of its point. A pad that passes the point by more
+   than that is bypassed and removed with the idle trunk buffers.
 
-A delayed tap's SRAM buffers move with its other loads, so an SRAM keeps
-its lead over the registers of its own tap.
+Setting each SRAM on its own narrows the SRAMs' spread, which closing-4's
+step, aimed at the mean lead alone, left at 0.44 ns on the extraction.
+The clock tree report lists each SRAM's lead against the registers' mean
+and against the registers of its own tap. Only the mean lead is judged.
 
 Wire model at the tree step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trunk is planned, and the builder's leaf trees are built, on placement
-estimates with ``set_wire_rc -clock -layers {Metal4 Metal5}``, the values of
-the layers that global routing gives every clock net. The balance steps
-after the builder work on global-route parasitics instead (above), because
-no wire model on a placement estimate sees a detour. Releases up to 1.1 used
-one pair of values fitted to route-2's extraction (1.2 ohm/um and
-0.18 fF/um, run cts-calib-1) with the clock nets free to take any layer from
-Metal2 to Metal5, and left a spread of about 0.1 ns between branches from
-the layers and detours that each net happened to get.
+estimates with the flow's clock wire, the mean of the fitted Metal4 and
+Metal5 values (see Parasitic estimates). The balance steps after the builder work on
+global-route parasitics from the same fitted layers, because no wire model
+on a placement estimate sees a detour. Releases up to 1.1 used one pair of
+values fitted to route-2's extraction (1.2 ohm/um and 0.18 fF/um, run
+cts-calib-1) with the clock nets free to take any layer from Metal2 to
+Metal5, and release 1.2 the platform's Metal4 and Metal5 values, which put
+Metal5 at half its extracted capacitance and leave out the slow corner's
+scale.
 
 Results
 ~~~~~~~
@@ -828,3 +840,81 @@ macro: with the grid's straps taken off TS it still overflowed by 682 over TS
 alone (run grt-place-3 in ``runs/``). Against the east edge nothing has to
 cross either macro, and the back-end logic is one region from the matcher
 column to the macros' pin edges.
+
+Parasitic estimates
+-------------------
+
+Every stage that estimates wires (placement, the tree step, global route
+and the ECO's new nets) reads the per-layer values of ``flow/layer_rc.tcl``.
+They were fitted on closing-4's routed database against the nominal
+extraction that the ECO stage makes, by least squares of each net's
+capacitance and resistance on its routed length per layer and its vias
+(60,821 nets, R\ :sup:`2` 0.964 for capacitance and 1.000 for resistance).
+Capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one,
+as sign-off scales the extraction. ``scripts/rc_correlation.py`` writes the
+file and the comparison that it rests on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fitted C (fF/um)
+     - Platform C (fF/um)
+     - Fitted R (ohm/um)
+     - Platform R (ohm/um)
+   * - Metal2
+     - 0.127
+     - 0.169
+     - 0.44
+     - 2.54
+   * - Metal3
+     - 0.146
+     - 0.183
+     - 0.44
+     - 1.54
+   * - Metal4
+     - 0.151
+     - 0.166
+     - 0.44
+     - 0.63
+   * - Metal5
+     - 0.176
+     - 0.086
+     - 0.44
+     - 0.68
+
+Each via is 20 ohm, against the platform's 2. The signal wire of placement
+estimates is the mean of the four layers weighted by the routed mix (23, 36,
+20 and 21% of closing-4's signal length on Metal2 to Metal5), and the clock
+wire that of Metal4 and Metal5.
+
+On closing-4 the platform's values read worst setup +0.269 ns at global
+route where the extraction read -0.277 ns. The corner scale alone accounts
+for 0.39 ns of that. Nets that cross a macro column run about three
+quarters of their length on Metal5 and read 1.69 times their estimate, 0.98
+with the fitted Metal5 value, and over the 100 worst endpoints the median
+loss of setup slack falls from 0.18 ns (platform) and 0.12 ns (scale alone)
+to 0.06 ns. Only 0.1% of Metal5 runs over a macro, so no value of its own
+is fitted there, and routed wires are shorter than their global routes in
+every class of net, so detours play no part. With the fit, global route
+reads -0.142 ns of setup and -0.095 ns of hold on the same database, against
+-0.277 and -0.224 ns extracted. The rest lies on a few paths, mostly SRAM
+inputs behind clock branches that gained more delay than their registers.
+
+Margins before routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is repaired to 0.2 ns at the tree step and global route. Hold is
+repaired to 0.1 ns there: the ECO's margin of 0.05 ns, and 0.05 ns for the
+loss of slack from global route to extraction that 95% of closing-4's
+endpoints within 0.3 ns of a hold miss stayed under, with the fitted
+values. The ECO then repairs hold to 0.05 ns in both rounds.
+
+Placement repairs the data nets to a slew of 0.75 ns, a tenth of the core
+period, set for the placement stages only (``flow/place_slew.tcl``). The
+Liberty limit of 2.5 ns left the fanout limit of 8 as the only bound on the
+timing-driven placer's fanout trees, which were built from ``buf_1`` and
+``buf_2`` driving up to 0.8 mm of wire. Closing-4's worst path, from
+``position_column[0]`` to ``window[486]``, ran through eight of them. With
+the limit that path gained 0.9 ns at global route on closing-4's placement,
+for 1.8% more cell area, so the column select stays as it is in the RTL.

@@ -21,6 +21,9 @@ namespace eval clock_trunk {
   # The specification's lead of the SRAM clock pins over the registers' mean
   variable lead_low 0.20
   variable lead_high 0.25
+  # Distance from its target within which a macro is left alone (ns)
+  variable lead_tolerance 0.03
+  variable lead_cell sg13g2_buf_2
   # Farthest tree net a macro buffer may move to (um)
   # A macro near the middle of a tap can have its nearest later net, the
   # tap's fan, about 430 um away.
@@ -1101,11 +1104,15 @@ proc clock_trunk::remove_idle {} {
 # Delay early taps
 # Branches of equal length still differ by a few tenths of a nanosecond once
 # the builder has made the leaf trees, from the spread of the tap nets and
-# the coarse gates' loads. A tap whose registers' latest arrival leaves room
+# the coarse gates' loads. The buffers that feed a tap's overflow of fine
+# gates from the stage before it count as taps here, since their registers
+# came 0.25 ns ahead of the mean in closing-5's second development run. A tap whose registers' latest arrival leaves room
 # under the latest register by more than tap_step, and whose mean is ahead
 # of the registers' mean, gets one more buffer after its tap buffer. Its
-# macros move with the other loads, so they keep their lead over the tap's
-# registers. The arrivals are measured again after each round.
+# macro buffers stay on the tap net, since the lead step sets each macro on
+# its own and a tap that holds few registers would otherwise take its macros
+# past the latest register. The arrivals are measured again after each
+# round.
 proc clock_trunk::delay_taps {} {
   variable clock
   variable trunk_cell
@@ -1113,7 +1120,7 @@ proc clock_trunk::delay_taps {} {
   variable branch_stages
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^clktrunk_.*_b\\d+_${branch_stages}_buf\$" [$inst getName]]} {
+    if {[regexp "^clktrunk_.*_b\\d+_(${branch_stages}|gates_\\d+)_buf\$" [$inst getName]]} {
       lappend taps $inst
     }
   }
@@ -1132,7 +1139,8 @@ proc clock_trunk::delay_taps {} {
         continue
       }
       set tap_net [[$inst findITerm X] getNet]
-      set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set loads [lmap iterm [$tap_net getITerms] {
+        expr {[$iterm isInputSignal] && ![string match *_macro_* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
       set name [$tap_net getName]_delay_$round
       set net [new_net $name]
       lassign [$inst getLocation] x y
@@ -1191,21 +1199,24 @@ proc clock_trunk::split_fanout {} {
 }
 
 # Set the macros' lead after the builder
-# Each macro has its own buffer at its clock pin, which may move to another
-# net of the same gate's tree, within reach of the macro and with room under
-# the fanout limit. The trunk's long segments are no candidates, since a load
-# there moves a whole branch. The predicted arrival is the net's arrival plus
-# the buffer's present delay. The first rounds move every macro towards the
-# registers' mean less the middle of the window, and later rounds make one
-# move each to bring the mean lead near the middle. The arrivals are measured
-# again after every round, and a move that left its macro further from the
-# target is taken back and not tried again.
+# Each macro has its own buffer at its clock pin, and each macro is set on
+# its own towards the registers' mean less the middle of the window. The
+# buffer first moves to the net of its gate's tree, within reach of the
+# macro and with room under the fanout limit, whose arrival leaves the macro
+# nearest its target without passing it. The trunk's long segments are no
+# candidates, since a load there moves a whole branch. The predicted arrival
+# is the net's arrival plus the buffer's present delay, and a move that left
+# its macro further from the target is taken back. Pad buffers beside the
+# macro buffer then close the rest, one a round, each taking back the last
+# pad where the macro passed its target by more than half a pad.
 proc clock_trunk::macro_lead {} {
   variable clock
   variable max_fanout
   variable reach
   variable lead_low
   variable lead_high
+  variable lead_tolerance
+  variable lead_cell
   variable segment_nets
   set block [ord::get_db_block]
   set middle [expr {($lead_low + $lead_high) / 2}]
@@ -1234,31 +1245,26 @@ proc clock_trunk::macro_lead {} {
     foreach entry $cone {
       lassign $entry net driver
       if {[string match *_macro_* [$driver getName]]} {
-        lappend buffers [list $driver $nets]
+        set macro_pin [lindex [lmap load [[[$driver findITerm X] getNet] getITerms] {
+          expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]}}] 0]
+        set pin_name [string map {\\ ""} "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
+        lappend buffers [list $driver $nets $pin_name [pin_xy $macro_pin]]
       }
     }
   }
 
-  # Move each macro towards the window first, then the mean to its middle
+  # Move each macro buffer to the latest net that leaves its macro early
   set tried [dict create]
   set moves {}
-  for {set round 0} {$round < 12} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
     lassign [clock_balance::summary $clock "lead $round"] low high mean registers macros
     set target [expr {$mean - $middle}]
 
     # Take back the last round's moves that did not help
-    # A move towards the window is judged by its own macro, a move of the
-    # mean by the mean lead.
-    set lead [expr {$mean - [tcl::mathop::+ {*}[dict values $macros]] / [dict size $macros]}]
     set undone 0
     foreach move $moves {
-      lassign $move inst old_net pin_name before lead_before
-      if {$lead_before eq ""} {
-        set worse [expr {abs([dict get $macros $pin_name] - $target) > abs($before - $target) + 0.002}]
-      } else {
-        set worse [expr {abs($lead - $middle) > abs($lead_before - $middle)}]
-      }
-      if {$worse} {
+      lassign $move inst old_net pin_name before
+      if {abs([dict get $macros $pin_name] - $target) > abs($before - $target) + 0.002} {
         move_load [$inst findITerm A] $old_net
         incr undone
       }
@@ -1270,25 +1276,13 @@ proc clock_trunk::macro_lead {} {
       set target [expr {$mean - $middle}]
     }
     set moves {}
-    if {$round == 11} {
+    if {$round == 4} {
       break
     }
 
-    set count [dict size $macros]
-    set lead [expr {$mean - [tcl::mathop::+ {*}[dict values $macros]] / $count}]
-    set each [expr {$round < 4}]
-    if {!$each && abs($lead - $middle) <= 0.005} {
-      break
-    }
-    set chosen {}
     set added {}
-    set best ""
-    set best_error [expr {abs($lead - $middle)}]
     foreach entry $buffers {
-      lassign $entry inst nets
-      set macro_pin [lindex [lmap load [[[$inst findITerm X] getNet] getITerms] {
-        expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]}}] 0]
-      set pin_name [string map {\\ ""} "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
+      lassign $entry inst nets pin_name macro_xy
       set now [dict get $macros $pin_name]
       set input_net [[$inst findITerm A] getNet]
       set input_driver [lindex [lmap term [$input_net getITerms] {
@@ -1297,9 +1291,13 @@ proc clock_trunk::macro_lead {} {
         continue
       }
       set delay [expr {$now - $input_arrival}]
-      lassign [pin_xy $macro_pin] mx my
-      set own_best ""
-      set own_error [expr {abs($now - $target) - 0.02}]
+      lassign $macro_xy mx my
+      # A macro that pads can bring to its target stays where it is
+      if {$now <= $target + $lead_tolerance && $now > $target - 0.4} {
+        continue
+      }
+      set best ""
+      set best_error [expr {$now > $target + $lead_tolerance ? 1e9 : $target - $now - 0.02}]
       foreach candidate $nets {
         lassign $candidate net driver
         set taken [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
@@ -1316,52 +1314,89 @@ proc clock_trunk::macro_lead {} {
           continue
         }
         set predicted [expr {$candidate_arrival + $delay}]
-        if {$each} {
-          if {abs($predicted - $target) < $own_error} {
-            set own_error [expr {abs($predicted - $target)}]
-            set own_best $net
-          }
-        } elseif {abs($predicted - $target) <= 0.1} {
-          set new_lead [expr {$lead - ($predicted - $now) / $count}]
-          if {abs($new_lead - $middle) < $best_error - 0.002} {
-            set best_error [expr {abs($new_lead - $middle)}]
-            set best [list $inst $net]
-          }
+        if {$predicted > $target + $lead_tolerance} {
+          continue
+        }
+        if {$target - $predicted < $best_error} {
+          set best_error [expr {$target - $predicted}]
+          set best $net
         }
       }
-      if {$each && $own_best ne "" && abs($now - $target) > 0.03} {
-        lappend chosen [list $inst $own_best]
-        dict incr added $own_best
+      if {$best eq ""} {
+        continue
       }
+      lappend moves [list $inst $input_net $pin_name $now]
+      dict set tried "$inst $best" 1
+      dict incr added $best
+      move_load [$inst findITerm A] $best
     }
-    if {!$each && $best ne ""} {
-      set chosen [list $best]
-    }
-    if {![llength $chosen] && !$each} {
+    puts [format "clock trunk: target %.3f ns, %d macro buffers moved" $target [llength $moves]]
+    if {![llength $moves]} {
       break
     }
-    foreach move $chosen {
-      lassign $move inst net
-      set macro_pin [lindex [lmap load [[[$inst findITerm X] getNet] getITerms] {
-        expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]}}] 0]
-      set pin_name [string map {\\ ""} "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
-      lappend moves [list $inst [[$inst findITerm A] getNet] $pin_name [dict get $macros $pin_name] \
-                       [expr {$each ? "" : $lead}]]
-      dict set tried "$inst $net" 1
-      move_load [$inst findITerm A] $net
-    }
-    puts [format "clock trunk: lead %.3f ns, target %.3f ns, %d macro buffers moved" $lead $target [llength $chosen]]
-    if {[llength $chosen]} {
-      refresh
-    }
+    refresh
   }
-  clock_balance::summary $clock "lead set"
-}
 
-# Model the clock wires on the clock's own layers
-# Global routing keeps clock nets on Metal4 and Metal5 (flow/routing_layers.tcl),
-# so the tree is balanced on the wires that it gets.
-set_wire_rc -clock -layers {Metal4 Metal5}
+  # Pad each early macro
+  # A pad goes between the macro buffer and its net, at the buffer's place.
+  # Pads cannot be removed while global routing is incremental, so a pad
+  # that overshot is bypassed and removed with the idle trunk buffers.
+  set pads [dict create]
+  set settled [dict create]
+  set pad_count 0
+  set pad_delays {}
+  set previous [dict create]
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [clock_balance::summary $clock "pads $round"] low high mean registers macros
+    set target [expr {$mean - $middle}]
+    dict for {pin_name before} $previous {
+      lappend pad_delays [expr {[dict get $macros $pin_name] - $before}]
+    }
+    set previous [dict create]
+    set pad [expr {[llength $pad_delays] ? [tcl::mathop::+ {*}$pad_delays] / [llength $pad_delays] : 0.08}]
+    set step [expr {max($lead_tolerance, $pad / 2)}]
+    set changed 0
+    foreach entry $buffers {
+      lassign $entry inst nets pin_name
+      set now [dict get $macros $pin_name]
+      set chain [expr {[dict exists $pads $pin_name] ? [dict get $pads $pin_name] : {}}]
+      if {[dict exists $settled $pin_name]} {
+        continue
+      }
+      if {$now < $target - $step} {
+        set input_net [[$inst findITerm A] getNet]
+        lassign [$inst getLocation] x y
+        set name clktrunk_lead_[incr pad_count]
+        set net [new_net $name]
+        set buffer [new_buffer $name $lead_cell [um $x] [um $y] $input_net $net]
+        $buffer setLocation $x $y
+        move_load [$inst findITerm A] $net
+        dict lappend pads $pin_name $buffer
+        dict set previous $pin_name $now
+        incr changed
+      } elseif {$now > $target + $step && [llength $chain]} {
+        move_load [$inst findITerm A] [[[lindex $chain end] findITerm A] getNet]
+        dict set pads $pin_name [lrange $chain 0 end-1]
+        dict set settled $pin_name 1
+        incr changed
+      }
+    }
+    puts [format "clock trunk: target %.3f ns, pad %.3f ns, %d macros padded or unpadded" $target $pad $changed]
+    if {!$changed} {
+      break
+    }
+    refresh
+  }
+  set count 0
+  dict for {pin_name chain} $pads {
+    incr count [llength $chain]
+  }
+  puts "clock trunk: $count pad buffers set the macros' lead"
+  lassign [clock_balance::summary $clock "lead set"] low high mean registers macros
+  set values [dict values $macros]
+  puts [format "clock trunk: macros' spread %.3f ns" \
+          [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
 
 # Build the trunk ahead of the tree builder
 clock_trunk::build

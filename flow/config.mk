@@ -42,6 +42,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_BANK = 4
 
+# Wire parasitics of every estimating stage
+# Placement, the tree step, global route and the ECO's new nets all estimate
+# with the per-layer values fitted on closing-4's extraction, capacitance
+# scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off
+# scales it. The platform's values put Metal5 at half its extracted
+# capacitance and leave out the corner scale, so that closing-4 read setup
+# +0.27 ns at global route and -0.28 ns on the extraction.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Floorplan
 # The outline is fixed since RTL freeze: 5,245 sites of 0.48 um by 444 rows
 # of 3.78 um, the specification's 3:2 core at 53% of the frozen netlist.
@@ -67,6 +76,12 @@ export PLACE_DENSITY = 0.55
 # skew and 3.05 ns of insertion at the tree step, against 0.64 and 2.73 ns
 # without (runs place-5b and cts-trunk-4), so they are not hooked in.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+# Placement repair works to a data slew limit of a tenth of the core period,
+# so that the timing-driven placer's fanout trees and the resizer's repair
+# size their buffers for the wires they drive.
+export PLACE_MAX_TRANSITION ?= 0.75
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_slew.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_slew.tcl
 export FLOW_SCAN_CHAINS_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 # Clock tree
@@ -111,8 +126,13 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.1
+# Hold is repaired before routing to the ECO's margin of 0.05 ns and the
+# 0.05 ns by which 95% of closing-4's endpoints within 0.3 ns of a hold miss
+# lost slack from global route (fitted values) to extraction. On closing-4's
+# endpoints that leaves 41 for the ECO, against 496 at margins of 0.1 ns
+# before and after routing, and 3,015 repairs before routing at 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05
 # Setup is repaired to 0.2 ns at the tree step and global route, so that
 # detailed routing starts with margin. At 0.0, run closing-3's first attempt
 # reached global route at +0.030 ns after repair, on the TS capture registers

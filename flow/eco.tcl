@@ -66,6 +66,14 @@ proc eco_extract {} {
     write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
   }
   eco_read_spef
+
+  # Keep the ECO start's extraction for the correlation report
+  # Each later round writes the files above again.
+  if {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) == 1} {
+    foreach name [concat 5_4_eco [lmap corner $::env(CORNERS) {string cat 5_4_eco_ $corner}]] {
+      file copy -force $::env(RESULTS_DIR)/$name.spef $::env(RESULTS_DIR)/5_4_eco_start[string range $name 7 end].spef
+    }
+  }
 }
 
 proc eco_read_spef {} {
@@ -481,11 +489,9 @@ if {$eco_round == 1} {
   # Repair to 0.05 ns, since sign-off's own extraction differs from the stage's
   # by a few tens of picoseconds.
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
-  # The hold margin allows for the new routes: route-2's ECO repaired to
-  # 0.05 ns and sign-off then read -0.022 ns at the fast corner. No delay cell
-  # goes where it would leave less than 0.2 ns of setup slack at the slow
-  # corner, since closing-3's ECO put a dlygate4sd3_1 of 1.21 ns on its worst
-  # setup path.
+  # No delay cell goes where it would leave less than 0.2 ns of setup slack
+  # at the slow corner, since closing-3's ECO put a dlygate4sd3_1 of 1.21 ns
+  # on its worst setup path.
   repair_timing -hold -setup_margin 0.2 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # Repair slew, capacitance and fanout left by the hold buffers
@@ -510,12 +516,10 @@ if {$eco_round == 1} {
   # Repair hold on the buffered paths
   # A buffer takes the slow edge off a path, and on closing-3's database one
   # such path fell to -0.15 ns of hold. The buffered nets are estimated and
-  # the rest read from the extraction again. This round routes few nets, so
-  # it repairs to the flow's own hold margin: the first round's margin took
-  # 168 delay cells there, against 8.
+  # the rest read from the extraction again.
   estimate_parasitics -placement
   eco_read_spef
-  repair_timing -hold -setup_margin 0.2 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -setup_margin 0.2 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 eco_split_fanout 8
 unset_dont_touch $clock_nets

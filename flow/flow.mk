@@ -90,3 +90,17 @@ flow-check: flow-place
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/results
+
+# Global-route estimates against the ECO start's extraction
+# Needs 5_1_grt.odb, 5_3_fillcell.odb and the ECO start's SPEF files, which
+# the ECO stage keeps. CORR_RUN names the run in the report.
+CORR_DIR = $(FLOW_PROJECT)/build/corr
+CORR_RUN ?= this build
+.PHONY: rc-correlation
+rc-correlation:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/rc_correlation.tcl \
+	  RUN_LOG_NAME_STEM=corr_estimate PHASE=estimate CORR_OUT=$(CORR_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/rc_correlation.tcl \
+	  RUN_LOG_NAME_STEM=corr_extract PHASE=extract CORR_OUT=$(CORR_DIR)
+	python3 $(FLOW_PROJECT)/scripts/rc_correlation.py --out $(CORR_DIR) --results $(FLOW_RESULTS) \
+	  --run "$(CORR_RUN)" --report $(CORR_DIR)/report.rst

@@ -3,10 +3,8 @@
 # Usage: make -C $FLOW_HOME DESIGN_CONFIG=flow/config.mk WORK_HOME=<work> run RUN_SCRIPT=scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=<stem> PHASE=estimate|extract CORR_OUT=<folder> [CORR_TAG=<name>] [LAYER_RC=<tcl>] [CORR_ODB=<odb>] [CORR_SDC=<sdc>] [CORR_SPEF_SLOW=<spef>] [CORR_SPEF_FAST=<spef>]
 #
 # PHASE=estimate times 5_1_grt.odb on estimate_parasitics -global_routing,
-# PHASE=extract times 5_3_fillcell.odb on the ECO start's scaled SPEF files.
-# Those must come from flow/eco.tcl run with ECO_PHASE=extract on the same
-# results folder: the ECO stage writes 5_4_eco*.spef again after each round,
-# so a finished build holds the last round's extraction instead.
+# PHASE=extract times 5_3_fillcell.odb on the ECO start's scaled SPEF files,
+# which the ECO stage keeps as 5_4_eco_start_*.spef.
 
 proc corr_fail {message} {
   puts "rc_correlation: FAIL $message"
@@ -50,8 +48,8 @@ corr_input $results/$sdc_name
 corr_input $::env(FLOW_SDC)
 corr_input $::env(FLOW_CLOCK_BALANCE_TCL)
 if {$phase eq "extract"} {
-  set spef_slow [corr_input [corr_env CORR_SPEF_SLOW $results/5_4_eco_slow.spef]]
-  set spef_fast [corr_input [corr_env CORR_SPEF_FAST $results/5_4_eco_fast.spef]]
+  set spef_slow [corr_input [corr_env CORR_SPEF_SLOW $results/5_4_eco_start_slow.spef]]
+  set spef_fast [corr_input [corr_env CORR_SPEF_FAST $results/5_4_eco_start_fast.spef]]
 }
 set layer_rc [corr_env LAYER_RC ""]
 if {$layer_rc ne ""} {
