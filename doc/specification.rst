@@ -577,6 +577,15 @@ step, aimed at the mean lead alone, left at 0.44 ns on the extraction.
 The clock tree report lists each SRAM's lead against the registers' mean
 and against the registers of its own tap. Only the mean lead is judged.
 
+The global-route stage routes the whole design afresh after the tree step's
+repairs, and in development run dev-3 three SRAMs came 0.12 to 0.14 ns
+earlier there than on the tree step's own route. The ECO stage therefore
+pads SRAMs once more on its start's extraction. The earliest SRAM gets one
+more ``buf_2`` before its buffer (``clktrunk_eco_lead_<n>``), one at a
+time, while it lies more than half a pad ahead of its point and the mean
+lead stays at 0.225 ns or above. A late SRAM is left as it is, since a pad
+cannot be removed under incremental global routing.
+
 Wire model at the tree step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

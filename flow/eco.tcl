@@ -400,6 +400,73 @@ proc eco_buffer_drivers {} {
   puts "eco: $count drivers over a limit buffered"
 }
 
+# Pad early SRAMs on the extraction
+# The earliest SRAM gets a pad buffer before its own buffer, as the tree
+# step's lead step places them, one at a time while it lies more than half a
+# pad ahead of its target, the registers' mean less the middle of the lead
+# window, and while the mean lead stays at the middle or above. In
+# development run dev-3 three SRAMs came 0.12 to 0.14 ns earlier at the
+# global-route stage than on the tree step's own global route, which the
+# tree step cannot see. A late SRAM is left as it is, since a pad cannot be
+# removed under incremental global routing. The pads' nets are estimated
+# until the stage routes them.
+proc eco_pad_macros {} {
+  set clock clk_core
+  set pad_cell sg13g2_buf_2
+  set pad_delay 0.11
+  set middle 0.225
+  lassign [clock_balance::summary $clock "routed"] low high mean registers macros
+  if {![dict size $macros]} {
+    return
+  }
+  set target [expr {$mean - $middle}]
+  set block [ord::get_db_block]
+  set buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clktrunk_*_macro_*_buf [$inst getName]]} {
+      continue
+    }
+    set macro_pin [lindex [lmap load [[[$inst findITerm X] getNet] getITerms] {
+      expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]}}] 0]
+    if {$macro_pin eq ""} {
+      continue
+    }
+    set pin_name [string map {\\ ""} "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
+    if {[dict exists $macros $pin_name]} {
+      dict set buffers $pin_name $inst
+    }
+  }
+  set predicted $macros
+  set lead [expr {$mean - [tcl::mathop::+ {*}[dict values $macros]] / [dict size $macros]}]
+  set count 0
+  while {$lead - $pad_delay / [dict size $macros] >= $middle} {
+    set earliest [lindex [lsort -real -stride 2 -index 1 $predicted] 0]
+    if {$target - [dict get $predicted $earliest] <= $pad_delay / 2 || ![dict exists $buffers $earliest]} {
+      break
+    }
+    set inst [dict get $buffers $earliest]
+    set name clktrunk_eco_lead_[incr count]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] ${name}_buf]
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    set input [$inst findITerm A]
+    [$pad findITerm A] connect [$input getNet]
+    [$pad findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    dict set predicted $earliest [expr {[dict get $predicted $earliest] + $pad_delay}]
+    set lead [expr {$lead - $pad_delay / [dict size $macros]}]
+  }
+  puts "eco: $count pad buffers put before early SRAMs"
+  if {$count} {
+    estimate_parasitics -placement
+    eco_read_spef
+    clock_balance::summary $clock "padded"
+  }
+}
+
 # Find the clock network's nets
 # The timer's clock network holds the trunk's nets and the builder's. The net
 # objects are kept by name, because escaped names such as
@@ -439,9 +506,6 @@ if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
 eco_read_spef
 eco_report "round $eco_round, routed, extracted"
 
-# The macro lead on the extracted wires is reported, not repaired: removing
-# the tree's delay buffers on the routed database stops incremental global
-# routing (GRT-0703, route-2), so the hold repair below covers the SRAM inputs.
 foreach clock [all_clocks] {
   clock_balance::summary [get_name $clock] "routed"
 }
@@ -454,6 +518,9 @@ global_route -start_incremental
 # Buffers are never removed, since a removal under incremental global routing
 # stops it (GRT-0703, route-2).
 set snapshot [eco_snapshot]
+if {$eco_round == 1} {
+  eco_pad_macros
+}
 
 # Keep repair off the clock nets
 # Closing-2's electrical repair put a buffer (wire26615) behind the ungated
