@@ -68,8 +68,9 @@ proc eco_extract {} {
   eco_read_spef
 
   # Keep the ECO start's extraction for the correlation report
-  # Each later round writes the files above again.
-  if {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) == 1} {
+  # Each round's last extraction writes the files above again.
+  if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"
+      && (![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) == 1)} {
     foreach name [concat 5_4_eco [lmap corner $::env(CORNERS) {string cat 5_4_eco_ $corner}]] {
       file copy -force $::env(RESULTS_DIR)/$name.spef $::env(RESULTS_DIR)/5_4_eco_start[string range $name 7 end].spef
     }
