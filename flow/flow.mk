@@ -104,3 +104,9 @@ rc-correlation:
 	  RUN_LOG_NAME_STEM=corr_extract PHASE=extract CORR_OUT=$(CORR_DIR)
 	python3 $(FLOW_PROJECT)/scripts/rc_correlation.py --out $(CORR_DIR) --results $(FLOW_RESULTS) \
 	  --run "$(CORR_RUN)" --report $(CORR_DIR)/report.rst
+
+# Worst setup paths at global route with the buffers on them
+.PHONY: worst-paths
+worst-paths:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
+	  PATHS_ODB=5_1_grt.odb PATHS_SDC=5_1_grt.sdc
