@@ -926,4 +926,10 @@ timing-driven placer's fanout trees, which were built from ``buf_1`` and
 ``buf_2`` driving up to 0.8 mm of wire. Closing-4's worst path, from
 ``position_column[0]`` to ``window[486]``, ran through eight of them. With
 the limit that path gained 0.9 ns at global route on closing-4's placement,
-for 1.8% more cell area, so the column select stays as it is in the RTL.
+for 1.8% more cell area. The limit sizes the buffers that drive long wires,
+but the trees stay up to eight buffers deep, and on closing-5's own
+placement the column select is again the worst path at global route
+(``position_column[1]`` to ``window[487]``, +0.248 ns through eight
+``buf_1`` and ``buf_2``). The path meets timing, so the RTL stays frozen. A
+registered one-hot copy of the lane select for each line-buffer pair (about
+20 flip-flops) would take the decode and the tree off it.

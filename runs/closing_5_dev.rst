@@ -171,9 +171,11 @@ Buf-a's limit of a tenth of the period is the flow's. Its trees are still
 up to seven buffers deep, of ``buf_2`` and ``buf_1``, and the lane-head and
 record-output select trees are of the same kind; the limit applies to all of
 them. A registered one-hot copy of the column select (about 20 flip-flops)
-would remove the decode, but the path's 1.39 ns at global route gives no
-reason to open the frozen RTL. Buf-a's global route also read the hold
-margin of 0.15 ns that dev-1 used.
+would remove the decode. Buf-a's global route gave the path 1.39 ns, but
+dev-3 and closing-5, placed with the fitted values, found it the worst
+path at global route again (+0.248 ns, eight ``buf_1`` and ``buf_2``). It
+meets timing, so the RTL stays frozen. Buf-a's global route also read the
+hold margin of 0.15 ns that dev-1 used.
 
 Runs
 ----
@@ -212,12 +214,15 @@ Runs
      - skew 0.593, lead 0.258, SRAM spread 0.163
      - skew 0.534, lead 0.236, SRAM spread 0.177
    * - dev-3
-     - fine-gate overflow buffers delayed like taps
-     - +0.25 / (see below)
-     - (see below)
-     - (see below)
+     - fine-gate overflow buffers delayed like taps, SRAMs padded in the
+       ECO
+     - +0.25 / -
+     - +0.194 / +0.003
+     - 123 nets, then +0.176 / +0.032; round 2 (one capacitance miss),
+       then +0.176 / +0.049
      - skew 0.649, lead 0.278, SRAM spread 0.279
-     - (see below)
+     - skew 0.545, lead 0.242, SRAM spread 0.236; after two pads skew
+       0.516, lead 0.227
 
 Dev-1 ran from synthesis; dev-2 and dev-3 restart from dev-1's placement,
 which already had the slew limit (dev-2's own placement was the same). The
@@ -241,7 +246,15 @@ but three queue SRAMs came 0.12 to 0.14 ns earlier at the global-route
 stage than on the tree step's own route, so the ECO stage now pads early
 SRAMs once more on its extraction (specification, "Balance after the
 builder"). On dev-2's ECO start that step put one pad before the earliest
-SRAM and left the mean lead at 0.229 ns (a test session, not a run).
+SRAM and left the mean lead at 0.229 ns (a test session); in dev-3's ECO it
+put two. Dev-3's ECO also overwrote its copy of the start's extraction at
+the end of round 1, so its start was not compared net by net; the copy is
+now made in the extraction phase alone.
+
+A trim of early taps on the ECO start's extraction was tried in a test
+session on dev-1's database: it delayed 10 taps but left the earliest
+registers, which hang behind fine-gate overflow buffers, where they were,
+so it was not taken into the flow.
 
 What went unchecked
 -------------------
