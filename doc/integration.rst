@@ -168,25 +168,25 @@ Clocks
      - Pin
      - Functional
      - Shift
-     - Insertion delay (closing-2)
-     - Skew (closing-2)
+     - Insertion delay (closing-5)
+     - Skew (closing-5)
    * - ``clk_core``
      - south
      - 7.5 ns
      - 40 ns
-     - 2.727 ns
-     - 0.648 ns
+     - 2.647 ns
+     - 0.528 ns
    * - ``clk_fabric``
      - east
      - 10 ns
      - 40 ns
-     - 2.107 ns
-     - 0.482 ns
+     - 2.116 ns
+     - 0.547 ns
 
 The two clocks are asynchronous to each other. Insertion delay and skew were
-measured by the project's clock tree report on the closing-2 database with
-its nominal extracted parasitics and the slow corner's cells, over the
-registers and macros. The core clock's tree is the scripted trunk of the
+measured by the project's clock tree report on revision A's closing-5
+database with the slow extraction (capacitance 1.12 times nominal) and the
+slow corner's cells, over the registers and macros. The core clock's tree is the scripted trunk of the
 specification's section "Clock tree". The
 timing models carry the latency inside their arcs and give the spread of the
 tree as its shortest and longest path (run views-r2):

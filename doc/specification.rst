@@ -674,6 +674,21 @@ report:
      - 2.662
      - 0.193
      - 0
+   * - fitted wire values, SRAMs set on their own, closing-5, global route
+     - 0.649
+     - 2.709
+     - 0.278
+     - 0
+   * - the same tree, closing-5, ECO start, slow extraction
+     - 0.545
+     - 2.609
+     - 0.242
+     - 0
+   * - the same tree with the ECO's two SRAM pads, closing-5, final, slow extraction
+     - 0.528
+     - 2.647
+     - 0.238
+     - 0
 
 The pf1 rows come from the tree of this section: routable branches,
 clock nets on Metal4 and Metal5, and the balance steps on a global route
@@ -686,9 +701,12 @@ database read 1.247 ns of skew and 3.270 ns of insertion on nominal extraction. 
 registers spread over 0.405 ns at global route, and the skew is set by the
 earliest SRAM, since the lead step places the SRAMs for their mean lead. The
 fabric clock read 0.525 ns of skew at global route in ck3. Of the table's
-rows, only closing-4's last comes from an extracted database. In it the
-SRAM lead fell under the window, because the SRAMs' branches gained less
-delay than the registers' between global route and extraction.
+rows, only closing-4's last and closing-5's last two come from extracted
+databases. In closing-4 the SRAM lead fell under the window, because the
+SRAMs' branches gained less delay than the registers' between global route
+and extraction. In closing-5 three queue SRAMs came early at the
+global-route stage, so skew and lead read over their limits there, and the
+extraction and the ECO's pads brought both inside (run record closing-5).
 
 Floorplan
 ---------

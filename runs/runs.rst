@@ -341,3 +341,48 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.21
      - ``closing_4.rst``
+   * - buf-a
+     - global route from closing-4's placement stage, 0.75 ns placement slew
+     - +0.29 (global route)
+     - 0.00
+     -
+     - 0
+     -
+     - 1.01 (placement)
+     - ``closing_5_dev.rst``
+   * - dev-1
+     - ECO round 1, fitted layer values, hold 0.15 ns before routing
+     - +0.245
+     - 0.000
+     - +0.079
+     - 0
+     -
+     -
+     - ``closing_5_dev.rst``
+   * - dev-2
+     - GDS, hold 0.1 ns before routing and 0.05 ns in the ECO
+     - +0.205
+     - 0.000
+     - +0.052
+     - 0
+     -
+     -
+     - ``closing_5_dev.rst``
+   * - dev-3
+     - GDS, fine-gate overflow buffers delayed, SRAM pads in the ECO
+     - +0.176
+     - 0.000
+     - +0.049
+     - 0
+     -
+     -
+     - ``closing_5_dev.rst``
+   * - closing-5
+     - GDS of A and B, make signoff, then record and sign-off on its build
+     - +0.176
+     - 0.000
+     - +0.039
+     - 0
+     - 0 (deck)
+     - 1.22
+     - ``closing_5.rst``

@@ -11,72 +11,80 @@ revisions are delivered: revision A, and revision B, made by ECO on routed A,
 which moves the track-record port to the north edge and tightens two port
 budgets.
 
-| Revision A (run closing-4) | Revision B (run closing-4) |
+| Revision A (run closing-5) | Revision B (run closing-5) |
 |---|---|
 | ![Revision A: line buffers west, front end, matcher column, back end with TS and QC against the east edge](runs/layout_a.png) | ![Revision B: the same layout with the track-record pins on the north edge](runs/layout_b.png) |
 
-![Revision A's placement from closing-4: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
+![Revision A's placement from closing-5: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit whose message begins "Release 1.2". Its layouts
-come from run closing-4, one `make signoff` from a clean checkout of commit
-51dede2, which holds the same RTL, constraints and flow (later commits
-change documents, records, one comment and the pending list). After that
-run, the sign-off figures were recorded from the same build
-(`signoff run --record`) and committed (8dc54e2), and `signoff` was run
-again on the same build: both configurations give **SIGNOFF PASS**, `ftrk`
+Release 1.3 is the commit whose message begins "Release 1.3". Its layouts
+come from run closing-5, one `make signoff` from a clean checkout of commit
+6e33e07, which holds the same RTL, constraints and flow (later commits
+change documents, records, revision B's frozen-check exception, the ECO's
+copy of its start's extraction and a path report, none of which changes
+the layout). After that run, the sign-off figures were recorded from the
+same build (`signoff run --record`) and committed (2545f65), and
+`signoff` was run again on the same build: both configurations give **SIGNOFF PASS**, `ftrk`
 with 30 checks passed and `ftrk_revb` with 31, and `signoff run --release`
-on the same build passes for both. The project's own checks are listed in
-the table; the clock tree report fails on the SRAM lead (0.193 ns against a
-floor of 0.20 ns), which is the one open item, so the project's own targets
-are not all met.
+on the same build passes for both. Every project check passes, the SRAM
+clock lead included.
 
-In closing-4's own `make signoff`, both configurations failed only on
-`record`, because the figures had moved (cell area -4.9%, setup +0.098
-against -0.283 ns), and on the pending rows of items that then passed (four
-in A, three in B); the pending list was not brought up to date before that
-run.
+Release 1.2 (commit 09e3d51, run closing-4) is still buildable from its
+commit; its one open item, the SRAM clock lead, passes in closing-5.
+
+In closing-5's own `make signoff`, revision A failed only on `record`, since
+one recorded figure had moved (2,286 excepted endpoints against 2,310), and
+revision B on `record` and on `frozen`. The timing-driven placer had
+replaced `trk_tlast`'s port buffer with its own `place23427`, which the
+flow's port-buffer naming does not rename, so revision B's move of it, as
+of every record port buffer, was an unlisted change. The frozen check's
+exception now names that buffer, with the reason (commit 2545f65).
 
 ## Runs behind the figures
 
-- **closing-4**: one `make signoff` in a clean clone of 51dede2, with
+- **closing-5**: one `make signoff` in a clean clone of 6e33e07, with
   `build/` a link to an empty folder under `/var/cache`, 8 flow threads,
-  GDS of both revisions within 90 minutes and the whole target in about two
-  hours (`runs/closing_4.rst`). Then `signoff run --record` and
-  `signoff run` on that build at commit 8dc54e2.
-- **func-4, ck1 to ck3, pf1, eco-5**: the runs that decided the changes
-  (`runs/closing_4_dev.rst`, `runs/closing_4.rst`).
-- **closing-1 to closing-3**: releases 1.0 and 1.1 (`runs/closing_1.rst` to
-  `runs/closing_3.rst`).
+  revision A's GDS after 54 minutes and the whole target in about two hours
+  (`runs/closing_5.rst`). Then `signoff run --record`, `signoff run` and
+  `signoff run --release` on that build.
+- **buf-a, buf-b, dev-1 to dev-3**: the runs that decided the changes, and
+  the correlation measured on closing-4 (`runs/closing_5_dev.rst`).
+- **closing-1 to closing-4**: releases 1.0 to 1.2 (`runs/closing_1.rst` to
+  `runs/closing_4.rst`).
 
 `runs/runs.rst` has the run table; `runs/signoff.csv` has the recorded
-sign-off figures, renewed from closing-4's build.
+sign-off figures, renewed from closing-5's build.
 
 ## Targets and results
 
-All figures are from closing-4 (commit 51dede2, signed off at 8dc54e2)
-unless the row says otherwise.
+All figures are from closing-5 (commit 6e33e07) unless the row says
+otherwise.
 
 | target | limit | revision A | revision B |
 |---|---|---|---|
-| setup, slow corner, 5% OCV | slack at least 0 | +0.098 ns (`position_column[0]` to `window[486]`) | +0.098 ns |
-| hold, every corner | slack at least 0 | +0.049 ns at the fast corner | +0.049 ns |
+| setup, slow corner, 5% OCV | slack at least 0 | +0.176 ns (matcher `broadcast_q[32]` to a slice's `group_count_q[13]`) | +0.176 ns |
+| hold, every corner | slack at least 0 | +0.039 ns at the fast corner (`candidate_descriptor[21]` to Q0 `A_DIN[21]`) | +0.039 ns |
 | pixel input / track output budget | A 3.0 / 4.0 ns, B 3.75 / 5.5 ns | met | met |
-| clock-pin slew | 150 ps at the typical corner | met (46.9 ps) | met (46.9 ps) |
-| port skew at port registers | 0.5 ns | 0.156 ns (clk_core), 0.272 ns (clk_fabric) | 0.276 ns |
-| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | met (worst slew 2.465 ns against 2.507, capacitance 287.2 fF against 300, fanout 6) | met |
+| clock-pin slew | 150 ps at the typical corner | met (45.2 ps) | met (45.2 ps) |
+| port skew at port registers | 0.5 ns | 0.184 ns (clk_core), 0.259 ns (clk_fabric) | 0.182 ns (clk_core), 0.262 ns (clk_fabric) |
+| slew, capacitance, fanout, port buffers | Liberty limits, SRAM pin limits, fanout 8 | met (closest: SRAM `A_ADDR[4]` slew 0.466 against 0.595 ns, SRAM `A_DOUT[30]` 51.7 against 64 fF, fanout 5) | met |
 | antennas | no violation | met | met |
-| clock skew, insertion (own script, slow extraction) | 0.6 ns, 3.0 ns | clk_core 0.600 ns, 2.662 ns (global route 0.526 and 2.473, tree step 0.503 and 2.371); clk_fabric 0.512 ns, 2.148 ns | clock tree frozen from A |
-| SRAM clock lead (own script) | 0.20 to 0.25 ns ahead | **0.193 ns, missed** (0.244 ns at global route) | frozen from A |
-| outline | 3:2, 53% starting utilization, die 4.273 to 4.360 mm2 | 2,537.76 x 1,701.00 um die (4.3167 mm2), 58.9% at the end | same |
+| clock skew, insertion (own script, slow extraction) | 0.6 ns, 3.0 ns | clk_core 0.528 ns, 2.647 ns (global route 0.649 and 2.709, ECO start 0.545 and 2.609); clk_fabric 0.547 ns, 2.116 ns | clock tree frozen from A |
+| SRAM clock lead (own script) | 0.20 to 0.25 ns ahead, mean of the 16 SRAMs | 0.238 ns, met (global route 0.278, ECO start 0.242); SRAMs spread over 0.209 ns, against 0.15 aimed at (closing-4: 0.193 ns and 0.438) | frozen from A |
+| estimate against extraction, setup | ECO start within 0.15 ns of global route | +0.248 against +0.194 ns (closing-4: +0.269 against -0.277) | |
+| estimate against extraction, hold | ECO start within 0.1 ns of global route | +0.098 against +0.003 ns (closing-4: +0.033 against -0.224) | |
+| ECO size | round 1 changes at most 500 nets and its reroute costs at most 0.1 ns of setup | 123 nets, +0.194 to +0.176 ns (closing-4: 3,028 nets, -0.277 to -1.415 ns) | |
+| clock taps against extraction | every clk_core tap within 0.1 ns, global route to extraction | **missed**: -0.134 to +0.081 ns, six of 52 taps over 0.1 ns (closing-4: +0.04 to +0.29) | |
+| outline | 3:2, 53% starting utilization, die 4.273 to 4.360 mm2 | 2,537.76 x 1,701.00 um die (4.3167 mm2), 59.0% at the end | same |
 | routing layers, overflow | Metal1 to Metal5, none before detailed routing | met, no overflow; clock nets on Metal4 and Metal5 | met |
 | DRC, LVS | kit deck, every pin on its net | DRC pass, LVS pass | DRC pass, LVS pass |
 | equivalence, RTL match, gate simulation, structure, crossings | pass | pass | pass |
-| frozen parts of revision B | clock tree, macros, grid, outline, other pins | | pass (the record pins and their port buffers excepted by name, with reason) |
-| ECO disturbance (own script) | at most 4% of A's instances | | 107 added or moved of 62,358 (0.17%) |
-| power, IR drop | from the workload run; 3% per rail | 98.36 mW; 0.14% drop (1.68 mV) | 98.37 mW; 0.14% drop |
-| idle power (own script) | at most 15% of full load | 8.6% (6.64 of 77.41 mW, typical corner, extracted) | 8.6% (6.65 of 77.42 mW) |
+| frozen parts of revision B | clock tree, macros, grid, outline, other pins | | pass (the record pins and their port buffers excepted by name, with reason; `place23427` is `trk_tlast`'s port buffer in this build) |
+| ECO disturbance (own script) | at most 4% of A's instances | | 116 added or moved of 63,249 (0.18%) |
+| power, IR drop | from the workload run; 3% per rail | 98.12 mW; 0.17% drop (1.98 mV) | 98.12 mW; 0.17% drop |
+| idle power (own script) | at most 15% of full load | 8.4% (6.49 of 77.17 mW, typical corner, extracted) | 8.4% (6.49 of 77.18 mW) |
 | size | about 33,000 cells, LANES 6 to 10 | 38,181 logic cells, 9,276 registers, LANES 6 | same netlist |
 | batch hold, band throughput | at most 280 cycles, at least 64 corners a lane | 274 cycles, 69.3 | same RTL |
 | mutants | 85% of 30, 70% of 20 control | 26 of 30, 17 of 20 | same RTL |
@@ -88,27 +96,40 @@ unless the row says otherwise.
 
 ## Status
 
-Closed: both revisions give SIGNOFF PASS on closing-4's build, with
-`--release` too, and every project check passes but the SRAM lead. Since
-release 1.1: the record word's selects come from registers decoded a cycle
-ahead (the specification's "Pipeline" section gives the reason), the core
-clock trunk follows routable paths and is balanced on a global route made in
-the tree step, clock nets route on Metal4 and Metal5, the ECO runs a second
-round that sizes up what the first round's reroute left, the electrical
-report counts fanout as `signoff` does, tied SRAM inputs get tie cells
-beside their pins, the clock tree report reads no missing object, and a
-placement picture shows the units and the trunk.
+Closed: both revisions give SIGNOFF PASS on closing-5's build, with
+`--release` too, and every project check passes, the SRAM lead included.
+Since release 1.2: every estimating stage uses per-layer values fitted to
+the extraction with sign-off's corner scale (`flow/layer_rc.tcl`, written
+by `scripts/rc_correlation.py`; specification, "Parasitic estimates"); hold
+is repaired to 0.1 ns before routing and 0.05 ns in the ECO; placement
+repairs data nets to a 0.75 ns slew; the lead step sets each SRAM on its
+own with pad buffers, and the ECO pads the earliest SRAMs once more on its
+extraction; the buffers of a tap's fine-gate overflow are delayed like
+taps; the clock tree report lists each SRAM's lead against the registers'
+mean and its own tap; `make rc-correlation` and `make worst-paths` report
+the estimates and the worst paths at global route.
 
-Open, in `signoff/pending`: the clock tree report's SRAM lead, 0.193 ns against the specification's 0.20 to 0.25 ns on the extracted final database (it read 0.244 ns at global route). Skew and insertion pass there, at 0.600 and 2.662 ns.
+Open, from closing-5 (`runs/closing_5.rst`):
 
-Known weaknesses, not failing any check: the ECO's first round still changes
-about 3,000 nets, most of them for hold repair at a 0.1 ns margin, and its
-reroute took setup from -0.277 to -1.415 ns before the second round's sizing
-brought it to +0.098 ns; the trunk's wide rule is still not kept through
-routing; the taps still move by up to 0.29 ns between global route and
-extraction, and global route read clk_core skew 0.526 ns, over the 0.5 ns
-wanted before a whole run (the run went ahead); the hub's branch legs step
-east into the macro column, not away from it (specification, "Routable
+- The clk_core taps do not all agree within 0.1 ns between global route and
+  extraction: -0.134 to +0.081 ns, six of 52 taps more than 0.1 ns early.
+  The long trunk segments' extracted capacitance depends on their
+  neighbours, which no per-layer value predicts.
+- The SRAMs spread over 0.209 ns on the final database, against the 0.15 ns
+  aimed at.
+- At global route the clk_core skew read 0.649 ns and the SRAM lead 0.278
+  ns, over their limits; the extraction and the ECO's two SRAM pads brought
+  them to 0.528 and 0.238 ns.
+
+Known weaknesses, not failing any check: the placer's fanout tree of the
+column select is still the worst path at global route (`position_column[1]`
+to `window[487]`, +0.248 ns through eight `buf_1` and `buf_2`), although
+sign-off's worst path lies elsewhere; the port-buffer naming misses a port
+buffer that the placer replaces, so revision B's exception names
+`place23427` for this build and fails on a build that names it otherwise;
+the short nets' capacitance is still overestimated by about half at global
+route; the trunk's wide rule is still not kept through routing; the hub's
+branch legs step east into the macro column (specification, "Routable
 branches").
 
 ## Tools
@@ -116,8 +137,8 @@ branches").
 The project needs these installed tools: `signoff` (the sign-off command,
 which judges every check and gives the only verdict that counts), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang front end,
-Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2
-kit in `$PDK_ROOT`.
+Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest and NumPy, and the
+IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
@@ -132,10 +153,12 @@ kit in `$PDK_ROOT`.
 | `make signoff` | both revisions to GDS, `signoff` on both, and the project's own checks |
 | `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
 | `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
+| `make rc-correlation` | global-route estimates against the ECO start's extraction, by class of net and by endpoint, with a fit of the layer values (`build/corr/report.rst`; `--fit-tcl` of `scripts/rc_correlation.py` writes `flow/layer_rc.tcl`) |
+| `make worst-paths` | the 20 worst setup paths at global route with the buffers on them |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
-`make ci` (through `.ci/run`, with an empty HOME) took about 11 minutes on this machine in a clean clone of commit 09e3d51, and passed.
-`make signoff` took about two hours (closing-4), and each `signoff run` on its
+`make ci` (through `.ci/run`, with an empty HOME) took about 12 minutes on this machine in a clean clone of commit 6e33e07, and passed.
+`make signoff` took about two hours (closing-5), and each `signoff run` on its
 build about a quarter of an hour. `build/` is a scratch
 folder and is never committed.
 
@@ -148,8 +171,8 @@ folder and is never committed.
 | `model/` | the reference model and the generated pair table |
 | `tests/` | the case generator, generated cases and model tests |
 | `constraints/` | the SDC, by mode and revision |
-| `flow/` | ORFS configuration, the synthesis, floorplan, pin, grid, scan, clock trunk, routing and ECO hooks, and revision B's ECO and pin order |
-| `scripts/` | generators and the project's own checks |
+| `flow/` | ORFS configuration, the fitted layer values, the synthesis, floorplan, pin, grid, scan, placement, clock trunk, routing and ECO hooks, and revision B's ECO and pin order |
+| `scripts/` | generators, the correlation and path reports, and the project's own checks |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `doc/` | specification, interface, verification plan, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
