@@ -24,6 +24,9 @@ proc place_beside_pin {inst port} {
 # buffer_ports numbers them (input12048, output12051) in the order it meets
 # them, so the numbers shift whenever synthesis changes. Revision B's frozen
 # check names the record port buffers, which must keep their names.
+# The timing-driven placer can replace a port buffer with one of its own
+# (closing-5: place23427 on trk_tlast), so a buffer that is a port net's only
+# cell is taken as its port buffer whatever its name.
 set block [ord::get_db_block]
 set renamed 0
 foreach term [$block getBTerms] {
@@ -32,15 +35,19 @@ foreach term [$block getBTerms] {
     continue
   }
   set port [$term getName]
+  set only [expr {[llength [$net getITerms]] == 1}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal]
-        && [regexp {^input\d+$} [$inst getName]]} {
+    set numbered [regexp {^(input|output)\d+$} [$inst getName]]
+    set sole [expr {$only && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+    if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal] && ($numbered || $sole)} {
       set name [port_buffer_name in $port]
-    } elseif {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal]
-        && [regexp {^output\d+$} [$inst getName]]} {
+    } elseif {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ($numbered || $sole)} {
       set name [port_buffer_name out $port]
     } else {
+      continue
+    }
+    if {[$inst getName] eq $name} {
       continue
     }
     if {[$block findInst $name] ne "NULL"} {

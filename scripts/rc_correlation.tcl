@@ -130,23 +130,10 @@ close $stream
 puts "rc_correlation: [dict size $setup] setup and [dict size $hold] hold endpoints written"
 
 # Find the clock network's nets as the ECO stage does
+source [file join [file dirname [info script]] .. flow clock_nets.tcl]
 set clock_nets [dict create]
-set drivers {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend drivers $source
-  }
-}
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-  if {[llength [get_property $pin clocks]]} {
-    lappend drivers $pin
-  }
-}
-foreach driver $drivers {
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net ni {"" NULL}} {
-    dict set clock_nets [sta::sta_to_db_net $net] 1
-  }
+foreach net [dict values [eco_find_clock_nets]] {
+  dict set clock_nets [sta::sta_to_db_net $net] 1
 }
 puts "rc_correlation: [dict size $clock_nets] clock nets"
 

@@ -47,8 +47,8 @@ extra_rules = false
 [frozen]
 start = "build/revb/a/6_final.odb"
 keep = ["clock_tree", "logic", "placement", "pins", "outline"]
-except = ["trk_*", "port_in_trk_tready", "port_out_trk_*", "place23427"]
-reason = "revision B moves the track-record pins (trk_*) to the north edge and each record port buffer (port_in_trk_tready and port_out_trk_* for the 66 outputs, named after their ports) beside its new pin; in the build of commit 6e33e07 the timing-driven placer replaced trk_tlast's port buffer with place23427, which the port-buffer naming does not rename, so that buffer is named as it stands"
+except = ["trk_*", "port_in_trk_tready", "port_out_trk_*"]
+reason = "revision B moves the track-record pins (trk_*) to the north edge and each record port buffer (port_in_trk_tready and port_out_trk_* for the 66 outputs, named after their ports) beside its new pin"
 
 # Clock-domain crossings
 
