@@ -17,8 +17,14 @@ puts "place_post: regions taken off, $released cells released"
 # Name the port buffers after their ports
 source [file join [file dirname [info script]] port_buffers.tcl]
 
+# Insert the spare islands
+source [file join [file dirname [info script]] spares.tcl]
+
 # Stitch the scan chains
 source $::env(FLOW_SCAN_CHAINS_TCL)
+
+# Buffer the spare flip-flops' long chain hops
+spares::buffer_hops
 
 # Give the tied SRAM pins tie cells beside them
 source [file join [file dirname [info script]] sram_ties.tcl]

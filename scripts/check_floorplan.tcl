@@ -48,6 +48,8 @@ set macros {}
 set flops {}
 set plain_flops {}
 set fill 0
+set spare_cells {}
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   # Fill cells are not logic and stay out of the utilization
@@ -56,7 +58,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  set cell_area [expr {$cell_area + $area}]
+  # Spares are counted apart, since the outline was sized without them
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_cells $inst
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[string match sg13g2_sdf* [$master getName]]} {
@@ -68,12 +76,12 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
 if {$fill == 0} {
   verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1.0 && $utilization <= $::env(CORE_UTILIZATION) + 4.0}] \
-    [format "utilization %.1f%% against a start of %s%%" $utilization $::env(CORE_UTILIZATION)]
+    [format "utilization %.1f%% against a start of %s%%, spares aside" $utilization $::env(CORE_UTILIZATION)]
 } else {
   # A filled database is past its start: the tree, repair and hold buffers
   # have grown it, so only the lower bound is judged and the growth is shown
   verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1.0}] \
-    [format "utilization %.1f%% on the filled database (%d fill cells left out), from a start of %s%%" \
+    [format "utilization %.1f%% on the filled database (%d fill cells and the spares left out), from a start of %s%%" \
        $utilization $fill $::env(CORE_UTILIZATION)]
 }
 
@@ -396,6 +404,248 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$enabled == $gates}] "scan_en reaches $enabled of $gates test enables"
+
+# Spare islands
+# The expected islands come from the insertion's own plan, which depends only
+# on the outline and the macros.
+set ::spares_procs_only 1
+source [file join [file dirname [file normalize [info script]]] .. flow spares.tcl]
+set plan [spares::plan]
+set reach $spares::reach
+set expected {}
+foreach island [dict get $plan islands] {
+  lassign $island column row
+  lappend expected ${column}_$row
+}
+set islands [dict create]
+foreach inst $spare_cells {
+  if {![regexp {^spare_(\d+_\d+)_(\w+)$} [$inst getName] -> island kind]} {
+    verdict 0 "[$inst getName] is named like no spare"
+    continue
+  }
+  dict set islands $island $kind $inst
+}
+set missing [lmap island $expected {expr {[dict exists $islands $island] ? [continue] : "spare_$island"}}]
+set extra [lmap island [dict keys $islands] {expr {$island in $expected ? [continue] : "spare_$island"}}]
+verdict [expr {[dict size $islands] == [llength $expected] && ![llength $missing] && ![llength $extra]}] \
+  [format "%d spare islands against %d planned (lattice %d x %d at %.1f x %.1f um) %s %s" \
+     [dict size $islands] [llength $expected] [dict get $plan columns] [dict get $plan rows] \
+     [dict get $plan pitch_x] [dict get $plan pitch_y] \
+     [expr {[llength $missing] ? "missing [join $missing {, }]" : ""}] \
+     [expr {[llength $extra] ? "not planned [join $extra {, }]" : ""}]]
+
+# Island mix
+set gate_kinds [dict create]
+foreach {kind cell value} $spares::gates {
+  dict set gate_kinds $kind [list $cell $value]
+}
+set flop_kinds {core {flop_core_0 flop_core_1} fabric {flop_fabric_0 flop_fabric_1}}
+set wrong {}
+set four 0
+dict for {island kinds} $islands {
+  set want [concat [dict keys $gate_kinds] [lmap tie $spares::ties {string cat tie $tie}]]
+  set clocks {}
+  dict for {clock names} $flop_kinds {
+    if {[dict exists $kinds [lindex $names 0]] || [dict exists $kinds [lindex $names 1]]} {
+      lappend want {*}$names
+      lappend clocks $clock
+    }
+  }
+  if {[llength $clocks] == 2} {
+    incr four
+  }
+  set problems {}
+  if {![llength $clocks]} {
+    lappend problems "no flip-flops"
+  }
+  foreach kind $want {
+    if {![dict exists $kinds $kind]} {
+      lappend problems "no $kind"
+      continue
+    }
+    set cell [[[dict get $kinds $kind] getMaster] getName]
+    if {[dict exists $gate_kinds $kind]} {
+      set expected_cell [lindex [dict get $gate_kinds $kind] 0]
+    } elseif {[string match flop_* $kind]} {
+      set expected_cell $spares::flop_cell
+    } else {
+      set expected_cell sg13g2_[string range $kind 0 4]
+    }
+    if {$cell ne $expected_cell} {
+      lappend problems "$kind is $cell"
+    }
+  }
+  foreach kind [dict keys $kinds] {
+    if {$kind ni $want} {
+      lappend problems "extra $kind"
+    }
+  }
+  if {[llength $problems]} {
+    lappend wrong "spare_$island ([join $problems {, }])"
+  }
+}
+verdict [expr {![llength $wrong]}] \
+  "[expr {[dict size $islands] - [llength $wrong]}] of [dict size $islands] islands hold the full mix of their cells, $four with flip-flops of both clocks [join [lrange $wrong 0 4] {; }]"
+
+# Islands near the configuration and record units
+# Cells move in legalization and repair after the insertion decided, so an
+# island within 20 um of the reach either way may hold either count.
+set logic_cells [spares::logic_cells]
+set unit_points [spares::unit_points $logic_cells]
+set wrong {}
+dict for {island kinds} $islands {
+  set xs {}
+  set ys {}
+  dict for {kind inst} $kinds {
+    lassign [spares::centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set distance [spares::near_units $x $y $unit_points]
+  set both [expr {[dict exists $kinds flop_core_0] && [dict exists $kinds flop_fabric_0]}]
+  if {$distance < $reach - 20.0 && !$both} {
+    lappend wrong [format "spare_%s lies %.0f um from a unit cell with one clock" $island $distance]
+  } elseif {$distance > $reach + 20.0 && $both} {
+    lappend wrong [format "spare_%s lies %.0f um from any unit cell with both clocks" $island $distance]
+  }
+}
+verdict [expr {![llength $wrong]}] \
+  "islands within $reach um of the configuration or record unit hold both clocks and the rest one [join [lrange $wrong 0 4] {; }]"
+
+# Spare flip-flop pins
+# On a stepping (CHECK_STEPPING=1) a spare that the ECO used is listed, and
+# its D or output may leave the ties. Clock, reset, scan enable and chain are
+# held on every spare flip-flop all the same.
+set stepping [expr {[info exists ::env(CHECK_STEPPING)] && $::env(CHECK_STEPPING) eq "1"}]
+set used {}
+set domains [spares::domains]
+set wrong [dict create tie {} clock {} reset {} enable {} chain {}]
+set flop_count 0
+foreach inst $spare_cells {
+  if {![regexp {^spare_(\d+_\d+)_flop_(core|fabric)_\d$} [$inst getName] -> island short]} {
+    continue
+  }
+  incr flop_count
+  set clock clk_$short
+  set name [$inst getName]
+  set data [[$inst findITerm D] getNet]
+  if {[spares::root $data] ne [$block findInst spare_${island}_tie$spares::flop_tie]} {
+    if {$stepping} {
+      lappend used $name
+    } else {
+      dict lappend wrong tie $name
+    }
+  }
+  lassign [spares::clock_path [$inst findITerm CLK]] port gated
+  if {$port ne $clock || $gated} {
+    dict lappend wrong clock "$name ([expr {$gated ? "gated " : ""}]from '$port')"
+  }
+  if {[spares::root [[$inst findITerm RESET_B] getNet]] ne [dict get $domains $clock reset]} {
+    dict lappend wrong reset $name
+  }
+  if {[spares::root [[$inst findITerm SCE] getNet]] ne "port:scan_en"} {
+    dict lappend wrong enable $name
+  }
+  set chain [expr {[dict exists $on_chain $name] ? [dict get $on_chain $name] : -1}]
+  if {$chain < 0 || ($short eq "core") != ($chain < 7)} {
+    dict lappend wrong chain "$name (chain $chain)"
+  }
+}
+verdict [expr {$flop_count > 0 && ![llength [dict get $wrong tie]]}] \
+  "[expr {$flop_count - [llength [dict get $wrong tie]]}] of $flop_count spare flip-flops have D on their island's tie low [join [lrange [dict get $wrong tie] 0 4] {, }]"
+verdict [expr {$flop_count > 0 && ![llength [dict get $wrong clock]]}] \
+  "[expr {$flop_count - [llength [dict get $wrong clock]]}] of $flop_count spare flip-flops are clocked ungated from their own clock port [join [lrange [dict get $wrong clock] 0 4] {, }]"
+set reset_names [lmap clock $spares::clocks {[dict get $domains $clock reset] getName}]
+verdict [expr {$flop_count > 0 && ![llength [dict get $wrong reset]]}] \
+  "[expr {$flop_count - [llength [dict get $wrong reset]]}] of $flop_count spare flip-flops take their clock's synchronized reset ([join $reset_names {, }]) [join [lrange [dict get $wrong reset] 0 4] {, }]"
+verdict [expr {$flop_count > 0 && ![llength [dict get $wrong enable]]}] \
+  "[expr {$flop_count - [llength [dict get $wrong enable]]}] of $flop_count spare flip-flops take scan_en [join [lrange [dict get $wrong enable] 0 4] {, }]"
+verdict [expr {$flop_count > 0 && ![llength [dict get $wrong chain]]}] \
+  "[expr {$flop_count - [llength [dict get $wrong chain]]}] of $flop_count spare flip-flops are on a chain of their clock [join [lrange [dict get $wrong chain] 0 4] {, }]"
+
+# Spare gates, ties and holds
+set wrong {}
+set held 0
+foreach inst $spare_cells {
+  regexp {^spare_(\d+_\d+)_(\w+)$} [$inst getName] -> island kind
+  if {[string match flop_* $kind]} {
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend wrong "[$inst getName] not dont_touch"
+  } else {
+    incr held
+  }
+  if {![dict exists $gate_kinds $kind]} {
+    continue
+  }
+  set tie [$block findInst spare_${island}_tie[lindex [dict get $gate_kinds $kind] 1]]
+  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? [$term getNet] : [continue]}}] 0]
+  if {$stepping && $output ni {"" NULL}} {
+    lappend used [$inst getName]
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isInputSignal] && ($net eq "NULL" || [spares::root $net] ne $tie || [$net getName] ne "spare_${island}_[lindex [dict get $gate_kinds $kind] 1]")} {
+      lappend wrong "[$inst getName]/[[$term getMTerm] getName] off its tie"
+    }
+    if {[$term isOutputSignal] && $net ne "NULL"} {
+      lappend wrong "[$inst getName]/[[$term getMTerm] getName] connected"
+    }
+  }
+}
+verdict [expr {![llength $wrong]}] \
+  "$held of [expr {[llength $spare_cells] - $flop_count}] spare gates and ties are dont_touch, and every spare gate input sits on its island's tie net with the output open [join [lrange $wrong 0 4] {; }]"
+if {$stepping} {
+  verdict [expr {[llength $used] > 0}] "[llength $used] spares used by the stepping's ECO: [join [lsort $used] {, }]"
+}
+
+# Reach of the spares
+# Distances run between cell centres, Manhattan.
+set coverage [spares::coverage]
+dict for {clock figures} $coverage {
+  dict with figures {
+    set names [lmap item [lrange [lsort -real -decreasing -index 3 $beyond] 0 4] {
+      format "%s at (%.0f %.0f) %.0f um" {*}$item}]
+    verdict [expr {$cells > 0 && ![llength $beyond]}] \
+      [format "%d logic cells %s within %.0f um of a spare flip-flop of %s, the farthest %.0f um (%s) %s" \
+         $cells [expr {$clock eq "any" ? "tied to no clock" : "of $clock"}] $reach \
+         [expr {$clock eq "any" ? "either clock" : "that clock"}] $worst $worst_cell \
+         [expr {[llength $beyond] ? "[llength $beyond] beyond: [join $names {, }]" : ""}]]
+  }
+}
+
+# Spare cost
+set logic_count 0
+set logic_area 0.0
+set registers [dict create clk_core 0 clk_fabric 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr logic_count
+  set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+foreach clock $spares::clocks {
+  dict set registers $clock [llength [dict get $domains $clock registers]]
+}
+set sinks [dict create clk_core 0 clk_fabric 0]
+foreach inst $spare_cells {
+  if {[regexp {_flop_(core|fabric)_} [$inst getName] -> short]} {
+    dict incr sinks clk_$short
+  }
+}
+puts [format "check_floorplan: spares %d cells, %.0f um2, against %d cells and %.0f um2 of other standard cells (%.2f%% and %.2f%%)" \
+        [llength $spare_cells] $spare_area $logic_count $logic_area \
+        [expr {100.0 * [llength $spare_cells] / $logic_count}] [expr {100.0 * $spare_area / $logic_area}]]
+foreach clock $spares::clocks {
+  puts [format "check_floorplan: spares %d clock sinks on %s, beside %d scan registers" \
+          [dict get $sinks $clock] $clock [dict get $registers $clock]]
+}
 
 # Verdict
 if {$failures} {

@@ -1,0 +1,926 @@
+# Spare islands
+
+namespace eval spares {
+  # Farthest a logic cell may lie from spare flip-flops of its own clock (um)
+  variable reach 250.0
+  # Part of the reach kept for an island's own extent, the coverage samples
+  # and legalization, so that the lattice pitch is the reach less this (um)
+  variable allowance 25.0
+  variable sample 10.0
+  # Island half-size kept clear of macro halos and the core edge (um)
+  variable pad_x 20.0
+  variable pad_y 10.0
+  variable clocks {clk_core clk_fabric}
+  variable short {clk_core core clk_fabric fabric}
+  # Units whose nearby islands carry flip-flops of both clocks
+  variable units {u_config u_record_out}
+  variable flop_cell sg13g2_sdfrbpq_1
+  # Longest chain hop that a spare flip-flop drives unbuffered (um)
+  variable hop 100.0
+  # Combinational spares: kind, cell, tie of every input
+  # Two ties of each value keep every tie within the Liberty fanout limit of
+  # 8 (an island has 22 gate inputs and up to four flip-flop D pins).
+  variable gates {
+    nand2_0 sg13g2_nand2_1 lo
+    nand2_1 sg13g2_nand2_1 lo
+    nor2_0  sg13g2_nor2_1  hi
+    nor2_1  sg13g2_nor2_1  hi
+    inv_0   sg13g2_inv_1   lo
+    inv_1   sg13g2_inv_1   lo
+    a21oi_0 sg13g2_a21oi_1 hi_1
+    o21ai_0 sg13g2_o21ai_1 hi_1
+    mux2_0  sg13g2_mux2_1  lo_1
+    xor2_0  sg13g2_xor2_1  hi
+    buf4_0  sg13g2_buf_4   lo
+  }
+  variable ties {lo lo_1 hi hi_1}
+  # Tie of the flip-flops' D pins
+  variable flop_tie lo_1
+}
+
+proc spares::um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc spares::dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc spares::centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Macro outlines with their halo and a pad (um)
+proc spares::macro_boxes {pad_x pad_y} {
+  set halo [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : 10.0}]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[um [$box xMin]] - $halo - $pad_x}] [expr {[um [$box yMin]] - $halo - $pad_y}] \
+                       [expr {[um [$box xMax]] + $halo + $pad_x}] [expr {[um [$box yMax]] + $halo + $pad_y}]]
+    }
+  }
+  return $boxes
+}
+
+proc spares::is_free {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nearest point of free row space to a point
+# The nearest free point outside a set of boxes lies on a line through the
+# point or along a box edge, so only those crossings are tried.
+proc spares::nearest_free {x y boxes} {
+  variable pad_x
+  variable pad_y
+  set core [[ord::get_db_block] getCoreArea]
+  set left [expr {[um [$core xMin]] + $pad_x}]
+  set right [expr {[um [$core xMax]] - $pad_x}]
+  set bottom [expr {[um [$core yMin]] + $pad_y}]
+  set top [expr {[um [$core yMax]] - $pad_y}]
+  set x [expr {min(max($x, $left), $right)}]
+  set y [expr {min(max($y, $bottom), $top)}]
+  if {[is_free $x $y $boxes]} {
+    return [list $x $y]
+  }
+  set xs [list $x $left $right]
+  set ys [list $y $bottom $top]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set best {}
+  set best_distance 1e12
+  foreach cx $xs {
+    if {$cx < $left || $cx > $right} {
+      continue
+    }
+    foreach cy $ys {
+      if {$cy < $bottom || $cy > $top} {
+        continue
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance && [is_free $cx $cy $boxes]} {
+        set best_distance $distance
+        set best [list $cx $cy]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "spares: no free row space near ($x $y)"
+  }
+  return $best
+}
+
+# Plan the islands from the outline and the macros
+# Manhattan circles are squares turned 45 degrees, which tile the plane when
+# centred on alternate points of a square lattice, so islands stand on the
+# lattice points whose column and row add up to an even number. A point on a
+# macro or its halo moves to the nearest free row space. Row space that the
+# moved islands leave too far away gets an island on the nearest odd lattice
+# point, moved in the same way. Returns the pitch, the lattice size and the
+# islands as {column row x y}.
+proc spares::plan {} {
+  variable reach
+  variable allowance
+  variable sample
+  variable pad_x
+  variable pad_y
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [um [$core xMin]]
+  set y0 [um [$core yMin]]
+  set width [expr {[um [$core xMax]] - $x0}]
+  set height [expr {[um [$core yMax]] - $y0}]
+  set target [expr {$reach - $allowance}]
+  set columns [expr {int(ceil($width / $target))}]
+  set rows [expr {int(ceil($height / $target))}]
+  set pitch_x [expr {$width / $columns}]
+  set pitch_y [expr {$height / $rows}]
+  set island_boxes [macro_boxes $pad_x $pad_y]
+  set free_boxes [macro_boxes 0 0]
+
+  # Place the even lattice points
+  set islands {}
+  set reserves {}
+  set moved 0
+  for {set column 0} {$column <= $columns} {incr column} {
+    for {set row 0} {$row <= $rows} {incr row} {
+      set x [expr {$x0 + $column * $pitch_x}]
+      set y [expr {$y0 + $row * $pitch_y}]
+      if {($column + $row) % 2} {
+        lappend reserves [list $column $row $x $y]
+        continue
+      }
+      lassign [nearest_free $x $y $island_boxes] fx fy
+      if {abs($fx - $x) + abs($fy - $y) > 1.0 && ![is_free $x $y $free_boxes]} {
+        incr moved
+      }
+      lappend islands [list $column $row $fx $fy]
+    }
+  }
+  set lattice [llength $islands]
+
+  # Sample the free row space
+  set samples {}
+  for {set x [expr {$x0 + $sample / 2}]} {$x < $x0 + $width} {set x [expr {$x + $sample}]} {
+    for {set y [expr {$y0 + $sample / 2}]} {$y < $y0 + $height} {set y [expr {$y + $sample}]} {
+      if {[is_free $x $y $free_boxes]} {
+        lappend samples $x $y
+      }
+    }
+  }
+  set nearest [lrepeat [expr {[llength $samples] / 2}] 1e12]
+  set pending $islands
+
+  # Add reserve points where the row space is left too far away
+  set added 0
+  while 1 {
+    foreach island $pending {
+      lassign $island column row ix iy
+      set index 0
+      foreach {x y} $samples {
+        set distance [expr {abs($x - $ix) + abs($y - $iy)}]
+        if {$distance < [lindex $nearest $index]} {
+          lset nearest $index $distance
+        }
+        incr index
+      }
+    }
+    set worst 0.0
+    set worst_index 0
+    set index 0
+    foreach distance $nearest {
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_index $index
+      }
+      incr index
+    }
+    if {$worst <= $target || ![llength $reserves]} {
+      break
+    }
+    set wx [lindex $samples [expr {2 * $worst_index}]]
+    set wy [lindex $samples [expr {2 * $worst_index + 1}]]
+    set best 0
+    set best_distance 1e12
+    foreach reserve $reserves index [lsearch -all $reserves *] {
+      lassign $reserve column row x y
+      set distance [expr {abs($x - $wx) + abs($y - $wy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+    }
+    lassign [lindex $reserves $best] column row x y
+    set reserves [lreplace $reserves $best $best]
+    set pending [list [concat $column $row [nearest_free $x $y $island_boxes]]]
+    lappend islands {*}$pending
+    incr added
+  }
+  if {$worst > $target} {
+    error [format "spares: free row space at (%.0f %.0f) lies %.0f um from the nearest island" $wx $wy $worst]
+  }
+  return [dict create pitch_x $pitch_x pitch_y $pitch_y columns $columns rows $rows \
+            lattice $lattice moved $moved added $added worst $worst islands $islands]
+}
+
+# Clock port behind a clock net, and whether a clock gate stands before it
+# The walk goes back through buffers, inverters and clock gates. The core
+# clock's ungated registers sit behind a gate cell whose enable is tied high
+# once the trunk is built, and that gate counts as no gate.
+proc spares::clock_source {net} {
+  variable clock_sources
+  if {$net eq "NULL"} {
+    return {"" 0}
+  }
+  set name [$net getName]
+  if {[info exists clock_sources($name)]} {
+    return $clock_sources($name)
+  }
+  set clock_sources($name) {"" 0}
+  set result {"" 0}
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    set result [list [[lindex [$net getBTerms] 0] getName] 0]
+  } elseif {$driver ne "" && [$driver findITerm CLK] ne "NULL"} {
+    lassign [clock_source [[$driver findITerm CLK] getNet]] port gated
+    set enable [$driver findITerm GATE]
+    if {$enable ne "NULL" && [tie_value [$enable getNet]] ne "hi"} {
+      set gated 1
+    }
+    set result [list $port $gated]
+  } elseif {$driver ne "" && ![[$driver getMaster] isBlock]} {
+    set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $inputs] == 1} {
+      set result [clock_source [[lindex $inputs 0] getNet]]
+    }
+  }
+  set clock_sources($name) $result
+  return $result
+}
+
+proc spares::clock_path {iterm} {
+  return [clock_source [$iterm getNet]]
+}
+
+# Value of a net that a tie cell drives: lo, hi, or empty
+proc spares::tie_value {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      switch [[[$term getInst] getMaster] getName] {
+        sg13g2_tielo {return lo}
+        sg13g2_tiehi {return hi}
+      }
+    }
+  }
+  return ""
+}
+
+proc spares::is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Driver behind a net's buffers: an instance, port:NAME, or empty
+proc spares::root {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return port:[[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Scan registers of each clock, with the nets that the spares share
+# Returns per clock the registers, the ungated ones, and the synchronized
+# reset, which is the non-tie driver behind the most reset pins.
+proc spares::domains {} {
+  variable clocks
+  set block [ord::get_db_block]
+  set result [dict create]
+  foreach clock $clocks {
+    dict set result $clock [dict create registers {} ungated {} reset "" resettable {}]
+  }
+  set reset_counts [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [clock_path [$inst findITerm CLK]] clock gated
+    if {$clock ni $clocks} {
+      continue
+    }
+    dict with result $clock {
+      lappend registers $inst
+      if {!$gated} {
+        lappend ungated $inst
+      }
+    }
+    set reset_net [[$inst findITerm RESET_B] getNet]
+    if {$reset_net ne "NULL" && [tie_value $reset_net] eq ""} {
+      set driver [root $reset_net]
+      if {$driver ne "" && ![string match port:* $driver]} {
+        dict incr reset_counts [list $clock $driver]
+      }
+    }
+  }
+  foreach clock $clocks {
+    set best ""
+    set most 0
+    dict for {key count} $reset_counts {
+      lassign $key owner driver
+      if {$owner eq $clock && $count > $most} {
+        set most $count
+        set best $driver
+      }
+    }
+    if {$best eq ""} {
+      error "spares: no synchronized reset found for $clock"
+    }
+    dict set result $clock reset $best
+    dict set result $clock reset_count $most
+    set resettable {}
+    foreach inst [dict get $result $clock registers] {
+      set reset_net [[$inst findITerm RESET_B] getNet]
+      if {$reset_net ne "NULL" && [tie_value $reset_net] eq "" && [root $reset_net] eq $best} {
+        lappend resettable $inst
+      }
+    }
+    dict set result $clock resettable $resettable
+  }
+  return $result
+}
+
+proc spares::nearest {insts x y} {
+  set best ""
+  set best_distance 1e12
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs([um $ix] - $x) + abs([um $iy] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  return $best
+}
+
+# Centres of the units' cells
+# Synthesis names the registers and clock gates after their unit, but not
+# its combinational cells. The fabric clock serves only these two units and
+# its own reset synchronizer, so every logic cell of the fabric clock counts
+# as well, which takes in the repeaters on the units' long nets.
+proc spares::unit_points {cells} {
+  variable units
+  set points {}
+  foreach {inst found} $cells {
+    set named 0
+    foreach unit $units {
+      if {[string match $unit.* [$inst getName]]} {
+        set named 1
+      }
+    }
+    if {$named || "clk_fabric" in $found} {
+      lappend points {*}[centre $inst]
+    }
+  }
+  return $points
+}
+
+# Distance from a point to the nearest of the units' cells
+proc spares::near_units {x y points} {
+  set best 1e12
+  foreach {ux uy} $points {
+    set best [expr {min($best, abs($ux - $x) + abs($uy - $y))}]
+  }
+  return $best
+}
+
+# Clocks that a cell serves
+# A register or clock gate belongs to the clock at its clock pin, a macro to
+# the clock at its clock pin. A combinational cell belongs to the clocks of
+# the registers, gates and macros whose data pins its outputs reach. A cell
+# that reaches no data pin but a functional output port belongs to the
+# clocks of the registers that feed it. A cell whose outputs reach only clock
+# pins is part of a clock tree. The rest, which reach only reset, scan and
+# test pins or the scan outputs, are tied to no clock.
+proc spares::sequential_clock {inst} {
+  variable sequential_clocks
+  if {[info exists sequential_clocks($inst)]} {
+    return $sequential_clocks($inst)
+  }
+  set clock ""
+  foreach term [$inst getITerms] {
+    if {[is_clock_pin $term]} {
+      set clock [lindex [clock_path $term] 0]
+      break
+    }
+  }
+  set sequential_clocks($inst) $clock
+  return $clock
+}
+
+proc spares::is_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+proc spares::is_clock_pin {term} {
+  set mterm [$term getMTerm]
+  return [expr {[$mterm getName] eq "CLK" || [$mterm getSigType] eq "CLOCK"}]
+}
+
+proc spares::is_data_pin {term} {
+  set inst [$term getInst]
+  set name [[$term getMTerm] getName]
+  if {[[$inst getMaster] isBlock]} {
+    return [expr {![is_clock_pin $term] && ![string match *BIST* $name]}]
+  }
+  return [expr {$name in {D GATE}}]
+}
+
+# Clocks, "tree" and "port" that a cell's outputs reach
+proc spares::load_clocks {inst} {
+  variable load_clocks
+  if {[info exists load_clocks($inst)]} {
+    return $load_clocks($inst)
+  }
+  set load_clocks($inst) {}
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    foreach term [$net getBTerms] {
+      if {![string match scan_out* [$term getName]]} {
+        lappend found port
+      }
+    }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set load [$term getInst]
+      if {[is_sequential $load]} {
+        if {[is_clock_pin $term]} {
+          lappend found tree
+        } elseif {[is_data_pin $term]} {
+          lappend found [sequential_clock $load]
+        }
+      } else {
+        lappend found {*}[load_clocks $load]
+      }
+    }
+  }
+  set found [lsort -unique [lsearch -all -inline -not -exact $found ""]]
+  set load_clocks($inst) $found
+  return $found
+}
+
+proc spares::source_clocks {inst} {
+  variable source_clocks
+  if {[info exists source_clocks($inst)]} {
+    return $source_clocks($inst)
+  }
+  set source_clocks($inst) {}
+  set found {}
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach term [[$input getNet] getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set driver [$term getInst]
+      if {[is_sequential $driver]} {
+        lappend found [sequential_clock $driver]
+      } else {
+        lappend found {*}[source_clocks $driver]
+      }
+    }
+  }
+  set found [lsort -unique [lsearch -all -inline -not -exact $found ""]]
+  set source_clocks($inst) $found
+  return $found
+}
+
+# Logic cells with their clocks
+# Spares, macros, fill, taps, ties, antenna diodes and clock tree cells are
+# left out. A cell tied to no clock gets "any".
+proc spares::logic_cells {} {
+  interp recursionlimit {} 20000
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]] || [$master isBlock] || [$master getType] ne "CORE"
+        || [regexp {^sg13g2_(fill|decap|tie|antenna)} [$master getName]]} {
+      continue
+    }
+    if {[is_sequential $inst]} {
+      set found [sequential_clock $inst]
+    } else {
+      set reached [load_clocks $inst]
+      set found [lsearch -all -inline -not -regexp $reached {^(tree|port)$}]
+      if {![llength $found] && "port" in $reached} {
+        set found [source_clocks $inst]
+      } elseif {$reached eq "tree"} {
+        continue
+      }
+    }
+    if {![llength $found]} {
+      set found any
+    }
+    lappend cells $inst $found
+  }
+  return $cells
+}
+
+# Distance from every logic cell to the spare flip-flops of its clocks
+# Distances run between cell centres, in um. Returns per clock the number of
+# cells, the worst distance, the cell there, and the cells beyond the reach.
+proc spares::coverage {} {
+  variable reach
+  variable clocks
+  set bin $reach
+  set flops [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_\d+_flop_} [$inst getName]]} {
+      lassign [centre $inst] x y
+      set clock [lindex [clock_path [$inst findITerm CLK]] 0]
+      foreach key [list $clock any] {
+        dict lappend flops [list $key [expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]] $x $y
+        dict lappend flops [list $key all] $x $y
+      }
+    }
+  }
+  set result [dict create]
+  foreach key [concat $clocks any] {
+    dict set result $key [dict create cells 0 worst 0.0 worst_cell "" beyond {}]
+  }
+  foreach {inst found} [logic_cells] {
+    lassign [centre $inst] x y
+    set bx [expr {int(floor($x / $bin))}]
+    set by [expr {int(floor($y / $bin))}]
+    foreach clock $found {
+      set best 1e12
+      for {set dx -1} {$dx <= 1} {incr dx} {
+        for {set dy -1} {$dy <= 1} {incr dy} {
+          set key [list $clock [expr {$bx + $dx}] [expr {$by + $dy}]]
+          if {[dict exists $flops $key]} {
+            foreach {fx fy} [dict get $flops $key] {
+              set best [expr {min($best, abs($fx - $x) + abs($fy - $y))}]
+            }
+          }
+        }
+      }
+      if {$best > $reach && [dict exists $flops [list $clock all]]} {
+        foreach {fx fy} [dict get $flops [list $clock all]] {
+          set best [expr {min($best, abs($fx - $x) + abs($fy - $y))}]
+        }
+      }
+      dict with result $clock {
+        incr cells
+        if {$best > $worst} {
+          set worst $best
+          set worst_cell [$inst getName]
+        }
+        if {$best > $reach} {
+          lappend beyond [list [$inst getName] $x $y $best]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# Place a row of cells centred on a point
+# The cells are placed FIRM on sites of the row, so that no later
+# legalization moves an island from where its reach was planned (the tree
+# step moved spares up to 44 um when they were left PLACED).
+proc spares::place_row {insts x row} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[$row getSite] getWidth]
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set left [expr {[dbu $x] - $width / 2}]
+  set left [expr {[$core xMin] + ($left - [$core xMin]) / $site * $site}]
+  foreach inst $insts {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr left [[$inst getMaster] getWidth]
+  }
+}
+
+proc spares::insert {} {
+  variable reach
+  variable clocks
+  variable short
+  variable gates
+  variable flop_cell
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Plan the islands
+  set plan [plan]
+  dict with plan {}
+  puts [format "spares: lattice of %d x %d steps at %.1f x %.1f um, %d islands on its even points (%d moved off macros), %d added on odd points" \
+          $columns $rows $pitch_x $pitch_y $lattice $moved $added]
+  puts [format "spares: every free row space within %.0f um of an island (samples every %.0f um)" \
+          $worst $::spares::sample]
+
+  # Find the nets that the spare flip-flops share
+  set domains [domains]
+  set scan_registers {}
+  foreach clock $clocks {
+    set info [dict get $domains $clock]
+    puts [format "spares: %s has %d scan registers, %d ungated, reset from %s on %d of them" $clock \
+            [llength [dict get $info registers]] [llength [dict get $info ungated]] \
+            [[dict get $info reset] getName] [dict get $info reset_count]]
+    lappend scan_registers {*}[dict get $info registers]
+    if {![llength [dict get $info ungated]] || ![llength [dict get $info resettable]]} {
+      error "spares: $clock has no ungated or no reset register to take nets from"
+    }
+  }
+  set unit_points [unit_points [logic_cells]]
+
+  # Rows by their lower edge
+  set rows_at [dict create]
+  foreach row [$block getRows] {
+    dict set rows_at [[$row getBBox] yMin] $row
+  }
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  set count 0
+  set area 0.0
+  set sinks [dict create clk_core 0 clk_fabric 0]
+  set both 0
+  foreach island $islands {
+    lassign $island column row x y
+    set prefix spare_${column}_${row}
+
+    # Choose the island's clocks
+    if {[near_units $x $y $unit_points] <= $reach} {
+      set island_clocks $clocks
+      incr both
+    } else {
+      set counts [dict create]
+      foreach clock $clocks {
+        dict set counts $clock 0
+        foreach inst [dict get $domains $clock registers] {
+          lassign [$inst getLocation] ix iy
+          if {abs([um $ix] - $x) + abs([um $iy] - $y) <= $reach} {
+            dict incr counts $clock
+          }
+        }
+      }
+      set island_clocks [list [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+    }
+
+    # Make the ties
+    set ties [dict create]
+    set tie_insts {}
+    foreach value $spares::ties {
+      set level [string range $value 0 1]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tie$level] ${prefix}_tie$value]
+      set net [odb::dbNet_create $block ${prefix}_$value]
+      [$tie findITerm L_[string toupper $level]] connect $net
+      dict set ties $value $net
+      lappend tie_insts $tie
+    }
+
+    # Make the gates, inputs tied and outputs open
+    set gate_insts {}
+    foreach {kind cell value} $gates {
+      set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_$kind]
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+          $term connect [dict get $ties $value]
+        }
+      }
+      lappend gate_insts $inst
+    }
+
+    # Make the flip-flops
+    set flop_rows {}
+    foreach clock $island_clocks {
+      set info [dict get $domains $clock]
+      set clock_net [[[nearest [dict get $info ungated] $x $y] findITerm CLK] getNet]
+      set reset_net [[[nearest [dict get $info resettable] $x $y] findITerm RESET_B] getNet]
+      set enable_net [[[nearest $scan_registers $x $y] findITerm SCE] getNet]
+      set flops {}
+      foreach index {0 1} {
+        set name ${prefix}_flop_[dict get $short $clock]_$index
+        set inst [odb::dbInst_create $block [$db findMaster $flop_cell] $name]
+        [$inst findITerm D] connect [dict get $ties $spares::flop_tie]
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm RESET_B] connect $reset_net
+        [$inst findITerm SCE] connect $enable_net
+        [$inst findITerm Q] connect [odb::dbNet_create $block ${name}_q]
+        lappend flops $inst
+        dict incr sinks $clock
+      }
+      lappend flop_rows $flops
+    }
+
+    # Place the island: flip-flops on the middle row and, for a second clock,
+    # the row below, with the gates and ties on the row above
+    set middle [expr {[$core yMin] + ([dbu $y] - [$core yMin]) / $row_height * $row_height}]
+    set above [expr {$middle + $row_height}]
+    set below [expr {$middle - $row_height}]
+    foreach level [list $middle $above $below] {
+      if {![dict exists $rows_at $level]} {
+        error "spares: $prefix at ([format %.1f $x] [format %.1f $y]) has no row at [um $level] um"
+      }
+    }
+    place_row [lindex $flop_rows 0] $x [dict get $rows_at $middle]
+    place_row [concat $gate_insts $tie_insts] \
+      $x [dict get $rows_at $above]
+    if {[llength $flop_rows] > 1} {
+      place_row [lindex $flop_rows 1] $x [dict get $rows_at $below]
+    }
+  }
+
+  # Join the supplies before dont_touch, which global_connect skips (ODB-0383)
+  global_connect
+
+  # Keep repair away from the spare gates and ties
+  # The flip-flops stay free. A dont_touch cell's pins cannot be moved
+  # (ODB-0369, ODB-0370), and the chain stitching, the tree builder and every
+  # repair that buffers a reset, scan enable or chain net move them: placement
+  # repair stopped with RSZ-3006 on a spare's scan enable. The floorplan check
+  # holds their cell, D pin and nets instead.
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      if {![string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+      set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+      incr count
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^spare_\d+_\d+_(lo|hi)(_1)?$} [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  # Report the cost
+  set logic 0
+  set logic_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match spare_* [$inst getName]] && ![$master isBlock]} {
+      incr logic
+      set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  puts [format "spares: %d islands, %d with flip-flops of both clocks, %d cells, %.0f um2 (%.2f%% of %d cells, %.0f um2)" \
+          [llength $islands] $both $count $area [expr {100.0 * $count / $logic}] $logic $logic_area]
+  foreach clock $clocks {
+    puts [format "spares: %s gets %d spare clock sinks beside %d scan registers" $clock \
+            [dict get $sinks $clock] [llength [dict get $domains $clock registers]]]
+  }
+
+  # Check the reach for each clock
+  set failed 0
+  dict for {clock figures} [coverage] {
+    dict with figures {
+      puts [format "spares: %d logic cells %s, the farthest %.0f um from a spare flip-flop of %s (%s)" \
+              $cells [expr {$clock eq "any" ? "tied to no clock" : "of $clock"}] $worst \
+              [expr {$clock eq "any" ? "either clock" : "that clock"}] $worst_cell]
+      if {[llength $beyond]} {
+        incr failed
+        foreach item [lrange $beyond 0 9] {
+          puts [format "spares: %s at (%.0f %.0f) lies %.0f um from a %s spare" {*}$item $clock]
+        }
+      }
+    }
+  }
+  if {$failed} {
+    error "spares: logic cells beyond $reach um of a spare flip-flop of their clock"
+  }
+}
+
+# Buffer the long chain hops that spare flip-flops drive
+# The chains join flip-flops of one clock in bands across the die, so a
+# spare can drive a hop of up to 2.7 mm to the next island or the scan
+# output. Placement repair sized up 12 of 164 spares on hops of 750 um and
+# more, so each hop over the limit gets a buffer beside its spare, which
+# repair may size instead.
+proc spares::buffer_hops {} {
+  variable hop
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Q]
+    set net [$output getNet]
+    set box [$net getTermBBox]
+    if {[um [expr {[$box dx] + [$box dy]}]] <= $hop} {
+      continue
+    }
+    set name chainbuf_[string range [$inst getName] 6 end]
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    $output disconnect
+    $output connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "spares: $count chain hops over [format %.0f $hop] um buffered beside their spare flip-flops"
+}
+
+# Remove one island from a copy of a database
+# This makes the bad input on which the floorplan check must fail.
+proc spares::remove_island {island} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net [$block getNets] {
+    if {[string match spare_${island}_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match spare_${island}_* [$inst getName]]} {
+      continue
+    }
+    # Close the scan chain round a flip-flop
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
+      set before [$scan_in getNet]
+      set after [[$inst findITerm Q] getNet]
+      foreach term [$after getITerms] {
+        if {[$term isInputSignal]} {
+          $term disconnect
+          $term connect $before
+        }
+      }
+      foreach term [$after getBTerms] {
+        error "spares: [$inst getName] drives the port [$term getName]"
+      }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_${island}_* [$net getName]] && ![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "spares: $removed cells of island $island removed"
+  return $removed
+}
+
+# Insert the islands, or take one out of a copy for the check's bad input
+# The floorplan check sets spares_procs_only to read the procedures alone.
+if {[info exists ::env(SPARES_DROP)]} {
+  read_db $::env(SPARES_IN)
+  if {![spares::remove_island $::env(SPARES_DROP)]} {
+    error "spares: no island $::env(SPARES_DROP) in $::env(SPARES_IN)"
+  }
+  write_db $::env(SPARES_OUT)
+} elseif {![info exists ::spares_procs_only]} {
+  spares::insert
+}
