@@ -1,0 +1,125 @@
+diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
+--- a/rtl/ftrk_config.sv
++++ b/rtl/ftrk_config.sv
+@@ -111,6 +111,7 @@
+         CFG_MATCH_MARGIN: staged.match_margin <= word_data[7:0];
+         CFG_WINDOW_RADIUS: staged.window_radius <= word_data[5:0];
+         CFG_MISS_LIMIT: staged.miss_limit <= word_data[3:0];
++        CFG_DETECT_MODE: staged.all_tiles <= word_data[0];
+         default: ;
+       endcase
+     end
+@@ -130,6 +131,7 @@
+         CFG_MATCH_MARGIN: written.match_margin <= 1'b1;
+         CFG_WINDOW_RADIUS: written.window_radius <= 1'b1;
+         CFG_MISS_LIMIT: written.miss_limit <= 1'b1;
++        CFG_DETECT_MODE: written.all_tiles <= 1'b1;
+         default: ;
+       endcase
+     end
+@@ -227,6 +229,7 @@
+       pending_front.width <= RESET_WIDTH;
+       pending_front.height <= RESET_HEIGHT;
+       pending_front.fast_threshold <= RESET_FAST_THRESHOLD;
++      pending_front.all_tiles <= RESET_ALL_TILES;
+     end else if (take) begin
+       if (written.width) begin
+         pending_front.width <= staged.width;
+@@ -237,6 +240,9 @@
+       if (written.fast_threshold) begin
+         pending_front.fast_threshold <= staged.fast_threshold;
+       end
++      if (written.all_tiles) begin
++        pending_front.all_tiles <= staged.all_tiles;
++      end
+     end
+   end
+ 
+diff -ruN a/rtl/ftrk_pixel_in.sv b/rtl/ftrk_pixel_in.sv
+--- a/rtl/ftrk_pixel_in.sv
++++ b/rtl/ftrk_pixel_in.sv
+@@ -78,6 +78,7 @@
+   logic [3:0]    refused_count;
+   logic [3:0]    refused_base;
+   front_cfg_t    header_cfg;
++  logic          header_all_tiles;
+ 
+   close_record_t close_queue [2];
+   close_record_t close_new;
+@@ -99,6 +100,7 @@
+   logic          head_valid;
+   logic          flush_now;
+   logic          pop;
++  logic          all_tiles_now;
+ 
+   // Capture the stream at the pins
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -227,6 +229,19 @@
+     end
+   end
+ 
++  // Keep the frame's all-tiles bit from the accepting beat
++  // The bit is sampled with accept, one edge before header_cfg, because it must
++  // already reach the header's first mask byte.
++  assign all_tiles_now = accept ? pending_front.all_tiles : header_all_tiles;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      header_all_tiles <= 1'b0;
++    end else begin
++      header_all_tiles <= all_tiles_now;
++    end
++  end
++
+   // Flush the pipeline of the oldest closed frame, then request its frame end.
+   // A second record can only be a header cut short while the first is flushing.
+   assign head_valid = close_count != 2'd0;
+@@ -278,7 +293,7 @@
+ 
+   always_ff @(posedge clk) begin
+     header_index <= accept ? 6'd0 : header_count;
+-    header_data <= in_data;
++    header_data <= in_data | {8{all_tiles_now}};
+     header_slot <= accept ? tag_count[0] : open_tag[0];
+     end_tag <= close_queue[0].tag;
+     end_mask_complete <= close_queue[0].mask_complete;
+diff -ruN a/rtl/ftrk_pkg.sv b/rtl/ftrk_pkg.sv
+--- a/rtl/ftrk_pkg.sv
++++ b/rtl/ftrk_pkg.sv
+@@ -45,6 +45,7 @@
+   parameter logic [7:0] CFG_MATCH_MARGIN = 8'h04;
+   parameter logic [7:0] CFG_WINDOW_RADIUS = 8'h05;
+   parameter logic [7:0] CFG_MISS_LIMIT = 8'h06;
++  parameter logic [7:0] CFG_DETECT_MODE = 8'h07;
+ 
+   // Configuration reset values
+   parameter logic [9:0] RESET_WIDTH = 10'd640;
+@@ -54,9 +55,12 @@
+   parameter logic [7:0] RESET_MATCH_MARGIN = 8'd8;
+   parameter logic [5:0] RESET_WINDOW_RADIUS = 6'd16;
+   parameter logic [3:0] RESET_MISS_LIMIT = 4'd3;
++  parameter logic RESET_ALL_TILES = 1'b0;
+ 
+   // Front-end settings, taken at an accepted header
++  // Fields added later go first, so that the others keep their bit indices.
+   typedef struct packed {
++    logic all_tiles;
+     logic [9:0] width;
+     logic [8:0] height;
+     logic [7:0] fast_threshold;
+@@ -72,6 +76,7 @@
+ 
+   // Written-field mask of a configuration packet
+   typedef struct packed {
++    logic all_tiles;
+     logic width;
+     logic height;
+     logic fast_threshold;
+@@ -82,6 +87,7 @@
+   } cfg_written_t;
+ 
+   typedef struct packed {
++    logic all_tiles;
+     logic [9:0] width;
+     logic [8:0] height;
+     logic [7:0] fast_threshold;
