@@ -247,3 +247,81 @@ figures are estimates from the kit's Liberty tables and hand wire delays.
      - Revision B's sign-off (``slack``, ``frozen``) and its disturbance
        record.
 
+
+Spare cells and the metal-only steppings
+----------------------------------------
+
+The plan for spare islands and the ALL_TILES steppings A1 and B1
+(specification sections "Spare cells" and "Metal-only steppings") was
+reviewed in the same way before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every register is a scan flip-flop. A spare flip-flop left out of the
+       chains, or a plain one, fails the scan flush and the floorplan check's
+       chain and test-enable counts in A and B, and once an ECO uses it the
+       ALL_TILES register sits outside every chain.
+     - high
+     - Spare flip-flops are the design's scan flip-flop, with SCE on
+       ``scan_en``, reset on their domain's reset and D tied low, stitched
+       into their domain's chain in the base. The ECO rewires only D and Q.
+     - Scan flush and floorplan check on A and B with spares, and on A1 and
+       B1 after the ECO (own checks of run closing-6).
+   * - S2
+     - Carrying ALL_TILES into the back end puts an OR from spares and up to
+       500 um of wire on the paths from track state to the commit decision
+       (+0.29 ns at closing-5's global route), whose placer buffers a
+       metal-only change cannot resize, so A1 and B1 miss setup. The plan's
+       "every tile" also contradicted the rule that rows beyond the mask are
+       never changed.
+     - high
+     - ALL_TILES is applied where the header writes the mask: the mask bytes
+       are ORed with the frame's bit, so the score buffer holds ones and the
+       detector and sweep read them through unchanged paths. Rows beyond the
+       mask stay unchanged.
+     - Bench run ``all_tiles`` of the patched testbench (all-zero mask with
+       the bit set, cleared again, set by a packet while a frame is open,
+       incomplete headers, HEIGHT 500, each reset), and sign-off timing of
+       A1 and B1.
+   * - S3
+     - The stock metal-only procedure destroys and reroutes each touched
+       net. A touched net that crosses the matcher column on Metal5 loses its
+       Metal5 and Via3/Via4 shapes when rerouted on Metal1 to Metal3, and the
+       held-layer check fails.
+     - high
+     - A touched net keeps its wiring and only the new branch is routed. The
+       ECO script checks by query, before any edit, that no touched net's
+       wiring changes on Metal4 or above or Via3 or above, and stops
+       otherwise.
+     - The ECO's stop on a bad input (``make a1-precheck-stop``), and
+       ``[frozen]`` layers in the sign-off of A1 and B1.
+   * - S4
+     - The change needs two fabric registers near the configuration unit and
+       core registers beside them and in the front end. Islands there carried
+       only fabric flip-flops, a spare's clock cannot be changed later without
+       editing the tree on Metal4 and Metal5, and the floorplan check measured
+       the distance to any island, whatever its clock.
+     - medium
+     - Islands within 250 um of the configuration or record unit carry two
+       flip-flops of each clock, and the floorplan check holds the 250 um
+       reach for each clock separately.
+     - Floorplan check on A with spares, seen to fail once on a removed
+       island (``make spares-bad``).
+   * - S5
+     - A1 and B1 have no locked limits file of their own for the change's
+       targets.
+     - medium
+     - Not taken. A1 and B1 are held to their base revisions' limits, which
+       their configurations include, as an ECO must be. The change's own
+       targets (spares used, masks changed, slack before and after) follow
+       the implementation and stand in the ECO's report and the run record,
+       beside the ``[frozen]`` table of each configuration.
+     - The ECO report and run record of A1 and B1 (closing-6).

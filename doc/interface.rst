@@ -479,6 +479,12 @@ word until the core has taken it.
      - 3:0
      - 3
      - A track is evicted when misses exceeds it
+   * - 0x07
+     - DETECT_MODE
+     - 0
+     - 0
+     - Bit 0 ALL_TILES (steppings A1 and B1 only, see Detect mode).
+       Revisions A and B ignore the address.
 
 Every setting takes effect at one frame for all units: the first frame whose
 header is accepted after the packet has reached the pending configuration.
@@ -486,6 +492,42 @@ The back end keeps each unfinished frame's snapshot by tag, so a frame is
 detected and matched with one set of values, whatever the queue and record
 backpressure do. A packet that arrives while a frame is open applies to the
 next frame.
+
+Detect mode (steppings A1 and B1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Steppings A1 and B1 add DETECT_MODE. Revisions A and B treat 0x07 as an
+unknown address, so a host that never writes it sees the same behaviour on
+every revision.
+
+While ALL_TILES is set in the configuration that a frame takes, every tile
+that the frame's mask covers counts as changed, whatever the header's mask
+bits say. This holds for corner detection and for the miss accounting alike,
+so with an all-zero mask the frame reports corners over the whole frame and
+every track that no candidate matches is charged a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - Outcome
+   * - ALL_TILES written by a packet while a frame is open
+     - The open frame keeps its own value. The bit applies from the next
+       accepted header, like every other setting.
+   * - Header not complete (cut by ``pix_tuser``)
+     - The frame has no changed tiles, whatever ALL_TILES says.
+   * - HEIGHT over 480
+     - Tile rows beyond the mask (y of 480 and more) stay unchanged.
+   * - Core or fabric reset
+     - ALL_TILES returns to 0 with the rest of the configuration of that
+       domain's side (the pending value on a core reset, a staged write not
+       yet taken on a fabric reset).
+
+The frame takes ALL_TILES from the pending configuration in the cycle that
+accepts the header's first beat, one core cycle before it takes the other
+settings. A packet whose take lands on exactly the edge after that cycle
+gives the frame its other settings but not its ALL_TILES value, which then
+applies from the next frame.
 
 Resets
 ------

@@ -951,3 +951,184 @@ placement the column select is again the worst path at global route
 ``buf_1`` and ``buf_2``). The path meets timing, so the RTL stays frozen. A
 registered one-hot copy of the lane select for each line-buffer pair (about
 20 flip-flops) would take the decode and the tree off it.
+
+Spare cells
+-----------
+
+Both revisions carry spare cells in islands, so that a functional change
+after revision A's base layers are released can be made in metal only. Each
+island holds one kind of every gate that a small change needs, two scan
+flip-flops, and the tie cells that hold them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Connections in the base
+   * - flip-flops
+     - 2 ``sg13g2_sdfrbpq_1`` (``flop_core_0``, ``flop_core_1``), or 4 with
+       ``flop_fabric_0`` and ``flop_fabric_1`` where the island lies within
+       250 um of the configuration or record unit
+     - D tied low, CLK on the ungated clock net of the registers around the
+       island (a leaf of the tree once it is built), RESET_B on the domain's
+       synchronized reset, SCE on ``scan_en``, SCD and Q stitched into the
+       domain's scan chain
+   * - gates
+     - 2 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_1``, ``a21oi_1``, ``o21ai_1``,
+       ``mux2_1``, ``xor2_1``, ``buf_4``
+     - every input on the island's tie cells, output open
+   * - ties
+     - two ``tielo`` and two ``tiehi``
+     - nets ``spare_<col>_<row>_lo``, ``_lo_1``, ``_hi`` and ``_hi_1``, at
+       most eight pins each, the Liberty fanout limit
+
+Every spare is named ``spare_<col>_<row>_<kind>``, where ``col`` and ``row``
+are the island's lattice point. The islands are inserted after global
+placement and before the scan chains are stitched (``flow/spares.tcl``,
+sourced by the post-placement hook), so the chain stitching and the tree
+builder take the spare flip-flops like any register, and legalization places
+each island's cells beside one another, placed FIRM. Every spare gate and
+tie is ``dont_touch``, so repair and fill leave it alone. The flip-flops are
+left free, because the chain stitching, the tree builder and repair all move
+their pins, which ``dont_touch`` forbids (ODB-0369, ODB-0370, RSZ-3006).
+Placement repair upsized spare flip-flops that drove long chain hops, so
+every hop over 100 um from a spare gets an ``sg13g2_buf_2`` (``chainbuf_*``)
+beside it, and the floorplan check holds each flip-flop's cell and pins.
+
+An ECO that uses a spare flip-flop rewires only its D and Q. Its clock, reset
+and chain connections stay, so neither the tree, the reset net nor a chain
+is edited on Metal4 or above.
+
+Island lattice
+~~~~~~~~~~~~~~
+
+Every logic cell must lie within 250 um (Manhattan) of an island with
+flip-flops of its own clock. The islands stand on the even points of a
+square lattice, whose farthest point from the nearest even point is one step
+(Manhattan), so the step is the reach less an allowance of 25 um for the
+island's own extent, the 10 um sampling of the coverage check and
+legalization. The core divides into 12 x 8 steps of 209.8 um, whose 59 even
+points carry an island each. An island whose point falls on a macro, its
+halo or the core edge moves to the nearest free row space (22 of them), and
+five odd points whose neighbours moved get an island of their own, so that
+no free row space is left more than 220 um from an island. That gives 64
+islands, where the plan estimated about 50 from a 250 um grid without edges
+or macros.
+
+The configuration and record units sit in the north-east corner, and 18
+islands lie within 250 um of one of their cells. Those carry two fabric
+flip-flops as well, so that a change to the fabric side has flip-flops of
+both clocks beside it, and every register of ``clk_fabric`` lies within
+reach of a fabric spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run dev-s1, placement)
+     - Value
+   * - Islands
+     - 64, 18 with flip-flops of both clocks
+   * - Spare cells
+     - 1,124, 2.06% of the 54,536 other standard cells
+   * - Spare area
+     - 19,008 um2, 1.89% of the other standard cells' 1,003,450 um2
+   * - Clock sinks added
+     - 128 on ``clk_core`` (9,015 registers), 36 on ``clk_fabric`` (257)
+   * - Farthest logic cell from a spare flip-flop of its clock
+     - 214 um (``clk_core``), 209 um (``clk_fabric``)
+
+The spares stay out of the cell counts and the utilization that the sizing
+above and the floorplan check use. The floorplan check (``make flow-check``
+and the own checks on every final database) holds the island count, each
+island's mix, the spare flip-flops' connections and chains, and the 250 um
+reach for each clock separately. ``make spares-bad`` shows it failing
+on a copy of the placed database with one island removed.
+
+Metal-only steppings
+--------------------
+
+Stepping A1 is revision A with the ALL_TILES change (configuration register
+0x07, see the interface description, section Detect mode), made on A's
+routed database with spare cells and new wiring on Metal1 to Metal3 only.
+Stepping B1 is the same change on revision B's routed database. The base
+layers (every cell in its place, fill included) and every layer from Via3 up
+stay exactly as in the base, so a stepping needs new masks for Metal1 to
+Metal3 and Via1 and Via2 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A1
+     - B1
+   * - start
+     - A's final database
+     - B's final database
+   * - sign-off configuration
+     - ``signoff/ftrk_a1.toml``, with A's limits
+     - ``signoff/ftrk_b1.toml``, with B's and A's limits
+   * - kept (``[frozen]``)
+     - ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``,
+       ``outline``
+     - the same
+   * - held layers
+     - Metal4, Metal5, TopMetal1, TopMetal2, Via3, Via4, TopVia1, TopVia2
+     - the same
+   * - function
+     - the patched RTL (``eco/a1/``)
+     - the same
+
+The change
+~~~~~~~~~~
+
+The mask is where the change is cheapest and safest. The header's mask bytes
+are ORed with the frame's ALL_TILES bit on their way into the header data
+register of the pixel input, so the score buffer holds ones in that frame's
+mask slot, and the detector and the miss sweep read them through their
+existing paths. No back-end copy of the bit exists, so no path from track
+state to the commit decision changes. The patch adds four registers: the
+staged and written bits in the fabric domain, the pending bit in the core
+domain, and the frame's bit in the pixel input, which is taken from the
+pending configuration at the beat that accepts the header.
+
+``eco/a1/`` holds the patch to copies of ``rtl/``, ``model/``, ``tb/``,
+``tests/`` and ``design.json``. ``make a1-src`` applies it to a copy under
+``build/a1/src``, and the base sources stay as they are, so make rebuilds
+revisions A and B unchanged. ``make a1-synth`` synthesizes the patched RTL
+with the base's script. That netlist is what equivalence compares A1 and B1
+with.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_map.py`` compares the base's final netlist with the patched
+netlist. Registers are matched by name, and a random bit-parallel simulation
+(4,096 patterns, with every matched register output, macro output and input
+port shared, and scan held off) gives each net a signature. A register whose
+next state differs has changed, and a register of the patched netlist with no
+twin in the base is new. The cone of each changed or new register is walked
+back in the patched netlist until it meets a net whose signature, or its
+complement, exists in the base. Those nets are tapped where they stand, and
+the gates in between are mapped by Yosys and ABC onto the spare gate types
+alone. The script then applies the plan to the base on fresh patterns and
+stops unless every register, macro input and output matches the patched
+netlist. Signatures are not a proof, so sign-off's equivalence check decides.
+
+For ALL_TILES the plan changes the D input of the eight header data
+registers and adds four registers and 29 gates, which fit in three islands
+beside the pixel input and the configuration unit.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``flow/eco_metal.tcl`` applies the plan to the routed database. It takes the
+nearest free spare of each type (and of the right clock for a flip-flop) by
+query, and before any edit it checks that no touched net's wiring would
+change on Metal4 and above or on Via3 and above. A touched net keeps its
+wiring. Only the stub that ends on a pin leaving the net is cut, and only if
+that stub lies on Metal1 to Metal3. The new connections are routed in a
+scratch session from the database's DEF, in which every other net is held as
+special wiring and the routing layers end at Metal3, and their wires are
+spliced back into the database. Timing may be repaired with spares only,
+since sizing and new cells would change the base layers.
