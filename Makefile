@@ -35,11 +35,14 @@ early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # Test command of the README
-ci: model-test cases-check ci-function flow-check early
+ci: model-test cases-check ci-function a1-ci flow-check early
 
 include flow/flow.mk
+include flow/spares.mk
 
 include flow/revb.mk
+include eco/a1.mk
+include flow/steppings.mk
 include flow/views.mk
 
 clean:
@@ -50,23 +53,57 @@ ir-sources:
 	IR_ODB=$(FLOW_RESULTS)/3_place.odb IR_OUT=signoff/ftrk_ir_sources.toml \
 	  openroad -exit -no_splash scripts/gen_ir_sources.tcl
 
-# Project's own checks on the final layouts of both revisions
-# Each check runs whatever the others gave, and any failure fails the target.
-# OWN_RUN and OWN_RECORD choose the run record's name and place (revb-record).
+# Project's own checks on the final layouts of both revisions and both steppings
+# Each revision's checks run beside the others', each check runs whatever the
+# others gave, and any failure fails the target. OWN_RUN and OWN_RECORD choose
+# the run record's name and place (revb-record).
+OWN_REVISIONS = a b a1 b1
+.PHONY: $(addprefix own-checks-,$(OWN_REVISIONS))
 own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory -k idle-power-a idle-power-b || status=1; \
-	scripts/four_state_sim.sh || status=1; \
-	scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v || status=1; \
-	scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v || status=1; \
-	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_slow.spef \
-	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
-	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef CORNER=typ \
+	$(MAKE) --no-print-directory -k -j4 --output-sync=target $(addprefix own-checks-,$(OWN_REVISIONS))
+
+# Clock tree report and floorplan check of one database
+# Arguments: name, database, slow SPEF, 1 for a stepping
+define own_layout_checks
+	ODB=$(2) SDC=constraints/ftrk.sdc SPEF=$(3) \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(VIEWS_A_ODB) || status=1; \
+	  RUN_LOG_NAME_STEM=check_floorplan_final_$(1) CHECK_ODB=$(abspath $(2)) CHECK_STEPPING=$(4) || status=1;
+endef
+
+own-checks-a:
+	status=0; \
+	$(MAKE) --no-print-directory views-a || status=1; \
+	$(MAKE) --no-print-directory idle-power-a || status=1; \
+	scripts/four_state_sim.sh || status=1; \
+	SCAN_FLUSH_WORK=build/scripts/scan/a scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v || status=1; \
+	$(call own_layout_checks,a,$(VIEWS_A_ODB),$(VIEWS_A_DIR)/ftrk_slow.spef) \
+	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef CORNER=typ \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
+	exit $$status
+
+own-checks-b:
+	status=0; \
+	$(MAKE) --no-print-directory views-b || status=1; \
+	$(MAKE) --no-print-directory idle-power-b || status=1; \
+	SCAN_FLUSH_WORK=build/scripts/scan/b scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v || status=1; \
+	$(call own_layout_checks,b,$(VIEWS_B_ODB),$(VIEWS_B_DIR)/ftrk_slow.spef) \
 	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="$(OWN_RECORD_ARGS)" || status=1; \
+	exit $$status
+
+# A stepping's checks run on the patched sources
+# A1 and B1 share the patched RTL, so its four-state simulation runs once.
+STEPPING_a1 = A1
+STEPPING_b1 = B1
+own-checks-a1 own-checks-b1: own-checks-%:
+	status=0; \
+	$(MAKE) --no-print-directory views-$* || status=1; \
+	$(MAKE) --no-print-directory idle-power-$* || status=1; \
+	$(if $(filter a1,$*),scripts/four_state_sim.sh $(A1_SRC) || status=1;,\
+	  echo "own-checks-$*: the patched RTL's four-state simulation runs in own-checks-a1";) \
+	SCAN_FLUSH_WORK=build/scripts/scan/$* scripts/scan_flush.sh $(VIEWS_$(STEPPING_$*)_DIR)/ftrk.v || status=1; \
+	$(call own_layout_checks,$*,$(VIEWS_$(STEPPING_$*)_ODB),$(VIEWS_$(STEPPING_$*)_DIR)/ftrk_slow.spef,1) \
+	$(MAKE) --no-print-directory $*-report-check || status=1; \
 	exit $$status
 
 # Layout pictures of both revisions and revision A's placement for the README
@@ -85,20 +122,46 @@ placement-pictures:
 	klayout -b -r scripts/placement_picture.py -rd tsv=$(PICTURES_DIR)/placement_a.tsv \
 	  -rd png=$(PLACEMENT_A_PNG) -rd "title=ftrk revision A placement"
 
-# Every stage to GDS for both revisions, then both sign-offs and the own checks
-# Revision A's sign-off runs while revision B is made from A's database.
-SIGNOFF_JOBS = 7
-# A failed ECO stage fails the target, but sign-off still judges the
-# database that it finished.
+# Every stage to GDS for both revisions and both steppings, then the four
+# sign-offs and the own checks
+# Each sign-off starts as soon as its database is written: A's beside the
+# making of B and A1, B1's once B is made. The patched RTL is synthesized
+# beside revision A's flow. A failed ECO stage fails the target, but sign-off
+# still judges the database that it finished.
+SIGNOFF_JOBS = 5
+.PHONY: signoff-all signoff-a signoff-b signoff-a1 signoff-b1 b1-after-revb
 signoff:
 	mkdir -p build/logs
 	status=0; \
+	$(MAKE) --no-print-directory a1-synth > build/logs/a1_synth.log 2>&1 & synth=$$!; \
 	$(MAKE) --no-print-directory flow-final || status=1; \
+	wait $$synth || { echo "signoff: patched synthesis failed, see build/logs/a1_synth.log"; status=1; }; \
 	[ -f $(FLOW_RESULTS)/6_final.odb ] || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/logs/signoff_a.log 2>&1 & a=$$!; \
-	{ $(MAKE) --no-print-directory revb && \
-	  signoff run signoff/ftrk_revb.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_b.log 2>&1; } || status=1; \
-	wait $$a || status=1; \
-	grep -h "^SIGNOFF" build/logs/signoff_a.log build/logs/signoff_b.log; \
+	$(MAKE) --no-print-directory -k -j4 signoff-all || status=1; \
+	grep -h "^SIGNOFF" build/logs/signoff_a.log build/logs/signoff_b.log build/logs/signoff_a1.log build/logs/signoff_b1.log; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+signoff-all: signoff-a signoff-b signoff-a1 signoff-b1
+
+# Sign-off of one configuration into its log
+# A verdict other than SIGNOFF PASS fails the step.
+define signoff_step
+	signoff run $(1) -j $(SIGNOFF_JOBS) > build/logs/$(2).log 2>&1; \
+	grep -q "^SIGNOFF PASS" build/logs/$(2).log
+endef
+
+signoff-a:
+	$(call signoff_step,$(SIGNOFF_CONFIG),signoff_a)
+
+signoff-b: revb
+	$(call signoff_step,signoff/ftrk_revb.toml,signoff_b)
+
+signoff-a1: a1
+	$(call signoff_step,signoff/ftrk_a1.toml,signoff_a1)
+
+b1-after-revb: revb
+	$(MAKE) --no-print-directory b1
+
+signoff-b1: b1-after-revb
+	$(call signoff_step,signoff/ftrk_b1.toml,signoff_b1)

@@ -363,6 +363,52 @@ constraints gave the same slow model on the route-2 database. They do depend
 on the layout, and the ECO reroutes the track-record nets, so use each
 revision's own views.
 
+Steppings A1 and B1
+-------------------
+
+Steppings A1 and B1 are revisions A and B with one change, DETECT_MODE
+(configuration address 0x07, bit 0 ALL_TILES, see the interface
+description, section Detect mode), made in metal only from the spare cells
+that both bases carry. A host that never writes 0x07 sees the same
+behaviour on all four. A stepping keeps its base revision's pins, pin order
+file, constraints, outline, supply grid, clock tree and scan chains, and
+every layer from Via3 up, so it drops into the same place in the chip with
+new masks for Metal1 to Metal3 and Via1 and Via2 only. Its timing models do
+change, a little, so use each stepping's own views (``make views`` writes
+them under ``build/views/a1`` and ``build/views/b1``). The steppings are not
+built yet, since the ECO's router does not finish (the README lists the open
+items), so no stepping views exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A1
+     - B1
+   * - Base
+     - revision A's final database
+     - revision B's final database
+   * - Pins, pin order, constraints
+     - as revision A
+     - as revision B
+   * - Sign-off configuration
+     - ``signoff/ftrk_a1.toml``
+     - ``signoff/ftrk_b1.toml``
+   * - Function
+     - the patched RTL (``eco/a1/``, ``make a1-src``)
+     - the same
+
+Spare cells
+~~~~~~~~~~~
+
+Each base carries 64 spare islands, named ``spare_<col>_<row>_*``. An island
+holds 2 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_1``, ``a21oi_1``, ``o21ai_1``,
+``mux2_1``, ``xor2_1``, ``buf_4`` and two scan flip-flops of the clock
+around it (four, two of each clock, in the 18 islands near the configuration
+and record units). A later metal-only change should take its spares from the
+islands nearest to the logic it changes. The spares that A1 and B1 leave
+free are listed by island in the ECO report of each stepping.
+
 SRAM models and estimates
 -------------------------
 

@@ -1025,7 +1025,7 @@ reach of a fabric spare.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run dev-s1, placement)
+   * - Figure (run dev-s2, placement)
      - Value
    * - Islands
      - 64, 18 with flip-flops of both clocks
@@ -1127,7 +1127,12 @@ nearest free spare of each type (and of the right clock for a flip-flop) by
 query, and before any edit it checks that no touched net's wiring would
 change on Metal4 and above or on Via3 and above. A touched net keeps its
 wiring. Only the stub that ends on a pin leaving the net is cut, and only if
-that stub lies on Metal1 to Metal3. The new connections are routed in a
+that stub lies on Metal1 to Metal3. The island tie nets are the exception.
+A tie net often runs on one Metal2 track over the vias of all its inputs, so
+a freed input would stay under the tie's wire, out of the router's reach.
+Each tie net that loses or gains a pin therefore loses all its wiring, which
+must lie on Metal1 to Metal3, and is routed again whole, and the ECO report
+lists those nets. The new connections are routed in a
 scratch session from the database's DEF, in which every other net is held as
 special wiring and the routing layers end at Metal3, and their wires are
 spliced back into the database. Timing may be repaired with spares only,

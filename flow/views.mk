@@ -17,11 +17,21 @@ VIEWS_B_ODB ?= $(REVB_RESULTS)/6_final.odb
 VIEWS_B_GDS ?= $(REVB_RESULTS)/6_final.gds
 VIEWS_B_PINS := flow/pin_order_revb.cfg
 
+# Steppings A1 and B1, from the metal-only ECO on routed A and B
+A1_RESULTS ?= build/a1/flow/results/ihp-sg13g2/ftrk/base
+B1_RESULTS ?= build/b1/flow/results/ihp-sg13g2/ftrk/base
+VIEWS_A1_DIR ?= $(VIEWS_ROOT)/a1
+VIEWS_A1_ODB ?= $(A1_RESULTS)/6_final.odb
+VIEWS_A1_GDS ?= $(A1_RESULTS)/6_final.gds
+VIEWS_B1_DIR ?= $(VIEWS_ROOT)/b1
+VIEWS_B1_ODB ?= $(B1_RESULTS)/6_final.odb
+VIEWS_B1_GDS ?= $(B1_RESULTS)/6_final.gds
+
 VIEWS_FILES := ftrk.gds ftrk.lef ftrk.v ftrk_pin_order.cfg ftrk_func.sdc ftrk_shift.sdc \
   ftrk_slow.spef ftrk_typ.spef ftrk_fast.spef \
   ftrk_slow_1p08V_125C.lib ftrk_typ_1p20V_25C.lib ftrk_fast_1p32V_m40C.lib
 
-.PHONY: views views-a views-b idle-power idle-power-a idle-power-b
+.PHONY: views views-a views-b views-a1 views-b1 idle-power idle-power-a idle-power-b idle-power-a1 idle-power-b1
 
 # Write the views of one revision
 # Arguments: revision, folder, database, GDS, pin order. Each corner has a
@@ -57,13 +67,25 @@ views-a:
 views-b:
 	$(call write_views,B,$(VIEWS_B_DIR),$(VIEWS_B_ODB),$(VIEWS_B_GDS),$(VIEWS_B_PINS))
 
-# Revision B is written once its database exists
+# A stepping keeps its base revision's pins and constraints
+views-a1:
+	$(call write_views,A,$(VIEWS_A1_DIR),$(VIEWS_A1_ODB),$(VIEWS_A1_GDS),$(VIEWS_A_PINS))
+
+views-b1:
+	$(call write_views,B,$(VIEWS_B1_DIR),$(VIEWS_B1_ODB),$(VIEWS_B1_GDS),$(VIEWS_B_PINS))
+
+# Revision B and the steppings are written once their databases exist
 views: views-a
-	@if [ -f $(VIEWS_B_ODB) ]; then \
-	  $(MAKE) --no-print-directory views-b; \
-	else \
-	  echo "views: revision B skipped, no database at $(VIEWS_B_ODB)"; \
-	fi
+	@status=0; \
+	for target in b:$(VIEWS_B_ODB) a1:$(VIEWS_A1_ODB) b1:$(VIEWS_B1_ODB); do \
+	  name=$${target%%:*}; odb=$${target#*:}; \
+	  if [ -f $$odb ]; then \
+	    $(MAKE) --no-print-directory views-$$name || status=1; \
+	  else \
+	    echo "views: $$name skipped, no database at $$odb"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Idle power of one revision
 # Arguments: revision, folder, views target letter. Reads the folder's netlist
@@ -83,9 +105,20 @@ idle-power-a:
 idle-power-b:
 	$(call idle_power,B,$(VIEWS_B_DIR),b)
 
+idle-power-a1:
+	$(call idle_power,A,$(VIEWS_A1_DIR),a1)
+
+idle-power-b1:
+	$(call idle_power,B,$(VIEWS_B1_DIR),b1)
+
 idle-power: idle-power-a
-	@if [ -f $(VIEWS_B_DIR)/ftrk.v ]; then \
-	  $(MAKE) --no-print-directory idle-power-b; \
-	else \
-	  echo "idle power: revision B skipped, no views in $(VIEWS_B_DIR)"; \
-	fi
+	@status=0; \
+	for target in b:$(VIEWS_B_DIR) a1:$(VIEWS_A1_DIR) b1:$(VIEWS_B1_DIR); do \
+	  name=$${target%%:*}; dir=$${target#*:}; \
+	  if [ -f $$dir/ftrk.v ]; then \
+	    $(MAKE) --no-print-directory idle-power-$$name || status=1; \
+	  else \
+	    echo "idle power: $$name skipped, no views in $$dir"; \
+	  fi; \
+	done; \
+	exit $$status

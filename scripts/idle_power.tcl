@@ -64,8 +64,12 @@ if {[llength $macro_cells] == 0} {
 }
 puts "idle power: [llength $macro_cells] SRAM macros set apart"
 
+# Find the spare cells and their chain buffers
+set spare_cells [concat [get_cells -quiet spare_*] [get_cells -quiet chainbuf_*]]
+puts "idle power: [llength $spare_cells] spare cells and chain buffers reported apart"
+
 # Measure one window
-proc window_power {name vcd macro_cells} {
+proc window_power {name vcd macro_cells spare_cells} {
   read_vcd -scope power_dump/bench/dut $vcd
   sta::redirect_string_begin
   report_activity_annotation
@@ -86,11 +90,15 @@ proc window_power {name vcd macro_cells} {
   foreach cell $macro_cells {
     set macro [expr {$macro + [lindex [sta::instance_power $cell $scene] 3]}]
   }
-  return [list [expr {1e3 * ($total - $macro)}] [expr {1e3 * $macro}]]
+  set spare 0.0
+  foreach cell $spare_cells {
+    set spare [expr {$spare + [lindex [sta::instance_power $cell $scene] 3]}]
+  }
+  return [list [expr {1e3 * ($total - $macro)}] [expr {1e3 * $macro}] [expr {1e3 * $spare}]]
 }
 
-lassign [window_power idle $::env(IDLE_VCD) $macro_cells] idle_cells idle_macros
-lassign [window_power workload $::env(WORKLOAD_VCD) $macro_cells] load_cells load_macros
+lassign [window_power idle $::env(IDLE_VCD) $macro_cells $spare_cells] idle_cells idle_macros idle_spares
+lassign [window_power workload $::env(WORKLOAD_VCD) $macro_cells $spare_cells] load_cells load_macros load_spares
 
 # Compare standard-cell power
 if {$load_cells <= 0.0} {
@@ -101,6 +109,7 @@ puts ""
 puts [format "%-24s %12s %12s" "power (mW)" idle workload]
 puts [format "%-24s %12.3f %12.3f" "standard cells" $idle_cells $load_cells]
 puts [format "%-24s %12.3f %12.3f" "SRAM macros (not judged)" $idle_macros $load_macros]
+puts [format "%-24s %12.3f %12.3f" "spares (in cells above)" $idle_spares $load_spares]
 puts [format "idle power: idle is %.1f%% of full load, limit %.1f%%" $ratio $limit_pct]
 if {$ratio <= $limit_pct} {
   puts "PASS idle_power"

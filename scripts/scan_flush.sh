@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 project=$(pwd)
-build=$project/build/scripts/scan
+build=${SCAN_FLUSH_WORK:-$project/build/scripts/scan}
 chains=8
 margin=${SCAN_MARGIN:-32}
 

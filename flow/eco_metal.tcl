@@ -1,0 +1,1159 @@
+# Metal-only ECO on spare cells
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_metal_wires.tcl]
+package require json
+
+set phase $::env(ECO_METAL_PHASE)
+set report_dir $::env(REPORTS_DIR)
+file mkdir $report_dir
+
+# Time a database on its own extraction
+# The extraction rules are nominal, so each corner reads its SPEF with the
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as
+# flow/eco.tcl does. Extraction rewrites wire ends in the session's database,
+# so this runs in a session that writes no database.
+if {$phase eq "timing"} {
+  set label $::env(ECO_METAL_LABEL)
+  load_design $::env(ECO_METAL_ODB) $::env(ECO_METAL_SDC)
+  set signature [eco_metal::signature]
+  puts "eco_metal: $::env(ECO_METAL_ODB) has checksum $signature"
+  set spef_stem $::env(RESULTS_DIR)/eco_metal_$label
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set applied 1.0
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set step [expr {$scale / $applied}]
+    adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
+    set applied $scale
+    write_spef ${spef_stem}_$corner.spef
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${spef_stem}_$corner.spef
+  }
+
+  # Collect the worst slack and the failing endpoints at each corner
+  set lines {}
+  foreach corner $::env(CORNERS) {
+    foreach check {max min} {
+      set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set worst [find_timing_paths -path_delay $check -corner $corner -group_path_count 1]
+      set slack [get_property [lindex $worst 0] slack]
+      set total 0.0
+      foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      lappend lines [format "%s %s %s %.3f %d %.3f" $label $corner \
+        [dict get {max setup min hold} $check] $slack [llength $paths] $total]
+    }
+  }
+
+  # Time the paths through the ECO's pins
+  set eco_lines {}
+  if {[file exists $::env(ECO_METAL_PINS)]} {
+    set file [open $::env(ECO_METAL_PINS)]
+    set pin_names [read $file]
+    close $file
+    foreach {kind name} $pin_names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        lappend eco_lines "$label $name not found"
+        continue
+      }
+      foreach corner $::env(CORNERS) {
+        foreach check {max min} {
+          if {$kind eq "to"} {
+            set path [find_timing_paths -to $pin -path_delay $check -corner $corner]
+          } else {
+            set path [find_timing_paths -from $pin -path_delay $check -corner $corner]
+          }
+          if {![llength $path]} {
+            lappend eco_lines [format "%s %s %s %s %s untimed" $label $kind $name $corner \
+              [dict get {max setup min hold} $check]]
+          } else {
+            lappend eco_lines [format "%s %s %s %s %s %.3f" $label $kind $name $corner \
+              [dict get {max setup min hold} $check] [get_property [lindex $path 0] slack]]
+          }
+        }
+      }
+    }
+  }
+  set file [open $report_dir/eco_metal_timing_$label.txt w]
+  puts $file [join $lines "\n"]
+  if {[llength $eco_lines]} {
+    puts $file [join $eco_lines "\n"]
+  }
+  close $file
+  foreach line [concat $lines $eco_lines] {
+    puts "eco_metal: $line"
+  }
+
+  # Write the report after the ECO
+  # The database the flow finished must be the one the ECO wrote.
+  if {$label eq "after"} {
+    set file [open $report_dir/eco_metal_checksum.txt]
+    set written [string trim [read $file]]
+    close $file
+    if {$written ne $signature} {
+      error "eco_metal: $::env(ECO_METAL_ODB) differs from the database the ECO wrote ($written)"
+    }
+    set file [open $report_dir/eco_metal_body.txt]
+    set body [read $file]
+    close $file
+    set slack [dict create]
+    foreach name {before after} {
+      set file [open $report_dir/eco_metal_timing_$name.txt]
+      foreach line [split [read $file] "\n"] {
+        if {[llength $line] == 6 && [lindex $line 2] in {setup hold}} {
+          dict set slack [lindex $line 1],[lindex $line 2],$name [lrange $line 3 5]
+        } elseif {[llength $line] == 6 || [llength $line] == 5} {
+          dict lappend slack paths,$name $line
+        }
+      }
+      close $file
+    }
+    set lines [list "Metal-only ECO" "" $body "Timing on the extraction (slow capacitance x1.12, fast x0.88)" ""]
+    lappend lines [format "%-6s %-6s %10s %10s %8s %8s %10s %10s" Corner Check "WNS before" "WNS after" \
+      "Fails b." "Fails a." "TNS before" "TNS after"]
+    foreach corner $::env(CORNERS) {
+      foreach check {setup hold} {
+        lassign [dict get $slack $corner,$check,before] wns_before fails_before tns_before
+        lassign [dict get $slack $corner,$check,after] wns_after fails_after tns_after
+        lappend lines [format "%-6s %-6s %10s %10s %8s %8s %10s %10s" $corner $check $wns_before $wns_after \
+          $fails_before $fails_after $tns_before $tns_after]
+      }
+    }
+    lappend lines "" "Paths through the ECO's pins (slack in ns)" ""
+    foreach name {before after} {
+      if {[dict exists $slack paths,$name]} {
+        foreach line [dict get $slack paths,$name] {
+          lappend lines [join $line " "]
+        }
+      }
+    }
+    lappend lines "" "No timing repair was made: misses, if any, are listed above." \
+      "The final database's checksum equals the ECO's ($signature)."
+    set file [open $report_dir/eco_metal.rpt w]
+    puts $file [join $lines "\n"]
+    close $file
+    puts "eco_metal: report $report_dir/eco_metal.rpt"
+  }
+  puts "eco_metal: timing done"
+  exit
+}
+
+# Read the base and the plan
+read_db $::env(ECO_METAL_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set file [open $::env(ECO_METAL_PLAN)]
+set plan [json::json2dict [read $file]]
+close $file
+puts "eco_metal: base $::env(ECO_METAL_ODB), plan $::env(ECO_METAL_PLAN)"
+
+proc um {value} {
+  return [format %.1f [expr {double($value) / $::dbu}]]
+}
+
+# Find a net or an instance by its netlist name
+# The database keeps bus brackets escaped, the netlist does not.
+proc find_object {kind name} {
+  foreach candidate [list $name [string map {\[ \\\[ \] \\\]} $name] [string map {\\ ""} $name]] {
+    set object [$::block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
+proc plan_get {key {default {}}} {
+  if {[dict exists $::plan $key]} {
+    return [dict get $::plan $key]
+  }
+  return $default
+}
+
+# List the spares by island
+set spare_types {
+  nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
+  mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 buf4 sg13g2_buf_4 flop_core sg13g2_sdfrbpq_1
+  flop_fabric sg13g2_sdfrbpq_1
+}
+set islands [dict create]
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_([0-9]+)_(.+)$} [$inst getName] -> col row kind]} {
+    continue
+  }
+  set island ${col}_$row
+  lassign [$inst getLocation] x y
+  dict lappend islands $island [list $x $y]
+  if {[regexp {^(.+)_[0-9]+$} $kind -> type] && [dict exists $spare_types $type]} {
+    dict set spares [$inst getName] [list $island $type $inst]
+  }
+}
+set island_centre [dict create]
+dict for {island points} $islands {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  dict set island_centre $island [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+if {![dict size $spares]} {
+  error "eco_metal: the base holds no spare cells"
+}
+puts "eco_metal: [dict size $islands] islands, [dict size $spares] spare gates and flops"
+
+# Decide which spares are free
+# A gate is free when its output drives nothing. A flop is free when its D
+# is still on one of its island's low ties: its Q always drives the scan
+# chain.
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc spare_is_free {name} {
+  lassign [dict get $::spares $name] island type inst
+  if {[string match flop_* $type]} {
+    set d_net [[$inst findITerm D] getNet]
+    return [expr {$d_net ne "NULL" && [regexp "^spare_${island}_lo(_1)?\$" [$d_net getName]]}]
+  }
+  set net [[output_term $inst] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  return [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+}
+
+set free [dict create]
+dict for {name entry} $spares {
+  if {[spare_is_free $name]} {
+    dict set free $name 1
+  }
+}
+puts "eco_metal: [dict size $free] spares free"
+
+# Find the spare pins under other nets' Metal2
+# The router reaches a pin through Metal2 above it, or a Metal1 jog. A spare
+# whose pins lie under Metal2 is taken only when no clear spare is in the
+# three nearest islands that have one.
+proc grid_keys {box} {
+  lassign $box layer x0 y0 x1 y1
+  set keys {}
+  for {set gx [expr {$x0 / 10000}]} {$gx <= $x1 / 10000} {incr gx} {
+    for {set gy [expr {$y0 / 10000}]} {$gy <= $y1 / 10000} {incr gy} {
+      lappend keys $gx,$gy
+    }
+  }
+  return $keys
+}
+set pin_grid [dict create]
+dict for {name entry} $spares {
+  set inst [lindex $entry 2]
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$term getNet]
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    foreach box [eco_metal::term_boxes $term] {
+      foreach key [grid_keys $box] {
+        dict lappend pin_grid $key [list $name [[$term getMTerm] getName] $net_name $box]
+      }
+    }
+  }
+}
+set blocked [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  foreach piece [eco_metal::pieces $net] {
+    foreach box [eco_metal::boxes $piece] {
+      if {[lindex $box 0] ne "Metal2"} {
+        continue
+      }
+      foreach key [grid_keys $box] {
+        if {![dict exists $pin_grid $key]} {
+          continue
+        }
+        foreach entry [dict get $pin_grid $key] {
+          lassign $entry spare pin net_name pin_box
+          if {$net_name ne [$net getName]
+              && [eco_metal::touch [lreplace $box 0 0 Metal1] $pin_box]} {
+            dict set blocked $spare $pin 1
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco_metal: [dict size $blocked] spares have a pin under another net's Metal2"
+
+# Mark the islands whose tie inputs lie under other nets' Metal2
+set tie_blocked [dict create]
+dict for {spare pins} $blocked {
+  set inst [lindex [dict get $spares $spare] 2]
+  dict for {pin flag} $pins {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]]} {
+      dict set tie_blocked [lindex [dict get $spares $spare] 0] 1
+    }
+  }
+}
+
+# Resolve the signals
+set signals [plan_get signals]
+set constants [plan_get constants]
+set cells [plan_get cells]
+set new_registers [plan_get new_registers]
+set rewires [plan_get rewire]
+set bad_rewire {}
+if {[info exists ::env(ECO_METAL_BAD_PIN)] && $::env(ECO_METAL_BAD_PIN) ne ""} {
+  set bad_rewire $::env(ECO_METAL_BAD_PIN)
+}
+
+set cell_masters {
+  sg13g2_nand2_1 nand2 sg13g2_nor2_1 nor2 sg13g2_inv_1 inv sg13g2_a21oi_1 a21oi sg13g2_o21ai_1 o21ai
+  sg13g2_mux2_1 mux2 sg13g2_xor2_1 xor2 sg13g2_buf_4 buf4
+}
+set candidates [dict create]
+dict for {signal entry} $signals {
+  if {[dict get $entry kind] eq "existing"} {
+    set nets {}
+    foreach name [dict get $entry candidates] {
+      set net [find_object Net $name]
+      if {$net eq "NULL"} {
+        puts "eco_metal: candidate $name of $signal is not a net of the base"
+      } else {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} {
+      error "eco_metal: no candidate net of $signal is in the base"
+    }
+    dict set candidates $signal $nets
+  } elseif {[dict get $entry kind] ne "new" && ![dict exists $constants $signal]} {
+    error "eco_metal: signal $signal has kind [dict get $entry kind]"
+  }
+}
+set chosen [dict create]
+dict for {signal nets} $candidates {
+  dict set chosen $signal [lindex $nets 0]
+}
+
+# List the items to place: plan cells and new registers
+# Each item has its type and its pins with their signals.
+set items [dict create]
+foreach cell $cells {
+  set type [dict get $cell type]
+  if {![dict exists $cell_masters $type]} {
+    error "eco_metal: cell [dict get $cell name] has type $type, which no island holds"
+  }
+  dict set items cell:[dict get $cell name] [list [dict get $cell_masters $type] [dict get $cell pins]]
+}
+foreach register $new_registers {
+  set clock [dict get $register clock]
+  set type [dict get {clk_core flop_core clk_fabric flop_fabric} $clock]
+  dict set items reg:[dict get $register name] [list $type [dict create D [dict get $register d] Q [dict get $register q]]]
+}
+
+# Find where each signal is needed by the registers the plan rewires
+proc term_point {term} {
+  return [eco_metal::term_centre $term]
+}
+set rewire_terms [dict create]
+foreach entry $rewires {
+  set inst [find_object Inst [dict get $entry inst]]
+  if {$inst eq "NULL"} {
+    error "eco_metal: rewired register [dict get $entry inst] is not in the base"
+  }
+  set term [$inst findITerm [dict get $entry pin]]
+  if {$term eq "NULL"} {
+    error "eco_metal: [dict get $entry inst] has no pin [dict get $entry pin]"
+  }
+  dict lappend rewire_terms [dict get $entry signal] $term
+}
+
+proc nearest_term_point {net x y} {
+  set best ""
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    lassign [term_point $term] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $tx $ty]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc driver_point {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [term_point $term]
+    }
+  }
+  foreach term [$net getBTerms] {
+    return [term_point $term]
+  }
+  return [term_point [lindex [$net getITerms] 0]]
+}
+
+# Give the points an item's pins will reach
+# Rewired register pins and placed items are known points. An existing net
+# counts with its terminal nearest to the known points, or its driver.
+proc item_points {item placed} {
+  lassign [dict get $::items $item] type pins
+  set known {}
+  dict for {pin signal} $pins {
+    if {[dict exists $::rewire_terms $signal]} {
+      foreach term [dict get $::rewire_terms $signal] {
+        lappend known [term_point $term]
+      }
+    }
+    dict for {other location} $placed {
+      if {$other eq $item} {
+        continue
+      }
+      lassign [dict get $::items $other] other_type other_pins
+      if {$signal in [dict values $other_pins]} {
+        lappend known $location
+      }
+    }
+  }
+  set points $known
+  dict for {pin signal} $pins {
+    if {[dict exists $::chosen $signal]} {
+      set net [dict get $::chosen $signal]
+      if {[llength $known]} {
+        lassign [centroid $known] cx cy
+        lappend points [nearest_term_point $net $cx $cy]
+      } else {
+        lappend points [driver_point $net]
+      }
+    }
+  }
+  return [list [llength $known] $points]
+}
+
+proc centroid {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+# Tell whether the router can reach a spare's pins
+# A pin is blocked by another net's Metal2 over it, or by its own tie net's
+# Metal2 that stays over it once its stub is cut, as where the tie's route
+# branches at the pin's via. When tie nets are routed again, an island whose
+# tie inputs lie under other nets' Metal2 is avoided instead. pins maps each
+# pin to its signal.
+proc spare_clear {name pins} {
+  lassign [dict get $::spares $name] island type inst
+  if {$::reroute_ties && [dict exists $::tie_blocked $island]} {
+    return 0
+  }
+  dict for {pin signal} $pins {
+    if {[dict exists $::blocked $name $pin]} {
+      return 0
+    }
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isInputSignal] || $::reroute_ties
+        || ([dict exists $::constants $signal] && ![dict get $::constants $signal])} {
+      continue
+    }
+    if {![dict exists $::stays_over "$name/$pin"]} {
+      set over 0
+      if {[catch {eco_metal::cut_stub $net [list [eco_metal::term_name $term]]} cut]} {
+        set over 1
+      } else {
+        set pin_boxes [lmap box [eco_metal::term_boxes $term] {lreplace $box 0 0 Metal2}]
+        foreach piece [lindex $cut 0] {
+          if {[eco_metal::touches_any [eco_metal::boxes $piece] $pin_boxes]} {
+            set over 1
+          }
+        }
+      }
+      dict set ::stays_over "$name/$pin" $over
+    }
+    if {[dict get $::stays_over "$name/$pin"]} {
+      return 0
+    }
+  }
+  return 1
+}
+set stays_over [dict create]
+set reroute_ties 1
+
+# Pick the nearest free spare of a type: nearest island first
+proc pick_spare {type x y pins} {
+  set options {}
+  dict for {name entry} $::spares {
+    lassign $entry island spare_type inst
+    if {$spare_type ne $type || ![dict exists $::free $name]} {
+      continue
+    }
+    lassign [dict get $::island_centre $island] ix iy
+    lassign [$inst getLocation] sx sy
+    lappend options [list [expr {abs($ix - $x) + abs($iy - $y)}] [expr {abs($sx - $x) + abs($sy - $y)}] \
+      $name $island]
+  }
+  if {![llength $options]} {
+    error "eco_metal: no free spare of type $type is left"
+  }
+  set options [lsort -integer -index 1 $options]
+  set options [lsort -integer -index 0 $options]
+  set islands_seen {}
+  foreach option $options {
+    lassign $option island_distance distance name island
+    if {$island ni $islands_seen} {
+      lappend islands_seen $island
+    }
+    if {[llength $islands_seen] > 3} {
+      break
+    }
+    if {[spare_clear $name $pins]} {
+      return $name
+    }
+  }
+  return [lindex $options 0 2]
+}
+
+# Place every item on a spare
+# Items with the most known points go first, so that a chain of new cells
+# grows from the registers it feeds.
+proc place_items {} {
+  set placed [dict create]
+  set assignment [dict create]
+  set free_before $::free
+  while {[dict size $placed] < [dict size $::items]} {
+    set best ""
+    foreach item [lsort [dict keys $::items]] {
+      if {[dict exists $placed $item]} {
+        continue
+      }
+      lassign [item_points $item $placed] known points
+      if {![llength $points]} {
+        continue
+      }
+      if {$best eq "" || $known > [lindex $best 1]} {
+        set best [list $item $known $points]
+      }
+    }
+    if {$best eq ""} {
+      foreach item [lsort [dict keys $::items]] {
+        if {![dict exists $placed $item]} {
+          error "eco_metal: $item reaches no existing net, register or placed cell"
+        }
+      }
+    }
+    lassign $best item known points
+    lassign [centroid $points] x y
+    lassign [dict get $::items $item] type pins
+    set spare [pick_spare $type $x $y $pins]
+    dict unset ::free $spare
+    dict set assignment $item $spare
+    dict set placed $item [[lindex [dict get $::spares $spare] 2] getLocation]
+  }
+  set ::free $free_before
+  return $assignment
+}
+
+set assignment [place_items]
+
+# Choose among candidate nets
+# The first candidate stands unless a later one lies at less than half its
+# distance from the pins it will drive and at least 20 um nearer. The items
+# are then placed again with the nets chosen.
+proc consumer_points {signal assignment} {
+  set points {}
+  if {[dict exists $::rewire_terms $signal]} {
+    foreach term [dict get $::rewire_terms $signal] {
+      lappend points [term_point $term]
+    }
+  }
+  dict for {item spare} $assignment {
+    lassign [dict get $::items $item] type pins
+    if {$signal in [dict values $pins]} {
+      lappend points [[lindex [dict get $::spares $spare] 2] getLocation]
+    }
+  }
+  return $points
+}
+set switched 0
+set candidate_notes {}
+dict for {signal nets} $candidates {
+  if {[llength $nets] < 2} {
+    continue
+  }
+  set points [consumer_points $signal $assignment]
+  if {![llength $points]} {
+    continue
+  }
+  lassign [centroid $points] cx cy
+  set distances {}
+  foreach net $nets {
+    lassign [nearest_term_point $net $cx $cy] x y
+    lappend distances [expr {abs($x - $cx) + abs($y - $cy)}]
+  }
+  set first [lindex $distances 0]
+  set pick 0
+  for {set index 1} {$index < [llength $nets]} {incr index} {
+    set distance [lindex $distances $index]
+    if {$distance < $first / 2 && $first - $distance >= 20 * $::dbu
+        && $distance < [lindex $distances $pick]} {
+      set pick $index
+    }
+  }
+  if {$pick} {
+    dict set chosen $signal [lindex $nets $pick]
+    incr switched
+  }
+  lappend candidate_notes [format "%s: %s chosen of %d candidates (distances %s um)" $signal \
+    [[dict get $chosen $signal] getName] [llength $nets] [join [lmap d $distances {um $d}] ", "]]
+}
+if {$switched} {
+  set assignment [place_items]
+}
+dict for {item spare} $assignment {
+  dict unset free $spare
+  puts "eco_metal: $item on $spare"
+}
+
+# Work out each pin's net
+# New signals get nets named after them. A new register's Q keeps the net of
+# its spare flop's Q, which carries the scan chain, and that net gains the
+# new loads as a tap.
+proc net_name_for {signal} {
+  set base [regsub -all {[^A-Za-z0-9_]} $signal _]
+  if {![string match eco_* $base]} {
+    set base eco_$base
+  }
+  set name $base
+  set count 0
+  while {[$::block findNet $name] ne "NULL"} {
+    set name ${base}_[incr count]
+  }
+  return $name
+}
+set signal_net [dict create]
+dict for {signal net} $chosen {
+  dict set signal_net $signal [$net getName]
+}
+set new_nets {}
+foreach register $new_registers {
+  set spare [dict get $assignment reg:[dict get $register name]]
+  set q_net [[[lindex [dict get $spares $spare] 2] findITerm Q] getNet]
+  set signal [dict get $register q]
+  if {$q_net ne "NULL" && ![dict exists $signal_net $signal]} {
+    dict set signal_net $signal [$q_net getName]
+  }
+}
+dict for {signal entry} $signals {
+  if {[dict get $entry kind] eq "new" && ![dict exists $signal_net $signal] && ![dict exists $constants $signal]} {
+    set name [net_name_for $signal]
+    dict set signal_net $signal $name
+    lappend new_nets $name
+  }
+}
+
+# List every pin that changes net
+# A constant keeps its pin on its present tie net when the value matches.
+# Otherwise it takes a tie net of that value in the island that holds the
+# pin's cell, or the nearest island for a register pin, one with fewer than
+# eight pins if there is one (the Liberty fanout limit), else the least
+# loaded.
+set moves {}
+set tie_load [dict create]
+proc tie_load {name} {
+  if {![dict exists $::tie_load $name]} {
+    set net [$::block findNet $name]
+    dict set ::tie_load $name [expr {$net eq "NULL" ? -1 : [llength [$net getITerms]] - 1}]
+  }
+  return [dict get $::tie_load $name]
+}
+proc target_net {signal term} {
+  set inst [$term getInst]
+  if {[dict exists $::constants $signal]} {
+    set value [expr {[dict get $::constants $signal] ? "hi" : "lo"}]
+    set island ""
+    if {[dict exists $::spares [$inst getName]]} {
+      set island [lindex [dict get $::spares [$inst getName]] 0]
+    } else {
+      lassign [$inst getLocation] x y
+      set best ""
+      dict for {name centre} $::island_centre {
+        set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $name]
+        }
+      }
+      set island [lindex $best 1]
+    }
+    set current [$term getNet]
+    if {$current ne "NULL" && [regexp "^spare_${island}_${value}(_1)?\$" [$current getName]]} {
+      return [$current getName]
+    }
+    set best ""
+    foreach name [list spare_${island}_$value spare_${island}_${value}_1] {
+      set load [tie_load $name]
+      if {$load < 0} {
+        continue
+      }
+      if {$best eq "" || ($load < 8 && [lindex $best 1] >= 8) || ($load < [lindex $best 1] && [lindex $best 1] >= 8)} {
+        set best [list $name $load]
+      }
+    }
+    if {$best eq ""} {
+      error "eco_metal: island $island has no tie net for $value"
+    }
+    dict incr ::tie_load [lindex $best 0]
+    return [lindex $best 0]
+  }
+  if {![dict exists $::signal_net $signal]} {
+    error "eco_metal: signal $signal is neither a net, a new signal nor a constant"
+  }
+  return [dict get $::signal_net $signal]
+}
+dict for {item spare} $assignment {
+  lassign [dict get $items $item] type pins
+  set inst [lindex [dict get $spares $spare] 2]
+  dict for {pin signal} $pins {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+      error "eco_metal: $spare has no pin $pin"
+    }
+    lappend moves [list $term [target_net $signal $term]]
+  }
+}
+dict for {signal terms} $rewire_terms {
+  foreach term $terms {
+    lappend moves [list $term [target_net $signal $term]]
+  }
+}
+
+# Add the bad rewire that the precheck must refuse
+# The first register D pin, in database order, whose stub climbs above
+# Metal3 moves to the first moved pin's net.
+if {$bad_rewire ne ""} {
+  set bad_term ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [dict exists $spares [$inst getName]]} {
+      continue
+    }
+    set term [$inst findITerm D]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set net [$term getNet]
+    lassign [eco_metal::cut_stub $net [list [eco_metal::term_name $term]]] kept removed shortened
+    foreach piece [concat $removed [lmap pair $shortened {lindex $pair 0}]] {
+      foreach layer [eco_metal::piece_layers $piece] {
+        if {$layer ni $eco_metal::allowed_layers} {
+          set bad_term $term
+        }
+      }
+    }
+    if {$bad_term ne ""} {
+      break
+    }
+  }
+  if {$bad_term eq ""} {
+    error "eco_metal: no register D pin has a stub above Metal3"
+  }
+  set target [lindex [lindex $moves 0] 1]
+  lappend moves [list $bad_term $target]
+  puts "eco_metal: bad input, [eco_metal::term_name $bad_term] on [[$bad_term getNet] getName] moved to $target"
+}
+
+set leaving [dict create]
+set joining [dict create]
+set changes {}
+foreach move $moves {
+  lassign $move term target
+  set current [$term getNet]
+  set current_name [expr {$current eq "NULL" ? "" : [$current getName]}]
+  if {$current_name eq $target} {
+    continue
+  }
+  set name [eco_metal::term_name $term]
+  if {$current_name ne ""} {
+    dict lappend leaving $current_name $name
+  }
+  dict lappend joining $target $name
+  lappend changes [list $name $current_name $target]
+}
+puts "eco_metal: [llength $changes] pins change net, [dict size $leaving] nets lose pins,\
+  [dict size $joining] nets gain pins"
+
+# Check the held layers before any edit
+# Only the stub to a leaving pin may be cut, and only on Metal1 to Metal3. A
+# net that also gains a branch keeps its wiring up to the branch's port.
+set anchors [eco_metal::anchors $joining $leaving]
+lassign [eco_metal::stubs $leaving $anchors] stubs refused
+if {[llength $refused]} {
+  foreach entry $refused {
+    lassign $entry name terms layers
+    puts "eco_metal: STOP: net $name would lose wiring on [join $layers {, }] when [join $terms {, }] leaves it"
+  }
+  puts "eco_metal: stopped before any edit, nothing written"
+  exit 1
+}
+puts "eco_metal: held-layer precheck passed on [dict size $leaving] nets"
+
+# Route the islands' tie nets again
+# A tie net often runs on one Metal2 track through the vias of all its
+# inputs, so that a freed input stays under the tie's wire and the router
+# cannot reach it. Each island tie net that loses or gains a pin therefore
+# loses all its wiring, which must lie on Metal1 to Metal3, and is routed
+# again whole. This is the one change beyond the cut stubs, and the report
+# lists those nets.
+set rerouted_ties {}
+if {$reroute_ties} {
+  foreach name [lsort -unique [concat [dict keys $leaving] [dict keys $joining]]] {
+    if {![regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} $name]} {
+      continue
+    }
+    set pieces [eco_metal::pieces [$block findNet $name]]
+    if {![eco_metal::stub_allowed $pieces {}]} {
+      puts "eco_metal: STOP: tie net $name has wiring above Metal3"
+      puts "eco_metal: stopped before any edit, nothing written"
+      exit 1
+    }
+    dict set stubs $name [list {} $pieces {}]
+    dict unset anchors $name
+    if {![dict exists $joining $name]} {
+      set driver [[$block findNet $name] getFirstOutput]
+      dict set joining $name [list [eco_metal::term_name $driver]]
+    }
+    lappend rerouted_ties $name
+  }
+  puts "eco_metal: [llength $rerouted_ties] tie nets routed again whole: $rerouted_ties"
+}
+if {[info exists ::env(ECO_METAL_PRECHECK_ONLY)] && $::env(ECO_METAL_PRECHECK_ONLY)} {
+  puts "eco_metal: precheck only, nothing written"
+  exit
+}
+
+# Record the base
+proc snapshot_insts {} {
+  set result [dict create]
+  foreach inst [$::block getInsts] {
+    dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $result
+}
+proc snapshot_special {} {
+  set result [dict create]
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set name [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+          lappend boxes [list via $name {*}[$box getViaXY]]
+        } else {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    dict set result [$net getName] $boxes
+  }
+  return $result
+}
+proc snapshot_wires {} {
+  set result [dict create]
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      dict set result [$net getName] [eco_metal::pieces $net]
+    }
+  }
+  return $result
+}
+set start_seconds [clock seconds]
+set insts_before [snapshot_insts]
+set special_before [snapshot_special]
+set wires_before [snapshot_wires]
+puts "eco_metal: base recorded in [expr {[clock seconds] - $start_seconds}] s"
+
+# Edit the connectivity
+foreach name $new_nets {
+  odb::dbNet_create $block $name
+}
+# The spare gates and tie nets are dont_touch, which refuses the moves
+# (ODB-0370), so the flag is lifted for each move and set again after it.
+proc move_term {term net} {
+  set held {}
+  foreach object [list [$term getInst] [$term getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+foreach move $moves {
+  lassign $move term target
+  set net [$block findNet $target]
+  if {[$term getNet] ne $net} {
+    move_term $term $net
+  }
+}
+
+# Route the new connections
+set kept [dict create]
+dict for {name entry} $stubs {
+  dict set kept $name [lindex $entry 0]
+}
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+lassign [eco_metal::route_changes $joining $kept $anchors $::env(RESULTS_DIR)/eco_metal_scratch $threads] \
+  added violations specs
+
+# Check cells and places
+set insts_after [snapshot_insts]
+set cell_changes 0
+dict for {name entry} $insts_before {
+  if {![dict exists $insts_after $name] || [dict get $insts_after $name] ne $entry} {
+    puts "eco_metal: cell $name changed"
+    incr cell_changes
+  }
+}
+incr cell_changes [expr {[dict size $insts_after] - [dict size $insts_before]}]
+if {$cell_changes} {
+  error "eco_metal: $cell_changes cells were added, removed, moved or changed"
+}
+if {[snapshot_special] ne $special_before} {
+  error "eco_metal: special wiring changed"
+}
+puts "eco_metal: [dict size $insts_before] cells, fill included, and every special wire as before"
+
+# Compare every wire with the base
+set wires_after [snapshot_wires]
+set touched [dict create]
+foreach name [concat [dict keys $leaving] [dict keys $joining]] {
+  dict set touched $name 1
+}
+set layer_added [dict create]
+set layer_removed [dict create]
+set net_lines {}
+set problems {}
+dict for {name pieces} $wires_after {
+  set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : {}}]
+  if {$before eq $pieces} {
+    continue
+  }
+  if {![dict exists $touched $name]} {
+    lappend problems "net $name changed but the ECO does not touch it"
+    continue
+  }
+  set old_count [dict create]
+  foreach piece $before {
+    dict incr old_count $piece
+  }
+  set removed {}
+  set new {}
+  foreach piece $pieces {
+    if {[dict exists $old_count $piece] && [dict get $old_count $piece] > 0} {
+      dict incr old_count $piece -1
+    } else {
+      lappend new $piece
+    }
+  }
+  dict for {piece count} $old_count {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend removed $piece
+    }
+  }
+  foreach piece $new {
+    foreach layer [eco_metal::piece_layers $piece] {
+      if {$layer ni $eco_metal::allowed_layers} {
+        lappend problems "net $name gained a shape on $layer"
+      }
+    }
+    dict incr layer_added [eco_metal::piece_layer $piece]
+  }
+  foreach piece $removed {
+    foreach layer [eco_metal::piece_layers $piece] {
+      if {$layer ni $eco_metal::allowed_layers} {
+        lappend problems "net $name lost a shape on $layer"
+      }
+    }
+    dict incr layer_removed [eco_metal::piece_layer $piece]
+  }
+  lappend net_lines [list $name [llength $new] [llength $removed]]
+}
+foreach name [dict keys $wires_before] {
+  if {![dict exists $wires_after $name]} {
+    lappend problems "net $name is gone"
+  }
+}
+
+# Check that each changed net connects all its pins
+proc connected {net} {
+  return [eco_metal::joins [eco_metal::pieces $net] \
+    [lmap term [concat [$net getITerms] [$net getBTerms]] {eco_metal::term_boxes $term}]]
+}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {![connected $net]} {
+    lappend problems "net $name is open"
+  }
+}
+
+# Check the new wiring for shorts
+# The router's report covers the new wiring against every held shape. The
+# changed nets' own wiring was only special in the scratch session, so
+# their new and kept wiring are also compared here.
+foreach violation $violations {
+  lappend problems "router: $violation"
+}
+set changed_names [dict keys $touched]
+foreach name $changed_names {
+  if {![dict exists $added $name]} {
+    continue
+  }
+  set new_boxes {}
+  foreach piece [dict get $added $name] {
+    lappend new_boxes {*}[eco_metal::boxes $piece]
+  }
+  foreach other $changed_names {
+    if {$other eq $name} {
+      continue
+    }
+    foreach piece [eco_metal::pieces [$block findNet $other]] {
+      foreach box [eco_metal::boxes $piece] {
+        foreach new_box $new_boxes {
+          if {[eco_metal::touch $box $new_box]} {
+            lappend problems "net $name touches $other on [lindex $box 0]"
+          }
+        }
+      }
+    }
+  }
+}
+if {[llength $problems]} {
+  foreach problem [lsort -unique $problems] {
+    puts "eco_metal: FAIL: $problem"
+  }
+  error "eco_metal: [llength [lsort -unique $problems]] problems, database not written"
+}
+puts "eco_metal: [llength $net_lines] nets changed, every change on Metal1 to Metal3, no open and no short"
+
+# Write the database as the flow's fill stage
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set file [open $report_dir/eco_metal_checksum.txt w]
+puts $file [eco_metal::signature]
+close $file
+puts "eco_metal: written $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# Write the pins whose paths the timing phase reports
+set file [open $::env(ECO_METAL_PINS) w]
+dict for {signal terms} $rewire_terms {
+  foreach term $terms {
+    puts $file [list to [eco_metal::term_name $term]]
+  }
+}
+foreach register $new_registers {
+  set spare [dict get $assignment reg:[dict get $register name]]
+  puts $file [list to $spare/D]
+  puts $file [list from $spare/CLK]
+}
+close $file
+
+# Write the report body
+# The timing phase after the ECO adds the slack table and writes the report.
+set lines {}
+lappend lines "Base: $::env(ECO_METAL_ODB)" "Plan: $::env(ECO_METAL_PLAN)" ""
+lappend lines "Spares used" ""
+lappend lines [format "%-40s %-14s %-8s %s" "Plan item" "Type" "Island" "Spare"]
+set used_counts [dict create]
+dict for {item spare} $assignment {
+  lassign [dict get $spares $spare] island type
+  lappend lines [format "%-40s %-14s %-8s %s" $item $type $island $spare]
+  dict incr used_counts "$type $island"
+}
+lappend lines "" [format "%-14s %-8s %s" "Type" "Island" "Used"]
+foreach key [lsort [dict keys $used_counts]] {
+  lappend lines [format "%-14s %-8s %d" {*}$key [dict get $used_counts $key]]
+}
+lappend lines "" "Candidate nets (a later candidate is taken only at less than half the first's distance and 20 um nearer)" ""
+if {[llength $candidate_notes]} {
+  lappend lines {*}$candidate_notes
+} else {
+  lappend lines "No signal has more than one candidate."
+}
+lappend lines "" "Pins moved" ""
+lappend lines [format "%-60s %-40s %s" "Pin" "From" "To"]
+foreach change $changes {
+  lassign $change name from to
+  lappend lines [format "%-60s %-40s %s" $name [expr {$from eq "" ? "-" : $from}] $to]
+}
+lappend lines "" "Nets changed (router pieces: segments, vias and patches)" ""
+lappend lines [format "%-60s %8s %8s" "Net" "Added" "Removed"]
+foreach entry [lsort -index 0 $net_lines] {
+  lappend lines [format "%-60s %8d %8d" {*}$entry]
+}
+lappend lines "" "Layers changed" ""
+lappend lines [format "%-10s %8s %8s %s" "Layer" "Added" "Removed" "Status"]
+set held_layers {Metal4 Metal5 TopMetal1 TopMetal2 Via3 Via4 TopVia1 TopVia2}
+foreach layer [lsort -unique [concat [dict keys $layer_added] [dict keys $layer_removed] $held_layers]] {
+  lappend lines [format "%-10s %8d %8d %s" $layer \
+    [expr {[dict exists $layer_added $layer] ? [dict get $layer_added $layer] : 0}] \
+    [expr {[dict exists $layer_removed $layer] ? [dict get $layer_removed $layer] : 0}] \
+    [expr {$layer in $held_layers ? "held" : "open"}]]
+}
+lappend lines "" "Checks" "" "Cells changed: $cell_changes" "Special wiring changed: 0" \
+  "Open nets: 0" "Shorts: 0" "Router violations: [llength $violations]"
+if {[llength $rerouted_ties]} {
+  lappend lines "" "Island tie nets routed again whole: [join $rerouted_ties {, }]"
+}
+lappend lines "" "Every other net, every cell (fill included) and every special wire compare equal to the base." \
+  "Metal4 and above and Via3 and above: no shape added or removed." \
+  "Each changed net connects all its pins; the router's report on the new wiring holds no violation." ""
+lappend lines "Spares free after the ECO" ""
+set types [lsort -unique [lmap entry [dict values $spares] {lindex $entry 1}]]
+lappend lines [format "%-8s %s" "Island" [join [lmap type $types {format %-12s $type}] ""]]
+foreach island [lsort -dictionary [dict keys $islands]] {
+  set counts [dict create]
+  foreach type $types {
+    dict set counts $type 0
+  }
+  dict for {name entry} $spares {
+    if {[lindex $entry 0] eq $island && [spare_is_free $name]} {
+      dict incr counts [lindex $entry 1]
+    }
+  }
+  lappend lines [format "%-8s %s" $island [join [lmap type $types {format %-12d [dict get $counts $type]}] ""]]
+}
+set file [open $report_dir/eco_metal_body.txt w]
+puts $file [join $lines "\n"]
+close $file
+puts "eco_metal: done"

@@ -1,0 +1,203 @@
+# Metal-only ECO scratch routing session
+
+# This session reads the patched design from DEF, since the same edits on a
+# session read from the .odb crashed the router. Every net that keeps its
+# wires becomes special, with its wires as special wires, so that the router
+# treats them as fixed shapes. A net that gains a branch routes only the
+# branch, from its new pins to a temporary port on its existing Metal2 or
+# Metal3 wiring, which a special net holds meanwhile.
+
+source [file join [file dirname [info script]] eco_metal_wires.tcl]
+set scratch_dir $::env(ECO_METAL_SCRATCH)
+set start [clock seconds]
+
+# Read the design
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $scratch_dir/patched.def
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+source $scratch_dir/nets.tcl
+
+# Turn wires into special wires
+proc add_special_piece {swire piece} {
+  set tech [[ord::get_db] getTech]
+  lassign $piece kind layer type x y
+  if {$kind eq "via"} {
+    odb::dbSBox_create $swire [$tech findVia [lindex $piece 5]] $x $y NONE
+  } elseif {$kind eq "blockvia"} {
+    odb::dbSBox_create $swire [[ord::get_db_block] findVia [lindex $piece 5]] $x $y NONE
+  } else {
+    foreach box [eco_metal::boxes $piece] {
+      lassign $box box_layer x0 y0 x1 y1
+      odb::dbSBox_create $swire [$tech findLayer $box_layer] $x0 $y0 $x1 $y1 NONE
+    }
+  }
+}
+
+proc make_special_wires {net} {
+  set pieces [eco_metal::pieces $net]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![llength $pieces]} {
+    return 0
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach piece $pieces {
+    add_special_piece $swire $piece
+  }
+  return [llength $pieces]
+}
+
+proc overlaps_window {box} {
+  lassign $box x0 y0 x1 y1
+  foreach window $::windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x0 <= $wx1 && $wx0 <= $x1 && $y0 <= $wy1 && $wy0 <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Set up the nets to route
+# The global router skips a net that has special wires, so a routed net's
+# own wiring becomes special only after global routing.
+set routed [dict create]
+set own_wiring [dict create]
+set anchor_piece [dict create]
+set anchor_count 0
+foreach spec $route_nets {
+  lassign $spec name keep anchor
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_metal scratch: no net $name in the DEF"
+  }
+  dict set routed $name 1
+  if {[$net getWire] ne "NULL"} {
+    dict set own_wiring $name [eco_metal::pieces $net]
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach term [$net getITerms] {
+    if {[eco_metal::term_name $term] ni $keep} {
+      $term disconnect
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getName] ni $keep} {
+      error "eco_metal scratch: port [$term getName] of $name would be left unrouted"
+    }
+  }
+  if {[llength $anchor]} {
+    # Widen the port to the whole shape that holds it
+    set anchor_layer [lindex $anchor 0]
+    set pieces [expr {[dict exists $own_wiring $name] ? [dict get $own_wiring $name] : {}}]
+    set index 0
+    foreach piece $pieces {
+      set found ""
+      foreach box [eco_metal::boxes $piece] {
+        lassign $box layer x0 y0 x1 y1
+        lassign $anchor anchor_layer ax0 ay0 ax1 ay1
+        if {$layer eq $anchor_layer && $x0 <= $ax0 && $ax1 <= $x1 && $y0 <= $ay0 && $ay1 <= $y1} {
+          set found $box
+        }
+      }
+      if {$found ne ""} {
+        set anchor $found
+        dict set anchor_piece $name $index
+        break
+      }
+      incr index
+    }
+    lassign $anchor layer x0 y0 x1 y1
+    set port [odb::dbBTerm_create $net eco_anchor_[incr anchor_count]]
+    $port setIoType INOUT
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
+  }
+  puts "eco_metal scratch: $name routes\
+    [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] terminals"
+}
+
+# Hold every other net
+# Wires outside the windows are dropped, and so are the cells there, which
+# saves most of the router's pin access.
+set held 0
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set near 0
+    foreach piece [eco_metal::pieces $net] {
+      lassign $piece kind layer type x1 y1
+      set x2 $x1
+      set y2 $y1
+      if {$kind eq "seg"} {
+        lassign [lrange $piece 6 7] x2 y2
+      }
+      if {[overlaps_window [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                              [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      make_special_wires $net
+      incr held
+    } else {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  $net setSpecial
+}
+set removed 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![overlaps_window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco_metal scratch: $held nets held as special wires, $cleared far nets and $removed far cells dropped"
+
+# Route the changed nets on Metal2 and Metal3
+set_routing_layers -signal Metal1-Metal3 -clock Metal1-Metal3
+global_route -allow_congestion -verbose
+
+# Hold the branched nets' own wiring on nets of their own
+# The router ignores special wires on a net that it routes, so each such
+# net's wiring goes to a special net of its own, all but the shape that
+# carries the temporary port. The port's shape stays a fixed shape of the net
+# itself, which other nets keep clear of.
+dict for {name pieces} $own_wiring {
+  set holder [odb::dbNet_create $block ${name}__held]
+  $holder setSpecial
+  set swire [odb::dbSWire_create $holder ROUTED]
+  set index 0
+  foreach piece $pieces {
+    if {![dict exists $anchor_piece $name] || [dict get $anchor_piece $name] != $index} {
+      add_special_piece $swire $piece
+    }
+    incr index
+  }
+}
+puts "eco_metal scratch: global route done at [expr {[clock seconds] - $start}] s"
+detailed_route -output_drc $scratch_dir/drc.rpt -droute_end_iter 20 -verbose 1
+puts "eco_metal scratch: detailed route done at [expr {[clock seconds] - $start}] s"
+
+# Write the new wiring
+set file [open $scratch_dir/routed.tcl w]
+foreach spec $route_nets {
+  set name [lindex $spec 0]
+  puts $file [list dict set routed_pieces $name [eco_metal::pieces [$block findNet $name]]]
+}
+close $file
+puts "eco_metal scratch: done"

@@ -1,0 +1,918 @@
+# Metal-only ECO wire pieces
+
+namespace eval eco_metal {
+  variable grid 10000
+  variable allowed_layers {Metal1 Metal2 Metal3 Via1 Via2}
+  variable script_dir [file normalize [file dirname [info script]]]
+}
+
+# Decode a net's wire into pieces
+# The detailed router writes each segment, via and patch as a path of its
+# own, so a piece is one path step: a segment between two points, a via at a
+# point, or a patch at a point. Junctions, shorts and virtual wires never come
+# from the router and are refused. The decoder cannot return a patch's
+# offsets, so they are read from the wire's raw operands in the same order.
+proc eco_metal::pieces {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set rects {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set pieces {}
+  set point {}
+  set layer ""
+  set type ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $op {
+      0 {
+        set layer [[$decoder getLayer] getName]
+        set type [$decoder getWireType]
+        set point {}
+      }
+      4 - 5 {
+        if {$op == 4} {
+          set next [concat [lrange [$decoder getPoint] 0 1] [list ""]]
+        } else {
+          set next [lrange [$decoder getPoint_ext] 0 2]
+        }
+        if {[llength $point]} {
+          lappend pieces [list seg $layer $type {*}$point {*}$next]
+        }
+        set point $next
+      }
+      6 - 7 {
+        if {$op == 7} {
+          set via [[$decoder getTechVia] getName]
+          set kind via
+        } else {
+          set via [[$decoder getVia] getName]
+          set kind blockvia
+        }
+        lappend pieces [list $kind $layer $type {*}[lrange $point 0 1] $via]
+        set layer [[$decoder getLayer] getName]
+        set point [concat [lrange $point 0 1] [list ""]]
+      }
+      8 {
+        if {![llength $rects]} {
+          error "eco_metal: [$net getName] has more patches than operands"
+        }
+        lappend pieces [list rect $layer $type {*}[lrange $point 0 1] {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      9 - 10 {
+      }
+      default {
+        error "eco_metal: [$net getName] has a wire step of kind $op, which is not a router path"
+      }
+    }
+  }
+  return $pieces
+}
+
+# Write pieces as the net's wire, one path each
+proc eco_metal::encode {net pieces} {
+  set tech [[ord::get_db] getTech]
+  set block [$net getBlock]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {![llength $pieces]} {
+    return
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach piece $pieces {
+    lassign $piece kind layer type
+    $encoder newPath [$tech findLayer $layer] $type
+    switch -- $kind {
+      seg {
+        lassign [lrange $piece 3 end] x1 y1 e1 x2 y2 e2
+        if {$e1 eq ""} {
+          $encoder addPoint $x1 $y1
+        } else {
+          $encoder addPoint $x1 $y1 $e1
+        }
+        if {$e2 eq ""} {
+          $encoder addPoint $x2 $y2
+        } else {
+          $encoder addPoint $x2 $y2 $e2
+        }
+      }
+      via {
+        lassign [lrange $piece 3 end] x y name
+        $encoder addPoint $x $y
+        $encoder addTechVia [$tech findVia $name]
+      }
+      blockvia {
+        lassign [lrange $piece 3 end] x y name
+        $encoder addPoint $x $y
+        $encoder addVia [$block findVia $name]
+      }
+      rect {
+        lassign [lrange $piece 3 end] x y dx1 dy1 dx2 dy2
+        $encoder addPoint $x $y
+        $encoder addRect $dx1 $dy1 $dx2 $dy2
+      }
+    }
+  }
+  $encoder end
+}
+
+# Find a via by name, tech first
+proc eco_metal::via_boxes {kind name x y} {
+  variable via_cache
+  if {![info exists via_cache($kind,$name)]} {
+    if {$kind eq "via"} {
+      set via [[[ord::get_db] getTech] findVia $name]
+    } else {
+      set via [[ord::get_db_block] findVia $name]
+    }
+    set boxes {}
+    foreach box [$via getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set via_cache($kind,$name) $boxes
+  }
+  return [lmap box $via_cache($kind,$name) {
+    lassign $box layer x0 y0 x1 y1
+    list $layer [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]
+  }]
+}
+
+proc eco_metal::half_width {layer} {
+  variable widths
+  if {![info exists widths($layer)]} {
+    set widths($layer) [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / 2}]
+  }
+  return $widths($layer)
+}
+
+# Give the metal and cut boxes of a piece
+proc eco_metal::boxes {piece} {
+  lassign $piece kind layer type
+  switch -- $kind {
+    seg {
+      lassign [lrange $piece 3 end] x1 y1 e1 x2 y2 e2
+      set half [half_width $layer]
+      if {$e1 eq ""} {
+        set e1 $half
+      }
+      if {$e2 eq ""} {
+        set e2 $half
+      }
+      if {$x1 > $x2 || $y1 > $y2} {
+        lassign [list $x2 $y2 $e2 $x1 $y1 $e1] x1 y1 e1 x2 y2 e2
+      }
+      if {$y1 == $y2} {
+        return [list [list $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y2 + $half}]]]
+      }
+      return [list [list $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x2 + $half}] [expr {$y2 + $e2}]]]
+    }
+    via - blockvia {
+      lassign [lrange $piece 3 end] x y name
+      return [via_boxes $kind $name $x $y]
+    }
+    rect {
+      lassign [lrange $piece 3 end] x y dx1 dy1 dx2 dy2
+      return [list [list $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]]
+    }
+  }
+}
+
+# Name the layers a piece occupies in the layer report
+# A via counts on its cut layer, the rest on their metal.
+proc eco_metal::piece_layer {piece} {
+  lassign $piece kind layer
+  if {$kind in {via blockvia}} {
+    lassign $piece kind layer type x y name
+    foreach box [via_boxes $kind $name 0 0] {
+      set tech_layer [[[ord::get_db] getTech] findLayer [lindex $box 0]]
+      if {[$tech_layer getType] eq "CUT"} {
+        return [lindex $box 0]
+      }
+    }
+  }
+  return $layer
+}
+
+proc eco_metal::piece_layers {piece} {
+  return [lsort -unique [concat [list [piece_layer $piece]] [lmap box [boxes $piece] {lindex $box 0}]]]
+}
+
+# Give the pin shapes of an instance or port terminal
+proc eco_metal::term_boxes {term} {
+  set boxes {}
+  if {[string match *dbITerm* $term]} {
+    set inst [$term getInst]
+    set bbox [$inst getBBox]
+    set left [$bbox xMin]
+    set bottom [$bbox yMin]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "eco_metal: [$inst getName] stands in orientation $orient"
+    }
+    foreach pin [[$term getMTerm] getMPins] {
+      foreach geometry [$pin getGeometry] {
+        set x0 [$geometry xMin]
+        set y0 [$geometry yMin]
+        set x1 [$geometry xMax]
+        set y1 [$geometry yMax]
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        lappend boxes [list [[$geometry getTechLayer] getName] [expr {$left + $x0}] [expr {$bottom + $y0}] \
+          [expr {$left + $x1}] [expr {$bottom + $y1}]]
+      }
+    }
+  } else {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc eco_metal::term_name {term} {
+  if {[string match *dbITerm* $term]} {
+    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  return [$term getName]
+}
+
+proc eco_metal::touch {a b} {
+  lassign $a la ax0 ay0 ax1 ay1
+  lassign $b lb bx0 by0 bx1 by1
+  return [expr {$la eq $lb && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# Build the connections between pieces and terminals
+# Each terminal is given as its list of boxes. Boxes are bucketed on a 10 um
+# grid. Returns the neighbours of each piece and the pieces on each terminal.
+proc eco_metal::graph {pieces terms} {
+  variable grid
+  set buckets [dict create]
+  set items {}
+  set index 0
+  foreach piece $pieces {
+    foreach box [boxes $piece] {
+      lappend items [list p $index $box]
+    }
+    incr index
+  }
+  set index 0
+  foreach term_boxes $terms {
+    foreach box $term_boxes {
+      lappend items [list t $index $box]
+    }
+    incr index
+  }
+  set item_index 0
+  foreach item $items {
+    lassign [lindex $item 2] layer x0 y0 x1 y1
+    for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+      for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+        dict lappend buckets "$layer,$gx,$gy" $item_index
+      }
+    }
+    incr item_index
+  }
+  set neighbours [lrepeat [llength $pieces] {}]
+  set on_term [lrepeat [llength $terms] {}]
+  set seen [dict create]
+  dict for {key members} $buckets {
+    set count [llength $members]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $items [lindex $members $i]] kind_a index_a box_a
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $items [lindex $members $j]] kind_b index_b box_b
+        if {$kind_a eq "t" && $kind_b eq "t"} {
+          continue
+        }
+        if {$kind_a eq "p" && $kind_b eq "p" && $index_a == $index_b} {
+          continue
+        }
+        set pair "$kind_a$index_a,$kind_b$index_b"
+        if {[dict exists $seen $pair] || ![touch $box_a $box_b]} {
+          continue
+        }
+        dict set seen $pair 1
+        dict set seen "$kind_b$index_b,$kind_a$index_a" 1
+        if {$kind_a eq "p" && $kind_b eq "p"} {
+          lset neighbours $index_a [concat [lindex $neighbours $index_a] $index_b]
+          lset neighbours $index_b [concat [lindex $neighbours $index_b] $index_a]
+        } elseif {$kind_a eq "t"} {
+          lset on_term $index_a [concat [lindex $on_term $index_a] $index_b]
+        } else {
+          lset on_term $index_b [concat [lindex $on_term $index_b] $index_a]
+        }
+      }
+    }
+  }
+  return [list $neighbours $on_term]
+}
+
+# Find the stub that a net loses with some of its terminals
+# Pieces are taken off from the leaving pins inward while they reach no
+# remaining terminal and their other neighbours touch each other directly,
+# as at a via on a pin that two segments of the same point also join. A segment that runs on past the point where
+# the remaining tree meets it is shortened to that point. Returns the
+# remaining pieces, the pieces removed and the pieces shortened (old and new).
+# Extra boxes, such as the point where a new branch will join, count as
+# remaining terminals.
+proc eco_metal::cut_stub {net leaving {extra {}}} {
+  set pieces [pieces $net]
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  set leaving_index {}
+  set index 0
+  foreach term $terms {
+    if {[term_name $term] in $leaving} {
+      lappend leaving_index $index
+    }
+    incr index
+  }
+  if {[llength $leaving_index] != [llength $leaving]} {
+    error "eco_metal: [$net getName] does not hold all of $leaving"
+  }
+  set term_box_lists [lmap term $terms {term_boxes $term}]
+  foreach box $extra {
+    lappend term_box_lists [list $box]
+  }
+  lassign [graph $pieces $term_box_lists] neighbours on_term
+  set keep_term [lrepeat [llength $pieces] 0]
+  set index 0
+  foreach attached $on_term {
+    if {$index ni $leaving_index} {
+      foreach piece $attached {
+        lset keep_term $piece 1
+      }
+    }
+    incr index
+  }
+  set removed [lrepeat [llength $pieces] 0]
+  set queue {}
+  foreach index $leaving_index {
+    lappend queue {*}[lindex $on_term $index]
+  }
+  set border [dict create]
+  while {[llength $queue]} {
+    set piece [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lindex $removed $piece] || [lindex $keep_term $piece]} {
+      continue
+    }
+    set live {}
+    foreach other [lindex $neighbours $piece] {
+      if {![lindex $removed $other]} {
+        lappend live $other
+      }
+    }
+    set live [lsort -unique $live]
+    set joined 1
+    foreach first $live {
+      foreach second $live {
+        if {$first < $second && [lsearch -exact -integer [lindex $neighbours $first] $second] < 0} {
+          set joined 0
+        }
+      }
+    }
+    if {$joined} {
+      lset removed $piece 1
+      lappend queue {*}$live
+    } else {
+      dict set border $piece 1
+    }
+  }
+  foreach index $leaving_index {
+    foreach piece [lindex $on_term $index] {
+      if {![lindex $removed $piece]} {
+        dict set border $piece 1
+      }
+    }
+  }
+
+  # Shorten segments that run past the remaining tree
+  set leaving_boxes {}
+  foreach index $leaving_index {
+    lappend leaving_boxes {*}[lindex $term_box_lists $index]
+  }
+  set shortened {}
+  set result {}
+  set removed_pieces {}
+  set index 0
+  foreach piece $pieces {
+    if {[lindex $removed $index]} {
+      lappend removed_pieces $piece
+    } elseif {[dict exists $border $index] && [lindex $piece 0] eq "seg"} {
+      set contacts {}
+      foreach other [lindex $neighbours $index] {
+        if {![lindex $removed $other]} {
+          lappend contacts {*}[boxes [lindex $pieces $other]]
+        }
+      }
+      set term_index 0
+      foreach attached $on_term {
+        if {$term_index ni $leaving_index && $index in $attached} {
+          lappend contacts {*}[lindex $term_box_lists $term_index]
+        }
+        incr term_index
+      }
+      set new [shorten $piece $contacts]
+      if {$new ne $piece} {
+        lappend shortened [list $piece $new]
+      }
+      lappend result $new
+    } else {
+      lappend result $piece
+    }
+    incr index
+  }
+
+  # Check that the remaining wiring still joins the remaining terminals
+  set kept_terms {}
+  set index 0
+  foreach boxes $term_box_lists {
+    if {$index ni $leaving_index} {
+      lappend kept_terms $boxes
+    }
+    incr index
+  }
+  if {![joins $result $kept_terms]} {
+    error "eco_metal: [$net getName] would fall apart without $leaving; its stub cannot be cut"
+  }
+
+  # Check that nothing left touches a leaving pin
+  foreach piece $result {
+    foreach box [boxes $piece] {
+      foreach pin $leaving_boxes {
+        if {[touch $box $pin]} {
+          error "eco_metal: [$net getName] keeps wiring on a leaving pin ([lindex $piece 1]\
+            at [lrange $piece 3 4]); its stub cannot be cut"
+        }
+      }
+    }
+  }
+  return [list $result $removed_pieces $shortened]
+}
+
+# Check that pieces join every terminal
+# Terminals conduct too, since a route may pass through a pin's own metal.
+proc eco_metal::joins {pieces terms} {
+  if {[llength $terms] < 2} {
+    return 1
+  }
+  lassign [graph $pieces $terms] neighbours on_term
+  set piece_terms [dict create]
+  set index 0
+  foreach attached $on_term {
+    foreach piece $attached {
+      dict lappend piece_terms $piece $index
+    }
+    incr index
+  }
+  set reached_terms [dict create 0 1]
+  set reached [dict create]
+  set queue [lindex $on_term 0]
+  while {[llength $queue]} {
+    set piece [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $reached $piece]} {
+      continue
+    }
+    dict set reached $piece 1
+    lappend queue {*}[lindex $neighbours $piece]
+    if {[dict exists $piece_terms $piece]} {
+      foreach term [dict get $piece_terms $piece] {
+        if {![dict exists $reached_terms $term]} {
+          dict set reached_terms $term 1
+          lappend queue {*}[lindex $on_term $term]
+        }
+      }
+    }
+  }
+  return [expr {[dict size $reached_terms] == [llength $terms]}]
+}
+
+# Shorten a segment to the span of its contacts
+proc eco_metal::shorten {piece contacts} {
+  lassign $piece kind layer type x1 y1 e1 x2 y2 e2
+  set segment_box [lindex [boxes $piece] 0]
+  set axis [expr {$y1 == $y2 ? 0 : 1}]
+  set low ""
+  set high ""
+  foreach contact $contacts {
+    if {![touch $segment_box $contact]} {
+      continue
+    }
+    lassign $contact clayer cx0 cy0 cx1 cy1
+    lassign $segment_box slayer sx0 sy0 sx1 sy1
+    if {$axis == 0} {
+      set position [expr {(max($cx0, $sx0) + min($cx1, $sx1)) / 2}]
+    } else {
+      set position [expr {(max($cy0, $sy0) + min($cy1, $sy1)) / 2}]
+    }
+    if {$low eq "" || $position < $low} {
+      set low $position
+    }
+    if {$high eq "" || $position > $high} {
+      set high $position
+    }
+  }
+  if {$low eq ""} {
+    return $piece
+  }
+  set first [expr {$axis == 0 ? $x1 : $y1}]
+  set second [expr {$axis == 0 ? $x2 : $y2}]
+  set ends [list [list $first $e1] [list $second $e2]]
+  set ends [lsort -integer -index 0 $ends]
+  lassign [lindex $ends 0] start start_ext
+  lassign [lindex $ends 1] end end_ext
+  if {$start >= $low && $end <= $high} {
+    return $piece
+  }
+  if {$start < $low} {
+    set start $low
+    set start_ext ""
+  }
+  if {$end > $high} {
+    set end $high
+    set end_ext ""
+  }
+  if {$axis == 0} {
+    return [list seg $layer $type $start $y1 $start_ext $end $y1 $end_ext]
+  }
+  return [list seg $layer $type $x1 $start $start_ext $x1 $end $end_ext]
+}
+
+# Count pieces by layer
+proc eco_metal::layer_counts {pieces} {
+  set counts [dict create]
+  foreach piece $pieces {
+    dict incr counts [piece_layer $piece]
+  }
+  return $counts
+}
+
+# Route nets in a scratch session and read their new wiring back
+# Each entry of specs is {net terminals anchor}: the terminals that the
+# branch must reach and, for a net that keeps its wiring, the temporary port
+# box on it. Returns the new pieces of each net and the router's violations.
+proc eco_metal::route_scratch {directory specs windows threads} {
+  file mkdir $directory
+  file delete -force $directory/routed.tcl $directory/drc.rpt
+  write_def $directory/patched.def
+  set file [open $directory/nets.tcl w]
+  puts $file [list set route_nets $specs]
+  puts $file [list set windows $windows]
+  close $file
+  set script [file join $::eco_metal::script_dir eco_metal_scratch.tcl]
+  set ::env(ECO_METAL_SCRATCH) $directory
+  puts "eco_metal: routing [llength $specs] nets in a scratch session ($directory/scratch.log)"
+  set start [clock seconds]
+  if {[catch {exec openroad -threads $threads -no_init -no_splash -exit $script \
+                >& $directory/scratch.log} message]} {
+    error "eco_metal: the scratch session failed, see $directory/scratch.log"
+  }
+  set routed_pieces [dict create]
+  source $directory/routed.tcl
+  set violations {}
+  if {![file exists $directory/drc.rpt]} {
+    error "eco_metal: the scratch session wrote no DRC report"
+  }
+  set file [open $directory/drc.rpt]
+  set text [read $file]
+  close $file
+  foreach block [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $text] {
+    lappend violations [string map {"\n" " "} $block]
+  }
+  puts "eco_metal: scratch routing took [expr {[clock seconds] - $start}] s,\
+    [llength $violations] violations in its DRC report"
+  return [list $routed_pieces $violations]
+}
+
+# Pick the temporary port for a branch
+# The port goes on the nearest Metal2 or Metal3 shape of the net: a square
+# of the wire's width on a segment, or a via's pad, clear of the avoided
+# boxes (the leaving pins and the pieces on them). Returns {layer x0 y0 x1
+# y1} and the distance, or nothing when the net has no such shape.
+proc eco_metal::anchor {pieces x y {avoid {}}} {
+  set candidates [anchor_candidates $pieces $x $y $avoid]
+  if {![llength $candidates]} {
+    return {}
+  }
+  return [lindex $candidates 0]
+}
+
+# List the possible ports, nearest first, as {box distance}
+proc eco_metal::anchor_candidates {pieces x y {avoid {}}} {
+  set candidates {}
+  foreach piece $pieces {
+    lassign $piece kind layer type x1 y1 e1 x2 y2 e2
+    if {[touches_any [boxes $piece] $avoid] && $kind ne "seg"} {
+      continue
+    }
+    set found {}
+    if {$kind eq "seg" && $layer in {Metal2 Metal3} && ($x1 != $x2 || $y1 != $y2)} {
+      set half [half_width $layer]
+      set horizontal [expr {$y1 == $y2}]
+      set low [expr {$horizontal ? min($x1, $x2) : min($y1, $y2)}]
+      set high [expr {$horizontal ? max($x1, $x2) : max($y1, $y2)}]
+      set grid [[[ord::get_db] getTech] getManufacturingGrid]
+      set near [expr {max($low, min($high, $horizontal ? $x : $y))}]
+      set near [expr {max($low, min($high, round(double($near) / $grid) * $grid))}]
+      # Slide the port along the segment until it clears the avoided shapes
+      for {set step 0} {$step <= ($high - $low) / $half + 1} {incr step} {
+        foreach position [list [expr {$near - $step * $half}] [expr {$near + $step * $half}]] {
+          if {$position < $low || $position > $high || [llength $found]} {
+            continue
+          }
+          if {$horizontal} {
+            set box [list $layer [expr {$position - $half}] [expr {$y1 - $half}] \
+              [expr {$position + $half}] [expr {$y1 + $half}]]
+            set point [list $position $y1]
+          } else {
+            set box [list $layer [expr {$x1 - $half}] [expr {$position - $half}] \
+              [expr {$x1 + $half}] [expr {$position + $half}]]
+            set point [list $x1 $position]
+          }
+          if {![touches_any [list $box] $avoid]} {
+            set found [list $box $point]
+          }
+        }
+        if {[llength $found]} {
+          break
+        }
+      }
+    } elseif {$kind eq "via"} {
+      foreach via_box [boxes $piece] {
+        if {[lindex $via_box 0] in {Metal2 Metal3}} {
+          set found [list $via_box [list $x1 $y1]]
+        }
+      }
+    }
+    if {![llength $found]} {
+      continue
+    }
+    lassign $found box point
+    lappend candidates [list $box [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]]
+  }
+  return [lsort -integer -index 1 $candidates]
+}
+
+# Tell whether a stub keeps off the held layers
+proc eco_metal::stub_allowed {removed shortened} {
+  variable allowed_layers
+  foreach piece [concat $removed [lmap pair $shortened {lindex $pair 0}]] {
+    foreach layer [piece_layers $piece] {
+      if {$layer ni $allowed_layers} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc eco_metal::touches_any {boxes others} {
+  foreach box $boxes {
+    foreach other $others {
+      if {[touch $box $other]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Give the centre of a terminal
+proc eco_metal::term_centre {term} {
+  set sx 0
+  set sy 0
+  set boxes [term_boxes $term]
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    incr sx [expr {($x0 + $x1) / 2}]
+    incr sy [expr {($y0 + $y1) / 2}]
+  }
+  return [list [expr {$sx / [llength $boxes]}] [expr {$sy / [llength $boxes]}]]
+}
+
+# Find the stubs of the nets that lose pins, before any edit
+# leaving maps a net name to the terminal names that leave it, anchors a net
+# name to the box where its new branch will join. Returns, for
+# each net, its remaining pieces, the pieces removed and the segments
+# shortened, and a list of the nets whose stub reaches above Metal3.
+proc eco_metal::stubs {leaving anchors} {
+  variable allowed_layers
+  set block [ord::get_db_block]
+  set result [dict create]
+  set refused {}
+  dict for {name terms} $leaving {
+    set net [$block findNet $name]
+    set extra {}
+    if {[dict exists $anchors $name]} {
+      set extra [list [dict get $anchors $name]]
+    }
+    lassign [cut_stub $net $terms $extra] kept removed shortened
+    dict set result $name [list $kept $removed $shortened]
+    set layers {}
+    foreach piece [concat $removed [lmap pair $shortened {lindex $pair 0}]] {
+      foreach layer [piece_layers $piece] {
+        if {$layer ni $allowed_layers} {
+          lappend layers $layer
+        }
+      }
+    }
+    if {[llength $layers]} {
+      lappend refused [list $name $terms [lsort -unique $layers]]
+    }
+  }
+  return [list $result $refused]
+}
+
+# Find a terminal by its name
+proc eco_metal::find_term {name} {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  if {$split < 0} {
+    return [$block findBTerm $name]
+  }
+  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
+# Pick where each net's new branch joins its wiring
+# joining maps a net name to the terminal names that join it, leaving to the
+# names that leave it. A net with wiring gets a temporary port on the Metal2
+# or Metal3 shape nearest to the centre of its new terminals, away from the
+# pieces on its leaving pins. Returns the port box of each such net.
+proc eco_metal::anchors {joining {leaving {}}} {
+  set block [ord::get_db_block]
+  set result [dict create]
+  dict for {name terms} $joining {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set points [lmap term $terms {term_centre [find_term $term]}]
+    lassign [centre $points] cx cy
+    set pieces [pieces $net]
+    set avoid {}
+    if {[dict exists $leaving $name]} {
+      set pins {}
+      foreach term [dict get $leaving $name] {
+        lappend pins {*}[term_boxes [find_term $term]]
+      }
+      set avoid $pins
+      foreach piece $pieces {
+        set piece_boxes [boxes $piece]
+        if {[touches_any $piece_boxes $pins]} {
+          lappend avoid {*}$piece_boxes
+        }
+      }
+    }
+    set candidates [anchor_candidates $pieces $cx $cy $avoid]
+    if {![llength $candidates]} {
+      continue
+    }
+    set choice [lindex $candidates 0 0]
+
+    # Move the port towards the leaving pins until their stub keeps off the
+    # held layers, since the route there may climb above Metal3
+    if {[dict exists $leaving $name]} {
+      foreach candidate [lrange $candidates 0 299] {
+        set box [lindex $candidate 0]
+        if {[catch {cut_stub $net [dict get $leaving $name] [list $box]} cut]} {
+          continue
+        }
+        lassign $cut kept removed shortened
+        if {[stub_allowed $removed $shortened]} {
+          set choice $box
+          if {$candidate ne [lindex $candidates 0]} {
+            puts [format "eco_metal: %s joins its branch %.1f um from the nearest point, so that its stub stays on Metal1 to Metal3" \
+              $name [expr {double([lindex $candidate 1] - [lindex $candidates 0 1]) / [$block getDbUnitsPerMicron]}]]
+          }
+          break
+        }
+      }
+    }
+    dict set result $name $choice
+  }
+  return $result
+}
+
+proc eco_metal::centre {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+# Route the joining terminals of each changed net and splice the branches in
+# kept maps a net name to the pieces it keeps after its stub is cut, anchors
+# a net name to its branch's port. A net without wiring is routed whole.
+# Every other wire of those nets stays as it is.
+proc eco_metal::route_changes {joining kept anchors directory threads} {
+  set block [ord::get_db_block]
+  set margin 50000
+  set specs {}
+  set windows {}
+  dict for {name pieces} $kept {
+    encode [$block findNet $name] $pieces
+  }
+  dict for {name terms} $joining {
+    set net [$block findNet $name]
+    set pieces [pieces $net]
+    set points [lmap term $terms {term_centre [find_term $term]}]
+    set anchor {}
+    set keep $terms
+    if {[llength $pieces]} {
+      if {[dict exists $anchors $name]} {
+        set anchor [dict get $anchors $name]
+        lassign $anchor layer x0 y0 x1 y1
+        lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      } else {
+        lassign [centre $points] cx cy
+        set nearest ""
+        foreach term [$net getITerms] {
+          if {[term_name $term] ni $terms} {
+            lassign [term_centre $term] x y
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+              set nearest [list [term_name $term] $distance [list $x $y]]
+            }
+          }
+        }
+        lappend keep [lindex $nearest 0]
+        lappend points [lindex $nearest 2]
+        puts "eco_metal: $name has no Metal2 or Metal3 shape, its branch goes to [lindex $nearest 0]"
+      }
+    } else {
+      set keep [lmap term [concat [$net getITerms] [$net getBTerms]] {term_name $term}]
+      set points [lmap term [concat [$net getITerms] [$net getBTerms]] {term_centre $term}]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    lappend windows [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    lappend specs [list $name $keep $anchor]
+  }
+  lassign [route_scratch $directory $specs $windows $threads] routed violations
+  set added [dict create]
+  foreach spec $specs {
+    set name [lindex $spec 0]
+    set net [$block findNet $name]
+    set new [dict get $routed $name]
+    if {![llength $new]} {
+      error "eco_metal: the scratch session left $name without a branch"
+    }
+    dict set added $name $new
+    encode $net [concat [pieces $net] $new]
+  }
+  return [list $added $violations $specs]
+}
+
+# Give a checksum of every cell, wire and special wire of the block
+proc eco_metal::signature {} {
+  set block [ord::get_db_block]
+  set crc 0
+  foreach inst [$block getInsts] {
+    set crc [zlib crc32 [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]] $crc]
+  }
+  foreach net [$block getNets] {
+    set crc [zlib crc32 [list [$net getName] [lsort [lmap term [$net getITerms] {term_name $term}]]] $crc]
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set crc [zlib crc32 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $crc]
+        }
+      }
+    } else {
+      set crc [zlib crc32 [pieces $net] $crc]
+    }
+  }
+  return [format %08x $crc]
+}

@@ -1,0 +1,147 @@
+# Steppings A1 and B1: metal-only ECO on the spare cells
+
+# Each stepping copies its revision's final results to START, maps the patch
+# onto the spare types with scripts/eco_map.py, applies the plan with
+# flow/eco_metal.tcl in the work folder FLOW, and finishes there with the
+# flow's own report and GDS steps. The work folders can be moved, for
+# example to a cache disk, with STEP_A1_WORK and STEP_B1_WORK.
+STEP_THREADS ?= 4
+STEP_A1_WORK ?= $(FLOW_PROJECT)/build/a1
+STEP_B1_WORK ?= $(FLOW_PROJECT)/build/b1
+STEP_A1_SOURCE ?= $(FLOW_RESULTS)
+STEP_B1_SOURCE ?= $(REVB_RESULTS)
+STEP_A1_ARGS =
+STEP_B1_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_revb.cfg
+
+# The patched synthesis netlist comes from eco/a1.mk's a1-synth. STEP_SYNTH
+# may be emptied to map against a netlist that already exists.
+STEP_SYNTH ?= a1-synth
+STEP_PATCHED ?= $(A1_NETLIST)
+
+.PHONY: a1 a1-start a1-map a1-eco a1-precheck-stop b1 b1-start b1-map b1-eco b1-precheck-stop
+
+# Give the targets of one stepping
+# $(1) is the lower-case name and $(2) the upper-case one.
+define stepping
+$(2)_WORK = $$(abspath $$(STEP_$(2)_WORK))
+$(2)_START = $$($(2)_WORK)/start
+$(2)_MAP = $$($(2)_WORK)/map
+$(2)_RESULTS = $$($(2)_WORK)/flow/results/ihp-sg13g2/ftrk/base
+$(2)_LOGS = $$($(2)_WORK)/flow/logs/ihp-sg13g2/ftrk/base
+$(2)_REPORTS = $$($(2)_WORK)/flow/reports/ihp-sg13g2/ftrk/base
+$(2)_MAKE = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
+  DESIGN_CONFIG=$$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$$($(2)_WORK)/flow \
+  NUM_CORES=$$(STEP_THREADS) $$(STEP_$(2)_ARGS)
+$(2)_RUN = $$($(2)_MAKE) run RUN_SCRIPT=$$(FLOW_PROJECT)/flow/eco_metal.tcl \
+  ECO_METAL_PINS=$$($(2)_RESULTS)/eco_metal_pins.txt
+
+# Copy the final results
+# Only the ECO's own files are removed from the work folder, since the
+# patched synthesis may share it.
+$(1)-start:
+	test -f $$(STEP_$(2)_SOURCE)/6_final.odb
+	rm -rf $$($(2)_START) $$($(2)_MAP) $$($(2)_RESULTS)/eco_metal_scratch
+	rm -f $$($(2)_RESULTS)/6_* $$($(2)_RESULTS)/eco_metal_* $$($(2)_LOGS)/6_* $$($(2)_REPORTS)/eco_metal*
+	mkdir -p $$($(2)_START) $$($(2)_RESULTS)
+	cp $$(addprefix $$(STEP_$(2)_SOURCE)/,6_final.odb 6_final.sdc 6_final.v 6_final.spef) $$($(2)_START)/
+	ln -f $$($(2)_START)/6_final.odb $$($(2)_RESULTS)/eco_metal_start.odb
+	ln -f $$($(2)_START)/6_final.sdc $$($(2)_RESULTS)/eco_metal_start.sdc
+
+# Map the patch onto the spare types
+$(1)-map: $$(STEP_SYNTH)
+	test -s "$$(STEP_PATCHED)"
+	test -f $$($(2)_START)/6_final.v
+	mkdir -p $$($(2)_MAP)
+	python3 $$(FLOW_PROJECT)/scripts/eco_map.py --base $$($(2)_START)/6_final.v \
+	  --patched $$(STEP_PATCHED) --plan $$($(2)_MAP)/plan.json --work $$($(2)_MAP)/work
+
+# Apply the plan, finish, and time the start and the result
+$(1)-eco:
+	test -f $$($(2)_MAP)/plan.json
+	rm -f $$($(2)_RESULTS)/6_* $$($(2)_LOGS)/6_*
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal ECO_METAL_PHASE=eco \
+	  ECO_METAL_ODB=$$($(2)_START)/6_final.odb ECO_METAL_PLAN=$$($(2)_MAP)/plan.json
+	grep -q "^eco_metal: done" $$($(2)_LOGS)/6_0_eco_metal.log
+	cp $$($(2)_START)/6_final.sdc $$($(2)_RESULTS)/6_1_fill.sdc
+	cp $$($(2)_START)/6_final.sdc $$($(2)_RESULTS)/6_final.sdc
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_before ECO_METAL_PHASE=timing \
+	  ECO_METAL_LABEL=before ECO_METAL_ODB=eco_metal_start.odb ECO_METAL_SDC=eco_metal_start.sdc
+	grep -q "^eco_metal: timing done" $$($(2)_LOGS)/6_0_eco_metal_before.log
+	$$($(2)_MAKE) do-6_report do-gds
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_9_eco_metal_after ECO_METAL_PHASE=timing \
+	  ECO_METAL_LABEL=after ECO_METAL_ODB=6_final.odb ECO_METAL_SDC=6_final.sdc
+	grep -q "^eco_metal: timing done" $$($(2)_LOGS)/6_9_eco_metal_after.log
+	@echo "$(1): report $$($(2)_REPORTS)/eco_metal.rpt"
+
+$(1): $(1)-start
+	$$(MAKE) --no-print-directory $(1)-map $(1)-eco
+
+# Show the held-layer precheck stopping
+# A register D pin whose stub climbs to Metal4 or above is found in the start
+# and added to the plan as one more rewire. The target passes only when the
+# precheck stops on it before any edit.
+$(1)-precheck-stop:
+	test -f $$($(2)_MAP)/plan.json
+	rm -f $$($(2)_LOGS)/6_0_eco_metal_stop.log
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_stop ECO_METAL_PHASE=eco \
+	  ECO_METAL_ODB=$$($(2)_START)/6_final.odb ECO_METAL_PLAN=$$($(2)_MAP)/plan.json \
+	  ECO_METAL_BAD_PIN=auto ECO_METAL_PRECHECK_ONLY=1 || true
+	grep "^eco_metal: bad input" $$($(2)_LOGS)/6_0_eco_metal_stop.log
+	grep "^eco_metal: STOP: net" $$($(2)_LOGS)/6_0_eco_metal_stop.log
+	grep -q "^eco_metal: stopped before any edit" $$($(2)_LOGS)/6_0_eco_metal_stop.log
+	@echo "$(1)-precheck-stop: the precheck stopped on the bad input"
+endef
+
+$(eval $(call stepping,a1,A1))
+$(eval $(call stepping,b1,B1))
+
+# Check a stepping's report and its ECO log
+# $(1) is the report and $(2) the log folder. Every item prints, and a line
+# that is missing counts as a failure.
+STEP_HELD_LAYERS = Metal4 Metal5 TopMetal1 TopMetal2 Via3 Via4 TopVia1 TopVia2
+define report_check
+status=0; \
+test -s $(1) || { echo "report-check: FAIL: no report $(1)"; exit 1; }; \
+for layer in $(STEP_HELD_LAYERS); do \
+  counts=$$(awk -v layer=$$layer '$$1 == layer && $$4 == "held" {print $$2, $$3}' $(1)); \
+  if [ "$$counts" = "0 0" ]; then echo "report-check: $$layer unchanged"; \
+  else echo "report-check: FAIL: $$layer added and removed: $${counts:-no line}"; status=1; fi; \
+done; \
+for item in "Cells changed" "Special wiring changed" "Open nets" "Shorts" "Router violations"; do \
+  count=$$(awk -v item="$$item:" 'index($$0, item) == 1 {print $$NF}' $(1)); \
+  if [ "$$count" = "0" ]; then echo "report-check: $$item: 0"; \
+  else echo "report-check: FAIL: $$item: $${count:-no line}"; status=1; fi; \
+done; \
+for corner in slow fast; do \
+  for check in setup hold; do \
+    slack=$$(awk -v corner=$$corner -v check=$$check '$$1 == corner && $$2 == check {print $$4}' $(1)); \
+    if [ -n "$$slack" ] && awk -v slack=$$slack 'BEGIN {exit !(slack >= 0)}'; then \
+      echo "report-check: $$corner $$check slack after $$slack ns"; \
+    else echo "report-check: FAIL: $$corner $$check slack after $${slack:-missing}"; status=1; fi; \
+  done; \
+done; \
+for pattern in "^eco_metal: done" "no open and no short"; do \
+  if grep -q "$$pattern" $(2)/6_0_eco_metal.log 2>/dev/null; then echo "report-check: log has \"$$pattern\""; \
+  else echo "report-check: FAIL: $(2)/6_0_eco_metal.log lacks \"$$pattern\""; status=1; fi; \
+done; \
+exit $$status
+endef
+
+.PHONY: a1-report-check b1-report-check steppings-report-bad
+a1-report-check:
+	@$(call report_check,$(A1_REPORTS)/eco_metal.rpt,$(A1_LOGS))
+
+b1-report-check:
+	@$(call report_check,$(B1_REPORTS)/eco_metal.rpt,$(B1_LOGS))
+
+# Show the check failing on a report with Metal4 changed
+STEP_BAD_REPORT = $(A1_WORK)/report_bad/eco_metal.rpt
+steppings-report-bad:
+	test -s $(A1_REPORTS)/eco_metal.rpt
+	mkdir -p $(dir $(STEP_BAD_REPORT))
+	awk '$$1 == "Metal4" && $$4 == "held" {$$2 = 1} {print}' $(A1_REPORTS)/eco_metal.rpt > $(STEP_BAD_REPORT)
+	! cmp -s $(A1_REPORTS)/eco_metal.rpt $(STEP_BAD_REPORT)
+	@if ($(call report_check,$(STEP_BAD_REPORT),$(A1_LOGS))); then \
+	  echo "steppings-report-bad: FAIL: the check passed a report with Metal4 changed"; exit 1; \
+	fi
+	@echo "steppings-report-bad: the check failed on the bad report, as it must"
