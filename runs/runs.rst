@@ -386,3 +386,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.22
      - ``closing_5.rst``
+   * - dev-s2
+     - GDS of A and B with spare islands and their sign-off (clocks and record fail); ECO of A1 and B1 stopped in its router
+     - +0.062
+     - 0.000
+     - +0.040
+     - 0
+     - 0 (deck)
+     - 1.25
+     - ``dev_s2.rst``

@@ -40,10 +40,46 @@ revision B on `record` and on `frozen`. The timing-driven placer had
 replaced `trk_tlast`'s port buffer with its own `place23427`, which the
 flow's port-buffer naming does not rename, so revision B's move of it, as
 of every record port buffer, was an unlisted change. The frozen check's
-exception now names that buffer, with the reason (commit 2545f65).
+exception named that buffer, with the reason (commit 2545f65). Since commit
+9fd9f77 the port-buffer naming also renames a port net's sole buffer that the
+placer put in, and the exception names no placer instance (revision B's
+frozen check passed so in dev-s2).
+
+## After release 1.3: spare cells and steppings A1 and B1 (not signed off)
+
+The commits after release 1.3 add spare islands to both bases and the
+ALL_TILES change (register 0x07 DETECT_MODE) as two metal-only steppings,
+A1 on revision A and B1 on revision B. The specification, the interface and
+the review rows S1 to S5 describe them. This state is **not signed off**,
+and release 1.3 stays the current release. Its figures come from
+development run dev-s2, the flow and sign-off of both revisions from
+commit 4e0dd82, whose flow of A and B is the one at 11666f8
+(`runs/dev_s2.rst`):
+
+- Revisions A and B with spares fail `clocks` on nine fabric spare
+  flip-flops, whose clock pins see 511.48 ps at the typical corner against
+  150 ps. The tree builder hangs the fabric spares of three islands on one
+  unbuffered leaf net 1,976 um across. Every other check that applies
+  passes, but `record`, whose figures the spares move (cell area +2.9%,
+  power 98.12 to 104.0 mW, 330 more excepted endpoints). Setup is +0.062 ns
+  (A) and +0.055 ns (B), hold +0.040 and +0.039 ns.
+- The floorplan check passes with the spares on A's placed and final
+  databases (64 islands, 164 spare flip-flops on their chains, every logic
+  cell within 215 um of a spare flip-flop of its clock), and `make
+  spares-bad` shows it failing with one island removed.
+- The patched RTL passes its testbench (16 of 16 runs), coverage and
+  mutants (`make a1-function`), and `make a1-ci` runs in CI.
+- The metal-only ECO maps the change onto 29 spare gates and four spare
+  flip-flops and passes its held-layer precheck, but its scratch router
+  stops at 29 violations on both bases, so A1 and B1 have no database and
+  none of their sign-off checks has run. `make a1-precheck-stop` shows the
+  precheck stopping on a bad input.
+- `signoff/pending` lists each of these items.
 
 ## Runs behind the figures
 
+- **dev-s2**: revisions A and B with spares, their sign-off, and the first
+  metal-only ECO on both (`runs/dev_s2.rst`).
 - **closing-5**: one `make signoff` in a clean clone of 6e33e07, with
   `build/` a link to an empty folder under `/var/cache`, 8 flow threads,
   revision A's GDS after 54 minutes and the whole target in about two hours
@@ -124,9 +160,7 @@ Open, from closing-5 (`runs/closing_5.rst`):
 Known weaknesses, not failing any check: the placer's fanout tree of the
 column select is still the worst path at global route (`position_column[1]`
 to `window[487]`, +0.248 ns through eight `buf_1` and `buf_2`), although
-sign-off's worst path lies elsewhere; the port-buffer naming misses a port
-buffer that the placer replaces, so revision B's exception names
-`place23427` for this build and fails on a build that names it otherwise;
+sign-off's worst path lies elsewhere;
 the short nets' capacitance is still overestimated by about half at global
 route; the trunk's wide rule is still not kept through routing; the hub's
 branch legs step east into the macro column (specification, "Routable
@@ -144,13 +178,17 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases up to date, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, generated cases up to date, `signoff` on lock, design, bench, coverage and mutants, the patch's model tests, cases and testbench, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make bench` | the twelve testbench runs through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/flow/` |
 | `make flow-final` | every stage of revision A to GDS, with the ECO stage |
 | `make revb` | revision B by ECO on revision A's final database, into `build/revb/` |
-| `make signoff` | both revisions to GDS, `signoff` on both, and the project's own checks |
+| `make signoff` | both revisions and both steppings to GDS, `signoff` on all four, and the project's own checks |
+| `make a1`, `make b1` | stepping A1 or B1 by metal-only ECO on revision A's or B's final database, into `build/a1/` or `build/b1/` (the router does not yet finish) |
+| `make a1-precheck-stop` | shows the ECO's held-layer precheck stopping on a bad input |
+| `make a1-function`, `make a1-ci` | the patched testbench, coverage and mutants, and the patch's share of CI |
+| `make spares-bad` | shows the floorplan check failing on a placed database with one spare island removed |
 | `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
 | `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
 | `make rc-correlation` | global-route estimates against the ECO start's extraction, by class of net and by endpoint, with a fit of the layer values (`build/corr/report.rst`; `--fit-tcl` of `scripts/rc_correlation.py` writes `flow/layer_rc.tcl`) |
