@@ -61,7 +61,20 @@ Revision B reads +0.055 ns setup, +0.039 ns hold and 104.01 mW. The spares
 themselves are 1,124 cells and 19,008 um2 (placement, floorplan check). The
 other 16,200 um2 of the 35,200 um2 more cell area come from the tree, the
 chain buffers and repair, and the 5.9 mW more power from the spares and
-those cells together. That split of the power was not measured.
+those cells together.
+
+The idle power of A (``make views-a idle-power-a`` on dev-s2's build, typical
+corner, extracted) passes but uses most of its margin::
+
+   power (mW)                       idle     workload
+   standard cells                 11.441       83.135
+   spares (in cells above)         0.903        0.927
+   idle power: idle is 13.8% of full load, limit 15.0%
+
+Closing-5 read 6.49 of 77.17 mW (8.4%). The spare cells' own power is
+0.90 mW, so about 4 mW of the idle rise lies in other cells. The spare
+flip-flops hang on ungated leaves, which therefore reach all 64 islands and
+toggle in idle. That share was read off the totals, not measured per net.
 
 The floorplan check passes on the placed and the final database of A: 64
 islands, 18 with flip-flops of both clocks, 164 spare flip-flops on their
@@ -99,5 +112,5 @@ when spares are chosen.
 What was not run
 ----------------
 
-The own checks of dev-s2 other than the floorplan check and the idle power
-of A, and any sign-off of A1 or B1, since neither was built.
+The own checks of dev-s2 other than the floorplan check, A's views and A's
+idle power, and any sign-off of A1 or B1, since neither was built.

@@ -67,6 +67,10 @@ commit 4e0dd82, whose flow of A and B is the one at 11666f8
   databases (64 islands, 164 spare flip-flops on their chains, every logic
   cell within 215 um of a spare flip-flop of its clock), and `make
   spares-bad` shows it failing with one island removed.
+- Idle power of A with spares is 13.8% of full load (11.44 of 83.14 mW),
+  under the 15% limit but up from closing-5's 8.4%. The spares' own cells
+  take 0.90 mW; most of the rest is the ungated clock leaves that now reach
+  every island.
 - The patched RTL passes its testbench (16 of 16 runs), coverage and
   mutants (`make a1-function`), and `make a1-ci` runs in CI.
 - The metal-only ECO maps the change onto 29 spare gates and four spare
