@@ -67,6 +67,12 @@ own-checks:
 define own_layout_checks
 	ODB=$(2) SDC=constraints/ftrk.sdc SPEF=$(3) \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
+	ODB=$(2) SDC=constraints/ftrk.sdc SPEF=$(3) SIGNOFF_MODE=shift \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
+	ODB=$(2) SDC=constraints/ftrk.sdc SPEF=$(subst _slow.spef,_typ.spef,$(3)) CORNER=typ \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
+	ODB=$(2) SDC=constraints/ftrk.sdc SPEF=$(subst _slow.spef,_typ.spef,$(3)) SIGNOFF_MODE=shift CORNER=typ \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan_final_$(1) CHECK_ODB=$(abspath $(2)) CHECK_STEPPING=$(4) || status=1;
 endef
@@ -78,8 +84,6 @@ own-checks-a:
 	scripts/four_state_sim.sh || status=1; \
 	SCAN_FLUSH_WORK=build/scripts/scan/a scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v || status=1; \
 	$(call own_layout_checks,a,$(VIEWS_A_ODB),$(VIEWS_A_DIR)/ftrk_slow.spef) \
-	ODB=$(VIEWS_A_ODB) SDC=constraints/ftrk.sdc SPEF=$(VIEWS_A_DIR)/ftrk_typ.spef CORNER=typ \
-	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
 	exit $$status
 
 own-checks-b:

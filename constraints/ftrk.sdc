@@ -59,6 +59,18 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# Spare clock gates
+# A spare gate holds GATE on a tie-low, and in scan shift its SCE opens it.
+# The timer takes an integrated gate with GATE low as a constant whatever SCE
+# is, which would leave the spare flip-flops unclocked in shift too. In shift
+# and in the flow, GATE is therefore taken high, as SCE makes it.
+if {$mode ne "func"} {
+  set spare_enables [get_pins -quiet spare_clkgate_*/GATE]
+  if {[llength $spare_enables]} {
+    set_case_analysis 1 $spare_enables
+  }
+}
+
 # Drive and load every port
 # Timing models for the chip leave the driving cell out, because the model
 # would otherwise count it into every arc from a clock port.

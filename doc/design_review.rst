@@ -325,3 +325,79 @@ reviewed in the same way before any work on it.
        the implementation and stand in the ECO's report and the run record,
        beside the ``[frozen]`` table of each configuration.
      - The ECO report and run record of A1 and B1 (closing-6).
+
+Spare cells, second attempt
+---------------------------
+
+Development run dev-s2 built both bases with spare islands and showed four
+faults: a 1,976 um unbuffered fabric leaf over three islands (511 ps
+against the 150 ps clock-pin slew limit), idle power up from 8.4% to 13.8%
+of full load from the spare flip-flops on ungated leaves, an ECO router that
+stopped at 29 violations, and a setup loss of 0.114 ns with no diagnosis.
+The revised plan (spare flip-flops behind spare clock gates closed in the
+base, fabric spare branches built by the tree step, a clean metal-only
+route) was reviewed against the requirements, the whole plan and the design
+as built, before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan left the fabric spare branches to the trunk planner, which
+       builds only the core clock. The fabric builder, with its dev-s2
+       settings, hangs the spare flip-flops of several islands on one
+       unbuffered leaf (1,976 um, 511 ps against 150 ps). The closed gate
+       hides those pins in functional mode, so A and B fail slew in scan
+       shift mode, and A1 and B1, which open the gate, fail in functional
+       mode too.
+     - high
+     - The tree step builds the fabric spare branches itself: spare gates
+       near the fabric root, one per region, buffered segments of at most
+       800 um, a leaf buffer at each island, nothing below a spare gate left
+       to the builder. Spare branches are judged for slew, skew and
+       insertion in shift mode.
+     - Clock-pin slew in both modes on A, B, A1 and B1, and the clock tree
+       report of each clock in shift mode with the spare flip-flops counted
+       (own checks of run closing-6); ``scripts/spare_branches.tcl`` at the
+       tree step and at global route.
+   * - T2
+     - In A1 the eight header data registers' D pins leave their nets. In
+       dev-s2 four real shorts came from a kept Metal2 wire that still
+       crosses such a pin and runs on to other loads, so cutting the wire
+       back at the pin opens the net, and trimming only a dead end leaves
+       the shorts. Three spacing faults and two unnamed violations of the
+       same report had no fix.
+     - high
+     - The piece of kept wire over a freed pin is taken out of the net,
+       after a check that it holds no Via3 or above, and the gap is routed
+       again on Metal1 to Metal3 with the new branches. Every violation of
+       dev-s2's report is traced to its cause before the next run.
+     - The ECO's report, which lists each removed piece and its layers, and
+       router and sign-off DRC of A1 and B1 clean (run closing-6).
+   * - T3
+     - The plan held a touched net's kept wiring on the net itself. This
+       router ignores special wiring on a net that it routes and moves
+       wiring marked FIXED, so the kept wiring would either go unchecked by
+       the router or be ripped up and rebuilt, which breaks the rule that a
+       touched net keeps its wiring.
+     - medium
+     - The kept wiring stays on its separate holder net. Only markers
+       between a net and its own holder that lie on the holder's shapes may
+       be left out of the stop count, and the spliced windows are checked
+       for spacing and minimum-step faults before the database is written.
+     - The ECO's stop on a remaining violation, seen to fail once, and
+       sign-off DRC and ``frozen`` (layers held) of A1 and B1 (run
+       closing-6).
+
+The closed spare gates add about 0.1 mW at the hub, so the bases' idle
+target of 9.4% is reachable, and about 27 gates at the hub need four hub
+buffers within the fanout of 8. Core clock-pin slew and the 250 um reach
+hold. An estimate from Liberty figures puts A1's two core branches and one
+fabric branch, once opened, at about 1.7 points of idle against the aim of
+2.0, which leaves little margin.

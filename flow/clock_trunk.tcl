@@ -772,7 +772,7 @@ proc clock_trunk::build {} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_gate $inst] && [string match *gate*.u_cell [$inst getName]]} {
+    if {[is_gate $inst] && ([string match *gate*.u_cell [$inst getName]] || [string match spare_clkgate_* [$inst getName]])} {
       lappend coarse $iterm
     } else {
       lappend direct_loads $iterm
@@ -933,6 +933,7 @@ proc clock_trunk::build {} {
     $inst setLocation [dbu [expr {$hub_x - [um [$master getWidth]] / 2}]] [dbu [expr {$hub_y - 10.0}]]
     $inst setPlacementStatus PLACED
     lappend hub_loads $iterm
+    spare_ties $inst
   }
   fan clktrunk_hub $hub_net $hub_x $hub_y $hub_loads
 
@@ -964,7 +965,7 @@ proc clock_trunk::builder_nets {} {
   set names $leaf_nets
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {[is_gate $inst]} {
+    if {[is_gate $inst] && ![string match spare_clkgate_* [$inst getName]]} {
       set net [[$inst findITerm GCLK] getNet]
       if {$net ne "NULL" && [lsearch -exact $::clock_trunk::coarse_nets [$net getName]] < 0} {
         lappend names [$net getName]
@@ -1398,8 +1399,117 @@ proc clock_trunk::macro_lead {} {
           [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 
+# Stand a spare gate's ties beside it
+proc clock_trunk::spare_ties {gate} {
+  set block [ord::get_db_block]
+  lassign [$gate getLocation] x y
+  incr x [[$gate getMaster] getWidth]
+  foreach suffix {lo hi} {
+    set tie [$block findInst [$gate getName]_$suffix]
+    if {$tie ne "NULL"} {
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr x [[$tie getMaster] getWidth]
+    }
+  }
+}
+
+# Build the fabric clock's spare branches
+# The builder hung the fabric spare flip-flops of three islands on one
+# unbuffered leaf 1,976 um across (run dev-s2), so nothing below a fabric
+# spare gate is left to it. Each gate stands near the clock port, where the
+# builder's root lies, and drives a chain of segments of at most 800 um to
+# the middle of its islands. From that tap each island gets a leaf buffer of
+# its own. Closed gates hide these branches in functional mode, and the flow
+# times them with scan_en free, as in scan shift.
+proc clock_trunk::spare_branches {} {
+  variable segment
+  variable segment_nets
+  variable max_fanout
+  variable trunk_cell
+  variable ndr
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst] && [string match spare_clkgate_fabric_* [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {![llength $gates]} {
+    return
+  }
+  set bterm [$block findBTerm clk_fabric]
+  set box [$bterm getBBox]
+  lassign [clear_of_macros [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+             [um [expr {([$box yMin] + [$box yMax]) / 2}]]] root_x root_y
+  set root_x [expr {$root_x - 20.0}]
+  set first_segment [llength $segment_nets]
+
+  # Stand the gates one above the other at the root
+  # The builder dropped five of eight sinks that stood on one point (run
+  # dev-s3), leaving their CLK pins unconnected.
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set index 0
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set name clkspare_[string range [$gate getName] 14 end]
+    set master [$gate getMaster]
+    set gate_y [expr {$root_y + 2 * $row_height * ($index - [llength $gates] / 2)}]
+    $gate setLocation [dbu [expr {$root_x - [um [$master getWidth]] / 2}]] [dbu $gate_y]
+    $gate setPlacementStatus PLACED
+    spare_ties $gate
+    incr index
+
+    # Group the flip-flops by island
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set islands [dict create]
+    set all {}
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        regexp {^(spare_\d+_\d+)_} [[$iterm getInst] getName] -> island
+        dict lappend islands $island $iterm
+        lappend all $iterm
+      }
+    }
+    if {![llength $all]} {
+      error "clock trunk: [$gate getName] clocks no spare flip-flop"
+    }
+
+    # Run the chain to the tap
+    lassign [clear_of_macros {*}[centre $all]] tap_x tap_y
+    set length [path_length [route $root_x $root_y $tap_x $tap_y]]
+    set stages [expr {max(1, int(ceil($length / $segment)))}]
+    set tap_net [lindex [chain $name $gate_net $root_x $root_y $tap_x $tap_y $stages 0] 0]
+
+    # Give each island a leaf buffer
+    set leaf_inputs {}
+    dict for {island iterms} $islands {
+      lassign [clear_of_macros {*}[centre $iterms]] leaf_x leaf_y
+      set leaf_net [new_net ${name}_leaf_[string range $island 6 end]]
+      set leaf [new_buffer [$leaf_net getName] sg13g2_buf_4 $leaf_x $leaf_y $tap_net $leaf_net]
+      foreach iterm $iterms {
+        move_load $iterm $leaf_net
+      }
+      lappend leaf_inputs [$leaf findITerm A]
+    }
+    if {[llength $leaf_inputs] > $max_fanout} {
+      fan ${name}_fan $tap_net $tap_x $tap_y $leaf_inputs
+    }
+    puts [format "clock trunk: %s from (%.0f %.0f) to its tap at (%.0f %.0f), %.0f um in %d segments, %d islands, %d flip-flops" \
+            [$gate getName] $root_x $root_y $tap_x $tap_y $length $stages [dict size $islands] [llength $all]]
+  }
+
+  # Give the long segments the trunk's wide wires
+  foreach net [lrange $segment_nets $first_segment end] {
+    assign_ndr -ndr $ndr -net [$net getName]
+  }
+}
+
 # Build the trunk ahead of the tree builder
+if {[info exists ::clock_trunk_procs_only]} {
+  return
+}
 clock_trunk::build
+clock_trunk::spare_branches
 set ::clock_trunk_built 1
 
 # Hand the builder its nets

@@ -21,3 +21,23 @@ spares-bad:
 	grep "check_floorplan: FAIL .*missing spare_$(SPARES_DROP)" $(SPARES_BAD)/check.log
 	grep "check_floorplan: FAIL .*logic cells .* beyond" $(SPARES_BAD)/check.log
 	@echo "spares-bad: the check failed without island $(SPARES_DROP), as it must"
+
+# Check the floorplan check on a placed database with one spare flip-flop
+# moved off its spare clock gate onto the clock net of the nearest ungated
+# register
+SPARES_UNGATED = $(FLOW_WORK)/spares_ungated
+SPARES_UNGATE ?= spare_4_4_flop_core_0
+.PHONY: spares-gate-bad
+spares-gate-bad:
+	test -f $(FLOW_RESULTS)/3_place.odb
+	rm -rf $(SPARES_UNGATED)
+	mkdir -p $(SPARES_UNGATED)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=spares_ungate \
+	  SPARES_UNGATE=$(SPARES_UNGATE) SPARES_IN=$(FLOW_RESULTS)/3_place.odb SPARES_OUT=$(SPARES_UNGATED)/3_place.odb
+	if $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan_spares_ungated CHECK_ODB=$(SPARES_UNGATED)/3_place.odb \
+	    > $(SPARES_UNGATED)/check.log 2>&1; then \
+	  echo "spares-gate-bad: the check passed with $(SPARES_UNGATE) ungated"; exit 1; \
+	fi
+	grep "check_floorplan: FAIL .*spare clock gate of their own clock.*$(SPARES_UNGATE)" $(SPARES_UNGATED)/check.log
+	@echo "spares-gate-bad: the check failed with $(SPARES_UNGATE) on an ungated leaf, as it must"

@@ -36,6 +36,7 @@ namespace eval spares {
   variable ties {lo lo_1 hi hi_1}
   # Tie of the flip-flops' D pins
   variable flop_tie lo_1
+  variable dir [file dirname [file normalize [info script]]]
 }
 
 proc spares::um {value} {
@@ -773,6 +774,8 @@ proc spares::insert {} {
     }
   }
 
+  insert_gates $domains
+
   # Join the supplies before dont_touch, which global_connect skips (ODB-0383)
   global_connect
 
@@ -784,7 +787,7 @@ proc spares::insert {} {
   # holds their cell, D pin and nets instead.
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
-      if {![string match spare_*_flop_* [$inst getName]]} {
+      if {![string match spare_*_flop_* [$inst getName]] && ![is_spare_gate $inst]} {
         $inst setDoNotTouch 1
       }
       set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
@@ -792,7 +795,7 @@ proc spares::insert {} {
     }
   }
   foreach net [$block getNets] {
-    if {[regexp {^spare_\d+_\d+_(lo|hi)(_1)?$} [$net getName]]} {
+    if {[regexp {^spare_\d+_\d+_(lo|hi)(_1)?$|^spare_clkgate_[a-z]+_\d+_(gate|high)$} [$net getName]]} {
       $net setDoNotTouch 1
     }
   }
@@ -832,6 +835,91 @@ proc spares::insert {} {
   if {$failed} {
     error "spares: logic cells beyond $reach um of a spare flip-flop of their clock"
   }
+}
+
+# Spare clock gates
+# Every spare flip-flop hangs on a spare gate of its clock and of the tree's
+# region that it lies in. GATE sits on a tie-low, so the branch is quiet in
+# functional mode, and SCE on the gates' test enable, so the flip-flops
+# shift with their chain. A tie-high beside each gate is left for the
+# stepping that opens the branch. The tree step places the core gates at the
+# hub and the fabric gates at the fabric root.
+proc spares::is_spare_gate {inst} {
+  return [regexp {^spare_clkgate_[a-z]+_\d+$} [$inst getName]]
+}
+
+proc spares::insert_gates {domains} {
+  variable clocks
+  variable short
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set ::clock_trunk_procs_only 1
+  source [file join $spares::dir clock_trunk.tcl]
+  unset ::clock_trunk_procs_only
+  clock_trunk::plan_regions
+
+  # Take the test enable from a clock gate that scan insertion joined
+  set enable_net NULL
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne "NULL"} {
+      set enable_net [[$inst findITerm SCE] getNet]
+      break
+    }
+  }
+  if {$enable_net eq "NULL"} {
+    error "spares: no clock gate's test enable to join"
+  }
+
+  set gate_master [$db findMaster sg13g2_slgcp_1]
+  set total 0
+  foreach clock $clocks {
+    # Group the clock's spare flip-flops by region
+    set regions [dict create]
+    foreach inst [$block getInsts] {
+      if {[string match spare_*_flop_[dict get $short $clock]_* [$inst getName]]} {
+        dict lappend regions [clock_trunk::region {*}[centre $inst]] $inst
+      }
+    }
+    set port_net [[$block findBTerm $clock] getNet]
+
+    # Make one closed gate a region
+    set index 0
+    foreach region [lsort -dictionary [dict keys $regions]] {
+      set flops [dict get $regions $region]
+      set name spare_clkgate_[dict get $short $clock]_$index
+      set gate [odb::dbInst_create $block $gate_master $name]
+      set gate_net [odb::dbNet_create $block ${name}_gclk]
+      $gate_net setSigType CLOCK
+      [$gate findITerm CLK] connect $port_net
+      [$gate findITerm GCLK] connect $gate_net
+      [$gate findITerm SCE] connect $enable_net
+      set low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_lo]
+      set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_hi]
+      set low_net [odb::dbNet_create $block ${name}_gate]
+      set high_net [odb::dbNet_create $block ${name}_high]
+      [$low findITerm L_LO] connect $low_net
+      [$high findITerm L_HI] connect $high_net
+      [$gate findITerm GATE] connect $low_net
+      foreach flop $flops {
+        set clock_pin [$flop findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $gate_net
+      }
+
+      # Stand the gate and its ties beside its first island
+      lassign [[lindex $flops 0] getLocation] x y
+      set x [expr {$x - [$gate_master getWidth]}]
+      foreach inst [list $gate $low $high] {
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      puts [format "spares: %s closes %d flip-flops of %s in region %s" $name [llength $flops] $clock $region]
+      incr index
+    }
+    incr total $index
+  }
+  puts "spares: $total spare clock gates, each with a tie-low on GATE and a tie-high beside it"
 }
 
 # Buffer the long chain hops that spare flip-flops drive
@@ -913,9 +1001,31 @@ proc spares::remove_island {island} {
   return $removed
 }
 
-# Insert the islands, or take one out of a copy for the check's bad input
+# Move one spare flip-flop to an ungated leaf of a copy of a database
+# This makes the bad input on which the check of the spare clock gates must
+# fail.
+proc spares::ungate_flop {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {_flop_(core|fabric)_\d$} $name -> short]} {
+    error "spares: no spare flip-flop $name"
+  }
+  lassign [centre $inst] x y
+  set register [nearest [dict get [domains] clk_$short ungated] $x $y]
+  set net [[$register findITerm CLK] getNet]
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "spares: $name moved to [$net getName], the clock net of [$register getName]"
+}
+
+# Insert the islands, or change a copy for one of the check's bad inputs
 # The floorplan check sets spares_procs_only to read the procedures alone.
-if {[info exists ::env(SPARES_DROP)]} {
+if {[info exists ::env(SPARES_UNGATE)]} {
+  read_db $::env(SPARES_IN)
+  spares::ungate_flop $::env(SPARES_UNGATE)
+  write_db $::env(SPARES_OUT)
+} elseif {[info exists ::env(SPARES_DROP)]} {
   read_db $::env(SPARES_IN)
   if {![spares::remove_island $::env(SPARES_DROP)]} {
     error "spares: no island $::env(SPARES_DROP) in $::env(SPARES_IN)"

@@ -418,7 +418,12 @@ foreach island [dict get $plan islands] {
   lappend expected ${column}_$row
 }
 set islands [dict create]
+set clock_gate_cells {}
 foreach inst $spare_cells {
+  if {[string match spare_clkgate_* [$inst getName]]} {
+    lappend clock_gate_cells $inst
+    continue
+  }
   if {![regexp {^spare_(\d+_\d+)_(\w+)$} [$inst getName] -> island kind]} {
     verdict 0 "[$inst getName] is named like no spare"
     continue
@@ -522,6 +527,7 @@ set stepping [expr {[info exists ::env(CHECK_STEPPING)] && $::env(CHECK_STEPPING
 set used {}
 set domains [spares::domains]
 set wrong [dict create tie {} clock {} reset {} enable {} chain {}]
+set gate_flops [dict create]
 set flop_count 0
 foreach inst $spare_cells {
   if {![regexp {^spare_(\d+_\d+)_flop_(core|fabric)_\d$} [$inst getName] -> island short]} {
@@ -539,8 +545,16 @@ foreach inst $spare_cells {
     }
   }
   lassign [spares::clock_path [$inst findITerm CLK]] port gated
-  if {$port ne $clock || $gated} {
-    dict lappend wrong clock "$name ([expr {$gated ? "gated " : ""}]from '$port')"
+  set gate [spares::root [[$inst findITerm CLK] getNet]]
+  if {$gate eq "" || [string match port:* $gate]} {
+    set gate_name "'$gate'"
+  } else {
+    set gate_name [$gate getName]
+  }
+  if {$port ne $clock || ![regexp "^spare_clkgate_${short}_\\d+\$" $gate_name]} {
+    dict lappend wrong clock "$name (behind $gate_name from '$port')"
+  } else {
+    dict lappend gate_flops $gate_name $name
   }
   if {[spares::root [[$inst findITerm RESET_B] getNet]] ne [dict get $domains $clock reset]} {
     dict lappend wrong reset $name
@@ -556,7 +570,7 @@ foreach inst $spare_cells {
 verdict [expr {$flop_count > 0 && ![llength [dict get $wrong tie]]}] \
   "[expr {$flop_count - [llength [dict get $wrong tie]]}] of $flop_count spare flip-flops have D on their island's tie low [join [lrange [dict get $wrong tie] 0 4] {, }]"
 verdict [expr {$flop_count > 0 && ![llength [dict get $wrong clock]]}] \
-  "[expr {$flop_count - [llength [dict get $wrong clock]]}] of $flop_count spare flip-flops are clocked ungated from their own clock port [join [lrange [dict get $wrong clock] 0 4] {, }]"
+  "[expr {$flop_count - [llength [dict get $wrong clock]]}] of $flop_count spare flip-flops hang, through clock buffers only, on a spare clock gate of their own clock [join [lrange [dict get $wrong clock] 0 4] {, }]"
 set reset_names [lmap clock $spares::clocks {[dict get $domains $clock reset] getName}]
 verdict [expr {$flop_count > 0 && ![llength [dict get $wrong reset]]}] \
   "[expr {$flop_count - [llength [dict get $wrong reset]]}] of $flop_count spare flip-flops take their clock's synchronized reset ([join $reset_names {, }]) [join [lrange [dict get $wrong reset] 0 4] {, }]"
@@ -565,14 +579,77 @@ verdict [expr {$flop_count > 0 && ![llength [dict get $wrong enable]]}] \
 verdict [expr {$flop_count > 0 && ![llength [dict get $wrong chain]]}] \
   "[expr {$flop_count - [llength [dict get $wrong chain]]}] of $flop_count spare flip-flops are on a chain of their clock [join [lrange [dict get $wrong chain] 0 4] {, }]"
 
+# Spare clock gates
+# Each gate takes its clock ungated from the port, holds GATE on its own
+# tie-low (on a stepping, an opened gate's GATE is on its tie-high and is
+# listed), has the tie-high beside it, and takes scan_en on SCE.
+set wrong {}
+set opened {}
+set gate_count 0
+foreach inst $clock_gate_cells {
+  if {![regexp {^spare_clkgate_(core|fabric)_\d+$} [$inst getName] -> short]} {
+    continue
+  }
+  incr gate_count
+  set name [$inst getName]
+  set problems {}
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    lappend problems "is [[$inst getMaster] getName]"
+  }
+  lassign [spares::clock_path [$inst findITerm CLK]] port gated
+  if {$port ne "clk_$short" || $gated} {
+    lappend problems "clock [expr {$gated ? "gated " : ""}]from '$port'"
+  }
+  if {![dict exists $gate_flops $name]} {
+    lappend problems "clocks no spare flip-flop"
+  }
+  if {[spares::root [[$inst findITerm SCE] getNet]] ne "port:scan_en"} {
+    lappend problems "SCE not on scan_en"
+  }
+  lassign [spares::centre $inst] gx gy
+  foreach {suffix cell} {lo sg13g2_tielo hi sg13g2_tiehi} {
+    set tie [$block findInst ${name}_$suffix]
+    if {$tie eq "NULL" || [[$tie getMaster] getName] ne $cell} {
+      lappend problems "no $cell ${name}_$suffix"
+      continue
+    }
+    if {![$tie isDoNotTouch]} {
+      lappend problems "${name}_$suffix not dont_touch"
+    }
+    lassign [spares::centre $tie] tx ty
+    if {abs($tx - $gx) + abs($ty - $gy) > 50.0} {
+      lappend problems [format "${name}_$suffix %.0f um away" [expr {abs($tx - $gx) + abs($ty - $gy)}]]
+    }
+  }
+  set enable [spares::root [[$inst findITerm GATE] getNet]]
+  set enable_name [expr {$enable eq "" || [string match port:* $enable] ? "'$enable'" : [$enable getName]}]
+  if {$stepping && $enable_name eq "${name}_hi"} {
+    lappend opened $name
+  } elseif {$enable_name ne "${name}_lo"} {
+    lappend problems "GATE on $enable_name"
+  }
+  if {[llength $problems]} {
+    lappend wrong "$name ([join $problems {, }])"
+  }
+}
+verdict [expr {$gate_count > 0 && ![llength $wrong]}] \
+  "$gate_count spare clock gates closed by their tie-low, tie-high beside, clocked from their port, SCE on scan_en [join [lrange $wrong 0 4] {; }]"
+if {$stepping} {
+  verdict [expr {[llength $opened] > 0}] "[llength $opened] spare clock gates opened by the stepping's ECO: [join [lsort $opened] {, }]"
+}
+
 # Spare gates, ties and holds
 set wrong {}
 set held 0
+set island_others 0
 foreach inst $spare_cells {
-  regexp {^spare_(\d+_\d+)_(\w+)$} [$inst getName] -> island kind
+  if {![regexp {^spare_(\d+_\d+)_(\w+)$} [$inst getName] -> island kind]} {
+    continue
+  }
   if {[string match flop_* $kind]} {
     continue
   }
+  incr island_others
   if {![$inst isDoNotTouch]} {
     lappend wrong "[$inst getName] not dont_touch"
   } else {
@@ -598,7 +675,7 @@ foreach inst $spare_cells {
   }
 }
 verdict [expr {![llength $wrong]}] \
-  "$held of [expr {[llength $spare_cells] - $flop_count}] spare gates and ties are dont_touch, and every spare gate input sits on its island's tie net with the output open [join [lrange $wrong 0 4] {; }]"
+  "$held of $island_others spare gates and ties are dont_touch, and every spare gate input sits on its island's tie net with the output open [join [lrange $wrong 0 4] {; }]"
 if {$stepping} {
   verdict [expr {[llength $used] > 0}] "[llength $used] spares used by the stepping's ECO: [join [lsort $used] {, }]"
 }

@@ -53,9 +53,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Constrain the functional mode with the tree built
+# The spare clock gates are closed in functional mode, so their branches are
+# seen only in scan shift (SIGNOFF_MODE=shift), or on a stepping that opened
+# a gate.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set ::env(SIGNOFF_MODE) func
 }
+puts "clock tree: $::env(SIGNOFF_MODE) mode"
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -156,7 +160,13 @@ foreach master $macro_masters {
   set macro_cells [concat $macro_cells [get_cells -filter "ref_name == $master"]]
 }
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in $macro_masters} {
+    continue
+  }
+  if {[string match spare_*_flop_* [get_full_name $cell]]} {
+    add_sink spare $pin
+  } else {
     add_sink register $pin
   }
 }
@@ -271,12 +281,12 @@ puts ""
 puts [format "%-11s %-10s %7s %8s %8s %8s" clock sinks count min_ns mean_ns max_ns]
 set results {}
 dict for {clock entries} $sinks {
-  set arrivals [dict create register {} gate {} macro {}]
+  set arrivals [dict create register {} spare {} gate {} macro {}]
   foreach entry $entries {
     dict lappend arrivals [lindex $entry 0] [lindex $entry 1]
   }
-  dict set arrivals leaves [concat [dict get $arrivals register] [dict get $arrivals macro]]
-  foreach kind {register macro leaves gate} {
+  dict set arrivals leaves [concat [dict get $arrivals register] [dict get $arrivals spare] [dict get $arrivals macro]]
+  foreach kind {register spare macro leaves gate} {
     set values [dict get $arrivals $kind]
     if {[llength $values] == 0} {
       continue
@@ -285,11 +295,12 @@ dict for {clock entries} $sinks {
             [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
   }
 
-  # Skew and insertion are judged over the leaf sinks, registers and macros.
-  # A clock gate's CLK pin lies inside the tree, ahead of its own branch, so it
-  # is listed above but not counted; its enable is timed by the clock-gating
-  # checks of the timing sign-off.
-  set all [concat [dict get $arrivals register] [dict get $arrivals macro]]
+  # Skew and insertion are judged over the leaf sinks: registers, the spare
+  # flip-flops that the mode clocks, and macros. A clock gate's CLK pin lies
+  # inside the tree, ahead of its own branch, so it is listed above but not
+  # counted; its enable is timed by the clock-gating checks of the timing
+  # sign-off.
+  set all [dict get $arrivals leaves]
   if {[llength $all] == 0} {
     fail "clock $clock reaches no register or macro"
   }

@@ -1,6 +1,6 @@
 # Placement picture
 #
-# Usage: klayout -b -r scripts/placement_picture.py -rd tsv=FILE -rd png=FILE [-rd title=TEXT]
+# Usage: klayout -b -r scripts/placement_picture.py -rd tsv=FILE -rd png=FILE [-rd title=TEXT] [-rd spares=1]
 import math
 import re
 import sys
@@ -12,6 +12,7 @@ import klayout.lay as lay
 tsv = globals().get("tsv")
 png = globals().get("png")
 title = globals().get("title")
+spares_mode = globals().get("spares") == "1"
 
 
 def fail(message):
@@ -224,6 +225,47 @@ for net_name, driver, loads in nets:
         if load in roles:
             wires.append((level, centre(driver), centre(load)))
 
+# Find the spare islands and the spare clock branches
+# With spares=1 the picture draws them in place of the core trunk. A branch
+# is every buffer from a spare gate's output down to its flip-flops.
+islands = {}
+spare_roles = {}
+spare_wires = []
+if spares_mode:
+    roles = {}
+    wires = []
+    for name, inst in cells.items():
+        match = re.match(r"^spare_(\d+_\d+)_", name)
+        if match:
+            x0, y0, x1, y1 = inst["box"]
+            old = islands.get(match.group(1), (x0, y0, x1, y1))
+            islands[match.group(1)] = (min(old[0], x0), min(old[1], y0), max(old[2], x1), max(old[3], y1))
+    loads_of = {}
+    for net_name, driver, loads in nets:
+        loads_of.setdefault(driver, []).extend(loads)
+    for name in cells:
+        match = re.match(r"^spare_clkgate_(core|fabric)_\d+$", name)
+        if not match:
+            continue
+        clock = match.group(1)
+        spare_roles[name] = f"gate_{clock}"
+        stack = [name]
+        while stack:
+            driver = stack.pop()
+            for load in loads_of.get(driver, []):
+                if load not in cells:
+                    continue
+                if cells[load]["master"].startswith("sg13g2_buf_"):
+                    spare_roles[load] = f"buffer_{clock}"
+                    stack.append(load)
+                spare_wires.append((clock, driver, load))
+    spare_counts = Counter(spare_roles.values())
+    print(f"placement_picture: {len(islands)} spare islands, {spare_counts['gate_core']} + "
+          f"{spare_counts['gate_fabric']} spare gates, {spare_counts['buffer_core']} + "
+          f"{spare_counts['buffer_fabric']} branch buffers")
+    if not spare_counts["gate_core"] and not spare_counts["gate_fabric"]:
+        fail("spares=1, but the database has no spare clock gate")
+
 # Size the picture
 # Every size below is in microns, from the pixel sizes at this scale.
 scale = (die[2] - die[0]) / (width_px - legend_px - 3 * margin_px)
@@ -300,6 +342,12 @@ tap_layer = layer("taps", "#ffffff", "#000000", frame_width=3)
 gate_layer = layer("gates", "#ffe000", "#000000", frame_width=3)
 stand_in_layer = layer("stand-in", "#ffffff", "#000000", frame_width=3)
 port_layer = layer("port", "#000000", "#ffffff")
+island_layer = layer("islands", "#000000", "#000000", hollow=True, frame_width=2)
+spare_colour = {"core": "#1f3fbf", "fabric": "#d62020"}
+spare_wire_layers = {clock: layer(f"{clock} spare nets", colour) for clock, colour in spare_colour.items()}
+spare_buffer_layers = {clock: layer(f"{clock} spare buffers", colour, "#000000") for clock, colour in spare_colour.items()}
+spare_gate_layers = {clock: layer(f"{clock} spare gates", colour, "#000000", frame_width=3)
+                     for clock, colour in spare_colour.items()}
 text_layer = layer("text", "#000000", frame_width=2)
 white_eraser_layer = layer("white eraser", "#ffffff")
 macro_eraser_layer = layer("macro eraser", macro_colour)
@@ -341,8 +389,25 @@ for role in ("below", "trunk", "tap", "gate", "stand-in"):
     for name, other in roles.items():
         if other == role:
             symbol(index, shape, *centre(name), size)
-if trunk_port:
+if trunk_port and not spares_mode:
     symbol(port_layer, "triangle", *centre(trunk_port), px(18))
+
+# Draw the islands and the spare branches
+for x0, y0, x1, y1 in islands.values():
+    margin = px(4)
+    box(island_layer, x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+for clock, driver, load in spare_wires:
+    (x0, y0), (x1, y1) = centre(driver), centre(load)
+    if (x0, y0) != (x1, y1):
+        top.shapes(spare_wire_layers[clock]).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y1)], px(1.5)))
+for name, role in spare_roles.items():
+    kind, clock = role.split("_")
+    if kind == "buffer":
+        symbol(spare_buffer_layers[clock], "square", *centre(name), px(7))
+for name, role in spare_roles.items():
+    kind, clock = role.split("_")
+    if kind == "gate":
+        symbol(spare_gate_layers[clock], "diamond", *centre(name), px(16))
 
 # Write the title
 text(text_layer, f"{title or design + ' placement'}, {source}", die[0], die[3] + px(title_px / 2 + 4), px(16))
@@ -387,22 +452,35 @@ for unit in colours:
 unassigned = sum(1 for inst in cells.values() if not inst["unit"])
 entry(f"no unit ({unassigned})", swatch(unassigned_layer))
 entry(f"SRAM macro ({len(macros)})", swatch(macro_layer))
-heading("Core clock trunk")
-if trunk_port:
-    entry(f"clock port {clean(trunk_port)}", lambda x, y: symbol(port_layer, "triangle", x, y, px(18)))
-for role, string in (
-    ("trunk", "trunk buffer"),
-    ("gate", "coarse gate"),
-    ("stand-in", "stand-in gate (ungated)"),
-    ("tap", "tap"),
-    ("below", "buffer below a tap"),
-):
-    index, shape, size = shapes[role]
-    entry(f"{string} ({counts[role]})", lambda x, y, index=index, shape=shape, size=size: symbol(index, shape, x, y, size))
-entry("trunk net", lambda x, y: top.shapes(trunk_wire_layer).insert(
-    db.DPath([db.DPoint(x - px(12), y), db.DPoint(x + px(12), y)], px(2))))
-entry("net below a tap", lambda x, y: top.shapes(below_wire_layer).insert(
-    db.DPath([db.DPoint(x - px(12), y), db.DPoint(x + px(12), y)], px(1))))
+if spares_mode:
+    heading("Spare islands and clock branches")
+    entry(f"spare island ({len(islands)})", lambda x, y: box(island_layer, x - px(10), y - px(8), x + px(10), y + px(8)))
+    for clock in ("core", "fabric"):
+        entry(f"clk_{clock} spare gate ({spare_counts['gate_' + clock]})",
+              lambda x, y, clock=clock: symbol(spare_gate_layers[clock], "diamond", x, y, px(16)))
+        entry(f"clk_{clock} branch buffer ({spare_counts['buffer_' + clock]})",
+              lambda x, y, clock=clock: symbol(spare_buffer_layers[clock], "square", x, y, px(7)))
+        entry(f"clk_{clock} branch net",
+              lambda x, y, clock=clock: top.shapes(spare_wire_layers[clock]).insert(
+                  db.DPath([db.DPoint(x - px(12), y), db.DPoint(x + px(12), y)], px(1.5))))
+if not spares_mode:
+    heading("Core clock trunk")
+    if trunk_port:
+        entry(f"clock port {clean(trunk_port)}", lambda x, y: symbol(port_layer, "triangle", x, y, px(18)))
+    for role, string in (
+        ("trunk", "trunk buffer"),
+        ("gate", "coarse gate"),
+        ("stand-in", "stand-in gate (ungated)"),
+        ("tap", "tap"),
+        ("below", "buffer below a tap"),
+    ):
+        index, shape, size = shapes[role]
+        entry(f"{string} ({counts[role]})",
+              lambda x, y, index=index, shape=shape, size=size: symbol(index, shape, x, y, size))
+    entry("trunk net", lambda x, y: top.shapes(trunk_wire_layer).insert(
+        db.DPath([db.DPoint(x - px(12), y), db.DPoint(x + px(12), y)], px(2))))
+    entry("net below a tap", lambda x, y: top.shapes(below_wire_layer).insert(
+        db.DPath([db.DPoint(x - px(12), y), db.DPoint(x + px(12), y)], px(1))))
 legend_bottom = y
 
 # Render the picture
