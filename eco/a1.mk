@@ -9,9 +9,12 @@ A1_THREADS ?= 4
 
 .PHONY: a1-src a1-model-test a1-cases-check a1-function a1-ci a1-synth
 
-# Copy the base and apply the patches
+# Copy the base, apply the patches and generate the cases
 # The checksum covers the content of every tracked base file, every patch and
-# this file.
+# this file, which is all that the generated cases depend on.
+# The patch carries the generator's change but not the cases, which the
+# patched generator writes in about 3 s. The base cases are removed first,
+# because the patched list merges reset_core and reset_fabric into resets.
 # The tree is patched in a scratch folder and copied over with rsync -c, so
 # that files whose content stays the same keep their dates and synthesis does
 # not start again for a change in the cases.
@@ -30,6 +33,10 @@ a1-src:
 	  patch -p1 -s -E --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch \
 	    -d $(A1_SRC).new -i $$p || { echo "a1-src: $$p does not apply"; exit 1; }; \
 	done; \
+	echo "a1-src: generating the cases with the patched generator"; \
+	rm -rf $(A1_SRC).new/tests/cases; \
+	( cd $(A1_SRC).new && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/gen_cases.py ) || \
+	  { echo "a1-src: the patched generator failed"; exit 1; }; \
 	$(PYTHON) -c "$$A1_RELOCATE" $(A1_SRC).new $(A1_SRC) || exit 1; \
 	mkdir -p $(A1_SRC); \
 	rsync -rc --delete $(A1_SRC).new/ $(A1_SRC)/ || exit 1; \
@@ -67,6 +74,8 @@ a1-model-test: a1-src
 	cd $(A1_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # Generate the cases again in a scratch copy and compare every file
+# a1-src writes the cases with the same generator, so this holds the generator
+# to output that repeats and the patched copy to what it generated.
 A1_CASES_CHECK = $(A1_WORK)/cases_check
 
 a1-cases-check: a1-src
