@@ -523,11 +523,11 @@ every track that no candidate matches is charged a miss.
        domain's side (the pending value on a core reset, a staged write not
        yet taken on a fabric reset).
 
-The frame takes ALL_TILES from the pending configuration in the cycle that
-accepts the header's first beat, one core cycle before it takes the other
-settings. A packet whose take lands on exactly the edge after that cycle
-gives the frame its other settings but not its ALL_TILES value, which then
-applies from the next frame.
+ALL_TILES follows the same rule as every other setting, and a frame sees one
+snapshot of the pending configuration. The boundary lies on the core clock
+edge that ends the cycle accepting the header's first beat. A packet that the
+core takes on that edge or earlier applies to the frame, ALL_TILES included,
+and a packet taken one edge later applies from the next frame.
 
 Resets
 ------

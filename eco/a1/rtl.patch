@@ -1,7 +1,42 @@
+diff -ruN a/rtl/ftrk.sv b/rtl/ftrk.sv
+--- a/rtl/ftrk.sv
++++ b/rtl/ftrk.sv
+@@ -74,6 +74,7 @@
+ 
+   // Configuration
+   front_cfg_t            pending_front;
++  logic                  all_tiles_next;
+   logic                  frame_accept;
+   logic [TAG_W-1:0]      frame_accept_tag;
+   back_cfg_t             back_cfg_slot0;
+@@ -97,6 +98,7 @@
+     .pix_tready            (pix_tready),
+     .table_clear_busy      (table_clear_busy),
+     .pending_front         (pending_front),
++    .all_tiles_next        (all_tiles_next),
+     .frame_accept          (frame_accept),
+     .frame_accept_tag      (frame_accept_tag),
+     .frame_done            (frame_done),
+@@ -154,6 +156,7 @@
+     .cfg_tvalid       (cfg_tvalid),
+     .cfg_tready       (cfg_tready),
+     .pending_front    (pending_front),
++    .all_tiles_next   (all_tiles_next),
+     .frame_accept     (frame_accept),
+     .frame_accept_tag (frame_accept_tag),
+     .back_cfg_slot0   (back_cfg_slot0),
 diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
 --- a/rtl/ftrk_config.sv
 +++ b/rtl/ftrk_config.sv
-@@ -111,6 +111,7 @@
+@@ -17,6 +17,7 @@
+ 
+   // Core side
+   output front_cfg_t  pending_front,
++  output logic        all_tiles_next,
+   input  logic        frame_accept,
+   input  logic [1:0]  frame_accept_tag,
+   output back_cfg_t   back_cfg_slot0,
+@@ -111,6 +112,7 @@
          CFG_MATCH_MARGIN: staged.match_margin <= word_data[7:0];
          CFG_WINDOW_RADIUS: staged.window_radius <= word_data[5:0];
          CFG_MISS_LIMIT: staged.miss_limit <= word_data[3:0];
@@ -9,7 +44,7 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
          default: ;
        endcase
      end
-@@ -130,6 +131,7 @@
+@@ -130,6 +132,7 @@
          CFG_MATCH_MARGIN: written.match_margin <= 1'b1;
          CFG_WINDOW_RADIUS: written.window_radius <= 1'b1;
          CFG_MISS_LIMIT: written.miss_limit <= 1'b1;
@@ -17,7 +52,7 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
          default: ;
        endcase
      end
-@@ -227,6 +229,7 @@
+@@ -227,6 +230,7 @@
        pending_front.width <= RESET_WIDTH;
        pending_front.height <= RESET_HEIGHT;
        pending_front.fast_threshold <= RESET_FAST_THRESHOLD;
@@ -25,7 +60,7 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
      end else if (take) begin
        if (written.width) begin
          pending_front.width <= staged.width;
-@@ -237,6 +240,9 @@
+@@ -237,6 +241,9 @@
        if (written.fast_threshold) begin
          pending_front.fast_threshold <= staged.fast_threshold;
        end
@@ -35,10 +70,49 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
      end
    end
  
+@@ -262,6 +269,11 @@
+     end
+   end
+ 
++  // Give the pixel input the bit that the next edge leaves pending
++  // Like the pending registers, it reads the fabric's staged bit only through
++  // take, while the packet is held.
++  assign all_tiles_next = (take && written.all_tiles) ? staged.all_tiles : pending_front.all_tiles;
++
+   // Save the settings of an accepted frame by tag
+   always_ff @(posedge clk_core or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+diff -ruN a/rtl/ftrk_front.sv b/rtl/ftrk_front.sv
+--- a/rtl/ftrk_front.sv
++++ b/rtl/ftrk_front.sv
+@@ -17,6 +17,7 @@
+ 
+   // Frame acceptance
+   input  front_cfg_t           pending_front,
++  input  logic                 all_tiles_next,
+   output logic                 frame_accept,
+   output logic [1:0]           frame_accept_tag,
+   input  logic                 frame_done,
+@@ -76,6 +77,7 @@
+     .pix_tready        (pix_tready),
+     .table_clear_busy  (table_clear_busy),
+     .pending_front     (pending_front),
++    .all_tiles_next    (all_tiles_next),
+     .frame_accept      (frame_accept),
+     .frame_accept_tag  (frame_accept_tag),
+     .frame_done        (frame_done),
 diff -ruN a/rtl/ftrk_pixel_in.sv b/rtl/ftrk_pixel_in.sv
 --- a/rtl/ftrk_pixel_in.sv
 +++ b/rtl/ftrk_pixel_in.sv
-@@ -78,6 +78,7 @@
+@@ -16,6 +16,7 @@
+ 
+   // Frame acceptance
+   input  front_cfg_t  pending_front,
++  input  logic        all_tiles_next,
+   output logic        frame_accept,
+   output logic [1:0]  frame_accept_tag,
+   input  logic        frame_done,
+@@ -78,6 +79,7 @@
    logic [3:0]    refused_count;
    logic [3:0]    refused_base;
    front_cfg_t    header_cfg;
@@ -46,7 +120,7 @@ diff -ruN a/rtl/ftrk_pixel_in.sv b/rtl/ftrk_pixel_in.sv
  
    close_record_t close_queue [2];
    close_record_t close_new;
-@@ -99,6 +100,7 @@
+@@ -99,6 +101,7 @@
    logic          head_valid;
    logic          flush_now;
    logic          pop;
@@ -54,14 +128,16 @@ diff -ruN a/rtl/ftrk_pixel_in.sv b/rtl/ftrk_pixel_in.sv
  
    // Capture the stream at the pins
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -227,6 +229,19 @@
+@@ -227,6 +230,21 @@
      end
    end
  
 +  // Keep the frame's all-tiles bit from the accepting beat
-+  // The bit is sampled with accept, one edge before header_cfg, because it must
-+  // already reach the header's first mask byte.
-+  assign all_tiles_now = accept ? pending_front.all_tiles : header_all_tiles;
++  // The bit must already reach the header's first mask byte, so it is sampled
++  // with accept, one edge before header_cfg. It is the pending bit's next
++  // value, so that a take on that edge reaches the frame as it does for
++  // header_cfg and the back end's slots.
++  assign all_tiles_now = accept ? all_tiles_next : header_all_tiles;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -74,7 +150,7 @@ diff -ruN a/rtl/ftrk_pixel_in.sv b/rtl/ftrk_pixel_in.sv
    // Flush the pipeline of the oldest closed frame, then request its frame end.
    // A second record can only be a header cut short while the first is flushing.
    assign head_valid = close_count != 2'd0;
-@@ -278,7 +293,7 @@
+@@ -278,7 +296,7 @@
  
    always_ff @(posedge clk) begin
      header_index <= accept ? 6'd0 : header_count;

@@ -1,7 +1,20 @@
 diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -365,7 +365,7 @@
+@@ -134,6 +134,12 @@
+     def configure(self, **registers):
+         self.packet([model.config_word(name, value) for name, value in registers.items()])
+ 
++    def race(self, lag, **registers):
++        words = [model.config_word(name, value) for name, value in registers.items()]
++        words[-1] |= 1 << 32
++        self.config_words.extend(words)
++        self.stim.append(0x8000 | (lag & 0xFFF))
++
+     def header(self, mask, beats=model.HEADER_BEATS, first=0):
+         for index in range(first, beats):
+             self.stim.append(((index == 0) << 8) | ((mask >> (8 * index)) & 0xFF))
+@@ -365,7 +371,7 @@
  
      # Odd width, a repeated height and an unknown address
      case.packet([model.config_word("width", 101), model.config_word("height", 99),
@@ -10,7 +23,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
                   model.config_word("height", 64)])
      narrow = textured(rng, 96, 64)
      case.frame(scene(narrow, [(strong1, 20, 12), (strong2, 70, 12), (weak3, 46, 22), (lost, 50, 34),
-@@ -493,10 +493,7 @@
+@@ -493,10 +499,7 @@
      return case
  
  
@@ -22,7 +35,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      rng = random.Random(707)
      width, height = 96, 64
      background = textured(rng, width, height)
-@@ -521,12 +518,9 @@
+@@ -521,12 +524,9 @@
      for index in range(3, 6):
          case.frame(scene(background, moving(strong + weak, index)), everything)
      case.drain()
@@ -36,7 +49,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      rng = random.Random(808)
      width, height = 96, 64
      background = textured(rng, width, height)
-@@ -545,6 +539,100 @@
+@@ -545,6 +545,121 @@
      case.stim.extend(value for row in image[10:] for value in row)
      case.frame(scene(background, moving(sprites, 3)), everything)
      case.drain()
@@ -56,7 +69,8 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 +def all_tiles_mode():
 +    case = Case("all_tiles", True, "ALL_TILES over a zero mask for corners and misses, cleared again, "
 +                "written inside a frame and inside a header, with headers cut short, with HEIGHT over 480, "
-+                "and kept by a fabric reset but cleared by a core reset")
++                "kept by a fabric reset but cleared by a core reset, and taken one edge after, on and "
++                "one edge before the edge that ends a header's accepting cycle")
 +    rng = random.Random(1212)
 +    width, height = 96, 64
 +    background = textured(rng, width, height)
@@ -134,10 +148,30 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 +    case.configure(all_tiles=1)
 +    case.frame(scene(background, still), 0)
 +    case.drain()
++
++    # Race packets against a header, with HEIGHT beside the bit
++    # A take one edge after the accepting cycle leaves the frame as it was
++    case.race(-1, all_tiles=0, height=32)
++    case.frame(scene(background, still), 0)
++    case.frame(scene(background, still), 0, lines=32)
++    case.drain()
++
++    # A take on the edge that ends the accepting cycle reaches the frame, both ways
++    case.race(0, all_tiles=1, height=height)
++    case.frame(scene(background, still), 0)
++    case.drain()
++    case.race(0, all_tiles=0, height=32)
++    case.frame(scene(background, still), 0, lines=32)
++    case.drain()
++
++    # A take one edge before it reaches the frame too
++    case.race(1, all_tiles=1, height=height)
++    case.frame(scene(background, still), 0)
++    case.drain()
      case.end()
      return case
  
-@@ -634,7 +722,7 @@
+@@ -634,7 +749,7 @@
  
  
  CASES = [directed, random_frames, lanes, config_changes, table_full, short_frame,
@@ -146,10 +180,19 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  
  
  # Output
+@@ -706,7 +821,7 @@
+             purpose += ", and records before the first FRAME record with reset flags 01 are skipped"
+         index_lines += [f"# {purpose}", f"{case.name} {kind}"]
+         print(f"gen_cases: {case.name:13s} {kind:10s} beats {beats:6d} packets "
+-              f"{sum(word >> 12 == 2 for word in words):2d} records {len(stream):4d} ({summary(stream)}) "
++              f"{sum(word >> 12 in (2, 8) for word in words):2d} records {len(stream):4d} ({summary(stream)}) "
+               f"drops {played.total_drops} refused {played.total_refused} queue peak {played.max_queue}")
+ 
+     (CASE_DIR / "index.txt").write_text("\n".join(index_lines) + "\n")
 diff -ruN a/tests/test_model.py b/tests/test_model.py
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -127,3 +127,48 @@
+@@ -127,3 +127,83 @@
      start = model.POWER_UP_CYCLES
      assert held.stops == [(start, start + 16 * model.HOLD_UNIT)]
      assert held.record_stream() == model.play([0xF000], []).record_stream()
@@ -198,3 +241,38 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
 +    for _ in range(model.HEADER_BEATS):
 +        full.take(0, 0)
 +    assert model.frame_end_sweep(table, full) == [] and table[0].misses == 1
++
++
++
++def race_frames(lag, before):
++    # A dot on a flat frame is a corner wherever a tile counts as changed
++    width, height = 48, 32
++    pixels = image(width, height, 60)
++    pixels[16][24] = 200
++    body = [value for row in pixels for value in row]
++    header = [0x100] + [0] * (model.HEADER_BEATS - 1)
++    config = [model.config_word("width", width), model.config_word("height", height),
++              model.config_word("all_tiles", before, last=True),
++              model.config_word("fast_threshold", 30), model.config_word("all_tiles", 1 - before, last=True)]
++    stim = [0x2000, 0x8000 | (lag & 0xFFF)] + header + body + header + body + [0x3000, 0xF000]
++    played = model.play(stim, config)
++    return [(frame.settings.threshold, frame.settings.all_tiles, frame.corners) for frame in played.accepted]
++
++
++def test_take_on_accept_edge():
++    # A take on the edge after the accepting cycle, or earlier, reaches the frame with every setting
++    for lag in (0, 1):
++        assert race_frames(lag, 0) == [(30, 1, 1), (30, 1, 1)]
++        assert race_frames(lag, 1) == [(30, 0, 0), (30, 0, 0)]
++
++    # One edge later only the next frame has the packet
++    assert race_frames(-1, 0) == [(20, 0, 0), (30, 1, 1)]
++    assert race_frames(-1, 1) == [(20, 1, 1), (30, 0, 0)]
++
++    # A raced packet must be followed by a header
++    try:
++        model.play([0x8000, 0x1010, 0xF000], [model.config_word("all_tiles", 1, last=True)])
++    except ValueError:
++        pass
++    else:
++        raise AssertionError("a raced packet with no header after it was accepted")
