@@ -970,10 +970,9 @@ flip-flops, and the tie cells that hold them.
      - 2 ``sg13g2_sdfrbpq_1`` (``flop_core_0``, ``flop_core_1``), or 4 with
        ``flop_fabric_0`` and ``flop_fabric_1`` where the island lies within
        250 um of the configuration or record unit
-     - D tied low, CLK on the ungated clock net of the registers around the
-       island (a leaf of the tree once it is built), RESET_B on the domain's
-       synchronized reset, SCE on ``scan_en``, SCD and Q stitched into the
-       domain's scan chain
+     - D tied low, CLK behind the spare clock gate of its clock and region
+       (see below), RESET_B on the domain's synchronized reset, SCE on
+       ``scan_en``, SCD and Q stitched into the domain's scan chain
    * - gates
      - 2 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_1``, ``a21oi_1``, ``o21ai_1``,
        ``mux2_1``, ``xor2_1``, ``buf_4``
@@ -996,9 +995,10 @@ Placement repair upsized spare flip-flops that drove long chain hops, so
 every hop over 100 um from a spare gets an ``sg13g2_buf_2`` (``chainbuf_*``)
 beside it, and the floorplan check holds each flip-flop's cell and pins.
 
-An ECO that uses a spare flip-flop rewires only its D and Q. Its clock, reset
-and chain connections stay, so neither the tree, the reset net nor a chain
-is edited on Metal4 or above.
+An ECO that uses a spare flip-flop rewires only its D and Q, and opens the
+flip-flop's spare clock gate. Its clock, reset and chain connections stay,
+so neither the tree, the reset net nor a chain is edited on Metal4 or
+above.
 
 Island lattice
 ~~~~~~~~~~~~~~
@@ -1045,6 +1045,75 @@ island's mix, the spare flip-flops' connections and chains, and the 250 um
 reach for each clock separately. ``make spares-bad`` shows it failing
 on a copy of the placed database with one island removed.
 
+Spare clock gates
+~~~~~~~~~~~~~~~~~
+
+A spare flip-flop on an ungated leaf clocks in idle, so the spare
+flip-flops hang on spare clock gates that are closed in the base. Every tree
+region (see "Clock tree") that holds spare flip-flops of a clock gets one
+gate of that clock, ``spare_clkgate_core_<k>`` or ``spare_clkgate_fabric_<k>``,
+the design's gate cell ``sg13g2_slgcp_1``. Its GATE sits on its own tie-low
+``<gate>_lo`` (net ``<gate>_gate``), a tie-high ``<gate>_hi`` (net
+``<gate>_high``, no load) stands beside it, and SCE is on the gates' test
+enable, so the spare flip-flops shift with their chain in scan shift and
+their branch is quiet in functional mode. The ties are ``dont_touch``. The
+gates are inserted with the islands, and in run dev-s3 there were 15 on
+``clk_core`` (6 to 12 flip-flops each) and 8 on ``clk_fabric`` (2 to 8).
+
+The tree step builds every spare branch, and the builder gets none of it:
+
+* A core spare gate stands at the hub and is branched like a coarse gate:
+  one tap for its region, a chain with the common stage count and length,
+  and leaf buffers with two pad buffers below (fewer than eight flip-flops
+  each).
+* A fabric spare gate stands 20 um inside the ``clk_fabric`` port, where
+  the builder's root lies, the gates two rows apart. A buffer beside the
+  gate drives a chain of segments of at most 800 um to a tap at the middle
+  of the gate's islands, and each island gets a ``buf_4`` leaf buffer of its
+  own. Run dev-s2's builder had hung three islands on one 1,976 um leaf.
+
+The timer takes an integrated gate whose GATE is low as a constant, whatever
+SCE is, so it would leave the spare flip-flops unclocked in scan shift as
+well. The constraints therefore hold each spare gate's GATE high in shift
+mode and in the flow, which is what SCE does in silicon, and leave it at its
+tie in functional mode. The builder, the balance steps and repair thus time
+the spare branches as in scan shift, at the functional period. The clock
+tree report runs in functional and in shift mode and lists the spare
+flip-flops as their own kind of sink, counted in skew, insertion and
+clock-pin slew wherever the mode clocks them.
+
+A stepping that uses a spare flip-flop opens its gate by moving GATE from
+the tie-low's net to the tie-high's net, on Metal1 to Metal3. No clock cell
+moves and no sink changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle cost (typical corner)
+     - Per gate
+     - Run dev-s3, tree step
+   * - Closed gate: its CLK pin toggles, GCLK stays low. The Liberty
+       internal energy of ``slgcp_1``'s CLK pin, 0.007 to 0.015 pJ a
+       transition, gives 2.7 to 3.7 uW at 100 and 133 MHz.
+     - 3.6 uW (core), 2.9 uW (fabric)
+     - 0.078 mW for all 23 gates, 0.09% of full load
+   * - Opened core branch: gate, hub fan, chain, tap fan, leaf and pad
+       buffers (10 to 20 ``buf_16``) and 6 to 12 clock pins
+     - 0.18 to 0.30 mW, plus 0.02 to 0.05 mW in the flip-flops
+     - 0.2 to 0.4 points of full load
+   * - Opened fabric branch: gate, 2 to 4 chain buffers, 1 to 4 leaf
+       buffers, up to 2 mm of wire
+     - 0.05 to 0.10 mW, plus 0.01 to 0.03 mW in the flip-flops
+     - 0.06 to 0.16 points
+
+The closed figure is the gate's internal power alone, since the timer's
+power estimate gives a constant net its default activity. The opened figures
+are the timer's estimate at the clock's period (``scripts/spare_branches.tcl``,
+placement parasitics), and the idle-power check measures the whole block
+with simulated activity. Opening two core branches and one fabric branch
+then costs about one point of the 2.0 that a stepping may add to its base's
+idle.
+
 Metal-only steppings
 --------------------
 
@@ -1089,8 +1158,13 @@ mask slot, and the detector and the miss sweep read them through their
 existing paths. No back-end copy of the bit exists, so no path from track
 state to the commit decision changes. The patch adds four registers: the
 staged and written bits in the fabric domain, the pending bit in the core
-domain, and the frame's bit in the pixel input, which is taken from the
-pending configuration at the beat that accepts the header.
+domain, and the frame's bit in the pixel input. The configuration unit
+gives the pixel input the value that the pending bit takes at the next edge
+(the staged bit on a take, the pending bit otherwise), and the frame's bit
+is taken from it at the beat that accepts the header. A take on the edge
+after that beat, which gives the frame every other setting of the packet,
+then gives it ALL_TILES too, and the header data registers take the staged
+bit under the same crossing rule as the pending configuration.
 
 ``eco/a1/`` holds the patch to copies of ``rtl/``, ``model/``, ``tb/``,
 ``tests/`` and ``design.json``. ``make a1-src`` applies it to a copy under
@@ -1116,8 +1190,11 @@ stops unless every register, macro input and output matches the patched
 netlist. Signatures are not a proof, so sign-off's equivalence check decides.
 
 For ALL_TILES the plan changes the D input of the eight header data
-registers and adds four registers and 29 gates, which fit in three islands
-beside the pixel input and the configuration unit.
+registers and adds four registers and 27 gates of logic. Mapped onto the
+spare types against revision A's placed netlist of run dev-s3 they take 30
+spare cells in three islands beside the pixel input and the configuration
+unit, one more than the 29 of the patch before the snapshot fix (dev-s2),
+from the mapper's choice of cells.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
