@@ -41,3 +41,11 @@ spares-gate-bad:
 	fi
 	grep "check_floorplan: FAIL .*spare clock gate of their own clock.*$(SPARES_UNGATE)" $(SPARES_UNGATED)/check.log
 	@echo "spares-gate-bad: the check failed with $(SPARES_UNGATE) on an ungated leaf, as it must"
+
+# Report the spare clock branches at the tree step and at global route
+.PHONY: spare-branches
+spare-branches:
+	ODB=$(FLOW_RESULTS)/4_cts.odb SDC=constraints/ftrk.sdc \
+	  openroad -no_init -exit scripts/spare_branches.tcl
+	ODB=$(FLOW_RESULTS)/5_1_grt.odb SDC=constraints/ftrk.sdc PARASITICS=global_route \
+	  openroad -no_init -exit scripts/spare_branches.tcl
