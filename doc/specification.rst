@@ -1067,10 +1067,15 @@ The tree step builds every spare branch, and the builder gets none of it:
   and leaf buffers with two pad buffers below (fewer than eight flip-flops
   each).
 * A fabric spare gate stands 20 um inside the ``clk_fabric`` port, where
-  the builder's root lies, the gates two rows apart. A buffer beside the
+  the builder's root lies. A buffer beside the
   gate drives a chain of segments of at most 800 um to a tap at the middle
   of the gate's islands, and each island gets a ``buf_4`` leaf buffer of its
   own. Run dev-s2's builder had hung three islands on one 1,976 um leaf.
+
+Each spare gate and its two ties take a free stretch of one row near their
+point, on the site grid, and are placed FIRM, so legalization moves the
+cells around them. Gates stacked on one point had their ties moved up to
+107 um away by legalization at the crowded hub (run dev-s3).
 
 The timer takes an integrated gate whose GATE is low as a constant, whatever
 SCE is, so it would leave the spare flip-flops unclocked in scan shift as

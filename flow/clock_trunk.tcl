@@ -933,7 +933,9 @@ proc clock_trunk::build {} {
     $inst setLocation [dbu [expr {$hub_x - [um [$master getWidth]] / 2}]] [dbu [expr {$hub_y - 10.0}]]
     $inst setPlacementStatus PLACED
     lappend hub_loads $iterm
-    spare_ties $inst
+    if {[string match spare_clkgate_* [$inst getName]]} {
+      stand_spare $inst $hub_x [expr {$hub_y - 10.0}]
+    }
   }
   fan clktrunk_hub $hub_net $hub_x $hub_y $hub_loads
 
@@ -1399,19 +1401,78 @@ proc clock_trunk::macro_lead {} {
           [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 
-# Stand a spare gate's ties beside it
-proc clock_trunk::spare_ties {gate} {
+# Stand a spare gate and its ties in a row of their own
+# The hub and the fabric root are crowded, and legalization took the ties of
+# stacked gates up to 107 um from their gate (run dev-s3). Each gate and its
+# tie-low and tie-high therefore take a free stretch of one row near the
+# point, on the site grid, placed FIRM so that legalization moves the cells
+# around them instead. The search walks away from the point row by row.
+proc clock_trunk::stand_spare {gate x y} {
+  variable spare_boxes
   set block [ord::get_db_block]
-  lassign [$gate getLocation] x y
-  incr x [[$gate getMaster] getWidth]
+  if {![info exists spare_boxes]} {
+    set spare_boxes {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach box [macro_boxes] {
+      lappend spare_boxes [lmap value $box {dbu $value}]
+    }
+  }
+  set cells [list $gate]
   foreach suffix {lo hi} {
     set tie [$block findInst [$gate getName]_$suffix]
     if {$tie ne "NULL"} {
-      $tie setLocation $x $y
-      $tie setPlacementStatus PLACED
-      incr x [[$tie getMaster] getWidth]
+      lappend cells $tie
     }
   }
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set rows [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
+  set target [dbu $y]
+  set order [lsort -integer -index 0 [lmap row $rows {
+    list [expr {abs([[$row getBBox] yMin] - $target)}] $row}]]
+  foreach entry $order {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set left [expr {[$box xMin] + (([dbu $x] - $width / 2 - [$box xMin]) / $site) * $site}]
+    foreach shift {0 -1 1 -2 2 -3 3} {
+      set x0 [expr {$left + $shift * $width}]
+      set x0 [expr {[$box xMin] + (($x0 - [$box xMin]) / $site) * $site}]
+      set x1 [expr {$x0 + $width}]
+      if {$x0 < [$box xMin] || $x1 > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach other $spare_boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 < $ox1 && $x1 > $ox0 && [$box yMin] < $oy1 && [$box yMax] > $oy0} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set cx $x0
+      foreach inst $cells {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $cx [$box yMin]
+        $inst setPlacementStatus FIRM
+        incr cx [[$inst getMaster] getWidth]
+      }
+      lappend spare_boxes [list $x0 [$box yMin] $x1 [$box yMax]]
+      return
+    }
+  }
+  error "clock trunk: no free row stretch for [$gate getName] near ([format %.0f $x] [format %.0f $y])"
 }
 
 # Build the fabric clock's spare branches
@@ -1454,9 +1515,7 @@ proc clock_trunk::spare_branches {} {
     set name clkspare_[string range [$gate getName] 14 end]
     set master [$gate getMaster]
     set gate_y [expr {$root_y + 2 * $row_height * ($index - [llength $gates] / 2)}]
-    $gate setLocation [dbu [expr {$root_x - [um [$master getWidth]] / 2}]] [dbu $gate_y]
-    $gate setPlacementStatus PLACED
-    spare_ties $gate
+    stand_spare $gate $root_x $gate_y
     incr index
 
     # Group the flip-flops by island
