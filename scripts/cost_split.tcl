@@ -1,4 +1,5 @@
 # Cell area and power by kind of cell
+# Macros are left out.
 
 proc fail {message} {
   puts "cost split: $message"
@@ -34,10 +35,9 @@ read_spef $::env(SPEF)
 # Sort the cells
 # Clock cells are those whose output carries a clock with scan_en free, as
 # the flow times them. Buffers and delay cells that carry no clock came from
-# repair or from the port buffering.
-proc kind_of {inst} {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
+# repair or from the port buffering. Cells are walked once through the
+# timer's own list, since a lookup by name searches the whole design.
+proc name_kind {name master} {
   if {[regexp {^spare_\d+_\d+_} $name]} {
     return spares
   }
@@ -53,22 +53,7 @@ proc kind_of {inst} {
   if {[regexp {^sg13g2_(fill|decap|antenna)} $master] || [string match TAP* $name]} {
     return fill
   }
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  if {$output ne ""} {
-    set pin [get_pins -quiet [string map {\\ \\\\} $name]/[[$output getMTerm] getName]]
-    if {$pin ne "" && [llength [get_property $pin clocks]]} {
-      return clock_tree
-    }
-  }
-  if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-    return buffers
-  }
-  return logic
+  return ""
 }
 
 set kinds {spares spare_gates chain_buffers spare_branches clock_tree buffers logic fill}
@@ -77,21 +62,36 @@ foreach kind $kinds {
   set area($kind) 0.0
   set power($kind) 0.0
 }
-set block [ord::get_db_block]
-set scale [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
+set areas [dict create]
+set scale [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {![$master isBlock]} {
+    dict set areas [string map {\\ ""} [$inst getName]] [expr {double([$master getWidth]) * [$master getHeight] / $scale / $scale}]
+  }
+}
+set scene [sta::cmd_scene]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  set name [get_full_name $cell]
+  if {![dict exists $areas $name]} {
     continue
   }
-  set kind [kind_of $inst]
-  incr count($kind)
-  set area($kind) [expr {$area($kind) + double([$master getWidth]) * [$master getHeight] / $scale / $scale}]
-  if {$kind ne "fill"} {
-    set cell [get_cells -quiet [string map {\\ \\\\} [$inst getName]]]
-    if {$cell ne ""} {
-      set power($kind) [expr {$power($kind) + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+  set kind [name_kind $name $master]
+  if {$kind eq ""} {
+    set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $output] == 1 && [llength [get_property $output clocks]]} {
+      set kind clock_tree
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set kind buffers
+    } else {
+      set kind logic
     }
+  }
+  incr count($kind)
+  set area($kind) [expr {$area($kind) + [dict get $areas $name]}]
+  if {$kind ne "fill"} {
+    set power($kind) [expr {$power($kind) + [lindex [sta::instance_power $cell $scene] 3]}]
   }
 }
 
