@@ -395,3 +395,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.25
      - ``dev_s2.rst``
+   * - dev-s3
+     - GDS of A and B with spare flip-flops behind closed spare clock gates and their sign-off (only record open); spare branches judged at the tree step and at global route; cost split against release 1.3 rebuilt
+     - +0.428
+     - 0.000
+     - +0.041
+     - 0
+     - 0 (deck)
+     - 1.25
+     - ``dev_s3.rst``
