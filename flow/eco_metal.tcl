@@ -8,16 +8,16 @@ set phase $::env(ECO_METAL_PHASE)
 set report_dir $::env(REPORTS_DIR)
 file mkdir $report_dir
 
-# Time a database on its own extraction
-# The extraction rules are nominal, so each corner reads its SPEF with the
+# Extract a database for the timing phase
+# The extraction rules are nominal, so each corner's SPEF is written with the
 # capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as
 # flow/eco.tcl does. Extraction rewrites wire ends in the session's database,
-# so this runs in a session that writes no database.
-if {$phase eq "timing"} {
+# and timing in the same session crashed on the ECO's database (signal 11 in
+# find_timing_paths), so the SPEFs are written here and read by a session of
+# their own.
+if {$phase eq "extract"} {
   set label $::env(ECO_METAL_LABEL)
   load_design $::env(ECO_METAL_ODB) $::env(ECO_METAL_SDC)
-  set signature [eco_metal::signature]
-  puts "eco_metal: $::env(ECO_METAL_ODB) has checksum $signature"
   set spef_stem $::env(RESULTS_DIR)/eco_metal_$label
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -29,22 +29,32 @@ if {$phase eq "timing"} {
     set applied $scale
     write_spef ${spef_stem}_$corner.spef
   }
+  puts "eco_metal: extraction done"
+  exit
+}
+
+# Time a database on its extraction
+if {$phase eq "timing"} {
+  set label $::env(ECO_METAL_LABEL)
+  load_design $::env(ECO_METAL_ODB) $::env(ECO_METAL_SDC)
+  set signature [eco_metal::signature]
+  puts "eco_metal: $::env(ECO_METAL_ODB) has checksum $signature"
+  set spef_stem $::env(RESULTS_DIR)/eco_metal_$label
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner ${spef_stem}_$corner.spef
   }
 
   # Collect the worst slack and the failing endpoints at each corner
+  # The worst and total slack come from the timer's own totals. The first
+  # path of a one-path search belongs to the first path group only, and
+  # reading the slack of each failing path crashed on the ECO's database.
   set lines {}
   foreach corner $::env(CORNERS) {
     foreach check {max min} {
       set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0]
-      set worst [find_timing_paths -path_delay $check -corner $corner -group_path_count 1]
-      set slack [get_property [lindex $worst 0] slack]
-      set total 0.0
-      foreach path $paths {
-        set total [expr {$total + [get_property $path slack]}]
-      }
+      set slack [worst_slack -corner $corner -$check]
+      set total [total_negative_slack -corner $corner -$check]
       lappend lines [format "%s %s %s %.3f %d %.3f" $label $corner \
         [dict get {max setup min hold} $check] $slack [llength $paths] $total]
     }
@@ -245,10 +255,14 @@ dict for {name entry} $spares {
 }
 puts "eco_metal: [dict size $free] spares free"
 
-# Find the spare pins under other nets' Metal2
-# The router reaches a pin through Metal2 above it, or a Metal1 jog. A spare
-# whose pins lie under Metal2 is taken only when no clear spare is in the
-# three nearest islands that have one.
+# Find the spare pins under other nets' Metal2 and Metal3
+# Another net's Metal2 over any part of a pin blocks it, since
+# the router takes the pin at an access point of the cell's own choosing and
+# shorts there rather than move (dev-s2 and dev-s3, output Y of two
+# o21ai spares). Metal3 blocks a pin only where it leaves no point of the pin
+# clear by spacing and half a wire width, since the route can leave the pin
+# on Metal2. The island tie nets do not count, since the ECO routes every
+# tie net it touches again whole. A spare with a blocked pin is never chosen.
 proc grid_keys {box} {
   lassign $box layer x0 y0 x1 y1
   set keys {}
@@ -260,59 +274,100 @@ proc grid_keys {box} {
   return $keys
 }
 set pin_grid [dict create]
-dict for {name entry} $spares {
-  set inst [lindex $entry 2]
+set pin_boxes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_[0-9]+_[0-9]+_} $name]} {
+    continue
+  }
   foreach term [$inst getITerms] {
     if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set net [$term getNet]
     set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    set pin [[$term getMTerm] getName]
     foreach box [eco_metal::term_boxes $term] {
+      dict lappend pin_boxes $name,$pin $box
       foreach key [grid_keys $box] {
-        dict lappend pin_grid $key [list $name [[$term getMTerm] getName] $net_name $box]
+        dict lappend pin_grid $key [list $name $pin $net_name $box]
       }
     }
   }
 }
-set blocked [dict create]
+set keep_out [dict create]
+set metal3 [[$db getTech] findLayer Metal3]
+dict set keep_out Metal2 0
+dict set keep_out Metal3 [expr {[$metal3 getSpacing] + [$metal3 getWidth] / 2}]
+set covers [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   foreach piece [eco_metal::pieces $net] {
     foreach box [eco_metal::boxes $piece] {
-      if {[lindex $box 0] ne "Metal2"} {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer ni {Metal2 Metal3}} {
         continue
       }
-      foreach key [grid_keys $box] {
+      set margin [dict get $keep_out $layer]
+      set grown [list Metal1 [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      foreach key [grid_keys $grown] {
         if {![dict exists $pin_grid $key]} {
           continue
         }
         foreach entry [dict get $pin_grid $key] {
           lassign $entry spare pin net_name pin_box
-          if {$net_name ne [$net getName]
-              && [eco_metal::touch [lreplace $box 0 0 Metal1] $pin_box]} {
-            dict set blocked $spare $pin 1
+          if {$net_name ne [$net getName] && ![regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]]
+              && [eco_metal::touch $grown $pin_box]} {
+            dict lappend covers $spare,$pin,$layer [lrange $grown 1 4]
           }
         }
       }
     }
   }
 }
-puts "eco_metal: [dict size $blocked] spares have a pin under another net's Metal2"
+set blocked [dict create]
+dict for {key boxes} $covers {
+  lassign [split $key ,] spare pin layer
+  set reachable [lmap box [dict get $pin_boxes $spare,$pin] {lrange $box 1 4}]
+  foreach box [lsort -unique $boxes] {
+    set reachable [eco_metal::subtract $reachable $box]
+  }
+  if {$layer eq "Metal2" || ![llength $reachable]} {
+    dict set blocked $spare $pin $layer
+  }
+}
+set blocked_spares 0
+set blocked_layers [dict create]
+dict for {spare pins} $blocked {
+  if {![dict exists $spares $spare]} {
+    continue
+  }
+  incr blocked_spares
+  foreach layer [lsort -unique [dict values $pins]] {
+    dict incr blocked_layers $layer
+  }
+}
+puts "eco_metal: $blocked_spares spares have a pin under another net's Metal2 or Metal3\
+  ([join [lmap {layer count} $blocked_layers {format "%s %d" $layer $count}] {, }])"
 
-# Mark the islands whose tie inputs lie under other nets' Metal2
+# Mark the tie nets with a pin under other nets' Metal2
+# A tie net that is routed again whole must reach every pin it keeps. Those
+# pins keep their cells' function and only need a Metal2 stub, so Metal3 over
+# them is no block.
 set tie_blocked [dict create]
 dict for {spare pins} $blocked {
-  set inst [lindex [dict get $spares $spare] 2]
-  dict for {pin flag} $pins {
+  set inst [$block findInst $spare]
+  dict for {pin layer} $pins {
     set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL" && [regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]]} {
-      dict set tie_blocked [lindex [dict get $spares $spare] 0] 1
+    if {$layer eq "Metal2" && $net ne "NULL" && [regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]]} {
+      dict set tie_blocked [$net getName] 1
     }
   }
 }
+puts "eco_metal: [dict size $tie_blocked] island tie nets have a pin under another net's Metal2"
 
 # Resolve the signals
 set signals [plan_get signals]
@@ -459,22 +514,34 @@ proc centroid {points} {
 }
 
 # Tell whether the router can reach a spare's pins
-# A pin is blocked by another net's Metal2 over it, or by its own tie net's
-# Metal2 that stays over it once its stub is cut, as where the tie's route
-# branches at the pin's via. When tie nets are routed again, an island whose
-# tie inputs lie under other nets' Metal2 is avoided instead. pins maps each
-# pin to its signal.
+# A pin is blocked by another net's Metal2 or Metal3 over it, or by its own
+# tie net's Metal2 that stays over it once its stub is cut, as where the
+# tie's route branches at the pin's via. When tie nets are routed again,
+# every pin of a tie net that the spare leaves or joins must be clear
+# instead. pins maps each pin to its signal.
 proc spare_clear {name pins} {
   lassign [dict get $::spares $name] island type inst
-  if {$::reroute_ties && [dict exists $::tie_blocked $island]} {
-    return 0
-  }
   dict for {pin signal} $pins {
     if {[dict exists $::blocked $name $pin]} {
       return 0
     }
     set term [$inst findITerm $pin]
     set net [$term getNet]
+    if {$::reroute_ties && $net ne "NULL" && [dict exists $::tie_blocked [$net getName]]} {
+      return 0
+    }
+    if {$::reroute_ties && [dict exists $::constants $signal]} {
+      set value [expr {[dict get $::constants $signal] ? "hi" : "lo"}]
+      set usable 0
+      foreach tie [list spare_${island}_$value spare_${island}_${value}_1] {
+        if {[$::block findNet $tie] ne "NULL" && ![dict exists $::tie_blocked $tie]} {
+          set usable 1
+        }
+      }
+      if {!$usable} {
+        return 0
+      }
+    }
     if {$net eq "NULL" || ![$term isInputSignal] || $::reroute_ties
         || ([dict exists $::constants $signal] && ![dict get $::constants $signal])} {
       continue
@@ -520,20 +587,18 @@ proc pick_spare {type x y pins} {
   }
   set options [lsort -integer -index 1 $options]
   set options [lsort -integer -index 0 $options]
-  set islands_seen {}
+  set skipped 0
   foreach option $options {
     lassign $option island_distance distance name island
-    if {$island ni $islands_seen} {
-      lappend islands_seen $island
-    }
-    if {[llength $islands_seen] > 3} {
-      break
-    }
     if {[spare_clear $name $pins]} {
+      if {$skipped} {
+        puts "eco_metal: $type taken from island $island, [um $island_distance] um away, past $skipped blocked spares"
+      }
       return $name
     }
+    incr skipped
   }
-  return [lindex $options 0 2]
+  error "eco_metal: every free spare of type $type is blocked"
 }
 
 # Place every item on a spare
@@ -712,7 +777,17 @@ proc target_net {signal term} {
       return [$current getName]
     }
     set best ""
-    foreach name [list spare_${island}_$value spare_${island}_${value}_1] {
+    set ties [list spare_${island}_$value spare_${island}_${value}_1]
+    set clear_ties {}
+    foreach name $ties {
+      if {![dict exists $::tie_blocked $name]} {
+        lappend clear_ties $name
+      }
+    }
+    if {[llength $clear_ties]} {
+      set ties $clear_ties
+    }
+    foreach name $ties {
       set load [tie_load $name]
       if {$load < 0} {
         continue
@@ -747,6 +822,68 @@ dict for {signal terms} $rewire_terms {
   foreach term $terms {
     lappend moves [list $term [target_net $signal $term]]
   }
+}
+
+# Open the spare clock gates of the flops in use
+# A spare flop's CLK reaches its gate's GCLK through clock buffers only. The
+# gate's GATE pin moves from its tie-low's net to the unloaded net of the
+# tie-high beside it, and the tie-low is left without a load.
+proc spare_clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [[$driver getMTerm] getName] eq "GCLK"} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set opened_gates {}
+dict for {item spare} $assignment {
+  if {![string match reg:* $item]} {
+    continue
+  }
+  set gate [spare_clock_gate [lindex [dict get $spares $spare] 2]]
+  if {$gate eq "NULL" || ![string match spare_clkgate_* [$gate getName]]} {
+    continue
+  }
+  puts "eco_metal: $spare hangs on [$gate getName]"
+  if {[lsearch -exact -index 0 $opened_gates [$gate getName]] >= 0} {
+    continue
+  }
+  set gate_term [$gate findITerm GATE]
+  set gate_net [$gate_term getNet]
+  set low [expr {$gate_net eq "NULL" ? "NULL" : [$gate_net getFirstOutput]}]
+  if {$low eq "NULL" || [[[$low getInst] getMaster] getName] ne "sg13g2_tielo"} {
+    error "eco_metal: GATE of [$gate getName] is not driven by a tie-low"
+  }
+  set high_name [regsub {_lo$} [[$low getInst] getName] _hi]
+  set high [$block findInst $high_name]
+  if {$high eq "NULL" || [[$high getMaster] getName] ne "sg13g2_tiehi"} {
+    error "eco_metal: [$gate getName] has no tie-high $high_name beside its tie-low"
+  }
+  set high_net [[output_term $high] getNet]
+  if {$high_net eq "NULL" || [llength [$high_net getITerms]] != 1 || [llength [$high_net getBTerms]]} {
+    error "eco_metal: the net of tie-high $high_name is missing or already has a load"
+  }
+  lappend moves [list $gate_term [$high_net getName]]
+  lappend opened_gates [list [$gate getName] $spare [$gate_net getName] [$high_net getName]]
+  puts "eco_metal: $spare opens [$gate getName], GATE from [$gate_net getName] to [$high_net getName]"
+}
+if {![llength $opened_gates]} {
+  puts "eco_metal: no spare clock gate on the flops in use"
 }
 
 # Add the bad rewire that the precheck must refuse
@@ -847,6 +984,130 @@ if {$reroute_ties} {
   }
   puts "eco_metal: [llength $rerouted_ties] tie nets routed again whole: $rerouted_ties"
 }
+# Clear the leaving pins of kept wiring
+# A kept Metal2 wire that still runs over a pin leaving its net would short
+# the via of the pin's new net. Its piece over the pin is taken out, after a
+# check that the piece holds nothing above Metal3, and the router joins the
+# net's parts again, each through a port of its own or, without Metal2 or
+# Metal3, through one of its pins.
+set ports [dict create]
+dict for {name box} $anchors {
+  dict set ports $name [list $box]
+}
+set rejoin [dict create]
+set cleared {}
+set pin_margin [[[$db getTech] findLayer Metal2] getSpacing]
+set refused {}
+dict for {name entry} $stubs {
+  lassign $entry kept removed shortened
+  if {![llength $kept]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set leaving_names [dict get $leaving $name]
+  set pin_boxes {}
+  foreach term $leaving_names {
+    lappend pin_boxes {*}[eco_metal::term_boxes [eco_metal::find_term $term]]
+  }
+  lassign [eco_metal::clear_pins $kept $pin_boxes $pin_margin] kept taken
+  if {![llength $taken]} {
+    continue
+  }
+  set terms [lmap term [concat [$net getITerms] [$net getBTerms]] {
+    if {[eco_metal::term_name $term] in $leaving_names} continue
+    set term
+  }]
+  # The branch's port counts as a terminal, so the wiring up to it stays.
+  # A port within the minimum-area length of a cleared pin moves back along
+  # its wiring first, or the piece that holds it stays as a fragment below
+  # the minimum area.
+  set term_boxes [lmap term $terms {eco_metal::term_boxes $term}]
+  set anchor {}
+  if {[dict exists $anchors $name]} {
+    set anchor [dict get $anchors $name]
+    set metal2 [[$db getTech] findLayer Metal2]
+    set reach [expr {$pin_margin + [$metal2 getArea] * $dbu * $dbu / [$metal2 getWidth]}]
+    set zone {}
+    foreach box $pin_boxes {
+      lassign $box layer x0 y0 x1 y1
+      foreach upper {Metal2 Metal3} {
+        lappend zone [list $upper [expr {round($x0 - $reach)}] [expr {round($y0 - $reach)}] \
+          [expr {round($x1 + $reach)}] [expr {round($y1 + $reach)}]]
+      }
+    }
+    if {[eco_metal::touches_any [list $anchor] $zone]} {
+      lassign $anchor layer x0 y0 x1 y1
+      set candidates [eco_metal::anchor_candidates $kept [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $zone]
+      if {[llength $candidates]} {
+        set anchor [lindex $candidates 0 0]
+        dict set anchors $name $anchor
+      }
+    }
+    lappend term_boxes [list $anchor]
+  }
+  lassign [eco_metal::prune $kept $term_boxes] kept pruned
+  foreach piece $pruned {
+    lappend taken [list $piece {}]
+  }
+  set parts {}
+  foreach group [eco_metal::components $kept $term_boxes] {
+    lassign $group piece_indices term_indices
+    if {![llength $term_indices]} {
+      foreach index $piece_indices {
+        lappend taken [list [lindex $kept $index] {}]
+      }
+      continue
+    }
+    set has_anchor [expr {[llength $anchor] && [llength $terms] in $term_indices}]
+    lappend parts [list [lmap index $piece_indices {lindex $kept $index}] \
+      [lmap index $term_indices {expr {$index < [llength $terms] ? [lindex $terms $index] : [continue]}}] \
+      $has_anchor]
+  }
+  set kept [lmap pair $parts {lindex $pair 0}]
+  set kept [concat {*}$kept]
+  foreach pair $taken {
+    lassign $pair piece window
+    set layers [eco_metal::piece_layers $piece]
+    foreach layer $layers {
+      if {$layer ni $eco_metal::allowed_layers} {
+        lappend refused [list $name $layer [lrange $piece 3 4]]
+      }
+    }
+    lappend cleared [list $name [lindex $piece 0] [join $layers ,] [um [lindex $piece 3]] [um [lindex $piece 4]]]
+    puts "eco_metal: $name loses its [lindex $piece 0] on [join $layers ,] at ([um [lindex $piece 3]], [um [lindex $piece 4]])"
+  }
+
+  # Give each remaining part a port, the branch's own or one near the pins
+  lassign [eco_metal::centre [lmap box $pin_boxes {list [lindex $box 1] [lindex $box 2]}]] cx cy
+  set part_ports {}
+  set part_terms {}
+  foreach part $parts {
+    lassign $part part_pieces part_term_list has_anchor
+    set candidates [eco_metal::anchor_candidates $part_pieces $cx $cy $pin_boxes]
+    if {$has_anchor} {
+      lappend part_ports $anchor
+    } elseif {[llength $candidates]} {
+      lappend part_ports [lindex $candidates 0 0]
+    } elseif {[llength $part_term_list]} {
+      lappend part_terms [eco_metal::term_name [lindex $part_term_list 0]]
+    }
+  }
+  dict set ports $name $part_ports
+  dict set rejoin $name $part_terms
+  dict set stubs $name [list $kept [concat $removed [lmap pair $taken {lindex $pair 0}]] $shortened]
+  puts "eco_metal: $name loses [llength $taken] kept pieces over its leaving pins and is joined again from\
+    [llength $parts] parts"
+}
+if {[llength $refused]} {
+  foreach entry $refused {
+    lassign $entry name layer point
+    puts "eco_metal: STOP: net $name would lose $layer at $point to clear a leaving pin"
+  }
+  puts "eco_metal: stopped before any edit, nothing written"
+  exit 1
+}
+puts "eco_metal: [llength $cleared] kept pieces cleared off leaving pins on [dict size $rejoin] nets"
+
 if {[info exists ::env(ECO_METAL_PRECHECK_ONLY)] && $::env(ECO_METAL_PRECHECK_ONLY)} {
   puts "eco_metal: precheck only, nothing written"
   exit
@@ -934,8 +1195,37 @@ dict for {name entry} $stubs {
   dict set kept $name [lindex $entry 0]
 }
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-lassign [eco_metal::route_changes $joining $kept $anchors $::env(RESULTS_DIR)/eco_metal_scratch $threads] \
-  added violations specs
+lassign [eco_metal::route_changes $joining $kept $ports $rejoin $::env(RESULTS_DIR)/eco_metal_scratch $threads] \
+  added markers specs held windows
+
+# Sort the router's markers
+# A short between a net and its own holder is left out where the marker lies
+# on the holder's shapes, since the two are one net once spliced. Every
+# other marker counts, spacing between a net and its holder included.
+set violations {}
+set own_markers 0
+foreach marker $markers {
+  lassign $marker type names layer box text
+  set names [lsort -unique $names]
+  set own 0
+  if {$type eq "Short" && [llength $names] == 2 && [lindex $names 1] eq "[lindex $names 0]__held"
+      && [dict exists $held [lindex $names 1]]} {
+    lassign $box mx0 my0 mx1 my1
+    foreach shape [dict get $held [lindex $names 1]] {
+      lassign $shape shape_layer x0 y0 x1 y1
+      if {$shape_layer eq $layer && $x0 < $mx1 && $mx0 < $x1 && $y0 < $my1 && $my0 < $y1} {
+        set own 1
+      }
+    }
+  }
+  if {$own} {
+    incr own_markers
+  } else {
+    lappend violations $text
+  }
+}
+puts "eco_metal: [llength $markers] router markers, $own_markers on a net's own held wiring,\
+  [llength $violations] counted"
 
 # Check cells and places
 set insts_after [snapshot_insts]
@@ -1059,6 +1349,53 @@ foreach name $changed_names {
     }
   }
 }
+# Check the spliced windows with the router's rules
+# The rule check reads the edited block as it stands, so spacing and minimum
+# step between new, kept and other shapes are judged on the wiring that
+# would be written. Each window covers a net's new and removed pieces.
+set check_margin 2000
+set check_boxes {}
+dict for {name flag} $touched {
+  set boxes {}
+  if {[dict exists $added $name]} {
+    foreach piece [dict get $added $name] {
+      lappend boxes {*}[eco_metal::boxes $piece]
+    }
+  }
+  if {[dict exists $stubs $name]} {
+    foreach piece [lindex [dict get $stubs $name] 1] {
+      lappend boxes {*}[eco_metal::boxes $piece]
+    }
+  }
+  if {![llength $boxes]} {
+    continue
+  }
+  lappend check_boxes [list \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $check_margin}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]] - $check_margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $check_margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]] + $check_margin}]]
+}
+set check_boxes [eco_metal::merge_boxes $check_boxes]
+set check_dir $::env(RESULTS_DIR)/eco_metal_check
+file delete -force $check_dir
+file mkdir $check_dir
+set check_markers [dict create]
+set check_start [clock seconds]
+set index 0
+foreach box $check_boxes {
+  set report $check_dir/window_[incr index].rpt
+  drt::check_drc -box $box -output_file $report
+  foreach marker [eco_metal::read_markers $report] {
+    dict set check_markers [lindex $marker 4] 1
+  }
+}
+puts "eco_metal: rule check of [llength $check_boxes] spliced windows took\
+  [expr {[clock seconds] - $check_start}] s, [dict size $check_markers] markers"
+foreach text [dict keys $check_markers] {
+  lappend problems "spliced check: $text"
+}
+
 if {[llength $problems]} {
   foreach problem [lsort -unique $problems] {
     puts "eco_metal: FAIL: $problem"
@@ -1116,6 +1453,15 @@ foreach change $changes {
   lassign $change name from to
   lappend lines [format "%-60s %-40s %s" $name [expr {$from eq "" ? "-" : $from}] $to]
 }
+lappend lines "" "Spare clock gates opened" ""
+if {[llength $opened_gates]} {
+  lappend lines [format "%-36s %-36s %-40s %s" "Gate" "Flop" "GATE from" "GATE to"]
+  foreach entry $opened_gates {
+    lappend lines [format "%-36s %-36s %-40s %s" {*}$entry]
+  }
+} else {
+  lappend lines "None: no flop in use hangs on a spare clock gate."
+}
 lappend lines "" "Nets changed (router pieces: segments, vias and patches)" ""
 lappend lines [format "%-60s %8s %8s" "Net" "Added" "Removed"]
 foreach entry [lsort -index 0 $net_lines] {
@@ -1130,14 +1476,28 @@ foreach layer [lsort -unique [concat [dict keys $layer_added] [dict keys $layer_
     [expr {[dict exists $layer_removed $layer] ? [dict get $layer_removed $layer] : 0}] \
     [expr {$layer in $held_layers ? "held" : "open"}]]
 }
+lappend lines "" "Kept pieces taken off leaving pins (position in um)" ""
+if {[llength $cleared]} {
+  lappend lines [format "%-60s %-6s %-16s %s" "Net" "Piece" "Layers" "At"]
+  foreach entry $cleared {
+    lassign $entry name kind layers x y
+    lappend lines [format "%-60s %-6s %-16s %s %s" $name $kind $layers $x $y]
+  }
+} else {
+  lappend lines "None: no kept wire lies over a leaving pin."
+}
 lappend lines "" "Checks" "" "Cells changed: $cell_changes" "Special wiring changed: 0" \
-  "Open nets: 0" "Shorts: 0" "Router violations: [llength $violations]"
+  "Open nets: 0" "Shorts: 0" "Router violations: [llength $violations]" \
+  "Rule check markers: [dict size $check_markers]" \
+  "Router shorts on a net's own held wiring, left out: $own_markers"
 if {[llength $rerouted_ties]} {
   lappend lines "" "Island tie nets routed again whole: [join $rerouted_ties {, }]"
 }
 lappend lines "" "Every other net, every cell (fill included) and every special wire compare equal to the base." \
   "Metal4 and above and Via3 and above: no shape added or removed." \
-  "Each changed net connects all its pins; the router's report on the new wiring holds no violation." ""
+  "Each changed net connects all its pins. The router's report on the new wiring holds no violation\
+   besides the shorts on a net's own held wiring, and the rule check of the spliced windows\
+   ([llength $check_boxes] windows) finds no marker." ""
 lappend lines "Spares free after the ECO" ""
 set types [lsort -unique [lmap entry [dict values $spares] {lindex $entry 1}]]
 lappend lines [format "%-8s %s" "Island" [join [lmap type $types {format %-12s $type}] ""]]

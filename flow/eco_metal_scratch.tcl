@@ -22,6 +22,11 @@ set tech [[ord::get_db] getTech]
 source $scratch_dir/nets.tcl
 
 # Turn wires into special wires
+# The router reads a special wire's box as a path between the box's ends and
+# extends it by half its width at each end. A held segment is therefore
+# entered shortened by that much, or the router sees every neighbour 0.1 um
+# nearer than it stands, as at the wrong-way Metal2 stubs beside flip-flop
+# D pins.
 proc add_special_piece {swire piece} {
   set tech [[ord::get_db] getTech]
   lassign $piece kind layer type x y
@@ -29,6 +34,17 @@ proc add_special_piece {swire piece} {
     odb::dbSBox_create $swire [$tech findVia [lindex $piece 5]] $x $y NONE
   } elseif {$kind eq "blockvia"} {
     odb::dbSBox_create $swire [[ord::get_db_block] findVia [lindex $piece 5]] $x $y NONE
+  } elseif {$kind eq "seg"} {
+    lassign [lindex [eco_metal::boxes $piece] 0] box_layer x0 y0 x1 y1
+    set half [eco_metal::half_width $box_layer]
+    if {[lindex $piece 4] == [lindex $piece 7] && $x1 - $x0 > 2 * $half} {
+      set x0 [expr {$x0 + $half}]
+      set x1 [expr {$x1 - $half}]
+    } elseif {[lindex $piece 4] != [lindex $piece 7] && $y1 - $y0 > 2 * $half} {
+      set y0 [expr {$y0 + $half}]
+      set y1 [expr {$y1 - $half}]
+    }
+    odb::dbSBox_create $swire [$tech findLayer $box_layer] $x0 $y0 $x1 $y1 NONE
   } else {
     foreach box [eco_metal::boxes $piece] {
       lassign $box box_layer x0 y0 x1 y1
@@ -68,10 +84,10 @@ proc overlaps_window {box} {
 # own wiring becomes special only after global routing.
 set routed [dict create]
 set own_wiring [dict create]
-set anchor_piece [dict create]
+set anchor_pieces [dict create]
 set anchor_count 0
 foreach spec $route_nets {
-  lassign $spec name keep anchor
+  lassign $spec name keep anchors
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco_metal scratch: no net $name in the DEF"
@@ -91,23 +107,22 @@ foreach spec $route_nets {
       error "eco_metal scratch: port [$term getName] of $name would be left unrouted"
     }
   }
-  if {[llength $anchor]} {
-    # Widen the port to the whole shape that holds it
-    set anchor_layer [lindex $anchor 0]
-    set pieces [expr {[dict exists $own_wiring $name] ? [dict get $own_wiring $name] : {}}]
+  # Widen each port to the whole shape that holds it
+  set pieces [expr {[dict exists $own_wiring $name] ? [dict get $own_wiring $name] : {}}]
+  foreach anchor $anchors {
+    lassign $anchor anchor_layer ax0 ay0 ax1 ay1
     set index 0
     foreach piece $pieces {
       set found ""
       foreach box [eco_metal::boxes $piece] {
         lassign $box layer x0 y0 x1 y1
-        lassign $anchor anchor_layer ax0 ay0 ax1 ay1
         if {$layer eq $anchor_layer && $x0 <= $ax0 && $ax1 <= $x1 && $y0 <= $ay0 && $ay1 <= $y1} {
           set found $box
         }
       }
       if {$found ne ""} {
         set anchor $found
-        dict set anchor_piece $name $index
+        dict lappend anchor_pieces $name $index
         break
       }
       incr index
@@ -183,7 +198,7 @@ dict for {name pieces} $own_wiring {
   set swire [odb::dbSWire_create $holder ROUTED]
   set index 0
   foreach piece $pieces {
-    if {![dict exists $anchor_piece $name] || [dict get $anchor_piece $name] != $index} {
+    if {![dict exists $anchor_pieces $name] || $index ni [dict get $anchor_pieces $name]} {
       add_special_piece $swire $piece
     }
     incr index
@@ -198,6 +213,17 @@ set file [open $scratch_dir/routed.tcl w]
 foreach spec $route_nets {
   set name [lindex $spec 0]
   puts $file [list dict set routed_pieces $name [eco_metal::pieces [$block findNet $name]]]
+}
+dict for {name pieces} $own_wiring {
+  set boxes {}
+  set index 0
+  foreach piece $pieces {
+    if {![dict exists $anchor_pieces $name] || $index ni [dict get $anchor_pieces $name]} {
+      lappend boxes {*}[eco_metal::boxes $piece]
+    }
+    incr index
+  }
+  puts $file [list dict set held_boxes ${name}__held $boxes]
 }
 close $file
 puts "eco_metal scratch: done"

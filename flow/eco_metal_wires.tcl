@@ -591,20 +591,37 @@ proc eco_metal::route_scratch {directory specs windows threads} {
     error "eco_metal: the scratch session failed, see $directory/scratch.log"
   }
   set routed_pieces [dict create]
+  set held_boxes [dict create]
   source $directory/routed.tcl
-  set violations {}
   if {![file exists $directory/drc.rpt]} {
     error "eco_metal: the scratch session wrote no DRC report"
   }
-  set file [open $directory/drc.rpt]
+  set markers [read_markers $directory/drc.rpt]
+  puts "eco_metal: scratch routing took [expr {[clock seconds] - $start}] s,\
+    [llength $markers] violations in its DRC report"
+  return [list $routed_pieces $markers $held_boxes]
+}
+
+# Read a router DRC report
+# Each marker is {type sources layer box text}, with the box in database
+# units and the sources as net and instance names.
+proc eco_metal::read_markers {path} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set file [open $path]
   set text [read $file]
   close $file
+  set markers {}
   foreach block [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $text] {
-    lappend violations [string map {"\n" " "} $block]
+    set line [string map {"\n" " "} $block]
+    if {![regexp {violation type:\s*(.*?)\s+srcs:(.*?)bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+            $line -> type sources x0 y0 x1 y1 layer]} {
+      error "eco_metal: cannot read the marker \"$line\" in $path"
+    }
+    set names [lmap source [regexp -all -inline {\S+} $sources] {regsub {^[a-z]+:} $source ""}]
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    lappend markers [list $type $names $layer $box $line]
   }
-  puts "eco_metal: scratch routing took [expr {[clock seconds] - $start}] s,\
-    [llength $violations] violations in its DRC report"
-  return [list $routed_pieces $violations]
+  return $markers
 }
 
 # Pick the temporary port for a branch
@@ -789,6 +806,17 @@ proc eco_metal::anchors {joining {leaving {}}} {
           lappend avoid {*}$piece_boxes
         }
       }
+
+      # Keep the port off the Metal2 and Metal3 above a leaving pin, or the
+      # shape it holds stays over the pin that another net must reach
+      set margin [[[[ord::get_db] getTech] findLayer Metal2] getSpacing]
+      foreach box $pins {
+        lassign $box layer x0 y0 x1 y1
+        foreach upper {Metal2 Metal3} {
+          lappend avoid [list $upper [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+      }
     }
     set candidates [anchor_candidates $pieces $cx $cy $avoid]
     if {![llength $candidates]} {
@@ -832,9 +860,11 @@ proc eco_metal::centre {points} {
 
 # Route the joining terminals of each changed net and splice the branches in
 # kept maps a net name to the pieces it keeps after its stub is cut, anchors
-# a net name to its branch's port. A net without wiring is routed whole.
-# Every other wire of those nets stays as it is.
-proc eco_metal::route_changes {joining kept anchors directory threads} {
+# a net name to its branch's ports, and rejoin a net whose kept wiring was
+# cut apart to the terminals that stand for parts without a port. A net
+# without wiring is routed whole. Every other wire of those nets stays as
+# it is.
+proc eco_metal::route_changes {joining kept anchors rejoin directory threads} {
   set block [ord::get_db_block]
   set margin 50000
   set specs {}
@@ -842,16 +872,28 @@ proc eco_metal::route_changes {joining kept anchors directory threads} {
   dict for {name pieces} $kept {
     encode [$block findNet $name] $pieces
   }
-  dict for {name terms} $joining {
+  set names [lsort -unique [concat [dict keys $joining] [dict keys $rejoin]]]
+  foreach name $names {
     set net [$block findNet $name]
     set pieces [pieces $net]
+    set terms [expr {[dict exists $joining $name] ? [dict get $joining $name] : {}}]
     set points [lmap term $terms {term_centre [find_term $term]}]
-    set anchor {}
+    set ports {}
     set keep $terms
-    if {[llength $pieces]} {
+    if {[dict exists $rejoin $name]} {
+      set ports [dict get $anchors $name]
+      foreach term [dict get $rejoin $name] {
+        lappend keep $term
+        lappend points [term_centre [find_term $term]]
+      }
+      foreach box $ports {
+        lassign $box layer x0 y0 x1 y1
+        lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      }
+    } elseif {[llength $pieces]} {
       if {[dict exists $anchors $name]} {
-        set anchor [dict get $anchors $name]
-        lassign $anchor layer x0 y0 x1 y1
+        set ports [dict get $anchors $name]
+        lassign [lindex $ports 0] layer x0 y0 x1 y1
         lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
       } else {
         lassign [centre $points] cx cy
@@ -872,14 +914,18 @@ proc eco_metal::route_changes {joining kept anchors directory threads} {
     } else {
       set keep [lmap term [concat [$net getITerms] [$net getBTerms]] {term_name $term}]
       set points [lmap term [concat [$net getITerms] [$net getBTerms]] {term_centre $term}]
+      if {[llength $keep] < 2} {
+        puts "eco_metal: $name is left with [llength $keep] terminal and no wiring"
+        continue
+      }
     }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     lappend windows [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
       [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-    lappend specs [list $name $keep $anchor]
+    lappend specs [list $name $keep $ports]
   }
-  lassign [route_scratch $directory $specs $windows $threads] routed violations
+  lassign [route_scratch $directory $specs $windows $threads] routed markers held
   set added [dict create]
   foreach spec $specs {
     set name [lindex $spec 0]
@@ -891,7 +937,7 @@ proc eco_metal::route_changes {joining kept anchors directory threads} {
     dict set added $name $new
     encode $net [concat [pieces $net] $new]
   }
-  return [list $added $violations $specs]
+  return [list $added $markers $specs $held $windows]
 }
 
 # Give a checksum of every cell, wire and special wire of the block
@@ -915,4 +961,219 @@ proc eco_metal::signature {} {
     }
   }
   return [format %08x $crc]
+}
+
+# Take kept wiring off the pins that leave a net
+# A kept Metal2 shape over a leaving pin blocks the via that the pin's new
+# net needs, so the part of the shape within margin of the pin is removed. A
+# segment keeps its parts beyond the window, and a via or patch that reaches
+# into the window goes whole. Returns the new kept pieces and, for each
+# removed piece, {piece window}.
+proc eco_metal::clear_pins {pieces pin_boxes margin} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set windows {}
+  foreach box $pin_boxes {
+    lassign $box layer x0 y0 x1 y1
+    lappend windows [list Metal2 [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  set result {}
+  set removed {}
+  foreach piece $pieces {
+    set hit ""
+    foreach box [boxes $piece] {
+      foreach window $windows {
+        if {[touch $box $window]} {
+          set hit $window
+        }
+      }
+    }
+    if {$hit eq ""} {
+      lappend result $piece
+      continue
+    }
+    lappend removed [list $piece $hit]
+    if {[lindex $piece 0] ne "seg"} {
+      continue
+    }
+    lassign $piece kind layer type x1 y1 e1 x2 y2 e2
+    lassign $hit window_layer wx0 wy0 wx1 wy1
+    set half [half_width $layer]
+    set horizontal [expr {$y1 == $y2}]
+    set ends [lsort -integer -index 0 [list \
+      [list [expr {$horizontal ? $x1 : $y1}] $e1] [list [expr {$horizontal ? $x2 : $y2}] $e2]]]
+    lassign [lindex $ends 0] low low_ext
+    lassign [lindex $ends 1] high high_ext
+    set cut_low [expr {(($horizontal ? $wx0 : $wy0) - $half) / $grid * $grid}]
+    set cut_high [expr {(($horizontal ? $wx1 : $wy1) + $half + $grid - 1) / $grid * $grid}]
+    foreach span [list [list $low $low_ext $cut_low ""] [list $cut_high "" $high $high_ext]] {
+      lassign $span from from_ext to to_ext
+      if {$to <= $from} {
+        continue
+      }
+      if {$horizontal} {
+        lappend result [list seg $layer $type $from $y1 $from_ext $to $y1 $to_ext]
+      } else {
+        lappend result [list seg $layer $type $x1 $from $from_ext $x1 $to $to_ext]
+      }
+    }
+  }
+  return [list $result $removed]
+}
+
+# Split pieces and terminals into connected groups
+# Returns one {piece indices} {terminal indices} pair for each group.
+proc eco_metal::components {pieces terms} {
+  lassign [graph $pieces $terms] neighbours on_term
+  set term_pieces $on_term
+  set piece_terms [lrepeat [llength $pieces] {}]
+  set index 0
+  foreach attached $on_term {
+    foreach piece $attached {
+      lset piece_terms $piece [concat [lindex $piece_terms $piece] $index]
+    }
+    incr index
+  }
+  set seen_pieces [dict create]
+  set seen_terms [dict create]
+  set groups {}
+  set starts {}
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    lappend starts [list p $index]
+  }
+  for {set index 0} {$index < [llength $terms]} {incr index} {
+    lappend starts [list t $index]
+  }
+  foreach start $starts {
+    lassign $start kind index
+    if {($kind eq "p" && [dict exists $seen_pieces $index]) || ($kind eq "t" && [dict exists $seen_terms $index])} {
+      continue
+    }
+    set group_pieces {}
+    set group_terms {}
+    set queue [list $start]
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] kind index
+      set queue [lrange $queue 1 end]
+      if {$kind eq "p"} {
+        if {[dict exists $seen_pieces $index]} {
+          continue
+        }
+        dict set seen_pieces $index 1
+        lappend group_pieces $index
+        foreach other [lindex $neighbours $index] {
+          lappend queue [list p $other]
+        }
+        foreach term [lindex $piece_terms $index] {
+          lappend queue [list t $term]
+        }
+      } else {
+        if {[dict exists $seen_terms $index]} {
+          continue
+        }
+        dict set seen_terms $index 1
+        lappend group_terms $index
+        foreach piece [lindex $term_pieces $index] {
+          lappend queue [list p $piece]
+        }
+      }
+    }
+    lappend groups [list $group_pieces $group_terms]
+  }
+  return $groups
+}
+
+# Merge boxes that overlap until none do
+proc eco_metal::merge_boxes {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set index 0
+      set joined 0
+      foreach other $result {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 <= $ox1 && $ox0 <= $x1 && $y0 <= $oy1 && $oy0 <= $y1} {
+          lset result $index [list [expr {min($x0, $ox0)}] [expr {min($y0, $oy0)}] \
+            [expr {max($x1, $ox1)}] [expr {max($y1, $oy1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+        incr index
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# Take a box out of a list of boxes, all as {x0 y0 x1 y1}
+proc eco_metal::subtract {boxes cut} {
+  lassign $cut cx0 cy0 cx1 cy1
+  set result {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$cx1 <= $x0 || $x1 <= $cx0 || $cy1 <= $y0 || $y1 <= $cy0} {
+      lappend result $box
+      continue
+    }
+    if {$x0 < $cx0} {
+      lappend result [list $x0 $y0 $cx0 $y1]
+    }
+    if {$cx1 < $x1} {
+      lappend result [list $cx1 $y0 $x1 $y1]
+    }
+    set mx0 [expr {max($x0, $cx0)}]
+    set mx1 [expr {min($x1, $cx1)}]
+    if {$y0 < $cy0} {
+      lappend result [list $mx0 $y0 $mx1 $cy0]
+    }
+    if {$cy1 < $y1} {
+      lappend result [list $mx0 $cy1 $mx1 $y1]
+    }
+  }
+  return $result
+}
+
+# Take off wiring left dangling
+# A piece with at most one neighbour that touches no terminal ends nowhere,
+# as the rest of a segment cut beside a pin does. Such pieces are removed
+# until none is left, except on the held layers. Returns the remaining
+# pieces and the removed ones.
+proc eco_metal::prune {pieces terms} {
+  variable allowed_layers
+  set removed {}
+  while {1} {
+    lassign [graph $pieces $terms] neighbours on_term
+    set on_terminal [lrepeat [llength $pieces] 0]
+    foreach attached $on_term {
+      foreach piece $attached {
+        lset on_terminal $piece 1
+      }
+    }
+    set keep {}
+    set dropped 0
+    set index 0
+    foreach piece $pieces {
+      set layers [piece_layers $piece]
+      set held [expr {[llength [lmap layer $layers {expr {$layer in $allowed_layers ? [continue] : $layer}}]] > 0}]
+      if {![lindex $on_terminal $index] && [llength [lsort -unique [lindex $neighbours $index]]] <= 1 && !$held} {
+        lappend removed $piece
+        incr dropped
+      } else {
+        lappend keep $piece
+      }
+      incr index
+    }
+    set pieces $keep
+    if {!$dropped} {
+      return [list $pieces $removed]
+    }
+  }
 }

@@ -40,7 +40,7 @@ $(2)_RUN = $$($(2)_MAKE) run RUN_SCRIPT=$$(FLOW_PROJECT)/flow/eco_metal.tcl \
 # patched synthesis may share it.
 $(1)-start:
 	test -f $$(STEP_$(2)_SOURCE)/6_final.odb
-	rm -rf $$($(2)_START) $$($(2)_MAP) $$($(2)_RESULTS)/eco_metal_scratch
+	rm -rf $$($(2)_START) $$($(2)_MAP) $$($(2)_RESULTS)/eco_metal_scratch $$($(2)_RESULTS)/eco_metal_check
 	rm -f $$($(2)_RESULTS)/6_* $$($(2)_RESULTS)/eco_metal_* $$($(2)_LOGS)/6_* $$($(2)_REPORTS)/eco_metal*
 	mkdir -p $$($(2)_START) $$($(2)_RESULTS)
 	cp $$(addprefix $$(STEP_$(2)_SOURCE)/,6_final.odb 6_final.sdc 6_final.v 6_final.spef) $$($(2)_START)/
@@ -56,6 +56,7 @@ $(1)-map: $$(STEP_SYNTH)
 	  --patched $$(STEP_PATCHED) --plan $$($(2)_MAP)/plan.json --work $$($(2)_MAP)/work
 
 # Apply the plan, finish, and time the start and the result
+# Each timing session reads the SPEFs that a session of its own extracted.
 $(1)-eco:
 	test -f $$($(2)_MAP)/plan.json
 	rm -f $$($(2)_RESULTS)/6_* $$($(2)_LOGS)/6_*
@@ -64,10 +65,16 @@ $(1)-eco:
 	grep -q "^eco_metal: done" $$($(2)_LOGS)/6_0_eco_metal.log
 	cp $$($(2)_START)/6_final.sdc $$($(2)_RESULTS)/6_1_fill.sdc
 	cp $$($(2)_START)/6_final.sdc $$($(2)_RESULTS)/6_final.sdc
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_before_extract ECO_METAL_PHASE=extract \
+	  ECO_METAL_LABEL=before ECO_METAL_ODB=eco_metal_start.odb ECO_METAL_SDC=eco_metal_start.sdc
+	grep -q "^eco_metal: extraction done" $$($(2)_LOGS)/6_0_eco_metal_before_extract.log
 	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_before ECO_METAL_PHASE=timing \
 	  ECO_METAL_LABEL=before ECO_METAL_ODB=eco_metal_start.odb ECO_METAL_SDC=eco_metal_start.sdc
 	grep -q "^eco_metal: timing done" $$($(2)_LOGS)/6_0_eco_metal_before.log
 	$$($(2)_MAKE) do-6_report do-gds
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_9_eco_metal_after_extract ECO_METAL_PHASE=extract \
+	  ECO_METAL_LABEL=after ECO_METAL_ODB=6_final.odb ECO_METAL_SDC=6_final.sdc
+	grep -q "^eco_metal: extraction done" $$($(2)_LOGS)/6_9_eco_metal_after_extract.log
 	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_9_eco_metal_after ECO_METAL_PHASE=timing \
 	  ECO_METAL_LABEL=after ECO_METAL_ODB=6_final.odb ECO_METAL_SDC=6_final.sdc
 	grep -q "^eco_metal: timing done" $$($(2)_LOGS)/6_9_eco_metal_after.log
@@ -107,7 +114,7 @@ for layer in $(STEP_HELD_LAYERS); do \
   if [ "$$counts" = "0 0" ]; then echo "report-check: $$layer unchanged"; \
   else echo "report-check: FAIL: $$layer added and removed: $${counts:-no line}"; status=1; fi; \
 done; \
-for item in "Cells changed" "Special wiring changed" "Open nets" "Shorts" "Router violations"; do \
+for item in "Cells changed" "Special wiring changed" "Open nets" "Shorts" "Router violations" "Rule check markers"; do \
   count=$$(awk -v item="$$item:" 'index($$0, item) == 1 {print $$NF}' $(1)); \
   if [ "$$count" = "0" ]; then echo "report-check: $$item: 0"; \
   else echo "report-check: FAIL: $$item: $${count:-no line}"; status=1; fi; \
