@@ -18,7 +18,8 @@ STEP_B1_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_rev
 STEP_SYNTH ?= a1-synth
 STEP_PATCHED ?= $(A1_NETLIST)
 
-.PHONY: a1 a1-start a1-map a1-eco a1-precheck-stop b1 b1-start b1-map b1-eco b1-precheck-stop
+.PHONY: a1 a1-start a1-map a1-eco a1-precheck-stop a1-short-stop a1-gate-check b1 b1-start b1-map b1-eco b1-precheck-stop \
+  b1-short-stop b1-gate-check
 
 # Give the targets of one stepping
 # $(1) is the lower-case name and $(2) the upper-case one.
@@ -97,6 +98,61 @@ $(1)-precheck-stop:
 	grep "^eco_metal: STOP: net" $$($(2)_LOGS)/6_0_eco_metal_stop.log
 	grep -q "^eco_metal: stopped before any edit" $$($(2)_LOGS)/6_0_eco_metal_stop.log
 	@echo "$(1)-precheck-stop: the precheck stopped on the bad input"
+
+# Show the ECO stopping on a short in its windows
+# A copy of the start gets a Metal2 patch of an untouched net over the first
+# rewired register pin. The ECO runs whole on the copy in a folder of its
+# own, and the target passes only when it stops with the short reported and
+# no database written.
+$(2)_SHORT = $$($(2)_WORK)/short_stop
+$(2)_SHORT_MAKE = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
+  DESIGN_CONFIG=$$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$$($(2)_SHORT)/flow \
+  NUM_CORES=$$(STEP_THREADS) $$(STEP_$(2)_ARGS)
+$(2)_SHORT_RESULTS = $$($(2)_SHORT)/flow/results/ihp-sg13g2/ftrk/base
+$(2)_SHORT_LOGS = $$($(2)_SHORT)/flow/logs/ihp-sg13g2/ftrk/base
+$(1)-short-stop:
+	test -f $$($(2)_MAP)/plan.json
+	rm -rf $$($(2)_SHORT)
+	mkdir -p $$($(2)_SHORT_RESULTS)
+	$$($(2)_SHORT_MAKE) run RUN_SCRIPT=$$(FLOW_PROJECT)/flow/eco_metal_plant.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_plant \
+	  ECO_METAL_ODB=$$($(2)_START)/6_final.odb ECO_METAL_PLAN=$$($(2)_MAP)/plan.json \
+	  ECO_METAL_PLANTED=$$($(2)_SHORT)/planted.odb
+	grep "^eco_metal plant: " $$($(2)_SHORT_LOGS)/6_0_eco_metal_plant.log
+	$$($(2)_SHORT_MAKE) run RUN_SCRIPT=$$(FLOW_PROJECT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_short \
+	  ECO_METAL_PINS=$$($(2)_SHORT_RESULTS)/eco_metal_pins.txt ECO_METAL_PHASE=eco \
+	  ECO_METAL_ODB=$$($(2)_SHORT)/planted.odb ECO_METAL_PLAN=$$($(2)_MAP)/plan.json || true
+	grep "^eco_metal: FAIL: " $$($(2)_SHORT_LOGS)/6_0_eco_metal_short.log
+	grep -q "problems, database not written" $$($(2)_SHORT_LOGS)/6_0_eco_metal_short.log
+	test ! -e $$($(2)_SHORT_RESULTS)/6_1_fill.odb
+	@echo "$(1)-short-stop: the ECO stopped on the planted short and wrote no database"
+
+# Show the ECO opening spare clock gates
+# A copy of the start gets a spare clock gate for each island and clock (see
+# flow/eco_metal_gates.tcl), and the precheck runs on it. The target passes
+# when every flop in use hangs on a spare gate and each such gate moves from
+# its tie-low's net to its tie-high's.
+$(2)_GATES = $$($(2)_WORK)/gate_check
+$(2)_GATES_MAKE = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
+  DESIGN_CONFIG=$$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$$($(2)_GATES)/flow \
+  NUM_CORES=$$(STEP_THREADS) $$(STEP_$(2)_ARGS)
+$(2)_GATES_LOGS = $$($(2)_GATES)/flow/logs/ihp-sg13g2/ftrk/base
+$(1)-gate-check:
+	test -f $$($(2)_MAP)/plan.json
+	rm -rf $$($(2)_GATES)
+	mkdir -p $$($(2)_GATES)/flow/results/ihp-sg13g2/ftrk/base
+	$$($(2)_GATES_MAKE) run RUN_SCRIPT=$$(FLOW_PROJECT)/flow/eco_metal_gates.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_gates \
+	  ECO_METAL_ODB=$$($(2)_START)/6_final.odb ECO_METAL_GATED=$$($(2)_GATES)/gated.odb
+	$$($(2)_GATES_MAKE) run RUN_SCRIPT=$$(FLOW_PROJECT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_gated \
+	  ECO_METAL_PINS=$$($(2)_GATES)/eco_metal_pins.txt ECO_METAL_PHASE=eco ECO_METAL_PRECHECK_ONLY=1 \
+	  ECO_METAL_ODB=$$($(2)_GATES)/gated.odb ECO_METAL_PLAN=$$($(2)_MAP)/plan.json
+	log=$$($(2)_GATES_LOGS)/6_0_eco_metal_gated.log; \
+	flops=$$$$(grep -c "^eco_metal: reg:" $$$$log); \
+	hung=$$$$(grep -c "^eco_metal: spare_.* hangs on spare_clkgate_" $$$$log); \
+	opened=$$$$(grep -c "^eco_metal: spare_.* opens spare_clkgate_.*, GATE from .*_gate to .*_high" $$$$log); \
+	echo "$(1)-gate-check: $$$$flops flops in use, $$$$hung on spare gates, $$$$opened gates opened"; \
+	test "$$$$flops" -gt 0 && test "$$$$hung" -eq "$$$$flops" && test "$$$$opened" -gt 0
+	grep -q "^eco_metal: precheck only, nothing written" $$($(2)_GATES_LOGS)/6_0_eco_metal_gated.log
+	@echo "$(1)-gate-check: every flop in use opened its spare clock gate"
 endef
 
 $(eval $(call stepping,a1,A1))
