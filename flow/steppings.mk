@@ -81,8 +81,12 @@ $(1)-eco:
 	grep -q "^eco_metal: timing done" $$($(2)_LOGS)/6_9_eco_metal_after.log
 	@echo "$(1): report $$($(2)_REPORTS)/eco_metal.rpt"
 
+# The map and the ECO run one after the other: under make signoff's -j4 the
+# two goals of one sub-make ran side by side, and the ECO found no plan
+# (run closing-6).
 $(1): $(1)-start
-	$$(MAKE) --no-print-directory $(1)-map $(1)-eco
+	$$(MAKE) --no-print-directory $(1)-map
+	$$(MAKE) --no-print-directory $(1)-eco
 
 # Show the held-layer precheck stopping
 # A register D pin whose stub climbs to Metal4 or above is found in the start
