@@ -60,10 +60,12 @@ paths can be overridden (``VIEWS_A_ODB``, ``VIEWS_A_GDS``, ``VIEWS_B_ODB``,
 Each corner is written in an OpenROAD session of its own, because with
 several corners loaded the fast model gets the slow clock-to-output and hides
 hold misses at the chip level. Every corner is extracted with the reference
-rules of the flow. Resistance and capacitance are then scaled by 1.17 at the
-slow corner and by 0.83 at the fast corner, which is how far the kit's max and
-min rule sets stand from its nominal set. The sign-off derives its corners
-differently, so its slow and fast figures lie inside those of the views. On
+rules of the flow, which are nominal only. The capacitance is then scaled by
+1.12 at the slow corner and by 0.88 at the fast corner, and the resistance
+is left as extracted, as the sign-off derives its maximum and minimum RC
+from the same rules. The kit's own max and min rule sets are not used,
+because on route-2 the min set gave long nets more capacitance than the
+reference set did. On
 route-2, OpenSTA with the slow views (netlist, ``ftrk_slow.spef`` and
 ``ftrk_func.sdc``, run views-r2) reads a setup slack of -1.031 ns, against the
 sign-off's -0.628 ns. The timing models are written from the functional constraints without
