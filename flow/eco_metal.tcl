@@ -961,11 +961,13 @@ puts "eco_metal: held-layer precheck passed on [dict size $leaving] nets"
 # cannot reach it. Each island tie net that loses or gains a pin therefore
 # loses all its wiring, which must lie on Metal1 to Metal3, and is routed
 # again whole. This is the one change beyond the cut stubs, and the report
-# lists those nets.
+# lists those nets. The tie nets of an opened spare clock gate are treated
+# the same way: the stub that GATE leaves on its tie-low's net broke the
+# minimum area on Metal2 (run closing-6).
 set rerouted_ties {}
 if {$reroute_ties} {
   foreach name [lsort -unique [concat [dict keys $leaving] [dict keys $joining]]] {
-    if {![regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} $name]} {
+    if {![regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$|^spare_clkgate_[a-z]+_[0-9]+_(gate|high)$} $name]} {
       continue
     }
     set pieces [eco_metal::pieces [$block findNet $name]]
