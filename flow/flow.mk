@@ -55,7 +55,8 @@ redo-route:
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 redo-final:
-	$(FLOW_MAKE) do-finish do-gds
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
 
 # Timing and electrical ECO on the routed database, then finish and GDS again
 # flow/eco.tcl reads 5_3_fillcell.odb and writes 5_route.odb, so it can run
@@ -80,7 +81,8 @@ flow-eco:
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_ROUND=2; \
 	  grep -q "^eco: written" $$last || { rm -f $(ECO_LOG); exit 1; }; \
 	fi; \
-	$(FLOW_MAKE) do-finish do-gds || { rm -f $(ECO_LOG); exit 1; }; \
+	$(FLOW_MAKE) do-finish || { rm -f $(ECO_LOG); exit 1; }; \
+	$(FLOW_MAKE) do-gds || { rm -f $(ECO_LOG); exit 1; }; \
 	grep -q "^eco: done" $$last || { echo "flow-eco: the electrical report failed"; rm -f $(ECO_LOG); exit 1; }
 
 # Check the placed design against the floorplan

@@ -26,11 +26,15 @@ revb-start:
 	ln -f $(REVB_START)/6_final.spef $(REVB_RESULTS)/revb_start.spef
 
 # Run the ECO, then the flow's finish and GDS
+# Finish and GDS are two sub-makes: given as two goals of one, under make
+# signoff's -j4 they ran side by side and the GDS found no DEF (run
+# closing-6).
 define revb_eco
 rm -f $(REVB_LOG)
 $(REVB_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_4_eco_revb
 grep -q "^eco_revb: done" $(REVB_LOG) || { rm -f $(REVB_LOG); exit 1; }
-$(REVB_MAKE) do-finish do-gds
+$(REVB_MAKE) do-finish
+$(REVB_MAKE) do-gds
 endef
 
 revb: revb-start

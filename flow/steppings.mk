@@ -72,7 +72,8 @@ $(1)-eco:
 	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_before ECO_METAL_PHASE=timing \
 	  ECO_METAL_LABEL=before ECO_METAL_ODB=eco_metal_start.odb ECO_METAL_SDC=eco_metal_start.sdc
 	grep -q "^eco_metal: timing done" $$($(2)_LOGS)/6_0_eco_metal_before.log
-	$$($(2)_MAKE) do-6_report do-gds
+	$$($(2)_MAKE) do-6_report
+	$$($(2)_MAKE) do-gds
 	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_9_eco_metal_after_extract ECO_METAL_PHASE=extract \
 	  ECO_METAL_LABEL=after ECO_METAL_ODB=6_final.odb ECO_METAL_SDC=6_final.sdc
 	grep -q "^eco_metal: extraction done" $$($(2)_LOGS)/6_9_eco_metal_after_extract.log
