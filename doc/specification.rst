@@ -1137,3 +1137,43 @@ scratch session from the database's DEF, in which every other net is held as
 special wiring and the routing layers end at Metal3, and their wires are
 spliced back into the database. Timing may be repaired with spares only,
 since sizing and new cells would change the base layers.
+
+A spare is never chosen when another net's Metal2 lies over any part of a
+pin it would connect, or another net's Metal3 leaves no point of such a pin
+clear by spacing and half a wire width. The router reaches a pin at an
+access point of the cell's own choosing and shorts there rather than move,
+which is how both spare outputs in dev-s2 failed. The island tie nets do
+not count as blocking wires, since each one the ECO touches is routed again
+whole. For the same reason a spare whose pin would leave or join a tie net
+with any pin under another net's Metal2 is not chosen.
+
+A kept wire can still lie over a pin that leaves its net, as where the
+branch's port sat on the Via2 above a D pin. Every kept Metal2 shape within
+Metal2 spacing of a leaving pin is taken out of the net, a segment only
+over that window, after a check that the piece holds nothing above Metal3
+(the ECO stops otherwise). Wiring that is left dangling goes with it, and
+the router joins the net's parts again on Metal1 to Metal3 together with
+the new branches. The report lists each removed piece with its net and
+layers.
+
+In the scratch session each routed net's own wiring is held on a special
+net named ``<net>__held``. The router reads a special wire as a path
+extended by half its width at each end, so every held segment is entered
+shortened by that much. A short between a net and its own holder is left
+out of the count where the marker lies on the holder's shapes, since the
+two are one net once spliced. Every other marker counts. After splicing,
+the router's rule check (``check_drc``) runs on windows 2 um around every
+changed net's new and removed pieces, and any marker there counts too. The
+ECO stops on any counted marker and writes no database.
+``make a1-short-stop`` shows the stop on a copy of the start with a Metal2
+patch of an untouched net planted over the first rewired register pin.
+
+Each spare flip-flop will hang on a spare clock gate
+(``spare_clkgate_<core|fabric>_<k>``, an ``sg13g2_slgcp_1``) whose GATE is
+on a tie-low, with an unloaded tie-high beside it. The ECO walks back from
+each flip-flop it uses through clock buffers to the gate's GCLK and moves
+the gate's GATE pin to the tie-high's net, routed like every other new
+connection. The report lists the opened gates. The bases do not carry these
+gates yet, so ``make a1-gate-check`` adds them to a copy of the start and
+runs the ECO's precheck on it. The gates and their ties are never taken as
+spare logic.

@@ -233,15 +233,130 @@ The causes in detail:
   one stood in the three nearest islands. Both shorts remain on the spliced
   wiring.
 - **Spacing** (markers 27, 28 and 29). In each, a new Metal2 via lands on a
-  flip-flop or NOR D pin 0.28 um from the end of a wrong-way Metal2 stub
+  flip-flop or NOR input 0.28 um from the end of a wrong-way Metal2 stub
   that another net runs from the neighbouring pin (SCD or B). The marker
   reads a gap of 0.18 um. The router reads a held special wire's box as a
   path and extends it by half its width at each end, so it sees every held
   segment 0.1 um longer than it is. The spliced wiring shows no marker at
-  any of the three places, and a static copy of the scratch session shows
-  all three, and the run's later fourth one, exactly until the held
-  segments are entered shortened by half their width.
+  any of the three places. A static copy of the scratch session (held
+  wiring and new branches, no routing) shows markers 27 and 28 on this
+  run's wiring, and on the next run's wiring it shows all four of that
+  run's spacing markers (28, 29 and two more of the same kind), which all
+  go once the held segments are entered shortened by half their width.
+  Entering the boxes with an explicit direction and width did not help.
 
 No marker was left without a cause. Summed up: 18 own held wiring, 4 kept
 via over a leaving pin, 4 spare pins under Metal2 (two nets, each marked
 twice), 3 spacing faults from the held wire model.
+
+Fix
+---
+
+The ECO script was changed as follows (``flow/eco_metal.tcl``,
+``flow/eco_metal_wires.tcl``, ``flow/eco_metal_scratch.tcl``):
+
+- Held segments are entered in the scratch session shortened by half
+  their width, so that the router sees them where they stand.
+- A spare is never chosen when another net's Metal2 lies over any part of
+  a pin it would connect, or another net's Metal3 leaves no point of that
+  pin clear by spacing and half a wire width. Island tie nets do not count
+  as blocking wires, but a spare whose pin would leave or join a tie net
+  with a pin under another net's Metal2 is not chosen. Counting any Metal3
+  over a pin, or any pin of an island's tie nets, as a block left no free
+  ``a21oi`` spare at all, so those two readings were dropped.
+- A branch's port keeps off the Metal2 and Metal3 over a leaving pin. Every
+  kept Metal2 shape within Metal2 spacing of a leaving pin is taken out of
+  its net after a check that it holds nothing above Metal3, dangling wiring
+  goes with it, a port within the minimum-area length of the pin moves back
+  along the wiring, and the router joins the net's parts again. In A1 this
+  takes out the Metal2 stub and Via2 of ``net26174`` under the D pin of
+  ``header_data[5]``. The first try left a 0.5 um Metal2 fragment below the
+  minimum area, which the rule check below reported.
+- A short between a net and its own holder is left out of the count where
+  the marker lies on the holder's shapes (the holder's true shapes, vias
+  included). Every other marker counts.
+- After splicing, the router's rule check (``check_drc``) runs on windows
+  2 um around each changed net's new and removed pieces, and every marker
+  there counts.
+- A net left with one terminal and no wiring (a tie net whose only load
+  left) is not sent to the router.
+- Spare clock gates are opened as the specification describes. No base
+  carries them yet, so ``make a1-gate-check`` builds them into a copy.
+- The timing phase reads SPEFs written by an extraction session of its
+  own, and takes the worst and total slack from ``worst_slack`` and
+  ``total_negative_slack``. Timing in the extracting session crashed
+  (signal 11 in ``find_timing_paths``) on the ECO's database, and reading
+  the slack of each failing path crashed too. The old worst slack came from
+  the first path group only, which read +1.426 ns for A's start where
+  ``worst_slack`` reads +0.062 ns, the figure of dev-s2's sign-off.
+
+Runs
+----
+
+Each run below is ``make a1-eco`` or ``make b1`` with 4 threads on this
+run's A and B, counted markers being those left after the holder rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router violations per iteration
+     - Markers
+     - Result
+   * - A1, start commit
+     - 572, 263, 253, 38, 36, 36, 30 (x7), 31, 31, 29, 29
+     - 29
+     - stopped, 33 problems
+   * - A1, spare choice and clearing first tried
+     - 385, 145, 141, 29, 24 (x7), 26, 26, 24, 24
+     - 24
+     - stopped: a tie net left with one terminal
+   * - A1, with the held segments shortened
+     - 433, 144, 140, 23, 19, 19, 16 (x7), 17, 17, 16, 16
+     - 16, 3 counted by the first holder rule
+     - stopped: holder vias missing from the rule, and one minimum-area
+       fragment in the rule check
+   * - A1, final script
+     - the same as the run above
+     - 16 on own held wiring, 0 counted, rule check 0
+     - database written, routing 603 s
+   * - B1, final script
+     - the same as A1
+     - 16 on own held wiring, 0 counted, rule check 0
+     - database written, routing 566 s
+
+Both final ECOs change 100 pins (31 nets lose pins, 57 gain them), route 75
+nets (25 island tie nets again whole), take 3 kept pieces off one leaving
+pin and change nothing on Metal4 and above or Via3 and above. The last A1
+run of the table ran as ``make a1-eco``, and its report phase was finished
+by hand after the timing fix. ``make a1`` from the start is being repeated
+with the final script.
+
+From B1's report::
+
+   Corner Check  WNS before  WNS after Fails b. Fails a. TNS before  TNS after
+   slow   setup       0.055     -3.031        0        9      0.000    -24.957
+   slow   hold        0.219      0.219        0        0      0.000      0.000
+   fast   setup       2.870      2.870        0        0      0.000      0.000
+   fast   hold        0.047      0.047        0        0      0.000      0.000
+
+A1 reads the same after the ECO, from +0.062 ns before. ``make
+a1-report-check`` and ``make b1-report-check`` pass every item but the
+slow setup slack, and fail on it. ``make steppings-report-bad`` fails the
+check on a report with Metal4 changed, as it must.
+
+What failed or was not run
+--------------------------
+
+Both steppings miss setup at the slow corner by 3.03 ns on the eight
+``header_data`` D pins and the D pin of the new ``header_all_tiles``
+register. The worst path runs from ``in_user`` through the tapped
+``_48993_`` (an ``sg13g2_nor2_1``, 0.25 pF, 3.2 ns slew) and three spares
+in islands 1_5, 0_8 and 2_8. The blocked-pin rule sends the new cells to
+islands up to about 500 um from their loads, and no timing repair was
+made. Buffering the tap with a spare ``buf_4`` and keeping each chain in
+one island are the next changes.
+
+The spare clock gates were checked at the precheck only, on a copy without
+legal places or routed gate nets, since no base carries them yet. No
+sign-off of A1 or B1 was run.
