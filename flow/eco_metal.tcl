@@ -258,7 +258,7 @@ puts "eco_metal: [dict size $free] spares free"
 # Find the spare pins under other nets' Metal2 and Metal3
 # Another net's Metal2 over any part of a pin blocks it, since
 # the router takes the pin at an access point of the cell's own choosing and
-# shorts there rather than move (dev-s2 and dev-s3, output Y of two
+# shorts there rather than move (dev-s2 and dev-e1, output Y of two
 # o21ai spares). Metal3 blocks a pin only where it leaves no point of the pin
 # clear by spacing and half a wire width, since the route can leave the pin
 # on Metal2. The island tie nets do not count, since the ECO routes every

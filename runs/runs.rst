@@ -404,3 +404,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.25
      - ``dev_s3.rst``
+   * - dev-e1
+     - ECO of A1 and B1 on a rebuild of A at cf1c977 (spares without gates): every violation of dev-s2 traced, the router ends clean, setup misses by 3.03 ns at the slow corner
+     - -3.031 (A1, B1)
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - ``dev_e1.rst``

@@ -1,7 +1,7 @@
-Run dev-s3: the metal-only ECO of steppings A1 and B1
+Run dev-e1: the metal-only ECO of steppings A1 and B1
 =====================================================
 
-Development run dev-s3 rebuilt revision A at commit cf1c977 (``make -f
+Development run dev-e1 rebuilt revision A at commit cf1c977 (``make -f
 flow/flow.mk flow-final``, 8 threads, 63 minutes) and ran ``make a1`` on it
 with 4 threads. The ECO repeated dev-s2 exactly: the same plan (8 changed
 registers, 4 new registers, 29 cells), 100 pins changing net, 22 island tie
