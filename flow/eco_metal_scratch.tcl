@@ -110,6 +110,7 @@ foreach spec $route_nets {
   # Widen each port to the whole shape that holds it
   set pieces [expr {[dict exists $own_wiring $name] ? [dict get $own_wiring $name] : {}}]
   foreach anchor $anchors {
+    set spec_anchor $anchor
     lassign $anchor anchor_layer ax0 ay0 ax1 ay1
     set index 0
     foreach piece $pieces {
@@ -127,7 +128,22 @@ foreach spec $route_nets {
       }
       incr index
     }
+    # Keep the widened port inside the window around the anchor, since the
+    # wires outside the windows are dropped and the router put a patch
+    # beside a port's far end on another net's dropped wire (run closing-6)
+    set cx [expr {([lindex $spec_anchor 1] + [lindex $spec_anchor 3]) / 2}]
+    set cy [expr {([lindex $spec_anchor 2] + [lindex $spec_anchor 4]) / 2}]
     lassign $anchor layer x0 y0 x1 y1
+    foreach window $::windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$cx >= $wx0 && $cx <= $wx1 && $cy >= $wy0 && $cy <= $wy1} {
+        set x0 [expr {max($x0, $wx0)}]
+        set y0 [expr {max($y0, $wy0)}]
+        set x1 [expr {min($x1, $wx1)}]
+        set y1 [expr {min($y1, $wy1)}]
+        break
+      }
+    }
     set port [odb::dbBTerm_create $net eco_anchor_[incr anchor_count]]
     $port setIoType INOUT
     set pin [odb::dbBPin_create $port]
