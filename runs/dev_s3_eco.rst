@@ -316,10 +316,10 @@ run's A and B, counted markers being those left after the holder rule.
      - 16, 3 counted by the first holder rule
      - stopped: holder vias missing from the rule, and one minimum-area
        fragment in the rule check
-   * - A1, final script
+   * - A1, final script (``make a1``)
      - the same as the run above
      - 16 on own held wiring, 0 counted, rule check 0
-     - database written, routing 603 s
+     - database written, routing 504 s
    * - B1, final script
      - the same as A1
      - 16 on own held wiring, 0 counted, rule check 0
@@ -327,10 +327,8 @@ run's A and B, counted markers being those left after the holder rule.
 
 Both final ECOs change 100 pins (31 nets lose pins, 57 gain them), route 75
 nets (25 island tie nets again whole), take 3 kept pieces off one leaving
-pin and change nothing on Metal4 and above or Via3 and above. The last A1
-run of the table ran as ``make a1-eco``, and its report phase was finished
-by hand after the timing fix. ``make a1`` from the start is being repeated
-with the final script.
+pin and change nothing on Metal4 and above or Via3 and above. Routing time
+differs between runs with the load on the machine, and the wiring does not.
 
 From B1's report::
 
@@ -340,7 +338,18 @@ From B1's report::
    fast   setup       2.870      2.870        0        0      0.000      0.000
    fast   hold        0.047      0.047        0        0      0.000      0.000
 
-A1 reads the same after the ECO, from +0.062 ns before. ``make
+A1 reads the same after the ECO, from +0.062 ns before. The stop on a bad
+input passes (``make a1-short-stop``, about 14 minutes): with a Metal2 patch
+of ``net27190`` planted over the D pin of ``header_data[0]``, the router
+counts one short and the rule check five markers, and no database is
+written::
+
+   eco_metal: FAIL: router: violation type: Short   srcs: net:eco_n22 net:net27190
+   Error: eco_metal.tcl, 1404 eco_metal: 6 problems, database not written
+
+``make a1-gate-check`` passes (4 flops in use, 4 on spare gates, 4 gates
+opened). Its count fails, as it must, on the start database, where no flop
+hangs on a gate (4 flops, 0 on spare gates). ``make
 a1-report-check`` and ``make b1-report-check`` pass every item but the
 slow setup slack, and fail on it. ``make steppings-report-bad`` fails the
 check on a report with Metal4 changed, as it must.
