@@ -137,10 +137,11 @@ foreach spec $route_nets {
     foreach window $::windows {
       lassign $window wx0 wy0 wx1 wy1
       if {$cx >= $wx0 && $cx <= $wx1 && $cy >= $wy0 && $cy <= $wy1} {
-        set x0 [expr {max($x0, $wx0)}]
-        set y0 [expr {max($y0, $wy0)}]
-        set x1 [expr {min($x1, $wx1)}]
-        set y1 [expr {min($y1, $wy1)}]
+        set grid [$tech getManufacturingGrid]
+        set x0 [expr {max($x0, $grid * int(ceil(double($wx0) / $grid)))}]
+        set y0 [expr {max($y0, $grid * int(ceil(double($wy0) / $grid)))}]
+        set x1 [expr {min($x1, $grid * int(floor(double($wx1) / $grid)))}]
+        set y1 [expr {min($y1, $grid * int(floor(double($wy1) / $grid)))}]
         break
       }
     }
