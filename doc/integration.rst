@@ -80,7 +80,10 @@ After writing, ``make views`` checks that every file is there and not empty
 and that every clock-to-output value of the models is lowest at the fast
 corner and highest at the slow one. It ends with ``PASS views`` or ``FAIL
 views``. The longest clock-to-output of each output group at the least load
-of the table (1 fF) was, on route-2 (run views-r2):
+of the table (1 fF) was, on revision A of run closing-6 (commit a9e5bf3,
+not a release):
+
+.. Written by scripts/views_table.py from the views of run closing-6.
 
 .. list-table::
    :header-rows: 1
@@ -90,25 +93,25 @@ of the table (1 fF) was, on route-2 (run views-r2):
      - Typical (ns)
      - Fast (ns)
    * - ``pix_tready``
-     - 6.513
-     - 3.903
-     - 2.450
+     - 3.842
+     - 2.509
+     - 1.745
    * - ``cfg_tready``
-     - 2.678
-     - 1.671
-     - 1.129
+     - 2.508
+     - 1.588
+     - 1.096
    * - ``trk_tdata``, ``trk_tlast``, ``trk_tvalid``
-     - 2.622
-     - 1.647
-     - 1.116
+     - 3.092
+     - 1.982
+     - 1.344
    * - ``scan_out``
-     - 4.591
-     - 2.841
-     - 1.860
+     - 4.295
+     - 2.729
+     - 1.847
 
-``pix_tready`` is the slowest output because route-2 placed its flop in the
-back-end column, about 2.1 mm east of its pin on the west edge, so the pin is
-driven through a buffered wire across the die.
+On route-2 (run views-r2) ``pix_tready`` was the slowest output, at
+6.513 ns slow, because its flop stood in the back-end column about 2.1 mm
+east of its pin. In closing-6 ``scan_out`` is the slowest.
 
 Pins
 ----

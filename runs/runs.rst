@@ -413,3 +413,12 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``dev_e1.rst``
+   * - closing-6
+     - make signoff of a9e5bf3: A and B signed off but record (B by hand after a -j race in its GDS step), A's own checks pass; A1 and B1 not built (a -j race in the stepping target)
+     - +0.053
+     - 0.000
+     - +0.038
+     - 0
+     - 0 (deck)
+     - 1.25
+     - ``closing_6.rst``

@@ -31,6 +31,10 @@ with 30 checks passed and `ftrk_revb` with 31, and `signoff run --release`
 on the same build passes for both. Every project check passes, the SRAM
 clock lead included.
 
+Release 1.3's revision A was built again from its commit on 2026-12-22
+(`make flow-final`, for the cost comparison in `runs/dev_s3.rst`); it
+was not signed off again.
+
 Release 1.2 (commit 09e3d51, run closing-4) is still buildable from its
 commit; its one open item, the SRAM clock lead, passes in closing-5.
 
@@ -47,41 +51,56 @@ frozen check passed so in dev-s2).
 
 ## After release 1.3: spare cells and steppings A1 and B1 (not signed off)
 
-The commits after release 1.3 add spare islands to both bases and the
-ALL_TILES change (register 0x07 DETECT_MODE) as two metal-only steppings,
-A1 on revision A and B1 on revision B. The specification, the interface and
-the review rows S1 to S5 describe them. This state is **not signed off**,
-and release 1.3 stays the current release. Its figures come from
-development run dev-s2, the flow and sign-off of both revisions from
-commit 4e0dd82, whose flow of A and B is the one at 11666f8
-(`runs/dev_s2.rst`):
+The commits after release 1.3 add spare islands to both bases, hang the
+spare flip-flops on spare clock gates that are closed in the base, and make
+the ALL_TILES change (register 0x07 DETECT_MODE) as two metal-only
+steppings, A1 on revision A and B1 on revision B. The specification
+(sections "Spare cells", "Spare clock gates" and "Metal-only steppings"),
+the interface and review rows S1 to S5 and T1 to T3 describe them. This
+state is **not signed off**, and release 1.3 stays the current release.
+Figures come from run closing-6 (one `make signoff` of commit a9e5bf3,
+`runs/closing_6.rst`) unless they name another run:
 
-- Revisions A and B with spares fail `clocks` on nine fabric spare
-  flip-flops, whose clock pins see 511.48 ps at the typical corner against
-  150 ps. The tree builder hangs the fabric spares of three islands on one
-  unbuffered leaf net 1,976 um across. Every other check that applies
-  passes, but `record`, whose figures the spares move (cell area +2.9%,
-  power 98.12 to 104.0 mW, 330 more excepted endpoints). Setup is +0.062 ns
-  (A) and +0.055 ns (B), hold +0.040 and +0.039 ns.
-- The floorplan check passes with the spares on A's placed and final
-  databases (64 islands, 164 spare flip-flops on their chains, every logic
-  cell within 215 um of a spare flip-flop of its clock), and `make
-  spares-bad` shows it failing with one island removed.
-- Idle power of A with spares is 13.8% of full load (11.44 of 83.14 mW),
-  under the 15% limit but up from closing-5's 8.4%. The spares' own cells
-  take 0.90 mW; most of the rest is the ungated clock leaves that now reach
-  every island.
-- The patched RTL passes its testbench (16 of 16 runs), coverage and
-  mutants (`make a1-function`), and `make a1-ci` runs in CI.
-- The metal-only ECO maps the change onto 29 spare gates and four spare
-  flip-flops and passes its held-layer precheck, but its scratch router
-  stops at 29 violations on both bases, so A1 and B1 have no database and
-  none of their sign-off checks has run. `make a1-precheck-stop` shows the
-  precheck stopping on a bad input.
-- `signoff/pending` lists each of these items.
+- Revisions A and B with closed spare gates pass every sign-off check but
+  `record`, whose figures the spares move (`SIGNOFF OPEN`, 28 and 29
+  checks passed; B signed off by hand on the same build after a make race
+  in its GDS step). Setup +0.053 ns, hold +0.038 ns on both. Clock-pin
+  slew passes in both modes, the spare flip-flops included (worst 45.7 ps
+  at a spare in shift mode, typical corner).
+- Idle power of A is 9.1% of full load, within the 9.4% allowed (closing-5
+  8.4%, dev-s2 13.8%); the closed gates take 0.078 mW and the spare cells
+  0.043 mW in idle. Every own check of A passes. B's own checks did not run
+  in full, and its floorplan check fails: B's 37 record port buffers on the
+  north edge lie up to 355 um from a fabric spare flip-flop, two islands
+  near them carry one clock, and the check holds A's pin edges on B.
+- The spares cost 31,900 um2 of cell area against release 1.3 rebuilt from
+  its commit (`runs/dev_s3.rst`): islands 19,008, spare gates 1,043, chain
+  buffers 328, spare branch buffers 11,465. Setup moves from run to run on
+  the window unit's column broadcast (+0.428 ns in dev-s3, +0.053 ns in
+  closing-6), not on a spare.
+- The timer holds a spare gate's output constant whenever GATE is low,
+  whatever SCE is, so the constraints hold GATE high in shift and in the
+  flow. Sign-off warns about this case analysis on each gate (STA-1521)
+  and times the spare flip-flops in shift mode through it.
+- Steppings A1 and B1 were not built in closing-6: a make race started the
+  ECO before its map. The ECO now routes clean on dev-e1's bases without
+  spare gates, but misses setup at the slow corner by 3.03 ns on the
+  header data registers (`runs/dev_e1.rst`). On closing-6's bases it
+  stopped, as it must, on faults of its own routing that later commits
+  address (`runs/closing_6.rst`). No sign-off of A1 or B1 has run.
+- `signoff/pending` lists each open item.
 
 ## Runs behind the figures
 
+- **closing-6**: one `make signoff` in a clean clone of a9e5bf3, `build/`
+  a link to an empty folder under `/var/cache`, 8 flow threads
+  (`runs/closing_6.rst`). Its steppings were not built.
+- **dev-s3**: revisions A and B with closed spare gates and their
+  sign-off, the spare branches judged at the tree step and global route,
+  and the cost split against release 1.3 rebuilt from f2e46b9
+  (`runs/dev_s3.rst`, `runs/spares_dev_s3.png`).
+- **dev-e1**: the metal-only ECO traced and made to route clean
+  (`runs/dev_e1.rst`).
 - **dev-s2**: revisions A and B with spares, their sign-off, and the first
   metal-only ECO on both (`runs/dev_s2.rst`).
 - **closing-5**: one `make signoff` in a clean clone of 6e33e07, with
