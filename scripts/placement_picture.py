@@ -13,6 +13,7 @@ tsv = globals().get("tsv")
 png = globals().get("png")
 title = globals().get("title")
 spares_mode = globals().get("spares") == "1"
+used_file = globals().get("used")
 
 
 def fail(message):
@@ -259,6 +260,18 @@ if spares_mode:
                     spare_roles[load] = f"buffer_{clock}"
                     stack.append(load)
                 spare_wires.append((clock, driver, load))
+    # Mark a stepping's used spares, listed one a line, and its opened gates,
+    # whose tie-high nets have a load
+    used_spares = set()
+    if used_file:
+        with open(used_file) as handle:
+            used_spares = {line.strip() for line in handle if line.strip()}
+        missing = sorted(name for name in used_spares if name not in cells)
+        if missing:
+            fail(f"used spares not in the dump: {', '.join(missing[:5])}")
+    opened_gates = {re.sub(r"_high$", "", net_name) for net_name, driver, loads in nets
+                    if re.match(r"^spare_clkgate_(core|fabric)_\d+_high$", net_name) and loads}
+    print(f"placement_picture: {len(used_spares)} used spares, {len(opened_gates)} opened spare gates")
     spare_counts = Counter(spare_roles.values())
     print(f"placement_picture: {len(islands)} spare islands, {spare_counts['gate_core']} + "
           f"{spare_counts['gate_fabric']} spare gates, {spare_counts['buffer_core']} + "
@@ -343,6 +356,8 @@ gate_layer = layer("gates", "#ffe000", "#000000", frame_width=3)
 stand_in_layer = layer("stand-in", "#ffffff", "#000000", frame_width=3)
 port_layer = layer("port", "#000000", "#ffffff")
 island_layer = layer("islands", "#000000", "#000000", hollow=True, frame_width=2)
+used_layer = layer("used spares", "#00c000", "#000000", frame_width=2)
+opened_layer = layer("opened gates", "#00c000", "#000000", frame_width=3)
 spare_colour = {"core": "#1f3fbf", "fabric": "#d62020"}
 spare_wire_layers = {clock: layer(f"{clock} spare nets", colour) for clock, colour in spare_colour.items()}
 spare_buffer_layers = {clock: layer(f"{clock} spare buffers", colour, "#000000") for clock, colour in spare_colour.items()}
@@ -408,6 +423,10 @@ for name, role in spare_roles.items():
     kind, clock = role.split("_")
     if kind == "gate":
         symbol(spare_gate_layers[clock], "diamond", *centre(name), px(16))
+        if name in opened_gates:
+            symbol(opened_layer, "disc", *centre(name), px(10))
+for name in sorted(used_spares):
+    symbol(used_layer, "disc", *centre(name), px(12))
 
 # Write the title
 text(text_layer, f"{title or design + ' placement'}, {source}", die[0], die[3] + px(title_px / 2 + 4), px(16))
@@ -455,6 +474,9 @@ entry(f"SRAM macro ({len(macros)})", swatch(macro_layer))
 if spares_mode:
     heading("Spare islands and clock branches")
     entry(f"spare island ({len(islands)})", lambda x, y: box(island_layer, x - px(10), y - px(8), x + px(10), y + px(8)))
+    if used_spares or opened_gates:
+        entry(f"spare used by the stepping ({len(used_spares)})", lambda x, y: symbol(used_layer, "disc", x, y, px(12)))
+        entry(f"spare gate opened ({len(opened_gates)})", lambda x, y: symbol(opened_layer, "disc", x, y, px(10)))
     for clock in ("core", "fabric"):
         entry(f"clk_{clock} spare gate ({spare_counts['gate_' + clock]})",
               lambda x, y, clock=clock: symbol(spare_gate_layers[clock], "diamond", x, y, px(16)))
