@@ -108,3 +108,51 @@ runs of the ECO, not as part of closing-6:
   minimum-area faults are gone and the short stays.
 * Commits 1b654ac and 73f28d3 keep the widened port inside its window, on
   the manufacturing grid.
+
+With 73f28d3 both steppings route clean and write their databases::
+
+   eco_metal: 12 router markers, 12 on a net's own held wiring, 0 counted
+   eco_metal: rule check of 1 spliced windows took 80 s, 0 markers
+
+The ECO takes 34 spares in islands from the west edge to the middle
+(``runs/spares_a1.png``) and opens three spare gates, ``spare_clkgate_core_2``,
+``spare_clkgate_fabric_3`` and ``spare_clkgate_fabric_4``. Its report reads
+slow setup +0.053 ns before and -1.522 ns after on 11 endpoints, hold
+unchanged, and nothing changed on Metal4 and above.
+
+``signoff run`` of ``ftrk_a1`` and ``ftrk_b1`` on those databases passed
+gatesim, size, structure, crossings (the header data registers under the
+configuration crossing), frozen (layers held and clock tree kept),
+placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, clocks, sdc, constrained, exceptions, bench, coverage and
+mutants. They failed on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A1 and B1
+   * - equiv, rtl
+     - 8 registers' next states differ, the header data registers
+       ``header_data[0..7]``; gatesim passes, and the ECO's own simulation
+       of the plan passed, so the case was not found
+   * - slack
+     - setup -1.521 ns at the slow corner, ``u_config.acknowledge`` to
+       ``spare_3_7_flop_core_0/D``, 11 endpoints
+   * - antenna
+     - 3 new nets, ratio up to 248 against 200
+   * - electrical
+     - 2 pins over 300 fF (338.5 fF), one spare at a fanout of 9
+   * - record
+     - no recorded figures
+
+Their views, idle power and other own checks did not run.
+
+What failed or went unchecked
+-----------------------------
+
+* No release: A1 and B1 were not built by the run, and later fail
+  equivalence, setup, antenna and electrical checks.
+* Revision B's own checks and its floorplan check (see above).
+* The idle targets of A1 and B1 are unmeasured.
+* ``signoff run --record`` and ``--release`` were not run.

@@ -83,11 +83,13 @@ Figures come from run closing-6 (one `make signoff` of commit a9e5bf3,
   flow. Sign-off warns about this case analysis on each gate (STA-1521)
   and times the spare flip-flops in shift mode through it.
 - Steppings A1 and B1 were not built in closing-6: a make race started the
-  ECO before its map. The ECO now routes clean on dev-e1's bases without
-  spare gates, but misses setup at the slow corner by 3.03 ns on the
-  header data registers (`runs/dev_e1.rst`). On closing-6's bases it
-  stopped, as it must, on faults of its own routing that later commits
-  address (`runs/closing_6.rst`). No sign-off of A1 or B1 has run.
+  ECO before its map (fixed since). The ECO of commit 73f28d3, run
+  afterwards on closing-6's A and B, routes clean, takes 34 spares and
+  opens three spare gates (`runs/spares_a1.png`), and their sign-off
+  passes every check but equivalence with the patched RTL (the eight
+  header data registers), setup (-1.521 ns at the slow corner, 11
+  endpoints), antenna (3 new nets) and electrical (2 pins over 300 fF, one
+  fanout of 9). Their own checks and idle power have not run.
 - `signoff/pending` lists each open item.
 
 ## Runs behind the figures
