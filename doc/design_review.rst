@@ -401,3 +401,97 @@ buffers within the fanout of 8. Core clock-pin slew and the 250 um reach
 hold. An estimate from Liberty figures puts A1's two core branches and one
 fabric branch, once opened, at about 1.7 points of idle against the aim of
 2.0, which leaves little margin.
+
+Spare cells, third attempt
+--------------------------
+
+Run closing-6 signed off both bases with closed spare gates, ``record``
+aside. The steppings, built afterwards on closing-6's bases, routed clean
+but failed ``equiv`` and ``rtl`` on the eight header data registers,
+``slack`` by 1.521 ns, ``electrical`` and ``antenna``. Revision B's
+floorplan check failed on the spare reach near its north record port, and
+A's setup fell to +0.053 ns on the window unit's column-select broadcast.
+The revised plan (equivalence traced from sign-off's unproved points,
+DETECT_MODE coded as two written-kind bits, an ECO timed before it routes,
+islands planned for both revisions, a planned broadcast) was reviewed
+against the requirements, the whole plan and the design as built, before
+any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The repeater and antenna rules covered only new nets. Both
+       capacitance misses of closing-6's A1 were on tapped base drivers
+       (``_62920_/X`` 338.5 fF and ``u_config.word_data[25]`` Q 337.8 fF
+       against 300 fF), which a metal-only change cannot resize. One antenna
+       miss (``net26173``, Metal3, ratio 248 against 200) was on a tapped
+       base piece that reaches its driver only through Via3 or above, where
+       a Metal3 jump changes nothing.
+     - high
+     - A tap counts as added load and antenna area on its base net, with
+       the base wiring. Where a limit would break, or the tapped piece
+       reaches its driver only through Via3 or above, the branch starts at
+       a spare buffer on the driver's side of the tap. The stop before
+       routing covers the tapped base nets.
+     - The ECO report's load and antenna ratio of each tapped base net
+       before and after, and sign-off ``electrical`` and ``antenna`` of A1
+       and B1 (run closing-7).
+   * - U2
+     - An own simulation of the written A1 netlist with the DETECT_MODE
+       cases would copy sign-off's gate simulation, which already ran those
+       cases on closing-6's A1 and B1 and passed. It could not fail on the
+       netlist that equivalence rejects.
+     - medium
+     - No own simulation. The difference is traced from sign-off's list of
+       unproved points and replayed on the patched RTL and on A1's netlist.
+       A functional difference becomes a directed testbench case, and a
+       pairing difference is written down with its registers.
+     - The run record of the trace (run closing-7), and sign-off ``equiv``
+       and ``rtl`` of A1 and B1 (run closing-7).
+   * - U3
+     - The floorplan check also requires an island farther than 270 um from
+       every configuration or record cell to hold one clock. Islands
+       ``spare_10_8`` and ``spare_12_8``, 63 and 80 um from B's north record
+       port buffers, passed A's check with one clock. Given fabric
+       flip-flops for B, they would fail A's and A1's check.
+     - medium
+     - The check judges both sides of the both-clocks rule against the same
+       union of A's and B's record port positions that the island planner
+       uses.
+     - The floorplan check on A, B, A1 and B1 (run closing-7), and the
+       check seen to fail once on a copy with such an island stripped to
+       one clock.
+   * - U4
+     - The patch kept the staged ALL_TILES bit without reset, as the base
+       keeps staged fields, but its spare flip-flop resets on the fabric
+       reset. With ALL_TILES applied as 1 and a packet writing 1 again, a
+       fabric reset that clears the staged spare before the written spare
+       at the core's take edge applies 0. The interface promises that a
+       fabric reset alone keeps the applied configuration.
+     - medium
+     - DETECT_MODE is coded as two written-kind bits, write-set and
+       write-clear, both reset to 0, so a reset can only drop the write.
+       Every new register has the asynchronous reset that its spare
+       provides.
+     - The directed testbench case with a fabric reset at the take edge and
+       each bit forced clear first, seen to fail on the earlier patch, and
+       sign-off ``equiv`` (resets) of A1 and B1 (run closing-7).
+
+The reader also noted, without a row, that the spare choice must count the
+idle cost of each spare gate that it opens, that spare flip-flops arrive up
+to about 0.3 ns after the base registers beside them, so hold is read and
+repaired at the fast corner, that the estimate before routing must use the
+new nets' global routes because Metal1 to Metal3 routes detour round the
+macro columns, that new wiring through the window and detector area can
+couple onto the base's worst path, and that diodes as an antenna fix would
+need ``sg13g2_antennanp`` in both bases' island mix. Moving the OR to where
+the detector assembles the header was not taken. It is the next change to
+the patch if the timed ECO cannot meet setup on the single-cycle path from
+the configuration unit to the header registers.
