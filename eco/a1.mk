@@ -7,7 +7,7 @@ A1_PATCHES = $(sort $(wildcard eco/a1/*.patch))
 A1_BASE = rtl model tb tests design.json
 A1_THREADS ?= 4
 
-.PHONY: a1-src a1-model-test a1-cases-check a1-function a1-ci a1-synth
+.PHONY: a1-src a1-model-test a1-cases-check a1-take-reset a1-function a1-ci a1-synth
 
 # Copy the base, apply the patches and generate the cases
 # The checksum covers the content of every tracked base file, every patch and
@@ -87,13 +87,37 @@ a1-cases-check: a1-src
 	diff -r $(A1_SRC)/tests/cases $(A1_CASES_CHECK)/tests/cases
 	@echo "a1-cases-check: the patched generator reproduces the patched cases"
 
+# Race a DETECT_MODE write against a fabric reset on the take edge
+# The bench forces each of the two named registers low ahead of the edge in
+# turn, which the sign-off bench may not do, so it is built on its own. The
+# names can be set to those of another coding of the bit.
+A1_TAKE_RESET = $(A1_WORK)/take_reset
+A1_CLEARED_FIRST ?= dut.u_config.written.all_tiles_set
+A1_CLEARED_SECOND ?= dut.u_config.written.all_tiles_clear
+A1_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+a1-take-reset: a1-src
+	rm -rf $(A1_TAKE_RESET)
+	mkdir -p $(A1_TAKE_RESET)
+	@echo "a1-take-reset: forcing $(A1_CLEARED_FIRST), then $(A1_CLEARED_SECOND)"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(A1_THREADS) \
+	  --top-module ftrk_take_reset_tb -Mdir $(A1_TAKE_RESET) \
+	  +define+CLEARED_FIRST=$(A1_CLEARED_FIRST) +define+CLEARED_SECOND=$(A1_CLEARED_SECOND) \
+	  $$($(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print(" ".join(design["files"] + [f"$(A1_SRAM_MODELS)/{name}.v" for name in design["macros"]]))' \
+	    $(A1_SRC)/design.json) \
+	  $(A1_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(A1_SRC)/tb/ftrk_take_reset_tb.sv \
+	  > $(A1_TAKE_RESET)/build.log 2>&1 || { tail -n 20 $(A1_TAKE_RESET)/build.log; exit 1; }
+	$(A1_TAKE_RESET)/Vftrk_take_reset_tb | tee $(A1_TAKE_RESET)/sim.log
+	@grep -qx "TAKE RESET PASS" $(A1_TAKE_RESET)/sim.log || { echo "a1-take-reset: failed"; exit 1; }
+
 # Testbench, coverage and mutants on the patched RTL
 a1-function: a1-src
 	signoff run signoff/ftrk_a1.toml -D a1_src=$(A1_SRC) --only lock,design,bench,coverage,mutants \
 	  --out $(A1_WORK)/signoff_function
 
 # Run the patch's share of CI
-a1-ci: a1-model-test a1-cases-check
+a1-ci: a1-model-test a1-cases-check a1-take-reset
 	signoff run signoff/ftrk_a1.toml -D a1_src=$(A1_SRC) --only lock,design,bench \
 	  --out $(A1_WORK)/signoff_ci
 

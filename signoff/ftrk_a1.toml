@@ -80,7 +80,7 @@ scheme = "qualified"
 from = ["u_config.staged", "u_config.written", "spare_*_flop_fabric_*"]
 to = ["u_config.pending_back", "u_config.pending_front", "clknet_*__*_.GATE", "spare_*_flop_core_*", "u_front.u_pixel_in.header_data"]
 gated_by = ["u_config.u_request_sync"]
-reason = "a complete packet, DETECT_MODE included, is held in the fabric domain until the core has taken it on the synchronized request toggle; DETECT_MODE's staged and written bits and its pending bit are spare flip-flops, the header data registers take the staged bit on the same take so that a frame gets ALL_TILES with the other settings, and an unused spare flip-flop (D tied low) starts no crossing"
+reason = "a complete packet, DETECT_MODE included, is held in the fabric domain until the core has taken it on the synchronized request toggle; DETECT_MODE is held as a set bit and a clear bit of the written kind, which with its pending bit are spare flip-flops, the header data registers take those bits on the same take so that a frame gets ALL_TILES with the other settings, and an unused spare flip-flop (D tied low) starts no crossing"
 
 [[crossing]]
 scheme = "qualified"

@@ -36,23 +36,29 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
    input  logic        frame_accept,
    input  logic [1:0]  frame_accept_tag,
    output back_cfg_t   back_cfg_slot0,
-@@ -111,6 +112,7 @@
-         CFG_MATCH_MARGIN: staged.match_margin <= word_data[7:0];
-         CFG_WINDOW_RADIUS: staged.window_radius <= word_data[5:0];
-         CFG_MISS_LIMIT: staged.miss_limit <= word_data[3:0];
-+        CFG_DETECT_MODE: staged.all_tiles <= word_data[0];
-         default: ;
-       endcase
-     end
-@@ -130,6 +132,7 @@
+@@ -92,7 +93,9 @@
+   // Stage the packet's registers
+   // Staged values have no reset. The core reads a value only when its written
+   // bit is set, so a fabric reset that lands on a transfer can drop fields of
+-  // the packet but never corrupt one.
++  // the packet but never corrupt one. DETECT_MODE has no staged value: its
++  // bit is written as a set bit or a clear bit, so that its spare flip-flops,
++  // which all have a reset, can also only drop the write.
+   cfg_all_t     staged;
+   cfg_written_t written;
+   logic         packet_ready;
+@@ -130,6 +133,10 @@
          CFG_MATCH_MARGIN: written.match_margin <= 1'b1;
          CFG_WINDOW_RADIUS: written.window_radius <= 1'b1;
          CFG_MISS_LIMIT: written.miss_limit <= 1'b1;
-+        CFG_DETECT_MODE: written.all_tiles <= 1'b1;
++        CFG_DETECT_MODE: begin
++          written.all_tiles_set <= word_data[0];
++          written.all_tiles_clear <= !word_data[0];
++        end
          default: ;
        endcase
      end
-@@ -227,6 +230,7 @@
+@@ -227,6 +234,7 @@
        pending_front.width <= RESET_WIDTH;
        pending_front.height <= RESET_HEIGHT;
        pending_front.fast_threshold <= RESET_FAST_THRESHOLD;
@@ -60,24 +66,34 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
      end else if (take) begin
        if (written.width) begin
          pending_front.width <= staged.width;
-@@ -237,6 +241,9 @@
+@@ -237,6 +245,11 @@
        if (written.fast_threshold) begin
          pending_front.fast_threshold <= staged.fast_threshold;
        end
-+      if (written.all_tiles) begin
-+        pending_front.all_tiles <= staged.all_tiles;
++      if (written.all_tiles_set) begin
++        pending_front.all_tiles <= 1'b1;
++      end else if (written.all_tiles_clear) begin
++        pending_front.all_tiles <= 1'b0;
 +      end
      end
    end
  
-@@ -262,6 +269,11 @@
+@@ -262,6 +275,19 @@
      end
    end
  
 +  // Give the pixel input the bit that the next edge leaves pending
-+  // Like the pending registers, it reads the fabric's staged bit only through
-+  // take, while the packet is held.
-+  assign all_tiles_next = (take && written.all_tiles) ? staged.all_tiles : pending_front.all_tiles;
++  // Like the pending registers, it reads the fabric's written bits only
++  // through take, while the packet is held.
++  always_comb begin
++    if (take && written.all_tiles_set) begin
++      all_tiles_next = 1'b1;
++    end else if (take && written.all_tiles_clear) begin
++      all_tiles_next = 1'b0;
++    end else begin
++      all_tiles_next = pending_front.all_tiles;
++    end
++  end
 +
    // Save the settings of an accepted frame by tag
    always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -183,19 +199,12 @@ diff -ruN a/rtl/ftrk_pkg.sv b/rtl/ftrk_pkg.sv
      logic [9:0] width;
      logic [8:0] height;
      logic [7:0] fast_threshold;
-@@ -72,6 +76,7 @@
+@@ -72,6 +76,8 @@
  
    // Written-field mask of a configuration packet
    typedef struct packed {
-+    logic all_tiles;
++    logic all_tiles_set;
++    logic all_tiles_clear;
      logic width;
      logic height;
      logic fast_threshold;
-@@ -82,6 +87,7 @@
-   } cfg_written_t;
- 
-   typedef struct packed {
-+    logic all_tiles;
-     logic [9:0] width;
-     logic [8:0] height;
-     logic [7:0] fast_threshold;

@@ -1,3 +1,192 @@
+diff -ruN a/tb/ftrk_take_reset_tb.sv b/tb/ftrk_take_reset_tb.sv
+--- a/tb/ftrk_take_reset_tb.sv
++++ b/tb/ftrk_take_reset_tb.sv
+@@ -0,0 +1,185 @@
++// DETECT_MODE take under a fabric reset
++
++// The two registers that hold a DETECT_MODE write on the fabric side. The
++// bench forces each to clear ahead of the others in turn, as a fabric reset
++// that reaches one spare flip-flop before the take edge and the rest after it.
++`ifndef CLEARED_FIRST
++`define CLEARED_FIRST dut.u_config.written.all_tiles_set
++`endif
++`ifndef CLEARED_SECOND
++`define CLEARED_SECOND dut.u_config.written.all_tiles_clear
++`endif
++
++module ftrk_take_reset_tb;
++
++  localparam real CORE_PERIOD_NS = 7.5;
++  localparam real FABRIC_PERIOD_NS = 10.0;
++  localparam int TAKE_TIMEOUT_CYCLES = 200;
++
++  logic        clk_core = 1'b0;
++  logic        clk_fabric = 1'b0;
++  logic        rst_core_n = 1'b0;
++  logic        rst_fabric_n = 1'b0;
++  logic [7:0]  pix_tdata = '0;
++  logic        pix_tuser = 1'b0;
++  logic        pix_tlast = 1'b0;
++  logic        pix_tvalid = 1'b0;
++  logic        pix_tready;
++  logic [31:0] cfg_tdata = '0;
++  logic        cfg_tlast = 1'b0;
++  logic        cfg_tvalid = 1'b0;
++  logic        cfg_tready;
++  logic [63:0] trk_tdata;
++  logic        trk_tlast;
++  logic        trk_tvalid;
++  logic [7:0]  scan_out;
++
++  ftrk dut (
++    .clk_core     (clk_core),
++    .rst_core_n   (rst_core_n),
++    .pix_tdata    (pix_tdata),
++    .pix_tuser    (pix_tuser),
++    .pix_tlast    (pix_tlast),
++    .pix_tvalid   (pix_tvalid),
++    .pix_tready   (pix_tready),
++    .clk_fabric   (clk_fabric),
++    .rst_fabric_n (rst_fabric_n),
++    .cfg_tdata    (cfg_tdata),
++    .cfg_tlast    (cfg_tlast),
++    .cfg_tvalid   (cfg_tvalid),
++    .cfg_tready   (cfg_tready),
++    .trk_tdata    (trk_tdata),
++    .trk_tlast    (trk_tlast),
++    .trk_tvalid   (trk_tvalid),
++    .trk_tready   (1'b1),
++    .scan_en      (1'b0),
++    .test_mode    (1'b0),
++    .scan_in      (8'd0),
++    .scan_out     (scan_out)
++  );
++
++  initial forever #(CORE_PERIOD_NS * 0.5ns) clk_core = ~clk_core;
++
++  initial begin
++    #(2.1ns);
++    forever #(FABRIC_PERIOD_NS * 0.5ns) clk_fabric = ~clk_fabric;
++  end
++
++  int errors = 0;
++
++  function automatic void check_all_tiles(input string step);
++    if (dut.u_config.pending_front.all_tiles !== 1'b1) begin
++      $display("[%0.1f ns] FAIL %s: ALL_TILES is %b, expected 1", $realtime / 1ns, step,
++               dut.u_config.pending_front.all_tiles);
++      errors++;
++    end else begin
++      $display("[%0.1f ns] %s: ALL_TILES is 1", $realtime / 1ns, step);
++    end
++  endfunction
++
++  // Send a one-word packet that writes DETECT_MODE
++  task automatic write_detect_mode(input logic value);
++    @(negedge clk_fabric);
++    cfg_tdata = {8'h07, 23'd0, value};
++    cfg_tlast = 1'b1;
++    cfg_tvalid = 1'b1;
++    while (!cfg_tready) @(negedge clk_fabric);
++    @(negedge clk_fabric);
++    cfg_tvalid = 1'b0;
++    cfg_tlast = 1'b0;
++  endtask
++
++  // Stop on the falling core edge ahead of the take edge
++  task automatic wait_take();
++    int cycles;
++    cycles = 0;
++    @(negedge clk_core);
++    while (!dut.u_config.take) begin
++      @(negedge clk_core);
++      cycles++;
++      if (cycles == TAKE_TIMEOUT_CYCLES) begin
++        $display("[%0.1f ns] FAIL no take within %0d core cycles", $realtime / 1ns, cycles);
++        $display("TAKE RESET FAIL");
++        $finish;
++      end
++    end
++  endtask
++
++  // Release the fabric reset and wait for the port
++  task automatic release_fabric_reset();
++    repeat (4) @(negedge clk_fabric);
++    rst_fabric_n = 1'b1;
++    while (!cfg_tready) @(negedge clk_fabric);
++  endtask
++
++  // Apply ALL_TILES as 1
++  task automatic apply_all_tiles();
++    write_detect_mode(1'b1);
++    wait_take();
++    @(negedge clk_core);
++    check_all_tiles("applied");
++  endtask
++
++  // Write 1 again and reset the fabric on the take edge
++  // The chosen register is forced low half a core cycle ahead of the edge,
++  // and rst_fabric_n falls just after it.
++  task automatic reset_on_take(input string name);
++    write_detect_mode(1'b1);
++    wait_take();
++    if (name == "first") force `CLEARED_FIRST = 1'b0;
++    else force `CLEARED_SECOND = 1'b0;
++    $display("[%0.1f ns] take edge next, %s register forced low", $realtime / 1ns, name);
++    @(posedge clk_core);
++    #(0.1ns);
++    rst_fabric_n = 1'b0;
++    #(0.1ns);
++    if (name == "first") release `CLEARED_FIRST;
++    else release `CLEARED_SECOND;
++    release_fabric_reset();
++    repeat (16) @(negedge clk_core);
++    check_all_tiles({name, " register cleared ahead of the take"});
++  endtask
++
++  initial begin
++    // Leave both resets
++    repeat (8) @(negedge clk_fabric);
++    rst_core_n = 1'b1;
++    release_fabric_reset();
++
++    // Race a write of 1 against a fabric reset, each register cleared first in turn
++    apply_all_tiles();
++    reset_on_take("first");
++    apply_all_tiles();
++    reset_on_take("second");
++
++    if (errors == 0) $display("TAKE RESET PASS");
++    else $display("TAKE RESET FAIL (%0d errors)", errors);
++    $finish;
++  end
++
++  initial begin
++    #(200us);
++    $display("FAIL watchdog");
++    $display("TAKE RESET FAIL");
++    $finish;
++  end
++
++endmodule
++
++// Clock gate cell of the kit, as a latch and an AND
++module sg13g2_slgcp_1 (
++  output logic GCLK,
++  input  logic GATE,
++  input  logic CLK,
++  input  logic SCE
++);
++
++  logic enable;
++
++  always_latch begin
++    if (!CLK) enable = GATE | SCE;
++  end
++
++  assign GCLK = CLK & enable;
++
++endmodule
 diff -ruN a/tb/ftrk_tb.sv b/tb/ftrk_tb.sv
 --- a/tb/ftrk_tb.sv
 +++ b/tb/ftrk_tb.sv

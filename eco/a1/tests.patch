@@ -192,7 +192,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 diff -ruN a/tests/test_model.py b/tests/test_model.py
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -127,3 +127,83 @@
+@@ -127,3 +127,99 @@
      start = model.POWER_UP_CYCLES
      assert held.stops == [(start, start + 16 * model.HOLD_UNIT)]
      assert held.record_stream() == model.play([0xF000], []).record_stream()
@@ -276,3 +276,19 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
 +        pass
 +    else:
 +        raise AssertionError("a raced packet with no header after it was accepted")
++
++
++def test_fabric_reset_on_take():
++    # ALL_TILES is 1 and a packet writes 1 again as a fabric reset lands on its take
++    # The reset may drop the packet or let it through, and every frame keeps the bit
++    width, height = 48, 32
++    pixels = image(width, height, 60)
++    pixels[16][24] = 200
++    frame = [0x100] + [0] * (model.HEADER_BEATS - 1) + [value for row in pixels for value in row]
++    first = [model.config_word("width", width), model.config_word("height", height),
++             model.config_word("all_tiles", 1, last=True)]
++    again = [model.config_word("all_tiles", 1, last=True)]
++    for config, packets in ((first + again, [0x2000, 0x2000]), (first, [0x2000])):
++        stim = packets[:1] + frame + packets[1:] + [0x5004] + frame + [0x3000, 0xF000]
++        played = model.play(stim, config)
++        assert [(taken.settings.all_tiles, taken.corners) for taken in played.accepted] == [(1, 1), (1, 1)]
