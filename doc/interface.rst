@@ -518,10 +518,12 @@ every track that no candidate matches is charged a miss.
      - The frame has no changed tiles, whatever ALL_TILES says.
    * - HEIGHT over 480
      - Tile rows beyond the mask (y of 480 and more) stay unchanged.
-   * - Core or fabric reset
-     - ALL_TILES returns to 0 with the rest of the configuration of that
-       domain's side (the pending value on a core reset, a staged write not
-       yet taken on a fabric reset).
+   * - Core reset
+     - ALL_TILES returns to 0 with the rest of the pending configuration.
+   * - Fabric reset
+     - The pending value is kept. A write that the core has not yet taken is
+       lost, also when the reset meets the take. The reset never turns a
+       written 1 into 0 or a written 0 into 1.
 
 ALL_TILES follows the same rule as every other setting, and a frame sees one
 snapshot of the pending configuration. The boundary lies on the core clock

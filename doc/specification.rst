@@ -1161,15 +1161,55 @@ are ORed with the frame's ALL_TILES bit on their way into the header data
 register of the pixel input, so the score buffer holds ones in that frame's
 mask slot, and the detector and the miss sweep read them through their
 existing paths. No back-end copy of the bit exists, so no path from track
-state to the commit decision changes. The patch adds four registers: the
-staged and written bits in the fabric domain, the pending bit in the core
-domain, and the frame's bit in the pixel input. The configuration unit
-gives the pixel input the value that the pending bit takes at the next edge
-(the staged bit on a take, the pending bit otherwise), and the frame's bit
-is taken from it at the beat that accepts the header. A take on the edge
-after that beat, which gives the frame every other setting of the packet,
-then gives it ALL_TILES too, and the header data registers take the staged
-bit under the same crossing rule as the pending configuration.
+state to the commit decision changes.
+
+The patch adds four registers, listed below with their names in the patched
+synthesis netlist. Every one has an asynchronous reset to 0 on its domain's
+reset, as every spare flip-flop does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Netlist name
+     - Domain
+   * - set bit (``written.all_tiles_set``)
+     - ``u_config.written[8]``
+     - fabric
+   * - clear bit (``written.all_tiles_clear``)
+     - ``u_config.written[7]``
+     - fabric
+   * - pending bit (``pending_front.all_tiles``)
+     - ``u_config.pending_front[27]``
+     - core
+   * - frame's bit
+     - ``u_front.u_pixel_in.header_all_tiles``
+     - core
+
+DETECT_MODE has no staged value. A write of 1 sets the set bit and clears the
+clear bit, and a write of 0 does the opposite, so the last write of a packet
+counts. Both bits clear at a fabric reset and when the packet is taken, like
+the other written bits. At a take the set bit writes 1 to the pending bit and
+the clear bit writes 0. A fabric reset that reaches the two flip-flops at
+different times during a take can therefore only drop the write, and never
+applies 0 where the host wrote 1. A staged bit would need a spare flip-flop
+with a reset, and such a bit cleared ahead of its written bit gives exactly
+that fault.
+
+The configuration unit gives the pixel input the value that the pending bit
+takes at the next edge (1 or 0 on a take with the set or clear bit, the
+pending bit otherwise), and the frame's bit is taken from it at the beat that
+accepts the header. A take on the edge after that beat, which gives the frame
+every other setting of the packet, then gives it ALL_TILES too, and the
+header data registers take the set and clear bits under the same crossing
+rule as the pending configuration.
+
+``make a1-take-reset`` checks the reset case with its own bench, because the
+sign-off bench may not reach into the design. With ALL_TILES at 1, a packet
+writes 1 again and ``rst_fabric_n`` falls just after the take edge, while the
+bench forces one of the two fabric bits low half a cycle ahead of the edge,
+first the set bit and then the clear bit. ALL_TILES must still be 1 after
+each. ``make a1-ci`` runs it.
 
 ``eco/a1/`` holds the patch to copies of ``rtl/``, ``model/``, ``tb/``,
 ``tests/`` and ``design.json``. ``make a1-src`` applies it to a copy under
