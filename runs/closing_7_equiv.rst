@@ -58,10 +58,12 @@ then gave:
    macros     4492 of 4492 macro inputs proved equal to the synthesised netlist
 
 The check took 22 s. Its one failure was the pending row ``ftrk_*1:equiv``,
-under which nothing failed any more. Closing-6's A1 layout therefore does what
-the patched RTL does with a reset on the staged bit. The ``rtl`` check was not
-run on the scratch copy (1,089 s in closing-6), and no gate simulation was
-needed, since no function differs.
+under which nothing failed any more. ``--only rtl`` from the same copy (144 s)
+proved 9,388 of 9,388 registers' next states and 9,332 of 9,332 resets equal
+to the scratch RTL, and again failed only on its pending row. Closing-6's A1
+layout therefore does what the patched RTL does with a reset on the staged
+bit. No gate simulation was needed, since no function differs in a
+comparison without delays.
 
 The reset hazard
 ----------------
@@ -115,6 +117,41 @@ in it. Its new test ``test_fabric_reset_on_take`` plays the same sequence with
 the packet applied and with it dropped, and every frame keeps ALL_TILES and
 its corner (``make a1-model-test``, 13 passed). Changed to write 0 again,
 the test fails as it should.
+
+Checks of the new patch
+-----------------------
+
+The recoded patch was synthesized with ``make a1-synth`` and checked with
+``make a1-function`` and ``make a1-ci``. Gate simulation and size ran from a
+scratch copy of ``signoff/ftrk_a1.toml`` whose final database is closing-6's
+A1, so its final half runs the earlier coding. A1 was not mapped or built
+again here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bench``
+     - 12 of 12 runs pass, ``all_tiles`` included
+   * - ``coverage``
+     - lines 98.976 % (1,160 of 1,172), branches 96.579 % (480 of 497)
+   * - ``mutants``
+     - 26 of 30 caught over all modules, 17 of 20 in control logic
+   * - ``gatesim``
+     - 24 of 24 pass (12 runs on the new synthesis netlist and 12 on
+       closing-6's A1)
+   * - ``size``
+     - passes, 50,047 cells in the synthesis netlist
+   * - ``make a1-model-test``, ``make a1-cases-check``, ``make a1-take-reset``
+     - pass
+
+The synthesis netlist holds 9,280 flip-flops, as before. Against revision
+A's final netlist (spares aside) the new registers are
+``u_config.written[8]`` (set bit), ``u_config.written[7]`` (clear bit),
+``u_config.pending_front[27]`` and ``u_front.u_pixel_in.header_all_tiles``,
+each a ``sg13g2_dfrbpq_1`` with its domain's reset.
+``u_config.staged[54]`` no longer exists.
 
 Open
 ----
