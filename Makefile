@@ -63,7 +63,8 @@ own-checks:
 	$(MAKE) --no-print-directory -k -j4 --output-sync=target $(addprefix own-checks-,$(OWN_REVISIONS))
 
 # Clock tree report and floorplan check of one database
-# Arguments: name, database, slow SPEF, 1 for a stepping
+# Arguments: name, database, slow SPEF, 1 for a stepping, the revision's flow
+# variables
 define own_layout_checks
 	ODB=$(2) SDC=constraints/ftrk.sdc SPEF=$(3) \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
@@ -74,7 +75,7 @@ define own_layout_checks
 	ODB=$(2) SDC=constraints/ftrk.sdc SPEF=$(subst _slow.spef,_typ.spef,$(3)) SIGNOFF_MODE=shift CORNER=typ \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_final_$(1) CHECK_ODB=$(abspath $(2)) CHECK_STEPPING=$(4) || status=1;
+	  RUN_LOG_NAME_STEM=check_floorplan_final_$(1) CHECK_ODB=$(abspath $(2)) CHECK_STEPPING=$(4) $(5) || status=1;
 endef
 
 own-checks-a:
@@ -86,12 +87,13 @@ own-checks-a:
 	$(call own_layout_checks,a,$(VIEWS_A_ODB),$(VIEWS_A_DIR)/ftrk_slow.spef) \
 	exit $$status
 
+REVB_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_revb.cfg
 own-checks-b:
 	status=0; \
 	$(MAKE) --no-print-directory views-b || status=1; \
 	$(MAKE) --no-print-directory idle-power-b || status=1; \
 	SCAN_FLUSH_WORK=build/scripts/scan/b scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v || status=1; \
-	$(call own_layout_checks,b,$(VIEWS_B_ODB),$(VIEWS_B_DIR)/ftrk_slow.spef) \
+	$(call own_layout_checks,b,$(VIEWS_B_ODB),$(VIEWS_B_DIR)/ftrk_slow.spef,,$(REVB_ARGS)) \
 	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="$(OWN_RECORD_ARGS)" || status=1; \
 	exit $$status
 
@@ -106,7 +108,7 @@ own-checks-a1 own-checks-b1: own-checks-%:
 	$(if $(filter a1,$*),scripts/four_state_sim.sh $(A1_SRC) || status=1;,\
 	  echo "own-checks-$*: the patched RTL's four-state simulation runs in own-checks-a1";) \
 	SCAN_FLUSH_WORK=build/scripts/scan/$* scripts/scan_flush.sh $(VIEWS_$(STEPPING_$*)_DIR)/ftrk.v || status=1; \
-	$(call own_layout_checks,$*,$(VIEWS_$(STEPPING_$*)_ODB),$(VIEWS_$(STEPPING_$*)_DIR)/ftrk_slow.spef,1) \
+	$(call own_layout_checks,$*,$(VIEWS_$(STEPPING_$*)_ODB),$(VIEWS_$(STEPPING_$*)_DIR)/ftrk_slow.spef,1,$(STEP_$(STEPPING_$*)_ARGS)) \
 	$(MAKE) --no-print-directory $*-report-check || status=1; \
 	exit $$status
 

@@ -120,20 +120,9 @@ proc legalize {before} {
 }
 
 # Read the pin order
-set groups {}
-set file [open $::env(FLOW_PIN_ORDER)]
-foreach line [split [read $file] "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  if {[lindex $line 0] eq "group"} {
-    lappend groups [list [lindex $line 1] [lindex $line 2] {}]
-  } else {
-    lset groups end 2 [concat [lindex $groups end 2] [list $line]]
-  }
-}
-close $file
+source [file join [file dirname [file normalize [info script]]] north_pins.tcl]
+set north_pins::tag eco_revb
+set groups [north_pins::read_order $::env(FLOW_PIN_ORDER)]
 set listed [dict create]
 foreach group $groups {
   foreach name [lindex $group 2] {
@@ -268,60 +257,19 @@ foreach name [dict keys $record_nets] {
   }
 }
 
-# Find the north anchor
-proc macro_box {pattern} {
-  set box {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      set bbox [$inst getBBox]
-      if {$box eq ""} {
-        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-      } else {
-        lassign $box x0 y0 x1 y1
-        set box [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
-          [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
-      }
-    }
-  }
-  if {$box eq ""} {
-    error "eco_revb: no macro matches $pattern"
-  }
-  return $box
-}
-set halo [expr {round($::env(MACRO_HALO) * $::dbu)}]
-set matcher [macro_box "*u_table.u_td*"]
-set coordinates [macro_box "*u_queue.u_qc.u_macro"]
-set span_west [expr {[lindex $matcher 2] + $halo}]
-set span_east [expr {[lindex $coordinates 0] - $halo}]
-set anchor(back_end) [expr {($span_west + $span_east) / 2}]
-
 # Move the record pins to the north edge
-# Metal2 and six tracks apart, as on the south edge. Every other group must
-# stand in the database in the order the file gives.
+# Every other group must stand in the database in the order the file gives.
 set die [$::block getDieArea]
 set moved_pins {}
-foreach group $groups {
-  lassign $group edge where names
-  if {$edge ne "north"} {
-    continue
-  }
-  if {![info exists anchor($where)]} {
-    error "eco_revb: unknown group $edge $where"
-  }
-  set pitch [expr {round(6 * 0.48 * $::dbu)}]
-  set span [expr {([llength $names] - 1) * $pitch}]
-  set position [expr {$anchor($where) - $span / 2}]
-  if {$position < $span_west || $position + $span > $span_east} {
-    error "eco_revb: the $where group does not fit between the macros"
-  }
-  foreach name $names {
+foreach group [north_pins::positions $groups] {
+  lassign $group where names first last positions
+  foreach name $names position $positions {
     place_pin -pin_name $name -layer Metal2 -location [list [um $position] [um [$die yMax]]] \
       -pin_size {0.28 0.8} -force_to_die_boundary
     lappend moved_pins $name
-    incr position $pitch
   }
   puts [format "eco_revb: %d pins on the north edge from x %.2f to %.2f um" [llength $names] \
-    [um [expr {$anchor($where) - $span / 2}]] [um [expr {$anchor($where) + $span / 2}]]]
+    [um $first] [um $last]]
 }
 if {[lsort $moved_pins] ne [lsort [lmap port $::record_ports {get_full_name $port}]]} {
   error "eco_revb: the north group must hold exactly the record bus"

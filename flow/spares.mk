@@ -42,6 +42,27 @@ spares-gate-bad:
 	grep "check_floorplan: FAIL .*spare clock gate of their own clock.*$(SPARES_UNGATE)" $(SPARES_UNGATED)/check.log
 	@echo "spares-gate-bad: the check failed with $(SPARES_UNGATE) on an ungated leaf, as it must"
 
+# Check the floorplan check on a placed database with one island near
+# revision B's north record port buffers left with core flip-flops alone
+SPARES_ONE_CLOCK_DIR = $(FLOW_WORK)/spares_one_clock
+SPARES_ONE_CLOCK ?= 10_8
+.PHONY: spares-clock-bad
+spares-clock-bad:
+	test -f $(FLOW_RESULTS)/3_place.odb
+	rm -rf $(SPARES_ONE_CLOCK_DIR)
+	mkdir -p $(SPARES_ONE_CLOCK_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=spares_one_clock \
+	  SPARES_ONE_CLOCK=$(SPARES_ONE_CLOCK) SPARES_IN=$(FLOW_RESULTS)/3_place.odb \
+	  SPARES_OUT=$(SPARES_ONE_CLOCK_DIR)/3_place.odb
+	if $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan_spares_one_clock CHECK_ODB=$(SPARES_ONE_CLOCK_DIR)/3_place.odb \
+	    > $(SPARES_ONE_CLOCK_DIR)/check.log 2>&1; then \
+	  echo "spares-clock-bad: the check passed with spare_$(SPARES_ONE_CLOCK) on one clock"; exit 1; \
+	fi
+	grep "check_floorplan: FAIL .*spare_$(SPARES_ONE_CLOCK) lies [0-9]* um from a unit cell with one clock" \
+	  $(SPARES_ONE_CLOCK_DIR)/check.log
+	@echo "spares-clock-bad: the check failed with spare_$(SPARES_ONE_CLOCK) on one clock, as it must"
+
 # Report the spare clock branches at the tree step and at global route
 .PHONY: spare-branches
 spare-branches:

@@ -38,6 +38,7 @@ namespace eval spares {
   variable flop_tie lo_1
   variable dir [file dirname [file normalize [info script]]]
 }
+source [file join $spares::dir north_pins.tcl]
 
 proc spares::um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -396,7 +397,9 @@ proc spares::nearest {insts x y} {
 # Synthesis names the registers and clock gates after their unit, but not
 # its combinational cells. The fabric clock serves only these two units and
 # its own reset synchronizer, so every logic cell of the fabric clock counts
-# as well, which takes in the repeaters on the units' long nets.
+# as well, which takes in the repeaters on the units' long nets. Revision B
+# inherits these islands and moves the record port buffers to the top row
+# below its north pins, so the places they will take count too.
 proc spares::unit_points {cells} {
   variable units
   set points {}
@@ -411,6 +414,9 @@ proc spares::unit_points {cells} {
       lappend points {*}[centre $inst]
     }
   }
+  foreach point [north_pins::buffer_points] {
+    lappend points {*}[lrange $point 1 2]
+  }
   return $points
 }
 
@@ -421,6 +427,27 @@ proc spares::near_units {x y points} {
     set best [expr {min($best, abs($ux - $x) + abs($uy - $y))}]
   }
   return $best
+}
+
+# Clocks of an island's flip-flops
+# Near the units both, else the clock with more registers within reach.
+proc spares::island_clocks {x y points domains} {
+  variable reach
+  variable clocks
+  if {[near_units $x $y $points] <= $reach} {
+    return $clocks
+  }
+  set counts [dict create]
+  foreach clock $clocks {
+    dict set counts $clock 0
+    foreach inst [dict get $domains $clock registers] {
+      lassign [$inst getLocation] ix iy
+      if {abs([um $ix] - $x) + abs([um $iy] - $y) <= $reach} {
+        dict incr counts $clock
+      }
+    }
+  }
+  return [list [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
 }
 
 # Clocks that a cell serves
@@ -693,21 +720,9 @@ proc spares::insert {} {
     set prefix spare_${column}_${row}
 
     # Choose the island's clocks
-    if {[near_units $x $y $unit_points] <= $reach} {
-      set island_clocks $clocks
+    set island_clocks [island_clocks $x $y $unit_points $domains]
+    if {[llength $island_clocks] > 1} {
       incr both
-    } else {
-      set counts [dict create]
-      foreach clock $clocks {
-        dict set counts $clock 0
-        foreach inst [dict get $domains $clock registers] {
-          lassign [$inst getLocation] ix iy
-          if {abs([um $ix] - $x) + abs([um $iy] - $y) <= $reach} {
-            dict incr counts $clock
-          }
-        }
-      }
-      set island_clocks [list [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
     }
 
     # Make the ties
@@ -959,18 +974,18 @@ proc spares::buffer_hops {} {
   puts "spares: $count chain hops over [format %.0f $hop] um buffered beside their spare flip-flops"
 }
 
-# Remove one island from a copy of a database
-# This makes the bad input on which the floorplan check must fail.
-proc spares::remove_island {island} {
+# Remove spare cells from a copy of a database
+# This makes the bad inputs on which the floorplan check must fail.
+proc spares::remove_cells {pattern} {
   set block [ord::get_db_block]
   set removed 0
   foreach net [$block getNets] {
-    if {[string match spare_${island}_* [$net getName]]} {
+    if {[string match $pattern [$net getName]]} {
       $net setDoNotTouch 0
     }
   }
   foreach inst [$block getInsts] {
-    if {![string match spare_${island}_* [$inst getName]]} {
+    if {![string match $pattern [$inst getName]]} {
       continue
     }
     # Close the scan chain round a flip-flop
@@ -993,11 +1008,26 @@ proc spares::remove_island {island} {
     incr removed
   }
   foreach net [$block getNets] {
-    if {[string match spare_${island}_* [$net getName]] && ![llength [$net getITerms]]} {
+    if {[string match $pattern [$net getName]] && ![llength [$net getITerms]]} {
       odb::dbNet_destroy $net
     }
   }
+  return $removed
+}
+
+proc spares::remove_island {island} {
+  set removed [remove_cells spare_${island}_*]
   puts "spares: $removed cells of island $island removed"
+  return $removed
+}
+
+# Leave an island with flip-flops of the core clock alone
+proc spares::strip_fabric {island} {
+  if {[[ord::get_db_block] findInst spare_${island}_flop_core_0] eq "NULL"} {
+    error "spares: island $island has no core flip-flops"
+  }
+  set removed [remove_cells spare_${island}_flop_fabric_*]
+  puts "spares: $removed fabric flip-flops of island $island removed"
   return $removed
 }
 
@@ -1024,6 +1054,12 @@ proc spares::ungate_flop {name} {
 if {[info exists ::env(SPARES_UNGATE)]} {
   read_db $::env(SPARES_IN)
   spares::ungate_flop $::env(SPARES_UNGATE)
+  write_db $::env(SPARES_OUT)
+} elseif {[info exists ::env(SPARES_ONE_CLOCK)]} {
+  read_db $::env(SPARES_IN)
+  if {![spares::strip_fabric $::env(SPARES_ONE_CLOCK)]} {
+    error "spares: island $::env(SPARES_ONE_CLOCK) in $::env(SPARES_IN) has no fabric flip-flops"
+  }
   write_db $::env(SPARES_OUT)
 } elseif {[info exists ::env(SPARES_DROP)]} {
   read_db $::env(SPARES_IN)

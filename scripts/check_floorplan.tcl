@@ -11,7 +11,7 @@ proc verdict {ok text} {
 }
 
 # Read the placed design and the flow settings
-foreach name {CHECK_ODB CORE_UTILIZATION MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {CHECK_ODB CORE_UTILIZATION MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_PIN_ORDER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "check_floorplan: $name is not set"
   }
@@ -160,14 +160,35 @@ foreach inst $macros {
 }
 
 # Pin sides per interface
-set sides {
-  {pix_*} west
-  {cfg_*} east
-  {trk_*} east
-  {clk_core rst_core_n} south
-  {clk_fabric rst_fabric_n} east
-  {scan_* test_mode} south
+# Revision B moves the track-record pins to the north edge. Its make calls
+# pass FTRK_REVISION=B with B's pin order, and the order file must agree.
+set revision [expr {[info exists ::env(FTRK_REVISION)] ? $::env(FTRK_REVISION) : "A"}]
+set record_sides {A east B north}
+if {![dict exists $record_sides $revision]} {
+  error "check_floorplan: unknown revision $revision"
 }
+set record_side [dict get $record_sides $revision]
+set ::spares_procs_only 1
+source [file join [file dirname [file normalize [info script]]] .. flow spares.tcl]
+set order_sides {}
+foreach group [north_pins::read_order $::env(FLOW_PIN_ORDER)] {
+  lassign $group edge where names
+  foreach name $names {
+    if {[string match trk_* $name]} {
+      lappend order_sides $edge
+    }
+  }
+}
+verdict [expr {[lsort -unique $order_sides] eq $record_side}] \
+  "revision $revision, whose order file [file tail $::env(FLOW_PIN_ORDER)] puts [llength $order_sides] track-record pins on the [join [lsort -unique $order_sides] {, }] edge"
+set sides [list \
+  {pix_*} west \
+  {cfg_*} east \
+  {trk_*} $record_side \
+  {clk_core rst_core_n} south \
+  {clk_fabric rst_fabric_n} east \
+  {scan_* test_mode} south]
+
 proc pin_side {term} {
   set die [[ord::get_db_block] getDieArea]
   set found {}
@@ -408,8 +429,6 @@ verdict [expr {$enabled == $gates}] "scan_en reaches $enabled of $gates test ena
 # Spare islands
 # The expected islands come from the insertion's own plan, which depends only
 # on the outline and the macros.
-set ::spares_procs_only 1
-source [file join [file dirname [file normalize [info script]]] .. flow spares.tcl]
 set plan [spares::plan]
 set reach $spares::reach
 set expected {}
@@ -494,7 +513,9 @@ verdict [expr {![llength $wrong]}] \
 
 # Islands near the configuration and record units
 # Cells move in legalization and repair after the insertion decided, so an
-# island within 20 um of the reach either way may hold either count.
+# island within 20 um of the reach either way may hold either count. The
+# unit points are the insertion's own: the units' cells and fabric cells of
+# this database, and the places of revision B's record port buffers.
 set logic_cells [spares::logic_cells]
 set unit_points [spares::unit_points $logic_cells]
 set wrong {}
@@ -517,7 +538,7 @@ dict for {island kinds} $islands {
   }
 }
 verdict [expr {![llength $wrong]}] \
-  "islands within $reach um of the configuration or record unit hold both clocks and the rest one [join [lrange $wrong 0 4] {; }]"
+  "islands within $reach um of the configuration or record unit, or of revision B's record port buffers, hold both clocks and the rest one [join [lrange $wrong 0 4] {; }]"
 
 # Spare flip-flop pins
 # On a stepping (CHECK_STEPPING=1) a spare that the ECO used is listed, and
