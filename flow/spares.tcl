@@ -979,11 +979,21 @@ proc spares::buffer_hops {} {
 proc spares::remove_cells {pattern} {
   set block [ord::get_db_block]
   set removed 0
-  foreach net [$block getNets] {
-    if {[string match $pattern [$net getName]]} {
-      $net setDoNotTouch 0
+
+  # Free the nets of the cells, and hold again the ones that stay
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend held [$net getName]
+        }
+      }
     }
   }
+
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} {
       continue
@@ -1010,6 +1020,12 @@ proc spares::remove_cells {pattern} {
   foreach net [$block getNets] {
     if {[string match $pattern [$net getName]] && ![llength [$net getITerms]]} {
       odb::dbNet_destroy $net
+    }
+  }
+  foreach name [lsort -unique $held] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
     }
   }
   return $removed
