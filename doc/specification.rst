@@ -1016,34 +1016,79 @@ no free row space is left more than 220 um from an island. That gives 64
 islands, where the plan estimated about 50 from a 250 um grid without edges
 or macros.
 
-The configuration and record units sit in the north-east corner, and 18
-islands lie within 250 um of one of their cells. Those carry two fabric
-flip-flops as well, so that a change to the fabric side has flip-flops of
-both clocks beside it, and every register of ``clk_fabric`` lies within
-reach of a fabric spare.
+The configuration and record units sit in the north-east corner. An island
+within 250 um of one of their cells, or of any cell of ``clk_fabric``,
+carries two fabric flip-flops as well, so that a change to the fabric side
+has flip-flops of both clocks beside it, and every register of
+``clk_fabric`` lies within reach of a fabric spare.
+
+Revision B inherits these islands, but its ECO moves the 67 track-record
+port buffers from the east edge to the top row below the north pins. The
+planner therefore counts the buffers' places in revision B as well.
+They are computed from revision B's pin order and the macro placement, which
+both revisions share, by the same procedures that the ECO uses to place the
+north pins (``flow/north_pins.tcl``). A buffer stands centred under its pin
+on the top row. With these places, islands ``spare_10_8`` and ``spare_12_8``
+(66 and 85 um from the nearest one at their planned points) carry both
+clocks too, and 20 islands do in all. Run closing-6 planned on revision A
+alone, so the floorplan check now fails on its final databases of both
+revisions on these two islands with one clock, and on B also on 37 record
+port buffers up to 355 um from a fabric spare flip-flop.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run dev-s2, placement)
-     - Value
+   * - Figure
+     - Run dev-s2, placement
+     - Placement at commit 814f536
    * - Islands
      - 64, 18 with flip-flops of both clocks
+     - 64, 20 with flip-flops of both clocks
    * - Spare cells
      - 1,124, 2.06% of the 54,536 other standard cells
+     - 1,197, 2.19% of the 54,553 other standard cells
    * - Spare area
      - 19,008 um2, 1.89% of the other standard cells' 1,003,450 um2
+     - 20,305 um2, 2.02% of the other standard cells' 1,003,730 um2
    * - Clock sinks added
      - 128 on ``clk_core`` (9,015 registers), 36 on ``clk_fabric`` (257)
+     - 128 on ``clk_core`` (9,015 registers), 40 on ``clk_fabric`` (257)
    * - Farthest logic cell from a spare flip-flop of its clock
      - 214 um (``clk_core``), 209 um (``clk_fabric``)
+     - 214 um (``clk_core``), 203 um (``clk_fabric``)
+   * - Farthest place of a revision B record port buffer from a fabric
+       spare flip-flop
+     - not measured
+     - 165 um (``trk_tdata[30]``)
+
+The planner was also run on closing-6's databases without inserting. On
+the placement of revision A it gives 20 islands both clocks as well,
+and on the final database of revision B every logic cell lies within 222 um
+(``clk_core``) and 210 um (``clk_fabric``) of a planned island of its clock,
+measured to the island's planned point.
 
 The spares stay out of the cell counts and the utilization that the sizing
 above and the floorplan check use. The floorplan check (``make flow-check``
 and the own checks on every final database) holds the island count, each
 island's mix, the spare flip-flops' connections and chains, and the 250 um
-reach for each clock separately. ``make spares-bad`` shows it failing
-on a copy of the placed database with one island removed.
+reach for each clock separately. It also holds the choice of clocks: an
+island nearer than 230 um to a unit point must carry both clocks, and one
+farther than 270 um only one, where the unit points are the planner's. The
+check reads the revision from ``FTRK_REVISION`` (A when unset) and expects
+the record pins on the east edge for A and on the north edge for B, and the
+pin order file in ``FLOW_PIN_ORDER`` must place them on the same edge. The
+own checks of B and B1 pass both variables.
+
+On a revision B database the unit points come from that database, whose
+record port buffers stand on the north edge. Revision A's record port
+buffers on the east edge are then missing from them. On closing-6's
+placement of revision A they were the nearest unit point of no island, so
+every island's distance to the unit points was the same without them.
+
+``make spares-bad`` shows the check failing on a copy of the placed database
+with one island removed, and ``make spares-clock-bad`` on a copy where
+island ``spare_10_8`` has lost its fabric flip-flops. It must report that
+island as lying within reach of a unit cell with one clock.
 
 Spare clock gates
 ~~~~~~~~~~~~~~~~~
