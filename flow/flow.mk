@@ -65,8 +65,10 @@ redo-final:
 # When the electrical report fails, the stage still finishes the database it
 # wrote, so that sign-off can judge it, and then fails.
 # A second round, from an extraction of its own, repairs what the first
-# round's new routes left. It runs only when the first round's report failed,
-# and the last round's report then decides.
+# round's new routes left. It runs when the first round's report failed or
+# its own extraction reads a negative setup slack, and the last round's
+# report then decides. Run dev-7's first round ended at -0.026 ns, which the
+# electrical report alone would have let through.
 ECO_ROUND_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_4_eco_2.log
 flow-eco:
 	rm -f $(ECO_LOG) $(ECO_ROUND_LOG)
@@ -74,7 +76,9 @@ flow-eco:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || true
 	grep -q "^eco: written" $(ECO_LOG) || { rm -f $(ECO_LOG); exit 1; }
 	last=$(ECO_LOG); \
-	if ! grep -q "^eco: done" $(ECO_LOG); then \
+	setup=$$(sed -n '/^eco: after round 1, extracted/,$$p' $(ECO_LOG) | awk '/^worst slack max/ {print $$4}' | tail -1); \
+	echo "flow-eco: setup slack after round 1: $${setup:-missing}"; \
+	if ! grep -q "^eco: done" $(ECO_LOG) || [ -z "$$setup" ] || awk "BEGIN {exit !($$setup < 0)}"; then \
 	  last=$(ECO_ROUND_LOG); \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2_extract \
 	    ECO_PHASE=extract ECO_ROUND=2 || { rm -f $(ECO_LOG); exit 1; }; \
