@@ -90,6 +90,10 @@ if {$phase eq "timing"} {
       }
     }
   }
+  # Count the Liberty limits broken
+  lappend lines [format "%s liberty slew %d" $label [sta::max_slew_violation_count]]
+  lappend lines [format "%s liberty capacitance %d" $label [sta::max_capacitance_violation_count]]
+
   set file [open $report_dir/eco_metal_timing_$label.txt w]
   puts $file [join $lines "\n"]
   if {[llength $eco_lines]} {
@@ -118,6 +122,8 @@ if {$phase eq "timing"} {
       foreach line [split [read $file] "\n"] {
         if {[llength $line] == 6 && [lindex $line 2] in {setup hold}} {
           dict set slack [lindex $line 1],[lindex $line 2],$name [lrange $line 3 5]
+        } elseif {[llength $line] == 4 && [lindex $line 1] eq "liberty"} {
+          dict set slack liberty,[lindex $line 2],$name [lindex $line 3]
         } elseif {[llength $line] == 6 || [llength $line] == 5} {
           dict lappend slack paths,$name $line
         }
@@ -143,12 +149,40 @@ if {$phase eq "timing"} {
         }
       }
     }
-    lappend lines "" "No timing repair was made: misses, if any, are listed above." \
-      "The final database's checksum equals the ECO's ($signature)."
+    lappend lines "" [format "%-26s %8s %8s" "Liberty limit" "Before" "After"]
+    set stops {}
+    foreach kind {slew capacitance} {
+      set before [dict get $slack liberty,$kind,before]
+      set after [dict get $slack liberty,$kind,after]
+      lappend lines [format "%-26s %8d %8d" "$kind violations" $before $after]
+      if {$after > $before} {
+        lappend stops "Liberty $kind violations rise from $before to $after"
+      }
+    }
+    foreach corner $::env(CORNERS) {
+      foreach check {setup hold} {
+        set value [lindex [dict get $slack $corner,$check,after] 0]
+        if {$value < 0} {
+          lappend stops "$corner $check slack $value ns"
+        }
+      }
+    }
+    lappend lines "" "The final database's checksum equals the ECO's ($signature)."
+    if {[llength $stops]} {
+      lappend lines "" "Stopped after routing:" {*}[lmap stop $stops {format "  %s" $stop}]
+    } else {
+      lappend lines "" "Timing after routing meets every limit."
+    }
     set file [open $report_dir/eco_metal.rpt w]
     puts $file [join $lines "\n"]
     close $file
     puts "eco_metal: report $report_dir/eco_metal.rpt"
+    if {[llength $stops]} {
+      foreach stop $stops {
+        puts "eco_metal: STOP: timing after routing: $stop"
+      }
+      exit 1
+    }
   }
   puts "eco_metal: timing done"
   exit
@@ -159,6 +193,14 @@ read_db $::env(ECO_METAL_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set timed [expr {[info exists ::env(ECO_METAL_TIMED)] && $::env(ECO_METAL_TIMED)}]
+if {$timed} {
+  source [file join [file dirname [info script]] eco_metal_timing.tcl]
+  eco_timing::load $::env(ECO_METAL_SDC) $::env(ECO_METAL_SPEF)
+  eco_timing::base_limits
+} else {
+  puts "eco_metal: untimed: spares are chosen by distance and nothing is timed before routing"
+}
 set file [open $::env(ECO_METAL_PLAN)]
 set plan [json::json2dict [read $file]]
 close $file
@@ -569,6 +611,46 @@ proc spare_clear {name pins} {
 set stays_over [dict create]
 set reroute_ties 1
 
+# Find the spare clock gate of a flop
+# A spare flop's CLK reaches its gate's GCLK through clock buffers only. The
+# gate's GATE pin moves from its tie-low's net to the unloaded net of the
+# tie-high beside it, and the tie-low is left without a load.
+proc spare_clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [[$driver getMTerm] getName] eq "GCLK"} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc gate_high_net {gate} {
+  set gate_net [[$gate findITerm GATE] getNet]
+  set low [expr {$gate_net eq "NULL" ? "NULL" : [$gate_net getFirstOutput]}]
+  if {$low eq "NULL" || [[[$low getInst] getMaster] getName] ne "sg13g2_tielo"} {
+    error "eco_metal: GATE of [$gate getName] is not driven by a tie-low"
+  }
+  set high_name [regsub {_lo$} [[$low getInst] getName] _hi]
+  set high [$::block findInst $high_name]
+  if {$high eq "NULL" || [[$high getMaster] getName] ne "sg13g2_tiehi"} {
+    error "eco_metal: [$gate getName] has no tie-high $high_name beside its tie-low"
+  }
+  return [[output_term $high] getNet]
+}
+
 # Pick the nearest free spare of a type: nearest island first
 proc pick_spare {type x y pins} {
   set options {}
@@ -599,6 +681,33 @@ proc pick_spare {type x y pins} {
     incr skipped
   }
   error "eco_metal: every free spare of type $type is blocked"
+}
+
+# List the nearest free clear spares of a type, nearest island first
+proc spare_options {type x y pins count used} {
+  set options {}
+  dict for {name entry} $::spares {
+    lassign $entry island spare_type inst
+    if {$spare_type ne $type || ![dict exists $::free $name] || [dict exists $used $name]} {
+      continue
+    }
+    lassign [dict get $::island_centre $island] ix iy
+    lassign [$inst getLocation] sx sy
+    lappend options [list [expr {abs($ix - $x) + abs($iy - $y)}] [expr {abs($sx - $x) + abs($sy - $y)}] $name]
+  }
+  set options [lsort -integer -index 1 $options]
+  set options [lsort -integer -index 0 $options]
+  set result {}
+  foreach option $options {
+    set name [lindex $option 2]
+    if {[spare_clear $name $pins]} {
+      lappend result $name
+      if {[llength $result] >= $count} {
+        break
+      }
+    }
+  }
+  return $result
 }
 
 # Place every item on a spare
@@ -696,6 +805,36 @@ dict for {signal nets} $candidates {
 }
 if {$switched} {
   set assignment [place_items]
+}
+
+# Choose spares by timing, and stop on a miss before routing
+# Each trial connects the whole assignment in the session with estimated
+# wires on the changed nets and times it on the start's extraction. The
+# connections are taken back before the edit proper.
+set estimate_lines {}
+set estimate_nets {}
+if {$timed} {
+  set options_per_item [expr {[info exists ::env(ECO_METAL_OPTIONS)] ? $::env(ECO_METAL_OPTIONS) : 20}]
+  if {$options_per_item > 1} {
+    lassign [eco_timing::choose $assignment $options_per_item 3] assignment score
+  }
+  eco_timing::apply $assignment
+  lassign [eco_timing::check $assignment] stops estimate_lines estimate_nets
+  foreach line $estimate_lines {
+    puts "eco_metal: estimate: $line"
+  }
+  foreach entry $estimate_nets {
+    puts [format "eco_metal: estimate: net %s driver %s fanout %d new wire %.1f um load %.1f fF slew %.3f ns" {*}$entry]
+  }
+  eco_timing::restore
+  if {[llength $stops]} {
+    foreach stop $stops {
+      puts "eco_metal: STOP: timing before routing: $stop"
+    }
+    puts "eco_metal: stopped before routing, nothing written"
+    exit 1
+  }
+  puts "eco_metal: timing before routing meets every limit"
 }
 dict for {item spare} $assignment {
   dict unset free $spare
@@ -822,32 +961,6 @@ dict for {signal terms} $rewire_terms {
   foreach term $terms {
     lappend moves [list $term [target_net $signal $term]]
   }
-}
-
-# Open the spare clock gates of the flops in use
-# A spare flop's CLK reaches its gate's GCLK through clock buffers only. The
-# gate's GATE pin moves from its tie-low's net to the unloaded net of the
-# tie-high beside it, and the tie-low is left without a load.
-proc spare_clock_gate {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  set seen [dict create]
-  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-    dict set seen [$net getName] 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1" && [[$driver getMTerm] getName] eq "GCLK"} {
-      return $inst
-    }
-    if {![string match sg13g2_buf_* $master]} {
-      return NULL
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return NULL
 }
 
 set opened_gates {}
@@ -1398,6 +1511,18 @@ foreach text [dict keys $check_markers] {
   lappend problems "spliced check: $text"
 }
 
+# Check the antenna rules on every changed net
+# The router's own rules hold no antenna rule, so the rule deck's ratios are
+# checked here on the spliced wiring, tapped base nets included.
+set antenna_nets {}
+dict for {name flag} $touched {
+  if {[check_antennas -net $name]} {
+    lappend antenna_nets $name
+    lappend problems "antenna: net $name breaks an antenna rule"
+  }
+}
+puts "eco_metal: antenna check of [dict size $touched] changed nets, [llength $antenna_nets] over a ratio"
+
 if {[llength $problems]} {
   foreach problem [lsort -unique $problems] {
     puts "eco_metal: FAIL: $problem"
@@ -1455,6 +1580,20 @@ foreach change $changes {
   lassign $change name from to
   lappend lines [format "%-60s %-40s %s" $name [expr {$from eq "" ? "-" : $from}] $to]
 }
+lappend lines "" "Timing before routing (start's extraction, estimated wires on the changed nets)" ""
+if {$timed} {
+  foreach line $estimate_lines {
+    if {![string match path:* $line]} {
+      lappend lines $line
+    }
+  }
+  lappend lines "" [format "%-44s %-40s %6s %9s %9s %9s" "Net" "Driver" "Fanout" "New (um)" "Load (fF)" "Slew (ns)"]
+  foreach entry [lsort -index 0 $estimate_nets] {
+    lappend lines [format "%-44s %-40s %6d %9.1f %9.1f %9.3f" {*}$entry]
+  }
+} else {
+  lappend lines "Not timed: ECO_METAL_TIMED was not set, so spares were chosen by distance alone."
+}
 lappend lines "" "Spare clock gates opened" ""
 if {[llength $opened_gates]} {
   lappend lines [format "%-36s %-36s %-40s %s" "Gate" "Flop" "GATE from" "GATE to"]
@@ -1491,6 +1630,7 @@ if {[llength $cleared]} {
 lappend lines "" "Checks" "" "Cells changed: $cell_changes" "Special wiring changed: 0" \
   "Open nets: 0" "Shorts: 0" "Router violations: [llength $violations]" \
   "Rule check markers: [dict size $check_markers]" \
+  "Antenna violations: [llength $antenna_nets]" \
   "Router shorts on a net's own held wiring, left out: $own_markers"
 if {[llength $rerouted_ties]} {
   lappend lines "" "Island tie nets routed again whole: [join $rerouted_ties {, }]"

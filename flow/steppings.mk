@@ -18,8 +18,8 @@ STEP_B1_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_rev
 STEP_SYNTH ?= a1-synth
 STEP_PATCHED ?= $(A1_NETLIST)
 
-.PHONY: a1 a1-start a1-map a1-eco a1-precheck-stop a1-short-stop a1-gate-check b1 b1-start b1-map b1-eco b1-precheck-stop \
-  b1-short-stop b1-gate-check
+.PHONY: a1 a1-start a1-map a1-before a1-eco a1-precheck-stop a1-timing-stop a1-short-stop a1-gate-check \
+  b1 b1-start b1-map b1-before b1-eco b1-precheck-stop b1-timing-stop b1-short-stop b1-gate-check
 
 # Give the targets of one stepping
 # $(1) is the lower-case name and $(2) the upper-case one.
@@ -56,19 +56,28 @@ $(1)-map: $$(STEP_SYNTH)
 	python3 $$(FLOW_PROJECT)/scripts/eco_map.py --base $$($(2)_START)/6_final.v \
 	  --patched $$(STEP_PATCHED) --plan $$($(2)_MAP)/plan.json --work $$($(2)_MAP)/work
 
+# Extract the start
+# The ECO times its spare choice on this extraction, and the report's
+# timing before the ECO reads it too.
+$(1)-before:
+	test -f $$($(2)_RESULTS)/eco_metal_start.odb
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_before_extract ECO_METAL_PHASE=extract \
+	  ECO_METAL_LABEL=before ECO_METAL_ODB=eco_metal_start.odb ECO_METAL_SDC=eco_metal_start.sdc
+	grep -q "^eco_metal: extraction done" $$($(2)_LOGS)/6_0_eco_metal_before_extract.log
+
 # Apply the plan, finish, and time the start and the result
 # Each timing session reads the SPEFs that a session of its own extracted.
+$(2)_TIMED = ECO_METAL_TIMED=1 ECO_METAL_SDC=$$($(2)_START)/6_final.sdc \
+  ECO_METAL_SPEF=$$($(2)_RESULTS)/eco_metal_before
 $(1)-eco:
 	test -f $$($(2)_MAP)/plan.json
 	rm -f $$($(2)_RESULTS)/6_* $$($(2)_LOGS)/6_*
-	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal ECO_METAL_PHASE=eco \
+	$$(MAKE) --no-print-directory $(1)-before
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal ECO_METAL_PHASE=eco $$($(2)_TIMED) \
 	  ECO_METAL_ODB=$$($(2)_START)/6_final.odb ECO_METAL_PLAN=$$($(2)_MAP)/plan.json
 	grep -q "^eco_metal: done" $$($(2)_LOGS)/6_0_eco_metal.log
 	cp $$($(2)_START)/6_final.sdc $$($(2)_RESULTS)/6_1_fill.sdc
 	cp $$($(2)_START)/6_final.sdc $$($(2)_RESULTS)/6_final.sdc
-	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_before_extract ECO_METAL_PHASE=extract \
-	  ECO_METAL_LABEL=before ECO_METAL_ODB=eco_metal_start.odb ECO_METAL_SDC=eco_metal_start.sdc
-	grep -q "^eco_metal: extraction done" $$($(2)_LOGS)/6_0_eco_metal_before_extract.log
 	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_before ECO_METAL_PHASE=timing \
 	  ECO_METAL_LABEL=before ECO_METAL_ODB=eco_metal_start.odb ECO_METAL_SDC=eco_metal_start.sdc
 	grep -q "^eco_metal: timing done" $$($(2)_LOGS)/6_0_eco_metal_before.log
@@ -103,6 +112,21 @@ $(1)-precheck-stop:
 	grep "^eco_metal: STOP: net" $$($(2)_LOGS)/6_0_eco_metal_stop.log
 	grep -q "^eco_metal: stopped before any edit" $$($(2)_LOGS)/6_0_eco_metal_stop.log
 	@echo "$(1)-precheck-stop: the precheck stopped on the bad input"
+
+# Show the timing before routing stopping
+# The spares are chosen by distance alone, as closing-6's ECO chose them, and
+# the target passes only when the timing before routing stops the ECO with
+# nothing written.
+$(1)-timing-stop:
+	test -f $$($(2)_MAP)/plan.json
+	test -f $$($(2)_RESULTS)/eco_metal_before_slow.spef || $$(MAKE) --no-print-directory $(1)-before
+	rm -f $$($(2)_LOGS)/6_0_eco_metal_timing_stop.log
+	$$($(2)_RUN) RUN_LOG_NAME_STEM=6_0_eco_metal_timing_stop ECO_METAL_PHASE=eco $$($(2)_TIMED) \
+	  ECO_METAL_OPTIONS=1 ECO_METAL_PRECHECK_ONLY=1 \
+	  ECO_METAL_ODB=$$($(2)_START)/6_final.odb ECO_METAL_PLAN=$$($(2)_MAP)/plan.json || true
+	grep "^eco_metal: STOP: timing before routing" $$($(2)_LOGS)/6_0_eco_metal_timing_stop.log
+	grep -q "^eco_metal: stopped before routing, nothing written" $$($(2)_LOGS)/6_0_eco_metal_timing_stop.log
+	@echo "$(1)-timing-stop: the timing before routing stopped the distance choice"
 
 # Show the ECO stopping on a short in its windows
 # A copy of the start gets a Metal2 patch of an untouched net over the first
@@ -175,7 +199,8 @@ for layer in $(STEP_HELD_LAYERS); do \
   if [ "$$counts" = "0 0" ]; then echo "report-check: $$layer unchanged"; \
   else echo "report-check: FAIL: $$layer added and removed: $${counts:-no line}"; status=1; fi; \
 done; \
-for item in "Cells changed" "Special wiring changed" "Open nets" "Shorts" "Router violations" "Rule check markers"; do \
+for item in "Cells changed" "Special wiring changed" "Open nets" "Shorts" "Router violations" "Rule check markers" \
+  "Antenna violations"; do \
   count=$$(awk -v item="$$item:" 'index($$0, item) == 1 {print $$NF}' $(1)); \
   if [ "$$count" = "0" ]; then echo "report-check: $$item: 0"; \
   else echo "report-check: FAIL: $$item: $${count:-no line}"; status=1; fi; \
@@ -188,7 +213,7 @@ for corner in slow fast; do \
     else echo "report-check: FAIL: $$corner $$check slack after $${slack:-missing}"; status=1; fi; \
   done; \
 done; \
-for pattern in "^eco_metal: done" "no open and no short"; do \
+for pattern in "^eco_metal: done" "no open and no short" "timing before routing meets every limit"; do \
   if grep -q "$$pattern" $(2)/6_0_eco_metal.log 2>/dev/null; then echo "report-check: log has \"$$pattern\""; \
   else echo "report-check: FAIL: $(2)/6_0_eco_metal.log lacks \"$$pattern\""; status=1; fi; \
 done; \

@@ -1469,6 +1469,46 @@ def build_plan(comparison, cone, mapping, base_path, patched_path):
     }
 
 
+# Split fanouts over the limit
+# A new signal may drive at most FANOUT_LIMIT inputs, the Liberty limit. A
+# spare buf_4 takes the loads beyond it, the last ones in plan order, so that
+# the driver keeps one load less than the limit and the buffer. A new
+# register's Q also drives its scan chain, which counts as one load.
+FANOUT_LIMIT = 8
+
+
+def split_fanout(plan):
+    loads = {}
+    for cell in plan["cells"]:
+        for pin, name in sorted(cell["pins"].items()):
+            if pin not in ("X", "Y") and name not in plan["constants"]:
+                loads.setdefault(name, []).append(("cell", cell, pin))
+    for entry in plan["rewire"]:
+        loads.setdefault(entry["signal"], []).append(("rewire", entry, "signal"))
+    for register in plan["new_registers"]:
+        loads.setdefault(register["d"], []).append(("register", register, "d"))
+    new_q = {register["q"] for register in plan["new_registers"]}
+    for name, users in sorted(loads.items()):
+        if plan["signals"].get(name, {}).get("kind") != "new":
+            continue
+        limit = FANOUT_LIMIT - (1 if name in new_q else 0)
+        if len(users) <= limit:
+            continue
+        if len(users) > 2 * limit - 1:
+            raise EcoError("%s drives %d inputs, more than one buffer can split" % (name, len(users)))
+        split = name + "_split"
+        plan["signals"][split] = {"kind": "new"}
+        plan["cells"].append({"name": "eco_c%d" % len(plan["cells"]), "type": "sg13g2_buf_4",
+                              "pins": {"A": name, "X": split}})
+        for kind, owner, key in users[limit - 1:]:
+            if kind == "cell":
+                owner["pins"][key] = split
+            else:
+                owner[key] = split
+        log("fanout: %s drives %d inputs, %d of them moved behind a buf_4 on %s"
+            % (name, len(users), len(users) - limit + 1, split))
+
+
 # Plan check on fresh patterns
 
 def check_plan(plan, base, patched, width, seed):
@@ -1656,6 +1696,7 @@ def map_change(args, library, base, patched, work):
     else:
         mapping = ((0, 0, 0), "none", [], {}, [])
     plan = build_plan(comparison, cone, mapping, args.base, args.patched)
+    split_fanout(plan)
     timings.append(("cone and mapping", time.time() - start))
     return plan, comparison, timings
 

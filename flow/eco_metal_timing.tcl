@@ -1,0 +1,590 @@
+# Metal-only ECO timing before routing
+
+namespace eval eco_timing {
+  # Fitted capacitance (fF/um) of flow/layer_rc.tcl, and the mean of Metal2
+  # and Metal3 for a branch that is not routed yet
+  variable layer_cap {Metal1 0.0 Metal2 0.127 Metal3 0.146 Metal4 0.151 Metal5 0.176}
+  variable branch_cap 0.137
+  variable corner_scale {max 1.12 min 0.88}
+  variable cap_limit 0.300
+  variable fanout_limit 8
+  variable idle_allowance 2.0
+  variable idle_cost {core 0.4 fabric 0.16}
+  variable setup_target 0.3
+  variable hold_target 0.05
+
+  variable original [dict create]
+  variable current [dict create]
+  variable trial_nets [dict create]
+  variable base_terms [dict create]
+  variable base_cap [dict create]
+  variable loaded [dict create]
+  variable estimates [dict create]
+  variable gate_high [dict create]
+}
+
+# Read the liberty, constraints and the start's extraction
+proc eco_timing::load {sdc spef_stem} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_sdc $sdc
+  foreach corner $::env(CORNERS) {
+    set path ${spef_stem}_$corner.spef
+    if {![file exists $path]} {
+      error "eco_metal: no extraction $path for the timing before routing"
+    }
+    read_spef -corner $corner $path
+  }
+}
+
+proc eco_timing::point_um {term} {
+  lassign [eco_metal::term_centre $term] x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Give a spanning tree's length over points (um)
+proc eco_timing::tree_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0.0
+  }
+  set inside [list [lindex $points 0]]
+  set outside [lrange $points 1 end]
+  set total 0.0
+  while {[llength $outside]} {
+    set best ""
+    set index 0
+    foreach point $outside {
+      lassign $point x y
+      foreach other $inside {
+        set distance [expr {abs($x - [lindex $other 0]) + abs($y - [lindex $other 1])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $index]
+        }
+      }
+      incr index
+    }
+    lassign $best distance index
+    set total [expr {$total + $distance}]
+    lappend inside [lindex $outside $index]
+    set outside [lreplace $outside $index $index]
+  }
+  return $total
+}
+
+# Record a base net's wiring before its first trial change
+# The capacitance comes from its routed length on each layer, and its wire
+# boxes (um) serve as the points a new branch may join.
+proc eco_timing::remember {net} {
+  variable base_terms
+  variable base_cap
+  variable layer_cap
+  set name [$net getName]
+  if {[dict exists $base_terms $name]} {
+    return
+  }
+  dict set base_terms $name [lmap term [concat [$net getITerms] [$net getBTerms]] {eco_metal::term_name $term}]
+  set cap 0.0
+  set boxes {}
+  foreach piece [eco_metal::pieces $net] {
+    foreach box [eco_metal::boxes $piece] {
+      lassign $box layer x0 y0 x1 y1
+      if {![dict exists $layer_cap $layer]} {
+        continue
+      }
+      set length [expr {double(max($x1 - $x0, $y1 - $y0)) / $::dbu}]
+      set cap [expr {$cap + $length * [dict get $layer_cap $layer]}]
+      if {$layer in {Metal2 Metal3}} {
+        lappend boxes [list [expr {double($x0) / $::dbu}] [expr {double($y0) / $::dbu}] \
+          [expr {double($x1) / $::dbu}] [expr {double($y1) / $::dbu}]]
+      }
+    }
+  }
+  dict set base_cap $name [list $cap $boxes]
+}
+
+# Estimate a net's wire: length of new wiring (um) and capacitance (fF)
+# A net of the base keeps its routed wire and each new pin adds a branch to
+# the nearest point of that wire or of a base pin. A new net is a spanning
+# tree over its pins. Wire resistance is left out: a spare gate's drive is
+# several kohm, against about 0.2 kohm for 500 um of Metal2.
+proc eco_timing::wire {net} {
+  variable base_terms
+  variable base_cap
+  variable branch_cap
+  set name [$net getName]
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  if {![dict exists $base_terms $name]} {
+    set length [tree_length [lmap term $terms {point_um $term}]]
+    return [list $length [expr {$length * $branch_cap}] $length]
+  }
+  lassign [dict get $base_cap $name] cap boxes
+  set old [dict get $base_terms $name]
+  set anchors $boxes
+  foreach term $terms {
+    if {[eco_metal::term_name $term] in $old} {
+      lassign [point_um $term] x y
+      lappend anchors [list $x $y $x $y]
+    }
+  }
+  set branches 0.0
+  foreach term $terms {
+    if {[eco_metal::term_name $term] in $old} {
+      continue
+    }
+    lassign [point_um $term] x y
+    set best ""
+    foreach box $anchors {
+      lassign $box x0 y0 x1 y1
+      set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+      set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+      if {$best eq "" || $dx + $dy < $best} {
+        set best [expr {$dx + $dy}]
+      }
+    }
+    if {$best ne ""} {
+      set branches [expr {$branches + $best}]
+    }
+  }
+  return [list $branches [expr {$cap + $branches * $branch_cap}] $branches]
+}
+
+# Move a pin for a trial, lifting dont_touch for the move
+proc eco_timing::connect {term net} {
+  variable original
+  variable current
+  set key [eco_metal::term_name $term]
+  if {![dict exists $original $key]} {
+    dict set original $key [list $term [$term getNet]]
+  }
+  if {[$term getNet] eq $net} {
+    return
+  }
+  set held {}
+  foreach object [list [$term getInst] [$term getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  if {$net ne "NULL"} {
+    $term connect $net
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc eco_timing::trial_net {signal} {
+  variable trial_nets
+  if {![dict exists $trial_nets $signal]} {
+    set name eco_trial_[regsub -all {[^A-Za-z0-9_]} $signal _]
+    dict set trial_nets $signal [odb::dbNet_create $::block $name]
+  }
+  return [dict get $trial_nets $signal]
+}
+
+# Give the tie net of a value in a spare's island, for a trial
+proc eco_timing::tie_net {island value} {
+  set net [$::block findNet spare_${island}_[expr {$value ? "hi" : "lo"}]]
+  if {$net eq "NULL"} {
+    error "eco_metal: island $island has no tie net of value $value"
+  }
+  return $net
+}
+
+# Connect an assignment for a trial
+# Every pin the assignment uses gets its signal's net, every pin an earlier
+# trial moved and this one does not use goes back to its base net, and the
+# spare clock gates of the flops in use are opened.
+proc eco_timing::apply {assignment} {
+  variable original
+  variable loaded
+  set wanted [dict create]
+  set q_nets [dict create]
+  foreach register $::new_registers {
+    set item reg:[dict get $register name]
+    set spare [dict get $assignment $item]
+    dict set q_nets [dict get $register q] [[[lindex [dict get $::spares $spare] 2] findITerm Q] getNet]
+  }
+  set net_of [dict create]
+  dict for {signal net} $::chosen {
+    dict set net_of $signal $net
+  }
+  dict for {signal net} $q_nets {
+    dict set net_of $signal $net
+  }
+  dict for {item spare} $assignment {
+    lassign [dict get $::items $item] type pins
+    lassign [dict get $::spares $spare] island spare_type inst
+    dict for {pin signal} $pins {
+      set term [$inst findITerm $pin]
+      if {[dict exists $::constants $signal]} {
+        set net [tie_net $island [dict get $::constants $signal]]
+      } elseif {[dict exists $net_of $signal]} {
+        set net [dict get $net_of $signal]
+      } else {
+        set net [trial_net $signal]
+      }
+      if {$type in {flop_core flop_fabric} && $pin eq "Q"} {
+        continue
+      }
+      dict set wanted [eco_metal::term_name $term] [list $term $net]
+    }
+    if {$type in {flop_core flop_fabric}} {
+      set gate [::spare_clock_gate $inst]
+      if {$gate ne "NULL" && [string match spare_clkgate_* [$gate getName]]} {
+        variable gate_high
+        if {![dict exists $gate_high [$gate getName]]} {
+          dict set gate_high [$gate getName] [::gate_high_net $gate]
+        }
+        set high [dict get $gate_high [$gate getName]]
+        set term [$gate findITerm GATE]
+        dict set wanted [eco_metal::term_name $term] [list $term $high]
+      }
+    }
+  }
+  dict for {signal terms} $::rewire_terms {
+    foreach term $terms {
+      if {[dict exists $net_of $signal]} {
+        set net [dict get $net_of $signal]
+      } else {
+        set net [trial_net $signal]
+      }
+      dict set wanted [eco_metal::term_name $term] [list $term $net]
+    }
+  }
+  dict for {key entry} $original {
+    if {![dict exists $wanted $key]} {
+      lassign $entry term net
+      connect $term $net
+    }
+  }
+  dict for {key entry} $wanted {
+    lassign $entry term net
+    if {![dict exists $original $key] && [$term getNet] ne "NULL"} {
+      remember [$term getNet]
+    }
+    if {[$net getName] ni [dict keys $loaded] && ![string match eco_trial_* [$net getName]]} {
+      remember $net
+    }
+    connect $term $net
+    dict set loaded [$net getName] $net
+  }
+  set_loads
+  return $wanted
+}
+
+# Put each changed net's estimated wire on it
+# set_load on a net takes the place of its extracted parasitics in delay
+# calculation, so the tapped nets read their base wire plus the branches.
+proc eco_timing::set_loads {} {
+  variable loaded
+  variable corner_scale
+  variable estimates
+  variable cap_limit
+  variable over_cap
+  set estimates [dict create]
+  set over_cap 0
+  dict for {name net} $loaded {
+    if {[regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$|^spare_clkgate_.*_(gate|high)$} $name]} {
+      continue
+    }
+    lassign [wire $net] length cap branches
+    dict set estimates $name [list $length $cap]
+    set inputs [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {($cap * [dict get $corner_scale max] + 3.0 * $inputs) * 1e-3 > $cap_limit} {
+      incr over_cap
+    }
+    set_load -max [expr {$cap * [dict get $corner_scale max] * 1e-3}] [get_nets -quiet [sta_name $name]]
+    set_load -min [expr {$cap * [dict get $corner_scale min] * 1e-3}] [get_nets -quiet [sta_name $name]]
+  }
+}
+
+proc eco_timing::sta_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Put every pin back on its base net and remove the trial nets
+proc eco_timing::restore {} {
+  variable original
+  variable trial_nets
+  variable loaded
+  dict for {key entry} $original {
+    lassign $entry term net
+    connect $term $net
+  }
+  dict for {signal net} $trial_nets {
+    odb::dbNet_destroy $net
+  }
+  set original [dict create]
+  set trial_nets [dict create]
+  set loaded [dict create]
+}
+
+# Give the worst slack of paths to some pins, or of the design
+proc eco_timing::slack {check corner {pins {}}} {
+  if {![llength $pins]} {
+    return [sta::worst_slack -corner $corner -$check]
+  }
+  set worst ""
+  foreach path [find_timing_paths -to $pins -path_delay $check -corner $corner -group_path_count 1 \
+                  -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "untimed" : $worst}]
+}
+
+# Give the slack of each of some pins' worst paths
+proc eco_timing::slacks {check corner pins} {
+  set result {}
+  foreach path [find_timing_paths -to $pins -path_delay $check -corner $corner -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    lappend result [get_property $path slack]
+  }
+  return $result
+}
+
+# List the endpoints of the new logic under an assignment
+proc eco_timing::endpoints {assignment} {
+  set pins {}
+  dict for {signal terms} $::rewire_terms {
+    foreach term $terms {
+      lappend pins [get_pins [sta_name [eco_metal::term_name $term]]]
+    }
+  }
+  foreach register $::new_registers {
+    set spare [dict get $assignment reg:[dict get $register name]]
+    lappend pins [get_pins $spare/D]
+  }
+  return $pins
+}
+
+# Give the idle cost (points of full load) of the gates an assignment opens
+proc eco_timing::idle {assignment} {
+  variable idle_cost
+  set gates [dict create]
+  dict for {item spare} $assignment {
+    lassign [dict get $::spares $spare] island type inst
+    if {$type ni {flop_core flop_fabric}} {
+      continue
+    }
+    set gate [::spare_clock_gate $inst]
+    if {$gate ne "NULL" && [string match spare_clkgate_* [$gate getName]]} {
+      dict set gates [$gate getName] [dict get $idle_cost [string range $type 5 end]]
+    }
+  }
+  set total 0.0
+  foreach cost [dict values $gates] {
+    set total [expr {$total + $cost}]
+  }
+  return [list $total [dict keys $gates]]
+}
+
+# Time a trial
+# The score is compared item by item: the cost of misses, the idle cost, and
+# the new logic's worst setup slack. Misses are the design's worst slack
+# below zero, the shortfall of each new endpoint against its setup and hold
+# targets, every changed net over the capacitance limit, and idle cost over
+# its allowance.
+proc eco_timing::measure {assignment} {
+  variable setup_target
+  variable hold_target
+  variable idle_allowance
+  variable over_cap
+  set pins [endpoints $assignment]
+  set worst 0.0
+  foreach corner $::env(CORNERS) {
+    foreach check {max min} {
+      set worst [expr {min($worst, [slack $check $corner])}]
+    }
+  }
+  set setups [slacks max slow $pins]
+  set holds [slacks min fast $pins]
+  if {[llength $setups] < [llength $pins] || [llength $holds] < [llength $pins]} {
+    error "eco_metal: the new logic's endpoints are not all timed"
+  }
+  set short 0.0
+  foreach value $setups {
+    set short [expr {$short + max(0.0, $setup_target - $value)}]
+  }
+  foreach value $holds {
+    set short [expr {$short + max(0.0, $hold_target - $value)}]
+  }
+  lassign [idle $assignment] cost gates
+  set over [expr {max(0.0, $cost - $idle_allowance)}]
+  set misses [expr {-10.0 * $worst + $short + $over_cap + 10.0 * $over}]
+  set setup [tcl::mathfunc::min {*}$setups]
+  set hold [tcl::mathfunc::min {*}$holds]
+  return [list [format %.3f [expr {-$misses}]] [format %.2f [expr {-$cost}]] [format %.3f $setup] \
+    $worst $hold $cost $gates]
+}
+
+proc eco_timing::better {a b} {
+  foreach x [lrange $a 0 2] y [lrange $b 0 2] {
+    if {$x > $y} {
+      return 1
+    }
+    if {$x < $y} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc eco_timing::report_score {what score} {
+  lassign $score misses cost setup worst hold
+  puts [format "eco_metal: timed choice %s: misses %.3f, worst %.3f ns, new logic setup %.3f ns and hold %.3f ns,\
+    idle %.2f points" $what [expr {-$misses}] $worst $setup $hold [expr {-$cost}]]
+}
+
+# Choose spares by timing
+# Starting from the distance choice, each item tries the nearest free clear
+# spares of its type, and the one whose trial scores best stays. Passes
+# let a chain settle once its neighbours have moved.
+proc eco_timing::choose {assignment options_per_item passes} {
+  apply $assignment
+  set score [measure $assignment]
+  report_score starts $score
+  set trials 0
+  set start [clock seconds]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set moved 0
+    foreach item [lsort [dict keys $assignment]] {
+      set used [dict create]
+      dict for {other spare} $assignment {
+        if {$other ne $item} {
+          dict set used $spare 1
+        }
+      }
+      lassign [dict get $::items $item] type pins
+      set placed [dict create]
+      dict for {other spare} $assignment {
+        dict set placed $other [[lindex [dict get $::spares $spare] 2] getLocation]
+      }
+      lassign [::item_points $item $placed] known points
+      lassign [::centroid $points] x y
+      set current [dict get $assignment $item]
+      foreach option [::spare_options $type $x $y $pins $options_per_item $used] {
+        if {$option eq $current} {
+          continue
+        }
+        set trial [dict replace $assignment $item $option]
+        apply $trial
+        set trial_score [measure $trial]
+        incr trials
+        if {[better $trial_score $score]} {
+          set assignment $trial
+          set score $trial_score
+          incr moved
+          report_score "moves $item to $option" $score
+        }
+      }
+      apply $assignment
+    }
+    puts "eco_metal: timed choice pass $pass moved $moved items"
+    if {!$moved} {
+      break
+    }
+  }
+  puts "eco_metal: timed choice took $trials trials in [expr {[clock seconds] - $start}] s"
+  return [list $assignment $score]
+}
+
+# Check an applied assignment against every stop condition
+# Returns the problems, and the estimate of each changed net.
+proc eco_timing::check {assignment} {
+  variable estimates
+  variable cap_limit
+  variable fanout_limit
+  variable idle_allowance
+  set problems {}
+  set lines {}
+  foreach corner $::env(CORNERS) {
+    foreach check {max min} {
+      set value [slack $check $corner]
+      set name [dict get {max setup min hold} $check]
+      lappend lines [format "%s %s %.3f" $corner $name $value]
+      if {$value < 0} {
+        lappend problems [format "%s %s slack %.3f ns" $corner $name $value]
+      }
+    }
+  }
+  set pins [endpoints $assignment]
+  foreach {check corner} {max slow min fast max fast min slow} {
+    set value [slack $check $corner $pins]
+    lappend lines [format "new logic %s %s %.3f" $corner [dict get {max setup min hold} $check] $value]
+  }
+  lassign [idle $assignment] cost gates
+  lappend lines [format "idle cost %.2f points (%s)" $cost [join $gates {, }]]
+  sta::redirect_string_begin
+  report_checks -to $pins -path_delay max -corner slow -fields {cap slew fanout} -digits 3
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    lappend lines "path: $line"
+  }
+  if {$cost > $idle_allowance} {
+    lappend problems [format "idle cost %.2f points over the allowance of %.1f" $cost $idle_allowance]
+  }
+  set nets {}
+  dict for {name estimate} $estimates {
+    set net [get_nets -quiet [sta_name $name]]
+    if {$net eq ""} {
+      continue
+    }
+    lassign $estimate length cap
+    set fanout 0
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "input"} {
+        incr fanout
+      } else {
+        set driver $pin
+      }
+    }
+    incr fanout [llength [get_ports -quiet -of_objects $net]]
+    set total [net_cap $name]
+    set slew [expr {$driver eq "" ? 0.0 : [get_property $driver slew_max]}]
+    set driver_name [expr {$driver eq "" ? "-" : [get_full_name $driver]}]
+    set shown [regsub {^eco_trial_} $name ""]
+    lappend nets [list $shown $driver_name $fanout $length [expr {$total * 1e3}] $slew]
+    if {$fanout > $fanout_limit} {
+      lappend problems "$shown drives $fanout inputs, more than $fanout_limit"
+    }
+    if {$total > $cap_limit} {
+      lappend problems [format "%s carries %.1f fF, more than %.0f fF" $shown [expr {$total * 1e3}] \
+        [expr {$cap_limit * 1e3}]]
+    }
+  }
+  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    lappend lines "Liberty $kind violations $count"
+    if {$count > [dict get $::eco_timing::base_violations $kind]} {
+      lappend problems "Liberty $kind violations rise from [dict get $::eco_timing::base_violations $kind] to $count"
+    }
+  }
+  return [list $problems $lines $nets]
+}
+
+# Give a net's total capacitance (pF) at the slow corner's load
+proc eco_timing::net_cap {name} {
+  sta::redirect_string_begin
+  report_net -digits 5 [sta_name $name]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "eco_metal: no total capacitance in the report of net $name"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
+proc eco_timing::base_limits {} {
+  variable base_violations
+  sta::worst_slack -max
+  set base_violations [dict create slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+  puts "eco_metal: Liberty violations in the start: [join [lmap {k v} $base_violations {format "%s %d" $k $v}] {, }]"
+}
