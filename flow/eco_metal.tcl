@@ -816,7 +816,9 @@ set estimate_nets {}
 if {$timed} {
   set options_per_item [expr {[info exists ::env(ECO_METAL_OPTIONS)] ? $::env(ECO_METAL_OPTIONS) : 20}]
   if {$options_per_item > 1} {
+    eco_timing::offer_repeaters
     lassign [eco_timing::choose $assignment $options_per_item 3] assignment score
+    eco_timing::keep_repeaters $assignment
   }
   eco_timing::apply $assignment
   lassign [eco_timing::check $assignment] stops estimate_lines estimate_nets

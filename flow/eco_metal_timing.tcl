@@ -216,6 +216,12 @@ proc eco_timing::apply {assignment} {
   dict for {signal net} $q_nets {
     dict set net_of $signal $net
   }
+  set repeated [dict create]
+  dict for {item spare} $assignment {
+    if {[string match rep:* $item]} {
+      dict set repeated [string range $item 4 end] 1
+    }
+  }
   dict for {item spare} $assignment {
     lassign [dict get $::items $item] type pins
     lassign [dict get $::spares $spare] island spare_type inst
@@ -223,6 +229,8 @@ proc eco_timing::apply {assignment} {
       set term [$inst findITerm $pin]
       if {[dict exists $::constants $signal]} {
         set net [tie_net $island [dict get $::constants $signal]]
+      } elseif {$pin ni {X Y Q} && [dict exists $repeated $signal] && $item ne "rep:$signal"} {
+        set net [trial_net ${signal}_rep]
       } elseif {[dict exists $net_of $signal]} {
         set net [dict get $net_of $signal]
       } else {
@@ -248,7 +256,9 @@ proc eco_timing::apply {assignment} {
   }
   dict for {signal terms} $::rewire_terms {
     foreach term $terms {
-      if {[dict exists $net_of $signal]} {
+      if {[dict exists $repeated $signal]} {
+        set net [trial_net ${signal}_rep]
+      } elseif {[dict exists $net_of $signal]} {
         set net [dict get $net_of $signal]
       } else {
         set net [trial_net $signal]
@@ -295,7 +305,7 @@ proc eco_timing::set_loads {} {
     lassign [wire $net] length cap branches
     dict set estimates $name [list $length $cap]
     set inputs [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-    if {($cap * [dict get $corner_scale max] + 3.0 * $inputs) * 1e-3 > $cap_limit} {
+    if {($cap * [dict get $corner_scale max] + 3.0 * $inputs + 10.0) * 1e-3 > $cap_limit} {
       incr over_cap
     }
     set_load -max [expr {$cap * [dict get $corner_scale max] * 1e-3}] [get_nets -quiet [sta_name $name]]
@@ -437,6 +447,97 @@ proc eco_timing::better {a b} {
   return 0
 }
 
+# Offer a spare buf_4 on every tapped and new signal
+# Each starts left out, and the choice keeps it where a trial with it
+# scores better, as on a tap whose base driver is weak and far from its
+# loads.
+proc eco_timing::offer_repeaters {} {
+  set ::repeaters [dict create]
+  set loads [dict create]
+  dict for {item entry} $::items {
+    lassign $entry type pins
+    dict for {pin signal} $pins {
+      if {$pin ni {X Y Q} && ![dict exists $::constants $signal]} {
+        dict incr loads $signal
+      }
+    }
+  }
+  dict for {signal terms} $::rewire_terms {
+    dict incr loads $signal [llength $terms]
+  }
+  dict for {signal count} $loads {
+    dict set ::repeaters rep:$signal 1
+    dict set ::items rep:$signal [list buf4 [dict create A $signal X ${signal}_rep]]
+  }
+  puts "eco_metal: [dict size $::repeaters] signals offered a repeater"
+}
+
+# Give the points a repeater may stand near: its signal's driver and the
+# centre of its loads
+proc eco_timing::repeater_points {item assignment} {
+  set signal [string range $item 4 end]
+  set points {}
+  set loads {}
+  dict for {other spare} $assignment {
+    lassign [dict get $::items $other] type pins
+    set location [[lindex [dict get $::spares $spare] 2] getLocation]
+    dict for {pin name} $pins {
+      if {$name ne $signal} {
+        continue
+      }
+      if {$pin in {X Y Q}} {
+        lappend points $location
+      } elseif {$other ne $item} {
+        lappend loads $location
+      }
+    }
+  }
+  if {[dict exists $::chosen $signal]} {
+    lappend points [::driver_point [dict get $::chosen $signal]]
+  }
+  if {[dict exists $::rewire_terms $signal]} {
+    foreach term [dict get $::rewire_terms $signal] {
+      lappend loads [eco_metal::term_centre $term]
+    }
+  }
+  if {[llength $loads]} {
+    lappend points [::centroid $loads]
+  }
+  return $points
+}
+
+# Take the repeaters that the choice kept into the plan
+# The loads of a repeated signal move to the repeater's output, and a
+# repeater left out is dropped.
+proc eco_timing::keep_repeaters {assignment} {
+  dict for {item entry} $::repeaters {
+    set signal [string range $item 4 end]
+    if {![dict exists $assignment $item]} {
+      dict unset ::items $item
+      continue
+    }
+    set output ${signal}_rep
+    dict set ::signals $output [dict create kind new]
+    dict for {other other_entry} $::items {
+      if {$other eq $item} {
+        continue
+      }
+      lassign $other_entry type pins
+      dict for {pin name} $pins {
+        if {$name eq $signal && $pin ni {X Y Q}} {
+          dict set pins $pin $output
+        }
+      }
+      dict set ::items $other [list $type $pins]
+    }
+    if {[dict exists $::rewire_terms $signal]} {
+      dict set ::rewire_terms $output [dict get $::rewire_terms $signal]
+      dict unset ::rewire_terms $signal
+    }
+    puts "eco_metal: $signal is repeated by [dict get $assignment $item] on $output"
+  }
+}
+
 proc eco_timing::report_score {what score} {
   lassign $score misses cost setup worst hold
   puts [format "eco_metal: timed choice %s: misses %.3f, worst %.3f ns, new logic setup %.3f ns and hold %.3f ns,\
@@ -487,6 +588,48 @@ proc eco_timing::choose {assignment options_per_item passes} {
       }
       apply $assignment
     }
+    foreach item [lsort [dict keys $::repeaters]] {
+      if {[dict exists $assignment $item]} {
+        set trial [dict remove $assignment $item]
+        apply $trial
+        set trial_score [measure $trial]
+        incr trials
+        if {[better $trial_score $score]} {
+          set assignment $trial
+          set score $trial_score
+          incr moved
+          report_score "leaves out $item" $score
+        }
+        continue
+      }
+      set used [dict create]
+      dict for {other spare} $assignment {
+        dict set used $spare 1
+      }
+      set options {}
+      lassign [dict get $::items $item] type pins
+      foreach point [repeater_points $item $assignment] {
+        lassign $point x y
+        foreach option [::spare_options $type $x $y $pins [expr {max(2, $options_per_item / 2)}] $used] {
+          if {$option ni $options} {
+            lappend options $option
+          }
+        }
+      }
+      foreach option $options {
+        set trial [dict replace $assignment $item $option]
+        apply $trial
+        set trial_score [measure $trial]
+        incr trials
+        if {[better $trial_score $score]} {
+          set assignment $trial
+          set score $trial_score
+          incr moved
+          report_score "puts $item on $option" $score
+        }
+      }
+      apply $assignment
+    }
     puts "eco_metal: timed choice pass $pass moved $moved items"
     if {!$moved} {
       break
@@ -532,6 +675,7 @@ proc eco_timing::check {assignment} {
     lappend problems [format "idle cost %.2f points over the allowance of %.1f" $cost $idle_allowance]
   }
   set nets {}
+  set changed_pins [dict create]
   dict for {name estimate} $estimates {
     set net [get_nets -quiet [sta_name $name]]
     if {$net eq ""} {
@@ -549,6 +693,9 @@ proc eco_timing::check {assignment} {
     }
     incr fanout [llength [get_ports -quiet -of_objects $net]]
     set total [net_cap $name]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      dict set changed_pins [get_full_name $pin] 1
+    }
     set slew [expr {$driver eq "" ? 0.0 : [get_property $driver slew_max]}]
     set driver_name [expr {$driver eq "" ? "-" : [get_full_name $driver]}]
     set shown [regsub {^eco_trial_} $name ""]
@@ -561,12 +708,27 @@ proc eco_timing::check {assignment} {
         [expr {$cap_limit * 1e3}]]
     }
   }
-  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
-    lappend lines "Liberty $kind violations $count"
-    if {$count > [dict get $::eco_timing::base_violations $kind]} {
-      lappend problems "Liberty $kind violations rise from [dict get $::eco_timing::base_violations $kind] to $count"
+  # Read the Liberty limits on the changed nets' pins
+  # Spare pins that a trial connected and gave back read stale slews in this
+  # session (unused spares over 3 ns on closing-6's A), so only the changed
+  # nets' pins count.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set kind ""
+  set counts [dict create slew 0 capacitance 0]
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] && [dict exists $changed_pins $pin]} {
+      dict incr counts $kind
+      lappend lines "limit $kind: [string trim $line]"
+      lappend problems "$pin over the Liberty $kind limit"
     }
   }
+  lappend lines "Liberty slew violations on the changed nets [dict get $counts slew]"
+  lappend lines "Liberty capacitance violations on the changed nets [dict get $counts capacitance]"
   return [list $problems $lines $nets]
 }
 
