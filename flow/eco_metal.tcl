@@ -787,13 +787,31 @@ dict for {signal nets} $candidates {
     lassign [nearest_term_point $net $cx $cy] x y
     lappend distances [expr {abs($x - $cx) + abs($y - $cy)}]
   }
+  # Leave out a candidate whose loads would go over the fanout limit
+  # A tap adds its loads to the base net's, and a base net with eight loads
+  # already cannot take one more (closing-6's A, net24148 for tap_14).
+  set eligible {}
+  foreach net $nets {
+    set loads [llength [lsearch -all -not -exact [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
+    incr loads [llength [$net getBTerms]]
+    lappend eligible [expr {$loads + [llength $points] <= 8}]
+  }
   set first [lindex $distances 0]
   set pick 0
-  for {set index 1} {$index < [llength $nets]} {incr index} {
-    set distance [lindex $distances $index]
-    if {$distance < $first / 2 && $first - $distance >= 20 * $::dbu
-        && $distance < [lindex $distances $pick]} {
-      set pick $index
+  if {![lindex $eligible 0]} {
+    for {set index 1} {$index < [llength $nets]} {incr index} {
+      if {[lindex $eligible $index] && (![lindex $eligible $pick]
+          || [lindex $distances $index] < [lindex $distances $pick])} {
+        set pick $index
+      }
+    }
+  } else {
+    for {set index 1} {$index < [llength $nets]} {incr index} {
+      set distance [lindex $distances $index]
+      if {[lindex $eligible $index] && $distance < $first / 2 && $first - $distance >= 20 * $::dbu
+          && $distance < [lindex $distances $pick]} {
+        set pick $index
+      }
     }
   }
   if {$pick} {
@@ -1570,7 +1588,7 @@ lappend lines "" [format "%-14s %-8s %s" "Type" "Island" "Used"]
 foreach key [lsort [dict keys $used_counts]] {
   lappend lines [format "%-14s %-8s %d" {*}$key [dict get $used_counts $key]]
 }
-lappend lines "" "Candidate nets (a later candidate is taken only at less than half the first's distance and 20 um nearer)" ""
+lappend lines "" "Candidate nets (a later candidate is taken only at less than half the first's distance and 20 um nearer, or where the first would exceed eight loads)" ""
 if {[llength $candidate_notes]} {
   lappend lines {*}$candidate_notes
 } else {
