@@ -1234,20 +1234,24 @@ alone. The script then applies the plan to the base on fresh patterns and
 stops unless every register, macro input and output matches the patched
 netlist. Signatures are not a proof, so sign-off's equivalence check decides.
 
+A new signal may drive at most eight inputs, the Liberty fanout limit, and
+a new register's Q counts its scan chain as one of them. Where the mapped
+logic drives more, a spare ``buf_4`` takes the loads beyond seven, the last
+ones in plan order, so that the driver keeps seven loads and the buffer. The
+plan check then runs on the plan with the buffer.
+
 For ALL_TILES the plan changes the D input of the eight header data
-registers and adds four registers and 27 gates of logic. Mapped onto the
-spare types against revision A's placed netlist of run dev-s3 they take 30
-spare cells in three islands beside the pixel input and the configuration
-unit, one more than the 29 of the patch before the snapshot fix (dev-s2),
-from the mapper's choice of cells.
+registers and adds four registers. With the patch that holds DETECT_MODE as
+set and clear bits, mapped against closing-6's A, that takes 31 gates and
+one ``buf_4``, since the gate that feeds all eight header data registers
+drives nine inputs.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-``flow/eco_metal.tcl`` applies the plan to the routed database. It takes the
-nearest free spare of each type (and of the right clock for a flip-flop) by
-query, and before any edit it checks that no touched net's wiring would
-change on Metal4 and above or on Via3 and above. A touched net keeps its
+``flow/eco_metal.tcl`` applies the plan to the routed database. It chooses
+the spares by timing (below), and before any edit it checks that no touched
+net's wiring would change on Metal4 and above or on Via3 and above. A touched net keeps its
 wiring. Only the stub that ends on a pin leaving the net is cut, and only if
 that stub lies on Metal1 to Metal3. The island tie nets are the exception.
 A tie net often runs on one Metal2 track over the vias of all its inputs, so
@@ -1269,6 +1273,89 @@ not count as blocking wires, since each one the ECO touches is routed again
 whole. For the same reason a spare whose pin would leave or join a tie net
 with any pin under another net's Metal2 is not chosen.
 
+The spares are chosen in the ECO session, which reads the Liberty files,
+the start's constraints and the start's own extraction at the slow and fast
+corners. The first choice takes the nearest free spare of each type (and of
+the right clock for a flip-flop). Each plan item then tries the 20 nearest
+free spares of its type around the points it connects, and every tapped or
+new signal is offered a spare ``buf_4`` near its driver or near the centre
+of its loads. A trial connects the whole plan in the session, opens the
+spare clock gates of the flip-flops it uses, and times the design. The
+changed nets carry estimated wires as a load (``set_load``), which takes the
+place of their extracted parasitics:
+
+* a new net is a spanning tree over its pins,
+* a tapped base net keeps its routed length on each layer and gains, for
+  each new pin, a branch to the nearest point of its Metal2 or Metal3 wiring
+  or of a base pin,
+* routed length counts at the fitted capacitance of its layer (see
+  "Parasitic estimates") and a new branch at 0.137 fF/um, the mean of
+  Metal2 and Metal3, scaled by 1.12 for setup and 0.88 for hold.
+
+Wire resistance is left out, since a spare gate drives through several
+kohm and 500 um of Metal2 adds about 0.2 kohm. A trial is kept when it
+scores better, compared in this order: its misses, its idle cost and the new
+logic's worst setup slack. Misses add up the design's worst slack below zero
+at either corner (ten times), the shortfall of every new endpoint under
+0.3 ns of setup slack at the slow corner and under 0.05 ns of hold slack at
+the fast corner, each changed net within 10 fF of the 300 fF load limit,
+the output slew of every spare in use over 0.75 ns (in ns), and idle cost
+over the allowance (ten times). The choice stops after three
+passes or a pass that keeps nothing. On closing-6's A it takes about 4,000
+trials in 4 to 5 minutes.
+
+Each opened spare clock gate counts its upper idle cost from "Spare clock
+gates", 0.4 points of full load for a core gate and 0.16 for a fabric gate,
+against the allowance of 2.0 points over the base. Two flip-flops on one
+gate count it once, so the choice moves new registers onto gates that are
+already open where timing allows.
+
+A buffer is kept only where its trial scores better, so repeaters follow
+from slack and slew, not from a fixed length. The length a spare can drive
+within the slew target follows from the Liberty tables at the slow corner
+(input slew 0.33 ns) and the branch capacitance of 0.153 fF/um there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Load at 0.75 ns output slew
+     - Wire at that load
+   * - ``nor2_1`` (rise)
+     - 58 fF
+     - about 360 um
+   * - ``nand2_1`` (fall)
+     - 80 fF
+     - about 500 um
+   * - ``buf_4`` (rise)
+     - 470 fF, above the 300 fF load limit
+     - about 1,800 um to 300 fF with eight 3 fF loads
+
+A one-input-drive spare thus reaches about 360 to 500 um, less than two
+island steps, and a ``buf_4`` about 1,800 um, where the load limit binds
+before the slew. The wire's own delay at that length is about 0.1 ns
+(0.44 ohm/um). Only one repeater stands on a signal, so a branch longer than
+that would stay over the target and count as a miss. A tap counts on its base net as load, with
+the net's own wiring, and a tap candidate whose base loads and new loads
+would exceed eight is passed over for the next candidate that the map
+found. A tap's repeater near the base driver keeps the long branch off that
+driver.
+
+The same session then checks the chosen plan and stops, with nothing
+written, on any of:
+
+* a negative setup or hold slack at either corner,
+* a changed net over eight loads or over 300 fF,
+* a pin of a changed net over its Liberty slew or capacitance limit,
+* idle cost over 2.0 points.
+
+The log and the report list each changed net's driver, fanout, new wire
+length, load and slew, and the worst paths to the new endpoints. ``make
+a1-timing-stop`` shows the stop on closing-6's choice by distance alone,
+which estimates the slow setup at -1.210 ns (sign-off read -1.521 ns on the
+routed result), ``_14003_`` at 318.9 fF and ``u_config.word_data[25]`` at
+320.3 fF (sign-off 337.8 fF).
+
 A kept wire can still lie over a pin that leaves its net, as where the
 branch's port sat on the Via2 above a D pin. Every kept Metal2 shape within
 Metal2 spacing of a leaving pin is taken out of the net, a segment only
@@ -1289,6 +1376,18 @@ changed net's new and removed pieces, and any marker there counts too. The
 ECO stops on any counted marker and writes no database.
 ``make a1-short-stop`` shows the stop on a copy of the start with a Metal2
 patch of an untouched net planted over the first rewired register pin.
+
+The antenna rules are checked on every changed net once the wiring is
+spliced, with the rule deck's ratios (``check_antennas``), tapped base nets
+included. Any net over a ratio stops the ECO with nothing written. No
+antenna estimate is made before routing, and the ECO adds no diode, so a
+miss there means another spare choice.
+
+After the flow's report and GDS steps, the result is extracted and timed in
+sessions of their own. The timing phase stops the make target on a negative
+setup or hold slack at either corner, or on more pins over a Liberty slew or
+capacitance limit than the start had. The database is written by then, and
+the report marks it as stopped.
 
 Each spare flip-flop will hang on a spare clock gate
 (``spare_clkgate_<core|fabric>_<k>``, an ``sg13g2_slgcp_1``) whose GATE is

@@ -1433,7 +1433,19 @@ dict for {name pieces} $wires_after {
     }
     dict incr layer_removed [eco_metal::piece_layer $piece]
   }
-  lappend net_lines [list $name [llength $new] [llength $removed]]
+  set lengths [dict create Metal1 0.0 Metal2 0.0 Metal3 0.0]
+  foreach piece $new {
+    if {[lindex $piece 0] ne "seg"} {
+      continue
+    }
+    foreach box [eco_metal::boxes $piece] {
+      lassign $box layer x0 y0 x1 y1
+      if {[dict exists $lengths $layer]} {
+        dict set lengths $layer [expr {[dict get $lengths $layer] + double(max($x1 - $x0, $y1 - $y0)) / $dbu}]
+      }
+    }
+  }
+  lappend net_lines [list $name [llength $new] [llength $removed] {*}[dict values $lengths]]
 }
 foreach name [dict keys $wires_before] {
   if {![dict exists $wires_after $name]} {
@@ -1623,10 +1635,10 @@ if {[llength $opened_gates]} {
 } else {
   lappend lines "None: no flop in use hangs on a spare clock gate."
 }
-lappend lines "" "Nets changed (router pieces: segments, vias and patches)" ""
-lappend lines [format "%-60s %8s %8s" "Net" "Added" "Removed"]
+lappend lines "" "Nets changed (router pieces: segments, vias and patches; new segment length in um)" ""
+lappend lines [format "%-60s %8s %8s %9s %9s %9s" "Net" "Added" "Removed" "Metal1" "Metal2" "Metal3"]
 foreach entry [lsort -index 0 $net_lines] {
-  lappend lines [format "%-60s %8d %8d" {*}$entry]
+  lappend lines [format "%-60s %8d %8d %9.1f %9.1f %9.1f" {*}$entry]
 }
 lappend lines "" "Layers changed" ""
 lappend lines [format "%-10s %8s %8s %s" "Layer" "Added" "Removed" "Status"]

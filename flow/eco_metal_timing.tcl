@@ -11,6 +11,7 @@ namespace eval eco_timing {
   variable idle_allowance 2.0
   variable idle_cost {core 0.4 fabric 0.16}
   variable setup_target 0.3
+  variable slew_target 0.75
   variable hold_target 0.05
 
   variable original [dict create]
@@ -400,8 +401,8 @@ proc eco_timing::idle {assignment} {
 # The score is compared item by item: the cost of misses, the idle cost, and
 # the new logic's worst setup slack. Misses are the design's worst slack
 # below zero, the shortfall of each new endpoint against its setup and hold
-# targets, every changed net over the capacitance limit, and idle cost over
-# its allowance.
+# targets, every changed net over the capacitance limit, the slew of every
+# spare output over its target, and idle cost over its allowance.
 proc eco_timing::measure {assignment} {
   variable setup_target
   variable hold_target
@@ -428,11 +429,27 @@ proc eco_timing::measure {assignment} {
   }
   lassign [idle $assignment] cost gates
   set over [expr {max(0.0, $cost - $idle_allowance)}]
-  set misses [expr {-10.0 * $worst + $short + $over_cap + 10.0 * $over}]
+  set misses [expr {-10.0 * $worst + $short + $over_cap + [slew_excess $assignment] + 10.0 * $over}]
   set setup [tcl::mathfunc::min {*}$setups]
   set hold [tcl::mathfunc::min {*}$holds]
   return [list [format %.3f [expr {-$misses}]] [format %.2f [expr {-$cost}]] [format %.3f $setup] \
     $worst $hold $cost $gates]
+}
+
+# Give the sum of spare output slews over the target (ns)
+proc eco_timing::slew_excess {assignment} {
+  variable slew_target
+  set total 0.0
+  dict for {item spare} $assignment {
+    foreach pin {X Y Q} {
+      set term [[lindex [dict get $::spares $spare] 2] findITerm $pin]
+      if {$term ne "NULL"} {
+        set slew [get_property [get_pins $spare/$pin] slew_max]
+        set total [expr {$total + max(0.0, $slew - $slew_target)}]
+      }
+    }
+  }
+  return $total
 }
 
 proc eco_timing::better {a b} {
