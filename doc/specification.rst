@@ -1251,9 +1251,9 @@ Metal-only ECO
 
 ``flow/eco_metal.tcl`` applies the plan to the routed database. It chooses
 the spares by timing (below), and before any edit it checks that no touched
-net's wiring would change on Metal4 and above or on Via3 and above. A touched net keeps its
-wiring. Only the stub that ends on a pin leaving the net is cut, and only if
-that stub lies on Metal1 to Metal3. The island tie nets are the exception.
+net's wiring would change on Metal4 and above or on Via3 and above. A
+touched net keeps its wiring. Only the stub that ends on a pin leaving the
+net is cut, and only if that stub lies on Metal1 to Metal3. The island tie nets are the exception.
 A tie net often runs on one Metal2 track over the vias of all its inputs, so
 a freed input would stay under the tie's wire, out of the router's reach.
 Each tie net that loses or gains a pin therefore loses all its wiring, which
@@ -1300,15 +1300,21 @@ at either corner (ten times), the shortfall of every new endpoint under
 0.3 ns of setup slack at the slow corner and under 0.05 ns of hold slack at
 the fast corner, each changed net within 10 fF of the 300 fF load limit,
 the output slew of every spare in use over 0.75 ns (in ns), and idle cost
-over the allowance (ten times). The choice stops after three
-passes or a pass that keeps nothing. On closing-6's A it takes about 4,000
-trials in 4 to 5 minutes.
+over the allowance (ten times). The choice stops after three passes or a
+pass that keeps nothing. On closing-6's A it takes about 4,000 trials in 4
+to 5 minutes.
 
 Each opened spare clock gate counts its upper idle cost from "Spare clock
 gates", 0.4 points of full load for a core gate and 0.16 for a fabric gate,
 against the allowance of 2.0 points over the base. Two flip-flops on one
 gate count it once, so the choice moves new registers onto gates that are
 already open where timing allows.
+
+Hold is judged at the fast corner against the 0.05 ns target. The clock of
+a spare flip-flop can arrive up to about 0.3 ns after that of a base
+register beside it, which takes hold slack from paths into the spare, and a
+hold shortfall moves the choice toward a longer path or a kept repeater. No buffer is added for hold alone, and a hold
+miss that the choice cannot remove stops the ECO.
 
 A buffer is kept only where its trial scores better, so repeaters follow
 from slack and slew, not from a fixed length. The length a spare can drive
@@ -1331,15 +1337,20 @@ within the slew target follows from the Liberty tables at the slow corner
      - 470 fF, above the 300 fF load limit
      - about 1,800 um to 300 fF with eight 3 fF loads
 
-A one-input-drive spare thus reaches about 360 to 500 um, less than two
+A spare gate of drive 1 thus reaches about 360 to 500 um, less than two
 island steps, and a ``buf_4`` about 1,800 um, where the load limit binds
 before the slew. The wire's own delay at that length is about 0.1 ns
 (0.44 ohm/um). Only one repeater stands on a signal, so a branch longer than
-that would stay over the target and count as a miss. A tap counts on its base net as load, with
-the net's own wiring, and a tap candidate whose base loads and new loads
-would exceed eight is passed over for the next candidate that the map
-found. A tap's repeater near the base driver keeps the long branch off that
-driver.
+that would stay over the target and count as a miss.
+
+A tap counts on its base net as load, with the net's own wiring, and a tap
+candidate whose base loads and new loads would exceed eight is passed over
+for the next candidate that the map found. A tap's repeater near the base
+driver keeps the long branch off that driver. Where the tapped piece
+reaches its driver only through Via3 or above, the branch joins the net at
+the nearest point that does not, which can lie hundreds of um from the
+nearest point that the estimate assumes (520.8 um for ``net26179`` on
+closing-6's A), so the extraction after routing decides there.
 
 The same session then checks the chosen plan and stops, with nothing
 written, on any of:
