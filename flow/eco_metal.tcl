@@ -319,7 +319,7 @@ set pin_grid [dict create]
 set pin_boxes [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^spare_[0-9]+_[0-9]+_} $name]} {
+  if {![regexp {^spare_([0-9]+_[0-9]+|clkgate)_} $name]} {
     continue
   }
   foreach term [$inst getITerms] {
@@ -560,9 +560,18 @@ proc centroid {points} {
 # tie net's Metal2 that stays over it once its stub is cut, as where the
 # tie's route branches at the pin's via. When tie nets are routed again,
 # every pin of a tie net that the spare leaves or joins must be clear
-# instead. pins maps each pin to its signal.
+# instead. A flop whose spare clock gate has its GATE or its tie-high's pin
+# blocked is not taken either, since opening the gate routes both. pins maps
+# each pin to its signal.
 proc spare_clear {name pins} {
   lassign [dict get $::spares $name] island type inst
+  if {[string match flop_* $type]} {
+    set gate [spare_clock_gate $inst]
+    if {$gate ne "NULL" && [string match spare_clkgate_* [$gate getName]]
+        && ([dict exists $::blocked [$gate getName] GATE] || [dict exists $::blocked [$gate getName]_hi])} {
+      return 0
+    }
+  }
   dict for {pin signal} $pins {
     if {[dict exists $::blocked $name $pin]} {
       return 0

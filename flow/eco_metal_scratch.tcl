@@ -156,49 +156,33 @@ foreach spec $route_nets {
 }
 
 # Hold every other net
-# Wires outside the windows are dropped, and so are the cells there, which
-# saves most of the router's pin access.
+# Every wire is held, since a branch that the global router led outside the
+# windows crossed dropped wires there (three nets on closing-6's A). The
+# cells more than 50 um outside the windows are dropped, which saves most of
+# the router's pin access, and the rule check after splicing covers any
+# branch over a dropped cell's pins.
 set held 0
-set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set near 0
-    foreach piece [eco_metal::pieces $net] {
-      lassign $piece kind layer type x1 y1
-      set x2 $x1
-      set y2 $y1
-      if {$kind eq "seg"} {
-        lassign [lrange $piece 6 7] x2 y2
-      }
-      if {[overlaps_window [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
-                              [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]]} {
-        set near 1
-        break
-      }
-    }
-    if {$near} {
-      make_special_wires $net
-      incr held
-    } else {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
+  if {[$net getWire] ne "NULL"} {
+    make_special_wires $net
+    incr held
   }
   $net setSpecial
 }
 set removed 0
+set cell_margin 50000
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {![overlaps_window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+  if {![overlaps_window [list [expr {[$box xMin] - $cell_margin}] [expr {[$box yMin] - $cell_margin}] \
+                           [expr {[$box xMax] + $cell_margin}] [expr {[$box yMax] + $cell_margin}]]]} {
     odb::dbInst_destroy $inst
     incr removed
   }
 }
-puts "eco_metal scratch: $held nets held as special wires, $cleared far nets and $removed far cells dropped"
+puts "eco_metal scratch: $held nets held as special wires, $removed far cells dropped"
 
 # Route the changed nets on Metal2 and Metal3
 set_routing_layers -signal Metal1-Metal3 -clock Metal1-Metal3
