@@ -1362,10 +1362,13 @@ written, on any of:
 
 The log and the report list each changed net's driver, fanout, new wire
 length, load and slew, and the worst paths to the new endpoints. ``make
-a1-timing-stop`` shows the stop on closing-6's choice by distance alone,
-which estimates the slow setup at -1.210 ns (sign-off read -1.521 ns on the
-routed result), ``_14003_`` at 318.9 fF and ``u_config.word_data[25]`` at
-320.3 fF (sign-off 337.8 fF).
+a1-timing-stop`` shows the stop on the choice by distance alone, which
+closing-6's ECO made. With the earlier patch, and the split of the fanout
+of nine, the estimate read -1.210 ns of slow setup and 320.3 fF on
+``u_config.word_data[25]``, where sign-off read -1.521 ns and 337.8 fF on
+the routed result of that ECO. With the patch that holds DETECT_MODE as set
+and clear bits it reads -3.975 ns and three pins over the Liberty slew
+limit.
 
 A kept wire can still lie over a pin that leaves its net, as where the
 branch's port sat on the Via2 above a D pin. Every kept Metal2 shape within
