@@ -73,8 +73,9 @@ proc eco_timing::tree_length {points} {
 }
 
 # Record a base net's wiring before its first trial change
-# The capacitance comes from its routed length on each layer, and its wire
-# boxes (um) serve as the points a new branch may join.
+# The capacitance comes from its routed length on each layer, and the boxes
+# (um) of its wiring on the driver's side serve as the points a new branch
+# may join.
 proc eco_timing::remember {net} {
   variable base_terms
   variable base_cap
@@ -86,7 +87,9 @@ proc eco_timing::remember {net} {
   dict set base_terms $name [lmap term [concat [$net getITerms] [$net getBTerms]] {eco_metal::term_name $term}]
   set cap 0.0
   set boxes {}
-  foreach piece [eco_metal::pieces $net] {
+  set pieces [eco_metal::pieces $net]
+  set driver_side [eco_metal::driver_side $net $pieces]
+  foreach piece $pieces {
     foreach box [eco_metal::boxes $piece] {
       lassign $box layer x0 y0 x1 y1
       if {![dict exists $layer_cap $layer]} {
@@ -94,7 +97,7 @@ proc eco_timing::remember {net} {
       }
       set length [expr {double(max($x1 - $x0, $y1 - $y0)) / $::dbu}]
       set cap [expr {$cap + $length * [dict get $layer_cap $layer]}]
-      if {$layer in {Metal2 Metal3}} {
+      if {$layer in {Metal2 Metal3} && $piece in $driver_side} {
         lappend boxes [list [expr {double($x0) / $::dbu}] [expr {double($y0) / $::dbu}] \
           [expr {double($x1) / $::dbu}] [expr {double($y1) / $::dbu}]]
       }
@@ -122,7 +125,7 @@ proc eco_timing::wire {net} {
   set old [dict get $base_terms $name]
   set anchors $boxes
   foreach term $terms {
-    if {[eco_metal::term_name $term] in $old} {
+    if {[eco_metal::term_name $term] in $old && ([string match *dbITerm* $term] && [$term isOutputSignal] || ![llength $boxes])} {
       lassign [point_um $term] x y
       lappend anchors [list $x $y $x $y]
     }

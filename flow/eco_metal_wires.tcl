@@ -818,7 +818,14 @@ proc eco_metal::anchors {joining {leaving {}}} {
         }
       }
     }
-    set candidates [anchor_candidates $pieces $cx $cy $avoid]
+    set choices $pieces
+    if {![dict exists $leaving $name]} {
+      set choices [driver_side $net $pieces]
+      if {[llength $choices] < [llength $pieces]} {
+        puts "eco_metal: $name takes its branch on the [llength $choices] of [llength $pieces] pieces that reach its driver on Metal1 to Metal3"
+      }
+    }
+    set candidates [anchor_candidates $choices $cx $cy $avoid]
     if {![llength $candidates]} {
       continue
     }
@@ -846,6 +853,62 @@ proc eco_metal::anchors {joining {leaving {}}} {
     dict set result $name $choice
   }
   return $result
+}
+
+# Give the pieces that reach a net's driver on Metal1 to Metal3
+# A tap on wiring that meets its driver only through Via3 or above leaves
+# the new gate's Metal2 and Metal3 unprotected until those layers are made,
+# which broke the antenna ratio on closing-6's A (net26173). Returns all
+# pieces where the net has no such driver side.
+proc eco_metal::driver_side {net pieces} {
+  variable allowed_layers
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    foreach term [$net getBTerms] {
+      set driver $term
+    }
+  }
+  if {$driver eq "" || ![llength $pieces]} {
+    return $pieces
+  }
+  lassign [graph $pieces [list [term_boxes $driver]]] neighbours on_term
+  set low {}
+  foreach piece $pieces {
+    set ok 1
+    foreach layer [piece_layers $piece] {
+      if {$layer ni $allowed_layers} {
+        set ok 0
+      }
+    }
+    lappend low $ok
+  }
+  set reached [dict create]
+  set queue {}
+  foreach index [lindex $on_term 0] {
+    if {[lindex $low $index]} {
+      dict set reached $index 1
+      lappend queue $index
+    }
+  }
+  while {[llength $queue]} {
+    set index [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach next [lindex $neighbours $index] {
+      if {[lindex $low $next] && ![dict exists $reached $next]} {
+        dict set reached $next 1
+        lappend queue $next
+      }
+    }
+  }
+  if {![dict size $reached]} {
+    return $pieces
+  }
+  return [lmap index [lsort -integer [dict keys $reached]] {lindex $pieces $index}]
 }
 
 proc eco_metal::centre {points} {
