@@ -1346,11 +1346,18 @@ that would stay over the target and count as a miss.
 A tap counts on its base net as load, with the net's own wiring, and a tap
 candidate whose base loads and new loads would exceed eight is passed over
 for the next candidate that the map found. A tap's repeater near the base
-driver keeps the long branch off that driver. Where the tapped piece
-reaches its driver only through Via3 or above, the branch joins the net at
-the nearest point that does not, which can lie hundreds of um from the
-nearest point that the estimate assumes (520.8 um for ``net26179`` on
-closing-6's A), so the extraction after routing decides there.
+driver keeps the long branch off that driver.
+
+A tapped net that loses no pin takes its branch on the part of its wiring
+that reaches the driver on Metal1 to Metal3, and the estimate measures the
+branch from there. A gate on wiring that meets its driver only through Via3
+or above has no diffusion to drain its charge while Metal2 and Metal3 are
+made, and closing-6's sign-off read antenna ratios up to 423 on such taps.
+A net that also loses a pin, as the pixel input's data nets do when a
+header data register leaves them, must keep its stub on Metal1 to Metal3,
+so its branch joins where the stub cut allows, up to 492 um from the
+nearest point on closing-6's A (``net26172``). The antenna check after
+routing decides there.
 
 The same session then checks the chosen plan and stops, with nothing
 written, on any of:
