@@ -185,8 +185,17 @@ foreach inst [$block getInsts] {
 puts "eco_metal scratch: $held nets held as special wires, $removed far cells dropped"
 
 # Route the changed nets on Metal2 and Metal3
-set_routing_layers -signal Metal1-Metal3 -clock Metal1-Metal3
+# Metal1 is left to pin access: a branch's Metal1 over a dropped cell
+# shorted its pins once spliced (net26179 on closing-6's A).
+set_routing_layers -signal Metal2-Metal3 -clock Metal2-Metal3
 global_route -allow_congestion -verbose
+
+# Add layer jumpers on the new routes where a gate would collect too much
+# Metal2 before its driver joins it. The antenna check after splicing stays
+# the stop, so a failed repair only leaves the misses to that check.
+if {[catch {repair_antennas -jumper_only -allow_congestion} message]} {
+  puts "eco_metal scratch: antenna jumpers not added: $message"
+}
 
 # Hold the branched nets' own wiring on nets of their own
 # The router ignores special wires on a net that it routes, so each such
