@@ -1260,8 +1260,14 @@ Each tie net that loses or gains a pin therefore loses all its wiring, which
 must lie on Metal1 to Metal3, and is routed again whole, and the ECO report
 lists those nets. The new connections are routed in a
 scratch session from the database's DEF, in which every other net is held as
-special wiring and the routing layers end at Metal3, and their wires are
-spliced back into the database. Timing may be repaired with spares only,
+special wiring, and their wires are spliced back into the database. The
+router works on Metal2 and Metal3 and reaches pins on Metal1. Every other
+net's wiring is held whole, and only cells more than 50 um outside the
+routed nets' windows are dropped, since branches that the global router led
+outside the windows crossed dropped wires, and one branch's Metal1 crossed a
+dropped cell (closing-6's A). Layer jumpers are added to the new global
+routes where a gate would collect too much Metal2 (``repair_antennas
+-jumper_only``). Timing may be repaired with spares only,
 since sizing and new cells would change the base layers.
 
 A spare is never chosen when another net's Metal2 lies over any part of a
