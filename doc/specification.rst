@@ -1265,9 +1265,10 @@ router works on Metal2 and Metal3 and reaches pins on Metal1. Every other
 net's wiring is held whole, and only cells more than 50 um outside the
 routed nets' windows are dropped, since branches that the global router led
 outside the windows crossed dropped wires, and one branch's Metal1 crossed a
-dropped cell (closing-6's A). Layer jumpers are added to the new global
-routes where a gate would collect too much Metal2 (``repair_antennas
--jumper_only``). Timing may be repaired with spares only,
+dropped cell (closing-6's A). The global router is asked for layer
+jumpers on the new routes (``repair_antennas -jumper_only``). On closing-6's
+A it found 19 antenna violations on the global routes and inserted no
+jumper, since none can rise above Metal3. Timing may be repaired with spares only,
 since sizing and new cells would change the base layers.
 
 A spare is never chosen when another net's Metal2 lies over any part of a
