@@ -28,3 +28,6 @@ spares::buffer_hops
 
 # Give the tied SRAM pins tie cells beside them
 source [file join [file dirname [info script]] sram_ties.tcl]
+
+# Build the column-select broadcast trees
+source [file join [file dirname [info script]] broadcast.tcl]
