@@ -254,6 +254,8 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 
 # Hold the trees against later repair
+# The nets are released again at global route (flow/global_route.tcl), where
+# antenna repair must add diodes to them.
 foreach inst $tree_buffers {
   $inst setDoNotTouch 1
 }

@@ -24,3 +24,20 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "global route: rules taken off $cleared nets"
+
+# Release the column-select nets
+# The broadcast trees' buffers stay dont_touch, but their nets must take the
+# diodes of antenna repair, which a dont_touch net refuses (ODB-0373).
+set released [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match broadcast_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        dict set released [$net getName] 1
+      }
+    }
+  }
+}
+puts "global route: [dict size $released] broadcast nets released"
