@@ -952,6 +952,32 @@ placement the column select is again the worst path at global route
 registered one-hot copy of the lane select for each line-buffer pair (about
 20 flip-flops) would take the decode and the tree off it.
 
+Column-select broadcast
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four decoded lane selects of the window unit each reach 93 to 99 inputs
+of the column muxes, spread from the south to the north edge beside the
+line buffers. They are built as planned buffer trees right after global
+placement by ``flow/broadcast.tcl``. The step takes every net within three
+gates of ``position_column`` that reaches at least 32 loads through the
+placer's buffers, removes those buffers, and splits the loads by recursive
+bisection on the longer side into groups of at most eight. Each group gets a
+buffer at its centre, kept clear of the macros and their halos, and the
+group buffers are grouped in the same way up to one trunk buffer beside the
+decode gate. Every load then sits three buffers below its decoder. Each
+buffer is sized up from ``buf_1`` until its slew on placement estimates is
+under 0.25 ns, a third of the placement limit, because placement estimates
+cross the line-buffer macros while the global routes of these nets go round
+them. Closing-6's ``place23329`` read 57 fF of wire on placement estimates,
+168 fF on its global route and 1.51 ns of slew at sign-off.
+
+You will find the tree buffers named ``broadcast_<tree>_<level>_<index>``.
+They are dont_touch from placement to sign-off, so that repair neither
+resizes nor removes them. Their nets are dont_touch through placement
+repair and the tree step and are released at global route, where antenna
+repair must add diodes to them. The step stops the flow when it finds no
+such net or leaves a tree buffer over the placement slew limit.
+
 Spare cells
 -----------
 
