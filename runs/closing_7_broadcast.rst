@@ -6,8 +6,10 @@ the path from ``u_front.u_window.position_column[1]`` to ``window[486]``
 (``runs/closing_6_timing.txt``). This run traced that path's nets through
 closing-6's stage databases, built the column-select broadcast as planned
 buffer trees after global placement, and took revision A to global route
-with the change. Everything ran in a clone of commit 9ee26bc at 4 flow
-threads, with ``build/`` a link to an empty folder under ``/var/cache``.
+with the change, at 4 flow threads in a clone with ``build/`` a link to an
+empty folder under ``/var/cache``. Synthesis to the tree step ran at commit
+a803125, and global route ran again at 9ee26bc, which releases the tree
+nets at that stage.
 Setup is at the slow corner and hold at the fast corner.
 
 Cause
@@ -26,7 +28,7 @@ and its loads lay at y = 979 and 1270 um, on either side of ``u_lb3`` and
 ``u_lb4`` (y = 1009 to 1249 um).
 
 Placement estimates run the net straight across the two macros. Its global
-route goes round their east end, three times as long. Openroad sessions on
+route goes round their east end, three times as long. OpenROAD sessions on
 each of closing-6's databases, with ``constraints/ftrk.sdc`` and the flow's
 layer values, read:
 
@@ -168,7 +170,7 @@ finished when this record was written, so there is no final figure.
 Data nets over 0.75 ns at sign-off in closing-6
 -----------------------------------------------
 
-An openroad session on closing-6's ``6_final.odb`` with sign-off's slow
+An OpenROAD session on closing-6's ``6_final.odb`` with sign-off's slow
 extraction (``slow_1p08V_125C.spef``) in functional mode listed every net
 with no clock pin among its loads whose driver slew is over 0.75 ns. That
 gave 190 nets. Sessions on each stage database then gave the stage where
@@ -183,9 +185,9 @@ saw them, and global route's repair works to the Liberty limit. The
 timing-driven placer made 109 of the drivers and synthesis 71. Placement
 repair made three, the ECO's first round six (one of them, ``fanout30390``,
 drives 13 loads against the fanout limit of 8) and the spare chain-hop
-buffering one. Twenty drivers were resized after they were made. The four
-column-select trees account for only ``place23329``, ``place23327`` and
-their neighbours.
+buffering one. Twenty drivers were resized after they were made. Only two of the 190,
+``place23329`` and ``place23327``, were among the 60 placer buffers that
+this run's step removes from the column selects.
 
 .. csv-table:: Closing-6, data nets over 0.75 ns of slew at sign-off's slow corner
    :header: Net, Driver, Cell, Loads, Placement (ns), Global route (ns), Sign-off (ns), Made by
