@@ -184,7 +184,7 @@ None of the 190 read over 0.75 ns on placement estimates (the worst read
 saw them, and global route's repair works to the Liberty limit. The
 timing-driven placer made 109 of the drivers and synthesis 71. Placement
 repair made three, the ECO's first round six (one of them, ``fanout30390``,
-drives 13 loads against the fanout limit of 8) and the spare chain-hop
+drives seven loads and six antenna diodes) and the spare chain-hop
 buffering one. Twenty drivers were resized after they were made. Only two of the 190,
 ``place23329`` and ``place23327``, were among the 60 placer buffers that
 this run's step removes from the column selects.
