@@ -124,35 +124,49 @@ Results
 
 The figures at global route come from a session that loads ``5_1_grt.odb``
 as global route does, with both corners, and times it on its global routes.
-On closing-6's database it read the flow's own +0.213 ns.
+On closing-6's database it read the flow's own +0.213 ns. The ECO start is
+the routed ``5_3_fillcell.odb`` on the ECO stage's own extraction, as its
+log reads it (``eco: round 1, routed, extracted``), before any ECO repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Closing-6, global route
+     - Closing-6, ECO start
      - Closing-6, sign-off
      - This run, global route
+     - This run, ECO start
    * - setup WNS (ns)
      - +0.213 (``u_lb2`` ``A_MEN``)
+     - +0.081 (``window[486]``)
      - +0.053 (``window[486]``)
-     - +0.053 (``u_back.u_commit.end_evict``)
+     - +0.053 (``end_evict``)
+     - +0.202 (``end_evict``)
    * - hold WNS (ns)
      - -0.090 (``u_q3`` ``A_DIN[1]``)
+     - -0.070
      - +0.038
      - +0.047
+     - -0.040
    * - ``position_column[1]`` to ``window[486]`` (ns)
      - +0.447
+     - +0.081
      - +0.053
      - +2.387
+     - +2.095
    * - worst column-select slew (ns)
      - 1.159 (``place23329``)
+     -
      - 1.510 (``place23329``)
      - 0.435 (``broadcast_1_2_1``, ``buf_4``)
+     - 0.521 (``broadcast_1_2_1``)
    * - data nets over 0.75 ns
      - 165
+     -
      - 190
      - 167
+     -
 
 The column select left the list of worst paths, and the worst setup path is
 now closing-3's commit path, from ``u_back.u_table.state_rdata[31]`` through
@@ -161,11 +175,14 @@ repair took it from -0.119 to +0.135 ns and stopped short of its 0.2 ns
 margin (``RSZ-0062``), and the stage ended at +0.053 ns after hold repair,
 the incremental routes and antenna repair. On
 closing-6 the same endpoint read +0.219 ns at global route and +0.306 ns at
-sign-off, so this run's placement put it 0.17 ns further back. The target of
-+0.15 ns at sign-off is not shown by this run.
+sign-off, so this run's placement put it 0.17 ns further back. Once routed
+and extracted it reads +0.202 ns, and the next endpoint +0.410 ns. That is
+over the sign-off target of +0.15 ns before the ECO, but sign-off was not
+run, so the target is not shown.
 
-The route of this build (``flow-final``, started after global route) had not
-finished when this record was written, so there is no final figure.
+Detailed routing ended with no violations. The ECO rounds and the finish
+(``flow-final``) had not ended when this record was written, so there is no
+final or sign-off figure.
 
 Data nets over 0.75 ns at sign-off in closing-6
 -----------------------------------------------
