@@ -180,9 +180,17 @@ and extracted it reads +0.202 ns, and the next endpoint +0.410 ns. That is
 over the sign-off target of +0.15 ns before the ECO, but sign-off was not
 run, so the target is not shown.
 
-Detailed routing ended with no violations. The ECO rounds and the finish
-(``flow-final``) had not ended when this record was written, so there is no
-final or sign-off figure.
+Detailed routing ended with no violations. The ECO needed one round, after
+which its own extraction read::
+
+   eco: after round 1, extracted
+   worst slack max 0.191
+   worst slack min 0.041
+   electrical: pass
+
+Closing-6's first round read +0.053 and +0.022 ns. The finish and GDS were
+still running when this record was written, and sign-off was not run on
+this build, so there is no sign-off figure.
 
 Data nets over 0.75 ns at sign-off in closing-6
 -----------------------------------------------
