@@ -188,9 +188,9 @@ which its own extraction read::
    worst slack min 0.041
    electrical: pass
 
-Closing-6's first round read +0.053 and +0.022 ns. The finish and GDS were
-still running when this record was written, and sign-off was not run on
-this build, so there is no sign-off figure.
+Closing-6's first round read +0.053 and +0.022 ns. The finish and GDS then
+completed (``6_final.odb`` and ``6_final.gds``). Sign-off was not run on this
+build, so there is no sign-off figure.
 
 Data nets over 0.75 ns at sign-off in closing-6
 -----------------------------------------------
