@@ -64,27 +64,30 @@ redo-final:
 .PHONY: flow-eco
 # When the electrical report fails, the stage still finishes the database it
 # wrote, so that sign-off can judge it, and then fails.
-# A second round, from an extraction of its own, repairs what the first
-# round's new routes left. It runs when the first round's report failed or
-# its own extraction reads a negative setup slack, and the last round's
-# report then decides. Run dev-7's first round ended at -0.026 ns, which the
-# electrical report alone would have let through.
-ECO_ROUND_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_4_eco_2.log
+# Later rounds, each from an extraction of its own, repair what the round
+# before left. One runs when the last round's report failed or its own
+# extraction reads a negative setup slack, up to ECO_ROUNDS in all, and the
+# last round's report then decides. Run dev-7's first round ended at
+# -0.026 ns with a passing electrical report, and its second at +0.004 ns.
+ECO_ROUNDS ?= 3
+ECO_LOG_DIR = $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base
 flow-eco:
-	rm -f $(ECO_LOG) $(ECO_ROUND_LOG)
+	rm -f $(ECO_LOG) $(ECO_LOG_DIR)/5_4_eco_[0-9].log
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_PHASE=extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || true
 	grep -q "^eco: written" $(ECO_LOG) || { rm -f $(ECO_LOG); exit 1; }
-	last=$(ECO_LOG); \
-	setup=$$(sed -n '/^eco: after round 1, extracted/,$$p' $(ECO_LOG) | awk '/^worst slack max/ {print $$4}' | tail -1); \
-	echo "flow-eco: setup slack after round 1: $${setup:-missing}"; \
-	if ! grep -q "^eco: done" $(ECO_LOG) || [ -z "$$setup" ] || awk "BEGIN {exit !($$setup < 0)}"; then \
-	  last=$(ECO_ROUND_LOG); \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2_extract \
-	    ECO_PHASE=extract ECO_ROUND=2 || { rm -f $(ECO_LOG); exit 1; }; \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_ROUND=2; \
+	last=$(ECO_LOG); round=1; \
+	while :; do \
+	  setup=$$(sed -n "/^eco: after round $$round, extracted/,\$$p" $$last | awk '/^worst slack max/ {print $$4}' | tail -1); \
+	  echo "flow-eco: setup slack after round $$round: $${setup:-missing}"; \
+	  if grep -q "^eco: done" $$last && [ -n "$$setup" ] && awk "BEGIN {exit !($$setup >= 0)}"; then break; fi; \
+	  [ $$round -lt $(ECO_ROUNDS) ] || break; \
+	  round=$$((round + 1)); last=$(ECO_LOG_DIR)/5_4_eco_$$round.log; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract \
+	    ECO_PHASE=extract ECO_ROUND=$$round || { rm -f $(ECO_LOG); exit 1; }; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round; \
 	  grep -q "^eco: written" $$last || { rm -f $(ECO_LOG); exit 1; }; \
-	fi; \
+	done; \
 	$(FLOW_MAKE) do-finish || { rm -f $(ECO_LOG); exit 1; }; \
 	$(FLOW_MAKE) do-gds || { rm -f $(ECO_LOG); exit 1; }; \
 	grep -q "^eco: done" $$last || { echo "flow-eco: the electrical report failed"; rm -f $(ECO_LOG); exit 1; }
