@@ -119,3 +119,15 @@ rc-correlation:
 worst-paths:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
 	  PATHS_ODB=5_1_grt.odb PATHS_SDC=5_1_grt.sdc
+
+# Data nets over 0.75 ns at the slow corner on sign-off's extraction, with
+# the stage whose database first holds each driver
+SLOW_NETS_SPEF ?= build/signoff/ftrk/parasitics/slow_1p08V_125C.spef
+SLOW_NETS_OUT ?= build/records/slow_nets_a.tsv
+SLOW_NETS_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_4_eco_1 5_4_eco_2 5_4_eco_3
+.PHONY: slow-nets
+slow-nets:
+	mkdir -p $(dir $(SLOW_NETS_OUT))
+	ODB=$(FLOW_RESULTS)/6_final.odb SDC=$(FLOW_PROJECT)/constraints/ftrk.sdc SPEF=$(SLOW_NETS_SPEF) \
+	  OUT=$(SLOW_NETS_OUT) STAGES="$(foreach stage,$(SLOW_NETS_STAGES),$(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(stage)=$(FLOW_RESULTS)/$(stage).odb))" \
+	  openroad -no_init -exit -threads 2 $(FLOW_PROJECT)/scripts/slow_nets.tcl
