@@ -85,6 +85,7 @@ own-checks-a:
 	scripts/four_state_sim.sh || status=1; \
 	SCAN_FLUSH_WORK=build/scripts/scan/a scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v || status=1; \
 	$(call own_layout_checks,a,$(VIEWS_A_ODB),$(VIEWS_A_DIR)/ftrk_slow.spef) \
+	$(MAKE) --no-print-directory slow-nets || status=1; \
 	exit $$status
 
 REVB_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_revb.cfg

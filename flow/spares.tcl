@@ -560,9 +560,45 @@ proc spares::source_clocks {inst} {
   return $found
 }
 
+# Whether a cell's outputs reach an asynchronous reset or set pin
+# The walk goes on through buffers and inverters only.
+proc spares::reaches_reset {inst} {
+  variable reaches_reset
+  if {[info exists reaches_reset($inst)]} {
+    return $reaches_reset($inst)
+  }
+  set reaches_reset($inst) 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach term [[$output getNet] getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set load [$term getInst]
+      if {[is_sequential $load]} {
+        if {[[$term getMTerm] getName] in {RESET_B SET_B}} {
+          set reaches_reset($inst) 1
+          return 1
+        }
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]] && [reaches_reset $load]} {
+        set reaches_reset($inst) 1
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Logic cells with their clocks
 # Spares, macros, fill, taps, ties, antenna diodes and clock tree cells are
-# left out. A cell tied to no clock gets "any".
+# left out, and so are reset tree cells, whose outputs reach an asynchronous
+# reset or set pin. The core reset also feeds the fabric's synchronizer of
+# it, so without that rule every buffer of the core reset tree counted as
+# fabric logic, and in run dev-7 a reset buffer that the base ECO put at the
+# south edge (fanout30561) lay 560 um from any fabric spare flip-flop.
+# A cell tied to no clock gets "any".
 proc spares::logic_cells {} {
   interp recursionlimit {} 20000
   set cells {}
@@ -574,6 +610,8 @@ proc spares::logic_cells {} {
     }
     if {[is_sequential $inst]} {
       set found [sequential_clock $inst]
+    } elseif {[reaches_reset $inst]} {
+      continue
     } else {
       set reached [load_clocks $inst]
       set found [lsearch -all -inline -not -regexp $reached {^(tree|port)$}]
