@@ -287,10 +287,13 @@ capacitance margin) gets a ``buf_4`` beside the pin, named
 
 In the ECO stage every clock net is kept from repair, and the electrical
 rules are repaired once more after the hold repair. When the stage's
-electrical report fails after its reroute, a second round reads the first
-round's database on an extraction of its own, sizes up the drivers of the
-nets over a limit, buffers those that have no larger size, and routes only
-those changes. Hold repair in both rounds keeps 0.2 ns of setup slack. The stage ends with the
+electrical report fails after its reroute, or its own extraction reads a
+negative setup slack, another round reads the last round's database on an
+extraction of its own, sizes up the drivers of the nets over a limit or on
+failing paths, buffers those that have no larger size, and routes only
+those changes. At most three rounds run (``ECO_ROUNDS``). In run dev-7 the
+first round ended at -0.026 ns with a passing electrical report and the
+second at +0.004 ns. Hold repair in every round keeps 0.2 ns of setup slack. The stage ends with the
 project's electrical report, which checks every slew, capacitance and fanout
 limit, the SRAM pins and the fanout of every clock buffer and gate at both
 corners on the stage's own extraction. The stage fails, and ``make flow-eco``
@@ -1030,7 +1033,14 @@ Island lattice
 ~~~~~~~~~~~~~~
 
 Every logic cell must lie within 250 um (Manhattan) of an island with
-flip-flops of its own clock. The islands stand on the even points of a
+flip-flops of its own clock. A cell belongs to the clocks of the registers
+whose data pins it reaches. Clock tree cells and reset tree cells (whose
+outputs reach an asynchronous reset or set pin through buffers and
+inverters) belong to none. The core reset also feeds the fabric's
+synchronizer of it, so without the reset rule every buffer of the core
+reset tree would count as fabric logic. In run dev-7 a core reset buffer
+that the base ECO put at the south edge then lay 560 um from any fabric
+spare flip-flop, and the floorplan check of both revisions failed on it. The islands stand on the even points of a
 square lattice, whose farthest point from the nearest even point is one step
 (Manhattan), so the step is the reach less an allowance of 25 um for the
 island's own extent, the 10 um sampling of the coverage check and
