@@ -468,6 +468,55 @@ proc eco_pad_macros {} {
   }
 }
 
+# Lift early fabric registers on the extraction
+# On each leaf net of clk_fabric, the registers earlier than the latest less
+# the tree step's skew goal move behind a new buffer at the net's driver, as
+# the tree step's lift does on its estimates. The fabric spread grows by about
+# 0.15 ns from the tree step to the final database, and in run dev-7 it
+# reached 0.601 ns against the limit of 0.6. The buffers' nets are estimated
+# until the stage routes them.
+proc eco_lift_fabric {} {
+  set clock clk_fabric
+  set goal $::clock_balance::skew_goal
+  lassign [clock_balance::summary $clock "routed"] low high mean registers macros
+  set floor [expr {$high - $goal}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaf_nets [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $registers $name] && [dict get $registers $name] < $floor} {
+      set net [get_nets -of_objects $pin]
+      dict set leaf_nets [get_full_name $net] $net
+    }
+  }
+  set count 0
+  foreach net [dict values $leaf_nets] {
+    set early {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $load]
+      if {[dict exists $registers $name] && [dict get $registers $name] < $floor} {
+        lappend early $load
+      }
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $early] || $driver eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $early \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name clklift_eco_fabric -net_name clklift_eco_fabric_net
+    incr count
+  }
+  puts "eco: $count buffers lift early registers of $clock"
+  if {$count} {
+    estimate_parasitics -placement
+    eco_read_spef
+    clock_balance::summary $clock "lifted"
+  }
+}
+
 # Load the clock-net search
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -498,6 +547,7 @@ global_route -start_incremental
 set snapshot [eco_snapshot]
 if {$eco_round == 1} {
   eco_pad_macros
+  eco_lift_fabric
 }
 
 # Keep repair off the clock nets
