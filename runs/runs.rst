@@ -422,3 +422,21 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.25
      - ``closing_6.rst``
+   * - closing-7-broadcast
+     - GDS of A with the column-select broadcast built as planned trees after global placement (helper run; sign-off not run)
+     - +0.191 (ECO's extraction)
+     -
+     - +0.041
+     - 0
+     - 0 (router)
+     -
+     - ``closing_7_broadcast.rst``
+   * - dev-7
+     - GDS of A and B with the broadcast trees and islands for both revisions; the base ECO's second round by hand; sign-off timing of A, own checks of A and B
+     - +0.004
+     - 0.000
+     - +0.041
+     - 0
+     - 0 (router)
+     -
+     - ``dev_7.rst``
