@@ -253,6 +253,19 @@ for {set pass 0} {$pass < 10} {incr pass} {
   }
 }
 
+# Join the buffers' supplies
+# This must come before dont_touch, which global_connect skips (ODB-0383).
+# Closing-7's buffers were left off the supply nets, and sign-off's grid
+# and drop checks failed on their 122 supply pins.
+global_connect
+foreach inst $tree_buffers {
+  foreach pin {VDD VSS} {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+      broadcast::fail "[$inst getName]/$pin is on no supply net"
+    }
+  }
+}
+
 # Hold the trees against later repair
 # The nets are released again at global route (flow/global_route.tcl), where
 # antenna repair must add diodes to them.
