@@ -1085,8 +1085,8 @@ puts "eco_metal: [llength $changes] pins change net, [dict size $leaving] nets l
 # Check the held layers before any edit
 # Only the stub to a leaving pin may be cut, and only on Metal1 to Metal3. A
 # net that also gains a branch keeps its wiring up to the branch's port.
-set anchors [eco_metal::anchors $joining $leaving]
-lassign [eco_metal::stubs $leaving $anchors] stubs refused
+lassign [eco_metal::anchors $joining $leaving] anchors stops
+lassign [eco_metal::stubs $leaving $anchors $stops] stubs refused
 if {[llength $refused]} {
   foreach entry $refused {
     lassign $entry name terms layers
@@ -1188,6 +1188,11 @@ dict for {name entry} $stubs {
       }
     }
     lappend term_boxes [list $anchor]
+  }
+  if {[dict exists $stops $name]} {
+    foreach box [dict get $stops $name] {
+      lappend term_boxes [list $box]
+    }
   }
   lassign [eco_metal::prune $kept $term_boxes] kept pruned
   foreach piece $pruned {
@@ -1341,6 +1346,95 @@ dict for {name entry} $stubs {
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 lassign [eco_metal::route_changes $joining $kept $ports $rejoin $::env(RESULTS_DIR)/eco_metal_scratch $threads] \
   added markers specs held windows
+
+# Route again the branches whose gates break an antenna ratio on Metal2
+# The router knows no antenna rule, so a gate at the end of a long Metal2
+# leg that meets its driver only through Metal3 can collect more than the
+# ratio allows (eco_tap_17_rep on closing-6's A, 204 against 200). Such a
+# net loses its new wiring and is routed once more with a Metal2 ring around
+# each such pin. The antenna check below stays the stop.
+proc antenna_pins {name path} {
+  file delete -force $path
+  check_antennas -verbose -net $name -report_file $path
+  if {![file exists $path]} {
+    error "eco_metal: no antenna report for $name"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set pins [dict create]
+  set pin ""
+  set layer ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set layer ""
+    } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+    } elseif {[string match *(VIOLATED)* $line]} {
+      if {$pin eq "" || $layer eq ""} {
+        error "eco_metal: antenna report line without its pin and layer: $line"
+      }
+      dict lappend pins $pin $layer
+    }
+  }
+  return $pins
+}
+set ring_pins {}
+set ring_nets [dict create]
+set report_path $::env(RESULTS_DIR)/eco_metal_antenna.rpt
+dict for {name pieces} $added {
+  dict for {pin layers} [antenna_pins $name $report_path] {
+    puts "eco_metal: $name breaks an antenna ratio at $pin on [join [lsort -unique $layers] {, }]"
+    if {[lsearch -exact $layers Metal2] >= 0 || [lsearch -exact $layers Via2] >= 0} {
+      lappend ring_pins $pin
+      dict set ring_nets $name 1
+    }
+  }
+}
+if {[dict size $ring_nets]} {
+  set blockages {}
+  set again_joining [dict create]
+  set again_kept [dict create]
+  set again_rejoin [dict create]
+  foreach pin $ring_pins {
+    set ring [eco_metal::antenna_ring [eco_metal::find_term $pin]]
+    if {![llength $ring]} {
+      puts "eco_metal: $pin has another terminal of its net beside it and gets no ring"
+    }
+    lappend blockages {*}$ring
+  }
+  dict for {name flag} $ring_nets {
+    if {[dict exists $kept $name]} {
+      dict set again_kept $name [dict get $kept $name]
+    } elseif {[dict exists $wires_before $name]} {
+      dict set again_kept $name [dict get $wires_before $name]
+    } else {
+      dict set again_kept $name {}
+    }
+    if {[dict exists $joining $name]} {
+      dict set again_joining $name [dict get $joining $name]
+    }
+    if {[dict exists $rejoin $name]} {
+      dict set again_rejoin $name [dict get $rejoin $name]
+    }
+  }
+  puts "eco_metal: [dict size $ring_nets] nets routed again with Metal2 rings around [llength $ring_pins] pins"
+  lassign [eco_metal::route_changes $again_joining $again_kept $ports $again_rejoin \
+    $::env(RESULTS_DIR)/eco_metal_scratch_again $threads $blockages] again_added again_markers again_specs again_held
+  dict for {name pieces} $again_added {
+    dict set added $name $pieces
+  }
+  set markers [lmap marker $markers {
+    set stale 0
+    foreach source [lindex $marker 1] {
+      if {[dict exists $ring_nets [regsub {__held$} $source ""]]} {
+        set stale 1
+      }
+    }
+    expr {$stale ? [continue] : $marker}
+  }]
+  lappend markers {*}$again_markers
+  set held [dict merge $held $again_held]
+}
 
 # Sort the router's markers
 # A short between a net and its own holder is left out where the marker lies

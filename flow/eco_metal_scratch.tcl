@@ -184,6 +184,22 @@ foreach inst [$block getInsts] {
 }
 puts "eco_metal scratch: $held nets held as special wires, $removed far cells dropped"
 
+# Ring the gate pins of a second round with Metal2 blockages
+# A branch whose gate broke an antenna ratio on Metal2 is routed again with
+# Metal2 barred from a ring around each such pin, so that the route climbs
+# to Metal3 at the pin and its Metal2 further on joins the gate only once
+# Metal3 is made.
+if {![info exists blockages]} {
+  set blockages {}
+}
+foreach box $blockages {
+  lassign $box layer x0 y0 x1 y1
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+}
+if {[llength $blockages]} {
+  puts "eco_metal scratch: [llength $blockages] blockages around antenna pins"
+}
+
 # Route the changed nets on Metal2 and Metal3
 # Metal1 is left to pin access: a branch's Metal1 over a dropped cell
 # shorted its pins once spliced (net26179 on closing-6's A).

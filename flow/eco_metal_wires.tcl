@@ -574,13 +574,14 @@ proc eco_metal::layer_counts {pieces} {
 # Each entry of specs is {net terminals anchor}: the terminals that the
 # branch must reach and, for a net that keeps its wiring, the temporary port
 # box on it. Returns the new pieces of each net and the router's violations.
-proc eco_metal::route_scratch {directory specs windows threads} {
+proc eco_metal::route_scratch {directory specs windows threads {blockages {}}} {
   file mkdir $directory
   file delete -force $directory/routed.tcl $directory/drc.rpt
   write_def $directory/patched.def
   set file [open $directory/nets.tcl w]
   puts $file [list set route_nets $specs]
   puts $file [list set windows $windows]
+  puts $file [list set blockages $blockages]
   close $file
   set script [file join $::eco_metal::script_dir eco_metal_scratch.tcl]
   set ::env(ECO_METAL_SCRATCH) $directory
@@ -732,10 +733,11 @@ proc eco_metal::term_centre {term} {
 
 # Find the stubs of the nets that lose pins, before any edit
 # leaving maps a net name to the terminal names that leave it, anchors a net
-# name to the box where its new branch will join. Returns, for
+# name to the box where its new branch will join, and stops to the boxes
+# where its stub ends on the far side of a climb. Returns, for
 # each net, its remaining pieces, the pieces removed and the segments
 # shortened, and a list of the nets whose stub reaches above Metal3.
-proc eco_metal::stubs {leaving anchors} {
+proc eco_metal::stubs {leaving anchors {stops {}}} {
   variable allowed_layers
   set block [ord::get_db_block]
   set result [dict create]
@@ -745,6 +747,9 @@ proc eco_metal::stubs {leaving anchors} {
     set extra {}
     if {[dict exists $anchors $name]} {
       set extra [list [dict get $anchors $name]]
+    }
+    if {[dict exists $stops $name]} {
+      lappend extra {*}[dict get $stops $name]
     }
     lassign [cut_stub $net $terms $extra] kept removed shortened
     dict set result $name [list $kept $removed $shortened]
@@ -780,11 +785,15 @@ proc eco_metal::find_term {name} {
 # Pick where each net's new branch joins its wiring
 # joining maps a net name to the terminal names that join it, leaving to the
 # names that leave it. A net with wiring gets a temporary port on the Metal2
-# or Metal3 shape nearest to the centre of its new terminals, away from the
-# pieces on its leaving pins. Returns the port box of each such net.
+# or Metal3 shape nearest to the centre of its new terminals, among the
+# pieces that reach its driver on Metal1 to Metal3 and away from the pieces
+# on its leaving pins. Returns the port box of each such net, and the stop
+# boxes of the nets whose stub must end elsewhere.
 proc eco_metal::anchors {joining {leaving {}}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set result [dict create]
+  set stops [dict create]
   dict for {name terms} $joining {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
@@ -818,41 +827,76 @@ proc eco_metal::anchors {joining {leaving {}}} {
         }
       }
     }
-    set choices $pieces
-    if {![dict exists $leaving $name]} {
-      set choices [driver_side $net $pieces]
-      if {[llength $choices] < [llength $pieces]} {
-        puts "eco_metal: $name takes its branch on the [llength $choices] of [llength $pieces] pieces that reach its driver on Metal1 to Metal3"
-      }
+    set choices [driver_side $net $pieces]
+    if {[llength $choices] < [llength $pieces]} {
+      puts "eco_metal: $name takes its branch on the [llength $choices] of [llength $pieces] pieces that reach its driver on Metal1 to Metal3"
     }
     set candidates [anchor_candidates $choices $cx $cy $avoid]
     if {![llength $candidates]} {
       continue
     }
     set choice [lindex $candidates 0 0]
+    if {![dict exists $leaving $name]} {
+      dict set result $name $choice
+      continue
+    }
 
-    # Move the port towards the leaving pins until their stub keeps off the
-    # held layers, since the route there may climb above Metal3
-    if {[dict exists $leaving $name]} {
-      foreach candidate [lrange $candidates 0 299] {
-        set box [lindex $candidate 0]
-        if {[catch {cut_stub $net [dict get $leaving $name] [list $box]} cut]} {
-          continue
-        }
-        lassign $cut kept removed shortened
-        if {[stub_allowed $removed $shortened]} {
-          set choice $box
-          if {$candidate ne [lindex $candidates 0]} {
-            puts [format "eco_metal: %s joins its branch %.1f um from the nearest point, so that its stub stays on Metal1 to Metal3" \
-              $name [expr {double([lindex $candidate 1] - [lindex $candidates 0 1]) / [$block getDbUnitsPerMicron]}]]
+    # Take the nearest port whose stub to the leaving pins keeps off the
+    # held layers
+    set found 0
+    foreach candidate [lrange $candidates 0 299] {
+      set box [lindex $candidate 0]
+      if {[catch {cut_stub $net [dict get $leaving $name] [list $box]} cut]} {
+        continue
+      }
+      lassign $cut kept removed shortened
+      if {[stub_allowed $removed $shortened]} {
+        set choice $box
+        set found 1
+        break
+      }
+    }
+
+    # End the stub on the held layers' side instead
+    # Where the leaving pin's wiring climbs to Metal4 before it meets the
+    # driver's side, the stub ends at the nearest Metal3 wire below the climb
+    # and the rest stays on the net without a load. A branch joined there
+    # hung its gate on Metal2 and Metal3 that reach the driver only through
+    # Via3 (antenna ratios 360 to 530 on closing-6's A).
+    if {!$found} {
+      set pin_points [lmap term [dict get $leaving $name] {term_centre [find_term $term]}]
+      lassign [centre $pin_points] px py
+      set metal3 [lmap piece $pieces {
+        expr {[lindex $piece 0] eq "seg" && [lindex $piece 1] eq "Metal3" ? $piece : [continue]}
+      }]
+      set stop ""
+      foreach group [list $metal3 $pieces] {
+        foreach candidate [lrange [anchor_candidates $group $px $py $avoid] 0 299] {
+          set box [lindex $candidate 0]
+          if {[catch {cut_stub $net [dict get $leaving $name] [list $choice $box]} cut]} {
+            continue
           }
+          lassign $cut kept removed shortened
+          if {[stub_allowed $removed $shortened]} {
+            set stop $box
+            break
+          }
+        }
+        if {$stop ne ""} {
           break
         }
       }
+      if {$stop eq ""} {
+        error "eco_metal: $name has no place where its stub can end below Metal4"
+      }
+      dict set stops $name [list $stop]
+      lassign $stop layer x0 y0 x1 y1
+      puts [format "eco_metal: %s keeps its wiring up to %s at (%.1f, %.1f), so that its stub stays on Metal1 to Metal3" \
+        $name $layer [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
     }
     dict set result $name $choice
   }
-  return $result
+  return [list $result $stops]
 }
 
 # Give the pieces that reach a net's driver on Metal1 to Metal3
@@ -927,7 +971,7 @@ proc eco_metal::centre {points} {
 # cut apart to the terminals that stand for parts without a port. A net
 # without wiring is routed whole. Every other wire of those nets stays as
 # it is.
-proc eco_metal::route_changes {joining kept anchors rejoin directory threads} {
+proc eco_metal::route_changes {joining kept anchors rejoin directory threads {blockages {}}} {
   set block [ord::get_db_block]
   set margin 50000
   set specs {}
@@ -988,7 +1032,7 @@ proc eco_metal::route_changes {joining kept anchors rejoin directory threads} {
       [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
     lappend specs [list $name $keep $ports]
   }
-  lassign [route_scratch $directory $specs $windows $threads] routed markers held
+  lassign [route_scratch $directory $specs $windows $threads $blockages] routed markers held
   set added [dict create]
   foreach spec $specs {
     set name [lindex $spec 0]
@@ -1239,4 +1283,40 @@ proc eco_metal::prune {pieces terms} {
       return [list $pieces $removed]
     }
   }
+}
+
+# Give the Metal2 ring that makes a branch climb to Metal3 at a gate pin
+# The ring leaves a hole over the pin, wide enough for the pin's via, a via
+# to Metal3 and a minimum-area patch between them. Returns the ring's four
+# boxes, or nothing when another of the net's terminals lies within it.
+proc eco_metal::antenna_ring {term} {
+  set hole_margin 600
+  set ring_width 2000
+  set xs {}
+  set ys {}
+  foreach box [term_boxes $term] {
+    lassign $box layer x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set hx0 [expr {[tcl::mathfunc::min {*}$xs] - $hole_margin}]
+  set hy0 [expr {[tcl::mathfunc::min {*}$ys] - $hole_margin}]
+  set hx1 [expr {[tcl::mathfunc::max {*}$xs] + $hole_margin}]
+  set hy1 [expr {[tcl::mathfunc::max {*}$ys] + $hole_margin}]
+  set ox0 [expr {$hx0 - $ring_width}]
+  set oy0 [expr {$hy0 - $ring_width}]
+  set ox1 [expr {$hx1 + $ring_width}]
+  set oy1 [expr {$hy1 + $ring_width}]
+  foreach other [concat [[$term getNet] getITerms] [[$term getNet] getBTerms]] {
+    if {$other eq $term} {
+      continue
+    }
+    foreach box [term_boxes $other] {
+      if {[touch [list Metal2 $ox0 $oy0 $ox1 $oy1] [lreplace $box 0 0 Metal2]]} {
+        return {}
+      }
+    }
+  }
+  return [list [list Metal2 $ox0 $oy0 $ox1 $hy0] [list Metal2 $ox0 $hy1 $ox1 $oy1] \
+    [list Metal2 $ox0 $hy0 $hx0 $hy1] [list Metal2 $hx1 $hy0 $ox1 $hy1]]
 }
