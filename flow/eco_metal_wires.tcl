@@ -752,6 +752,13 @@ proc eco_metal::stubs {leaving anchors {stops {}}} {
       lappend extra {*}[dict get $stops $name]
     }
     lassign [cut_stub $net $terms $extra] kept removed shortened
+    if {[dict exists $stops $name]} {
+      set kept_terms [lmap term [concat [$net getITerms] [$net getBTerms]] {
+        expr {[term_name $term] in $terms ? [continue] : [term_boxes $term]}
+      }]
+      lassign [trim_stop_vias $kept [dict get $stops $name] $kept_terms] kept trimmed
+      lappend removed {*}$trimmed
+    }
     dict set result $name [list $kept $removed $shortened]
     set layers {}
     foreach piece [concat $removed [lmap pair $shortened {lindex $pair 0}]] {
@@ -766,6 +773,47 @@ proc eco_metal::stubs {leaving anchors {stops {}}} {
     }
   }
   return [list $result $refused]
+}
+
+# Take off the vias at a stop that lead down to nothing
+# A stop box on a Metal3 wire also holds the via at the wire's end, whose
+# Metal2 pad would stay alone below the minimum area (net26172 on
+# closing-6's A). Returns the pieces kept and the vias taken off.
+proc eco_metal::trim_stop_vias {pieces stops terms} {
+  variable allowed_layers
+  set result {}
+  set trimmed {}
+  set index 0
+  foreach piece $pieces {
+    set layers [piece_layers $piece]
+    if {[lindex $piece 0] ne "via" || ![touches_any [boxes $piece] $stops]
+        || [llength [lmap layer $layers {expr {$layer in $allowed_layers ? [continue] : $layer}}]]} {
+      lappend result $piece
+      incr index
+      continue
+    }
+    set others [concat {*}$terms]
+    set other_index 0
+    foreach other $pieces {
+      if {$other_index != $index} {
+        lappend others {*}[boxes $other]
+      }
+      incr other_index
+    }
+    set dangling 0
+    foreach box [boxes $piece] {
+      if {[string match Metal* [lindex $box 0]] && ![touches_any [list $box] $others]} {
+        set dangling 1
+      }
+    }
+    if {$dangling} {
+      lappend trimmed $piece
+    } else {
+      lappend result $piece
+    }
+    incr index
+  }
+  return [list $result $trimmed]
 }
 
 # Find a terminal by its name
