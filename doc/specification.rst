@@ -1310,10 +1310,7 @@ router works on Metal2 and Metal3 and reaches pins on Metal1. Every other
 net's wiring is held whole, and only cells more than 50 um outside the
 routed nets' windows are dropped, since branches that the global router led
 outside the windows crossed dropped wires, and one branch's Metal1 crossed a
-dropped cell (closing-6's A). The global router is asked for layer
-jumpers on the new routes (``repair_antennas -jumper_only``). On closing-6's
-A it found 19 antenna violations on the global routes and inserted no
-jumper, since none can rise above Metal3. Timing may be repaired with spares only,
+dropped cell (closing-6's A). Timing may be repaired with spares only,
 since sizing and new cells would change the base layers.
 
 A spare is never chosen when another net's Metal2 lies over any part of a
@@ -1400,16 +1397,17 @@ candidate whose base loads and new loads would exceed eight is passed over
 for the next candidate that the map found. A tap's repeater near the base
 driver keeps the long branch off that driver.
 
-A tapped net that loses no pin takes its branch on the part of its wiring
-that reaches the driver on Metal1 to Metal3, and the estimate measures the
-branch from there. A gate on wiring that meets its driver only through Via3
-or above has no diffusion to drain its charge while Metal2 and Metal3 are
-made, and closing-6's sign-off read antenna ratios up to 423 on such taps.
-A net that also loses a pin, as the pixel input's data nets do when a
-header data register leaves them, must keep its stub on Metal1 to Metal3,
-so its branch joins where the stub cut allows, up to 492 um from the
-nearest point on closing-6's A (``net26172``). The antenna check after
-routing decides there.
+Every tapped net takes its branch on the part of its wiring that reaches
+the driver on Metal1 to Metal3, and the estimate measures the branch from
+there. A gate on wiring that meets its driver only through Via3 or above
+has no diffusion to drain its charge while Metal2 and Metal3 are made, and
+closing-6's sign-off read antenna ratios up to 423 on such taps. A net
+that also loses a pin, as the pixel input's data nets do when a header data
+register leaves them, can have a stub that climbs to Metal4 before it meets
+the driver's side. Its stub then ends at the nearest Metal3 wire below the
+climb, and the wiring beyond stays on the net without a load. A via at that
+end whose lower pad would be left alone is cut with the stub, since it
+broke the Metal2 minimum area on ``net26172``.
 
 The same session then checks the chosen plan and stops, with nothing
 written, on any of:
@@ -1452,9 +1450,16 @@ patch of an untouched net planted over the first rewired register pin.
 
 The antenna rules are checked on every changed net once the wiring is
 spliced, with the rule deck's ratios (``check_antennas``), tapped base nets
-included. Any net over a ratio stops the ECO with nothing written. No
-antenna estimate is made before routing, and the ECO adds no diode, so a
-miss there means another spare choice.
+included. The router knows no antenna rule, and a gate at the end of a long
+Metal2 leg that meets its driver only through Metal3 can collect more than
+the cumulative ratio of 200 allows (about 230 um of Metal2 on a ``mux2``
+input). Each net with a Metal2 miss loses its new wiring and is routed once
+more, alone, with a Metal2 blockage ring 2 um wide around each such pin and
+a hole 0.6 um beyond the pin, so that the route climbs to Metal3 at the
+pin. A pin with another terminal of its net inside the ring gets no ring.
+Any net still over a ratio then stops the ECO with nothing written. The ECO
+adds no diode, and no antenna estimate is made before routing. The report
+gives each changed net's worst cumulative ratio against its limit.
 
 After the flow's report and GDS steps, the result is extracted and timed in
 sessions of their own. The timing phase stops the make target on a negative

@@ -90,6 +90,58 @@ if {$phase eq "timing"} {
       }
     }
   }
+  # Time each changed net on the extraction
+  # The wire delay is the latest arrival at a load less the driver's, over
+  # both edges and both corners.
+  set net_file $::env(RESULTS_DIR)/eco_metal_nets.txt
+  if {$label eq "after"} {
+    if {![file exists $net_file]} {
+      error "eco_metal: no list of changed nets $net_file"
+    }
+    set file [open $net_file]
+    set net_names [read $file]
+    close $file
+    set delay_lines {}
+    foreach name $net_names {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        lappend delay_lines [format "%-60s %-44s %9s %9s" $name - "not found" -]
+        continue
+      }
+      set driver ""
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+          set driver $pin
+        } else {
+          lappend loads $pin
+        }
+      }
+      if {$driver eq "" || ![llength $loads]} {
+        lappend delay_lines [format "%-60s %-44s %9s %9s" $name \
+          [expr {$driver eq "" ? "-" : [get_full_name $driver]}] "no load" -]
+        continue
+      }
+      set wire ""
+      foreach edge {rise fall} {
+        set start [get_property $driver arrival_max_$edge]
+        foreach pin $loads {
+          set end [get_property $pin arrival_max_$edge]
+          if {[string is double -strict $start] && [string is double -strict $end] && abs($start) < 1e6
+              && abs($end) < 1e6 && ($wire eq "" || $end - $start > $wire)} {
+            set wire [expr {$end - $start}]
+          }
+        }
+      }
+      lappend delay_lines [format "%-60s %-44s %9s %9.3f" $name [get_full_name $driver] \
+        [expr {$wire eq "" ? "untimed" : [format %.3f $wire]}] [get_property $driver slew_max]]
+    }
+    set file [open $report_dir/eco_metal_delay_after.txt w]
+    puts $file [join $delay_lines "\n"]
+    close $file
+    puts "eco_metal: wire delay of [llength $delay_lines] changed nets timed"
+  }
+
   # Count the Liberty limits broken
   lappend lines [format "%s liberty slew %d" $label [sta::max_slew_violation_count]]
   lappend lines [format "%s liberty capacitance %d" $label [sta::max_capacitance_violation_count]]
@@ -149,6 +201,11 @@ if {$phase eq "timing"} {
         }
       }
     }
+    lappend lines "" "Changed nets on the extraction (worst wire delay to a load and driver slew in ns)" ""
+    lappend lines [format "%-60s %-44s %9s %9s" "Net" "Driver" "Wire" "Slew"]
+    set file [open $report_dir/eco_metal_delay_after.txt]
+    lappend lines {*}[split [string trimright [read $file]] "\n"]
+    close $file
     lappend lines "" [format "%-26s %8s %8s" "Liberty limit" "Before" "After"]
     set stops {}
     foreach kind {slew capacitance} {
@@ -1355,7 +1412,7 @@ lassign [eco_metal::route_changes $joining $kept $ports $rejoin $::env(RESULTS_D
 # each such pin. The antenna check below stays the stop.
 proc antenna_pins {name path} {
   file delete -force $path
-  check_antennas -verbose -net $name -report_file $path
+  set count [check_antennas -verbose -net $name -report_file $path]
   if {![file exists $path]} {
     error "eco_metal: no antenna report for $name"
   }
@@ -1363,26 +1420,41 @@ proc antenna_pins {name path} {
   set text [read $file]
   close $file
   set pins [dict create]
+  set worst {0.0 0.0 - -}
   set pin ""
   set layer ""
+  set ratio ""
   foreach line [split $text "\n"] {
     if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
       set layer ""
     } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
-    } elseif {[string match *(VIOLATED)* $line]} {
+      set ratio ""
+    } elseif {[regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[regexp {^\s*Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      if {$ratio eq "" || $pin eq "" || $layer eq ""} {
+        error "eco_metal: antenna report line without its pin, layer and ratio: $line"
+      }
+      if {$limit > 0 && $ratio / $limit > [lindex $worst 0] / max([lindex $worst 1], 1e-9)} {
+        set worst [list $ratio $limit $layer $pin]
+      }
+    }
+    if {[string match *(VIOLATED)* $line]} {
       if {$pin eq "" || $layer eq ""} {
         error "eco_metal: antenna report line without its pin and layer: $line"
       }
       dict lappend pins $pin $layer
     }
   }
-  return $pins
+  if {$count && ![dict size $pins]} {
+    error "eco_metal: check_antennas counts $count violations on $name, but its report names none"
+  }
+  return [list $count $pins $worst]
 }
 set ring_pins {}
 set ring_nets [dict create]
 set report_path $::env(RESULTS_DIR)/eco_metal_antenna.rpt
 dict for {name pieces} $added {
-  dict for {pin layers} [antenna_pins $name $report_path] {
+  dict for {pin layers} [lindex [antenna_pins $name $report_path] 1] {
     puts "eco_metal: $name breaks an antenna ratio at $pin on [join [lsort -unique $layers] {, }]"
     if {[lsearch -exact $layers Metal2] >= 0 || [lsearch -exact $layers Via2] >= 0} {
       lappend ring_pins $pin
@@ -1650,8 +1722,11 @@ foreach text [dict keys $check_markers] {
 # The router's own rules hold no antenna rule, so the rule deck's ratios are
 # checked here on the spliced wiring, tapped base nets included.
 set antenna_nets {}
+set antenna_worst [dict create]
 dict for {name flag} $touched {
-  if {[check_antennas -net $name]} {
+  lassign [antenna_pins $name $report_path] count pins worst
+  dict set antenna_worst $name $worst
+  if {$count} {
     lappend antenna_nets $name
     lappend problems "antenna: net $name breaks an antenna rule"
   }
@@ -1672,6 +1747,11 @@ set file [open $report_dir/eco_metal_checksum.txt w]
 puts $file [eco_metal::signature]
 close $file
 puts "eco_metal: written $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# Write the changed nets that the timing phase times
+set file [open $::env(RESULTS_DIR)/eco_metal_nets.txt w]
+puts $file [lmap name [lsort [dict keys $touched]] {string map {\\ ""} $name}]
+close $file
 
 # Write the pins whose paths the timing phase reports
 set file [open $::env(ECO_METAL_PINS) w]
@@ -1738,10 +1818,16 @@ if {[llength $opened_gates]} {
 } else {
   lappend lines "None: no flop in use hangs on a spare clock gate."
 }
-lappend lines "" "Nets changed (router pieces: segments, vias and patches; new segment length in um)" ""
-lappend lines [format "%-60s %8s %8s %9s %9s %9s" "Net" "Added" "Removed" "Metal1" "Metal2" "Metal3"]
+lappend lines "" "Nets changed (router pieces: segments, vias and patches; new segment length in um; worst\
+  cumulative antenna ratio against its limit, with its layer)" ""
+lappend lines [format "%-60s %8s %8s %9s %9s %9s %9s %9s %-8s" "Net" "Added" "Removed" "Metal1" "Metal2" "Metal3" \
+  "Antenna" "Limit" "Layer"]
 foreach entry [lsort -index 0 $net_lines] {
-  lappend lines [format "%-60s %8d %8d %9.1f %9.1f %9.1f" {*}$entry]
+  set worst {0.0 0.0 -}
+  if {[dict exists $antenna_worst [lindex $entry 0]]} {
+    set worst [dict get $antenna_worst [lindex $entry 0]]
+  }
+  lappend lines [format "%-60s %8d %8d %9.1f %9.1f %9.1f %9.1f %9.1f %-8s" {*}$entry {*}[lrange $worst 0 2]]
 }
 lappend lines "" "Layers changed" ""
 lappend lines [format "%-10s %8s %8s %s" "Layer" "Added" "Removed" "Status"]

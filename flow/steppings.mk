@@ -207,7 +207,7 @@ for item in "Cells changed" "Special wiring changed" "Open nets" "Shorts" "Route
 done; \
 for corner in slow fast; do \
   for check in setup hold; do \
-    slack=$$(awk -v corner=$$corner -v check=$$check '$$1 == corner && $$2 == check {print $$4}' $(1)); \
+    slack=$$(awk -v corner=$$corner -v check=$$check '$$1 == corner && $$2 == check && NF == 8 {print $$4}' $(1)); \
     if [ -n "$$slack" ] && awk -v slack=$$slack 'BEGIN {exit !(slack >= 0)}'; then \
       echo "report-check: $$corner $$check slack after $$slack ns"; \
     else echo "report-check: FAIL: $$corner $$check slack after $${slack:-missing}"; status=1; fi; \
