@@ -1453,16 +1453,19 @@ spliced, with the rule deck's ratios (``check_antennas``), tapped base nets
 included. The router knows no antenna rule, and a gate at the end of a long
 Metal2 leg that meets its driver only through Metal3 can collect more than
 the cumulative ratio of 200 allows (about 230 um of Metal2 on a ``mux2``
-input). Each net with a Metal2 miss loses its new wiring and is routed once
-more, alone, with a Metal2 blockage ring 2 um wide around each such pin and
-a hole 0.6 um beyond the pin, so that the route climbs to Metal3 at the
-pin. A pin with another terminal of its net inside the ring gets no ring.
+input). The global router's jumper repair (``repair_antennas
+-jumper_only``) inserts none there on closing-6's A. Each net with a Metal2
+miss therefore loses its new wiring and is routed again in a second scratch
+session, with a Metal2 blockage ring 2 um wide around each such pin and a
+hole 0.6 um beyond the pin, so that the route climbs to Metal3 at the pin
+(``eco_tap_17_rep`` on closing-6's A and B, 204 before). A pin with another terminal of its net inside the ring gets no ring.
 Any net still over a ratio then stops the ECO with nothing written. The ECO
 adds no diode, and no antenna estimate is made before routing. The report
 gives each changed net's worst cumulative ratio against its limit.
 
 After the flow's report and GDS steps, the result is extracted and timed in
-sessions of their own. The timing phase stops the make target on a negative
+sessions of their own, and the report lists each changed net's worst wire
+delay to a load and its driver's slew there. The timing phase stops the make target on a negative
 setup or hold slack at either corner, or on more pins over a Liberty slew or
 capacitance limit than the start had. The database is written by then, and
 the report marks it as stopped.
