@@ -1337,12 +1337,17 @@ place of their extracted parasitics:
 * a tapped base net keeps its routed length on each layer and gains, for
   each new pin, a branch to the nearest point of its Metal2 or Metal3 wiring
   or of a base pin,
+* a span that a macro lies across from side to side goes round the
+  macro's nearer end and back, and stacked macros count once,
 * routed length counts at the fitted capacitance of its layer (see
   "Parasitic estimates") and a new branch at 0.137 fF/um, the mean of
   Metal2 and Metal3, scaled by 1.12 for setup and 0.88 for hold.
 
-Wire resistance is left out, since a spare gate drives through several
-kohm and 500 um of Metal2 adds about 0.2 kohm. A trial is kept when it
+The detour rule follows ``eco_n17`` on closing-6's A, whose 307 um between
+islands 8_5 and 8_6 routed as 1,045 um round two table macros and left its
+``o21ai`` at 2.19 ns of output slew. Wire resistance is left out, since a
+spare gate drives through several kohm and 500 um of Metal2 adds about
+0.2 kohm. A trial is kept when it
 scores better, compared in this order: its misses, its idle cost and the new
 logic's worst setup slack. Misses add up the design's worst slack below zero
 at either corner (ten times), the shortfall of every new endpoint under

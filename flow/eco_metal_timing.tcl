@@ -42,6 +42,43 @@ proc eco_timing::point_um {term} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
+# Give the route length between two points (um)
+# A macro that lies across the whole span between the points blocks every
+# short route on Metal2 and Metal3, so the route goes round its nearer end
+# and back. Stacked macros count once, by the largest detour: eco_n17 on
+# closing-6's A ran 1,045 um round two table macros against 307 um of
+# straight distance.
+proc eco_timing::distance {a b} {
+  variable macro_boxes
+  if {![info exists macro_boxes]} {
+    set macro_boxes {}
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          expr {double($value) / $::dbu}
+        }]
+      }
+    }
+  }
+  lassign $a ax ay
+  lassign $b bx by
+  set low_x [expr {min($ax, $bx)}]
+  set high_x [expr {max($ax, $bx)}]
+  set low_y [expr {min($ay, $by)}]
+  set high_y [expr {max($ay, $by)}]
+  set detour 0.0
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 <= $low_x && $x1 >= $high_x && $y0 > $low_y && $y1 < $high_y} {
+      set detour [expr {max($detour, 2.0 * min($low_x - $x0, $x1 - $high_x))}]
+    } elseif {$y0 <= $low_y && $y1 >= $high_y && $x0 > $low_x && $x1 < $high_x} {
+      set detour [expr {max($detour, 2.0 * min($low_y - $y0, $y1 - $high_y))}]
+    }
+  }
+  return [expr {$high_x - $low_x + $high_y - $low_y + $detour}]
+}
+
 # Give a spanning tree's length over points (um)
 proc eco_timing::tree_length {points} {
   set count [llength $points]
@@ -57,7 +94,7 @@ proc eco_timing::tree_length {points} {
     foreach point $outside {
       lassign $point x y
       foreach other $inside {
-        set distance [expr {abs($x - [lindex $other 0]) + abs($y - [lindex $other 1])}]
+        set distance [distance $point $other]
         if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $index]
         }
@@ -139,10 +176,10 @@ proc eco_timing::wire {net} {
     set best ""
     foreach box $anchors {
       lassign $box x0 y0 x1 y1
-      set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
-      set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
-      if {$best eq "" || $dx + $dy < $best} {
-        set best [expr {$dx + $dy}]
+      set near [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+      set length [distance [list $x $y] $near]
+      if {$best eq "" || $length < $best} {
+        set best $length
       }
     }
     if {$best ne ""} {
