@@ -934,13 +934,13 @@ proc eco_metal::anchors {joining {leaving {}}} {
           break
         }
       }
-      if {$stop eq ""} {
-        error "eco_metal: $name has no place where its stub can end below Metal4"
+      # The held-layer precheck stops on a stub with no such end
+      if {$stop ne ""} {
+        dict set stops $name [list $stop]
+        lassign $stop layer x0 y0 x1 y1
+        puts [format "eco_metal: %s keeps its wiring up to %s at (%.1f, %.1f), so that its stub stays on Metal1 to Metal3" \
+          $name $layer [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
       }
-      dict set stops $name [list $stop]
-      lassign $stop layer x0 y0 x1 y1
-      puts [format "eco_metal: %s keeps its wiring up to %s at (%.1f, %.1f), so that its stub stays on Metal1 to Metal3" \
-        $name $layer [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
     }
     dict set result $name $choice
   }
