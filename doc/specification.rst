@@ -1345,7 +1345,9 @@ place of their extracted parasitics:
 
 The detour rule follows ``eco_n17`` on closing-6's A, whose 307 um between
 islands 8_5 and 8_6 routed as 1,045 um round two table macros and left its
-``o21ai`` at 2.19 ns of output slew. Wire resistance is left out, since a
+``o21ai`` at 2.19 ns of output slew. With the rule the choice there put
+``eco_n17`` at 617 um and 1.48 ns estimated, and it routed at 635 um and
+1.48 ns. Wire resistance is left out, since a
 spare gate drives through several kohm and 500 um of Metal2 adds about
 0.2 kohm. A trial is kept when it
 scores better, compared in this order: its misses, its idle cost and the new
