@@ -1482,7 +1482,8 @@ Each spare flip-flop will hang on a spare clock gate
 on a tie-low, with an unloaded tie-high beside it. The ECO walks back from
 each flip-flop it uses through clock buffers to the gate's GCLK and moves
 the gate's GATE pin to the tie-high's net, routed like every other new
-connection. The report lists the opened gates. The bases do not carry these
-gates yet, so ``make a1-gate-check`` adds them to a copy of the start and
-runs the ECO's precheck on it. The gates and their ties are never taken as
+connection. The report lists the opened gates. ``make a1-gate-check`` runs
+the ECO's precheck on a copy of the start and adds the gates first to a
+base that has none (closing-6's bases carry 69, and on closing-6's A it
+found 4 flops in use on 2 gates, both opened). The gates and their ties are never taken as
 spare logic.

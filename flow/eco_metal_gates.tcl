@@ -1,7 +1,7 @@
 # Metal-only ECO test copy with spare clock gates
 
-# The bases do not carry spare clock gates yet, so this copy adds them by
-# query in the form the islands will have: per island and clock, a gate
+# A base without spare clock gates gets them here by query in the form the
+# islands have: per island and clock, a gate
 # spare_clkgate_<clock>_<k> whose GCLK reaches the island's flops of that
 # clock through one buffer, with GATE on a tie-low and an unloaded tie-high
 # beside it. The cells stand on the first flop's place without legalization
@@ -31,6 +31,18 @@ proc add_cell {master name location} {
 
 proc add_net {name} {
   return [odb::dbNet_create $::block $name]
+}
+
+# Copy a base that carries its own spare clock gates as it stands
+# Closing-6's bases hold them, and adding a second set failed on their
+# flops' clock nets.
+set own_gates [llength [lmap inst [$block getInsts] {
+  expr {[string match spare_clkgate_* [$inst getName]] ? $inst : [continue]}
+}]]
+if {$own_gates} {
+  write_db $::env(ECO_METAL_GATED)
+  puts "eco_metal gates: the base carries $own_gates spare clock gates, written as it stands to $::env(ECO_METAL_GATED)"
+  exit
 }
 
 # Group the spare flops by island and clock
