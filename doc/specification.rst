@@ -1346,10 +1346,7 @@ router works on Metal2 and Metal3 and reaches pins on Metal1. Every other
 net's wiring is held whole, and only cells more than 50 um outside the
 routed nets' windows are dropped, since branches that the global router led
 outside the windows crossed dropped wires, and one branch's Metal1 crossed a
-dropped cell (closing-6's A). The global router is asked for layer
-jumpers on the new routes (``repair_antennas -jumper_only``). On closing-6's
-A it found 19 antenna violations on the global routes and inserted no
-jumper, since none can rise above Metal3. Timing may be repaired with spares only,
+dropped cell (closing-6's A). Timing may be repaired with spares only,
 since sizing and new cells would change the base layers.
 
 A spare is never chosen when another net's Metal2 lies over any part of a
@@ -1376,12 +1373,19 @@ place of their extracted parasitics:
 * a tapped base net keeps its routed length on each layer and gains, for
   each new pin, a branch to the nearest point of its Metal2 or Metal3 wiring
   or of a base pin,
+* a span that a macro lies across from side to side goes round the
+  macro's nearer end and back, and stacked macros count once,
 * routed length counts at the fitted capacitance of its layer (see
   "Parasitic estimates") and a new branch at 0.137 fF/um, the mean of
   Metal2 and Metal3, scaled by 1.12 for setup and 0.88 for hold.
 
-Wire resistance is left out, since a spare gate drives through several
-kohm and 500 um of Metal2 adds about 0.2 kohm. A trial is kept when it
+The detour rule follows ``eco_n17`` on closing-6's A, whose 307 um between
+islands 8_5 and 8_6 routed as 1,045 um round two table macros and left its
+``o21ai`` at 2.19 ns of output slew. With the rule the choice there put
+``eco_n17`` at 617 um and 1.48 ns estimated, and it routed at 635 um and
+1.48 ns. Wire resistance is left out, since a
+spare gate drives through several kohm and 500 um of Metal2 adds about
+0.2 kohm. A trial is kept when it
 scores better, compared in this order: its misses, its idle cost and the new
 logic's worst setup slack. Misses add up the design's worst slack below zero
 at either corner (ten times), the shortfall of every new endpoint under
@@ -1436,16 +1440,17 @@ candidate whose base loads and new loads would exceed eight is passed over
 for the next candidate that the map found. A tap's repeater near the base
 driver keeps the long branch off that driver.
 
-A tapped net that loses no pin takes its branch on the part of its wiring
-that reaches the driver on Metal1 to Metal3, and the estimate measures the
-branch from there. A gate on wiring that meets its driver only through Via3
-or above has no diffusion to drain its charge while Metal2 and Metal3 are
-made, and closing-6's sign-off read antenna ratios up to 423 on such taps.
-A net that also loses a pin, as the pixel input's data nets do when a
-header data register leaves them, must keep its stub on Metal1 to Metal3,
-so its branch joins where the stub cut allows, up to 492 um from the
-nearest point on closing-6's A (``net26172``). The antenna check after
-routing decides there.
+Every tapped net takes its branch on the part of its wiring that reaches
+the driver on Metal1 to Metal3, and the estimate measures the branch from
+there. A gate on wiring that meets its driver only through Via3 or above
+has no diffusion to drain its charge while Metal2 and Metal3 are made, and
+closing-6's sign-off read antenna ratios up to 423 on such taps. A net
+that also loses a pin, as the pixel input's data nets do when a header data
+register leaves them, can have a stub that climbs to Metal4 before it meets
+the driver's side. Its stub then ends at the nearest Metal3 wire below the
+climb, and the wiring beyond stays on the net without a load. A via at that
+end whose lower pad would be left alone is cut with the stub, since it
+broke the Metal2 minimum area on ``net26172``.
 
 The same session then checks the chosen plan and stops, with nothing
 written, on any of:
@@ -1488,12 +1493,22 @@ patch of an untouched net planted over the first rewired register pin.
 
 The antenna rules are checked on every changed net once the wiring is
 spliced, with the rule deck's ratios (``check_antennas``), tapped base nets
-included. Any net over a ratio stops the ECO with nothing written. No
-antenna estimate is made before routing, and the ECO adds no diode, so a
-miss there means another spare choice.
+included. The router knows no antenna rule, and a gate at the end of a long
+Metal2 leg that meets its driver only through Metal3 can collect more than
+the cumulative ratio of 200 allows (about 230 um of Metal2 on a ``mux2``
+input). The global router's jumper repair (``repair_antennas
+-jumper_only``) inserts none there on closing-6's A. Each net with a Metal2
+miss therefore loses its new wiring and is routed again in a second scratch
+session, with a Metal2 blockage ring 2 um wide around each such pin and a
+hole 0.6 um beyond the pin, so that the route climbs to Metal3 at the pin
+(``eco_tap_17_rep`` on closing-6's A and B, 204 before). A pin with another terminal of its net inside the ring gets no ring.
+Any net still over a ratio then stops the ECO with nothing written. The ECO
+adds no diode, and no antenna estimate is made before routing. The report
+gives each changed net's worst cumulative ratio against its limit.
 
 After the flow's report and GDS steps, the result is extracted and timed in
-sessions of their own. The timing phase stops the make target on a negative
+sessions of their own, and the report lists each changed net's worst wire
+delay to a load and its driver's slew there. The timing phase stops the make target on a negative
 setup or hold slack at either corner, or on more pins over a Liberty slew or
 capacitance limit than the start had. The database is written by then, and
 the report marks it as stopped.
@@ -1503,7 +1518,8 @@ Each spare flip-flop will hang on a spare clock gate
 on a tie-low, with an unloaded tie-high beside it. The ECO walks back from
 each flip-flop it uses through clock buffers to the gate's GCLK and moves
 the gate's GATE pin to the tie-high's net, routed like every other new
-connection. The report lists the opened gates. The bases do not carry these
-gates yet, so ``make a1-gate-check`` adds them to a copy of the start and
-runs the ECO's precheck on it. The gates and their ties are never taken as
+connection. The report lists the opened gates. ``make a1-gate-check`` runs
+the ECO's precheck on a copy of the start and adds the gates first to a
+base that has none (closing-6's bases carry 69, and on closing-6's A it
+found 4 flops in use on 2 gates, both opened). The gates and their ties are never taken as
 spare logic.

@@ -90,6 +90,58 @@ if {$phase eq "timing"} {
       }
     }
   }
+  # Time each changed net on the extraction
+  # The wire delay is the latest arrival at a load less the driver's, over
+  # both edges and both corners.
+  set net_file $::env(RESULTS_DIR)/eco_metal_nets.txt
+  if {$label eq "after"} {
+    if {![file exists $net_file]} {
+      error "eco_metal: no list of changed nets $net_file"
+    }
+    set file [open $net_file]
+    set net_names [read $file]
+    close $file
+    set delay_lines {}
+    foreach name $net_names {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        lappend delay_lines [format "%-60s %-44s %9s %9s" $name - "not found" -]
+        continue
+      }
+      set driver ""
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+          set driver $pin
+        } else {
+          lappend loads $pin
+        }
+      }
+      if {$driver eq "" || ![llength $loads]} {
+        lappend delay_lines [format "%-60s %-44s %9s %9s" $name \
+          [expr {$driver eq "" ? "-" : [get_full_name $driver]}] "no load" -]
+        continue
+      }
+      set wire ""
+      foreach edge {rise fall} {
+        set start [get_property $driver arrival_max_$edge]
+        foreach pin $loads {
+          set end [get_property $pin arrival_max_$edge]
+          if {[string is double -strict $start] && [string is double -strict $end] && abs($start) < 1e6
+              && abs($end) < 1e6 && ($wire eq "" || $end - $start > $wire)} {
+            set wire [expr {$end - $start}]
+          }
+        }
+      }
+      lappend delay_lines [format "%-60s %-44s %9s %9.3f" $name [get_full_name $driver] \
+        [expr {$wire eq "" ? "untimed" : [format %.3f $wire]}] [get_property $driver slew_max]]
+    }
+    set file [open $report_dir/eco_metal_delay_after.txt w]
+    puts $file [join $delay_lines "\n"]
+    close $file
+    puts "eco_metal: wire delay of [llength $delay_lines] changed nets timed"
+  }
+
   # Count the Liberty limits broken
   lappend lines [format "%s liberty slew %d" $label [sta::max_slew_violation_count]]
   lappend lines [format "%s liberty capacitance %d" $label [sta::max_capacitance_violation_count]]
@@ -149,6 +201,11 @@ if {$phase eq "timing"} {
         }
       }
     }
+    lappend lines "" "Changed nets on the extraction (worst wire delay to a load and driver slew in ns)" ""
+    lappend lines [format "%-60s %-44s %9s %9s" "Net" "Driver" "Wire" "Slew"]
+    set file [open $report_dir/eco_metal_delay_after.txt]
+    lappend lines {*}[split [string trimright [read $file]] "\n"]
+    close $file
     lappend lines "" [format "%-26s %8s %8s" "Liberty limit" "Before" "After"]
     set stops {}
     foreach kind {slew capacitance} {
@@ -1085,8 +1142,8 @@ puts "eco_metal: [llength $changes] pins change net, [dict size $leaving] nets l
 # Check the held layers before any edit
 # Only the stub to a leaving pin may be cut, and only on Metal1 to Metal3. A
 # net that also gains a branch keeps its wiring up to the branch's port.
-set anchors [eco_metal::anchors $joining $leaving]
-lassign [eco_metal::stubs $leaving $anchors] stubs refused
+lassign [eco_metal::anchors $joining $leaving] anchors stops
+lassign [eco_metal::stubs $leaving $anchors $stops] stubs refused
 if {[llength $refused]} {
   foreach entry $refused {
     lassign $entry name terms layers
@@ -1188,6 +1245,11 @@ dict for {name entry} $stubs {
       }
     }
     lappend term_boxes [list $anchor]
+  }
+  if {[dict exists $stops $name]} {
+    foreach box [dict get $stops $name] {
+      lappend term_boxes [list $box]
+    }
   }
   lassign [eco_metal::prune $kept $term_boxes] kept pruned
   foreach piece $pruned {
@@ -1341,6 +1403,110 @@ dict for {name entry} $stubs {
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 lassign [eco_metal::route_changes $joining $kept $ports $rejoin $::env(RESULTS_DIR)/eco_metal_scratch $threads] \
   added markers specs held windows
+
+# Route again the branches whose gates break an antenna ratio on Metal2
+# The router knows no antenna rule, so a gate at the end of a long Metal2
+# leg that meets its driver only through Metal3 can collect more than the
+# ratio allows (eco_tap_17_rep on closing-6's A, 204 against 200). Such a
+# net loses its new wiring and is routed once more with a Metal2 ring around
+# each such pin. The antenna check below stays the stop.
+proc antenna_pins {name path} {
+  file delete -force $path
+  set count [check_antennas -verbose -net $name -report_file $path]
+  if {![file exists $path]} {
+    error "eco_metal: no antenna report for $name"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set pins [dict create]
+  set worst {0.0 0.0 - -}
+  set pin ""
+  set layer ""
+  set ratio ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set layer ""
+    } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+      set ratio ""
+    } elseif {[regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[regexp {^\s*Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      if {$ratio eq "" || $pin eq "" || $layer eq ""} {
+        error "eco_metal: antenna report line without its pin, layer and ratio: $line"
+      }
+      if {$limit > 0 && $ratio / $limit > [lindex $worst 0] / max([lindex $worst 1], 1e-9)} {
+        set worst [list $ratio $limit $layer $pin]
+      }
+    }
+    if {[string match *(VIOLATED)* $line]} {
+      if {$pin eq "" || $layer eq ""} {
+        error "eco_metal: antenna report line without its pin and layer: $line"
+      }
+      dict lappend pins $pin $layer
+    }
+  }
+  if {$count && ![dict size $pins]} {
+    error "eco_metal: check_antennas counts $count violations on $name, but its report names none"
+  }
+  return [list $count $pins $worst]
+}
+set ring_pins {}
+set ring_nets [dict create]
+set report_path $::env(RESULTS_DIR)/eco_metal_antenna.rpt
+dict for {name pieces} $added {
+  dict for {pin layers} [lindex [antenna_pins $name $report_path] 1] {
+    puts "eco_metal: $name breaks an antenna ratio at $pin on [join [lsort -unique $layers] {, }]"
+    if {[lsearch -exact $layers Metal2] >= 0 || [lsearch -exact $layers Via2] >= 0} {
+      lappend ring_pins $pin
+      dict set ring_nets $name 1
+    }
+  }
+}
+if {[dict size $ring_nets]} {
+  set blockages {}
+  set again_joining [dict create]
+  set again_kept [dict create]
+  set again_rejoin [dict create]
+  foreach pin $ring_pins {
+    set ring [eco_metal::antenna_ring [eco_metal::find_term $pin]]
+    if {![llength $ring]} {
+      puts "eco_metal: $pin has another terminal of its net beside it and gets no ring"
+    }
+    lappend blockages {*}$ring
+  }
+  dict for {name flag} $ring_nets {
+    if {[dict exists $kept $name]} {
+      dict set again_kept $name [dict get $kept $name]
+    } elseif {[dict exists $wires_before $name]} {
+      dict set again_kept $name [dict get $wires_before $name]
+    } else {
+      dict set again_kept $name {}
+    }
+    if {[dict exists $joining $name]} {
+      dict set again_joining $name [dict get $joining $name]
+    }
+    if {[dict exists $rejoin $name]} {
+      dict set again_rejoin $name [dict get $rejoin $name]
+    }
+  }
+  puts "eco_metal: [dict size $ring_nets] nets routed again with Metal2 rings around [llength $ring_pins] pins"
+  lassign [eco_metal::route_changes $again_joining $again_kept $ports $again_rejoin \
+    $::env(RESULTS_DIR)/eco_metal_scratch_again $threads $blockages] again_added again_markers again_specs again_held
+  dict for {name pieces} $again_added {
+    dict set added $name $pieces
+  }
+  set markers [lmap marker $markers {
+    set stale 0
+    foreach source [lindex $marker 1] {
+      if {[dict exists $ring_nets [regsub {__held$} $source ""]]} {
+        set stale 1
+      }
+    }
+    expr {$stale ? [continue] : $marker}
+  }]
+  lappend markers {*}$again_markers
+  set held [dict merge $held $again_held]
+}
 
 # Sort the router's markers
 # A short between a net and its own holder is left out where the marker lies
@@ -1556,8 +1722,11 @@ foreach text [dict keys $check_markers] {
 # The router's own rules hold no antenna rule, so the rule deck's ratios are
 # checked here on the spliced wiring, tapped base nets included.
 set antenna_nets {}
+set antenna_worst [dict create]
 dict for {name flag} $touched {
-  if {[check_antennas -net $name]} {
+  lassign [antenna_pins $name $report_path] count pins worst
+  dict set antenna_worst $name $worst
+  if {$count} {
     lappend antenna_nets $name
     lappend problems "antenna: net $name breaks an antenna rule"
   }
@@ -1578,6 +1747,11 @@ set file [open $report_dir/eco_metal_checksum.txt w]
 puts $file [eco_metal::signature]
 close $file
 puts "eco_metal: written $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# Write the changed nets that the timing phase times
+set file [open $::env(RESULTS_DIR)/eco_metal_nets.txt w]
+puts $file [lmap name [lsort [dict keys $touched]] {string map {\\ ""} $name}]
+close $file
 
 # Write the pins whose paths the timing phase reports
 set file [open $::env(ECO_METAL_PINS) w]
@@ -1644,10 +1818,16 @@ if {[llength $opened_gates]} {
 } else {
   lappend lines "None: no flop in use hangs on a spare clock gate."
 }
-lappend lines "" "Nets changed (router pieces: segments, vias and patches; new segment length in um)" ""
-lappend lines [format "%-60s %8s %8s %9s %9s %9s" "Net" "Added" "Removed" "Metal1" "Metal2" "Metal3"]
+lappend lines "" "Nets changed (router pieces: segments, vias and patches; new segment length in um; worst\
+  cumulative antenna ratio against its limit, with its layer)" ""
+lappend lines [format "%-60s %8s %8s %9s %9s %9s %9s %9s %-8s" "Net" "Added" "Removed" "Metal1" "Metal2" "Metal3" \
+  "Antenna" "Limit" "Layer"]
 foreach entry [lsort -index 0 $net_lines] {
-  lappend lines [format "%-60s %8d %8d %9.1f %9.1f %9.1f" {*}$entry]
+  set worst {0.0 0.0 -}
+  if {[dict exists $antenna_worst [lindex $entry 0]]} {
+    set worst [dict get $antenna_worst [lindex $entry 0]]
+  }
+  lappend lines [format "%-60s %8d %8d %9.1f %9.1f %9.1f %9.1f %9.1f %-8s" {*}$entry {*}[lrange $worst 0 2]]
 }
 lappend lines "" "Layers changed" ""
 lappend lines [format "%-10s %8s %8s %s" "Layer" "Added" "Removed" "Status"]
