@@ -22,10 +22,15 @@ What the run gave
      - Own checks
    * - ``ftrk`` (A)
      - SIGNOFF FAIL, 26 passed, failed: grid, ir; open: record
-     - OWN_A
+     - every check passed: views, idle power 9.0% of full load, four-state
+       simulation, scan flush, clock tree report in both modes at both
+       corners (``clk_core`` spread 0.585 ns, SRAM lead 0.219 ns,
+       ``clk_fabric`` 0.495 ns), floorplan check, slow-net report
    * - ``ftrk_revb`` (B)
      - SIGNOFF FAIL, 26 passed, failed: grid, ir, slack; open: record
-     - OWN_B
+     - every check passed: views, idle power 9.0%, scan flush, clock tree
+       report (``clk_fabric`` 0.491 ns), floorplan check with B's pin
+       edges, ECO disturbance 111 cells added or moved (0.169%)
    * - ``ftrk_a1``, ``ftrk_b1``
      - not run: the ECO stopped before writing a database
      - failed for want of a database
@@ -82,6 +87,22 @@ difference (``runs/closing_7_equiv.rst``). The column-select broadcast
 (item 5) was traced to the timing-driven placer's buffer chains
 (``runs/closing_7_broadcast.rst``). Its worst slew at sign-off is now on
 the tree's own level-2 and level-3 nets over the line-buffer macros.
+
+The fabric lift of the base ECO put 34 buffers on the fabric leaf nets and
+took the fabric spread in the clock tree report from dev-7's 0.601 ns to
+0.495 ns. Round 1 of the base ECO then read -0.072 ns (dev-7: -0.026 ns),
+and round 2 brought it to +0.009 ns.
+
+Slow nets
+---------
+
+``make slow-nets``, in A's own checks, lists 216 data nets over 0.75 ns at
+the slow corner on sign-off's extraction (``runs/closing_7_slow_nets.tsv``,
+written by ``scripts/slow_nets.tcl``): 133 driven by the timing-driven
+placer's buffers, 72 by synthesized cells, four by broadcast tree buffers,
+three by the base ECO's repair, two by placement repair, one by hold repair
+at the tree step and one other. Every one was made before detailed routing
+and kept by every later repair step, whose slew limits lie above 0.75 ns.
 
 Before and after
 ----------------

@@ -49,51 +49,86 @@ exception named that buffer, with the reason (commit 2545f65). Since commit
 placer put in, and the exception names no placer instance (revision B's
 frozen check passed so in dev-s2).
 
-## After release 1.3: spare cells and steppings A1 and B1 (not signed off)
+## After release 1.3: spare cells, steppings A1 and B1 (not signed off)
 
 The commits after release 1.3 add spare islands to both bases, hang the
 spare flip-flops on spare clock gates that are closed in the base, and make
 the ALL_TILES change (register 0x07 DETECT_MODE) as two metal-only
 steppings, A1 on revision A and B1 on revision B. The specification
-(sections "Spare cells", "Spare clock gates" and "Metal-only steppings"),
-the interface and review rows S1 to S5 and T1 to T3 describe them. This
-state is **not signed off**, and release 1.3 stays the current release.
-Figures come from run closing-6 (one `make signoff` of commit a9e5bf3,
-`runs/closing_6.rst`) unless they name another run:
+(sections "Spare cells", "Spare clock gates", "Column-select broadcast" and
+"Metal-only steppings"), the interface and review rows S1 to S5, T1 to T3
+and U1 to U4 describe them. This state is **not signed off**, and release
+1.3 stays the current release.
 
-- Revisions A and B with closed spare gates pass every sign-off check but
-  `record`, whose figures the spares move (`SIGNOFF OPEN`, 28 and 29
-  checks passed; B signed off by hand on the same build after a make race
-  in its GDS step). Setup +0.053 ns, hold +0.038 ns on both. Clock-pin
-  slew passes in both modes, the spare flip-flops included (worst 45.7 ps
-  at a spare in shift mode, typical corner).
-- Idle power of A is 9.1% of full load, within the 9.4% allowed (closing-5
-  8.4%, dev-s2 13.8%); the closed gates take 0.078 mW and the spare cells
-  0.043 mW in idle. Every own check of A passes. B's own checks did not run
-  in full, and its floorplan check fails: B's 37 record port buffers on the
-  north edge lie up to 355 um from a fabric spare flip-flop, two islands
-  near them carry one clock, and the check holds A's pin edges on B.
-- The spares cost 31,900 um2 of cell area against release 1.3 rebuilt from
-  its commit (`runs/dev_s3.rst`): islands 19,008, spare gates 1,043, chain
-  buffers 328, spare branch buffers 11,465. Setup moves from run to run on
-  the window unit's column broadcast (+0.428 ns in dev-s3, +0.053 ns in
-  closing-6), not on a spare.
-- The timer holds a spare gate's output constant whenever GATE is low,
-  whatever SCE is, so the constraints hold GATE high in shift and in the
-  flow. Sign-off warns about this case analysis on each gate (STA-1521)
-  and times the spare flip-flops in shift mode through it.
-- Steppings A1 and B1 were not built in closing-6: a make race started the
-  ECO before its map (fixed since). The ECO of commit 73f28d3, run
-  afterwards on closing-6's A and B, routes clean, takes 34 spares and
-  opens three spare gates (`runs/spares_a1.png`), and their sign-off
-  passes every check but equivalence with the patched RTL (the eight
-  header data registers), setup (-1.521 ns at the slow corner, 11
-  endpoints), antenna (3 new nets) and electrical (2 pins over 300 fF, one
-  fanout of 9). Their own checks and idle power have not run.
-- `signoff/pending` lists each open item.
+The latest run, closing-7 (one `make signoff` of commit 652b5c7,
+`runs/closing_7.rst`), gave:
+
+- Revision A: SIGNOFF FAIL, 26 checks passed, failed `grid` and `ir`,
+  `record` open. The 61 buffers of the new column-select broadcast trees
+  were left off the supply nets (set `dont_touch` before `global_connect`).
+  Commit 3a6b1f7 fixes that. Setup +0.009 ns, hold +0.042 ns, DRC and LVS
+  pass.
+- Revision B: as A, and `slack` fails by 2.5 ps (-0.0025 ns) on the path
+  from the track-state read register to the commit decision, which A
+  passes by 9 ps.
+- A1 and B1: not built. The ECO stopped in the spare choice, finding every
+  fabric spare flip-flop blocked on closing-7's bases. The same ECO code
+  (commit 3fde877) builds A1 and B1 on closing-6's bases, where sign-off's
+  timing, electrical, antenna, equivalence and RTL checks pass (run eco-4:
+  setup +0.029 ns, hold +0.038 ns, 9,280 of 9,280 registers proved).
+- Own checks of A and B: every one passes (idle power 9.0% of full load on
+  both, clock spreads 0.585 ns on clk_core and 0.495 ns on clk_fabric, SRAM
+  lead 0.219 ns, floorplan check on each revision's own pin edges, scan
+  flush, four-state simulation, ECO disturbance 0.169%).
+
+What the third attempt changed, each with the run that showed it:
+
+- The steppings' equivalence miss of closing-6 was a pairing miss of the
+  staged ALL_TILES bit (no reset in the RTL, a reset on its spare), not a
+  function difference (`runs/closing_7_equiv.rst`). The patch now codes
+  DETECT_MODE as a set bit and a clear bit of the written kind, both reset
+  by the fabric reset, and `make a1-take-reset` races a fabric reset
+  against the take with each bit forced clear first (fails on the old
+  patch, passes on the new).
+- The ECO chooses spares by timing trials on the start's extraction,
+  counts the idle cost of the gates it opens, splits fanouts over 8, joins
+  taps on wiring that reaches the driver on Metal1 to Metal3, routes again
+  with a Metal2 ring where a gate breaks an antenna ratio, and stops before
+  and after routing on a slack, limit or antenna miss
+  (`make a1-timing-stop` shows the stop on closing-6's distance choice,
+  -3.975 ns).
+- Islands are planned on both revisions' record port buffers, and the
+  floorplan check reads each revision's own pin edges (`make
+  spares-clock-bad` shows it failing on an island stripped to one clock).
+  Reset tree cells count as no clock's logic (dev-7's reset buffer at the
+  south edge, 560 um from a fabric spare, failed the check before).
+- The column select is built as planned buffer trees after global
+  placement (`runs/closing_7_broadcast.rst`). The old worst path gained
+  about 2 ns, and the worst path is now the track-state read to the commit
+  decision, +0.009 ns in closing-7 and +0.191 ns in the helper run
+  closing-7-broadcast. The target of +0.15 ns is missed. `make slow-nets`
+  lists the data nets over 0.75 ns (215 in dev-7, 133 of them from the
+  timing-driven placer's buffers).
+- The base ECO repeats its round while setup reads negative (up to three)
+  and lifts early fabric registers behind a buffer (dev-7's fabric spread
+  of 0.601 ns against 0.6 before).
+
+`signoff/pending` lists each open item.
 
 ## Runs behind the figures
 
+- **closing-7**: one `make signoff` in a clean clone of 652b5c7, `build/`
+  a link to an empty folder under `/var/cache`, 8 flow threads
+  (`runs/closing_7.rst`). Both bases fail on the broadcast buffers'
+  supplies, and the steppings stop in the spare choice.
+- **dev-7**: the bases with broadcast trees and islands for both revisions,
+  which decided the reset rule, the ECO rounds and the fabric lift
+  (`runs/dev_7.rst`).
+- **closing-7-broadcast**: the broadcast traced and built as trees (helper
+  run, `runs/closing_7_broadcast.rst`).
+- **eco-4**: the ECO of 3fde877 on closing-6's A and B, with sign-off of
+  timing, electrical, antenna, equivalence and RTL on both (helper runs,
+  figures in `signoff/pending` and the specification, "Metal-only ECO").
 - **closing-6**: one `make signoff` in a clean clone of a9e5bf3, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads
   (`runs/closing_6.rst`). Its steppings were not built.
@@ -170,6 +205,22 @@ taps; the clock tree report lists each SRAM's lead against the registers'
 mean and its own tap; `make rc-correlation` and `make worst-paths` report
 the estimates and the worst paths at global route.
 
+Open after closing-7 (`runs/closing_7.rst`, commit 652b5c7), none of
+which touches release 1.3:
+
+- Both bases fail `grid` and `ir` on the broadcast buffers' supply pins,
+  fixed in 3a6b1f7 but not yet run through sign-off (run closing-8 was
+  started from that commit).
+- Revision B misses setup by 2.5 ps on the track-state read path, which A
+  meets by 9 ps. B's flow has no timing round on its own extraction, and
+  A's margin on that path moves from placement to placement.
+- The steppings stop in the spare choice on closing-7's bases (every fabric
+  spare flip-flop blocked). They build and pass sign-off's timing,
+  electrical, antenna, equivalence and RTL checks only on closing-6's bases
+  (eco-4). Their own checks and idle power are unmeasured.
+- A's setup target of +0.15 ns is missed (+0.009 ns).
+- No `--record` or `--release` has run on the spare-carrying bases.
+
 Open, from closing-5 (`runs/closing_5.rst`):
 
 - The clk_core taps do not all agree within 0.1 ns between global route and
@@ -210,17 +261,21 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow-final` | every stage of revision A to GDS, with the ECO stage |
 | `make revb` | revision B by ECO on revision A's final database, into `build/revb/` |
 | `make signoff` | both revisions and both steppings to GDS, `signoff` on all four, and the project's own checks |
-| `make a1`, `make b1` | stepping A1 or B1 by metal-only ECO on revision A's or B's final database, into `build/a1/` or `build/b1/` (the router does not yet finish) |
+| `make a1`, `make b1` | stepping A1 or B1 by metal-only ECO on revision A's or B's final database, into `build/a1/` or `build/b1/` (stops on closing-7's bases, builds on closing-6's) |
 | `make a1-precheck-stop` | shows the ECO's held-layer precheck stopping on a bad input |
+| `make a1-timing-stop` | shows the ECO's timing estimate stopping on the spare choice by distance alone |
+| `make a1-take-reset` | races a fabric reset against the core's take of DETECT_MODE, with each written bit forced clear first |
 | `make a1-function`, `make a1-ci` | the patched testbench, coverage and mutants, and the patch's share of CI |
 | `make spares-bad` | shows the floorplan check failing on a placed database with one spare island removed |
+| `make spares-clock-bad` | shows the floorplan check failing on a copy with an island near a record port stripped to one clock |
+| `make slow-nets` | lists the data nets over 0.75 ns at the slow corner on sign-off's extraction, with the step that made each driver |
 | `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
 | `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
 | `make rc-correlation` | global-route estimates against the ECO start's extraction, by class of net and by endpoint, with a fit of the layer values (`build/corr/report.rst`; `--fit-tcl` of `scripts/rc_correlation.py` writes `flow/layer_rc.tcl`) |
 | `make worst-paths` | the 20 worst setup paths at global route with the buffers on them |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
-`make ci` (through `.ci/run`, with an empty HOME) took 15 minutes on this machine in a clean clone of commit 3db9a60, the patch's share included, and passed (11 minutes at the release commit f2e46b9).
+`make ci` (through `.ci/run`, with an empty HOME) took 18.5 minutes on this machine in a clean clone of commit e819c92, beside a flow run, the patch's share included, and passed (15 minutes at 3db9a60, 11 minutes at the release commit f2e46b9).
 `make signoff` took about two hours (closing-5), and each `signoff run` on its
 build about a quarter of an hour. `build/` is a scratch
 folder and is never committed.
