@@ -104,6 +104,10 @@ three by the base ECO's repair, two by placement repair, one by hold repair
 at the tree step and one other. Every one was made before detailed routing
 and kept by every later repair step, whose slew limits lie above 0.75 ns.
 
+``runs/spares_closing_7.png`` draws revision A's final placement with the
+64 islands (20 with flip-flops of both clocks), the 23 spare gates and their
+branches (``make placement-pictures`` with ``-rd spares=1``).
+
 Before and after
 ----------------
 
@@ -152,5 +156,7 @@ Not run or unchecked
 
 No stepping database was written, so ``signoff`` of A1 and B1, their views,
 idle power, scan flush, clock tree report, floorplan check and report check
-did not run. No layout picture of A1 comes from this run. ``--record`` and
+did not run. No layout picture of A1 comes from this run, so the picture
+of the used spares, repeaters and opened gates is still that of closing-6's
+A1 (``runs/spares_a1.png``). ``--record`` and
 ``--release`` were not run, since neither base signs off.

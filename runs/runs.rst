@@ -440,3 +440,12 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``dev_7.rst``
+   * - closing-7
+     - make signoff of 652b5c7: A and B fail grid and ir (broadcast buffers off the supply nets), B misses setup by 2.5 ps, A1 and B1 stop in the spare choice; every own check of A and B passes
+     - +0.009 (A), -0.0025 (B)
+     - 0.000 (A), -0.002 (B)
+     - +0.042
+     - 0
+     - 0 (deck)
+     - 1.26
+     - ``closing_7.rst``
