@@ -288,7 +288,9 @@ capacitance margin) gets a ``buf_4`` beside the pin, named
 In the ECO stage every clock net is kept from repair, and the electrical
 rules are repaired once more after the hold repair. When the stage's
 electrical report fails after its reroute, or its own extraction reads a
-negative setup slack, another round reads the last round's database on an
+setup slack under 0.03 ns (``ECO_SETUP_GOAL``, room for revision B, whose
+ECO may not touch A's logic and read the same path 11.5 ps worse than A in
+run closing-7), another round reads the last round's database on an
 extraction of its own, sizes up the drivers of the nets over a limit or on
 failing paths, buffers those that have no larger size, and routes only
 those changes. At most three rounds run (``ECO_ROUNDS``). In run dev-7 the

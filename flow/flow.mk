@@ -66,10 +66,14 @@ redo-final:
 # wrote, so that sign-off can judge it, and then fails.
 # Later rounds, each from an extraction of its own, repair what the round
 # before left. One runs when the last round's report failed or its own
-# extraction reads a negative setup slack, up to ECO_ROUNDS in all, and the
-# last round's report then decides. Run dev-7's first round ended at
-# -0.026 ns with a passing electrical report, and its second at +0.004 ns.
+# extraction reads a setup slack under ECO_SETUP_GOAL, up to ECO_ROUNDS in
+# all, and the last round's report then decides. Run dev-7's first round
+# ended at -0.026 ns with a passing electrical report, and its second at
+# +0.004 ns. The goal keeps room for revision B, whose ECO may not touch
+# A's logic: in closing-7 B read the same path 11.5 ps worse than A's
+# +0.009 ns.
 ECO_ROUNDS ?= 3
+ECO_SETUP_GOAL ?= 0.03
 ECO_LOG_DIR = $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base
 flow-eco:
 	rm -f $(ECO_LOG) $(ECO_LOG_DIR)/5_4_eco_[0-9].log
@@ -80,7 +84,7 @@ flow-eco:
 	while :; do \
 	  setup=$$(sed -n "/^eco: after round $$round, extracted/,\$$p" $$last | awk '/^worst slack max/ {print $$4}' | tail -1); \
 	  echo "flow-eco: setup slack after round $$round: $${setup:-missing}"; \
-	  if grep -q "^eco: done" $$last && [ -n "$$setup" ] && awk "BEGIN {exit !($$setup >= 0)}"; then break; fi; \
+	  if grep -q "^eco: done" $$last && [ -n "$$setup" ] && awk "BEGIN {exit !($$setup >= $(ECO_SETUP_GOAL))}"; then break; fi; \
 	  [ $$round -lt $(ECO_ROUNDS) ] || break; \
 	  round=$$((round + 1)); last=$(ECO_LOG_DIR)/5_4_eco_$$round.log; \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract \
