@@ -212,8 +212,9 @@ which touches release 1.3:
   fixed in 3a6b1f7 but not yet run through sign-off (run closing-8 was
   started from that commit).
 - Revision B misses setup by 2.5 ps on the track-state read path, which A
-  meets by 9 ps. B's flow has no timing round on its own extraction, and
-  A's margin on that path moves from placement to placement.
+  meets by 9 ps. B's ECO may not touch A's logic, and A's margin on that
+  path moves from placement to placement. Since ee4bcc4 A's base ECO
+  repeats its round until setup reads 0.03 ns, which no run has tried yet.
 - The steppings stop in the spare choice on closing-7's bases (every fabric
   spare flip-flop blocked). They build and pass sign-off's timing,
   electrical, antenna, equivalence and RTL checks only on closing-6's bases
