@@ -88,7 +88,7 @@ own-checks-a:
 	$(MAKE) --no-print-directory slow-nets || status=1; \
 	exit $$status
 
-REVB_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_revb.cfg
+REVB_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_revb.cfg CHECK_A_ODB=$(abspath $(REVB_START))/6_final.odb
 own-checks-b:
 	status=0; \
 	$(MAKE) --no-print-directory views-b || status=1; \
@@ -109,7 +109,7 @@ own-checks-a1 own-checks-b1: own-checks-%:
 	$(if $(filter a1,$*),scripts/four_state_sim.sh $(A1_SRC) || status=1;,\
 	  echo "own-checks-$*: the patched RTL's four-state simulation runs in own-checks-a1";) \
 	SCAN_FLUSH_WORK=build/scripts/scan/$* scripts/scan_flush.sh $(VIEWS_$(STEPPING_$*)_DIR)/ftrk.v || status=1; \
-	$(call own_layout_checks,$*,$(VIEWS_$(STEPPING_$*)_ODB),$(VIEWS_$(STEPPING_$*)_DIR)/ftrk_slow.spef,1,$(STEP_$(STEPPING_$*)_ARGS)) \
+	$(call own_layout_checks,$*,$(VIEWS_$(STEPPING_$*)_ODB),$(VIEWS_$(STEPPING_$*)_DIR)/ftrk_slow.spef,1,$(STEP_$(STEPPING_$*)_ARGS) $(if $(filter b1,$*),CHECK_A_ODB=$(abspath $(REVB_START))/6_final.odb)) \
 	$(MAKE) --no-print-directory $*-report-check || status=1; \
 	exit $$status
 

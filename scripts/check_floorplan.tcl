@@ -515,9 +515,31 @@ verdict [expr {![llength $wrong]}] \
 # Cells move in legalization and repair after the insertion decided, so an
 # island within 20 um of the reach either way may hold either count. The
 # unit points are the insertion's own: the units' cells and fabric cells of
-# this database, and the places of revision B's record port buffers.
+# this database, and the places of revision B's record port buffers. On
+# revision B, whose ECO moved A's record port buffers away, their places in
+# revision A's database (CHECK_A_ODB) are added, so that both revisions are
+# judged against the same union.
 set logic_cells [spares::logic_cells]
 set unit_points [spares::unit_points $logic_cells]
+if {$revision eq "B"} {
+  if {![info exists ::env(CHECK_A_ODB)] || ![file readable $::env(CHECK_A_ODB)]} {
+    error "check_floorplan: revision B needs CHECK_A_ODB, a readable database of revision A"
+  }
+  set a_db [odb::dbDatabase_create]
+  odb::read_db $a_db $::env(CHECK_A_ODB)
+  set a_buffers 0
+  foreach inst [[[$a_db getChip] getBlock] getInsts] {
+    if {[regexp {^port_(in|out)_trk_} [$inst getName]]} {
+      lappend unit_points {*}[spares::centre $inst]
+      incr a_buffers
+    }
+  }
+  odb::dbDatabase_destroy $a_db
+  if {!$a_buffers} {
+    error "check_floorplan: no record port buffer in $::env(CHECK_A_ODB)"
+  }
+  puts "check_floorplan: $a_buffers record port buffers of revision A added to the unit points"
+}
 set wrong {}
 dict for {island kinds} $islands {
   set xs {}
