@@ -1042,7 +1042,9 @@ inverters) belong to none. The core reset also feeds the fabric's
 synchronizer of it, so without the reset rule every buffer of the core
 reset tree would count as fabric logic. In run dev-7 a core reset buffer
 that the base ECO put at the south edge then lay 560 um from any fabric
-spare flip-flop, and the floorplan check of both revisions failed on it. The islands stand on the even points of a
+spare flip-flop, and the floorplan check of both revisions failed on it.
+
+The islands stand on the even points of a
 square lattice, whose farthest point from the nearest even point is one step
 (Manhattan), so the step is the reach less an allowance of 25 um for the
 island's own extent, the 10 um sampling of the coverage check and
@@ -1117,11 +1119,12 @@ the record pins on the east edge for A and on the north edge for B, and the
 pin order file in ``FLOW_PIN_ORDER`` must place them on the same edge. The
 own checks of B and B1 pass both variables.
 
-On a revision B database the unit points come from that database, whose
-record port buffers stand on the north edge. Revision A's record port
-buffers on the east edge are then missing from them. On closing-6's
-placement of revision A they were the nearest unit point of no island, so
-every island's distance to the unit points was the same without them.
+On a revision B database, whose record port buffers stand on the north
+edge, the check also reads revision A's database (``CHECK_A_ODB``, passed
+by the own checks of B and B1) and adds A's 67 record port buffers on the
+east edge to the unit points, so that both revisions are judged against
+the same union. Without that database the check stops. Closing-7's B
+passes with them.
 
 ``make spares-bad`` shows the check failing on a copy of the placed database
 with one island removed, and ``make spares-clock-bad`` on a copy where
