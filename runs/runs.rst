@@ -449,3 +449,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.26
      - ``closing_7.rst``
+   * - dev-8
+     - a third base ECO round on a copy of closing-7's A, revision B on it, sign-off timing of both
+     - +0.091 (A), +0.079 (B)
+     - 0.000
+     - +0.042
+     - 0
+     - 0 (router)
+     -
+     - ``dev_8.rst``

@@ -121,6 +121,8 @@ What the third attempt changed, each with the run that showed it:
   a link to an empty folder under `/var/cache`, 8 flow threads
   (`runs/closing_7.rst`). Both bases fail on the broadcast buffers'
   supplies, and the steppings stop in the spare choice.
+- **dev-8**: a third base ECO round on a copy of closing-7's A, and
+  revision B on it (`runs/dev_8.rst`).
 - **dev-7**: the bases with broadcast trees and islands for both revisions,
   which decided the reset rule, the ECO rounds and the fabric lift
   (`runs/dev_7.rst`).
@@ -212,9 +214,11 @@ which touches release 1.3:
   fixed in 3a6b1f7 but not yet run through sign-off (run closing-8 was
   started from that commit).
 - Revision B misses setup by 2.5 ps on the track-state read path, which A
-  meets by 9 ps. B's ECO may not touch A's logic, and A's margin on that
-  path moves from placement to placement. Since ee4bcc4 A's base ECO
-  repeats its round until setup reads 0.03 ns, which no run has tried yet.
+  meets by 9 ps. B's ECO may not touch A's logic, so B keeps only A's
+  margin. Since ee4bcc4 A's base ECO repeats its round until setup reads
+  0.03 ns. A third round on a copy of closing-7's A (run dev-8,
+  `runs/dev_8.rst`) sized one driver and gave +0.091 ns on A and +0.079 ns
+  on B at sign-off (`timing` group only).
 - The steppings stop in the spare choice on closing-7's bases (every fabric
   spare flip-flop blocked). They build and pass sign-off's timing,
   electrical, antenna, equivalence and RTL checks only on closing-6's bases
