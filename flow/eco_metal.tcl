@@ -399,6 +399,7 @@ set metal3 [[$db getTech] findLayer Metal3]
 dict set keep_out Metal2 0
 dict set keep_out Metal3 [expr {[$metal3 getSpacing] + [$metal3 getWidth] / 2}]
 set covers [dict create]
+set cover_nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -421,6 +422,7 @@ foreach net [$block getNets] {
           if {$net_name ne [$net getName] && ![regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]]
               && [eco_metal::touch $grown $pin_box]} {
             dict lappend covers $spare,$pin,$layer [lrange $grown 1 4]
+            dict set cover_nets $spare,$pin,$layer [$net getName] 1
           }
         }
       }
@@ -428,6 +430,7 @@ foreach net [$block getNets] {
   }
 }
 set blocked [dict create]
+set blocked_by [dict create]
 dict for {key boxes} $covers {
   lassign [split $key ,] spare pin layer
   set reachable [lmap box [dict get $pin_boxes $spare,$pin] {lrange $box 1 4}]
@@ -436,6 +439,7 @@ dict for {key boxes} $covers {
   }
   if {$layer eq "Metal2" || ![llength $reachable]} {
     dict set blocked $spare $pin $layer
+    dict set blocked_by $spare,$pin [lsort [dict keys [dict get $cover_nets $key]]]
   }
 }
 set blocked_spares 0
@@ -462,7 +466,7 @@ dict for {spare pins} $blocked {
   dict for {pin layer} $pins {
     set net [[$inst findITerm $pin] getNet]
     if {$layer eq "Metal2" && $net ne "NULL" && [regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]]} {
-      dict set tie_blocked [$net getName] 1
+      dict set tie_blocked [$net getName] "$spare/$pin under [join [dict get $blocked_by $spare,$pin] {, }]"
     }
   }
 }
@@ -620,23 +624,32 @@ proc centroid {points} {
 # instead. A flop whose spare clock gate has its GATE or its tie-high's pin
 # blocked is not taken either, since opening the gate routes both. pins maps
 # each pin to its signal.
-proc spare_clear {name pins} {
+proc spare_block {name pins} {
   lassign [dict get $::spares $name] island type inst
   if {[string match flop_* $type]} {
     set gate [spare_clock_gate $inst]
-    if {$gate ne "NULL" && [string match spare_clkgate_* [$gate getName]]
-        && ([dict exists $::blocked [$gate getName] GATE] || [dict exists $::blocked [$gate getName]_hi])} {
-      return 0
+    if {$gate ne "NULL" && [string match spare_clkgate_* [$gate getName]]} {
+      set gate_name [$gate getName]
+      if {[dict exists $::blocked $gate_name GATE]} {
+        return "gate $gate_name/GATE under [dict get $::blocked $gate_name GATE] of\
+          [join [dict get $::blocked_by $gate_name,GATE] {, }]"
+      }
+      if {[gate_high $gate] eq ""} {
+        set pin [lindex [dict keys [dict get $::blocked ${gate_name}_hi]] 0]
+        return "tie-high ${gate_name}_hi/$pin under [dict get $::blocked ${gate_name}_hi $pin] of\
+          [join [dict get $::blocked_by ${gate_name}_hi,$pin] {, }], no clear tie-high within\
+          [um $::gate_high_reach] um"
+      }
     }
   }
   dict for {pin signal} $pins {
     if {[dict exists $::blocked $name $pin]} {
-      return 0
+      return "pin $pin under [dict get $::blocked $name $pin] of [join [dict get $::blocked_by $name,$pin] {, }]"
     }
     set term [$inst findITerm $pin]
     set net [$term getNet]
     if {$::reroute_ties && $net ne "NULL" && [dict exists $::tie_blocked [$net getName]]} {
-      return 0
+      return "pin $pin on tie net [$net getName], [dict get $::tie_blocked [$net getName]]"
     }
     if {$::reroute_ties && [dict exists $::constants $signal]} {
       set value [expr {[dict get $::constants $signal] ? "hi" : "lo"}]
@@ -647,7 +660,7 @@ proc spare_clear {name pins} {
         }
       }
       if {!$usable} {
-        return 0
+        return "pin $pin needs a clear $value tie in island $island"
       }
     }
     if {$net eq "NULL" || ![$term isInputSignal] || $::reroute_ties
@@ -669,10 +682,14 @@ proc spare_clear {name pins} {
       dict set ::stays_over "$name/$pin" $over
     }
     if {[dict get $::stays_over "$name/$pin"]} {
-      return 0
+      return "pin $pin under its own net's kept Metal2"
     }
   }
-  return 1
+  return ""
+}
+
+proc spare_clear {name pins} {
+  expr {[spare_block $name $pins] eq ""}
 }
 set stays_over [dict create]
 set reroute_ties 1
@@ -703,19 +720,91 @@ proc spare_clock_gate {flop} {
   return NULL
 }
 
-proc gate_high_net {gate} {
+# Choose the tie-high that opens a spare clock gate
+# The gate's own tie-high is taken when its pin is clear. Otherwise GATE goes
+# to the nearest other spare clock gate's tie-high with a clear pin, within
+# gate_high_reach of GATE, since the gates stand in rows near their clock
+# roots where a signal's Metal3 often crosses a whole row of tie-high pins
+# (closing-7's A, cfg_tdata[0] over five fabric tie-highs). Several opened
+# gates may share one tie-high.
+set gate_high_reach [expr {80 * $dbu}]
+set gate_high_choice [dict create]
+proc gate_high {gate} {
+  set name [$gate getName]
+  if {[dict exists $::gate_high_choice $name]} {
+    return [dict get $::gate_high_choice $name]
+  }
   set gate_net [[$gate findITerm GATE] getNet]
   set low [expr {$gate_net eq "NULL" ? "NULL" : [$gate_net getFirstOutput]}]
   if {$low eq "NULL" || [[[$low getInst] getMaster] getName] ne "sg13g2_tielo"} {
-    error "eco_metal: GATE of [$gate getName] is not driven by a tie-low"
+    error "eco_metal: GATE of $name is not driven by a tie-low"
   }
-  set high_name [regsub {_lo$} [[$low getInst] getName] _hi]
-  set high [$::block findInst $high_name]
-  if {$high eq "NULL" || [[$high getMaster] getName] ne "sg13g2_tiehi"} {
-    error "eco_metal: [$gate getName] has no tie-high $high_name beside its tie-low"
+  set own_name [regsub {_lo$} [[$low getInst] getName] _hi]
+  set own [$::block findInst $own_name]
+  if {$own eq "NULL" || [[$own getMaster] getName] ne "sg13g2_tiehi"} {
+    error "eco_metal: $name has no tie-high $own_name beside its tie-low"
   }
-  return [[output_term $high] getNet]
+  set chosen ""
+  if {![dict exists $::blocked $own_name]} {
+    set chosen $own
+  } else {
+    lassign [eco_metal::term_centre [$gate findITerm GATE]] gx gy
+    set best ""
+    foreach inst [$::block getInsts] {
+      set high_name [$inst getName]
+      if {![regexp {^spare_clkgate_[a-z]+_[0-9]+_hi$} $high_name] || [dict exists $::blocked $high_name]
+          || [[$inst getMaster] getName] ne "sg13g2_tiehi"} {
+        continue
+      }
+      set net [[output_term $inst] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+        continue
+      }
+      lassign [eco_metal::term_centre [output_term $inst]] hx hy
+      set distance [expr {abs($hx - $gx) + abs($hy - $gy)}]
+      if {$distance <= $::gate_high_reach && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $inst]
+      }
+    }
+    if {$best ne ""} {
+      set chosen [lindex $best 1]
+      puts "eco_metal: $name takes tie-high [$chosen getName], [um [lindex $best 0]] um away, since\
+        $own_name/L_HI is under [join [dict values [dict get $::blocked $own_name]] {, }] of\
+        [join [dict get $::blocked_by $own_name,L_HI] {, }]"
+    }
+  }
+  set result ""
+  if {$chosen ne ""} {
+    set net [[output_term $chosen] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+      error "eco_metal: the net of tie-high [$chosen getName] is missing or already has a load"
+    }
+    set result $net
+  }
+  dict set ::gate_high_choice $name $result
+  return $result
 }
+
+proc gate_high_net {gate} {
+  set net [gate_high $gate]
+  if {$net eq ""} {
+    error "eco_metal: [$gate getName] has no clear tie-high"
+  }
+  return $net
+}
+
+# Choose every gate's tie-high before any trial connects a pin
+set moved_highs 0
+foreach inst [$block getInsts] {
+  if {[string match spare_clkgate_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set net [gate_high $inst]
+    if {$net ne "" && [$net getName] ne "[$inst getName]_high"} {
+      incr moved_highs
+    }
+  }
+}
+puts "eco_metal: $moved_highs spare clock gates take another gate's tie-high,\
+  [llength [lsearch -all -exact [dict values $gate_high_choice] {}]] have no clear tie-high"
 
 # Pick the nearest free spare of a type: nearest island first
 proc pick_spare {type x y pins} {
@@ -814,6 +903,42 @@ proc place_items {} {
   }
   set ::free $free_before
   return $assignment
+}
+
+# Report what blocks each spare flop and spare clock gate
+set file [open $report_dir/eco_metal_blocks.txt w]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set name [$inst getName]
+  if {![string match spare_clkgate_* $name]} {
+    continue
+  }
+  set lines {}
+  if {[dict exists $blocked $name]} {
+    dict for {pin layer} [dict get $blocked $name] {
+      lappend lines "$pin under $layer of [join [dict get $blocked_by $name,$pin] {, }]"
+    }
+  }
+  set line "spare gate $name: [expr {[llength $lines] ? [join $lines {; }] : {clear}}]"
+  puts $file $line
+  puts "eco_metal: $line"
+}
+set flop_counts [dict create]
+dict for {name entry} $spares {
+  lassign $entry island type inst
+  if {![string match flop_* $type] || ![dict exists $free $name]} {
+    continue
+  }
+  set reason [spare_block $name {D {} Q {}}]
+  set line "spare $type $name: [expr {$reason eq {} ? {clear} : $reason}]"
+  puts $file $line
+  if {$type eq "flop_fabric"} {
+    puts "eco_metal: $line"
+  }
+  dict incr flop_counts "$type [expr {$reason eq {} ? {clear} : {blocked}}]"
+}
+close $file
+dict for {key count} $flop_counts {
+  puts "eco_metal: $key: $count"
 }
 
 set assignment [place_items]
@@ -1068,15 +1193,7 @@ dict for {item spare} $assignment {
   if {$low eq "NULL" || [[[$low getInst] getMaster] getName] ne "sg13g2_tielo"} {
     error "eco_metal: GATE of [$gate getName] is not driven by a tie-low"
   }
-  set high_name [regsub {_lo$} [[$low getInst] getName] _hi]
-  set high [$block findInst $high_name]
-  if {$high eq "NULL" || [[$high getMaster] getName] ne "sg13g2_tiehi"} {
-    error "eco_metal: [$gate getName] has no tie-high $high_name beside its tie-low"
-  }
-  set high_net [[output_term $high] getNet]
-  if {$high_net eq "NULL" || [llength [$high_net getITerms]] != 1 || [llength [$high_net getBTerms]]} {
-    error "eco_metal: the net of tie-high $high_name is missing or already has a load"
-  }
+  set high_net [gate_high_net $gate]
   lappend moves [list $gate_term [$high_net getName]]
   lappend opened_gates [list [$gate getName] $spare [$gate_net getName] [$high_net getName]]
   puts "eco_metal: $spare opens [$gate getName], GATE from [$gate_net getName] to [$high_net getName]"
