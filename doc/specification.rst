@@ -1356,7 +1356,12 @@ access point of the cell's own choosing and shorts there rather than move,
 which is how both spare outputs in dev-s2 failed. The island tie nets do
 not count as blocking wires, since each one the ECO touches is routed again
 whole. For the same reason a spare whose pin would leave or join a tie net
-with any pin under another net's Metal2 is not chosen.
+with any pin under another net's Metal2 is not chosen. A flip-flop is not
+chosen when its spare clock gate's GATE pin is blocked, or when no clear
+tie-high can open that gate (see the end of this section). The ECO writes
+the first rule that blocks each spare flip-flop and each blocked pin of the
+spare clock gates and their ties, with the blocking nets, to
+``eco_metal_blocks.txt`` in the reports folder.
 
 The spares are chosen in the ECO session, which reads the Liberty files,
 the start's constraints and the start's own extraction at the slow and fast
@@ -1518,7 +1523,14 @@ Each spare flip-flop will hang on a spare clock gate
 on a tie-low, with an unloaded tie-high beside it. The ECO walks back from
 each flip-flop it uses through clock buffers to the gate's GCLK and moves
 the gate's GATE pin to the tie-high's net, routed like every other new
-connection. The report lists the opened gates. ``make a1-gate-check`` runs
+connection. Where another net's wiring blocks that tie-high's pin, GATE
+moves instead to the net of the nearest other spare clock gate's tie-high
+with a clear pin, within 80 um of GATE, and several opened gates may share
+it. The gates stand in two rows near their clock roots, where one signal's
+Metal3 can cross a whole row of tie-high pins. On closing-7's A,
+``cfg_tdata[0]`` crosses five fabric tie-highs and the lifted clock net
+``clklift_eco_fabric_net30559`` a sixth, and with each gate's own tie-high
+no fabric flip-flop of the 40 was clear. The report lists the opened gates. ``make a1-gate-check`` runs
 the ECO's precheck on a copy of the start and adds the gates first to a
 base that has none (closing-6's bases carry 69, and on closing-6's A it
 found 4 flops in use on 2 gates, both opened). The gates and their ties are never taken as

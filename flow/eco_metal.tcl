@@ -472,6 +472,23 @@ dict for {spare pins} $blocked {
 }
 puts "eco_metal: [dict size $tie_blocked] island tie nets have a pin under another net's Metal2"
 
+# Mark the tie nets with wiring above Metal3
+# A tie net that is routed again whole loses all its wiring, which must lie
+# on Metal1 to Metal3 (spare_10_8_lo on closing-7's A climbs to Metal4).
+set tie_high_layers 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$|^spare_clkgate_[a-z]+_[0-9]+_(gate|high)$} $name]
+      || [eco_metal::stub_allowed [eco_metal::pieces $net] {}]} {
+    continue
+  }
+  if {![dict exists $tie_blocked $name]} {
+    dict set tie_blocked $name "wiring above Metal3"
+  }
+  incr tie_high_layers
+}
+puts "eco_metal: $tie_high_layers tie nets have wiring above Metal3"
+
 # Resolve the signals
 set signals [plan_get signals]
 set constants [plan_get constants]
@@ -634,11 +651,12 @@ proc spare_block {name pins} {
         return "gate $gate_name/GATE under [dict get $::blocked $gate_name GATE] of\
           [join [dict get $::blocked_by $gate_name,GATE] {, }]"
       }
+      set gate_net [[$gate findITerm GATE] getNet]
+      if {$gate_net ne "NULL" && [dict exists $::tie_blocked [$gate_net getName]]} {
+        return "gate $gate_name/GATE on tie net [$gate_net getName], [dict get $::tie_blocked [$gate_net getName]]"
+      }
       if {[gate_high $gate] eq ""} {
-        set pin [lindex [dict keys [dict get $::blocked ${gate_name}_hi]] 0]
-        return "tie-high ${gate_name}_hi/$pin under [dict get $::blocked ${gate_name}_hi $pin] of\
-          [join [dict get $::blocked_by ${gate_name}_hi,$pin] {, }], no clear tie-high within\
-          [um $::gate_high_reach] um"
+        return "tie-high [high_block ${gate_name}_hi], no clear tie-high within [um $::gate_high_reach] um"
       }
     }
   }
@@ -729,6 +747,13 @@ proc spare_clock_gate {flop} {
 # gates may share one tie-high.
 set gate_high_reach [expr {80 * $dbu}]
 set gate_high_choice [dict create]
+proc high_block {name} {
+  if {[dict exists $::blocked $name L_HI]} {
+    return "$name/L_HI is under [dict get $::blocked $name L_HI] of [join [dict get $::blocked_by $name,L_HI] {, }]"
+  }
+  set net [[output_term [$::block findInst $name]] getNet]
+  return "$name drives [$net getName], [dict get $::tie_blocked [$net getName]]"
+}
 proc gate_high {gate} {
   set name [$gate getName]
   if {[dict exists $::gate_high_choice $name]} {
@@ -745,7 +770,8 @@ proc gate_high {gate} {
     error "eco_metal: $name has no tie-high $own_name beside its tie-low"
   }
   set chosen ""
-  if {![dict exists $::blocked $own_name]} {
+  set own_net [[output_term $own] getNet]
+  if {![dict exists $::blocked $own_name] && $own_net ne "NULL" && ![dict exists $::tie_blocked [$own_net getName]]} {
     set chosen $own
   } else {
     lassign [eco_metal::term_centre [$gate findITerm GATE]] gx gy
@@ -757,7 +783,8 @@ proc gate_high {gate} {
         continue
       }
       set net [[output_term $inst] getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+      if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]
+          || [dict exists $::tie_blocked [$net getName]]} {
         continue
       }
       lassign [eco_metal::term_centre [output_term $inst]] hx hy
@@ -769,8 +796,7 @@ proc gate_high {gate} {
     if {$best ne ""} {
       set chosen [lindex $best 1]
       puts "eco_metal: $name takes tie-high [$chosen getName], [um [lindex $best 0]] um away, since\
-        $own_name/L_HI is under [join [dict values [dict get $::blocked $own_name]] {, }] of\
-        [join [dict get $::blocked_by $own_name,L_HI] {, }]"
+        [high_block $own_name]"
     }
   }
   set result ""
