@@ -1353,15 +1353,16 @@ A spare is never chosen when another net's Metal2 lies over any part of a
 pin it would connect, or another net's Metal3 leaves no point of such a pin
 clear by spacing and half a wire width. The router reaches a pin at an
 access point of the cell's own choosing and shorts there rather than move,
-which is how both spare outputs in dev-s2 failed. The island tie nets do
-not count as blocking wires, since each one the ECO touches is routed again
+which is how both spare outputs in dev-s2 failed. The island tie nets do not
+count as blocking wires, since each one the ECO touches is routed again
 whole. For the same reason a spare whose pin would leave or join a tie net
-with any pin under another net's Metal2 is not chosen. A flip-flop is not
-chosen when its spare clock gate's GATE pin is blocked, or when no clear
-tie-high can open that gate (see the end of this section). The ECO writes
-the first rule that blocks each spare flip-flop and each blocked pin of the
-spare clock gates and their ties, with the blocking nets, to
-``eco_metal_blocks.txt`` in the reports folder.
+with any pin under another net's Metal2 is not chosen, nor one whose tie net
+has wiring above Metal3 (two such nets on closing-7's A, among them
+``spare_10_8_lo``). A flip-flop is not chosen when its spare clock gate's
+GATE pin is blocked, or when no clear tie-high can open that gate (see the
+end of this section). The ECO writes the first rule that blocks each spare
+flip-flop and each blocked pin of the spare clock gates and their ties, with
+the blocking nets, to ``eco_metal_blocks.txt`` in the reports folder.
 
 The spares are chosen in the ECO session, which reads the Liberty files,
 the start's constraints and the start's own extraction at the slow and fast
