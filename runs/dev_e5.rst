@@ -1,0 +1,122 @@
+Run dev-e5: spare flip-flops blocked on closing-7's bases
+========================================================
+
+On closing-7's revision A the metal-only ECO of commit 3fde877 stopped in
+its spare choice, before any timing trial::
+
+   eco_metal: flop_core taken from island 4_2, 946.9 um away, past 42 blocked spares
+   eco_metal: flop_core taken from island 6_0, 1125.9 um away, past 59 blocked spares
+   Error: eco_metal.tcl, 819 eco_metal: every free spare of type flop_fabric is blocked
+
+The same plan was applied with ``ECO_METAL_PRECHECK_ONLY=1`` to closing-7's
+A and, for comparison, to closing-6's A, with a report of the first rule
+that blocks each free spare flip-flop and every blocked pin of the spare
+clock gates and their ties (``eco_metal_blocks.txt``, written by every ECO
+run since this change). All runs here used 4 threads, with
+``STEP_A1_WORK`` at ``/var/cache/h-eco5-build/a1``.
+
+Cause
+-----
+
+The rule that takes out the fabric flip-flops is the Metal3 rule on the
+Metal1 pin of each spare clock gate's tie-high (``L_HI``). A Metal3 wire
+blocks a pin when it leaves no point of the pin clear by Metal3 spacing and
+half a wire width. The ``sg13g2_tiehi`` pin is 0.745 um tall, so any Metal3
+track across it blocks it. The spare clock gates stand in two rows near
+their clock roots, and the fabric gates 0 to 4 share one row at y = 808.9
+um. The input wire of ``cfg_tdata[0]`` runs on Metal3 at y = 810.1 to
+810.3 um from its pin at x = 2537 um to its hold buffer at x = 2433 um,
+across all five tie-highs of that row. On closing-6's A the same wire took
+the track at y = 812.2 um, over two tie-lows, which block nothing. The
+gates and ties stand at the same places in both bases, so the move is the
+router's track choice on a changed base, not a placement change.
+
+.. list-table:: Free fabric flip-flops on closing-7's A, by first blocking rule (commit 3fde877 rules)
+   :header-rows: 1
+
+   * - Rule
+     - Gates
+     - Flops
+     - Blocking nets
+   * - Tie-high ``L_HI`` under Metal3
+     - fabric 0 to 4
+     - 22
+     - ``cfg_tdata[0]`` (and ``net27775`` on gate 3)
+   * - Tie-high ``L_HI`` under Metal3
+     - fabric 5
+     - 6
+     - ``clklift_eco_fabric_net30559``, a clock net of the base ECO's lift
+   * - Tie-high ``L_HI`` under Metal3
+     - fabric 7
+     - 6
+     - ``net12020`` (``cfg_tdata[25]``'s input buffer)
+   * - Flop D under Metal3
+     - fabric 6
+     - 6
+     - ``clklift_eco_fabric_net30571``, ``clklift_eco_fabric_net30579``,
+       ``clknet_4_15__leaf__36385_``, ``net27790``, ``net25934``, ``net27820``
+
+The core flip-flops lose most of theirs to the gates' own GATE pins, which
+lie under the Metal2 of ``u_front.u_descriptor.window[1063]`` (core gates
+0, 6, 9, 12) and ``net27782`` (gate 5), and to tie-highs under the Metal2
+of ``net29498`` (gates 2, 8, 11, 14). Closing-6's A was already close to
+the edge, with 3 of 36 fabric and 16 of 128 core flip-flops clear.
+
+With the tie-high rule out of the way, the next rule is Metal3 over the
+flops' own D pins. It blocks 22 of the 40 fabric flip-flops on closing-7's
+A, 10 of them under a lifted fabric clock net (``clklift_eco_fabric_*``)
+of the base ECO, which routes those nets over the islands.
+
+The first timed run with the tie-high change chose ``spare_10_8_buf4_0``
+as a repeater, whose input leaves the tie net ``spare_10_8_lo``, and then
+stopped before any edit, as the held-layer precheck must::
+
+   eco_metal: STOP: tie net spare_10_8_lo has wiring above Metal3
+   eco_metal: stopped before any edit, nothing written
+
+Fix
+---
+
+Both changes are in ``flow/eco_metal.tcl``:
+
+- A spare clock gate whose tie-high pin is blocked takes the nearest other
+  spare clock gate's tie-high with a clear pin and an unloaded net, within
+  80 um of its GATE pin. Several opened gates may share one tie-high. The
+  choice is made for every gate before any timing trial connects a pin.
+- An island or gate tie net with wiring above Metal3 counts as blocked,
+  so no spare leaves or joins it and no gate takes it as its tie-high.
+
+.. list-table:: Clear free spare flip-flops (precheck runs, same plan)
+   :header-rows: 1
+
+   * - Base and rules
+     - Fabric
+     - Core
+   * - Closing-6's A, 3fde877
+     - 3 of 36
+     - 16 of 128
+   * - Closing-7's A, 3fde877
+     - 0 of 40
+     - 4 of 128
+   * - Closing-7's A, tie-high alternative
+     - 6 of 40
+     - 18 of 128
+   * - Closing-7's A, also tie nets above Metal3
+     - 5 of 40
+     - 17 of 128
+
+On closing-7's A, 14 of the 23 gates take another gate's tie-high (the
+fabric gates 0 to 5 and 7 all take ``spare_clkgate_fabric_6_hi``, 16 to 61
+um away) and none is left without one.
+
+Base flow
+---------
+
+Nothing in the base flow was changed here. The tie-high alternative works
+as long as each row of gates keeps one tie-high clear. The lasting fix
+belongs to the spare cell placement (``flow/spares.tcl``): a routing
+blockage on Metal2 and Metal3 over each spare clock gate's GATE pin and its
+tie-high's pin, kept through detailed routing, would keep every gate
+openable. The same blockage over the spare flip-flops' D and Q pins would
+keep the lifted fabric clock nets and the island clock leaves from taking
+the flops, which is the next limit on fabric spares.
