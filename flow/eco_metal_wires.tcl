@@ -837,6 +837,63 @@ proc eco_metal::find_term {name} {
 # pieces that reach its driver on Metal1 to Metal3 and away from the pieces
 # on its leaving pins. Returns the port box of each such net, and the stop
 # boxes of the nets whose stub must end elsewhere.
+# Give the special wiring on Metal2 and Metal3 near a box, grown by margin
+# A power via counts with its whole outline on each of its layers that is
+# Metal2 or Metal3.
+proc eco_metal::special_near {box margin} {
+  variable grid
+  variable special_grid
+  if {![info exists special_grid]} {
+    set special_grid [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            set layers [lmap layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+              expr {$layer in {Metal2 Metal3} ? $layer : [continue]}
+            }]
+          } else {
+            set layers [lsearch -all -inline -exact {Metal2 Metal3} [[$sbox getTechLayer] getName]]
+          }
+          foreach layer $layers {
+            set shape [list $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            for {set gx [expr {[$sbox xMin] / $grid}]} {$gx <= [$sbox xMax] / $grid} {incr gx} {
+              for {set gy [expr {[$sbox yMin] / $grid}]} {$gy <= [$sbox yMax] / $grid} {incr gy} {
+                dict lappend special_grid $gx,$gy $shape
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  lassign $box layer x0 y0 x1 y1
+  set found {}
+  for {set gx [expr {($x0 - $margin) / $grid}]} {$gx <= ($x1 + $margin) / $grid} {incr gx} {
+    for {set gy [expr {($y0 - $margin) / $grid}]} {$gy <= ($y1 + $margin) / $grid} {incr gy} {
+      if {![dict exists $special_grid $gx,$gy]} {
+        continue
+      }
+      foreach shape [dict get $special_grid $gx,$gy] {
+        lassign $shape shape_layer sx0 sy0 sx1 sy1
+        set grown [list $shape_layer [expr {$sx0 - $margin}] [expr {$sy0 - $margin}] \
+          [expr {$sx1 + $margin}] [expr {$sy1 + $margin}]]
+        if {$shape_layer in {Metal2 Metal3} && [touch [list $shape_layer $x0 $y0 $x1 $y1] $grown]} {
+          lappend found $grown
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 proc eco_metal::anchors {joining {leaving {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -879,7 +936,26 @@ proc eco_metal::anchors {joining {leaving {}}} {
     if {[llength $choices] < [llength $pieces]} {
       puts "eco_metal: $name takes its branch on the [llength $choices] of [llength $pieces] pieces that reach its driver on Metal1 to Metal3"
     }
-    set candidates [anchor_candidates $choices $cx $cy $avoid]
+    # Keep the port 1 um off power wiring on Metal2 and Metal3
+    # A tap at its driver's Via2 under a power via stack left the router's
+    # Metal2 0.175 um from the stack's pad (_35849_ on closing-7's A).
+    set special {}
+    foreach piece $choices {
+      foreach box [boxes $piece] {
+        if {[lindex $box 0] in {Metal2 Metal3}} {
+          lappend special {*}[special_near [lreplace $box 0 0 Metal2] $dbu]
+          lappend special {*}[special_near [lreplace $box 0 0 Metal3] $dbu]
+        }
+      }
+    }
+    set candidates [anchor_candidates $choices $cx $cy [concat $avoid [lsort -unique $special]]]
+    if {![llength $candidates]} {
+      set candidates [anchor_candidates $choices $cx $cy $avoid]
+    } elseif {[llength $special] && [lindex $candidates 0 0] ne [lindex [anchor_candidates $choices $cx $cy $avoid] 0 0]} {
+      lassign [lindex $candidates 0 0] layer x0 y0 x1 y1
+      puts [format "eco_metal: %s takes its branch at %s (%.1f, %.1f), 1 um off power wiring" \
+        $name $layer [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    }
     if {![llength $candidates]} {
       continue
     }

@@ -120,3 +120,54 @@ tie-high's pin, kept through detailed routing, would keep every gate
 openable. The same blockage over the spare flip-flops' D and Q pins would
 keep the lifted fabric clock nets and the island clock leaves from taking
 the flops, which is the next limit on fabric spares.
+
+Runs
+----
+
+``make a1-eco`` with ``STEP_A1_SOURCE`` at closing-7's A
+(``/var/cache/closing7/build/flow/results/ihp-sg13g2/ftrk/base``), 4
+threads. Logs are under ``/var/cache/h-eco5-build/a1/flow/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Code
+     - Result
+   * - ``a1_run1``
+     - tie-high alternative
+     - timed choice done, stopped before any edit on ``spare_10_8_lo``
+       (wiring above Metal3)
+   * - ``a1_run2``
+     - also tie nets above Metal3
+     - routed, stopped on 3 counted markers, database not written
+
+In ``a1_run2`` the timed choice took the spare flip-flops
+``spare_0_6_flop_core_0``, ``spare_4_2_flop_core_0``,
+``spare_5_5_flop_fabric_0`` and ``spare_11_3_flop_fabric_0``, and opened
+core gates 2 and 4 and fabric gates 3 and 5 (1.12 points of idle cost).
+Three of the four take another gate's tie-high. Timing before routing met
+every limit::
+
+   eco_metal: estimate: slow setup 0.009
+   eco_metal: estimate: fast hold 0.051
+   eco_metal: estimate: new logic slow setup 1.139
+   eco_metal: estimate: new logic fast hold 0.399
+   eco_metal: timing before routing meets every limit
+
+The scratch router took 531 s for 128 nets and left 25 markers, 22 of them
+on a net's own held wiring. The other three, and the three that the rule
+check of the spliced window found, are Metal2 spacing on the tapped net
+``_35849_`` (``tap_15``, repeated by ``spare_10_0_buf4_0``)::
+
+   eco_metal: FAIL: spliced check: violation type: Metal Spacing  srcs: net:_35849_ net:VSS
+     bbox = (2238.9500, 789.7000) - (2239.7800, 789.8750) on Layer Metal2
+   Error: eco_metal.tcl, 1884 eco_metal: 6 problems, database not written
+
+The branch starts at the Via2 of ``_35849_``'s driver ``_73318_/Y`` at
+(2239.68, 789.18) um, 0.7 um below the Metal2 pad of a VSS via stack
+(TopMetal1 strap at x = 2238.8 to 2241.8 um down to the Metal1 rail), and
+the router's Metal2 there ends 0.175 um from that pad. The tap's port would
+have to keep clear of special wiring, for example by sliding along the
+driver's Metal3 east of x = 2241.9 um. This is not done, so A1 is not built
+and sign-off was not run on it.
