@@ -1458,6 +1458,11 @@ climb, and the wiring beyond stays on the net without a load. A via at that
 end whose lower pad would be left alone is cut with the stub, since it
 broke the Metal2 minimum area on ``net26172``.
 
+A branch's port keeps 1 um off power wiring on Metal2 and Metal3, a power
+via counting with its whole outline, wherever its net offers another place.
+The router's Metal2 from a port on a driver's Via2 below a VSS via stack
+ended 0.175 um from the stack's pad (``_35849_`` on closing-7's A).
+
 The same session then checks the chosen plan and stops, with nothing
 written, on any of:
 
