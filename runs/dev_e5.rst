@@ -141,6 +141,9 @@ threads. Logs are under ``/var/cache/h-eco5-build/a1/flow/logs``.
    * - ``a1_run2``
      - also tie nets above Metal3
      - routed, stopped on 3 counted markers, database not written
+   * - ``a1_run3``
+     - also ports 1 um off power wiring
+     - routed in 501 s, 22 markers, all on a net's own held wiring
 
 In ``a1_run2`` the timed choice took the spare flip-flops
 ``spare_0_6_flop_core_0``, ``spare_4_2_flop_core_0``,
@@ -167,7 +170,8 @@ check of the spliced window found, are Metal2 spacing on the tapped net
 The branch starts at the Via2 of ``_35849_``'s driver ``_73318_/Y`` at
 (2239.68, 789.18) um, 0.7 um below the Metal2 pad of a VSS via stack
 (TopMetal1 strap at x = 2238.8 to 2241.8 um down to the Metal1 rail), and
-the router's Metal2 there ends 0.175 um from that pad. The tap's port would
-have to keep clear of special wiring, for example by sliding along the
-driver's Metal3 east of x = 2241.9 um. This is not done, so A1 is not built
-and sign-off was not run on it.
+the router's Metal2 there ends 0.175 um from that pad. A branch's port now
+keeps 1 um off power wiring on Metal2 and Metal3 wherever its net offers
+another place. In ``a1_run3`` only ``_35849_`` moved, to the Metal2 of its
+load ``_73319_/A`` at (2242.6, 788.3) um, and the same choice routed with
+no counted marker.
