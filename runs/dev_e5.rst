@@ -175,3 +175,47 @@ keeps 1 um off power wiring on Metal2 and Metal3 wherever its net offers
 another place. In ``a1_run3`` only ``_35849_`` moved, to the Metal2 of its
 load ``_73319_/A`` at (2242.6, 788.3) um, and the same choice routed with
 no counted marker.
+
+The ECO of ``a1_run3`` wrote its database (checksum b6516d04), and the
+flow's report and GDS steps finished. The timing phase after routing then
+stopped the make target, as it must on a new Liberty miss::
+
+   eco_metal: STOP: timing after routing: Liberty capacitance violations rise from 0 to 1
+
+.. list-table:: A1 on closing-7's A, ``a1_run3`` (the ECO's own extraction)
+   :header-rows: 1
+
+   * - Corner and check
+     - WNS before (ns)
+     - WNS after (ns)
+   * - slow setup
+     - 0.009
+     - 0.007
+   * - slow hold
+     - 0.190
+     - 0.190
+   * - fast setup
+     - 3.502
+     - 3.502
+   * - fast hold
+     - 0.051
+     - 0.051
+
+``signoff run signoff/ftrk_a1.toml --only timing,electrical,antenna,equiv,rtl
+--out build/signoff_a1`` on this result reads setup slack 0.0068 ns and
+hold slack 0.0415 ns. Equiv, rtl, antenna and slack fail only on their
+pending rows (``ftrk_*1``), under which nothing fails any more, so those
+rows can go. Electrical stays open on one pin::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _62920_/X 321.2 fF (at most 300)
+
+``_62920_/X`` drives the tapped net ``_26261_``, which the estimate put at
+281.9 fF with 1,640 um of new wire and three loads. The extraction reads
+39 fF more, so the 10 fF margin of the timed choice is too small for a
+tap of that length, or the tap wants a repeater at the driver. This is
+not fixed.
+
+Not run: B1 (its first run was stopped during the timed choice to make room
+for ``a1_run3``, with the same spare counts as A), ``make a1-gate-check``,
+``a1-short-stop`` and ``a1-timing-stop`` since these changes, and the
+sign-off groups outside the five above.
