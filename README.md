@@ -128,6 +128,8 @@ What the third attempt changed, each with the run that showed it:
   (`runs/dev_7.rst`).
 - **closing-7-broadcast**: the broadcast traced and built as trees (helper
   run, `runs/closing_7_broadcast.rst`).
+- **dev-e5**: the blocked fabric spares traced, and A1 built on closing-7's
+  A (helper run, `runs/dev_e5.rst`).
 - **eco-4**: the ECO of 3fde877 on closing-6's A and B, with sign-off of
   timing, electrical, antenna, equivalence and RTL on both (helper runs,
   figures in `signoff/pending` and the specification, "Metal-only ECO").
@@ -219,10 +221,14 @@ which touches release 1.3:
   0.03 ns. A third round on a copy of closing-7's A (run dev-8,
   `runs/dev_8.rst`) sized one driver and gave +0.091 ns on A and +0.079 ns
   on B at sign-off (`timing` group only).
-- The steppings stop in the spare choice on closing-7's bases (every fabric
-  spare flip-flop blocked). They build and pass sign-off's timing,
-  electrical, antenna, equivalence and RTL checks only on closing-6's bases
-  (eco-4). Their own checks and idle power are unmeasured.
+- The steppings stopped in the spare choice on closing-7's bases: a Metal3
+  wire over the fabric spare gates' tie-high pins blocked every fabric spare
+  flip-flop (`runs/dev_e5.rst`). With a shared tie-high (run dev-e5) A1
+  builds on closing-7's A and passes sign-off's timing (+0.0068 ns),
+  equivalence, RTL and antenna checks, but one tapped base driver carries
+  321.2 fF against 300 fF. On closing-6's bases A1 and B1 pass all five
+  (eco-4). Their own checks and idle power are unmeasured. A routing
+  blockage over the spare gates' pins in the bases would remove the cause.
 - A's setup target of +0.15 ns is missed (+0.009 ns).
 - No `--record` or `--release` has run on the spare-carrying bases.
 
