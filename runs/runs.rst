@@ -458,3 +458,12 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``dev_8.rst``
+   * - dev-e5
+     - A1 by the ECO on closing-7's A after the tie-high alternative; sign-off of timing, electrical, antenna, equivalence and RTL (helper run)
+     - +0.0068 (A1)
+     - 0.000
+     - +0.0415
+     - 0
+     - 0 (router)
+     -
+     - ``dev_e5.rst``
