@@ -467,3 +467,12 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``dev_e5.rst``
+   * - closing-8
+     - make signoff of 3a6b1f7: A signed off but record (grid and ir fixed), B fails setup by 2.5 ps as in closing-7, A1 and B1 stop in the spare choice; every own check of A and B passes
+     - +0.009 (A), -0.0025 (B)
+     - 0.000 (A), -0.002 (B)
+     - +0.042
+     - 0
+     - 0 (deck)
+     - 1.26
+     - ``closing_8.rst``

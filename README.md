@@ -117,6 +117,9 @@ What the third attempt changed, each with the run that showed it:
 
 ## Runs behind the figures
 
+- **closing-8**: one `make signoff` in a clean clone of 3a6b1f7, as
+  closing-7 with the broadcast buffers on the supplies
+  (`runs/closing_8.rst`).
 - **closing-7**: one `make signoff` in a clean clone of 652b5c7, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads
   (`runs/closing_7.rst`). Both bases fail on the broadcast buffers'
@@ -212,9 +215,11 @@ the estimates and the worst paths at global route.
 Open after closing-7 (`runs/closing_7.rst`, commit 652b5c7), none of
 which touches release 1.3:
 
-- Both bases fail `grid` and `ir` on the broadcast buffers' supply pins,
-  fixed in 3a6b1f7 but not yet run through sign-off (run closing-8 was
-  started from that commit).
+- Both bases failed `grid` and `ir` on the broadcast buffers' supply pins.
+  The fix of 3a6b1f7 holds: in run closing-8 (one `make signoff` of that
+  commit, `runs/closing_8.rst`) revision A gives SIGNOFF OPEN with 28
+  checks passed and only `record` open, and every own check of A and B
+  passes. B still fails `slack` by 2.5 ps there.
 - Revision B misses setup by 2.5 ps on the track-state read path, which A
   meets by 9 ps. B's ECO may not touch A's logic, so B keeps only A's
   margin. Since ee4bcc4 A's base ECO repeats its round until setup reads
