@@ -60,8 +60,10 @@ steppings, A1 on revision A and B1 on revision B. The specification
 and U1 to U4 describe them. This state is **not signed off**, and release
 1.3 stays the current release.
 
-The latest run, closing-7 (one `make signoff` of commit 652b5c7,
-`runs/closing_7.rst`), gave:
+Run closing-7 (one `make signoff` of commit 652b5c7, `runs/closing_7.rst`)
+gave the following. Run closing-8 (commit 3a6b1f7) repeated it with the
+broadcast buffers on the supplies, and A then signs off but `record`.
+Figures come from closing-7 unless they name another run:
 
 - Revision A: SIGNOFF FAIL, 26 checks passed, failed `grid` and `ir`,
   `record` open. The 61 buffers of the new column-select broadcast trees
