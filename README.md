@@ -111,9 +111,9 @@ What the third attempt changed, each with the run that showed it:
   closing-7-broadcast. The target of +0.15 ns is missed. `make slow-nets`
   lists the data nets over 0.75 ns (215 in dev-7, 133 of them from the
   timing-driven placer's buffers).
-- The base ECO repeats its round while setup reads negative (up to three)
-  and lifts early fabric registers behind a buffer (dev-7's fabric spread
-  of 0.601 ns against 0.6 before).
+- The base ECO repeats its round until setup reads 0.03 ns on its own
+  extraction (up to three rounds; dev-8) and lifts early fabric registers
+  behind a buffer (dev-7's fabric spread of 0.601 ns against 0.6 before).
 
 `signoff/pending` lists each open item.
 
