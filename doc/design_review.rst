@@ -495,3 +495,108 @@ need ``sg13g2_antennanp`` in both bases' island mix. Moving the OR to where
 the detector assembles the header was not taken. It is the next change to
 the patch if the timed ECO cannot meet setup on the single-cycle path from
 the configuration unit to the header registers.
+
+Release 1.4 bases
+-----------------
+
+Run closing-8 gave revision A SIGNOFF OPEN with only ``record`` open, and
+revision B missed setup by 2.5 ps on the track-state read to the commit
+decision, a path that B's ECO may not touch. The steppings stopped in the
+spare choice, because base wires on Metal2 and Metal3 crossed the spare pins,
+and 216 data nets ended over 0.75 ns at sign-off. The revised plan (spare
+pins kept clear by routing obstructions, the data slew rule held to sign-off,
+base ECO rounds until 0.03 ns of setup, the tapped net's wire error) was
+reviewed against the requirements, the whole plan and the design as built
+(the closing-7 and closing-8 records, the spare placement and ECO scripts,
+the kit's LEF), before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A routing obstruction binds every net. The spare flip-flop's D pin is
+       a Metal1 shape reached only by a Via1 whose Metal2 pad lies on it,
+       and about 500 spare pins are tied in the base. Obstructions over them
+       cut the base's own tie wiring, and detailed routing stops on pin
+       access (DRT-0073). A hole left for the tie's via is open to every
+       other net too.
+     - high
+     - The tied pins' own wiring inside an island is drawn and fixed before
+       global route, and the Metal2 and Metal3 obstructions cover the kept
+       pins around it.
+     - Both bases route with 0 DRC and LVS passing, and the block report on
+       each base (run closing-9).
+   * - V2
+     - The spare clock gates and their ties are placed beside their first
+       island after global placement and moved to the hub and the fabric
+       root at the tree step. Obstructions made with the islands would stay
+       at the old places, leave the gates' pins exposed where
+       ``cfg_tdata[0]`` crossed five tie-highs, and a stale Metal2
+       obstruction over an ordinary cell that legalization put there stops
+       routing.
+     - high
+     - The obstructions are made at the end of the tree step, after the last
+       move, from the pins by query, and the floorplan check compares each
+       obstruction with its pin.
+     - The floorplan check on A and B (run closing-9), seen to fail once on
+       a copy with one obstruction shifted off its pin.
+   * - V3
+     - The ECO's scratch session routes from a DEF written with the
+       obstructions, so a stepping on a base that keeps them could connect
+       no spare pin, and the block report, which read only nets' wires,
+       would be met by the obstruction itself. Removing the obstructions
+       after A's base ECO instead leaves B's ECO, which routes again and
+       moves port buffers 66 and 85 um from two both-clock islands, to
+       chance.
+     - medium
+     - The obstructions stay through revision B's ECO. A stepping removes
+       exactly the obstructions over the pins that it connects, in its
+       scratch session and in the database that it writes. The block report
+       counts obstructions apart from wires.
+     - The block report on A and B, and A1 and B1 built on closing-9's bases
+       by ``make signoff`` (run closing-9).
+   * - V4
+     - The first keep-clear list held only flip-flop D, the clock gates'
+       pins, buffers and ties. The ALL_TILES change maps onto 31
+       combinational spares and one ``buf_4`` and takes the new registers'
+       Q to new loads, so those pins would stay under other nets' Metal2 by
+       chance. Dev-s2's Metal2 shorts at spare pins and two ``o21ai``
+       outputs in dev-s2 and dev-e1 were such pins.
+     - medium
+     - Every signal pin of every spare cell is kept clear, flip-flop Q and
+       every combinational input and output included, with V1's treatment
+       of tied inputs.
+     - The block report on A and B for every spare type, and the cost at
+       global route in the run record (run closing-9).
+   * - V5
+     - The tapped net ``_26261_`` carries 1,640 um of new wire and three
+       loads, estimated at 281.9 fF and extracted at 321.2 fF. Its base
+       part is known from extraction, so the 39 fF error lies in the new
+       wire (about 0.024 fF/um). Adding the error only to the tapped-net
+       check would put a spare ``buf_4`` at the driver's side, which then
+       drives the same new wire with no error added (about 299 fF
+       extracted), and a ``buf_4`` at the specification's 1,800 um reach
+       would extract at about 342 fF.
+     - medium
+     - The measured error per micron of new wire is added on every changed
+       net, new and tapped, and in the repeater length rule.
+     - The ECO report with estimated against extracted load on every
+       changed net, and sign-off ``electrical`` of A1 and B1 (run
+       closing-9).
+
+The reader also noted, without a row, that the base ECO's rounds stop at
+three and the flow goes on below the 0.03 ns goal, so a base left under it
+must be reported as such, and that the goal rests on one path sampled twice
+while B's detailed route moves neighbouring nets. With the flow's 30% slew
+margin every repair step would work to 0.525 ns, so each step's margin is set
+with its reason, and the base ECO's repairs after routing are counted at a
+development run. The obstructions over the 15 core gates at the hub lie where
+the window nets run on Metal2, and their cost is read at global route. No bad
+interaction of the 0.75 ns rule with the SRAM pins (inputs already limited to
+0.595 ns, outputs at most 0.23 ns), the clock nets or scan shift was found.
