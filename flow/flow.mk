@@ -75,8 +75,11 @@ redo-final:
 ECO_ROUNDS ?= 3
 ECO_SETUP_GOAL ?= 0.03
 ECO_LOG_DIR = $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base
+# A base left under the goal after the last round is written to
+# ECO_GOAL_FILE and the log, and the flow goes on to finish it.
+ECO_GOAL_FILE = $(ECO_LOG_DIR)/5_4_eco_goal.txt
 flow-eco:
-	rm -f $(ECO_LOG) $(ECO_LOG_DIR)/5_4_eco_[0-9].log
+	rm -f $(ECO_LOG) $(ECO_LOG_DIR)/5_4_eco_[0-9].log $(ECO_GOAL_FILE)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_PHASE=extract
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || true
 	grep -q "^eco: written" $(ECO_LOG) || { rm -f $(ECO_LOG); exit 1; }
@@ -85,7 +88,13 @@ flow-eco:
 	  setup=$$(sed -n "/^eco: after round $$round, extracted/,\$$p" $$last | awk '/^worst slack max/ {print $$4}' | tail -1); \
 	  echo "flow-eco: setup slack after round $$round: $${setup:-missing}"; \
 	  if grep -q "^eco: done" $$last && [ -n "$$setup" ] && awk "BEGIN {exit !($$setup >= $(ECO_SETUP_GOAL))}"; then break; fi; \
-	  [ $$round -lt $(ECO_ROUNDS) ] || break; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	    if [ -z "$$setup" ] || awk "BEGIN {exit !($$setup < $(ECO_SETUP_GOAL))}"; then \
+	      echo "flow-eco: UNDER GOAL: setup slack $${setup:-missing} ns after the last round ($$round) is under ECO_SETUP_GOAL $(ECO_SETUP_GOAL) ns" \
+	        | tee $(ECO_GOAL_FILE); \
+	    fi; \
+	    break; \
+	  fi; \
 	  round=$$((round + 1)); last=$(ECO_LOG_DIR)/5_4_eco_$$round.log; \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract \
 	    ECO_PHASE=extract ECO_ROUND=$$round || { rm -f $(ECO_LOG); exit 1; }; \
