@@ -95,6 +95,7 @@ own-checks-b:
 	$(MAKE) --no-print-directory idle-power-b || status=1; \
 	SCAN_FLUSH_WORK=build/scripts/scan/b scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v || status=1; \
 	$(call own_layout_checks,b,$(VIEWS_B_ODB),$(VIEWS_B_DIR)/ftrk_slow.spef,,$(REVB_ARGS)) \
+	$(MAKE) --no-print-directory slow-nets-b || status=1; \
 	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="$(OWN_RECORD_ARGS)" || status=1; \
 	exit $$status
 

@@ -135,12 +135,21 @@ worst-paths:
 
 # Data nets over 0.75 ns at the slow corner on sign-off's extraction, with
 # the stage whose database first holds each driver
+# The check fails on any such net. Revision B's drivers are traced through
+# A's stages and B's own ECO.
+SLOW_NETS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 SLOW_NETS_SPEF ?= build/signoff/ftrk/parasitics/slow_1p08V_125C.spef
 SLOW_NETS_OUT ?= build/records/slow_nets_a.tsv
 SLOW_NETS_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_4_eco_1 5_4_eco_2 5_4_eco_3
-.PHONY: slow-nets
+SLOW_NETS_MORE ?=
+.PHONY: slow-nets slow-nets-b
 slow-nets:
 	mkdir -p $(dir $(SLOW_NETS_OUT))
-	ODB=$(FLOW_RESULTS)/6_final.odb SDC=$(FLOW_PROJECT)/constraints/ftrk.sdc SPEF=$(SLOW_NETS_SPEF) \
-	  OUT=$(SLOW_NETS_OUT) STAGES="$(foreach stage,$(SLOW_NETS_STAGES),$(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(stage)=$(FLOW_RESULTS)/$(stage).odb))" \
+	ODB=$(SLOW_NETS_ODB) SDC=$(FLOW_PROJECT)/constraints/ftrk.sdc SPEF=$(SLOW_NETS_SPEF) \
+	  OUT=$(SLOW_NETS_OUT) STAGES="$(foreach stage,$(SLOW_NETS_STAGES),$(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(stage)=$(FLOW_RESULTS)/$(stage).odb)) $(SLOW_NETS_MORE)" \
 	  openroad -no_init -exit -threads 2 $(FLOW_PROJECT)/scripts/slow_nets.tcl
+
+slow-nets-b:
+	$(MAKE) --no-print-directory slow-nets SLOW_NETS_ODB=$(REVB_RESULTS)/6_final.odb \
+	  SLOW_NETS_SPEF=build/signoff/ftrk_revb/parasitics/slow_1p08V_125C.spef SLOW_NETS_OUT=build/records/slow_nets_b.tsv \
+	  SLOW_NETS_MORE="$(if $(wildcard $(FLOW_RESULTS)/6_final.odb),revision_a=$(FLOW_RESULTS)/6_final.odb)"

@@ -143,4 +143,11 @@ puts [format "slow nets: %d data nets over %.2f ns at the slow corner, written t
 dict for {key count} $counts {
   puts "slow nets: $count by $key"
 }
+
+# Fail on any data net over the limit
+if {[llength $rows]} {
+  puts "FAIL slow_nets: [llength $rows] data nets over $limit ns"
+  exit 1
+}
 puts "slow nets: done"
+puts "PASS slow_nets"
