@@ -119,6 +119,18 @@ pictures: placement-pictures
 	klayout -b -r scripts/layout_picture.py -rd gds=$(VIEWS_A_GDS) -rd png=runs/layout_a.png
 	klayout -b -r scripts/layout_picture.py -rd gds=$(VIEWS_B_GDS) -rd png=runs/layout_b.png
 
+# One spare island of revision A with its kept-pin obstructions and the
+# wiring on Metal1 to Metal3
+ISLAND ?= spare_10_8
+ISLAND_PNG ?= runs/island_a.png
+.PHONY: island-picture
+island-picture:
+	mkdir -p $(PICTURES_DIR)
+	ODB=$(VIEWS_A_ODB) TSV=$(PICTURES_DIR)/placement_a.tsv \
+	  openroad -no_init -exit -threads 1 scripts/placement_dump.tcl
+	klayout -b -r scripts/island_picture.py -rd gds=$(VIEWS_A_GDS) -rd tsv=$(PICTURES_DIR)/placement_a.tsv \
+	  -rd prefix=$(ISLAND) -rd png=$(ISLAND_PNG)
+
 # Cells by unit, macros and the core clock trunk, from the final database
 .PHONY: placement-pictures
 PICTURES_DIR := build/pic

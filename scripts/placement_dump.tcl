@@ -84,5 +84,15 @@ foreach net [$block getNets] {
   incr count
 }
 puts "placement dump: $count nets"
+
+# Write the routing obstructions with their layers
+set count 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  puts $file [join [list obstruction [expr {$layer eq "NULL" ? "-" : [$layer getName]}] {*}[box_of $box]] \t]
+  incr count
+}
+puts "placement dump: $count obstructions"
 close $file
 puts "placement dump: wrote $::env(TSV)"

@@ -69,6 +69,7 @@ print(f"placement_picture: reading {tsv}")
 insts = {}
 ports = {}
 nets = []
+obstructions = []
 die = core = None
 design = source = ""
 with open(tsv) as handle:
@@ -88,6 +89,8 @@ with open(tsv) as handle:
             core = tuple(map(float, fields[1:5]))
         elif kind == "design":
             design, source = fields[1:3]
+        elif kind == "obstruction":
+            obstructions.append((fields[1], *map(float, fields[2:6])))
         else:
             fail(f"unknown record {kind!r} in {tsv}")
 if die is None or core is None or not insts:
@@ -358,6 +361,7 @@ port_layer = layer("port", "#000000", "#ffffff")
 island_layer = layer("islands", "#000000", "#000000", hollow=True, frame_width=2)
 used_layer = layer("used spares", "#00c000", "#000000", frame_width=2)
 opened_layer = layer("opened gates", "#00c000", "#000000", frame_width=3)
+obstruction_layer = layer("obstructions", "#ff00ff", "#ff00ff")
 spare_colour = {"core": "#1f3fbf", "fabric": "#d62020"}
 spare_wire_layers = {clock: layer(f"{clock} spare nets", colour) for clock, colour in spare_colour.items()}
 spare_buffer_layers = {clock: layer(f"{clock} spare buffers", colour, "#000000") for clock, colour in spare_colour.items()}
@@ -428,6 +432,14 @@ for name, role in spare_roles.items():
 for name in sorted(used_spares):
     symbol(used_layer, "disc", *centre(name), px(12))
 
+# Mark the kept-pin obstructions
+# At this scale an obstruction is under a pixel, so each is drawn as a dot
+# at its centre.
+if spares_mode:
+    for _, x0, y0, x1, y1 in obstructions:
+        symbol(obstruction_layer, "square", (x0 + x1) / 2, (y0 + y1) / 2, px(3))
+    print(f"placement_picture: {len(obstructions)} obstructions")
+
 # Write the title
 text(text_layer, f"{title or design + ' placement'}, {source}", die[0], die[3] + px(title_px / 2 + 4), px(16))
 
@@ -474,6 +486,8 @@ entry(f"SRAM macro ({len(macros)})", swatch(macro_layer))
 if spares_mode:
     heading("Spare islands and clock branches")
     entry(f"spare island ({len(islands)})", lambda x, y: box(island_layer, x - px(10), y - px(8), x + px(10), y + px(8)))
+    entry(f"kept-pin obstruction ({len(obstructions)})",
+          lambda x, y: symbol(obstruction_layer, "square", x, y, px(3)))
     if used_spares or opened_gates:
         entry(f"spare used by the stepping ({len(used_spares)})", lambda x, y: symbol(used_layer, "disc", x, y, px(12)))
         entry(f"spare gate opened ({len(opened_gates)})", lambda x, y: symbol(opened_layer, "disc", x, y, px(10)))
