@@ -71,6 +71,13 @@ if {$mode ne "func"} {
   }
 }
 
+# Limit data transitions
+# Every repair step and sign-off hold a data net to 0.75 ns, a tenth of the
+# functional core period, in every mode, against Liberty's 2.5 ns. The limit
+# reaches the clock pins too, where the tree's own plan is tighter, and the
+# SRAM inputs keep their Liberty limit of 0.595 ns.
+set_max_transition 0.75 [current_design]
+
 # Drive and load every port
 # Timing models for the chip leave the driving cell out, because the model
 # would otherwise count it into every arc from a clock port.

@@ -288,6 +288,15 @@ foreach inst $tree_buffers {
 }
 puts [format "broadcast: %d buffers (%s), worst slew %.3f ns on placement estimates" \
         [llength $tree_buffers] [join [lmap {cell number} $cells {list $number $cell}] ", "] $worst]
-if {$worst > $::env(PLACE_MAX_TRANSITION)} {
-  broadcast::fail [format "worst slew %.3f ns is over the placement limit" $worst]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set violators [sta::redirect_string_end]
+set over {}
+foreach inst $tree_buffers {
+  if {[regexp -line "^\\s*[$inst getName]/X\\s" $violators]} {
+    lappend over [$inst getName]
+  }
+}
+if {[llength $over]} {
+  broadcast::fail "[llength $over] tree buffers over the slew limit: [join $over {, }]"
 }

@@ -76,12 +76,6 @@ export PLACE_DENSITY = 0.55
 # skew and 3.05 ns of insertion at the tree step, against 0.64 and 2.73 ns
 # without (runs place-5b and cts-trunk-4), so they are not hooked in.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
-# Placement repair works to a data slew limit of a tenth of the core period,
-# so that the timing-driven placer's fanout trees and the resizer's repair
-# size their buffers for the wires they drive.
-export PLACE_MAX_TRANSITION ?= 0.75
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_slew.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/place_slew.tcl
 export FLOW_SCAN_CHAINS_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 # Clock tree
@@ -144,8 +138,20 @@ export SETUP_SLACK_MARGIN = 0.2
 # Electrical repair overfixes, since routed wires are longer than the
 # estimates it works from. At 20%, route-2 still left pins 15% over the slew
 # limit and 20% over the capacitance limit once extracted.
-export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
+
+# Slew margins by stage, under the SDC's data limit of 0.75 ns
+# Placement repair, and revision B's repair of the record nets, work on
+# placement estimates.
+export PLACE_SLEW_MARGIN = 30
+# Global route repairs on the global routes.
+export GRT_SLEW_MARGIN = 20
+# The base ECO repairs on its own extraction.
+export ECO_SLEW_MARGIN = 10
+# The flow passes SLEW_MARGIN to placement repair, and the global-route hook
+# sets it to GRT_SLEW_MARGIN for its own stage. The tree step runs no
+# electrical repair.
+export SLEW_MARGIN = $(PLACE_SLEW_MARGIN)
 
 # Final report
 # Drop is judged at sign-off from the chip grid's sources, so the flow's own

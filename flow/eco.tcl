@@ -570,7 +570,7 @@ if {$eco_round == 1} {
   }
   source [file join [file dirname [info script]] sram_inputs.tcl]
 
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
   # Size the new buffers on estimated wires
   # Nets that repair makes have no extracted parasitics, so it sizes their
@@ -578,7 +578,7 @@ if {$eco_round == 1} {
   # repair driving 10 loads and 399 fF (1.8 ns, setup -1.076 ns). A second pass
   # on placement estimates sizes them, and the extraction is then read again.
   estimate_parasitics -placement
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   eco_read_spef
   eco_drive_far_loads
   # Repair to 0.05 ns, since sign-off's own extraction differs from the stage's
@@ -595,7 +595,7 @@ if {$eco_round == 1} {
   # The hold buffers' nets have no extracted wire either, so this pass runs on
   # placement estimates.
   estimate_parasitics -placement
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   sram_inputs::buffer_outputs
 } else {
   # Size before buffering

@@ -327,7 +327,7 @@ puts "eco_revb: [llength $held_cells] cells and [llength $held_nets] nets held"
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 port_report "record nets repaired, placement estimates"
 
 # Repair setup on the record paths if they fail

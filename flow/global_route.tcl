@@ -10,6 +10,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
+# Repair slew to the global-route margin
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+
 # Take the tree's non-default rules off the clock nets
 # With the wide rule kept on the 173 trunk nets, global routing on the same
 # tree read setup -0.457 ns on 4 endpoints and hold -0.408 ns (TNS -41.5 ns)
