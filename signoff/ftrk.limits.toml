@@ -15,7 +15,6 @@ top_supply_layer = "TopMetal1"
 
 [timing]
 max_delay_ns = 7.5
-max_slew_ns = 0.75
 
 # Functional clocks
 [[timing.clock]]

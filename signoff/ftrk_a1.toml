@@ -31,6 +31,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# The SDC must keep the data slew limit that every repair step works to.
+[timing]
+max_slew_ns = 0.75
+
 [power]
 mode = "func"
 workload = "test=workload"
