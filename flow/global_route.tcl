@@ -28,12 +28,21 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global route: rules taken off $cleared nets"
 
-# Release the column-select nets
-# The broadcast trees' buffers stay dont_touch, but their nets must take the
-# diodes of antenna repair, which a dont_touch net refuses (ODB-0373).
+# Release the column-select trees
+# Their nets must take the diodes of antenna repair, which a dont_touch net
+# refuses (ODB-0373). Outside the tree step their buffers are released too,
+# so that global route and the ECO can repair the trees' slew on routed
+# wires. With the buffers held, repair at global route stopped on a tree
+# net over the slew limit (RSZ-3006 on broadcast_2_2_1_net), and closing-7
+# ended with four tree nets over 0.75 ns at sign-off.
 set released [dict create]
+set released_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match broadcast_* [$inst getName]]} {
+    if {![info exists ::clock_trunk_built] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr released_buffers
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net isDoNotTouch]} {
@@ -43,4 +52,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "global route: [dict size $released] broadcast nets released"
+puts "global route: [dict size $released] broadcast nets and $released_buffers buffers released"
