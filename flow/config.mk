@@ -76,10 +76,6 @@ export PLACE_DENSITY = 0.55
 # skew and 3.05 ns of insertion at the tree step, against 0.64 and 2.73 ns
 # without (runs place-5b and cts-trunk-4), so they are not hooked in.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-# The flow clears SETUP_SLACK_MARGIN in the placement stages, so the hook
-# reads it under a name of its own.
-export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export FLOW_SCAN_CHAINS_TCL = $(FLOW_DIR)/scan_chains.tcl
 
 # Clock tree
