@@ -476,3 +476,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.26
      - ``closing_8.rst``
+   * - dev-slew-1
+     - 0.75 ns data slew limit and the placer's buffers removed, from closing-8's floorplan through one base ECO round (helper run)
+     - -2.208
+     - -14.535
+     - +0.050
+     - 0
+     - 0 (router)
+     - 1.30
+     - ``dev_slew.rst``
