@@ -142,11 +142,14 @@ export CAP_MARGIN = 30
 
 # Slew margins by stage, under the SDC's data limit of 0.75 ns
 # Placement repair, and revision B's repair of the record nets, work on
-# placement estimates.
+# placement estimates. Nine in ten of closing-8's nets over 0.3 ns at the ECO
+# start read within 1.46 times their placement estimate (run dev-slew).
 export PLACE_SLEW_MARGIN = 30
-# Global route repairs on the global routes.
+# Global route repairs on the global routes, which 95% of those nets
+# exceeded by at most 1.27 times once routed.
 export GRT_SLEW_MARGIN = 20
-# The base ECO repairs on its own extraction.
+# The base ECO's extraction matches sign-off's, so its margin covers only the
+# nets that each round routes again.
 export ECO_SLEW_MARGIN = 10
 # The flow passes SLEW_MARGIN to placement repair, and the global-route hook
 # sets it to GRT_SLEW_MARGIN for its own stage. The tree step runs no
