@@ -140,6 +140,47 @@ if {$phase eq "timing"} {
     puts $file [join $delay_lines "\n"]
     close $file
     puts "eco_metal: wire delay of [llength $delay_lines] changed nets timed"
+
+    # Compare each changed net's estimated load with its extraction
+    set estimate_file $::env(RESULTS_DIR)/eco_metal_estimates.txt
+    if {![file exists $estimate_file]} {
+      error "eco_metal: no estimates of the changed nets $estimate_file"
+    }
+    set file [open $estimate_file]
+    set estimates [split [string trim [read $file]] "\n"]
+    close $file
+    set load_lines {}
+    set total_length 0.0
+    set total_error 0.0
+    foreach entry $estimates {
+      lassign $entry name length estimate
+      if {[get_nets -quiet $name] eq ""} {
+        error "eco_metal: estimated net $name is not in the result"
+      }
+      sta::redirect_string_begin
+      report_net -corner slow -digits 5 $name
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "eco_metal: no total capacitance in the report of net $name"
+      }
+      set extracted [expr {1e3 * ($high eq "" ? $low : max($low, $high))}]
+      set difference [expr {$extracted - $estimate}]
+      set total_length [expr {$total_length + $length}]
+      set total_error [expr {$total_error + $difference}]
+      lappend load_lines [format "%-60s %9.1f %9.1f %9.1f %9.1f %9s" $name $length $estimate $extracted $difference \
+        [expr {$length > 0 ? [format %.4f [expr {$difference / $length}]] : "-"}]]
+    }
+    if {[llength $load_lines]} {
+      lappend load_lines [format "%-60s %9.1f %9s %9s %9.1f %9.4f" "All [llength $load_lines] nets" $total_length \
+        "" "" $total_error [expr {$total_length > 0 ? $total_error / $total_length : 0.0}]]
+    } else {
+      lappend load_lines "No estimate: the ECO was not timed."
+    }
+    set file [open $report_dir/eco_metal_load_after.txt w]
+    puts $file [join $load_lines "\n"]
+    close $file
+    puts "eco_metal: estimated and extracted load of [expr {[llength $load_lines] - 1}] changed nets compared,\
+      [format %.1f $total_error] fF more extracted over [format %.0f $total_length] um of new wire"
   }
 
   # Count the Liberty limits broken
@@ -206,6 +247,12 @@ if {$phase eq "timing"} {
     set file [open $report_dir/eco_metal_delay_after.txt]
     lappend lines {*}[split [string trimright [read $file]] "\n"]
     close $file
+    lappend lines "" "Changed nets' load, estimated before routing against extracted (slow corner, fF; error per um\
+      of estimated new wire)" ""
+    lappend lines [format "%-60s %9s %9s %9s %9s %9s" "Net" "New (um)" "Estimate" "Extracted" "Error" "Per um"]
+    set file [open $report_dir/eco_metal_load_after.txt]
+    lappend lines {*}[split [string trimright [read $file]] "\n"]
+    close $file
     lappend lines "" [format "%-26s %8s %8s" "Liberty limit" "Before" "After"]
     set stops {}
     foreach kind {slew capacitance} {
@@ -258,10 +305,21 @@ if {$timed} {
 } else {
   puts "eco_metal: untimed: spares are chosen by distance and nothing is timed before routing"
 }
-set file [open $::env(ECO_METAL_PLAN)]
-set plan [json::json2dict [read $file]]
-close $file
-puts "eco_metal: base $::env(ECO_METAL_ODB), plan $::env(ECO_METAL_PLAN)"
+# Run the block check alone on a base without a plan
+# ECO_METAL_BLOCK_CHECK stops after the block report, and fails when any
+# free spare has a kept pin under another net's wiring.
+set block_check [expr {[info exists ::env(ECO_METAL_BLOCK_CHECK)] && $::env(ECO_METAL_BLOCK_CHECK)}]
+if {[info exists ::env(ECO_METAL_PLAN)] && $::env(ECO_METAL_PLAN) ne ""} {
+  set file [open $::env(ECO_METAL_PLAN)]
+  set plan [json::json2dict [read $file]]
+  close $file
+  puts "eco_metal: base $::env(ECO_METAL_ODB), plan $::env(ECO_METAL_PLAN)"
+} elseif {$block_check} {
+  set plan [dict create]
+  puts "eco_metal: base $::env(ECO_METAL_ODB), no plan, block check only"
+} else {
+  error "eco_metal: no plan given in ECO_METAL_PLAN"
+}
 
 proc um {value} {
   return [format %.1f [expr {double($value) / $::dbu}]]
@@ -354,14 +412,74 @@ dict for {name entry} $spares {
 }
 puts "eco_metal: [dict size $free] spares free"
 
+# Read the keep obstructions over the kept spare pins
+# A base with them carries exactly one obstruction on Metal2 and one on
+# Metal3 over each kept pin, each of exactly its keep box, and its tie nets
+# run one branch to each tied pin. A stepping removes the two over each pin
+# it connects and cuts only a leaving pin's own branch. A base without them
+# (closing-8 and before) routes every touched tie net again whole instead.
+set ::spares_procs_only 1
+source [file join [file dirname [info script]] spares.tcl]
+set keep_boxes [dict create]
+foreach term [spares::kept_pins] {
+  dict set keep_boxes [eco_metal::term_name $term] [spares::keep_box $term]
+}
+set obstruction_index [dict create]
+set obstruction_count 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {$layer in {Metal2 Metal3}} {
+    dict lappend obstruction_index [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $obstruction
+    incr obstruction_count
+  }
+}
+set keep_obstructions [dict create]
+set keep_owner [dict create]
+set keep_missing {}
+set keep_doubled {}
+dict for {name box} $keep_boxes {
+  foreach layer {Metal2 Metal3} {
+    set key [list $layer {*}$box]
+    set found [expr {[dict exists $obstruction_index $key] ? [dict get $obstruction_index $key] : {}}]
+    if {[llength $found] == 1} {
+      dict lappend keep_obstructions $name [lindex $found 0]
+      dict set keep_owner [lindex $found 0] $name
+    } elseif {![llength $found]} {
+      lappend keep_missing "$name on $layer"
+    } else {
+      lappend keep_doubled "$name on $layer"
+    }
+  }
+}
+set keep_base [expr {[dict size $keep_obstructions] > 0}]
+puts "eco_metal: [dict size $keep_boxes] kept spare pins, [dict size $keep_owner] keep obstructions over them,\
+  [expr {$obstruction_count - [dict size $keep_owner]}] other obstructions on Metal2 and Metal3"
+if {$keep_base && ([llength $keep_missing] || [llength $keep_doubled])} {
+  foreach entry [lrange $keep_missing 0 9] {
+    puts "eco_metal: FAIL: no keep obstruction over $entry"
+  }
+  foreach entry [lrange $keep_doubled 0 9] {
+    puts "eco_metal: FAIL: more than one keep obstruction over $entry"
+  }
+  error "eco_metal: [llength $keep_missing] keep obstructions missing and [llength $keep_doubled] doubled"
+}
+set reroute_ties [expr {!$keep_base}]
+if {$keep_base} {
+  puts "eco_metal: the base keeps its spare pins clear, so a touched tie net loses only the branches of its leaving pins"
+} else {
+  puts "eco_metal: the base has no keep obstructions, so every touched tie net is routed again whole"
+}
+
 # Find the spare pins under other nets' Metal2 and Metal3
 # Another net's Metal2 over any part of a pin blocks it, since
 # the router takes the pin at an access point of the cell's own choosing and
 # shorts there rather than move (dev-s2 and dev-e1, output Y of two
 # o21ai spares). Metal3 blocks a pin only where it leaves no point of the pin
 # clear by spacing and half a wire width, since the route can leave the pin
-# on Metal2. The island tie nets do not count, since the ECO routes every
-# tie net it touches again whole. A spare with a blocked pin is never chosen.
+# on Metal2. Where the ECO routes every tie net it touches again whole, the
+# island tie nets do not count, except in the block check. A spare with a
+# blocked pin is never chosen.
 proc grid_keys {box} {
   lassign $box layer x0 y0 x1 y1
   set keys {}
@@ -419,8 +537,8 @@ foreach net [$block getNets] {
         }
         foreach entry [dict get $pin_grid $key] {
           lassign $entry spare pin net_name pin_box
-          if {$net_name ne [$net getName] && ![regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]]
-              && [eco_metal::touch $grown $pin_box]} {
+          if {$net_name ne [$net getName] && [eco_metal::touch $grown $pin_box]
+              && !($reroute_ties && !$block_check && [regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]])} {
             dict lappend covers $spare,$pin,$layer [lrange $grown 1 4]
             dict set cover_nets $spare,$pin,$layer [$net getName] 1
           }
@@ -442,6 +560,56 @@ dict for {key boxes} $covers {
     dict set blocked_by $spare,$pin [lsort [dict keys [dict get $cover_nets $key]]]
   }
 }
+set wire_blocked $blocked
+
+# Find the spare pins under obstructions
+# The keep obstructions of a spare's own kept pins are no block, since a
+# stepping that takes the spare removes those over the pins it connects.
+# Any other obstruction on Metal2 or Metal3 blocks a pin only where it
+# leaves no point of the pin clear, as Metal3 does, since the router sees
+# obstructions when it places its access points.
+set own_covered [dict create]
+set obstruction_covers [dict create]
+dict for {key obstructions} $obstruction_index {
+  lassign $key layer x0 y0 x1 y1
+  set margin [dict get $keep_out $layer]
+  set grown [list Metal1 [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  foreach obstruction $obstructions {
+    set owner [expr {[dict exists $keep_owner $obstruction] ? [dict get $keep_owner $obstruction] : ""}]
+    foreach grid_key [grid_keys $grown] {
+      if {![dict exists $pin_grid $grid_key]} {
+        continue
+      }
+      foreach entry [dict get $pin_grid $grid_key] {
+        lassign $entry spare pin net_name pin_box
+        if {![eco_metal::touch $grown $pin_box]} {
+          continue
+        }
+        if {$owner ne "" && [lindex [split $owner /] 0] eq $spare} {
+          dict set own_covered $spare,$pin 1
+        } else {
+          dict lappend obstruction_covers $spare,$pin [list [lrange $grown 1 4] \
+            [expr {$owner eq "" ? "an obstruction on $layer" : "the keep box of $owner on $layer"}]]
+        }
+      }
+    }
+  }
+}
+set obstruction_blocked 0
+dict for {key entries} $obstruction_covers {
+  lassign [split $key ,] spare pin
+  set reachable [lmap box [dict get $pin_boxes $spare,$pin] {lrange $box 1 4}]
+  foreach entry $entries {
+    set reachable [eco_metal::subtract $reachable [lindex $entry 0]]
+  }
+  if {![llength $reachable] && ![dict exists $blocked $spare $pin]} {
+    dict set blocked $spare $pin obstruction
+    dict set blocked_by $spare,$pin [lsort -unique [lmap entry $entries {lindex $entry 1}]]
+    incr obstruction_blocked
+  }
+}
+puts "eco_metal: [dict size $own_covered] spare pins under their own cell's keep obstructions, no block;\
+  [dict size $obstruction_covers] touched by other obstructions, $obstruction_blocked of them left without a clear point"
 set blocked_spares 0
 set blocked_layers [dict create]
 dict for {spare pins} $blocked {
@@ -710,7 +878,6 @@ proc spare_clear {name pins} {
   expr {[spare_block $name $pins] eq ""}
 }
 set stays_over [dict create]
-set reroute_ties 1
 
 # Find the spare clock gate of a flop
 # A spare flop's CLK reaches its gate's GCLK through clock buffers only. The
@@ -962,9 +1129,70 @@ dict for {name entry} $spares {
   }
   dict incr flop_counts "$type [expr {$reason eq {} ? {clear} : {blocked}}]"
 }
+
+# Report the kept pins of every free spare cell
+# A spare clock gate is free while GATE is on its tie-low, and its ties with
+# it. The island ties always count, since any stepping may join them.
+proc cell_is_free {name} {
+  if {[dict exists $::spares $name]} {
+    return [dict exists $::free $name]
+  }
+  if {[regexp {^(spare_clkgate_[a-z]+_[0-9]+)(_lo|_hi)?$} $name -> gate]} {
+    set inst [$::block findInst $gate]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm GATE] getNet]}]
+    return [expr {$net ne "NULL" && [$net getName] eq "${gate}_gate"}]
+  }
+  return [regexp {^spare_[0-9]+_[0-9]+_tie(lo|hi)(_1)?$} $name]
+}
+set kept_cells [dict create]
+dict for {term_name box} $keep_boxes {
+  lassign [split $term_name /] cell pin
+  dict lappend kept_cells $cell $pin
+}
+set cell_counts [dict create clear 0 wiring 0 obstruction 0]
+set wired_cells {}
+foreach cell [lsort -dictionary [dict keys $kept_cells]] {
+  if {![cell_is_free $cell]} {
+    continue
+  }
+  set wires {}
+  set others {}
+  foreach pin [dict get $kept_cells $cell] {
+    if {[dict exists $wire_blocked $cell $pin]} {
+      lappend wires "$pin under [dict get $wire_blocked $cell $pin] of [join [dict get $blocked_by $cell,$pin] {, }]"
+    } elseif {[dict exists $blocked $cell $pin]} {
+      lappend others "$pin under [join [dict get $blocked_by $cell,$pin] {, }]"
+    }
+  }
+  if {[llength $wires]} {
+    dict incr cell_counts wiring
+    lappend wired_cells "$cell: [join $wires {; }]"
+    puts $file "kept pins of $cell: [join [concat $wires $others] {; }]"
+  } elseif {[llength $others]} {
+    dict incr cell_counts obstruction
+    puts $file "kept pins of $cell: [join $others {; }]"
+  } else {
+    dict incr cell_counts clear
+    puts $file "kept pins of $cell: clear"
+  }
+}
 close $file
 dict for {key count} $flop_counts {
   puts "eco_metal: $key: $count"
+}
+puts "eco_metal: free spare cells by kept pins: [dict get $cell_counts clear] clear,\
+  [dict get $cell_counts wiring] under other nets' wiring, [dict get $cell_counts obstruction] under obstructions alone"
+
+if {$block_check} {
+  foreach line $wired_cells {
+    puts "eco_metal: FAIL: $line"
+  }
+  if {[llength $wired_cells]} {
+    puts "eco_metal: block check failed, [llength $wired_cells] free spare cells have a kept pin under other nets' wiring"
+    exit 1
+  }
+  puts "eco_metal: block check passed, every free spare cell is clear of other nets' wiring"
+  exit
 }
 
 set assignment [place_items]
@@ -1282,6 +1510,22 @@ foreach move $moves {
 puts "eco_metal: [llength $changes] pins change net, [dict size $leaving] nets lose pins,\
   [dict size $joining] nets gain pins"
 
+# Keep the branches' ports off the keep boxes that stay
+set moved_pins [dict create]
+foreach change $changes {
+  dict set moved_pins [lindex $change 0] 1
+}
+set eco_metal::keep_clear {}
+if {$keep_base} {
+  dict for {name box} $keep_boxes {
+    if {![dict exists $moved_pins $name]} {
+      foreach layer {Metal2 Metal3} {
+        lappend eco_metal::keep_clear [list $layer {*}$box]
+      }
+    }
+  }
+}
+
 # Check the held layers before any edit
 # Only the stub to a leaving pin may be cut, and only on Metal1 to Metal3. A
 # net that also gains a branch keeps its wiring up to the branch's port.
@@ -1543,6 +1787,47 @@ set kept [dict create]
 dict for {name entry} $stubs {
   dict set kept $name [lindex $entry 0]
 }
+
+# Remove the keep obstructions over the pins that the ECO connects
+# These are the moved pins, every pin of a net that is routed whole, and
+# the pins that join the parts of a cut net again. The DEF of the scratch
+# session carries the rest as blockages.
+proc obstruction_boxes {} {
+  set result {}
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend result [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $result]
+}
+set obstructions_before [obstruction_boxes]
+set connected_pins [dict keys $moved_pins]
+foreach name [lsort -unique [concat [dict keys $joining] [dict keys $rejoin]]] {
+  set net [$block findNet $name]
+  set wired [expr {[dict exists $kept $name] ? [llength [dict get $kept $name]] : [llength [eco_metal::pieces $net]]}]
+  if {!$wired} {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      lappend connected_pins [eco_metal::term_name $term]
+    }
+  }
+  if {[dict exists $rejoin $name]} {
+    lappend connected_pins {*}[dict get $rejoin $name]
+  }
+}
+set cleared_pins {}
+set cleared_boxes {}
+foreach name [lsort -unique $connected_pins] {
+  if {![dict exists $keep_obstructions $name]} {
+    continue
+  }
+  foreach obstruction [dict get $keep_obstructions $name] {
+    set box [$obstruction getBBox]
+    lappend cleared_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+  lappend cleared_pins $name
+}
+puts "eco_metal: keep obstructions removed over [llength $cleared_pins] connected pins ([llength $cleared_boxes] obstructions)"
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 lassign [eco_metal::route_changes $joining $kept $ports $rejoin $::env(RESULTS_DIR)/eco_metal_scratch $threads] \
   added markers specs held windows
@@ -1771,6 +2056,18 @@ foreach name [dict keys $wires_before] {
   }
 }
 
+# Check that exactly the connected pins' obstructions are gone
+set obstructions_expected $obstructions_before
+foreach box $cleared_boxes {
+  set index [lsearch -exact $obstructions_expected $box]
+  set obstructions_expected [lreplace $obstructions_expected $index $index]
+}
+set obstructions_after [obstruction_boxes]
+if {$obstructions_after ne $obstructions_expected} {
+  lappend problems "obstructions changed beyond the connected pins' keep obstructions\
+    ([llength $obstructions_before] before, [llength $obstructions_after] after, [llength $cleared_boxes] removed)"
+}
+
 # Check that each changed net connects all its pins
 proc connected {net} {
   return [eco_metal::joins [eco_metal::pieces $net] \
@@ -1896,6 +2193,21 @@ set file [open $::env(RESULTS_DIR)/eco_metal_nets.txt w]
 puts $file [lmap name [lsort [dict keys $touched]] {string map {\\ ""} $name}]
 close $file
 
+# Write the estimate of each changed net for the report after extraction
+# A trial net bears its signal's name, which the edit gave a net of its own.
+set file [open $::env(RESULTS_DIR)/eco_metal_estimates.txt w]
+foreach entry $estimate_nets {
+  lassign $entry shown driver fanout length load
+  set name $shown
+  if {[$block findNet $name] eq "NULL" && [dict exists $signal_net $shown]} {
+    set name [dict get $signal_net $shown]
+  }
+  if {[dict exists $touched $name]} {
+    puts $file [list [string map {\\ ""} $name] $length $load]
+  }
+}
+close $file
+
 # Write the pins whose paths the timing phase reports
 set file [open $::env(ECO_METAL_PINS) w]
 dict for {signal terms} $rewire_terms {
@@ -1991,10 +2303,19 @@ if {[llength $cleared]} {
 } else {
   lappend lines "None: no kept wire lies over a leaving pin."
 }
+lappend lines "" "Keep obstructions removed (Metal2 and Metal3 over the pins that the ECO connects)" ""
+if {[llength $cleared_pins]} {
+  lappend lines {*}[lmap name $cleared_pins {format "  %s" $name}]
+} elseif {$keep_base} {
+  lappend lines "None: the ECO connects no kept spare pin."
+} else {
+  lappend lines "None: the base has no keep obstructions."
+}
 lappend lines "" "Checks" "" "Cells changed: $cell_changes" "Special wiring changed: 0" \
   "Open nets: 0" "Shorts: 0" "Router violations: [llength $violations]" \
   "Rule check markers: [dict size $check_markers]" \
   "Antenna violations: [llength $antenna_nets]" \
+  "Obstructions changed beyond the connected pins: 0" \
   "Router shorts on a net's own held wiring, left out: $own_markers"
 if {[llength $rerouted_ties]} {
   lappend lines "" "Island tie nets routed again whole: [join $rerouted_ties {, }]"

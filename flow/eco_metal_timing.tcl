@@ -5,9 +5,16 @@ namespace eval eco_timing {
   # and Metal3 for a branch that is not routed yet
   variable layer_cap {Metal1 0.0 Metal2 0.127 Metal3 0.146 Metal4 0.151 Metal5 0.176}
   variable branch_cap 0.137
+  # Extracted less estimated capacitance per um of estimated new wire
+  # (nominal, fF/um), over the 76 changed nets of run dev-e5: the router's
+  # wire is 4.9 % longer than the estimate and the ECO's wire reads 0.149
+  # fF/um against the fitted 0.137, since it runs among routed neighbours.
+  variable wire_error 0.019
   variable corner_scale {max 1.12 min 0.88}
   variable cap_limit 0.300
   variable fanout_limit 8
+  variable pin_cap 3.0
+  variable reach
   variable idle_allowance 2.0
   variable idle_cost {core 0.4 fabric 0.16}
   variable setup_target 0.3
@@ -22,6 +29,47 @@ namespace eval eco_timing {
   variable loaded [dict create]
   variable estimates [dict create]
   variable gate_high [dict create]
+}
+
+# Give the longest new wire that a spare buf_4 may drive (um)
+# Its slew stays well inside the target up to the load limit, so the reach
+# is the load limit less eight input pins, over the new wire's capacitance
+# at the slow corner. It was about 1,800 um at the branch capacitance alone.
+proc eco_timing::repeater_reach {} {
+  variable reach
+  variable cap_limit
+  variable fanout_limit
+  variable pin_cap
+  variable branch_cap
+  variable wire_error
+  variable corner_scale
+  if {![info exists reach]} {
+    set reach [expr {($cap_limit * 1e3 - $fanout_limit * $pin_cap)
+      / (($branch_cap + $wire_error) * [dict get $corner_scale max])}]
+    puts [format "eco_metal: a spare buf_4 drives at most %.0f um of new wire" $reach]
+  }
+  return $reach
+}
+
+# List the spare buf_4 in use that drive more new wire than the reach
+proc eco_timing::over_reach {assignment} {
+  variable estimates
+  set result {}
+  dict for {item spare} $assignment {
+    lassign [dict get $::spares $spare] island type inst
+    if {$type ne "buf4"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || ![dict exists $estimates [$net getName]]} {
+      continue
+    }
+    set length [lindex [dict get $estimates [$net getName]] 0]
+    if {$length > [repeater_reach]} {
+      lappend result [list $spare [regsub {^eco_trial_} [$net getName] ""] $length]
+    }
+  }
+  return $result
 }
 
 # Read the liberty, constraints and the start's extraction
@@ -110,30 +158,26 @@ proc eco_timing::tree_length {points} {
 }
 
 # Record a base net's wiring before its first trial change
-# The capacitance comes from its routed length on each layer, and the boxes
-# (um) of its wiring on the driver's side serve as the points a new branch
-# may join.
+# The capacitance is the start's extracted wire capacitance, taken back to
+# nominal. The length on each layer at the fitted values missed it by -104
+# to +69 fF on the tapped nets of run dev-e5. The boxes (um) of its wiring
+# on the driver's side serve as the points a new branch may join.
 proc eco_timing::remember {net} {
   variable base_terms
   variable base_cap
-  variable layer_cap
+  variable corner_scale
   set name [$net getName]
   if {[dict exists $base_terms $name]} {
     return
   }
   dict set base_terms $name [lmap term [concat [$net getITerms] [$net getBTerms]] {eco_metal::term_name $term}]
-  set cap 0.0
+  set cap [expr {[wire_cap $name] * 1e3 / [dict get $corner_scale max]}]
   set boxes {}
   set pieces [eco_metal::pieces $net]
   set driver_side [eco_metal::driver_side $net $pieces]
   foreach piece $pieces {
     foreach box [eco_metal::boxes $piece] {
       lassign $box layer x0 y0 x1 y1
-      if {![dict exists $layer_cap $layer]} {
-        continue
-      }
-      set length [expr {double(max($x1 - $x0, $y1 - $y0)) / $::dbu}]
-      set cap [expr {$cap + $length * [dict get $layer_cap $layer]}]
       if {$layer in {Metal2 Metal3} && $piece in $driver_side} {
         lappend boxes [list [expr {double($x0) / $::dbu}] [expr {double($y0) / $::dbu}] \
           [expr {double($x1) / $::dbu}] [expr {double($y1) / $::dbu}]]
@@ -144,19 +188,21 @@ proc eco_timing::remember {net} {
 }
 
 # Estimate a net's wire: length of new wiring (um) and capacitance (fF)
-# A net of the base keeps its routed wire and each new pin adds a branch to
-# the nearest point of that wire or of a base pin. A new net is a spanning
-# tree over its pins. Wire resistance is left out: a spare gate's drive is
+# A net of the base keeps its extracted wire and each new pin adds a branch
+# to the nearest point of that wire or of a base pin. A new net is a
+# spanning tree over its pins. New wire counts at the branch capacitance
+# plus the measured wire error. Wire resistance is left out: a spare gate's drive is
 # several kohm, against about 0.2 kohm for 500 um of Metal2.
 proc eco_timing::wire {net} {
   variable base_terms
   variable base_cap
   variable branch_cap
+  variable wire_error
   set name [$net getName]
   set terms [concat [$net getITerms] [$net getBTerms]]
   if {![dict exists $base_terms $name]} {
     set length [tree_length [lmap term $terms {point_um $term}]]
-    return [list $length [expr {$length * $branch_cap}] $length]
+    return [list $length [expr {$length * ($branch_cap + $wire_error)}] $length]
   }
   lassign [dict get $base_cap $name] cap boxes
   set old [dict get $base_terms $name]
@@ -186,7 +232,7 @@ proc eco_timing::wire {net} {
       set branches [expr {$branches + $best}]
     }
   }
-  return [list $branches [expr {$cap + $branches * $branch_cap}] $branches]
+  return [list $branches [expr {$cap + $branches * ($branch_cap + $wire_error)}] $branches]
 }
 
 # Move a pin for a trial, lifting dont_touch for the move
@@ -336,6 +382,7 @@ proc eco_timing::set_loads {} {
   variable corner_scale
   variable estimates
   variable cap_limit
+  variable pin_cap
   variable over_cap
   set estimates [dict create]
   set over_cap 0
@@ -346,7 +393,7 @@ proc eco_timing::set_loads {} {
     lassign [wire $net] length cap branches
     dict set estimates $name [list $length $cap]
     set inputs [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-    if {($cap * [dict get $corner_scale max] + 3.0 * $inputs + 10.0) * 1e-3 > $cap_limit} {
+    if {($cap * [dict get $corner_scale max] + $pin_cap * $inputs + 10.0) * 1e-3 > $cap_limit} {
       incr over_cap
     }
     set_load -max [expr {$cap * [dict get $corner_scale max] * 1e-3}] [get_nets -quiet [sta_name $name]]
@@ -441,8 +488,9 @@ proc eco_timing::idle {assignment} {
 # The score is compared item by item: the cost of misses, the idle cost, and
 # the new logic's worst setup slack. Misses are the design's worst slack
 # below zero, the shortfall of each new endpoint against its setup and hold
-# targets, every changed net over the capacitance limit, the slew of every
-# spare output over its target, and idle cost over its allowance.
+# targets, every changed net over the capacitance limit, every spare buf_4
+# beyond its reach, the slew of every spare output over its target, and
+# idle cost over its allowance.
 proc eco_timing::measure {assignment} {
   variable setup_target
   variable hold_target
@@ -469,7 +517,8 @@ proc eco_timing::measure {assignment} {
   }
   lassign [idle $assignment] cost gates
   set over [expr {max(0.0, $cost - $idle_allowance)}]
-  set misses [expr {-10.0 * $worst + $short + $over_cap + [slew_excess $assignment] + 10.0 * $over}]
+  set far [llength [over_reach $assignment]]
+  set misses [expr {-10.0 * $worst + $short + $over_cap + $far + [slew_excess $assignment] + 10.0 * $over}]
   set setup [tcl::mathfunc::min {*}$setups]
   set hold [tcl::mathfunc::min {*}$holds]
   return [list [format %.3f [expr {-$misses}]] [format %.2f [expr {-$cost}]] [format %.3f $setup] \
@@ -731,6 +780,11 @@ proc eco_timing::check {assignment} {
   if {$cost > $idle_allowance} {
     lappend problems [format "idle cost %.2f points over the allowance of %.1f" $cost $idle_allowance]
   }
+  foreach entry [over_reach $assignment] {
+    lassign $entry spare name length
+    lappend problems [format "%s drives %.0f um of new wire on %s, more than its reach of %.0f um" \
+      $spare $length $name [repeater_reach]]
+  }
   set nets {}
   set changed_pins [dict create]
   dict for {name estimate} $estimates {
@@ -800,10 +854,23 @@ proc eco_timing::net_cap {name} {
   return [expr {$high eq "" ? $low : max($low, $high)}]
 }
 
+# Give a net's extracted wire capacitance (pF) at the slow corner
+# Only a net without a trial load reads its extraction here.
+proc eco_timing::wire_cap {name} {
+  sta::redirect_string_begin
+  report_net -corner slow -digits 5 [sta_name $name]
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "eco_metal: no wire capacitance in the report of net $name"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
 proc eco_timing::base_limits {} {
   variable base_violations
   sta::worst_slack -max
   set base_violations [dict create slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
+  repeater_reach
   puts "eco_metal: Liberty violations in the start: [join [lmap {k v} $base_violations {format "%s %d" $k $v}] {, }]"
 }

@@ -744,6 +744,25 @@ proc eco_metal::stubs {leaving anchors {stops {}}} {
   set refused {}
   dict for {name terms} $leaving {
     set net [$block findNet $name]
+    # A net left with its driver alone loses all its wiring, since a stub
+    # kept on the driver's pin broke the Metal2 minimum area (run closing-6)
+    set remaining [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - [llength $terms]}]
+    if {$remaining <= 1 && ![dict exists $anchors $name]} {
+      set removed [pieces $net]
+      dict set result $name [list {} $removed {}]
+      set layers {}
+      foreach piece $removed {
+        foreach layer [piece_layers $piece] {
+          if {$layer ni $allowed_layers} {
+            lappend layers $layer
+          }
+        }
+      }
+      if {[llength $layers]} {
+        lappend refused [list $name $terms [lsort -unique $layers]]
+      }
+      continue
+    }
     set extra {}
     if {[dict exists $anchors $name]} {
       set extra [list [dict get $anchors $name]]
@@ -907,7 +926,7 @@ proc eco_metal::anchors {joining {leaving {}}} {
     set points [lmap term $terms {term_centre [find_term $term]}]
     lassign [centre $points] cx cy
     set pieces [pieces $net]
-    set avoid {}
+    set avoid [kept_clear $pieces]
     if {[dict exists $leaving $name]} {
       set pins {}
       foreach term [dict get $leaving $name] {
@@ -1021,6 +1040,30 @@ proc eco_metal::anchors {joining {leaving {}}} {
     dict set result $name $choice
   }
   return [list $result $stops]
+}
+
+# Give the keep boxes near some pieces that must stay clear
+# keep_clear holds the Metal2 and Metal3 keep boxes of the kept spare pins
+# that the stepping leaves obstructed. A port there would lie under an
+# obstruction that the router cannot enter.
+proc eco_metal::kept_clear {pieces} {
+  variable keep_clear
+  if {![info exists keep_clear] || ![llength $keep_clear] || ![llength $pieces]} {
+    return {}
+  }
+  set all [concat {*}[lmap piece $pieces {boxes $piece}]]
+  set x0 [tcl::mathfunc::min {*}[lmap box $all {lindex $box 1}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $all {lindex $box 2}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $all {lindex $box 3}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $all {lindex $box 4}]]
+  set result {}
+  foreach box $keep_clear {
+    lassign $box layer bx0 by0 bx1 by1
+    if {$bx0 <= $x1 && $x0 <= $bx1 && $by0 <= $y1 && $y0 <= $by1} {
+      lappend result $box
+    }
+  }
+  return $result
 }
 
 # Give the pieces that reach a net's driver on Metal1 to Metal3

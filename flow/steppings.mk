@@ -200,7 +200,7 @@ for layer in $(STEP_HELD_LAYERS); do \
   else echo "report-check: FAIL: $$layer added and removed: $${counts:-no line}"; status=1; fi; \
 done; \
 for item in "Cells changed" "Special wiring changed" "Open nets" "Shorts" "Router violations" "Rule check markers" \
-  "Antenna violations"; do \
+  "Antenna violations" "Obstructions changed beyond the connected pins"; do \
   count=$$(awk -v item="$$item:" 'index($$0, item) == 1 {print $$NF}' $(1)); \
   if [ "$$count" = "0" ]; then echo "report-check: $$item: 0"; \
   else echo "report-check: FAIL: $$item: $${count:-no line}"; status=1; fi; \
