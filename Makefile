@@ -86,6 +86,7 @@ own-checks-a:
 	SCAN_FLUSH_WORK=build/scripts/scan/a scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v || status=1; \
 	$(call own_layout_checks,a,$(VIEWS_A_ODB),$(VIEWS_A_DIR)/ftrk_slow.spef) \
 	$(MAKE) --no-print-directory slow-nets || status=1; \
+	$(MAKE) --no-print-directory blocks-check-a || status=1; \
 	exit $$status
 
 REVB_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_revb.cfg CHECK_A_ODB=$(abspath $(REVB_START))/6_final.odb
@@ -95,6 +96,7 @@ own-checks-b:
 	$(MAKE) --no-print-directory idle-power-b || status=1; \
 	SCAN_FLUSH_WORK=build/scripts/scan/b scripts/scan_flush.sh $(VIEWS_B_DIR)/ftrk.v || status=1; \
 	$(call own_layout_checks,b,$(VIEWS_B_ODB),$(VIEWS_B_DIR)/ftrk_slow.spef,,$(REVB_ARGS)) \
+	$(MAKE) --no-print-directory blocks-check-b || status=1; \
 	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="$(OWN_RECORD_ARGS)" || status=1; \
 	exit $$status
 

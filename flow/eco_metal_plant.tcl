@@ -6,11 +6,15 @@ package require json
 read_db $::env(ECO_METAL_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set file [open $::env(ECO_METAL_PLAN)]
-set plan [json::json2dict [read $file]]
-close $file
+set plan [dict create signals {}]
+if {[info exists ::env(ECO_METAL_PLAN)] && $::env(ECO_METAL_PLAN) ne ""} {
+  set file [open $::env(ECO_METAL_PLAN)]
+  set plan [json::json2dict [read $file]]
+  close $file
+}
 
-# Find the first rewired register pin
+# Find the first rewired register pin, or the pin given
+# ECO_METAL_PLANT_PIN names a spare pin instead, for the block check.
 proc find_inst {name} {
   set block [ord::get_db_block]
   foreach candidate [list $name [string map {\[ \\\[ \] \\\]} $name]] {
@@ -21,12 +25,22 @@ proc find_inst {name} {
   }
   return NULL
 }
-set entry [lindex [dict get $plan rewire] 0]
+if {[info exists ::env(ECO_METAL_PLANT_PIN)] && $::env(ECO_METAL_PLANT_PIN) ne ""} {
+  lassign [split $::env(ECO_METAL_PLANT_PIN) /] inst_name pin_name
+  set entry [dict create inst $inst_name pin $pin_name]
+} elseif {[dict exists $plan rewire]} {
+  set entry [lindex [dict get $plan rewire] 0]
+} else {
+  error "eco_metal plant: neither a plan with a rewired pin nor ECO_METAL_PLANT_PIN"
+}
 set inst [find_inst [dict get $entry inst]]
 if {$inst eq "NULL"} {
   error "eco_metal plant: [dict get $entry inst] is not in the database"
 }
 set term [$inst findITerm [dict get $entry pin]]
+if {$term eq "NULL"} {
+  error "eco_metal plant: [dict get $entry inst] has no pin [dict get $entry pin]"
+}
 lassign [eco_metal::term_centre $term] cx cy
 
 # Pick a nearby net that the plan leaves alone

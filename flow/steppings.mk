@@ -238,3 +238,60 @@ steppings-report-bad:
 	  echo "steppings-report-bad: FAIL: the check passed a report with Metal4 changed"; exit 1; \
 	fi
 	@echo "steppings-report-bad: the check failed on the bad report, as it must"
+
+# Check that every free spare of a base is clear of other nets' wiring
+# The ECO runs alone on the base, without a plan, and stops after its block
+# report (eco_metal_blocks.txt in the check's reports folder). It fails when
+# a kept pin of a free spare cell lies under another net's Metal2, or under
+# Metal3 that leaves no point of the pin clear. The keep obstructions of the
+# spares' own pins are no block.
+BLOCKS_WORK = $(FLOW_PROJECT)/build/blocks
+define blocks_check
+	rm -rf $(BLOCKS_WORK)/$(1)
+	mkdir -p $(BLOCKS_WORK)/$(1)/flow/results/ihp-sg13g2/ftrk/base
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	  WORK_HOME=$(BLOCKS_WORK)/$(1)/flow NUM_CORES=$(STEP_THREADS) $(3) \
+	  run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_blocks \
+	  ECO_METAL_PINS=$(BLOCKS_WORK)/$(1)/eco_metal_pins.txt ECO_METAL_PHASE=eco ECO_METAL_PRECHECK_ONLY=1 \
+	  ECO_METAL_BLOCK_CHECK=1 ECO_METAL_ODB=$(abspath $(2))
+endef
+
+.PHONY: blocks-check-a blocks-check-b blocks-check-bad
+blocks-check-a:
+	test -f $(FLOW_RESULTS)/6_final.odb
+	$(call blocks_check,a,$(FLOW_RESULTS)/6_final.odb,)
+	@echo "blocks-check-a: every free spare of revision A is clear of other nets' wiring"
+
+blocks-check-b:
+	test -f $(REVB_RESULTS)/6_final.odb
+	$(call blocks_check,b,$(REVB_RESULTS)/6_final.odb,$(STEP_B1_ARGS))
+	@echo "blocks-check-b: every free spare of revision B is clear of other nets' wiring"
+
+# Show the block check failing on a wire across a spare pin
+# A copy of revision A gets a Metal2 patch of a nearby net that no spare
+# uses over one kept pin, and the check must then fail on that pin's cell
+# and name the net.
+BLOCKS_BAD = $(BLOCKS_WORK)/bad_input
+BLOCKS_BAD_PIN ?= spare_4_4_nand2_0/A
+blocks-check-bad:
+	test -f $(FLOW_RESULTS)/6_final.odb
+	rm -rf $(BLOCKS_BAD)
+	mkdir -p $(BLOCKS_BAD)/flow/results/ihp-sg13g2/ftrk/base
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	  WORK_HOME=$(BLOCKS_BAD)/flow NUM_CORES=$(STEP_THREADS) \
+	  run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_metal_plant.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_plant \
+	  ECO_METAL_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_METAL_PLANT_PIN=$(BLOCKS_BAD_PIN) \
+	  ECO_METAL_PLANTED=$(BLOCKS_BAD)/planted.odb > $(BLOCKS_BAD)/plant.log 2>&1
+	grep "^eco_metal plant: " $(BLOCKS_BAD)/plant.log
+	if $(MAKE) --no-print-directory blocks-check-planted > $(BLOCKS_BAD)/check.log 2>&1; then \
+	  echo "blocks-check-bad: FAIL: the check passed with a wire across $(BLOCKS_BAD_PIN)"; exit 1; \
+	fi
+	net=$$(sed -n 's/^eco_metal plant: \(.*\) gains a Metal2 patch over .*/\1/p' $(BLOCKS_BAD)/plant.log); \
+	test -n "$$net" && grep -F "eco_metal: FAIL: $(firstword $(subst /, ,$(BLOCKS_BAD_PIN))): " $(BLOCKS_BAD)/check.log \
+	  | grep -F "$(lastword $(subst /, ,$(BLOCKS_BAD_PIN))) under Metal2 of" | grep -F "$$net"
+	grep -q "^eco_metal: block check failed" $(BLOCKS_BAD)/check.log
+	@echo "blocks-check-bad: the check failed on the wire across $(BLOCKS_BAD_PIN), as it must"
+
+.PHONY: blocks-check-planted
+blocks-check-planted:
+	$(call blocks_check,planted,$(BLOCKS_BAD)/planted.odb,)
