@@ -2142,18 +2142,46 @@ set check_boxes [eco_metal::merge_boxes $check_boxes]
 set check_dir $::env(RESULTS_DIR)/eco_metal_check
 file delete -force $check_dir
 file mkdir $check_dir
+# A marker against an obstruction counts only where it touches new wiring.
+# The base's own wiring inside the keep boxes that stay, such as a tie's
+# branch on its pin, meets the obstructions there by design.
+set new_boxes [dict create]
+dict for {name pieces} $added {
+  foreach piece $pieces {
+    foreach box [eco_metal::boxes $piece] {
+      dict lappend new_boxes [lindex $box 0] $box
+    }
+  }
+}
+set marker_reach [[[$db getTech] findLayer Metal2] getSpacing]
+proc touches_new {layer box} {
+  if {![dict exists $::new_boxes $layer]} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  set grown [list $layer [expr {$x0 - $::marker_reach}] [expr {$y0 - $::marker_reach}] \
+    [expr {$x1 + $::marker_reach}] [expr {$y1 + $::marker_reach}]]
+  return [eco_metal::touches_any [list $grown] [dict get $::new_boxes $layer]]
+}
 set check_markers [dict create]
+set base_markers 0
 set check_start [clock seconds]
 set index 0
 foreach box $check_boxes {
   set report $check_dir/window_[incr index].rpt
   drt::check_drc -box $box -output_file $report
   foreach marker [eco_metal::read_markers $report] {
-    dict set check_markers [lindex $marker 4] 1
+    lassign $marker type names layer marker_box text
+    if {[string match "*obstruction:*" $text] && ![touches_new $layer $marker_box]} {
+      incr base_markers
+    } else {
+      dict set check_markers $text 1
+    }
   }
 }
 puts "eco_metal: rule check of [llength $check_boxes] spliced windows took\
-  [expr {[clock seconds] - $check_start}] s, [dict size $check_markers] markers"
+  [expr {[clock seconds] - $check_start}] s, [dict size $check_markers] markers,\
+  $base_markers more against obstructions clear of new wiring"
 foreach text [dict keys $check_markers] {
   lappend problems "spliced check: $text"
 }
@@ -2316,7 +2344,8 @@ lappend lines "" "Checks" "" "Cells changed: $cell_changes" "Special wiring chan
   "Rule check markers: [dict size $check_markers]" \
   "Antenna violations: [llength $antenna_nets]" \
   "Obstructions changed beyond the connected pins: 0" \
-  "Router shorts on a net's own held wiring, left out: $own_markers"
+  "Router shorts on a net's own held wiring, left out: $own_markers" \
+  "Rule check markers against obstructions clear of new wiring, left out: $base_markers"
 if {[llength $rerouted_ties]} {
   lappend lines "" "Island tie nets routed again whole: [join $rerouted_ties {, }]"
 }

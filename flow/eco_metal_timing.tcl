@@ -506,7 +506,16 @@ proc eco_timing::measure {assignment} {
   set setups [slacks max slow $pins]
   set holds [slacks min fast $pins]
   if {[llength $setups] < [llength $pins] || [llength $holds] < [llength $pins]} {
-    error "eco_metal: the new logic's endpoints are not all timed"
+    set untimed {}
+    foreach pin $pins {
+      foreach {check corner} {max slow min fast} {
+        if {![llength [find_timing_paths -to $pin -path_delay $check -corner $corner]]} {
+          lappend untimed "[get_full_name $pin] ($corner [dict get {max setup min hold} $check])"
+        }
+      }
+    }
+    error "eco_metal: the new logic's endpoints are not all timed: [llength $setups] setup and [llength $holds]\
+      hold paths for [llength $pins] pins, none to [join $untimed {, }]"
   }
   set short 0.0
   foreach value $setups {

@@ -272,7 +272,7 @@ blocks-check-b:
 # uses over one kept pin, and the check must then fail on that pin's cell
 # and name the net.
 BLOCKS_BAD = $(BLOCKS_WORK)/bad_input
-BLOCKS_BAD_PIN ?= spare_4_4_nand2_0/A
+BLOCKS_BAD_PIN ?= spare_4_4_nand2_1/A
 blocks-check-bad:
 	test -f $(FLOW_RESULTS)/6_final.odb
 	rm -rf $(BLOCKS_BAD)
