@@ -2142,9 +2142,10 @@ set check_boxes [eco_metal::merge_boxes $check_boxes]
 set check_dir $::env(RESULTS_DIR)/eco_metal_check
 file delete -force $check_dir
 file mkdir $check_dir
-# A marker against an obstruction counts only where it touches new wiring.
-# The base's own wiring inside the keep boxes that stay, such as a tie's
-# branch on its pin, meets the obstructions there by design.
+# A marker against an obstruction counts only where it lies on new wiring:
+# a short inside a new shape, a spacing marker at a new shape's edge. The
+# base's own wiring inside the keep boxes that stay, such as a tie's branch
+# on its pin, meets the obstructions there by design.
 set new_boxes [dict create]
 dict for {name pieces} $added {
   foreach piece $pieces {
@@ -2153,15 +2154,19 @@ dict for {name pieces} $added {
     }
   }
 }
-set marker_reach [[[$db getTech] findLayer Metal2] getSpacing]
-proc touches_new {layer box} {
+proc on_new_wiring {type layer box} {
   if {![dict exists $::new_boxes $layer]} {
     return 0
   }
   lassign $box x0 y0 x1 y1
-  set grown [list $layer [expr {$x0 - $::marker_reach}] [expr {$y0 - $::marker_reach}] \
-    [expr {$x1 + $::marker_reach}] [expr {$y1 + $::marker_reach}]]
-  return [eco_metal::touches_any [list $grown] [dict get $::new_boxes $layer]]
+  foreach shape [dict get $::new_boxes $layer] {
+    lassign $shape shape_layer sx0 sy0 sx1 sy1
+    if {$type eq "Short" ? ($x0 < $sx1 && $sx0 < $x1 && $y0 < $sy1 && $sy0 < $y1)
+        : ($x0 <= $sx1 && $sx0 <= $x1 && $y0 <= $sy1 && $sy0 <= $y1)} {
+      return 1
+    }
+  }
+  return 0
 }
 set check_markers [dict create]
 set base_markers 0
@@ -2172,7 +2177,7 @@ foreach box $check_boxes {
   drt::check_drc -box $box -output_file $report
   foreach marker [eco_metal::read_markers $report] {
     lassign $marker type names layer marker_box text
-    if {[string match "*obstruction:*" $text] && ![touches_new $layer $marker_box]} {
+    if {[string match "*obstruction:*" $text] && ![on_new_wiring $type $layer $marker_box]} {
       incr base_markers
     } else {
       dict set check_markers $text 1
