@@ -148,6 +148,8 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 
 # Final report
+# The spare tie nets are special up to here and leave as ordinary nets.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 # Drop is judged at sign-off from the chip grid's sources, so the flow's own
 # analysis over every strap is left out.
 export PWR_NETS_VOLTAGES =

@@ -61,3 +61,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 sram_inputs::summary "after repair"
+
+# Keep the spare pins clear
+# The spare clock gates and their ties stand where they stay from here, so
+# the tie wiring and the obstructions over the kept pins are made now and
+# held through routing and both ECOs.
+set ::spares_procs_only 1
+source [file join [file dirname [info script]] spares.tcl]
+unset ::spares_procs_only
+spares::keep_pins

@@ -1012,6 +1012,780 @@ proc spares::buffer_hops {} {
   puts "spares: $count chain hops over [format %.0f $hop] um buffered beside their spare flip-flops"
 }
 
+# Kept pins
+# A change may connect every signal pin of a spare but the flip-flops' and
+# gates' clock, scan and reset pins, which carry base nets. The flip-flops'
+# Q is left out as well: it drives the scan chain, whose routed net an
+# obstruction would cut off from its own pin. Each kept pin is
+# covered on Metal2 and Metal3 by an obstruction at its keep box, the
+# bounding box of its Metal1 grown by keep_margin (um). The margin is zero
+# because SCD of sg13g2_sdfrbpq_1 lies 0.18 um from D, and its access pad on
+# the next Metal2 track must keep 0.21 um from the box.
+namespace eval spares {
+  variable keep_margin 0.0
+  variable keep_layers {Metal2 Metal3}
+  variable tie_pattern {^spare_\d+_\d+_(lo|hi)(_1)?$|^spare_clkgate_[a-z]+_\d+_gate$}
+}
+
+proc spares::kept_pins {} {
+  variable gates
+  set kinds [dict keys [dict create {*}[concat {*}[lmap {kind cell value} $gates {list $kind $cell}]]]]
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_\d+_\d+_flop_(core|fabric)_\d+$} $name]} {
+      lappend kept [$inst findITerm D]
+      continue
+    }
+    if {[is_spare_gate $inst]} {
+      lappend kept [$inst findITerm GATE]
+      continue
+    }
+    if {!([regexp {^spare_\d+_\d+_(\w+)$} $name -> kind] && ($kind in $kinds || [string match tie* $kind]))
+        && ![regexp {^spare_clkgate_[a-z]+_\d+_(lo|hi)$} $name]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+        lappend kept $term
+      }
+    }
+  }
+  return $kept
+}
+
+proc spares::term_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc spares::pin_rects {iterm} {
+  set rects {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "Metal1"} {
+      lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $rects
+}
+
+proc spares::keep_box {iterm} {
+  variable keep_margin
+  set margin [dbu $keep_margin]
+  set rects [pin_rects $iterm]
+  if {![llength $rects]} {
+    error "spares: [term_name $iterm] has no Metal1 shape"
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# Shape index
+# Boxes are filed in buckets of 5 um by kind: pin (Metal1 of signal pins),
+# keep (Metal1 of kept pins), Metal2 and Metal3 (fixed wiring).
+proc spares::index_add {kind box net {owner ""}} {
+  variable shapes
+  lassign $box x0 y0 x1 y1
+  for {set gx [expr {$x0 / 5000}]} {$gx <= $x1 / 5000} {incr gx} {
+    for {set gy [expr {$y0 / 5000}]} {$gy <= $y1 / 5000} {incr gy} {
+      lappend shapes($kind,$gx,$gy) [list $x0 $y0 $x1 $y1 $net $owner]
+    }
+  }
+}
+
+# Whether a box comes closer than a gap to a shape of another net, shapes of
+# the owner given left aside
+proc spares::index_hits {kind box net gap {owner ""}} {
+  variable shapes
+  lassign $box x0 y0 x1 y1
+  for {set gx [expr {($x0 - $gap) / 5000}]} {$gx <= ($x1 + $gap) / 5000} {incr gx} {
+    for {set gy [expr {($y0 - $gap) / 5000}]} {$gy <= ($y1 + $gap) / 5000} {incr gy} {
+      if {![info exists shapes($kind,$gx,$gy)]} {
+        continue
+      }
+      foreach entry $shapes($kind,$gx,$gy) {
+        lassign $entry ex0 ey0 ex1 ey1 other entry_owner
+        if {$other ne $net && ($owner eq "" || $entry_owner ne $owner) && $x0 < $ex1 + $gap && $x1 + $gap > $ex0 && $y0 < $ey1 + $gap && $y1 + $gap > $ey0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Make the vias of the tie wiring
+# The cuts take the enclosures of the technology, Metal2 runs vertical and
+# Metal3 horizontal, and Via1 comes in two forms for the pin's Metal1.
+proc spares::tie_vias {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set layouts {
+    spare_via1_v {Metal1 {-105 -145 105 145} Via1 {-95 -95 95 95} Metal2 {-100 -145 100 145}}
+    spare_via1_h {Metal1 {-145 -105 145 105} Via1 {-95 -95 95 95} Metal2 {-100 -145 100 145}}
+    spare_via2 {Metal2 {-100 -145 100 145} Via2 {-95 -95 95 95} Metal3 {-145 -100 145 100}}
+  }
+  set vias [dict create]
+  foreach {name layout} $layouts {
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+      set via [odb::dbVia_create $block $name]
+      foreach {layer box} $layout {
+        odb::dbBox_create $via [$tech findLayer $layer] {*}$box
+      }
+    }
+    dict set vias $name $via
+  }
+  return $vias
+}
+
+# Via points on a pin
+# A point lies on a Metal2 track where the via's Metal1 fits inside one of
+# the pin's rectangles, else at the middle of the room left in it. The ends
+# of that room come last, for pins beside a supply via stack.
+proc spares::via_points {iterm} {
+  set block [ord::get_db_block]
+  lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer Metal2]] getGridPatternX 0] origin count step
+  set points {}
+  foreach rect [pin_rects $iterm] {
+    lassign $rect x0 y0 x1 y1
+    foreach {form half_x half_y} {v 105 145 h 145 105} {
+      set left [expr {$x0 + $half_x}]
+      set right [expr {$x1 - $half_x}]
+      set bottom [expr {$y0 + $half_y}]
+      set top [expr {$y1 - $half_y}]
+      if {$left > $right || $bottom > $top} {
+        continue
+      }
+      set y [expr {(($bottom + $top) / 2) / 5 * 5}]
+      set track [expr {$origin + int(ceil(double($left - $origin) / $step)) * $step}]
+      set found 0
+      for {} {$track <= $right} {incr track $step} {
+        lappend points [list 0 $track $y $form]
+        set found 1
+      }
+      if {!$found} {
+        lappend points [list 1 [expr {(($left + $right) / 2) / 5 * 5}] $y $form]
+      }
+      lappend points [list 2 [expr {($left + 4) / 5 * 5}] $y $form] [list 2 [expr {$right / 5 * 5}] $y $form]
+    }
+  }
+  if {![llength $points]} {
+    error "spares: no via fits on [term_name $iterm]"
+  }
+  return [lmap point [lsort -integer -index 0 $points] {lrange $point 1 3}]
+}
+
+# Find a branch from a tie's via point to a load's
+# A branch climbs on Metal2 from each point to one Metal3 track and runs
+# along it. No part may lie over another net's kept pin, no Metal2 over
+# another net's pin, and none nearer than 0.21 um to another net's fixed wiring, and every Metal2 and Metal3
+# piece stays at the minimum area of 0.144 um2. Tracks nearest the two
+# points are tried first.
+proc spares::find_branch {net from to {owner ""}} {
+  set block [ord::get_db_block]
+  lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer Metal3]] getGridPatternY 0] origin count step
+  lassign $from fx fy
+  lassign $to tx ty
+  set gap 210
+  set low [expr {min($fy, $ty) - 8 * 3780}]
+  set high [expr {max($fy, $ty) + 8 * 3780}]
+  set tracks {}
+  for {set y [expr {$origin + (($low - $origin) / $step) * $step}]} {$y <= $high} {incr y $step} {
+    lappend tracks [list [expr {abs($y - $fy) + abs($y - $ty)}] $y]
+  }
+  set pieces_by_track {}
+  if {$fx == $tx && abs($fy - $ty) >= 430} {
+    lappend pieces_by_track [list [list Metal2 [list [expr {$fx - 100}] [expr {min($fy, $ty) - 145}] \
+                                             [expr {$fx + 100}] [expr {max($fy, $ty) + 145}]]]]
+  }
+  if {abs($fx - $tx) >= 430} {
+    foreach entry [lsort -integer -index 0 $tracks] {
+      set y [lindex $entry 1]
+      if {abs($y - $fy) < 430 || abs($y - $ty) < 430} {
+        continue
+      }
+      lappend pieces_by_track [list \
+        [list Metal2 [list [expr {$fx - 100}] [expr {min($fy, $y) - 145}] [expr {$fx + 100}] [expr {max($fy, $y) + 145}]]] \
+        [list Metal2 [list [expr {$tx - 100}] [expr {min($ty, $y) - 145}] [expr {$tx + 100}] [expr {max($ty, $y) + 145}]]] \
+        [list Metal3 [list [expr {min($fx, $tx) - 145}] [expr {$y - 100}] [expr {max($fx, $tx) + 145}] [expr {$y + 100}]]]]
+    }
+  }
+  foreach pieces $pieces_by_track {
+    set clear 1
+    foreach piece $pieces index {0 1 2} {
+      lassign $piece layer box
+      set skip [expr {$index == 1 || [llength $pieces] == 1 ? $owner : ""}]
+      if {[index_hits keep $box $net 0 $skip] || [index_hits $layer $box $net $gap]
+          || ($layer eq "Metal2" && [index_hits pin $box $net 0 $skip])} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $pieces
+    }
+  }
+  return {}
+}
+
+# Draw one branch as a fixed special wire
+proc spares::draw_branch {net vias from to pieces {owner ""}} {
+  set tech [[ord::get_db] getTech]
+  lassign $from fx fy fform
+  lassign $to tx ty tform
+  set swire [odb::dbSWire_create $net FIXED]
+  odb::dbSBox_create $swire [dict get $vias spare_via1_$fform] $fx $fy NONE
+  if {[llength $pieces] == 1} {
+    odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$fx - 100}] [expr {min($fy, $ty) - 100}] \
+      [expr {$fx + 100}] [expr {max($fy, $ty) + 100}] NONE
+  } else {
+    set y [expr {([lindex $pieces 2 1 1] + [lindex $pieces 2 1 3]) / 2}]
+    odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$fx - 100}] [expr {min($fy, $y) - 100}] \
+      [expr {$fx + 100}] [expr {max($fy, $y) + 100}] NONE
+    odb::dbSBox_create $swire [dict get $vias spare_via2] $fx $y NONE
+    odb::dbSBox_create $swire [$tech findLayer Metal3] [expr {min($fx, $tx) - 100}] [expr {$y - 100}] \
+      [expr {max($fx, $tx) + 100}] [expr {$y + 100}] NONE
+    odb::dbSBox_create $swire [dict get $vias spare_via2] $tx $y NONE
+    odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$tx - 100}] [expr {min($ty, $y) - 100}] \
+      [expr {$tx + 100}] [expr {max($ty, $y) + 100}] NONE
+  }
+  odb::dbSBox_create $swire [dict get $vias spare_via1_$tform] $tx $ty NONE
+  foreach piece $pieces {
+    lassign $piece layer box
+    index_add $layer $box [$net getName] $owner
+  }
+}
+
+proc spares::tie_nets {} {
+  variable tie_pattern
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp $tie_pattern [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Gate row orders
+# Runs on Metal3 across a gate row would cross the open outputs of gates on
+# other ties, so the tree step lays each row out again, in its own span, as
+# one stretch per tie net with the tie among its loads. The stretches then
+# share the row's two outer tracks, which clear every pin. A stretch over a
+# supply via stack on a rail loses the track on that side, so the row tries
+# the stretches in three sequences, each way round.
+namespace eval spares {
+  variable row_blocks {
+    {nand2_0 nand2_1 inv_0 inv_1 buf4_0 tielo}
+    {tielo_1 mux2_0}
+    {tiehi nor2_0 nor2_1 xor2_0}
+    {tiehi_1 a21oi_0 o21ai_0}
+  }
+}
+
+proc spares::row_orders {} {
+  variable row_blocks
+  lassign $row_blocks lo lo_1 hi hi_1
+  set orders {}
+  foreach sequence [list [list $lo $lo_1 $hi $hi_1] [list $hi_1 $hi $lo_1 $lo] [list $lo_1 $lo $hi_1 $hi]] {
+    foreach flip {0 1 2 3} {
+      set order {}
+      foreach stretch $sequence index {0 1 2 3} {
+        lappend order {*}[expr {$flip & (1 << ($index % 2)) ? [lreverse $stretch] : $stretch}]
+      }
+      lappend orders $order
+    }
+  }
+  return $orders
+}
+
+# Gate row cells of each island, left to right, checked to abut
+proc spares::gate_rows {} {
+  set kinds [lindex [row_orders] 0]
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(\d+_\d+)_(\w+)$} [$inst getName] -> island kind] && $kind in $kinds} {
+      dict set rows $island $kind $inst
+    }
+  }
+  dict for {island cells} $rows {
+    set insts [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [dict values $cells]]
+    lassign [[lindex $insts 0] getLocation] x y
+    set orient [[lindex $insts 0] getOrient]
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      if {$ix != $x || $iy != $y || [$inst getOrient] ne $orient} {
+        error "spares: the gate row of island $island is not one abutting stretch at [$inst getName]"
+      }
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+  return $rows
+}
+
+proc spares::place_order {cells order} {
+  set x ""
+  foreach inst [dict values $cells] {
+    lassign [$inst getLocation] ix y
+    if {$x eq "" || $ix < $x} {
+      set x $ix
+    }
+  }
+  foreach kind $order {
+    if {![dict exists $cells $kind]} {
+      continue
+    }
+    set inst [dict get $cells $kind]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+  }
+}
+
+# File a cell's signal pins, and its kept pins apart
+proc spares::index_cell {inst kept_names} {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$term getNet]
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    foreach rect [pin_rects $term] {
+      index_add pin $rect $net_name [$inst getName]
+      if {[dict exists $kept_names [term_name $term]]} {
+        index_add keep $rect $net_name [$inst getName]
+      }
+    }
+  }
+}
+
+# Drop the shapes of some owners within a box
+proc spares::index_drop {box owners} {
+  variable shapes
+  lassign $box x0 y0 x1 y1
+  foreach kind {pin keep Metal2 Metal3} {
+    for {set gx [expr {$x0 / 5000}]} {$gx <= $x1 / 5000} {incr gx} {
+      for {set gy [expr {$y0 / 5000}]} {$gy <= $y1 / 5000} {incr gy} {
+        if {[info exists shapes($kind,$gx,$gy)]} {
+          set shapes($kind,$gx,$gy) [lmap entry $shapes($kind,$gx,$gy) {
+            expr {[lindex $entry 5] in $owners ? [continue] : $entry}}]
+        }
+      }
+    }
+  }
+}
+
+# Draw the branches of one tie net, nearest loads first
+# The tie's via point is the one that reaches the most loads. A load that no
+# clear branch reaches may climb over its own cell's other pins, and is
+# listed. Returns the drawn, crossing and unreached loads.
+proc spares::draw_net {net vias owner} {
+  set driver ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } else {
+      lappend loads $term
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    return {0 {} {}}
+  }
+  set name [$net getName]
+  set froms [via_points $driver]
+  lassign [lindex $froms 0] dx dy
+  set loads [lmap entry [lsort -integer -index 0 [lmap term $loads {
+    lassign [lindex [via_points $term] 0] lx ly
+    list [expr {abs($lx - $dx) + abs($ly - $dy)}] $term}]] {lindex $entry 1}]
+
+  # Take the tie's via point that reaches the most loads
+  set from [lindex $froms 0]
+  set most -1
+  foreach candidate $froms {
+    set reached 0
+    foreach term $loads {
+      foreach to [via_points $term] {
+        if {[llength [find_branch $name $candidate $to]]} {
+          incr reached
+          break
+        }
+      }
+    }
+    if {$reached > $most} {
+      set most $reached
+      set from $candidate
+    }
+  }
+
+  set drawn 0
+  set crossing {}
+  set unreached {}
+  foreach term $loads {
+    set done 0
+    foreach pass {clear own} {
+      foreach to [via_points $term] {
+        set pieces [find_branch $name $from $to [expr {$pass eq "own" ? [[$term getInst] getName] : ""}]]
+        if {[llength $pieces]} {
+          draw_branch $net $vias $from $to $pieces $owner
+          set done 1
+          break
+        }
+      }
+      if {$done} {
+        break
+      }
+    }
+    if {!$done} {
+      lappend unreached [term_name $term]
+    } elseif {$pass eq "own"} {
+      lappend crossing [term_name $term]
+    }
+    incr drawn $done
+  }
+  return [list $drawn $crossing $unreached]
+}
+
+proc spares::undraw_net {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+
+# Lay out an island's gate row in an order and draw its tie nets
+proc spares::draw_island {island cells nets order region owners kept_names vias} {
+  foreach net $nets {
+    undraw_net $net
+  }
+  index_drop $region $owners
+  place_order $cells $order
+  foreach inst [dict values $cells] {
+    index_cell $inst $kept_names
+  }
+  set drawn 0
+  set crossing {}
+  set unreached {}
+  foreach net $nets {
+    lassign [draw_net $net $vias branch_$island] net_drawn net_crossing net_unreached
+    incr drawn $net_drawn
+    lappend crossing {*}$net_crossing
+    lappend unreached {*}$net_unreached
+  }
+  return [list $drawn $crossing $unreached]
+}
+
+# Draw the tie wiring and cover the kept pins
+# Made at the end of the tree step, once the spare clock gates and their ties
+# stand where they stay. Spare obstructions and tie wiring made before go
+# first. Each tie net becomes special with one fixed branch per load, so
+# that both routers leave it as drawn. A net that some load cannot reach is
+# left to the router with its pins uncovered, and reported.
+proc spares::keep_pins {} {
+  variable shapes
+  variable keep_layers
+  variable tie_pattern
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  array unset shapes
+
+  # Remove the spare obstructions and tie wiring of an earlier pass
+  set spare_boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict lappend spare_boxes [expr {[$box xMin] / 20000}],[expr {[$box yMin] / 20000}] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ni $keep_layers} {
+      continue
+    }
+    set inside 0
+    for {set gx [expr {[$box xMin] / 20000 - 1}]} {$gx <= [$box xMin] / 20000} {incr gx} {
+      for {set gy [expr {[$box yMin] / 20000 - 1}]} {$gy <= [$box yMin] / 20000} {incr gy} {
+        if {[dict exists $spare_boxes $gx,$gy]} {
+          foreach cell [dict get $spare_boxes $gx,$gy] {
+            lassign $cell x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+              set inside 1
+            }
+          }
+        }
+      }
+    }
+    if {$inside} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  set ties [tie_nets]
+  foreach net $ties {
+    undraw_net $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearSpecial
+  }
+
+  # File the pins, kept pins and fixed wiring round the spares
+  set kept_names [dict create]
+  set near [dict create]
+  foreach term [kept_pins] {
+    dict set kept_names [term_name $term] 1
+    set box [[$term getInst] getBBox]
+    for {set gx [expr {[$box xMin] / 20000 - 2}]} {$gx <= [$box xMax] / 20000 + 2} {incr gx} {
+      for {set gy [expr {[$box yMin] / 20000 - 2}]} {$gy <= [$box yMax] / 20000 + 2} {incr gy} {
+        dict set near $gx,$gy 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $near [expr {[$box xMin] / 20000}],[expr {[$box yMin] / 20000}]]} {
+      index_cell $inst $kept_names
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            continue
+          }
+          lassign [$sbox getViaXY] vx vy
+          if {![dict exists $near [expr {$vx / 20000}],[expr {$vy / 20000}]]} {
+            continue
+          }
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in {Metal2 Metal3}} {
+              index_add [$layer getName] [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+                                          [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]] [$net getName]
+            }
+          }
+        } elseif {[[$sbox getTechLayer] getName] in {Metal2 Metal3}} {
+          index_add [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] [$net getName]
+        }
+      }
+    }
+  }
+
+  # Draw each island with the first row order that reaches every load
+  # clear, else with the order that leaves the fewest loads unreached and
+  # then the fewest climbs over their own cell
+  set vias [tie_vias]
+  set orders [row_orders]
+  set rows [gate_rows]
+  set island_nets [dict create]
+  set gate_nets {}
+  foreach net $ties {
+    if {[regexp {^spare_(\d+_\d+)_} [$net getName] -> island]} {
+      dict lappend island_nets $island $net
+    } else {
+      lappend gate_nets $net
+    }
+  }
+  set branches 0
+  set crossing {}
+  set unreached {}
+  set reordered 0
+  dict for {island nets} $island_nets {
+    set cells [expr {[dict exists $rows $island] ? [dict get $rows $island] : {}}]
+    set region_x0 1e12
+    set region_y0 1e12
+    set region_x1 0
+    set region_y1 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_${island}_* [$inst getName]]} {
+        set box [$inst getBBox]
+        set region_x0 [expr {min($region_x0, [$box xMin] - 40000)}]
+        set region_y0 [expr {min($region_y0, [$box yMin] - 40000)}]
+        set region_x1 [expr {max($region_x1, [$box xMax] + 40000)}]
+        set region_y1 [expr {max($region_y1, [$box yMax] + 40000)}]
+      }
+    }
+    set region [lmap value [list $region_x0 $region_y0 $region_x1 $region_y1] {expr {int($value)}}]
+    set owners [concat [lmap inst [dict values $cells] {$inst getName}] [list branch_$island]]
+    set best ""
+    set best_score ""
+    foreach order $orders {
+      set result [draw_island $island $cells $nets $order $region $owners $kept_names $vias]
+      set score [list [llength [lindex $result 2]] [llength [lindex $result 1]]]
+      if {$best eq "" || [lindex $score 0] < [lindex $best_score 0]
+          || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
+        set best $order
+        set best_score $score
+      }
+      if {$score eq {0 0}} {
+        break
+      }
+    }
+    if {$order ne $best} {
+      set order $best
+      set result [draw_island $island $cells $nets $order $region $owners $kept_names $vias]
+    }
+    lassign $result result_drawn result_crossing result_unreached
+    if {$order ne [lindex $orders 0]} {
+      incr reordered
+    }
+    incr branches $result_drawn
+    lappend crossing {*}$result_crossing
+    lappend unreached {*}$result_unreached
+  }
+  foreach net $gate_nets {
+    lassign [draw_net $net $vias branch_gate] drawn net_crossing net_unreached
+    incr branches $drawn
+    lappend crossing {*}$net_crossing
+    lappend unreached {*}$net_unreached
+  }
+  puts "spares: gate rows of [dict size $rows] islands ordered by tie net, $reordered of them in another order than the first"
+  if {[llength $crossing]} {
+    puts "spares: [llength $crossing] branches climb over another pin of their own cell: [join $crossing {, }]"
+  }
+
+  # Leave a net with an unreached load to the router, uncovered
+  set open_nets [dict create]
+  foreach name $unreached {
+    lassign [split $name /] inst_name pin
+    dict set open_nets [[[[$block findInst $inst_name] findITerm $pin] getNet] getName] 1
+  }
+  foreach net $ties {
+    if {[dict exists $open_nets [$net getName]]} {
+      incr branches -[llength [$net getSWires]]
+      undraw_net $net
+    } else {
+      $net setSpecial
+    }
+  }
+  if {[llength $unreached]} {
+    puts "spares: FAIL no clear branch to [llength $unreached] tied pins, so [dict size $open_nets] tie nets are left to the router with their pins uncovered: [join $unreached {, }]"
+  }
+
+  # Cover every kept pin
+  set count 0
+  set covered 0
+  foreach term [kept_pins] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [dict exists $open_nets [$net getName]]} {
+      continue
+    }
+    set box [keep_box $term]
+    foreach layer $keep_layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+      incr count
+    }
+    incr covered
+  }
+  puts "spares: [expr {[llength $ties] - [dict size $open_nets]}] tie nets drawn as fixed special wiring with $branches branches, $removed old obstructions removed"
+  puts "spares: $covered kept pins covered by $count obstructions on [join $keep_layers { and }]"
+}
+
+# Turn the tie branches into ordinary wiring, or back
+# Sign-off reads every signal net as routed and extracted, so the final
+# database holds the tie nets as ordinary nets with a wire of the same
+# shapes, one path a branch. Revision B's ECO holds them again before it
+# routes.
+proc spares::release_ties {} {
+  set tech [[ord::get_db] getTech]
+  set metal1 [$tech findLayer Metal1]
+  set count 0
+  foreach net [tie_nets] {
+    if {![$net isSpecial] || ![llength [$net getSWires]]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach swire [$net getSWires] {
+      $encoder newPath $metal1 ROUTED
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          $encoder addPoint {*}[$sbox getViaXY]
+          $encoder addVia [$sbox getBlockVia]
+        }
+      }
+    }
+    $encoder end
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    incr count
+  }
+  puts "spares: $count tie nets released to ordinary wiring"
+  return $count
+}
+
+proc spares::hold_ties {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach net [tie_nets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set paths {}
+    set path {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION} {
+        if {[llength $path]} {
+          lappend paths $path
+        }
+        set path [list [list layer [$decoder getLayer]]]
+      } elseif {$op == $::odb::dbWireDecoder_POINT} {
+        lappend path [list point {*}[lrange [$decoder getPoint] 0 1]]
+      } elseif {$op == $::odb::dbWireDecoder_VIA} {
+        lappend path [list via [$decoder getVia]]
+      } else {
+        error "spares: [$net getName] holds a wire piece other than paths, points and vias"
+      }
+    }
+    if {[llength $path]} {
+      lappend paths $path
+    }
+    odb::dbWire_destroy [$net getWire]
+    foreach path $paths {
+      set swire [odb::dbSWire_create $net FIXED]
+      set layer [lindex $path 0 1]
+      set last {}
+      foreach item [lrange $path 1 end] {
+        if {[lindex $item 0] eq "point"} {
+          lassign $item kind x y
+          if {[llength $last]} {
+            lassign $last lx ly
+            set half [expr {[$layer getWidth] / 2}]
+            odb::dbSBox_create $swire $layer [expr {min($x, $lx) - $half}] [expr {min($y, $ly) - $half}] \
+              [expr {max($x, $lx) + $half}] [expr {max($y, $ly) + $half}] NONE
+          }
+          set last [list $x $y]
+        } else {
+          set via [lindex $item 1]
+          odb::dbSBox_create $swire $via {*}$last NONE
+          set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        }
+      }
+    }
+    $net setSpecial
+    incr count
+  }
+  puts "spares: $count tie nets held as fixed special wiring"
+  return $count
+}
+
 # Remove spare cells from a copy of a database
 # This makes the bad inputs on which the floorplan check must fail.
 proc spares::remove_cells {pattern} {
