@@ -778,6 +778,25 @@ proc eco_metal::stubs {leaving anchors {stops {}}} {
       lassign [trim_stop_vias $kept [dict get $stops $name] $kept_terms] kept trimmed
       lappend removed {*}$trimmed
     }
+    # Take off a via left alone on a remaining pin
+    # Each tie branch starts with a Via1 of its own on the tie's pin, and
+    # once the rest of the branch is cut its Metal2 pad would stay below the
+    # minimum area.
+    lassign [graph $kept {}] neighbours
+    set alone {}
+    set index 0
+    foreach piece $kept {
+      if {[lindex $piece 0] in {via blockvia} && ![llength [lindex $neighbours $index]]} {
+        lappend alone $index
+      }
+      incr index
+    }
+    if {[llength $alone] && [llength $alone] < [llength $kept]} {
+      foreach index [lsort -integer -decreasing $alone] {
+        lappend removed [lindex $kept $index]
+        set kept [lreplace $kept $index $index]
+      }
+    }
     dict set result $name [list $kept $removed $shortened]
     set layers {}
     foreach piece [concat $removed [lmap pair $shortened {lindex $pair 0}]] {
