@@ -1510,7 +1510,11 @@ foreach move $moves {
 puts "eco_metal: [llength $changes] pins change net, [dict size $leaving] nets lose pins,\
   [dict size $joining] nets gain pins"
 
-# Keep the branches' ports off the keep boxes that stay
+# Keep the branches' ports a spacing and a wire width off the keep boxes
+# that stay
+# A port on a tie's Metal2 between two kept pins left the router's wire
+# 0.185 um from their obstructions, and one a spacing away drew a Metal3
+# short into one (stand-in copy of closing-7's A).
 set moved_pins [dict create]
 foreach change $changes {
   dict set moved_pins [lindex $change 0] 1
@@ -1518,10 +1522,15 @@ foreach change $changes {
 set eco_metal::keep_clear {}
 if {$keep_base} {
   dict for {name box} $keep_boxes {
-    if {![dict exists $moved_pins $name]} {
-      foreach layer {Metal2 Metal3} {
-        lappend eco_metal::keep_clear [list $layer {*}$box]
-      }
+    if {[dict exists $moved_pins $name]} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    foreach layer {Metal2 Metal3} {
+      set tech_layer [[$db getTech] findLayer $layer]
+      set spacing [expr {[$tech_layer getSpacing] + [$tech_layer getWidth]}]
+      lappend eco_metal::keep_clear [list $layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+        [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
     }
   }
 }

@@ -145,6 +145,35 @@ foreach spec $route_nets {
         break
       }
     }
+    # Stop the widened port short of the obstructions on its layer
+    # The keep obstructions over spare pins are blockages here, and a tie's
+    # base wire may run through one; the router joined such a port inside
+    # the blockage and shorted there (stand-in copy of closing-7's A).
+    set tech_layer [$tech findLayer $layer]
+    set gap [expr {[$tech_layer getSpacing] + [$tech_layer getWidth]}]
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $tech_layer || [$box xMin] >= $x1 + $gap || [$box xMax] <= $x0 - $gap
+          || [$box yMin] >= $y1 + $gap || [$box yMax] <= $y0 - $gap} {
+        continue
+      }
+      if {$horizontal} {
+        if {[$box xMax] <= $cx} {
+          set x0 [expr {max($x0, [$box xMax] + $gap)}]
+        } else {
+          set x1 [expr {min($x1, [$box xMin] - $gap)}]
+        }
+      } elseif {[$box yMax] <= $cy} {
+        set y0 [expr {max($y0, [$box yMax] + $gap)}]
+      } else {
+        set y1 [expr {min($y1, [$box yMin] - $gap)}]
+      }
+    }
+    lassign $spec_anchor spec_layer sx0 sy0 sx1 sy1
+    if {$x0 > $sx0 || $x1 < $sx1 || $y0 > $sy0 || $y1 < $sy1} {
+      lassign [list $sx0 $sy0 $sx1 $sy1] x0 y0 x1 y1
+    }
     set port [odb::dbBTerm_create $net eco_anchor_[incr anchor_count]]
     $port setIoType INOUT
     set pin [odb::dbBPin_create $port]
