@@ -1,9 +1,8 @@
 # Metal-only ECO timing before routing
 
 namespace eval eco_timing {
-  # Fitted capacitance (fF/um) of flow/layer_rc.tcl, and the mean of Metal2
-  # and Metal3 for a branch that is not routed yet
-  variable layer_cap {Metal1 0.0 Metal2 0.127 Metal3 0.146 Metal4 0.151 Metal5 0.176}
+  # Mean of Metal2 and Metal3 in flow/layer_rc.tcl (fF/um) for a branch
+  # that is not routed yet
   variable branch_cap 0.137
   # Extracted less estimated capacitance per um of estimated new wire
   # (nominal, fF/um), over the 76 changed nets of run dev-e5: the router's
@@ -191,8 +190,8 @@ proc eco_timing::remember {net} {
 # A net of the base keeps its extracted wire and each new pin adds a branch
 # to the nearest point of that wire or of a base pin. A new net is a
 # spanning tree over its pins. New wire counts at the branch capacitance
-# plus the measured wire error. Wire resistance is left out: a spare gate's drive is
-# several kohm, against about 0.2 kohm for 500 um of Metal2.
+# plus the measured wire error. Wire resistance is left out: a spare gate's
+# drive is several kohm, against about 0.2 kohm for 500 um of Metal2.
 proc eco_timing::wire {net} {
   variable base_terms
   variable base_cap

@@ -13,10 +13,14 @@ error of review row V5 on closing-7's A and corrects the estimate.
 No base with the real obstructions existed during this work, so items 1 and
 2 were tested on copies of closing-7's A (the dev-e5 start) and closing-8's A
 with a test-only stand-in outside the repository that puts the two
-obstructions over each kept pin by the same contract. Those bases were routed
-without obstructions, so other nets' wiring still crosses many spare pins and
-their tie nets still run over the pins of other tie nets. Every run used 4
-threads in ``/var/cache/h-eco6-build``.
+obstructions over each kept pin. Until h-obst's commit 06cc78e landed, the
+stand-in also supplied ``spares::kept_pins`` and ``spares::keep_box``, with
+the flip-flops' Q among the kept pins (runs ``t1`` to ``t4``). From then on
+the flow's own procedures gave the pins and boxes (2,605 kept pins, Q left
+out, keep margin 0). The copies were routed without obstructions, so other
+nets' wiring still crosses many spare pins, and their tie nets still run
+on one track over the pins of a whole row. Every run used 4 threads in
+``/var/cache/h-eco6-build``.
 
 Keep obstructions
 -----------------
@@ -58,6 +62,25 @@ other pin of the touched tie nets ``spare_5_5_lo``, ``spare_5_5_hi`` and
 ``spare_2_6_lo_1`` keeps both of its obstructions, and no tie net was
 routed again whole.
 
+With the flow's own kept pins the same plan (``t5``) took
+``spare_2_4_nand2_0``, whose constant input joins ``spare_2_4_hi_1``. That
+tie's base Metal3 runs over the island's row of kept pins, between the
+Metal3 of ``spare_2_4_lo_1`` and keep obstructions on both layers. Three
+fixes followed from its stops: a port keeps a Metal2 spacing and a wire
+width off the keep boxes that stay, the scratch session stops a widened port
+short of the obstructions on its layer (the router had joined the port
+inside one), and a via left alone on a remaining pin goes with the cut stub,
+since each of h-obst's tie branches starts with a Via1 of its own on the
+tie's pin. The last ``t5`` still stopped, with nothing written, on one router
+short of a wrong-way Metal3 jog across ``spare_2_4_lo_1``, since no Metal2
+way to the port was left in that row::
+
+   eco_metal: FAIL: router: violation type: Short  srcs: net:spare_2_4_hi_1 net:spare_2_4_lo_1
+     bbox = (427.1000, 855.0200) - (427.3000, 855.2200) on Layer Metal3
+
+On the new bases each tie branch runs on a Metal3 track of its own clear of
+the keep boxes, which this copy cannot show.
+
 The first timed run of the same plan stopped on five markers of
 ``spare_0_4_hi``'s base Metal3 inside keep boxes, within spacing of a new
 Via2 on that track, which a test grown by Metal2 spacing had counted. The
@@ -78,30 +101,30 @@ free spare cell has a kept pin under another net's wiring. ``make
 blocks-check-a`` and ``make blocks-check-b`` run it on the final database of
 each revision, and both belong to the own checks of their revision.
 
-.. list-table:: Block check on closing-8's A (``b_c8``, ``b_c8m0``)
+.. list-table:: Block check on closing-8's A with the flow's kept pins (``blocks_c8raw``, ``blocks_c8r``)
    :header-rows: 1
 
    * - Count
      - Without obstructions
      - With the stand-in's obstructions
    * - Kept spare pins
-     - 2,773
-     - 2,773
+     - 2,605
+     - 2,605
    * - Keep obstructions
      - 0
-     - 5,546
+     - 5,210
    * - Spare pins under their own cell's keep obstructions
      - 0
-     - 2,964
+     - 2,796
    * - Pins blocked by other obstructions
      - 0
      - 0
    * - Free spare cells clear
-     - 405 of 1,197
-     - 405 of 1,197
+     - 414 of 1,197
+     - 414 of 1,197
    * - Free spare cells under other nets' wiring
-     - 792
-     - 792
+     - 783
+     - 783
    * - Free core and fabric flip-flops clear
      - 18 of 128, 5 of 40
      - 20 of 128, 9 of 40
@@ -112,14 +135,15 @@ obstructions change no count of wired cells, as they must not. The flip-flop
 counts differ because without obstructions a spare whose tie net has a pin
 under another net's Metal2 is refused, and with them only the pin's own
 stub matters. Both runs fail the check, as closing-8's A was routed before
-the obstructions existed. With a keep margin of 0.3 um (run ``t1`` on
-closing-7's A) 384 pins touch another cell's keep box, none without a clear
-point.
+the obstructions existed. With the flip-flops' Q kept as well (``b_c8``,
+``b_c8m0``) the counts were 405 clear and 792 under wiring. With a keep
+margin of 0.3 um (run ``t1`` on closing-7's A) 384 pins touch another cell's
+keep box, none without a clear point.
 
 ``make blocks-check-bad`` plants a Metal2 patch of
 ``u_front.u_descriptor.window[456]`` over ``spare_4_4_nand2_1/A``, a cell
 that is clear on closing-8's A. On the stand-in copy the check then failed
-with 793 cells instead of 792::
+with 784 cells instead of 783 (``blocks_bad2``)::
 
    eco_metal: FAIL: spare_4_4_nand2_1: Y under Metal2 of u_front.u_descriptor.window\[456\]; A under Metal2 of u_front.u_descriptor.window\[456\]
    blocks-check-bad: the check failed on the wire across spare_4_4_nand2_1/A, as it must
@@ -208,38 +232,44 @@ Runs
    * - ``t1``
      - stand-in closing-7's A, 0.3 um margin, block check
      - fails, 792 cells under wiring, 384 pins touch another cell's keep box
-   * - ``b_c8``
-     - closing-8's A, block check
-     - fails, 792 cells under wiring
-   * - ``b_c8m0``
-     - stand-in closing-8's A, block check
-     - fails, 792 cells under wiring, 0 under obstructions alone
+   * - ``b_c8``, ``b_c8m0``
+     - closing-8's A without and with the stand-in, Q kept, block check
+     - both fail, 792 cells under wiring
+   * - ``blocks_c8raw``, ``blocks_c8r``
+     - the same with the flow's kept pins, ``make blocks-check-a``
+     - both fail, 783 cells under wiring, 0 under obstructions alone
    * - ``t2``
      - stand-in closing-7's A, dev-e5 plan, precheck
      - stopped: every free ``a21oi`` blocked, the tie nets' Metal3 counting
    * - ``t4``
-     - stand-in closing-7's A, test plan, untimed
+     - stand-in closing-7's A, Q kept, test plan, untimed
      - written, 12 obstructions removed, 0 counted markers
    * - ``t3``
      - the same, timed, with the extraction and timing after
-     - written, meets every limit, loads compared
-   * - ``a1-precheck-stop``, ``a1-gate-check``, ``a1-timing-stop``
+     - written, meets every limit, loads compared, ``a1-report-check`` passes
+   * - ``t5``
+     - stand-in closing-7's A, flow's kept pins, test plan, untimed
+     - stopped on one router short in the island row, nothing written
+   * - ``a1-precheck-stop``, ``a1-gate-check``, ``a1-timing-stop``, ``a1-short-stop``
      - dev-e5 start without obstructions, dev-e5 plan
      - each passes
-   * - ``blocks-check-bad``
+   * - ``blocks-check-bad`` (``blocks_bad2``)
      - stand-in closing-8's A
      - the check fails on the planted wire, as it must
 
 Not run or not checked
 ----------------------
 
-The real obstructions and per-pin tie branches had not landed, so every
-result on obstructions comes from the stand-in. The ECO's tie stubs on
-h-obst's branches after ``spares::release_ties`` are not tested, nor whether
-the rule check sees a tie branch inside its own keep box. The dev-e5 plan
-could not be applied with the stand-in, since on a base routed without
-obstructions too many spares lie under tie wiring (``t2``). No whole
-stepping ran on a new base, and ``blocks-check-b`` ran on no base. The
+The real obstructions and tie branches had not been built into any base, so
+every result on obstructions comes from the stand-in on bases routed without
+them. The ECO's cut of h-obst's released tie branches, and whether the rule
+check sees such a branch inside its own keep box, are untested. With the
+flow's kept pins no run of the test plan wrote its database (``t5``), and
+the dev-e5 plan could not be applied with the stand-in (``t2``). A port that
+finds no place clear of the keep boxes falls back to the net's nearest pin,
+whose obstruction stays, and the router then cannot reach it; this is not
+handled. No whole stepping ran, and ``blocks-check-b`` ran on no base. The
 corrected estimate was not rerun on the dev-e5 plan, so its effect on the
-choice there is worked out above, not measured. ``make a1-short-stop`` and
-``a1-report-check`` are listed in the report below.
+choice there is worked out above, not measured. ``a1-report-check`` now
+also needs the line "Obstructions changed beyond the connected pins", so it
+fails on dev-e5's report, which predates it.
