@@ -79,7 +79,14 @@ way to the port was left in that row::
      bbox = (427.1000, 855.0200) - (427.3000, 855.2200) on Layer Metal3
 
 On the new bases each tie branch runs on a Metal3 track of its own clear of
-the keep boxes, which this copy cannot show.
+the keep boxes, which this copy cannot show. With the constant input on 0
+instead, so that it stays on its tie, the same choice (``t6``) was written
+with 0 counted markers. Its database holds 5,200 of the copy's 5,210
+obstructions, and the 10 removed are exactly those of
+``spare_2_4_nand2_0`` A and Y, ``spare_2_6_flop_core_0/D``,
+``spare_clkgate_core_2/GATE`` and ``spare_clkgate_core_13_hi/L_HI``. All 12
+kept pins left on the touched ties ``spare_2_4_lo`` and ``spare_2_6_lo_1``,
+``spare_2_4_nand2_0/B`` among them, keep both of theirs.
 
 The first timed run of the same plan stopped on five markers of
 ``spare_0_4_hi``'s base Metal3 inside keep boxes, within spacing of a new
@@ -250,6 +257,9 @@ Runs
    * - ``t5``
      - stand-in closing-7's A, flow's kept pins, test plan, untimed
      - stopped on one router short in the island row, nothing written
+   * - ``t6``
+     - the same with the constant input on 0
+     - written, 10 obstructions removed, 0 counted markers
    * - ``a1-precheck-stop``, ``a1-gate-check``, ``a1-timing-stop``, ``a1-short-stop``
      - dev-e5 start without obstructions, dev-e5 plan
      - each passes
@@ -264,8 +274,9 @@ The real obstructions and tie branches had not been built into any base, so
 every result on obstructions comes from the stand-in on bases routed without
 them. The ECO's cut of h-obst's released tie branches, and whether the rule
 check sees such a branch inside its own keep box, are untested. With the
-flow's kept pins no run of the test plan wrote its database (``t5``), and
-the dev-e5 plan could not be applied with the stand-in (``t2``). A port that
+flow's kept pins the test plan with a constant that joins a tie net did not
+route (``t5``), and the dev-e5 plan could not be applied with the stand-in
+(``t2``). A port that
 finds no place clear of the keep boxes falls back to the net's nearest pin,
 whose obstruction stays, and the router then cannot reach it; this is not
 handled. No whole stepping ran, and ``blocks-check-b`` ran on no base. The
