@@ -44,9 +44,11 @@ spare clock gate's tie-low net). After splicing, the rule check's markers
 against an obstruction count only where they lie on new wiring, since the
 base's own wiring inside the remaining keep boxes meets them by design.
 
-The test plan (``t3``, ``t4``) puts one ``nand2`` on a tapped net with one
-input tied high, rewires ``header_data[0]`` to its output, and adds one core
-register that taps ``net26179``. On the stand-in copy of closing-7's A, the
+The test plan puts one ``nand2`` on a tapped net with one input tied high,
+rewires ``header_data[0]`` to its output, and adds one core register that
+taps ``net26179``. The ``nand2`` taps ``u_config.word_data[0]`` in ``t4``
+and ``net26178`` in the later runs, since the timed choice found no hold
+path through ``word_data[0]``. On the stand-in copy of closing-7's A, the
 untimed run ``t4`` routed with no counted marker and wrote its database::
 
    eco_metal: keep obstructions removed over 6 connected pins (12 obstructions)
@@ -61,6 +63,13 @@ the result. The 12 removed are exactly the keep boxes of
 other pin of the touched tie nets ``spare_5_5_lo``, ``spare_5_5_hi`` and
 ``spare_2_6_lo_1`` keeps both of its obstructions, and no tie net was
 routed again whole.
+
+The first timed run of that plan stopped on five markers of
+``spare_0_4_hi``'s base Metal3 inside keep boxes, within spacing of a new
+Via2 on that track, which a test grown by Metal2 spacing had counted. The
+test now asks for a short inside a new shape or a spacing marker at its edge,
+and the same run (``t3``) wrote its database with 0 counted markers and 543
+left out.
 
 With the flow's own kept pins the same plan (``t5``) took
 ``spare_2_4_nand2_0``, whose constant input joins ``spare_2_4_hi_1``. That
@@ -87,13 +96,6 @@ obstructions, and the 10 removed are exactly those of
 ``spare_clkgate_core_2/GATE`` and ``spare_clkgate_core_13_hi/L_HI``. All 12
 kept pins left on the touched ties ``spare_2_4_lo`` and ``spare_2_6_lo_1``,
 ``spare_2_4_nand2_0/B`` among them, keep both of theirs.
-
-The first timed run of the same plan stopped on five markers of
-``spare_0_4_hi``'s base Metal3 inside keep boxes, within spacing of a new
-Via2 on that track, which a test grown by Metal2 spacing had counted. The
-test now asks for a short inside a new shape or a spacing marker at its edge,
-and the same run (``t3``) wrote its database with 0 counted markers and 543
-left out.
 
 Block report and block check
 ----------------------------
@@ -276,10 +278,9 @@ them. The ECO's cut of h-obst's released tie branches, and whether the rule
 check sees such a branch inside its own keep box, are untested. With the
 flow's kept pins the test plan with a constant that joins a tie net did not
 route (``t5``), and the dev-e5 plan could not be applied with the stand-in
-(``t2``). A port that
-finds no place clear of the keep boxes falls back to the net's nearest pin,
-whose obstruction stays, and the router then cannot reach it; this is not
-handled. No whole stepping ran, and ``blocks-check-b`` ran on no base. The
+(``t2``). A port that finds no place clear of the keep boxes falls back to
+the net's nearest pin, whose obstruction stays, so the router cannot reach
+it. This case is not handled. No whole stepping ran, and ``blocks-check-b`` ran on no base. The
 corrected estimate was not rerun on the dev-e5 plan, so its effect on the
 choice there is worked out above, not measured. ``a1-report-check`` now
 also needs the line "Obstructions changed beyond the connected pins", so it
