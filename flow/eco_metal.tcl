@@ -1821,6 +1821,24 @@ foreach name [lsort -unique [concat [dict keys $joining] [dict keys $rejoin]]] {
   }
   if {[dict exists $rejoin $name]} {
     lappend connected_pins {*}[dict get $rejoin $name]
+  } elseif {$wired && ![dict exists $ports $name]} {
+    # A branch without a port goes to the net's pin nearest its new pins,
+    # as the routing below picks it, and that pin is connected too
+    set terms [dict get $joining $name]
+    lassign [eco_metal::centre [lmap term $terms {eco_metal::term_centre [eco_metal::find_term $term]}]] cx cy
+    set nearest ""
+    foreach term [$net getITerms] {
+      if {[eco_metal::term_name $term] ni $terms} {
+        lassign [eco_metal::term_centre $term] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+          set nearest [list [eco_metal::term_name $term] $distance]
+        }
+      }
+    }
+    if {$nearest ne ""} {
+      lappend connected_pins [lindex $nearest 0]
+    }
   }
 }
 set cleared_pins {}

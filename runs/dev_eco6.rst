@@ -38,7 +38,8 @@ whole (a tie-high's output that gains its first load), and the pins that
 join the parts of a cut net again. It does so before the scratch session's
 DEF is written, so that DEF carries the remaining ones as blockages, and the
 database that it writes lacks exactly those. The ports of new branches keep
-off the keep boxes that stay. A tied pin that leaves its tie net loses only
+off the keep boxes that stay, and a branch that finds no such port goes to
+its net's nearest pin, which then counts as connected. A tied pin that leaves its tie net loses only
 its stub, and a net left with its driver alone loses all its wiring (the
 spare clock gate's tie-low net). After splicing, the rule check's markers
 against an obstruction count only where they lie on new wiring, since the
@@ -278,9 +279,9 @@ them. The ECO's cut of h-obst's released tie branches, and whether the rule
 check sees such a branch inside its own keep box, are untested. With the
 flow's kept pins the test plan with a constant that joins a tie net did not
 route (``t5``), and the dev-e5 plan could not be applied with the stand-in
-(``t2``). A port that finds no place clear of the keep boxes falls back to
-the net's nearest pin, whose obstruction stays, so the router cannot reach
-it. This case is not handled. No whole stepping ran, and ``blocks-check-b`` ran on no base. The
+(``t2``). A branch whose net offers no port clear of the keep boxes goes to the
+net's nearest pin, and that pin's obstructions are now removed with the
+rest, but no run reached that case. No whole stepping ran, and ``blocks-check-b`` ran on no base. The
 corrected estimate was not rerun on the dev-e5 plan, so its effect on the
 choice there is worked out above, not measured. ``a1-report-check`` now
 also needs the line "Obstructions changed beyond the connected pins", so it
