@@ -98,6 +98,13 @@ obstructions, and the 10 removed are exactly those of
 kept pins left on the touched ties ``spare_2_4_lo`` and ``spare_2_6_lo_1``,
 ``spare_2_4_nand2_0/B`` among them, keep both of theirs.
 
+The timed run of the plan with the flow's kept pins (``t7``, last code)
+chose ``spare_0_4_nand2_0`` and ``spare_0_6_flop_core_0``. Its constant
+input joined ``spare_0_4_hi`` through a port on that tie's Metal3, and the
+ECO removed 12 obstructions over 6 connected pins, routed with 0 counted
+markers (515 left out) and wrote its database. Its extraction and timing
+after met every limit, and ``a1-report-check`` passes on its report.
+
 Block report and block check
 ----------------------------
 
@@ -222,10 +229,10 @@ In dev-e5, ``tap_13_rep`` (1,845.7 um, 345.5 fF extracted) and
 ``tap_10_rep`` (1,807.5 um) were beyond that reach.
 
 The report after extraction lists each changed net's estimated and
-extracted load. On the test plan (``t3``)::
+extracted load. On the test plan (``t7``)::
 
    Net                                                           New (um)  Estimate Extracted     Error    Per um
-   net26178                                                           6.6     233.2     236.8       3.5    0.5367
+   net26178                                                           6.6     233.2     236.8       3.6    0.5382
    eco_y                                                            822.8     146.4     118.5     -27.9   -0.0339
    net26179                                                         448.4     259.4     293.8      34.4    0.0768
    All 3 nets                                                      1277.8                          10.1    0.0079
@@ -263,6 +270,9 @@ Runs
    * - ``t6``
      - the same with the constant input on 0
      - written, 10 obstructions removed, 0 counted markers
+   * - ``t7``
+     - stand-in closing-7's A, flow's kept pins, test plan, timed, extraction and timing after
+     - written, 12 obstructions removed, meets every limit, ``a1-report-check`` passes
    * - ``a1-precheck-stop``, ``a1-gate-check``, ``a1-timing-stop``, ``a1-short-stop``
      - dev-e5 start without obstructions, dev-e5 plan
      - each passes
@@ -277,9 +287,9 @@ The real obstructions and tie branches had not been built into any base, so
 every result on obstructions comes from the stand-in on bases routed without
 them. The ECO's cut of h-obst's released tie branches, and whether the rule
 check sees such a branch inside its own keep box, are untested. With the
-flow's kept pins the test plan with a constant that joins a tie net did not
-route (``t5``), and the dev-e5 plan could not be applied with the stand-in
-(``t2``). A branch whose net offers no port clear of the keep boxes goes to the
+flow's kept pins a constant that joins a tie net routed at island 0_4
+(``t7``) but not at island 2_4 (``t5``), and the dev-e5 plan could not be
+applied with the stand-in (``t2``). A branch whose net offers no port clear of the keep boxes goes to the
 net's nearest pin, and that pin's obstructions are now removed with the
 rest, but no run reached that case. No whole stepping ran, and ``blocks-check-b`` ran on no base. The
 corrected estimate was not rerun on the dev-e5 plan, so its effect on the
