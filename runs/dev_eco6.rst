@@ -255,6 +255,9 @@ Runs
    * - ``blocks_c8raw``, ``blocks_c8r``
      - the same with the flow's kept pins, ``make blocks-check-a``
      - both fail, 783 cells under wiring, 0 under obstructions alone
+   * - ``blocks_c8b``
+     - closing-8's B, ``make blocks-check-b``
+     - fails, 784 cells under wiring (413 clear)
    * - ``t2``
      - stand-in closing-7's A, dev-e5 plan, precheck
      - stopped: every free ``a21oi`` blocked, the tie nets' Metal3 counting
@@ -291,7 +294,8 @@ flow's kept pins a constant that joins a tie net routed at island 0_4
 (``t7``) but not at island 2_4 (``t5``), and the dev-e5 plan could not be
 applied with the stand-in (``t2``). A branch whose net offers no port clear of the keep boxes goes to the
 net's nearest pin, and that pin's obstructions are now removed with the
-rest, but no run reached that case. No whole stepping ran, and ``blocks-check-b`` ran on no base. The
+rest, but no run reached that case. No whole stepping ran, and ``blocks-check-b`` ran only on closing-8's B
+as it is, without obstructions. The
 corrected estimate was not rerun on the dev-e5 plan, so its effect on the
 choice there is worked out above, not measured. ``a1-report-check`` now
 also needs the line "Obstructions changed beyond the connected pins", so it
