@@ -157,6 +157,8 @@ export ECO_SLEW_MARGIN = 10
 export SLEW_MARGIN = $(PLACE_SLEW_MARGIN)
 
 # Final report
+# The spare tie nets are special up to here and leave as ordinary nets.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 # Drop is judged at sign-off from the chip grid's sources, so the flow's own
 # analysis over every strap is left out.
 export PWR_NETS_VOLTAGES =
