@@ -1339,12 +1339,19 @@ Metal-only ECO
 the spares by timing (below), and before any edit it checks that no touched
 net's wiring would change on Metal4 and above or on Via3 and above. A
 touched net keeps its wiring. Only the stub that ends on a pin leaving the
-net is cut, and only if that stub lies on Metal1 to Metal3. The island tie nets are the exception.
-A tie net often runs on one Metal2 track over the vias of all its inputs, so
-a freed input would stay under the tie's wire, out of the router's reach.
-Each tie net that loses or gains a pin therefore loses all its wiring, which
-must lie on Metal1 to Metal3, and is routed again whole, and the ECO report
-lists those nets. The new connections are routed in a
+net is cut, and only if that stub lies on Metal1 to Metal3. On the bases
+with kept pins (see "Kept spare pins") each tied pin has a branch of its own,
+so a pin that leaves a tie net loses only its branch, and a net left with its
+driver alone loses all its wiring. The stepping removes the two obstructions
+of every pin that it connects (a moved pin, each pin of a net routed whole
+such as a tie-high's output, a pin that rejoins a cut net) before the scratch
+DEF is written, so the scratch session and the database it writes lack
+exactly those, and the ECO stops if any other obstruction has changed. A
+branch's port keeps Metal2 spacing and a wire width off every keep box that
+stays. On a base without obstructions (closing-8 and earlier) a tie net often
+runs on one Metal2 track over the vias of all its inputs, so each tie net
+that loses or gains a pin loses all its wiring and is routed again whole, and
+the ECO report lists those nets. The new connections are routed in a
 scratch session from the database's DEF, in which every other net is held as
 special wiring, and their wires are spliced back into the database. The
 router works on Metal2 and Metal3 and reaches pins on Metal1. Every other
@@ -1367,7 +1374,18 @@ has wiring above Metal3 (two such nets on closing-7's A, among them
 GATE pin is blocked, or when no clear tie-high can open that gate (see the
 end of this section). The ECO writes the first rule that blocks each spare
 flip-flop and each blocked pin of the spare clock gates and their ties, with
-the blocking nets, to ``eco_metal_blocks.txt`` in the reports folder.
+the blocking nets, to ``eco_metal_blocks.txt`` in the reports folder, with
+a line for every free spare cell.
+
+The block report also runs alone on a base, without a plan
+(``ECO_METAL_BLOCK_CHECK=1``), as the own checks ``make blocks-check-a`` and
+``make blocks-check-b``. It fails when any free spare cell has a kept pin
+under another net's wiring. A spare cell's own keep obstructions never block
+it and are counted apart from wires, and another obstruction blocks a pin
+only where it leaves no point of the pin clear. ``make blocks-check-bad``
+plants a Metal2 patch of ``u_front.u_descriptor.window[456]`` over
+``spare_4_4_nand2_1/A`` on a copy of A, and passes only when the check fails
+on it.
 
 The spares are chosen in the ECO session, which reads the Liberty files,
 the start's constraints and the start's own extraction at the slow and fast
@@ -1386,9 +1404,21 @@ place of their extracted parasitics:
   or of a base pin,
 * a span that a macro lies across from side to side goes round the
   macro's nearer end and back, and stacked macros count once,
-* routed length counts at the fitted capacitance of its layer (see
-  "Parasitic estimates") and a new branch at 0.137 fF/um, the mean of
-  Metal2 and Metal3, scaled by 1.12 for setup and 0.88 for hold.
+* a tapped net's base wire counts at its capacitance in the start's
+  extraction, and a new branch at 0.156 fF/um, the mean of the fitted
+  Metal2 and Metal3 values (0.137 fF/um, see "Parasitic estimates") and the
+  wire error of 0.019 fF/um, scaled by 1.12 for setup and 0.88 for hold.
+
+The wire error was measured on the 76 changed nets of run dev-e5's A1
+(runs/dev_eco6.rst): their new wire extracted 1,027 fF above its estimate
+over 47,391 um, 0.019 fF/um at the nominal scale, because routes ran 4.9%
+longer than the spanning trees and extracted at 0.149 fF/um. The tapped net
+``_26261_`` (driver ``_62920_/X``) carried all of its 40 fF error in the
+1,640 um of new wire, and with both corrections it would have been
+estimated at 316.1 fF, over the 300 fF limit, where the choice had read
+281.9 fF. The ECO writes its estimates to ``eco_metal_estimates.txt``, and
+the report after extraction gives estimated against extracted load for
+every changed net.
 
 The detour rule follows ``eco_n17`` on closing-6's A, whose 307 um between
 islands 8_5 and 8_6 routed as 1,045 um round two table macros and left its
@@ -1422,7 +1452,7 @@ miss that the choice cannot remove stops the ECO.
 A buffer is kept only where its trial scores better, so repeaters follow
 from slack and slew, not from a fixed length. The length a spare can drive
 within the slew target follows from the Liberty tables at the slow corner
-(input slew 0.33 ns) and the branch capacitance of 0.153 fF/um there:
+(input slew 0.33 ns) and the branch capacitance of 0.175 fF/um there:
 
 .. list-table::
    :header-rows: 1
@@ -1432,17 +1462,18 @@ within the slew target follows from the Liberty tables at the slow corner
      - Wire at that load
    * - ``nor2_1`` (rise)
      - 58 fF
-     - about 360 um
+     - about 330 um
    * - ``nand2_1`` (fall)
      - 80 fF
-     - about 500 um
+     - about 460 um
    * - ``buf_4`` (rise)
      - 470 fF, above the 300 fF load limit
-     - about 1,800 um to 300 fF with eight 3 fF loads
+     - about 1,580 um to 300 fF with eight 3 fF loads
 
-A spare gate of drive 1 thus reaches about 360 to 500 um, less than two
-island steps, and a ``buf_4`` about 1,800 um, where the load limit binds
-before the slew. The wire's own delay at that length is about 0.1 ns
+A spare gate of drive 1 thus reaches about 330 to 460 um, less than two
+island steps, and a ``buf_4`` about 1,580 um, where the load limit binds
+before the slew. A ``buf_4`` that would drive beyond that reach counts as a
+miss in the choice and stops the check before routing. The wire's own delay at that length is about 0.1 ns
 (0.44 ohm/um). Only one repeater stands on a signal, so a branch longer than
 that would stay over the target and count as a miss.
 
