@@ -942,20 +942,46 @@ loss of slack from global route to extraction that 95% of closing-4's
 endpoints within 0.3 ns of a hold miss stayed under, with the fitted
 values. The ECO then repairs hold to 0.05 ns in both rounds.
 
-Placement repairs the data nets to a slew of 0.75 ns, a tenth of the core
-period, set for the placement stages only (``flow/place_slew.tcl``). The
-Liberty limit of 2.5 ns left the fanout limit of 8 as the only bound on the
-timing-driven placer's fanout trees, which were built from ``buf_1`` and
-``buf_2`` driving up to 0.8 mm of wire. Closing-4's worst path, from
-``position_column[0]`` to ``window[486]``, ran through eight of them. With
-the limit that path gained 0.9 ns at global route on closing-4's placement,
-for 1.8% more cell area. The limit sizes the buffers that drive long wires,
-but the trees stay up to eight buffers deep, and on closing-5's own
-placement the column select is again the worst path at global route
-(``position_column[1]`` to ``window[487]``, +0.248 ns through eight
-``buf_1`` and ``buf_2``). The path meets timing, so the RTL stays frozen. A
-registered one-hot copy of the lane select for each line-buffer pair (about
-20 flip-flops) would take the decode and the tree off it.
+The constraints limit every data transition to 0.75 ns, a tenth of the
+core period, in every mode, so that every repair step and sign-off's
+``electrical`` check hold the same limit. Closing-7, whose limit held for
+placement repair only, ended with 216 data nets over it at sign-off (worst
+1.74 ns). The limit reaches the clock pins too, where the tree's own rule of
+150 ps at the typical corner is tighter, and the SRAM inputs keep their
+Liberty limit of 0.595 ns. Each repair step works to the limit less a margin
+for the error of its wire model, read on closing-8's 6,182 nets over 0.3 ns
+at the start of the base ECO (run dev-slew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Margin
+     - Works to
+     - Reason
+   * - Placement repair, and revision B's repair of the record nets
+     - 30%
+     - 0.525 ns
+     - Extracted slew over the placement estimate is 1.12 at the median and
+       1.46 at the 90th percentile. The longer tail, nets that cross the
+       macro columns, is left to global route.
+   * - Global route
+     - 20%
+     - 0.6 ns
+     - Extracted slew over the global-route estimate is 1.27 at the 95th
+       percentile and 1.36 at the 99th.
+   * - Base ECO after routing
+     - 10%
+     - 0.675 ns
+     - The ECO works on its own extraction, which equals sign-off's, so the
+       margin covers only the nets that each round routes again.
+
+The tree step runs no electrical repair. The timing-driven placer's
+buffers stay. Removing them after global placement and letting placement
+repair build the trees again put 21 ``buf_2`` repeaters about 120 um apart
+on the 2.5 mm commit decision net, where the placer had one ``buf_16``, and
+global route then read -0.73 ns against closing-8's -0.30 ns (run
+dev-slew). Global route and the ECO repair those nets to the limit instead.
 
 Column-select broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -977,11 +1003,14 @@ them. Closing-6's ``place23329`` read 57 fF of wire on placement estimates,
 168 fF on its global route and 1.51 ns of slew at sign-off.
 
 You will find the tree buffers named ``broadcast_<tree>_<level>_<index>``.
-They are dont_touch from placement to sign-off, so that repair neither
-resizes nor removes them. Their nets are dont_touch through placement
-repair and the tree step and are released at global route, where antenna
-repair must add diodes to them. The step stops the flow when it finds no
-such net or leaves a tree buffer over the placement slew limit.
+They and their nets are dont_touch through placement repair and the tree
+step, so that repair neither resizes nor removes them while the tree is
+built. Both are released at global route, where antenna repair must add
+diodes to the nets and repair must mend a tree's slew on routed wires. With
+the buffers held, repair at global route under the 0.75 ns limit stopped on
+``broadcast_2_2_1_net`` (RSZ-3006), and closing-7 ended with four tree nets
+over 0.75 ns. The step stops the flow when it finds no such net or leaves a
+tree buffer over the data slew limit of the constraints.
 
 Spare cells
 -----------
