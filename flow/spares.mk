@@ -70,3 +70,24 @@ spare-branches:
 	  openroad -no_init -exit scripts/spare_branches.tcl
 	ODB=$(FLOW_RESULTS)/5_1_grt.odb SDC=constraints/ftrk.sdc PARASITICS=global_route \
 	  openroad -no_init -exit scripts/spare_branches.tcl
+
+# Check the floorplan check on a database after the tree step with one
+# spare pin's Metal2 obstruction shifted 2 um off its keep box
+SPARES_KEEP_DIR = $(FLOW_WORK)/spares_keep
+SPARES_KEEP_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+SPARES_SHIFT ?= spare_4_4_flop_core_0/D
+.PHONY: spares-keep-bad
+spares-keep-bad:
+	test -f $(SPARES_KEEP_ODB)
+	rm -rf $(SPARES_KEEP_DIR)
+	mkdir -p $(SPARES_KEEP_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=spares_shift \
+	  SPARES_SHIFT=$(SPARES_SHIFT) SPARES_IN=$(SPARES_KEEP_ODB) SPARES_OUT=$(SPARES_KEEP_DIR)/shifted.odb
+	if $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan_spares_keep CHECK_ODB=$(SPARES_KEEP_DIR)/shifted.odb \
+	    > $(SPARES_KEEP_DIR)/check.log 2>&1; then \
+	  echo "spares-keep-bad: the check passed with the obstruction of $(SPARES_SHIFT) shifted"; exit 1; \
+	fi
+	grep "check_floorplan: FAIL .*kept spare pins .*$(SPARES_SHIFT) on Metal2 (0 at its keep box)" $(SPARES_KEEP_DIR)/check.log
+	grep "check_floorplan: FAIL .*obstructions lie on a kept pin's keep box .*1 on none: Metal2" $(SPARES_KEEP_DIR)/check.log
+	@echo "spares-keep-bad: the check failed with the obstruction of $(SPARES_SHIFT) shifted, as it must"

@@ -1877,9 +1877,39 @@ proc spares::ungate_flop {name} {
   puts "spares: $name moved to [$net getName], the clock net of [$register getName]"
 }
 
+# Shift the Metal2 obstruction of one kept pin in a copy of a database
+# This makes the bad input on which the check of the kept pins must fail.
+proc spares::shift_keep {name {distance 2.0}} {
+  set block [ord::get_db_block]
+  lassign [split $name /] inst_name pin
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "spares: no pin $name"
+  }
+  set box [keep_box [$inst findITerm $pin]]
+  foreach obstruction [$block getObstructions] {
+    set rect [$obstruction getBBox]
+    if {[[$rect getTechLayer] getName] eq "Metal2"
+        && [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] eq $box} {
+      set layer [$rect getTechLayer]
+      odb::dbObstruction_destroy $obstruction
+      lassign $box x0 y0 x1 y1
+      set shift [dbu $distance]
+      odb::dbObstruction_create $block $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
+      puts "spares: the Metal2 obstruction of $name shifted [format %.1f $distance] um off its keep box"
+      return
+    }
+  }
+  error "spares: $name has no Metal2 obstruction at its keep box"
+}
+
 # Insert the islands, or change a copy for one of the check's bad inputs
 # The floorplan check sets spares_procs_only to read the procedures alone.
-if {[info exists ::env(SPARES_UNGATE)]} {
+if {[info exists ::env(SPARES_SHIFT)]} {
+  read_db $::env(SPARES_IN)
+  spares::shift_keep $::env(SPARES_SHIFT)
+  write_db $::env(SPARES_OUT)
+} elseif {[info exists ::env(SPARES_UNGATE)]} {
   read_db $::env(SPARES_IN)
   spares::ungate_flop $::env(SPARES_UNGATE)
   write_db $::env(SPARES_OUT)

@@ -723,6 +723,72 @@ if {$stepping} {
   verdict [expr {[llength $used] > 0}] "[llength $used] spares used by the stepping's ECO: [join [lsort $used] {, }]"
 }
 
+# Spare pin obstructions
+# From the tree step on, every kept pin of every spare has one obstruction
+# on Metal2 and one on Metal3 at its keep box, and every obstruction lies on
+# a kept pin's box. A placed database, which holds no clock trunk cell yet,
+# has none. On a stepping the spares that its ECO used may have lost theirs.
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clktrunk_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+set obstructions [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  dict incr obstructions [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set obstruction_count [llength [$block getObstructions]]
+if {!$tree_built} {
+  verdict [expr {$obstruction_count == 0}] "$obstruction_count obstructions before the tree step"
+} else {
+  set expected [dict create]
+  set kinds [dict create]
+  set missing {}
+  set kept [spares::kept_pins]
+  foreach term $kept {
+    set name [spares::term_name $term]
+    set cell [[[$term getInst] getMaster] getName]
+    if {$cell eq $spares::flop_cell} {
+      set kind "flip-flop D"
+    } elseif {$cell eq "sg13g2_slgcp_1"} {
+      set kind "clock gate GATE"
+    } elseif {[string match sg13g2_tie* $cell]} {
+      set kind "tie output"
+    } else {
+      set kind [expr {[$term isOutputSignal] ? "gate output" : "gate input"}]
+    }
+    dict incr kinds $kind
+    foreach layer $spares::keep_layers {
+      dict lappend expected [list $layer {*}[spares::keep_box $term]] $name
+    }
+  }
+  dict for {key names} $expected {
+    set found [expr {[dict exists $obstructions $key] ? [dict get $obstructions $key] : 0}]
+    if {$found != [llength $names]} {
+      foreach name $names {
+        if {$stepping && [lindex [split $name /] 0] in $used} {
+          continue
+        }
+        lappend missing [format "%s on %s (%d at its keep box)" $name [lindex $key 0] $found]
+      }
+    }
+  }
+  set stray {}
+  dict for {key count} $obstructions {
+    if {![dict exists $expected $key]} {
+      lassign $key layer x0 y0 x1 y1
+      lappend stray [format "%s (%.3f %.3f %.3f %.3f)" $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
+  }
+  verdict [expr {[llength $kept] > 0 && ![llength $missing]}] \
+    "[llength $kept] kept spare pins ([join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]) each have one obstruction on [join $spares::keep_layers { and }] at their keep box [expr {[llength $missing] ? "[llength $missing] not: [join [lrange $missing 0 4] {; }]" : ""}]"
+  verdict [expr {![llength $stray]}] \
+    "$obstruction_count obstructions lie on a kept pin's keep box [expr {[llength $stray] ? "[llength $stray] on none: [join [lrange $stray 0 4] {; }]" : ""}]"
+}
+
 # Reach of the spares
 # Distances run between cell centres, Manhattan.
 set coverage [spares::coverage]
