@@ -70,3 +70,10 @@ set ::spares_procs_only 1
 source [file join [file dirname [info script]] spares.tcl]
 unset ::spares_procs_only
 spares::keep_pins
+
+# Turn the tie branches into fixed ordinary wiring
+# The placement check counts every cell under a special signal net's wiring
+# as blocked (DPL-0010 on 1,172 spares after global route's antenna
+# repair), so the tie nets carry their branches as fixed paths of an
+# ordinary wire. Both routers keep a net's fixed wire as it is.
+spares::release_ties

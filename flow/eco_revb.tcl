@@ -3,14 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design revb_start.odb revb_start.sdc
 
-# Hold the spare tie wiring again
-# Revision A's final database holds the tie nets as ordinary nets, and the
-# routers must leave them as drawn.
-set ::spares_procs_only 1
-source [file join [file dirname [file normalize [info script]]] spares.tcl]
-unset ::spares_procs_only
-spares::hold_ties
-
 # Constrain for revision B with the tree built
 set ::env(FTRK_REVISION) B
 set ::clock_tree_built 1

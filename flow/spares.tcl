@@ -1709,7 +1709,7 @@ proc spares::release_ties {} {
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
     foreach swire [$net getSWires] {
-      $encoder newPath $metal1 ROUTED
+      $encoder newPath $metal1 FIXED
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
           $encoder addPoint {*}[$sbox getViaXY]
