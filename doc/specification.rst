@@ -1205,6 +1205,121 @@ with simulated activity. Opening two core branches and one fabric branch
 then costs about one point of the 2.0 that a stepping may add to its base's
 idle.
 
+Kept pins
+~~~~~~~~~
+
+Every spare pin that a stepping may connect is kept free of other nets'
+Metal2 and Metal3, so that the stepping reaches it on Metal1 to Metal3
+without moving base wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kept pins
+     - Left to the router
+   * - spare flip-flop
+     - D
+     - Q, CLK, SCE, SCD, RESET_B
+   * - combinational spares and ``buf_4``
+     - every input and the output
+     -
+   * - island ties, spare clock gate ties
+     - the output
+     -
+   * - spare clock gate
+     - GATE
+     - CLK, SCE, GCLK
+
+Each kept pin is covered by one obstruction on Metal2 and one on Metal3 at
+its keep box, the bounding box of the pin's Metal1 (``spares::keep_box``),
+grown by ``spares::keep_margin``, which is 0 um. A wider box would reach the
+access pad of SCD, which lies 0.18 um beside D in ``sg13g2_sdfrbpq_1`` and
+must keep 0.21 um from any obstruction.
+
+An obstruction binds every net, the pin's own included. The flip-flops' Q
+drives the scan chain, and the detailed router shorts a chain net into the
+obstruction on its way to Q (a test block of run dev-obst), so Q is left
+uncovered and only the chain's own wire lands on it. The tied pins' own
+wiring is drawn before global routing instead. Each load of a tie net gets
+its own branch from the tie's output: Via1 on the tie's pin, Metal2 to one
+Metal3 track, Metal3 along it, and Metal2 and Via1 down onto the load pin.
+No branch lies over another net's kept pin, no branch's Metal2 lies over
+another net's pin, every piece keeps 0.21 um from other nets' fixed wiring
+(the supply via stacks on the rails), and every Metal2 and Metal3 piece
+keeps the minimum area of 0.144 um2.
+
+A Metal3 run along the gate row would cross the tall open outputs of gates
+on other ties, so the tree step lays each island's gate row out again in
+its own span, one stretch per tie net with the tie among its loads. The
+row's two outer interior tracks clear every pin, and the stretches share
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Cells
+   * - ``lo``
+     - ``nand2_0``, ``nand2_1``, ``inv_0``, ``inv_1``, ``buf4_0``, ``tielo``
+   * - ``lo_1``
+     - ``tielo_1``, ``mux2_0``, and the flip-flops' D pins in the rows below
+   * - ``hi``
+     - ``tiehi``, ``nor2_0``, ``nor2_1``, ``xor2_0``
+   * - ``hi_1``
+     - ``tiehi_1``, ``a21oi_0``, ``o21ai_0``
+
+A stretch that stands over a supply via stack loses its outer track on that
+rail, so the row tries the stretches in three sequences, each stretch either
+way round, and keeps the first order in which every branch is clear. Where
+none is, it keeps the order with the fewest branches that climb over
+another pin of their own cell, and those are listed in the tree step's log.
+A tie net with a load that no branch reaches is left to the router with
+its pins uncovered, and the log reports it as a failure.
+
+The branches are fixed paths of the tie net's ordinary wire, one path a
+load, and both routers keep a net's fixed wire as it stands. Special wiring
+would serve the routers as well, but the placement check counts every cell
+under a special signal net's wiring as blocked, and global route then
+stopped after antenna repair on 1,172 spares (DPL-0010).
+``spares::hold_ties`` turns the paths into special wires, one a branch, for
+a session that needs them, and ``spares::release_ties`` turns them back.
+The final report releases any special tie net before it writes the final
+database, so that sign-off reads every tie net as routed and extracted.
+
+The obstructions and the tie wiring are made at the end of the tree step
+(``flow/cts.tcl``, after its last legalization), since the spare clock
+gates and their ties move there. They stay through global and detailed
+routing, the base ECO and revision B's ECO. The floorplan check holds them
+on every database from the tree step on: each kept pin has its two
+obstructions at its keep box and every obstruction lies on a kept pin's
+box. A placed database has none. ``make spares-keep-bad`` shows the check
+failing on a copy of the tree step's database with one Metal2 obstruction
+shifted by 2 um. ``scripts/spare_cover.tcl`` lists the kept pins under
+other nets' Metal2 or Metal3 on a routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run closing-8
+     - Run dev-obst
+   * - Kept pins, obstructions
+     - none
+     - 2,605 pins, 5,210 obstructions
+   * - Tie branches
+     - routed by the router
+     - 1,599 on 279 tie nets
+   * - Global-route resources, Metal2 and Metal3
+     - 253,314 and 469,104
+     - 252,000 and 467,264
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Metal2 nets per gcell at the hub's spare clock gates, mean and most
+     - 10.1 and 16
+     - 11.7 and 20
+
 Metal-only steppings
 --------------------
 

@@ -108,6 +108,7 @@ export CTS_BALANCE_ON_ROUTE ?= 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # Electrical and timing repair and antenna repair run after the first pass.
 # Global routing must end with no overflow: the stage stops otherwise.
 export SKIP_INCREMENTAL_REPAIR = 0

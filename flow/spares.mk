@@ -91,3 +91,10 @@ spares-keep-bad:
 	grep "check_floorplan: FAIL .*kept spare pins .*$(SPARES_SHIFT) on Metal2 (0 at its keep box)" $(SPARES_KEEP_DIR)/check.log
 	grep "check_floorplan: FAIL .*obstructions lie on a kept pin's keep box .*1 on none: Metal2" $(SPARES_KEEP_DIR)/check.log
 	@echo "spares-keep-bad: the check failed with the obstruction of $(SPARES_SHIFT) shifted, as it must"
+
+# List the kept spare pins under other nets' Metal2 or Metal3 on a routed
+# database
+SPARE_COVER_ODB ?= $(FLOW_RESULTS)/5_2_route.odb
+.PHONY: spare-cover
+spare-cover:
+	ODB=$(SPARE_COVER_ODB) openroad -no_init -exit -threads 1 scripts/spare_cover.tcl

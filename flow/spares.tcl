@@ -1117,27 +1117,20 @@ proc spares::index_hits {kind box net gap {owner ""}} {
   return 0
 }
 
-# Make the vias of the tie wiring
-# The cuts take the enclosures of the technology, Metal2 runs vertical and
-# Metal3 horizontal, and Via1 comes in two forms for the pin's Metal1.
+# Vias of the tie wiring
+# The technology's own vias serve, so that the design gains no via of its
+# own: with three block vias added the detailed router lost the access
+# points of 84 pins of other cells (DRT-1231). Via1 comes in two forms for
+# the pin's Metal1, with the Metal2 pad along the vertical run.
 proc spares::tie_vias {} {
-  set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set layouts {
-    spare_via1_v {Metal1 {-105 -145 105 145} Via1 {-95 -95 95 95} Metal2 {-100 -145 100 145}}
-    spare_via1_h {Metal1 {-145 -105 145 105} Via1 {-95 -95 95 95} Metal2 {-100 -145 100 145}}
-    spare_via2 {Metal2 {-100 -145 100 145} Via2 {-95 -95 95 95} Metal3 {-145 -100 145 100}}
-  }
   set vias [dict create]
-  foreach {name layout} $layouts {
-    set via [$block findVia $name]
+  foreach {form name} {via1_v Via1_YY via1_h Via1_XY via2 Via2_YX} {
+    set via [$tech findVia $name]
     if {$via eq "NULL"} {
-      set via [odb::dbVia_create $block $name]
-      foreach {layer box} $layout {
-        odb::dbBox_create $via [$tech findLayer $layer] {*}$box
-      }
+      error "spares: the technology has no via $name"
     }
-    dict set vias $name $via
+    dict set vias $form $via
   }
   return $vias
 }
@@ -1199,8 +1192,8 @@ proc spares::find_branch {net from to {owner ""}} {
   }
   set pieces_by_track {}
   if {$fx == $tx && abs($fy - $ty) >= 430} {
-    lappend pieces_by_track [list [list Metal2 [list [expr {$fx - 100}] [expr {min($fy, $ty) - 145}] \
-                                             [expr {$fx + 100}] [expr {max($fy, $ty) + 145}]]]]
+    lappend pieces_by_track [list [list Metal2 [list [expr {$fx - 105}] [expr {min($fy, $ty) - 145}] \
+                                             [expr {$fx + 105}] [expr {max($fy, $ty) + 145}]]]]
   }
   if {abs($fx - $tx) >= 430} {
     foreach entry [lsort -integer -index 0 $tracks] {
@@ -1209,8 +1202,8 @@ proc spares::find_branch {net from to {owner ""}} {
         continue
       }
       lappend pieces_by_track [list \
-        [list Metal2 [list [expr {$fx - 100}] [expr {min($fy, $y) - 145}] [expr {$fx + 100}] [expr {max($fy, $y) + 145}]]] \
-        [list Metal2 [list [expr {$tx - 100}] [expr {min($ty, $y) - 145}] [expr {$tx + 100}] [expr {max($ty, $y) + 145}]]] \
+        [list Metal2 [list [expr {$fx - 105}] [expr {min($fy, $y) - 145}] [expr {$fx + 105}] [expr {max($fy, $y) + 145}]]] \
+        [list Metal2 [list [expr {$tx - 105}] [expr {min($ty, $y) - 145}] [expr {$tx + 105}] [expr {max($ty, $y) + 145}]]] \
         [list Metal3 [list [expr {min($fx, $tx) - 145}] [expr {$y - 100}] [expr {max($fx, $tx) + 145}] [expr {$y + 100}]]]]
     }
   }
@@ -1238,7 +1231,7 @@ proc spares::draw_branch {net vias from to pieces {owner ""}} {
   lassign $from fx fy fform
   lassign $to tx ty tform
   set swire [odb::dbSWire_create $net FIXED]
-  odb::dbSBox_create $swire [dict get $vias spare_via1_$fform] $fx $fy NONE
+  odb::dbSBox_create $swire [dict get $vias via1_$fform] $fx $fy NONE
   if {[llength $pieces] == 1} {
     odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$fx - 100}] [expr {min($fy, $ty) - 100}] \
       [expr {$fx + 100}] [expr {max($fy, $ty) + 100}] NONE
@@ -1246,14 +1239,14 @@ proc spares::draw_branch {net vias from to pieces {owner ""}} {
     set y [expr {([lindex $pieces 2 1 1] + [lindex $pieces 2 1 3]) / 2}]
     odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$fx - 100}] [expr {min($fy, $y) - 100}] \
       [expr {$fx + 100}] [expr {max($fy, $y) + 100}] NONE
-    odb::dbSBox_create $swire [dict get $vias spare_via2] $fx $y NONE
+    odb::dbSBox_create $swire [dict get $vias via2] $fx $y NONE
     odb::dbSBox_create $swire [$tech findLayer Metal3] [expr {min($fx, $tx) - 100}] [expr {$y - 100}] \
       [expr {max($fx, $tx) + 100}] [expr {$y + 100}] NONE
-    odb::dbSBox_create $swire [dict get $vias spare_via2] $tx $y NONE
+    odb::dbSBox_create $swire [dict get $vias via2] $tx $y NONE
     odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$tx - 100}] [expr {min($ty, $y) - 100}] \
       [expr {$tx + 100}] [expr {max($ty, $y) + 100}] NONE
   }
-  odb::dbSBox_create $swire [dict get $vias spare_via1_$tform] $tx $ty NONE
+  odb::dbSBox_create $swire [dict get $vias via1_$tform] $tx $ty NONE
   foreach piece $pieces {
     lassign $piece layer box
     index_add $layer $box [$net getName] $owner
@@ -1557,10 +1550,7 @@ proc spares::keep_pins {} {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
-          set via [$sbox getBlockVia]
-          if {$via eq "NULL"} {
-            continue
-          }
+          set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
           lassign [$sbox getViaXY] vx vy
           if {![dict exists $near [expr {$vx / 20000}],[expr {$vy / 20000}]]} {
             continue
@@ -1713,7 +1703,11 @@ proc spares::release_ties {} {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
           $encoder addPoint {*}[$sbox getViaXY]
-          $encoder addVia [$sbox getBlockVia]
+          if {[$sbox getTechVia] ne "NULL"} {
+            $encoder addTechVia [$sbox getTechVia]
+          } else {
+            $encoder addVia [$sbox getBlockVia]
+          }
         }
       }
     }
@@ -1750,6 +1744,8 @@ proc spares::hold_ties {} {
         lappend path [list point {*}[lrange [$decoder getPoint] 0 1]]
       } elseif {$op == $::odb::dbWireDecoder_VIA} {
         lappend path [list via [$decoder getVia]]
+      } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+        lappend path [list via [$decoder getTechVia]]
       } else {
         error "spares: [$net getName] holds a wire piece other than paths, points and vias"
       }
@@ -1875,6 +1871,56 @@ proc spares::ungate_flop {name} {
   $clock_pin disconnect
   $clock_pin connect $net
   puts "spares: $name moved to [$net getName], the clock net of [$register getName]"
+}
+
+# Copy lost tie wiring back from the tree step's database
+# Global route's antenna repair dropped the fixed wire of five tie nets
+# (island 2_8 and spare_4_4_lo_1) in run dev-obst, so each tie net without
+# a wire gets its wire back, path by path, from the database given.
+proc spares::restore_ties {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set missing {}
+  foreach net [tie_nets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      lappend missing $net
+    }
+  }
+  if {![llength $missing]} {
+    puts "spares: every tie net keeps its wire"
+    return 0
+  }
+  set source [odb::dbDatabase_create]
+  odb::read_db $source $path
+  set source_block [[$source getChip] getBlock]
+  foreach net $missing {
+    set original [$source_block findNet [$net getName]]
+    if {$original eq "NULL" || [$original getWire] eq "NULL"} {
+      error "spares: [$net getName] has no wire in $path either"
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$original getWire]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_PATH} {
+        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] FIXED
+      } elseif {$op == $::odb::dbWireDecoder_POINT} {
+        $encoder addPoint {*}[lrange [$decoder getPoint] 0 1]
+      } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+        $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
+      } elseif {$op == $::odb::dbWireDecoder_VIA} {
+        $encoder addVia [$block findVia [[$decoder getVia] getName]]
+      } else {
+        error "spares: [$net getName] in $path holds a wire piece other than paths, points and vias"
+      }
+    }
+    $encoder end
+  }
+  odb::dbDatabase_destroy $source
+  puts "spares: [llength $missing] tie nets got their wire back from [file tail $path]: [join [lmap net $missing {$net getName}] {, }]"
+  return [llength $missing]
 }
 
 # Shift the Metal2 obstruction of one kept pin in a copy of a database
