@@ -41,3 +41,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "global route: [dict size $released] broadcast nets released"
+
+# Take the spare tie wiring off for the global-route stage
+# With any net carrying a wire, the stage's antenna repair takes detailed
+# routing as its source (GRT-0121), and the detailed router then lost the
+# access points of 84 pins of other cells (DRT-1231, run dev-obst). The
+# stage's own hook puts the wires back from the tree step's database. The
+# tree step and the ECOs, which set clock_tree_built, keep them.
+if {![info exists ::clock_tree_built]} {
+  set ::spares_procs_only 1
+  source [file join [file dirname [info script]] spares.tcl]
+  unset ::spares_procs_only
+  set stripped 0
+  foreach net [spares::tie_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  puts "global route: wiring of $stripped spare tie nets taken off until the stage ends"
+}

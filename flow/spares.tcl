@@ -1874,7 +1874,8 @@ proc spares::ungate_flop {name} {
 }
 
 # Copy lost tie wiring back from the tree step's database
-# Global route's antenna repair dropped the fixed wire of five tie nets
+# The global-route stage takes the tie wiring off (flow/global_route.tcl),
+# and antenna repair also dropped the fixed wire of five tie nets
 # (island 2_8 and spare_4_4_lo_1) in run dev-obst, so each tie net without
 # a wire gets its wire back, path by path, from the database given.
 proc spares::restore_ties {path} {
