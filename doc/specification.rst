@@ -1282,6 +1282,13 @@ load, and both routers keep a net's fixed wire as it stands. Special wiring
 would serve the routers as well, but the placement check counts every cell
 under a special signal net's wiring as blocked, and global route then
 stopped after antenna repair on 1,172 spares (DPL-0010).
+The branches use the technology's own vias. The global-route stage takes
+the tie wiring off while it runs and, at its end, copies every tie net's
+paths back from the tree step's database (``spares::restore_ties``). With
+wired nets in the design its antenna repair takes detailed routing as its
+source (GRT-0121), dropped the wire of five tie nets and left 84 pins of
+other cells without an access point for the detailed router (DRT-1231, run
+dev-obst).
 ``spares::hold_ties`` turns the paths into special wires, one a branch, for
 a session that needs them, and ``spares::release_ties`` turns them back.
 The final report releases any special tie net before it writes the final
@@ -1289,8 +1296,9 @@ database, so that sign-off reads every tie net as routed and extracted.
 
 The obstructions and the tie wiring are made at the end of the tree step
 (``flow/cts.tcl``, after its last legalization), since the spare clock
-gates and their ties move there. They stay through global and detailed
-routing, the base ECO and revision B's ECO. The floorplan check holds them
+gates and their ties move there. No later step removes the obstructions
+before the final database is written, and the routers and both ECOs leave
+a fixed wire as it stands. The floorplan check holds them
 on every database from the tree step on: each kept pin has its two
 obstructions at its keep box and every obstruction lies on a kept pin's
 box. A placed database has none. ``make spares-keep-bad`` shows the check

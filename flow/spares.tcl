@@ -1119,9 +1119,8 @@ proc spares::index_hits {kind box net gap {owner ""}} {
 
 # Vias of the tie wiring
 # The technology's own vias serve, so that the design gains no via of its
-# own: with three block vias added the detailed router lost the access
-# points of 84 pins of other cells (DRT-1231). Via1 comes in two forms for
-# the pin's Metal1, with the Metal2 pad along the vertical run.
+# own. Via1 comes in two forms for the pin's Metal1, with the Metal2 pad
+# along the vertical run.
 proc spares::tie_vias {} {
   set tech [[ord::get_db] getTech]
   set vias [dict create]

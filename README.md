@@ -133,6 +133,9 @@ What the third attempt changed, each with the run that showed it:
   (`runs/dev_7.rst`).
 - **closing-7-broadcast**: the broadcast traced and built as trees (helper
   run, `runs/closing_7_broadcast.rst`).
+- **dev-obst**: closing-8's flow again from the tree step with the spare
+  pins kept clear under obstructions and the tie nets drawn as fixed
+  wiring (helper run, `runs/dev_obst.rst`).
 - **dev-e5**: the blocked fabric spares traced, and A1 built on closing-7's
   A (helper run, `runs/dev_e5.rst`).
 - **eco-4**: the ECO of 3fde877 on closing-6's A and B, with sign-off of
@@ -286,6 +289,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make a1-function`, `make a1-ci` | the patched testbench, coverage and mutants, and the patch's share of CI |
 | `make spares-bad` | shows the floorplan check failing on a placed database with one spare island removed |
 | `make spares-clock-bad` | shows the floorplan check failing on a copy with an island near a record port stripped to one clock |
+| `make spares-keep-bad` | shows the floorplan check failing on a copy of the tree step's database with one kept spare pin's Metal2 obstruction shifted 2 um |
+| `make spare-cover` | lists the kept spare pins under other nets' Metal2 or Metal3 on a routed database (`SPARE_COVER_ODB`) |
 | `make slow-nets` | lists the data nets over 0.75 ns at the slow corner on sign-off's extraction, with the step that made each driver |
 | `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
 | `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
