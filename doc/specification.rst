@@ -1320,13 +1320,25 @@ other nets' Metal2 or Metal3 on a routed database.
      - 1,599 on 279 tie nets
    * - Global-route resources, Metal2 and Metal3
      - 253,314 and 469,104
-     - 252,000 and 467,264
+     - 252,167 and 467,730
    * - Global-route overflow
      - 0
      - 0
+   * - Global-route wire length at the end of the stage
+     - 5,392,346 um
+     - 5,383,756 um
+   * - Setup at the end of global route
+     - -0.302 ns
+     - -0.260 ns
    * - Metal2 nets per gcell at the hub's spare clock gates, mean and most
      - 10.1 and 16
-     - 11.7 and 20
+     - 8.9 and 17
+   * - Detailed-routing violations at the end
+     - 0
+     - 2 (Metal2 spacing to tie wires)
+   * - Kept pins under another net's Metal2 or Metal3 after routing
+     - 1,707
+     - 0
 
 Metal-only steppings
 --------------------

@@ -476,3 +476,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      - 1.26
      - ``closing_8.rst``
+   * - dev-obst
+     - closing-8 from the tree step with the spare pins kept clear under obstructions and the tie nets drawn as fixed wiring; 0 kept pins under other nets' wiring, 2 Metal2 spacing markers left by the router (helper run)
+     - -0.260 (global route)
+     - -1.091 (global route)
+     - +0.086 (global route)
+     - 0
+     - 2 (router)
+     - 1.25
+     - ``dev_obst.rst``
