@@ -1297,8 +1297,9 @@ database, so that sign-off reads every tie net as routed and extracted.
 The obstructions and the tie wiring are made at the end of the tree step
 (``flow/cts.tcl``, after its last legalization), since the spare clock
 gates and their ties move there. No later step removes the obstructions
-before the final database is written, and the routers and both ECOs leave
-a fixed wire as it stands. The floorplan check holds them
+before the final database is written, and the routers leave a fixed wire
+as it stands. The base ECO and revision B's ECO have not yet run on such a
+base. The floorplan check holds them
 on every database from the tree step on: each kept pin has its two
 obstructions at its keep box and every obstruction lies on a kept pin's
 box. A placed database has none. ``make spares-keep-bad`` shows the check
