@@ -1117,27 +1117,19 @@ proc spares::index_hits {kind box net gap {owner ""}} {
   return 0
 }
 
-# Make the vias of the tie wiring
-# The cuts take the enclosures of the technology, Metal2 runs vertical and
-# Metal3 horizontal, and Via1 comes in two forms for the pin's Metal1.
+# Vias of the tie wiring
+# The technology's own vias serve, so that the design gains no via of its
+# own. Via1 comes in two forms for the pin's Metal1, with the Metal2 pad
+# along the vertical run.
 proc spares::tie_vias {} {
-  set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set layouts {
-    spare_via1_v {Metal1 {-105 -145 105 145} Via1 {-95 -95 95 95} Metal2 {-100 -145 100 145}}
-    spare_via1_h {Metal1 {-145 -105 145 105} Via1 {-95 -95 95 95} Metal2 {-100 -145 100 145}}
-    spare_via2 {Metal2 {-100 -145 100 145} Via2 {-95 -95 95 95} Metal3 {-145 -100 145 100}}
-  }
   set vias [dict create]
-  foreach {name layout} $layouts {
-    set via [$block findVia $name]
+  foreach {form name} {via1_v Via1_YY via1_h Via1_XY via2 Via2_YX} {
+    set via [$tech findVia $name]
     if {$via eq "NULL"} {
-      set via [odb::dbVia_create $block $name]
-      foreach {layer box} $layout {
-        odb::dbBox_create $via [$tech findLayer $layer] {*}$box
-      }
+      error "spares: the technology has no via $name"
     }
-    dict set vias $name $via
+    dict set vias $form $via
   }
   return $vias
 }
@@ -1199,8 +1191,8 @@ proc spares::find_branch {net from to {owner ""}} {
   }
   set pieces_by_track {}
   if {$fx == $tx && abs($fy - $ty) >= 430} {
-    lappend pieces_by_track [list [list Metal2 [list [expr {$fx - 100}] [expr {min($fy, $ty) - 145}] \
-                                             [expr {$fx + 100}] [expr {max($fy, $ty) + 145}]]]]
+    lappend pieces_by_track [list [list Metal2 [list [expr {$fx - 105}] [expr {min($fy, $ty) - 145}] \
+                                             [expr {$fx + 105}] [expr {max($fy, $ty) + 145}]]]]
   }
   if {abs($fx - $tx) >= 430} {
     foreach entry [lsort -integer -index 0 $tracks] {
@@ -1209,8 +1201,8 @@ proc spares::find_branch {net from to {owner ""}} {
         continue
       }
       lappend pieces_by_track [list \
-        [list Metal2 [list [expr {$fx - 100}] [expr {min($fy, $y) - 145}] [expr {$fx + 100}] [expr {max($fy, $y) + 145}]]] \
-        [list Metal2 [list [expr {$tx - 100}] [expr {min($ty, $y) - 145}] [expr {$tx + 100}] [expr {max($ty, $y) + 145}]]] \
+        [list Metal2 [list [expr {$fx - 105}] [expr {min($fy, $y) - 145}] [expr {$fx + 105}] [expr {max($fy, $y) + 145}]]] \
+        [list Metal2 [list [expr {$tx - 105}] [expr {min($ty, $y) - 145}] [expr {$tx + 105}] [expr {max($ty, $y) + 145}]]] \
         [list Metal3 [list [expr {min($fx, $tx) - 145}] [expr {$y - 100}] [expr {max($fx, $tx) + 145}] [expr {$y + 100}]]]]
     }
   }
@@ -1238,7 +1230,7 @@ proc spares::draw_branch {net vias from to pieces {owner ""}} {
   lassign $from fx fy fform
   lassign $to tx ty tform
   set swire [odb::dbSWire_create $net FIXED]
-  odb::dbSBox_create $swire [dict get $vias spare_via1_$fform] $fx $fy NONE
+  odb::dbSBox_create $swire [dict get $vias via1_$fform] $fx $fy NONE
   if {[llength $pieces] == 1} {
     odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$fx - 100}] [expr {min($fy, $ty) - 100}] \
       [expr {$fx + 100}] [expr {max($fy, $ty) + 100}] NONE
@@ -1246,14 +1238,14 @@ proc spares::draw_branch {net vias from to pieces {owner ""}} {
     set y [expr {([lindex $pieces 2 1 1] + [lindex $pieces 2 1 3]) / 2}]
     odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$fx - 100}] [expr {min($fy, $y) - 100}] \
       [expr {$fx + 100}] [expr {max($fy, $y) + 100}] NONE
-    odb::dbSBox_create $swire [dict get $vias spare_via2] $fx $y NONE
+    odb::dbSBox_create $swire [dict get $vias via2] $fx $y NONE
     odb::dbSBox_create $swire [$tech findLayer Metal3] [expr {min($fx, $tx) - 100}] [expr {$y - 100}] \
       [expr {max($fx, $tx) + 100}] [expr {$y + 100}] NONE
-    odb::dbSBox_create $swire [dict get $vias spare_via2] $tx $y NONE
+    odb::dbSBox_create $swire [dict get $vias via2] $tx $y NONE
     odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$tx - 100}] [expr {min($ty, $y) - 100}] \
       [expr {$tx + 100}] [expr {max($ty, $y) + 100}] NONE
   }
-  odb::dbSBox_create $swire [dict get $vias spare_via1_$tform] $tx $ty NONE
+  odb::dbSBox_create $swire [dict get $vias via1_$tform] $tx $ty NONE
   foreach piece $pieces {
     lassign $piece layer box
     index_add $layer $box [$net getName] $owner
@@ -1557,10 +1549,7 @@ proc spares::keep_pins {} {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
-          set via [$sbox getBlockVia]
-          if {$via eq "NULL"} {
-            continue
-          }
+          set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
           lassign [$sbox getViaXY] vx vy
           if {![dict exists $near [expr {$vx / 20000}],[expr {$vy / 20000}]]} {
             continue
@@ -1709,11 +1698,15 @@ proc spares::release_ties {} {
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
     foreach swire [$net getSWires] {
-      $encoder newPath $metal1 ROUTED
+      $encoder newPath $metal1 FIXED
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
           $encoder addPoint {*}[$sbox getViaXY]
-          $encoder addVia [$sbox getBlockVia]
+          if {[$sbox getTechVia] ne "NULL"} {
+            $encoder addTechVia [$sbox getTechVia]
+          } else {
+            $encoder addVia [$sbox getBlockVia]
+          }
         }
       }
     }
@@ -1750,6 +1743,8 @@ proc spares::hold_ties {} {
         lappend path [list point {*}[lrange [$decoder getPoint] 0 1]]
       } elseif {$op == $::odb::dbWireDecoder_VIA} {
         lappend path [list via [$decoder getVia]]
+      } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+        lappend path [list via [$decoder getTechVia]]
       } else {
         error "spares: [$net getName] holds a wire piece other than paths, points and vias"
       }
@@ -1877,9 +1872,90 @@ proc spares::ungate_flop {name} {
   puts "spares: $name moved to [$net getName], the clock net of [$register getName]"
 }
 
+# Copy lost tie wiring back from the tree step's database
+# The global-route stage takes the tie wiring off (flow/global_route.tcl),
+# and antenna repair also dropped the fixed wire of five tie nets
+# (island 2_8 and spare_4_4_lo_1) in run dev-obst, so each tie net without
+# a wire gets its wire back, path by path, from the database given.
+proc spares::restore_ties {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set missing {}
+  foreach net [tie_nets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      lappend missing $net
+    }
+  }
+  if {![llength $missing]} {
+    puts "spares: every tie net keeps its wire"
+    return 0
+  }
+  set source [odb::dbDatabase_create]
+  odb::read_db $source $path
+  set source_block [[$source getChip] getBlock]
+  foreach net $missing {
+    set original [$source_block findNet [$net getName]]
+    if {$original eq "NULL" || [$original getWire] eq "NULL"} {
+      error "spares: [$net getName] has no wire in $path either"
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$original getWire]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_PATH} {
+        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] FIXED
+      } elseif {$op == $::odb::dbWireDecoder_POINT} {
+        $encoder addPoint {*}[lrange [$decoder getPoint] 0 1]
+      } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+        $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
+      } elseif {$op == $::odb::dbWireDecoder_VIA} {
+        $encoder addVia [$block findVia [[$decoder getVia] getName]]
+      } else {
+        error "spares: [$net getName] in $path holds a wire piece other than paths, points and vias"
+      }
+    }
+    $encoder end
+  }
+  odb::dbDatabase_destroy $source
+  puts "spares: [llength $missing] tie nets got their wire back from [file tail $path]: [join [lmap net $missing {$net getName}] {, }]"
+  return [llength $missing]
+}
+
+# Shift the Metal2 obstruction of one kept pin in a copy of a database
+# This makes the bad input on which the check of the kept pins must fail.
+proc spares::shift_keep {name {distance 2.0}} {
+  set block [ord::get_db_block]
+  lassign [split $name /] inst_name pin
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "spares: no pin $name"
+  }
+  set box [keep_box [$inst findITerm $pin]]
+  foreach obstruction [$block getObstructions] {
+    set rect [$obstruction getBBox]
+    if {[[$rect getTechLayer] getName] eq "Metal2"
+        && [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] eq $box} {
+      set layer [$rect getTechLayer]
+      odb::dbObstruction_destroy $obstruction
+      lassign $box x0 y0 x1 y1
+      set shift [dbu $distance]
+      odb::dbObstruction_create $block $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
+      puts "spares: the Metal2 obstruction of $name shifted [format %.1f $distance] um off its keep box"
+      return
+    }
+  }
+  error "spares: $name has no Metal2 obstruction at its keep box"
+}
+
 # Insert the islands, or change a copy for one of the check's bad inputs
 # The floorplan check sets spares_procs_only to read the procedures alone.
-if {[info exists ::env(SPARES_UNGATE)]} {
+if {[info exists ::env(SPARES_SHIFT)]} {
+  read_db $::env(SPARES_IN)
+  spares::shift_keep $::env(SPARES_SHIFT)
+  write_db $::env(SPARES_OUT)
+} elseif {[info exists ::env(SPARES_UNGATE)]} {
   read_db $::env(SPARES_IN)
   spares::ungate_flop $::env(SPARES_UNGATE)
   write_db $::env(SPARES_OUT)
