@@ -1173,8 +1173,8 @@ proc spares::via_points {iterm} {
 
 # Find a branch from a tie's via point to a load's
 # A branch climbs on Metal2 from each point to one Metal3 track and runs
-# along it. No part may lie over another net's kept pin, no Metal2 over
-# another net's pin, and none nearer than 0.21 um to another net's fixed wiring, and every Metal2 and Metal3
+# along it. No part may lie over another net's kept pin, no Metal2 within
+# 0.15 um of another net's pin, and none nearer than 0.21 um to another net's fixed wiring, and every Metal2 and Metal3
 # piece stays at the minimum area of 0.144 um2. Tracks nearest the two
 # points are tried first.
 proc spares::find_branch {net from to {owner ""}} {
@@ -1183,6 +1183,13 @@ proc spares::find_branch {net from to {owner ""}} {
   lassign $from fx fy
   lassign $to tx ty
   set gap 210
+  # Keep Metal2 0.15 um off other pins
+  # A tie wire ending 0.085 um above a flip-flop's SCE left the router's
+  # access pad there 0.205 um from it, under the 0.21 um spacing (run
+  # dev-obst, two markers). At 0.26 um the row-order search no longer ended
+  # in 15 minutes on dev-obst's tree step; at 0.15 um every branch is drawn
+  # in the same 74 s as without the gap.
+  set pin_gap 150
   set low [expr {min($fy, $ty) - 8 * 3780}]
   set high [expr {max($fy, $ty) + 8 * 3780}]
   set tracks {}
@@ -1212,7 +1219,7 @@ proc spares::find_branch {net from to {owner ""}} {
       lassign $piece layer box
       set skip [expr {$index == 1 || [llength $pieces] == 1 ? $owner : ""}]
       if {[index_hits keep $box $net 0 $skip] || [index_hits $layer $box $net $gap]
-          || ($layer eq "Metal2" && [index_hits pin $box $net 0 $skip])} {
+          || ($layer eq "Metal2" && [index_hits pin $box $net $pin_gap $skip])} {
         set clear 0
         break
       }
