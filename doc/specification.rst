@@ -1273,8 +1273,10 @@ uncovered and only the chain's own wire lands on it. The tied pins' own
 wiring is drawn before global routing instead. Each load of a tie net gets
 its own branch from the tie's output: Via1 on the tie's pin, Metal2 to one
 Metal3 track, Metal3 along it, and Metal2 and Via1 down onto the load pin.
-No branch lies over another net's kept pin, no branch's Metal2 lies over
-another net's pin, every piece keeps 0.21 um from other nets' fixed wiring
+No branch lies over another net's kept pin, no branch's Metal2 comes
+within 0.15 um of another net's pin (a tie wire 0.085 um above a
+flip-flop's SCE left the router's access pad 5 nm inside the 0.21 um
+spacing in run dev-obst), every piece keeps 0.21 um from other nets' fixed wiring
 (the supply via stacks on the rails), and every Metal2 and Metal3 piece
 keeps the minimum area of 0.144 um2.
 
@@ -1505,7 +1507,7 @@ the spares by timing (below), and before any edit it checks that no touched
 net's wiring would change on Metal4 and above or on Via3 and above. A
 touched net keeps its wiring. Only the stub that ends on a pin leaving the
 net is cut, and only if that stub lies on Metal1 to Metal3. On the bases
-with kept pins (see "Kept spare pins") each tied pin has a branch of its own,
+with kept pins (see "Kept pins") each tied pin has a branch of its own,
 so a pin that leaves a tie net loses only its branch, and a net left with its
 driver alone loses all its wiring. The stepping removes the two obstructions
 of every pin that it connects (a moved pin, each pin of a net routed whole
