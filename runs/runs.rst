@@ -494,3 +494,12 @@ standard-cell area the run reported, macros aside.
      - 2 (router)
      - 1.25
      - ``dev_obst.rst``
+   * - dev-9
+     - closing-8 from global route with the 0.75 ns data slew limit and the margins by stage, placer buffers kept, through three base ECO rounds; sign-off slack and electrical pass, 0 data nets over 0.75 ns on the ECO's extraction
+     - +0.053
+     - 0
+     - +0.038
+     - 0
+     - 0 (router)
+     -
+     - ``dev_9.rst``
