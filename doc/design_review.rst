@@ -545,7 +545,8 @@ the kit's LEF), before any work on it.
        move, from the pins by query, and the floorplan check compares each
        obstruction with its pin.
      - The floorplan check on A and B (run closing-9), seen to fail once on
-       a copy with one obstruction shifted off its pin.
+       a copy with one obstruction shifted 2 um off its pin (``make
+       spares-keep-bad``, run dev-obst).
    * - V3
      - The ECO's scratch session routes from a DEF written with the
        obstructions, so a stepping on a base that keeps them could connect
@@ -559,8 +560,11 @@ the kit's LEF), before any work on it.
        exactly the obstructions over the pins that it connects, in its
        scratch session and in the database that it writes. The block report
        counts obstructions apart from wires.
-     - The block report on A and B, and A1 and B1 built on closing-9's bases
-       by ``make signoff`` (run closing-9).
+     - The block check on A and B (``make blocks-check-a`` and
+       ``blocks-check-b``, run closing-9, seen to fail once on a copy with a
+       Metal2 wire planted over a spare pin, ``make blocks-check-bad``, run
+       dev-eco6), and A1 and B1 built on closing-9's bases by ``make
+       signoff`` (run closing-9).
    * - V4
      - The first keep-clear list held only flip-flop D, the clock gates'
        pins, buffers and ties. The ALL_TILES change maps onto 31
@@ -569,9 +573,11 @@ the kit's LEF), before any work on it.
        chance. Dev-s2's Metal2 shorts at spare pins and two ``o21ai``
        outputs in dev-s2 and dev-e1 were such pins.
      - medium
-     - Every signal pin of every spare cell is kept clear, flip-flop Q and
-       every combinational input and output included, with V1's treatment
-       of tied inputs.
+     - Every signal pin of every spare cell is kept clear, every
+       combinational input and output included, with V1's treatment of tied
+       inputs. Flip-flop Q is left out: it drives its scan chain, and the
+       router shorted a chain net into an obstruction over Q in a test block
+       of run dev-obst, while a fixed stub left the net open.
      - The block report on A and B for every spare type, and the cost at
        global route in the run record (run closing-9).
    * - V5
