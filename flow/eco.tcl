@@ -21,10 +21,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$eco_round == 1} {
-  load_design 5_3_fillcell.odb 5_route.sdc
+  set eco_start_db 5_3_fillcell.odb
 } else {
-  load_design 5_4_eco_[expr {$eco_round - 1}].odb 5_route.sdc
+  set eco_start_db 5_4_eco_[expr {$eco_round - 1}].odb
 }
+load_design $eco_start_db 5_route.sdc
+set eco_start_db [file join $::env(RESULTS_DIR) $eco_start_db]
+
+# Load the spare procedures for the tie wiring
+set ::spares_procs_only 1
+source [file join [file dirname [info script]] spares.tcl]
+unset ::spares_procs_only
 
 # Constrain with the tree built, as at the clock tree stage
 set ::clock_tree_built 1
@@ -175,17 +182,45 @@ proc eco_route {snapshot label} {
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  eco_keep_ties "$label, before routing"
   detailed_route {*}$route_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
+    eco_keep_ties "$label, after antenna repair [expr {$round + 1}]"
     detailed_route {*}$route_args
   }
+  set mended [spares::mend_ties $::eco_start_db $::env(REPORTS_DIR)/5_eco_drc.rpt $route_args]
+  puts "eco: $label, $mended tie mending rounds"
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
-  if {![design_is_routed]} {
+  eco_check_ties $label
+  if {![design_is_routed -verbose]} {
     error "eco: the design has unrouted nets"
   }
+}
+
+# Give the spare tie nets back their fixed wiring
+# The tie nets run under the spare pins' obstructions, which bind their own
+# wire too, so the router cannot route one again once its wire is gone.
+# Antenna repair dropped the wire of five tie nets at global route in run
+# dev-obst. Before each detailed route, a tie net without a wire gets the wire
+# of the database that the round started from. The router itself can also
+# drop one (run dev-10, spare_8_4_lo_1), which spares::mend_ties mends after
+# the last route.
+proc eco_keep_ties {label} {
+  set restored [spares::restore_ties $::eco_start_db]
+  puts "eco: $label, $restored tie nets given their wire back"
+}
+
+# Stop when a tie net is left without its wire after routing
+proc eco_check_ties {label} {
+  set missing [lmap net [spares::tie_nets] {
+    expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+  if {[llength $missing]} {
+    error "eco: $label, tie nets without wire after routing: [join $missing {, }]"
+  }
+  puts "eco: $label, every tie net keeps its wire"
 }
 
 # Drive far loads on failing setup paths

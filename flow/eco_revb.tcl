@@ -396,13 +396,29 @@ global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_revb_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+# Give the spare tie nets back their fixed wiring
+# The router cannot route a tie net again under the spare pins' obstructions,
+# and antenna repair can drop a tie net's wire (base ECO of run dev-10). Before
+# each detailed route a tie net without a wire gets the start's wire again.
+set ::spares_procs_only 1
+source [file join [file dirname [info script]] spares.tcl]
+unset ::spares_procs_only
+proc keep_ties {label} {
+  set restored [spares::restore_ties [file join $::env(RESULTS_DIR) revb_start.odb]]
+  puts "eco_revb: $label, $restored tie nets given their wire back"
+}
+keep_ties "before routing"
 detailed_route {*}$route_args
 
 # Repair antennas
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
+  keep_ties "after antenna repair [expr {$round + 1}]"
   detailed_route {*}$route_args
 }
+set mended [spares::mend_ties [file join $::env(RESULTS_DIR) revb_start.odb] \
+  $::env(REPORTS_DIR)/5_eco_revb_drc.rpt $route_args]
+puts "eco_revb: $mended tie mending rounds"
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_revb_antennas.log]} {
   puts "eco_revb: antenna violations remain after $round rounds"
 }
@@ -411,7 +427,12 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_revb_antennas.log]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-if {![design_is_routed]} {
+set missing [lmap net [spares::tie_nets] {
+  expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+if {[llength $missing]} {
+  error "eco_revb: tie nets without wire after routing: [join $missing {, }]"
+}
+if {![design_is_routed -verbose]} {
   error "eco_revb: the design has unrouted nets"
 }
 

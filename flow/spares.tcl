@@ -1930,6 +1930,101 @@ proc spares::restore_ties {path} {
   return [llength $missing]
 }
 
+# Box of a net's wire from its path points, with a micron about it (dbu)
+proc spares::wire_box {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set xs {}
+  set ys {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set margin [dbu 1.0]
+  if {![llength $xs]} {
+    return [list 1 1 0 0]
+  }
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+# Mend tie nets that the detailed router left without a wire
+# The detailed router rips up a net on either side of a spacing marker, fixed
+# wire or not, and cannot route a tie net again under the obstructions over
+# its own pins. In run dev-10 the base ECO's new net30411 ran beside
+# spare_8_4_lo_1's Metal2, and the tie net ended without a wire (ODB-0232).
+# Each round puts the lost tie wires back from the database given, takes the
+# wires off the nets that the router's report (drc_report) names against
+# them, or else off every net whose wire box meets the tie wire's box, and
+# routes those again around the tie wiring. It returns the number of rounds,
+# and stops after three with the tie nets still unrouted.
+proc spares::mend_ties {path drc_report route_args} {
+  variable tie_pattern
+  set block [ord::get_db_block]
+  for {set round 0} {1} {incr round} {
+    set missing [lmap net [tie_nets] {
+      expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+    if {![llength $missing]} {
+      return $round
+    }
+    if {$round == 3} {
+      error "spares: tie nets without wire after three mending rounds: [join $missing {, }]"
+    }
+    # Nets named against a lost tie net in the router's report
+    set others [dict create]
+    if {[file exists $drc_report]} {
+      set names {}
+      foreach line [split [read [set channel [open $drc_report]]] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+          set names [lmap source [split [string trim $sources]] {
+            expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]
+          if {[llength [lmap name $names {expr {$name in $missing ? 1 : [continue]}}]]} {
+            foreach name $names {
+              if {$name ni $missing} {
+                dict set others $name 1
+              }
+            }
+          }
+        }
+      }
+      close $channel
+    }
+    restore_ties $path
+    # Without a marker, every net whose wire box meets a lost tie wire's box
+    if {![dict size $others]} {
+      set boxes [lmap name $missing {wire_box [$block findNet $name]}]
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $missing} {
+          continue
+        }
+        lassign [wire_box $net] x0 y0 x1 y1
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} {
+            dict set others [$net getName] 1
+          }
+        }
+      }
+    }
+    set cleared 0
+    foreach name [dict keys $others] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![regexp $tie_pattern [$net getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "spares: mending round [expr {$round + 1}]: [llength $missing] tie nets given their wire back ([join $missing {, }]), $cleared nets beside them routed again"
+    detailed_route {*}$route_args
+  }
+}
+
 # Shift the Metal2 obstruction of one kept pin in a copy of a database
 # This makes the bad input on which the check of the kept pins must fail.
 proc spares::shift_keep {name {distance 2.0}} {
