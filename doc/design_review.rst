@@ -595,6 +595,20 @@ the kit's LEF), before any work on it.
      - The ECO report with estimated against extracted load on every
        changed net, and sign-off ``electrical`` of A1 and B1 (run
        closing-9).
+   * - V6
+     - Found in closing-9's first attempt (commit 6d7e984), after the plan's
+       review: the detailed router rips up the nets on both sides of a
+       spacing marker, a tie net's fixed wire included, and cannot route a
+       tie net again under the obstructions over its own pins. The base
+       ECO's route left ``spare_8_4_lo_1`` without a wire beside the new
+       ``net30411`` (run dev-10) and the ECO stopped on unrouted nets.
+     - high
+     - Both ECOs give a tie net without a wire its start's wire before each
+       detailed route, and after the last route ``spares::mend_ties`` puts
+       it back and routes again the nets that the markers name against it,
+       up to three rounds; a tie net still without a wire stops the ECO.
+     - Dev-10's base ECO (one tie wire given back, no mending round, the
+       ECO's stop before the fix), and the ECO logs of A and B in closing-9.
 
 The reader also noted, without a row, that the base ECO's rounds stop at
 three and the flow goes on below the 0.03 ns goal, so a base left under it

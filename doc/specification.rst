@@ -1309,7 +1309,8 @@ A tie net with a load that no branch reaches is left to the router with
 its pins uncovered, and the log reports it as a failure.
 
 The branches are fixed paths of the tie net's ordinary wire, one path a
-load, and both routers keep a net's fixed wire as it stands. Special wiring
+load, and both routers keep a net's fixed wire as it stands, the detailed
+router only while no marker touches it (below). Special wiring
 would serve the routers as well, but the placement check counts every cell
 under a special signal net's wiring as blocked, and global route then
 stopped after antenna repair on 1,172 spares (DPL-0010).
@@ -1328,9 +1329,27 @@ database, so that sign-off reads every tie net as routed and extracted.
 The obstructions and the tie wiring are made at the end of the tree step
 (``flow/cts.tcl``, after its last legalization), since the spare clock
 gates and their ties move there. No later step removes the obstructions
-before the final database is written, and the routers leave a fixed wire
-as it stands. The base ECO and revision B's ECO have not yet run on such a
-base. The floorplan check holds them
+before the final database is written.
+
+The detailed router keeps a fixed wire only while no marker touches it. It
+rips up the nets on either side of a spacing marker, fixed wire or not, and
+cannot route a tie net again under the obstructions over its own pins. In
+closing-9's first attempt (commit 6d7e984) the base ECO stopped on a tie net
+left without a wire ("the design has unrouted nets"); in run dev-10 that net
+was ``spare_8_4_lo_1``, whose Metal2 the ECO's new ``net30411`` had come
+within spacing of. Both ECOs (the base ECO and revision B's) therefore give
+every tie net without a wire the wire of the database that they started
+from before each detailed route, antenna repair's included, and after the
+last route ``spares::mend_ties`` puts back each lost tie wire, takes the
+wire off the nets that the router's marker report names against it (or,
+with no marker, off every net whose wire box meets the tie wire's box grown
+by 1 um), and routes those again, for up to three rounds. A tie net still
+without a wire then stops the ECO, which also names every unrouted net.
+In dev-10's first ECO round ``spare_8_4_lo_1`` lost its wire once, after the
+first route and antenna repair, and got it back before the second route;
+no mending round was needed.
+
+The floorplan check holds them
 on every database from the tree step on: each kept pin has its two
 obstructions at its keep box and every obstruction lies on a kept pin's
 box. A placed database has none. ``make spares-keep-bad`` shows the check
