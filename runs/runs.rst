@@ -503,3 +503,12 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``dev_9.rst``
+   * - dev-10
+     - revision A again from the flow of 6d7e984 (closing-9's first attempt, which stopped in the base ECO on an unrouted tie net), then the base ECO with the tie wiring kept (fb6c587): one tie wire given back, two rounds, electrical report passing
+     - +0.288 (ECO round 2, extracted)
+     - 0.000
+     - +0.050
+     - 0
+     - 0 (router)
+     -
+     - ``dev_10.rst``
