@@ -302,6 +302,22 @@ dict for {name port} $port_cells {
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {$x - $width / 2}] [expr {[$core yMax] - $row_height}]
 }
+
+# Drive the input record nets from a strong port buffer
+# An input port's buffer drives its net into the record logic, whose loads
+# are held, so repair cannot buffer that net before its loads. With the data
+# slew limit of 0.75 ns, repair tried to on trk_tready's net12051 (two loads
+# in the logic, from the north edge) and stopped with RSZ-3006 in run
+# closing-9. A buf_8 drives the net within the limit without a new buffer.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+foreach {name port} $port_buffers {
+  set inst [$::block findInst $name]
+  if {[get_property [get_ports $port] direction] eq "input"
+      && [[$inst getMaster] getName] ne [$strong getName]} {
+    puts "eco_revb: port buffer $name of $port from [[$inst getMaster] getName] to [$strong getName]"
+    $inst swapMaster $strong
+  }
+}
 legalize $start_cells
 
 # Buffer and size the record nets
