@@ -609,6 +609,21 @@ the kit's LEF), before any work on it.
        up to three rounds; a tie net still without a wire stops the ECO.
      - Dev-10's base ECO (one tie wire given back, no mending round, the
        ECO's stop before the fix), and the ECO logs of A and B in closing-9.
+   * - V7
+     - Found in closing-9 (commit fb6c587): the detailed router takes a tie
+       net's fixed ordinary wire as the net's route but not as an obstacle,
+       so other nets ran through the tie wiring (42 net shorts, 22 LVS
+       shorts, 170 Metal2 spacing misses) while the router reported 0
+       violations; and the kept-pin obstructions over tied pins lie on the
+       ties' own Via1, Metal2 and Via2, which sign-off's routing check
+       counts against the obstruction.
+     - high
+     - The tie nets are held as special wiring, a fixed obstacle, for every
+       detailed route (route stage and both ECOs), with their route guides
+       cleared first, and released after it. The obstructions over tied
+       pins must leave the ties' own wiring and its spacing free: open.
+     - Run dev-11 (closing-9's A routed again with the ties held, then
+       sign-off's routing, DRC and LVS checks alone); the next closing run.
 
 The reader also noted, without a row, that the base ECO's rounds stop at
 three and the flow goes on below the 0.03 ns goal, so a base left under it

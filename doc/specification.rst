@@ -1349,6 +1349,23 @@ In dev-10's first ECO round ``spare_8_4_lo_1`` lost its wire once, after the
 first route and antenna repair, and got it back before the second route;
 no mending round was needed.
 
+The detailed router also takes a fixed ordinary wire as its net's route
+but not as an obstacle to other nets: in closing-9, other nets ran through
+the tie wiring (42 net shorts, 22 LVS shorts) while the router reported 0
+violations. Every detailed route (the route stage, after its fill, and each
+route of both ECOs, after their legalization) therefore holds the tie nets
+as special wiring, a fixed obstacle like the supply grid, with their route
+guides cleared first (with guides left on, the route stage crashed in
+global route's segment merge), and releases them to ordinary wiring after
+it (``spares::hold_for_routing``, ``spares::release_ties``). On closing-9's
+A routed again so (run dev-11), LVS passes and no net short is left.
+
+Open: the obstructions over tied pins lie on the ties' own Via1, Metal2 and
+Via2, and sign-off's routing check counts each such overlap or spacing
+against the obstruction; the obstruction of a tied pin must leave its tie's
+wiring and that wiring's spacing free. 170 Metal2 spacing misses (M2.b) at
+the tie wiring also remain in dev-11.
+
 The floorplan check holds them
 on every database from the tree step on: each kept pin has its two
 obstructions at its keep box and every obstruction lies on a kept pin's

@@ -118,6 +118,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair

@@ -183,12 +183,14 @@ proc eco_route {snapshot label} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
   eco_keep_ties "$label, before routing"
+  spares::hold_for_routing
   detailed_route {*}$route_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     eco_keep_ties "$label, after antenna repair [expr {$round + 1}]"
     detailed_route {*}$route_args
   }
+  spares::release_ties
   set mended [spares::mend_ties $::eco_start_db $::env(REPORTS_DIR)/5_eco_drc.rpt $route_args]
   puts "eco: $label, $mended tie mending rounds"
   filler_placement $::env(FILL_CELLS)

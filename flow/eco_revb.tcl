@@ -424,6 +424,7 @@ proc keep_ties {label} {
   puts "eco_revb: $label, $restored tie nets given their wire back"
 }
 keep_ties "before routing"
+spares::hold_for_routing
 detailed_route {*}$route_args
 
 # Repair antennas
@@ -432,6 +433,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   keep_ties "after antenna repair [expr {$round + 1}]"
   detailed_route {*}$route_args
 }
+spares::release_ties
 set mended [spares::mend_ties [file join $::env(RESULTS_DIR) revb_start.odb] \
   $::env(REPORTS_DIR)/5_eco_revb_drc.rpt $route_args]
 puts "eco_revb: $mended tie mending rounds"

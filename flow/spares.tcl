@@ -1788,6 +1788,21 @@ proc spares::hold_ties {} {
   return $count
 }
 
+# Hold the tie wiring as special wiring for a detailed route
+# The detailed router takes a tie net's fixed ordinary wire as the net's route
+# but not as an obstacle to other nets: closing-9's routed database held
+# Metal2 shorts between tie wires and other nets while the router reported 0
+# violations. Special wiring is a fixed obstacle, like the supply grid. A
+# special net with route guides crashed the route stage in global route's
+# segment merge, so the tie nets' guides go first. spares::release_ties
+# turns the wiring back after the route.
+proc spares::hold_for_routing {} {
+  foreach net [tie_nets] {
+    $net clearGuides
+  }
+  return [hold_ties]
+}
+
 # Remove spare cells from a copy of a database
 # This makes the bad inputs on which the floorplan check must fail.
 proc spares::remove_cells {pattern} {

@@ -112,4 +112,13 @@ routing ended each round with 0 markers. Dev-10 then went on to ``make
 signoff`` at 4 flow threads, beside closing-9; its figures are not used for
 the release.
 
+In dev-10's own ``make signoff`` (4 flow threads), A gave closing-9's
+result (routing, DRC and LVS failing on the tie wiring), revision B's ECO
+stopped with RSZ-3006 as in closing-9, and A1 stopped before routing. With
+commit aeeabf4's port buffer sizing, ``make revb`` then built B on the same
+A, and ``signoff run signoff/ftrk_revb.toml`` gave SIGNOFF FAIL with 26
+passed, failed ``routing``, ``drc`` and ``lvs`` (A's tie wiring), and
+``slack``, ``electrical``, ``frozen`` and ``antenna`` passing: setup
++0.2882 ns, hold +0.0410 ns (closing-8's B missed setup by 2.5 ps).
+
 Not run here: sign-off of dev-10's databases as a release figure.

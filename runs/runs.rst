@@ -512,3 +512,21 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``dev_10.rst``
+   * - closing-9
+     - make signoff of fb6c587: A fails routing, DRC and LVS on the spare tie wiring and meets slack, electrical and the slew rule (0 slow nets); B's ECO stopped (RSZ-3006), A1 before routing; first attempt (6d7e984) stopped in the base ECO
+     - +0.288
+     - 0.000
+     - +0.041
+     - 0
+     - 170 (deck, M2.b)
+     - 1.26
+     - ``closing_9.rst``
+   * - dev-11
+     - closing-9's A routed again with the tie nets held as special wiring: LVS passes, 0 net shorts; routing entries against the obstructions and 170 M2.b remain; dev-12's base ECO with the ties held ends at +0.270 ns
+     - +0.270 (dev-12 ECO, extracted)
+     -
+     -
+     - 0
+     - 170 (deck, M2.b)
+     -
+     - ``dev_11.rst``

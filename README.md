@@ -49,7 +49,52 @@ exception named that buffer, with the reason (commit 2545f65). Since commit
 placer put in, and the exception names no placer instance (revision B's
 frozen check passed so in dev-s2).
 
-## After release 1.3: spare cells, steppings A1 and B1 (not signed off)
+## Release 1.4 bases: not signed off (run closing-9)
+
+Release 1.4 is to be revision A and B with spare pins kept clear of base
+wiring under routing obstructions, the spare ties' own wiring drawn and
+fixed at the tree step, and the data slew limit of 0.75 ns held from
+placement to sign-off (specification, sections "Kept pins", "Margins before
+routing" and "Metal-only steppings"; design review rows V1 to V6). **It is
+not signed off, and release 1.3 stays current.**
+
+Run closing-9 (one `make signoff` in a clean clone of commit fb6c587,
+`runs/closing_9.rst`) gave:
+
+| target | limit | revision A (closing-9) |
+|---|---|---|
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 passed, failed `routing`, `drc`, `lvs`, `record` open |
+| setup, slow corner | at least 0; target +0.15 ns | +0.2882 ns, met (closing-8 +0.009 ns) |
+| hold, fast corner | at least 0 | +0.0410 ns |
+| data nets over 0.75 ns (`make slow-nets`) | none | none (closing-8: 216) |
+| `electrical`, `antenna`, `slack`, `ir`, `equiv`, `rtl` | pass | pass |
+| routing, DRC, LVS | pass | **fail**: 42 net shorts between tie wiring and other nets, 22 LVS shorts, 170 Metal2 spacing misses, and routing-rule entries of tie wiring against the kept-pin obstructions |
+| base ECO goal | at least 0.03 ns on its extraction | +0.288 ns after round 2 (round 1 -0.117 ns) |
+| free spares clear of other nets' wiring (block check) | every one | every one, pass |
+| floorplan check (kept pins, obstructions) | pass | pass: 2,605 kept pins, 5,210 obstructions |
+| clock tree report | clk_core skew at most 0.6 ns | **fail**: 0.736 ns (SRAM leaves at 2.144 ns, registers to 2.880 ns); not traced |
+| idle power | at most 15% of full load | 8.9% |
+| four-state simulation, scan flush, views | pass | pass |
+
+Revision B was not built: its ECO stopped with RSZ-3006 on `trk_tready`'s
+port net under the new slew limit. Commit aeeabf4 sizes input port buffers
+first; B then builds on run dev-10's A (the same A) and signs off but
+`routing`, `drc` and `lvs` (A's tie wiring) and `record`, with setup
++0.2882 ns and hold +0.0410 ns (`runs/dev_10.rst`; not a closing run). A1 stopped before routing
+on 44 pins over the slew limit in its timing check; B1 was not built. The
+steppings are not signed off.
+
+The routing failure has two causes (`runs/closing_9.rst`): the detailed
+router took the ties' fixed ordinary wiring as their routes but not as
+obstacles to other nets, and the kept-pin obstructions over tied pins lie on
+the ties' own vias and Metal2. Run dev-11 holds the tie nets as special
+wiring while routing (commit after 7ba2762, `runs/dev_11.rst`): on
+closing-9's A, `lvs` then passes and the net shorts are gone, while the
+routing entries of tie wiring against the obstructions and 170 Metal2
+spacing misses (`drc`) remain open. Figures in this section come from
+commit fb6c587's closing-9 unless they name another run.
+
+## Before closing-9: spare cells, steppings A1 and B1 (not signed off)
 
 The commits after release 1.3 add spare islands to both bases, hang the
 spare flip-flops on spare clock gates that are closed in the base, and make
@@ -119,6 +164,21 @@ What the third attempt changed, each with the run that showed it:
 
 ## Runs behind the figures
 
+- **closing-9**: one `make signoff` in a clean clone of fb6c587, `build/`
+  a link to an empty folder under `/var/cache`, 8 flow threads, 13:25 to
+  15:11 UTC (`runs/closing_9.rst`). Its first attempt (6d7e984) stopped in
+  the base ECO on an unrouted tie net.
+- **dev-10**: revision A of closing-9's first attempt built again, the
+  base ECO's stop traced and fixed, and revision B's ECO with the port
+  buffer fix (`runs/dev_10.rst`).
+- **dev-11**: closing-9's A routed again from its global-route database
+  with the tie nets held as special wiring (`runs/dev_11.rst`).
+- **dev-9**: the data slew limit alone on closing-8's tree step, through
+  the base ECO and sign-off's timing and electrical checks
+  (`runs/dev_9.rst`).
+- **dev-slew-1**, **dev-eco6**: the placer's buffers removed (rejected),
+  and the metal-only ECO's obstruction removal, block check and wire error
+  (helper runs, `runs/dev_slew.rst`, `runs/dev_eco6.rst`).
 - **closing-8**: one `make signoff` in a clean clone of 3a6b1f7, as
   closing-7 with the broadcast buffers on the supplies
   (`runs/closing_8.rst`).
@@ -204,6 +264,17 @@ otherwise.
 
 ## Status
 
+Open after closing-9 (commit fb6c587, `runs/closing_9.rst`), none of
+which touches release 1.3: the bases' routing, DRC and LVS on the spare
+tie wiring (two causes above), revision B's sign-off (its ECO is fixed in
+aeeabf4 but B was not signed off), A's clock tree report (clk_core skew
+0.736 ns against 0.6 ns), stepping A1's stop on the slew limit and B1,
+and `--record` and `--release` on the release 1.4 bases. `signoff/pending`
+lists each with its figure. Met in closing-9: A's setup target (+0.2882
+ns against +0.15), the slew rule (0 data nets over 0.75 ns, `electrical`
+passing), the base ECO's goal, every free spare of A clear of other nets'
+wiring, and A's floorplan check.
+
 Closed: both revisions give SIGNOFF PASS on closing-5's build, with
 `--release` too, and every project check passes, the SRAM lead included.
 Since release 1.2: every estimating stage uses per-layer values fitted to
@@ -282,7 +353,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow-final` | every stage of revision A to GDS, with the ECO stage |
 | `make revb` | revision B by ECO on revision A's final database, into `build/revb/` |
 | `make signoff` | both revisions and both steppings to GDS, `signoff` on all four, and the project's own checks |
-| `make a1`, `make b1` | stepping A1 or B1 by metal-only ECO on revision A's or B's final database, into `build/a1/` or `build/b1/` (stops on closing-7's bases, builds on closing-6's) |
+| `make a1`, `make b1` | stepping A1 or B1 by metal-only ECO on revision A's or B's final database, into `build/a1/` or `build/b1/` (A1 stopped before routing on closing-9's A; builds on closing-6's bases) |
 | `make a1-precheck-stop` | shows the ECO's held-layer precheck stopping on a bad input |
 | `make a1-timing-stop` | shows the ECO's timing estimate stopping on the spare choice by distance alone |
 | `make a1-take-reset` | races a fabric reset against the core's take of DETECT_MODE, with each written bit forced clear first |
@@ -291,6 +362,10 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make spares-clock-bad` | shows the floorplan check failing on a copy with an island near a record port stripped to one clock |
 | `make spares-keep-bad` | shows the floorplan check failing on a copy of the tree step's database with one kept spare pin's Metal2 obstruction shifted 2 um |
 | `make spare-cover` | lists the kept spare pins under other nets' Metal2 or Metal3 on a routed database (`SPARE_COVER_ODB`) |
+| `make blocks-check-a`, `make blocks-check-b` | the metal-only ECO's block check alone on A's or B's final database: fails if a free spare's pin lies under another net's wiring |
+| `make blocks-check-bad` | shows the block check failing on a copy with a Metal2 wire planted across a spare pin |
+| `make island-picture` | one spare island of A on Metal1 to Metal3 with its obstructions (`ISLAND`, `ISLAND_PNG`) |
+| `make slow-nets-b` | `make slow-nets` on revision B's database and extraction |
 | `make slow-nets` | lists the data nets over 0.75 ns at the slow corner on sign-off's extraction, with the step that made each driver |
 | `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
 | `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
@@ -298,7 +373,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make worst-paths` | the 20 worst setup paths at global route with the buffers on them |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
-`make ci` (through `.ci/run`, with an empty HOME) took 16.5 minutes on this machine in a clean clone of commit 47c0d24, the patch's share included, and passed (later commits change only this README). It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
+`make ci` (through `.ci/run`, with an empty HOME) took 13 minutes on this machine in a clean clone of commit 896e321, the patch's share included, and passed. It took 16.5 minutes at 47c0d24. It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
 `make signoff` took about two hours (closing-5), and each `signoff run` on its
 build about a quarter of an hour. `build/` is a scratch
 folder and is never committed.
