@@ -88,7 +88,7 @@ The routing failure has two causes (`runs/closing_9.rst`): the detailed
 router took the ties' fixed ordinary wiring as their routes but not as
 obstacles to other nets, and the kept-pin obstructions over tied pins lie on
 the ties' own vias and Metal2. Run dev-11 holds the tie nets as special
-wiring while routing (commit after 7ba2762, `runs/dev_11.rst`): on
+wiring while routing (commit 16bd269, `runs/dev_11.rst`): on
 closing-9's A, `lvs` then passes and the net shorts are gone, while the
 routing entries of tie wiring against the obstructions and 170 Metal2
 spacing misses (`drc`) remain open. Figures in this section come from
