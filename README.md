@@ -55,7 +55,7 @@ Release 1.4 is to be revision A and B with spare pins kept clear of base
 wiring under routing obstructions, the spare ties' own wiring drawn and
 fixed at the tree step, and the data slew limit of 0.75 ns held from
 placement to sign-off (specification, sections "Kept pins", "Margins before
-routing" and "Metal-only steppings"; design review rows V1 to V6). **It is
+routing" and "Metal-only steppings"; design review rows V1 to V7). **It is
 not signed off, and release 1.3 stays current.**
 
 Run closing-9 (one `make signoff` in a clean clone of commit fb6c587,
@@ -78,8 +78,9 @@ Run closing-9 (one `make signoff` in a clean clone of commit fb6c587,
 
 Revision B was not built: its ECO stopped with RSZ-3006 on `trk_tready`'s
 port net under the new slew limit. Commit aeeabf4 sizes input port buffers
-first; B then builds on run dev-10's A (the same A) and signs off but
-`routing`, `drc` and `lvs` (A's tie wiring) and `record`, with setup
+first; B then builds on run dev-10's A (the same A) and passes every
+sign-off check but `routing`, `drc` and `lvs` (A's tie wiring), with
+`record` open, setup
 +0.2882 ns and hold +0.0410 ns (`runs/dev_10.rst`; not a closing run). A1 stopped before routing
 on 44 pins over the slew limit in its timing check; B1 was not built. The
 steppings are not signed off.
