@@ -75,7 +75,7 @@ define own_layout_checks
 	ODB=$(2) SDC=constraints/ftrk.sdc SPEF=$(subst _slow.spef,_typ.spef,$(3)) SIGNOFF_MODE=shift CORNER=typ \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl || status=1; \
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_final_$(1) CHECK_ODB=$(abspath $(2)) CHECK_STEPPING=$(4) $(5) || status=1;
+	  RUN_LOG_NAME_STEM=check_floorplan_final_$(1) CHECK_ODB=$(abspath $(2)) CHECK_STEPPING=$(4) CHECK_FINAL=1 $(5) || status=1;
 endef
 
 own-checks-a:
@@ -85,6 +85,8 @@ own-checks-a:
 	scripts/four_state_sim.sh || status=1; \
 	SCAN_FLUSH_WORK=build/scripts/scan/a scripts/scan_flush.sh $(VIEWS_A_DIR)/ftrk.v || status=1; \
 	$(call own_layout_checks,a,$(VIEWS_A_ODB),$(VIEWS_A_DIR)/ftrk_slow.spef) \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_cts_a CHECK_ODB=$(abspath $(FLOW_RESULTS))/4_cts.odb || status=1; \
 	$(MAKE) --no-print-directory slow-nets || status=1; \
 	$(MAKE) --no-print-directory blocks-check-a || status=1; \
 	exit $$status

@@ -64,12 +64,14 @@ sram_inputs::summary "after repair"
 
 # Keep the spare pins clear
 # The spare clock gates and their ties stand where they stay from here, so
-# the tie wiring and the obstructions over the kept pins are made now and
-# held through routing and both ECOs.
+# the tie wiring and the obstructions over the kept pins are made now. The
+# obstructions stay through routing and the base ECO, and every later ECO
+# makes them again before its first route.
 set ::spares_procs_only 1
 source [file join [file dirname [info script]] spares.tcl]
 unset ::spares_procs_only
-spares::keep_pins
+set open_ties [spares::draw_ties]
+spares::make_obstructions $open_ties
 
 # Turn the tie branches into fixed ordinary wiring
 # The placement check counts every cell under a special signal net's wiring

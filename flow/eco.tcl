@@ -28,10 +28,11 @@ if {$eco_round == 1} {
 load_design $eco_start_db 5_route.sdc
 set eco_start_db [file join $::env(RESULTS_DIR) $eco_start_db]
 
-# Load the spare procedures for the tie wiring
+# Cover the free spare pins for the ECO's routes
 set ::spares_procs_only 1
 source [file join [file dirname [info script]] spares.tcl]
 unset ::spares_procs_only
+spares::make_obstructions
 
 # Constrain with the tree built, as at the clock tree stage
 set ::clock_tree_built 1

@@ -293,10 +293,15 @@ if {$phase eq "timing"} {
 }
 
 # Read the base and the plan
+# A final database goes without the obstructions over the free spare pins,
+# so they are made again before the base is judged by them.
 read_db $::env(ECO_METAL_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::spares_procs_only 1
+source [file join [file dirname [info script]] spares.tcl]
+spares::make_obstructions
 set timed [expr {[info exists ::env(ECO_METAL_TIMED)] && $::env(ECO_METAL_TIMED)}]
 if {$timed} {
   source [file join [file dirname [info script]] eco_metal_timing.tcl]
@@ -414,15 +419,13 @@ puts "eco_metal: [dict size $free] spares free"
 
 # Read the keep obstructions over the kept spare pins
 # A base with them carries exactly one obstruction on Metal2 and one on
-# Metal3 over each kept pin, each of exactly its keep box, and its tie nets
+# Metal3 over each keep box of a kept pin, and its tie nets
 # run one branch to each tied pin. A stepping removes the two over each pin
 # it connects and cuts only a leaving pin's own branch. A base without them
 # (closing-8 and before) routes every touched tie net again whole instead.
-set ::spares_procs_only 1
-source [file join [file dirname [info script]] spares.tcl]
 set keep_boxes [dict create]
 foreach term [spares::kept_pins] {
-  dict set keep_boxes [eco_metal::term_name $term] [spares::keep_box $term]
+  dict set keep_boxes [eco_metal::term_name $term] [spares::keep_rects $term]
 }
 set obstruction_index [dict create]
 set obstruction_count 0
@@ -438,17 +441,19 @@ set keep_obstructions [dict create]
 set keep_owner [dict create]
 set keep_missing {}
 set keep_doubled {}
-dict for {name box} $keep_boxes {
-  foreach layer {Metal2 Metal3} {
-    set key [list $layer {*}$box]
-    set found [expr {[dict exists $obstruction_index $key] ? [dict get $obstruction_index $key] : {}}]
-    if {[llength $found] == 1} {
-      dict lappend keep_obstructions $name [lindex $found 0]
-      dict set keep_owner [lindex $found 0] $name
-    } elseif {![llength $found]} {
-      lappend keep_missing "$name on $layer"
-    } else {
-      lappend keep_doubled "$name on $layer"
+dict for {name rects} $keep_boxes {
+  foreach box $rects {
+    foreach layer {Metal2 Metal3} {
+      set key [list $layer {*}$box]
+      set found [expr {[dict exists $obstruction_index $key] ? [dict get $obstruction_index $key] : {}}]
+      if {[llength $found] == 1} {
+        dict lappend keep_obstructions $name [lindex $found 0]
+        dict set keep_owner [lindex $found 0] $name
+      } elseif {![llength $found]} {
+        lappend keep_missing "$name on $layer"
+      } else {
+        lappend keep_doubled "$name on $layer"
+      }
     }
   }
 }
@@ -472,10 +477,11 @@ if {$keep_base} {
 }
 
 # Find the spare pins under other nets' Metal2 and Metal3
-# Another net's Metal2 over any part of a pin blocks it, since
-# the router takes the pin at an access point of the cell's own choosing and
-# shorts there rather than move (dev-s2 and dev-e1, output Y of two
-# o21ai spares). Metal3 blocks a pin only where it leaves no point of the pin
+# Another net's Metal2 over any part of a pin, or nearer than the Metal2
+# spacing, blocks it, since the router takes the pin at an access point of
+# the cell's own choosing and shorts there rather than move (dev-s2 and
+# dev-e1, output Y of two o21ai spares), and a Via1 pad there breaks the
+# 0.21 um spacing. Metal3 blocks a pin only where it leaves no point of the pin
 # clear by spacing and half a wire width, since the route can leave the pin
 # on Metal2. Where the ECO routes every tie net it touches again whole, the
 # island tie nets do not count, except in the block check. A spare with a
@@ -513,14 +519,21 @@ foreach inst [$block getInsts] {
   }
 }
 set keep_out [dict create]
+set metal2 [[$db getTech] findLayer Metal2]
 set metal3 [[$db getTech] findLayer Metal3]
-dict set keep_out Metal2 0
+dict set keep_out Metal2 [expr {[$metal2 getSpacing] - 1}]
 dict set keep_out Metal3 [expr {[$metal3 getSpacing] + [$metal3 getWidth] / 2}]
 set covers [dict create]
 set cover_nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
+  }
+  set net_cells [dict create]
+  if {[string match spare_* [$net getName]]} {
+    foreach term [$net getITerms] {
+      dict set net_cells [[$term getInst] getName] 1
+    }
   }
   foreach piece [eco_metal::pieces $net] {
     foreach box [eco_metal::boxes $piece] {
@@ -529,6 +542,7 @@ foreach net [$block getNets] {
         continue
       }
       set margin [dict get $keep_out $layer]
+      set grown_bare [list Metal1 $x0 $y0 $x1 $y1]
       set grown [list Metal1 [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
         [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
       foreach key [grid_keys $grown] {
@@ -537,7 +551,12 @@ foreach net [$block getNets] {
         }
         foreach entry [dict get $pin_grid $key] {
           lassign $entry spare pin net_name pin_box
-          if {$net_name ne [$net getName] && [eco_metal::touch $grown $pin_box]
+          # A tie's riser to one input of a cell may pass nearer than the
+          # spacing to the cell's free output (nor2 B lies 0.205 um from Y),
+          # so a tie that enters the cell blocks its pins on Metal2 only where
+          # it lies over them.
+          set near_box [expr {$layer eq "Metal2" && [dict exists $net_cells $spare] ? $grown_bare : $grown}]
+          if {$net_name ne [$net getName] && [eco_metal::touch $near_box $pin_box]
               && !($reroute_ties && !$block_check && [regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]])} {
             dict lappend covers $spare,$pin,$layer [lrange $grown 1 4]
             dict set cover_nets $spare,$pin,$layer [$net getName] 1
@@ -1521,16 +1540,18 @@ foreach change $changes {
 }
 set eco_metal::keep_clear {}
 if {$keep_base} {
-  dict for {name box} $keep_boxes {
+  dict for {name rects} $keep_boxes {
     if {[dict exists $moved_pins $name]} {
       continue
     }
-    lassign $box x0 y0 x1 y1
-    foreach layer {Metal2 Metal3} {
-      set tech_layer [[$db getTech] findLayer $layer]
-      set spacing [expr {[$tech_layer getSpacing] + [$tech_layer getWidth]}]
-      lappend eco_metal::keep_clear [list $layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
-        [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    foreach box $rects {
+      lassign $box x0 y0 x1 y1
+      foreach layer {Metal2 Metal3} {
+        set tech_layer [[$db getTech] findLayer $layer]
+        set spacing [expr {[$tech_layer getSpacing] + [$tech_layer getWidth]}]
+        lappend eco_metal::keep_clear [list $layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+          [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+      }
     }
   }
 }

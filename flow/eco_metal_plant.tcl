@@ -80,14 +80,23 @@ set net [lindex $best 1]
 
 # Add a Metal2 patch over the pin to that net
 # The patch covers the pin and a margin, so the via of the pin's new net
-# cannot land clear of it.
+# cannot land clear of it. With ECO_METAL_PLANT_GAP (um) it runs beside the
+# pin instead, 0.2 um wide and that far off its right edge.
 set pin_box [lindex [eco_metal::term_boxes $term] 0]
 lassign $pin_box layer x0 y0 x1 y1
-set margin [expr {round(0.3 * $dbu)}]
-set patch [list rect Metal2 ROUTED $cx $cy [expr {$x0 - $cx - $margin}] [expr {$y0 - $cy - $margin}] \
-  [expr {$x1 - $cx + $margin}] [expr {$y1 - $cy + $margin}]]
+if {[info exists ::env(ECO_METAL_PLANT_GAP)] && $::env(ECO_METAL_PLANT_GAP) ne ""} {
+  set gap [expr {round($::env(ECO_METAL_PLANT_GAP) * $dbu)}]
+  set patch [list rect Metal2 ROUTED $cx $cy [expr {$x1 + $gap - $cx}] [expr {$y0 - $cy}] \
+    [expr {$x1 + $gap + round(0.2 * $dbu) - $cx}] [expr {$y1 - $cy}]]
+  set where "[format %.2f $::env(ECO_METAL_PLANT_GAP)] um beside"
+} else {
+  set margin [expr {round(0.3 * $dbu)}]
+  set patch [list rect Metal2 ROUTED $cx $cy [expr {$x0 - $cx - $margin}] [expr {$y0 - $cy - $margin}] \
+    [expr {$x1 - $cx + $margin}] [expr {$y1 - $cy + $margin}]]
+  set where over
+}
 eco_metal::encode $net [concat [eco_metal::pieces $net] [list $patch]]
-puts "eco_metal plant: [$net getName] gains a Metal2 patch over [eco_metal::term_name $term]\
+puts "eco_metal plant: [$net getName] gains a Metal2 patch $where [eco_metal::term_name $term]\
   at ([format %.3f [expr {double($cx) / $dbu}]], [format %.3f [expr {double($cy) / $dbu}]])"
 write_db $::env(ECO_METAL_PLANTED)
 puts "eco_metal plant: written $::env(ECO_METAL_PLANTED)"

@@ -3,6 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design revb_start.odb revb_start.sdc
 
+# Cover the free spare pins for the ECO's routes
+# Revision A's final database holds no obstructions.
+set ::spares_procs_only 1
+source [file join [file dirname [info script]] spares.tcl]
+unset ::spares_procs_only
+spares::make_obstructions
+
 # Constrain for revision B with the tree built
 set ::env(FTRK_REVISION) B
 set ::clock_tree_built 1
@@ -416,9 +423,6 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_revb_drc.rpt -verbose
 # The router cannot route a tie net again under the spare pins' obstructions,
 # and antenna repair can drop a tie net's wire (base ECO of run dev-10). Before
 # each detailed route a tie net without a wire gets the start's wire again.
-set ::spares_procs_only 1
-source [file join [file dirname [info script]] spares.tcl]
-unset ::spares_procs_only
 proc keep_ties {label} {
   set restored [spares::restore_ties [file join $::env(RESULTS_DIR) revb_start.odb]]
   puts "eco_revb: $label, $restored tie nets given their wire back"

@@ -1024,29 +1024,29 @@ proc spares::buffer_hops {} {
 namespace eval spares {
   variable keep_margin 0.0
   variable keep_layers {Metal2 Metal3}
+  variable keep_gaps {Metal2 210 Metal3 210}
   variable tie_pattern {^spare_\d+_\d+_(lo|hi)(_1)?$|^spare_clkgate_[a-z]+_\d+_gate$}
 }
 
+# Pins of free spare cells
+# A pin counts by its connection, not by its name: on a tie net, on no net,
+# or alone on its net (the tie-high output that a stepping may open a spare
+# clock gate with). A spare that a stepping has used keeps only the pins that
+# it left tied.
 proc spares::kept_pins {} {
-  variable gates
-  set kinds [dict keys [dict create {*}[concat {*}[lmap {kind cell value} $gates {list $kind $cell}]]]]
+  variable tie_pattern
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[regexp {^spare_\d+_\d+_flop_(core|fabric)_\d+$} $name]} {
-      lappend kept [$inst findITerm D]
-      continue
-    }
-    if {[is_spare_gate $inst]} {
-      lappend kept [$inst findITerm GATE]
-      continue
-    }
-    if {!([regexp {^spare_\d+_\d+_(\w+)$} $name -> kind] && ($kind in $kinds || [string match tie* $kind]))
-        && ![regexp {^spare_clkgate_[a-z]+_\d+_(lo|hi)$} $name]} {
+    if {![string match spare_* [$inst getName]]} {
       continue
     }
     foreach term [$inst getITerms] {
-      if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+      if {[[$term getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net [$term getNet]
+      if {$net eq "NULL" || [regexp $tie_pattern [$net getName]]
+          || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
         lappend kept $term
       }
     }
@@ -1083,6 +1083,23 @@ proc spares::keep_box {iterm} {
   return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
+# Keep boxes of a pin, one for each Metal1 rectangle
+# An obstruction over an L-shaped pin's bounding box would cover the
+# neighbouring input pins that it wraps (nor2 B, nand2 A, a21oi and o21ai
+# B1), so a tie to those would always lie under another pin's obstruction.
+proc spares::keep_rects {iterm} {
+  variable keep_margin
+  set margin [dbu $keep_margin]
+  set rects [pin_rects $iterm]
+  if {![llength $rects]} {
+    error "spares: [term_name $iterm] has no Metal1 shape"
+  }
+  return [lsort -unique [lmap rect $rects {
+    lassign $rect x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  }]]
+}
+
 # Shape index
 # Boxes are filed in buckets of 5 um by kind: pin (Metal1 of signal pins),
 # keep (Metal1 of kept pins), Metal2 and Metal3 (fixed wiring).
@@ -1096,9 +1113,10 @@ proc spares::index_add {kind box net {owner ""}} {
   }
 }
 
-# Whether a box comes closer than a gap to a shape of another net, shapes of
-# the owner given left aside
-proc spares::index_hits {kind box net gap {owner ""}} {
+# Whether a box comes closer than a gap to a shape of another net
+# Shapes of the owner given are held to owner_gap instead, or left aside
+# when it is negative.
+proc spares::index_hits {kind box net gap {owner ""} {owner_gap -1}} {
   variable shapes
   lassign $box x0 y0 x1 y1
   for {set gx [expr {($x0 - $gap) / 5000}]} {$gx <= ($x1 + $gap) / 5000} {incr gx} {
@@ -1108,7 +1126,17 @@ proc spares::index_hits {kind box net gap {owner ""}} {
       }
       foreach entry $shapes($kind,$gx,$gy) {
         lassign $entry ex0 ey0 ex1 ey1 other entry_owner
-        if {$other ne $net && ($owner eq "" || $entry_owner ne $owner) && $x0 < $ex1 + $gap && $x1 + $gap > $ex0 && $y0 < $ey1 + $gap && $y1 + $gap > $ey0} {
+        if {$other eq $net} {
+          continue
+        }
+        set space $gap
+        if {$owner ne "" && $entry_owner eq $owner} {
+          if {$owner_gap < 0} {
+            continue
+          }
+          set space $owner_gap
+        }
+        if {$x0 < $ex1 + $space && $x1 + $space > $ex0 && $y0 < $ey1 + $space && $y1 + $space > $ey0} {
           return 1
         }
       }
@@ -1171,13 +1199,34 @@ proc spares::via_points {iterm} {
   return [lmap point [lsort -integer -index 0 $points] {lrange $point 1 3}]
 }
 
+# Whether a Via2 of a net at x, y keeps clear of the net's other Via2s
+# The Via2 pad on Metal2 is 0.01 um wider than the wire, so two pads of one
+# column with a gap under 0.21 um leave a notch on each side of the wire
+# between them (170 M2.b misses and 24 Via2 spacing entries in run dev-11,
+# at pads on neighbouring Metal3 tracks). Pads that overlap are one shape.
+proc spares::via2_clear {net x y} {
+  variable via2s
+  if {![info exists via2s($net)]} {
+    return 1
+  }
+  foreach point $via2s($net) {
+    lassign $point px py
+    if {$px == $x && $py != $y && abs($py - $y) < 500} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Find a branch from a tie's via point to a load's
 # A branch climbs on Metal2 from each point to one Metal3 track and runs
-# along it. No part may lie over another net's kept pin, no Metal2 within
-# 0.15 um of another net's pin, and none nearer than 0.21 um to another net's fixed wiring, and every Metal2 and Metal3
-# piece stays at the minimum area of 0.144 um2. Tracks nearest the two
-# points are tried first.
-proc spares::find_branch {net from to {owner ""}} {
+# along it. No part may come within 0.21 um of another net's kept pin, no
+# Metal2 within 0.15 um of another net's pin, and none nearer than 0.21 um to
+# another net's fixed wiring. Every Metal2 and Metal3 piece stays at the
+# minimum area of 0.144 um2, and its Via2s keep clear of the net's own. Tracks
+# nearest the two points are tried first.
+proc spares::find_branch {net from to {owner ""} {owner_gap -1}} {
+  variable keep_gaps
   set block [ord::get_db_block]
   lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer Metal3]] getGridPatternY 0] origin count step
   lassign $from fx fy
@@ -1204,7 +1253,7 @@ proc spares::find_branch {net from to {owner ""}} {
   if {abs($fx - $tx) >= 430} {
     foreach entry [lsort -integer -index 0 $tracks] {
       set y [lindex $entry 1]
-      if {abs($y - $fy) < 430 || abs($y - $ty) < 430} {
+      if {abs($y - $fy) < 430 || abs($y - $ty) < 430 || ![via2_clear $net $fx $y] || ![via2_clear $net $tx $y]} {
         continue
       }
       lappend pieces_by_track [list \
@@ -1218,8 +1267,8 @@ proc spares::find_branch {net from to {owner ""}} {
     foreach piece $pieces index {0 1 2} {
       lassign $piece layer box
       set skip [expr {$index == 1 || [llength $pieces] == 1 ? $owner : ""}]
-      if {[index_hits keep $box $net 0 $skip] || [index_hits $layer $box $net $gap]
-          || ($layer eq "Metal2" && [index_hits pin $box $net $pin_gap $skip])} {
+      if {[index_hits keep $box $net [dict get $keep_gaps $layer] $skip $owner_gap] || [index_hits $layer $box $net $gap]
+          || ($layer eq "Metal2" && [index_hits pin $box $net $pin_gap $skip $owner_gap])} {
         set clear 0
         break
       }
@@ -1233,6 +1282,7 @@ proc spares::find_branch {net from to {owner ""}} {
 
 # Draw one branch as a fixed special wire
 proc spares::draw_branch {net vias from to pieces {owner ""}} {
+  variable via2s
   set tech [[ord::get_db] getTech]
   lassign $from fx fy fform
   lassign $to tx ty tform
@@ -1246,6 +1296,7 @@ proc spares::draw_branch {net vias from to pieces {owner ""}} {
     odb::dbSBox_create $swire [$tech findLayer Metal2] [expr {$fx - 100}] [expr {min($fy, $y) - 100}] \
       [expr {$fx + 100}] [expr {max($fy, $y) + 100}] NONE
     odb::dbSBox_create $swire [dict get $vias via2] $fx $y NONE
+    lappend via2s([$net getName]) [list $fx $y] [list $tx $y]
     odb::dbSBox_create $swire [$tech findLayer Metal3] [expr {min($fx, $tx) - 100}] [expr {$y - 100}] \
       [expr {max($fx, $tx) + 100}] [expr {$y + 100}] NONE
     odb::dbSBox_create $swire [dict get $vias via2] $tx $y NONE
@@ -1356,7 +1407,9 @@ proc spares::index_cell {inst kept_names} {
     set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
     foreach rect [pin_rects $term] {
       index_add pin $rect $net_name [$inst getName]
-      if {[dict exists $kept_names [term_name $term]]} {
+    }
+    if {[dict exists $kept_names [term_name $term]]} {
+      foreach rect [keep_rects $term] {
         index_add keep $rect $net_name [$inst getName]
       }
     }
@@ -1427,9 +1480,14 @@ proc spares::draw_net {net vias owner} {
   set unreached {}
   foreach term $loads {
     set done 0
-    foreach pass {clear own} {
+    foreach pass {clear near own} {
       foreach to [via_points $term] {
-        set pieces [find_branch $name $from $to [expr {$pass eq "own" ? [[$term getInst] getName] : ""}]]
+        set load_cell [[$term getInst] getName]
+        switch -- $pass {
+          clear {set pieces [find_branch $name $from $to]}
+          near {set pieces [find_branch $name $from $to $load_cell 0]}
+          own {set pieces [find_branch $name $from $to $load_cell]}
+        }
         if {[llength $pieces]} {
           draw_branch $net $vias $from $to $pieces $owner
           set done 1
@@ -1451,6 +1509,8 @@ proc spares::draw_net {net vias owner} {
 }
 
 proc spares::undraw_net {net} {
+  variable via2s
+  unset -nocomplain via2s([$net getName])
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
@@ -1478,21 +1538,11 @@ proc spares::draw_island {island cells nets order region owners kept_names vias}
   return [list $drawn $crossing $unreached]
 }
 
-# Draw the tie wiring and cover the kept pins
-# Made at the end of the tree step, once the spare clock gates and their ties
-# stand where they stay. Spare obstructions and tie wiring made before go
-# first. Each tie net becomes special with one fixed branch per load, so
-# that both routers leave it as drawn. A net that some load cannot reach is
-# left to the router with its pins uncovered, and reported.
-proc spares::keep_pins {} {
-  variable shapes
+# Remove the obstructions over spare pins
+# Every Metal2 and Metal3 obstruction that lies inside a spare cell goes.
+proc spares::remove_obstructions {} {
   variable keep_layers
-  variable tie_pattern
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  array unset shapes
-
-  # Remove the spare obstructions and tie wiring of an earlier pass
   set spare_boxes [dict create]
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
@@ -1525,6 +1575,55 @@ proc spares::keep_pins {} {
       incr removed
     }
   }
+  return $removed
+}
+
+# Cover the pins of free spare cells
+# The obstructions are routing aids: every global and detailed route holds
+# them, the ECOs' included, and the final database goes without them. A tie
+# net given in open_nets was left to the router, so its pins stay uncovered.
+# Obstructions from an earlier call go first, so that a pin that a stepping
+# has connected is no longer covered.
+proc spares::make_obstructions {{open_nets {}}} {
+  variable keep_layers
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set removed [remove_obstructions]
+  set count 0
+  set covered 0
+  foreach term [kept_pins] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getName] in $open_nets} {
+      continue
+    }
+    foreach box [keep_rects $term] {
+      foreach layer $keep_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+        incr count
+      }
+    }
+    incr covered
+  }
+  puts "spares: $covered kept pins covered by $count obstructions on [join $keep_layers { and }], $removed old obstructions removed"
+  return $covered
+}
+
+# Draw the tie wiring
+# Made at the end of the tree step, once the spare clock gates and their ties
+# stand where they stay. Tie wiring made before goes first. Each tie net
+# becomes special with one fixed branch per load, so that both routers leave
+# it as drawn. A net that some load cannot reach is left to the router and
+# returned, so that its pins stay uncovered.
+proc spares::draw_ties {} {
+  variable shapes
+  variable via2s
+  variable keep_layers
+  variable tie_pattern
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  array unset shapes
+  array unset via2s
+
   set ties [tie_nets]
   foreach net $ties {
     undraw_net $net
@@ -1666,23 +1765,133 @@ proc spares::keep_pins {} {
     puts "spares: FAIL no clear branch to [llength $unreached] tied pins, so [dict size $open_nets] tie nets are left to the router with their pins uncovered: [join $unreached {, }]"
   }
 
-  # Cover every kept pin
-  set count 0
-  set covered 0
+  puts "spares: [expr {[llength $ties] - [dict size $open_nets]}] tie nets drawn as fixed special wiring with $branches branches"
+  return [dict keys $open_nets]
+}
+
+# Sort the wiring against the obstructions over spare pins
+# Each Metal2 or Metal3 box of a routed net that overlaps an obstruction over
+# a kept pin, or comes within the layer's spacing of it, counts as an entry,
+# on the pin's own net or on another net. A tie's own branch lies under the
+# obstruction over its pin, so own-net entries are expected, and the final
+# database goes without the obstructions. An entry from another net is a
+# fault. Needs eco_metal::pieces and eco_metal::boxes. Returns the number of
+# other-net entries, and writes them to the report.
+proc spares::obstruction_entries {report} {
+  variable keep_layers
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+
+  # Owners of the obstructions
+  set owners [dict create]
   foreach term [kept_pins] {
     set net [$term getNet]
-    if {$net ne "NULL" && [dict exists $open_nets [$net getName]]} {
+    foreach box [keep_rects $term] {
+      foreach layer $keep_layers {
+        dict set owners [list $layer {*}$box] \
+          [list [term_name $term] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+      }
+    }
+  }
+  set grid [dict create]
+  set unowned 0
+  set total 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni $keep_layers} {
       continue
     }
-    set box [keep_box $term]
-    foreach layer $keep_layers {
-      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
-      incr count
+    set key [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![dict exists $owners $key]} {
+      incr unowned
+      continue
     }
-    incr covered
+    incr total
+    set space [[$tech findLayer $layer] getSpacing]
+    lassign $key layer x0 y0 x1 y1
+    for {set gx [expr {($x0 - $space) / 5000}]} {$gx <= ($x1 + $space) / 5000} {incr gx} {
+      for {set gy [expr {($y0 - $space) / 5000}]} {$gy <= ($y1 + $space) / 5000} {incr gy} {
+        dict lappend grid $layer,$gx,$gy [list $x0 $y0 $x1 $y1 $space {*}[dict get $owners $key]]
+      }
+    }
   }
-  puts "spares: [expr {[llength $ties] - [dict size $open_nets]}] tie nets drawn as fixed special wiring with $branches branches, $removed old obstructions removed"
-  puts "spares: $covered kept pins covered by $count obstructions on [join $keep_layers { and }]"
+
+  # Wiring boxes against them
+  set counts [dict create]
+  array set listed {cell {} other {}}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set seen [dict create]
+    set cells [dict create]
+    foreach term [$net getITerms] {
+      dict set cells [[$term getInst] getName] 1
+    }
+    foreach piece [eco_metal::pieces $net] {
+      foreach box [eco_metal::boxes $piece] {
+        lassign $box layer bx0 by0 bx1 by1
+        if {$layer ni $keep_layers} {
+          continue
+        }
+        for {set gx [expr {$bx0 / 5000}]} {$gx <= $bx1 / 5000} {incr gx} {
+          for {set gy [expr {$by0 / 5000}]} {$gy <= $by1 / 5000} {incr gy} {
+            if {![dict exists $grid $layer,$gx,$gy]} {
+              continue
+            }
+            foreach entry [dict get $grid $layer,$gx,$gy] {
+              lassign $entry x0 y0 x1 y1 space pin pin_net
+              set dx [expr {max(0, $bx0 - $x1, $x0 - $bx1)}]
+              set dy [expr {max(0, $by0 - $y1, $y0 - $by1)}]
+              if {$dx * $dx + $dy * $dy >= $space * $space} {
+                continue
+              }
+              set kind [expr {$dx == 0 && $dy == 0 ? "overlap" : "spacing"}]
+              set side [expr {$name eq $pin_net ? "own" : [dict exists $cells [lindex [split $pin /] 0]] ? "cell" : "other"}]
+              if {[dict exists $seen $layer,$kind,$pin]} {
+                continue
+              }
+              dict set seen $layer,$kind,$pin 1
+              dict incr counts "$layer $kind $side"
+              if {$side ne "own"} {
+                lappend listed($side) [format "%s %s: %s against the obstruction over %s (%s) at (%.3f, %.3f)" \
+                  $layer $kind $name $pin [expr {$pin_net eq "" ? "no net" : $pin_net}] \
+                  [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  set lines [list "Wiring against the obstructions over spare pins" \
+    "Net: own is the pin's net, cell another net that enters the pin's cell, other any other net." \
+    "Obstructions over kept pins: $total, others on [join $keep_layers { and }]: $unowned" "" \
+    "layer entry net count"]
+  foreach layer $keep_layers {
+    foreach kind {overlap spacing} {
+      foreach side {own cell other} {
+        set count [expr {[dict exists $counts "$layer $kind $side"] ? [dict get $counts "$layer $kind $side"] : 0}]
+        lappend lines "$layer $kind $side $count"
+      }
+    }
+  }
+  set faults $listed(other)
+  lappend lines "" "Entries of other nets: [llength $faults]" {*}$faults \
+    "" "Entries of nets in the pin's own cell: [llength $listed(cell)]" {*}$listed(cell)
+  set channel [open $report w]
+  puts $channel [join $lines \n]
+  close $channel
+  set own [tcl::mathop::+ 0 {*}[lmap {key value} $counts {expr {[string match "* own" $key] ? $value : 0}}]]
+  set cell [tcl::mathop::+ 0 {*}[lmap {key value} $counts {expr {[string match "* cell" $key] ? $value : 0}}]]
+  if {[llength $faults]} {
+    puts "spares: FAIL [llength $faults] entries of other nets against the obstructions over spare pins, $cell of nets in the pin's own cell, $own of the pins' own nets, see $report"
+  } else {
+    puts "spares: 0 entries of other nets against the $total obstructions over spare pins, $cell of nets in the pin's own cell, $own of the pins' own nets, see $report"
+  }
+  return [llength $faults]
 }
 
 # Turn the tie branches into ordinary wiring, or back
@@ -2036,7 +2245,9 @@ proc spares::mend_ties {path drc_report route_args} {
       }
     }
     puts "spares: mending round [expr {$round + 1}]: [llength $missing] tie nets given their wire back ([join $missing {, }]), $cleared nets beside them routed again"
+    hold_for_routing
     detailed_route {*}$route_args
+    release_ties
   }
 }
 
@@ -2049,7 +2260,7 @@ proc spares::shift_keep {name {distance 2.0}} {
   if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
     error "spares: no pin $name"
   }
-  set box [keep_box [$inst findITerm $pin]]
+  set box [lindex [keep_rects [$inst findITerm $pin]] 0]
   foreach obstruction [$block getObstructions] {
     set rect [$obstruction getBBox]
     if {[[$rect getTechLayer] getName] eq "Metal2"

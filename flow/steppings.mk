@@ -295,3 +295,31 @@ blocks-check-bad:
 .PHONY: blocks-check-planted
 blocks-check-planted:
 	$(call blocks_check,planted,$(BLOCKS_BAD)/planted.odb,)
+
+# Show the block check failing on a wire 0.15 um beside a spare pin
+# The same copy gets a Metal2 patch of a nearby net 0.15 um off the pin's
+# right edge, under the 0.21 um spacing that a Via1 pad on the pin needs.
+BLOCKS_NEAR = $(BLOCKS_WORK)/near_input
+BLOCKS_NEAR_PIN ?= spare_4_4_nand2_1/A
+.PHONY: blocks-check-near-bad blocks-check-near
+blocks-check-near-bad:
+	test -f $(FLOW_RESULTS)/6_final.odb
+	rm -rf $(BLOCKS_NEAR)
+	mkdir -p $(BLOCKS_NEAR)/flow/results/ihp-sg13g2/ftrk/base
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	  WORK_HOME=$(BLOCKS_NEAR)/flow NUM_CORES=$(STEP_THREADS) \
+	  run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_metal_plant.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_plant \
+	  ECO_METAL_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_METAL_PLANT_PIN=$(BLOCKS_NEAR_PIN) \
+	  ECO_METAL_PLANT_GAP=0.15 ECO_METAL_PLANTED=$(BLOCKS_NEAR)/planted.odb > $(BLOCKS_NEAR)/plant.log 2>&1
+	grep "^eco_metal plant: .* 0.15 um beside " $(BLOCKS_NEAR)/plant.log
+	if $(MAKE) --no-print-directory blocks-check-near > $(BLOCKS_NEAR)/check.log 2>&1; then \
+	  echo "blocks-check-near-bad: FAIL: the check passed with a wire 0.15 um beside $(BLOCKS_NEAR_PIN)"; exit 1; \
+	fi
+	net=$$(sed -n 's/^eco_metal plant: \(.*\) gains a Metal2 patch .*/\1/p' $(BLOCKS_NEAR)/plant.log); \
+	test -n "$$net" && grep -F "eco_metal: FAIL: $(firstword $(subst /, ,$(BLOCKS_NEAR_PIN))): " $(BLOCKS_NEAR)/check.log \
+	  | grep -F "$(lastword $(subst /, ,$(BLOCKS_NEAR_PIN))) under Metal2 of" | grep -F "$$net"
+	grep -q "^eco_metal: block check failed" $(BLOCKS_NEAR)/check.log
+	@echo "blocks-check-near-bad: the check failed on the wire 0.15 um beside $(BLOCKS_NEAR_PIN), as it must"
+
+blocks-check-near:
+	$(call blocks_check,near,$(BLOCKS_NEAR)/planted.odb,)

@@ -724,10 +724,13 @@ if {$stepping} {
 }
 
 # Spare pin obstructions
-# From the tree step on, every kept pin of every spare has one obstruction
-# on Metal2 and one on Metal3 at its keep box, and every obstruction lies on
-# a kept pin's box. A placed database, which holds no clock trunk cell yet,
-# has none. On a stepping the spares that its ECO used may have lost theirs.
+# From the tree step to the final report, every kept pin of every spare has
+# one obstruction on Metal2 and one on Metal3 at each keep box, and every
+# obstruction lies on a kept pin's box. A placed database, which holds no
+# clock trunk cell yet, has none, and neither has a final database
+# (CHECK_FINAL=1), which goes without them. On a stepping the spares that
+# its ECO used may have lost theirs.
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"}]
 set tree_built 0
 foreach inst [$block getInsts] {
   if {[string match clktrunk_* [$inst getName]]} {
@@ -741,8 +744,9 @@ foreach obstruction [$block getObstructions] {
   dict incr obstructions [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set obstruction_count [llength [$block getObstructions]]
-if {!$tree_built} {
-  verdict [expr {$obstruction_count == 0}] "$obstruction_count obstructions before the tree step"
+if {!$tree_built || $final} {
+  set stage [expr {$final ? "in the final database" : "before the tree step"}]
+  verdict [expr {$obstruction_count == 0}] "$obstruction_count obstructions $stage"
 } else {
   set expected [dict create]
   set kinds [dict create]
@@ -761,8 +765,10 @@ if {!$tree_built} {
       set kind [expr {[$term isOutputSignal] ? "gate output" : "gate input"}]
     }
     dict incr kinds $kind
-    foreach layer $spares::keep_layers {
-      dict lappend expected [list $layer {*}[spares::keep_box $term]] $name
+    foreach box [spares::keep_rects $term] {
+      foreach layer $spares::keep_layers {
+        dict lappend expected [list $layer {*}$box] $name
+      }
     }
   }
   dict for {key names} $expected {
