@@ -620,8 +620,9 @@ the kit's LEF), before any work on it.
      - high
      - The tie nets are held as special wiring, a fixed obstacle, for every
        detailed route (route stage and both ECOs), with their route guides
-       cleared first, and released after it. The obstructions over tied
-       pins must leave the ties' own wiring and its spacing free: open.
+       cleared first, and released after it. The open part, obstructions
+       over tied pins on the ties' own wiring, is taken up by W3 and W5, and
+       the 170 M2.b misses by W1.
      - Run dev-11 (closing-9's A routed again with the ties held, then
        sign-off's routing, DRC and LVS checks alone); the next closing run.
 
@@ -635,3 +636,88 @@ development run. The obstructions over the 15 core gates at the hub lie where
 the window nets run on Metal2, and their cost is read at global route. No bad
 interaction of the 0.75 ns rule with the SRAM pins (inputs already limited to
 0.595 ns, outputs at most 0.23 ns), the clock nets or scan shift was found.
+
+After closing-9
+---------------
+
+Closing-9 (commit fb6c587) brought A to +0.288 ns of setup with every data
+net under 0.75 ns, and failed ``routing``, ``drc`` and ``lvs`` on the spare
+tie wiring and the clock tree report on one SRAM. The plan for the fifth
+attempt at release 1.4's bases has the following findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The 170 M2.b misses stayed at the same places when the ties became a
+       fixed obstacle (dev-11), so they are not tie against other net. Each
+       is a 5 nm notch between two Via2 pads of one tie net on one Metal2
+       column, on neighbouring Metal3 tracks 0.42 um apart: the pad is
+       0.21 um wide against the 0.2 um wire. The tie drawing skipped every
+       shape of its own net.
+     - high
+     - A branch's Via2 keeps 0.5 um or more from the net's other Via2s on
+       its column, or lies on the same track. Every piece keeps 0.21 um from
+       other cells' kept pins and stays off its own cell's.
+     - Run dev-13 (sign-off ``drc`` and ``routing`` alone, each with its own
+       ``--out``), then closing-10 with 0 M2.b on A and B.
+   * - W2
+     - A1 stopped on base drivers with new taps (``_73318_/Y``,
+       ``_62920_/X``) and on a spare input. The spare choice scores slew only
+       at spare outputs, and the final check reads every changed pin.
+     - high
+     - The stepping scores and checks slew at every pin of every changed
+       net, tapped base nets included, and puts a spare buffer on the
+       driver's side when a tap breaks the limit, to the global-route
+       margin before routing and the ECO's after.
+     - A1's ECO report (slew at each changed pin before and after routing);
+       sign-off ``electrical`` of A1 and B1 in closing-10.
+   * - W3
+     - Deleting the obstructions before sign-off explains the entries of a
+       tie over its own pin, but not other nets' entries beside an
+       obstruction. Closing-9's obstructions covered an L-shaped output's
+       bounding box and with it the inputs that it wraps, so ties to
+       ``nor2`` B and ``nand2`` A lay under another pin's obstruction, and
+       a tie could pass 0.15 um beside a free output, which the block check
+       passed.
+     - medium
+     - One obstruction per Metal1 rectangle of a pin. Before deletion every
+       routed box against them is sorted by net (own, another net of the
+       pin's cell, other), and other nets' entries are faults. Ties keep
+       0.21 um from other cells' kept pins, and the block check keeps other
+       nets' Metal2 0.21 um from a free pin. A tie's riser beside another
+       pin of its own cell is listed apart, since ``nor2`` B lies 0.205 um
+       from Y.
+     - The sorted counts in the run record; the block check on A and B,
+       seen to fail on a copy with a wire 0.15 um from a free pin (``make
+       blocks-check-near-bad``).
+   * - W4
+     - The 0.736 ns of clk_core skew comes from one SRAM at 2.144 ns, about
+       0.2 ns before the earliest register. The base ECO pads macros in its
+       first round only and stops once the mean lead of all 16 nears the
+       window, so one early SRAM can stay.
+     - medium
+     - Each SRAM's lead is traced at the tree step, global route, each ECO
+       round and the extraction, and the pad rule and the lead target apply
+       to each macro.
+     - Per-macro lead table in the run record; the clock tree report on A
+       and B in closing-10.
+   * - W5
+     - B, A1 and B1 start from a final database that holds no
+       obstructions. The old maker stripped and redrew every tie net and
+       chose spares by name, the metal-only ECO judged the base by the
+       obstructions that it found, and the ties' mending route ran after
+       they were released.
+     - medium
+     - ``spares::make_obstructions`` makes obstructions only, over the pins
+       of free spare cells chosen by connection, and each ECO calls it
+       before its first route, the metal-only ECO before it judges the base.
+       The ties are held for the mending route too.
+     - The block check on B, A1 and B1; routing, DRC and LVS of all four in
+       closing-10.

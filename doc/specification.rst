@@ -1260,11 +1260,38 @@ without moving base wiring.
      - GATE
      - CLK, SCE, GCLK
 
-Each kept pin is covered by one obstruction on Metal2 and one on Metal3 at
-its keep box, the bounding box of the pin's Metal1 (``spares::keep_box``),
-grown by ``spares::keep_margin``, which is 0 um. A wider box would reach the
-access pad of SCD, which lies 0.18 um beside D in ``sg13g2_sdfrbpq_1`` and
-must keep 0.21 um from any obstruction.
+A pin is kept by its connection, not by its name (``spares::kept_pins``):
+a signal pin of a spare cell that is on a tie net, on no net, or alone on
+its net (the tie-high output of a spare clock gate). A spare that a
+stepping has used therefore keeps only the pins that it left tied, and the
+table above follows from the connections of a free spare.
+
+Each Metal1 rectangle of a kept pin is covered by one obstruction on Metal2
+and one on Metal3 at its keep box, the rectangle grown by
+``spares::keep_margin``, which is 0 um (``spares::keep_rects``). A wider box
+would reach the access pad of SCD, which lies 0.18 um beside D in
+``sg13g2_sdfrbpq_1`` and must keep 0.21 um from any obstruction. One box
+over an L-shaped pin's bounding box would cover the inputs that the output
+wraps (``nor2`` B, ``nand2`` A, ``a21oi`` and ``o21ai`` B1), so a tie to
+those would always lie under another pin's obstruction; closing-9 drew it
+so.
+
+The obstructions are routing aids. One function makes them and nothing
+else (``spares::make_obstructions``): it deletes those of an earlier call
+and covers the kept pins of the database as it stands. Every route holds
+them: the base's global and detailed routes, the base ECO's rounds and
+clock lift, revision B's ECO and a stepping's ECO, which removes those over
+the pins that it connects. Each ECO calls the function before its first
+route, and the metal-only ECO calls it before it judges the base. Before the
+final report writes the database that sign-off reads, ``flow/final.tcl``
+sorts every Metal2 and Metal3 box of the routed wiring that overlaps an
+obstruction or comes within the layer's spacing of it by net: the pin's own
+net, another net that enters the pin's cell, or any other net
+(``spares::obstruction_entries``, report ``6_obstruction_entries.txt``). It
+then deletes them. A tie's own wire lies under the obstruction over its
+pin, so sign-off's routing check would count each of its Via1, Metal2 and
+Via2 against it (Short/Metal2 2,499 and Cut_Short 762 in run dev-11), and
+deleting them changes no wire.
 
 An obstruction binds every net, the pin's own included. The flip-flops' Q
 drives the scan chain, and the detailed router shorts a chain net into the
@@ -1273,12 +1300,32 @@ uncovered and only the chain's own wire lands on it. The tied pins' own
 wiring is drawn before global routing instead. Each load of a tie net gets
 its own branch from the tie's output: Via1 on the tie's pin, Metal2 to one
 Metal3 track, Metal3 along it, and Metal2 and Via1 down onto the load pin.
-No branch lies over another net's kept pin, no branch's Metal2 comes
-within 0.15 um of another net's pin (a tie wire 0.085 um above a
+Every piece keeps 0.21 um from the keep boxes of other cells' kept pins on
+both layers, and stays off those of its load's own cell. No branch's Metal2
+comes within 0.15 um of another net's pin (a tie wire 0.085 um above a
 flip-flop's SCE left the router's access pad 5 nm inside the 0.21 um
-spacing in run dev-obst), every piece keeps 0.21 um from other nets' fixed wiring
-(the supply via stacks on the rails), and every Metal2 and Metal3 piece
-keeps the minimum area of 0.144 um2.
+spacing in run dev-obst), every piece keeps 0.21 um from other nets' fixed
+wiring (the supply via stacks on the rails), and every Metal2 and Metal3
+piece keeps the minimum area of 0.144 um2.
+
+A branch's Via2 keeps clear of its own net's other Via2s on the same Metal2
+column: the Via2 pad on Metal2 is 0.21 um wide against the 0.2 um wire, so
+two pads on neighbouring Metal3 tracks (0.42 um apart, a gap of 0.13 um)
+leave a 5 nm notch on each side of the wire between them. All 170 M2.b
+misses and the 24 Via2 spacing entries of run dev-11 were such pairs, on
+branches of one tie net to two tracks. Pads closer than 0.5 um are
+refused; pads on one track are one shape.
+
+A tie's riser to an input cannot keep 0.21 um from every other pin of the
+same cell: ``nor2`` B lies 0.205 um from the bar of Y, and the riser passes
+Y's lower rectangle at 0.2 um or crosses its upper one. A branch is
+therefore tried first clear of every kept pin by 0.21 um, then off the
+pins of its load's own cell, and last over them, which the tree step's log
+lists as a climb. The sort above counts these as entries of a net in the
+pin's own cell, apart from other nets, and the block check lets a tie that
+enters a cell block that cell's pins on Metal2 only where it lies over
+them. A stepping's Via1 on such a free output lands on the part of the pin
+away from the riser.
 
 A Metal3 run along the gate row would cross the tall open outputs of gates
 on other ties, so the tree step lays each island's gate row out again in
@@ -1328,8 +1375,7 @@ database, so that sign-off reads every tie net as routed and extracted.
 
 The obstructions and the tie wiring are made at the end of the tree step
 (``flow/cts.tcl``, after its last legalization), since the spare clock
-gates and their ties move there. No later step removes the obstructions
-before the final database is written.
+gates and their ties move there.
 
 The detailed router keeps a fixed wire only while no marker touches it. It
 rips up the nets on either side of a spacing marker, fixed wire or not, and
@@ -1360,19 +1406,24 @@ global route's segment merge), and releases them to ordinary wiring after
 it (``spares::hold_for_routing``, ``spares::release_ties``). On closing-9's
 A routed again so (run dev-11), LVS passes and no net short is left.
 
-Open: the obstructions over tied pins lie on the ties' own Via1, Metal2 and
-Via2, and sign-off's routing check counts each such overlap or spacing
-against the obstruction; the obstruction of a tied pin must leave its tie's
-wiring and that wiring's spacing free. 170 Metal2 spacing misses (M2.b) at
-the tie wiring also remain in dev-11.
+The mending route of ``spares::mend_ties`` holds the tie nets the same
+way.
 
-The floorplan check holds them
-on every database from the tree step on: each kept pin has its two
-obstructions at its keep box and every obstruction lies on a kept pin's
-box. A placed database has none. ``make spares-keep-bad`` shows the check
+The floorplan check compares the obstructions with their pins where they
+are made, on the tree step's database (``check_floorplan_cts_a`` in A's own
+checks): each keep box has its two obstructions and every obstruction lies
+on a keep box. A placed database has none, and neither has a final
+database (``CHECK_FINAL=1``). ``make spares-keep-bad`` shows the check
 failing on a copy of the tree step's database with one Metal2 obstruction
-shifted by 2 um. ``scripts/spare_cover.tcl`` lists the kept pins under
-other nets' Metal2 or Metal3 on a routed database.
+shifted by 2 um. On each final database the block check shows that the
+pins stayed clear: another net's Metal2 over a kept pin of a free spare or
+within 0.21 um of it blocks the pin, since a Via1 pad there would break
+the spacing (with the own-cell exception above), and Metal3 blocks it where
+it leaves no point of the pin clear. ``make blocks-check-near-bad`` shows
+the check failing on a copy of A with a Metal2 wire of another net 0.15 um
+beside a spare pin, and ``make blocks-check-bad`` on one with a wire over
+it. ``scripts/spare_cover.tcl`` lists the kept pins under other nets'
+Metal2 or Metal3 on a routed database.
 
 .. list-table::
    :header-rows: 1
@@ -1538,7 +1589,10 @@ drives nine inputs.
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-``flow/eco_metal.tcl`` applies the plan to the routed database. It chooses
+``flow/eco_metal.tcl`` applies the plan to the routed database. A final
+database holds no obstructions over the spare pins, so the ECO first makes
+them with ``spares::make_obstructions`` (see "Kept pins") and then judges the
+base by them. It chooses
 the spares by timing (below), and before any edit it checks that no touched
 net's wiring would change on Metal4 and above or on Via3 and above. A
 touched net keeps its wiring. Only the stub that ends on a pin leaving the
@@ -1565,7 +1619,9 @@ dropped cell (closing-6's A). Timing may be repaired with spares only,
 since sizing and new cells would change the base layers.
 
 A spare is never chosen when another net's Metal2 lies over any part of a
-pin it would connect, or another net's Metal3 leaves no point of such a pin
+pin it would connect or within 0.21 um of it, where a Via1 pad would break
+the spacing (a tie that enters the same cell counts only over the pin), or
+another net's Metal3 leaves no point of such a pin
 clear by spacing and half a wire width. The router reaches a pin at an
 access point of the cell's own choosing and shorts there rather than move,
 which is how both spare outputs in dev-s2 failed. The island tie nets do not
@@ -1588,7 +1644,9 @@ it and are counted apart from wires, and another obstruction blocks a pin
 only where it leaves no point of the pin clear. ``make blocks-check-bad``
 plants a Metal2 patch of ``u_front.u_descriptor.window[456]`` over
 ``spare_4_4_nand2_1/A`` on a copy of A, and passes only when the check fails
-on it.
+on it. ``make blocks-check-near-bad`` plants a 0.2 um Metal2 wire of a
+nearby net 0.15 um beside the same pin, and passes only when the check
+fails on it.
 
 The spares are chosen in the ECO session, which reads the Liberty files,
 the start's constraints and the start's own extraction at the slow and fast
