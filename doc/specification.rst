@@ -585,11 +585,15 @@ and against the registers of its own tap. Only the mean lead is judged.
 The global-route stage routes the whole design afresh after the tree step's
 repairs, and in development run dev-3 three SRAMs came 0.12 to 0.14 ns
 earlier there than on the tree step's own route. The ECO stage therefore
-pads SRAMs once more on its start's extraction. The earliest SRAM gets one
-more ``buf_2`` before its buffer (``clktrunk_eco_lead_<n>``), one at a
-time, while it lies more than half a pad ahead of its point and the mean
-lead stays at 0.225 ns or above. A late SRAM is left as it is, since a pad
-cannot be removed under incremental global routing.
+pads SRAMs once more on each round's extraction. Every SRAM whose own lead
+is above the window gets ``buf_2`` pads before its buffer
+(``clktrunk_eco_lead_<n>``), as many as bring it nearest 0.225 ns, and the
+pads are timed before the next of up to three passes. An SRAM less than
+half a pad (0.055 ns) above the middle is left as it is. The mean lead is
+not used here, since one early SRAM sets the clock's skew: in closing-9 the
+mean lead read 0.222 ns while one SRAM led by 0.43 ns, and the skew reached
+0.736 ns. A late SRAM is reported and left as it is, since a pad cannot be
+removed under incremental global routing.
 
 Wire model at the tree step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

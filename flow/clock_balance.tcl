@@ -20,7 +20,8 @@
 # flow/cts.tcl sources it and calls clock_balance::run with the constraints
 # read and the clocks propagated, on every clock, or on the others only where
 # flow/clock_trunk.tcl built the core clock's trunk. flow/eco.tcl uses its
-# summary to report the arrivals on the routed, extracted database.
+# summary and each macro's lead to report the arrivals on the routed,
+# extracted database.
 
 namespace eval clock_balance {
   # The specification's window is 0.2 to 0.25 ns; legalization after this
@@ -130,6 +131,34 @@ proc clock_balance::summary {clock label} {
   }
   puts $line
   return [list $low $high $mean $registers $macros]
+}
+
+# Each macro's arrival and its own lead over the registers' mean
+# The window is checked per macro, since one early macro sets the clock's
+# skew while the mean lead can still lie in the window.
+proc clock_balance::macro_leads {clock label low high} {
+  lassign [sinks $clock] registers macros
+  set values [dict values $registers]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set early 0
+  set late 0
+  foreach pin [lsort [dict keys $macros]] {
+    set lead [expr {$mean - [dict get $macros $pin]}]
+    if {$lead > $high} {
+      set verdict early
+      incr early
+    } elseif {$lead < $low} {
+      set verdict late
+      incr late
+    } else {
+      set verdict "in window"
+    }
+    puts [format "clock balance: %-10s %-7s %-40s %.3f ns, lead %6.3f, %s" \
+            $clock $label $pin [dict get $macros $pin] $lead $verdict]
+  }
+  puts [format "clock balance: %-10s %-7s %d of %d macros early, %d late, window %.2f to %.2f ns" \
+          $clock $label $early [dict size $macros] $late $low $high]
+  return [list $early $late]
 }
 
 proc clock_balance::refresh {} {

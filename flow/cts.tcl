@@ -31,6 +31,7 @@ if {[info exists ::clock_trunk_built]} {
   clock_trunk::delay_taps
   clock_trunk::split_fanout
   clock_trunk::macro_lead
+  clock_balance::macro_leads $::clock_trunk::clock "lead" $::clock_trunk::lead_low $::clock_trunk::lead_high
   if {$::env(CTS_BALANCE_ON_ROUTE)} {
     global_route -end_incremental -allow_congestion
     set ::clock_trunk::parasitics placement

@@ -439,25 +439,28 @@ proc eco_buffer_drivers {} {
 }
 
 # Pad early SRAMs on the extraction
-# The earliest SRAM gets a pad buffer before its own buffer, as the tree
-# step's lead step places them, one at a time while it lies more than half a
-# pad ahead of its target, the registers' mean less the middle of the lead
-# window, and while the mean lead stays at the middle or above. In
-# development run dev-3 three SRAMs came 0.12 to 0.14 ns earlier at the
-# global-route stage than on the tree step's own global route, which the
-# tree step cannot see. A late SRAM is left as it is, since a pad cannot be
-# removed under incremental global routing. The pads' nets are estimated
-# until the stage routes them.
+# Each SRAM whose own lead over the registers' mean is above the window gets
+# pad buffers before its own buffer, as the tree step's lead step places
+# them, while a pad leaves it nearer the window's middle. The rule is judged
+# per SRAM and not on the mean lead, because the clock tree report's skew is
+# set by the earliest SRAM: in run closing-9 the mean lead read 0.222 ns, so
+# no pad was placed, while u_lb0 led by 0.432 ns and the skew reached 0.736
+# ns. SRAMs came up to 0.17 ns earlier on the extraction than at global
+# route there (0.12 to 0.14 ns in dev-3), which the tree step cannot see. A
+# late SRAM is reported and left as it is, since a pad cannot be removed
+# under incremental global routing. The pads' nets are estimated until the
+# stage routes them, and each pass times the pads before the next.
 proc eco_pad_macros {} {
   set clock clk_core
   set pad_cell sg13g2_buf_2
   set pad_delay 0.11
-  set middle 0.225
+  set lead_low 0.20
+  set lead_high 0.25
+  set middle [expr {($lead_low + $lead_high) / 2}]
   lassign [clock_balance::summary $clock "routed"] low high mean registers macros
   if {![dict size $macros]} {
     return
   }
-  set target [expr {$mean - $middle}]
   set block [ord::get_db_block]
   set buffers [dict create]
   foreach inst [$block getInsts] {
@@ -474,34 +477,50 @@ proc eco_pad_macros {} {
       dict set buffers $pin_name $inst
     }
   }
-  set predicted $macros
-  set lead [expr {$mean - [tcl::mathop::+ {*}[dict values $macros]] / [dict size $macros]}]
+  clock_balance::macro_leads $clock "routed" $lead_low $lead_high
+
+  # Pad each early SRAM by the pads nearest its middle, then time them
   set count 0
-  while {$lead - $pad_delay / [dict size $macros] >= $middle} {
-    set earliest [lindex [lsort -real -stride 2 -index 1 $predicted] 0]
-    if {$target - [dict get $predicted $earliest] <= $pad_delay / 2 || ![dict exists $buffers $earliest]} {
+  set index 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set padded 0
+    dict for {pin_name arrival} $macros {
+      set pads [expr {int(round(($mean - $arrival - $middle) / $pad_delay))}]
+      if {$mean - $arrival <= $lead_high || $pads < 1 || ![dict exists $buffers $pin_name]} {
+        continue
+      }
+      set inst [dict get $buffers $pin_name]
+      for {set pad_index 0} {$pad_index < $pads} {incr pad_index} {
+        # Names go on from the last round's pads
+        set name clktrunk_eco_lead_[incr index]
+        while {[$block findNet $name] ne "NULL"} {
+          set name clktrunk_eco_lead_[incr index]
+        }
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] ${name}_buf]
+        $pad setLocation {*}[$inst getLocation]
+        $pad setPlacementStatus PLACED
+        set input [$inst findITerm A]
+        [$pad findITerm A] connect [$input getNet]
+        [$pad findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        incr count
+      }
+      puts [format "eco: %s leads by %.3f ns, %d pad buffers" $pin_name [expr {$mean - $arrival}] $pads]
+      incr padded
+    }
+    if {!$padded} {
       break
     }
-    set inst [dict get $buffers $earliest]
-    set name clktrunk_eco_lead_[incr count]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] ${name}_buf]
-    $pad setLocation {*}[$inst getLocation]
-    $pad setPlacementStatus PLACED
-    set input [$inst findITerm A]
-    [$pad findITerm A] connect [$input getNet]
-    [$pad findITerm X] connect $net
-    $input disconnect
-    $input connect $net
-    dict set predicted $earliest [expr {[dict get $predicted $earliest] + $pad_delay}]
-    set lead [expr {$lead - $pad_delay / [dict size $macros]}]
+    estimate_parasitics -placement
+    eco_read_spef
+    lassign [clock_balance::summary $clock "padded $pass"] low high mean registers macros
   }
   puts "eco: $count pad buffers put before early SRAMs"
   if {$count} {
-    estimate_parasitics -placement
-    eco_read_spef
-    clock_balance::summary $clock "padded"
+    clock_balance::macro_leads $clock "padded" $lead_low $lead_high
   }
 }
 
@@ -582,8 +601,13 @@ global_route -start_incremental
 # Buffers are never removed, since a removal under incremental global routing
 # stops it (GRT-0703, route-2).
 set snapshot [eco_snapshot]
+
+# Pad early SRAMs in every round
+# The first round's pads are timed on estimated nets, and its new routes
+# move the arrivals, so a later round pads an SRAM that its own extraction
+# still reads early.
+eco_pad_macros
 if {$eco_round == 1} {
-  eco_pad_macros
   eco_lift_fabric
 }
 

@@ -530,3 +530,12 @@ standard-cell area the run reported, macros aside.
      - 170 (deck, M2.b)
      -
      - ``dev_11.rst``
+   * - dev-w4
+     - closing-9's A from its routed database through the base ECO's round 1, with early SRAMs padded on their own lead: clock tree report on round 1 skew 0.541 ns (pass, closing-9 0.736) and mean SRAM lead 0.172 ns (FAIL); electrical report failing; round 2 stopped on GRT-0116
+     - -0.075 (ECO round 1, extracted)
+     - -0.075
+     - -0.123
+     -
+     -
+     -
+     - ``dev_w4.rst``
