@@ -1635,10 +1635,24 @@ logic's worst setup slack. Misses add up the design's worst slack below zero
 at either corner (ten times), the shortfall of every new endpoint under
 0.3 ns of setup slack at the slow corner and under 0.05 ns of hold slack at
 the fast corner, each changed net within 10 fF of the 300 fF load limit,
-the output slew of every spare in use over 0.75 ns (in ns), and idle cost
-over the allowance (ten times). The choice stops after three passes or a
-pass that keeps nothing. On closing-6's A it takes about 4,000 trials in 4
-to 5 minutes.
+the slew of every pin of every changed net over its target (in ns), and
+idle cost over the allowance (ten times). The choice stops after three
+passes or a pass that keeps nothing. On closing-6's A it takes about 4,000
+trials in 4 to 5 minutes.
+
+A changed net is every net that gains or loses a pin, tapped base nets
+included, and the island tie nets aside. Before routing each of its pins
+works to its slew limit less the global-route margin of 20% (0.6 ns for
+the 0.75 ns data limit), since the estimated wires read up to 1.27 times
+below extraction, as global route's do (see "Margins before routing"). A
+pin that already stood above that on the same net in the start keeps its
+start slew as its target, because the ECO can change neither a base net's
+wiring nor its driver. On closing-9's A the choice scored the slew of spare
+outputs only, and a repeater on a tap was kept only where it improved that
+score. Eight tapped nets, with weak base drivers such as ``_73318_/Y`` and
+the ``u_config.word_data`` flip-flops, then drove 690 to 1,030 um of new
+branches at 0.93 to 1.40 ns estimated, and the check before routing stopped
+on their 44 pins.
 
 Each opened spare clock gate counts its upper idle cost from "Spare clock
 gates", 0.4 points of full load for a core gate and 0.16 for a fabric gate,
@@ -1661,19 +1675,19 @@ within the slew target follows from the Liberty tables at the slow corner
    :header-rows: 1
 
    * - Driver
-     - Load at 0.75 ns output slew
+     - Load at 0.6 ns output slew
      - Wire at that load
    * - ``nor2_1`` (rise)
-     - 58 fF
-     - about 330 um
+     - 45 fF
+     - about 260 um
    * - ``nand2_1`` (fall)
-     - 80 fF
-     - about 460 um
+     - 63 fF
+     - about 360 um
    * - ``buf_4`` (rise)
-     - 470 fF, above the 300 fF load limit
+     - 374 fF, above the 300 fF load limit
      - about 1,580 um to 300 fF with eight 3 fF loads
 
-A spare gate of drive 1 thus reaches about 330 to 460 um, less than two
+A spare gate of drive 1 thus reaches about 260 to 360 um, less than two
 island steps, and a ``buf_4`` about 1,580 um, where the load limit binds
 before the slew. A ``buf_4`` that would drive beyond that reach counts as a
 miss in the choice and stops the check before routing. The wire's own delay at that length is about 0.1 ns
@@ -1683,7 +1697,14 @@ that would stay over the target and count as a miss.
 A tap counts on its base net as load, with the net's own wiring, and a tap
 candidate whose base loads and new loads would exceed eight is passed over
 for the next candidate that the map found. A tap's repeater near the base
-driver keeps the long branch off that driver.
+driver keeps the long branch off that driver. At the end of each pass,
+every tapped net with a pin over its target is offered its tap's repeater
+on the ``buf_4`` spares nearest its base driver, worst tap first. Each
+candidate net of the tap that stays within eight loads is tried with the
+buffers nearest its own driver, a buffer held by the repeater of a new
+signal included (that repeater is then left out), and the trial with the
+fewest misses is kept if it has fewer than the choice so far. The next pass
+may still move the buffer or leave it out.
 
 Every tapped net takes its branch on the part of its wiring that reaches
 the driver on Metal1 to Metal3, and the estimate measures the branch from
@@ -1708,6 +1729,7 @@ written, on any of:
 * a negative setup or hold slack at either corner,
 * a changed net over eight loads or over 300 fF,
 * a pin of a changed net over its Liberty slew or capacitance limit,
+* a pin of a changed net over its slew target,
 * idle cost over 2.0 points.
 
 The log and the report list each changed net's driver, fanout, new wire
@@ -1758,10 +1780,15 @@ gives each changed net's worst cumulative ratio against its limit.
 
 After the flow's report and GDS steps, the result is extracted and timed in
 sessions of their own, and the report lists each changed net's worst wire
-delay to a load and its driver's slew there. The timing phase stops the make target on a negative
-setup or hold slack at either corner, or on more pins over a Liberty slew or
-capacitance limit than the start had. The database is written by then, and
-the report marks it as stopped.
+delay to a load and its driver's slew there. It also gives, for every pin
+of every changed net, the slew limit, the start's slew on the same net, the
+estimate before routing and the extracted slew. After routing a pin works
+to its limit less the ECO's margin of 10% (0.675 ns for the data limit), or
+its start slew where that is higher. The timing phase stops the make target
+on a negative setup or hold slack at either corner, on a changed pin over
+that target, or on more pins over a Liberty slew or capacitance limit than
+the start had. The database is written by then, and the report marks it as
+stopped.
 
 Each spare flip-flop will hang on a spare clock gate
 (``spare_clkgate_<core|fabric>_<k>``, an ``sg13g2_slgcp_1``) whose GATE is

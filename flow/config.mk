@@ -148,10 +148,12 @@ export CAP_MARGIN = 30
 # start read within 1.46 times their placement estimate (run dev-slew).
 export PLACE_SLEW_MARGIN = 30
 # Global route repairs on the global routes, which 95% of those nets
-# exceeded by at most 1.27 times once routed.
+# exceeded by at most 1.27 times once routed. A stepping's choice of spares
+# holds its estimated wires to the same margin.
 export GRT_SLEW_MARGIN = 20
 # The base ECO's extraction matches sign-off's, so its margin covers only the
-# nets that each round routes again.
+# nets that each round routes again. A stepping checks its routed result to
+# it.
 export ECO_SLEW_MARGIN = 10
 # The flow passes SLEW_MARGIN to placement repair, and the global-route hook
 # sets it to GRT_SLEW_MARGIN for its own stage. The tree step runs no

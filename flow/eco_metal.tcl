@@ -181,6 +181,73 @@ if {$phase eq "timing"} {
     close $file
     puts "eco_metal: estimated and extracted load of [expr {[llength $load_lines] - 1}] changed nets compared,\
       [format %.1f $total_error] fF more extracted over [format %.0f $total_length] um of new wire"
+
+    # Compare each changed pin's slew with its estimate and its target
+    # After routing the target is the limit less the ECO's margin, or the
+    # start's slew on the same net where that is higher.
+    set slew_file $::env(RESULTS_DIR)/eco_metal_slews.txt
+    if {![file exists $slew_file]} {
+      error "eco_metal: no estimated slews of the changed pins $slew_file"
+    }
+    set file [open $slew_file]
+    set estimated [dict create]
+    foreach entry [split [string trim [read $file]] "\n"] {
+      if {[llength $entry] == 5} {
+        dict set estimated [lindex $entry 0] [lrange $entry 1 4]
+      }
+    }
+    close $file
+    set margin [expr {$::env(ECO_SLEW_MARGIN) / 100.0}]
+    set slew_lines {}
+    set slew_over 0
+    set slew_count 0
+    foreach name $net_names {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        continue
+      }
+      set limits [dict create]
+      sta::redirect_string_begin
+      report_check_types -max_slew -net $net -max_count 1000 -digits 3 -no_line_splits
+      set text [sta::redirect_string_end]
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> pin limit]} {
+          dict set limits $pin $limit
+        }
+      }
+      set objects [dict create]
+      foreach object [get_pins -quiet -of_objects $net] {
+        dict set objects [get_full_name $object] $object
+      }
+      foreach pin [lsort [dict keys $objects]] {
+        if {![dict exists $limits $pin]} {
+          continue
+        }
+        set limit [dict get $limits $pin]
+        set start 0.0
+        set shown_start -
+        set before -
+        if {[dict exists $estimated $pin] && [lindex [dict get $estimated $pin] 0] eq $name} {
+          lassign [dict get $estimated $pin] estimate_net estimate_limit start before
+          set shown_start [format %.3f $start]
+          set before [format %.3f $before]
+        }
+        set slew [get_property [dict get $objects $pin] slew_max]
+        set target [expr {max($limit * (1.0 - $margin), $start)}]
+        set status ok
+        if {$slew > $target} {
+          set status over
+          incr slew_over
+        }
+        incr slew_count
+        lappend slew_lines [format "%-48s %-32s %6.3f %6s %9s %9.3f %6.3f %s" $pin $name $limit $shown_start $before \
+          $slew $target $status]
+      }
+    }
+    set file [open $report_dir/eco_metal_slew_after.txt w]
+    puts $file [join $slew_lines "\n"]
+    close $file
+    puts "eco_metal: slew of $slew_count changed pins compared, $slew_over over their target after routing"
   }
 
   # Count the Liberty limits broken
@@ -253,8 +320,21 @@ if {$phase eq "timing"} {
     set file [open $report_dir/eco_metal_load_after.txt]
     lappend lines {*}[split [string trimright [read $file]] "\n"]
     close $file
+    lappend lines "" "Changed pins' slew, estimated before routing against extracted (slow corner, ns; the start's\
+      slew on the same net, 0 for a pin new to its net, - for a pin without an estimate; the target after\
+      routing is the limit less $::env(ECO_SLEW_MARGIN)%, or the start's slew where higher)" ""
+    lappend lines [format "%-48s %-32s %6s %6s %9s %9s %6s %s" "Pin" "Net" "Limit" "Start" "Estimate" "Extracted" \
+      "Target" "Status"]
+    set file [open $report_dir/eco_metal_slew_after.txt]
+    set slew_text [string trimright [read $file]]
+    close $file
+    lappend lines {*}[split $slew_text "\n"]
     lappend lines "" [format "%-26s %8s %8s" "Liberty limit" "Before" "After"]
     set stops {}
+    set slew_over [llength [lsearch -all [split $slew_text "\n"] "* over"]]
+    if {$slew_over} {
+      lappend stops "$slew_over changed pins over their slew target after routing"
+    }
     foreach kind {slew capacitance} {
       set before [dict get $slack liberty,$kind,before]
       set after [dict get $slack liberty,$kind,after]
@@ -1276,6 +1356,7 @@ if {$switched} {
 # connections are taken back before the edit proper.
 set estimate_lines {}
 set estimate_nets {}
+set estimate_pins {}
 if {$timed} {
   set options_per_item [expr {[info exists ::env(ECO_METAL_OPTIONS)] ? $::env(ECO_METAL_OPTIONS) : 20}]
   if {$options_per_item > 1} {
@@ -1284,7 +1365,7 @@ if {$timed} {
     eco_timing::keep_repeaters $assignment
   }
   eco_timing::apply $assignment
-  lassign [eco_timing::check $assignment] stops estimate_lines estimate_nets
+  lassign [eco_timing::check $assignment] stops estimate_lines estimate_nets estimate_pins
   foreach line $estimate_lines {
     puts "eco_metal: estimate: $line"
   }
@@ -2265,6 +2346,18 @@ foreach entry $estimate_nets {
   if {[dict exists $touched $name]} {
     puts $file [list [string map {\\ ""} $name] $length $load]
   }
+}
+close $file
+
+# Write the estimated slew of each changed pin for the report after extraction
+set file [open $::env(RESULTS_DIR)/eco_metal_slews.txt w]
+foreach entry $estimate_pins {
+  lassign $entry pin shown limit start slew target
+  set name $shown
+  if {[$block findNet $name] eq "NULL" && [dict exists $signal_net $shown]} {
+    set name [dict get $signal_net $shown]
+  }
+  puts $file [list $pin [string map {\\ ""} $name] $limit $start $slew]
 }
 close $file
 

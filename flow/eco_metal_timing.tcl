@@ -17,8 +17,10 @@ namespace eval eco_timing {
   variable idle_allowance 2.0
   variable idle_cost {core 0.4 fabric 0.16}
   variable setup_target 0.3
-  variable slew_target 0.75
   variable hold_target 0.05
+  # The estimate reads up to 1.27 times below extraction, as global route's
+  # does, so every changed pin works to its limit less global route's margin.
+  variable slew_margin [expr {$::env(GRT_SLEW_MARGIN) / 100.0}]
 
   variable original [dict create]
   variable current [dict create]
@@ -28,6 +30,9 @@ namespace eval eco_timing {
   variable loaded [dict create]
   variable estimates [dict create]
   variable gate_high [dict create]
+  variable changed [dict create]
+  variable start_slew [dict create]
+  variable slew_limit [dict create]
 }
 
 # Give the longest new wire that a spare buf_4 may drive (um)
@@ -170,6 +175,12 @@ proc eco_timing::remember {net} {
     return
   }
   dict set base_terms $name [lmap term [concat [$net getITerms] [$net getBTerms]] {eco_metal::term_name $term}]
+  if {![is_tie $name]} {
+    variable start_slew
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [sta_name $name]]] {
+      dict set start_slew [get_full_name $pin] [list $name [get_property $pin slew_max]]
+    }
+  }
   set cap [expr {[wire_cap $name] * 1e3 / [dict get $corner_scale max]}]
   set boxes {}
   set pieces [eco_metal::pieces $net]
@@ -369,8 +380,25 @@ proc eco_timing::apply {assignment} {
     connect $term $net
     dict set loaded [$net getName] $net
   }
+
+  # Mark the nets that differ from the base
+  variable changed
+  set changed [dict create]
+  dict for {key entry} $wanted {
+    lassign $entry term net
+    set base [lindex [dict get $original $key] 1]
+    foreach object [list $net $base] {
+      if {$object ne "NULL" && ![is_tie [$object getName]]} {
+        dict set changed [$object getName] $object
+      }
+    }
+  }
   set_loads
   return $wanted
+}
+
+proc eco_timing::is_tie {name} {
+  return [regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$|^spare_clkgate_.*_(gate|high)$} $name]
 }
 
 # Put each changed net's estimated wire on it
@@ -386,7 +414,7 @@ proc eco_timing::set_loads {} {
   set estimates [dict create]
   set over_cap 0
   dict for {name net} $loaded {
-    if {[regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$|^spare_clkgate_.*_(gate|high)$} $name]} {
+    if {[is_tie $name]} {
       continue
     }
     lassign [wire $net] length cap branches
@@ -409,6 +437,7 @@ proc eco_timing::restore {} {
   variable original
   variable trial_nets
   variable loaded
+  variable changed
   dict for {key entry} $original {
     lassign $entry term net
     connect $term $net
@@ -419,6 +448,7 @@ proc eco_timing::restore {} {
   set original [dict create]
   set trial_nets [dict create]
   set loaded [dict create]
+  set changed [dict create]
 }
 
 # Give the worst slack of paths to some pins, or of the design
@@ -488,8 +518,8 @@ proc eco_timing::idle {assignment} {
 # the new logic's worst setup slack. Misses are the design's worst slack
 # below zero, the shortfall of each new endpoint against its setup and hold
 # targets, every changed net over the capacitance limit, every spare buf_4
-# beyond its reach, the slew of every spare output over its target, and
-# idle cost over its allowance.
+# beyond its reach, the slew of every pin of the changed nets over its
+# target, and idle cost over its allowance.
 proc eco_timing::measure {assignment} {
   variable setup_target
   variable hold_target
@@ -526,25 +556,69 @@ proc eco_timing::measure {assignment} {
   lassign [idle $assignment] cost gates
   set over [expr {max(0.0, $cost - $idle_allowance)}]
   set far [llength [over_reach $assignment]]
-  set misses [expr {-10.0 * $worst + $short + $over_cap + $far + [slew_excess $assignment] + 10.0 * $over}]
+  set misses [expr {-10.0 * $worst + $short + $over_cap + $far + [slew_excess] + 10.0 * $over}]
   set setup [tcl::mathfunc::min {*}$setups]
   set hold [tcl::mathfunc::min {*}$holds]
   return [list [format %.3f [expr {-$misses}]] [format %.2f [expr {-$cost}]] [format %.3f $setup] \
     $worst $hold $cost $gates]
 }
 
-# Give the sum of spare output slews over the target (ns)
-proc eco_timing::slew_excess {assignment} {
-  variable slew_target
-  set total 0.0
-  dict for {item spare} $assignment {
-    foreach pin {X Y Q} {
-      set term [[lindex [dict get $::spares $spare] 2] findITerm $pin]
-      if {$term ne "NULL"} {
-        set slew [get_property [get_pins $spare/$pin] slew_max]
-        set total [expr {$total + max(0.0, $slew - $slew_target)}]
+# Give a pin's slew limit (ns), or nothing for a pin without one
+# The limit is the lower of the constraints' and the Liberty's, read for
+# every pin of the pin's net at once.
+proc eco_timing::pin_limit {pin} {
+  variable slew_limit
+  set name [get_full_name $pin]
+  if {![dict exists $slew_limit $name]} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -net [get_nets -of_objects $pin] -max_count 1000 -digits 3 -no_line_splits
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> other limit]} {
+        dict set slew_limit $other $limit
       }
     }
+    if {![dict exists $slew_limit $name]} {
+      dict set slew_limit $name ""
+    }
+  }
+  return [dict get $slew_limit $name]
+}
+
+# Give the slew of every pin of the changed nets against its target
+# Each entry holds the pin, its net, its limit, its slew in the start on the
+# same net (0 for a pin new to the net), its slew and its target (ns). The
+# target is the limit less the margin, or the start's slew where that is
+# higher, since the ECO cannot change a base net's own wiring or driver.
+proc eco_timing::slews {} {
+  variable changed
+  variable start_slew
+  variable slew_margin
+  set result {}
+  foreach name [lsort [dict keys $changed]] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [sta_name $name]]] {
+      set limit [pin_limit $pin]
+      if {$limit eq ""} {
+        continue
+      }
+      set full [get_full_name $pin]
+      set start 0.0
+      if {[dict exists $start_slew $full] && [lindex [dict get $start_slew $full] 0] eq $name} {
+        set start [lindex [dict get $start_slew $full] 1]
+      }
+      set target [expr {max($limit * (1.0 - $slew_margin), $start)}]
+      lappend result [list $full [regsub {^eco_trial_} $name ""] $limit $start [get_property $pin slew_max] $target]
+    }
+  }
+  return $result
+}
+
+# Give the sum of the changed pins' slews over their targets (ns)
+proc eco_timing::slew_excess {} {
+  set total 0.0
+  foreach entry [slews] {
+    lassign $entry pin name limit start slew target
+    set total [expr {$total + max(0.0, $slew - $target)}]
   }
   return $total
 }
@@ -658,6 +732,92 @@ proc eco_timing::report_score {what score} {
     idle %.2f points" $what [expr {-$misses}] $worst $setup $hold [expr {-$cost}]]
 }
 
+# Buffer every tap that breaks its slew target on the driver's side
+# A tapped base net whose pins go over their target gets its repeater on
+# one of the buf_4 nearest its driver, so that the base net gains only a
+# short branch and the buffer drives the new loads. Each candidate net of
+# the tap that stays within eight loads is tried with the buffers nearest
+# its own driver, and the trial with the fewest misses stays if it has
+# fewer than the assignment. A buffer held by the repeater of a new signal
+# may be taken, and that repeater is then left out. This runs at the end of
+# each pass, so that the pass can first move the tap's loads toward its
+# driver. The taps go worst first, because on closing-9's A about ten taps
+# and new gates near the configuration unit shared six buffers within 500
+# um of its drivers.
+proc eco_timing::buffer_taps {assignment score options_per_item} {
+  variable fanout_limit
+  apply $assignment
+  set excess [dict create]
+  foreach entry [slews] {
+    lassign $entry pin name limit start slew target
+    if {$slew > $target} {
+      dict set excess $name [expr {[dict exists $excess $name] ? [dict get $excess $name] : 0.0} + $slew - $target]
+    }
+  }
+  set taps {}
+  dict for {signal net} $::chosen {
+    if {[dict exists $::repeaters rep:$signal] && [dict exists $excess [$net getName]]} {
+      lappend taps [list [dict get $excess [$net getName]] $signal]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 0 $taps] {
+    set signal [lindex $entry 1]
+    set item rep:$signal
+    set present [dict get $::chosen $signal]
+    set best ""
+    set used [dict create]
+    set holder [dict create]
+    dict for {other spare} $assignment {
+      if {$other eq $item} {
+        continue
+      }
+      if {[string match rep:* $other] && ![dict exists $::chosen [string range $other 4 end]]} {
+        dict set holder $spare $other
+      } else {
+        dict set used $spare 1
+      }
+    }
+    lassign [dict get $::items $item] type pins
+    foreach net [dict get $::candidates $signal] {
+      dict set ::chosen $signal $net
+      lassign [::driver_point $net] x y
+      foreach option [::spare_options $type $x $y $pins [expr {max(2, $options_per_item / 2)}] $used] {
+        set trial $assignment
+        if {[dict exists $holder $option]} {
+          set trial [dict remove $trial [dict get $holder $option]]
+        }
+        set trial [dict replace $trial $item $option]
+        apply $trial
+        set inputs [llength [get_pins -quiet -of_objects [get_nets -quiet [sta_name [$net getName]]] \
+          -filter "direction == input"]]
+        if {$inputs > $fanout_limit} {
+          continue
+        }
+        set trial_score [measure $trial]
+        if {[lindex $trial_score 0] > [lindex $score 0] && ($best eq "" || [better $trial_score [lindex $best 2]])} {
+          set best [list $trial $net $trial_score $option]
+        }
+      }
+    }
+    if {$best eq ""} {
+      dict set ::chosen $signal $present
+      puts "eco_metal: no buf_4 near the drivers of $signal lowers the misses"
+      continue
+    }
+    lassign $best trial net score option
+    dict set ::chosen $signal $net
+    if {$trial ne $assignment} {
+      set assignment $trial
+      report_score "buffers $signal ([$net getName]) on $option beside its driver" $score
+    }
+    if {$net ne $present} {
+      lappend ::candidate_notes "$signal: [$net getName] taken by the timed choice, with its repeater beside the driver"
+    }
+  }
+  apply $assignment
+  return [list $assignment $score]
+}
+
 # Choose spares by timing
 # Starting from the distance choice, each item tries the nearest free clear
 # spares of its type, and the one whose trial scores best stays. Passes
@@ -744,6 +904,11 @@ proc eco_timing::choose {assignment options_per_item passes} {
       }
       apply $assignment
     }
+    set before $assignment
+    lassign [buffer_taps $assignment $score $options_per_item] assignment score
+    if {$assignment ne $before} {
+      incr moved
+    }
     puts "eco_metal: timed choice pass $pass moved $moved items"
     if {!$moved} {
       break
@@ -754,7 +919,8 @@ proc eco_timing::choose {assignment options_per_item passes} {
 }
 
 # Check an applied assignment against every stop condition
-# Returns the problems, and the estimate of each changed net.
+# Returns the problems, the report lines, the estimate of each changed net
+# and the slew of each changed pin.
 proc eco_timing::check {assignment} {
   variable estimates
   variable cap_limit
@@ -848,7 +1014,20 @@ proc eco_timing::check {assignment} {
   }
   lappend lines "Liberty slew violations on the changed nets [dict get $counts slew]"
   lappend lines "Liberty capacitance violations on the changed nets [dict get $counts capacitance]"
-  return [list $problems $lines $nets]
+
+  # Hold every changed pin to its slew target
+  set pins [slews]
+  set over 0
+  foreach entry $pins {
+    lassign $entry pin name limit start slew target
+    if {$slew > $target} {
+      incr over
+      lappend lines [format "slew over target: %s on %s %.3f ns, target %.3f ns" $pin $name $slew $target]
+      lappend problems [format "%s at %.3f ns, over its target of %.3f ns" $pin $slew $target]
+    }
+  }
+  lappend lines [format "Changed pins over their slew target before routing %d of %d" $over [llength $pins]]
+  return [list $problems $lines $nets $pins]
 }
 
 # Give a net's total capacitance (pF) at the slow corner's load

@@ -530,3 +530,12 @@ standard-cell area the run reported, macros aside.
      - 170 (deck, M2.b)
      -
      - ``dev_11.rst``
+   * - dev-w2
+     - A1 on a copy of closing-9's A with slew scored and checked at every changed pin (0.6 ns before routing) and tap buffers beside the drivers: stopped before routing on 18 pins over their target (2 over 0.75 ns, closing-9 44), nothing written
+     - +0.288 (estimate)
+     -
+     - +0.050 (estimate)
+     -
+     -
+     -
+     - ``dev_w2.rst``
