@@ -179,7 +179,13 @@ proc eco_route {snapshot label} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+
+  # Route on through a few congested gcells
+  # Round 2 of run dev-w4 stopped here on GRT-0116 with 96 changed nets; the
+  # detailed route and sign-off's routing check judge the result instead, as
+  # at the tree step.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_eco_${::eco_round}_congestion.rpt
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
