@@ -1913,17 +1913,66 @@ proc spares::release_ties {} {
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
+    set placed [dict create]
     foreach swire [$net getSWires] {
-      $encoder newPath $metal1 FIXED
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          $encoder addPoint {*}[$sbox getViaXY]
-          if {[$sbox getTechVia] ne "NULL"} {
-            $encoder addTechVia [$sbox getTechVia]
-          } else {
-            $encoder addVia [$sbox getBlockVia]
-          }
+      set layer $metal1
+      set started 0
+      set sboxes [$swire getWires]
+      if {![llength $sboxes]} {
+        continue
+      }
+
+      # Start a branch that begins with a wire at that wire's far end
+      set first [lindex $sboxes 0]
+      set first_via [lsearch -exact [lmap sbox $sboxes {$sbox isVia}] 1]
+      if {![$first isVia] && $first_via >= 0} {
+        set layer [$first getTechLayer]
+        set half [expr {[$layer getWidth] / 2}]
+        lassign [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]] x0 y0 x1 y1
+        if {$x1 - $x0 < $y1 - $y0} {
+          set ends [list [list [expr {($x0 + $x1) / 2}] [expr {$y0 + $half}]] [list [expr {($x0 + $x1) / 2}] [expr {$y1 - $half}]]]
+        } else {
+          set ends [list [list [expr {$x0 + $half}] [expr {($y0 + $y1) / 2}]] [list [expr {$x1 - $half}] [expr {($y0 + $y1) / 2}]]]
         }
+        lassign [[lindex $sboxes $first_via] getViaXY] vx vy
+        set start [lindex [lsort -integer -decreasing -index 0 [lmap end $ends {
+          list [expr {abs([lindex $end 0] - $vx) + abs([lindex $end 1] - $vy)}] {*}$end}]] 0]
+        $encoder newPath $layer FIXED
+        $encoder addPoint {*}[lrange $start 1 2]
+        set started 1
+      }
+      foreach sbox $sboxes {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        set xy [$sbox getViaXY]
+        set next [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        # Branches share the tie's via and often a Via2, and a cut drawn
+        # twice reads as a Cut Short of the net with itself (dev-13, 256
+        # on Via1 and 497 on Via2), so a via that stands already starts a
+        # new path on its far layer instead
+        set key [list {*}$xy [$via getName]]
+        if {[dict exists $placed $key]} {
+          if {$started} {
+            $encoder addPoint {*}$xy
+          }
+          $encoder newPath $next FIXED
+          $encoder addPoint {*}$xy
+        } else {
+          if {!$started} {
+            $encoder newPath $metal1 FIXED
+          }
+          $encoder addPoint {*}$xy
+          if {[$sbox getTechVia] ne "NULL"} {
+            $encoder addTechVia $via
+          } else {
+            $encoder addVia $via
+          }
+          dict set placed $key 1
+        }
+        set started 1
+        set layer $next
       }
     }
     $encoder end
