@@ -622,7 +622,6 @@ foreach net [$block getNets] {
         continue
       }
       set margin [dict get $keep_out $layer]
-      set grown_bare [list Metal1 $x0 $y0 $x1 $y1]
       set grown [list Metal1 [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
         [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
       foreach key [grid_keys $grown] {
@@ -635,8 +634,19 @@ foreach net [$block getNets] {
           # spacing to the cell's free output (nor2 B lies 0.205 um from Y),
           # so a tie that enters the cell blocks its pins on Metal2 only where
           # it lies over them.
-          set near_box [expr {$layer eq "Metal2" && [dict exists $net_cells $spare] ? $grown_bare : $grown}]
-          if {$net_name ne [$net getName] && [eco_metal::touch $near_box $pin_box]
+          # On Metal2 the spacing is measured corner to corner, as the rule
+          # is, since a box grown by it flagged diagonal neighbours 0.21 to
+          # 0.23 um away (dev-13)
+          if {$layer eq "Metal2"} {
+            lassign $pin_box pin_layer px0 py0 px1 py1
+            set dx [expr {max(0, $x0 - $px1, $px0 - $x1)}]
+            set dy [expr {max(0, $y0 - $py1, $py0 - $y1)}]
+            set space [expr {[dict exists $net_cells $spare] ? 1 : $margin + 1}]
+            set near [expr {$dx * $dx + $dy * $dy < $space * $space}]
+          } else {
+            set near [eco_metal::touch $grown $pin_box]
+          }
+          if {$net_name ne [$net getName] && $near
               && !($reroute_ties && !$block_check && [regexp {^spare_[0-9]+_[0-9]+_(lo|hi)(_1)?$} [$net getName]])} {
             dict lappend covers $spare,$pin,$layer [lrange $grown 1 4]
             dict set cover_nets $spare,$pin,$layer [$net getName] 1
