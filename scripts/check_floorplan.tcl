@@ -48,6 +48,7 @@ set macros {}
 set flops {}
 set plain_flops {}
 set fill 0
+set trunk 0
 set spare_cells {}
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -56,6 +57,9 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE_SPACER"} {
     incr fill
     continue
+  }
+  if {[string match clktrunk_* [$inst getName]]} {
+    incr trunk
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   # Spares are counted apart, since the outline was sized without them
@@ -74,14 +78,15 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-if {$fill == 0} {
+if {$fill == 0 && $trunk == 0} {
   verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1.0 && $utilization <= $::env(CORE_UTILIZATION) + 4.0}] \
     [format "utilization %.1f%% against a start of %s%%, spares aside" $utilization $::env(CORE_UTILIZATION)]
 } else {
-  # A filled database is past its start: the tree, repair and hold buffers
-  # have grown it, so only the lower bound is judged and the growth is shown
+  # A database after the tree step is past its start: the tree, repair and
+  # hold buffers have grown it, so only the lower bound is judged and the
+  # growth is shown
   verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1.0}] \
-    [format "utilization %.1f%% on the filled database (%d fill cells and the spares left out), from a start of %s%%" \
+    [format "utilization %.1f%% after the tree step (%d fill cells and the spares left out), from a start of %s%%" \
        $utilization $fill $::env(CORE_UTILIZATION)]
 }
 
