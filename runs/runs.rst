@@ -548,3 +548,12 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``dev_w2.rst``
+   * - dev-13
+     - closing-9's A from the tree step with obstructions per pin rectangle, the tie Via2 rule and the final database without obstructions: 0 other-net entries against the obstructions, drc and lvs pass alone, routing passes on dev-13c once each tie via is written once, block check passes with corner-to-corner spacing; B built on it
+     - +0.079 (ECO round 2, extracted)
+     - 0.000
+     - +0.051
+     - 0
+     - 0 (deck)
+     -
+     - ``dev_13.rst``
