@@ -666,7 +666,9 @@ attempt at release 1.4's bases has the following findings.
        its column, or lies on the same track. Every piece keeps 0.21 um from
        other cells' kept pins and stays off its own cell's.
      - Run dev-13 (sign-off ``drc`` and ``routing`` alone, each with its own
-       ``--out``), then closing-10 with 0 M2.b on A and B.
+       ``--out``: every DRC rule passes, and routing passes on dev-13c once
+       each tie via is written once), then closing-10 with 0 M2.b on A and
+       B.
    * - W2
      - A1 stopped on base drivers with new taps (``_73318_/Y``,
        ``_62920_/X``) and on a spare input. The spare choice scores slew only
@@ -694,9 +696,10 @@ attempt at release 1.4's bases has the following findings.
        nets' Metal2 0.21 um from a free pin. A tie's riser beside another
        pin of its own cell is listed apart, since ``nor2`` B lies 0.205 um
        from Y.
-     - The sorted counts in the run record; the block check on A and B,
-       seen to fail on a copy with a wire 0.15 um from a free pin (``make
-       blocks-check-near-bad``).
+     - The sorted counts in the run record (dev-13: 0 other-net entries,
+       192 in the pin's own cell); the block check on A and B, seen to fail
+       on a copy with a wire 0.15 um from a free pin (``make
+       blocks-check-near-bad``, run dev-13).
    * - W4
      - The 0.736 ns of clk_core skew comes from one SRAM at 2.144 ns, about
        0.2 ns before the earliest register. The base ECO pads macros in its

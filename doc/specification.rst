@@ -1293,9 +1293,10 @@ obstruction or comes within the layer's spacing of it by net: the pin's own
 net, another net that enters the pin's cell, or any other net
 (``spares::obstruction_entries``, report ``6_obstruction_entries.txt``). It
 then deletes them. A tie's own wire lies under the obstruction over its
-pin, so sign-off's routing check would count each of its Via1, Metal2 and
-Via2 against it (Short/Metal2 2,499 and Cut_Short 762 in run dev-11), and
-deleting them changes no wire.
+pin, so sign-off's routing check would count its Metal2 and Metal3 against
+it (Short/Metal2 2,499 in run dev-11), and deleting them changes no wire. On
+run dev-13 the sort found 2,495 entries of the pins' own nets, 192 of nets
+in the pin's own cell (below) and none of other nets.
 
 An obstruction binds every net, the pin's own included. The flip-flops' Q
 drives the scan chain, and the detailed router shorts a chain net into the
@@ -1373,7 +1374,11 @@ source (GRT-0121), dropped the wire of five tie nets and left 84 pins of
 other cells without an access point for the detailed router (DRT-1231, run
 dev-obst).
 ``spares::hold_ties`` turns the paths into special wires, one a branch, for
-a session that needs them, and ``spares::release_ties`` turns them back.
+a session that needs them, and ``spares::release_ties`` turns them back. The
+branches of a tie net share the tie's Via1 and often a Via2, and a cut
+written twice reads as a Cut Short of the net with itself (256 on Via1 and
+497 on Via2 in run dev-13), so the released wire holds each via once and a
+branch that shares one starts on the via's far layer.
 The final report releases any special tie net before it writes the final
 database, so that sign-off reads every tie net as routed and extracted.
 
