@@ -557,3 +557,12 @@ standard-cell area the run reported, macros aside.
      - 0 (deck)
      -
      - ``dev_13.rst``
+   * - closing-10
+     - make signoff of 57e96a9: A's base ECO crashed in round 2 (signal 11 in design_is_routed) after round 1 at -0.252 ns; nothing signed off, B, A1 and B1 not built
+     - -0.252 (ECO round 1, extracted)
+     -
+     - +0.021
+     - 0
+     -
+     -
+     - ``closing_10.rst``
