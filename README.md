@@ -49,17 +49,43 @@ exception named that buffer, with the reason (commit 2545f65). Since commit
 placer put in, and the exception names no placer instance (revision B's
 frozen check passed so in dev-s2).
 
-## Release 1.4 bases: not signed off (run closing-9)
+## Release 1.4 bases: not signed off (runs closing-10 and closing-9)
 
 Release 1.4 is to be revision A and B with spare pins kept clear of base
 wiring under routing obstructions, the spare ties' own wiring drawn and
 fixed at the tree step, and the data slew limit of 0.75 ns held from
 placement to sign-off (specification, sections "Kept pins", "Margins before
-routing" and "Metal-only steppings"; design review rows V1 to V7). **It is
-not signed off, and release 1.3 stays current.**
+routing" and "Metal-only steppings"; design review rows V1 to V7 and W1 to
+W5). **It is not signed off, and release 1.3 stays current.**
 
-Run closing-9 (one `make signoff` in a clean clone of commit fb6c587,
-`runs/closing_9.rst`) gave:
+Run closing-10 (one `make signoff` in a clean clone of commit 57e96a9,
+`runs/closing_10.rst`) stopped in revision A's base ECO: round 1 ended at
+-0.252 ns setup, and round 2 crashed with signal 11 in `design_is_routed`
+after its routes. No level was built to the end or signed off. The crash is
+not traced and is the first item open (`signoff/pending`, row
+`flow_eco_crash`).
+
+What the fixes since closing-9 gave on development runs, none of them a
+closing run:
+
+| target | limit | result | run |
+|---|---|---|---|
+| routing-check entries of other nets against the kept-pin obstructions | 0 | 0 (192 of a tie in the pin's own cell, listed) | dev-13 |
+| sign-off `drc` alone (M2.b: 170 in closing-9) | pass | every rule passes | dev-13 |
+| sign-off `routing` alone | pass | **PASS**, 6 of 6, once each tie via is written once | dev-13c |
+| sign-off `lvs` alone | pass | every item passes | dev-13 |
+| block check, 0.21 um Metal2 from free pins | pass | pass; fails as it must on a wire 0.15 um beside a pin | dev-13c |
+| floorplan check at the tree step and on the final database | pass | pass | dev-13c |
+| A's setup after the base ECO (extracted) | at least +0.15 ns | +0.079 ns (goal 0.03 met in round 2) | dev-13 |
+| A's hold after the base ECO (extracted) | at least 0 | +0.051 ns | dev-13 |
+| clk_core skew, clock tree report | at most 0.6 ns | 0.541 ns with the per-SRAM pad rule (closing-9 0.736); mean SRAM lead 0.172 ns **fails** the 0.20 to 0.25 ns window | dev-w4 |
+| A1's pins over the slew limit before routing | 0 | 2 over 0.75 ns, 18 over the 0.6 ns target (closing-9 44); A1 still stops | dev-w2 |
+
+Revision B built on dev-13's A with its ECO reading +0.359 ns setup and
++0.016 ns hold; it was not signed off. A1 and B1 are not signed off.
+
+Closing-9 (one `make signoff` in a clean clone of commit fb6c587,
+`runs/closing_9.rst`), the last closing run that finished A, gave:
 
 | target | limit | revision A (closing-9) |
 |---|---|---|
@@ -85,15 +111,9 @@ sign-off check but `routing`, `drc` and `lvs` (A's tie wiring), with
 on 44 pins over the slew limit in its timing check; B1 was not built. The
 steppings are not signed off.
 
-The routing failure has two causes (`runs/closing_9.rst`): the detailed
-router took the ties' fixed ordinary wiring as their routes but not as
-obstacles to other nets, and the kept-pin obstructions over tied pins lie on
-the ties' own vias and Metal2. Run dev-11 holds the tie nets as special
-wiring while routing (commit 16bd269, `runs/dev_11.rst`): on
-closing-9's A, `lvs` then passes and the net shorts are gone, while the
-routing entries of tie wiring against the obstructions and 170 Metal2
-spacing misses (`drc`) remain open. Figures in this section come from
-commit fb6c587's closing-9 unless they name another run.
+The causes of closing-9's routing, DRC and LVS failures and their fixes are
+in `runs/dev_11.rst` and `runs/dev_13.rst`. Figures in this section come
+from the runs that they name; the code is that of commit 57e96a9.
 
 ## Before closing-9: spare cells, steppings A1 and B1 (not signed off)
 
@@ -265,16 +285,19 @@ otherwise.
 
 ## Status
 
-Open after closing-9 (commit fb6c587, `runs/closing_9.rst`), none of
-which touches release 1.3: the bases' routing, DRC and LVS on the spare
-tie wiring (two causes above), revision B's sign-off (its ECO is fixed in
-aeeabf4 but B was not signed off), A's clock tree report (clk_core skew
-0.736 ns against 0.6 ns), stepping A1's stop on the slew limit and B1,
-and `--record` and `--release` on the release 1.4 bases. `signoff/pending`
-lists each with its figure. Met in closing-9: A's setup target (+0.2882
-ns against +0.15), the slew rule (0 data nets over 0.75 ns, `electrical`
-passing), the base ECO's goal, every free spare of A clear of other nets'
-wiring, and A's floorplan check.
+Open after closing-10 (commit 57e96a9, `runs/closing_10.rst`), none of
+which touches release 1.3: the base ECO's crash in round 2 (signal 11 in
+`design_is_routed`, not traced), so no closing run yet shows the bases'
+routing, DRC and LVS, which pass on development runs (dev-13, dev-13c); A's
+setup target (+0.079 ns on dev-13 against +0.15); the clock tree report's
+mean SRAM lead (0.172 ns in dev-w4, against 0.20 to 0.25) and each SRAM's
+own lead; stepping A1's stop on the slew limit and B1; revision B's
+sign-off; and `--record` and `--release` on the release 1.4 bases.
+`signoff/pending` lists each with its figure. Closed since closing-9 on
+development runs: the 170 M2.b misses (a notch between two Via2 pads of one
+tie), the tie wiring's entries against the obstructions (one obstruction
+per pin rectangle, deleted before sign-off), the doubled tie vias, and the
+block check at 0.21 um with its bad input.
 
 Closed: both revisions give SIGNOFF PASS on closing-5's build, with
 `--release` too, and every project check passes, the SRAM lead included.
