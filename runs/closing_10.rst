@@ -32,13 +32,17 @@ signoff`` stopped with no final database.
    * - ``ftrk_revb`` (B), ``ftrk_a1``, ``ftrk_b1``
      - not built: no final A
 
-The crash is not traced. Round 2 is the first route that holds tie nets read
-from a wire that ``spares::release_ties`` wrote with each via once (round 1
-started from the route stage's release too, and passed the same check), so
-the likely cause is a special wire of a tie net that ``spares::hold_ties``
-made empty or with a box that its release then left; dev-13 ran the same
-round 2 without the via change (commit 2e59700) and finished. This must be
-traced before the next closing run.
+The crash is not traced to its line. It reproduces in three minutes outside
+the flow: reading round 1's database (``5_4_eco_1.odb``), holding the tie
+nets (``spares::hold_for_routing``) and releasing them
+(``spares::release_ties``) makes ``design_is_routed`` crash, with no special
+wire left on a tie net and no path of a single point; holding alone does
+not, and the release code of commit 2e59700 crashes the same way. Round 1's
+database is the first input whose tie wire was written with each via once,
+so branches there start with a Metal2 segment instead of a via, and that is
+the likely trigger in ``spares::hold_ties`` or the release; dev-13 ran round
+2 on a wire without that change and finished. This must be traced before
+the next closing run.
 
 Not run: sign-off of any level, every own check, the views, the pictures,
 ``--record`` and ``--release``. The figures of the fixes come from dev-13
