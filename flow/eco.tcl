@@ -33,6 +33,7 @@ set ::spares_procs_only 1
 source [file join [file dirname [info script]] spares.tcl]
 unset ::spares_procs_only
 spares::make_obstructions
+spares::check_round_trip "eco round $eco_round, start"
 
 # Constrain with the tree built, as at the clock tree stage
 set ::clock_tree_built 1
@@ -204,6 +205,7 @@ proc eco_route {snapshot label} {
   check_placement
   global_connect
   eco_check_ties $label
+  spares::check_round_trip $label
   if {![design_is_routed -verbose]} {
     error "eco: the design has unrouted nets"
   }

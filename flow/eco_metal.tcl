@@ -382,6 +382,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::spares_procs_only 1
 source [file join [file dirname [info script]] spares.tcl]
 spares::make_obstructions
+spares::check_round_trip "eco_metal, start"
 set timed [expr {[info exists ::env(ECO_METAL_TIMED)] && $::env(ECO_METAL_TIMED)}]
 if {$timed} {
   source [file join [file dirname [info script]] eco_metal_timing.tcl]

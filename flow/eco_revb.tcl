@@ -9,6 +9,7 @@ set ::spares_procs_only 1
 source [file join [file dirname [info script]] spares.tcl]
 unset ::spares_procs_only
 spares::make_obstructions
+spares::check_round_trip "eco_revb, start"
 
 # Constrain for revision B with the tree built
 set ::env(FTRK_REVISION) B
@@ -454,6 +455,7 @@ set missing [lmap net [spares::tie_nets] {
 if {[llength $missing]} {
   error "eco_revb: tie nets without wire after routing: [join $missing {, }]"
 }
+spares::check_round_trip "eco_revb, routed"
 if {![design_is_routed -verbose]} {
   error "eco_revb: the design has unrouted nets"
 }

@@ -98,3 +98,33 @@ SPARE_COVER_ODB ?= $(FLOW_RESULTS)/5_2_route.odb
 .PHONY: spare-cover
 spare-cover:
 	ODB=$(SPARE_COVER_ODB) openroad -no_init -exit -threads 1 scripts/spare_cover.tcl
+
+# Take the tie wiring through three hold and release cycles, each with the
+# round-trip check, design_is_routed and an extraction, then write it as DEF
+# and read it back with the same shapes
+TIE_CYCLES_ODB ?= $(FLOW_RESULTS)/6_final.odb
+TIE_CYCLES_DIR = $(FLOW_WORK)/tie_cycles/$(basename $(notdir $(TIE_CYCLES_ODB)))
+.PHONY: ties-round-trip ties-round-trip-bad
+ties-round-trip:
+	test -f $(TIE_CYCLES_ODB)
+	rm -rf $(TIE_CYCLES_DIR)
+	mkdir -p $(TIE_CYCLES_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/tie_cycles.tcl \
+	  RUN_LOG_NAME_STEM=tie_cycles_$(basename $(notdir $(TIE_CYCLES_ODB))) \
+	  TIE_CYCLES_ODB=$(abspath $(TIE_CYCLES_ODB)) TIE_CYCLES_DIR=$(TIE_CYCLES_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/tie_readback.tcl \
+	  RUN_LOG_NAME_STEM=tie_readback_$(basename $(notdir $(TIE_CYCLES_ODB))) TIE_CYCLES_DIR=$(TIE_CYCLES_DIR)
+
+# Show the round-trip check failing on one tie net with a Via2 on its Via1
+TIE_BREAK_NET ?= spare_4_4_lo
+ties-round-trip-bad:
+	test -f $(TIE_CYCLES_ODB)
+	mkdir -p $(FLOW_WORK)/tie_cycles
+	if $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/tie_break.tcl RUN_LOG_NAME_STEM=tie_break \
+	    TIE_CYCLES_ODB=$(abspath $(TIE_CYCLES_ODB)) TIE_BREAK_NET=$(TIE_BREAK_NET) \
+	    > $(FLOW_WORK)/tie_cycles/break.log 2>&1; then \
+	  echo "ties-round-trip-bad: the round-trip check passed a broken wire on $(TIE_BREAK_NET)"; exit 1; \
+	fi
+	grep "spares: broken wire, tie net $(TIE_BREAK_NET) has a bad wire, piece [0-9]*: a via that cannot be read at (.*) on a path of Metal1" \
+	  $(FLOW_WORK)/tie_cycles/break.log
+	@echo "ties-round-trip-bad: the round-trip check stopped on $(TIE_BREAK_NET)'s broken wire, as it must"

@@ -1901,78 +1901,64 @@ proc spares::obstruction_entries {report} {
 # routes.
 proc spares::release_ties {} {
   set tech [[ord::get_db] getTech]
-  set metal1 [$tech findLayer Metal1]
   set count 0
   foreach net [tie_nets] {
     if {![$net isSpecial] || ![llength [$net getSWires]]} {
       continue
     }
+    set paths {}
+    foreach swire [$net getSWires] {
+      lappend paths {*}[swire_paths [$swire getWires]]
+    }
+    set paths [lsort -unique [lmap path $paths {canonical_path $path}]]
+
+    # Write each via once
+    # Branches share the tie's via and often a Via2, and a cut drawn twice
+    # reads as a Cut Short of the net with itself (dev-13, 256 on Via1 and
+    # 497 on Via2), so a via that stands already splits its path there.
+    set placed [dict create]
+    set written {}
+    foreach path $paths {
+      lassign $path layer stations
+      set part {}
+      set part_layer $layer
+      foreach station $stations {
+        lassign $station x y via
+        if {$via ne ""} {
+          set key [list $x $y $via]
+          set far [via_far_layer $via $layer]
+          if {[dict exists $placed $key]} {
+            lappend part [list $x $y ""]
+            lappend written [list $part_layer $part]
+            set part [list [list $x $y ""]]
+            set part_layer $far
+            set layer $far
+            continue
+          }
+          dict set placed $key 1
+          set layer $far
+        }
+        lappend part $station
+      }
+      lappend written [list $part_layer $part]
+    }
+    set written [lsort -unique [lmap path $written {
+      expr {[llength [lindex $path 1]] > 1 || [lindex $path 1 0 2] ne "" ? [canonical_path $path] : [continue]}}]]
+
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set placed [dict create]
-    foreach swire [$net getSWires] {
-      set layer $metal1
-      set started 0
-      set sboxes [$swire getWires]
-      if {![llength $sboxes]} {
-        continue
-      }
-
-      # Start a branch that begins with a wire at that wire's far end
-      set first [lindex $sboxes 0]
-      set first_via [lsearch -exact [lmap sbox $sboxes {$sbox isVia}] 1]
-      if {![$first isVia] && $first_via >= 0} {
-        set layer [$first getTechLayer]
-        set half [expr {[$layer getWidth] / 2}]
-        lassign [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]] x0 y0 x1 y1
-        if {$x1 - $x0 < $y1 - $y0} {
-          set ends [list [list [expr {($x0 + $x1) / 2}] [expr {$y0 + $half}]] [list [expr {($x0 + $x1) / 2}] [expr {$y1 - $half}]]]
-        } else {
-          set ends [list [list [expr {$x0 + $half}] [expr {($y0 + $y1) / 2}]] [list [expr {$x1 - $half}] [expr {($y0 + $y1) / 2}]]]
+    $encoder begin [odb::dbWire_create $net]
+    foreach path $written {
+      lassign $path layer stations
+      $encoder newPath [$tech findLayer $layer] FIXED
+      foreach station $stations {
+        lassign $station x y via
+        $encoder addPoint $x $y
+        if {$via ne ""} {
+          $encoder addTechVia [$tech findVia $via]
         }
-        lassign [[lindex $sboxes $first_via] getViaXY] vx vy
-        set start [lindex [lsort -integer -decreasing -index 0 [lmap end $ends {
-          list [expr {abs([lindex $end 0] - $vx) + abs([lindex $end 1] - $vy)}] {*}$end}]] 0]
-        $encoder newPath $layer FIXED
-        $encoder addPoint {*}[lrange $start 1 2]
-        set started 1
-      }
-      foreach sbox $sboxes {
-        if {![$sbox isVia]} {
-          continue
-        }
-        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-        set xy [$sbox getViaXY]
-        set next [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
-        # Branches share the tie's via and often a Via2, and a cut drawn
-        # twice reads as a Cut Short of the net with itself (dev-13, 256
-        # on Via1 and 497 on Via2), so a via that stands already starts a
-        # new path on its far layer instead
-        set key [list {*}$xy [$via getName]]
-        if {[dict exists $placed $key]} {
-          if {$started} {
-            $encoder addPoint {*}$xy
-          }
-          $encoder newPath $next FIXED
-          $encoder addPoint {*}$xy
-        } else {
-          if {!$started} {
-            $encoder newPath $metal1 FIXED
-          }
-          $encoder addPoint {*}$xy
-          if {[$sbox getTechVia] ne "NULL"} {
-            $encoder addTechVia $via
-          } else {
-            $encoder addVia $via
-          }
-          dict set placed $key 1
-        }
-        set started 1
-        set layer $next
       }
     }
     $encoder end
@@ -1984,6 +1970,145 @@ proc spares::release_ties {} {
   }
   puts "spares: $count tie nets released to ordinary wiring"
   return $count
+}
+
+# Layer across a via from the layer given
+proc spares::via_far_layer {name layer} {
+  set via [[[ord::get_db] getTech] findVia $name]
+  set bottom [[$via getBottomLayer] getName]
+  set top [[$via getTopLayer] getName]
+  if {$layer eq $bottom} {
+    return $top
+  }
+  if {$layer eq $top} {
+    return $bottom
+  }
+  error "spares: via $name ($bottom to $top) met on $layer"
+}
+
+# A path read either way, whichever reads first in order
+# A path is its first layer and its stations, each a point with the via
+# placed there or nothing. Read back to front, a via leads from the layer
+# that it led to.
+proc spares::canonical_path {path} {
+  lassign $path layer stations
+  foreach station $stations {
+    set via [lindex $station 2]
+    if {$via ne ""} {
+      set layer [via_far_layer $via $layer]
+    }
+  }
+  set reversed [list $layer [lreverse $stations]]
+  return [lindex [lsort [list $path $reversed]] 0]
+}
+
+# Centre-line ends of a wire box
+proc spares::wire_ends {sbox} {
+  set half [expr {[[$sbox getTechLayer] getWidth] / 2}]
+  lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x0 y0 x1 y1
+  if {$x1 - $x0 < $y1 - $y0} {
+    set x [expr {($x0 + $x1) / 2}]
+    return [list [list $x [expr {$y0 + $half}]] [list $x [expr {$y1 - $half}]]]
+  }
+  set y [expr {($y0 + $y1) / 2}]
+  return [list [list [expr {$x0 + $half}] $y] [list [expr {$x1 - $half}] $y]]
+}
+
+# Paths of one special wire, its boxes in either order
+# The boxes of a special wire come back in the reverse of the order in which
+# they were made, so the walk takes them as a chain from whichever end comes
+# first. It starts a new path wherever the chain breaks.
+proc spares::swire_paths {sboxes} {
+  set items {}
+  foreach sbox $sboxes {
+    if {[$sbox isVia]} {
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        error "spares: a tie wire holds a via that is not the technology's"
+      }
+      lappend items [list via [$via getName] [$sbox getViaXY] \
+        [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      lappend items [list wire [[$sbox getTechLayer] getName] [wire_ends $sbox]]
+    }
+  }
+  set paths {}
+  set layer ""
+  set stations {}
+  set point {}
+  for {set index 0} {$index < [llength $items]} {incr index} {
+    set item [lindex $items $index]
+    set next [lindex $items [expr {$index + 1}]]
+    if {[lindex $item 0] eq "wire"} {
+      lassign $item kind wire_layer ends
+      lassign $ends first second
+      if {[llength $point] && $wire_layer eq $layer && ($point eq $first || $point eq $second)} {
+        set far [expr {$point eq $first ? $second : $first}]
+        lappend stations [list {*}$far ""]
+        set point $far
+        continue
+      }
+      if {[llength $stations]} {
+        lappend paths [list $start_layer $stations]
+      }
+      # Start at the end away from the next piece
+      set toward [expr {$next eq "" ? $second : [piece_point $next $first]}]
+      if {[distance $first $toward] < [distance $second $toward]} {
+        lassign [list $second $first] first second
+      }
+      set start_layer $wire_layer
+      set layer $wire_layer
+      set stations [list [list {*}$first ""] [list {*}$second ""]]
+      set point $second
+    } else {
+      lassign $item kind name xy bottom top
+      if {![llength $point] || $point ne $xy || $layer ni [list $bottom $top]} {
+        if {[llength $stations]} {
+          lappend paths [list $start_layer $stations]
+        }
+        # Enter from the side away from the next piece
+        set layer $bottom
+        if {$next ne "" && ([piece_layers $next] eq $bottom || $bottom in [piece_layers $next])} {
+          set layer $top
+        }
+        set start_layer $layer
+        set stations {}
+        set point $xy
+        lappend stations [list {*}$xy ""]
+      }
+      if {[lindex $stations end 2] eq ""} {
+        lset stations end 2 $name
+      } else {
+        lappend stations [list {*}$xy $name]
+      }
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  if {[llength $stations]} {
+    lappend paths [list $start_layer $stations]
+  }
+  return [lmap path $paths {
+    expr {[llength [lindex $path 1]] > 1 || [lindex $path 1 0 2] ne "" ? $path : [continue]}}]
+}
+
+# Nearest point of a chain piece to a point
+proc spares::piece_point {item point} {
+  if {[lindex $item 0] eq "via"} {
+    return [lindex $item 2]
+  }
+  lassign [lindex $item 2] first second
+  return [expr {[distance $first $point] <= [distance $second $point] ? $first : $second}]
+}
+
+proc spares::piece_layers {item} {
+  if {[lindex $item 0] eq "via"} {
+    return [lrange $item 3 4]
+  }
+  return [list [lindex $item 1]]
+}
+
+proc spares::distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 proc spares::hold_ties {} {
@@ -2019,6 +2144,10 @@ proc spares::hold_ties {} {
     }
     odb::dbWire_destroy [$net getWire]
     foreach path $paths {
+      # A lone point holds no shape
+      if {[llength $path] < 3 && [lindex $path end 0] ne "via"} {
+        continue
+      }
       set swire [odb::dbSWire_create $net FIXED]
       set layer [lindex $path 0 1]
       set last {}
@@ -2043,6 +2172,157 @@ proc spares::hold_ties {} {
     incr count
   }
   puts "spares: $count tie nets held as fixed special wiring"
+  return $count
+}
+
+# Pieces of a net's ordinary wire, one entry a decoder op
+proc spares::wire_pieces {net} {
+  if {[$net getWire] eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set pieces {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    # A broken wire can hold a piece that the decoder cannot name
+    if {[catch {wire_piece $decoder $op} piece]} {
+      lappend pieces [list unreadable $op]
+    } else {
+      lappend pieces $piece
+    }
+  }
+  return $pieces
+}
+
+proc spares::wire_piece {decoder op} {
+  if {$op == $::odb::dbWireDecoder_PATH} {
+    return [list path [[$decoder getLayer] getName]]
+  } elseif {$op == $::odb::dbWireDecoder_POINT} {
+    return [list point {*}[lrange [$decoder getPoint] 0 1]]
+  } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+    set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+    return [list via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list op $op]
+}
+
+# First fault of a tie wire, or nothing
+# A via that does not touch its path's layer crashes the database's wire
+# readers (design_is_routed in run closing-10), so it is caught here by name.
+proc spares::wire_fault {pieces} {
+  set layer ""
+  set point {}
+  set index 0
+  foreach piece $pieces {
+    switch -- [lindex $piece 0] {
+      path {
+        set layer [lindex $piece 1]
+        set point {}
+      }
+      point {
+        lassign $piece kind x y
+        if {$layer eq ""} {
+          return "piece $index: a point before any path"
+        }
+        if {[llength $point] && [lindex $point 0] != $x && [lindex $point 1] != $y} {
+          return "piece $index: a diagonal step from ($point) to ($x $y) on $layer"
+        }
+        set point [list $x $y]
+      }
+      via {
+        lassign $piece kind name bottom top
+        if {![llength $point]} {
+          return "piece $index: via $name with no point before it on $layer"
+        }
+        if {$layer eq $bottom} {
+          set layer $top
+        } elseif {$layer eq $top} {
+          set layer $bottom
+        } else {
+          return "piece $index: via $name ($bottom to $top) at ($point) on a path of $layer"
+        }
+      }
+      unreadable {
+        # The decoder cannot read a via whose layers miss the path's
+        if {[lindex $piece 1] in [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]} {
+          return "piece $index: a via that cannot be read at ($point) on a path of $layer"
+        }
+        return "piece $index: a piece that cannot be read (op [lindex $piece 1]) on a path of $layer"
+      }
+      default {
+        return "piece $index: a piece other than a path, a point or a via ([lindex $piece 1])"
+      }
+    }
+    incr index
+  }
+  return ""
+}
+
+# Shapes of a held tie net, sorted
+proc spares::held_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        lappend shapes [list [$via getName] {*}[$sbox getViaXY]]
+      } else {
+        lappend shapes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+# Check that the tie wiring keeps its shapes through a hold and a release
+# Every tie net is released, checked piece by piece, held, released and held
+# again: the second hold must give the shapes of the first, and the second
+# release the pieces of the first. The nets end in the form they came in.
+# The stage stops on the first net that fails, with its name.
+proc spares::check_round_trip {label} {
+  set held [llength [lmap net [tie_nets] {expr {[$net isSpecial] ? 1 : [continue]}}]]
+  release_ties
+  set pieces [dict create]
+  foreach net [tie_nets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set fault [wire_fault [set first [wire_pieces $net]]]
+    if {$fault ne ""} {
+      error "spares: $label, tie net [$net getName] has a bad wire, $fault"
+    }
+  }
+  hold_ties
+  set shapes [dict create]
+  foreach net [tie_nets] {
+    dict set shapes [$net getName] [held_shapes $net]
+  }
+  release_ties
+  foreach net [tie_nets] {
+    set fault [wire_fault [set released [wire_pieces $net]]]
+    if {$fault ne ""} {
+      error "spares: $label, tie net [$net getName] has a bad wire after a hold and a release, $fault"
+    }
+    dict set pieces [$net getName] $released
+  }
+  hold_ties
+  set count 0
+  foreach net [tie_nets] {
+    if {[held_shapes $net] ne [dict get $shapes [$net getName]]} {
+      error "spares: $label, tie net [$net getName] changes its shapes in a hold and a release"
+    }
+    incr count
+  }
+  release_ties
+  foreach net [tie_nets] {
+    if {[wire_pieces $net] ne [dict get $pieces [$net getName]]} {
+      error "spares: $label, tie net [$net getName] changes its wire in a second release"
+    }
+  }
+  if {$held} {
+    hold_ties
+  }
+  puts "spares: $label, $count tie nets keep their shapes through a hold and a release"
   return $count
 }
 
