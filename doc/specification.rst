@@ -37,6 +37,20 @@ signed off at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the
 slow and fast corners for hold. Setup uncertainty is 3% of the period (0.225
 ns on clk_core, 0.3 ns on clk_fabric) and hold uncertainty 50 ps.
 
+The flow and sign-off read the kit's standard-cell Liberty files, revision
+0.1.4, at both corners. The ORFS platform carries revision 0.1.3, so
+``flow/config.mk`` names the kit's files by path. For the 63 cells that the
+design uses or that repair may swap in, the two revisions have the same pins,
+arcs, functions, limits, areas and table templates, and only 8 of those cells
+have changed tables, by at most 4.2 ps of delay, 14.7 ps of transition and
+2.7 ps of hold constraint at the slow corner. The difference that moves timing
+is the input capacitance. Revision 0.1.3 gives each pin one value, while 0.1.4
+gives a range whose upper bound, which OpenSTA uses for setup, lies a median
+9% and at most 65% above it (pin GATE of ``slgcp_1``), and whose lower bound,
+used for hold, lies a median 10% below it. The figures come from the report
+"Standard-cell Liberty of IHP SG13G2, revision comparison", which
+``scripts/liberty_diff.py`` writes.
+
 Units
 -----
 

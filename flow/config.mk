@@ -24,11 +24,15 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_LARGE).gds \
                         $(SRAM_DIR)/gds/$(SRAM_SMALL).gds
 
 # Corners
+# The standard-cell Liberty files come from the kit (revision 0.1.4), as
+# sign-off reads them. The platform's copies are revision 0.1.3, which gives
+# every input pin one capacitance where the kit gives a range.
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_SMALL)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_LARGE)_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_SMALL)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)

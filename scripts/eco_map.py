@@ -1654,10 +1654,9 @@ def write_report(path, plan, comparison, check, timings):
 # Main flow
 
 def default_paths():
-    flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-    return (os.path.join(flow, "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"),
-            os.path.join(pdk, "ihp-sg13g2/libs.ref/sg13g2_sram/lib"))
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
+    return (os.path.join(kit, "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"),
+            os.path.join(kit, "sg13g2_sram/lib"))
 
 
 def load(path, library, args, mutate=None):
