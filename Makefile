@@ -89,6 +89,8 @@ own-checks-a:
 	  RUN_LOG_NAME_STEM=check_floorplan_cts_a CHECK_ODB=$(abspath $(FLOW_RESULTS))/4_cts.odb || status=1; \
 	$(MAKE) --no-print-directory slow-nets || status=1; \
 	$(MAKE) --no-print-directory blocks-check-a || status=1; \
+	$(MAKE) --no-print-directory ties-round-trip TIE_CYCLES_ODB=$(FLOW_RESULTS)/6_final.odb TIE_CYCLES_NAME=a_final || status=1; \
+	$(MAKE) --no-print-directory ties-round-trip-bad TIE_CYCLES_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 REVB_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_revb.cfg CHECK_A_ODB=$(abspath $(REVB_START))/6_final.odb
@@ -100,6 +102,7 @@ own-checks-b:
 	$(call own_layout_checks,b,$(VIEWS_B_ODB),$(VIEWS_B_DIR)/ftrk_slow.spef,,$(REVB_ARGS)) \
 	$(MAKE) --no-print-directory slow-nets-b || status=1; \
 	$(MAKE) --no-print-directory blocks-check-b || status=1; \
+	$(MAKE) --no-print-directory ties-round-trip TIE_CYCLES_ODB=$(REVB_RESULTS)/6_final.odb TIE_CYCLES_NAME=b_final || status=1; \
 	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="$(OWN_RECORD_ARGS)" || status=1; \
 	exit $$status
 
@@ -162,7 +165,13 @@ signoff:
 	wait $$synth || { echo "signoff: patched synthesis failed, see build/logs/a1_synth.log"; status=1; }; \
 	[ -f $(FLOW_RESULTS)/6_final.odb ] || exit 1; \
 	$(MAKE) --no-print-directory -k -j4 signoff-all || status=1; \
-	grep -h "^SIGNOFF" build/logs/signoff_a.log build/logs/signoff_b.log build/logs/signoff_a1.log build/logs/signoff_b1.log; \
+	for level in a b a1 b1; do \
+	  if [ -f build/logs/signoff_$$level.log ]; then \
+	    echo "signoff: $$level: $$(grep -h "^SIGNOFF" build/logs/signoff_$$level.log || echo "no verdict in build/logs/signoff_$$level.log")"; \
+	  else \
+	    echo "signoff: $$level: FAILED, its database was not built, so it was not signed off"; \
+	  fi; \
+	done; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -1387,12 +1387,36 @@ wired nets in the design its antenna repair takes detailed routing as its
 source (GRT-0121), dropped the wire of five tie nets and left 84 pins of
 other cells without an access point for the detailed router (DRT-1231, run
 dev-obst).
-``spares::hold_ties`` turns the paths into special wires, one a branch, for
+``spares::hold_ties`` turns the paths into special wires, one a path, for
 a session that needs them, and ``spares::release_ties`` turns them back. The
 branches of a tie net share the tie's Via1 and often a Via2, and a cut
 written twice reads as a Cut Short of the net with itself (256 on Via1 and
 497 on Via2 in run dev-13), so the released wire holds each via once and a
-branch that shares one starts on the via's far layer.
+path that meets a via already written ends there and goes on from the via's
+far layer.
+
+The release must give back exactly the shapes that were held. A special
+wire returns its boxes in the reverse of the order in which they were made,
+so the release walks each wire as a chain from whichever end comes first,
+and writes each path in one fixed direction and order (the one that sorts
+first), so that a second hold and release writes the same pieces. The
+release of commit 57e96a9 took every wire to start at a Metal1 via or with
+a wire. A path that ended with a via came back from a hold as a wire that
+began with Via2, which that release wrote as a Via2 on a Metal1 path, and
+any reader of such a wire (``design_is_routed`` in the base ECO's second
+round of closing-10) crashed. The flow reaches the third hold and release
+in that round, and on the tree step's database of the same placement the
+old release gave 256 of the 279 tie nets such a via at the third cycle and
+none before (run dev-14). Every ECO (the base ECO at its start and after
+each round's routes, revision B's and the steppings' at their start) runs
+``spares::check_round_trip``, which reads every tie wire piece by piece,
+holds and releases it twice and compares the shapes and pieces, and stops
+the stage with the net's name on a via that misses its path's layer, a
+diagonal step or a shape that changes. ``make ties-round-trip-bad`` shows it
+stopping on a copy of a database with a Via2 written on one tie net's first
+Via1, and ``make ties-round-trip`` takes a routed database through three
+cycles, each with ``design_is_routed`` and an extraction, and reads the
+wiring back from DEF with the same shapes.
 The final report releases any special tie net before it writes the final
 database, so that sign-off reads every tie net as routed and extracted.
 

@@ -103,17 +103,18 @@ spare-cover:
 # round-trip check, design_is_routed and an extraction, then write it as DEF
 # and read it back with the same shapes
 TIE_CYCLES_ODB ?= $(FLOW_RESULTS)/6_final.odb
-TIE_CYCLES_DIR = $(FLOW_WORK)/tie_cycles/$(basename $(notdir $(TIE_CYCLES_ODB)))
+TIE_CYCLES_NAME ?= $(basename $(notdir $(TIE_CYCLES_ODB)))
+TIE_CYCLES_DIR = $(FLOW_WORK)/tie_cycles/$(TIE_CYCLES_NAME)
 .PHONY: ties-round-trip ties-round-trip-bad
 ties-round-trip:
 	test -f $(TIE_CYCLES_ODB)
 	rm -rf $(TIE_CYCLES_DIR)
 	mkdir -p $(TIE_CYCLES_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/tie_cycles.tcl \
-	  RUN_LOG_NAME_STEM=tie_cycles_$(basename $(notdir $(TIE_CYCLES_ODB))) \
+	  RUN_LOG_NAME_STEM=tie_cycles_$(TIE_CYCLES_NAME) \
 	  TIE_CYCLES_ODB=$(abspath $(TIE_CYCLES_ODB)) TIE_CYCLES_DIR=$(TIE_CYCLES_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/tie_readback.tcl \
-	  RUN_LOG_NAME_STEM=tie_readback_$(basename $(notdir $(TIE_CYCLES_ODB))) TIE_CYCLES_DIR=$(TIE_CYCLES_DIR)
+	  RUN_LOG_NAME_STEM=tie_readback_$(TIE_CYCLES_NAME) TIE_CYCLES_DIR=$(TIE_CYCLES_DIR)
 
 # Show the round-trip check failing on one tie net with a Via2 on its Via1
 TIE_BREAK_NET ?= spare_4_4_lo
