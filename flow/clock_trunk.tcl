@@ -23,6 +23,20 @@ namespace eval clock_trunk {
   variable lead_high 0.25
   # Distance from its target within which a macro is left alone (ns)
   variable lead_tolerance 0.03
+  # Extra lead of each SRAM at this step (ns)
+  # The base ECO can only delay an SRAM, and the extraction read six SRAMs
+  # later against the registers than this step's global route (run dev-14,
+  # by up to 0.093 ns), so each SRAM is set early by its own lateness there
+  # and 0.05 ns more, and the ECO pads it into the window on the extraction.
+  variable lead_margins {
+    u_back.u_table.u_td1.u_macro 0.057
+    u_back.u_table.u_td2.u_macro 0.123
+    u_back.u_table.u_td3.u_macro 0.073
+    u_back.u_table.u_ts.u_macro 0.066
+    u_front.u_queue.u_qc.u_macro 0.052
+    u_front.u_queue.u_q2.u_macro 0.143
+  }
+  variable lead_margin_default 0.05
   variable lead_cell sg13g2_buf_2
   # Farthest tree net a macro buffer may move to (um)
   # A macro near the middle of a tap can have its nearest later net, the
@@ -1201,6 +1215,15 @@ proc clock_trunk::split_fanout {} {
   }
 }
 
+# Target arrival of one macro pin, from the common target
+proc clock_trunk::macro_target {target pin_name} {
+  variable lead_margins
+  variable lead_margin_default
+  set inst [lindex [split $pin_name /] 0]
+  set margin [expr {[dict exists $lead_margins $inst] ? [dict get $lead_margins $inst] : $lead_margin_default}]
+  return [expr {$target - $margin}]
+}
+
 # Set the macros' lead after the builder
 # Each macro has its own buffer at its clock pin, and each macro is set on
 # its own towards the registers' mean less the middle of the window. The
@@ -1267,7 +1290,8 @@ proc clock_trunk::macro_lead {} {
     set undone 0
     foreach move $moves {
       lassign $move inst old_net pin_name before
-      if {abs([dict get $macros $pin_name] - $target) > abs($before - $target) + 0.002} {
+      set own [macro_target $target $pin_name]
+      if {abs([dict get $macros $pin_name] - $own) > abs($before - $own) + 0.002} {
         move_load [$inst findITerm A] $old_net
         incr undone
       }
@@ -1295,12 +1319,13 @@ proc clock_trunk::macro_lead {} {
       }
       set delay [expr {$now - $input_arrival}]
       lassign $macro_xy mx my
+      set own [macro_target $target $pin_name]
       # A macro that pads can bring to its target stays where it is
-      if {$now <= $target + $lead_tolerance && $now > $target - 0.4} {
+      if {$now <= $own + $lead_tolerance && $now > $own - 0.4} {
         continue
       }
       set best ""
-      set best_error [expr {$now > $target + $lead_tolerance ? 1e9 : $target - $now - 0.02}]
+      set best_error [expr {$now > $own + $lead_tolerance ? 1e9 : $own - $now - 0.02}]
       foreach candidate $nets {
         lassign $candidate net driver
         set taken [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
@@ -1317,11 +1342,11 @@ proc clock_trunk::macro_lead {} {
           continue
         }
         set predicted [expr {$candidate_arrival + $delay}]
-        if {$predicted > $target + $lead_tolerance} {
+        if {$predicted > $own + $lead_tolerance} {
           continue
         }
-        if {$target - $predicted < $best_error} {
-          set best_error [expr {$target - $predicted}]
+        if {$own - $predicted < $best_error} {
+          set best_error [expr {$own - $predicted}]
           set best $net
         }
       }
@@ -1366,7 +1391,8 @@ proc clock_trunk::macro_lead {} {
       if {[dict exists $settled $pin_name]} {
         continue
       }
-      if {$now < $target - $step} {
+      set own [macro_target $target $pin_name]
+      if {$now < $own - $step} {
         set input_net [[$inst findITerm A] getNet]
         lassign [$inst getLocation] x y
         set name clktrunk_lead_[incr pad_count]
@@ -1377,7 +1403,7 @@ proc clock_trunk::macro_lead {} {
         dict lappend pads $pin_name $buffer
         dict set previous $pin_name $now
         incr changed
-      } elseif {$now > $target + $step && [llength $chain]} {
+      } elseif {$now > $own + $step && [llength $chain]} {
         move_load [$inst findITerm A] [[[lindex $chain end] findITerm A] getNet]
         dict set pads $pin_name [lrange $chain 0 end-1]
         dict set settled $pin_name 1
