@@ -1324,8 +1324,10 @@ proc clock_trunk::macro_lead {} {
       if {$now <= $own + $lead_tolerance && $now > $own - 0.4} {
         continue
       }
+      # A late macro takes the net that brings it earliest short of its
+      # point, or else the one that brings it nearest, by 0.02 ns at least
       set best ""
-      set best_error [expr {$now > $own + $lead_tolerance ? 1e9 : $own - $now - 0.02}]
+      set best_error [expr {$now > $own + $lead_tolerance ? 1e3 + $now - $own - 0.02 : $own - $now - 0.02}]
       foreach candidate $nets {
         lassign $candidate net driver
         set taken [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
@@ -1342,11 +1344,9 @@ proc clock_trunk::macro_lead {} {
           continue
         }
         set predicted [expr {$candidate_arrival + $delay}]
-        if {$predicted > $own + $lead_tolerance} {
-          continue
-        }
-        if {$own - $predicted < $best_error} {
-          set best_error [expr {$own - $predicted}]
+        set error [expr {$predicted > $own + $lead_tolerance ? 1e3 + $predicted - $own : $own - $predicted}]
+        if {$error < $best_error} {
+          set best_error $error
           set best $net
         }
       }
