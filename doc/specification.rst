@@ -580,7 +580,8 @@ again after each round:
    moved with the other loads, and a tap with one register and two SRAMs
    took its SRAMs past the latest register.
 3. Each SRAM is set on its own to 0.225 ns, the middle of the window, ahead
-   of the registers' mean. An SRAM more than 0.03 ns late, or more than
+   of the registers' mean, plus its own margin (below). An SRAM more than
+   0.03 ns late, or more than
    0.4 ns early, has its own ``buf_8`` moved to the net of the same gate's
    tree, within 450 um of the macro, whose arrival brings the macro nearest
    that point without passing it. The trunk's long segments are left out,
@@ -608,6 +609,108 @@ not used here, since one early SRAM sets the clock's skew: in closing-9 the
 mean lead read 0.222 ns while one SRAM led by 0.43 ns, and the skew reached
 0.736 ns. A late SRAM is reported and left as it is, since a pad cannot be
 removed under incremental global routing.
+
+Since the ECO can only delay an SRAM, the tree step sets each SRAM early by
+the error of its own estimate, measured as the tree step's lead less the
+lead on the ECO's start extraction in run dev-14 (closing-10's flow built
+again). A positive error is an SRAM that the extraction reads later. The
+margin is that error, where positive, plus 0.05 ns for the change of
+placement from run to run (``lead_margins`` in ``flow/clock_trunk.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Tree step lead (ns)
+     - ECO start lead (ns)
+     - Error (ns)
+     - Margin (ns)
+   * - ``u_td0``
+     - 0.046
+     - 0.170
+     - -0.124
+     - 0.05
+   * - ``u_td1``
+     - 0.186
+     - 0.179
+     - 0.007
+     - 0.057
+   * - ``u_td2``
+     - 0.168
+     - 0.095
+     - 0.073
+     - 0.123
+   * - ``u_td3``
+     - 0.179
+     - 0.156
+     - 0.023
+     - 0.073
+   * - ``u_ts``
+     - 0.182
+     - 0.166
+     - 0.016
+     - 0.066
+   * - ``u_sb``
+     - 0.216
+     - 0.320
+     - -0.104
+     - 0.05
+   * - ``u_q0``
+     - 0.104
+     - 0.223
+     - -0.119
+     - 0.05
+   * - ``u_q1``
+     - 0.248
+     - 0.254
+     - -0.006
+     - 0.05
+   * - ``u_q2``
+     - 0.204
+     - 0.111
+     - 0.093
+     - 0.143
+   * - ``u_q3``
+     - 0.213
+     - 0.302
+     - -0.089
+     - 0.05
+   * - ``u_qc``
+     - 0.218
+     - 0.216
+     - 0.002
+     - 0.052
+   * - ``u_lb0``
+     - 0.191
+     - 0.279
+     - -0.088
+     - 0.05
+   * - ``u_lb1``
+     - 0.193
+     - 0.276
+     - -0.083
+     - 0.05
+   * - ``u_lb2``
+     - 0.262
+     - 0.361
+     - -0.099
+     - 0.05
+   * - ``u_lb3``
+     - 0.233
+     - 0.333
+     - -0.100
+     - 0.05
+   * - ``u_lb4``
+     - 0.042
+     - 0.226
+     - -0.184
+     - 0.05
+
+In dev-14, six SRAMs ended late on the start extraction (``u_td0`` to
+``u_ts`` and ``u_q2``), two of them because the tree step could not bring
+them near their point (``u_td0`` and ``u_lb4`` at 0.046 and 0.042 ns), and
+the mean lead of 0.229 ns rested on seven early SRAMs that the ECO then
+pads into the window.
 
 Wire model at the tree step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2135,6 +2135,8 @@ proc spares::hold_ties {} {
         lappend path [list via [$decoder getVia]]
       } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
         lappend path [list via [$decoder getTechVia]]
+      } elseif {$op == $::odb::dbWireDecoder_ITERM || $op == $::odb::dbWireDecoder_BTERM} {
+        # Extraction marks the pins on the wire, which holds no shape
       } else {
         error "spares: [$net getName] holds a wire piece other than paths, points and vias"
       }
@@ -2195,8 +2197,10 @@ proc spares::wire_pieces {net} {
 }
 
 proc spares::wire_piece {decoder op} {
-  if {$op == $::odb::dbWireDecoder_PATH} {
+  if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION} {
     return [list path [[$decoder getLayer] getName]]
+  } elseif {$op == $::odb::dbWireDecoder_ITERM || $op == $::odb::dbWireDecoder_BTERM} {
+    return [list pin]
   } elseif {$op == $::odb::dbWireDecoder_POINT} {
     return [list point {*}[lrange [$decoder getPoint] 0 1]]
   } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
@@ -2218,6 +2222,8 @@ proc spares::wire_fault {pieces} {
       path {
         set layer [lindex $piece 1]
         set point {}
+      }
+      pin {
       }
       point {
         lassign $piece kind x y
@@ -2258,6 +2264,73 @@ proc spares::wire_fault {pieces} {
   return ""
 }
 
+# Geometry of a held tie net, independent of how its boxes are cut
+# Each wire becomes its centre line, merged with the others on the same
+# layer and line, and each via its name and place. A wire of no length
+# counts only where no other shape of its layer covers it.
+proc spares::held_geometry {net} {
+  set vias {}
+  set lines [dict create]
+  set dots {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        lappend vias [list [$via getName] {*}[$sbox getViaXY] \
+          [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      lassign [wire_ends $sbox] first second
+      lassign $first x0 y0
+      lassign $second x1 y1
+      if {$x0 == $x1 && $y0 == $y1} {
+        lappend dots [list $layer $x0 $y0]
+      } elseif {$x0 == $x1} {
+        dict lappend lines [list $layer v $x0] [list [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
+      } else {
+        dict lappend lines [list $layer h $y0] [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
+      }
+    }
+  }
+  set merged {}
+  dict for {key spans} $lines {
+    set runs {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {[llength $runs] && $low <= [lindex $runs end 1]} {
+        lset runs end 1 [expr {max($high, [lindex $runs end 1])}]
+      } else {
+        lappend runs [list $low $high]
+      }
+    }
+    foreach run $runs {
+      lappend merged [list {*}$key {*}$run]
+    }
+  }
+  set kept {}
+  foreach dot [lsort -unique $dots] {
+    lassign $dot layer x y
+    set covered 0
+    foreach via $vias {
+      if {[lindex $via 1] == $x && [lindex $via 2] == $y && $layer in [lrange $via 3 4]} {
+        set covered 1
+      }
+    }
+    foreach line $merged {
+      lassign $line line_layer direction at low high
+      if {$line_layer eq $layer && (($direction eq "v" && $at == $x && $low <= $y && $y <= $high)
+                                   || ($direction eq "h" && $at == $y && $low <= $x && $x <= $high))} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend kept $dot
+    }
+  }
+  return [list [lsort -unique [lmap via $vias {lrange $via 0 2}]] [lsort $merged] $kept]
+}
+
 # Shapes of a held tie net, sorted
 proc spares::held_shapes {net} {
   set shapes {}
@@ -2295,7 +2368,7 @@ proc spares::check_round_trip {label} {
   hold_ties
   set shapes [dict create]
   foreach net [tie_nets] {
-    dict set shapes [$net getName] [held_shapes $net]
+    dict set shapes [$net getName] [held_geometry $net]
   }
   release_ties
   foreach net [tie_nets] {
@@ -2308,7 +2381,7 @@ proc spares::check_round_trip {label} {
   hold_ties
   set count 0
   foreach net [tie_nets] {
-    if {[held_shapes $net] ne [dict get $shapes [$net getName]]} {
+    if {[held_geometry $net] ne [dict get $shapes [$net getName]]} {
       error "spares: $label, tie net [$net getName] changes its shapes in a hold and a release"
     }
     incr count

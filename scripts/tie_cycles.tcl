@@ -12,7 +12,7 @@ proc dump_shapes {path} {
   spares::hold_ties
   set channel [open $path w]
   foreach net [spares::tie_nets] {
-    puts $channel [list [$net getName] [spares::held_shapes $net]]
+    puts $channel [list [$net getName] [spares::held_geometry $net]]
   }
   close $channel
   spares::release_ties

@@ -21,7 +21,7 @@ close $channel
 set differ {}
 foreach net [spares::tie_nets] {
   set name [$net getName]
-  if {![dict exists $expected $name] || [spares::held_shapes $net] ne [dict get $expected $name]} {
+  if {![dict exists $expected $name] || [spares::held_geometry $net] ne [dict get $expected $name]} {
     lappend differ $name
   }
 }
