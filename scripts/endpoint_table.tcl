@@ -83,9 +83,14 @@ report_tns -digits 3
 # each guide counted along its longer side less one gcell, which is how the
 # guides of one route segment overlap at their ends.
 proc ep_route_length {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    return [expr {[$wire getLength] / double($::dbu)}]
+  if {[$net getWire] ne "NULL"} {
+    # The report's body runs at global level, so the name goes in as a value
+    set command [list report_wire_length -net [$net getName] -detailed_route]
+    if {[catch {with_output_to_variable report $command}]
+        || ![regexp {wire length: ([0-9.]+)um} $report -> length]} {
+      return -1
+    }
+    return $length
   }
   set length 0
   foreach guide [$net getGuides] {
@@ -198,13 +203,10 @@ close $endpoint_file
 close $net_file
 
 # Write the full reports of the worst paths
-with_output_to_variable report {
-  report_checks -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 3
-}
-set report_file [open $out/paths.rpt w]
-puts $report_file $report
-close $report_file
+sta::redirect_file_begin $out/paths.rpt
+report_checks -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
 
 # List the named nets for comparison
 set compare [ep_env EP_NETS ""]
