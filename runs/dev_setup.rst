@@ -75,18 +75,24 @@ In dev14 the net leaves the global-route stage with a route of 2,678 um
 at its loads, and no buffer, and the detailed route keeps it (2,655 um). In
 c9 the stage's ``repair_design`` cut the same net with ``wire29584`` (a
 ``buf_8`` at (2013, 983) um, east of the straight line, so c9's first route
-took a similar detour) and the path's worst wire is 0.195 ns. Nothing later
-can mend it: the ECO times routed nets as extracted and cannot buffer them
+took a similar detour) and the path's worst wire is 0.195 ns. The ECO is a poor
+place to mend it: it times routed nets as extracted and cannot buffer them
 (RSZ-0075), and ``eco_drive_far_loads`` puts its buffer beside the driver,
-so the long wire stays on the path through both ECO rounds.
+which leaves the long wire behind it. Whether dev14's rounds kept this path
+as their worst was not read.
 
-The trace of dev14's global-route stage shows the first route of
-``net25438`` at 1,512 um against 1,487 um of HPWL, so ``repair_design`` had
-nothing to repair, and the detour came from a later route in the stage
-(the incremental routes after repair or the antenna repair's reroutes, 119
-jumpers and 145 diodes). Which of those made it is not pinned down: the
-trace reads the database's guides, which stayed at 1,512 um after each
-incremental route, so they may not be written back until the stage ends.
+The trace of dev14's global-route stage pins down the step::
+
+   grt trace: global route, net25438 driven by place25439, 4 loads, 1512.0 um of guides, 1486.9 um HPWL
+   grt trace: repair_design, routed, net25438 driven by place25439, 4 loads, 1512.0 um of guides, 1486.9 um HPWL
+   grt trace: repair_timing, routed, net25438 driven by place25439, 4 loads, 1512.0 um of guides, 1486.9 um HPWL
+   grt trace: antenna repair, net25438 driven by place25439, 8 loads, 2678.4 um of guides, 1490.7 um HPWL
+
+The first route has no detour, so ``repair_design`` had nothing to repair.
+The stage's antenna repair (119 jumpers, 145 diodes) then put four diodes on
+the net and routed it again, and the new route runs 1,190 um longer. No
+repair runs after the antenna repair in the stage, so the net leaves it
+unbuffered.
 
 The change that set this off is the kept-pin obstructions, drawn per Metal1
 rectangle since 2e59700. They take only 174 Metal2 and 56 Metal3 tracks
@@ -113,19 +119,21 @@ earlier (2.288 against 2.432 ns at ``A_CLK``).
 Proposed fix
 ------------
 
-The fix belongs in the global-route stage, which is the last place where a
-long data net can still be buffered on its routed length. In
-``flow/global_route_post.tcl``, before the tie wiring is put back, list the
-data nets whose guides exceed their HPWL by more than 1.3 times and 300 um
-(``net25438`` reads 1.80), time them with ``estimate_parasitics
--global_routing``, and repair them with ``repair_design`` at
-``GRT_SLEW_MARGIN`` between ``global_route -start_incremental`` and
+The fix belongs in the global-route stage, after its antenna repair, which
+is the last place where a long data net can still be buffered on its routed
+length (the detailed route takes its guides from the database, not from
+``route.guide``). In ``flow/global_route_post.tcl``, before the tie wiring
+is put back, list the data nets whose guides exceed their HPWL by more than
+1.3 times and 300 um (``net25438`` reads 1.80), and repair them with
+``repair_design`` at ``GRT_SLEW_MARGIN`` on ``estimate_parasitics
+-global_routing``, between ``global_route -start_incremental`` and
 ``global_route -end_incremental``, with a ``detailed_placement`` of the new
-buffers and the guides written again. A long net on the worst path could also
-be held to a wire-delay bound there, since ``net25438`` at 0.497 ns passed
-the slew rule. This is not yet tried. It must be shown on dev14's
-``4_cts.odb`` with the stage's setup back near closing-9's +0.18 ns, and the
-stage's antenna and slew reports clean.
+buffers and ``check_antennas`` after. Because ``net25438`` at 0.497 ns of
+wire passed the slew rule, the repair must also buffer such a net on the
+worst paths by its wire delay, as ``repair_timing -setup`` on the listed
+nets would. This is not yet tried. It must be shown on dev14's
+``4_cts.odb`` with the stage's setup back near closing-9's +0.18 ns and its
+antenna and slew reports clean.
 
 Not run or not checked
 ----------------------
@@ -135,5 +143,7 @@ written, so rounds 1 and 2 are not compared endpoint by endpoint, and the
 effect of the four SRAM pads of dev14's round 1 (``u_sb``, ``u_q3``,
 ``u_lb2``, ``u_lb3``) is not measured. The global-route trace of c9 was
 stopped to free cores, so its first route of ``net25438`` is inferred from
-the buffer's position and not read. The step of dev14's stage that made the
-detour is not pinned down, and the fix above is a proposal, not a result.
+the buffer's position and not read. Whether the trace's incremental routes
+write their guides back was not checked; the net's HPWL, and so its pins,
+stayed the same until the antenna repair, so those routes had no cause to
+touch it. The fix above is a proposal, not a result.
