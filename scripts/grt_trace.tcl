@@ -15,7 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc trace_nets {step} {
   estimate_parasitics -global_routing
-  puts "grt trace: $step, worst setup slack [format %.3f [sta::worst_slack_cmd max]]"
+  puts "grt trace: $step"
+  report_worst_slack -max -digits 3
   foreach name $::env(TRACE_NETS) {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
