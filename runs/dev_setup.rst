@@ -95,11 +95,12 @@ repair runs after the antenna repair in the stage, so the net leaves it
 unbuffered.
 
 The change that set this off is the kept-pin obstructions, drawn per Metal1
-rectangle since 2e59700. They take only 174 Metal2 and 56 Metal3 tracks
+rectangle since 2e59700: the stage takes the tie wiring off while it runs,
+so they are the only input of the stage that differs. They take only 174 Metal2 and 56 Metal3 tracks
 from the router (derated Metal2 252,167 against 252,086, Metal3 467,730
 against 467,703), and the global wire is 5,362,048 um against 5,365,656 um,
-but they change which nets the router rips up, so the detour lands on a
-different net at a different step. The detoured guides run on Metal3 to
+which is enough to change which nets the router rips up and where, so the
+detour lands on this net at a different step. The detoured guides run on Metal3 to
 Metal5, not round the spare pins. The other changes since fb6c587 come
 after this point or leave it alone: the tie wiring is taken off for the
 whole global-route stage, the tie keep-outs and Via2 rule only shape that
