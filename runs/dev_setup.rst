@@ -9,8 +9,8 @@ stage by stage, with run dev14 of commit 0447107, endpoint by endpoint.
 - Rebuild ``c9``: ``make flow-final`` in a clean clone of commit fb6c587
   (``/var/cache/ftrk/c9``), ``build/`` a link to an empty folder, 8 flow
   threads, from 03:06 UTC beside dev14 and the analysis runs.
-- Run dev14: ``make flow-final`` of commit 0447107, built by another session
-  in ``/var/cache/ftrk/dev14`` at the same time, and only read here.
+- Run dev14: ``make flow-final`` of commit 0447107, built at the same time
+  in ``/var/cache/ftrk/dev14`` (run dev-14), and only read here.
 - Analysis: ``scripts/endpoint_table.tcl`` (the 20 worst setup endpoints at
   the slow corner with the launch and capture clock arrivals and every net
   on each path, with its wire delay, route length and HPWL) and
