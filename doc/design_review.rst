@@ -724,3 +724,71 @@ attempt at release 1.4's bases has the following findings.
        The ties are held for the mending route too.
      - The block check on B, A1 and B1; routing, DRC and LVS of all four in
        closing-10.
+
+After closing-10
+----------------
+
+Closing-10 (commit 57e96a9) routed A with no detailed-route violation and
+stopped in the base ECO's second round with signal 11 in
+``design_is_routed``. The sixth attempt at release 1.4's bases has the
+following findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A special wire returns its boxes in reverse order, so a tie path that
+       ended with a via came back from a hold beginning with Via2, and the
+       release wrote that Via2 on a Metal1 path. Any reader of the wire then
+       crashed. The flow reaches this at its third hold and release, in the
+       base ECO's round 2 (256 of 279 tie nets on dev-14's tree step).
+     - high
+     - The release walks each special wire as a chain from either end and
+       writes canonical paths, each via once. Every ECO checks each tie
+       wire piece by piece and through two holds and releases, and stops
+       with the net's name.
+     - ``make ties-round-trip-bad`` (fails on a Via2 written on a Via1);
+       ``make ties-round-trip`` on A's and B's final databases in the own
+       checks (three cycles with ``design_is_routed``, extraction and a DEF
+       read back); the check in every ECO round of closing-11.
+   * - X2
+     - Round 1 of the base ECO leaves a ``fanout*`` net over the slew limit
+       (1.39 ns on dev-14's ``fanout30608``): repair splits a high-fanout net
+       on the extraction, where the new net has no wire, and the pass on
+       placement estimates finds nothing, so a ``buf_1`` drives loads 290 um
+       apart.
+     - medium
+     - Not yet fixed. A slew check of the round's new nets on their own
+       extraction before the round ends is planned; round 2 sizes them up.
+     - The ECO's electrical report after each round (run records).
+   * - X3
+     - From the same placement A lost 0.48 ns of setup at the ECO start
+       against closing-9, on one net (``net25438``) that the global-route
+       stage's antenna repair routed 1,190 um round after the stage's last
+       timing repair.
+     - medium
+     - Timing repair once more on the stage's final routes, after its
+       antenna repair. Tried on dev-15 only; not in closing-11.
+     - Run dev-setup (the trace) and dev-15 (the repair).
+   * - X4
+     - The tree step pads SRAMs on its own estimates, and six SRAMs end
+       later on the extraction, by up to 0.093 ns; the ECO can only delay.
+     - medium
+     - Each SRAM's target lead at the tree step carries its measured error
+       and 0.05 ns, and a late SRAM takes the tree net that brings it
+       nearest its point.
+     - The per-SRAM lead table of closing-11 and the clock tree report on A
+       and B.
+   * - X5
+     - The flow times on the platform's standard-cell Liberty (revision
+       0.1.3) and sign-off on the kit's (0.1.4), whose input capacitance is
+       a range.
+     - low
+     - The flow reads the kit's files by path.
+     - The revision comparison report; closing-11's ECO against sign-off.
