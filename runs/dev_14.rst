@@ -152,10 +152,19 @@ such drivers up on their own extraction. The fix, a slew check of the
 round's own new nets on their routed extraction before the round ends, is
 not made: it came after closing-11 had started, and it stays open.
 
+Round 2 ran with the new release through its routes, the round-trip check
+(279 nets) and ``design_is_routed``, where closing-10 crashed, and ended at
++0.078 ns setup and +0.026 ns hold on its extraction (dev-13: +0.079 and
++0.051 ns). Its electrical report failed on the same net: round 2 sized
+``fanout30608`` up to ``buf_2``, which its timing of the old extraction
+read under 0.75 ns, and the net, routed again for the new cell, read
+0.78 ns on the round's own extraction. The sizing judges the limit itself
+with no margin, so a driver that just passes can fail once its net is
+routed again. Round 3 followed.
+
 Not run
 -------
 
-Dev-14 was not finished, signed off or checked further: round 2 and the
-finish ran on after this record's figures were read, and closing-11
-superseded it. The estimated slew of ``net30607`` (the output of
+Dev-14 was not signed off or checked further: round 3 and the finish ran
+on after this record's figures were read, and closing-11 superseded it. The estimated slew of ``net30607`` (the output of
 ``fanout30608``) on placement estimates was not printed.
