@@ -566,3 +566,21 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``closing_10.rst``
+   * - dev-14
+     - closing-10's flow built again (0447107), with the canonical tie release from the detailed route on: the crash traced to a Via2 written on a Metal1 path at the third hold and release (256 of 279 nets on the tree step's database), round 2 through the crash point, SRAM lead errors measured, round 1's slew miss traced to ``fanout30608``
+     - +0.078 (ECO round 2, extracted)
+     - -0.996 (round 1)
+     - +0.026
+     - 0
+     -
+     -
+     - ``dev_14.rst``
+   * - dev-setup
+     - closing-9's A rebuilt exactly (fb6c587) and compared with dev-14 endpoint by endpoint: the setup loss since closing-9 is one net, ``net25438``, routed 1,190 um round by the global-route stage's antenna repair after its last timing repair
+     - +0.333 against -0.147 (ECO start)
+     -
+     - -0.053 against -0.017
+     - 0
+     -
+     -
+     - ``dev_setup.rst``
