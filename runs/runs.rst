@@ -584,3 +584,12 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``dev_setup.rst``
+   * - dev-15
+     - dev-14's placement with Liberty 0.1.4 from the tree step: SRAM margins and the late-SRAM move rule (three SRAMs still late at the tree step), and a timing repair after the global-route stage's antenna repair, which stopped on DPL-0033 (no legalization of its 118 hold buffers)
+     - +0.16 (global route, before the added repair)
+     -
+     -
+     -
+     -
+     -
+     - ``dev_15.rst``
