@@ -593,3 +593,12 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``dev_15.rst``
+   * - closing-11
+     - make signoff of fe91dad, the last attempt at the release 1.4 bases: A stopped in the global-route stage on congestion (GRT-0116) after its hold repair put in 869 buffers, over 700 of them on two SRAM input pins whose slack stayed at 0.058 and 0.063 ns; nothing signed off, the bases close as missed
+     - +0.03 (tree step, after repair +0.22)
+     -
+     - -0.122 (global route, before repair)
+     - congestion
+     -
+     -
+     - ``closing_11.rst``
