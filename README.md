@@ -49,40 +49,61 @@ exception named that buffer, with the reason (commit 2545f65). Since commit
 placer put in, and the exception names no placer instance (revision B's
 frozen check passed so in dev-s2).
 
-## Release 1.4 bases: not signed off (runs closing-10 and closing-9)
+## Release 1.4 bases: missed after six attempts (runs closing-11 and closing-9)
 
-Release 1.4 is to be revision A and B with spare pins kept clear of base
+Release 1.4 was to be revisions A and B with spare pins kept clear of base
 wiring under routing obstructions, the spare ties' own wiring drawn and
 fixed at the tree step, and the data slew limit of 0.75 ns held from
 placement to sign-off (specification, sections "Kept pins", "Margins before
-routing" and "Metal-only steppings"; design review rows V1 to V7 and W1 to
-W5). **It is not signed off, and release 1.3 stays current.**
+routing" and "Metal-only steppings"; design review rows V1 to V7, W1 to W5
+and X1 to X5). **Its bases closed as missed after six closing runs. Release
+1.3 stays current, and it stays buildable from its commit (6e33e07, run
+closing-5).**
 
-Run closing-10 (one `make signoff` in a clean clone of commit 57e96a9,
-`runs/closing_10.rst`) stopped in revision A's base ECO: round 1 ended at
--0.252 ns setup, and round 2 crashed with signal 11 in `design_is_routed`
-after its routes. No level was built to the end or signed off. The crash is
-not traced and is the first item open (`signoff/pending`, row
-`flow_eco_crash`).
+Run closing-11 (one `make signoff` in a clean clone of commit fe91dad,
+`runs/closing_11.rst`), the last attempt, stopped in revision A's
+global-route stage: its hold repair put in 869 buffers, over 700 of them on
+two SRAM input pins whose slack did not move (0.063 and 0.058 ns against the
+0.1 ns margin), and the incremental route then ended with congestion
+(GRT-0116). No level was built to the end or signed off, and no `--record`
+or `--release` was run. The code, the figures of this section and
+`signoff/pending` are those of commit fe91dad and the records after it,
+which change no flow file.
 
-What the fixes since closing-9 gave on development runs, none of them a
-closing run:
+Each target of the bases, with its best figure, its run and its cause:
 
-| target | limit | result | run |
-|---|---|---|---|
-| routing-check entries of other nets against the kept-pin obstructions | 0 | 0 (192 of a tie in the pin's own cell, listed) | dev-13 |
-| sign-off `drc` alone (M2.b: 170 in closing-9) | pass | every rule passes | dev-13 |
-| sign-off `routing` alone | pass | **PASS**, 6 of 6, once each tie via is written once | dev-13c |
-| sign-off `lvs` alone | pass | every item passes | dev-13 |
-| block check, 0.21 um Metal2 from free pins | pass | pass; fails as it must on a wire 0.15 um beside a pin | dev-13c |
-| floorplan check at the tree step and on the final database | pass | pass | dev-13c |
-| A's setup after the base ECO (extracted) | at least +0.15 ns | +0.079 ns (goal 0.03 met in round 2) | dev-13 |
-| A's hold after the base ECO (extracted) | at least 0 | +0.051 ns | dev-13 |
-| clk_core skew, clock tree report | at most 0.6 ns | 0.541 ns with the per-SRAM pad rule (closing-9 0.736); mean SRAM lead 0.172 ns **fails** the 0.20 to 0.25 ns window | dev-w4 |
-| A1's pins over the slew limit before routing | 0 | 2 over 0.75 ns, 18 over the 0.6 ns target (closing-9 44); A1 still stops | dev-w2 |
+| target | limit | best figure | run | cause of the miss |
+|---|---|---|---|---|
+| sign-off of A and B | SIGNOFF PASS with the release bars | not reached; A judged SIGNOFF FAIL in closing-9 (routing, drc, lvs) | closing-11, closing-9 | closing-11 stopped at global route (above); closing-9's tie wiring, fixed since |
+| sign-off `routing` of A alone | pass | **PASS**, 6 of 6 | dev-13c | no closing run reached it |
+| sign-off `drc` and `lvs` of A alone | pass | every rule and item passes (M2.b 170 in closing-9) | dev-13 | no closing run reached it |
+| routing-check entries of other nets against the kept-pin obstructions | 0 | 0 (192 of a tie in the pin's own cell, listed) | dev-13 | |
+| block check, 0.21 um Metal2 from free pins | pass | pass; fails as it must on a wire 0.15 um beside a pin | dev-13c | |
+| floorplan check at the tree step and on the final database | pass | pass | dev-13c | |
+| tie wiring through hold and release | same shapes, no crash | three cycles with `design_is_routed`, extraction and DEF read-back: 279 nets the same; the check stops on a broken wire | dev-14 | closing-10's crash: a Via2 written on a Metal1 path, fixed in 1d28904 |
+| A's setup after the base ECO (extracted) | at least +0.15 ns (goal 0.03) | +0.078 ns (dev-13 +0.079; closing-9 +0.288) | dev-14 | one net routed 1,190 um round by the global-route stage's antenna repair (`runs/dev_setup.rst`); a repair after it stopped on DPL-0033 in dev-15 |
+| A's hold after the base ECO (extracted) | at least 0 | +0.026 ns | dev-14 | |
+| ECO electrical report after each round | no pin over its limit | fails: `fanout30608` 1.39 ns after round 1, 0.78 ns after round 2 | dev-14 | a fanout split sized for no wire, and round 2 sizes with no margin |
+| clk_core skew, clock tree report | at most 0.6 ns | 0.541 ns | dev-w4 | |
+| mean SRAM lead, clock tree report | 0.20 to 0.25 ns | 0.172 ns, **fails** | dev-w4 | late SRAMs that a pad cannot help; closing-11's tree step left one SRAM late against nine before, but reached no extraction |
+| A1's pins over the slew limit before routing | 0 | 2 over 0.75 ns, 18 over the 0.6 ns target (closing-9 44); A1 stops | dev-w2 | spare buffers too far from the configuration unit's drivers |
+| revision B | SIGNOFF PASS | built on dev-13's A, ECO +0.359 ns setup, +0.016 ns hold; not judged | dev-13 | no final A in closing-10 or closing-11 |
 
-Revision B built on dev-13's A with its ECO reading +0.359 ns setup and
-+0.016 ns hold; it was not signed off. A1 and B1 are not signed off.
+What this attempt changed, each with the run that showed it:
+
+- The tie release walks each special wire as a chain from either end and
+  writes canonical paths, which removes closing-10's crash, and every ECO
+  checks each tie wire and its round trip and stops with the net's name
+  (`make ties-round-trip`, `make ties-round-trip-bad`; dev-14).
+- The flow reads the kit's standard-cell Liberty (revision 0.1.4), the one
+  that sign-off reads (`doc/liberty_0.1.3_0.1.4.txt`, written by
+  `scripts/liberty_diff.py`; specification, "Clocks and modes").
+  Closing-11 is the first run to synthesize and place with it.
+- The tree step sets each SRAM early by its measured estimate error, and a
+  late SRAM takes the tree net that brings it nearest its point
+  (specification, "Clock tree"; dev-14's errors, closing-11's tree step).
+- `make signoff` names each level that was not built, and A's and B's own
+  checks run the tie round trip.
 
 Closing-9 (one `make signoff` in a clean clone of commit fb6c587,
 `runs/closing_9.rst`), the last closing run that finished A, gave:
@@ -113,7 +134,9 @@ steppings are not signed off.
 
 The causes of closing-9's routing, DRC and LVS failures and their fixes are
 in `runs/dev_11.rst` and `runs/dev_13.rst`. Figures in this section come
-from the runs that they name; the code is that of commit 57e96a9.
+from the runs that they name. Closing-10 (57e96a9, `runs/closing_10.rst`)
+crashed in A's base ECO round 2, and closing-9's first attempt (6d7e984)
+stopped in its base ECO; closing-6 to closing-8 are described below.
 
 ## Before closing-9: spare cells, steppings A1 and B1 (not signed off)
 
@@ -185,6 +208,23 @@ What the third attempt changed, each with the run that showed it:
 
 ## Runs behind the figures
 
+- **closing-11**: one `make signoff` in a clean clone of fe91dad, `build/`
+  a link to an empty folder under `/var/cache`, 8 flow threads, from 05:34
+  UTC on 2026-12-24; stopped in A's global-route stage at 06:56
+  (`runs/closing_11.rst`).
+- **dev-14**: closing-10's flow (0447107) built again, with the new tie
+  release from the detailed route on: the crash traced, the SRAM lead
+  errors, round 1's slew miss (`runs/dev_14.rst`).
+- **dev-setup**: closing-9's A rebuilt exactly and compared with dev-14
+  endpoint by endpoint (helper run, `runs/dev_setup.rst`).
+- **dev-15**: dev-14's placement with Liberty 0.1.4 through the tree step
+  with SRAM margins and a trial repair after the global-route stage's
+  antenna repair (`runs/dev_15.rst`).
+- **closing-10**: one `make signoff` in a clean clone of 57e96a9; crashed in
+  A's base ECO round 2 (`runs/closing_10.rst`).
+- **dev-13**, **dev-w4**, **dev-w2**: the tie, obstruction and block-check
+  fixes, the per-SRAM pad rule and A1's slew rule (`runs/dev_13.rst`,
+  `runs/dev_w4.rst`, `runs/dev_w2.rst`).
 - **closing-9**: one `make signoff` in a clean clone of fb6c587, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads, 13:25 to
   15:11 UTC (`runs/closing_9.rst`). Its first attempt (6d7e984) stopped in
@@ -285,19 +325,22 @@ otherwise.
 
 ## Status
 
-Open after closing-10 (commit 57e96a9, `runs/closing_10.rst`), none of
-which touches release 1.3: the base ECO's crash in round 2 (signal 11 in
-`design_is_routed`, not traced), so no closing run yet shows the bases'
-routing, DRC and LVS, which pass on development runs (dev-13, dev-13c); A's
-setup target (+0.079 ns on dev-13 against +0.15); the clock tree report's
-mean SRAM lead (0.172 ns in dev-w4, against 0.20 to 0.25) and each SRAM's
-own lead; stepping A1's stop on the slew limit and B1; revision B's
-sign-off; and `--record` and `--release` on the release 1.4 bases.
-`signoff/pending` lists each with its figure. Closed since closing-9 on
-development runs: the 170 M2.b misses (a notch between two Via2 pads of one
-tie), the tie wiring's entries against the obstructions (one obstruction
-per pin rectangle, deleted before sign-off), the doubled tie vias, and the
-block check at 0.21 um with its bad input.
+Release 1.3 (closing-5, commit 6e33e07) is the current release. The
+release 1.4 bases closed as missed after closing-11 (commit fe91dad,
+`runs/closing_11.rst`), none of which touches release 1.3. Open, each in
+`signoff/pending` with its figure and run: the global-route stage's hold
+repair that stalled on two SRAM input pins and ended in congestion
+(closing-11); sign-off of A and B on one closing run (routing, DRC and LVS
+pass only on development runs, dev-13 and dev-13c); the base ECO's round 1
+slew miss on a fanout split (dev-14); A's setup target (+0.078 ns on
+dev-14 against +0.15, one detoured net after the global-route stage's
+antenna repair); the clock tree report's mean SRAM lead (0.172 ns in
+dev-w4) on an extraction; stepping A1's stop on the slew limit and B1;
+and `--record` and `--release` on the release 1.4 bases. Closed on
+development runs since closing-10: the ECO's crash (a Via2 written on a
+Metal1 path by the tie release, dev-14), with a round-trip check in every
+ECO that fails as it must on a broken wire; the flow's Liberty is the one
+that sign-off reads; each SRAM's lead margin at the tree step.
 
 Closed: both revisions give SIGNOFF PASS on closing-5's build, with
 `--release` too, and every project check passes, the SRAM lead included.
@@ -385,6 +428,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make spares-bad` | shows the floorplan check failing on a placed database with one spare island removed |
 | `make spares-clock-bad` | shows the floorplan check failing on a copy with an island near a record port stripped to one clock |
 | `make spares-keep-bad` | shows the floorplan check failing on a copy of the tree step's database with one kept spare pin's Metal2 obstruction shifted 2 um |
+| `make ties-round-trip` | takes a routed database's tie wiring (`TIE_CYCLES_ODB`, default A's final) through three hold and release cycles, each with the round-trip check, `design_is_routed` and an extraction, then reads it back from DEF with the same geometry |
+| `make ties-round-trip-bad` | shows the round-trip check stopping on a copy with a Via2 written on one tie net's first Via1 |
 | `make spare-cover` | lists the kept spare pins under other nets' Metal2 or Metal3 on a routed database (`SPARE_COVER_ODB`) |
 | `make blocks-check-a`, `make blocks-check-b` | the metal-only ECO's block check alone on A's or B's final database: fails if a free spare's pin lies under another net's wiring |
 | `make blocks-check-bad` | shows the block check failing on a copy with a Metal2 wire planted across a spare pin |
