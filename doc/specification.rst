@@ -37,19 +37,32 @@ signed off at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the
 slow and fast corners for hold. Setup uncertainty is 3% of the period (0.225
 ns on clk_core, 0.3 ns on clk_fabric) and hold uncertainty 50 ps.
 
-The flow and sign-off read the kit's standard-cell Liberty files, revision
-0.1.4, at both corners. The ORFS platform carries revision 0.1.3, so
-``flow/config.mk`` names the kit's files by path. For the 63 cells that the
-design uses or that repair may swap in, the two revisions have the same pins,
-arcs, functions, limits, areas and table templates, and only 8 of those cells
-have changed tables, by at most 4.2 ps of delay, 14.7 ps of transition and
-2.7 ps of hold constraint at the slow corner. The difference that moves timing
-is the input capacitance. Revision 0.1.3 gives each pin one value, while 0.1.4
-gives a range whose upper bound, which OpenSTA uses for setup, lies a median
-9% and at most 65% above it (pin GATE of ``slgcp_1``), and whose lower bound,
-used for hold, lies a median 10% below it. The figures come from the report
-"Standard-cell Liberty of IHP SG13G2, revision comparison", which
-``scripts/liberty_diff.py`` writes.
+Sign-off reads the kit's standard-cell Liberty files, revision 0.1.4, and
+the flow reads the ORFS platform's, revision 0.1.3. For the 63 cells that
+the design uses or that repair may swap in, the two revisions have the same
+pins, arcs, functions, limits, areas and table templates, and only 8 of
+those cells have changed tables, by at most 4.2 ps of delay, 14.7 ps of
+transition and 2.7 ps of hold constraint at the slow corner. The difference
+that moves timing lies beyond the tables: revision 0.1.3 gives each input
+pin one capacitance, while 0.1.4 gives a range whose upper bound, which
+OpenSTA uses for setup, lies a median 9% and at most 65% above it (pin GATE
+of ``slgcp_1``), and whose lower bound, used for hold, lies a median 10%
+below it. The figures come from the report "Standard-cell Liberty of IHP
+SG13G2, revision comparison", which ``scripts/liberty_diff.py`` writes.
+
+That range prevents the flow from reading 0.1.4 for now. Closing-11, the
+one run that read it from synthesis on, stopped in the global-route stage:
+its hold repair at the 0.1 ns margin found 1,079 endpoints and spent over
+700 of its 869 buffers on two SRAM input pins whose slack did not move, and
+the incremental route ended in congestion. On the same tree-step database
+with 0.1.3 (run g13) the repair found 244 endpoints, put in 244 buffers and
+routed. The flow therefore keeps 0.1.3 with the margins that it has. On
+closing-9's final database the base ECO's extraction (0.1.3) and sign-off
+(0.1.4) read the same worst setup slack (+0.288 and +0.2882 ns), and on dev-14's
+placed database the worst hold slack differed by 0.004 ns, which the ECO's
+hold margin of 0.05 ns covers. The worst setup slack on the same placed
+database with ideal clocks was 0.115 ns lower with 0.1.4 (+0.571 against
++0.686 ns), a gap that the routed comparison of closing-9 did not show.
 
 Units
 -----

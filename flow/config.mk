@@ -24,10 +24,12 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_LARGE).gds \
                         $(SRAM_DIR)/gds/$(SRAM_SMALL).gds
 
 # Corners
-# The standard-cell Liberty files come from the kit (revision 0.1.4), as
-# sign-off reads them. The platform's copies are revision 0.1.3, which gives
-# every input pin one capacitance where the kit gives a range.
-STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The standard-cell Liberty files are the platform's (revision 0.1.3), while
+# sign-off reads the kit's (0.1.4), whose input capacitance is a range. On
+# closing-11's tree step the global-route stage's hold repair with 0.1.4
+# stalled on two SRAM pins and ended in congestion (869 buffers), and with
+# 0.1.3 it put in 244 and routed (run g13).
+STDCELL_LIB_DIR = $(PLATFORM_DIR)/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib \
