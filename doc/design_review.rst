@@ -790,5 +790,9 @@ following findings.
        0.1.3) and sign-off on the kit's (0.1.4), whose input capacitance is
        a range.
      - low
-     - The flow reads the kit's files by path.
-     - The revision comparison report; closing-11's ECO against sign-off.
+     - The flow read the kit's files by path in closing-11, whose
+       global-route hold repair then stalled on two SRAM pins (869 buffers,
+       congestion); with 0.1.3 on the same tree step it routed (run g13).
+       The flow keeps 0.1.3, and the specification gives the reason and the
+       measured difference.
+     - The revision comparison report; runs closing-11 and g13.

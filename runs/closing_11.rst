@@ -49,10 +49,22 @@ on dev-14 (Liberty 0.1.3, 768 endpoints, worst -0.188 ns) and 8 on dev-15
 (Liberty 0.1.4 on dev-14's placement, 821 endpoints, worst -0.043 ns), so
 neither the Liberty revision nor the SRAM margins alone explain it. Closing-11
 is the first run whose synthesis and placement read revision 0.1.4, so
-its netlist, placement and tree differ from every development run. A
-global-route stage on closing-11's tree-step database with the platform's
-Liberty (0.1.3), run g13, was started to separate the two (see the end of
-this record).
+its netlist, placement and tree differ from every development run. Run g13
+separates the two: the global-route stage alone (``make redo-grt``) on a
+copy of closing-11's tree-step database, with the flow reading the
+platform's Liberty (0.1.3) and otherwise the code of fe91dad::
+
+   [INFO RSZ-0046] Found 244 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 244 hold buffers.
+   Took 477 seconds: repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -verbose
+   Repair antennas...
+
+With 0.1.3 the same database had one endpoint under zero (-0.059 ns) and
+routed after the repair. The lower capacitance bound of 0.1.4, which
+OpenSTA uses for hold, put 1,079 endpoints under the 0.1 ns margin on this
+placement, and the repair stalled on two of them. Commit 90b0299 (after
+this run) returns the flow to 0.1.3 and states the reason in the
+specification ("Clocks and modes"); no closing run has built that state.
 
 What the attempt changed
 ------------------------
@@ -92,8 +104,9 @@ What the attempt changed
    * - Liberty revisions
      - The flow read 0.1.3 and sign-off 0.1.4, whose input capacitance is a
        range (``doc/liberty_0.1.3_0.1.4.txt``).
-     - The flow reads the kit's files (1621be3); in closing-11 from
-       synthesis on.
+     - The flow read the kit's files (1621be3) in closing-11, from synthesis
+       on, and its global-route stage stopped (above); after run g13 the flow
+       reads 0.1.3 again, with the reason in the specification.
 
 SRAM leads at closing-11's tree step
 ------------------------------------
