@@ -602,3 +602,12 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``closing_11.rst``
+   * - g13
+     - the global-route stage alone on a copy of closing-11's tree-step database with the platform's Liberty (0.1.3): 244 hold endpoints under the margin, 244 hold buffers, routed on to antenna repair (closing-11 with 0.1.4: 1,079 and 869, congestion)
+     -
+     -
+     - -0.059 (before repair)
+     -
+     -
+     -
+     - ``closing_11.rst``

@@ -66,9 +66,12 @@ global-route stage: its hold repair put in 869 buffers, over 700 of them on
 two SRAM input pins whose slack did not move (0.063 and 0.058 ns against the
 0.1 ns margin), and the incremental route then ended with congestion
 (GRT-0116). No level was built to the end or signed off, and no `--record`
-or `--release` was run. The code, the figures of this section and
-`signoff/pending` are those of commit fe91dad and the records after it,
-which change no flow file.
+or `--release` was run. On a copy of closing-11's tree-step database the
+same stage with the platform's Liberty (revision 0.1.3) put in 244 hold
+buffers and routed (run g13), so commit 90b0299 returns the flow to 0.1.3,
+with the reason in the specification ("Clocks and modes"). No closing run
+has built 90b0299; the figures of this section come from the runs that
+they name, and closing-11's code is that of fe91dad.
 
 Each target of the bases, with its best figure, its run and its cause:
 
@@ -95,10 +98,12 @@ What this attempt changed, each with the run that showed it:
   writes canonical paths, which removes closing-10's crash, and every ECO
   checks each tie wire and its round trip and stops with the net's name
   (`make ties-round-trip`, `make ties-round-trip-bad`; dev-14).
-- The flow reads the kit's standard-cell Liberty (revision 0.1.4), the one
-  that sign-off reads (`doc/liberty_0.1.3_0.1.4.txt`, written by
-  `scripts/liberty_diff.py`; specification, "Clocks and modes").
-  Closing-11 is the first run to synthesize and place with it.
+- The two standard-cell Liberty revisions are compared for the cells the
+  design uses (`doc/liberty_0.1.3_0.1.4.txt`, written by
+  `scripts/liberty_diff.py`). Closing-11 read the kit's revision 0.1.4, the
+  one that sign-off reads, from synthesis on, and stopped at global route;
+  the flow keeps 0.1.3, and the specification ("Clocks and modes") gives
+  the reason and the measured difference.
 - The tree step sets each SRAM early by its measured estimate error, and a
   late SRAM takes the tree net that brings it nearest its point
   (specification, "Clock tree"; dev-14's errors, closing-11's tree step).
@@ -212,6 +217,8 @@ What the third attempt changed, each with the run that showed it:
   a link to an empty folder under `/var/cache`, 8 flow threads, from 05:34
   UTC on 2026-12-24; stopped in A's global-route stage at 06:56
   (`runs/closing_11.rst`).
+- **g13**: the global-route stage alone on a copy of closing-11's tree-step
+  database with the platform's Liberty (`runs/closing_11.rst`).
 - **dev-14**: closing-10's flow (0447107) built again, with the new tie
   release from the detailed route on: the crash traced, the SRAM lead
   errors, round 1's slew miss (`runs/dev_14.rst`).
@@ -339,8 +346,10 @@ dev-w4) on an extraction; stepping A1's stop on the slew limit and B1;
 and `--record` and `--release` on the release 1.4 bases. Closed on
 development runs since closing-10: the ECO's crash (a Via2 written on a
 Metal1 path by the tie release, dev-14), with a round-trip check in every
-ECO that fails as it must on a broken wire; the flow's Liberty is the one
-that sign-off reads; each SRAM's lead margin at the tree step.
+ECO that fails as it must on a broken wire; each SRAM's lead margin at the
+tree step. The flow reads the platform's Liberty (0.1.3) and sign-off the
+kit's (0.1.4); the flow read 0.1.4 only in closing-11 (commit 90b0299 and
+the specification, "Clocks and modes").
 
 Closed: both revisions give SIGNOFF PASS on closing-5's build, with
 `--release` too, and every project check passes, the SRAM lead included.
