@@ -60,7 +60,8 @@ platform's Liberty (0.1.3) and otherwise the code of fe91dad::
    Repair antennas...
 
 With 0.1.3 the same database had one endpoint under zero (-0.059 ns) and
-routed after the repair. The lower capacitance bound of 0.1.4, which
+routed after the repair, and g13 went on through the route stage
+(``make redo-route``) to 0 detailed-route violations. The lower capacitance bound of 0.1.4, which
 OpenSTA uses for hold, put 1,079 endpoints under the 0.1 ns margin on this
 placement, and the repair stalled on two of them. Commit 90b0299 (after
 this run) returns the flow to 0.1.3 and states the reason in the
