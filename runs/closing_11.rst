@@ -61,7 +61,16 @@ platform's Liberty (0.1.3) and otherwise the code of fe91dad::
 
 With 0.1.3 the same database had one endpoint under zero (-0.059 ns) and
 routed after the repair, and g13 went on through the route stage
-(``make redo-route``) to 0 detailed-route violations. The lower capacitance bound of 0.1.4, which
+(``make redo-route``) to 0 detailed-route violations and into the base
+ECO (``make flow-eco``). Its start extraction read +0.291 ns setup and
++0.033 ns hold, the first start above the +0.15 ns target since closing-9
+(+0.333 ns). The SRAM margins measured on dev-14 did not carry over to this
+placement: the start extraction read 8 SRAMs late (``u_td0`` 0.082,
+``u_ts`` 0.092 ns the latest) and 7 early (``u_lb1`` 0.463 ns), mean lead
+0.252 ns. The ECO's pad step put 16 pads on six SRAMs, and in its second
+pass ``u_q0`` and ``u_q1`` read 0.534 and 0.533 ns of lead after one pad
+each, earlier than before it (0.299 and 0.324 ns); that was not traced.
+G13's round 1 had not ended when this record was written. The lower capacitance bound of 0.1.4, which
 OpenSTA uses for hold, put 1,079 endpoints under the 0.1 ns margin on this
 placement, and the repair stalled on two of them. Commit 90b0299 (after
 this run) returns the flow to 0.1.3 and states the reason in the

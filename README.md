@@ -84,11 +84,11 @@ Each target of the bases, with its best figure, its run and its cause:
 | block check, 0.21 um Metal2 from free pins | pass | pass; fails as it must on a wire 0.15 um beside a pin | dev-13c | |
 | floorplan check at the tree step and on the final database | pass | pass | dev-13c | |
 | tie wiring through hold and release | same shapes, no crash | three cycles with `design_is_routed`, extraction and DEF read-back: 279 nets the same; the check stops on a broken wire | dev-14 | closing-10's crash: a Via2 written on a Metal1 path, fixed in 1d28904 |
-| A's setup after the base ECO (extracted) | at least +0.15 ns (goal 0.03) | +0.078 ns (dev-13 +0.079; closing-9 +0.288) | dev-14 | one net routed 1,190 um round by the global-route stage's antenna repair (`runs/dev_setup.rst`); a repair after it stopped on DPL-0033 in dev-15 |
+| A's setup after the base ECO (extracted) | at least +0.15 ns (goal 0.03) | +0.078 ns (dev-13 +0.079; closing-9 +0.288); g13's ECO start on closing-11's placement with Liberty 0.1.3 reads +0.291 ns | dev-14, g13 | one net routed 1,190 um round by the global-route stage's antenna repair (`runs/dev_setup.rst`); a repair after it stopped on DPL-0033 in dev-15 |
 | A's hold after the base ECO (extracted) | at least 0 | +0.026 ns | dev-14 | |
 | ECO electrical report after each round | no pin over its limit | fails: `fanout30608` 1.39 ns after round 1, 0.78 ns after round 2 | dev-14 | a fanout split sized for no wire, and round 2 sizes with no margin |
 | clk_core skew, clock tree report | at most 0.6 ns | 0.541 ns | dev-w4 | |
-| mean SRAM lead, clock tree report | 0.20 to 0.25 ns | 0.172 ns, **fails** | dev-w4 | late SRAMs that a pad cannot help; closing-11's tree step left one SRAM late against nine before, but reached no extraction |
+| mean SRAM lead, clock tree report | 0.20 to 0.25 ns | 0.172 ns, **fails** | dev-w4 | late SRAMs that a pad cannot help; the margins measured on dev-14 left one SRAM late at closing-11's tree step, but on g13's extraction of that placement 8 SRAMs were late |
 | A1's pins over the slew limit before routing | 0 | 2 over 0.75 ns, 18 over the 0.6 ns target (closing-9 44); A1 stops | dev-w2 | spare buffers too far from the configuration unit's drivers |
 | revision B | SIGNOFF PASS | built on dev-13's A, ECO +0.359 ns setup, +0.016 ns hold; not judged | dev-13 | no final A in closing-10 or closing-11 |
 
@@ -451,7 +451,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make worst-paths` | the 20 worst setup paths at global route with the buffers on them |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
-`make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b84addd (the code of fe91dad) in 33.5 minutes beside closing-11's flow run; it took 18.8 minutes alone at 856a136. It took 14.5 minutes on this machine in a clean clone of commit 6cad69a, the patch's share included, and passed (later commits change only this README). It took 13 minutes at 896e321. It took 16.5 minutes at 47c0d24. It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
+`make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit 0e0e4f0 (the code of 90b0299) in 34.6 minutes beside run g13, and of b84addd (the code of fe91dad) in 33.5 minutes beside closing-11's flow run; it took 18.8 minutes alone at 856a136. It took 14.5 minutes on this machine in a clean clone of commit 6cad69a, the patch's share included, and passed (later commits change only this README). It took 13 minutes at 896e321. It took 16.5 minutes at 47c0d24. It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
 `make signoff` took about two hours (closing-5), and each `signoff run` on its
 build about a quarter of an hour. `build/` is a scratch
 folder and is never committed.
