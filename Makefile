@@ -35,7 +35,7 @@ early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # Test command of the README
-ci: model-test cases-check ci-function a1-ci flow-check early
+ci: model-test cases-check ci-function races a1-ci flow-check early
 
 include flow/flow.mk
 include flow/spares.mk
@@ -44,6 +44,7 @@ include flow/revb.mk
 include eco/a1.mk
 include flow/steppings.mk
 include flow/views.mk
+include tb/races.mk
 
 clean:
 	rm -rf build/flow build/revb build/views build/signoff

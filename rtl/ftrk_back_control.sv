@@ -485,12 +485,17 @@ module ftrk_back_control
       if (in_prepare) begin
         write_lane <= {4{4'(step - PREPARE_STEP)}};
       end
-      // Hold a record while the crossing is stopped. New records are only
-      // decided while it runs, so one record waits at most.
+      // Hold a frame-end record while the crossing is stopped. New records are
+      // only decided while it runs, so one record waits at most. A batch
+      // record is dropped instead, because the batch's steps run on while the
+      // crossing is stopped and decide no record: held, it would come out
+      // after the reset record ahead of a gap in its batch. A record waiting
+      // in BATCH is always the batch's own, since the batch starts only
+      // while the crossing runs, which writes any record held before it.
       if (prepare_ready || evict_record || frame_go) begin
         record_ready <= 1'b1;
         record_last <= frame_go;
-      end else if (record_running) begin
+      end else if (record_running || phase == BATCH) begin
         record_ready <= 1'b0;
       end
     end

@@ -90,8 +90,9 @@ module ftrk_config
   assign height_value = (word_data[8:0] < HEIGHT_MIN) ? HEIGHT_MIN : word_data[8:0];
 
   // Stage the packet's registers
-  // Staged values have no reset. The core reads a value only when its written
-  // bit is set, so a fabric reset that lands on a transfer can drop fields of
+  // Staged values have no reset. The core applies a value only when its
+  // written bit is set, and it reads that bit through one flip-flop per field
+  // (below), so a fabric reset that lands on a transfer can drop fields of
   // the packet but never corrupt one.
   cfg_all_t     staged;
   cfg_written_t written;
@@ -217,6 +218,22 @@ module ftrk_config
     end
   end
 
+  // Copy the written mask on the take edge
+  // A fabric reset clears the written bits asynchronously and can meet the
+  // take edge. Each field's bit is read there by this one flip-flop only, so
+  // the field is applied whole or not at all, and the pending registers below
+  // load one edge later from the copy. The staged values are still held then,
+  // for four fabric cycles after the fabric side sees the take.
+  cfg_written_t applied;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      applied <= '0;
+    end else begin
+      applied <= take ? written : '0;
+    end
+  end
+
   // Merge the packet into the pending settings
   // The front end samples pending_front on the same edge as the slots below,
   // with frame_accept high, so both halves change on one edge.
@@ -227,14 +244,14 @@ module ftrk_config
       pending_front.width <= RESET_WIDTH;
       pending_front.height <= RESET_HEIGHT;
       pending_front.fast_threshold <= RESET_FAST_THRESHOLD;
-    end else if (take) begin
-      if (written.width) begin
+    end else begin
+      if (applied.width) begin
         pending_front.width <= staged.width;
       end
-      if (written.height) begin
+      if (applied.height) begin
         pending_front.height <= staged.height;
       end
-      if (written.fast_threshold) begin
+      if (applied.fast_threshold) begin
         pending_front.fast_threshold <= staged.fast_threshold;
       end
     end
@@ -246,17 +263,17 @@ module ftrk_config
       pending_back.match_margin <= RESET_MATCH_MARGIN;
       pending_back.window_radius <= RESET_WINDOW_RADIUS;
       pending_back.miss_limit <= RESET_MISS_LIMIT;
-    end else if (take) begin
-      if (written.match_distance) begin
+    end else begin
+      if (applied.match_distance) begin
         pending_back.match_distance <= staged.match_distance;
       end
-      if (written.match_margin) begin
+      if (applied.match_margin) begin
         pending_back.match_margin <= staged.match_margin;
       end
-      if (written.window_radius) begin
+      if (applied.window_radius) begin
         pending_back.window_radius <= staged.window_radius;
       end
-      if (written.miss_limit) begin
+      if (applied.miss_limit) begin
         pending_back.miss_limit <= staged.miss_limit;
       end
     end

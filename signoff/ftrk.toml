@@ -42,6 +42,14 @@ to_ns = "workload_end_ns"
 [decks]
 extra_rules = false
 
+# A fabric reset swept across a batch's record steps, through the ports only
+# (the bench's own file says what it checks). It is also run on its own by
+# make batch-reset.
+[[extra_bench]]
+top = "ftrk_batch_reset_tb"
+files = ["tb/ftrk_batch_reset_tb.sv"]
+plusargs = []
+
 # Clock-domain crossings
 
 [[crossing]]
@@ -71,7 +79,7 @@ reason = "configuration request and acknowledge toggles, record crossing stop-an
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.staged", "u_config.written"]
-to = ["u_config.pending_back", "u_config.pending_front", "clknet_*__*_.GATE"]
+to = ["u_config.applied", "u_config.pending_back", "u_config.pending_front"]
 gated_by = ["u_config.u_request_sync"]
 reason = "a complete packet is held in the fabric domain until the core has taken it on the synchronized request toggle"
 

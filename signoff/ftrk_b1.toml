@@ -56,6 +56,14 @@ keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
 reason = "stepping B1 makes the ALL_TILES change on revision B's base layers from spare cells, with new wiring on Metal1 to Metal3 only"
 
+# A fabric reset swept across a batch's record steps, through the ports only
+# (the bench's own file says what it checks). It is also run on its own by
+# make batch-reset.
+[[extra_bench]]
+top = "ftrk_batch_reset_tb"
+files = ["tb/ftrk_batch_reset_tb.sv"]
+plusargs = []
+
 # Clock-domain crossings
 
 [[crossing]]
@@ -85,9 +93,9 @@ reason = "configuration request and acknowledge toggles, record crossing stop-an
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.staged", "u_config.written", "spare_*_flop_fabric_*"]
-to = ["u_config.pending_back", "u_config.pending_front", "clknet_*__*_.GATE", "spare_*_flop_core_*", "u_front.u_pixel_in.header_data"]
+to = ["u_config.applied", "u_config.pending_back", "u_config.pending_front", "spare_*_flop_core_*"]
 gated_by = ["u_config.u_request_sync"]
-reason = "a complete packet, DETECT_MODE included, is held in the fabric domain until the core has taken it on the synchronized request toggle; DETECT_MODE is held as a set bit and a clear bit of the written kind, which with its pending bit are spare flip-flops, the header data registers take those bits on the same take so that a frame gets ALL_TILES with the other settings, and an unused spare flip-flop (D tied low) starts no crossing"
+reason = "a complete packet, DETECT_MODE included, is held in the fabric domain until the core has taken it on the synchronized request toggle; DETECT_MODE is held as a set bit and a clear bit of the written kind, which with their core copies and the pending bit are spare flip-flops, the core copies take those bits on the take edge and the pending registers load from the copies one edge later, and an unused spare flip-flop (D tied low) starts no crossing"
 
 [[crossing]]
 scheme = "qualified"

@@ -54,6 +54,14 @@ keep = ["clock_tree", "logic", "placement", "pins", "outline"]
 except = ["trk_*", "port_in_trk_tready", "port_out_trk_*"]
 reason = "revision B moves the track-record pins (trk_*) to the north edge and each record port buffer (port_in_trk_tready and port_out_trk_* for the 66 outputs, named after their ports) beside its new pin"
 
+# A fabric reset swept across a batch's record steps, through the ports only
+# (the bench's own file says what it checks). It is also run on its own by
+# make batch-reset.
+[[extra_bench]]
+top = "ftrk_batch_reset_tb"
+files = ["tb/ftrk_batch_reset_tb.sv"]
+plusargs = []
+
 # Clock-domain crossings
 
 [[crossing]]
@@ -83,7 +91,7 @@ reason = "configuration request and acknowledge toggles, record crossing stop-an
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.staged", "u_config.written"]
-to = ["u_config.pending_back", "u_config.pending_front", "clknet_*__*_.GATE"]
+to = ["u_config.applied", "u_config.pending_back", "u_config.pending_front"]
 gated_by = ["u_config.u_request_sync"]
 reason = "a complete packet is held in the fabric domain until the core has taken it on the synchronized request toggle"
 

@@ -36,10 +36,10 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
    input  logic        frame_accept,
    input  logic [1:0]  frame_accept_tag,
    output back_cfg_t   back_cfg_slot0,
-@@ -92,7 +93,9 @@
-   // Stage the packet's registers
-   // Staged values have no reset. The core reads a value only when its written
-   // bit is set, so a fabric reset that lands on a transfer can drop fields of
+@@ -93,7 +94,9 @@
+   // Staged values have no reset. The core applies a value only when its
+   // written bit is set, and it reads that bit through one flip-flop per field
+   // (below), so a fabric reset that lands on a transfer can drop fields of
 -  // the packet but never corrupt one.
 +  // the packet but never corrupt one. DETECT_MODE has no staged value: its
 +  // bit is written as a set bit or a clear bit, so that its spare flip-flops,
@@ -47,7 +47,7 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
    cfg_all_t     staged;
    cfg_written_t written;
    logic         packet_ready;
-@@ -130,6 +133,10 @@
+@@ -131,6 +134,10 @@
          CFG_MATCH_MARGIN: written.match_margin <= 1'b1;
          CFG_WINDOW_RADIUS: written.window_radius <= 1'b1;
          CFG_MISS_LIMIT: written.miss_limit <= 1'b1;
@@ -58,37 +58,38 @@ diff -ruN a/rtl/ftrk_config.sv b/rtl/ftrk_config.sv
          default: ;
        endcase
      end
-@@ -227,6 +234,7 @@
+@@ -244,6 +251,7 @@
        pending_front.width <= RESET_WIDTH;
        pending_front.height <= RESET_HEIGHT;
        pending_front.fast_threshold <= RESET_FAST_THRESHOLD;
 +      pending_front.all_tiles <= RESET_ALL_TILES;
-     end else if (take) begin
-       if (written.width) begin
+     end else begin
+       if (applied.width) begin
          pending_front.width <= staged.width;
-@@ -237,6 +245,11 @@
-       if (written.fast_threshold) begin
+@@ -254,6 +262,11 @@
+       if (applied.fast_threshold) begin
          pending_front.fast_threshold <= staged.fast_threshold;
        end
-+      if (written.all_tiles_set) begin
++      if (applied.all_tiles_set) begin
 +        pending_front.all_tiles <= 1'b1;
-+      end else if (written.all_tiles_clear) begin
++      end else if (applied.all_tiles_clear) begin
 +        pending_front.all_tiles <= 1'b0;
 +      end
      end
    end
  
-@@ -262,6 +275,19 @@
+@@ -279,6 +292,20 @@
      end
    end
  
 +  // Give the pixel input the bit that the next edge leaves pending
-+  // Like the pending registers, it reads the fabric's written bits only
-+  // through take, while the packet is held.
++  // Like the pending registers, it reads only the core's copy of the written
++  // bits, so a fabric reset on the edge that accepts a header cannot reach
++  // the header's mask byte or its all-tiles bit.
 +  always_comb begin
-+    if (take && written.all_tiles_set) begin
++    if (applied.all_tiles_set) begin
 +      all_tiles_next = 1'b1;
-+    end else if (take && written.all_tiles_clear) begin
++    end else if (applied.all_tiles_clear) begin
 +      all_tiles_next = 1'b0;
 +    end else begin
 +      all_tiles_next = pending_front.all_tiles;
@@ -151,7 +152,7 @@ diff -ruN a/rtl/ftrk_pixel_in.sv b/rtl/ftrk_pixel_in.sv
 +  // Keep the frame's all-tiles bit from the accepting beat
 +  // The bit must already reach the header's first mask byte, so it is sampled
 +  // with accept, one edge before header_cfg. It is the pending bit's next
-+  // value, so that a take on that edge reaches the frame as it does for
++  // value, so that a packet applied on that edge reaches the frame as for
 +  // header_cfg and the back end's slots.
 +  assign all_tiles_now = accept ? all_tiles_next : header_all_tiles;
 +

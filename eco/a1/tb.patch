@@ -1,7 +1,7 @@
 diff -ruN a/tb/ftrk_take_reset_tb.sv b/tb/ftrk_take_reset_tb.sv
 --- a/tb/ftrk_take_reset_tb.sv
 +++ b/tb/ftrk_take_reset_tb.sv
-@@ -0,0 +1,185 @@
+@@ -0,0 +1,186 @@
 +// DETECT_MODE take under a fabric reset
 +
 +// The two registers that hold a DETECT_MODE write on the fabric side. The
@@ -117,10 +117,11 @@ diff -ruN a/tb/ftrk_take_reset_tb.sv b/tb/ftrk_take_reset_tb.sv
 +  endtask
 +
 +  // Apply ALL_TILES as 1
++  // The packet reaches the pending configuration one edge after the take.
 +  task automatic apply_all_tiles();
 +    write_detect_mode(1'b1);
 +    wait_take();
-+    @(negedge clk_core);
++    repeat (2) @(negedge clk_core);
 +    check_all_tiles("applied");
 +  endtask
 +
@@ -246,15 +247,16 @@ diff -ruN a/tb/ftrk_tb.sv b/tb/ftrk_tb.sv
        in_frame = 1'b1;
        frame_beat = 0;
        headers_epoch++;
-@@ -1016,6 +1028,27 @@
+@@ -1016,6 +1028,28 @@
      wait_core(64);
    endtask
  
 +  // Race a packet against the next header
 +  // The synchronizer takes the request on the first two core edges after it
-+  // leaves the fabric, and the take lands on the third. Lag 0 offers the header
-+  // so that it is sampled on the second, and the cycle that accepts it ends on
-+  // the take's edge. Each step of lag offers it one cycle later.
++  // leaves the fabric, the take lands on the third, and the packet reaches the
++  // pending configuration on the fourth. Lag 0 offers the header so that it is
++  // sampled on the third, and the cycle that accepts it ends on the fourth
++  // edge. Each step of lag offers it one cycle later.
 +  task automatic race_packet(input int lag);
 +    real request_ns;
 +    pix_tvalid = 1'b0;
@@ -264,7 +266,7 @@ diff -ruN a/tb/ftrk_tb.sv b/tb/ftrk_tb.sv
 +    push_packet();
 +    while (last_word_ns < 0.0) @(negedge clk_core);
 +    request_ns = last_word_ns + REQUEST_FABRIC_EDGES * fabric_period_ns;
-+    while ($realtime / 1ns < request_ns + core_period_ns * (0.5 + lag)) @(negedge clk_core);
++    while ($realtime / 1ns < request_ns + core_period_ns * (1.5 + lag)) @(negedge clk_core);
 +    if (lag >= 0) settings_now = settings_staged;
 +    else settings_after_header = 1'b1;
 +    staged_waiting = 1'b0;
@@ -274,7 +276,7 @@ diff -ruN a/tb/ftrk_tb.sv b/tb/ftrk_tb.sv
    // Queue a packet so that the next one follows its last word with no gap
    task automatic queue_packet();
      push_packet();
-@@ -1152,7 +1185,7 @@
+@@ -1152,7 +1186,7 @@
      if ($value$plusargs("cases=%s", case_dir)) ;
      if ($value$plusargs("seed=%d", count)) stall_seed = count;
      case (test_name)
@@ -283,7 +285,7 @@ diff -ruN a/tb/ftrk_tb.sv b/tb/ftrk_tb.sv
        "lanes": ready_mode = READY_BURSTS;
        "backpressure": ready_mode = READY_LONG;
        default: ready_mode = READY_ALWAYS;
-@@ -1200,6 +1233,13 @@
+@@ -1200,6 +1234,13 @@
            record_hold_left = int'(word[11:0]) * HOLD_UNIT_CYCLES;
            $display("[%0.1f ns] track port held low for %0d core cycles", $realtime / 1ns, record_hold_left);
          end
