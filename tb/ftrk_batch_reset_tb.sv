@@ -329,7 +329,7 @@ module ftrk_batch_reset_tb;
     trial(-1, 0);
     if (first_record_cycle < 0) begin
       $display("FAIL no NEW record in the trial without a reset");
-      $display("BATCH RESET FAIL");
+      $display("BENCH FAIL");
       $finish;
     end
     window_start = first_record_cycle - WINDOW_LEAD;
@@ -342,18 +342,18 @@ module ftrk_batch_reset_tb;
     $display("%0d trials: all six records after the reset record in %0d, a part in %0d, none in %0d",
              trials, suffix_all, suffix_part, suffix_none);
     if (errors == 0 && suffix_all > 0 && suffix_part > 0 && suffix_none > 0)
-      $display("BATCH RESET PASS");
+      $display("BENCH PASS");
     else if (errors == 0)
-      $display("BATCH RESET FAIL: the window did not reach every kind of cut");
+      $display("BENCH FAIL: the window did not reach every kind of cut");
     else
-      $display("BATCH RESET FAIL (%0d errors)", errors);
+      $display("BENCH FAIL: %0d errors", errors);
     $finish;
   end
 
   initial begin
     #(100ms);
     $display("FAIL watchdog");
-    $display("BATCH RESET FAIL");
+    $display("BENCH FAIL");
     $finish;
   end
 

@@ -37,4 +37,4 @@ take-race:
 
 # A fabric reset swept one core cycle at a time across a batch's record steps
 batch-reset:
-	$(call race_bench,batch_reset,ftrk_batch_reset_tb,BATCH RESET PASS)
+	$(call race_bench,batch_reset,ftrk_batch_reset_tb,BENCH PASS)
