@@ -60,8 +60,10 @@ First review
      - Corners at x = 100, 102, 104 and 106 during an 8-cycle load of a
        single-port queue were lost, or the load took 18 cycles, not 12.
      - medium
-     - Queue writes take priority, and the load is budgeted at ``2 * LANES +
-       2`` cycles.
+     - Queue writes take priority. The load fetches one candidate at a time,
+       each 4 cycles after its request or 5 behind a queue write: about 25
+       cycles at 6 lanes (at most about 31), so a batch every 299 cycles
+       (at most about 305) and 67 batches a band at worst.
      - Bench run ``overflow`` (corners every second pixel during loads).
        ``workload`` reports the batch figures.
    * - R6
@@ -796,3 +798,42 @@ following findings.
        The flow keeps 0.1.3, and the specification gives the reason and the
        measured difference.
      - The revision comparison report; runs closing-11 and g13.
+
+Fabric reset against the core side
+----------------------------------
+
+Two faults where a fabric reset meets the core side. Each bench below fails
+on the RTL before its mend and passes after it (run record races-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A fabric reset during a batch's record steps: the batch steps on
+       while the record crossing is stopped, so lanes in the stop write the
+       table but get no record, while the record decided just before the
+       stop is held and comes out after the reset record, ahead of the gap
+       (a lone NEW record of lane 4, lane 5's never).
+     - high
+     - The back end drops a batch record held when the crossing stops. The
+       records after the reset record are then a whole suffix of the batch.
+     - ``make batch-reset``, also an extra bench of sign-off: the reset swept
+       over 80 core cycles across the commit, 1 to 4 fabric cycles long.
+   * - Y2
+     - A fabric reset on the core edge that takes a packet: every pending
+       flip-flop read the asynchronously cleared written bit on that edge,
+       so a field could load part of the written value (MATCH_DISTANCE 64
+       written 255 could become 0x0F0). In steppings A1 and B1 the header's
+       first mask byte and its ALL_TILES bit read the same bits.
+     - high
+     - The core copies the written mask on the take edge, one flip-flop a
+       register, and loads the pending configuration from the copy one
+       edge later; A1's ALL_TILES paths read the copy too.
+     - ``make take-race``: the field's own flip-flops split over the take
+       edge as by the reset, for two fields of each half.

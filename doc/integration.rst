@@ -192,29 +192,12 @@ The two clocks are asynchronous to each other. Insertion delay and skew were
 measured by the project's clock tree report on revision A's closing-5
 database with the slow extraction (capacitance 1.12 times nominal) and the
 slow corner's cells, over the registers and macros. The core clock's tree is the scripted trunk of the
-specification's section "Clock tree". The
-timing models carry the latency inside their arcs and give the spread of the
-tree as its shortest and longest path (run views-r2):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk_core`` (ns)
-     - ``clk_fabric`` (ns)
-   * - slow
-     - 2.966 to 4.091
-     - 1.787 to 2.101
-   * - typical
-     - 1.860 to 2.556
-     - 1.136 to 1.324
-   * - fast
-     - 1.236 to 1.642
-     - 0.757 to 0.909
-
-Balance each clock pin of the block as a sink that already has this latency,
-so that your registers that exchange data with the block see the clock at the
-same time as the block's registers do.
+specification's section "Clock tree". The timing models carry the latency
+inside their arcs, and give each clock's spread as the clock tree paths of
+the release's models, shortest and longest. Balance each clock pin of the
+block as a sink that already has the latency of those paths, so that your
+registers that exchange data with the block see the clock at the same time
+as the block's registers do.
 
 Port budgets
 ~~~~~~~~~~~~

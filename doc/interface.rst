@@ -241,7 +241,7 @@ Batches
 ~~~~~~~
 
 The matcher takes candidates from the queue in order, in batches of exactly
-LANES candidates (8 in this build). A batch is shorter only when the entry
+LANES candidates (6 in this build). A batch is shorter only when the entry
 after its last candidate is its frame's end. A batch never mixes frames.
 Candidate ``i`` of a batch goes to lane ``i``. A batch starts only when the
 record FIFO has LANES free entries and the record crossing is running, so
@@ -323,8 +323,10 @@ before any candidate of the next frame is loaded. For each valid track:
   record.
 
 A frame whose header was not complete charges no misses. A track in an
-unchanged tile is not charged, so a still scene keeps its tracks. The frame's
-FRAME record follows its evictions.
+unchanged tile is not charged, so a still scene keeps its tracks. So is a
+track left outside the frame when WIDTH or HEIGHT is reduced. Mark its tile in
+the mask, or reset the core, to have it charged. The frame's FRAME record
+follows its evictions.
 
 Track records
 -------------
@@ -421,14 +423,17 @@ The FRAME fields count the frame's events and saturate at their widths:
    * - batch_cycles_max
      - 9
      - The longest that any batch of the frame held the table, in core
-       cycles, from its first table read to its last write
+       cycles, from its first table read to its last write. Every batch
+       holds the table for exactly ``256 + 10 + 2 + LANES`` cycles, so the
+       field is 274 in a frame with a batch and 0 in a frame without one.
 
 Configuration
 -------------
 
 A configuration packet is a sequence of 32-bit words ending with ``cfg_tlast``.
 Each word writes one register: bits 31:24 hold the address and bits 23:0 the
-value, right-aligned. Words with an unknown address are ignored. A later write
+value, right-aligned. Value bits above the register's listed bits are
+ignored. Words with an unknown address are ignored. A later write
 to the same address in one packet wins. A complete packet is passed to the core
 as one unit and merged into the pending configuration, changing only the
 registers that the packet wrote. ``cfg_tready`` is low from a packet's last
@@ -526,10 +531,15 @@ every track that no candidate matches is charged a miss.
        written 1 into 0 or a written 0 into 1.
 
 ALL_TILES follows the same rule as every other setting, and a frame sees one
-snapshot of the pending configuration. The boundary lies on the core clock
-edge that ends the cycle accepting the header's first beat. A packet that the
-core takes on that edge or earlier applies to the frame, ALL_TILES included,
-and a packet taken one edge later applies from the next frame.
+snapshot of the pending configuration. The core takes a packet on one edge,
+copying the packet's written-register mask into its own flip-flops, and loads
+the pending configuration from that copy on the next edge. The boundary lies
+on the core clock edge that ends the cycle accepting the header's first beat.
+A packet that reaches the pending configuration on that edge or earlier
+applies to the frame, ALL_TILES included, and one that reaches it an edge
+later applies from the next frame. A fabric reset that meets the take
+therefore drops a register's write or applies it whole, and the header
+accepted on the edge where the packet arrives sees one ALL_TILES value.
 
 Resets
 ------
@@ -550,21 +560,33 @@ their own domain. Clocks must run while a reset is asserted.
        discarded until ``pix_tuser``.
      - Records in the record FIFO are lost. A record on the port with
        ``trk_tvalid`` high stays until accepted. The next record is a FRAME
-       record with reset flags 01 and ``trk_tlast``, before any other.
-       ``cfg_tready`` is low until the core runs again. A packet already
+       record with reset flags 01 and ``trk_tlast``, before any other. A
+       record that the port loaded in the first three fabric cycles of the
+       reset can still come out ahead of it. ``cfg_tready`` falls within
+       four fabric cycles of the reset's assertion and stays low until the
+       core runs again. A packet already
        taken by the core is lost with the reset. A packet whose last word
        was accepted but that the core had not yet taken is applied after the
        reset.
    * - ``rst_fabric_n`` alone
      - Tracks, queue and applied configuration are kept. No batch and no frame
        end starts while the record crossing is stopped, so corners may be
-       dropped if the stop is long.
+       dropped if the stop is long. A batch that the stop meets still writes
+       the table; its records decided while the crossing is stopped are
+       lost, as is the one decided in the cycle before the stop. A packet that the core takes as the
+       reset is asserted sets each register whole or leaves it unchanged.
      - Output register, record FIFO and configuration parser cleared. A
        partial packet is lost. The first record after the reset is a FRAME
-       record with reset flags 10.
+       record with reset flags 10. Records are lost only ahead of it: the
+       records of a batch that come after it are the batch's last ones, in
+       lane order, with none missing between them.
    * - Both
      - As above
-     - The first record is a FRAME record with reset flags 11.
+     - When one reset comes before the record of the other has been
+       accepted, both are reported, in one FRAME record with flags 11 or in
+       two records, 10 then 01. A fabric reset within two core cycles after
+       the port accepts a record with reset flag 01 can report that core
+       reset again, with flags 11.
 
 The record crossing is stopped while either domain is in reset. Before its
 pointers are cleared, the reading side stops loading the output register
@@ -600,7 +622,11 @@ Where requests meet
 Throughput
 ----------
 
-A batch holds the table for ``256 + 10 + 2 + LANES`` cycles at most, 276 at 8
-lanes, and a candidate load takes at most ``2 * LANES + 2`` cycles. One batch
-every 302 cycles gives 67 batches in a 32-line band of 640 pixels, against the
-64 required for 64 corners per lane.
+A batch holds the table for ``256 + 10 + 2 + LANES`` cycles, 274 at 6 lanes.
+The matcher loads a batch's candidates one at a time: each request waits for
+the previous candidate, which arrives 4 core cycles after its request, or 5
+when a queue write takes the cycle. A load of 6 candidates therefore takes
+about 25 cycles (at most about 31), and under sustained load a batch starts
+about every 299 cycles (at most about 305). A 32-line band of 640 pixels
+lasts 20,480 cycles, which gives 68 batches (67 at worst) against the 64
+required for 64 corners per lane.

@@ -222,17 +222,19 @@ netlist then holds ``prepare_write``, ``in_end_record`` and the four
 
 Commit gathers the lane results in one cycle and decides ownership in exactly
 one cycle across all lanes. It then writes at most one entry a lane. A batch
-therefore holds the table for ``256 + 10 + 2 + LANES`` cycles at most, 276 at
-8 lanes and 278 at 10, inside the 280-cycle limit.
+therefore holds the table for ``256 + 10 + 2 + LANES`` cycles, 274 at 6 lanes
+(278 at the plan's 10), inside the 280-cycle limit.
 
 Throughput
 ~~~~~~~~~~
 
-Queue writes take priority over loads, and NMS accepts at most one corner
-every second pixel, so a load of LANES candidates takes at most ``2 * LANES +
-2`` cycles (18 at 8 lanes). A batch and its load take 294 cycles at 8 lanes
-and 302 at 10. A 32-line band of 640 pixels lasts 20,480 cycles, which gives
-69 batches at 8 lanes (67 at 10) against the 64 needed for 64 corners per
+Queue writes take priority over loads. The matcher loads a batch's candidates
+one at a time: each request waits for the previous candidate, which arrives 4
+core cycles after its request, or 5 when a queue write takes the cycle. A load
+of LANES candidates takes about ``4 * LANES + 1`` cycles, 25 at 6 lanes (at
+most about 31), so under sustained load a batch starts about every 299 cycles
+(at most about 305). A 32-line band of 640 pixels lasts 20,480 cycles, which
+gives 68 batches (67 at worst) against the 64 needed for 64 corners per
 lane. The queue absorbs bursts, and two entries are kept for frame ends.
 
 Memories and word layouts
@@ -343,12 +345,22 @@ synchronizer in its own domain. ``test_mode`` bypasses both synchronizers, so
 that scan controls every reset pin.
 
 Configuration crosses from the fabric to the core as a held bundle qualified
-by a synchronized toggle. Records cross from the core to the fabric through a
+by a synchronized toggle. A fabric reset clears the bundle's written-register
+mask asynchronously and can meet the core edge that takes it, so the core
+reads that mask on the take edge through one flip-flop a register
+(``u_config.applied``) and loads the pending configuration from the copy one
+edge later, while the staged values are still held. Each register is then
+applied whole or not at all. Records cross from the core to the fabric through a
 16-deep asynchronous FIFO with Gray pointers. A reset of either domain stops
 the record crossing. The reading side first stops loading the output register,
 through a synchronizer, and each side then clears its own pointers
 synchronously to its own clock. The output register is cleared only by the
-fabric reset, so a record on the port stays until it is accepted.
+fabric reset, so a record on the port stays until it is accepted. A batch's
+steps run on while the crossing is stopped and decide no record, so the back
+end drops a batch record decided in the cycle before the stop instead of
+holding it: the batch's records that follow the reset record are then its
+last ones, with none missing between them. A frame-end record waits for the
+crossing and is held.
 
 Crossings are bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` of at most 7.5 ns with ``set_false_path -hold``. No
@@ -908,8 +920,8 @@ buffers and ties aside, comes nearest 33,000. Each lane costs about 3,300
 cells, and the full design mapped to 49,400 cells at 8 lanes and 42,800 at 6
 (plain Yosys and ABC mapping, no clock gating). LANES is therefore 6, the
 lowest the plan allows. At 6 lanes a batch holds the table for 274 cycles and
-a load takes at most 14, so 71 batches fit in a 32-line band against the 64
-needed, and the two lanes fewer than planned cost no throughput margin that
+a load takes about 25 (at most about 31), so 68 batches fit in a 32-line band
+(67 at worst) against the 64 needed, and the two lanes fewer than planned cost no throughput margin that
 the requirement needs.
 
 The flow's synthesis (``flow/synth.tcl``, run synth-lanes in ``runs/``) gives:
@@ -1666,7 +1678,7 @@ mask slot, and the detector and the miss sweep read them through their
 existing paths. No back-end copy of the bit exists, so no path from track
 state to the commit decision changes.
 
-The patch adds four registers, listed below with their names in the patched
+The patch adds six registers, listed below with their names in the patched
 synthesis netlist. Every one has an asynchronous reset to 0 on its domain's
 reset, as every spare flip-flop does.
 
@@ -1682,6 +1694,12 @@ reset, as every spare flip-flop does.
    * - clear bit (``written.all_tiles_clear``)
      - ``u_config.written[7]``
      - fabric
+   * - core copy of the set bit (``applied.all_tiles_set``)
+     - ``u_config.applied[8]``
+     - core
+   * - core copy of the clear bit (``applied.all_tiles_clear``)
+     - ``u_config.applied[7]``
+     - core
    * - pending bit (``pending_front.all_tiles``)
      - ``u_config.pending_front[27]``
      - core
@@ -1692,20 +1710,23 @@ reset, as every spare flip-flop does.
 DETECT_MODE has no staged value. A write of 1 sets the set bit and clears the
 clear bit, and a write of 0 does the opposite, so the last write of a packet
 counts. Both bits clear at a fabric reset and when the packet is taken, like
-the other written bits. At a take the set bit writes 1 to the pending bit and
-the clear bit writes 0. A fabric reset that reaches the two flip-flops at
+the other written bits. The take edge copies them into the core, and one edge
+later the copy of the set bit writes 1 to the pending bit and the copy of the
+clear bit writes 0. A fabric reset that reaches the two flip-flops at
 different times during a take can therefore only drop the write, and never
 applies 0 where the host wrote 1. A staged bit would need a spare flip-flop
 with a reset, and such a bit cleared ahead of its written bit gives exactly
 that fault.
 
 The configuration unit gives the pixel input the value that the pending bit
-takes at the next edge (1 or 0 on a take with the set or clear bit, the
-pending bit otherwise), and the frame's bit is taken from it at the beat that
-accepts the header. A take on the edge after that beat, which gives the frame
-every other setting of the packet, then gives it ALL_TILES too, and the
-header data registers take the set and clear bits under the same crossing
-rule as the pending configuration.
+takes at the next edge (1 or 0 when the core's copy of the set or clear bit
+is set, the pending bit otherwise), and the frame's bit is taken from it at
+the beat that accepts the header. A packet that reaches the pending
+configuration on the edge after that beat, which gives the frame every other
+setting of the packet, then gives it ALL_TILES too. The header data registers
+and the frame's bit read only core flip-flops, so a fabric reset on that edge
+cannot give part of the header's first mask byte one value and the frame's
+bit another.
 
 ``make a1-take-reset`` checks the reset case with its own bench, because the
 sign-off bench may not reach into the design. With ALL_TILES at 1, a packet

@@ -611,3 +611,21 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``closing_11.rst``
+   * - races-1
+     - make races on fbe19d5's RTL and on d71a9f1's: batch-reset fails on the old RTL at 5 of 80 start cycles and take-race at 4 of 8 checks; both pass on the mended RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``races_1.rst``
+   * - func-5
+     - sign-off's function checks on fbe19d5 with batch-reset as an extra bench: bench 16 of 16, lines 99.0%, branches 96.3%, mutants 26 of 30 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``races_1.rst``
