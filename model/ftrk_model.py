@@ -58,8 +58,11 @@ CIRCLE = [
 POWER_UP_CYCLES = 300
 CORE_RESET_CLEAR_CYCLES = 256 + 8
 CORNER_LATENCY = 12
-BATCH_PERIOD = 302
-BATCH_LOAD = 2 * LANES + 2
+# A load fetches one candidate at a time, 4 core cycles after its request or
+# 5 behind a queue write, and a batch holds the table for BATCH_HOLD cycles
+# and ends with one idle cycle: 299 cycles a batch at 6 lanes, 305 at most.
+BATCH_PERIOD = 5 * LANES + 1 + 256 + 10 + 2 + LANES
+BATCH_LOAD = 5 * LANES + 1
 BATCH_HOLD = 256 + 10 + 2 + LANES
 SWEEP_CYCLES = 256 + 30
 SWEEP_WRITE_CYCLES = 1
