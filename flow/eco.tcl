@@ -391,6 +391,32 @@ proc eco_stronger_master {master} {
   return NULL
 }
 
+# Read the data slew limit from the constraints
+proc eco_slew_limit {} {
+  set file [open $::env(FLOW_SDC)]
+  set text [read $file]
+  close $file
+  set found [regexp -all -inline -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text]
+  if {[llength $found] != 2} {
+    error "eco: $::env(FLOW_SDC) has no single set_max_transition on the design"
+  }
+  return [lindex $found 1]
+}
+
+# Tighten the design's slew limit by the ECO's slew margin, or restore it
+# Round 2 sizes drivers against the extracted wires, and a driver sized just
+# under the limit can end over it once its net is routed again: on dev-14 a
+# buf_2 sized so read 0.78 ns against 0.75 after round 2's routes. Sizing and
+# buffering therefore work to the limit less the margin.
+proc eco_slew_target {tight} {
+  set limit [eco_slew_limit]
+  if {$tight} {
+    set limit [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  }
+  set_max_transition $limit [current_design]
+  puts [format "eco: design slew limit %.3f ns" $limit]
+}
+
 # Size up the drivers of nets over a limit on the extracted wires
 # A sized driver keeps its net's extracted wire, so that each pass is timed
 # as routed.
@@ -672,11 +698,13 @@ if {$eco_round == 1} {
   # The second round times every wire as routed, so a driver is sized up
   # until its net passes, and only a driver of the strongest size gets a
   # buffer. Setup is repaired by sizing alone, so that no net is split.
+  eco_slew_target 1
   eco_size_drivers 4
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -verbose
   eco_size_drivers 2
   eco_buffer_drivers
+  eco_slew_target 0
 
   # Repair hold on the buffered paths
   # A buffer takes the slow edge off a path, and on closing-3's database one
