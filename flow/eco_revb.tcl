@@ -328,13 +328,68 @@ foreach {name port} $port_buffers {
 }
 legalize $start_cells
 
+# Split the held loads off the long output record nets
+# An output record net can also feed a held pin, such as the next scan
+# flip-flop's SCD. With its port buffer on the north edge the net is long,
+# and repair stopped with RSZ-3006 when it buffered the net together with
+# the held pin (closing-12: net12102 of trk_tdata[53], with trk_tdata[47]'s
+# SCD). A buffer beside the driver therefore takes over the port buffer, so
+# that the held pin keeps a short net and repair works on the buffer's net.
+set dbu [$::block getDbUnitsPerMicron]
+set split_buffers [dict create]
+foreach name [dict keys $record_nets] {
+  set net [$::block findNet $name]
+  set driver ""
+  set held_loads 0
+  set free_loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[$term isInputSignal]} {
+      if {[dict exists $port_buffers [[$term getInst] getName]]} {
+        lappend free_loads $term
+      } else {
+        incr held_loads
+      }
+    }
+  }
+  if {$driver eq "" || !$held_loads || ![llength $free_loads]
+      || [dict exists $port_buffers [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set far 0
+  foreach term $free_loads {
+    lassign [[$term getInst] getLocation] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > 100 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set pins [lmap term $free_loads {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+    -buffer_name revb_split -net_name revb_split_net
+  set inner [[lindex $free_loads 0] getNet]
+  dict set record_nets [$inner getName] 1
+  foreach term [$inner getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set split_buffers [[$term getInst] getName] 1
+    }
+  }
+}
+puts "eco_revb: [dict size $split_buffers] long output record nets split from their held loads"
+
 # Buffer and size the record nets
 # Every other net and cell is held with dont_touch, so that repair works on
 # the record nets alone. The marks are taken off again before writing.
 estimate_parasitics -placement
 set held_cells {}
 foreach inst [$::block getInsts] {
-  if {![dict exists $port_buffers [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $port_buffers [$inst getName]] && ![dict exists $split_buffers [$inst getName]]
+      && ![$inst isDoNotTouch]} {
     lappend held_cells [$inst getName]
     $inst setDoNotTouch 1
   }

@@ -153,3 +153,15 @@ slow-nets-b:
 	$(MAKE) --no-print-directory slow-nets SLOW_NETS_ODB=$(REVB_RESULTS)/6_final.odb \
 	  SLOW_NETS_SPEF=build/signoff/ftrk_revb/parasitics/slow_1p08V_125C.spef SLOW_NETS_OUT=build/records/slow_nets_b.tsv \
 	  SLOW_NETS_MORE="$(if $(wildcard $(FLOW_RESULTS)/6_final.odb),revision_a=$(FLOW_RESULTS)/6_final.odb)"
+
+# Write the tie wiring of the routed database again, then finish and GDS
+# For a database whose ECO released its ties with the release before the
+# merged-geometry form (flow/ties_rewrite.tcl). A new build needs no such
+# stage, because every release since writes that form.
+.PHONY: flow-ties-rewrite
+flow-ties-rewrite:
+	test -f $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/ties_rewrite.tcl RUN_LOG_NAME_STEM=5_5_ties_rewrite
+	grep -q "^ties rewrite: written" $(FLOW_WORK)/logs/ihp-sg13g2/ftrk/base/5_5_ties_rewrite.log
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds

@@ -1906,60 +1906,36 @@ proc spares::release_ties {} {
     if {![$net isSpecial] || ![llength [$net getSWires]]} {
       continue
     }
-    set paths {}
-    foreach swire [$net getSWires] {
-      lappend paths {*}[swire_paths [$swire getWires]]
-    }
-    set paths [lsort -unique [lmap path $paths {canonical_path $path}]]
-
-    # Write each via once
-    # Branches share the tie's via and often a Via2, and a cut drawn twice
-    # reads as a Cut Short of the net with itself (dev-13, 256 on Via1 and
-    # 497 on Via2), so a via that stands already splits its path there.
-    set placed [dict create]
-    set written {}
-    foreach path $paths {
-      lassign $path layer stations
-      set part {}
-      set part_layer $layer
-      foreach station $stations {
-        lassign $station x y via
-        if {$via ne ""} {
-          set key [list $x $y $via]
-          set far [via_far_layer $via $layer]
-          if {[dict exists $placed $key]} {
-            lappend part [list $x $y ""]
-            lappend written [list $part_layer $part]
-            set part [list [list $x $y ""]]
-            set part_layer $far
-            set layer $far
-            continue
-          }
-          dict set placed $key 1
-          set layer $far
-        }
-        lappend part $station
-      }
-      lappend written [list $part_layer $part]
-    }
-    set written [lsort -unique [lmap path $written {
-      expr {[llength [lindex $path 1]] > 1 || [lindex $path 1 0 2] ne "" ? [canonical_path $path] : [continue]}}]]
-
+    # Write the merged geometry, one path a straight run and one a via
+    # Branches share runs and vias, and paths that repeat a shared run or
+    # end on another path's via read to the extractor as a loop that it
+    # cuts: in closing-12, 38 tie nets lost pins from their parasitics so.
+    # Each run of a layer is written once, as its two ends, and each via
+    # once, as the detailed router writes its segments. A cut drawn twice
+    # reads as a Cut Short of the net with itself (dev-13).
+    lassign [held_geometry $net] vias lines
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
-    foreach path $written {
-      lassign $path layer stations
+    foreach line $lines {
+      lassign $line layer direction at low high
       $encoder newPath [$tech findLayer $layer] FIXED
-      foreach station $stations {
-        lassign $station x y via
-        $encoder addPoint $x $y
-        if {$via ne ""} {
-          $encoder addTechVia [$tech findVia $via]
-        }
+      if {$direction eq "v"} {
+        $encoder addPoint $at $low
+        $encoder addPoint $at $high
+      } else {
+        $encoder addPoint $low $at
+        $encoder addPoint $high $at
       }
+    }
+    foreach via $vias {
+      lassign $via name x y
+      set tech_via [$tech findVia $name]
+      $encoder newPath [$tech_via getBottomLayer] FIXED
+      $encoder addPoint $x $y
+      $encoder addTechVia $tech_via
     }
     $encoder end
     foreach swire [$net getSWires] {

@@ -422,7 +422,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases up to date, `signoff` on lock, design, bench, coverage and mutants, the patch's model tests, cases and testbench, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, generated cases up to date, `signoff` on lock, design, bench, coverage and mutants, the fabric reset benches, the patch's model tests, cases and testbench, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make bench` | the twelve testbench runs through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/flow/` |
@@ -432,6 +432,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make a1`, `make b1` | stepping A1 or B1 by metal-only ECO on revision A's or B's final database, into `build/a1/` or `build/b1/` (A1 stopped before routing on closing-9's A; builds on closing-6's bases) |
 | `make a1-precheck-stop` | shows the ECO's held-layer precheck stopping on a bad input |
 | `make a1-timing-stop` | shows the ECO's timing estimate stopping on the spare choice by distance alone |
+| `make races` (`make batch-reset`, `make take-race`) | the fabric reset benches: a fabric reset swept over a batch's record steps, and a configuration take raced by a fabric reset with a field's flip-flops split over the edge (`RACE_SRC` runs them on another tree's RTL) |
 | `make a1-take-reset` | races a fabric reset against the core's take of DETECT_MODE, with each written bit forced clear first |
 | `make a1-function`, `make a1-ci` | the patched testbench, coverage and mutants, and the patch's share of CI |
 | `make spares-bad` | shows the floorplan check failing on a placed database with one spare island removed |
