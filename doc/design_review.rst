@@ -837,3 +837,39 @@ on the RTL before its mend and passes after it (run record races-1).
        edge later; A1's ALL_TILES paths read the copy too.
      - ``make take-race``: the field's own flip-flops split over the take
        edge as by the reset, for two fields of each half.
+
+After closing-12
+----------------
+
+Closing-12 built the mended RTL through revision A's ECO with no routing,
+DRC or LVS miss, and two faults of the flow showed on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The tie release wrote one path a branch and split a path at a via
+       written already, so paths repeated shared runs and ended on other
+       paths' vias. The extractor read loops there and cut them: 38 tie
+       nets had pins missing from sign-off's parasitics (120 pins in the
+       ECO's own report), although the shapes were whole (LVS passed).
+     - high
+     - The release writes the merged geometry, one path a straight run and
+       one a via, each once. ``make flow-ties-rewrite`` writes a routed
+       database's ties again and checks that their shapes stay.
+     - Sign-off's ``parasitics``; the round-trip check in every ECO; the
+       ECO's electrical report.
+   * - Z2
+     - Revision B's ECO stopped with RSZ-3006: repair buffered a long output
+       record net (``trk_tdata[53]`` to its port buffer on the north edge)
+       together with a held load on it, the next scan flip-flop's SCD.
+     - high
+     - A buffer beside the driver takes over the port buffer before repair,
+       so the held pin keeps a short net and repair works on the buffer's.
+     - Revision B's build and its ``frozen`` check.

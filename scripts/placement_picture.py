@@ -235,6 +235,8 @@ for net_name, driver, loads in nets:
 islands = {}
 spare_roles = {}
 spare_wires = []
+used_spares = set()
+opened_gates = set()
 if spares_mode:
     roles = {}
     wires = []

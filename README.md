@@ -11,13 +11,57 @@ revisions are delivered: revision A, and revision B, made by ECO on routed A,
 which moves the track-record port to the north edge and tightens two port
 budgets.
 
-| Revision A (run closing-5) | Revision B (run closing-5) |
+| Revision A (run closing-12) | Revision B (run closing-12) |
 |---|---|
 | ![Revision A: line buffers west, front end, matcher column, back end with TS and QC against the east edge](runs/layout_a.png) | ![Revision B: the same layout with the track-record pins on the north edge](runs/layout_b.png) |
 
-![Revision A's placement from closing-5: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
+![Revision A's placement from closing-12: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
+
+## Closing-12: the fabric reset mends laid out and signed off
+
+Run closing-12 (`runs/closing_12.rst`) lays out the RTL that mends two
+fabric reset faults (specification, "Resets and crossings"; design review
+rows Y1 and Y2):
+
+- a batch record held when the record crossing stops is dropped, so the
+  records after a fabric reset record are a whole suffix of the batch;
+- the core copies a packet's written-register mask on the take edge and
+  loads the pending configuration from the copy one edge later, so a fabric
+  reset on the take edge applies each register whole or not at all.
+
+`make races` shows both faults on the RTL of d71a9f1 and passes on the
+mended RTL (run record races-1). Sign-off's function checks pass with the
+batch sweep as an extra bench (func-5: 26 of 30 and 17 of 20 mutants,
+lines 99.0%, branches 96.3%).
+
+Closing-12 is one `make signoff` in a clean clone of commit fbe19d5 (8 flow
+threads, from 17:38 UTC on 2026-12-24) to the end of revision A's base ECO.
+Two faults of the flow then stopped sign-off (review rows Z1 and Z2), and
+commit b021ed3 fixed both; the build went on in the same clone at b021ed3
+from the stage that changed: `make flow-ties-rewrite` wrote A's tie wiring
+again with the same shapes, and `make revb` built B from that A. Sign-off,
+`--record` and `--release` ran on that build at b021ed3, and the recorded
+figures are in `runs/signoff.csv`.
+
+| target | limit | revision A (closing-12) | revision B (closing-12) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks | see below |
+| setup, slow corner | at least 0; target +0.15 ns | +0.353 ns, met | +0.353 ns |
+| hold, every corner | at least 0 | +0.036 ns | +0.036 ns |
+| routing, DRC, LVS, antenna, parasitics | pass | pass | pass |
+| frozen parts of B | pass | | pass (106 cells added, 69 moved: 0.3% of A's) |
+| clk_core skew, insertion (own report, slow) | 0.6 ns, 3.0 ns | 0.512 ns, 2.913 ns | frozen from A |
+| mean SRAM clock lead (own report, slow) | 0.20 to 0.25 ns | **0.151 ns, fails** (`u_q0`, `u_q1` late) | 0.152 ns, fails |
+| idle power (own script) | at most 15% of full load | 9.7% | 9.7% |
+| views, four-state, scan flush, floorplan, block check, tie round trip | pass | pass | pass |
+| power | from the workload run | 101.83 mW | 101.83 mW |
+| size | about 33,000 cells | 49,346 cells at synthesis (sign-off's count) | same netlist |
+| steppings A1, B1 | built and signed off | **not built**: A1's ECO stops on its slew estimate (7 pins over the Liberty limit, worst 0.965 ns) | B1 not built |
 
 ## Release 1.3
+
+Release 1.3 was the signed-off release until closing-12; this section is
+kept as it was written for it.
 
 Release 1.3 is the commit whose message begins "Release 1.3". Its layouts
 come from run closing-5, one `make signoff` from a clean checkout of commit
@@ -50,6 +94,9 @@ placer put in, and the exception names no placer instance (revision B's
 frozen check passed so in dev-s2).
 
 ## Release 1.4 bases: missed after six attempts (runs closing-11 and closing-9)
+
+This section and the two after it were written before closing-12, whose
+build the sections above describe.
 
 Release 1.4 was to be revisions A and B with spare pins kept clear of base
 wiring under routing obstructions, the spare ties' own wiring drawn and
@@ -213,6 +260,14 @@ What the third attempt changed, each with the run that showed it:
 
 ## Runs behind the figures
 
+- **closing-12**: one `make signoff` in a clean clone of fbe19d5, `build/`
+  a link to an empty folder under `/var/cache`, 8 flow threads, from 17:38
+  UTC on 2026-12-24, to the end of A's ECO (19:30); then in the same clone
+  at b021ed3 `make flow-ties-rewrite`, `make revb`, `signoff run` for A and
+  B, `--record` for both and `--release` (`runs/closing_12.rst`).
+- **races-1**, **func-5**: the fabric reset benches on the old and the
+  mended RTL, and sign-off's function checks (`runs/races_1.rst`).
+
 - **closing-11**: one `make signoff` in a clean clone of fe91dad, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads, from 05:34
   UTC on 2026-12-24; stopped in A's global-route stage at 06:56
@@ -293,7 +348,7 @@ What the third attempt changed, each with the run that showed it:
 `runs/runs.rst` has the run table; `runs/signoff.csv` has the recorded
 sign-off figures, renewed from closing-5's build.
 
-## Targets and results
+## Targets and results of release 1.3
 
 All figures are from closing-5 (commit 6e33e07) unless the row says
 otherwise.
@@ -332,24 +387,29 @@ otherwise.
 
 ## Status
 
-Release 1.3 (closing-5, commit 6e33e07) is the current release. The
-release 1.4 bases closed as missed after closing-11 (commit fe91dad,
-`runs/closing_11.rst`), none of which touches release 1.3. Open, each in
-`signoff/pending` with its figure and run: the global-route stage's hold
-repair that stalled on two SRAM input pins and ended in congestion
-(closing-11); sign-off of A and B on one closing run (routing, DRC and LVS
-pass only on development runs, dev-13 and dev-13c); the base ECO's round 1
-slew miss on a fanout split (dev-14); A's setup target (+0.078 ns on
-dev-14 against +0.15, one detoured net after the global-route stage's
-antenna repair); the clock tree report's mean SRAM lead (0.172 ns in
-dev-w4) on an extraction; stepping A1's stop on the slew limit and B1;
-and `--record` and `--release` on the release 1.4 bases. Closed on
-development runs since closing-10: the ECO's crash (a Via2 written on a
-Metal1 path by the tie release, dev-14), with a round-trip check in every
-ECO that fails as it must on a broken wire; each SRAM's lead margin at the
-tree step. The flow reads the platform's Liberty (0.1.3) and sign-off the
-kit's (0.1.4); the flow read 0.1.4 only in closing-11 (commit 90b0299 and
-the specification, "Clocks and modes").
+Figures of this section come from run closing-12 (`runs/closing_12.rst`):
+`make signoff` of fbe19d5 to A's ECO, then A's ties written again and B
+built at b021ed3, and sign-off at b021ed3 with the recorded figures of the
+commit that adds `runs/signoff.csv`.
+
+Closed: issue 42's two fabric reset faults (RTL, benches that fail on the
+old RTL, documents); revisions A and B of that RTL laid out with no
+routing, DRC or LVS miss, and `signoff` gives **SIGNOFF PASS** for A with
+`--release` and for B with `--record` (B's `--release` run: see the run
+record); A's setup target (+0.353 ns against +0.15); the global-route
+stage's hold repair (74 buffers, no congestion); the tie nets' parasitics
+(the release writes each run and via once); B's ECO stop on a long record
+net with a held scan load.
+
+Open, each in `signoff/pending` with its figure and run: the SRAMs' mean
+clock lead on A and B (0.151 ns against 0.20 to 0.25 at the slow corner,
+`u_q0` and `u_q1` late after their pads, not traced); steppings A1 (its ECO
+stops on its slew estimate, worst 0.965 ns) and B1 (not built), with their
+checks; the base ECO's round 1 still ends with pins over the slew limit,
+which round 2 repairs. Release 1.3 (closing-5, commit 6e33e07) remains
+buildable from its commit.
+
+### Status of release 1.3 and the runs after it
 
 Closed: both revisions give SIGNOFF PASS on closing-5's build, with
 `--release` too, and every project check passes, the SRAM lead included.
@@ -452,7 +512,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make worst-paths` | the 20 worst setup paths at global route with the buffers on them |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
-`make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit 0e0e4f0 (the code of 90b0299) in 34.6 minutes beside run g13, and of b84addd (the code of fe91dad) in 33.5 minutes beside closing-11's flow run; it took 18.8 minutes alone at 856a136. It took 14.5 minutes on this machine in a clean clone of commit 6cad69a, the patch's share included, and passed (later commits change only this README). It took 13 minutes at 896e321. It took 16.5 minutes at 47c0d24. It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
+`make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b021ed3 in 20.9 minutes beside closing-12's sign-off runs, and of 8b5a94f (the code of fbe19d5) in 20.6 minutes beside its flow; it passed in a clean clone of commit 0e0e4f0 (the code of 90b0299) in 34.6 minutes beside run g13, and of b84addd (the code of fe91dad) in 33.5 minutes beside closing-11's flow run; it took 18.8 minutes alone at 856a136. It took 14.5 minutes on this machine in a clean clone of commit 6cad69a, the patch's share included, and passed (later commits change only this README). It took 13 minutes at 896e321. It took 16.5 minutes at 47c0d24. It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
 `make signoff` took about two hours (closing-5), and each `signoff run` on its
 build about a quarter of an hour. `build/` is a scratch
 folder and is never committed.
