@@ -27,8 +27,7 @@ model's timing bounds and documents.
    * - ``ftrk`` (A)
      - SIGNOFF PASS with ``--release``, 29 checks, after ``--record``
    * - ``ftrk_revb`` (B)
-     - SIGNOFF PASS with ``--record``, 29 checks; ``--release``: see
-       "Revision B"
+     - SIGNOFF PASS with ``--release``, 30 checks, after ``--record``
    * - ``ftrk_a1``
      - not built: the metal-only ECO stopped before routing on slew
    * - ``ftrk_b1``
@@ -135,8 +134,12 @@ the port buffer before repair, and B built: 106 cells added, 69 moved, 1
 resized, 40 antenna diodes (the ECO disturbance record, 0.3% of A's
 cells against 4%). Sign-off of B before the record gave SIGNOFF OPEN with
 29 checks passed (``frozen`` among them) and only ``record`` open;
-``--record`` gave SIGNOFF PASS, 29 passed. Setup +0.353 ns and hold +0.036
-ns, as A. Own checks of B pass but the clock tree report (mean lead 0.152
+``--record`` gave SIGNOFF PASS, 29 passed, and ``--release`` on the same
+build::
+
+   SIGNOFF PASS ftrk_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Setup +0.353 ns and hold +0.036 ns, as A. Own checks of B pass but the clock tree report (mean lead 0.152
 ns at the slow corner, the tree frozen from A).
 
 Stepping A1

@@ -630,7 +630,7 @@ standard-cell area the run reported, macros aside.
      -
      - ``races_1.rst``
    * - closing-12
-     - make signoff of fbe19d5 (the fabric reset mends) to A's ECO; ties written again and B built at b021ed3; A SIGNOFF PASS with --release and B SIGNOFF PASS with --record; routing, DRC and LVS pass; mean SRAM lead 0.151 ns (own report, fails); A1 stops on slew, B1 not built
+     - make signoff of fbe19d5 (the fabric reset mends) to A's ECO; ties written again and B built at b021ed3; A and B SIGNOFF PASS with --release (release 1.5); routing, DRC and LVS pass; mean SRAM lead 0.151 ns (own report, fails); A1 stops on slew, B1 not built
      - +0.353
      - 0
      - +0.036

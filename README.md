@@ -43,9 +43,17 @@ again with the same shapes, and `make revb` built B from that A. Sign-off,
 `--record` and `--release` ran on that build at b021ed3, and the recorded
 figures are in `runs/signoff.csv`.
 
+**Release 1.5** is the commit whose message begins "Release 1.5": revisions
+A and B of closing-12's build, each giving SIGNOFF PASS with `--release`.
+Its layouts are closing-12's build, not a fresh `make signoff`: no clean
+run of this commit has been made, and one would differ from closing-12 in
+the base ECO's round-2 slew target (821ce77) and in writing the ties in the
+new form from global route on. The steppings A1 and B1 are not part of
+it.
+
 | target | limit | revision A (closing-12) | revision B (closing-12) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks | see below |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks | **SIGNOFF PASS** with `--release`, 30 checks |
 | setup, slow corner | at least 0; target +0.15 ns | +0.353 ns, met | +0.353 ns |
 | hold, every corner | at least 0 | +0.036 ns | +0.036 ns |
 | routing, DRC, LVS, antenna, parasitics | pass | pass | pass |
@@ -394,9 +402,8 @@ commit that adds `runs/signoff.csv`.
 
 Closed: issue 42's two fabric reset faults (RTL, benches that fail on the
 old RTL, documents); revisions A and B of that RTL laid out with no
-routing, DRC or LVS miss, and `signoff` gives **SIGNOFF PASS** for A with
-`--release` and for B with `--record` (B's `--release` run: see the run
-record); A's setup target (+0.353 ns against +0.15); the global-route
+routing, DRC or LVS miss, and `signoff` gives **SIGNOFF PASS** with
+`--release` for A (29 checks) and B (30 checks), release 1.5; A's setup target (+0.353 ns against +0.15); the global-route
 stage's hold repair (74 buffers, no congestion); the tie nets' parasitics
 (the release writes each run and via once); B's ECO stop on a long record
 net with a held scan load.
