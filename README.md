@@ -61,7 +61,7 @@ it.
 | clk_core skew, insertion (own report, slow) | 0.6 ns, 3.0 ns | 0.512 ns, 2.913 ns | frozen from A |
 | mean SRAM clock lead (own report, slow) | 0.20 to 0.25 ns | **0.151 ns, fails** (`u_q0`, `u_q1` late) | 0.152 ns, fails |
 | idle power (own script) | at most 15% of full load | 9.7% | 9.7% |
-| views, four-state, scan flush, floorplan, block check, tie round trip | pass | pass | pass |
+| views, four-state, scan flush, floorplan, block check, tie round trip | pass | pass | pass (four-state runs once, on the shared RTL, with A) |
 | power | from the workload run | 101.83 mW | 101.83 mW |
 | size | about 33,000 cells | 49,346 cells at synthesis (sign-off's count) | same netlist |
 | steppings A1, B1 | built and signed off | **not built**: A1's ECO stops on its slew estimate (7 pins over the Liberty limit, worst 0.965 ns) | B1 not built |
