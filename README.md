@@ -519,7 +519,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make worst-paths` | the 20 worst setup paths at global route with the buffers on them |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
-`make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b021ed3 in 20.9 minutes beside closing-12's sign-off runs, and of 8b5a94f (the code of fbe19d5) in 20.6 minutes beside its flow; it passed in a clean clone of commit 0e0e4f0 (the code of 90b0299) in 34.6 minutes beside run g13, and of b84addd (the code of fe91dad) in 33.5 minutes beside closing-11's flow run; it took 18.8 minutes alone at 856a136. It took 14.5 minutes on this machine in a clean clone of commit 6cad69a, the patch's share included, and passed (later commits change only this README). It took 13 minutes at 896e321. It took 16.5 minutes at 47c0d24. It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
+`make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit 8ee1ff6 (release 1.5) in 20.8 minutes (later commits change only this README), of b021ed3 in 20.9 minutes beside closing-12's sign-off runs, and of 8b5a94f (the code of fbe19d5) in 20.6 minutes beside its flow; it passed in a clean clone of commit 0e0e4f0 (the code of 90b0299) in 34.6 minutes beside run g13, and of b84addd (the code of fe91dad) in 33.5 minutes beside closing-11's flow run; it took 18.8 minutes alone at 856a136. It took 14.5 minutes on this machine in a clean clone of commit 6cad69a, the patch's share included, and passed (later commits change only this README). It took 13 minutes at 896e321. It took 16.5 minutes at 47c0d24. It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
 `make signoff` took about two hours (closing-5), and each `signoff run` on its
 build about a quarter of an hour. `build/` is a scratch
 folder and is never committed.
