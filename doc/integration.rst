@@ -9,11 +9,10 @@ gives the chip more time on two port groups. This page gives what you need to pl
 revision. The behaviour at the ports is in the Cornflower-FTRK interface
 document, and the implementation in the Cornflower-FTRK specification.
 
-Figures marked closing-2 come from the released layout of revision A and its
-sign-off, and those marked closing-2b from revision B built from it (the
-closing-2 and revision B run records). Figures marked route-2 or views-r2
-come from the earlier route-2 layout of revision A and ``make views`` on it,
-and are kept only where they were not measured again.
+The release is release 1.5: run closing-12's build of revisions A and B,
+each signed off on that build (the closing-12 run record). A figure marked
+with another run (closing-2, closing-2b, closing-6, route-2, views-r2) is of
+that run's layout and was not measured again on the release.
 
 Outline and layers
 ------------------
@@ -173,25 +172,28 @@ Clocks
      - Pin
      - Functional
      - Shift
-     - Insertion delay (closing-5)
-     - Skew (closing-5)
+     - Insertion delay (closing-12)
+     - Skew (closing-12)
    * - ``clk_core``
      - south
      - 7.5 ns
      - 40 ns
-     - 2.647 ns
-     - 0.528 ns
+     - 2.913 ns
+     - 0.512 ns
    * - ``clk_fabric``
      - east
      - 10 ns
      - 40 ns
-     - 2.116 ns
-     - 0.547 ns
+     - 2.484 ns (B: 2.477 ns)
+     - 0.450 ns (B: 0.444 ns)
 
 The two clocks are asynchronous to each other. Insertion delay and skew were
-measured by the project's clock tree report on revision A's closing-5
-database with the slow extraction (capacitance 1.12 times nominal) and the
-slow corner's cells, over the registers and macros. The core clock's tree is the scripted trunk of the
+measured by the project's clock tree report on closing-12's databases of
+revisions A and B in functional mode, with the slow extraction (capacitance
+1.12 times nominal) and the slow corner's cells, over the registers and
+macros; where B differs, its figure is given in brackets. In shift mode
+``clk_fabric``'s skew is 0.478 ns (B: 0.477 ns) and the other figures are the
+same. The core clock's tree is the scripted trunk of the
 specification's section "Clock tree". The timing models carry the latency
 inside their arcs, and give each clock's spread as the clock tree paths of
 the release's models, shortest and longest. Balance each clock pin of the
