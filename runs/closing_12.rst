@@ -117,7 +117,8 @@ report fails at the slow corner in both modes on the SRAMs' mean lead::
    clock tree: clk_core   u_front.u_queue.u_q1.u_macro/A_CLK              2.751   -0.080   -0.026
    clock tree: clk_core   macro lead 0.151 ns, planned 0.20 to 0.25 ns, FAIL
 
-It passes at the typical corner. ``u_q0`` and ``u_q1`` end after the
+It passes at the typical corner. The slow-corner reports of A and B, both
+clocks, are excerpted in ``closing_12_clock_tree.txt``. ``u_q0`` and ``u_q1`` end after the
 registers' mean although the ECO padded them as early: in round 1
 ``u_q0`` read 0.346 ns early, 0.498 ns after one pad and 0.302 ns after
 two more. That effect of a pad on the two queue SRAMs is not traced.
