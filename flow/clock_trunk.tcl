@@ -445,8 +445,13 @@ proc clock_trunk::weight {iterm} {
 # other group within reach keeps its own tap, because a leaf wire across a
 # region comes out far later than the rest (the core reset synchronizer near
 # the south edge, 1.5 mm from its gate's nearest tap) or slow (the pixel
-# input registers at the west edge). Macros alone join
-# the nearest group at any distance, since their lead is set afterwards.
+# input registers at the west edge). Macros alone keep their own tap in the
+# same way: a macro hung on a distant group's tap gets a long tap wire that
+# makes it late, and no net of that tree lies within reach for the lead step
+# to move it earlier. In run closing-12 the queue SRAMs u_q0 and u_q1 joined
+# the queue gate's group 0.9 mm to the north and left the tree step late
+# (lead 0.000 and 0.093 ns against 0.20 to 0.25), and re-routing that wire
+# after the ECO's pads kept them late on the final database.
 proc clock_trunk::group_sinks {iterms} {
   variable min_group
   variable merge_reach
@@ -486,25 +491,8 @@ proc clock_trunk::group_sinks {iterms} {
       }
     }
     if {$nearest eq ""} {
-      set macros_only 1
-      foreach iterm [dict get $groups $smallest] {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-          set macros_only 0
-        }
-      }
-      if {!$macros_only} {
-        lappend alone $smallest
-        continue
-      }
-      set best 1e12
-      dict for {key members} $groups {
-        lassign [centre $members] cx cy
-        set distance [expr {abs($cx - $sx) + abs($cy - $sy)}]
-        if {$key ne $smallest && $distance < $best} {
-          set best $distance
-          set nearest $key
-        }
-      }
+      lappend alone $smallest
+      continue
     }
     dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $smallest]]
     dict incr weights $nearest [dict get $weights $smallest]
