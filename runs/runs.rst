@@ -638,3 +638,12 @@ standard-cell area the run reported, macros aside.
      - 0
      - 1.270
      - ``closing_12.rst``
+   * - t46
+     - closing-12's placement with far SRAMs on taps of their own (58f977c), tree step and global route only: no SRAM late at the tree step (closing-12: ``u_q0`` and ``u_q1``), 363 hold buffers at global route against 74, no overflow
+     - +0.201 (global route)
+     -
+     - -0.074 (global route, before repair)
+     - 0
+     -
+     -
+     - ``dev_t46.rst``
