@@ -842,7 +842,7 @@ After closing-12
 ----------------
 
 Closing-12 built the mended RTL through revision A's ECO with no routing,
-DRC or LVS miss, and two faults of the flow showed on the way.
+DRC or LVS miss, and three faults of the flow showed on the way.
 
 .. list-table::
    :header-rows: 1
@@ -873,3 +873,14 @@ DRC or LVS miss, and two faults of the flow showed on the way.
      - A buffer beside the driver takes over the port buffer before repair,
        so the held pin keeps a short net and repair works on the buffer's.
      - Revision B's build and its ``frozen`` check.
+   * - Z3
+     - The tree step hung an SRAM alone in its region on the nearest tap of
+       its gate at any distance. The queue SRAMs ``u_q0`` and ``u_q1`` got
+       690 to 1,110 um of tap wire and left the tree step late, which the
+       ECO cannot undo, and the final mean SRAM lead was 0.151 ns against
+       0.20 to 0.25 ns.
+     - medium
+     - An SRAM alone keeps a tap of its own where no tap of its gate lies
+       within 300 um, as a far group of registers does.
+     - The tree step's lead report (run t46: no SRAM late) and the project's
+       clock tree report on the final database.

@@ -537,7 +537,10 @@ centre lies within 300 um of its own, and otherwise keeps a tap of its own,
 because a leaf wire across the core arrives far later than the rest (the
 core reset synchronizer near the south edge stood 1.5 mm from its gate's
 nearest tap). The nine pixel input registers at the west edge get their own
-tap this way. SRAMs alone in a region join the nearest tap at any distance.
+tap this way, and so does an SRAM alone in its region. An SRAM that joined
+a distant tap would get a long tap wire and arrive late, and no net of that
+tree would lie within reach of the lead step below. Run closing-12 left the
+queue SRAMs ``u_q0`` and ``u_q1`` late so, on a tap 0.9 mm away.
 A tap serves at most 512 registers, counting those behind fine gates. A
 larger group is cut across its longer side into ``ceil(n / 512)`` taps of
 equal size, each with its own branch, so the record FIFO's 1,040 registers
