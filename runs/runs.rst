@@ -647,3 +647,12 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``dev_t46.rst``
+   * - t47
+     - t46's placement with every SRAM set 0.15 ns early at the tree step (not committed): round 1 of the base ECO ended at -0.730 ns with 8 slew misses and padded ``u_q0`` twice, round 2 stopped on EST-0104; rejected
+     - -0.730 (ECO round 1)
+     -
+     - -0.079
+     - 0
+     -
+     -
+     - ``dev_t47.rst``
