@@ -864,13 +864,31 @@ proc driver_point {net} {
   return [term_point [lindex [$net getITerms] 0]]
 }
 
+# Tell whether a net's driver is of drive 1 or 2
+proc weak_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [regexp {_[12]$} [[[$term getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
 # Give the points an item's pins will reach
-# Rewired register pins and placed items are known points. An existing net
-# counts with its terminal nearest to the known points, or its driver.
+# Rewired register pins and placed items are known points, and so is the
+# driver of a tapped net whose driver is weak. Such a driver reaches only
+# about 300 um of new wire within the slew target. Counted as one point
+# among many, the configuration unit's flip-flops and gates on closing-12's
+# A let the new fabric logic settle in islands 8_5 to 10_4, 350 to 1,000 um
+# from them. Any other existing net counts with its terminal nearest to the
+# known points, or its driver.
 proc item_points {item placed} {
   lassign [dict get $::items $item] type pins
   set known {}
   dict for {pin signal} $pins {
+    if {[dict exists $::chosen $signal] && [weak_driver [dict get $::chosen $signal]]} {
+      lappend known [driver_point [dict get $::chosen $signal]]
+    }
     if {[dict exists $::rewire_terms $signal]} {
       foreach term [dict get $::rewire_terms $signal] {
         lappend known [term_point $term]
@@ -888,7 +906,7 @@ proc item_points {item placed} {
   }
   set points $known
   dict for {pin signal} $pins {
-    if {[dict exists $::chosen $signal]} {
+    if {[dict exists $::chosen $signal] && ![weak_driver [dict get $::chosen $signal]]} {
       set net [dict get $::chosen $signal]
       if {[llength $known]} {
         lassign [centroid $known] cx cy
@@ -1304,6 +1322,26 @@ if {$block_check} {
   puts "eco_metal: block check passed, every free spare cell is clear of other nets' wiring"
   exit
 }
+
+# Judge the inputs of every free spare before any trial
+# A trial moves spare pins onto nets without wiring, where the stub check
+# fails, and a pin first judged during a trial read as blocked for the rest
+# of the choice (the buf_4 and mux2 of island 12_4 after they had held a
+# repeater).
+set judge_start [clock seconds]
+dict for {name entry} $spares {
+  lassign $entry island type inst
+  if {![dict exists $free $name]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[$term isInputSignal] && ($type ni {flop_core flop_fabric} || $pin eq "D")} {
+      spare_block $name [dict create $pin {}]
+    }
+  }
+}
+puts "eco_metal: [dict size $stays_over] free spare inputs judged in [expr {[clock seconds] - $judge_start}] s"
 
 set assignment [place_items]
 
