@@ -1838,7 +1838,11 @@ fails on it.
 The spares are chosen in the ECO session, which reads the Liberty files,
 the start's constraints and the start's own extraction at the slow and fast
 corners. The first choice takes the nearest free spare of each type (and of
-the right clock for a flip-flop). Each plan item then tries the 20 nearest
+the right clock for a flip-flop). An item that reads a tapped net whose
+driver has drive 1 or 2 counts that driver among the points it must reach,
+so that the first choice puts the logic beside weak base drivers. Each
+spare's pins are judged once, before any trial, since a pin that a trial
+has moved onto a new net reads as blocked. Each plan item then tries the 20 nearest
 free spares of its type around the points it connects, and every tapped or
 new signal is offered a spare ``buf_4`` near its driver or near the centre
 of its loads. A trial connects the whole plan in the session, opens the
@@ -1950,6 +1954,21 @@ buffers nearest its own driver, a buffer held by the repeater of a new
 signal included (that repeater is then left out), and the trial with the
 fewest misses is kept if it has fewer than the choice so far. The next pass
 may still move the buffer or leave it out.
+
+Neighbouring islands stand about 400 um apart on their staggered lattice,
+more than a gate of drive 1 reaches, and one item moved at a time cannot
+close such a gap where each end also feeds its own island. After the taps,
+every changed net with a pin over its target is therefore repaired, worst
+first. Each spare on the net tries the nearest spares of its type at the
+net's other end, free ones or one that another item holds (the two swap),
+and the net's signal tries its repeater on the ten ``buf_4`` and two
+``mux2`` spares nearest its driver, or none. A repeater on a ``mux2`` takes
+its signal on both data inputs and its select on the island's tie-low. A
+repeater whose driver and loads then stand in one island is left out.
+Where no such trial has fewer misses, the six best trials that lower the
+net's own excess are extended with the trials of the worst net each leaves
+over its target, up to three moves together, and the best combination is
+kept if it has fewer misses than the choice so far.
 
 Every tapped net takes its branch on the part of its wiring that reaches
 the driver on Metal1 to Metal3, and the estimate measures the branch from

@@ -320,7 +320,8 @@ proc eco_timing::apply {assignment} {
     }
   }
   dict for {item spare} $assignment {
-    lassign [dict get $::items $item] type pins
+    lassign [dict get $::items $item] type
+    set pins [item_pins $item $spare]
     lassign [dict get $::spares $spare] island spare_type inst
     dict for {pin signal} $pins {
       set term [$inst findITerm $pin]
@@ -657,7 +658,21 @@ proc eco_timing::offer_repeaters {} {
     dict set ::repeaters rep:$signal 1
     dict set ::items rep:$signal [list buf4 [dict create A $signal X ${signal}_rep]]
   }
+  dict set ::constants eco_rep_select 0
   puts "eco_metal: [dict size $::repeaters] signals offered a repeater"
+}
+
+# Give the pins of an item on a spare
+# A repeater may also stand on a spare mux2, with its signal on both data
+# inputs and its select on a tie-low. An island holds one buf_4, and the
+# islands beside the configuration unit need more repeaters than that.
+proc eco_timing::item_pins {item spare} {
+  lassign [dict get $::items $item] type pins
+  if {[string match rep:* $item] && [lindex [dict get $::spares $spare] 1] eq "mux2"} {
+    set signal [string range $item 4 end]
+    set pins [dict create A0 $signal A1 $signal S eco_rep_select X ${signal}_rep]
+  }
+  return $pins
 }
 
 # Give the points a repeater may stand near: its signal's driver and the
@@ -705,6 +720,10 @@ proc eco_timing::keep_repeaters {assignment} {
       continue
     }
     set output ${signal}_rep
+    set spare [dict get $assignment $item]
+    if {[lindex [dict get $::spares $spare] 1] eq "mux2"} {
+      dict set ::items $item [list mux2 [item_pins $item $spare]]
+    }
     dict set ::signals $output [dict create kind new]
     dict for {other other_entry} $::items {
       if {$other eq $item} {
@@ -906,6 +925,7 @@ proc eco_timing::choose {assignment options_per_item passes} {
     }
     set before $assignment
     lassign [buffer_taps $assignment $score $options_per_item] assignment score
+    lassign [repair_slews $assignment $score $options_per_item] assignment score
     if {$assignment ne $before} {
       incr moved
     }
@@ -1060,4 +1080,236 @@ proc eco_timing::base_limits {} {
     capacitance [sta::max_capacitance_violation_count]]
   repeater_reach
   puts "eco_metal: Liberty violations in the start: [join [lmap {k v} $base_violations {format "%s %d" $k $v}] {, }]"
+}
+
+# Give each changed net's slew over its targets (ns), a buf_4 beyond its
+# reach counting 1
+proc eco_timing::net_excess {assignment} {
+  set excess [dict create]
+  foreach entry [slews] {
+    lassign $entry pin name limit start slew target
+    if {$slew > $target} {
+      dict set excess $name [expr {([dict exists $excess $name] ? [dict get $excess $name] : 0.0) + $slew - $target}]
+    }
+  }
+  foreach entry [over_reach $assignment] {
+    lassign $entry spare name length
+    dict set excess $name [expr {([dict exists $excess $name] ? [dict get $excess $name] : 0.0) + 1.0}]
+  }
+  return $excess
+}
+
+proc eco_timing::worst_net {excess {skip {}}} {
+  set worst ""
+  dict for {name value} $excess {
+    if {![dict exists $skip $name] && ($worst eq "" || $value > [dict get $excess $worst])} {
+      set worst $name
+    }
+  }
+  return $worst
+}
+
+# List the trials that move the ends of a net, on the applied assignment
+# Every spare on the net tries the spares of its type nearest the net's
+# other end, free ones or one that another item holds (the two then swap),
+# and the net's signal tries its repeater on the buf_4 spares and the two
+# mux2 spares nearest its driver, or none.
+proc eco_timing::end_trials {assignment name count} {
+  set net [$::block findNet eco_trial_$name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set driver ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [eco_metal::term_centre $term]
+    } else {
+      lappend loads [eco_metal::term_centre $term]
+    }
+  }
+  set on_net {}
+  set signal ""
+  set holders [dict create]
+  dict for {item spare} $assignment {
+    dict set holders $spare $item
+    set pins [item_pins $item $spare]
+    set inst [lindex [dict get $::spares $spare] 2]
+    dict for {pin other} $pins {
+      set term [$inst findITerm $pin]
+      if {$term ne "NULL" && [$term getNet] eq $net} {
+        set output [expr {$pin in {X Y Q}}]
+        lappend on_net [list $item $output]
+        if {$output} {
+          set signal $other
+        }
+      }
+    }
+  }
+  dict for {other chosen} $::chosen {
+    if {$chosen eq $net} {
+      set signal $other
+    }
+  }
+  set trials {}
+  foreach entry $on_net {
+    lassign $entry item output
+    lassign [dict get $::items $item] type pins
+    set current [dict get $assignment $item]
+    if {[lindex [dict get $::spares $current] 1] ne $type} {
+      continue
+    }
+    set points [expr {$output ? $loads : [list $driver]}]
+    if {![llength $points] || $points eq [list {}]} {
+      continue
+    }
+    lassign [::centroid $points] x y
+    foreach option [::spare_options $type $x $y $pins $count [dict create $current 1]] {
+      if {![dict exists $holders $option]} {
+        lappend trials [dict replace $assignment $item $option]
+        continue
+      }
+      set other [dict get $holders $option]
+      lassign [dict get $::items $other] other_type other_pins
+      if {$other_type eq $type && [lindex [dict get $::spares $option] 1] eq $type
+          && [::spare_clear $current $other_pins]} {
+        lappend trials [dict replace $assignment $item $option $other $current]
+      }
+    }
+  }
+  set item rep:$signal
+  if {$signal ne "" && [dict exists $::repeaters $item] && $driver ne ""} {
+    set used [dict create]
+    if {[dict exists $assignment $item]} {
+      lappend trials [dict remove $assignment $item]
+      dict set used [dict get $assignment $item] 1
+    }
+    lassign $driver x y
+    lassign [dict get $::items $item] type pins
+    set mux_pins [dict create A0 $signal A1 $signal S eco_rep_select X ${signal}_rep]
+    foreach option [concat [::spare_options $type $x $y $pins $count $used] \
+                      [::spare_options mux2 $x $y $mux_pins 2 $used]] {
+      set trial $assignment
+      if {[dict exists $holders $option]} {
+        set other [dict get $holders $option]
+        if {![string match rep:* $other]} {
+          continue
+        }
+        set trial [dict remove $trial $other]
+      }
+      lappend trials [dict replace $trial $item $option]
+    }
+  }
+  return $trials
+}
+
+# Give the changed nets over the fanout limit
+proc eco_timing::over_fanout {} {
+  variable changed
+  variable fanout_limit
+  set result {}
+  dict for {name net} $changed {
+    set inputs [llength [get_pins -quiet -of_objects [get_nets -quiet [sta_name $name]] -filter "direction == input"]]
+    if {$inputs > $fanout_limit} {
+      lappend result $name
+    }
+  }
+  return $result
+}
+
+# Leave out each repeater whose signal's driver and loads stand in one island
+# A move that brings a net's ends together leaves its repeater as a detour
+# to another island, and the buffer may serve a signal that still crosses.
+proc eco_timing::drop_idle_repeaters {assignment} {
+  set driver_island [dict create]
+  set load_islands [dict create]
+  dict for {item spare} $assignment {
+    if {[string match rep:* $item]} {
+      continue
+    }
+    set island [lindex [dict get $::spares $spare] 0]
+    lassign [dict get $::items $item] type pins
+    dict for {pin signal} $pins {
+      if {$pin in {X Y Q}} {
+        dict set driver_island $signal $island
+      } else {
+        dict lappend load_islands $signal $island
+      }
+    }
+  }
+  dict for {item spare} $assignment {
+    set signal [string range $item 4 end]
+    if {![string match rep:* $item] || ![dict exists $driver_island $signal] || ![dict exists $load_islands $signal]
+        || [dict exists $::rewire_terms $signal]} {
+      continue
+    }
+    if {[lsort -unique [dict get $load_islands $signal]] eq [list [dict get $driver_island $signal]]} {
+      set assignment [dict remove $assignment $item]
+    }
+  }
+  return $assignment
+}
+
+# Move the ends of each changed net that breaks its slew target
+# Worst net first, the trials of end_trials are timed, each with the
+# repeaters that it leaves idle taken out. Where none has fewer misses than
+# the assignment, the six best trials that lower the net's own excess are
+# tried again with the trials of the worst net each leaves over its target,
+# down to three moves. The passes move one item at a time toward the centre
+# of all its pins, and on closing-12's A that left gates of drive 1 driving
+# 400 um between two islands, which only several moves together could close.
+proc eco_timing::repair_slews {assignment score options_per_item} {
+  set count [expr {max(2, $options_per_item / 2)}]
+  set tried [dict create]
+  while {1} {
+    apply $assignment
+    set worst [worst_net [net_excess $assignment] $tried]
+    if {$worst eq ""} {
+      break
+    }
+    dict set tried $worst 1
+    set best ""
+    set trials 0
+    set level [list [list $assignment $worst]]
+    for {set depth 1} {$depth <= 3 && $best eq "" && [llength $level]} {incr depth} {
+      set next {}
+      foreach state $level {
+        lassign $state base target
+        apply $base
+        set excess [net_excess $base]
+        set before [expr {[dict exists $excess $target] ? [dict get $excess $target] : 0.0}]
+        foreach trial [end_trials $base $target $count] {
+          set trial [drop_idle_repeaters $trial]
+          apply $trial
+          if {[llength [over_fanout]]} {
+            continue
+          }
+          set trial_score [measure $trial]
+          incr trials
+          if {[lindex $trial_score 0] > [lindex $score 0] && ($best eq "" || [better $trial_score [lindex $best 1]])} {
+            set best [list $trial $trial_score]
+          }
+          set excess [net_excess $trial]
+          set after [expr {[dict exists $excess $target] ? [dict get $excess $target] : 0.0}]
+          set following [worst_net $excess]
+          if {$after < $before && $following ne ""} {
+            lappend next [list $trial $following [lindex $trial_score 0]]
+          }
+        }
+      }
+      set level [lrange [lsort -decreasing -real -index 2 $next] 0 5]
+    }
+    if {$best eq ""} {
+      puts "eco_metal: no move in $trials trials lowers the misses of $worst"
+      continue
+    }
+    lassign $best assignment score
+    set tried [dict create $worst 1]
+    report_score "repairs $worst in $trials trials" $score
+  }
+  apply $assignment
+  return [list $assignment $score]
 }
