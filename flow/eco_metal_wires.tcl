@@ -961,13 +961,20 @@ proc eco_metal::anchors {joining {leaving {}}} {
 
       # Keep the port off the Metal2 and Metal3 above a leaving pin, or the
       # shape it holds stays over the pin that another net must reach
+      # The end of a stub that climbs to Metal4 may still stay on the Metal3
+      # above the pin, since the pin's new net reaches it on Metal1 and
+      # Metal2. On closing-12's A the D pin of header_data[4] sits under its
+      # net's via stack to Metal4, and no other end kept the held layers.
       set margin [[[[ord::get_db] getTech] findLayer Metal2] getSpacing]
+      set stop_avoid $avoid
       foreach box $pins {
         lassign $box layer x0 y0 x1 y1
         foreach upper {Metal2 Metal3} {
           lappend avoid [list $upper [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
             [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
         }
+        lappend stop_avoid [list Metal2 [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+          [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
       }
     }
     set choices [driver_side $net $pieces]
@@ -1033,7 +1040,7 @@ proc eco_metal::anchors {joining {leaving {}}} {
       }]
       set stop ""
       foreach group [list $metal3 $pieces] {
-        foreach candidate [lrange [anchor_candidates $group $px $py $avoid] 0 299] {
+        foreach candidate [lrange [anchor_candidates $group $px $py $stop_avoid] 0 299] {
           set box [lindex $candidate 0]
           if {[catch {cut_stub $net [dict get $leaving $name] [list $choice $box]} cut]} {
             continue
