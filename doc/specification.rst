@@ -1980,7 +1980,10 @@ register leaves them, can have a stub that climbs to Metal4 before it meets
 the driver's side. Its stub then ends at the nearest Metal3 wire below the
 climb, and the wiring beyond stays on the net without a load. A via at that
 end whose lower pad would be left alone is cut with the stub, since it
-broke the Metal2 minimum area on ``net26172``.
+broke the Metal2 minimum area on ``net26172``. That end may be the Metal3
+right above the leaving pin, though never Metal2 there. On closing-12's A
+the D pin of ``header_data[4]`` sits under a via stack of ``net26220`` to
+Metal4, and no other end kept the held layers.
 
 A branch's port keeps 1 um off power wiring on Metal2 and Metal3, a power
 via counting with its whole outline, wherever its net offers another place.
