@@ -511,10 +511,15 @@ proc eco_metal::joins {pieces terms} {
 }
 
 # Shorten a segment to the span of its contacts
+# Each new end is the middle of a contact's overlap, put on the
+# manufacturing grid: unrounded middles left ends such as 1066.037 um on
+# touched tie nets, which the rule check after splicing marked Off Grid
+# (closing-12's A).
 proc eco_metal::shorten {piece contacts} {
   lassign $piece kind layer type x1 y1 e1 x2 y2 e2
   set segment_box [lindex [boxes $piece] 0]
   set axis [expr {$y1 == $y2 ? 0 : 1}]
+  set grid [expr {max(1, [[[ord::get_db] getTech] getManufacturingGrid])}]
   set low ""
   set high ""
   foreach contact $contacts {
@@ -528,6 +533,7 @@ proc eco_metal::shorten {piece contacts} {
     } else {
       set position [expr {(max($cy0, $sy0) + min($cy1, $sy1)) / 2}]
     }
+    set position [expr {int(round(double($position) / $grid)) * $grid}]
     if {$low eq "" || $position < $low} {
       set low $position
     }

@@ -162,25 +162,64 @@ Metal2 and Metal3 ends of touched island tie nets (``spare_10_4_hi``,
 ``spare_9_5_hi_1``) and of ``net26221``. Their ends lie off the 5 nm grid
 (2110.482, 1066.037 um). The start holds no such shape on
 ``spare_10_4_hi``, ``spare_7_5_lo`` or ``spare_11_5_lo``, so they come
-from the ECO's own cutting or splicing. Neither fault was traced.
+from the ECO's own cutting. ``eco_metal::shorten`` put a cut segment's new
+end at the middle of its contact's overlap, unrounded, and now puts it on
+the 5 nm manufacturing grid (``flow/eco_metal_wires.tcl``).
+
+That fix was checked in a scratch copy of the flow, which differs from the
+clone by a hook that loads the choice above instead of choosing again (the
+same 41 plan items and 26 repeaters, the same estimate) and by reading a
+moved pin's base net in the block rules, which changed nothing here. The Off Grid
+markers are gone, and the ECO still writes nothing::
+
+   eco_metal: rule check of 1 spliced windows took 104 s, 3 markers, 2215 more against obstructions clear of new wiring
+   eco_metal: antenna check of 144 changed nets, 0 over a ratio
+   eco_metal: FAIL: router: violation type: Short  srcs: obstruction:  obstruction:  net:spare_7_5_lo  bbox = (1483.2800, 1063.7650) - (1483.4700, 1063.9650) on Layer Metal2
+   Error: eco_metal.tcl, 2394 eco_metal: 5 problems, database not written
+
+The 5 problems are the router's 2 shorts and the rule check's 3 on the
+same spot, where the tie-low of island 7_5 runs into two keep
+obstructions on Metal2. That net gains the B input of ``cell:eco_c4``
+(``spare_7_5_nor2_1``) and loses the input of ``spare_7_5_buf4_0``. The
+short was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After routing (counted problems)
+     - dev-a1s, clone's log
+     - dev-a1s, grid fix
+   * - router markers (of 29 in its report)
+     - 2
+     - 2
+   * - spliced rule check markers
+     - 17 (14 Off Grid)
+     - 3
+   * - antenna misses
+     - 0
+     - 0
+   * - database written
+     - no
+     - no
 
 Not run or not checked
 ----------------------
 
+- The clone's own log (``6_0_eco_metal.log`` under ``/var/cache/ftrk/a1w``)
+  predates the grid fix. ``make a1-eco`` was not run again with it.
 - Routing did not pass, so A1 has no database, and the ECO's timing after
   extraction (target 0.675 ns), its report, ``make a1-report-check`` and
   sign-off were not run. The estimate reads up to 1.27 times below
-  extraction, and ``_38245_`` (0.596 ns) and the six nets between 0.55 and
-  0.57 ns could exceed 0.675 ns once extracted.
-- The cause of the 14 Off Grid ends and of the router's shorts on
-  ``spare_7_5_lo``. The kept pins and the tie form of closing-9 onwards
-  (each tied pin on a branch of its own) are newer than the last A1s that
+  extraction, and ``_38245_`` (0.596 ns) and the five nets between 0.55
+  and 0.57 ns could exceed 0.675 ns once extracted.
+- The cause of the router's shorts on ``spare_7_5_lo``. The kept pins and
+  the tie form of closing-9 onwards (each tied pin on a branch of its own)
+  are newer than the last A1s that
   routed (closing-6, dev-e5), and the spare choice of closing-12's own code
   was not taken through routing.
-- The stub end on the Metal3 above ``header_data[4]``'s D pin passed the
-  precheck only. Whether the router reaches that pin beside the kept via
-  stack without a short was not seen, since the ECO stopped on the other
-  markers first.
+- The stub end on the Metal3 above ``header_data[4]``'s D pin. The router
+  reached the pin and no marker lies there, but no database was written,
+  so neither LVS nor sign-off DRC has seen it.
 - The ``mux2`` repeater was not simulated. It is a buffer by function (both
   data inputs on the signal, select tied low), and equivalence would prove
   it once A1 is written.
