@@ -882,5 +882,6 @@ DRC or LVS miss, and three faults of the flow showed on the way.
      - medium
      - An SRAM alone keeps a tap of its own where no tap of its gate lies
        within 300 um, as a far group of registers does.
-     - The tree step's lead report (run t46: no SRAM late) and the project's
-       clock tree report on the final database.
+     - The tree step's lead report (runs t46 and closing-13: no SRAM late)
+       and the project's clock tree report on the final database
+       (closing-13: mean lead 0.210 ns).

@@ -9,8 +9,8 @@ gives the chip more time on two port groups. This page gives what you need to pl
 revision. The behaviour at the ports is in the Cornflower-FTRK interface
 document, and the implementation in the Cornflower-FTRK specification.
 
-The release is release 1.5: run closing-12's build of revisions A and B,
-each signed off on that build (the closing-12 run record). A figure marked
+The release is release 1.6: run closing-13's build of revisions A and B,
+each signed off on that build (the closing-13 run record). A figure marked
 with another run (closing-2, closing-2b, closing-6, route-2, views-r2) is of
 that run's layout and was not measured again on the release.
 
@@ -172,29 +172,30 @@ Clocks
      - Pin
      - Functional
      - Shift
-     - Insertion delay (closing-12)
-     - Skew (closing-12)
+     - Insertion delay (closing-13)
+     - Skew (closing-13)
    * - ``clk_core``
      - south
      - 7.5 ns
      - 40 ns
-     - 2.913 ns
-     - 0.512 ns
+     - 2.866 ns
+     - 0.573 ns
    * - ``clk_fabric``
      - east
      - 10 ns
      - 40 ns
-     - 2.484 ns (B: 2.477 ns)
-     - 0.450 ns (B: 0.444 ns)
+     - 2.467 ns (B: 2.464 ns)
+     - 0.408 ns (B: 0.407 ns)
 
 The two clocks are asynchronous to each other. Insertion delay and skew were
-measured by the project's clock tree report on closing-12's databases of
+measured by the project's clock tree report on closing-13's databases of
 revisions A and B in functional mode, with the slow extraction (capacitance
 1.12 times nominal) and the slow corner's cells, over the registers and
-macros; where B differs, its figure is given in brackets. In shift mode
-``clk_fabric``'s skew is 0.478 ns (B: 0.477 ns) and the other figures are the
-same. The core clock's tree is the scripted trunk of the
-specification's section "Clock tree". The timing models carry the latency
+macros; where B differs, its figure is given in brackets. In shift mode the
+spare flip-flops' clock gates are open, and ``clk_fabric`` then reads an
+insertion delay of 2.516 ns at a spare flip-flop and a skew of 0.457 ns
+on A (B: 2.514 and 0.458 ns). The core clock's tree is the scripted trunk
+of the specification's section "Clock tree". The timing models carry the latency
 inside their arcs, and give each clock's spread as the clock tree paths of
 the release's models, shortest and longest. Balance each clock pin of the
 block as a sink that already has the latency of those paths, so that your
@@ -276,8 +277,8 @@ Idle power
 
 The specification's limit on idle power is 15%. With both clocks running and
 no frames or packets, the standard cells may draw at most that share of their
-power under sustained load. ``make idle-power`` measures it on each revision's netlist with its
-typical parasitics, from the testbench's idle and workload runs, and writes
+power under sustained load. ``make idle-power`` measures it on each
+revision's netlist with its typical parasitics, from the testbench's idle and workload runs, and writes
 ``idle_power.txt`` beside the views. The SRAM macros are reported but not
 judged.
 
@@ -304,6 +305,14 @@ judged.
      - 5.352
      - 71.990
      - 7.4%
+   * - closing-13, revision A (release 1.6)
+     - 7.682
+     - 80.078
+     - 9.6%
+   * - closing-13, revision B (release 1.6)
+     - 7.682
+     - 80.080
+     - 9.6%
 
 The views-r2 run reads the same layout as route-2's own check, with the filler
 cells left out of the netlist, and gives the same figures. The scripted clock

@@ -638,6 +638,15 @@ standard-cell area the run reported, macros aside.
      - 0
      - 1.270
      - ``closing_12.rst``
+   * - closing-13
+     - make signoff of cac60e6 (far SRAMs on taps of their own); A and B SIGNOFF PASS with --release (release 1.6); routing, DRC and LVS pass; mean SRAM lead 0.210 ns (own report, passes); setup under the +0.15 ns target; A1 stops after routing on a tie net's shorts, B1 not built
+     - +0.073
+     - 0
+     - +0.034
+     - none
+     - 0
+     - 1.268
+     - ``closing_13.rst``
    * - t46
      - closing-12's placement with far SRAMs on taps of their own (58f977c), tree step and global route only: no SRAM late at the tree step (closing-12: ``u_q0`` and ``u_q1``), 363 hold buffers at global route against 74, no overflow
      - +0.201 (global route)
@@ -656,3 +665,12 @@ standard-cell area the run reported, macros aside.
      -
      -
      - ``dev_t47.rst``
+   * - t48
+     - closing-13's routed database with the base ECO's setup repair at a 0.2 ns margin in place of 0.05 (not committed): round 1's repair again found no path under the margin, so the margin does not let the worst path's 0.30 ns loss through; stopped in round 1's routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dev_t48.rst``

@@ -11,60 +11,58 @@ revisions are delivered: revision A, and revision B, made by ECO on routed A,
 which moves the track-record port to the north edge and tightens two port
 budgets.
 
-| Revision A (run closing-12) | Revision B (run closing-12) |
+| Revision A (run closing-13) | Revision B (run closing-13) |
 |---|---|
 | ![Revision A: line buffers west, front end, matcher column, back end with TS and QC against the east edge](runs/layout_a.png) | ![Revision B: the same layout with the track-record pins on the north edge](runs/layout_b.png) |
 
-![Revision A's placement from closing-12: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
+![Revision A's placement from closing-13: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
 
-## Closing-12: the fabric reset mends laid out and signed off
+## Release 1.6: closing-13
 
-Run closing-12 (`runs/closing_12.rst`) lays out the RTL that mends two
-fabric reset faults (specification, "Resets and crossings"; design review
-rows Y1 and Y2):
+Release 1.6 is the commit whose message begins "Release 1.6". Its layouts
+are run closing-13's build (`runs/closing_13.rst`): one `make signoff` in
+a clean clone of commit cac60e6 (8 flow threads, from 03:31 UTC on
+2026-12-25), then `signoff run --record` and `--release` for A and B on
+that build. Later commits change only documents and records. The RTL is
+release 1.5's.
 
-- a batch record held when the record crossing stops is dropped, so the
-  records after a fabric reset record are a whole suffix of the batch;
-- the core copies a packet's written-register mask on the take edge and
-  loads the pending configuration from the copy one edge later, so a fabric
-  reset on the take edge applies each register whole or not at all.
+Closing-13 builds one change of the clock tree step (specification, "Clock
+tree"; review row Z3). An SRAM alone in its region now keeps a tap of its
+own where no tap of its gate lies within 300 um. Before, it joined the
+nearest tap at any distance, and in closing-12 the queue SRAMs `u_q0` and
+`u_q1` hung on a tap 0.9 mm away, left the tree step late and kept the mean
+SRAM clock lead at 0.151 ns. Run t46 showed the change at the tree step and
+global route on closing-12's placement.
 
-`make races` shows both faults on the RTL of d71a9f1 and passes on the
-mended RTL (run record races-1). Sign-off's function checks pass with the
-batch sweep as an extra bench (func-5: 26 of 30 and 17 of 20 mutants,
-lines 99.0%, branches 96.3%).
-
-Closing-12 is one `make signoff` in a clean clone of commit fbe19d5 (8 flow
-threads, from 17:38 UTC on 2026-12-24) to the end of revision A's base ECO.
-Two faults of the flow then stopped sign-off (review rows Z1 and Z2), and
-commit b021ed3 fixed both; the build went on in the same clone at b021ed3
-from the stage that changed: `make flow-ties-rewrite` wrote A's tie wiring
-again with the same shapes, and `make revb` built B from that A. Sign-off,
-`--record` and `--release` ran on that build at b021ed3, and the recorded
-figures are in `runs/signoff.csv`.
-
-**Release 1.5** is the commit whose message begins "Release 1.5": revisions
-A and B of closing-12's build, each giving SIGNOFF PASS with `--release`.
-Its layouts are closing-12's build, not a fresh `make signoff`: no clean
-run of this commit has been made, and one would differ from closing-12 in
-the base ECO's round-2 slew target (821ce77) and in writing the ties in the
-new form from global route on. The steppings A1 and B1 are not part of
-it.
-
-| target | limit | revision A (closing-12) | revision B (closing-12) |
+| target | limit | revision A (closing-13) | revision B (closing-13) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks | **SIGNOFF PASS** with `--release`, 30 checks |
-| setup, slow corner | at least 0; target +0.15 ns | +0.353 ns, met | +0.353 ns |
-| hold, every corner | at least 0 | +0.036 ns | +0.036 ns |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (29 checks passed) | **SIGNOFF PASS** with `--release` (30 checks passed) |
+| setup, slow corner | at least 0; target +0.15 ns | +0.073 ns; **target missed** (closing-12 +0.353) | +0.073 ns |
+| hold, every corner | at least 0 | +0.034 ns | +0.034 ns |
 | routing, DRC, LVS, antenna, parasitics | pass | pass | pass |
-| frozen parts of B | pass | | pass (106 cells added, 69 moved: 0.3% of A's) |
-| clk_core skew, insertion (own report, slow) | 0.6 ns, 3.0 ns | 0.512 ns, 2.913 ns | frozen from A |
-| mean SRAM clock lead (own report, slow) | 0.20 to 0.25 ns | **0.151 ns, fails** (`u_q0`, `u_q1` late) | 0.152 ns, fails |
-| idle power (own script) | at most 15% of full load | 9.7% | 9.7% |
-| views, four-state, scan flush, floorplan, block check, tie round trip | pass | pass | pass (four-state runs once, on the shared RTL, with A) |
-| power | from the workload run | 101.83 mW | 101.83 mW |
+| frozen parts of B | pass | | pass |
+| clk_core skew, insertion (own report, slow) | 0.6 ns, 3.0 ns | 0.573 ns, 2.866 ns | 0.573 ns, 2.866 ns |
+| mean SRAM clock lead (own report, slow) | 0.20 to 0.25 ns | **0.210 ns, passes** (closing-12 0.151) | 0.210 ns |
+| idle power (own script) | at most 15% of full load | 9.6% | 9.6% |
+| views, four-state, scan flush, floorplan, block check, tie round trip, slow nets | pass | pass | pass (four-state runs once, on the shared RTL, with A) |
+| power | from the workload run | 100.97 mW | 100.97 mW |
 | size | about 33,000 cells | 49,346 cells at synthesis (sign-off's count) | same netlist |
-| steppings A1, B1 | built and signed off | **not built**: A1's ECO stops on its slew estimate (7 pins over the Liberty limit, worst 0.965 ns) | B1 not built |
+| steppings A1, B1 | built and signed off | **not built**: A1's ECO passes its slew estimate and held-layer precheck, then stops after routing on 5 problems, shorts of the tie net `spare_7_5_lo` against two keep obstructions on Metal2 | B1 not built |
+
+A1's spare choice is run dev-a1s's (`runs/dev_a1s.rst`), which showed the
+same stop on closing-12's A.
+
+## Release 1.5: closing-12
+
+Release 1.5 (commit 8ee1ff6) laid out the fabric reset mends of issue 42
+(specification, "Resets and crossings"; review rows Y1 and Y2) in run
+closing-12 (`runs/closing_12.rst`): `make signoff` of fbe19d5, with A's
+tie wiring written again and B built at b021ed3 (review rows Z1 and Z2).
+A and B gave SIGNOFF PASS with `--release` at setup +0.353 ns and hold
++0.036 ns. The own clock tree report failed on the mean SRAM lead (0.151
+ns), which closing-13 mends. `make races` shows both reset faults on the
+RTL of d71a9f1 and passes on the mended RTL (run races-1), and sign-off's
+function checks pass with the batch sweep as an extra bench (func-5).
 
 ## Release 1.3
 
@@ -268,6 +266,19 @@ What the third attempt changed, each with the run that showed it:
 
 ## Runs behind the figures
 
+- **closing-13**: one `make signoff` in a clean clone of cac60e6, `build/`
+  a link to an empty folder under `/var/cache`, 8 flow threads, from 03:31
+  to 06:08 UTC on 2026-12-25; then `signoff run --record` and `--release`
+  for A and B on that build (`runs/closing_13.rst`). A first build of the
+  same A and B code (58f977c) was lost with its machine; it gave the same
+  figures.
+- **t48**: closing-13's base ECO with its setup repair at a 0.2 ns margin,
+  stopped in round 1 (`runs/dev_t48.rst`).
+- **t46**, **t47**: the tree step and global route with far SRAMs on taps of
+  their own, and a larger SRAM margin through the base ECO (rejected)
+  (`runs/dev_t46.rst`, `runs/dev_t47.rst`).
+- **dev-a1s**: A1's spare choice beside the configuration unit, on
+  closing-12's A (helper run, `runs/dev_a1s.rst`).
 - **closing-12**: one `make signoff` in a clean clone of fbe19d5, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads, from 17:38
   UTC on 2026-12-24, to the end of A's ECO (19:30); then in the same clone
@@ -395,26 +406,33 @@ otherwise.
 
 ## Status
 
-Figures of this section come from run closing-12 (`runs/closing_12.rst`):
-`make signoff` of fbe19d5 to A's ECO, then A's ties written again and B
-built at b021ed3, and sign-off at b021ed3 with the recorded figures of the
-commit that adds `runs/signoff.csv`.
+Figures of this section come from run closing-13 (`runs/closing_13.rst`),
+the build of commit cac60e6, with the recorded figures of the commit that
+adds them to `runs/signoff.csv`.
 
-Closed: issue 42's two fabric reset faults (RTL, benches that fail on the
-old RTL, documents); revisions A and B of that RTL laid out with no
-routing, DRC or LVS miss, and `signoff` gives **SIGNOFF PASS** with
-`--release` for A (29 checks) and B (30 checks), release 1.5; A's setup target (+0.353 ns against +0.15); the global-route
-stage's hold repair (74 buffers, no congestion); the tie nets' parasitics
-(the release writes each run and via once); B's ECO stop on a long record
-net with a held scan load.
+Closed: revisions A and B give **SIGNOFF PASS** with `--release`
+(release 1.6); the mean SRAM clock lead passes the own clock tree report
+(0.210 ns), and every other own check of A and B passes; the base ECO's
+round 2 ran with its 0.675 ns slew target and its electrical report
+passes. Issue 46's integration notes give the release's own clock figures.
 
-Open, each in `signoff/pending` with its figure and run: the SRAMs' mean
-clock lead on A and B (0.151 ns against 0.20 to 0.25 at the slow corner,
-`u_q0` and `u_q1` late after their pads, not traced); steppings A1 (its ECO
-stops on its slew estimate, worst 0.965 ns) and B1 (not built), with their
-checks; the base ECO's round 1 still ends with pins over the slew limit,
-which round 2 repairs. Release 1.3 (closing-5, commit 6e33e07) remains
-buildable from its commit.
+Open, each in `signoff/pending` with its figure and run: A's and B's setup
+target (+0.073 ns against +0.15; the worst path lost 0.30 ns to a fanout
+split in the base ECO's first round, which its setup repair did not see,
+at a margin of 0.05 ns nor at 0.2 ns in run t48); steppings A1 (its ECO
+stops after routing on a tie net's shorts against keep obstructions) and
+B1 (not built), with their checks;
+the base ECO's round 1 still ends with three pins over their slew limit,
+which round 2 repairs. Releases 1.5 (closing-12, commit 8ee1ff6) and 1.3
+(closing-5, commit 6e33e07) remain buildable from their commits.
+
+Known weaknesses, not failing any check: the mean SRAM lead lies 0.010 ns
+inside its window, and seven SRAMs lead by less than 0.20 ns on their own,
+since the tree step's estimate erred by -0.128 to +0.137 ns per SRAM
+against the ECO's extraction and the ECO can only delay an SRAM (run t47
+set every SRAM 0.15 ns early instead and was rejected); clk_core skew is
+0.573 ns against 0.6; in t47 the ECO's second pad pass read `u_q0` as
+though its first pad were not there, which was not traced.
 
 ### Status of release 1.3 and the runs after it
 
@@ -519,9 +537,12 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make worst-paths` | the 20 worst setup paths at global route with the buffers on them |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
 
-`make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit 8ee1ff6 (release 1.5) in 20.8 minutes (later commits change only this README), of b021ed3 in 20.9 minutes beside closing-12's sign-off runs, and of 8b5a94f (the code of fbe19d5) in 20.6 minutes beside its flow; it passed in a clean clone of commit 0e0e4f0 (the code of 90b0299) in 34.6 minutes beside run g13, and of b84addd (the code of fe91dad) in 33.5 minutes beside closing-11's flow run; it took 18.8 minutes alone at 856a136. It took 14.5 minutes on this machine in a clean clone of commit 6cad69a, the patch's share included, and passed (later commits change only this README). It took 13 minutes at 896e321. It took 16.5 minutes at 47c0d24. It took 23 minutes at 0d0dcb8 beside two flow runs, and 11 minutes at the release commit f2e46b9.
-`make signoff` took about two hours (closing-5), and each `signoff run` on its
-build about a quarter of an hour. `build/` is a scratch
+`make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone
+of commit cac60e6, the code of release 1.6, in 17 minutes beside
+closing-13's flow (later commits change only documents and records). It
+passed at 8ee1ff6 (release 1.5) in 20.8 minutes and took 18.8 minutes
+alone at 856a136. `make signoff` took 2.6 hours in closing-13, and each
+`signoff run` on its build about 20 minutes. `build/` is a scratch
 folder and is never committed.
 
 ## Repository
