@@ -951,7 +951,8 @@ proc eco_metal::anchors {joining {leaving {}}} {
     set points [lmap term $terms {term_centre [find_term $term]}]
     lassign [centre $points] cx cy
     set pieces [pieces $net]
-    set avoid [kept_clear $pieces]
+    set clear [kept_clear $pieces]
+    set avoid $clear
     if {[dict exists $leaving $name]} {
       set pins {}
       foreach term [dict get $leaving $name] {
@@ -982,6 +983,14 @@ proc eco_metal::anchors {joining {leaving {}}} {
         lappend stop_avoid [list Metal2 [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
           [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
       }
+
+      # Keep the port off the keep boxes that stay, as on a net that only
+      # gains pins
+      # spare_7_5_lo, which loses the input of spare_7_5_buf4_0 and gains B
+      # of spare_7_5_nor2_1, took its port on the Metal2 down to
+      # spare_7_5_nand2_0/B, under that pin's obstruction, and the router's
+      # Metal2 from it shorted there and on spare_7_5_mux2_0/X (closing-13).
+      lappend avoid {*}$clear
     }
     set choices [driver_side $net $pieces]
     if {[llength $choices] < [llength $pieces]} {
