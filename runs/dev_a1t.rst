@@ -165,14 +165,40 @@ rows. Those rows are gone from the pending list, and B1's second run gave
 SIGNOFF OPEN with 29 passed and the record open. ``make b1-report-check``
 passed every line.
 
+Record, release and own checks
+------------------------------
+
+After release 1.6 had recorded A's and B's figures, ``signoff run
+--record`` ran on this A1 and B1. Both judged SIGNOFF FAIL on ``record``
+alone, because the pending row ``ftrk_*1:record`` no longer had anything
+under it. With that row taken off, ``--release`` on the same databases
+gave::
+
+   signoff run signoff/ftrk_a1.toml --release   SIGNOFF PASS ftrk_a1: 30 passed
+   signoff run signoff/ftrk_b1.toml --release   SIGNOFF PASS ftrk_b1: 30 passed
+
+The recorded figures are A1 setup +0.0717 ns, hold +0.0347 ns, and
+48,105 cells at synthesis of the patched RTL. B1 gave setup +0.0716 ns and
+hold +0.0345 ns. ``make own-checks-a1 own-checks-b1`` passed every check:
+views, idle power, four-state simulation of the patched RTL, scan flush,
+the clock tree report in both modes at both corners, the floorplan checks
+(66 spares used, 5 spare clock gates opened) and the report checks. The
+idle share is 11.8% of full load on both (limit 15%)::
+
+   power (mW)                       idle     workload
+   standard cells                  9.693       82.178
+   spares (in cells above)         0.270        0.366
+   idle power: idle is 11.8% of full load, limit 15.0%
+
+That is 2.2 points over closing-13's A (9.6%), while the spare choice
+estimated 1.76 points against its allowance of 2.0.
+
 Not run or not checked
 ----------------------
 
-- A1 and B1 are not signed off. Their figures were not recorded with
-  ``--record``, since closing-13's own A fails its record (setup +0.0726 ns
-  against the recorded +0.353 ns).
-- The own checks of a stepping database (views, idle power, scan flush,
-  clock tree report, floorplan check) were not run on this A1 or B1.
+- The idle rise of 2.2 points exceeds the spare choice's allowance of 2.0
+  points, which its estimate (1.76) did not see. Why the estimate reads
+  low was not traced.
 - Closing-13's ``make signoff`` still ran the old code, so no closing run
   has built A1 or B1 yet.
 - Extracted slew reads above 1.27 times its estimate on three nets of

@@ -675,7 +675,7 @@ standard-cell area the run reported, macros aside.
      -
      - ``dev_t48.rst``
    * - dev-a1t
-     - A1 and B1 by the metal-only ECO on closing-13's A and B with a branch's port kept off the remaining keep boxes (884b963): both written with no counted router or rule check marker (closing-13: 5 problems each, shorts of ``spare_7_5_lo``); A1's sign-off passes every check but record, which has no recorded figures
+     - A1 and B1 by the metal-only ECO on closing-13's A and B with a branch's port kept off the remaining keep boxes (04ccf2d): both written with no counted router or rule check marker (closing-13: 5 problems each, shorts of ``spare_7_5_lo``); after --record, both SIGNOFF PASS with --release; own checks pass, idle 11.8%
      - +0.0717 (A1)
      - 0.000 (A1)
      - +0.0347 (A1)

@@ -18,6 +18,44 @@ ftrk,setup_slack_ns,0.072608
 ftrk,synth_cells,49346
 ftrk,timed_endpoints,41559
 ftrk,wire_length_um,4.25652e+06
+ftrk_a1,bench_band_corners_per_lane,69.333
+ftrk_a1,bench_batch_cycles_max,274
+ftrk_a1,bench_idle_end_ns,302611
+ftrk_a1,bench_idle_start_ns,2611.3
+ftrk_a1,bench_workload_end_ns,471031
+ftrk_a1,bench_workload_start_ns,2618.8
+ftrk_a1,cell_area_um2,1.26787e+06
+ftrk_a1,core_area_um2,4.22534e+06
+ftrk_a1,die_area_um2,4.31673e+06
+ftrk_a1,excepted_endpoints,2698
+ftrk_a1,exceptions,11
+ftrk_a1,hold_slack_ns,0.034669
+ftrk_a1,max_delays_ns,7.5
+ftrk_a1,period_ns,7.5
+ftrk_a1,power_mw,103.043
+ftrk_a1,setup_slack_ns,0.071664
+ftrk_a1,synth_cells,48105
+ftrk_a1,timed_endpoints,41665
+ftrk_a1,wire_length_um,4.28625e+06
+ftrk_b1,bench_band_corners_per_lane,69.333
+ftrk_b1,bench_batch_cycles_max,274
+ftrk_b1,bench_idle_end_ns,302611
+ftrk_b1,bench_idle_start_ns,2611.3
+ftrk_b1,bench_workload_end_ns,471031
+ftrk_b1,bench_workload_start_ns,2618.8
+ftrk_b1,cell_area_um2,1.26911e+06
+ftrk_b1,core_area_um2,4.22534e+06
+ftrk_b1,die_area_um2,4.31673e+06
+ftrk_b1,excepted_endpoints,2698
+ftrk_b1,exceptions,11
+ftrk_b1,hold_slack_ns,0.034491
+ftrk_b1,max_delays_ns,7.5
+ftrk_b1,period_ns,7.5
+ftrk_b1,power_mw,103.048
+ftrk_b1,setup_slack_ns,0.071573
+ftrk_b1,synth_cells,48105
+ftrk_b1,timed_endpoints,41665
+ftrk_b1,wire_length_um,4.33461e+06
 ftrk_revb,bench_band_corners_per_lane,69.333
 ftrk_revb,bench_batch_cycles_max,274
 ftrk_revb,bench_idle_end_ns,302611

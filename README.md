@@ -23,8 +23,9 @@ Release 1.6 is the commit whose message begins "Release 1.6". Its layouts
 are run closing-13's build (`runs/closing_13.rst`): one `make signoff` in
 a clean clone of commit cac60e6 (8 flow threads, from 03:31 UTC on
 2026-12-25), then `signoff run --record` and `--release` for A and B on
-that build. Later commits change only documents and records. The RTL is
-release 1.5's.
+that build. Later commits change documents, records and the steppings'
+metal-only ECO (the port rule of 04ccf2d), which neither revision uses.
+The RTL is release 1.5's.
 
 Closing-13 builds one change of the clock tree step (specification, "Clock
 tree"; review row Z3). An SRAM alone in its region now keeps a tap of its
@@ -47,10 +48,16 @@ global route on closing-12's placement.
 | views, four-state, scan flush, floorplan, block check, tie round trip, slow nets | pass | pass | pass (four-state runs once, on the shared RTL, with A) |
 | power | from the workload run | 100.97 mW | 100.97 mW |
 | size | about 33,000 cells | 49,346 cells at synthesis (sign-off's count) | same netlist |
-| steppings A1, B1 | built and signed off | **not built**: A1's ECO passes its slew estimate and held-layer precheck, then stops after routing on 5 problems, shorts of the tie net `spare_7_5_lo` against two keep obstructions on Metal2 | B1 not built |
+| steppings A1, B1 | built and signed off | **SIGNOFF PASS** with `--release` in run dev-a1t (`make a1` on closing-13's A with the port rule of 04ccf2d); setup +0.072 ns, hold +0.035 ns; own checks pass, idle 11.8% | **SIGNOFF PASS** with `--release` in dev-a1t (`make b1` on closing-13's B); own checks pass, idle 11.8% |
 
-A1's spare choice is run dev-a1s's (`runs/dev_a1s.rst`), which showed the
-same stop on closing-12's A.
+Closing-13's own A1 and B1 stopped after routing on 5 shorts of the tie
+net `spare_7_5_lo` against keep obstructions: the new branch's port lay
+inside a kept pin's obstruction. Run dev-a1t (`runs/dev_a1t.rst`) kept the
+port off those boxes (commit 04ccf2d), built A1 and B1 with `make a1` and
+`make b1` on closing-13's A and B, and recorded and released them. No
+`make signoff` has built the steppings with that rule yet. The steppings'
+idle share rises 2.2 points over A and B, over the 2.0-point allowance of
+the spare choice, though under the 15% limit.
 
 ## Release 1.5: closing-12
 
@@ -272,6 +279,10 @@ What the third attempt changed, each with the run that showed it:
   for A and B on that build (`runs/closing_13.rst`). A first build of the
   same A and B code (58f977c) was lost with its machine; it gave the same
   figures.
+- **dev-a1t**: A1 and B1 with the port rule of 04ccf2d, `make a1` and
+  `make b1` on closing-13's A and B (4 threads), then `signoff run
+  --record` and `--release` for each, and `make own-checks-a1` and
+  `own-checks-b1` (`runs/dev_a1t.rst`).
 - **t48**: closing-13's base ECO with its setup repair at a 0.2 ns margin,
   stopped in round 1 (`runs/dev_t48.rst`).
 - **t46**, **t47**: the tree step and global route with far SRAMs on taps of
@@ -415,13 +426,15 @@ Closed: revisions A and B give **SIGNOFF PASS** with `--release`
 (0.210 ns), and every other own check of A and B passes; the base ECO's
 round 2 ran with its 0.675 ns slew target and its electrical report
 passes. Issue 46's integration notes give the release's own clock figures.
+Steppings A1 and B1 give **SIGNOFF PASS** with `--release` in run dev-a1t,
+built on closing-13's A and B, and their own checks pass.
 
 Open, each in `signoff/pending` with its figure and run: A's and B's setup
 target (+0.073 ns against +0.15; the worst path lost 0.30 ns to a fanout
 split in the base ECO's first round, which its setup repair did not see,
-at a margin of 0.05 ns nor at 0.2 ns in run t48); steppings A1 (its ECO
-stops after routing on a tie net's shorts against keep obstructions) and
-B1 (not built), with their checks;
+at a margin of 0.05 ns nor at 0.2 ns in run t48); A1 and B1 are built
+only by dev-a1t, not yet by a `make signoff`, and their idle share rises
+2.2 points against the spare choice's 2.0-point allowance;
 the base ECO's round 1 still ends with three pins over their slew limit,
 which round 2 repairs. Releases 1.5 (closing-12, commit 8ee1ff6) and 1.3
 (closing-5, commit 6e33e07) remain buildable from their commits.
@@ -539,7 +552,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 `make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone
 of commit cac60e6, the code of release 1.6, in 17 minutes beside
-closing-13's flow (later commits change only documents and records). It
+closing-13's flow (later commits change documents, records and the
+steppings' ECO). It
 passed at 8ee1ff6 (release 1.5) in 20.8 minutes and took 18.8 minutes
 alone at 856a136. `make signoff` took 2.6 hours in closing-13, and each
 `signoff run` on its build about 20 minutes. `build/` is a scratch
