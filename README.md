@@ -418,8 +418,9 @@ otherwise.
 ## Status
 
 Figures of this section come from run closing-13 (`runs/closing_13.rst`),
-the build of commit cac60e6, with the recorded figures of the commit that
-adds them to `runs/signoff.csv`.
+the build of commit cac60e6, recorded in commit 211cb0f (release 1.6), and
+for A1 and B1 from run dev-a1t (`runs/dev_a1t.rst`, code of 04ccf2d),
+recorded in commit f055ed5.
 
 Closed: revisions A and B give **SIGNOFF PASS** with `--release`
 (release 1.6); the mean SRAM clock lead passes the own clock tree report
@@ -434,9 +435,9 @@ target (+0.073 ns against +0.15; the worst path lost 0.30 ns to a fanout
 split in the base ECO's first round, which its setup repair did not see,
 at a margin of 0.05 ns nor at 0.2 ns in run t48); A1 and B1 are built
 only by dev-a1t, not yet by a `make signoff`, and their idle share rises
-2.2 points against the spare choice's 2.0-point allowance;
-the base ECO's round 1 still ends with three pins over their slew limit,
-which round 2 repairs. Releases 1.5 (closing-12, commit 8ee1ff6) and 1.3
+2.2 points against the spare choice's 2.0-point allowance; the base ECO's
+round 1 still ends with three pins over their slew limit, which round 2
+repairs. Releases 1.5 (closing-12, commit 8ee1ff6) and 1.3
 (closing-5, commit 6e33e07) remain buildable from their commits.
 
 Known weaknesses, not failing any check: the mean SRAM lead lies 0.010 ns
