@@ -35,7 +35,7 @@ early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # Test command of the README
-ci: model-test cases-check ci-function races a1-ci flow-check early
+ci: model-test cases-check ci-function races a1-ci flow-check early antenna-cases
 
 include flow/flow.mk
 include flow/spares.mk
@@ -92,6 +92,7 @@ own-checks-a:
 	$(MAKE) --no-print-directory blocks-check-a || status=1; \
 	$(MAKE) --no-print-directory ties-round-trip TIE_CYCLES_ODB=$(FLOW_RESULTS)/6_final.odb TIE_CYCLES_NAME=a_final || status=1; \
 	$(MAKE) --no-print-directory ties-round-trip-bad TIE_CYCLES_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory diodes-a diodes-bad antenna-a || status=1; \
 	exit $$status
 
 REVB_ARGS = FTRK_REVISION=B FLOW_PIN_ORDER=$(FLOW_PROJECT)/flow/pin_order_revb.cfg CHECK_A_ODB=$(abspath $(REVB_START))/6_final.odb
@@ -105,6 +106,7 @@ own-checks-b:
 	$(MAKE) --no-print-directory blocks-check-b || status=1; \
 	$(MAKE) --no-print-directory ties-round-trip TIE_CYCLES_ODB=$(REVB_RESULTS)/6_final.odb TIE_CYCLES_NAME=b_final || status=1; \
 	$(MAKE) --no-print-directory revb-record REVB_RECORD_ARGS="$(OWN_RECORD_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory diodes-b antenna-b || status=1; \
 	exit $$status
 
 # A stepping's checks run on the patched sources
@@ -120,7 +122,47 @@ own-checks-a1 own-checks-b1: own-checks-%:
 	SCAN_FLUSH_WORK=build/scripts/scan/$* scripts/scan_flush.sh $(VIEWS_$(STEPPING_$*)_DIR)/ftrk.v || status=1; \
 	$(call own_layout_checks,$*,$(VIEWS_$(STEPPING_$*)_ODB),$(VIEWS_$(STEPPING_$*)_DIR)/ftrk_slow.spef,1,$(STEP_$(STEPPING_$*)_ARGS) $(if $(filter b1,$*),CHECK_A_ODB=$(abspath $(REVB_START))/6_final.odb)) \
 	$(MAKE) --no-print-directory $*-report-check || status=1; \
+	$(MAKE) --no-print-directory diodes-$* antenna-$* || status=1; \
 	exit $$status
+
+# Strict antenna check of each final layout
+# signoff does not judge nets across an SRAM's edge with the SRAM's own metal,
+# so the kit's antenna deck, counting a driver or diode only from the metal
+# that joins it, stands in for that part. antenna-cases must fail its bad
+# case and pass its good one.
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),/opt/eda/bin/python3)
+ANTENNA_GDS_a = $(FLOW_RESULTS)/6_final.gds
+ANTENNA_GDS_b = $(REVB_RESULTS)/6_final.gds
+ANTENNA_GDS_a1 = $(A1_RESULTS)/6_final.gds
+ANTENNA_GDS_b1 = $(B1_RESULTS)/6_final.gds
+ANTENNA_THREADS = 4
+.PHONY: antenna-cases $(addprefix antenna-,$(OWN_REVISIONS)) $(addprefix diodes-,$(OWN_REVISIONS)) diodes-bad
+$(addprefix antenna-,$(OWN_REVISIONS)): antenna-%:
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(ANTENNA_GDS_$*) ftrk build/antenna/$* --threads $(ANTENNA_THREADS)
+
+antenna-cases:
+	$(KLAYOUT_PYTHON) scripts/antenna_cases.py build/antenna/cases
+	if $(KLAYOUT_PYTHON) scripts/antenna_strict.py build/antenna/cases/antenna_bad.gds antenna_case \
+	    build/antenna/cases/bad --threads 2; then \
+	  echo "antenna-cases: the bad case passed"; exit 1; \
+	fi
+	grep -q "^fails  gate at .* on Metal1$$" build/antenna/cases/bad/antenna.txt
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py build/antenna/cases/antenna_good.gds antenna_case \
+	  build/antenna/cases/good --threads 2
+	@echo "antenna-cases: the bad case failed and the good one passed"
+
+# Every live SRAM input and every input that an SRAM drives has a diode
+# diodes-bad runs the check on the tree step's database, which has none.
+$(addprefix diodes-,$(OWN_REVISIONS)): diodes-%:
+	DIODES_ODB=$(ANTENNA_GDS_$*:.gds=.odb) openroad -no_init -exit scripts/macro_diodes_check.tcl
+
+diodes-bad:
+	if DIODES_ODB=$(FLOW_RESULTS)/4_cts.odb openroad -no_init -exit scripts/macro_diodes_check.tcl \
+	    > build/logs/diodes_bad.log 2>&1; then \
+	  echo "diodes-bad: the check passed a database without diodes"; exit 1; \
+	fi
+	grep "pins without a diode in reach" build/logs/diodes_bad.log
+	@echo "diodes-bad: the check stopped on the tree step's database, as it must"
 
 # Layout pictures of both revisions and revision A's placement for the README
 pictures: placement-pictures

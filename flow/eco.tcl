@@ -34,6 +34,7 @@ source [file join [file dirname [info script]] spares.tcl]
 unset ::spares_procs_only
 spares::make_obstructions
 spares::check_round_trip "eco round $eco_round, start"
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # Constrain with the tree built, as at the clock tree stage
 set ::clock_tree_built 1
@@ -124,6 +125,9 @@ proc eco_route {snapshot label} {
   lassign $snapshot before pins_before
   set block [ord::get_db_block]
 
+  # Give new SRAM loads their diodes
+  macro_diodes::add $label
+
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -138,6 +142,7 @@ proc eco_route {snapshot label} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  macro_diodes::place $label
 
   set touched [dict create]
   foreach inst [$block getInsts] {

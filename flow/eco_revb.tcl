@@ -416,7 +416,10 @@ if {[llength $record_paths]} {
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 20 -verbose
   port_report "record paths repaired, placement estimates"
 }
+source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
+macro_diodes::add "revision B"
 legalize $start_cells
+macro_diodes::place "revision B"
 
 foreach name $held_cells {
   [$::block findInst $name] setDoNotTouch 0

@@ -73,3 +73,11 @@ if {![info exists ::clock_tree_built]} {
   }
   puts "global route: wiring of $stripped spare tie nets taken off until the stage ends"
 }
+
+# Put diodes at the SRAM edges
+# The tree step's own global route runs without them. The ECOs add those that
+# their repairs need.
+if {![info exists ::clock_tree_built]} {
+  source [file join [file dirname [info script]] macro_diodes.tcl]
+  macro_diodes::place "global route"
+}

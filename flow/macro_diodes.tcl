@@ -1,0 +1,218 @@
+# Diodes at the SRAM edges
+
+# OpenROAD's antenna check reads only the gate area of an SRAM pin, not the
+# metal inside the SRAM, which takes up to 41% of the ratio limit on an
+# address pin. A gate that an SRAM drives joins the SRAM's driver only through
+# the SRAM's own wires. So every live SRAM input gets an sg13g2_antennanp
+# beside it, and so does every cell input on a net that an SRAM drives. The
+# diode joins the net through the short wire at the pin, before the long
+# wires above it are laid. An input driven by a tie cell is left out, since
+# the tie cell's drain stands beside the pin already (flow/sram_ties.tcl).
+#
+# The halo keeps every cell 10 um off an SRAM, and along the busiest edges
+# the free sites nearest a pin lay up to 45 um from it (run dev-d1, 2,381
+# diodes on closing-14's tree step). A diode counts as beside an SRAM pin
+# within 50 um, and beside a cell input within 25 um. At 50 um of Metal2 the
+# unprotected wire adds about 50 to the ratio of an SRAM input.
+namespace eval macro_diodes {
+  variable master_name sg13g2_antennanp
+  variable tie_masters {sg13g2_tiehi sg13g2_tielo}
+  variable macro_reach 50.0
+  variable gate_reach 25.0
+  variable count 0
+}
+
+# Tell whether an instance is a diode
+proc macro_diodes::is_diode {inst} {
+  variable master_name
+  return [expr {[[$inst getMaster] getName] eq $master_name}]
+}
+
+# Find the pins that need a diode beside them
+# Returns a list of {term net x y reach side}, where side is the macro edge
+# that a macro pin lies on, or "cell" for a cell input.
+proc macro_diodes::targets {} {
+  variable tie_masters
+  variable macro_reach
+  variable gate_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach term [$macro getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$term isInputSignal]} {
+        set tied 0
+        foreach other [$net getITerms] {
+          if {[[[$other getInst] getMaster] getName] in $tie_masters} {
+            set tied 1
+          }
+        }
+        lassign [$term getAvgXY] located x y
+        if {$tied || !$located} {
+          continue
+        }
+        set distances [list [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top \
+                         [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right]
+        set side [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+        lappend found [list $term $net $x $y [expr {round($macro_reach * $dbu)}] $side]
+      } elseif {[$term isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [is_diode $inst]} {
+            continue
+          }
+          lassign [$load getAvgXY] located x y
+          if {!$located} {
+            lassign [$inst getLocation] x y
+          }
+          lappend found [list $load $net $x $y [expr {round($gate_reach * $dbu)}] cell]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Find the distance from a point to the nearest diode on a net
+# Distances are Manhattan, to the diode's centre, in database units.
+proc macro_diodes::nearest {net x y} {
+  set best 1e18
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![is_diode $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best [expr {min($best, abs($cx - $x) + abs($cy - $y))}]
+  }
+  return $best
+}
+
+# Tell whether a net has a diode within reach of a point
+proc macro_diodes::covered {net x y reach} {
+  return [expr {[nearest $net $x $y] <= $reach}]
+}
+
+# Add the missing diodes
+# A diode for a macro pin starts just outside the macro's edge and one for a
+# cell input on the cell itself; the legalization that follows moves it to
+# the nearest free site. Returns the new instances.
+proc macro_diodes::add {label} {
+  variable master_name
+  variable count
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set gap [expr {$dbu / 2}]
+  set added {}
+  set macro_pins 0
+  set cell_pins 0
+  foreach target [targets] {
+    lassign $target term net x y reach side
+    if {[covered $net $x $y $reach]} {
+      continue
+    }
+    while {[$block findInst [set name macro_diode_[incr count]]] ne "NULL"} {}
+    set diode [odb::dbInst_create $block $master $name]
+    set held [$net isDoNotTouch]
+    if {$held} {
+      $net setDoNotTouch 0
+    }
+    [$diode findITerm A] connect $net
+    if {$held} {
+      $net setDoNotTouch 1
+    }
+    set cx [expr {$x - $width / 2}]
+    set cy [expr {$y - $height / 2}]
+    if {$side ne "cell"} {
+      set box [[$term getInst] getBBox]
+      switch $side {
+        bottom {set cy [expr {[$box yMin] - $gap - $height}]}
+        top {set cy [expr {[$box yMax] + $gap}]}
+        left {set cx [expr {[$box xMin] - $gap - $width}]}
+        right {set cx [expr {[$box xMax] + $gap}]}
+      }
+      incr macro_pins
+    } else {
+      incr cell_pins
+    }
+    $diode setLocation $cx $cy
+    $diode setPlacementStatus PLACED
+    lappend added $diode
+  }
+  puts "macro_diodes: $label, [llength $added] diodes added, $macro_pins at SRAM inputs and $cell_pins at inputs that SRAMs drive"
+  return $added
+}
+
+# Add the missing diodes and legalize them alone
+# Every other placed cell is locked around the legalization. A diode that
+# serves several cell inputs can land out of reach of some, so those get one
+# of their own in a further pass.
+proc macro_diodes::place {label} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set added [add "$label, pass $pass"]
+    if {![llength $added]} {
+      break
+    }
+    incr total [llength $added]
+    set new [dict create]
+    foreach inst $added {
+      dict set new [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+  global_connect
+  report_missing $label
+  return $total
+}
+
+# Count the pins still without a diode in reach
+# A diode that legalization moved out of reach counts as missing, and a
+# missing diode stops the stage.
+proc macro_diodes::report_missing {label} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set missing {}
+  set worst [dict create sram 0 cell 0]
+  foreach target [targets] {
+    lassign $target term net x y reach side
+    set distance [nearest $net $x $y]
+    if {$distance > $reach} {
+      lappend missing "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    set kind [expr {$side eq "cell" ? "cell" : "sram"}]
+    if {$distance < 1e15 && $distance > [dict get $worst $kind]} {
+      dict set worst $kind $distance
+    }
+  }
+  puts [format "macro_diodes: %s, farthest diode %.1f um from an SRAM input, %.1f um from a cell input" \
+          $label [expr {[dict get $worst sram] / double($dbu)}] [expr {[dict get $worst cell] / double($dbu)}]]
+  if {[llength $missing]} {
+    error "macro_diodes: $label, [llength $missing] pins without a diode in reach: [join [lrange $missing 0 19] {, }]"
+  }
+  puts "macro_diodes: $label, every SRAM input and every input that an SRAM drives has a diode in reach"
+}
