@@ -1,24 +1,23 @@
 # Diodes at the SRAM edges
 
 # OpenROAD's antenna check reads only the gate area of an SRAM pin, not the
-# metal inside the SRAM, which takes up to 41% of the ratio limit on an
-# address pin. A gate that an SRAM drives joins the SRAM's driver only through
-# the SRAM's own wires. So every live SRAM input gets an sg13g2_antennanp
+# metal inside the SRAM, which the kit's rule counts too. A gate that an SRAM
+# drives joins the SRAM's driver only through the SRAM's own wires. So every live SRAM input gets an sg13g2_antennanp
 # beside it, and so does every cell input on a net that an SRAM drives. The
 # diode joins the net through the short wire at the pin, before the long
 # wires above it are laid. An input driven by a tie cell is left out, since
 # the tie cell's drain stands beside the pin already (flow/sram_ties.tcl).
 #
 # The halo keeps every cell 10 um off an SRAM, and along the busiest edges
-# the free sites nearest a pin lay up to 45 um from it (run dev-d1, 2,381
-# diodes on closing-14's tree step). A diode counts as beside an SRAM pin
-# within 50 um, and beside a cell input within 25 um. At 50 um of Metal2 the
-# unprotected wire adds about 50 to the ratio of an SRAM input.
+# the free sites nearest a pin lie up to 46.5 um from it (closing-14's global
+# route, 2,240 diodes). In the ECO's first round a window register's input
+# found none nearer than 32 um, and an SRAM input 49.8 um. A diode counts as
+# beside an SRAM pin within 60 um, and beside a cell input within 40 um.
 namespace eval macro_diodes {
   variable master_name sg13g2_antennanp
   variable tie_masters {sg13g2_tiehi sg13g2_tielo}
-  variable macro_reach 50.0
-  variable gate_reach 25.0
+  variable macro_reach 60.0
+  variable gate_reach 40.0
   variable count 0
 }
 
