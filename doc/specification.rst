@@ -314,6 +314,23 @@ An SRAM output whose load is over 44.8 fF (64 fF less the flow's 30%
 capacitance margin) gets a ``buf_4`` beside the pin, named
 ``sram_out_<macro>_<pin>``, at the tree step and again in the ECO stage.
 
+Every live SRAM input, and every cell input on a net that an SRAM drives,
+has an ``sg13g2_antennanp`` diode beside it. The kit's antenna rule counts
+the metal inside the SRAM too, and a gate behind an SRAM output joins its
+driver only through the SRAM's own wires. OpenROAD's antenna check sees
+neither, since the SRAM abstract gives only each pin's gate area. The diodes
+are added at the start of the global-route stage (``flow/macro_diodes.tcl``)
+and legalized with every other cell held in place. A pin gets a diode of its
+own unless one already lies within 50 um of an SRAM pin or 25 um of a cell
+input. The halo keeps cells 10 um off the SRAM, and along the busiest edges
+the nearest free site lies up to 46.5 um from the pin (closing-14's global
+route, 2,240 diodes). In closing-14's ECO the nearest free site to one
+register input lay 32 um away, so a diode that legalization leaves within
+60 um of an SRAM pin or 40 um of a cell input stands. A pin without a
+diode in that reach stops the stage. Each ECO that gives an SRAM output a new load adds that load's
+diode before it legalizes. Pins tied to a constant get no diode, since the
+tie cell beside them protects them with its own drain.
+
 In the ECO stage every clock net is kept from repair, and the electrical
 rules are repaired once more after the hold repair. When the stage's
 electrical report fails after its reroute, or its own extraction reads a

@@ -11,13 +11,15 @@
 # The halo keeps every cell 10 um off an SRAM, and along the busiest edges
 # the free sites nearest a pin lie up to 46.5 um from it (closing-14's global
 # route, 2,240 diodes). In the ECO's first round a window register's input
-# found none nearer than 32 um, and an SRAM input 49.8 um. A diode counts as
-# beside an SRAM pin within 60 um, and beside a cell input within 40 um.
+# found none nearer than 32 um, and an SRAM input 49.8 um. A pin gets a
+# diode of its own unless one lies within 50 um of an SRAM pin or 25 um of a
+# cell input, and a diode that legalization leaves within 60 and 40 um
+# stands.
 namespace eval macro_diodes {
   variable master_name sg13g2_antennanp
   variable tie_masters {sg13g2_tiehi sg13g2_tielo}
-  variable macro_reach 60.0
-  variable gate_reach 40.0
+  variable reach [dict create add [dict create sram 50.0 cell 25.0] \
+                    accept [dict create sram 60.0 cell 40.0]]
   variable count 0
 }
 
@@ -28,14 +30,11 @@ proc macro_diodes::is_diode {inst} {
 }
 
 # Find the pins that need a diode beside them
-# Returns a list of {term net x y reach side}, where side is the macro edge
-# that a macro pin lies on, or "cell" for a cell input.
+# Returns a list of {term net x y side}, where side is the macro edge that a
+# macro pin lies on, or "cell" for a cell input.
 proc macro_diodes::targets {} {
   variable tie_masters
-  variable macro_reach
-  variable gate_reach
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set found {}
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
@@ -61,7 +60,7 @@ proc macro_diodes::targets {} {
         set distances [list [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top \
                          [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right]
         set side [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
-        lappend found [list $term $net $x $y [expr {round($macro_reach * $dbu)}] $side]
+        lappend found [list $term $net $x $y $side]
       } elseif {[$term isOutputSignal]} {
         foreach load [$net getITerms] {
           set inst [$load getInst]
@@ -72,7 +71,7 @@ proc macro_diodes::targets {} {
           if {!$located} {
             lassign [$inst getLocation] x y
           }
-          lappend found [list $load $net $x $y [expr {round($gate_reach * $dbu)}] cell]
+          lappend found [list $load $net $x $y cell]
         }
       }
     }
@@ -97,9 +96,18 @@ proc macro_diodes::nearest {net x y} {
   return $best
 }
 
-# Tell whether a net has a diode within reach of a point
-proc macro_diodes::covered {net x y reach} {
-  return [expr {[nearest $net $x $y] <= $reach}]
+# Find a pin's reach in database units
+# Mode is add or accept.
+proc macro_diodes::reach_of {mode side} {
+  variable reach
+  set kind [expr {$side eq "cell" ? "cell" : "sram"}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {round([dict get $reach $mode $kind] * $dbu)}]
+}
+
+# Tell whether a net has a diode within reach of a pin
+proc macro_diodes::covered {net x y side mode} {
+  return [expr {[nearest $net $x $y] <= [reach_of $mode $side]}]
 }
 
 # Add the missing diodes
@@ -119,8 +127,8 @@ proc macro_diodes::add {label} {
   set macro_pins 0
   set cell_pins 0
   foreach target [targets] {
-    lassign $target term net x y reach side
-    if {[covered $net $x $y $reach]} {
+    lassign $target term net x y side
+    if {[covered $net $x $y $side add]} {
       continue
     }
     while {[$block findInst [set name macro_diode_[incr count]]] ne "NULL"} {}
@@ -198,9 +206,9 @@ proc macro_diodes::report_missing {label} {
   set missing {}
   set worst [dict create sram 0 cell 0]
   foreach target [targets] {
-    lassign $target term net x y reach side
+    lassign $target term net x y side
     set distance [nearest $net $x $y]
-    if {$distance > $reach} {
+    if {$distance > [reach_of accept $side]} {
       lappend missing "[[$term getInst] getName]/[[$term getMTerm] getName]"
     }
     set kind [expr {$side eq "cell" ? "cell" : "sram"}]
