@@ -327,7 +327,8 @@ the nearest free site lies up to 46.5 um from the pin (closing-14's global
 route, 2,240 diodes). In closing-14's ECO the nearest free site to one
 register input lay 32 um away, so a diode that legalization leaves within
 60 um of an SRAM pin or 40 um of a cell input stands. A pin without a
-diode in that reach stops the stage. Each ECO that gives an SRAM output a new load adds that load's
+diode in that reach stops the stage. The ECOs add a diode only where none
+lies within that wider reach. Each ECO that gives an SRAM output a new load adds that load's
 diode before it legalizes. Pins tied to a constant get no diode, since the
 tie cell beside them protects them with its own drain.
 

@@ -126,7 +126,7 @@ proc eco_route {snapshot label} {
   set block [ord::get_db_block]
 
   # Give new SRAM loads their diodes
-  macro_diodes::add $label
+  macro_diodes::add $label accept
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -142,7 +142,7 @@ proc eco_route {snapshot label} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  macro_diodes::place $label
+  macro_diodes::place $label accept
 
   set touched [dict create]
   foreach inst [$block getInsts] {

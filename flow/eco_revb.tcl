@@ -417,9 +417,9 @@ if {[llength $record_paths]} {
   port_report "record paths repaired, placement estimates"
 }
 source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
-macro_diodes::add "revision B"
+macro_diodes::add "revision B" accept
 legalize $start_cells
-macro_diodes::place "revision B"
+macro_diodes::place "revision B" accept
 
 foreach name $held_cells {
   [$::block findInst $name] setDoNotTouch 0

@@ -113,8 +113,12 @@ proc macro_diodes::covered {net x y side mode} {
 # Add the missing diodes
 # A diode for a macro pin starts just outside the macro's edge and one for a
 # cell input on the cell itself; the legalization that follows moves it to
-# the nearest free site. Returns the new instances.
-proc macro_diodes::add {label} {
+# the nearest free site. Mode add gives a pin a diode unless one lies within
+# the add reach. The ECOs use mode accept, so that a pin whose nearest free
+# site lay beyond the add reach gets no further diode at every call (closing-14:
+# four more at each ECO round for one register input). Returns the new
+# instances.
+proc macro_diodes::add {label {mode add}} {
   variable master_name
   variable count
   set block [ord::get_db_block]
@@ -128,7 +132,7 @@ proc macro_diodes::add {label} {
   set cell_pins 0
   foreach target [targets] {
     lassign $target term net x y side
-    if {[covered $net $x $y $side add]} {
+    if {[covered $net $x $y $side $mode]} {
       continue
     }
     while {[$block findInst [set name macro_diode_[incr count]]] ne "NULL"} {}
@@ -167,11 +171,11 @@ proc macro_diodes::add {label} {
 # Every other placed cell is locked around the legalization. A diode that
 # serves several cell inputs can land out of reach of some, so those get one
 # of their own in a further pass.
-proc macro_diodes::place {label} {
+proc macro_diodes::place {label {mode add}} {
   set block [ord::get_db_block]
   set total 0
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set added [add "$label, pass $pass"]
+    set added [add "$label, pass $pass" $mode]
     if {![llength $added]} {
       break
     }
