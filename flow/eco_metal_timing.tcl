@@ -412,8 +412,10 @@ proc eco_timing::set_loads {} {
   variable cap_limit
   variable pin_cap
   variable over_cap
+  variable over_cap_nets
   set estimates [dict create]
   set over_cap 0
+  set over_cap_nets {}
   dict for {name net} $loaded {
     if {[is_tie $name]} {
       continue
@@ -423,6 +425,7 @@ proc eco_timing::set_loads {} {
     set inputs [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
     if {($cap * [dict get $corner_scale max] + $pin_cap * $inputs + 10.0) * 1e-3 > $cap_limit} {
       incr over_cap
+      lappend over_cap_nets [regsub {^eco_trial_} $name ""]
     }
     set_load -max [expr {$cap * [dict get $corner_scale max] * 1e-3}] [get_nets -quiet [sta_name $name]]
     set_load -min [expr {$cap * [dict get $corner_scale min] * 1e-3}] [get_nets -quiet [sta_name $name]]
@@ -1083,8 +1086,10 @@ proc eco_timing::base_limits {} {
 }
 
 # Give each changed net's slew over its targets (ns), a buf_4 beyond its
-# reach counting 1
-proc eco_timing::net_excess {assignment} {
+# reach counting 1, and with_cap set, a net over the capacitance limit
+# counting 1 too
+proc eco_timing::net_excess {assignment {with_cap 0}} {
+  variable over_cap_nets
   set excess [dict create]
   foreach entry [slews] {
     lassign $entry pin name limit start slew target
@@ -1095,6 +1100,11 @@ proc eco_timing::net_excess {assignment} {
   foreach entry [over_reach $assignment] {
     lassign $entry spare name length
     dict set excess $name [expr {([dict exists $excess $name] ? [dict get $excess $name] : 0.0) + 1.0}]
+  }
+  if {$with_cap} {
+    foreach name $over_cap_nets {
+      dict set excess $name [expr {([dict exists $excess $name] ? [dict get $excess $name] : 0.0) + 1.0}]
+    }
   }
   return $excess
 }
@@ -1253,7 +1263,8 @@ proc eco_timing::drop_idle_repeaters {assignment} {
   return $assignment
 }
 
-# Move the ends of each changed net that breaks its slew target
+# Move the ends of each changed net that breaks its slew target or the
+# capacitance limit
 # Worst net first, the trials of end_trials are timed, each with the
 # repeaters that it leaves idle taken out. Where none has fewer misses than
 # the assignment, the six best trials that lower the net's own excess are
@@ -1266,7 +1277,18 @@ proc eco_timing::repair_slews {assignment score options_per_item} {
   set tried [dict create]
   while {1} {
     apply $assignment
+    set with_cap 0
     set worst [worst_net [net_excess $assignment] $tried]
+
+    # Repair the nets over the capacitance limit once no slew is left
+    # The measure counts such a net as a miss, but no other step moved its
+    # ends. On closing-14's A the tap net26221 kept 207 fF of base wire and
+    # took a 900 um branch to the repeater of tap_2. Taken after the slew
+    # repairs, these moves leave the slew repairs as they were.
+    if {$worst eq ""} {
+      set with_cap 1
+      set worst [worst_net [net_excess $assignment 1] $tried]
+    }
     if {$worst eq ""} {
       break
     }
@@ -1279,7 +1301,7 @@ proc eco_timing::repair_slews {assignment score options_per_item} {
       foreach state $level {
         lassign $state base target
         apply $base
-        set excess [net_excess $base]
+        set excess [net_excess $base $with_cap]
         set before [expr {[dict exists $excess $target] ? [dict get $excess $target] : 0.0}]
         foreach trial [end_trials $base $target $count] {
           set trial [drop_idle_repeaters $trial]
@@ -1292,7 +1314,7 @@ proc eco_timing::repair_slews {assignment score options_per_item} {
           if {[lindex $trial_score 0] > [lindex $score 0] && ($best eq "" || [better $trial_score [lindex $best 1]])} {
             set best [list $trial $trial_score]
           }
-          set excess [net_excess $trial]
+          set excess [net_excess $trial $with_cap]
           set after [expr {[dict exists $excess $target] ? [dict get $excess $target] : 0.0}]
           set following [worst_net $excess]
           if {$after < $before && $following ne ""} {
