@@ -260,7 +260,13 @@ dict for {name pieces} $own_wiring {
   }
 }
 puts "eco_metal scratch: global route done at [expr {[clock seconds] - $start}] s"
-detailed_route -output_drc $scratch_dir/drc.rpt -droute_end_iter 20 -verbose 1
+
+# End the detailed route after its 16th iteration
+# The markers against the held wiring never clear, so the router runs to
+# its last iteration. On closing-14's A iterations 6 to 16 left only those
+# markers, and the 17th, which rips up whole regions again, drew eco_n17_rep
+# across the Metal2 of a base net, a short that the last three kept.
+detailed_route -output_drc $scratch_dir/drc.rpt -droute_end_iter 16 -verbose 1
 puts "eco_metal scratch: detailed route done at [expr {[clock seconds] - $start}] s"
 
 # Write the new wiring
