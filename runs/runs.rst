@@ -683,3 +683,12 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``dev_a1t.rst``
+   * - dev-a1u
+     - A1 by the metal-only ECO on closing-14's A with a net over the capacitance limit repaired after the slew repairs (1c2906f) and the scratch route ended after iteration 16 (ecf994a): ``tap_2``'s repeater moves beside its driver (``net26221`` 370.3 to 285.3 fF estimated, 288.7 fF extracted), written with no counted router or rule check marker (closing-14: stopped before routing); B1 on closing-14's B written the same way (+0.097 ns setup, +0.044 ns hold); no sign-off run
+     - +0.100 (A1, ECO extraction)
+     - 0.000 (A1)
+     - +0.044 (A1)
+     -
+     - 0 (router)
+     -
+     - ``dev_a1u.rst``
