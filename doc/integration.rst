@@ -9,8 +9,8 @@ gives the chip more time on two port groups. This page gives what you need to pl
 revision. The behaviour at the ports is in the Cornflower-FTRK interface
 document, and the implementation in the Cornflower-FTRK specification.
 
-The release is release 1.6: run closing-13's build of revisions A and B,
-each signed off on that build (the closing-13 run record). A figure marked
+The release is release 1.7: run closing-14's build of revisions A and B,
+each signed off on that build (the closing-14 run record). A figure marked
 with another run (closing-2, closing-2b, closing-6, route-2, views-r2) is of
 that run's layout and was not measured again on the release.
 
@@ -172,29 +172,29 @@ Clocks
      - Pin
      - Functional
      - Shift
-     - Insertion delay (closing-13)
-     - Skew (closing-13)
+     - Insertion delay (closing-14)
+     - Skew (closing-14)
    * - ``clk_core``
      - south
      - 7.5 ns
      - 40 ns
-     - 2.866 ns
-     - 0.573 ns
+     - 2.916 ns
+     - 0.580 ns
    * - ``clk_fabric``
      - east
      - 10 ns
      - 40 ns
-     - 2.467 ns (B: 2.464 ns)
-     - 0.408 ns (B: 0.407 ns)
+     - 2.478 ns (B: 2.472 ns)
+     - 0.469 ns (B: 0.465 ns)
 
 The two clocks are asynchronous to each other. Insertion delay and skew were
-measured by the project's clock tree report on closing-13's databases of
+measured by the project's clock tree report on closing-14's databases of
 revisions A and B in functional mode, with the slow extraction (capacitance
 1.12 times nominal) and the slow corner's cells, over the registers and
 macros; where B differs, its figure is given in brackets. In shift mode the
-spare flip-flops' clock gates are open, and ``clk_fabric`` then reads an
-insertion delay of 2.516 ns at a spare flip-flop and a skew of 0.457 ns
-on A (B: 2.514 and 0.458 ns). The core clock's tree is the scripted trunk
+spare flip-flops' clock gates are open. Their ``clk_fabric`` arrivals,
+2.018 to 2.293 ns on A (B: 2.008 to 2.290 ns), lie inside the registers'
+spread, so the shift-mode figures equal the functional ones. The core clock's tree is the scripted trunk
 of the specification's section "Clock tree". The timing models carry the latency
 inside their arcs, and give each clock's spread as the clock tree paths of
 the release's models, shortest and longest. Balance each clock pin of the
@@ -312,6 +312,14 @@ judged.
    * - closing-13, revision B (release 1.6)
      - 7.682
      - 80.080
+     - 9.6%
+   * - closing-14, revision A (release 1.7)
+     - 7.668
+     - 80.111
+     - 9.6%
+   * - closing-14, revision B (release 1.7)
+     - 7.667
+     - 80.112
      - 9.6%
 
 The views-r2 run reads the same layout as route-2's own check, with the filler
@@ -435,3 +443,9 @@ and are estimates.
        Liberty power
    * - LVS
      - the SRAMs as black boxes
+   * - Antenna ratios of nets across an SRAM's edge
+     - the kit's antenna deck run on the GDS with a driver or diode counted
+       only from the metal that joins it (``make antenna-a``, ``antenna-b``,
+       ``antenna-a1``, ``antenna-b1``), since sign-off's antenna check reads
+       no metal inside an SRAM. Every live SRAM input and every input that
+       an SRAM drives has a diode beside it (specification, "SRAM pins")

@@ -1903,8 +1903,12 @@ at either corner (ten times), the shortfall of every new endpoint under
 0.3 ns of setup slack at the slow corner and under 0.05 ns of hold slack at
 the fast corner, each changed net within 10 fF of the 300 fF load limit,
 the slew of every pin of every changed net over its target (in ns), and
-idle cost over the allowance (ten times). The choice stops after three
-passes or a pass that keeps nothing. On closing-6's A it takes about 4,000
+idle cost over the allowance (ten times). Once no changed net breaks its
+slew target or a repeater's reach, each net within 10 fF of the load limit
+gets the same trials of its ends as a slew repair. On closing-14's A that
+moved ``tap_2``'s repeater beside its driver and took ``net26221`` from
+370.3 to 285.3 fF estimated (288.7 fF extracted, run dev-a1u). The choice
+stops after three passes or a pass that keeps nothing. On closing-6's A it takes about 4,000
 trials in 4 to 5 minutes.
 
 A changed net is every net that gains or loses a pin, tapped base nets
@@ -2035,6 +2039,13 @@ over that window, after a check that the piece holds nothing above Metal3
 the router joins the net's parts again on Metal1 to Metal3 together with
 the new branches. The report lists each removed piece with its net and
 layers.
+
+The scratch session's detailed route ends after its 16th iteration. The
+markers on the held wiring never clear, so the router would run to its
+20th, and on closing-14's A the 17th iteration, which rips up whole
+regions again, drew ``eco_n17_rep`` across a base net's Metal2, a short
+that the last three kept (run dev-a1u). The limit was tried on closing-14's
+bases only.
 
 In the scratch session each routed net's own wiring is held on a special
 net named ``<net>__held``. The router reads a special wire as a path

@@ -1,8 +1,9 @@
 Run dev-a1u: A1's tap_2 repeater beside its driver on closing-14's A
 ====================================================================
 
-Closing-14 (``make signoff`` of 4d41893 in ``/var/cache/ftrk/c14``) built
-revision A with antenna diodes beside the SRAM inputs, and A1's ECO on it
+Closing-14's first build of revision A (``make signoff`` in
+``/var/cache/ftrk/c14`` with its base ECO at 4d41893, later built again at
+ec24884) put antenna diodes beside the SRAM inputs, and A1's ECO on it
 stopped in its check before routing on the load of one tapped net. B1
 stopped the same way on closing-14's B. This run traced the stop, changed
 the spare choice, found a second stop after routing, changed the scratch

@@ -683,6 +683,15 @@ standard-cell area the run reported, macros aside.
      - 0 (router)
      -
      - ``dev_a1t.rst``
+   * - closing-14
+     - make signoff with SRAM diodes (A and B at ec24884, A1 and B1 at fe1182f); A and B SIGNOFF PASS with --release (release 1.7); the strict antenna check passes on A and B (one net at 200.4, none over 220); 2,454 diodes on A; own checks pass, mean SRAM lead 0.217 ns, clk_core skew 0.580 ns; setup under the +0.15 ns target; A1 and B1 (make a1-eco and b1-eco at fe1182f) SIGNOFF PASS with --release, strict antenna check passes, idle 11.8%; the make signoff's own A1 and B1 stopped before routing (net26221 at 370 fF)
+     - +0.098
+     - 0
+     - +0.048
+     - none
+     - 0
+     - 1.278
+     - ``closing_14.rst``
    * - dev-a1u
      - A1 by the metal-only ECO on closing-14's A with a net over the capacitance limit repaired after the slew repairs (1c2906f) and the scratch route ended after iteration 16 (ecf994a): ``tap_2``'s repeater moves beside its driver (``net26221`` 370.3 to 285.3 fF estimated, 288.7 fF extracted), written with no counted router or rule check marker (closing-14: stopped before routing); B1 on closing-14's B written the same way (+0.097 ns setup, +0.044 ns hold); no sign-off run
      - +0.100 (A1, ECO extraction)

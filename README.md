@@ -11,13 +11,57 @@ revisions are delivered: revision A, and revision B, made by ECO on routed A,
 which moves the track-record port to the north edge and tightens two port
 budgets.
 
-| Revision A (run closing-13) | Revision B (run closing-13) |
+| Revision A (run closing-14) | Revision B (run closing-14) |
 |---|---|
 | ![Revision A: line buffers west, front end, matcher column, back end with TS and QC against the east edge](runs/layout_a.png) | ![Revision B: the same layout with the track-record pins on the north edge](runs/layout_b.png) |
 
-![Revision A's placement from closing-13: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
+![Revision A's placement from closing-14: cells by unit, the SRAMs, and the core clock trunk with its coarse gates and taps](runs/placement_a.png)
+
+## Release 1.7: closing-14
+
+Release 1.7 is the commit whose message begins "Release 1.7". It mends the
+antenna faults of issue 49. Closing-13's GDS broke the kit's antenna
+ratio on five SRAM address nets (225 to 255 against 200) once the SRAMs'
+own metal is counted and a driver counts only from the metal that joins
+it, on A, B, A1 and B1 alike, and neither sign-off nor the flow's own
+antenna check saw them. Every live SRAM input, and every input that an
+SRAM drives, now has an `sg13g2_antennanp` beside it (specification,
+"SRAM pins"; `flow/macro_diodes.tcl`). `make antenna-a`, `antenna-b`,
+`antenna-a1` and `antenna-b1` run the kit's antenna deck on each final
+GDS with a driver or diode counted only from the metal that joins it, and
+`make diodes-a` and the like check each final database for a missing
+diode. Sign-off's antenna check cannot see these faults, so the strict
+deck stands in for it (`signoff/pending`, row `sram_edge_antenna`).
+
+The layouts are run closing-14's build (`runs/closing_14.rst`): one `make
+signoff` in a clone at ec24884 (8 flow threads), whose synthesis,
+placement and tree step ran at 794688e with the same inputs, then `signoff
+run --record` and `--release` for A and B. At ec24884 the steppings'
+metal ECO stopped before routing with the tap net `net26221` at 370 fF
+against 300. A1 and B1 were then built in the same clone at fe1182f
+(`make a1-eco`, `make b1-eco`, 4 threads), whose metal ECO moves the ends
+of a net over the capacitance limit and ends its scratch route after the
+16th iteration (run dev-a1u), and recorded and released there.
+
+| target | limit | revision A (closing-14) | revision B (closing-14) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (29 checks passed) | **SIGNOFF PASS** with `--release` (30 checks passed) |
+| strict antenna check (own) | no ratio over 200 (up to 220 may stand) | pass: one net at 200.4 on Metal3, into the scan flop `u_back.u_matcher.g_quarter[1].broadcast_q[30]`, stands; none over 220 | pass: the same net, 200.4 |
+| SRAM diodes (own) | a diode within 60 um of each live SRAM input, 40 um of each input an SRAM drives | pass: 2,445 pins, farthest 49.8 and 34.4 um, 2,454 diodes in all | pass: 2,494 diodes |
+| setup, slow corner | at least 0; target +0.15 ns | +0.098 ns; **target missed** (closing-13 +0.073) | +0.098 ns |
+| hold, every corner | at least 0 | +0.048 ns | +0.048 ns |
+| routing, DRC, LVS, antenna, parasitics | pass | pass | pass |
+| frozen parts of B | pass | | pass |
+| own clock tree report, idle power, views, four-state, scan flush, floorplan, block check, tie round trip, slow nets | pass | pass: idle 9.6%, clk_core skew 0.580 ns and insertion 2.916 ns (limits 0.6 and 3.0), mean SRAM lead 0.217 ns (window 0.20 to 0.25) | pass: idle 9.6% (four-state runs once, on the shared RTL, with A) |
+| power | from the workload run | 101.01 mW | 101.01 mW |
+| size | about 33,000 cells | 49,346 cells at synthesis (sign-off's count), cell area 1.278 mm2 | same netlist |
+| steppings A1, B1 | built and signed off | **SIGNOFF PASS** with `--release` (built at fe1182f on closing-14's A); setup +0.097 ns, hold +0.048 ns; strict antenna check and SRAM diode check pass; own checks pass, idle 11.8% | **SIGNOFF PASS** with `--release` (on closing-14's B); setup +0.097 ns, hold +0.048 ns; strict antenna check and SRAM diode check pass; own checks pass, idle 11.8% |
 
 ## Release 1.6: closing-13
+
+Release 1.6 was the signed-off release until closing-14; this section is
+kept as it was written for it, and its layouts carry the antenna faults of
+issue 49.
 
 Release 1.6 is the commit whose message begins "Release 1.6". Its layouts
 are run closing-13's build (`runs/closing_13.rst`): one `make signoff` in
@@ -273,6 +317,17 @@ What the third attempt changed, each with the run that showed it:
 
 ## Runs behind the figures
 
+- **closing-14**: one `make signoff` in a clone under `/var/cache`, `build/`
+  a link to an empty folder there, 8 flow threads, on 2026-12-26: synthesis
+  to the tree step at 794688e (from 08:31 UTC), global and detailed route
+  at 3191b51, the base ECO, revision B, their sign-off and own checks at
+  ec24884 (the ECO's earlier attempts at 3191b51 and 4d41893 are in the run
+  record); then `signoff run --record` and `--release` for A and B, and
+  A1 and B1 with `make a1-eco` and `make b1-eco` at fe1182f in the same
+  clone (`runs/closing_14.rst`).
+- **dev-a1u**: A1's and B1's metal ECO changes for closing-14's bases,
+  built on closing-14's first A and on its B in a helper's clone (helper
+  run, `runs/dev_a1u.rst`).
 - **closing-13**: one `make signoff` in a clean clone of cac60e6, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads, from 03:31
   to 06:08 UTC on 2026-12-25; then `signoff run --record` and `--release`
@@ -417,36 +472,43 @@ otherwise.
 
 ## Status
 
-Figures of this section come from run closing-13 (`runs/closing_13.rst`),
-the build of commit cac60e6, recorded in commit 211cb0f (release 1.6), and
-for A1 and B1 from run dev-a1t (`runs/dev_a1t.rst`, code of 04ccf2d),
-recorded in commit f055ed5.
+Figures of this section come from run closing-14 (`runs/closing_14.rst`):
+A and B from the build of ec24884, recorded in the commit of release 1.7,
+and A1 and B1 from the same clone at fe1182f.
 
-Closed: revisions A and B give **SIGNOFF PASS** with `--release`
-(release 1.6); the mean SRAM clock lead passes the own clock tree report
-(0.210 ns), and every other own check of A and B passes; the base ECO's
-round 2 ran with its 0.675 ns slew target and its electrical report
-passes. Issue 46's integration notes give the release's own clock figures.
-Steppings A1 and B1 give **SIGNOFF PASS** with `--release` in run dev-a1t,
-built on closing-13's A and B, and their own checks pass.
+Closed: issue 49's antenna faults. Every live SRAM input and every input
+that an SRAM drives has a diode beside it, and the strict antenna check
+passes on A and B with no ratio over 220 and none of closing-13's five
+SRAM address nets showing. Revisions A and B give **SIGNOFF PASS** with
+`--release` (release 1.7), and every own check of A and B passes, the
+mean SRAM clock lead (0.217 ns) included. Steppings A1 and B1, built on
+closing-14's A and B with the metal ECO of fe1182f, give **SIGNOFF PASS**
+with `--release`, pass the strict antenna check, and their own checks pass.
 
-Open, each in `signoff/pending` with its figure and run: A's and B's setup
-target (+0.073 ns against +0.15; the worst path lost 0.30 ns to a fanout
-split in the base ECO's first round, which its setup repair did not see,
-at a margin of 0.05 ns nor at 0.2 ns in run t48); A1 and B1 are built
-only by dev-a1t, not yet by a `make signoff`, and their idle share rises
-2.2 points against the spare choice's 2.0-point allowance; the base ECO's
-round 1 still ends with three pins over their slew limit, which round 2
-repairs. Releases 1.5 (closing-12, commit 8ee1ff6) and 1.3
-(closing-5, commit 6e33e07) remain buildable from their commits.
+Open, each in `signoff/pending` with its figure and run: sign-off's own
+antenna check cannot see nets across an SRAM's edge, so the strict
+antenna check stands in for it (row `sram_edge_antenna`, a 'tool:' row);
+A's and B's setup target (+0.098 ns against +0.15); the base ECO's round 1
+still ends with three SRAM pins over their slew limit, and this time round
+3 was needed to clear them; A1 and B1 were built by `make a1-eco` and
+`make b1-eco` in closing-14's clone, not by its `make signoff`, whose own
+A1 and B1 stopped before routing at ec24884; their idle share rises 2.2
+points against the spare choice's 2.0-point allowance. Releases 1.6 (closing-13, commit
+211cb0f) and 1.5 (closing-12, commit 8ee1ff6) remain buildable from their
+commits, with the antenna faults of issue 49.
 
-Known weaknesses, not failing any check: the mean SRAM lead lies 0.010 ns
-inside its window, and seven SRAMs lead by less than 0.20 ns on their own,
-since the tree step's estimate erred by -0.128 to +0.137 ns per SRAM
-against the ECO's extraction and the ECO can only delay an SRAM (run t47
-set every SRAM 0.15 ns early instead and was rejected); clk_core skew is
-0.573 ns against 0.6; in t47 the ECO's second pad pass read `u_q0` as
-though its first pad were not there, which was not traced.
+Known weaknesses, not failing any check: one net of A and B reads an
+antenna ratio of 200.4 on Metal3 in the strict check, over the limit of
+200 and under the 220 that issue 49 lets stand, into the scan flop
+`u_back.u_matcher.g_quarter[1].broadcast_q[30]` (the input was not
+traced); clk_core skew is 0.580 ns against 0.6 (closing-13 0.573); seven
+SRAMs lead by less than 0.20 ns on their own though the mean passes;
+along the busiest SRAM edges a diode lies up to 49.8 um from its pin, and
+one register input's diode 34.4 um from it, since the halo and full rows
+leave no nearer site; the steppings' scratch route now ends after its
+16th iteration, which was tried on closing-14's bases only, and A1's tap
+net `net26221` carries 288.7 fF extracted against the limit of 300 (run
+dev-a1u).
 
 ### Status of release 1.3 and the runs after it
 
@@ -521,7 +583,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases up to date, `signoff` on lock, design, bench, coverage and mutants, the fabric reset benches, the patch's model tests, cases and testbench, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, generated cases up to date, `signoff` on lock, design, bench, coverage and mutants, the fabric reset benches, the patch's model tests, cases and testbench, the flow through global placement, `signoff --early` on the placed database, the floorplan check, and the strict antenna check's own cases |
 | `make bench` | the twelve testbench runs through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis, floorplan and placement into `build/flow/` |
@@ -546,18 +608,22 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make slow-nets-b` | `make slow-nets` on revision B's database and extraction |
 | `make slow-nets` | lists the data nets over 0.75 ns at the slow corner on sign-off's extraction, with the step that made each driver |
 | `make views` | hand-off views of both revisions into `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order) |
-| `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check and the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name) |
+| `make own-checks` | views, idle power of both revisions, four-state and scan simulations, clock tree report (slow and typical corners), floorplan check, the ECO disturbance record (into `build/records/`, or `OWN_RECORD` with `OWN_RUN` set to the run's name), the SRAM diode check and the strict antenna check, for A, B, A1 and B1 |
 | `make rc-correlation` | global-route estimates against the ECO start's extraction, by class of net and by endpoint, with a fit of the layer values (`build/corr/report.rst`; `--fit-tcl` of `scripts/rc_correlation.py` writes `flow/layer_rc.tcl`) |
 | `make worst-paths` | the 20 worst setup paths at global route with the buffers on them |
 | `make pictures` | the layout pictures and revision A's placement picture in `runs/` |
+| `make antenna-a` (`-b`, `-a1`, `-b1`) | the strict antenna check of a final GDS: the kit's antenna deck with a driver or diode counted only from the metal that joins it, run from a copy made at run time in `build/antenna/`; fails on a ratio over 220 or any other antenna marker, and lists ratios from 200 to 220 (about 20 minutes on 4 threads) |
+| `make antenna-cases` | shows the strict antenna check failing on a small layout with a Metal1 plate on an inverter's input and passing with a diode joined to the plate (part of `make ci`) |
+| `make diodes-a` (`-b`, `-a1`, `-b1`), `make diodes-bad` | checks that every live SRAM input and every input that an SRAM drives has a diode within reach on a final database; `diodes-bad` shows it failing on the tree step's database |
 
 `make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone
-of commit cac60e6, the code of release 1.6, in 17 minutes beside
-closing-13's flow (later commits change documents, records and the
-steppings' ECO). It
-passed at 8ee1ff6 (release 1.5) in 20.8 minutes and took 18.8 minutes
-alone at 856a136. `make signoff` took 2.6 hours in closing-13, and each
-`signoff run` on its build about 20 minutes. `build/` is a scratch
+of commit ec24884 in 15.6 minutes beside closing-14's base ECO; the later
+commits of release 1.7 change the steppings' metal ECO, documents and
+records, which `make ci` does not run. It passed at cac60e6 (release 1.6)
+in 17 minutes and at 8ee1ff6 (release 1.5) in 20.8 minutes. `make signoff`
+took 2.6 hours in closing-13, and each `signoff run` on its build about 20
+minutes. The strict antenna check takes about 20 minutes a layout on 4
+threads. `build/` is a scratch
 folder and is never committed.
 
 ## Repository
