@@ -617,9 +617,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make diodes-a` (`-b`, `-a1`, `-b1`), `make diodes-bad` | checks that every live SRAM input and every input that an SRAM drives has a diode within reach on a final database; `diodes-bad` shows it failing on the tree step's database |
 
 `make ci` (through `.ci/run`, with an empty HOME) passed in a clean clone
-of commit ec24884 in 15.6 minutes beside closing-14's base ECO; the later
-commits of release 1.7 change the steppings' metal ECO, documents and
-records, which `make ci` does not run. It passed at cac60e6 (release 1.6)
+of commit b146470 (release 1.7) in 14.7 minutes, and of ec24884 in 15.6
+minutes beside closing-14's base ECO. It passed at cac60e6 (release 1.6)
 in 17 minutes and at 8ee1ff6 (release 1.5) in 20.8 minutes. `make signoff`
 took 2.6 hours in closing-13, and each `signoff run` on its build about 20
 minutes. The strict antenna check takes about 20 minutes a layout on 4
