@@ -46,4 +46,4 @@ the next closing run.
 
 Not run: sign-off of any level, every own check, the views, the pictures,
 ``--record`` and ``--release``. The figures of the fixes come from dev-13
-and dev-13c (``runs/dev_13.rst``) and the helpers' runs dev-w4 and dev-w2.
+and dev-13c (``runs/dev_13.rst``) and the development runs dev-w4 and dev-w2.

@@ -1,7 +1,8 @@
 Run closing-12: the fabric reset mends laid out, A and B signed off
 ==================================================================
 
-Closing-12 is the new layout of issue 42's RTL: one ``make signoff`` in a
+Closing-12 is the new layout of the RTL with the mended fabric resets
+(specification, "Resets and crossings"): one ``make signoff`` in a
 clean clone of commit fbe19d5, with ``build/`` a link to an empty folder
 under ``/var/cache`` and 8 flow threads, from 17:38 UTC. Two faults of the
 flow stopped it short of sign-off (review rows Z1 and Z2). Each was fixed

@@ -3,7 +3,7 @@ Run closing-14: diodes at the SRAM edges
 
 Closing-13's GDS broke the kit's antenna ratio on five SRAM address nets
 once the SRAMs' own metal was counted and a driver counted only from the
-metal that joins it (issue 49: ``u_sb`` ``A_ADDR[4]`` 255 on Metal3 and
+metal that joins it (``u_sb`` ``A_ADDR[4]`` 255 on Metal3 and
 ``A_ADDR[6]`` 247 on Metal4, ``u_lb0`` ``A_ADDR[7]`` 231, ``u_td2``
 ``A_ADDR[4]`` 230 and ``u_lb1`` ``A_ADDR[4]`` 225, against 200, on A, B,
 A1 and B1 alike). Neither sign-off's antenna check nor the flow's own saw
@@ -156,7 +156,7 @@ minutes each) on the final GDS files::
 
 The two markers lie 1.6 um apart in one flip-flop with the same ratio, so
 they are most likely the two gates of one input. No gate is over the
-220 that issue 49 lets stand, and none of the five SRAM address nets of
+220 that may stand, and none of the five SRAM address nets of
 closing-13 shows. The one net over 200 feeds the scan
 flop ``u_back.u_matcher.g_quarter[1].broadcast_q[30]``, whose inputs all
 come from standard cells. Its gate was located from the marker's

@@ -76,15 +76,15 @@ The steppings. Both ECOs stopped in the spare choice::
 
 Commit 652b5c7 takes no spare flip-flop whose spare clock gate has its GATE
 or tie-high pin under another net's Metal2, and on these bases that holds
-for every fabric gate. The ECO of commit 3fde877 (helper branch h-eco4),
+for every fabric gate. The ECO of commit 3fde877 (branch h-eco4),
 which builds A1 and B1 on closing-6's bases and passes sign-off's timing,
 electrical, antenna, equivalence and RTL checks there, was run afterwards on
 closing-7's A (run dev-e4, below).
 
-Equivalence of the steppings (item 2 of the issue) was traced before this
+Equivalence of the steppings was traced before this
 run to a pairing miss of the staged ALL_TILES bit, not a function
 difference (``runs/closing_7_equiv.rst``). The column-select broadcast
-(item 5) was traced to the timing-driven placer's buffer chains
+was traced to the timing-driven placer's buffer chains
 (``runs/closing_7_broadcast.rst``). Its worst slew at sign-off is now on
 the tree's own level-2 and level-3 nets over the line-buffer macros.
 

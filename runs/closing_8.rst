@@ -3,8 +3,8 @@ Run closing-8: revision A signs off but record, with the broadcast buffers on th
 
 Closing-8 was one ``make signoff`` in a clean clone of commit 3a6b1f7, with
 ``build/`` a link to an empty folder under ``/var/cache`` and 8 flow
-threads, from 02:55 to 05:23 UTC, while closing-7's sign-off and own checks, a
-helper's ECO runs and CI shared the machine. It differs from closing-7 only
+threads, from 02:55 to 05:23 UTC, while closing-7's sign-off and own checks,
+development ECO runs and CI shared the machine. It differs from closing-7 only
 in the broadcast step, which joins its buffers' supplies before
 ``dont_touch``. The base ECO read the same slack at its start as closing-7
 (-0.098 ns setup, +0.013 ns hold) and lifted the same 34 fabric leaf nets.

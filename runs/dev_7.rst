@@ -55,7 +55,7 @@ The column select is gone from the 20 worst paths at global route (``make
 worst-paths``). The worst path now runs from the track-state read register
 through a placer chain of ten buffers (``buf_8``, ``buf_8``, ``buf_2``,
 ``buf_2``, ``buf_1``, ``buf_2``, ``buf_2``, ``buf_2``, ``buf_16``,
-``buf_1``) to the commit decision. The helper run closing-7-broadcast read
+``buf_1``) to the commit decision. The development run closing-7-broadcast read
 the same path at +0.053 ns at global route and +0.191 ns after its ECO, from
 a placement without the islands for revision B, so the path's margin moves
 from placement to placement.

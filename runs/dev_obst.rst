@@ -6,7 +6,7 @@ Dev-obst restarted closing-8's flow at the tree step, from copies of its
 step draws every spare tie net as fixed wiring, one branch a load, and
 covers every kept spare pin with one obstruction on Metal2 and one on Metal3
 (specification, section Kept pins). Every stage ran with 8 flow threads in
-``/var/cache/h-obst-build``, while other helpers' runs shared the machine,
+``/var/cache/h-obst-build``, while other development runs shared the machine,
 so the times below are only a guide.
 
 Attempts

@@ -423,7 +423,7 @@ standard-cell area the run reported, macros aside.
      - 1.25
      - ``closing_6.rst``
    * - closing-7-broadcast
-     - GDS of A with the column-select broadcast built as planned trees after global placement (helper run; sign-off not run)
+     - GDS of A with the column-select broadcast built as planned trees after global placement (development run; sign-off not run)
      - +0.191 (ECO's extraction)
      -
      - +0.041
@@ -459,7 +459,7 @@ standard-cell area the run reported, macros aside.
      -
      - ``dev_8.rst``
    * - dev-e5
-     - A1 by the ECO on closing-7's A after the tie-high alternative; sign-off of timing, electrical, antenna, equivalence and RTL (helper run)
+     - A1 by the ECO on closing-7's A after the tie-high alternative; sign-off of timing, electrical, antenna, equivalence and RTL (development run)
      - +0.0068 (A1)
      - 0.000
      - +0.0415
@@ -477,7 +477,7 @@ standard-cell area the run reported, macros aside.
      - 1.26
      - ``closing_8.rst``
    * - dev-slew-1
-     - 0.75 ns data slew limit and the placer's buffers removed, from closing-8's floorplan through one base ECO round (helper run)
+     - 0.75 ns data slew limit and the placer's buffers removed, from closing-8's floorplan through one base ECO round (development run)
      - -2.208
      - -14.535
      - +0.050
@@ -486,7 +486,7 @@ standard-cell area the run reported, macros aside.
      - 1.30
      - ``dev_slew.rst``
    * - dev-obst
-     - closing-8 from the tree step with the spare pins kept clear under obstructions and the tie nets drawn as fixed wiring; 0 kept pins under other nets' wiring, 2 Metal2 spacing markers left by the router (helper run)
+     - closing-8 from the tree step with the spare pins kept clear under obstructions and the tie nets drawn as fixed wiring; 0 kept pins under other nets' wiring, 2 Metal2 spacing markers left by the router (development run)
      - -0.260 (global route)
      - -1.091 (global route)
      - +0.086 (global route)

@@ -19,19 +19,16 @@ budgets.
 
 ## Release 1.7: closing-14
 
-Release 1.7 is the commit whose message begins "Release 1.7". It mends the
-antenna faults of issue 49. Closing-13's GDS broke the kit's antenna
-ratio on five SRAM address nets (225 to 255 against 200) once the SRAMs'
-own metal is counted and a driver counts only from the metal that joins
-it, on A, B, A1 and B1 alike, and neither sign-off nor the flow's own
-antenna check saw them. Every live SRAM input, and every input that an
-SRAM drives, now has an `sg13g2_antennanp` beside it (specification,
-"SRAM pins"; `flow/macro_diodes.tcl`). `make antenna-a`, `antenna-b`,
-`antenna-a1` and `antenna-b1` run the kit's antenna deck on each final
-GDS with a driver or diode counted only from the metal that joins it, and
-`make diodes-a` and the like check each final database for a missing
-diode. Sign-off's antenna check cannot see these faults, so the strict
-deck stands in for it (`signoff/pending`, row `sram_edge_antenna`).
+Release 1.7 is the commit whose message begins "Release 1.7". Every live
+SRAM input, and every input that an SRAM drives, has an `sg13g2_antennanp`
+beside it (specification, "SRAM pins"; `flow/macro_diodes.tcl`). `make
+antenna-a`, `antenna-b`, `antenna-a1` and `antenna-b1` run the kit's
+antenna deck on each final GDS with a driver or diode counted only from
+the metal that joins it; a ratio over 200 is listed and one over 220
+fails. `make diodes-a` and the like check each final database for a
+missing diode. Sign-off's antenna check does not count an SRAM's own
+metal on a net across the SRAM's edge, so the strict deck stands in for
+it there (`signoff/pending`, row `sram_edge_antenna`).
 
 The layouts are run closing-14's build (`runs/closing_14.rst`): one `make
 signoff` in a clone at ec24884 (8 flow threads), whose synthesis,
@@ -60,8 +57,9 @@ of a net over the capacitance limit and ends its scratch route after the
 ## Release 1.6: closing-13
 
 Release 1.6 was the signed-off release until closing-14; this section is
-kept as it was written for it, and its layouts carry the antenna faults of
-issue 49.
+kept as it was written for it, and its layouts carry antenna faults at
+the SRAM edges: five SRAM address nets at 225 to 255 against 200 under
+the strict antenna check (`runs/closing_14.rst`).
 
 Release 1.6 is the commit whose message begins "Release 1.6". Its layouts
 are run closing-13's build (`runs/closing_13.rst`): one `make signoff` in
@@ -105,7 +103,7 @@ the spare choice, though under the 15% limit.
 
 ## Release 1.5: closing-12
 
-Release 1.5 (commit 8ee1ff6) laid out the fabric reset mends of issue 42
+Release 1.5 (commit 8ee1ff6) laid out the mended fabric resets
 (specification, "Resets and crossings"; review rows Y1 and Y2) in run
 closing-12 (`runs/closing_12.rst`): `make signoff` of fbe19d5, with A's
 tie wiring written again and B built at b021ed3 (review rows Z1 and Z2).
@@ -305,7 +303,7 @@ What the third attempt changed, each with the run that showed it:
 - The column select is built as planned buffer trees after global
   placement (`runs/closing_7_broadcast.rst`). The old worst path gained
   about 2 ns, and the worst path is now the track-state read to the commit
-  decision, +0.009 ns in closing-7 and +0.191 ns in the helper run
+  decision, +0.009 ns in closing-7 and +0.191 ns in the development run
   closing-7-broadcast. The target of +0.15 ns is missed. `make slow-nets`
   lists the data nets over 0.75 ns (215 in dev-7, 133 of them from the
   timing-driven placer's buffers).
@@ -326,8 +324,8 @@ What the third attempt changed, each with the run that showed it:
   A1 and B1 with `make a1-eco` and `make b1-eco` at fe1182f in the same
   clone (`runs/closing_14.rst`).
 - **dev-a1u**: A1's and B1's metal ECO changes for closing-14's bases,
-  built on closing-14's first A and on its B in a helper's clone (helper
-  run, `runs/dev_a1u.rst`).
+  built on closing-14's first A and on its B in a clone of their own
+  (development run, `runs/dev_a1u.rst`).
 - **closing-13**: one `make signoff` in a clean clone of cac60e6, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads, from 03:31
   to 06:08 UTC on 2026-12-25; then `signoff run --record` and `--release`
@@ -344,7 +342,7 @@ What the third attempt changed, each with the run that showed it:
   their own, and a larger SRAM margin through the base ECO (rejected)
   (`runs/dev_t46.rst`, `runs/dev_t47.rst`).
 - **dev-a1s**: A1's spare choice beside the configuration unit, on
-  closing-12's A (helper run, `runs/dev_a1s.rst`).
+  closing-12's A (development run, `runs/dev_a1s.rst`).
 - **closing-12**: one `make signoff` in a clean clone of fbe19d5, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads, from 17:38
   UTC on 2026-12-24, to the end of A's ECO (19:30); then in the same clone
@@ -363,7 +361,7 @@ What the third attempt changed, each with the run that showed it:
   release from the detailed route on: the crash traced, the SRAM lead
   errors, round 1's slew miss (`runs/dev_14.rst`).
 - **dev-setup**: closing-9's A rebuilt exactly and compared with dev-14
-  endpoint by endpoint (helper run, `runs/dev_setup.rst`).
+  endpoint by endpoint (development run, `runs/dev_setup.rst`).
 - **dev-15**: dev-14's placement with Liberty 0.1.4 through the tree step
   with SRAM margins and a trial repair after the global-route stage's
   antenna repair (`runs/dev_15.rst`).
@@ -386,7 +384,7 @@ What the third attempt changed, each with the run that showed it:
   (`runs/dev_9.rst`).
 - **dev-slew-1**, **dev-eco6**: the placer's buffers removed (rejected),
   and the metal-only ECO's obstruction removal, block check and wire error
-  (helper runs, `runs/dev_slew.rst`, `runs/dev_eco6.rst`).
+  (development runs, `runs/dev_slew.rst`, `runs/dev_eco6.rst`).
 - **closing-8**: one `make signoff` in a clean clone of 3a6b1f7, as
   closing-7 with the broadcast buffers on the supplies
   (`runs/closing_8.rst`).
@@ -399,15 +397,15 @@ What the third attempt changed, each with the run that showed it:
 - **dev-7**: the bases with broadcast trees and islands for both revisions,
   which decided the reset rule, the ECO rounds and the fabric lift
   (`runs/dev_7.rst`).
-- **closing-7-broadcast**: the broadcast traced and built as trees (helper
-  run, `runs/closing_7_broadcast.rst`).
+- **closing-7-broadcast**: the broadcast traced and built as trees
+  (development run, `runs/closing_7_broadcast.rst`).
 - **dev-obst**: closing-8's flow again from the tree step with the spare
   pins kept clear under obstructions and the tie nets drawn as fixed
-  wiring (helper run, `runs/dev_obst.rst`).
+  wiring (development run, `runs/dev_obst.rst`).
 - **dev-e5**: the blocked fabric spares traced, and A1 built on closing-7's
-  A (helper run, `runs/dev_e5.rst`).
+  A (development run, `runs/dev_e5.rst`).
 - **eco-4**: the ECO of 3fde877 on closing-6's A and B, with sign-off of
-  timing, electrical, antenna, equivalence and RTL on both (helper runs,
+  timing, electrical, antenna, equivalence and RTL on both (development runs,
   figures in `signoff/pending` and the specification, "Metal-only ECO").
 - **closing-6**: one `make signoff` in a clean clone of a9e5bf3, `build/`
   a link to an empty folder under `/var/cache`, 8 flow threads
@@ -476,7 +474,7 @@ Figures of this section come from run closing-14 (`runs/closing_14.rst`):
 A and B from the build of ec24884, recorded in the commit of release 1.7,
 and A1 and B1 from the same clone at fe1182f.
 
-Closed: issue 49's antenna faults. Every live SRAM input and every input
+Closed: the antenna faults at the SRAM edges. Every live SRAM input and every input
 that an SRAM drives has a diode beside it, and the strict antenna check
 passes on A and B with no ratio over 220 and none of closing-13's five
 SRAM address nets showing. Revisions A and B give **SIGNOFF PASS** with
@@ -495,11 +493,11 @@ still ends with three SRAM pins over their slew limit, and this time round
 A1 and B1 stopped before routing at ec24884; their idle share rises 2.2
 points against the spare choice's 2.0-point allowance. Releases 1.6 (closing-13, commit
 211cb0f) and 1.5 (closing-12, commit 8ee1ff6) remain buildable from their
-commits, with the antenna faults of issue 49.
+commits, with their antenna faults at the SRAM edges.
 
 Known weaknesses, not failing any check: one net of A and B reads an
 antenna ratio of 200.4 on Metal3 in the strict check, over the limit of
-200 and under the 220 that issue 49 lets stand, into the scan flop
+200 and under the 220 that may stand, into the scan flop
 `u_back.u_matcher.g_quarter[1].broadcast_q[30]` (the input was not
 traced); clk_core skew is 0.580 ns against 0.6 (closing-13 0.573); seven
 SRAMs lead by less than 0.20 ns on their own though the mean passes;
